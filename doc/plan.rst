@@ -1,0 +1,650 @@
+.. =============================================================================
+.. plan.rst -- Oolong-SIC block specification
+.. =============================================================================
+
+======================================
+Oolong-SIC upstream ingress canceller
+======================================
+
+1. Design
+=========
+
+Oolong-SIC is the upstream spatial ingress canceller of a remote-PHY node ASIC.
+It receives the 2,048-bin FFT output of a main port and of a reference port,
+two bins per beat. From each main bin it subtracts the reference bin times an
+adaptive complex weight, and it adapts that weight by normalized LMS from the
+a-priori error. The block is one flat level, ``oolong_sic``, built on the
+sky130_fd_sc_hd library restricted to the approved cell list (section 15), with
+eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The ASIC carries two copies,
+one per upstream OFDMA channel.
+
+The main figures are listed below.
+
+================================  ==========================================
+Item                              Value
+================================  ==========================================
+Core clock ``clk``                75 MHz (13.333 ns) at ss_100C_1v60
+Register clock ``reg_clk``        25 MHz (40 ns), asynchronous to ``clk``
+Throughput                        2 bins per ``clk`` cycle (150 Mbin/s)
+Latency                           6 cycles, transfer to transfer (limit 7)
+Bins per symbol                   2,048 (1,024 beats)
+Bands                             32 of 64 bins
+Update lanes                      ``UPDATE_LANES`` (section 4)
+Memories                          8 x 512 x 32 two-port SRAM
+================================  ==========================================
+
+The port and register details, enough to verify the block from, are in the
+Oolong-SIC interface specification.
+
+2. Clocks, resets and modes
+===========================
+
+The block has two clock domains and two modes. The names below are used
+unchanged by the RTL, the constraints and the sign-off configuration.
+
+=============  ==================================  ==================  ============
+Name           Kind                                ``func``            ``shift``
+=============  ==================================  ==================  ============
+``clk``        core clock                          13.333 ns           50 ns
+``reg_clk``    register clock, async to ``clk``    40 ns               50 ns
+``rst_n``      core reset, active low              free                inactive
+``reg_rst_n``  register reset, active low          free                inactive
+``scan_en``    scan enable                         0                   1
+``test_mode``  test mode                           0                   1
+=============  ==================================  ==================  ============
+
+Setup uncertainty is 0.40 ns and hold uncertainty 0.05 ns on every clock in
+both modes. Timing is signed off at ss_100C_1v60 with maximum RC, at
+ff_n40C_1v95 with minimum RC, and at tt_025C_1v80.
+
+2.1 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in ``clk``. It empties every pipeline and FIFO, returns every
+core register to its reset value, returns the matcher to searching (section 9)
+and marks every band for clear (section 8). No output after a core reset
+therefore depends on SRAM contents from before it.
+
+A second synchronizer in ``reg_clk`` asserts at once with ``rst_n`` and
+releases two ``reg_clk`` edges after it. It resets the request toggle and the
+acknowledge synchronizer of the register half of the bridge together with the
+core half, so the two toggles restart equal (section 10).
+
+While ``rst_n`` or its synchronized copy is asserted, ``s_axis_main_tready``
+and ``s_axis_ref_tready`` are low, ``m_axis_out_tvalid`` is low and
+``reg_ack`` stays low. A register request made in that time waits and is
+performed after the core leaves reset.
+
+2.2 Register reset
+------------------
+
+``reg_rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in ``reg_clk``. It returns the register port state machine and
+``reg_ack`` to idle. It does not reach the core, the core half of the bridge,
+the request toggle, the acknowledge synchronizer or the address and data
+holding registers. The core keeps running with its configuration.
+
+A request that had already crossed (its toggle had changed) before
+``reg_rst_n`` was asserted is performed exactly once by the core, and its
+acknowledge is discarded. A request that had not crossed is not performed. The
+register half accepts a new request only when its request toggle equals the
+synchronized acknowledge toggle, so a write is never repeated.
+
+2.3 Minimum reset length
+------------------------
+
+Each reset must be held low for at least four ``reg_clk`` periods (160 ns,
+12 ``clk`` periods). This covers the two-flop synchronizer of the other
+domain, the one-cycle output registers of every port and the longest
+handshake in flight. Both resets may be asserted together, in either order.
+
+2.4 Scan mode
+-------------
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are high. ``test_mode``
+bypasses the reset synchronizers so that both resets are controlled from
+their pins. The function is defined only with ``scan_en`` and ``test_mode``
+low.
+
+3. Interfaces
+=============
+
+Three AXI4-Stream ports share one beat format. TDATA bits 31:0 hold the lower
+(even) bin and bits 63:32 the upper (odd) bin, each as signed 16-bit I in the
+low half and Q in the high half. TUSER bits 10:0 hold the lower bin's index,
+which is even, and bit 11 marks the start of a symbol. A symbol has 1,024
+beats with indices 0, 2, ... 2,046.
+
+The register port is a level handshake in ``reg_clk`` with 8-bit word
+addresses and 32-bit data. Port tables, the handshake and the register map
+are in the interface specification.
+
+Every stream input is captured in a flop beside its pin, and every stream
+output and ready is driven from a flop. The one exception is
+``m_axis_out_tready``, which drives the output head's load enable directly,
+because the head must advance in the cycle of a transfer. A registered copy
+feeds the credit count.
+
+4. Units
+========
+
+The five units of the block map onto the modules below.
+
+======================  =====================  =====================================================
+Instance                Module                 Contents
+======================  =====================  =====================================================
+``u_align``             ``sic_port_align``     edge registers and skid buffers, 8-beat FIFO per
+                                               input, stream checkers, matcher, weight prefetch,
+                                               output buffer with credits
+``u_cancel_even``,      ``sic_cancel_lane``    16 x 16 complex multiply, round, saturating
+``u_cancel_odd``                               subtract
+``u_update[i]``         ``sic_update_lane``    power, smoothing, reciprocal, 10-bit rounding, step
+                                               multiply, weight add
+``u_banks``             ``sic_state_banks``    eight SRAM wrappers, read and write registers,
+                                               readback port
+``u_bands``             ``sic_band_control``   32 band registers, shadow copies, clear marks
+``u_regs``              ``sic_reg_bridge``     register port, clock-crossing bridge, global and
+                                               status registers
+======================  =====================  =====================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``sic_sram_512x32``, ``sic_clock_gate`` (sky130_fd_sc_hd__sdlclkp, test enable
+on ``scan_en``), ``sic_sync`` and ``sic_reset_sync``.
+
+``UPDATE_LANES`` (1 or 2) sets the size. With two lanes, lane 0 adapts even
+bins and lane 1 odd bins in every symbol. With one lane, it adapts even bins
+in even symbols and odd bins in odd symbols (section 6.8). The value is set
+from the first synthesis, to come nearest 37,000 placed cells.
+
+5. Pipeline and latency
+=======================
+
+Latency is counted from the edge at which the later of the two matching beats
+is transferred at its port (cycle 0) to the edge at which the cancelled beat
+is transferred at the output with ``m_axis_out_tready`` high. The weight read
+is addressed from the main beat's index as it leaves the main edge register
+(the FIFO is bypassed when empty), so a late reference beat finds its weight
+already read.
+
+=====  =========================================================  ===========
+Cycle  Stage                                                      Place
+=====  =========================================================  ===========
+0      later beat captured in its edge register                   west, south
+1      reference transport register; weight address latched      centre band
+2      match; weight captured from dout1 in the read register     centre band
+3      complex multiply, partial products in carry-save form      centre band
+4      final adder with the main bin, round, saturate             centre band
+5      output buffer head loaded, driving ``m_axis_out_*``        east edge
+6      output transfer                                            east pins
+=====  =========================================================  ===========
+
+This gives six cycles against the limit of seven. The datapath after the
+matcher never stalls. The matcher fires only while the output buffer has room
+for every beat in flight, so output back-pressure reaches the inputs through
+the matcher alone, and full rate is sustained with ``m_axis_out_tready`` high.
+
+The update lane takes the error and the reference from cycle 4, reads the
+previous power and reciprocal from the normalizer macro (address issued at
+cycle 2), and writes the new weight and normalizer word through the write
+registers about 12 cycles after the weight read. In a symbol of full length a
+bin is read again at the earliest 1,024 beats later. Section 9.5 covers short
+symbols.
+
+6. Number formats and arithmetic
+================================
+
+Every operation below is exact integer arithmetic. ``floor`` rounds towards
+minus infinity, ``>>>`` is an arithmetic shift, and ``satN`` clamps to the
+signed N-bit range.
+
+6.1 Formats
+-----------
+
+The block uses the formats below.
+
+=====================  ================================================================
+Quantity               Format
+=====================  ================================================================
+bin (main, reference,  signed 16-bit I (bits 15:0) and Q (bits 31:16)
+output)
+weight                 signed Q2.14 I (bits 15:0) and Q (bits 31:16)
+power code             16-bit unsigned float ``{E[15:11], M[10:0]}`` (section 6.2)
+reciprocal code        16-bit unsigned float ``{E[15:11], M[10:0]}`` (section 6.2)
+normalizer word        power code (bits 15:0), reciprocal code (bits 31:16)
+step size              unsigned 8-bit, in units of 1/256
+=====================  ================================================================
+
+6.2 Floating codes
+------------------
+
+A power code has value 0 when E is 0, and ``(2048 + M) * 2^(E - 12)``
+otherwise, so E = 1 covers [1, 2) and E = 31 covers [2^30, 2^31). Codes with
+E of at least 1 order like their values when compared as unsigned integers.
+
+An unsigned integer n is encoded by truncation. n = 0 gives code 0. n of
+2^31 or more gives 0xFFFF. Otherwise, with k = floor(log2 n), E = k + 1 and
+M = (n >> (k - 11)) & 0x7FF when k >= 11, or (n << (11 - k)) & 0x7FF when
+k < 11.
+
+A power code is decoded to an integer by truncation:
+``int(c) = ((2048 + M) << (E - 1)) >> 11`` for E >= 1, and 0 for E = 0.
+
+A reciprocal code has value ``(2048 + M) * 2^(-E - 11)``, that is 1.M times
+2^-E.
+
+6.3 Cancellation
+----------------
+
+For a main bin x, its reference bin r and weight w, the output bin y is:
+
+.. code-block:: text
+
+   acc_I = 2^14 * x_I - w_I * r_I + w_Q * r_Q + 2^13
+   acc_Q = 2^14 * x_Q - w_I * r_Q - w_Q * r_I + 2^13
+   y     = sat16(acc >>> 14)        for each of I and Q
+
+A bin that is passed unchanged (unmatched beat, disabled band, band in its
+clear pass) uses w = 0, which gives y = x. The output bin y is also the
+a-priori error e of the update.
+
+6.4 Instantaneous and smoothed power
+------------------------------------
+
+The reference power is ``p = r_I^2 + r_Q^2`` (0 to 2^31). With P the stored
+power code and s the SMOOTH field of CONTROL (0 to 15):
+
+.. code-block:: text
+
+   Pn_int = int(P) + ((p - int(P)) >>> s)     adapted or frozen pass
+   Pn_int = p                                 clear pass
+   Pn     = code(Pn_int)
+
+The difference is taken as a signed 33-bit value.
+
+6.5 Reciprocal
+--------------
+
+The reciprocal is formed from the new power, bounded below by the floor. With
+FLOOR the register of that name, ``Pf = max(Pn, FLOOR, 0x4000)`` compared as
+unsigned integers (0x4000 is a power of 128). With ``Pf = {E_P, M_P}``:
+
+.. code-block:: text
+
+   x  = 2048 + M_P                                   12 bits
+   T  = TABLE[M_P[10:5]]                             13 bits
+   t  = x * T                                        25 bits
+   d  = 2^25 - t                                     26 bits
+   y  = (T * d) >> 22, then clamped to [2^14, 2^15 - 1]
+   Rn = {E_P, (y >> 3) - 2048}
+
+``TABLE[k] = floor(2^24 / (2048 + 32k + 16) + 1/2)`` for k = 0 to 63, one
+Newton step refines it, and y then holds 2^26 / x to within one unit. Rn has
+the exponent of Pf, because the mantissa 2^15 / y lies in (1, 2]. Since E_P is
+at least 8, every reciprocal written has E of at least 8.
+
+6.6 Weight step
+---------------
+
+The step uses the error e = y of section 6.3, the reference r, the band's step
+size mu and the reciprocal code R = {E_R, M_R} read from the normalizer word,
+which was written the previous time the bin was adapted.
+
+.. code-block:: text
+
+   e10   = sat10((e + 32) >>> 6)              for I and Q
+   r10   = sat10((r + 32) >>> 6)              for I and Q
+   g_I   = e10_I * r10_I + e10_Q * r10_Q      e times conj(r)
+   g_Q   = e10_Q * r10_I - e10_I * r10_Q
+   q     = g * mu * (2048 + M_R)              for I and Q, 41 bits signed
+   sh    = max(E_R, 7) - 7
+   delta = q                                   when sh = 0
+   delta = (q + 2^(sh - 1)) >>> sh             when sh > 0
+   w_new = sat16(w + delta)                    for I and Q
+
+In weight units this is ``mu/256 * e * conj(r) / P`` at Q2.14, with e and r
+rounded to 10 bits.
+
+6.7 Pass kinds
+--------------
+
+Each matched bin that its update lane takes in this symbol (section 6.8) is
+handled by one of the pass kinds below, decided by its band's active settings
+and clear mark at the time the beat is matched.
+
+===========  ========================  ==================  ====================  =================
+Pass kind    Condition                 Weight for cancel   Weight written        Normalizer written
+===========  ========================  ==================  ====================  =================
+clear        band enabled, marked      0                   0                     Pn = p, Rn
+adapted      enabled, not marked,      stored w            w_new                 Pn smoothed, Rn
+             not frozen
+frozen       enabled, not marked,      stored w            not written           Pn smoothed, Rn
+             frozen
+disabled     band disabled             0                   not written           not written
+===========  ========================  ==================  ====================  =================
+
+A bin of a matched beat that its lane does not take this symbol is cancelled
+with the weight its pass kind gives, and nothing is written for it. An
+unmatched main beat is passed unchanged and nothing is written.
+
+6.8 Lane schedule
+-----------------
+
+The core keeps a symbol parity that is 1 after reset and flips at every main
+start-of-symbol beat that leaves the matcher, so the first symbol after reset
+is even. With ``UPDATE_LANES = 2`` both bins of every matched beat are taken.
+With ``UPDATE_LANES = 1`` the even bin is taken in even symbols and the odd
+bin in odd symbols.
+
+7. Memories
+===========
+
+The eight macros are banked by bin parity and bin half. Each macro gets at
+most one read on port 1 and one access on port 0 in a cycle. Port 1 is read
+only. Port 0 writes updates and reads for readback. The word address of bin b
+is b[9:1], the half is b[10] and the parity is b[0].
+
+=========================================  ============================  ===========  ===================
+Macro                                      Holds                         Port 1       Port 0
+=========================================  ============================  ===========  ===================
+``u_weight_even_lo``, ``u_weight_even_hi``  weights of even bins          cancel read  update write,
+                                                                                       readback
+``u_weight_odd_lo``, ``u_weight_odd_hi``    weights of odd bins           cancel read  as above
+``u_norm_even_lo``, ``u_norm_even_hi``      normalizer words, even bins   update read  as above
+``u_norm_odd_lo``, ``u_norm_odd_hi``        normalizer words, odd bins    update read  as above
+=========================================  ============================  ===========  ===================
+
+Read data leaves the macro after the falling edge of its clock and is captured
+in a read register at the next rising edge. The macros power up with unknown
+contents. No output depends on a word that has not been written since the
+band was last cleared (section 8).
+
+A port-1 read never meets a port-0 write of the same word in one cycle. The
+hold of section 9.5 keeps that true for short symbols, and an assertion in
+``sic_state_banks`` checks it in simulation.
+
+7.1 Readback
+------------
+
+A write to RB_ADDR starts the readback of one bin's weight or normalizer word.
+It uses port 0 of the macro in a cycle without a write, so it completes within
+one symbol while traffic flows and within a few cycles while it does not. The
+word is read as stored at some moment between the RB_ADDR write and the
+setting of DONE, so its order against an update write of the same bin is
+free. A bin of a band that is marked for clear (pending or active) reads back
+as zero.
+
+8. Band control
+===============
+
+The 2,048 bins form 32 bands of 64 bins. Bin b is in band b[10:6], and both
+bins of a beat are in the same band. Each band has an enable, a freeze bit and
+an 8-bit step size (register BAND, interface specification).
+
+8.1 Settings
+------------
+
+A write to a BAND register goes to a shadow copy. Every shadow copy is loaded
+into the active copy when a main start-of-symbol beat leaves the matcher,
+before that beat is handled. The beats of one symbol therefore see one set of
+settings. A register read returns the shadow copy.
+
+8.2 Clear marks
+---------------
+
+Writing a one to bit n of CLEAR sets the pending mark of band n. When a main
+start-of-symbol beat leaves the matcher, every pending mark becomes active and
+the pending marks are cleared. A core reset sets every active mark.
+
+While band n is actively marked, its matched beats are handled as clear passes
+(section 6.7). The active mark drops only when one complete pass of the band
+has ended in a single symbol: all 32 beats of the band, in order, matched,
+with the band enabled. With ``UPDATE_LANES = 1`` the mark drops after a
+complete pass in an even symbol and one in an odd symbol, in either order.
+The mark drops after the write of the band's last bin, so the band's next
+read sees the cleared words. A disabled, unmatched or incomplete pass keeps
+the mark.
+
+A freeze does not stop a clear pass. Writing CLEAR for a band that is already
+actively marked sets its pending mark again, which adds a second clear pass
+after the first.
+
+9. Sequence rules
+=================
+
+9.1 Stream checkers
+-------------------
+
+Each input stream has a checker in the state UNKNOWN, IN (with the next
+expected index) or END. It starts in UNKNOWN after reset. Each beat, in
+arrival order, is judged as follows.
+
+==========================  ===========  ======================  =============
+Beat                        State        Result                  Next state
+==========================  ===========  ======================  =============
+start flag, index 0         any          start of symbol         IN, next 2
+start flag, index not 0     any          sequence error          UNKNOWN
+no flag, index = next       IN           in sequence             IN, or END
+                                                                 after 2,046
+no flag, index not next     IN           sequence error          UNKNOWN
+no flag                     END          sequence error          UNKNOWN
+no flag                     UNKNOWN      unsynchronized          UNKNOWN
+==========================  ===========  ======================  =============
+
+A start of symbol that arrives in IN ends a short symbol. That is not an
+error. Each stream counts its starts of symbol, and an in-sequence beat has
+the position (symbol count, index), ordered by symbol count first.
+
+A main beat with a sequence error, or an unsynchronized main beat, is passed
+unchanged. A reference beat with a sequence error, or an unsynchronized one,
+is dropped. A sequence error on either stream, while locked, returns the
+matcher to searching. Each stream's errors set a sticky status bit and count
+in a counter.
+
+9.2 Locked
+----------
+
+While locked, the head beats of the main and reference FIFOs are compared by
+position.
+
+=======================================  ============================================
+Case                                     Action
+=======================================  ============================================
+positions equal                          match: cancel and adapt both bins
+reference behind main                    drop the reference beat, count a drop
+reference ahead of main                  pass the main beat unchanged, keep the
+                                         reference beat
+no reference beat                        the main beat waits
+=======================================  ============================================
+
+A reference beat that is ahead is held, however far ahead, and the reference
+port is back-pressured when its FIFO is full. It is dropped only once the main
+stream has passed its position. Main beats are never dropped. Output
+back-pressure therefore only delays data.
+
+The reference timeout (TIMEOUT, default 256 cycles) counts the cycles in which
+a main beat waits at the matcher with output credit available and no
+reference beat present. It restarts at every matcher action. Idle cycles of a
+cyclic prefix and stalls of the output do not count. When it expires, the
+waiting main beat is passed unchanged, a timeout is counted, and the matcher
+returns to searching.
+
+9.3 Searching
+-------------
+
+While searching, main beats without a start flag pass unchanged at once, and
+reference beats without a start flag are dropped (not counted as drops).
+Start-of-symbol beats are paired as follows.
+
+==============================================  =======================================
+Case                                            Action
+==============================================  =======================================
+main start and reference start at both heads    match them, equal the symbol counts,
+                                                lock
+main start at its head, no reference start      the main beat waits, for at most the
+                                                timeout, then passes unchanged
+reference start at its head, no main start      the reference beat waits, for at most
+                                                the timeout, then is dropped
+reference start waiting, a main beat with no    the reference beat is dropped
+flag and an index below 1,024 passes
+==============================================  =======================================
+
+The timeout counts as in section 9.2 for a waiting main beat, and in every
+cycle for a waiting reference beat. Each expiry counts a timeout. A waiting
+start beat lets the other stream's beats without a flag go by, so a lead or
+lag of up to the timeout on either stream still locks at the next symbol. The
+last rule lets a reference start that arrives after the main symbol began
+(a lost main flag, or a core reset between the two start beats) be dropped at
+once instead of holding the reference port for the timeout.
+
+9.4 Transaction view
+--------------------
+
+Apart from the timeout, the outcome depends only on the order of beats within
+each stream, not on their timing or on back-pressure. A reference beat that is
+still to come is treated as present. The timeout adds one condition: a wait
+that lasts longer than TIMEOUT.
+
+9.5 Short symbols
+-----------------
+
+A main start of symbol that ends a short symbol of fewer than 64 beats waits
+in the main edge register, ahead of its weight read, until the main FIFO, the
+matcher and the cancel and update pipelines hold no beat of the earlier
+symbol. No bin is then read before its previous write lands. After a symbol
+of 64 beats or more, the beats of the earlier symbol still in flight (at most
+8 in the FIFO and 16 in the pipelines) have indices of at least 80, and the
+new symbol has read only indices below 48 by the time they are written.
+
+10. Register bridge
+===================
+
+Every register lives in the core domain. A request crosses by a toggle
+through ``sic_sync`` into ``clk``, with address and data held stable in
+holding registers by the handshake (a qualified crossing). The acknowledge and
+read data return by a toggle the other way.
+
+The register half starts a transfer when ``reg_req`` is high, the core is out
+of reset and its request toggle equals the synchronized acknowledge toggle. It
+loads the holding registers and changes the request toggle. The core half
+performs the access once and changes its acknowledge toggle. The register half
+raises ``reg_ack`` for one cycle when the synchronized acknowledge toggle
+equals its request toggle again, with ``reg_rdata`` valid in that cycle.
+
+Section 2 gives the behaviour under each reset. Registers are written, or
+cleared by writing one, never by reading.
+
+11. Scan and clock gating
+=========================
+
+All flops are scan flops (sky130_fd_sc_hd__sdfxtp and sdfrtp). Latches other
+than the clock gate are not on the approved list, so there are no lockup
+latches and every chain stays in one clock domain: chains 0 to 6 on ``clk``
+and chain 7 on ``reg_clk``, each within 10% of its domain's mean length. Flops
+are swapped after the floorplan and stitched by placement after global
+placement. No chain ends on a synchronizer's first stage. ``scan_in[7:0]`` and
+``scan_out[7:0]`` are on the north edge.
+
+FIFO entries, pipeline stage banks and band registers are clock gated by their
+valid or write enable through ``sic_clock_gate``. ``scan_en`` enables every
+gate during shift.
+
+12. Floorplan
+=============
+
+The first outline is a core of about 3,050 x 2,035 um (6.2 mm2, 45% counting
+cells, taps and macros over the core, aspect 1.5:1). The macros alone fill
+37.3% of it. The outline is set again from the measured cell area and fixed
+at RTL freeze (section 14).
+
+The macro's pins lie on all four faces. On the port-1 long edge are dout1,
+clk1 and addr1[1:0]. On the port-0 long edge are din0, dout0, wmask0,
+addr0[1:0] and addr1[8:7]. The west face (in R0) holds clk0, csb0, web0 and
+addr0[8:2], and the east face holds csb1 and addr1[6:2].
+
+The macros stand in two rows of four, with a channel of about 30 um between
+each end macro and the west or east core edge and gaps of about 86 um between
+macros, so every face can be reached. The north row is mirrored (MX) and the
+south row is not, so both rows turn the port-1 edge towards a centre band of
+about 960 um and the port-0 edge towards an outer band of about 120 um at the
+north and south core edges. Even-bin macros are in the north row, odd-bin
+macros in the south row, weight macros in the western half of each row and
+normalizer macros in the eastern half.
+
+.. code-block:: text
+
+    north  +-------------------------------------------------------------+
+    band   |  write registers (even)          scan ports                 |
+           | [W even lo][W even hi]   [N even lo][N even hi]   port 0 up |
+    centre |  main in   matcher  cancel even  update even   output buffer|
+    band   |  reg port  bridge   cancel odd   update odd    -> east pins |
+           | [W odd lo] [W odd hi] ^^ [N odd lo] [N odd hi]  port 0 down |
+    south  |  write registers (odd)  reference edge registers            |
+    band   +-------------------------------------------------------------+
+                                      reference pins
+
+Data flows west to east through the centre band. The reference pins sit at
+the middle of the south edge, below the gap between the second and third
+south macros, and the reference transport stage carries beats through that
+gap. Write buses reach port 0 through the gaps and are registered in the outer
+band beside their macro. The SRAM read registers stand within 100 um of the
+dout1 pins.
+
+The pins follow the edges of the statement of work: main and register ports
+and the clock and reset pins on the west, the output on the east, the
+reference port on the south, and scan pins on the north. The committed pin
+order fixes their sequence along each edge.
+
+13. Power grid
+==============
+
+The grid has met1 rails, met4 vertical straps over the bands and gaps, and
+met5 horizontal straps across the whole core, which join each macro's met4
+supply ring (vccd1, vssd1). The block is fed from met5 pins at the west and
+east edges. Signals use met1 to met4 only, so nothing crosses a macro.
+
+The static IR drop limit is 3% of the supply per rail (54 mV at tt), with
+8 mW drawn in each macro.
+
+14. Sizes and margins
+=====================
+
+14.1 Timing per stage
+---------------------
+
+At ss_100C_1v60 a stage has 13.333 ns less 0.40 ns of uncertainty and 5% of
+on-chip variation, about 12.3 ns, of which 0.18 ns goes to the scan mux. The
+SRAM has a typical timing view only, so its read path keeps at least 3 ns of
+slack at ss and carries a 10% derate. Placed WNS at ss may be at most
+-0.67 ns (5% of the period) at the trial netlist, and must be met at sign-off.
+
+14.2 Reference input
+--------------------
+
+The reference port's 8.7 ns input budget leaves 13.333 - 8.7 - 0.40 = 4.2 ns
+from pin to flop, less derate and setup. The reference edge registers stand
+within 150 um of their pins, and the ready output register beside its pin.
+
+14.3 Outline
+------------
+
+The macros take 8 x 683.1 x 416.54 um = 2.276 mm2. At 45% utilization the core
+is (2.276 mm2 + cell and tap area) / 0.45. The first outline assumes about
+0.46 mm2 of standard cells. It is set again from the first placement.
+
+15. Approved cell list
+======================
+
+The restricted library is derived at build time from the installed
+sky130_fd_sc_hd Liberty and LEF, by removal only. Removed are:
+
+* nand4 and nor4 in every variant;
+* every and-or and or-and cell with four or more inputs, inverting or not;
+* mux4;
+* every lpflow cell, isolation cell and level shifter;
+* every latch except dlclkp and sdlclkp;
+* buf, inv, bufbuf and bufinv at drives 12 and 16 (clock buffers stay).
+
+The wider reading of the and-or rule can only cost area, while the narrow one
+could leave an instance outside the approved list. The list check reads every
+checkpoint's netlist and fails on any instance of a removed cell.
