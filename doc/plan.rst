@@ -278,10 +278,12 @@ unsigned integers (0x4000 is a power of 128). With ``Pf = {E_P, M_P}``:
    y  = (T * d) >> 22, then clamped to [2^14, 2^15 - 1]
    Rn = {E_P, (y >> 3) - 2048}
 
-``TABLE[k] = floor(2^24 / (2048 + 32k + 16) + 1/2)`` for k = 0 to 63, one
-Newton step refines it, and y then holds 2^26 / x to within one unit. Rn has
-the exponent of Pf, because the mantissa 2^15 / y lies in (1, 2]. Since E_P is
-at least 8, every reciprocal written has E of at least 8.
+``TABLE[k] = floor(2^24 / (2048 + 32k + 16) + 1/2)`` for k = 0 to 63. One
+Newton step refines it, so y equals floor(2^26 / x) or lies one or two units
+below it (two below for 32 of the 2,048 mantissas, x = 2048 among them). The
+mantissa 2048 + M of Rn is then floor(2^23 / x) or one below. Rn has the
+exponent of Pf, because 2^26 / x lies in (2^14, 2^15]. Since E_P is at least 8,
+every reciprocal written has E of at least 8.
 
 6.6 Weight step
 ---------------
@@ -386,7 +388,7 @@ an 8-bit step size (register BAND, interface specification).
 
 A write to a BAND register goes to a shadow copy. Every shadow copy is loaded
 into the active copy when a main start-of-symbol beat leaves the matcher,
-before that beat is handled. The beats of one symbol therefore see one set of
+before that beat is handled, whether the beat is matched or passed unchanged. The beats of one symbol therefore see one set of
 settings. A register read returns the shadow copy.
 
 8.2 Clear marks
@@ -401,6 +403,8 @@ While band n is actively marked, its matched beats are handled as clear passes
 has ended in a single symbol: all 32 beats of the band, in order, matched,
 with the band enabled. With ``UPDATE_LANES = 1`` the mark drops after a
 complete pass in an even symbol and one in an odd symbol, in either order.
+A pending mark that becomes active restarts that record, so both parities are
+cleared again after every CLEAR write.
 The mark drops after the write of the band's last bin, so the band's next
 read sees the cleared words. A disabled, unmatched or incomplete pass keeps
 the mark.
@@ -433,7 +437,15 @@ no flag                     UNKNOWN      unsynchronized          UNKNOWN
 
 A start of symbol that arrives in IN ends a short symbol. That is not an
 error. Each stream counts its starts of symbol, and an in-sequence beat has
-the position (symbol count, index), ordered by symbol count first.
+the position (symbol count, index), ordered by symbol count first. A start
+flag on a nonzero index is a sequence error and not a start of symbol: it
+loads no settings, does not flip the symbol parity and does not count in
+SYMBOLS.
+
+Errors are counted when the beat arrives at its checker. The matcher leaves
+the locked state, and passes or drops the beat, when the beat reaches the head
+of its FIFO. A reference beat out of sequence counts as a reference sequence
+error only, not as a drop.
 
 A main beat with a sequence error, or an unsynchronized main beat, is passed
 unchanged. A reference beat with a sequence error, or an unsynchronized one,

@@ -1,0 +1,719 @@
+// =============================================================================
+// sic_model_check.sv -- directed self-check of the reference model
+// =============================================================================
+
+// A file list in name order puts this file ahead of the package, so the
+// package is included here, by its path from the repository root.
+`include "model/sic_model_pkg.sv"
+
+module sic_model_check;
+
+  import sic_model_pkg::*;
+
+  int          checks;
+  int          failures;
+  logic [31:0] random_state;
+
+  // main and reference bins of every symbol, and the weight that relates them
+  logic [31:0] main_bin[2048];
+  logic [31:0] ref_bin[2048];
+  logic [31:0] true_weight[2048];
+
+  // ===========================================================================
+  // Helpers
+  // ===========================================================================
+
+  function automatic void check(bit condition, string what);
+    checks++;
+    if (!condition) begin
+      failures++;
+      $display("FAIL: %s", what);
+    end
+  endfunction
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random() % 32'(high - low + 1));
+  endfunction
+
+  function automatic logic [31:0] complex_bin(int i, int q);
+    return {16'(q), 16'(i)};
+  endfunction
+
+  function automatic int real_part(logic [31:0] bin);
+    return int'($signed(bin[15:0]));
+  endfunction
+
+  function automatic int imag_part(logic [31:0] bin);
+    return int'($signed(bin[31:16]));
+  endfunction
+
+  function automatic bit in_dead_zone(logic [31:0] bin);
+    return real_part(bin) >= -32 && real_part(bin) <= 31
+        && imag_part(bin) >= -32 && imag_part(bin) <= 31;
+  endfunction
+
+  function automatic longint power_of(logic [31:0] bin);
+    return longint'(real_part(bin)) * real_part(bin) + longint'(imag_part(bin)) * imag_part(bin);
+  endfunction
+
+  // Residual of a converged weight. The error is left inside the 10-bit
+  // dead zone, so |w - w_true| |r| / 2^14 stays below about 49.
+  function automatic bit weight_near(logic [31:0] weight, logic [31:0] wanted, logic [31:0] r);
+    longint distance;
+    distance = power_of(complex_bin(real_part(weight) - real_part(wanted),
+                                    imag_part(weight) - imag_part(wanted)));
+    return distance * power_of(r) <= longint'(49 * 16384) * longint'(49 * 16384);
+  endfunction
+
+  function automatic beat_t make_beat(bit start, int index, logic [63:0] data);
+    beat_t beat;
+    beat.start = start;
+    beat.index = 11'(index);
+    beat.data  = data;
+    return beat;
+  endfunction
+
+  function automatic beat_t main_beat(int index);
+    return make_beat(index == 0, index, {main_bin[index + 1], main_bin[index]});
+  endfunction
+
+  function automatic beat_t ref_beat(int index);
+    return make_beat(index == 0, index, {ref_bin[index + 1], ref_bin[index]});
+  endfunction
+
+  // Reference bins of at least 400 in magnitude, weights within +-1.0, so
+  // the main bins never saturate.
+  function automatic void plant_scene();
+    int ref_i;
+    int ref_q;
+    int weight_i;
+    int weight_q;
+    for (int bin = 0; bin < 2048; bin++) begin
+      do begin
+        ref_i = random_range(-14000, 14000);
+        ref_q = random_range(-14000, 14000);
+      end while (longint'(ref_i) * ref_i + longint'(ref_q) * ref_q < 160000);
+      weight_i         = random_range(-16000, 16000);
+      weight_q         = random_range(-16000, 16000);
+      ref_bin[bin]     = complex_bin(ref_i, ref_q);
+      true_weight[bin] = complex_bin(weight_i, weight_q);
+      main_bin[bin]    = cancel_bin(32'd0, ref_bin[bin], complex_bin(-weight_i, -weight_q));
+    end
+  endfunction
+
+  function automatic void push_beats(sic_model model, int first, int count);
+    for (int beat = first; beat < first + count; beat++) begin
+      model.push_main(main_beat(2 * beat));
+      model.push_ref(ref_beat(2 * beat));
+    end
+  endfunction
+
+  function automatic void push_symbol(sic_model model, int beats);
+    push_beats(model, 0, beats);
+  endfunction
+
+  function automatic logic [31:0] output_bin(expect_t result, int bin);
+    return bin[0] ? result.beat.data[63:32] : result.beat.data[31:0];
+  endfunction
+
+  function automatic logic [31:0] fresh_norm(logic [31:0] r);
+    logic [15:0] code;
+    code = power_code(32'(power_of(r)));
+    return {reciprocal_code(code, 16'h5000), code};
+  endfunction
+
+  // ===========================================================================
+  // Arithmetic
+  // ===========================================================================
+
+  function automatic void check_arithmetic();
+    logic [31:0] x;
+    logic [31:0] r;
+    logic [31:0] w;
+    logic [31:0] norm;
+    logic [31:0] error;
+    logic [31:0] n;
+    logic [15:0] code;
+    logic [15:0] estimate;
+    logic [15:0] recip;
+    int          divisor;
+    int          quotient;
+    int          exponents[5] = '{8, 9, 15, 22, 31};
+    bit          all_good;
+
+    // zero weight
+    all_good = 1;
+    for (int trial = 0; trial < 4000; trial++) begin
+      x = (trial < 4) ? {trial[1] ? 16'h8000 : 16'h7FFF, trial[0] ? 16'h8000 : 16'h7FFF}
+                      : next_random();
+      r = next_random();
+      if (cancel_bin(x, r, 32'd0) !== x) all_good = 0;
+    end
+    check(all_good, "w = 0 must give y = x");
+
+    // output saturation
+    r = complex_bin(-32768, 32767);
+    check(cancel_bin(complex_bin(32767, -32768), r, complex_bin(16384, 0))
+          === complex_bin(32767, -32768), "full-scale output must saturate");
+    check(cancel_bin(32'd0, complex_bin(-32768, -32768), complex_bin(-32768, 32767))
+          === complex_bin(-32768, -2), "extreme weight and reference saturate");
+    check(cancel_bin(complex_bin(100, -100), complex_bin(16384, 0), complex_bin(8192, 0))
+          === complex_bin(-8092, -100), "half weight on a real reference");
+
+    // power codes
+    check(power_code(32'd0) == 16'h0000 && power_code(32'd1) == 16'h0800, "power code of 0 and 1");
+    check(power_code(32'h8000_0000) == 16'hFFFF && power_code(32'hFFFF_FFFF) == 16'hFFFF,
+          "power code saturates from 2^31");
+    check(power_code(32'(power_of(complex_bin(-32768, -32768)))) == 16'hFFFF,
+          "full-scale reference power saturates the code");
+    all_good = 1;
+    for (int trial = 0; trial < 4000; trial++) begin
+      n = next_random() >> (next_random() % 32);
+      if (n[31] || n == 0) continue;
+      if (power_int(power_code(n)) > n || (longint'(n) - longint'(power_int(power_code(n)))) * 2048 >= longint'(n))
+        all_good = 0;
+    end
+    check(all_good, "decoded power code truncates within one part in 2048");
+
+    // Newton estimate and reciprocal mantissa for every mantissa value
+    all_good = 1;
+    for (int mantissa = 0; mantissa < 2048; mantissa++) begin
+      divisor  = 2048 + mantissa;
+      estimate = newton_reciprocal(12'(divisor));
+      quotient = (1 << 26) / divisor;
+      if (quotient > 32767) quotient = 32767;
+      if (int'(estimate) > quotient || int'(estimate) < quotient - 2) all_good = 0;
+      foreach (exponents[i]) begin
+        code  = {5'(exponents[i]), 11'(mantissa)};
+        recip = reciprocal_code(code, 16'd0);
+        if (recip[15:11] != code[15:11]) all_good = 0;
+        if (2048 + int'(recip[10:0]) > (1 << 23) / divisor
+            || 2048 + int'(recip[10:0]) < (1 << 23) / divisor - 1) all_good = 0;
+      end
+    end
+    check(all_good, "reciprocal mantissa within one unit of 2^23/x, estimate within 2 of 2^26/x");
+
+    // floor
+    check(reciprocal_code(16'h0000, 16'h5000) == reciprocal_code(16'h5000, 16'h0000),
+          "power below FLOOR uses FLOOR");
+    check(reciprocal_code(16'h2000, 16'h1000) == reciprocal_code(16'h4000, 16'h0000),
+          "FLOOR below 0x4000 acts as 0x4000");
+    check(reciprocal_code(16'h6123, 16'h5000) == reciprocal_code(16'h6123, 16'h0000),
+          "power above FLOOR is not bounded");
+
+    // pass kinds
+    r    = complex_bin(3000, -1200);
+    w    = complex_bin(5000, 700);
+    norm = fresh_norm(r);
+    update_bin(PASS_CLEAR, complex_bin(55, 66), r, w, 32'hxxxx_xxxx, 8'h10, 4'd4, 16'h5000, x, n);
+    check(x == 32'd0 && n == norm, "clear pass writes zero weight and the fresh normalizer");
+    update_bin(PASS_FROZEN, complex_bin(900, 900), r, w, norm, 8'h10, 4'd4, 16'h5000, x, n);
+    check(x == w && n == norm, "frozen pass keeps the weight, steady power keeps the normalizer");
+    update_bin(PASS_ADAPTED, complex_bin(0, 0), r, w, norm, 8'hFF, 4'd4, 16'h5000, x, n);
+    check(x == w, "zero error leaves the weight");
+
+    // smoothing, both signs
+    norm = {16'h4800, power_code(32'd65536)};
+    update_bin(PASS_FROZEN, 32'd0, complex_bin(1000, 0), w, norm, 8'h10, 4'd4, 16'h5000, x, n);
+    check(n[15:0] == power_code(32'd123940), "smoothed power rises by 1/16 of the difference");
+    update_bin(PASS_FROZEN, 32'd0, complex_bin(0, 100), w, norm, 8'h10, 4'd4, 16'h5000, x, n);
+    check(n[15:0] == power_code(32'd62065), "smoothed power falls by 1/16 of the difference");
+    update_bin(PASS_FROZEN, 32'd0, complex_bin(0, 100), w, norm, 8'h10, 4'd0, 16'h5000, x, n);
+    check(n[15:0] == power_code(32'd10000), "SMOOTH 0 takes the new power");
+
+    // weight step by hand: e10 = 3, r10 = 1, mu = 1, R = 1.0005 * 2^-9
+    update_bin(PASS_ADAPTED, complex_bin(192, 0), complex_bin(64, 0), 32'd0, 32'h4801_0000,
+               8'h01, 4'd4, 16'h5000, x, n);
+    check(x == complex_bin(1537, 0), "step 6147 / 4 rounds to 1537");
+    update_bin(PASS_ADAPTED, complex_bin(0, 192), complex_bin(64, 0), 32'd0, 32'h4801_0000,
+               8'h01, 4'd4, 16'h5000, x, n);
+    check(x == complex_bin(0, 1537), "imaginary error steps the imaginary weight");
+    update_bin(PASS_ADAPTED, complex_bin(192, 0), complex_bin(0, 64), complex_bin(100, 100),
+               32'h4801_0000, 8'h01, 4'd4, 16'h5000, x, n);
+    check(x == complex_bin(100, -1437), "step uses the conjugate reference");
+    update_bin(PASS_ADAPTED, complex_bin(192, 0), complex_bin(64, 0), 32'd0, 32'h3800_0000,
+               8'h01, 4'd4, 16'h5000, x, n);
+    check(x == complex_bin(6144, 0), "reciprocal exponent up to 7 leaves the step unshifted");
+    update_bin(PASS_ADAPTED, complex_bin(31, -32), complex_bin(30000, 0), 32'd0, 32'h4801_0000,
+               8'hFF, 4'd4, 16'h5000, x, n);
+    check(x == 32'd0, "error inside the 10-bit dead zone gives no step");
+    update_bin(PASS_ADAPTED, complex_bin(-32768, -32768), complex_bin(-32768, -32768),
+               complex_bin(-30000, 30000), {16'h0000, 16'h0000}, 8'hFF, 4'd0, 16'h0000, x, n);
+    check(x == complex_bin(32767, 30000), "weight step saturates the weight");
+
+    // convergence of one bin
+    w     = complex_bin(9830, -4915);
+    x     = cancel_bin(32'd0, r, complex_bin(-9830, 4915));
+    update_bin(PASS_CLEAR, x, r, 32'd0, 32'd0, 8'hC0, 4'd4, 16'h5000, w, norm);
+    for (int symbol = 0; symbol < 10; symbol++) begin
+      error = cancel_bin(x, r, w);
+      update_bin(PASS_ADAPTED, error, r, w, norm, 8'hC0, 4'd4, 16'h5000, w, norm);
+    end
+    check(in_dead_zone(cancel_bin(x, r, w)), "error of a constant reference falls to the dead zone");
+    check(weight_near(w, complex_bin(9830, -4915), r), "weight of a constant reference converges");
+  endfunction
+
+  // ===========================================================================
+  // Registers
+  // ===========================================================================
+
+  function automatic void check_registers(int lanes);
+    sic_model model;
+    bit       all_good;
+    model = new(lanes);
+
+    check(model.reg_read(8'h00) == {16'h051C, 8'h01, 8'(lanes)}, "ID");
+    check(model.reg_read(8'h01) == 32'd4 && model.reg_read(8'h02) == 32'd256
+          && model.reg_read(8'h03) == 32'h5000, "CONTROL, TIMEOUT and FLOOR reset values");
+    check(model.reg_read(8'h04) == 32'd0 && model.reg_read(8'h0C) == 32'd0, "STATUS and SYMBOLS reset");
+    check(model.reg_read(8'h09) == 32'hFFFF_FFFF, "every band marked after reset");
+    check(model.reg_read(8'h0A) == 32'd0 && model.reg_read(8'h0B) == 32'd0, "readback reset values");
+    all_good = 1;
+    for (int band = 0; band < 32; band++)
+      if (model.reg_read(8'h20 + 8'(band)) != 32'h0000_1001) all_good = 0;
+    check(all_good, "BAND reset values");
+    check(model.reg_read(8'h0D) == 0 && model.reg_read(8'h1F) == 0 && model.reg_read(8'h40) == 0
+          && model.reg_read(8'hFF) == 0, "unmapped addresses read zero");
+
+    model.reg_write(8'h01, 32'hFFFF_FFF7);
+    model.reg_write(8'h02, 32'hABCD_0000);
+    model.reg_write(8'h03, 32'h1234_3000);
+    model.reg_write(8'h00, 32'h0);
+    model.reg_write(8'h0C, 32'h55);
+    model.reg_write(8'h25, 32'hFFFF_FFFF);
+    check(model.reg_read(8'h01) == 32'd7 && model.reg_read(8'h02) == 32'd0
+          && model.reg_read(8'h03) == 32'h3000, "RW fields keep their own bits");
+    check(model.reg_read(8'h00) == {16'h051C, 8'h01, 8'(lanes)} && model.reg_read(8'h0C) == 0,
+          "RO registers ignore writes");
+    check(model.reg_read(8'h25) == 32'h0000_FF03, "BAND keeps ENABLE, FREEZE and STEP");
+    check(model.reg_read(8'h09) == 32'hFFFF_FFFF, "CLEAR write adds to the marks");
+
+    // sticky status and saturating counter
+    for (int beat = 0; beat < 65540; beat++)
+      model.push_main(make_beat(1, 4, 64'd0));
+    check(model.reg_read(8'h05) == 32'hFFFF && model.reg_read(8'h04) == 32'h1,
+          "main error counter saturates and sets STATUS bit 0");
+    check(model.out.size() == 65540 && !model.out[65539].matched, "error beats pass unchanged");
+    model.reg_write(8'h04, 32'h0000_000E);
+    check(model.reg_read(8'h05) == 32'hFFFF, "STATUS bits 1 to 3 leave the main error counter");
+    model.reg_write(8'h04, 32'h0000_0001);
+    check(model.reg_read(8'h05) == 0 && model.reg_read(8'h04) == 0, "STATUS bit 0 clears its counter");
+  endfunction
+
+  // ===========================================================================
+  // Clear after reset
+  // ===========================================================================
+
+  function automatic void check_clear_after_reset(int lanes);
+    sic_model model;
+    bit       all_good;
+    bit       even_known;
+    bit       odd_known;
+    model = new(lanes);
+    plant_scene();
+
+    push_symbol(model, 1024);
+    all_good = model.out.size() == 1024;
+    foreach (model.out[beat])
+      if (!model.out[beat].matched || model.out[beat].beat != main_beat(2 * beat)) all_good = 0;
+    check(all_good, "clear pass after reset passes every main beat unchanged");
+
+    even_known = 1;
+    odd_known  = 0;
+    for (int bin = 0; bin < 2048; bin += 2) begin
+      if (!model.word_known(bin, 0) || model.stored_word(bin, 0) != 0
+          || model.stored_word(bin, 1) != fresh_norm(ref_bin[bin])) even_known = 0;
+      if (model.word_known(bin + 1, 0) || model.word_known(bin + 1, 1)) odd_known = 1;
+    end
+    check(even_known, "clear pass writes zero weights and restarts the normalizer");
+    if (lanes == 2) begin
+      check(model.reg_read(8'h09) == 0, "two lanes: marks drop after one clear pass");
+      check(model.word_known(1, 0) && model.stored_word(2047, 1) == fresh_norm(ref_bin[2047]),
+            "two lanes: odd bins cleared in the same symbol");
+      return;
+    end
+
+    check(!odd_known && model.reg_read(8'h09) == 32'hFFFF_FFFF,
+          "one lane: odd bins wait for the odd symbol, marks stay");
+    model.out.delete();
+    push_symbol(model, 1024);
+    all_good = 1;
+    for (int bin = 1; bin < 2048; bin += 2)
+      if (model.stored_word(bin, 0) != 0 || model.stored_word(bin, 1) != fresh_norm(ref_bin[bin]))
+        all_good = 0;
+    check(all_good && model.reg_read(8'h09) == 0, "one lane: marks drop after the odd symbol");
+    check(model.out[5].beat == main_beat(10), "one lane: even bins still pass in the odd symbol");
+  endfunction
+
+  // ===========================================================================
+  // Convergence, freeze, clear request, readback
+  // ===========================================================================
+
+  function automatic void check_convergence(int lanes);
+    sic_model    model;
+    int          tracked[4] = '{0, 777, 1234, 2047};
+    logic [31:0] track_weight[4];
+    logic [31:0] track_norm[4];
+    logic [31:0] weight;
+    logic [31:0] y;
+    logic [31:0] frozen[64];
+    int          symbols;
+    int          band_base;
+    bit          marked;
+    bit          exact;
+    bit          converged;
+    bit          all_good;
+    model = new(lanes);
+    plant_scene();
+    for (int band = 0; band < 32; band++) model.reg_write(8'h20 + 8'(band), 32'h0000_C001);
+
+    // every symbol against a bin-by-bin recomputation
+    symbols = lanes == 2 ? 13 : 26;
+    exact   = 1;
+    foreach (tracked[i]) track_weight[i] = 32'd0;
+    for (int symbol = 0; symbol < symbols; symbol++) begin
+      model.out.delete();
+      push_symbol(model, 1024);
+      marked = lanes == 2 ? symbol == 0 : symbol < 2;
+      foreach (tracked[i]) begin
+        weight = marked ? 32'd0 : track_weight[i];
+        y      = cancel_bin(main_bin[tracked[i]], ref_bin[tracked[i]], weight);
+        if (output_bin(model.out[tracked[i] / 2], tracked[i]) != y) exact = 0;
+        if (lanes == 2 || tracked[i] % 2 == symbol % 2)
+          update_bin(marked ? PASS_CLEAR : PASS_ADAPTED, y, ref_bin[tracked[i]], weight,
+                     track_norm[i], 8'hC0, 4'd4, 16'h5000, track_weight[i], track_norm[i]);
+      end
+    end
+    check(exact, "model output matches the bin-by-bin recomputation");
+    check(model.reg_read(8'h0C) == 32'(symbols), "SYMBOLS counts main starts");
+
+    converged = 1;
+    for (int bin = 0; bin < 2048; bin++) begin
+      if (!in_dead_zone(output_bin(model.out[bin / 2], bin))) converged = 0;
+      if (!weight_near(model.stored_word(bin, 0), true_weight[bin], ref_bin[bin])) converged = 0;
+    end
+    check(converged, "every bin converges to its weight for a constant reference");
+    check(model.counts[0] == 0 && model.counts[1] == 0 && model.counts[2] == 0
+          && model.counts[3] == 0 && model.locked, "steady streams stay locked with no events");
+
+    // freeze band 7, clear band 3
+    for (int bin = 0; bin < 64; bin++) frozen[bin] = model.stored_word(7 * 64 + bin, 0);
+    model.reg_write(8'h27, 32'h0000_C003);
+    model.reg_write(8'h09, 32'h0000_0008);
+    check(model.reg_read(8'h09) == 32'h0000_0008, "CLEAR reads the pending mark");
+    model.reg_write(8'h0A, 32'h0000_00C5);
+    check(model.reg_read(8'h0A) == 32'h8000_00C5 && model.reg_read(8'h0B) == 0,
+          "readback of a marked band is zero");
+    model.reg_write(8'h0A, 32'h0001_0105);
+    check(model.reg_read(8'h0B) == model.stored_word(261, 1) && model.reg_read(8'h0A) == 32'h8001_0105,
+          "readback of a normalizer word");
+
+    model.out.delete();
+    push_symbol(model, 1024);
+    band_base = 3 * 64;
+    all_good  = 1;
+    for (int bin = band_base; bin < band_base + 64; bin++)
+      if (output_bin(model.out[bin / 2], bin) != main_bin[bin]) all_good = 0;
+    check(all_good, "clear pass cancels with zero weight");
+    all_good = 1;
+    for (int bin = 0; bin < 64; bin++) begin
+      y = cancel_bin(main_bin[7 * 64 + bin], ref_bin[7 * 64 + bin], frozen[bin]);
+      if (model.stored_word(7 * 64 + bin, 0) != frozen[bin]) all_good = 0;
+      if (output_bin(model.out[(7 * 64 + bin) / 2], 7 * 64 + bin) != y) all_good = 0;
+    end
+    check(all_good, "frozen band cancels with its stored weights and keeps them");
+    if (lanes == 1) begin
+      check(model.reg_read(8'h09) == 32'h0000_0008, "one lane: band 3 stays marked after one symbol");
+      push_symbol(model, 1024);
+    end
+    all_good = model.reg_read(8'h09) == 0;
+    for (int bin = band_base; bin < band_base + 64; bin++)
+      if (model.stored_word(bin, 0) != 0 || model.stored_word(bin, 1) != fresh_norm(ref_bin[bin]))
+        all_good = 0;
+    check(all_good, "clear request zeroes the band and restarts its normalizers");
+    model.reg_write(8'h0A, 32'h0000_0105);
+    check(model.reg_read(8'h0B) == model.stored_word(261, 0), "readback of a weight");
+  endfunction
+
+  // ===========================================================================
+  // Band settings at the start of symbol
+  // ===========================================================================
+
+  function automatic void check_band_shadow();
+    sic_model    model;
+    logic [31:0] adapted_weight[64];
+    logic [31:0] frozen_weight[64];
+    logic [31:0] prior_norm[64];
+    logic [31:0] frozen_norm[64];
+    logic [31:0] frozen_out[64];
+    logic [31:0] unused_weight;
+    logic [31:0] y;
+    bit          all_good;
+    model = new(2);
+    plant_scene();
+    push_symbol(model, 1024);
+
+    // BAND 2 is written while the first beats of symbol 1 pass
+    model.reg_write_at(1024 + 10, 8'h22, 32'h0000_1000);
+    model.reg_write_at(1024 + 10, 8'h29, 32'h0000_1003);
+    push_beats(model, 0, 12);
+    check(model.reg_read(8'h22) == 32'h0000_1000, "BAND write reads back from the shadow copy");
+    push_beats(model, 12, 1024 - 12);
+    all_good = 1;
+    for (int bin = 128; bin < 192; bin++) begin
+      adapted_weight[bin - 128] = model.stored_word(bin, 0);
+      if (!model.word_known(bin, 0) || adapted_weight[bin - 128] == 32'd0) all_good = 0;
+    end
+    check(all_good, "BAND write waits for the next start of symbol");
+
+    // band 9 frozen, with its reference raised to see the normalizer move
+    for (int bin = 9 * 64; bin < 10 * 64; bin++) begin
+      ref_bin[bin] = complex_bin(real_part(ref_bin[bin]) * 2, imag_part(ref_bin[bin]) * 2);
+      frozen_weight[bin - 9 * 64] = model.stored_word(bin, 0);
+      prior_norm[bin - 9 * 64]    = model.stored_word(bin, 1);
+      y = cancel_bin(main_bin[bin], ref_bin[bin], frozen_weight[bin - 9 * 64]);
+      update_bin(PASS_FROZEN, y, ref_bin[bin], frozen_weight[bin - 9 * 64], prior_norm[bin - 9 * 64],
+                 8'h10, 4'd4, 16'h5000, unused_weight, frozen_norm[bin - 9 * 64]);
+      frozen_out[bin - 9 * 64] = y;
+    end
+
+    model.out.delete();
+    push_symbol(model, 1024);
+    all_good = 1;
+    for (int bin = 128; bin < 192; bin++) begin
+      if (model.stored_word(bin, 0) != adapted_weight[bin - 128]) all_good = 0;
+      if (output_bin(model.out[bin / 2], bin) != main_bin[bin] || !model.out[bin / 2].matched)
+        all_good = 0;
+    end
+    check(all_good, "disabled band passes its bins unchanged and writes nothing");
+    all_good = 1;
+    for (int bin = 9 * 64; bin < 10 * 64; bin++) begin
+      if (output_bin(model.out[bin / 2], bin) != frozen_out[bin - 9 * 64]) all_good = 0;
+      if (model.stored_word(bin, 0) != frozen_weight[bin - 9 * 64]) all_good = 0;
+      if (model.stored_word(bin, 1) != frozen_norm[bin - 9 * 64]) all_good = 0;
+      if (frozen_norm[bin - 9 * 64] == prior_norm[bin - 9 * 64]) all_good = 0;
+    end
+    check(all_good, "frozen band writes its normalizer only");
+  endfunction
+
+  // ===========================================================================
+  // Timeout during a clear pass
+  // ===========================================================================
+
+  function automatic void check_timeout_keeps_mark();
+    sic_model model;
+    int       stop;
+    bit       all_good;
+    model = new(2);
+    plant_scene();
+
+    // The reference goes silent at beat 10 of band 5 and comes back late.
+    stop = 5 * 32 + 10;
+    for (int beat = 0; beat < 1024; beat++) begin
+      model.push_main(main_beat(2 * beat));
+      if (beat < stop) model.push_ref(ref_beat(2 * beat));
+    end
+    check(model.out.size() == stop, "main beat waits for the silent reference");
+    model.push_ref(ref_beat(2 * stop), 1);
+    for (int beat = stop + 1; beat < 1024; beat++) model.push_ref(ref_beat(2 * beat));
+
+    all_good = model.out.size() == 1024 && !model.locked;
+    foreach (model.out[beat])
+      if (model.out[beat].matched != (beat < stop)) all_good = 0;
+    check(all_good, "timeout passes the rest of the symbol unmatched and searches");
+    check(model.reg_read(8'h07) == 1 && model.reg_read(8'h04) == 32'h4, "timeout counted");
+    check(model.reg_read(8'h09) == 32'hFFFF_FFE0, "band cut short by the timeout keeps its mark");
+    check(model.word_known(5 * 64, 0) && !model.word_known(5 * 64 + 20, 0),
+          "band 5 cleared up to the timeout only");
+
+    model.out.delete();
+    push_symbol(model, 1024);
+    check(model.locked && model.reg_read(8'h09) == 0, "next symbol locks and completes the clear");
+  endfunction
+
+  // ===========================================================================
+  // Lead and lag at the start
+  // ===========================================================================
+
+  // Both streams start at bin 1000 of an unseen symbol, then carry two full
+  // symbols, one stream pushed 30 beats behind the other.
+  function automatic void check_lag(bit reference_late);
+    sic_model model;
+    beat_t    stream[$];
+    int       lag;
+    int       first;
+    bit       all_good;
+    model = new(2);
+    plant_scene();
+    for (int index = 1000; index < 2048; index += 2) stream.push_back(main_beat(index));
+    first = stream.size();
+    for (int index = 0; index < 4096; index += 2) stream.push_back(main_beat(index % 2048));
+
+    lag = 30;
+    for (int time_step = 0; time_step < stream.size() + lag; time_step++) begin
+      if (reference_late) begin
+        if (time_step < stream.size()) model.push_main(stream[time_step]);
+        if (time_step >= lag) model.push_ref(ref_beat(int'(stream[time_step - lag].index)));
+      end else begin
+        if (time_step < stream.size()) model.push_ref(ref_beat(int'(stream[time_step].index)));
+        if (time_step >= lag) model.push_main(stream[time_step - lag]);
+      end
+    end
+
+    all_good = model.out.size() == stream.size();
+    foreach (model.out[beat]) begin
+      if (model.out[beat].matched != (beat >= first)) all_good = 0;
+      if (beat >= first && model.out[beat].ref_seq != beat) all_good = 0;
+    end
+    check(all_good, reference_late ? "reference 30 beats late locks at the next start"
+                                   : "main 30 beats late locks at the next start");
+    check(model.locked && model.counts[0] == 0 && model.counts[1] == 0 && model.counts[2] == 0
+          && model.counts[3] == 0, "lead or lag of 30 beats counts no event");
+  endfunction
+
+  // A core reset between the two start beats leaves the reference start
+  // behind the main symbol.
+  function automatic void check_late_reference_start();
+    sic_model model;
+    bit       all_good;
+    model = new(2);
+    plant_scene();
+    model.push_main(main_beat(2));
+    model.push_ref(ref_beat(0));
+    model.push_main(main_beat(4));
+    check(model.ref_queue.size() == 0 && model.counts[2] == 0,
+          "reference start dropped at once when the main symbol has begun");
+    for (int index = 6; index < 2048; index += 2) begin
+      model.push_main(main_beat(index));
+      model.push_ref(ref_beat(index - 4));
+    end
+    model.push_ref(ref_beat(2044));
+    model.push_ref(ref_beat(2046));
+    check(!model.locked, "no lock before the next start");
+    model.out.delete();
+    push_symbol(model, 1024);
+    all_good = model.locked && model.out.size() == 1024;
+    foreach (model.out[beat]) if (!model.out[beat].matched) all_good = 0;
+    check(all_good, "next start locks");
+    check(model.counts[0] == 0 && model.counts[1] == 0 && model.counts[2] == 0, "no event counted");
+  endfunction
+
+  function automatic void check_waiting_starts();
+    sic_model model;
+    model = new(2);
+    plant_scene();
+    model.push_ref(ref_beat(0));
+    model.push_main(main_beat(2044), 1);
+    check(model.counts[2] == 1 && model.ref_queue.size() == 0,
+          "late main beat times out the waiting reference start");
+    model.push_main(main_beat(0));
+    model.finish();
+    check(model.counts[2] == 2 && model.out.size() == 2 && !model.out[1].matched,
+          "finish times out the waiting main start");
+    check(model.reg_read(8'h0C) == 1, "main start that timed out still starts a symbol");
+  endfunction
+
+  // ===========================================================================
+  // Short symbol and sequence errors
+  // ===========================================================================
+
+  function automatic void check_short_symbol(int lanes);
+    sic_model model;
+    bit       all_good;
+    model = new(lanes);
+    plant_scene();
+
+    push_symbol(model, 10);
+    check(model.reg_read(8'h09) == 32'hFFFF_FFFF, "short symbol leaves band 0 marked");
+    push_symbol(model, 1024);
+    push_symbol(model, 1024);
+    all_good = model.out.size() == 2058;
+    foreach (model.out[beat]) if (!model.out[beat].matched) all_good = 0;
+    check(all_good, "every beat around a short symbol is matched");
+    check(model.locked && model.counts[0] == 0 && model.counts[1] == 0 && model.counts[3] == 0,
+          "short symbol is no error");
+    check(model.reg_read(8'h0C) == 3, "short symbol counts as a symbol");
+    check(model.reg_read(8'h09) == 0, "full symbols after the short one complete the clear");
+  endfunction
+
+  function automatic void check_sequence_errors();
+    sic_model model;
+    bit       all_good;
+    model = new(2);
+    plant_scene();
+    push_symbol(model, 1024);
+
+    // reference skips an index
+    model.out.delete();
+    for (int beat = 0; beat < 1024; beat++) begin
+      model.push_main(main_beat(2 * beat));
+      if (beat != 300) model.push_ref(ref_beat(2 * beat));
+    end
+    all_good = !model.locked;
+    foreach (model.out[beat]) if (model.out[beat].matched != (beat < 300)) all_good = 0;
+    check(all_good, "reference sequence error unlocks, later main beats pass");
+    check(model.reg_read(8'h06) == 1 && model.reg_read(8'h08) == 0, "reference error counted, no drop");
+
+    // main symbol cut short, reference behind
+    push_symbol(model, 1024);
+    for (int beat = 0; beat < 20; beat++) begin
+      model.push_main(main_beat(2 * beat));
+      model.push_ref(ref_beat(2 * beat));
+    end
+    model.out.delete();
+    for (int beat = 20; beat < 1024; beat++) model.push_ref(ref_beat(2 * beat));
+    push_symbol(model, 1024);
+    all_good = model.locked && model.out.size() == 1024;
+    foreach (model.out[beat]) if (!model.out[beat].matched) all_good = 0;
+    check(all_good, "main short symbol stays locked");
+    check(model.reg_read(8'h08) == 1004 && model.reg_read(8'h04) == 32'h0000_010A,
+          "reference beats behind the main stream dropped and counted");
+
+    // main start flag on a nonzero index
+    model.push_main(make_beat(1, 8, 64'd0));
+    check(!model.locked && model.reg_read(8'h05) == 1, "main sequence error unlocks");
+  endfunction
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin
+    checks       = 0;
+    failures     = 0;
+    random_state = 32'h2545_F491;
+
+    check_arithmetic();
+    check_registers(1);
+    check_registers(2);
+    check_clear_after_reset(1);
+    check_clear_after_reset(2);
+    check_convergence(1);
+    check_convergence(2);
+    check_band_shadow();
+    check_timeout_keeps_mark();
+    check_lag(1);
+    check_lag(0);
+    check_late_reference_start();
+    check_waiting_starts();
+    check_short_symbol(1);
+    check_short_symbol(2);
+    check_sequence_errors();
+
+    $display("%0d checks, %0d failed", checks, failures);
+    if (failures != 0) begin
+      $display("MODEL FAIL");
+      $fatal(1, "reference model self-check failed");
+    end
+    $display("MODEL PASS");
+    $finish;
+  end
+
+endmodule
