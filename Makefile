@@ -1,0 +1,114 @@
+# =============================================================================
+# Makefile -- oolong_sic build through detailed placement
+# =============================================================================
+
+THREADS ?= 8
+
+.DELETE_ON_ERROR:
+.PHONY: all place check_floorplan check_floorplan_case picture clean_flow FORCE
+
+all: place
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+include tools/synth.mk
+
+# =============================================================================
+# Flow inputs
+# =============================================================================
+
+LIB_DIR      ?= build/lib
+FLOW_DIR     ?= build/flow
+FLOW_NETLIST ?= build/synth/oolong_sic.v
+FLOW_SDC     ?= constraints/func.sdc
+
+SRAM         = sky130_sram_2kbyte_1rw1r_32x512_8
+TECH_LEF     = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF     = $(LIB_DIR)/sky130_fd_sc_hd.lef
+SRAM_LEF     = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+FLOW_LIBERTY = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(LIB_DIR)/$(SRAM)_TT_1p8V_25C.lib
+
+include tools/pnr.mk
+
+# The restricted views are written together with the approved list.
+$(CELL_LEF) $(FLOW_LIBERTY): $(APPROVED_LIST) ;
+
+LEF_FILES    = $(TECH_LEF) $(PNR_CELL_LEF) $(SRAM_LEF)
+
+STAGE_ENV    = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) \
+               LEF_FILES="$(LEF_FILES)" LIBERTY="$(FLOW_LIBERTY)"
+
+$(FLOW_DIR):
+	mkdir -p $@
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+# Each checkpoint depends on a stamp that holds the hashes of the stage's
+# inputs. The stamp is rewritten only when a hash changes, so a stage runs
+# again when an input's content changes, never for its date alone. Every
+# checkpoint's netlist then goes through the approved-list check.
+
+# stage CHECKPOINT, SCRIPT, INPUTS
+define stage
+$(FLOW_DIR)/$(1).sum: $(3) FORCE | $(FLOW_DIR)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	$$(call run_stage,$(2),$(1))
+	tclsh flow/list_check.tcl $(APPROVED_LIST) $(FLOW_DIR)/$(1).v
+
+.PHONY: $(2)
+$(2): $(FLOW_DIR)/$(1).odb
+endef
+
+FLOW_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
+STAGE_INPUTS   = flow/settings.tcl flow/load_design.tcl tools/pnr.mk $(FLOW_SDC_FILES) $(FLOW_LIBERTY)
+
+$(eval $(call stage,1_floorplan,floorplan,flow/floorplan.tcl flow/settings.tcl flow/pin_order.cfg \
+    tools/pnr.mk $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_LIBERTY) $(TECH_LEF) $(PNR_CELL_LEF) $(SRAM_LEF)))
+$(eval $(call stage,2_scan_swap,scan_swap,flow/scan_swap.tcl $(STAGE_INPUTS) $(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_tapcell,tapcell,flow/tapcell.tcl $(STAGE_INPUTS) $(FLOW_DIR)/2_scan_swap.odb))
+$(eval $(call stage,4_power_grid,power_grid,flow/power_grid.tcl $(STAGE_INPUTS) $(FLOW_DIR)/3_tapcell.odb))
+$(eval $(call stage,5_global_place,global_place,flow/global_place.tcl $(STAGE_INPUTS) $(FLOW_DIR)/4_power_grid.odb))
+$(eval $(call stage,6_scan_stitch,scan_stitch,flow/scan_stitch.tcl $(STAGE_INPUTS) $(FLOW_DIR)/5_global_place.odb))
+$(eval $(call stage,7_detail_place,detail_place,flow/detail_place.tcl $(STAGE_INPUTS) $(FLOW_DIR)/6_scan_stitch.odb))
+
+place: detail_place
+
+# =============================================================================
+# Checks and picture
+# =============================================================================
+
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+                  --pin-order flow/pin_order.cfg --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+check_floorplan: $(FLOW_DIR)/7_detail_place.odb
+	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/7_detail_place.def
+
+# The committed cases differ only in one macro's orientation: the first must
+# pass the macro checks and the second must fail them on that macro.
+check_floorplan_case: | $(FLOW_DIR)
+	$(CHECK_FLOORPLAN) --only macros --def tests/cases/floorplan_macros.def
+	@if $(CHECK_FLOORPLAN) --only macros --def tests/cases/floorplan_flipped_macro.def \
+	        > $(FLOW_DIR)/check_floorplan_case.log; then \
+	    echo "check_floorplan passed a flipped macro"; exit 1; \
+	fi
+	@cat $(FLOW_DIR)/check_floorplan_case.log
+	@grep -q "u_norm_even_hi.u_macro is turned R0" $(FLOW_DIR)/check_floorplan_case.log
+
+PICTURE ?= $(FLOW_DIR)/reports/layout.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(FLOW_DIR)/7_detail_place.odb flow/layout_picture.tcl
+	$(call run_picture,layout_picture)
+
+FORCE:
+
+clean_flow:
+	rm -rf $(FLOW_DIR)

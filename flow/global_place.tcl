@@ -1,0 +1,152 @@
+# =============================================================================
+# global_place.tcl -- timing-driven global placement
+# =============================================================================
+
+set checkpoint_in 4_power_grid
+source flow/load_design.tcl
+
+# =============================================================================
+# Edge registers
+# =============================================================================
+
+# Flops that a port reaches through buffers and inverters alone: the flops it
+# loads for an input, and the flop that drives it for an output.
+proc port_flops {bterm} {
+    set flops {}
+    set nets  [list [$bterm getNet]]
+    set seen  {}
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    while {$nets ne {}} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [lsearch -exact $seen $net] >= 0} {
+            continue
+        }
+        lappend seen $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$input != [$iterm isInputSignal]} {
+                continue
+            }
+            if {[$inst findITerm SCD] ne "NULL"} {
+                lappend flops $inst
+                continue
+            }
+            set ins  {}
+            set outs {}
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal]} { lappend ins $pin }
+                if {[$pin isOutputSignal]} { lappend outs $pin }
+            }
+            if {[llength $ins] == 1 && [llength $outs] == 1} {
+                lappend nets [[lindex [expr {$input ? $outs : $ins}] 0] getNet]
+            }
+        }
+    }
+    return $flops
+}
+
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set depth  [expr {round($edge_region_depth * $dbu)}]
+set margin [expr {round($edge_region_margin * $dbu)}]
+
+array set ports_of {}
+array set level_with {}
+foreach pattern $edge_register_ports {
+    set flops {}
+    set boxes {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        lappend boxes [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        foreach inst [port_flops $bterm] {
+            if {[lsearch -exact $flops $inst] < 0} {
+                lappend flops $inst
+            }
+            lappend ports_of($inst) [list [$pin xCenter] [$pin yCenter]]
+        }
+    }
+    set x_min [tcl::mathfunc::min {*}[lmap pin $boxes {lindex $pin 0}]]
+    set y_min [tcl::mathfunc::min {*}[lmap pin $boxes {lindex $pin 1}]]
+    set x_max [tcl::mathfunc::max {*}[lmap pin $boxes {lindex $pin 2}]]
+    set y_max [tcl::mathfunc::max {*}[lmap pin $boxes {lindex $pin 3}]]
+
+    # The pins' common edge decides where the region stands.
+    if {$x_min == [$die xMin] && $x_max < [$core xMin]} {
+        set box [list [$core xMin] [expr {$y_min - $margin}] \
+                      [expr {[$core xMin] + $depth}] [expr {$y_max + $margin}]]
+    } elseif {$x_max == [$die xMax] && $x_min > [$core xMax]} {
+        set box [list [expr {[$core xMax] - $depth}] [expr {$y_min - $margin}] \
+                      [$core xMax] [expr {$y_max + $margin}]]
+    } elseif {$y_min == [$die yMin] && $y_max < [$core yMin]} {
+        set box [list [expr {$x_min - $margin}] [$core yMin] \
+                      [expr {$x_max + $margin}] [expr {[$core yMin] + $depth}]]
+    } elseif {$y_max == [$die yMax] && $y_min > [$core yMax]} {
+        set box [list [expr {$x_min - $margin}] [expr {[$core yMax] - $depth}] \
+                      [expr {$x_max + $margin}] [$core yMax]]
+    } else {
+        error "ports $pattern do not share one edge"
+    }
+
+    set name   edge_[string trimright $pattern *_]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set axis [expr {[lindex $box 0] == [$core xMin] || [lindex $box 2] == [$core xMax] ? "y" : "x"}]
+    foreach inst $flops {
+        $region addInst $inst
+        if {[llength $ports_of($inst)] == 1} {
+            set level_with($inst) [list $axis {*}[lindex $ports_of($inst) 0]]
+        }
+    }
+    puts [format "region %-16s %4d flops in %.1f %.1f %.1f %.1f um" $name [llength $flops] \
+        {*}[lmap value $box {expr {$value / $dbu}}]]
+}
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+global_placement -timing_driven -density $place_density
+
+# An edge register that serves one pin is moved level with it, inside its
+# region, and detailed placement settles it there.
+foreach inst [array names level_with] {
+    lassign $level_with($inst) axis pin_x pin_y
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    if {$axis eq "y"} {
+        set y [expr {$pin_y - [$master getHeight] / 2}]
+    } else {
+        set x [expr {$pin_x - [$master getWidth] / 2}]
+    }
+    $inst setLocation $x $y
+}
+puts "[array size level_with] edge registers moved level with their pins"
+
+# =============================================================================
+# Readiness
+# =============================================================================
+
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
+    error "the constraints leave endpoints or registers untimed"
+}
+
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+            incr floating
+        }
+    }
+}
+if {$floating > 0} {
+    error "$floating supply pins are not connected"
+}
+
+write_db      $::env(FLOW_DIR)/5_global_place.odb
+write_verilog $::env(FLOW_DIR)/5_global_place.v
