@@ -254,113 +254,104 @@ module sic_state_banks (
   // Port 1 read registers
   // ===========================================================================
 
-  reg        weight_read_q;
-  reg        weight_half_q;
-  reg        norm_read_q;
-  reg        norm_half_q;
-  reg [31:0] weight_even_q;
-  reg [31:0] weight_odd_q;
-  reg [31:0] norm_even_q;
-  reg [31:0] norm_odd_q;
-  wire       weight_even_clk;
-  wire       weight_odd_clk;
-  wire       norm_even_clk;
-  wire       norm_odd_clk;
+  // One read register per macro, placed beside its dout1 pins: the read data
+  // leaves the macro after the falling edge, so the half select is applied
+  // after the register.
+
+  reg  [7:0]   port1_read_q;
+  reg          weight_half_q;
+  reg          norm_half_q;
+  reg  [255:0] port1_data_q;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight_read_q <= 1'b0;
-      norm_read_q   <= 1'b0;
-    end else begin
-      weight_read_q <= weight_read;
-      norm_read_q   <= norm_read;
-    end
+    if (!rst_n)
+      port1_read_q <= 8'd0;
+    else
+      port1_read_q <= port1_enable;
   end
 
   always @(posedge clk) begin
-    if (weight_read)
-      weight_half_q <= weight_read_addr[9];
-    if (norm_read)
-      norm_half_q <= norm_read_addr[9];
+    if (port1_read_q[0] | port1_read_q[1])
+      weight_half_q <= port1_read_q[1];
+    if (port1_read_q[4] | port1_read_q[5])
+      norm_half_q <= port1_read_q[5];
   end
 
-  sic_clock_gate u_weight_even_gate (
-    .clk       (clk),
-    .enable    (weight_read_q),
-    .scan_en   (scan_en),
-    .gated_clk (weight_even_clk)
-  );
+  generate
+    for (m = 0; m < 8; m = m + 1) begin : port1
+      wire gated_clk;
 
-  sic_clock_gate u_weight_odd_gate (
-    .clk       (clk),
-    .enable    (weight_read_q),
-    .scan_en   (scan_en),
-    .gated_clk (weight_odd_clk)
-  );
+      sic_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (port1_read_q[m]),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
 
-  sic_clock_gate u_norm_even_gate (
-    .clk       (clk),
-    .enable    (norm_read_q),
-    .scan_en   (scan_en),
-    .gated_clk (norm_even_clk)
-  );
+      always @(posedge gated_clk)
+        port1_data_q[32*m +: 32] <= port1_rdata[32*m +: 32];
+    end
+  endgenerate
 
-  sic_clock_gate u_norm_odd_gate (
-    .clk       (clk),
-    .enable    (norm_read_q),
-    .scan_en   (scan_en),
-    .gated_clk (norm_odd_clk)
-  );
-
-  always @(posedge weight_even_clk)
-    weight_even_q <= weight_half_q ? port1_rdata[63:32] : port1_rdata[31:0];
-
-  always @(posedge weight_odd_clk)
-    weight_odd_q <= weight_half_q ? port1_rdata[127:96] : port1_rdata[95:64];
-
-  always @(posedge norm_even_clk)
-    norm_even_q <= norm_half_q ? port1_rdata[191:160] : port1_rdata[159:128];
-
-  always @(posedge norm_odd_clk)
-    norm_odd_q <= norm_half_q ? port1_rdata[255:224] : port1_rdata[223:192];
-
-  assign weight_even = weight_even_q;
-  assign weight_odd  = weight_odd_q;
-  assign norm_even   = norm_even_q;
-  assign norm_odd    = norm_odd_q;
+  assign weight_even = weight_half_q ? port1_data_q[63:32]   : port1_data_q[31:0];
+  assign weight_odd  = weight_half_q ? port1_data_q[127:96]  : port1_data_q[95:64];
+  assign norm_even   = norm_half_q   ? port1_data_q[191:160] : port1_data_q[159:128];
+  assign norm_odd    = norm_half_q   ? port1_data_q[255:224] : port1_data_q[223:192];
 
   // ===========================================================================
   // Readback data
   // ===========================================================================
 
-  // A new request drops the one in flight, so a late word never sets done
+  // A new request drops the one in flight, so a late word never sets done.
+  // The word is taken first into a register shared by the two macros of one
+  // kind and parity, which stand side by side, and selected a cycle later.
   reg        readback_addressed;
   reg        readback_reading;
+  reg        readback_selecting;
   reg        readback_done_q;
+  reg [127:0] readback_pair_q;
   reg [31:0] readback_data_q;
+  wire       readback_pair_clk;
   wire       readback_data_clk;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readback_addressed <= 1'b0;
       readback_reading   <= 1'b0;
+      readback_selecting <= 1'b0;
       readback_done_q    <= 1'b0;
     end else begin
       readback_addressed <= readback_issued & ~readback_start;
       readback_reading   <= readback_addressed & ~readback_start;
-      readback_done_q    <= readback_reading & ~readback_start;
+      readback_selecting <= readback_reading & ~readback_start;
+      readback_done_q    <= readback_selecting & ~readback_start;
     end
   end
 
-  sic_clock_gate u_readback_data_gate (
+  sic_clock_gate u_readback_pair_gate (
     .clk       (clk),
     .enable    (readback_reading),
+    .scan_en   (scan_en),
+    .gated_clk (readback_pair_clk)
+  );
+
+  genvar pair;
+  generate
+    for (pair = 0; pair < 4; pair = pair + 1) begin : readback_pair
+      always @(posedge readback_pair_clk)
+        readback_pair_q[32*pair +: 32] <= readback_macro[0] ? port0_rdata[64*pair+32 +: 32] : port0_rdata[64*pair +: 32];
+    end
+  endgenerate
+
+  sic_clock_gate u_readback_data_gate (
+    .clk       (clk),
+    .enable    (readback_selecting),
     .scan_en   (scan_en),
     .gated_clk (readback_data_clk)
   );
 
   always @(posedge readback_data_clk)
-    readback_data_q <= port0_rdata[32*readback_macro +: 32];
+    readback_data_q <= readback_pair_q[32*readback_macro[2:1] +: 32];
 
   assign readback_done = readback_done_q;
   assign readback_data = readback_data_q;

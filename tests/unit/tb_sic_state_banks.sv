@@ -395,17 +395,17 @@ module tb_sic_state_banks;
       fail($sformatf("normalizer-only write gave %h %h", weight_odd, norm_odd));
     repeat (3) @(negedge clk);
 
-    // Readback of an idle macro is done in the fourth cycle after its request
+    // Readback of an idle macro is done in the fifth cycle after its request
     for (k = 0; k < 8; k = k + 1) begin
       start_readback(k / 4, idle_bins[k % 4]);
       @(negedge clk);
       idle_inputs();
-      repeat (2) @(negedge clk);
+      repeat (3) @(negedge clk);
       if (readback_done)
         fail("idle readback done early");
       @(negedge clk);
       if (!readback_done)
-        fail("idle readback not done in its fourth cycle");
+        fail("idle readback not done in its fifth cycle");
       @(negedge clk);
       if (readback_done || readback_entry >= 0)
         fail("idle readback done twice or never");
