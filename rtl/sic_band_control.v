@@ -167,8 +167,10 @@ module sic_band_control #(
       reg [31:0] even_done;
       reg [31:0] odd_done;
 
+      // A pending mark that becomes active starts both parities again.
       wire [31:0] cleared_bit = pass_cleared ? beat_band_bit : 32'd0;
       wire [31:0] other_done  = beat_parity ? even_done : odd_done;
+      wire [31:0] restart     = symbol_start ? pending_mark : 32'd0;
 
       assign mark_drop = cleared_bit & other_done;
 
@@ -177,8 +179,8 @@ module sic_band_control #(
           even_done <= 32'd0;
           odd_done  <= 32'd0;
         end else begin
-          even_done <= (even_done | (beat_parity ? 32'd0 : cleared_bit)) & ~mark_drop;
-          odd_done  <= (odd_done | (beat_parity ? cleared_bit : 32'd0)) & ~mark_drop;
+          even_done <= (even_done | (beat_parity ? 32'd0 : cleared_bit)) & ~mark_drop & ~restart;
+          odd_done  <= (odd_done | (beat_parity ? cleared_bit : 32'd0)) & ~mark_drop & ~restart;
         end
       end
     end else begin : two_lanes

@@ -180,6 +180,8 @@ module tb_sic_band_control #(
           active[n] = shadow[n];
         if ((active_mark & pending_mark) != 32'd0)
           merges = merges + 1;
+        parity_done[0] = parity_done[0] & ~pending_mark;
+        parity_done[1] = parity_done[1] & ~pending_mark;
         active_mark  = active_mark | pending_mark;
         pending_mark = 32'd0;
       end
