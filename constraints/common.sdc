@@ -1,0 +1,76 @@
+# =============================================================================
+# common.sdc -- settings shared by the functional and shift modes
+# =============================================================================
+
+# =============================================================================
+# Uncertainty
+# =============================================================================
+
+set_clock_uncertainty -setup 0.40 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# =============================================================================
+# Drivers and loads
+# =============================================================================
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk reg_clk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4    -pin X [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+
+# =============================================================================
+# On-chip variation
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so its delays get 10% at every corner.
+set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# =============================================================================
+# Slew limit
+# =============================================================================
+
+# The SRAM view limits addr0, addr1 and wmask0 to 0.04 ns, which no cell of the
+# kit can drive, and the flow reads a copy of the view without it. The timer
+# takes a slew limit only on a design, port or clock, so these pins are held to
+# the 1.5 ns that the kit gives its own cells.
+set_max_transition 1.5 [current_design]
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+
+# Register requests cross from reg_clk into clk as a toggle through sic_sync,
+# with address, data and direction held stable by the handshake. The clocks are
+# unrelated, so the crossing is bounded to one clk period and has no hold check.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Acknowledge toggles and read data return from clk into reg_clk the same way.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# =============================================================================
+# Asynchronous resets
+# =============================================================================
+
+# rst_n is asserted asynchronously and released through two-flop synchronizers
+# in both domains. Its pin is bounded to one clk period and has no hold check.
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# reg_rst_n reaches only the register half, so it is bounded to one reg_clk
+# period and has no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# =============================================================================
+# Port budget helper
+# =============================================================================
+
+source /opt/signoff/sdc.tcl

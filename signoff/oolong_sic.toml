@@ -1,0 +1,76 @@
+# =============================================================================
+# oolong_sic.toml -- sign-off configuration of the canceller block
+# =============================================================================
+
+include = "signoff/oolong_sic.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/oolong_sic.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "The SRAM view limits its address and mask pins to 0.04 ns, which no cell of the kit can drive. They are held to the SDC's limit instead."
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Flops are swapped for scan flops after the floorplan and stitched into chains after global placement. The RTL ties scan_out low."
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_toggle", "u_regs.ack_toggle_q"]
+reason = "Register requests and their acknowledges cross between reg_clk and clk as toggles, each through a two-flop sic_sync."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_write", "u_regs.hold_addr", "u_regs.hold_wdata"]
+reason = "The register half holds direction, address and data from the request toggle until the acknowledge returns. The core copies them only after its synchronized request toggle has changed."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_hold"]
+reason = "Read data is held in clk before the acknowledge toggle changes, and reg_rdata_q loads it only once the synchronized acknowledge toggle equals the request toggle."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "The core reset is asserted asynchronously and released through sic_reset_sync in clk, and through a second one in reg_clk for the register half."
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+modes  = ["func"]
+reason = "The register reset is asserted asynchronously and released through sic_reset_sync in reg_clk."
