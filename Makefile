@@ -82,6 +82,44 @@ $(eval $(call stage,7_detail_place,detail_place,flow/detail_place.tcl $(STAGE_IN
 place: detail_place
 
 # =============================================================================
+# Model and unit benches
+# =============================================================================
+
+UNIT_DIR     ?= build/unit
+VERILATE      = verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal
+CELL_MODELS   = tb/models/sky130_fd_sc_hd__sdlclkp_1.v tb/models/$(SRAM).v
+
+UNIT_SOURCES_cancel_lane  = model/sic_model_pkg.sv rtl/sic_clock_gate.v rtl/sic_cancel_lane.v
+UNIT_SOURCES_update_lane  = model/sic_model_pkg.sv rtl/sic_clock_gate.v rtl/sic_update_lane.v
+UNIT_SOURCES_state_banks  = rtl/sic_clock_gate.v rtl/sic_sram_512x32.v rtl/sic_state_banks.v
+UNIT_SOURCES_band_control = rtl/sic_clock_gate.v rtl/sic_band_control.v
+UNIT_SOURCES_reg_bridge   = rtl/sic_clock_gate.v rtl/sic_sync.v rtl/sic_reset_sync.v rtl/sic_reg_bridge.v
+
+UNIT_RUNS = cancel_lane update_lane state_banks band_control-1 band_control-2 reg_bridge-1 reg_bridge-2
+
+.PHONY: model_check unit_benches
+
+model_check:
+	@mkdir -p $(UNIT_DIR)/model
+	$(VERILATE) --top-module sic_model_check --Mdir $(UNIT_DIR)/model \
+	    model/sic_model_pkg.sv model/sic_model_check.sv > $(UNIT_DIR)/model/build.log 2>&1
+	$(UNIT_DIR)/model/Vsic_model_check | tee $(UNIT_DIR)/model/run.log | tail -n 3
+	@grep -q "^MODEL PASS" $(UNIT_DIR)/model/run.log
+
+unit_benches: $(addprefix unit-,$(UNIT_RUNS))
+
+# unit-NAME or unit-NAME-LANES; the lane count is a parameter of the unit bench
+unit-%: FORCE
+	@mkdir -p $(UNIT_DIR)/$*
+	$(eval unit_name := $(firstword $(subst -, ,$*)))
+	$(eval unit_lanes := $(word 2,$(subst -, ,$*)))
+	$(VERILATE) --top-module tb_sic_$(unit_name) $(if $(unit_lanes),-GUPDATE_LANES=$(unit_lanes)) \
+	    --Mdir $(UNIT_DIR)/$* $(CELL_MODELS) $(UNIT_SOURCES_$(unit_name)) tests/unit/tb_sic_$(unit_name).sv \
+	    > $(UNIT_DIR)/$*/build.log 2>&1
+	$(UNIT_DIR)/$*/Vtb_sic_$(unit_name) > $(UNIT_DIR)/$*/run.log 2>&1; tail -n 4 $(UNIT_DIR)/$*/run.log
+	@grep -q "^UNIT PASS" $(UNIT_DIR)/$*/run.log
+
+# =============================================================================
 # Checks and picture
 # =============================================================================
 

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module oolong_sic #(
-  parameter UPDATE_LANES = 2
+  parameter UPDATE_LANES = 1
 ) (
   input         clk,
   input         reg_clk,

@@ -27,7 +27,7 @@ module sic_beat_fifo #(
   reg  [POINTER-1:0] write_pointer;
   reg  [POINTER-1:0] read_pointer;
   reg  [POINTER:0]   stored;
-  wire [WIDTH-1:0]   entry [0:STORE-1];
+  wire [WIDTH-1:0]   entry [0:(1 << POINTER) - 1];
   wire               head_clk;
 
   // The head takes a new beat when it is empty or leaving. A push goes
@@ -79,6 +79,11 @@ module sic_beat_fifo #(
         data <= push_data;
 
       assign entry[slot] = data;
+    end
+
+    // Pointer codes past the last slot never occur, and read as zero
+    for (slot = STORE; slot < (1 << POINTER); slot = slot + 1) begin : g_unused
+      assign entry[slot] = {WIDTH{1'b0}};
     end
   endgenerate
 
