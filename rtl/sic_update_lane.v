@@ -35,8 +35,12 @@ module sic_update_lane (
   // Functions
   // ===========================================================================
 
+  // Every function is automatic. The Booth functions are called from several
+  // always blocks, and static arguments would become one net with a driver
+  // per block in synthesis.
+
   // Radix-4 Booth digit as {minus, two, one}
-  function [2:0] booth_code;
+  function automatic [2:0] booth_code;
     input [2:0] window;
     input       negate;
     begin
@@ -49,7 +53,7 @@ module sic_update_lane (
   // Partial product of one digit, on a multiplicand sign-extended to 28 bits.
   // Callers keep the bits they need and invert the top one, so that no row
   // needs sign extension and a constant bias row makes up the difference.
-  function [28:0] booth_part;
+  function automatic [28:0] booth_part;
     input [2:0]  code;
     input [27:0] multiplicand;
     reg   [28:0] magnitude;
@@ -60,7 +64,7 @@ module sic_update_lane (
   endfunction
 
   // sat10((value + 32) >>> 6); only +512 is out of range
-  function [9:0] round10;
+  function automatic [9:0] round10;
     input [15:0] value;
     reg   [16:0] sum;
     begin
@@ -73,7 +77,7 @@ module sic_update_lane (
   endfunction
 
   // Power code of an integer, truncating
-  function [15:0] encode_power;
+  function automatic [15:0] encode_power;
     input [31:0] value;
     reg   [31:0] normal;
     reg   [4:0]  zeros;
@@ -109,81 +113,22 @@ module sic_update_lane (
     end
   endfunction
 
-  // Newton seed, round(2^24 / (2048 + 32 * index + 16))
-  function [12:0] seed_table;
-    input [5:0] index;
-    begin
-      case (index)
-        6'd0:  seed_table = 13'd8128;
-        6'd1:  seed_table = 13'd8004;
-        6'd2:  seed_table = 13'd7884;
-        6'd3:  seed_table = 13'd7767;
-        6'd4:  seed_table = 13'd7654;
-        6'd5:  seed_table = 13'd7544;
-        6'd6:  seed_table = 13'd7437;
-        6'd7:  seed_table = 13'd7333;
-        6'd8:  seed_table = 13'd7232;
-        6'd9:  seed_table = 13'd7133;
-        6'd10: seed_table = 13'd7037;
-        6'd11: seed_table = 13'd6944;
-        6'd12: seed_table = 13'd6853;
-        6'd13: seed_table = 13'd6765;
-        6'd14: seed_table = 13'd6679;
-        6'd15: seed_table = 13'd6595;
-        6'd16: seed_table = 13'd6513;
-        6'd17: seed_table = 13'd6433;
-        6'd18: seed_table = 13'd6355;
-        6'd19: seed_table = 13'd6279;
-        6'd20: seed_table = 13'd6205;
-        6'd21: seed_table = 13'd6132;
-        6'd22: seed_table = 13'd6061;
-        6'd23: seed_table = 13'd5992;
-        6'd24: seed_table = 13'd5924;
-        6'd25: seed_table = 13'd5858;
-        6'd26: seed_table = 13'd5793;
-        6'd27: seed_table = 13'd5730;
-        6'd28: seed_table = 13'd5668;
-        6'd29: seed_table = 13'd5607;
-        6'd30: seed_table = 13'd5548;
-        6'd31: seed_table = 13'd5490;
-        6'd32: seed_table = 13'd5433;
-        6'd33: seed_table = 13'd5377;
-        6'd34: seed_table = 13'd5323;
-        6'd35: seed_table = 13'd5269;
-        6'd36: seed_table = 13'd5217;
-        6'd37: seed_table = 13'd5165;
-        6'd38: seed_table = 13'd5115;
-        6'd39: seed_table = 13'd5066;
-        6'd40: seed_table = 13'd5017;
-        6'd41: seed_table = 13'd4970;
-        6'd42: seed_table = 13'd4923;
-        6'd43: seed_table = 13'd4877;
-        6'd44: seed_table = 13'd4832;
-        6'd45: seed_table = 13'd4788;
-        6'd46: seed_table = 13'd4745;
-        6'd47: seed_table = 13'd4702;
-        6'd48: seed_table = 13'd4660;
-        6'd49: seed_table = 13'd4619;
-        6'd50: seed_table = 13'd4579;
-        6'd51: seed_table = 13'd4539;
-        6'd52: seed_table = 13'd4500;
-        6'd53: seed_table = 13'd4462;
-        6'd54: seed_table = 13'd4424;
-        6'd55: seed_table = 13'd4387;
-        6'd56: seed_table = 13'd4351;
-        6'd57: seed_table = 13'd4315;
-        6'd58: seed_table = 13'd4280;
-        6'd59: seed_table = 13'd4245;
-        6'd60: seed_table = 13'd4211;
-        6'd61: seed_table = 13'd4178;
-        6'd62: seed_table = 13'd4145;
-        6'd63: seed_table = 13'd4112;
-      endcase
-    end
-  endfunction
+  // Newton seed, round(2^24 / (2048 + 32 * index + 16)), entry 0 in the low
+  // bits. Every seed lies in [4096, 8192), so only the low 12 bits are kept
+  // and the leading one is put back at each multiplier.
+  localparam [64*12-1:0] SEEDS = {
+    12'd16, 12'd49, 12'd82, 12'd115, 12'd149, 12'd184, 12'd219, 12'd255,
+    12'd291, 12'd328, 12'd366, 12'd404, 12'd443, 12'd483, 12'd523, 12'd564,
+    12'd606, 12'd649, 12'd692, 12'd736, 12'd781, 12'd827, 12'd874, 12'd921,
+    12'd970, 12'd1019, 12'd1069, 12'd1121, 12'd1173, 12'd1227, 12'd1281, 12'd1337,
+    12'd1394, 12'd1452, 12'd1511, 12'd1572, 12'd1634, 12'd1697, 12'd1762, 12'd1828,
+    12'd1896, 12'd1965, 12'd2036, 12'd2109, 12'd2183, 12'd2259, 12'd2337, 12'd2417,
+    12'd2499, 12'd2583, 12'd2669, 12'd2757, 12'd2848, 12'd2941, 12'd3037, 12'd3136,
+    12'd3237, 12'd3341, 12'd3448, 12'd3558, 12'd3671, 12'd3788, 12'd3908, 12'd4032
+  };
 
   // sat16 of a 19-bit sum
-  function [15:0] saturate16;
+  function automatic [15:0] saturate16;
     input [18:0] sum;
     begin
       if (sum[18:15] == {4{sum[15]}})
@@ -196,7 +141,7 @@ module sic_update_lane (
   endfunction
 
   // Step clamped to 18 bits; any larger step saturates the weight anyway
-  function [17:0] clamp18;
+  function automatic [17:0] clamp18;
     input [40:0] value;
     begin
       if (value[40:17] == {24{value[17]}})
@@ -319,7 +264,7 @@ module sic_update_lane (
   reg        write_1;
   reg [31:0] weight_1;
   reg [32:0] power_sum_1;
-  reg [32:0] power_carry_1;
+  reg [30:0] power_carry_1;
   reg [30:0] old_power_1;
   reg [9:0]  error10_i_1;
   reg [9:0]  error10_q_1;
@@ -328,13 +273,14 @@ module sic_update_lane (
   reg [19:0] step_scale_1;
   reg [4:0]  step_shift_1;
 
+  // The two low carry bits are always zero and are not stored
   always @(posedge stage_clk[1]) begin
     addr_1        <= in_addr;
     clear_1       <= in_kind == KIND_CLEAR;
     write_1       <= in_kind != KIND_FROZEN;
     weight_1      <= in_weight;
     power_sum_1   <= g_power[3*POWER_ROWS-6].value;
-    power_carry_1 <= g_power[3*POWER_ROWS-5].value;
+    power_carry_1 <= g_power[3*POWER_ROWS-5].value[32:2];
     old_power_1   <= old_power;
     error10_i_1   <= round10(in_error[15:0]);
     error10_q_1   <= round10(in_error[31:16]);
@@ -349,8 +295,8 @@ module sic_update_lane (
   // ===========================================================================
 
   // Both sums are exact in 33 bits, because p is at most 2^31
-  wire [32:0] power      = power_sum_1 + power_carry_1;
-  wire [32:0] power_diff = power_sum_1 + power_carry_1 - {2'b00, old_power_1};
+  wire [32:0] power      = power_sum_1 + {power_carry_1, 2'b00};
+  wire [32:0] power_diff = power_sum_1 + {power_carry_1, 2'b00} - {2'b00, old_power_1};
   wire [32:0] power_step = $signed(power_diff) >>> smooth;
 
   wire [10:0] error10_i_bits = {error10_i_1, 1'b0};
@@ -439,13 +385,14 @@ module sic_update_lane (
   reg [31:0] power_base_2;
   reg [31:0] power_step_2;
   reg [20:0] gradient_i_sum_2;
-  reg [20:0] gradient_i_carry_2;
+  reg [18:0] gradient_i_carry_2;
   reg [20:0] gradient_q_sum_2;
-  reg [20:0] gradient_q_carry_2;
+  reg [18:0] gradient_q_carry_2;
   reg [19:0] step_scale_2;
   reg [4:0]  step_shift_2;
 
-  // A clear pass restarts the power from p
+  // A clear pass restarts the power from p. The two low carry bits are always
+  // zero and are not stored.
   always @(posedge stage_clk[2]) begin
     addr_2             <= addr_1;
     clear_2            <= clear_1;
@@ -454,9 +401,9 @@ module sic_update_lane (
     power_base_2       <= clear_1 ? power[31:0] : {1'b0, old_power_1};
     power_step_2       <= clear_1 ? 32'd0 : power_step[31:0];
     gradient_i_sum_2   <= g_gradient[3*GRADIENT_ROWS-6].value_i;
-    gradient_i_carry_2 <= g_gradient[3*GRADIENT_ROWS-5].value_i;
+    gradient_i_carry_2 <= g_gradient[3*GRADIENT_ROWS-5].value_i[20:2];
     gradient_q_sum_2   <= g_gradient[3*GRADIENT_ROWS-6].value_q;
-    gradient_q_carry_2 <= g_gradient[3*GRADIENT_ROWS-5].value_q;
+    gradient_q_carry_2 <= g_gradient[3*GRADIENT_ROWS-5].value_q[20:2];
     step_scale_2       <= step_scale_1;
     step_shift_2       <= step_shift_1;
   end
@@ -481,8 +428,8 @@ module sic_update_lane (
     write_3      <= write_2;
     weight_3     <= weight_2;
     power_new_3  <= power_base_2 + power_step_2;
-    gradient_i_3 <= gradient_i_sum_2 + gradient_i_carry_2;
-    gradient_q_3 <= gradient_q_sum_2 + gradient_q_carry_2;
+    gradient_i_3 <= gradient_i_sum_2 + {gradient_i_carry_2, 2'b00};
+    gradient_q_3 <= gradient_q_sum_2 + {gradient_q_carry_2, 2'b00};
     step_scale_3 <= step_scale_2;
     step_shift_3 <= step_shift_2;
   end
@@ -571,11 +518,12 @@ module sic_update_lane (
   reg [15:0] power_code_4;
   reg [15:0] floored_4;
   reg [40:0] product_i_sum_4;
-  reg [40:0] product_i_carry_4;
+  reg [36:0] product_i_carry_4;
   reg [40:0] product_q_sum_4;
-  reg [40:0] product_q_carry_4;
+  reg [36:0] product_q_carry_4;
   reg [4:0]  step_shift_4;
 
+  // The four low carry bits are always zero and are not stored
   always @(posedge stage_clk[4]) begin
     addr_4            <= addr_3;
     clear_4           <= clear_3;
@@ -584,9 +532,9 @@ module sic_update_lane (
     power_code_4      <= power_code;
     floored_4         <= floored;
     product_i_sum_4   <= g_product[3*PRODUCT_ROWS-6].value_i;
-    product_i_carry_4 <= g_product[3*PRODUCT_ROWS-5].value_i;
+    product_i_carry_4 <= g_product[3*PRODUCT_ROWS-5].value_i[40:4];
     product_q_sum_4   <= g_product[3*PRODUCT_ROWS-6].value_q;
-    product_q_carry_4 <= g_product[3*PRODUCT_ROWS-5].value_q;
+    product_q_carry_4 <= g_product[3*PRODUCT_ROWS-5].value_q[40:4];
     step_shift_4      <= step_shift_3;
   end
 
@@ -594,12 +542,12 @@ module sic_update_lane (
   // Stage 5: weight step, seed times mantissa in carry-save form
   // ===========================================================================
 
-  wire [40:0] product_i = product_i_sum_4 + product_i_carry_4;
-  wire [40:0] product_q = product_q_sum_4 + product_q_carry_4;
+  wire [40:0] product_i = product_i_sum_4 + {product_i_carry_4, 4'b0000};
+  wire [40:0] product_q = product_q_sum_4 + {product_q_carry_4, 4'b0000};
   wire [40:0] shifted_i = $signed(product_i) >>> step_shift_4;
   wire [40:0] shifted_q = $signed(product_q) >>> step_shift_4;
 
-  wire [12:0] seed = seed_table(floored_4[10:5]);
+  wire [11:0] seed = SEEDS[12*floored_4[10:5] +: 12];
 
   wire [14:0] mantissa_bits = {2'b00, 1'b1, floored_4[10:0], 1'b0};
 
@@ -618,7 +566,7 @@ module sic_update_lane (
 
     for (digit = 0; digit < 7; digit = digit + 1) begin
       code = booth_code(mantissa_bits[2*digit +: 3], 1'b0);
-      part = booth_part(code, {15'd0, seed});
+      part = booth_part(code, {15'd0, 1'b1, seed});
 
       estimate_row[digit] = ({11'd0, ~part[14], part[13:0]} << (2 * digit)) | minus;
 
@@ -656,12 +604,13 @@ module sic_update_lane (
   reg [31:0] weight_5;
   reg [15:0] power_code_5;
   reg [4:0]  recip_exp_5;
-  reg [12:0] seed_5;
+  reg [11:0] seed_5;
   reg [25:0] estimate_sum_5;
-  reg [25:0] estimate_carry_5;
+  reg [21:0] estimate_carry_5;
   reg [17:0] delta_i_5;
   reg [17:0] delta_q_5;
 
+  // Carry bits 0 to 2 and 4 are always zero and are not stored
   always @(posedge stage_clk[5]) begin
     addr_5           <= addr_4;
     clear_5          <= clear_4;
@@ -671,7 +620,7 @@ module sic_update_lane (
     recip_exp_5      <= floored_4[15:11];
     seed_5           <= seed;
     estimate_sum_5   <= g_estimate[3*NEWTON_ROWS-6].value;
-    estimate_carry_5 <= g_estimate[3*NEWTON_ROWS-5].value;
+    estimate_carry_5 <= {g_estimate[3*NEWTON_ROWS-5].value[25:5], g_estimate[3*NEWTON_ROWS-5].value[3]};
     delta_i_5        <= clamp18(shifted_i);
     delta_q_5        <= clamp18(shifted_q);
   end
@@ -680,7 +629,8 @@ module sic_update_lane (
   // Stage 6: Newton factor, new weight
   // ===========================================================================
 
-  wire [25:0] newton_factor = 26'h2000000 - estimate_sum_5 - estimate_carry_5;
+  wire [25:0] estimate_carry = {estimate_carry_5[21:1], 1'b0, estimate_carry_5[0], 3'b000};
+  wire [25:0] newton_factor  = 26'h2000000 - estimate_sum_5 - estimate_carry;
 
   wire [18:0] weight_sum_i = {{3{weight_5[15]}}, weight_5[15:0]} + {delta_i_5[17], delta_i_5};
   wire [18:0] weight_sum_q = {{3{weight_5[31]}}, weight_5[31:16]} + {delta_q_5[17], delta_q_5};
@@ -690,7 +640,7 @@ module sic_update_lane (
   reg [31:0] weight_new_6;
   reg [15:0] power_code_6;
   reg [4:0]  recip_exp_6;
-  reg [12:0] seed_6;
+  reg [11:0] seed_6;
   reg [25:0] newton_factor_6;
 
   // A clear pass writes a zero weight
@@ -708,7 +658,7 @@ module sic_update_lane (
   // Stage 7: refined reciprocal in carry-save form
   // ===========================================================================
 
-  wire [15:0] seed_bits = {2'b00, seed_6, 1'b0};
+  wire [15:0] seed_bits = {2'b00, 1'b1, seed_6, 1'b0};
 
   reg [39:0] refined_row [0:NEWTON_ROWS-1];
 
@@ -762,25 +712,28 @@ module sic_update_lane (
   reg [31:0] weight_new_7;
   reg [15:0] power_code_7;
   reg [4:0]  recip_exp_7;
-  reg [39:0] refined_sum_7;
-  reg [39:0] refined_carry_7;
+  reg [36:0] refined_sum_7;
+  reg [35:0] refined_carry_7;
 
+  // Carry bits 0 to 2 and 4 are always zero, so sum bits 0 to 2 never reach
+  // the reciprocal and neither is stored.
   always @(posedge stage_clk[7]) begin
     addr_7          <= addr_6;
     write_7         <= write_6;
     weight_new_7    <= weight_new_6;
     power_code_7    <= power_code_6;
     recip_exp_7     <= recip_exp_6;
-    refined_sum_7   <= g_refined[3*NEWTON_ROWS-6].value;
-    refined_carry_7 <= g_refined[3*NEWTON_ROWS-5].value;
+    refined_sum_7   <= g_refined[3*NEWTON_ROWS-6].value[39:3];
+    refined_carry_7 <= {g_refined[3*NEWTON_ROWS-5].value[39:5], g_refined[3*NEWTON_ROWS-5].value[3]};
   end
 
   // ===========================================================================
   // Stage 8: reciprocal code, output registers
   // ===========================================================================
 
-  wire [39:0] refined = refined_sum_7 + refined_carry_7;
-  wire [17:0] recip   = refined[39:22];
+  // Bits 39 to 3 of the product
+  wire [36:0] refined = refined_sum_7 + {refined_carry_7[35:1], 1'b0, refined_carry_7[0]};
+  wire [17:0] recip   = refined[36:19];
 
   // No seed and mantissa pair reaches either bound, but the clamp is part of
   // the number format and stays.
