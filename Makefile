@@ -5,7 +5,7 @@
 THREADS ?= 8
 
 .DELETE_ON_ERROR:
-.PHONY: all place check_floorplan check_floorplan_case picture clean_flow FORCE
+.PHONY: all place check_floorplan check_floorplan_case list_check_case picture clean_flow FORCE
 
 all: place
 
@@ -139,6 +139,16 @@ check_floorplan_case: | $(FLOW_DIR)
 	fi
 	@cat $(FLOW_DIR)/check_floorplan_case.log
 	@grep -q "u_norm_even_hi.u_macro is turned R0" $(FLOW_DIR)/check_floorplan_case.log
+
+# The list check must pass the clean netlist and fail both banned cases.
+list_check_case: $(APPROVED_LIST) | $(FLOW_DIR)
+	tclsh flow/list_check.tcl $(APPROVED_LIST) tests/cases/clean_cell.v
+	@for case in tests/cases/banned_cell.v tests/cases/banned_cell.def; do \
+	    if tclsh flow/list_check.tcl $(APPROVED_LIST) $$case > $(FLOW_DIR)/list_check_case.log 2>&1; then \
+	        echo "list check passed $$case"; exit 1; \
+	    fi; \
+	    cat $(FLOW_DIR)/list_check_case.log; \
+	done
 
 PICTURE ?= $(FLOW_DIR)/reports/layout.png
 

@@ -1,0 +1,166 @@
+.. =============================================================================
+.. design_review.rst -- review findings and the tests that cover them
+.. =============================================================================
+
+=============================
+Oolong-SIC design review
+=============================
+
+1. Scope
+========
+
+The architecture plan was reviewed against the statement of work before any
+design work, by readers who had no part in writing it. A second reading of the
+plan and the requirements followed and added cases C1 to C5. Every finding
+below holds a failing case that was worked through by hand. The fixes are part
+of the Oolong-SIC block specification, and each row names the testbench run or
+flow run that covers it.
+
+2. Findings of the first review
+===============================
+
+The table below lists the first review's findings. A state of "open" means
+that the covering test or run has not passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 38 30 21
+
+   * - Row
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by, state
+   * - R1
+     - high
+     - With ``m_axis_out_tready`` captured in a flop the output head learns of
+       a transfer one cycle late, so it repeats a beat or drops TVALID every
+       other cycle (75 Mbin/s). With TREADY 1, 1, 0 it repeats one beat and
+       loses the next.
+     - TREADY drives the head's load enable directly. A registered copy feeds
+       the credit count.
+     - Bench runs ``workload`` (throughput at least 149 Mbin/s) and
+       ``backpressure`` (every beat once and in order); open
+   * - R2
+     - high
+     - The macros have pins on all four faces. With a flush row the end
+       macros' west and east faces lay on the core edge and 32 pins could not
+       be reached.
+     - 30 um end channels and gaps of about 86 um. The real pin faces are in
+       section 12 of the block specification.
+     - Floorplan check (every face has a channel); global route without
+       overflow and the routing check without an open on a macro pin; open
+   * - R3
+     - high
+     - A 256-cycle timeout that ran through every cyclic-prefix gap (375 cycles
+       at 5 us) tripped in each symbol with the reference two beats late, so no
+       symbol was cancelled in steady state.
+     - The timeout counts only while a main beat waits with output credit and
+       no reference beat.
+     - Bench run ``cyclic_prefix`` (gaps of 375 cycles, reference 2 beats
+       late, no error counted); open
+   * - R4
+     - high
+     - A lost main start flag, or a core reset between the two streams' start
+       beats, left the reference a whole symbol ahead, stalled its port for a
+       symbol and cancelled every later symbol with the wrong reference.
+     - Locked and searching states, starts paired within the timeout (section
+       9.3 of the block specification).
+     - Bench run ``sequence`` (lost flags on each stream, index errors, reset
+       between start beats); open
+   * - R5
+     - high
+     - ``reg_rst_n`` reset the core half of the bridge in the setup window of a
+       pending write, leaving a value nobody wrote, and ``rst_n`` clearing the
+       acknowledge toggle could read as an acknowledge.
+     - ``reg_rst_n`` resets the register half only. ``rst_n`` clears both
+       toggles together through a reset synchronizer in ``reg_clk``.
+     - Bench runs ``core_reset``, ``reg_reset`` and ``both_resets``; the
+       crossing check of sign-off; open
+   * - R6
+     - high
+     - After a 6-beat symbol the new read of bin 0 used the weight from before
+       the previous update. After a 12-beat symbol a port-1 read met the port-0
+       write of the same word.
+     - The first beat after a short symbol waits ahead of its weight read until
+       no beat of the earlier symbol is in flight (see C5).
+     - Bench run ``short_symbols`` (1 to 16 beats, weights compared bit for
+       bit); the read-write assertion in the state banks; open
+   * - R7
+     - medium
+     - Counted transfer to transfer the pipeline took 7 cycles, not 6, so the
+       spare cycle did not exist.
+     - Latency is defined transfer to transfer, and the subtraction is folded
+       into the final adder.
+     - ``FIGURE latency_cycles`` of the ``workload`` run against the goal of 7;
+       open
+   * - R8
+     - medium
+     - A 3,000 x 2,000 um core held 37.9% macros, leaving 4 to 5.5 um2 per
+       non-flop cell at 45%.
+     - First core about 3,050 x 2,035 um, set again from the first placement.
+     - Utilization from the floorplan check after placement; open
+   * - R9
+     - medium
+     - ``cells = 74000`` lets synthesis reach 111,000 logic cells.
+     - None. The figure is the size check's ceiling. The placed count is
+       tracked against 37,000.
+     - Placed-cell count in the README; open
+
+3. Cases of the second reading
+==============================
+
+The second reading found the cases below. Each held for the architecture plan
+and is fixed in the block specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 38 30 21
+
+   * - Row
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by, state
+   * - C1
+     - high
+     - A clear mark dropped after a band's "next pass" even when the reference
+       timed out inside the band, so bins that were never written reached the
+       output with power-up SRAM words. A disabled band's pass dropped the mark
+       in the same way.
+     - The active mark drops only after a complete, enabled, matched pass of
+       all 32 beats, and after the last write lands (section 8.2).
+     - Bench run ``bands`` (clear pass cut by a timeout, disabled band); the
+       model flags any output that depends on an unwritten word; open
+   * - C2
+     - high
+     - While searching, starts had to arrive within 8 beats of each other, so
+       a reference lagging or leading by 30 beats never locked.
+     - The first start to arrive waits for the other stream's start, for at
+       most the timeout (section 9.3).
+     - Bench run ``cyclic_prefix`` (lag and lead of 30 beats); open
+   * - C3
+     - high
+     - Output back-pressure pushed in-sequence reference beats "more than 8
+       beats ahead", which the plan dropped, and a long stall tripped the
+       timeout although the reference beat was present.
+     - In-sequence reference beats are held however far ahead, and the timeout
+       counts only with output credit and no reference beat (section 9.2).
+     - Bench run ``output_stall`` (300 cycles, reference ahead); open
+   * - C4
+     - high
+     - ``reg_rst_n`` reset the request toggle, so the core saw a new request
+       and repeated the last write (a band clear).
+     - The request toggle and the acknowledge synchronizer are not reset by
+       ``reg_rst_n``, and a request starts only when both toggles agree
+       (section 2.2).
+     - Bench run ``reg_reset`` (one clear, then a register reset; the band is
+       not cleared again); open
+   * - C5
+     - high
+     - With the reference late, the next symbol's first beat was released
+       while the short symbol's beats still waited in the main FIFO, read the
+       weight before its update and lost that update.
+     - The hold waits until the FIFO, the matcher and both pipelines hold no
+       beat of the short symbol (section 9.5).
+     - Bench run ``short_symbols`` with the reference 6 cycles late; open

@@ -1,0 +1,53 @@
+.. =============================================================================
+.. index.rst -- table of flow runs
+.. =============================================================================
+
+===========
+Flow runs
+===========
+
+Every run that decided something is listed below, with its record where there
+is one. Timing is at ss_100C_1v60 with the functional constraints. Figures
+before the clock tree use ideal clocks. The SRAM has a typical view only, so
+every figure that contains an SRAM path is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 14 9 9 9 10 8 17
+
+   * - Run
+     - Content
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 01
+     - trial synthesis, 2 lanes and 1 lane (:doc:`01_trial_synthesis`)
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 40,938 and 30,462 cells
+   * - 02
+     - 2 lanes, first floorplan (:doc:`02_first_placement`)
+     - detailed placement
+     - +1.148
+     - 0
+     - +0.182
+     - 0 (trial route)
+     - n/a
+     - 44,331 placed, 45.0%
+   * - 03
+     - 1 lane, same floorplan (:doc:`02_first_placement`)
+     - detailed placement
+     - +1.537
+     - 0
+     - +0.193
+     - not run
+     - n/a
+     - 34,333 placed, 43.6%
