@@ -204,6 +204,35 @@
     csr_expect(REG_CONTROL, "write, then read in a row");
     back_to_back = 1'b0;
     csr_expect(REG_ID, "reads in a row");
+
+    // short reference symbol, then a main error
+    stimulus.queue_symbol(20, SYMBOL_BEATS);
+    stimulus.queue_symbol(21, SYMBOL_BEATS, 0, 0, 0, 1'b1, 1'b0);
+    stimulus.queue_symbol(21, 600, 0, 0, 0, 1'b0, 1'b1);
+    stimulus.queue_symbol(22, SYMBOL_BEATS, 0, 200, 130);
+    stimulus.queue_symbol(23, SYMBOL_BEATS);
+    edit_main(21, SYMBOL_BEATS - 1, 1'b0, 2040);
+
+    // Main beat 600 of symbol 21 waits 130 cycles, and the reference beat
+    // that ends the wait is the start of symbol 22. The main error unlocks
+    // with that start waiting, and the start must then get a full TIMEOUT
+    // to meet the main start 200 cycles later.
+    wait_main_beat(22, 0);
+    if (model.counts[0] != 1 || model.counts[2] != 0)
+      bench_error("the error after the short reference symbol was not as planned");
+
+    // main symbol cut short, so the reference tail is dropped while locked
+    stimulus.queue_symbol(24, 300);
+    stimulus.queue_symbol(24, SYMBOL_BEATS - 300, 600, 0, 0, 1'b0, 1'b1);
+    stimulus.queue_symbol(25, SYMBOL_BEATS);
+    finish_traffic();
+
+    expect_matched(20, 20, "before the short reference symbol");
+    expect_matched(22, 23, "reference start waiting after a main error");
+    expect_matched(24, 25, "reference tail dropped after a short main symbol");
+    if (model.counts[3] != SYMBOL_BEATS - 300)
+      bench_error($sformatf("%0d reference beats dropped, %0d planned", model.counts[3],
+                            SYMBOL_BEATS - 300));
   endtask
 
   // ===========================================================================
@@ -231,9 +260,18 @@
     end
     stimulus.queue_symbol(tag, BAND_BEATS);
     stimulus.queue_symbol(tag + 1, 5);
+
+    // A symbol of 64 beats is long, so the start after it goes ahead. The
+    // starts after the short symbols that follow must wait again, here with
+    // the reference further behind.
+    stimulus.queue_symbol(tag + 2, 64, 0, 0, 4);
+    stimulus.queue_symbol(tag + 3, 2);
+    stimulus.queue_symbol(tag + 4, 1);
+    stimulus.queue_symbol(tag + 5, 6);
+    stimulus.queue_symbol(tag + 6, 3);
     finish_traffic();
 
-    expect_matched(0, tag + 1, "short symbols with the reference 3 beats late");
+    expect_matched(0, tag + 6, "short symbols with the reference a few beats late");
     for (int bin = 0; bin < 64; bin++) readback_check(bin, 1'b0);
     for (int bin = 0; bin < 32; bin++) readback_check(bin, 1'b1);
     note("weights of bins 0 to 63 and normalizers of bins 0 to 31 read back");
@@ -246,7 +284,7 @@
   task automatic run_band_control();
     power_up(400.0);
     stimulus.make_channel(11000);
-    csr_write(REG_TIMEOUT, 64);
+    csr_write(REG_TIMEOUT, 16'h006E);
     csr_write(REG_BAND + 3, 32'h0000_1000);
     for (int tag = 0; tag <= 6; tag++)
       stimulus.queue_symbol(tag, SYMBOL_BEATS, 0, 0, (tag == 0) ? 2 : 0);
@@ -255,6 +293,11 @@
     // clear pass of band 25, so both bands must keep their marks.
     set_ref_gap(0, 8 * BAND_BEATS + 10, 200);
     set_ref_gap(4, 25 * BAND_BEATS + 12, 200);
+
+    // TIMEOUT 0x6E has bits 1 to 3, 5 and 6 set. A reference gap of 90
+    // cycles stays under it but not under 0x4E or 0x2E, and symbol 5 must
+    // stay matched.
+    set_ref_gap(5, 17 * BAND_BEATS + 5, 90);
 
     // symbol 1
     band_write(1, 3, REG_BAND + 10, 32'h0000_1003);
