@@ -161,3 +161,10 @@ FORCE:
 
 clean_flow:
 	rm -rf $(FLOW_DIR)
+
+# =============================================================================
+# Clock trees to GDS, hand-off views and own checks
+# =============================================================================
+
+include flow/backend.mk
+include tools/backend.mk

@@ -5,10 +5,14 @@
 include = "signoff/oolong_sic.limits.toml"
 design  = "design.json"
 
+[vars]
+synth_dir = "build/synth"
+flow_dir  = "build/flow"
+
 [files]
-synth = "build/synth/oolong_sic.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$synth_dir/oolong_sic.v"
+def   = "$flow_dir/final.def"
+gds   = "$flow_dir/final.gds"
 
 # =============================================================================
 # Modes
@@ -26,8 +30,11 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # =============================================================================
 
+# The kit's SRAM LEF states no antenna gate area. The flow's run-time copy
+# gives every input pin 0.06 um2, so the antenna check sees the nets into it.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "$flow_dir/sky130_sram_2kbyte_1rw1r_32x512_8.antenna.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]

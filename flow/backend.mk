@@ -1,0 +1,208 @@
+# =============================================================================
+# backend.mk -- clock trees to GDS, hand-off views and own checks
+# =============================================================================
+
+.PHONY: route gds views checks check_cases signoff
+
+VIEWS_DIR     ?= $(FLOW_DIR)/views
+CHECKS_DIR    ?= $(FLOW_DIR)/checks
+ROUTE_THREADS ?= 8
+
+CORNERS       = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES         = func shift
+KIT_GDS       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+                $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+SRAM_MODEL    = tb/models/$(SRAM).v
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+# The SRAM LEF states no antenna gate area. The run-time copy gives each input
+# pin 0.06 um2, so that antenna repair protects the nets into the macros.
+SRAM_ANTENNA_LEF = $(FLOW_DIR)/$(SRAM).antenna.lef
+
+$(SRAM_ANTENNA_LEF): $(SRAM_LEF) | $(FLOW_DIR)
+	sed '/^ *DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.tmp
+	@test $$(grep -c ANTENNAGATEAREA $@.tmp) -gt 0
+	mv $@.tmp $@
+
+BACKEND_LIBERTY = $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
+                  $(LIB_DIR)/$(SRAM)_TT_1p8V_25C.lib
+BACKEND_INPUTS  = flow/settings.tcl tools/pnr.mk constraints/common.sdc \
+                  $(FLOW_SDC) $(BACKEND_LIBERTY)
+BACKEND_STAGES  = $(foreach stage,8_cts 9_global_route 10_detail_route 11_final,$(FLOW_DIR)/$(stage).odb)
+
+$(BACKEND_STAGES): STAGE_ENV += LIB_DIR=$(LIB_DIR) SRAM_ANTENNA_LEF=$(SRAM_ANTENNA_LEF)
+$(FLOW_DIR)/10_detail_route.odb: THREADS = $(ROUTE_THREADS)
+
+$(eval $(call stage,8_cts,cts,flow/cts.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/7_detail_place.odb))
+$(eval $(call stage,9_global_route,global_route,flow/global_route.tcl $(BACKEND_INPUTS) \
+    $(SRAM_ANTENNA_LEF) $(FLOW_DIR)/8_cts.odb))
+$(eval $(call stage,10_detail_route,detail_route,flow/detail_route.tcl $(BACKEND_INPUTS) \
+    $(FLOW_DIR)/9_global_route.odb))
+$(eval $(call stage,11_final,fill,flow/fill.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/10_detail_route.odb))
+
+route: fill
+
+# Sign-off reads the final layout under a fixed name.
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/11_final.odb
+	cp $(FLOW_DIR)/11_final.def $@
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+GDS = $(FLOW_DIR)/final.gds
+
+gds: $(GDS)
+
+$(GDS): $(FLOW_DIR)/11_final.odb flow/gds.py $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+	@mkdir -p $(FLOW_DIR)/logs
+	klayout -zz -r flow/gds.py -rd def=$(FLOW_DIR)/11_final.def \
+	    -rd lef="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(KIT_GDS)" \
+	    -rd top=oolong_sic -rd out=$(FLOW_DIR)/final.tmp.gds > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	    || (tail -n 20 $(FLOW_DIR)/logs/gds.log; rm -f $(FLOW_DIR)/final.tmp.gds; exit 1)
+	@tail -n 1 $(FLOW_DIR)/logs/gds.log
+	mv $(FLOW_DIR)/final.tmp.gds $@
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# The timing models are written from a copy of the constraints without
+# set_driving_cell, which would otherwise be counted into every arc.
+VIEWS_SDC = $(VIEWS_DIR)/sdc/func.sdc $(VIEWS_DIR)/sdc/common.sdc
+
+$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	awk '/^[ \t]*set_driving_cell/ {skip = 1} skip {if (!/\\$$/) skip = 0; next} {print}' $< > $@
+
+VIEW_LIBS  = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/oolong_sic_$(corner).lib)
+VIEW_SPEFS = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/oolong_sic_$(corner).spef)
+VIEW_OTHER = $(VIEWS_DIR)/oolong_sic.lef $(VIEWS_DIR)/oolong_sic.v $(VIEWS_DIR)/oolong_sic.sdc
+
+views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_OTHER)
+
+# One session per corner
+$(VIEWS_DIR)/oolong_sic_%.lib $(VIEWS_DIR)/oolong_sic_%.spef: $(FLOW_DIR)/11_final.odb flow/views.tcl \
+        $(VIEWS_SDC) $(LIB_DIR)/sky130_fd_sc_hd__%.lib
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	$(STAGE_ENV) LIB_DIR=$(LIB_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/sdc/func.sdc \
+	    $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 \
+	    || (tail -n 20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
+
+# The typical session writes the views that have no corner.
+$(VIEW_OTHER): $(VIEWS_DIR)/oolong_sic_tt_025C_1v80.lib ;
+
+# =============================================================================
+# Own checks
+# =============================================================================
+
+CHECK_ENV = CHECK_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" FLOW_HOME=$(FLOW_HOME)
+
+# check_corner_lib CORNER: Liberty files of one corner
+check_corner_lib = $(LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(LIB_DIR)/$(SRAM)_TT_1p8V_25C.lib
+
+# expect_failure NAME, COMMAND, MESSAGE: the command must fail and say MESSAGE
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)
+	@if $(2) > $(CHECKS_DIR)/$(1).log 2>&1; then \
+	    cat $(CHECKS_DIR)/$(1).log; echo "$(1): the bad case passed"; exit 1; fi
+	@grep -q "$(3)" $(CHECKS_DIR)/$(1).log || \
+	    { cat $(CHECKS_DIR)/$(1).log; echo "$(1): failed without '$(3)'"; exit 1; }
+	@grep "$(3)" $(CHECKS_DIR)/$(1).log | head -n 3
+	@echo "$(1): the bad case fails, as it must"
+endef
+
+# Utilization and aspect of the final layout
+.PHONY: check_utilization check_utilization_case
+
+check_utilization: $(FLOW_DIR)/11_final.odb
+	$(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/11_final.def $(PNR) scripts/check_utilization.tcl
+
+check_utilization_case:
+	$(call expect_failure,check_utilization_case,$(CHECK_ENV) \
+	    CHECK_DEF=tests/cases/utilization_overfull.def $(PNR) scripts/check_utilization.tcl,FAIL utilization)
+
+# Skew, insertion delay and SRAM clock offset of each clock at each corner
+.PHONY: check_clock_tree check_clock_tree_case
+
+check_clock_tree: $(FLOW_DIR)/11_final.odb $(VIEW_SPEFS)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in $(CORNERS); do \
+	    log=$(CHECKS_DIR)/clock_tree_$$corner.log; \
+	    $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/11_final.def CHECK_SDC=$(FLOW_SDC) CHECK_CORNER=$$corner \
+	    CHECK_LIB="$(call check_corner_lib,$$corner)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_$$corner.spef \
+	    $(PNR) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	    grep -v '^\[\|^read \|^generated' $$log; \
+	done; exit $$status
+
+check_clock_tree_case:
+	$(call expect_failure,check_clock_tree_case,$(CHECK_ENV) CHECK_DEF=tests/cases/clock_tree_bad.def \
+	    CHECK_SDC=tests/cases/clock_tree_bad.sdc CHECK_CORNER=ss_100C_1v60 CHECK_SPEF= \
+	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" $(PNR) scripts/check_clock_tree.tcl,FAIL clk)
+
+# Slew at every clock pin in each mode and corner, held to the clock-path
+# limit of the constraints. It runs where the constraints set one.
+.PHONY: check_clock_slew check_clock_slew_case
+
+CLOCK_SLEW_LIMITED = $(shell grep -l -e '-clock_path' constraints/*.sdc 2>/dev/null)
+
+check_clock_slew: $(FLOW_DIR)/11_final.odb $(VIEW_SPEFS)
+ifeq ($(CLOCK_SLEW_LIMITED),)
+	@echo "check_clock_slew: the constraints set no clock-path max transition"
+else
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+	    log=$(CHECKS_DIR)/clock_slew_$${mode}_$$corner.log; \
+	    $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/11_final.def CHECK_SDC=constraints/$$mode.sdc \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIB="$(call check_corner_lib,$$corner)" \
+	    CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_$$corner.spef \
+	    $(PNR) scripts/check_clock_slew.tcl > $$log 2>&1 || status=1; \
+	    grep -v '^\[\|^read \|^generated' $$log; \
+	done; done; exit $$status
+endif
+
+check_clock_slew_case:
+	$(call expect_failure,check_clock_slew_case,$(CHECK_ENV) CHECK_DEF=tests/cases/clock_tree_bad.def \
+	    CHECK_SDC=tests/cases/clock_tree_bad.sdc CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 CHECK_SPEF= \
+	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" $(PNR) scripts/check_clock_slew.tcl,over 0.300 ns)
+
+# Scan shift of every chain on the final netlist
+.PHONY: check_scan_shift check_scan_shift_case
+
+SCAN_SHIFT = python3 scripts/check_scan_shift.py --top oolong_sic --chains 8 --model $(SRAM_MODEL) \
+             --jobs $(THREADS)
+
+check_scan_shift: $(VIEWS_DIR)/oolong_sic.v $(SRAM_MODEL)
+	$(SCAN_SHIFT) --netlist $(VIEWS_DIR)/oolong_sic.v --work $(CHECKS_DIR)/scan_shift
+
+# The committed edit takes the scan enable from one scan cell of the final
+# netlist.
+$(CHECKS_DIR)/scan_shift_case.v: $(VIEWS_DIR)/oolong_sic.v tests/cases/scan_shift_dead_enable.sed
+	@mkdir -p $(CHECKS_DIR)
+	sed -f tests/cases/scan_shift_dead_enable.sed $< > $@
+	@! cmp -s $< $@ || { echo "the edit changed nothing"; exit 1; }
+
+check_scan_shift_case: $(CHECKS_DIR)/scan_shift_case.v $(SRAM_MODEL)
+	$(call expect_failure,check_scan_shift_case,$(SCAN_SHIFT) --netlist $(CHECKS_DIR)/scan_shift_case.v \
+	    --work $(CHECKS_DIR)/scan_shift_case,bits wrong)
+
+# Four-state simulation of the RTL after reset: see tools/backend.mk.
+
+checks: check_utilization check_clock_tree check_clock_slew check_scan_shift check_reset_known
+
+check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_scan_shift_case \
+             check_reset_known_case
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Runs every check, then fails if any did.
+signoff: $(GDS) $(FLOW_DIR)/final.def views
+	@status=0; \
+	signoff run signoff/oolong_sic.toml || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status

@@ -1,0 +1,212 @@
+# =============================================================================
+# cts.tcl -- clock trees, timing repair and legalization
+# =============================================================================
+
+source flow/settings.tcl
+
+set checkpoint_in  7_detail_place
+set checkpoint_out 8_cts
+
+# =============================================================================
+# Design at the slow and fast corners
+# =============================================================================
+
+# Setup is repaired at the slow corner and hold at the fast one, so both are
+# loaded. The SRAM has a typical view only, which stands in at both.
+set corner_slow ss_100C_1v60
+set corner_fast ff_n40C_1v95
+
+define_corners $corner_slow $corner_fast
+foreach corner [list $corner_slow $corner_fast] {
+    read_liberty -corner $corner $::env(LIB_DIR)/sky130_fd_sc_hd__$corner.lib
+    read_liberty -corner $corner $::env(LIB_DIR)/${sram_master}_TT_1p8V_25C.lib
+}
+read_db $::env(FLOW_DIR)/$checkpoint_in.odb
+read_sdc $::env(SDC)
+
+# Wires are estimated with the kit's nominal extraction rules, so that the
+# tree is balanced on the parasitics that extraction will find.
+set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+
+set block   [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+
+proc is_buffer {inst} {
+    set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    expr {$lib_cell ne "" && [get_property $lib_cell is_buffer]}
+}
+
+proc is_inverter {inst} {
+    set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    expr {$lib_cell ne "" && [get_property $lib_cell is_inverter]}
+}
+
+# =============================================================================
+# Scan controls
+# =============================================================================
+
+# The functional constraints hold scan_en at 0. The flow times it free
+# instead, so that the shift paths get hold repair and scan_en gets a buffer
+# tree. test_mode stays at 0, since it is static in either mode. Sign-off
+# times each mode with its own case analysis.
+unset_case_analysis [get_ports scan_en]
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# Every switching port gets a buffer at its pin. The long route from a pin
+# then starts at a cell, so the antenna repair sees it as an inner net.
+buffer_ports -inputs -outputs
+
+# A port whose only cell was already a buffer keeps it, wherever placement
+# left it, so such buffers are moved to their pins.
+set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
+set core       [$block getCoreArea]
+set port_reach [expr {round(20.0 * $dbu)}]
+set moved      0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![is_buffer $inst]} {
+        continue
+    }
+    set pin_box [$bterm getBBox]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $x) + abs($inst_y - $y) > $port_reach} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+}
+puts "$moved port buffers moved to their pins"
+
+# conb_1 and and2_0 break npc.2 beside some cells, so they keep a free site
+# on each side through every legalization.
+set padded_masters [list $tie_master sky130_fd_sc_hd__and2_0]
+
+set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+detailed_placement
+
+# =============================================================================
+# Clock trees
+# =============================================================================
+
+# The SRAM clock pins stay on the tree as sinks. This tree builder balances
+# them with the registers rather than ahead of them, where taking them off
+# and hanging them on leaves afterwards left them up to 0.5 ns late. The slew
+# aim at the slow corner keeps clock pins under 150 ps at the typical one.
+set clock_buffers  {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root     sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.150
+set clock_max_slew 0.150
+
+set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf $clock_root \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew
+
+# =============================================================================
+# Constraints against the built tree
+# =============================================================================
+
+# Port budgets count from the mean clock arrival, which the constraints find
+# only once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew
+report_clock_latency
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Slew and load first, which also gives scan_en its buffer tree. The margins
+# cover what routed wires add to the estimates.
+set slew_margin_cts 20
+set cap_margin_cts  20
+
+repair_design -slew_margin $slew_margin_cts -cap_margin $cap_margin_cts
+
+set setup_margin_cts 0.05
+set hold_margin_cts  0.10
+
+repair_timing -setup -setup_margin $setup_margin_cts
+repair_timing -hold -hold_margin $hold_margin_cts
+
+# Timing repair can leave a long net behind a small buffer.
+repair_design -slew_margin $slew_margin_cts -cap_margin $cap_margin_cts
+
+set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+detailed_placement
+global_connect
+check_placement
+
+write_db      $::env(FLOW_DIR)/$checkpoint_out.odb
+write_def     $::env(FLOW_DIR)/$checkpoint_out.def
+write_verilog $::env(FLOW_DIR)/$checkpoint_out.v
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -placement
+
+report_checks -path_delay max -scenes $corner_slow -group_path_count 20 -fields {slew cap fanout} \
+    -digits 3 > $reports/$checkpoint_out.setup.rpt
+report_checks -path_delay min -scenes $corner_fast -group_path_count 20 -digits 3 \
+    > $reports/$checkpoint_out.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $reports/$checkpoint_out.limits.rpt
+report_cts -out_file $reports/$checkpoint_out.cts.rpt
+
+# scan_en tree: buffers behind the port and the widest net among them
+set buffers 0
+set widest  0
+set queue   [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set widest [expr {max($widest, [llength [$net getITerms]])}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([is_buffer $inst] || [is_inverter $inst])} {
+            incr buffers
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+
+set handle [open $reports/$checkpoint_out.summary.rpt w]
+foreach corner [list $corner_slow $corner_fast] {
+    puts $handle [format "%-32s %10.3f" "setup WNS $corner (ns)" [sta::worst_slack -max -scene $corner]]
+    puts $handle [format "%-32s %10.3f" "setup TNS $corner (ns)" [sta::total_negative_slack -max -scene $corner]]
+    puts $handle [format "%-32s %10.3f" "hold WNS $corner (ns)" [sta::worst_slack -min -scene $corner]]
+    puts $handle [format "%-32s %10.3f" "hold TNS $corner (ns)" [sta::total_negative_slack -min -scene $corner]]
+}
+puts $handle [format "%-32s %10d" "scan_en buffers" $buffers]
+puts $handle [format "%-32s %10d" "scan_en widest net (pins)" $widest]
+close $handle
+
+foreach corner [list $corner_slow $corner_fast] {
+    report_clock_skew -scenes $corner
+    report_clock_latency -scenes $corner
+}
+report_design_area

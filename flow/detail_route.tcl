@@ -1,0 +1,81 @@
+# =============================================================================
+# detail_route.tcl -- detailed routes on met1 to met4
+# =============================================================================
+
+source flow/settings.tcl
+
+set checkpoint_in  9_global_route
+set checkpoint_out 10_detail_route
+
+# =============================================================================
+# Design at the slow and fast corners
+# =============================================================================
+
+# The router times its nets, so both corners and the constraints are loaded.
+set corner_slow ss_100C_1v60
+set corner_fast ff_n40C_1v95
+
+define_corners $corner_slow $corner_fast
+foreach corner [list $corner_slow $corner_fast] {
+    read_liberty -corner $corner $::env(LIB_DIR)/sky130_fd_sc_hd__$corner.lib
+    read_liberty -corner $corner $::env(LIB_DIR)/${sram_master}_TT_1p8V_25C.lib
+}
+read_db $::env(FLOW_DIR)/$checkpoint_in.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# scan_en stays free in the flow, as in the clock tree stage.
+unset_case_analysis [get_ports scan_en]
+
+# Wires are estimated with the kit's nominal extraction rules, as in the
+# clock tree stage.
+set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+
+set reports $::env(FLOW_DIR)/reports
+
+# =============================================================================
+# Detailed routes
+# =============================================================================
+
+detailed_route \
+    -bottom_routing_layer $signal_layer_min \
+    -top_routing_layer    $signal_layer_max \
+    -output_drc           $reports/$checkpoint_out.drc.rpt \
+    -verbose 1
+
+# =============================================================================
+# Repair on extracted wires
+# =============================================================================
+
+# Some nets come out of routing longer than their estimates, past the slew or
+# load limits. They are repaired on extracted parasitics and routed again.
+# Hold was repaired with margin before routing, and padding it here again
+# added over a thousand buffers for no failing end. Extraction takes the
+# maximum RC rules, since the limits bind at the slow corner.
+set rules_maximum $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set slew_margin_routed 10
+set cap_margin_routed  10
+
+# New cells keep the padding of the earlier legalizations.
+set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__and2_0] -left $conb_padding -right $conb_padding
+
+repair_routed_timing \
+    -skip_hold \
+    -extract_args [list -ext_model_file $rules_maximum] \
+    -design_args  [list -slew_margin $slew_margin_routed -cap_margin $cap_margin_routed] \
+    -route_args   [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max]
+
+set violations [detailed_route_num_drvs]
+set antennas   [check_antennas -report_file $reports/$checkpoint_out.antenna.rpt]
+
+write_db      $::env(FLOW_DIR)/$checkpoint_out.odb
+write_def     $::env(FLOW_DIR)/$checkpoint_out.def
+write_verilog $::env(FLOW_DIR)/$checkpoint_out.v
+
+set handle [open $reports/$checkpoint_out.summary.rpt w]
+puts $handle [format "%-32s %10d" "router violations" $violations]
+puts $handle [format "%-32s %10d" "antenna violations" $antennas]
+close $handle

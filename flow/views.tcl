@@ -1,0 +1,64 @@
+# =============================================================================
+# views.tcl -- parasitics and hand-off views of one corner
+# =============================================================================
+
+source flow/settings.tcl
+
+set checkpoint_in 11_final
+set corner        $::env(VIEWS_CORNER)
+set views         $::env(VIEWS_DIR)
+
+# Extraction rules of each corner: maximum RC at the slow corner, minimum at
+# the fast one and nominal at the typical one.
+array set rc_rules {
+    ss_100C_1v60 max
+    tt_025C_1v80 nom
+    ff_n40C_1v95 min
+}
+if {![info exists rc_rules($corner)]} {
+    error "no extraction rules for corner $corner"
+}
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules($corner).calibre
+
+# =============================================================================
+# Design at one corner
+# =============================================================================
+
+# One corner per session, because with several loaded every timing model
+# takes the slow corner's clock-to-output.
+read_liberty $::env(LIB_DIR)/sky130_fd_sc_hd__$corner.lib
+read_liberty $::env(LIB_DIR)/${sram_master}_TT_1p8V_25C.lib
+read_db $::env(FLOW_DIR)/$checkpoint_in.odb
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+
+define_process_corner -ext_model_index 0 $rules
+extract_parasitics -ext_model_file $rules
+write_spef $views/${top_module}_$corner.spef
+
+# =============================================================================
+# Timing model
+# =============================================================================
+
+# The constraints are a copy without set_driving_cell, which would otherwise
+# be counted into every arc of the model.
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
+    $views/${top_module}_$corner.lib
+
+# =============================================================================
+# Corner-free views
+# =============================================================================
+
+# Written once, from the typical session
+if {$corner eq "tt_025C_1v80"} {
+    write_abstract_lef -bloat_occupied_layers $views/$top_module.lef
+    write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
+        $views/$top_module.v
+    write_sdc -no_timestamp $views/$top_module.sdc
+}

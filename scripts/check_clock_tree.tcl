@@ -1,0 +1,127 @@
+# =============================================================================
+# check_clock_tree.tcl -- clock skew and insertion delay per clock
+# =============================================================================
+#
+# Run in the router's Tcl shell with the environment:
+#   CHECK_LEF     technology, cell and SRAM LEF files
+#   CHECK_LIB     Liberty files of the corner
+#   CHECK_DEF     layout
+#   CHECK_SPEF    parasitics of the corner, or empty for wires estimated
+#                 from the placement with the nominal extraction rules
+#   CHECK_SDC     constraints
+#   CHECK_CORNER  name of the corner, for the report
+# Exit 0 when every clock is within its limits, 1 otherwise.
+
+# =============================================================================
+# Limits, as shares of each clock's period
+# =============================================================================
+
+# Every register within 2% of the period of the mean arrival, as sign-off
+# holds the registers on port paths, and the SRAM clock pins within 3%.
+set register_share  0.02
+set macro_share     0.03
+
+# Two registers on unshared branches lose 10% of the insertion delay to the
+# 5% early and late derates. At half the period that reaches the 5%-of-period
+# allowance for on-chip variation in the stage budget.
+set insertion_share 0.50
+
+# =============================================================================
+# Design
+# =============================================================================
+
+foreach lef $::env(CHECK_LEF) {
+    read_lef $lef
+}
+foreach liberty $::env(CHECK_LIB) {
+    read_liberty $liberty
+}
+read_def $::env(CHECK_DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+if {$::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+} else {
+    set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+    estimate_parasitics -placement
+}
+
+# Arrivals are read without the on-chip variation derates, which would
+# otherwise count into every spread.
+unset_timing_derate
+
+# =============================================================================
+# Arrivals per clock
+# =============================================================================
+
+proc is_block {inst} {
+    set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    expr {$db_inst ne "NULL" && [[$db_inst getMaster] isBlock]}
+}
+
+set failures 0
+set corner   $::env(CHECK_CORNER)
+
+puts [format "%-10s %-14s %9s %9s %9s %9s %9s %9s %9s" \
+    clock corner registers "mean ns" "min ns" "max ns" "skew ns" "reg ns" "sram ns"]
+
+foreach clock [all_clocks] {
+    set name   [get_name $clock]
+    set period [get_property $clock period]
+
+    # Registers clocked on the rising edge, without clock gates. The SRAM
+    # launches on the falling edge, so its pins are gathered apart.
+    set registers {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+        set inst [$pin instance]
+        if {![is_block $inst] && ![string match *dlclkp* [get_property $inst ref_name]]} {
+            lappend registers [get_property $pin arrival_max_rise]
+        }
+    }
+    set macros {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[is_block [$pin instance]]} {
+            lappend macros [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $registers] == 0} {
+        puts "FAIL $name: no register clock pin has an arrival"
+        incr failures
+        continue
+    }
+
+    set mean   [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set first  [tcl::mathfunc::min {*}$registers]
+    set last   [tcl::mathfunc::max {*}$registers]
+    set skew   [expr {$last - $first}]
+    set spread [expr {max($last - $mean, $mean - $first)}]
+    set sram   0.0
+    foreach arrival $macros {
+        set sram [expr {max($sram, abs($arrival - $mean))}]
+    }
+
+    puts [format "%-10s %-14s %9d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" \
+        $name $corner [llength $registers] $mean $first $last $skew $spread $sram]
+
+    foreach {figure value share} [list \
+            "register offset from the mean" $spread $register_share \
+            "SRAM offset from the mean"     $sram   $macro_share \
+            "insertion delay"               $mean   $insertion_share] {
+        set limit [expr {$share * $period}]
+        if {$value > $limit} {
+            puts [format "FAIL %s %s: %s %.3f ns is over %.3f ns (%.0f%% of %.3f ns)" \
+                $name $corner $figure $value $limit [expr {100 * $share}] $period]
+            incr failures
+        }
+    }
+}
+
+if {$failures} {
+    puts "check_clock_tree: $failures limits missed at $corner"
+    exit 1
+}
+puts "check_clock_tree: every clock within its limits at $corner"
+exit 0
