@@ -229,12 +229,21 @@ foreach corner $corners {
 # Restricted cell LEF
 # =============================================================================
 
+# The kit gives the diode's DIODE pin a gate area as well as its diffusion
+# area. The router then counts each inserted diode as gate and takes the net
+# as repaired, where the antenna check of sign-off does not. That one line is
+# dropped, as the flow platform's LEF has it.
 set kept {}
 set skipping ""
 set count 0
+set macro ""
 foreach line $lef_lines {
     if {$skipping eq "" && [regexp {^MACRO\s+(\S+)} $line -> cell] && $reason($cell) ne ""} {
         set skipping $cell
+        continue
+    }
+    regexp {^MACRO\s+(\S+)} $line -> macro
+    if {[string match sky130_fd_sc_hd__diode_* $macro] && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
         continue
     }
     if {$skipping ne ""} {
