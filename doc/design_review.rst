@@ -39,8 +39,8 @@ that the covering test or run has not passed yet.
        loses the next.
      - TREADY drives the head's load enable directly. A registered copy feeds
        the credit count.
-     - Bench runs ``workload`` (throughput at least 149 Mbin/s) and
-       ``backpressure`` (every beat once and in order); open
+     - Bench runs ``workload`` (150.00 Mbin/s) and ``backpressure`` (every
+       beat once and in order); passed
    * - R2
      - high
      - The macros have pins on all four faces. With a flush row the end
@@ -49,7 +49,8 @@ that the covering test or run has not passed yet.
      - 30 um end channels and gaps of about 86 um. The real pin faces are in
        section 12 of the block specification.
      - Floorplan check (every face has a channel); global route without
-       overflow and the routing check without an open on a macro pin; open
+       overflow; sign-off routing check without an open; passed on the first
+       routed layout
    * - R3
      - high
      - A 256-cycle timeout that ran through every cyclic-prefix gap (375 cycles
@@ -58,7 +59,7 @@ that the covering test or run has not passed yet.
      - The timeout counts only while a main beat waits with output credit and
        no reference beat.
      - Bench run ``cyclic_prefix`` (gaps of 375 cycles, reference 2 beats
-       late, no error counted); open
+       late, no error counted); passed
    * - R4
      - high
      - A lost main start flag, or a core reset between the two streams' start
@@ -66,8 +67,8 @@ that the covering test or run has not passed yet.
        symbol and cancelled every later symbol with the wrong reference.
      - Locked and searching states, starts paired within the timeout (section
        9.3 of the block specification).
-     - Bench run ``sequence`` (lost flags on each stream, index errors, reset
-       between start beats); open
+     - Bench run ``sequence_errors`` (lost flags on each stream, index
+       errors, reset between start beats); passed
    * - R5
      - high
      - ``reg_rst_n`` reset the core half of the bridge in the setup window of a
@@ -75,8 +76,8 @@ that the covering test or run has not passed yet.
        acknowledge toggle could read as an acknowledge.
      - ``reg_rst_n`` resets the register half only. ``rst_n`` clears both
        toggles together through a reset synchronizer in ``reg_clk``.
-     - Bench runs ``core_reset``, ``reg_reset`` and ``both_resets``; the
-       crossing check of sign-off; open
+     - Bench runs ``core_reset``, ``register_reset`` and ``both_resets``; the
+       crossing check of sign-off; passed
    * - R6
      - high
      - After a 6-beat symbol the new read of bin 0 used the weight from before
@@ -85,27 +86,28 @@ that the covering test or run has not passed yet.
      - The first beat after a short symbol waits ahead of its weight read until
        no beat of the earlier symbol is in flight (see C5).
      - Bench run ``short_symbols`` (1 to 16 beats, weights compared bit for
-       bit); the read-write assertion in the state banks; open
+       bit); the read-write assertion in the state banks; passed
    * - R7
      - medium
      - Counted transfer to transfer the pipeline took 7 cycles, not 6, so the
        spare cycle did not exist.
      - Latency is defined transfer to transfer, and the subtraction is folded
        into the final adder.
-     - ``FIGURE latency_cycles`` of the ``workload`` run against the goal of 7;
-       open
+     - ``FIGURE latency_cycles`` of the ``workload`` run (6) against the goal
+       of 7; passed
    * - R8
      - medium
      - A 3,000 x 2,000 um core held 37.9% macros, leaving 4 to 5.5 um2 per
        non-flop cell at 45%.
      - First core about 3,050 x 2,035 um, set again from the first placement.
-     - Utilization from the floorplan check after placement; open
+     - Utilization from the floorplan check after placement (43.6%); the
+       outline is set again at RTL freeze
    * - R9
      - medium
      - ``cells = 74000`` lets synthesis reach 111,000 logic cells.
      - None. The figure is the size check's ceiling. The placed count is
        tracked against 37,000.
-     - Placed-cell count in the README; open
+     - Placed-cell count in the README (34,333 before clock trees); tracked
 
 3. Cases of the second reading
 ==============================
@@ -130,15 +132,17 @@ and is fixed in the block specification.
        in the same way.
      - The active mark drops only after a complete, enabled, matched pass of
        all 32 beats, and after the last write lands (section 8.2).
-     - Bench run ``bands`` (clear pass cut by a timeout, disabled band); the
-       model flags any output that depends on an unwritten word; open
+     - Bench run ``band_control`` (clear passes cut by timeouts, disabled
+       band); the model flags any output that depends on an unwritten word;
+       passed
    * - C2
      - high
      - While searching, starts had to arrive within 8 beats of each other, so
        a reference lagging or leading by 30 beats never locked.
      - The first start to arrive waits for the other stream's start, for at
        most the timeout (section 9.3).
-     - Bench run ``cyclic_prefix`` (lag and lead of 30 beats); open
+     - Bench run ``cyclic_prefix`` (lag and lead of 30 beats, each locking
+       at the first start); passed
    * - C3
      - high
      - Output back-pressure pushed in-sequence reference beats "more than 8
@@ -146,7 +150,8 @@ and is fixed in the block specification.
        timeout although the reference beat was present.
      - In-sequence reference beats are held however far ahead, and the timeout
        counts only with output credit and no reference beat (section 9.2).
-     - Bench run ``output_stall`` (300 cycles, reference ahead); open
+     - Bench run ``output_stall`` (300 cycles, reference ahead, no drop and
+       no timeout); passed
    * - C4
      - high
      - ``reg_rst_n`` reset the request toggle, so the core saw a new request
@@ -154,8 +159,8 @@ and is fixed in the block specification.
      - The request toggle and the acknowledge synchronizer are not reset by
        ``reg_rst_n``, and a request starts only when both toggles agree
        (section 2.2).
-     - Bench run ``reg_reset`` (one clear, then a register reset; the band is
-       not cleared again); open
+     - Bench run ``register_reset`` (one clear, then a register reset; the
+       band is not cleared again); unit bench of the bridge; passed
    * - C5
      - high
      - With the reference late, the next symbol's first beat was released
@@ -163,4 +168,5 @@ and is fixed in the block specification.
        weight before its update and lost that update.
      - The hold waits until the FIFO, the matcher and both pipelines hold no
        beat of the short symbol (section 9.5).
-     - Bench run ``short_symbols`` with the reference 6 cycles late; open
+     - Bench run ``short_symbols`` with the reference late, including a long
+       symbol followed by symbols of 1 to 6 beats; passed

@@ -167,17 +167,17 @@ is addressed from the main beat's index as it leaves the main edge register
 (the FIFO is bypassed when empty), so a late reference beat finds its weight
 already read.
 
-=====  =========================================================  ===========
-Cycle  Stage                                                      Place
-=====  =========================================================  ===========
-0      later beat captured in its edge register                   west, south
-1      reference transport register; weight address latched      centre band
-2      match; weight captured from dout1 in the read register     centre band
-3      complex multiply, partial products in carry-save form      centre band
-4      final adder with the main bin, round, saturate             centre band
-5      output buffer head loaded, driving ``m_axis_out_*``        east edge
-6      output transfer                                            east pins
-=====  =========================================================  ===========
+=====  =============================================================  ===========
+Cycle  Stage                                                          Place
+=====  =============================================================  ===========
+0      later beat captured in its edge register                       west, south
+1      reference transport register; weight address latched           centre band
+2      match; weight captured from dout1 in the read register         centre band
+3      complex multiply, partial products in carry-save form          centre band
+4      final adder with the main bin, round, saturate                 centre band
+5      output buffer head loaded, driving ``m_axis_out_*``            east edge
+6      output transfer                                                east pins
+=====  =============================================================  ===========
 
 This gives six cycles against the limit of seven. The datapath after the
 matcher never stalls. The matcher fires only while the output buffer has room
@@ -346,15 +346,14 @@ most one read on port 1 and one access on port 0 in a cycle. Port 1 is read
 only. Port 0 writes updates and reads for readback. The word address of bin b
 is b[9:1], the half is b[10] and the parity is b[0].
 
-=========================================  ============================  ===========  ===================
-Macro                                      Holds                         Port 1       Port 0
-=========================================  ============================  ===========  ===================
-``u_weight_even_lo``, ``u_weight_even_hi``  weights of even bins          cancel read  update write,
-                                                                                       readback
-``u_weight_odd_lo``, ``u_weight_odd_hi``    weights of odd bins           cancel read  as above
-``u_norm_even_lo``, ``u_norm_even_hi``      normalizer words, even bins   update read  as above
-``u_norm_odd_lo``, ``u_norm_odd_hi``        normalizer words, odd bins    update read  as above
-=========================================  ============================  ===========  ===================
+==========================================  ===========================  ===========  ======================
+Macro                                       Holds                        Port 1       Port 0
+==========================================  ===========================  ===========  ======================
+``u_weight_even_lo``, ``u_weight_even_hi``  weights of even bins         cancel read  update write, readback
+``u_weight_odd_lo``, ``u_weight_odd_hi``    weights of odd bins          cancel read  as above
+``u_norm_even_lo``, ``u_norm_even_hi``      normalizer words, even bins  update read  as above
+``u_norm_odd_lo``, ``u_norm_odd_hi``        normalizer words, odd bins   update read  as above
+==========================================  ===========================  ===========  ======================
 
 Read data leaves the macro after the falling edge of its clock and is captured
 in a read register at the next rising edge. The macros power up with unknown
@@ -640,9 +639,52 @@ within 150 um of their pins, and the ready output register beside its pin.
 14.3 Outline
 ------------
 
-The macros take 8 x 683.1 x 416.54 um = 2.276 mm2. At 45% utilization the core
-is (2.276 mm2 + cell and tap area) / 0.45. The first outline assumes about
-0.46 mm2 of standard cells. It is set again from the first placement.
+The core width follows from the macro row: four macros of 683.1 um, three
+gaps of 85.8 um and two end channels of 30 um give 3,049.8 um. The height
+follows from the two macro rows of 416.54 um, the centre band and the two
+outer bands, and is set to 2,034.6 um for an aspect of 1.50:1.
+
+The first routed layout (run 04) measured the areas below.
+
+=========================  ==============
+Item                       Area (mm2)
+=========================  ==============
+Macros                     2.276
+Standard cells             0.399
+Tap cells                  0.064
+Core                       6.205
+Utilization                44.1%
+=========================  ==============
+
+A core of exactly 45% would be 6.086 mm2, or 3,021 x 2,014 um at 1.5:1. That
+would narrow the macro gaps from 85.8 to about 76 um, which the pin access of
+section 12 does not allow, while gaining only 0.9 points. The outline is
+therefore fixed at 3,049.8 x 2,034.6 um (die 3,070.0 x 2,056.3 um) at RTL
+freeze.
+
+14.4 Repair margins
+-------------------
+
+Timing repair works to the margins below, so that the extracted sign-off
+timing keeps positive slack after the estimates of each stage.
+
+===================  ===========  ===========  ===============
+Stage                Setup (ns)   Hold (ns)    Slew and load
+===================  ===========  ===========  ===============
+Clock tree           0.05         0.10         20%
+Global route         0.02         0.08         20%
+===================  ===========  ===========  ===============
+
+The clock tree is built for a skew of at most 0.15 ns. The SRAM clock pins
+stay on the register tree, which balanced them to within 0.13 ns of the
+register mean, whereas hanging them on after the tree made them 0.49 ns late.
+
+14.5 RTL freeze
+----------------
+
+The RTL is frozen at the commit named in the README, with one update lane.
+A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded in the run records.
 
 15. Approved cell list
 ======================
