@@ -51,3 +51,12 @@ every figure that contains an SRAM path is an estimate.
      - not run
      - n/a
      - 34,333 placed, 43.6%
+   * - 04
+     - 1 lane, routed, full sign-off (:doc:`04_first_signoff`)
+     - fill, GDS
+     - +0.561
+     - 0
+     - +0.082 (ff)
+     - 0
+     - 0 router; 68 npc.2
+     - 38,339 placed, 44.1%
