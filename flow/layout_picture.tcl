@@ -1,5 +1,5 @@
 # =============================================================================
-# layout_picture.tcl -- picture of the placed block
+# layout_picture.tcl -- picture of the placed or routed block
 # =============================================================================
 
 source flow/settings.tcl
@@ -7,10 +7,14 @@ source flow/settings.tcl
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
-read_def $::env(FLOW_DIR)/7_detail_place.def
+set picture_def $::env(FLOW_DIR)/7_detail_place.def
+if {[info exists ::env(PICTURE_DEF)]} {
+    set picture_def $::env(PICTURE_DEF)
+}
+read_def $picture_def
 
-# The supply grid and the taps cover the cells at this scale, so they are
-# removed from this session's copy before the picture is taken.
+# The supply grid, the taps and the fill cover the cells at this scale, so
+# they are removed from this session's copy before the picture is taken.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -20,7 +24,8 @@ foreach net [$block getNets] {
     }
 }
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_master} {
+    set master [[$inst getMaster] getName]
+    if {$master eq $tap_master || [string match sky130_fd_sc_hd__fill_* $master]} {
         odb::dbInst_destroy $inst
     }
 }
