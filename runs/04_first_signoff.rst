@@ -56,3 +56,12 @@ within 2% of the period, a 256-bit shift through each of the eight chains on
 the final netlist, and no unknown control output after reset in a four-state
 run. The clock-slew check did not run, because the constraints set no
 clock-path slew limit. Each check failed on its committed bad case.
+
+Run 05
+======
+
+The layout was rebuilt from the restricted library onwards with both fixes,
+on the same RTL, and the sign-off command was run in full again. The antenna
+check then passed, with the SRAM LEF copy that states the macro's antenna gate
+areas named for the macro. Every other check that passed in run 04 passed
+again, including routing, ir and lvs.

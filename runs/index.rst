@@ -60,3 +60,12 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0 router; 68 npc.2
      - 38,339 placed, 44.1%
+   * - 05
+     - run 04 after the diode LEF fix and tie padding (:doc:`04_first_signoff`)
+     - fill, GDS
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0 router
+     - as run 04
