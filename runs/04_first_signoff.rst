@@ -61,7 +61,31 @@ Run 05
 ======
 
 The layout was rebuilt from the restricted library onwards with both fixes,
-on the same RTL, and the sign-off command was run in full again. The antenna
-check then passed, with the SRAM LEF copy that states the macro's antenna gate
-areas named for the macro. Every other check that passed in run 04 passed
-again, including routing, ir and lvs.
+on the same RTL, and the sign-off command was run in full again. Antenna and
+DRC then passed, with the SRAM LEF copy that states the macro's antenna gate
+areas named for the macro. The two pending rows of run 04 were left in for
+this run, so both checks reported only that nothing failed under them:
+
+.. code-block:: text
+
+   FAIL  drc      fail pending/rule/npc.2: nothing fails under the pending
+                  row oolong_sic:drc:rule/npc.2: remove the row
+   SIGNOFF FAIL oolong_sic (not signed off): 27 passed; failed: antenna,
+                drc; open: record
+
+Both rows are removed. The figure record is the one item left open, because
+runs/signoff.csv is written only by a run with --record.
+
+==============================  ===========  ===========
+Item                            Run 04       Run 05
+==============================  ===========  ===========
+Placed cells (no taps, fill)    38,339       38,246
+Utilization                     44.1%        44.1%
+Setup slack, func ss            +0.561 ns    +0.589 ns
+Hold slack, func ff             +0.082 ns    +0.072 ns
+``clk`` latency / skew, ss      4.44 / 0.46  4.19 / 0.43
+Power, IR drop                  124.9 mW,    125.0 mW,
+                                0.41%        0.41%
+Antenna nets                    17           0
+npc.2 markers                   68           0
+==============================  ===========  ===========

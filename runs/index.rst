@@ -63,9 +63,9 @@ every figure that contains an SRAM path is an estimate.
    * - 05
      - run 04 after the diode LEF fix and tie padding (:doc:`04_first_signoff`)
      - fill, GDS
-     - see record
+     - +0.589
      - 0
-     - see record
+     - +0.072 (ff)
      - 0
-     - 0 router
-     - as run 04
+     - 0
+     - 38,246 placed, 44.1%
