@@ -2,9 +2,9 @@
 .. 04_first_signoff.rst -- first routed layout and full sign-off run
 .. =============================================================================
 
-====================================
+=====================================
 Run 04: first routed layout, sign-off
-====================================
+=====================================
 
 The one-lane design of run 03 was taken through the clock trees, hold repair
 at ff, global and detailed routing on met1 to met4, antenna repair, fill and
