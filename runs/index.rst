@@ -69,3 +69,23 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 38,246 placed, 44.1%
+   * - 06
+     - layout of run 05, full sign-off with the figure record
+       (:doc:`06_clean_signoff`)
+     - fill, GDS
+     - +0.589
+     - 0
+     - +0.072 (ff)
+     - 0
+     - 0
+     - 38,246 placed, 44.1%
+   * - 07
+     - ``make signoff`` from a clean checkout of ``54eb9f6``, SIGNOFF PASS
+       (:doc:`06_clean_signoff`)
+     - fill, GDS, views
+     - +0.589
+     - 0
+     - +0.072 (ff)
+     - 0
+     - 0
+     - 38,246 placed, 44.1%
