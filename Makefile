@@ -31,7 +31,7 @@ SRAM_LEF     = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 FLOW_LIBERTY = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(LIB_DIR)/$(SRAM)_TT_1p8V_25C.lib
 
 include tools/pnr.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # The restricted views are written together with the approved list.
 $(CELL_LEF) $(FLOW_LIBERTY): $(APPROVED_LIST) ;
