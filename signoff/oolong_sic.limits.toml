@@ -94,3 +94,10 @@ min    = 149.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 7
+
+# Outline fixed at RTL freeze: die 3,070.0 x 2,056.3 um (core 3,049.8 x
+# 2,034.6 um at 45% utilization and 1.5:1).
+[[goal]]
+figure = "die_area_um2"
+min    = 6.30e6
+max    = 6.33e6
