@@ -200,9 +200,12 @@ check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case 
 # Sign-off
 # =============================================================================
 
-# Runs every check, then fails if any did.
+# Runs every check, then fails if any did. RELEASE=1 adds the release bars,
+# under which nothing may be open.
+SIGNOFF_ARGS = $(if $(filter 1,$(RELEASE)),--release)
+
 signoff: $(GDS) $(FLOW_DIR)/final.def views
 	@status=0; \
-	signoff run signoff/oolong_sic.toml || status=1; \
+	signoff run signoff/oolong_sic.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
