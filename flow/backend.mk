@@ -80,9 +80,10 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 
 VIEW_LIBS  = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/oolong_sic_$(corner).lib)
 VIEW_SPEFS = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/oolong_sic_$(corner).spef)
-VIEW_OTHER = $(VIEWS_DIR)/oolong_sic.lef $(VIEWS_DIR)/oolong_sic.v $(VIEWS_DIR)/oolong_sic.sdc
+VIEW_SDCS  = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/oolong_sic_$(mode)_$(corner).sdc))
+VIEW_OTHER = $(VIEWS_DIR)/oolong_sic.lef $(VIEWS_DIR)/oolong_sic.v
 
-views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_OTHER)
+views: $(GDS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_OTHER) $(VIEW_SDCS)
 
 # One session per corner
 $(VIEWS_DIR)/oolong_sic_%.lib $(VIEWS_DIR)/oolong_sic_%.spef: $(FLOW_DIR)/11_final.odb flow/views.tcl \
@@ -94,6 +95,21 @@ $(VIEWS_DIR)/oolong_sic_%.lib $(VIEWS_DIR)/oolong_sic_%.spef: $(FLOW_DIR)/11_fin
 
 # The typical session writes the views that have no corner.
 $(VIEW_OTHER): $(VIEWS_DIR)/oolong_sic_tt_025C_1v80.lib ;
+
+# One session per mode and corner, from the full constraints
+# view_sdc MODE, CORNER
+define view_sdc
+$(VIEWS_DIR)/oolong_sic_$(1)_$(2).sdc: $(FLOW_DIR)/11_final.odb flow/views_sdc.tcl constraints/$(1).sdc \
+        constraints/common.sdc $(VIEWS_DIR)/oolong_sic_$(2).spef
+	@mkdir -p $(FLOW_DIR)/logs
+	$$(STAGE_ENV) LIB_DIR=$$(LIB_DIR) VIEWS_DIR=$$(VIEWS_DIR) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) \
+	    $$(PNR) flow/views_sdc.tcl > $(FLOW_DIR)/logs/views_sdc_$(1)_$(2).log 2>&1 \
+	    || (tail -n 20 $(FLOW_DIR)/logs/views_sdc_$(1)_$(2).log; exit 1)
+	@if grep -E $$(PNR_UNMATCHED) $(FLOW_DIR)/logs/views_sdc_$(1)_$(2).log; then \
+	    echo "views_sdc $(1) $(2): a constraint matches nothing"; rm -f $$@; exit 1; fi
+endef
+
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
 
 # =============================================================================
 # Own checks

@@ -38,6 +38,10 @@ define_process_corner -ext_model_index 0 $rules
 extract_parasitics -ext_model_file $rules
 write_spef $views/${top_module}_$corner.spef
 
+# The timer sees the extracted parasitics only once they are read back.
+# Without them the model is written with pin loads alone.
+read_spef $views/${top_module}_$corner.spef
+
 # =============================================================================
 # Timing model
 # =============================================================================
@@ -60,5 +64,4 @@ if {$corner eq "tt_025C_1v80"} {
     write_abstract_lef -bloat_occupied_layers $views/$top_module.lef
     write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
         $views/$top_module.v
-    write_sdc -no_timestamp $views/$top_module.sdc
 }
