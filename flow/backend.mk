@@ -205,12 +205,83 @@ check_scan_shift_case: $(CHECKS_DIR)/scan_shift_case.v $(SRAM_MODEL)
 	$(call expect_failure,check_scan_shift_case,$(SCAN_SHIFT) --netlist $(CHECKS_DIR)/scan_shift_case.v \
 	    --work $(CHECKS_DIR)/scan_shift_case,bits wrong)
 
+# Hand-off views read back in the timer at each corner. The Liberty view,
+# with the LEF view, stands as the only cell of a wrapper, and its port slack
+# is compared with that of the final netlist and its SPEF under the same
+# functional constraints. Each mode's SDC view is compared with the
+# constraints that it was written from, on the final netlist.
+.PHONY: check_views check_views_case
+
+VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
+
+# A Liberty arc may differ from the layout by the hold uncertainty at most,
+# so that a fault of the view stays below the smallest margin that the
+# constraints keep at a port. An SDC view must give the slack of its source
+# to within 1 ps, the step in which the timer reports.
+VIEWS_LIBERTY_BOUND = 0.050
+VIEWS_SDC_BOUND     = 0.001
+
+VIEWS_LAYOUT_ENV = CHECK_SIDE=layout CHECK_NETLIST=$(VIEWS_DIR)/oolong_sic.v
+VIEWS_MODEL_ENV  = CHECK_SIDE=model CHECK_LEF="$(TECH_LEF) $(VIEWS_DIR)/oolong_sic.lef" \
+                   CHECK_DEF=$(FLOW_DIR)/11_final.def CHECK_SDC=constraints/func.sdc CHECK_TREE=0
+
+# views_session NAME, SETTINGS: one timing session, its log kept under NAME
+define views_session
+$(CHECK_ENV) CHECK_WORK=$(VIEWS_CHECK_DIR) CHECK_NAME=$(1) $(2) $(PNR) scripts/check_views_timing.tcl \
+    > $(VIEWS_CHECK_DIR)/$(1).log 2>&1 || { tail -n 5 $(VIEWS_CHECK_DIR)/$(1).log; status=1; }; \
+grep '^FAIL\|^parasitics\|^lef' $(VIEWS_CHECK_DIR)/$(1).log
+endef
+
+# compare_slack LABEL, BOUND, REFERENCE, OTHER: port slack of two sessions
+compare_slack = tclsh scripts/compare_port_slack.tcl "$(1)" $(2) $(VIEWS_CHECK_DIR)/ports_$(3).tsv \
+                $(VIEWS_CHECK_DIR)/ports_$(4).tsv || status=1
+
+check_views: $(addprefix check_views-,$(CORNERS))
+
+check_views-%: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_OTHER) $(VIEW_SDCS) FORCE
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	$(call views_session,layout_$*,$(VIEWS_LAYOUT_ENV) CHECK_CORNER=$* CHECK_LIB="$(call check_corner_lib,$*)" \
+	    CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_$*.spef CHECK_SDC=constraints/func.sdc CHECK_TREE=0); \
+	$(call views_session,model_$*,$(VIEWS_MODEL_ENV) CHECK_CORNER=$* \
+	    CHECK_LIB="$(call check_corner_lib,$*) $(VIEWS_DIR)/oolong_sic_$*.lib"); \
+	$(call compare_slack,liberty $*,$(VIEWS_LIBERTY_BOUND),layout_$*,model_$*); \
+	for mode in $(MODES); do \
+	    $(call views_session,source_$${mode}_$*,$(VIEWS_LAYOUT_ENV) CHECK_CORNER=$* \
+	        CHECK_LIB="$(call check_corner_lib,$*)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_$*.spef \
+	        CHECK_SDC=constraints/$$mode.sdc CHECK_TREE=1); \
+	    $(call views_session,sdc_$${mode}_$*,$(VIEWS_LAYOUT_ENV) CHECK_CORNER=$* \
+	        CHECK_LIB="$(call check_corner_lib,$*)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_$*.spef \
+	        CHECK_SDC=$(VIEWS_DIR)/oolong_sic_$${mode}_$*.sdc CHECK_TREE=1); \
+	    $(call compare_slack,sdc $$mode $*,$(VIEWS_SDC_BOUND),source_$${mode}_$*,sdc_$${mode}_$*); \
+	done; \
+	exit $$status
+
+# The committed edit makes the clock-to-output arcs of m_axis_out_tvalid
+# 0.1 ns slower, twice the bound, in the slow corner's Liberty view.
+$(VIEWS_CHECK_DIR)/case_ss_100C_1v60.lib: $(VIEWS_DIR)/oolong_sic_ss_100C_1v60.lib tests/cases/views_slow_tvalid.awk
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	awk -f tests/cases/views_slow_tvalid.awk $< > $@
+	@! cmp -s $< $@ || { echo "the edit changed nothing"; exit 1; }
+
+check_views_case: $(VIEWS_CHECK_DIR)/case_ss_100C_1v60.lib $(VIEW_SPEFS) $(VIEW_OTHER)
+	@status=0; \
+	$(call views_session,case_layout,$(VIEWS_LAYOUT_ENV) CHECK_CORNER=ss_100C_1v60 \
+	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_ss_100C_1v60.spef \
+	    CHECK_SDC=constraints/func.sdc CHECK_TREE=0); \
+	$(call views_session,case_model,$(VIEWS_MODEL_ENV) CHECK_CORNER=ss_100C_1v60 \
+	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60) $<"); \
+	exit $$status
+	$(call expect_failure,check_views_case,tclsh scripts/compare_port_slack.tcl "liberty case" \
+	    $(VIEWS_LIBERTY_BOUND) $(VIEWS_CHECK_DIR)/ports_case_layout.tsv \
+	    $(VIEWS_CHECK_DIR)/ports_case_model.tsv,FAIL liberty case: m_axis_out_tvalid (setup))
+
 # Four-state simulation of the RTL after reset: see tools/backend.mk.
 
-checks: check_utilization check_clock_tree check_clock_slew check_scan_shift check_reset_known
+checks: check_utilization check_clock_tree check_clock_slew check_scan_shift check_reset_known check_views
 
 check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_scan_shift_case \
-             check_reset_known_case
+             check_reset_known_case check_views_case
 
 # =============================================================================
 # Sign-off

@@ -1,0 +1,209 @@
+# =============================================================================
+# check_views_timing.tcl -- port slack of the layout or its views
+# =============================================================================
+
+source flow/settings.tcl
+
+set side     $::env(CHECK_SIDE)
+set corner   $::env(CHECK_CORNER)
+set work     $::env(CHECK_WORK)
+set failures 0
+
+file mkdir $work
+
+foreach lef $::env(CHECK_LEF) {
+    read_lef $lef
+}
+foreach liberty $::env(CHECK_LIB) {
+    read_liberty $liberty
+}
+
+# =============================================================================
+# Final netlist with its parasitics
+# =============================================================================
+
+if {$side eq "layout"} {
+    read_verilog $::env(CHECK_NETLIST)
+    link_design $top_module
+    read_spef $::env(CHECK_SPEF)
+
+    # A driver whose net has no load (an unused carry output, the spare
+    # output of a tie cell) has no wire to extract, so only loaded nets count.
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set unannotated 0
+    set unloaded    0
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} {
+            continue
+        }
+        if {[string first / $name] >= 0} {
+            set driver [get_pins -quiet $name]
+        } else {
+            set driver [get_ports -quiet $name]
+        }
+        if {$driver eq ""} {
+            error "unparsed line in the annotation report: $line"
+        }
+        set net [get_nets -quiet -of_objects $driver]
+        set loads {}
+        if {$net ni {"" NULL}} {
+            set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                              [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        }
+        if {[llength $loads]} {
+            puts "FAIL parasitics: $name drives [llength $loads] loads and has no or partial parasitics"
+            incr unannotated
+        } else {
+            incr unloaded
+        }
+    }
+    puts "parasitics $corner: $unannotated loaded nets without parasitics, $unloaded unloaded drivers left out"
+    if {$unannotated} {
+        incr failures
+    }
+}
+
+# =============================================================================
+# Block as a cell of its Liberty and LEF views
+# =============================================================================
+
+if {$side eq "model"} {
+    set master [[ord::get_db] findMaster $top_module]
+    if {$master eq "NULL"} {
+        error "the LEF view holds no macro $top_module"
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    # Outline against the die of the final layout
+    set die {}
+    set def [open $::env(CHECK_DEF)]
+    while {[gets $def line] >= 0} {
+        if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+            set die [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+            break
+        }
+    }
+    close $def
+    set size [list [$master getWidth] [$master getHeight]]
+    if {$die ne $size} {
+        puts "FAIL lef: size $size against the die $die of the layout (database units)"
+        incr failures
+    }
+
+    # Pin layers and the Liberty port of every signal pin
+    set liberty_cell [get_lib_cells */$top_module]
+    if {[llength $liberty_cell] != 1} {
+        error "expected one Liberty cell $top_module, found [llength $liberty_cell]"
+    }
+    set liberty_name [get_name [get_property $liberty_cell library]]
+    set signal_top [[[ord::get_db_tech] findLayer $signal_layer_max] getRoutingLevel]
+    set buses      {}
+    set directions {}
+    set signals    0
+    foreach term [$master getMTerms] {
+        set name [$term getName]
+        set layers {}
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                lappend layers [[$box getTechLayer] getName]
+            }
+        }
+        set layers [lsort -unique $layers]
+        if {[$term getSigType] in {POWER GROUND}} {
+            if {$layers ne $strap_h_layer} {
+                puts "FAIL lef: supply pin $name on $layers, not on $strap_h_layer alone"
+                incr failures
+            }
+            continue
+        }
+        incr signals
+        foreach layer $layers {
+            if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $signal_top} {
+                puts "FAIL lef: signal pin $name on $layer, above $signal_layer_max"
+                incr failures
+            }
+        }
+        if {[get_lib_pins -quiet $liberty_name/$top_module/$name] eq ""} {
+            puts "FAIL lef: pin $name has no port in the Liberty view"
+            incr failures
+        }
+        if {[regexp {^(.+)\[(\d+)\]$} $name -> bus bit]} {
+            dict set buses $bus [expr {max($bit, [dict exists $buses $bus] ? [dict get $buses $bus] : 0)}]
+            dict set directions $bus [string tolower [$term getIoType]]
+        } else {
+            dict set buses $name -1
+            dict set directions $name [string tolower [$term getIoType]]
+        }
+    }
+    puts [format "lef: outline %.2f x %.2f um, %d signal pins" \
+        [expr {double([lindex $size 0]) / $dbu}] [expr {double([lindex $size 1]) / $dbu}] $signals]
+
+    # A wrapper that holds the block as its only cell, with one port for each
+    # of the block's own.
+    set wrapper_file $work/${top_module}_wrapper.v
+    set wrapper [open $wrapper_file w]
+    puts $wrapper "module ${top_module}_wrapper ([join [dict keys $buses] {, }]);"
+    dict for {bus high} $buses {
+        set range [expr {$high >= 0 ? "\[$high:0\] " : ""}]
+        puts $wrapper "  [dict get $directions $bus] $range$bus;"
+    }
+    set connections [lmap bus [dict keys $buses] {format ".%s(%s)" $bus $bus}]
+    puts $wrapper "  $top_module u_block ([join $connections {, }]);"
+    puts $wrapper "endmodule"
+    close $wrapper
+
+    read_verilog $wrapper_file
+    link_design ${top_module}_wrapper
+}
+
+# =============================================================================
+# Port constraints
+# =============================================================================
+
+# Without a built tree the port budgets count from the clock pin, which is
+# the reference of the Liberty view. With it they count from the mean clock
+# arrival, as in sign-off.
+set ::clock_tree_built $::env(CHECK_TREE)
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# The derates of the constraints are kept on the model side too. The view's
+# delay arcs are nominal and take the derate like any cell, while its setup
+# and hold arcs already contain the block's own and take none.
+
+# =============================================================================
+# Slack per port
+# =============================================================================
+
+set table [open $work/ports_$::env(CHECK_NAME).tsv w]
+set clocks {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clocks [get_full_name $source]
+    }
+}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clocks} {
+        continue
+    }
+    set direction [get_property $port direction]
+    foreach {check property} {setup slack_max hold slack_min} {
+        set slack [get_property $port $property]
+        if {$slack eq "" || abs($slack) > 1e6} {
+            set slack none
+        }
+        puts $table [join [list $name $direction $check $slack] \t]
+    }
+}
+
+# Worst slack of every path, internal paths included, where the budgets are
+# those of sign-off
+if {$side eq "layout" && $::clock_tree_built} {
+    puts $table [join [list all_paths design setup [worst_slack -max]] \t]
+    puts $table [join [list all_paths design hold [worst_slack -min]] \t]
+}
+close $table
+
+exit [expr {$failures ? 1 : 0}]
