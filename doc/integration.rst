@@ -1,0 +1,387 @@
+.. =============================================================================
+.. integration.rst -- Oolong-SIC integration notes for the chip
+.. =============================================================================
+
+==============================
+Oolong-SIC integration notes
+==============================
+
+1. Block
+========
+
+``oolong_sic`` is a flat hard block of the remote-PHY node ASIC, which carries
+two copies of it, one per upstream OFDMA channel. It holds about 38,000
+standard cells of sky130_fd_sc_hd, restricted to the approved cell list, and
+eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The core clock ``clk`` runs at
+75 MHz and the register clock ``reg_clk`` at 25 MHz, asynchronous to it. The
+function, the ports and the registers are given in the Oolong-SIC block
+specification and the Oolong-SIC interface specification.
+
+These notes describe the signed-off layout of run 07. The clock tree, the
+placement and a reset cell are being reworked before the release, so every
+figure names the run that measured it, and section 8 gives the commands that
+measure it again. Figures that rest on the SRAM's typical-only view are marked
+as estimates.
+
+2. Outline and abstract
+=======================
+
+2.1 Outline
+-----------
+
+The outline is fixed. Its sizes are listed below.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Die                         3,070.04 x 2,056.32 um (6.313 mm2)
+Core                        3,049.80 x 2,034.56 um, inset 10.12 um at the west
+                            and east and 10.88 um at the south and north
+Origin                      lower-left corner of the die
+Placement grid              0.46 um in x and 0.68 um in y
+==========================  ==================================================
+
+The width is 6,674 met2 pitches of 0.46 um and the height 3,024 met3 pitches
+of 0.68 um. With the kit's usual track offsets, a block origin on the
+placement grid therefore puts every pin on the chip's met2 and met3 tracks in
+every allowed orientation.
+
+2.2 Orientations
+----------------
+
+The block may be placed in the orientations below. The LEF view declares no
+symmetry, so the orientation is set in the chip floorplan.
+
+===========  =======  =========================================================
+Orientation  Allowed  Edges of the ports
+===========  =======  =========================================================
+R0           yes      as in section 2.3
+MY           yes      west pins on the east edge, output on the west edge
+MX           yes      reference port on the north edge, scan pins on the south
+R180         yes      both of the above
+R90, R270    no       the met5 supply pins would lie on the south and north
+                      edges, which the chip's horizontal met5 straps run along
+===========  =======  =========================================================
+
+2.3 Pins
+--------
+
+Signal pins lie on the die edge, as met3 shapes of 0.80 x 0.30 um on the west
+and east edges and met2 shapes of 0.14 x 0.49 um on the south and north edges.
+Each group below is listed in order of rising coordinate, which is south to
+north on the west and east edges and west to east on the others. Buses run
+from their lowest bit. Coordinates are pin centres in R0.
+
+=====  ======  ===================  =====  ============  ==============================================
+Edge   Layer   Span (um)            Pins   Pitch (um)    Order
+=====  ======  ===================  =====  ============  ==============================================
+West   met3    y 608.26 to 967.98   75     4.08 to 5.44  ``reg_rdata``, ``reg_ack``, ``reg_wdata``,
+                                                         ``reg_addr``, ``reg_write``, ``reg_req``
+West   met3    y 997.90 to 1058.42  4      19.72, 20.40  ``reg_rst_n``, ``reg_clk``, ``rst_n``, ``clk``
+West   met3    y 1088.34 to         78     4.08 to 5.44  ``s_axis_main_tready``, ``_tvalid``,
+               1448.06                                   ``_tuser``, ``_tdata``
+East   met3    y 788.46 to 1267.86  78     6.12, 6.80    ``m_axis_out_tready``, ``_tvalid``,
+                                                         ``_tuser``, ``_tdata``
+South  met2    x 1495.23 to         78     0.92, 1.38    ``s_axis_ref_tready``, ``_tvalid``,
+               1574.81                                   ``_tuser``, ``_tdata``
+North  met2    x 1495.23 to         18     4.60, 5.06    ``scan_en``, ``test_mode``, ``scan_in``,
+               1574.81                                   ``scan_out``
+=====  ======  ===================  =====  ============  ==============================================
+
+The pitch varies within a group because each pin is put on the nearest
+track. The reference pins sit at the middle of the south edge because the
+reference channelizer lies across the die (section 4.4).
+
+2.4 Supplies
+------------
+
+The block has one supply, ``vccd1`` at 1.80 V nominal, and one ground,
+``vssd1``. Their pins are the ends of the block's horizontal met5
+straps, which are 1.60 um wide and run across the whole core. Each pin is a
+met5 square of 1.60 x 1.60 um at the west or east die edge, as listed below.
+
+=========  ===================================  ==========  ==========
+Net        Rows (y of the centre, um)           Per edge    Pins
+=========  ===================================  ==========  ==========
+``vccd1``  38.08 + 27.2 k, k = 0 to 73          74          148
+``vssd1``  24.48 + 27.2 k, k = 0 to 74          75          150
+=========  ===================================  ==========  ==========
+
+The chip grid joins the block with met5 straps of the same width on the same
+rows, which end on the pin squares at both edges. Every pin must be joined,
+because the drop of section 7 was found with every pin shape as an ideal
+source. The block has no met4 supply pins. Its met4 straps and the SRAM
+supply rings are reached from met5 inside the block.
+
+2.5 Layers
+----------
+
+The block uses the layers below. The LEF view obstructs li1 and met1 to met5
+over the whole outline, so the chip routes nothing across the block.
+
+=======  ========================================  ==============================
+Layer    Use in the block                          Measured (run 07 sign-off)
+=======  ========================================  ==============================
+li1      cells                                     no routing
+met1     cell rails, signals                       861,450 um of wire
+met2     signals, south and north pins             718,230 um
+met3     signals, clock tree, west and east pins   691,199 um
+met4     signals, clock tree, vertical straps      442,900 um
+met5     horizontal straps, supply pins            no signal wire
+=======  ========================================  ==============================
+
+3. Clocks
+=========
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. The chip tree must therefore deliver each
+clock to its pin earlier, by the block's mean insertion, than to the chip
+registers that exchange data with the block. The insertion of each clock on
+the layout of run 07 is listed below, in ns. Mean, least and greatest
+arrival and skew come from the project's own clock-tree check without
+derates, and the sign-off mean from the sign-off timing with its 5% derates.
+Both count from the input of the clkbuf_8 that the constraints assume at the
+pin, which adds about 0.19 ns at ss_100C_1v60. The Liberty column gives the
+shortest and longest clock tree path arcs of the views of run 14, from the
+pin, at zero input slew.
+
+===========  ============  ==========  =====  =====  =====  =====  =============  ===========
+Clock        Corner        Registers   Mean   Least  Most   Skew   Sign-off mean  Liberty
+===========  ============  ==========  =====  =====  =====  =====  =============  ===========
+``clk``      ss_100C_1v60  6,433       4.130  3.997  4.377  0.380  4.193          3.63, 4.10
+``clk``      tt_025C_1v80  6,433       2.264  2.180  2.408  0.228  2.320          1.99, 2.27
+``clk``      ff_n40C_1v95  6,433       1.503  1.439  1.596  0.157  1.541          1.33, 1.52
+``reg_clk``  ss_100C_1v60  84          1.979  1.967  2.004  0.038  1.973          1.34, 1.45
+``reg_clk``  tt_025C_1v80  84          1.059  1.052  1.087  0.035  1.062          0.73, 0.81
+``reg_clk``  ff_n40C_1v95  84          0.694  0.689  0.711  0.022  0.696          0.48, 0.54
+===========  ============  ==========  =====  =====  =====  =====  =============  ===========
+
+The eight SRAM clock pins stay on the register tree of ``clk`` and arrive
+within 0.219 ns of its mean at ss (run 07). The registers on port paths lie
+within 0.179 ns of the mean at ss (run 07 sign-off, limit 0.5 ns), so the mean
+stands for every port register.
+
+4. Port timing
+==============
+
+4.1 Budgets
+-----------
+
+The budgets of each interface are listed below. An input budget is the
+latest arrival of data at the pin and an output budget the time that the
+chip needs after the pin, both counted from the mean clock arrival. Every
+minimum delay is 0. Setup uncertainty is 0.40 ns and hold uncertainty
+0.05 ns. Every input is driven by sky130_fd_sc_hd__buf_4, each clock by
+sky130_fd_sc_hd__clkbuf_8, and every output is loaded with 10 fF.
+
+=================  ===========================================  ===========  ==========  ==========
+Interface          Ports                                        Clock        func (ns)   shift (ns)
+=================  ===========================================  ===========  ==========  ==========
+Main input         ``s_axis_main_*``, ready output included     ``clk``      6.0         20.0
+Reference input    ``s_axis_ref_*``, ready output included      ``clk``      8.7         20.0
+Output             ``m_axis_out_*``, ready input included       ``clk``      5.3         20.0
+Register port      ``reg_req``, ``reg_write``, ``reg_addr``,    ``reg_clk``  20.0        20.0
+                   ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+Scan chains 0-6    ``scan_in[6:0]``, ``scan_out[6:0]``,         ``clk``      5.333       20.0
+                   ``scan_en``, ``test_mode``
+Scan chain 7       ``scan_in[7]``, ``scan_out[7]``              ``reg_clk``  16.0        20.0
+=================  ===========================================  ===========  ==========  ==========
+
+``scan_en`` and ``test_mode`` are held low in ``func`` and high in
+``shift``. ``rst_n`` and ``reg_rst_n`` have no budget. Section 4.3 gives
+their bound.
+
+4.2 Slack
+---------
+
+The worst slack of each interface in ``func``, from the sign-off timing of
+run 07, is listed below in ns.
+
+========================  ======  ======  ======  ======  ======  ======
+Interface                 Setup                   Hold
+------------------------  ----------------------  ----------------------
+\                         ss      tt      ff      ss      tt      ff
+========================  ======  ======  ======  ======  ======  ======
+Main input                3.359   5.230   5.878   0.612   0.265   0.141
+Main ready output         5.598   6.229   6.488   1.105   0.536   0.323
+Reference input           0.589   2.471   3.144   0.694   0.276   0.157
+Reference ready output    2.587   3.373   3.701   1.370   0.668   0.395
+Output stream             5.678   6.607   6.980   0.957   0.478   0.297
+Output ready input        2.124   4.745   5.819   1.129   0.519   0.287
+Register input            15.768  17.577  18.318  1.319   0.683   0.422
+Register output           17.021  18.222  18.733  1.792   0.910   0.552
+Scan input                3.915   5.680   6.391   1.645   0.842   0.538
+Scan output               2.770   5.095   6.049   1.984   1.001   0.628
+========================  ======  ======  ======  ======  ======  ======
+
+In ``shift`` every port has at least 24.09 ns of setup slack, and the hold
+slack is that of ``func``.
+
+4.3 Using the Liberty views
+---------------------------
+
+The Liberty views time every port from the clock pin and hold the clock
+insertion within their arcs. Their delay arcs are nominal, while their setup
+and hold arcs already contain the block's own 5% derates. The chip applies
+its derates to the block cell as to any other cell. So used, the views
+agreed with the final layout within 0.032 ns on every data port at every
+corner (run 14). The views hold only the functional mode.
+
+The views do not hold the bound of the two reset pins, which ignores clock
+latency, and are up to 2.37 ns optimistic there (run 14). The chip must keep
+the path from its reset source to each pin within the share of the bound
+that the block leaves, listed below in ns from the sign-off of run 07.
+
+=============  ======  ======  ======  ======
+Pin            Bound   ss      tt      ff
+=============  ======  ======  ======  ======
+``rst_n``      13.333  9.837   11.456  12.093
+``reg_rst_n``  40.0    36.298  37.986  38.667
+=============  ======  ======  ======  ======
+
+4.4 Reference port
+------------------
+
+The reference channelizer sits across the die beside the second ADC, so the
+reference port's input and output budgets are 8.7 ns. The chip's share of a
+reference transfer is the channelizer's clock-to-output and the route across
+the die to the south pins, which must fit within 8.7 ns of the mean clock
+arrival. At ss that arrival is 4.19 ns after the edge reaches the input of
+the assumed clock driver (section 3). The block's own share leaves 0.589 ns
+of setup slack at ss, the least of any port (run 07). The placement holds the
+reference edge registers, and the register that drives ``s_axis_ref_tready``,
+in a region 100 um deep along the pins.
+
+5. Resets
+=========
+
+Both resets are active low and asserted asynchronously, and each is released
+through a two-flop synchronizer. They are independent and may be asserted in
+either order or together. Each must be held low for at least 160 ns, which is
+four ``reg_clk`` periods and 12 ``clk`` periods, with both clocks running.
+Together they act as ``rst_n``, and the register port accepts a request once
+both have ended. The effect of each reset alone is listed below.
+
+=============  =============================================  =============================================
+Reset          Effect                                         First access allowed
+=============  =============================================  =============================================
+``rst_n``      Empties every pipeline and FIFO, returns the   A stream beat may be offered in the first
+               core registers to their reset values, sets     cycle after release. ``s_axis_main_tready``
+               the matcher searching and marks every band     and ``s_axis_ref_tready`` rise within four
+               for clear. A second synchronizer clears the    ``clk`` cycles. A register request may be
+               request toggle and acknowledge synchronizer    raised in the first ``reg_clk`` cycle. It
+               of the register half. While it is asserted,    waits and is performed once the core has left
+               both input readies, ``m_axis_out_tvalid`` and  reset.
+               ``reg_ack`` stay low.
+``reg_rst_n``  Returns the register port and ``reg_ack`` to   A register request may be raised in the first
+               idle. The core, its configuration and the      ``reg_clk`` cycle after release.
+               streams are untouched. A request that had
+               crossed is performed once without an
+               acknowledge, and one that had not is dropped.
+=============  =============================================  =============================================
+
+The testbench applies each reset alone and both together at the minimum
+length, in mid-traffic and in every cycle of a register crossing, followed by
+an access in the first cycle after release. Every run passed in the sign-off
+of run 07, on the RTL and on the final netlist.
+
+6. Scan
+=======
+
+Every flop is a scan flop on one of eight chains. A chain never leaves its
+clock domain, and there are no lockup latches. The chains are listed below,
+with their lengths on the layout of run 07.
+
+=======  ===========  ======  ==================================
+Chain    Clock        Flops   Ports
+=======  ===========  ======  ==================================
+0 to 6   ``clk``      919     ``scan_in[n]``, ``scan_out[n]``
+7        ``reg_clk``  84      ``scan_in[7]``, ``scan_out[7]``
+=======  ===========  ======  ==================================
+
+Shift runs with ``scan_en`` and ``test_mode`` high and both resets held high.
+``scan_en`` selects the scan inputs and enables every clock gate.
+``test_mode`` takes both resets around their synchronizers, so that they act
+from their pins. Both clocks shift at 20 MHz (50 ns), and the scan ports have
+40% of that period as their budget. On the final netlist of run 07, every
+chain shifted 256 bits without an error.
+
+7. Power and IR drop
+====================
+
+The power of the functional mode is listed below. It was found by the
+sign-off of run 07 at tt_025C_1v80 from the activity of the testbench's
+sustained workload, in which both inputs are offered full rate and the
+output is always ready (150 Mbin/s, ``clk`` at 13.334 ns, ``reg_clk`` at
+40 ns). The SRAM share is an estimate, because it rests on the SRAM's typical
+view and on the specification's allowance of 8 mW for each macro.
+
+============================  ==========
+Share                         mW
+============================  ==========
+Eight SRAMs (estimate)        97.3
+Clock network                 9.4
+Sequential cells              8.6
+Combinational cells           9.7
+Total, leakage 0.14 included  125.0
+============================  ==========
+
+The power of the shift mode was not measured.
+
+The static IR drop was found in the same run with 8 mW in each macro and an
+ideal source at every supply pin shape. It is 7.45 mV (0.41%) on ``vccd1``,
+at ``u_banks.u_weight_odd_hi``, and 7.24 mV (0.40%) on ``vssd1``, at
+``u_banks.u_norm_odd_lo``. Both are estimates. The limit is 3% per rail
+(54 mV at 1.80 V) from the bumps to every cell, and the drops of the chip
+grid and of the block add. The block takes 13.8% of the limit, and the chip
+grid may drop at most 46.6 mV (2.59%) on ``vccd1`` and 46.8 mV (2.60%) on
+``vssd1`` between the bumps and the block's pins.
+
+8. Hand-off views
+=================
+
+``make views`` builds the views below in ``build/flow``. None of them is
+committed.
+
+====================================  ====================================================
+File                                  Content
+====================================  ====================================================
+``final.gds``                         layout, with the kit's cells and SRAMs merged
+``views/oolong_sic.lef``              abstract, with pins and obstructions
+``views/oolong_sic_CORNER.lib``       timing model of the functional mode, one per corner,
+                                      each written in a session of its own
+``views/oolong_sic.v``                final netlist, without fill, decap and tap cells
+``views/oolong_sic_CORNER.spef``      parasitics, one per corner
+``views/oolong_sic_MODE_CORNER.sdc``  constraints of each mode, with the register nearest
+                                      the mean clock arrival at that corner named
+====================================  ====================================================
+
+``make check_views`` reads them back in the timer at each corner. The LEF and
+Liberty views are timed as the only cell of a wrapper and compared port by
+port with the final netlist and its SPEF, within 0.05 ns. Each SDC view is
+compared with its source constraints, within 1 ps. In run 14 every data port
+and every SDC view agreed, every loaded net was annotated, and the reset pins
+failed as section 4.3 says.
+
+Once the layout changes, ``make views check_views`` renews the views and
+their comparison, ``make check_clock_tree`` the clock figures of section 3,
+and ``make signoff`` the slack, power and drop of sections 4 and 7.
+
+9. Not checked at block level
+=============================
+
+The items below were not checked on the block and are left to the chip.
+
+- Metal density and metal fill. The block holds filler and decap cells but
+  no metal fill, and the kit's density rules were not run.
+- DRC and LVS inside the SRAMs, which both checks took as black boxes.
+- SRAM timing, power and IR drop, which rest on a typical-only view and are
+  estimates.
+- Glitch power, since the activity came from a simulation without delays.
+- Capture, with ``test_mode`` high and ``scan_en`` low, which no mode times.
+- The power of the shift mode.
+- The reset pins in the Liberty views (section 4.3).
+- The LEF view in a placer or router.
+- The SPEF views against sign-off's own extraction. The views come from the
+  router's extraction, and with them the worst hold slack was up to
+  0.074 ns above sign-off's, on the same path (run 14).
