@@ -276,6 +276,18 @@ check_views_case: $(VIEWS_CHECK_DIR)/case_ss_100C_1v60.lib $(VIEW_SPEFS) $(VIEW_
 	    $(VIEWS_LIBERTY_BOUND) $(VIEWS_CHECK_DIR)/ports_case_layout.tsv \
 	    $(VIEWS_CHECK_DIR)/ports_case_model.tsv,FAIL liberty case: m_axis_out_tvalid (setup))
 
+# Power of the shift mode at the typical corner, without a workload
+.PHONY: shift_power
+
+shift_power: $(VIEWS_DIR)/oolong_sic.v $(VIEWS_DIR)/oolong_sic_tt_025C_1v80.spef \
+        $(VIEWS_DIR)/oolong_sic_shift_tt_025C_1v80.sdc
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_ENV) CHECK_LIB="$(call check_corner_lib,tt_025C_1v80)" CHECK_NETLIST=$(VIEWS_DIR)/oolong_sic.v \
+	    CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_tt_025C_1v80.spef CHECK_SDC=$(VIEWS_DIR)/oolong_sic_shift_tt_025C_1v80.sdc \
+	    $(PNR) scripts/estimate_shift_power.tcl > $(CHECKS_DIR)/shift_power.log 2>&1 \
+	    || { tail -n 20 $(CHECKS_DIR)/shift_power.log; exit 1; }
+	@sed -n '/^Group/,$$p' $(CHECKS_DIR)/shift_power.log
+
 # Four-state simulation of the RTL after reset: see tools/backend.mk.
 
 checks: check_utilization check_clock_tree check_clock_slew check_scan_shift check_reset_known check_views
