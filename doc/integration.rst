@@ -326,7 +326,21 @@ Combinational cells           9.7
 Total, leakage 0.14 included  125.0
 ============================  ==========
 
-The power of the shift mode was not measured.
+No workload of the shift mode was simulated for power. The estimate below
+was made without one on the views of run 14, at tt_025C_1v80 with both clocks
+at 20 MHz and every signal toggling in half the cycles, as a random shift
+pattern makes it. The SRAMs count with their own view alone, without the
+allowance of 8 mW, so their share is an estimate and may be low.
+
+============================  ==========
+Share                         mW
+============================  ==========
+Eight SRAMs (estimate)        9.0
+Clock network                 6.2
+Sequential cells              9.1
+Combinational cells           11.6
+Total, leakage 0.14 included  35.8
+============================  ==========
 
 The static IR drop was found in the same run with 8 mW in each macro and an
 ideal source at every supply pin shape. It is 7.45 mV (0.41%) on ``vccd1``,
@@ -365,7 +379,8 @@ failed as section 4.3 says.
 
 Once the layout changes, ``make views check_views`` renews the views and
 their comparison, ``make check_clock_tree`` the clock figures of section 3,
-and ``make signoff`` the slack, power and drop of sections 4 and 7.
+``make signoff`` the slack, power and drop of sections 4 and 7, and ``make
+shift_power`` the estimate of the shift mode.
 
 9. Not checked at block level
 =============================
@@ -379,7 +394,8 @@ The items below were not checked on the block and are left to the chip.
   estimates.
 - Glitch power, since the activity came from a simulation without delays.
 - Capture, with ``test_mode`` high and ``scan_en`` low, which no mode times.
-- The power of the shift mode.
+- The power of the shift mode from a simulated shift, of which only the
+  estimate of section 7 was made.
 - The reset pins in the Liberty views (section 4.3).
 - The LEF view in a placer or router.
 - The SPEF views against sign-off's own extraction. The views come from the

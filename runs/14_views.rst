@@ -190,7 +190,26 @@ The hold slack of the views is up to 0.074 ns more optimistic than sign-off's
 on the same path, a port-0 address register into a weight SRAM. This was
 seen and is not yet explained.
 
-5. Not read back
+5. Power of the shift mode
+==========================
+
+``make shift_power`` estimated the power of the shift mode on the views, for
+the integration notes, since no shift workload is simulated for power. At
+tt_025C_1v80, with both clocks at 20 MHz and every signal toggling in half
+the cycles, the timer reported:
+
+.. code-block:: text
+
+   Sequential           7.3656e-03 1.6958e-03 6.8152e-08 9.0615e-03  25.3%
+   Combinational        2.5933e-03 8.9655e-03 9.1115e-08 1.1559e-02  32.3%
+   Clock                2.7800e-03 3.3924e-03 1.0718e-08 6.1724e-03  17.2%
+   Macro                8.8374e-03 5.5868e-05 1.4181e-04 9.0351e-03  25.2%
+   Total                2.1576e-02 1.4110e-02 1.4198e-04 3.5828e-02 100.0%
+
+The SRAM share rests on the SRAM's typical view without the 8 mW allowance
+that sign-off adds, so the 35.8 mW are an estimate.
+
+6. Not read back
 ================
 
 The following were not read back by ``make check_views``:
