@@ -227,10 +227,12 @@ its derates to the block cell as to any other cell. So used, the views
 agreed with the final layout within 0.032 ns on every data port at every
 corner (run 14). The views hold only the functional mode.
 
-The views do not hold the bound of the two reset pins, which ignores clock
-latency, and are up to 2.37 ns optimistic there (run 14). The chip must keep
-the path from its reset source to each pin within the share of the bound
-that the block leaves, listed below in ns from the sign-off of run 07.
+The views hold each reset pin as a recovery arc against the block's clock
+pin, and agree with the layout within 0.024 ns there (run 14). The block's
+own constraint on the reset pins is a bound from the pin that ignores clock
+latency, which a Liberty view cannot hold. The chip must keep the path from
+its reset source to each pin within the share of that bound that the block
+leaves, listed below in ns from the sign-off of run 07.
 
 =============  ======  ======  ======  ======
 Pin            Bound   ss      tt      ff

@@ -65,8 +65,8 @@ Register input      +1.125           -0.819           +0.024           -0.027
 Register output     +2.340           -2.141           -0.032           +0.025
 Scan input          +1.074           -0.973           +0.024           -0.027
 Scan output         +4.740           -3.370           -0.029           +0.024
-``rst_n``           +2.648           n/a              +2.373           n/a
-``reg_rst_n``       +2.219           n/a              +1.837           n/a
+``rst_n``           +2.648           n/a              +0.006           n/a
+``reg_rst_n``       +2.219           n/a              +0.024           n/a
 ==================  ===============  ===============  ===============  ===============
 
 2. Liberty views against the layout
@@ -91,8 +91,8 @@ Register input             17.821         +0.024       -0.532         -0.027
 Register output            14.899         -0.032        3.692         +0.025
 Scan input                  8.433         +0.024       -2.298         -0.027
 Scan output                -1.542         -0.029        4.468         +0.024
-``rst_n``                   9.812         +2.373      n/a             n/a
-``reg_rst_n``              36.234         +1.837      n/a             n/a
+``rst_n``                  14.035         +0.006      n/a             n/a
+``reg_rst_n``              38.042         +0.024      n/a             n/a
 ========================  ==============  ==========  ==============  ==========
 
 ========================  ==============  ==========  ==============  ==========
@@ -108,8 +108,8 @@ Register input             18.709         +0.012       -0.313         -0.013
 Register output            17.128         -0.016        1.930         +0.012
 Scan input                  8.159         +0.012       -1.331         -0.013
 Scan output                 2.778         -0.015        2.300         +0.012
-``rst_n``                  11.454         +1.203      n/a             n/a
-``reg_rst_n``              37.962         +0.977      n/a             n/a
+``rst_n``                  13.523         +0.003      n/a             n/a
+``reg_rst_n``              38.755         +0.012      n/a             n/a
 ========================  ==============  ==========  ==============  ==========
 
 ========================  ==============  ==========  ==============  ==========
@@ -125,20 +125,23 @@ Register input             19.063         +0.005       -0.233         -0.006
 Register output            18.020         -0.007        1.219         +0.005
 Scan input                  8.034         +0.005       -0.924         -0.006
 Scan output                 4.512         -0.006        1.456         +0.005
-``rst_n``                  12.093         +0.761      n/a             n/a
-``reg_rst_n``              38.655         +0.625      n/a             n/a
+``rst_n``                  13.312         +0.002      n/a             n/a
+``reg_rst_n``              39.033         +0.005      n/a             n/a
 ========================  ==============  ==========  ==============  ==========
 
 Every data port agrees within 0.032 ns. ``scan_en`` and ``test_mode`` are held
 by case analysis and are timed on neither side.
 
-The two reset pins fail at every corner. Their constraint is a bound from the
-pin that ignores clock latency (13.333 ns for ``rst_n``, 40 ns for
-``reg_rst_n``). The views hold it as a setup arc against the clock instead,
-which is 0.63 to 2.37 ns optimistic against the layout. A Liberty view has no
-arc for a bound that ignores clock latency. The miss stands in the pending
-list under ``check_views``, and the integration notes give the chip the bound
-from the layout in its place.
+The two reset pins failed at every corner in the first comparison, by 0.63
+to 2.37 ns. Their constraint is a bound from the pin that ignores clock
+latency (13.333 ns for ``rst_n``, 40 ns for ``reg_rst_n``), whereas a Liberty
+view can hold a reset pin only as a recovery arc against the block's clock
+pin, with the insertion delay folded in. The two sessions had timed different
+things. Both now time the reset pins as inputs of the clock of each register
+they reach, without a removal check, which is how a chip's timer reads the
+view. The rows above are from that comparison, and the pins agree within
+0.024 ns. The latency-free bound stays a sign-off constraint of the block,
+and the integration notes give the chip its share.
 
 The committed case ``tests/cases/views_slow_tvalid.awk`` makes every delay of
 ``m_axis_out_tvalid`` in the slow view 0.1 ns longer. ``make

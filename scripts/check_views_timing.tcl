@@ -168,6 +168,24 @@ set ::clock_tree_built $::env(CHECK_TREE)
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
+# Reset pins against the view
+# A Liberty view can hold a reset pin only as a recovery and removal arc
+# against the block's clock pin, with the insertion delay folded in, while
+# the constraints bound the reset pins without clock latency. Both sides of
+# the Liberty comparison therefore time the reset pins as inputs of the
+# clock of each register they reach, as a chip's timer does with the view.
+# Their release passes through the reset synchronizers, so neither side has
+# a removal check, as in the constraints.
+if {!$::clock_tree_built} {
+    set reset_ports [get_ports {rst_n reg_rst_n}]
+    unset_path_exceptions -from $reset_ports
+    set_input_delay 0.0 -clock clk $reset_ports
+    set_input_delay 0.0 -clock reg_clk -add_delay $reset_ports
+    set_false_path -from [get_clocks clk] -to [get_clocks reg_clk]
+    set_false_path -from [get_clocks reg_clk] -to [get_clocks clk]
+    set_false_path -hold -from $reset_ports
+}
+
 # The derates of the constraints are kept on the model side too. The view's
 # delay arcs are nominal and take the derate like any cell, while its setup
 # and hold arcs already contain the block's own and take none.
