@@ -3,6 +3,7 @@
   "files": [
     "rtl/sic_sync.v",
     "rtl/sic_reset_sync.v",
+    "rtl/sic_reset_and.v",
     "rtl/sic_clock_gate.v",
     "rtl/sic_sram_512x32.v",
     "rtl/sic_edge_skid.v",

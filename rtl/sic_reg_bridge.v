@@ -86,7 +86,11 @@ module sic_reg_bridge #(
   );
 
   // The port follows both resets and leaves reset after the toggles do
-  assign reg_port_rst_in_n = reg_rst_n & reg_core_rst_n;
+  sic_reset_and u_port_reset_and (
+    .rst_n_a   (reg_rst_n),
+    .rst_n_b   (reg_core_rst_n),
+    .rst_n_out (reg_port_rst_in_n)
+  );
 
   sic_reset_sync u_port_reset_sync (
     .clk       (reg_clk),

@@ -22,7 +22,13 @@ module sic_reset_sync (
     end
   end
 
-  // Scan drives the reset straight from its pin
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan drives the reset straight from its pin. The choice is one kit cell,
+  // kept through synthesis, so the reset never passes through mapped gates.
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
