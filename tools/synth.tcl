@@ -83,6 +83,16 @@ if {[llength $clock_gates] > 0} {
     set_dont_touch $clock_gates
 }
 
+# The reset bypasses and the join of the two resets in the register bridge are
+# single kit cells, so that every asynchronous reset passes through a known
+# cell. They are the only instances of these two cells in the RTL.
+set reset_cells [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_1 || ref_name == sky130_fd_sc_hd__and2_1"]
+if {[llength $reset_cells] != 4} {
+    puts stderr "synth: expected 4 reset cells, found [llength $reset_cells]"
+    exit 1
+}
+set_dont_touch $reset_cells
+
 # =============================================================================
 # Synthesis
 # =============================================================================
