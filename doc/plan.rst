@@ -104,8 +104,13 @@ handshake in flight. Both resets may be asserted together, in either order.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high. ``test_mode``
 bypasses the reset synchronizers so that both resets are controlled from
-their pins. The function is defined only with ``scan_en`` and ``test_mode``
-low.
+their pins. Each bypass is one sky130_fd_sc_hd__mux2_1 inside
+``sic_reset_sync``, and the register half joins ``reg_rst_n`` and its copy of
+the core reset in one sky130_fd_sc_hd__and2_1 inside ``sic_reset_and``.
+Synthesis keeps these cells, so every asynchronous reset passes through a
+known cell and never through gates that synthesis chose. Layout may change
+their drive strength only. The function is defined only with ``scan_en`` and
+``test_mode`` low.
 
 3. Interfaces
 =============
@@ -148,9 +153,10 @@ Instance                Module                 Contents
                                                status registers
 ======================  =====================  =====================================================
 
-SRAMs, clock gates and synchronizers sit behind the wrappers
+SRAMs, clock gates, synchronizers and reset cells sit behind the wrappers
 ``sic_sram_512x32``, ``sic_clock_gate`` (sky130_fd_sc_hd__sdlclkp, test enable
-on ``scan_en``), ``sic_sync`` and ``sic_reset_sync``.
+on ``scan_en``), ``sic_sync``, ``sic_reset_sync`` and ``sic_reset_and``
+(section 2.4).
 
 ``UPDATE_LANES`` (1 or 2) sets the size. With two lanes, lane 0 adapts even
 bins and lane 1 odd bins in every symbol. With one lane, it adapts even bins
@@ -685,6 +691,13 @@ register mean, whereas hanging them on after the tree made them 0.49 ns late.
 The RTL is frozen at the commit named in the README, with one update lane.
 A later RTL change needs a reason from a report, a review or a failing test,
 and is recorded in the run records.
+
+One change has been made since the freeze. The reset bypass was an RTL
+choice that synthesis built of general gates, and the register half joined
+its two resets with an RTL AND. Both are now single kit cells (section 2.4),
+so that an asynchronous reset passes through a known cell. The behaviour of
+sections 2 and 10 is unchanged, and the equivalence proof, the testbench and
+the crossing and reset checks were run again after the change (run 11).
 
 15. Approved cell list
 ======================
