@@ -71,8 +71,10 @@ The changed netlist differs throughout in its mapping, so the placement moves
 with it.
 
 The layout was then routed and checked with part of the sign-off command. Its
-figures are compared below with run 07. The SRAM has a typical view only, so
-slacks of paths that touch it are estimates.
+figures are compared below with run 07. The frozen netlist, routed again with
+the same flow, gave run 07's final DEF byte for byte (its SHA-256 begins with
+``fe94c66b``), so the two columns differ by the RTL change alone. The SRAM has
+a typical view only, so slacks of paths that touch it are estimates.
 
 ===============================  ===========  ===========
 Item                             Run 07       Run 11
@@ -118,6 +120,9 @@ Sign-off gatesim                   passed, 24 items
 Sign-off slack, routed             passed, 42 items
 Sign-off electrical, routed        passed, 19 items
 Sign-off structure, routed         passed, 6 items
+Sign-off size, equiv, rtl, routed  passed, 2, 6 and 7 items
+Sign-off early, placed             passed, 5 checks
+Floorplan check, placed            passed
 Four-state reset check             passed, outputs known in all 267 samples
 Four-state reset check, bad case   fails, as it must (200 unknown of 267)
 Scan shift, final netlist          8 chains shift 256 bits each without error
@@ -133,8 +138,10 @@ none of the three branches still uncovered is in the reset logic.
 ==============
 
 The whole sign-off command was not run on this layout. Its DRC, LVS,
-antenna, power, IR-drop, RTL comparison and netlist equivalence checks, and
-the figure record, were left out. The setup slack differs from the one in
+antenna, routing, grid, macro, power, IR-drop, clock and constraint checks on
+the routed layout, and the figure record, were left out. In the RTL
+comparison 11 of 20,135 compare points rest on 20,000 random cycles rather
+than a proof, against 10 in run 07. The setup slack differs from the one in
 ``runs/signoff.csv`` by far more than 2% (+0.916 against +0.589 ns), so the
 record must be written again at the next full run. The project's clock-tree
 and clock-slew checks were not run. The warning on the two ``test_mode``
