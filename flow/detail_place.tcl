@@ -19,7 +19,22 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Improvement slides the SRAM read registers along their regions towards
+# their loads and away from the dout1 pins, so they are held while it runs.
+set held {}
+foreach region [$block getRegions] {
+    if {[string match read_* [$region getName]]} {
+        foreach inst [$region getRegionInsts] {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+}
 improve_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # Wire-length improvement can stretch the short nets behind the SRAM outputs,
 # whose 0.03 pF limit leaves no slack, so the limits are repaired last.

@@ -9,13 +9,12 @@ source flow/load_design.tcl
 # Edge registers
 # =============================================================================
 
-# Flops that a port reaches through buffers and inverters alone: the flops it
-# loads for an input, and the flop that drives it for an output.
-proc port_flops {bterm} {
+# Flops that a net reaches through buffers and inverters alone: the flops it
+# loads, or else the flop that drives it.
+proc net_flops {net input} {
     set flops {}
-    set nets  [list [$bterm getNet]]
+    set nets  [list $net]
     set seen  {}
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
     while {$nets ne {}} {
         set net  [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -62,7 +61,7 @@ foreach pattern $edge_register_ports {
         }
         set pin [[lindex [$bterm getBPins] 0] getBBox]
         lappend boxes [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
-        foreach inst [port_flops $bterm] {
+        foreach inst [net_flops [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
             if {[lsearch -exact $flops $inst] < 0} {
                 lappend flops $inst
             }
@@ -107,13 +106,100 @@ foreach pattern $edge_register_ports {
 }
 
 # =============================================================================
+# SRAM port registers
+# =============================================================================
+
+# Each macro's read registers are held along its dout1 pins, and its port-0
+# registers in the outer band beside it, each region spanning the pins.
+# Other cells are kept out of a region, so the port-0 region lies along the
+# core edge and leaves the band next to the macro to the readback logic.
+set halo        [expr {round($macro_halo * $dbu)}]
+set read_depth  [expr {round($bank_read_depth * $dbu)}]
+set write_depth [expr {round($bank_write_depth * $dbu)}]
+set bank_margin [expr {round($bank_region_margin * $dbu)}]
+
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set outline [$macro getBBox]
+    set read_flops  {}
+    set read_boxes  {}
+    set write_flops {}
+    set write_boxes {}
+    foreach iterm [$macro getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        set net      [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set pin_box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        if {[regexp $bank_read_pins $pin_name]} {
+            lappend read_boxes $pin_box
+            foreach inst [net_flops $net 1] {
+                lappend read_flops $inst
+                set level_with($inst) [list x [$pin xCenter] [$pin yCenter]]
+            }
+        } elseif {[regexp $bank_write_pins $pin_name]} {
+            foreach inst [net_flops $net 0] {
+                lappend write_flops $inst
+            }
+            # The west-face pins are reached from the band as well, so only
+            # the pins on the long edge set the region's width.
+            if {[$pin yMin] == [$outline yMin] || [$pin yMax] == [$outline yMax]} {
+                lappend write_boxes $pin_box
+            }
+        }
+    }
+    if {$read_flops eq {} || $write_flops eq {} || $write_boxes eq {}} {
+        error "[$macro getName] has [llength $read_flops] read and [llength $write_flops] port-0 registers"
+    }
+
+    set x_min [tcl::mathfunc::min {*}[lmap pin $read_boxes {lindex $pin 0}]]
+    set x_max [tcl::mathfunc::max {*}[lmap pin $read_boxes {lindex $pin 2}]]
+    set y_min [tcl::mathfunc::min {*}[lmap pin $read_boxes {lindex $pin 1}]]
+    if {$y_min == [$outline yMin]} {
+        set read_box [list [expr {$x_min - $bank_margin}] [expr {$y_min - $halo - $read_depth}] \
+                           [expr {$x_max + $bank_margin}] [expr {$y_min - $halo}]]
+    } else {
+        set y_max [$outline yMax]
+        set read_box [list [expr {$x_min - $bank_margin}] [expr {$y_max + $halo}] \
+                           [expr {$x_max + $bank_margin}] [expr {$y_max + $halo + $read_depth}]]
+    }
+
+    set x_min [tcl::mathfunc::min {*}[lmap pin $write_boxes {lindex $pin 0}]]
+    set x_max [tcl::mathfunc::max {*}[lmap pin $write_boxes {lindex $pin 2}]]
+    set x_min [expr {max($x_min - $bank_margin, [$outline xMin])}]
+    set x_max [expr {min($x_max + $bank_margin, [$outline xMax])}]
+    if {[lindex $write_boxes 0 1] == [$outline yMin]} {
+        set write_box [list $x_min [$core yMin] $x_max [expr {[$core yMin] + $write_depth}]]
+    } else {
+        set write_box [list $x_min [expr {[$core yMax] - $write_depth}] $x_max [$core yMax]]
+    }
+
+    set macro_name [lindex [split [$macro getName] .] end-1]
+    foreach {kind box flops} [list read $read_box $read_flops port0 $write_box $write_flops] {
+        set name   ${kind}_$macro_name
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region {*}$box
+        foreach inst [lsort -unique $flops] {
+            $region addInst $inst
+        }
+        puts [format "region %-22s %4d flops in %.1f %.1f %.1f %.1f um" $name [llength [lsort -unique $flops]] \
+            {*}[lmap value $box {expr {$value / $dbu}}]]
+    }
+}
+
+# =============================================================================
 # Placement
 # =============================================================================
 
 global_placement -timing_driven -density $place_density
 
-# An edge register that serves one pin is moved level with it, inside its
-# region, and detailed placement settles it there.
+# An edge or read register that serves one pin is moved level with it,
+# inside its region, and detailed placement settles it there.
 foreach inst [array names level_with] {
     lassign $level_with($inst) axis pin_x pin_y
     lassign [$inst getLocation] x y
@@ -125,7 +211,7 @@ foreach inst [array names level_with] {
     }
     $inst setLocation $x $y
 }
-puts "[array size level_with] edge registers moved level with their pins"
+puts "[array size level_with] registers moved level with their pins"
 
 # =============================================================================
 # Readiness

@@ -98,3 +98,16 @@ set edge_region_depth    100.0
 set edge_region_margin   30.0
 set conb_padding         1
 set setup_margin         0.0
+
+# =============================================================================
+# SRAM port registers
+# =============================================================================
+
+# Read registers are held 20 um deep along the dout1 pins, past the keep-out,
+# which keeps each one well inside 100 um of its pin. Port-0 registers are
+# held 30 um deep along the outer core edge, across the long-edge port-0 pins.
+set bank_read_pins       {^dout1\[}
+set bank_write_pins      {^(din0|addr0|wmask0)\[|^(csb0|web0)$}
+set bank_read_depth      20.0
+set bank_write_depth     30.0
+set bank_region_margin   20.0
