@@ -133,7 +133,9 @@ check_floorplan: $(FLOW_DIR)/7_detail_place.odb
 
 # The committed cases differ only in one macro's orientation: the first must
 # pass the macro checks and the second must fail them on that macro.
-check_floorplan_case: | $(FLOW_DIR)
+# The bank cases differ in a read register moved 180 um from its pin and a
+# port-0 register moved beside the wrong macro.
+check_floorplan_case: $(CELL_LEF) | $(FLOW_DIR)
 	$(CHECK_FLOORPLAN) --only macros --def tests/cases/floorplan_macros.def
 	@if $(CHECK_FLOORPLAN) --only macros --def tests/cases/floorplan_flipped_macro.def \
 	        > $(FLOW_DIR)/check_floorplan_case.log; then \
@@ -141,6 +143,14 @@ check_floorplan_case: | $(FLOW_DIR)
 	fi
 	@cat $(FLOW_DIR)/check_floorplan_case.log
 	@grep -q "u_norm_even_hi.u_macro is turned R0" $(FLOW_DIR)/check_floorplan_case.log
+	$(CHECK_FLOORPLAN) --only banks --def tests/cases/floorplan_bank_registers.def
+	@if $(CHECK_FLOORPLAN) --only banks --def tests/cases/floorplan_far_bank_registers.def \
+	        > $(FLOW_DIR)/check_floorplan_case.log; then \
+	    echo "check_floorplan passed misplaced bank registers"; exit 1; \
+	fi
+	@cat $(FLOW_DIR)/check_floorplan_case.log
+	@grep -q "port1_data_q.*stands 181.0 um from u_weight_even_lo/dout1\[0\]" $(FLOW_DIR)/check_floorplan_case.log
+	@grep -q "port0.*of u_norm_odd_hi/din0\[0\] .* is not in the south band" $(FLOW_DIR)/check_floorplan_case.log
 
 # The list check must pass the clean netlist and fail both banned cases.
 list_check_case: $(APPROVED_LIST) | $(FLOW_DIR)

@@ -27,6 +27,9 @@ CHAIN_MARGIN = 0.10
 NO_END_PATTERN = "stage1"
 EDGE_PORTS = (r"^s_axis_main_", r"^s_axis_ref_", r"^m_axis_out_")
 EDGE_DISTANCE_UM = 150.0
+READ_PINS = r"^dout1\["
+PORT0_PINS = r"^(din0|addr0|wmask0)\[|^(csb0|web0)$"
+READ_DISTANCE_UM = 100.0
 
 PIN_EDGES = [
     (r"^(clk|reg_clk|rst_n|reg_rst_n)$", "west"),
@@ -114,11 +117,16 @@ def read_lef(paths):
                     macros[name]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
                     pin = words[1]
-                    macros[name]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+                    macros[name]["pins"][pin] = {"direction": "", "use": "SIGNAL", "box": None}
                 elif words[0] == "DIRECTION" and pin is not None:
                     macros[name]["pins"][pin]["direction"] = words[1]
                 elif words[0] == "USE" and pin is not None:
                     macros[name]["pins"][pin]["use"] = words[1]
+                elif words[0] == "RECT" and pin is not None:
+                    rect = [float(v) for v in words[1:] if re.fullmatch(r"-?[\d.]+", v)][-4:]
+                    box = macros[name]["pins"][pin]["box"] or rect
+                    macros[name]["pins"][pin]["box"] = [min(box[0], rect[0]), min(box[1], rect[1]),
+                                                        max(box[2], rect[2]), max(box[3], rect[3])]
                 elif words[0] == "END" and len(words) > 1:
                     if words[1] == pin:
                         pin = None
@@ -493,6 +501,137 @@ def check_edges(design, library, report):
     return {"edge_register_um": "%.1f" % worst}
 
 
+def macro_pin_centre(component, master, pin):
+    """Centre of a macro pin on the die, for the orientations of the rows."""
+    width, height = master["size"]
+    box = master["pins"][pin]["box"]
+    x = (box[0] + box[2]) / 2.0
+    y = (box[1] + box[3]) / 2.0
+    lx, ly = component["location"]
+    if component["orient"] == "R0":
+        return lx + x, ly + y
+    if component["orient"] == "MX":
+        return lx + x, ly + height - y
+    if component["orient"] == "R180":
+        return lx + width - x, ly + height - y
+    if component["orient"] == "MY":
+        return lx + width - x, ly + y
+    return None
+
+
+def check_banks(design, library, report):
+    components = design["components"]
+    pin_net, net_loads, net_driver, _ = connectivity(design, library)
+    core = core_box(design, library)
+
+    def master_of(inst):
+        return library[components[inst]["master"]]
+
+    def signal_pins(inst, direction):
+        return [p for p, v in master_of(inst)["pins"].items()
+                if v["direction"] == direction and v["use"] not in ("POWER", "GROUND")]
+
+    def is_flop(inst):
+        return "SCD" in master_of(inst)["pins"]
+
+    def is_pass(inst):
+        return len(signal_pins(inst, "INPUT")) == 1 and len(signal_pins(inst, "OUTPUT")) == 1
+
+    def centre(inst):
+        width, height = master_of(inst)["size"]
+        x, y = components[inst]["location"]
+        return x + width / 2.0, y + height / 2.0
+
+    def read_flops(net):
+        """Flops whose D input a net reaches through buffers and inverters.
+        Antenna diodes have no output and are passed over."""
+        flops, others = set(), set()
+        nets = [net]
+        for _ in range(8):
+            following = []
+            for current in nets:
+                for inst, pin in net_loads.get(current, []):
+                    if is_flop(inst) and pin == "D":
+                        flops.add(inst)
+                    elif not signal_pins(inst, "OUTPUT"):
+                        continue
+                    elif not is_flop(inst) and is_pass(inst):
+                        following.append(pin_net.get((inst, signal_pins(inst, "OUTPUT")[0])))
+                    else:
+                        others.add(inst)
+            nets = [n for n in following if n is not None]
+        return flops, others
+
+    def write_driver(net):
+        """Flop behind a net through buffers and inverters, or why there is none."""
+        for _ in range(8):
+            if net not in net_driver:
+                return None, "no driver"
+            inst = net_driver[net][0]
+            if is_flop(inst):
+                return inst, None
+            if not signal_pins(inst, "INPUT"):
+                return None, "tie"
+            if not is_pass(inst):
+                return None, "logic %s" % inst
+            net = pin_net.get((inst, signal_pins(inst, "INPUT")[0]))
+        return None, "more than 8 buffers"
+
+    macros, _ = macro_rows(design, library)
+    figures = {}
+    for name, component in sorted(macros):
+        master = library[component["master"]]
+        short = name.split(".")[-2] if name.count(".") else name
+        if component["orient"] not in ("R0", "MX", "R180", "MY"):
+            report.fail("banks", "%s is turned %s, its pins cannot be placed" % (name, component["orient"]))
+            continue
+        width, height = master["size"]
+        lx, ly = component["location"]
+        # Port 0 lies on the LEF's lower long edge.
+        south = component["orient"] in ("R0", "MY")
+
+        read = []
+        written = []
+        for pin in sorted(master["pins"]):
+            net = pin_net.get((name, pin))
+            if net is None:
+                continue
+            px, py = macro_pin_centre(component, master, pin)
+            if re.search(READ_PINS, pin):
+                flops, others = read_flops(net)
+                for other in sorted(others):
+                    report.fail("banks", "%s/%s reaches %s before its read register" % (name, pin, other))
+                if not flops:
+                    report.fail("banks", "%s/%s loads no read register" % (name, pin))
+                for flop in sorted(flops):
+                    fx, fy = centre(flop)
+                    distance = ((fx - px) ** 2 + (fy - py) ** 2) ** 0.5
+                    read.append(distance)
+                    report.expect(distance <= READ_DISTANCE_UM, "banks",
+                                  "read register %s stands %.1f um from %s/%s, over %.0f um"
+                                  % (flop, distance, short, pin, READ_DISTANCE_UM))
+            elif re.search(PORT0_PINS, pin):
+                flop, reason = write_driver(net)
+                if flop is None:
+                    if reason != "tie":
+                        report.fail("banks", "%s/%s has no port-0 register (%s)" % (name, pin, reason))
+                    continue
+                fx, fy = centre(flop)
+                written.append(((fx - px) ** 2 + (fy - py) ** 2) ** 0.5)
+                in_band = core[1] <= fy < ly if south else ly + height < fy <= core[3]
+                report.expect(in_band and lx <= fx <= lx + width, "banks",
+                              "port-0 register %s of %s/%s at (%.1f, %.1f) is not in the %s band beside %s"
+                              % (flop, short, pin, fx, fy, "south" if south else "north", short))
+
+        for kind, distances in (("read", read), ("port0", written)):
+            if not distances:
+                report.fail("banks", "%s has no %s registers" % (name, kind))
+                continue
+            figures["%s_%s" % (kind, short)] = "%3d registers, worst %6.1f um, mean %6.1f um" % (
+                len(distances), max(distances), sum(distances) / len(distances))
+    return figures
+
+
 def check_chains(design, library, report):
     components = design["components"]
     pin_net, net_loads, net_driver, net_ports = connectivity(design, library)
@@ -608,7 +747,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--pin-order", required=True)
-    parser.add_argument("--only", default="macros,keepouts,pins,edges,outline,layers,chains")
+    parser.add_argument("--only", default="macros,keepouts,pins,edges,banks,outline,layers,chains")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -627,6 +766,8 @@ def main():
         check_pins(design, library, settings, groups, report)
     if "edges" in chosen:
         figures.update(check_edges(design, library, report))
+    if "banks" in chosen:
+        figures.update(check_banks(design, library, report))
     if "outline" in chosen:
         figures.update(check_outline(design, library, settings, report))
     if "layers" in chosen:
@@ -635,7 +776,7 @@ def main():
         figures.update(check_chains(design, library, report))
 
     for key in sorted(figures):
-        print("%-18s %s" % (key, figures[key]))
+        print("%-24s %s" % (key, figures[key]))
     for group, message in report.failures:
         print("FAIL %-9s %s" % (group, message))
     verdict = "FAIL" if report.failures else "PASS"
