@@ -169,6 +169,10 @@ CONTROL, TIMEOUT and FLOOR act at once, without a shadow copy. A beat in flight
 when one of them is written may use the old or the new value, so they should be
 written while no beat is passing, for example in a cyclic-prefix gap.
 
+The matcher reads TIMEOUT whenever its count restarts. A beat that has waited
+exactly TIMEOUT counting cycles expires. Section 9.6 of the Oolong-SIC block
+specification states which cycles count and when a beat reaches the matcher.
+
 4. Requests that meet
 =====================
 

@@ -484,7 +484,7 @@ a main beat waits at the matcher with output credit available and no
 reference beat present. It restarts at every matcher action. Idle cycles of a
 cyclic prefix and stalls of the output do not count. When it expires, the
 waiting main beat is passed unchanged, a timeout is counted, and the matcher
-returns to searching.
+returns to searching. Section 9.6 gives the cycle in which it expires.
 
 9.3 Searching
 -------------
@@ -502,8 +502,8 @@ main start at its head, no reference start      the main beat waits, for at most
                                                 timeout, then passes unchanged
 reference start at its head, no main start      the reference beat waits, for at most
                                                 the timeout, then is dropped
-reference start waiting, a main beat with no    the reference beat is dropped
-flag and an index below 1,024 passes
+reference start waiting, a main beat with no    the reference beat is dropped in the
+flag and an index below 1,024 passes            same cycle
 ==============================================  =======================================
 
 The timeout counts as in section 9.2 for a waiting main beat, and in every
@@ -512,7 +512,9 @@ start beat lets the other stream's beats without a flag go by, so a lead or
 lag of up to the timeout on either stream still locks at the next symbol. The
 last rule lets a reference start that arrives after the main symbol began
 (a lost main flag, or a core reset between the two start beats) be dropped at
-once instead of holding the reference port for the timeout.
+once instead of holding the reference port for the timeout. The beats that
+these rules compare are the ones at the matcher in the same cycle, as section
+9.6 states.
 
 9.4 Transaction view
 --------------------
@@ -520,7 +522,8 @@ once instead of holding the reference port for the timeout.
 Apart from the timeout, the outcome depends only on the order of beats within
 each stream, not on their timing or on back-pressure. A reference beat that is
 still to come is treated as present. The timeout adds one condition: a wait
-that lasts longer than TIMEOUT.
+that reaches TIMEOUT cycles. While searching, the outcome also depends on the
+main beat that is at the matcher when a reference start gets there.
 
 9.5 Short symbols
 -----------------
@@ -532,6 +535,82 @@ symbol. No bin is then read before its previous write lands. After a symbol
 of 64 beats or more, the beats of the earlier symbol still in flight (at most
 8 in the FIFO and 16 in the pipelines) have indices of at least 80, and the
 new symbol has read only indices below 48 by the time they are written.
+
+A symbol counts as long once its beat of index 126 has entered the main FIFO
+in sequence. The first start after a core reset, or after main beats out of
+sequence, is therefore held in the same way, which delays it by one cycle
+behind the beat ahead of it.
+
+9.6 Matcher timing
+------------------
+
+The matcher takes one decision in every cycle of ``clk``, from the two FIFO
+heads, the output credit and the timeout count as they stand at the start of
+the cycle. At most one main and one reference beat leave it in a cycle. The
+figures below place a beat at the matcher from the transfers seen at the
+ports, counted in rising edges of ``clk``.
+
+==================================  ================================================
+Item                                Value
+==================================  ================================================
+Port to matcher, FIFO empty         transfer at edge n, at the matcher in the cycle
+                                    that ends at edge n + 2
+FIFO of each input                  8 beats, the head included
+Edge and skid registers             2 beats, with TREADY low after an edge that
+                                    leaves both full
+Output credits                      5 beats, each returned one edge after its
+                                    output transfer
+Matcher to output transfer          the first edge with ``m_axis_out_tready`` high
+                                    that is at least 4 edges after the beat left
+                                    the matcher and after the beat before it
+Short-symbol hold (section 9.5)     the start stays in the edge register while the
+                                    main FIFO holds a beat, and for 12 edges after
+                                    a match in an enabled band leaves the matcher
+==================================  ================================================
+
+A beat enters its FIFO one edge after its transfer unless the FIFO is full or
+the hold keeps it, and it reaches the matcher one edge after it entered and
+not before the beat ahead of it has left. Beats transferred in the same cycle
+at the two ports therefore reach the matcher together while both FIFOs are
+empty.
+
+A waiting beat counts the cycles given below.
+
+=====================  ==========  ============================================
+Waiting beat           State       A cycle counts when
+=====================  ==========  ============================================
+main beat in sequence  locked      no reference beat is at the matcher and
+                                   output credit is available
+main start             searching   no reference beat is at the matcher and
+                                   output credit is available
+reference start        searching   no main start is at the matcher
+=====================  ==========  ============================================
+
+The count restarts after every cycle in which a beat leaves the matcher, and
+after every cycle in which both FIFO heads are empty. The one exception is a
+main beat that passes while a reference start waits, which leaves that count
+running. TIMEOUT is read when the count restarts, and 0 acts as 1.
+
+The waiting beat expires in its TIMEOUT-th counting cycle. It leaves the
+matcher at the end of that cycle and one timeout is counted. A main beat is
+passed unchanged and a reference start is dropped. A wait of exactly
+TIMEOUT cycles is therefore an expiry, and a beat that the waiting beat meets
+at the matcher after TIMEOUT - 1 counting cycles is in time. A cycle without
+output credit neither counts nor restarts the count.
+
+A main start that waits lets reference beats without a start go by. Each is
+dropped in the cycle in which it reaches the matcher and restarts the count,
+so the main start waits until a reference start arrives or the reference
+stream has been silent for TIMEOUT counting cycles.
+
+While searching, a reference start at the matcher is dropped, with no event
+counted, at the end of any cycle in which a main beat without a start flag
+and with an index below 1,024 passes. If its wait reaches TIMEOUT in that
+cycle, the expiry is counted as well. With both FIFOs empty and the output
+ready, a reference start transferred in the same cycle as the main beat of
+index 1,022 is dropped at once, and one transferred with the main beat of
+index 1,024 waits. When the main FIFO holds beats, the reference start meets
+an earlier main beat than the one at the main port in that cycle.
 
 10. Register bridge
 ===================
