@@ -6,6 +6,102 @@
 // package is included here, by its path from the repository root.
 `include "model/sic_model_pkg.sv"
 
+// =============================================================================
+// Port driver
+// =============================================================================
+
+// Each beat waits at its source for its gap in edges after the beat before
+// it, and transfers when the model's port is ready. The output is always
+// ready, so each beat transfers there OUTPUT_DELAY edges after it leaves the
+// matcher.
+class port_driver;
+
+  sic_model_pkg::sic_model model;
+  sic_model_pkg::beat_t    main_beats[$];
+  sic_model_pkg::beat_t    ref_beats[$];
+  int                      main_gaps[$];
+  int                      ref_gaps[$];
+  int                      main_gap_left;
+  int                      ref_gap_left;
+  bit                      main_loaded;
+  bit                      ref_loaded;
+  longint                  out_due[$];
+
+  function new(sic_model_pkg::sic_model model);
+    this.model = model;
+  endfunction
+
+  function void queue_main(sic_model_pkg::beat_t beat, int gap = 0);
+    main_beats.push_back(beat);
+    main_gaps.push_back(gap);
+  endfunction
+
+  function void queue_ref(sic_model_pkg::beat_t beat, int gap = 0);
+    ref_beats.push_back(beat);
+    ref_gaps.push_back(gap);
+  endfunction
+
+  function bit offered(ref int gaps[$], ref bit loaded, ref int gap_left);
+    if (gaps.size() == 0) return 0;
+    if (!loaded) begin
+      gap_left = gaps[0];
+      loaded   = 1;
+    end
+    if (gap_left == 0) return 1;
+    gap_left--;
+    return 0;
+  endfunction
+
+  function void step();
+    bit                   main_valid;
+    bit                   ref_valid;
+    bit                   out_transfer;
+    int                   gone;
+    sic_model_pkg::beat_t main_beat;
+    sic_model_pkg::beat_t ref_beat;
+    main_valid   = offered(main_gaps, main_loaded, main_gap_left) && model.main_ready();
+    ref_valid    = offered(ref_gaps, ref_loaded, ref_gap_left) && model.ref_ready();
+    out_transfer = out_due.size() != 0 && out_due[0] == model.edge_count + 1;
+    main_beat    = main_valid ? main_beats[0] : '0;
+    ref_beat     = ref_valid ? ref_beats[0] : '0;
+    gone         = model.main_gone;
+
+    model.clock(main_valid, main_beat, ref_valid, ref_beat, out_transfer);
+
+    if (out_transfer) void'(out_due.pop_front());
+    if (main_valid) begin
+      void'(main_beats.pop_front());
+      void'(main_gaps.pop_front());
+      main_loaded = 0;
+    end
+    if (ref_valid) begin
+      void'(ref_beats.pop_front());
+      void'(ref_gaps.pop_front());
+      ref_loaded = 0;
+    end
+    for (int beat = gone; beat < model.main_gone; beat++)
+      out_due.push_back(model.edge_count + longint'(sic_model_pkg::OUTPUT_DELAY));
+  endfunction
+
+  function void steps(int count);
+    repeat (count) step();
+  endfunction
+
+  // Until every main beat has left and no reference beat waits to time out.
+  // Reference beats held while locked with no main beat stay where they are.
+  function bit run(int limit = 400000);
+    for (int edge_number = 0; edge_number < limit; edge_number++) begin
+      if (main_beats.size() == 0 && ref_beats.size() == 0 && model.main_in_flight() == 0 &&
+          !model.reference_waiting() && out_due.size() == 0)
+        return 1;
+      step();
+    end
+    $display("port_driver: traffic still in flight after %0d edges", limit);
+    return 0;
+  endfunction
+
+endclass
+
 module sic_model_check;
 
   import sic_model_pkg::*;
@@ -109,10 +205,13 @@ module sic_model_check;
   endfunction
 
   function automatic void push_beats(sic_model model, int first, int count);
+    port_driver driver;
+    driver = new(model);
     for (int beat = first; beat < first + count; beat++) begin
-      model.push_main(main_beat(2 * beat));
-      model.push_ref(ref_beat(2 * beat));
+      driver.queue_main(main_beat(2 * beat));
+      driver.queue_ref(ref_beat(2 * beat));
     end
+    check(driver.run(), $sformatf("beats %0d to %0d leave the matcher", first, first + count - 1));
   endfunction
 
   function automatic void push_symbol(sic_model model, int beats);
@@ -265,8 +364,9 @@ module sic_model_check;
   // ===========================================================================
 
   function automatic void check_registers(int lanes);
-    sic_model model;
-    bit       all_good;
+    sic_model   model;
+    port_driver driver;
+    bit         all_good;
     model = new(lanes);
 
     check(model.reg_read(8'h00) == {16'h051C, 8'h01, 8'(lanes)}, "ID");
@@ -296,8 +396,10 @@ module sic_model_check;
     check(model.reg_read(8'h09) == 32'hFFFF_FFFF, "CLEAR write adds to the marks");
 
     // sticky status and saturating counter
+    driver = new(model);
     for (int beat = 0; beat < 65540; beat++)
-      model.push_main(make_beat(1, 4, 64'd0));
+      driver.queue_main(make_beat(1, 4, 64'd0));
+    void'(driver.run());
     check(model.reg_read(8'h05) == 32'hFFFF && model.reg_read(8'h04) == 32'h1,
           "main error counter saturates and sets STATUS bit 0");
     check(model.out.size() == 65540 && !model.out[65539].matched, "error beats pass unchanged");
@@ -508,26 +610,28 @@ module sic_model_check;
   // ===========================================================================
 
   function automatic void check_timeout_keeps_mark();
-    sic_model model;
-    int       stop;
-    bit       all_good;
-    model = new(2);
+    sic_model   model;
+    port_driver driver;
+    int         stop;
+    bit         all_good;
+    model  = new(2);
+    driver = new(model);
     plant_scene();
 
-    // The reference goes silent at beat 10 of band 5 and comes back late.
+    // The reference goes silent at beat 10 of band 5 for longer than TIMEOUT.
     stop = 5 * 32 + 10;
     for (int beat = 0; beat < 1024; beat++) begin
-      model.push_main(main_beat(2 * beat));
-      if (beat < stop) model.push_ref(ref_beat(2 * beat));
+      driver.queue_main(main_beat(2 * beat));
+      driver.queue_ref(ref_beat(2 * beat), (beat == stop) ? 300 : 0);
     end
-    check(model.out.size() == stop, "main beat waits for the silent reference");
-    model.push_ref(ref_beat(2 * stop), 1);
-    for (int beat = stop + 1; beat < 1024; beat++) model.push_ref(ref_beat(2 * beat));
+    void'(driver.run());
 
     all_good = model.out.size() == 1024 && !model.locked;
     foreach (model.out[beat])
       if (model.out[beat].matched != (beat < stop)) all_good = 0;
     check(all_good, "timeout passes the rest of the symbol unmatched and searches");
+    check(model.out[stop].leave_edge - model.out[stop - 1].leave_edge == 256,
+          "waiting main beat leaves at the end of its 256th counting cycle");
     check(model.reg_read(8'h07) == 1 && model.reg_read(8'h04) == 32'h4, "timeout counted");
     check(model.reg_read(8'h09) == 32'hFFFF_FFE0, "band cut short by the timeout keeps its mark");
     check(model.word_known(5 * 64, 0) && !model.word_known(5 * 64 + 20, 0),
@@ -543,29 +647,25 @@ module sic_model_check;
   // ===========================================================================
 
   // Both streams start at bin 1000 of an unseen symbol, then carry two full
-  // symbols, one stream pushed 30 beats behind the other.
+  // symbols, one stream sent 30 edges after the other.
   function automatic void check_lag(bit reference_late);
-    sic_model model;
-    beat_t    stream[$];
-    int       lag;
-    int       first;
-    bit       all_good;
-    model = new(2);
+    sic_model   model;
+    port_driver driver;
+    beat_t      stream[$];
+    int         first;
+    bit         all_good;
+    model  = new(2);
+    driver = new(model);
     plant_scene();
     for (int index = 1000; index < 2048; index += 2) stream.push_back(main_beat(index));
     first = stream.size();
     for (int index = 0; index < 4096; index += 2) stream.push_back(main_beat(index % 2048));
 
-    lag = 30;
-    for (int time_step = 0; time_step < stream.size() + lag; time_step++) begin
-      if (reference_late) begin
-        if (time_step < stream.size()) model.push_main(stream[time_step]);
-        if (time_step >= lag) model.push_ref(ref_beat(int'(stream[time_step - lag].index)));
-      end else begin
-        if (time_step < stream.size()) model.push_ref(ref_beat(int'(stream[time_step].index)));
-        if (time_step >= lag) model.push_main(stream[time_step - lag]);
-      end
+    foreach (stream[beat]) begin
+      driver.queue_main(stream[beat], (beat == 0 && !reference_late) ? 30 : 0);
+      driver.queue_ref(ref_beat(int'(stream[beat].index)), (beat == 0 && reference_late) ? 30 : 0);
     end
+    void'(driver.run());
 
     all_good = model.out.size() == stream.size();
     foreach (model.out[beat]) begin
@@ -581,21 +681,21 @@ module sic_model_check;
   // A core reset between the two start beats leaves the reference start
   // behind the main symbol.
   function automatic void check_late_reference_start();
-    sic_model model;
-    bit       all_good;
-    model = new(2);
+    sic_model   model;
+    port_driver driver;
+    bit         all_good;
+    model  = new(2);
+    driver = new(model);
     plant_scene();
-    model.push_main(main_beat(2));
-    model.push_ref(ref_beat(0));
-    model.push_main(main_beat(4));
-    check(model.ref_queue.size() == 0 && model.counts[2] == 0,
-          "reference start dropped at once when the main symbol has begun");
-    for (int index = 6; index < 2048; index += 2) begin
-      model.push_main(main_beat(index));
-      model.push_ref(ref_beat(index - 4));
+    for (int index = 2; index < 2048; index += 2) begin
+      driver.queue_main(main_beat(index));
+      driver.queue_ref(ref_beat(index - 2));
     end
-    model.push_ref(ref_beat(2044));
-    model.push_ref(ref_beat(2046));
+    driver.queue_ref(ref_beat(2046));
+    driver.steps(3);
+    check(model.out.size() == 1 && model.ref_queue.size() == 1 && model.ref_queue[0].beat.index == 2
+          && model.counts[2] == 0, "reference start dropped at once when the main symbol has begun");
+    void'(driver.run());
     check(!model.locked, "no lock before the next start");
     model.out.delete();
     push_symbol(model, 1024);
@@ -606,18 +706,143 @@ module sic_model_check;
   endfunction
 
   function automatic void check_waiting_starts();
-    sic_model model;
-    model = new(2);
+    sic_model   model;
+    port_driver driver;
+    model  = new(2);
+    driver = new(model);
     plant_scene();
-    model.push_ref(ref_beat(0));
-    model.push_main(main_beat(2044), 1);
-    check(model.counts[2] == 1 && model.ref_queue.size() == 0,
-          "late main beat times out the waiting reference start");
-    model.push_main(main_beat(0));
-    model.finish();
+    driver.queue_ref(ref_beat(0));
+    void'(driver.run());
+    check(model.counts[2] == 1 && model.ref_in_flight() == 0 && model.edge_count == 2 + 256,
+          "reference start with no main start times out after 256 cycles");
+    driver.queue_main(main_beat(2044));
+    driver.queue_main(main_beat(0));
+    void'(driver.run());
     check(model.counts[2] == 2 && model.out.size() == 2 && !model.out[1].matched,
-          "finish times out the waiting main start");
+          "main start with no reference start times out");
+    // The start enters the FIFO only once the beat ahead of it has left.
+    check(model.out[1].leave_edge - model.out[0].leave_edge == 1 + 256,
+          "main start leaves at the end of its 256th counting cycle");
     check(model.reg_read(8'h0C) == 1, "main start that timed out still starts a symbol");
+  endfunction
+
+  // ===========================================================================
+  // Waits at TIMEOUT
+  // ===========================================================================
+
+  // A wait of TIMEOUT - 1 cycles ends in time, and one of TIMEOUT cycles or
+  // more is an expiry, for each waiting case: a main beat while locked, a
+  // main start and a reference start while searching.
+  function automatic void check_timeout_edges();
+    sic_model   model;
+    port_driver driver;
+    int         limits[2] = '{256, 37};
+    int         wait_cycles;
+    bit         late;
+    bit         all_good;
+    foreach (limits[i]) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        wait_cycles = limits[i] + offset;
+        late        = offset >= 0;
+
+        // locked, reference beat 40 late by the wait
+        model  = new(2);
+        driver = new(model);
+        model.reg_write(8'h02, 32'(limits[i]));
+        for (int beat = 0; beat < 100; beat++) begin
+          driver.queue_main(main_beat(2 * beat));
+          driver.queue_ref(ref_beat(2 * beat), (beat == 40) ? wait_cycles : 0);
+        end
+        void'(driver.run());
+        all_good = model.out.size() == 100;
+        foreach (model.out[beat]) if (model.out[beat].matched != (beat < 40 || !late)) all_good = 0;
+        check(all_good && model.counts[2] == int'(late),
+              $sformatf("locked main beat waiting %0d cycles with TIMEOUT %0d", wait_cycles, limits[i]));
+
+        // searching, main start waiting
+        model  = new(2);
+        driver = new(model);
+        model.reg_write(8'h02, 32'(limits[i]));
+        for (int beat = 0; beat < 100; beat++) begin
+          driver.queue_main(main_beat(2 * beat));
+          driver.queue_ref(ref_beat(2 * beat), (beat == 0) ? wait_cycles : 0);
+        end
+        void'(driver.run());
+        all_good = model.out.size() == 100;
+        foreach (model.out[beat]) if (model.out[beat].matched == late) all_good = 0;
+        check(all_good && model.counts[2] == int'(late),
+              $sformatf("main start waiting %0d cycles with TIMEOUT %0d", wait_cycles, limits[i]));
+
+        // Searching, reference start waiting while main beats above 1,024
+        // pass. The main start after them reaches the matcher one cycle
+        // after the last of them left, so one beat fewer makes the wait.
+        model  = new(2);
+        driver = new(model);
+        model.reg_write(8'h02, 32'(limits[i]));
+        wait_cycles--;
+        for (int beat = 0; beat < wait_cycles; beat++)
+          driver.queue_main(main_beat(2048 - 2 * (wait_cycles - beat)));
+        for (int beat = 0; beat < 100; beat++) begin
+          driver.queue_main(main_beat(2 * beat));
+          driver.queue_ref(ref_beat(2 * beat));
+        end
+        void'(driver.run());
+        all_good = model.out.size() == wait_cycles + 100;
+        foreach (model.out[beat])
+          if (model.out[beat].matched != (beat >= wait_cycles && !late)) all_good = 0;
+        check(all_good && model.counts[2] == (late ? 2 : 0),
+              $sformatf("reference start waiting %0d cycles with TIMEOUT %0d", wait_cycles + 1,
+                        limits[i]));
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // Reference start near main index 1,024
+  // ===========================================================================
+
+  // The reference start reaches the matcher with main beat 1024 + 2 * offset.
+  // Below 1,024 it is dropped at once, from 1,024 on it waits for the main
+  // start. Its wait expires in the cycle of a low main beat at the latest.
+  function automatic void check_window();
+    sic_model   model;
+    port_driver driver;
+    int         first;
+    bit         all_good;
+    for (int offset = -3; offset <= 3; offset++) begin
+      model  = new(2);
+      driver = new(model);
+      plant_scene();
+      model.reg_write(8'h02, 32'd600);
+      first = 1024 + 2 * offset - 40;
+      for (int index = first; index < 2048; index += 2) driver.queue_main(main_beat(index));
+      for (int beat = 0; beat < 100; beat++) begin
+        driver.queue_main(main_beat(2 * beat));
+        driver.queue_ref(ref_beat(2 * beat), (beat == 0) ? 20 : 0);
+      end
+      void'(driver.run());
+      all_good = 1;
+      foreach (model.out[beat])
+        if (model.out[beat].matched != (offset >= 0 && model.out[beat].main_seq >= 512 - offset + 20))
+          all_good = 0;
+      check(all_good && model.counts[2] == (offset < 0 ? 1 : 0),
+            $sformatf("reference start meeting main index %0d", 1024 + 2 * offset));
+    end
+
+    // A wait that reaches TIMEOUT in the cycle in which a main beat below
+    // 1,024 passes is an expiry, and one cycle earlier it is not.
+    for (int low_beat = 18; low_beat <= 19; low_beat++) begin
+      model  = new(2);
+      driver = new(model);
+      model.reg_write(8'h02, 32'd20);
+      for (int beat = 0; beat < 30; beat++)
+        driver.queue_main(main_beat((beat == low_beat) ? 2 : 1024 + 2 * beat));
+      driver.queue_ref(ref_beat(0));
+      void'(driver.run());
+      check(model.counts[2] == int'(low_beat == 19) && model.ref_in_flight() == 0,
+            $sformatf("low main beat in counting cycle %0d of a reference start, TIMEOUT 20",
+                      low_beat + 1));
+    end
   endfunction
 
   // ===========================================================================
@@ -644,18 +869,21 @@ module sic_model_check;
   endfunction
 
   function automatic void check_sequence_errors();
-    sic_model model;
-    bit       all_good;
-    model = new(2);
+    sic_model   model;
+    port_driver driver;
+    bit         all_good;
+    model  = new(2);
+    driver = new(model);
     plant_scene();
     push_symbol(model, 1024);
 
     // reference skips an index
     model.out.delete();
     for (int beat = 0; beat < 1024; beat++) begin
-      model.push_main(main_beat(2 * beat));
-      if (beat != 300) model.push_ref(ref_beat(2 * beat));
+      driver.queue_main(main_beat(2 * beat));
+      if (beat != 300) driver.queue_ref(ref_beat(2 * beat));
     end
+    void'(driver.run());
     all_good = !model.locked;
     foreach (model.out[beat]) if (model.out[beat].matched != (beat < 300)) all_good = 0;
     check(all_good, "reference sequence error unlocks, later main beats pass");
@@ -663,13 +891,14 @@ module sic_model_check;
 
     // main symbol cut short, reference behind
     push_symbol(model, 1024);
-    for (int beat = 0; beat < 20; beat++) begin
-      model.push_main(main_beat(2 * beat));
-      model.push_ref(ref_beat(2 * beat));
-    end
+    push_beats(model, 0, 20);
     model.out.delete();
-    for (int beat = 20; beat < 1024; beat++) model.push_ref(ref_beat(2 * beat));
-    push_symbol(model, 1024);
+    for (int beat = 20; beat < 1024; beat++) driver.queue_ref(ref_beat(2 * beat));
+    for (int beat = 0; beat < 1024; beat++) begin
+      driver.queue_main(main_beat(2 * beat));
+      driver.queue_ref(ref_beat(2 * beat));
+    end
+    void'(driver.run());
     all_good = model.locked && model.out.size() == 1024;
     foreach (model.out[beat]) if (!model.out[beat].matched) all_good = 0;
     check(all_good, "main short symbol stays locked");
@@ -677,7 +906,8 @@ module sic_model_check;
           "reference beats behind the main stream dropped and counted");
 
     // main start flag on a nonzero index
-    model.push_main(make_beat(1, 8, 64'd0));
+    driver.queue_main(make_beat(1, 8, 64'd0));
+    void'(driver.run());
     check(!model.locked && model.reg_read(8'h05) == 1, "main sequence error unlocks");
   endfunction
 
@@ -703,6 +933,8 @@ module sic_model_check;
     check_lag(0);
     check_late_reference_start();
     check_waiting_starts();
+    check_timeout_edges();
+    check_window();
     check_short_symbol(1);
     check_short_symbol(2);
     check_sequence_errors();

@@ -18,10 +18,11 @@ package sic_model_pkg;
   } beat_t;
 
   typedef struct {
-    beat_t beat;
-    bit    matched;
-    int    main_seq;
-    int    ref_seq;
+    beat_t  beat;
+    bit     matched;
+    int     main_seq;
+    int     ref_seq;
+    longint leave_edge;
   } expect_t;
 
   // pass kinds, numbered as update_bin takes them
@@ -235,6 +236,16 @@ package sic_model_pkg;
   localparam int STREAM_MAIN = 0;
   localparam int STREAM_REF  = 1;
 
+  // Matcher timing: edge and skid registers, FIFO with its head, output
+  // credits, and the edges after an updating match that the short-symbol
+  // hold still sees the pipelines busy
+  localparam int EDGE_DEPTH     = 2;
+  localparam int FIFO_DEPTH     = 8;
+  localparam int OUTPUT_CREDITS = 5;
+  localparam int OUTPUT_DELAY   = 4;
+  localparam int UPDATE_SPAN    = 12;
+  localparam int LOW_HALF       = 1024;
+
   typedef enum int {CHECK_UNKNOWN, CHECK_IN, CHECK_END} check_state_t;
 
   typedef enum int {JUDGED_START, JUDGED_IN, JUDGED_ERROR, JUDGED_UNSYNC} judgement_t;
@@ -298,12 +309,22 @@ package sic_model_pkg;
     logic [10:0]  check_next[2];
     int           check_symbol[2];
 
-    // matcher
+    // matcher, one call of clock() for every rising edge of clk
+    longint       edge_count;
+    queued_t      main_edge[$];
+    queued_t      ref_edge[$];
     queued_t      main_queue[$];
     queued_t      ref_queue[$];
     int           symbol_offset;
     int           main_pushed;
     int           ref_pushed;
+    int           main_gone;
+    bit           symbol_long;
+    longint       last_update_edge;
+    int           credits_used;
+    bit           out_transfer_seen;
+    int           wait_count;
+    int           wait_limit;
     timed_write_t timed_writes[$];
 
     function new(int update_lanes);
@@ -358,10 +379,19 @@ package sic_model_pkg;
         check_symbol[stream] = 0;
       end
 
-      locked        = 0;
-      symbol_offset = 0;
-      main_pushed   = 0;
-      ref_pushed    = 0;
+      locked            = 0;
+      symbol_offset     = 0;
+      main_pushed       = 0;
+      ref_pushed        = 0;
+      main_gone         = 0;
+      symbol_long       = 0;
+      last_update_edge  = edge_count - longint'(UPDATE_SPAN) - 1;
+      credits_used      = 0;
+      out_transfer_seen = 0;
+      wait_count        = 0;
+      wait_limit        = 1;
+      main_edge.delete();
+      ref_edge.delete();
       main_queue.delete();
       ref_queue.delete();
       timed_writes.delete();
@@ -577,7 +607,8 @@ package sic_model_pkg;
     // Stream checkers
     // -------------------------------------------------------------------------
 
-    // Errors are counted on arrival and acted on when the beat reaches the matcher
+    // Errors are counted as the beat enters the FIFO and acted on when it
+    // reaches the matcher
     function judgement_t sequence_error(int stream);
       check_state[stream] = CHECK_UNKNOWN;
       count_event(stream == STREAM_MAIN ? EVENT_MAIN_ERROR : EVENT_REF_ERROR);
@@ -606,11 +637,13 @@ package sic_model_pkg;
       endcase
     endfunction
 
-    function queued_t enqueue(int stream, beat_t beat);
+    // A beat gets its sequence number at the port and its judgement when it
+    // leaves the edge register for the FIFO, in arrival order.
+    function queued_t arrive(int stream, beat_t beat);
       queued_t entry;
       entry.beat      = beat;
-      entry.judgement = judge(stream, beat);
-      entry.symbol    = check_symbol[stream];
+      entry.judgement = JUDGED_UNSYNC;
+      entry.symbol    = 0;
       if (stream == STREAM_MAIN) begin
         entry.seq = main_pushed;
         main_pushed++;
@@ -621,17 +654,24 @@ package sic_model_pkg;
       return entry;
     endfunction
 
+    function queued_t take(int stream, queued_t entry);
+      entry.judgement = judge(stream, entry.beat);
+      entry.symbol    = check_symbol[stream];
+      return entry;
+    endfunction
+
     // -------------------------------------------------------------------------
     // Matcher actions
     // -------------------------------------------------------------------------
 
     function int next_main_seq();
-      return (main_queue.size() != 0) ? main_queue[0].seq : main_pushed;
+      return main_gone;
     endfunction
 
     function void begin_main(queued_t entry);
       apply_timed_writes(entry.seq);
       if (entry.judgement == JUDGED_START) start_symbol();
+      main_gone++;
     endfunction
 
     function void pass_main();
@@ -639,10 +679,11 @@ package sic_model_pkg;
       expect_t result;
       main_entry = main_queue.pop_front();
       begin_main(main_entry);
-      result.beat     = main_entry.beat;
-      result.matched  = 0;
-      result.main_seq = main_entry.seq;
-      result.ref_seq  = -1;
+      result.beat       = main_entry.beat;
+      result.matched    = 0;
+      result.main_seq   = main_entry.seq;
+      result.ref_seq    = -1;
+      result.leave_edge = edge_count;
       out.push_back(result);
       track_clear(main_entry.beat.index, 0, PASS_DISABLED);
     endfunction
@@ -659,26 +700,18 @@ package sic_model_pkg;
 
       bin  = int'(main_entry.beat.index);
       kind = pass_kind(bin / 64);
+      if (kind != PASS_DISABLED) last_update_edge = edge_count;
       result.beat              = main_entry.beat;
       result.beat.data[31:0]   = process_bin(bin, main_entry.beat.data[31:0],
                                              ref_entry.beat.data[31:0], kind);
       result.beat.data[63:32]  = process_bin(bin + 1, main_entry.beat.data[63:32],
                                              ref_entry.beat.data[63:32], kind);
-      result.matched  = 1;
-      result.main_seq = main_entry.seq;
-      result.ref_seq  = ref_entry.seq;
+      result.matched    = 1;
+      result.main_seq   = main_entry.seq;
+      result.ref_seq    = ref_entry.seq;
+      result.leave_edge = edge_count;
       out.push_back(result);
       track_clear(main_entry.beat.index, 1, kind);
-    endfunction
-
-    function void time_out_main();
-      count_event(EVENT_TIMEOUT);
-      locked = 0;
-      pass_main();
-    endfunction
-
-    function bit reference_start_waiting();
-      return !locked && ref_queue.size() != 0 && ref_queue[0].judgement == JUDGED_START;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -693,104 +726,194 @@ package sic_model_pkg;
       return (longint'(entry.symbol) + longint'(offset)) * 2048 + longint'(entry.beat.index);
     endfunction
 
-    // Beats without a position are taken out before any comparison, a
-    // reference beat first.
-    function bit step_locked();
+    // Output credit, with an output transfer seen one edge late
+    function bit credit();
+      return credits_used != OUTPUT_CREDITS || out_transfer_seen;
+    endfunction
+
+    // The counting cycle that reaches TIMEOUT (0 acts as 1) is an expiry
+    function bit wait_due();
+      return wait_count + 1 >= wait_limit;
+    endfunction
+
+    // One edge while locked: at most one main and one reference beat leave.
+    // Returns whether a waiting main beat counted, and sets restart.
+    function bit act_locked(output bit restart);
+      bit     main_ok;
+      bit     ref_ok;
+      bit     main_good;
+      bit     ref_good;
+      bit     both_good;
+      bit     equal;
+      bit     behind;
+      bit     counting;
+      bit     expire;
+      bit     match;
+      bit     drop;
+      bit     pass;
+      bit     ref_bad;
+      bit     main_bad;
       longint main_position;
       longint ref_position;
-      // an out-of-sequence reference beat counts as an error, never as a drop
-      if (ref_queue.size() != 0 && !in_sequence(ref_queue[0])) begin
-        void'(ref_queue.pop_front());
-        locked = 0;
-        return 1;
+      main_ok   = main_queue.size() != 0;
+      ref_ok    = ref_queue.size() != 0;
+      main_good = main_ok && in_sequence(main_queue[0]);
+      ref_good  = ref_ok && in_sequence(ref_queue[0]);
+      main_bad  = main_ok && !main_good;
+      ref_bad   = ref_ok && !ref_good;
+      both_good = main_good && ref_good;
+      equal     = 0;
+      behind    = 0;
+      if (both_good) begin
+        main_position = position(main_queue[0], 0);
+        ref_position  = position(ref_queue[0], symbol_offset);
+        equal         = ref_position == main_position;
+        behind        = ref_position < main_position;
       end
-      if (main_queue.size() != 0 && !in_sequence(main_queue[0])) begin
-        locked = 0;
-        pass_main();
-        return 1;
-      end
-      if (main_queue.size() == 0 || ref_queue.size() == 0) return 0;
 
-      main_position = position(main_queue[0], 0);
-      ref_position  = position(ref_queue[0], symbol_offset);
-      if (ref_position == main_position) begin
+      counting = main_good && !ref_ok && credit();
+      expire   = counting && wait_due();
+      match    = both_good && equal && credit();
+      drop     = both_good && behind;
+      pass     = (main_bad || (both_good && !equal && !behind)) && credit();
+      restart  = match || drop || ref_bad || pass || expire;
+
+      if (match) begin
         match_heads();
-      end else if (ref_position < main_position) begin
-        void'(ref_queue.pop_front());
-        count_event(EVENT_REF_DROP);
       end else begin
-        pass_main();
+        if (ref_bad || drop) void'(ref_queue.pop_front());
+        if (drop) count_event(EVENT_REF_DROP);
+        if (pass || expire) pass_main();
       end
-      return 1;
+      if (expire) count_event(EVENT_TIMEOUT);
+      // an out-of-sequence reference beat counts as an error, never as a drop
+      if (ref_bad || (main_bad && credit()) || expire) locked = 0;
+      return counting;
     endfunction
 
-    function bit step_searching();
-      queued_t main_head;
-      if (ref_queue.size() != 0 && ref_queue[0].judgement != JUDGED_START) begin
-        void'(ref_queue.pop_front());
-        return 1;
+    // One edge while searching. A main pass leaves the wait of a reference
+    // start running.
+    function bit act_searching(output bit restart);
+      bit main_ok;
+      bit ref_ok;
+      bit main_start;
+      bit ref_start;
+      bit count_main;
+      bit count_ref;
+      bit match;
+      bit pass;
+      bit late_ref;
+      bit drop;
+      bit main_go;
+      main_ok    = main_queue.size() != 0;
+      ref_ok     = ref_queue.size() != 0;
+      main_start = main_ok && main_queue[0].judgement == JUDGED_START;
+      ref_start  = ref_ok && ref_queue[0].judgement == JUDGED_START;
+      count_main = main_start && !ref_ok && credit();
+      count_ref  = ref_start && !main_start;
+      match      = main_start && ref_start && credit();
+      pass       = main_ok && !main_start && credit();
+      late_ref   = ref_start && pass && !main_queue[0].beat.start &&
+                   main_queue[0].beat.index < 11'(LOW_HALF);
+      drop       = (ref_ok && !ref_start) || late_ref || (count_ref && wait_due());
+      main_go    = match || pass || (count_main && wait_due());
+      restart    = (main_go && !count_ref) || (ref_ok && (match || drop));
+
+      if (match) begin
+        symbol_offset = main_queue[0].symbol - ref_queue[0].symbol;
+        locked        = 1;
+        match_heads();
+      end else begin
+        if (drop) void'(ref_queue.pop_front());
+        if (main_go) pass_main();
       end
-
-      if (main_queue.size() != 0 && main_queue[0].judgement != JUDGED_START) begin
-        main_head = main_queue[0];
-        // a flagged error beat leaves the waiting reference start in place
-        if (ref_queue.size() != 0 && !main_head.beat.start && main_head.beat.index < 11'd1024)
-          void'(ref_queue.pop_front());
-        pass_main();
-        return 1;
-      end
-
-      if (main_queue.size() == 0 || ref_queue.size() == 0) return 0;
-      symbol_offset = main_queue[0].symbol - ref_queue[0].symbol;
-      locked        = 1;
-      match_heads();
-      return 1;
-    endfunction
-
-    function void run();
-      bit acted;
-      do begin
-        acted = locked ? step_locked() : step_searching();
-      end while (acted);
+      if ((count_main || count_ref) && wait_due()) count_event(EVENT_TIMEOUT);
+      return count_main || count_ref;
     endfunction
 
     // -------------------------------------------------------------------------
-    // Stream input
+    // Clock
     // -------------------------------------------------------------------------
 
-    // Beats are handled as soon as their outcome is known, because a waiting
-    // reference start is judged against the main beats that pass after it.
-    // A late flag with nothing waiting has no effect
-    function void push_main(beat_t b, bit late = 0);
-      run();
-      if (late && reference_start_waiting()) begin
-        count_event(EVENT_TIMEOUT);
-        void'(ref_queue.pop_front());
-      end
-      main_queue.push_back(enqueue(STREAM_MAIN, b));
-      run();
+    // The start of a symbol of fewer than 64 beats waits in the edge register
+    // until the FIFO is empty and no updating match is in the pipelines.
+    function bit start_held();
+      beat_t beat;
+      beat = main_edge[0].beat;
+      if (!beat.start || beat.index != 0 || symbol_long) return 0;
+      return main_queue.size() != 0 || edge_count - last_update_edge <= longint'(UPDATE_SPAN);
     endfunction
 
-    function void push_ref(beat_t b, bit late = 0);
-      run();
-      if (late && main_queue.size() != 0) begin
-        time_out_main();
-        run();
-      end
-      ref_queue.push_back(enqueue(STREAM_REF, b));
-      run();
+    function bit main_ready();
+      return main_edge.size() < EDGE_DEPTH;
     endfunction
 
-    function void finish();
-      run();
-      forever begin
-        if (main_queue.size() != 0) time_out_main();
-        else if (reference_start_waiting()) begin
-          count_event(EVENT_TIMEOUT);
-          void'(ref_queue.pop_front());
-        end else break;
-        run();
+    function bit ref_ready();
+      return ref_edge.size() < EDGE_DEPTH;
+    endfunction
+
+    // One rising edge of clk, with the transfers at the three ports in it.
+    // Every decision is taken from the state before the edge.
+    function void clock(bit main_valid, beat_t main_beat, bit ref_valid, beat_t ref_beat,
+                        bit out_transfer);
+      bit      main_take;
+      bit      ref_take;
+      bit      counting;
+      bit      restart;
+      bit      empty;
+      int      gone;
+      queued_t entry;
+      edge_count++;
+      main_take = main_edge.size() != 0 && main_queue.size() < FIFO_DEPTH && !start_held();
+      ref_take  = ref_edge.size() != 0 && ref_queue.size() < FIFO_DEPTH;
+      empty     = main_queue.size() == 0 && ref_queue.size() == 0;
+
+      gone     = main_gone;
+      counting = locked ? act_locked(restart) : act_searching(restart);
+      if (restart || empty) begin
+        wait_count = 0;
+        wait_limit = (timeout == 16'd0) ? 1 : int'(timeout);
+      end else if (counting && !wait_due()) begin
+        wait_count++;
       end
+
+      credits_used      = credits_used + (main_gone - gone) - int'(out_transfer_seen);
+      out_transfer_seen = out_transfer;
+
+      if (main_take) begin
+        entry = take(STREAM_MAIN, main_edge.pop_front());
+        if (entry.judgement == JUDGED_START) symbol_long = 0;
+        else if (entry.judgement == JUDGED_IN && entry.beat.index >= 11'd126) symbol_long = 1;
+        main_queue.push_back(entry);
+      end
+      if (ref_take) ref_queue.push_back(take(STREAM_REF, ref_edge.pop_front()));
+
+      if (main_valid) begin
+        if (!main_ready()) $error("sic_model: main beat transferred with the skid register full");
+        main_edge.push_back(arrive(STREAM_MAIN, main_beat));
+      end
+      if (ref_valid) begin
+        if (!ref_ready()) $error("sic_model: reference beat transferred with the skid register full");
+        ref_edge.push_back(arrive(STREAM_REF, ref_beat));
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Beats in flight
+    // -------------------------------------------------------------------------
+
+    function int main_in_flight();
+      return main_edge.size() + main_queue.size();
+    endfunction
+
+    function int ref_in_flight();
+      return ref_edge.size() + ref_queue.size();
+    endfunction
+
+    // While searching every reference beat leaves by itself, a start at the
+    // latest when its wait expires.
+    function bit reference_waiting();
+      return !locked && ref_in_flight() != 0;
     endfunction
 
     // -------------------------------------------------------------------------

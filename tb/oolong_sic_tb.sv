@@ -36,11 +36,6 @@ module oolong_sic_tb;
   localparam real REG_PHASE_NS    = 3.1;
   localparam real RESET_MIN_NS    = 160.0;
   localparam real WATCHDOG_NS     = 4.0e6;
-
-  // Timeouts are decided by the bench from stream silence, so every wait
-  // must stay this many cycles clear of TIMEOUT.
-  localparam int  WAIT_MARGIN     = 16;
-
   localparam int  STALL_LIMIT     = 6000;
   localparam int  REG_LIMIT       = 400;
 
@@ -132,6 +127,7 @@ module oolong_sic_tb;
     logic [11:0] tuser;
     logic [63:0] tdata;
     longint      cycle;
+    longint      ready_idle;
   } seen_t;
 
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_PATTERN} ready_mode_t;
@@ -172,20 +168,17 @@ module oolong_sic_tb;
   int     tag_matched[int];
   int     register_reads;
   int     readbacks;
-  int     late_main_pushes;
-  int     late_ref_pushes;
   int     beats_lost;
   int     saturated_bins;
   longint last_activity_cycle;
 
-  // timeout bookkeeping
+  // matcher timing against the model
   int     timeout_cycles = DEFAULT_TIMEOUT;
-  int     main_wait;
-  bit     ref_start_pending;
-  longint ref_start_cycle;
-  longint last_main_cycle;
-  longint unlock_cycle;
-  bit     model_was_locked;
+  longint model_base_cycle;
+  longint out_ready_idle = -1;
+  longint out_last_cycle = -1;
+  beat_t  main_arrival;
+  beat_t  ref_arrival;
 
   // output ready shaping
   ready_mode_t ready_mode = READY_ALWAYS;
@@ -297,51 +290,11 @@ module oolong_sic_tb;
   endfunction
 
   // ===========================================================================
-  // Timeout decisions
+  // Model bookkeeping
   // ===========================================================================
-
-  function automatic longint latest(longint first, longint second, longint third);
-    longint result;
-    result = first;
-    if (second > result) result = second;
-    if (third > result) result = third;
-    return result;
-  endfunction
-
-  // A wait near TIMEOUT leaves the outcome open. The stimulus avoids such
-  // waits, so one that occurs follows from the block holding a port.
-  function automatic bit decide_late(longint waited, string what);
-    if (waited > timeout_cycles - WAIT_MARGIN && waited < timeout_cycles + WAIT_MARGIN)
-      fail($sformatf("%s waited %0d cycles at the matcher, too close to TIMEOUT %0d to judge",
-                     what, waited, timeout_cycles));
-    return waited > timeout_cycles;
-  endfunction
-
-  // A reference start waits only while the matcher searches, and only main
-  // silence lets it expire.
-  function automatic bit main_is_late();
-    longint waited;
-    if (!ref_start_pending || model.locked) return 1'b0;
-    waited = cycle - latest(ref_start_cycle, last_main_cycle, unlock_cycle);
-    return decide_late(waited, "reference start");
-  endfunction
-
-  function automatic bit ref_is_late();
-    if (main_wait == 0) return 1'b0;
-    return decide_late(main_wait, "main beat");
-  endfunction
 
   function automatic int model_handled();
     return expect_popped + model.out.size();
-  endfunction
-
-  function automatic void track_waits(bit ref_fire);
-    if (ref_fire || main_pushed - model_handled() <= 0)
-      main_wait = 0;
-    else if (out_tready)
-      main_wait++;
-    if (model_was_locked && !model.locked) unlock_cycle = cycle;
-    model_was_locked = model.locked;
   endfunction
 
   // ===========================================================================
@@ -350,7 +303,6 @@ module oolong_sic_tb;
 
   function automatic void accept_main();
     stim_t item;
-    bit    late;
     item = stimulus.main_queue.pop_front();
     main_loaded = 1'b0;
     if ({item.beat.start, item.beat.index} !== main_tuser || item.beat.data !== main_tdata)
@@ -359,26 +311,18 @@ module oolong_sic_tb;
       bench_error("main beat transferred before the model was built");
       return;
     end
-
-    late = main_is_late();
-    if (late) late_main_pushes++;
-    model.push_main(item.beat, late);
-    if (late || (item.beat.start && item.beat.index == 0) ||
-        (!item.beat.start && item.beat.index < 11'd1024))
-      ref_start_pending = 1'b0;
+    main_arrival = item.beat;
 
     main_in_cycle.push_back(cycle);
     main_tag.push_back(item.tag);
     main_is_start.push_back(item.beat.start && item.beat.index == 0);
     main_pushed++;
     main_sent_total++;
-    last_main_cycle     = cycle;
     last_activity_cycle = cycle;
   endfunction
 
   function automatic void accept_ref();
     stim_t item;
-    bit    late;
     item = stimulus.ref_queue.pop_front();
     ref_loaded = 1'b0;
     if ({item.beat.start, item.beat.index} !== ref_tuser || item.beat.data !== ref_tdata)
@@ -387,14 +331,7 @@ module oolong_sic_tb;
       bench_error("reference beat transferred before the model was built");
       return;
     end
-
-    late = ref_is_late();
-    if (late) late_ref_pushes++;
-    model.push_ref(item.beat, late);
-    if (item.beat.start && item.beat.index == 0) begin
-      ref_start_pending = 1'b1;
-      ref_start_cycle   = cycle;
-    end
+    ref_arrival = item.beat;
 
     ref_in_cycle.push_back(cycle);
     ref_pushed++;
@@ -406,7 +343,8 @@ module oolong_sic_tb;
     seen_t item;
     item.tuser = out_tuser;
     item.tdata = out_tdata;
-    item.cycle = cycle;
+    item.cycle      = cycle;
+    item.ready_idle = out_ready_idle;
     seen_queue.push_back(item);
     out_cycle.push_back(cycle);
     outputs_seen++;
@@ -429,6 +367,7 @@ module oolong_sic_tb;
     int     tag;
     longint later_in;
     int     latency;
+    longint earliest;
     number = expect_popped;
     tag    = (want.main_seq >= 0 && want.main_seq < main_tag.size()) ? main_tag[want.main_seq] : -1;
     if (want.main_seq != number)
@@ -439,6 +378,17 @@ module oolong_sic_tb;
                      number, tag, want.beat.index, want.matched ? "matched" : "unmatched",
                      beat_text({want.beat.start, want.beat.index}, want.beat.data),
                      beat_text(seen.tuser, seen.tdata)));
+
+    // The beat transfers at the first edge with TREADY high once it has had
+    // OUTPUT_DELAY edges from the matcher and the beat before it has gone.
+    earliest = model_base_cycle + want.leave_edge + OUTPUT_DELAY;
+    if (out_last_cycle + 1 > earliest) earliest = out_last_cycle + 1;
+    if (seen.cycle < earliest || seen.ready_idle >= earliest)
+      fail($sformatf("output beat %0d transferred at cycle %0d, the model gives cycle %0d%s", number,
+                     seen.cycle, earliest,
+                     (seen.ready_idle >= earliest) ? $sformatf(" or the next ready one, %0d",
+                                                                seen.ready_idle) : ""));
+    out_last_cycle = seen.cycle;
 
     beats_checked++;
     for (int part = 0; part < 4; part++)
@@ -523,6 +473,14 @@ module oolong_sic_tb;
         fail($sformatf("output beat changed before it transferred: held %s, now %s",
                        beat_text(held_user, held_data), beat_text(out_tuser, out_tdata)));
     end
+  endtask
+
+  // The edge and skid registers of each input are the model's, so TREADY
+  // must follow them in every cycle.
+  task automatic check_ready();
+    if (main_tready !== model.main_ready() || ref_tready !== model.ref_ready())
+      fail($sformatf("tready main %b reference %b, the model gives %b and %b", main_tready,
+                     ref_tready, model.main_ready(), model.ref_ready()));
   endtask
 
   task automatic observe_ports();
@@ -626,13 +584,14 @@ module oolong_sic_tb;
     out_fire  = checks_on && out_tvalid === 1'b1 && out_tready;
 
     if (checks_on) check_ports();
+    if (model != null && rst_n === 1'b1 && posedges_since_release > 4) check_ready();
     if (main_fire) accept_main();
     if (ref_fire) accept_ref();
-    if (model != null && (main_fire || ref_fire)) model.run();
+    if (model != null) model.clock(main_fire, main_arrival, ref_fire, ref_arrival, out_fire);
+    if (checks_on && out_tready && !out_fire) out_ready_idle = cycle;
     if (out_fire) accept_output();
     if (model != null) begin
       compare_outputs();
-      track_waits(ref_fire);
       if (readback_tracking) track_readback();
     end
 
@@ -752,9 +711,9 @@ module oolong_sic_tb;
     return traffic_drained() && cycle - last_activity_cycle >= 32;
   endfunction
 
-  // Idle, and no reference start left to time out later
+  // Idle, and no reference beat left to leave later
   function automatic bit bench_quiet();
-    return bench_idle() && !(ref_start_pending && !model.locked);
+    return bench_idle() && !model.reference_waiting();
   endfunction
 
   // ===========================================================================
@@ -777,7 +736,6 @@ module oolong_sic_tb;
     if (traffic_drained()) begin
       if (acts_at_once(addr) && !bench_idle())
         bench_error($sformatf("register 0x%02h written before the last updates landed", addr));
-      model.run();
       model.reg_write(addr, data);
     end else if (addr == REG_CLEAR || is_band(addr)) begin
       first = (reg_request_resets == core_resets) ? reg_request_outputs : 0;
@@ -982,9 +940,7 @@ module oolong_sic_tb;
     ref_pushed        = 0;
     outputs_seen      = 0;
     expect_popped     = 0;
-    main_wait         = 0;
-    ref_start_pending = 1'b0;
-    model_was_locked  = 1'b0;
+    out_last_cycle    = -1;
     timeout_cycles    = DEFAULT_TIMEOUT;
     readback_stale    = 1'b0;
     reset_since_hold  = 1'b1;
@@ -1065,8 +1021,8 @@ module oolong_sic_tb;
     csr_read(REG_ID, id);
     if (id[31:16] !== 16'h051C || id[15:8] !== 8'h01 || (id[7:0] !== 8'd1 && id[7:0] !== 8'd2))
       fail($sformatf("ID reads %08h", id));
-    model = new((id[7:0] === 8'd1) ? 1 : 2);
-    model_was_locked = 1'b0;
+    model            = new((id[7:0] === 8'd1) ? 1 : 2);
+    model_base_cycle = cycle;
     note($sformatf("ID %08h, UPDATE_LANES %0d, clk period %0.3f ns", id, model.update_lanes,
                    period_ns));
   endtask
@@ -1102,8 +1058,6 @@ module oolong_sic_tb;
     ready_mode = READY_ALWAYS;
     stall_left = 0;
     while (cycle - last_activity_cycle < timeout_cycles + 100) @(negedge clk);
-    model.finish();
-    ref_start_pending = 1'b0;
     compare_outputs();
     if (seen_queue.size() != 0)
       fail($sformatf("%0d output beats beyond those expected, first %s", seen_queue.size(),
@@ -1112,6 +1066,8 @@ module oolong_sic_tb;
       fail($sformatf("%0d expected beats never left the block, first %s", model.out.size(),
                      beat_text({model.out[0].beat.start, model.out[0].beat.index},
                                model.out[0].beat.data)));
+    if (model.main_in_flight() != 0)
+      fail($sformatf("%0d main beats still held in the model", model.main_in_flight()));
     model.out.delete();
     seen_queue.delete();
     expect_popped = main_pushed;
@@ -1149,8 +1105,6 @@ module oolong_sic_tb;
              test_name, model.counts[0], model.counts[1], model.counts[2], model.counts[3]);
     $display("CHECKED %s: longest holds main %0d, reference %0d, output %0d cycles",
              test_name, main_hold_max, ref_hold_max, out_stall_max);
-    $display("CHECKED %s: %0d timeouts provoked by stream silence", test_name,
-             late_main_pushes + late_ref_pushes);
   endtask
 
   `include "oolong_sic_runs.svh"
