@@ -26,6 +26,37 @@
     csr_expect_now(REG_CLEAR, where);
   endtask
 
+  // A main beat with a start flag on a nonzero index, which unlocks the
+  // matcher when it reaches it
+  function automatic void queue_main_error();
+    stim_t item;
+    item.beat.start = 1'b1;
+    item.beat.index = 11'd64;
+    item.beat.data  = '0;
+    item.gap        = 0;
+    item.tag        = -1;
+    stimulus.main_queue.push_back(item);
+    stimulus.main_queued_total++;
+  endfunction
+
+  function automatic int matched_count(int tag);
+    return tag_matched.exists(tag) ? tag_matched[tag] : 0;
+  endfunction
+
+  // Outcome of one directed scenario against the specification, and the
+  // counters of the block against the model
+  task automatic expect_scenario(input int tag, input int matched, input int counted,
+                                 input int timeouts, input string what);
+    if (matched_count(tag) != matched)
+      fail($sformatf("%s: %0d beats of symbol %0d matched, specified %0d", what,
+                     matched_count(tag), tag, matched));
+    if (model.counts[EVENT_TIMEOUT] - counted != timeouts)
+      fail($sformatf("%s: %0d timeouts, specified %0d", what,
+                     model.counts[EVENT_TIMEOUT] - counted, timeouts));
+    csr_expect(REG_TIMEOUTS, what);
+    csr_expect(REG_STATUS, what);
+  endtask
+
   // ===========================================================================
   // 1. Workload
   // ===========================================================================
@@ -130,7 +161,55 @@
       expect_counters_zero($sformatf("offset %0d", offsets[i]));
       tag += 10;
     end
+
+    // waits of TIMEOUT - 1, TIMEOUT and TIMEOUT + 1 cycles in each case
+    timeout_edges(DEFAULT_TIMEOUT, tag);
+    timeout_edges(37, tag);
     finish_traffic();
+  endtask
+
+  // The wait of each scenario is counted at the matcher from the cycle in
+  // which the waiting beat is first there, with output credit throughout.
+  // A wait that reaches TIMEOUT is an expiry.
+  task automatic timeout_edges(input int limit, inout int tag);
+    int    counted;
+    bit    late;
+    string what;
+    csr_write(REG_TIMEOUT, limit);
+    for (int wait_cycles = limit - 1; wait_cycles <= limit + 1; wait_cycles++) begin
+      late = wait_cycles >= limit;
+
+      // Locked: reference beat 40 comes the wait late.
+      what    = $sformatf("locked main beat waiting %0d cycles, TIMEOUT %0d", wait_cycles, limit);
+      counted = model.counts[EVENT_TIMEOUT];
+      stimulus.queue_symbol(tag, 4 * BAND_BEATS);
+      set_ref_gap(tag, 40, wait_cycles);
+      wait_idle();
+      expect_scenario(tag, late ? 40 : 4 * BAND_BEATS, counted, int'(late), what);
+      tag += 2;
+
+      // Searching: the main start reaches the matcher 6 edges after the
+      // error beat, and the reference start the wait after it.
+      what    = $sformatf("main start waiting %0d cycles, TIMEOUT %0d", wait_cycles, limit);
+      counted = model.counts[EVENT_TIMEOUT];
+      queue_main_error();
+      stimulus.queue_symbol(tag, 4 * BAND_BEATS, 0, 4, 5 + wait_cycles);
+      wait_idle();
+      expect_scenario(tag, late ? 0 : 4 * BAND_BEATS, counted, int'(late), what);
+      tag += 2;
+
+      // Searching: the reference start waits while main beats above 1,024
+      // and then a gap of two cycles go by. After an expiry the main start
+      // meets the rest of the reference symbol and expires too.
+      what    = $sformatf("reference start waiting %0d cycles, TIMEOUT %0d", wait_cycles, limit);
+      counted = model.counts[EVENT_TIMEOUT];
+      queue_main_error();
+      stimulus.queue_symbol(tag, wait_cycles - 2, 2048 - 2 * (wait_cycles - 2), 0, 0, 1'b1, 1'b0);
+      stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 2, 1);
+      wait_idle();
+      expect_scenario(tag + 1, late ? 0 : 4 * BAND_BEATS, counted, late ? 2 : 0, what);
+      tag += 2;
+    end
   endtask
 
   // ===========================================================================
@@ -139,6 +218,7 @@
 
   task automatic run_sequence_errors();
     logic [7:0] ignored[$];
+    int         tag;
     power_up(400.0);
     stimulus.make_channel(11000);
     for (int tag = 0; tag <= 10; tag++)
@@ -233,6 +313,64 @@
     if (model.counts[3] != SYMBOL_BEATS - 300)
       bench_error($sformatf("%0d reference beats dropped, %0d planned", model.counts[3],
                             SYMBOL_BEATS - 300));
+
+    // Reference start at every beat from main index 992 to 1,056. With
+    // TIMEOUT 600 a start that waits meets the next main start.
+    tag = 100;
+    csr_write(REG_TIMEOUT, 600);
+    for (int offset = -16; offset <= 16; offset++)
+      window_start(offset, 600, "1", tag);
+    csr_write(REG_TIMEOUT, DEFAULT_TIMEOUT);
+    window_start(-1, DEFAULT_TIMEOUT, "1", tag);
+    window_start(0, DEFAULT_TIMEOUT, "1", tag);
+
+    // With the output at half rate the main port is held, and the
+    // reference start meets a main beat about ten beats before the planned
+    // one, so the change of outcome moves to a later offset.
+    csr_write(REG_TIMEOUT, 600);
+    for (int offset = 4; offset <= 20; offset += 4)
+      window_start(offset, 600, "10", tag);
+    finish_traffic();
+  endtask
+
+  // The reference start is sent with main beat 1024 + 2 * offset of an
+  // unsynchronized tail, and both reach the matcher together while it
+  // searches. Below 1,024 the start is dropped at once. From 1,024 on it
+  // waits, and either meets the main start or expires after TIMEOUT cycles
+  // and leaves the main start to expire in its turn.
+  task automatic window_start(input int offset, input int limit, input string ready, inout int tag);
+    int    counted;
+    int    first;
+    bit    waits;
+    string what;
+    what    = $sformatf("reference start with main index %0d, TIMEOUT %0d, ready %s",
+                        1024 + 2 * offset, limit, ready);
+    counted = model.counts[EVENT_TIMEOUT];
+    first   = 1024 + 2 * offset - 40;
+    queue_main_error();
+    stimulus.queue_symbol(tag, (2048 - first) / 2, first, 0, 0, 1'b1, 1'b0);
+    stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 0, 21);
+    if (ready != "1") begin
+      ready_mode    = READY_PATTERN;
+      ready_pattern = ready;
+      ready_index   = 0;
+    end
+    wait_sent();
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+
+    waits = offset >= 0;
+    if (ready != "1") begin
+      note($sformatf("%s: %0d beats matched, %0d timeouts", what, matched_count(tag + 1),
+                     model.counts[EVENT_TIMEOUT] - counted));
+      csr_expect(REG_TIMEOUTS, what);
+    end else if (limit > SYMBOL_BEATS / 2 + 32) begin
+      expect_scenario(tag + 1, waits ? 4 * BAND_BEATS : 0, counted, waits ? 0 : 1, what);
+    end else begin
+      expect_scenario(tag + 1, 0, counted, waits ? 2 : 1, what);
+    end
+    csr_expect(REG_MAIN_ERRORS, what);
+    tag += 2;
   endtask
 
   // ===========================================================================
