@@ -99,7 +99,7 @@ UNIT_SOURCES_reg_bridge   = rtl/sic_clock_gate.v rtl/sic_sync.v rtl/sic_reset_sy
 
 UNIT_RUNS = cancel_lane update_lane state_banks band_control-1 band_control-2 reg_bridge-1 reg_bridge-2
 
-.PHONY: model_check unit_benches
+.PHONY: model_check model_check_case unit_benches
 
 model_check:
 	@mkdir -p $(UNIT_DIR)/model
@@ -107,6 +107,24 @@ model_check:
 	    model/sic_model_pkg.sv model/sic_model_check.sv > $(UNIT_DIR)/model/build.log 2>&1
 	$(UNIT_DIR)/model/Vsic_model_check | tee $(UNIT_DIR)/model/run.log | tail -n 3
 	@grep -q "^MODEL PASS" $(UNIT_DIR)/model/run.log
+
+# A model whose timeout expires one cycle early must fail the check at the
+# wait of TIMEOUT - 1. The copy stands in a folder of its own, where the
+# check's include finds it.
+MODEL_CASE_DIR = $(UNIT_DIR)/model_case
+
+model_check_case: tests/cases/model_timer_early.sed
+	@mkdir -p $(MODEL_CASE_DIR)/model
+	sed -f $< model/sic_model_pkg.sv > $(MODEL_CASE_DIR)/model/sic_model_pkg.sv
+	@! cmp -s model/sic_model_pkg.sv $(MODEL_CASE_DIR)/model/sic_model_pkg.sv || { echo "the edit changed nothing"; exit 1; }
+	cp model/sic_model_check.sv $(MODEL_CASE_DIR)/sic_model_check.sv
+	cd $(MODEL_CASE_DIR) && $(VERILATE) --top-module sic_model_check --Mdir obj \
+	    model/sic_model_pkg.sv sic_model_check.sv > build.log 2>&1
+	@if $(MODEL_CASE_DIR)/obj/Vsic_model_check > $(MODEL_CASE_DIR)/run.log 2>&1; then \
+	    echo "model check passed a timeout one cycle early"; exit 1; \
+	fi
+	@grep "^FAIL" $(MODEL_CASE_DIR)/run.log
+	@grep -q "^FAIL: locked main beat waiting 255 cycles with TIMEOUT 256" $(MODEL_CASE_DIR)/run.log
 
 unit_benches: $(addprefix unit-,$(UNIT_RUNS))
 
