@@ -115,7 +115,10 @@ pending list. To see that the new checks can fail, two wrong models were
 built outside the repository and run once. A timer that expires one cycle
 early failed both runs on a TREADY and an output-edge comparison. A 1,024
 rule moved to 1,026 failed ``sequence_errors`` in the window scenarios and
-passed ``cyclic_prefix``, which has no reference start near 1,024.
+passed ``cyclic_prefix``, which has no reference start near 1,024. The first of
+them is kept as a case of the model check. ``make model_check_case`` applies
+it to a copy of the model and passes only when ten of the model's timing
+checks fail, among them the wait of TIMEOUT - 1.
 
 The table below compares the bench before and after this run.
 
