@@ -595,8 +595,9 @@ The waiting beat expires in its TIMEOUT-th counting cycle. It leaves the
 matcher at the end of that cycle and one timeout is counted. A main beat is
 passed unchanged and a reference start is dropped. A wait of exactly
 TIMEOUT cycles is therefore an expiry, and a beat that the waiting beat meets
-at the matcher after TIMEOUT - 1 counting cycles is in time. A cycle without
-output credit neither counts nor restarts the count.
+at the matcher after TIMEOUT - 1 counting cycles is in time. For a waiting
+main beat, a cycle without output credit neither counts nor restarts the
+count.
 
 A main start that waits lets reference beats without a start go by. Each is
 dropped in the cycle in which it reaches the matcher and restarts the count,
