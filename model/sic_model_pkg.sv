@@ -331,6 +331,7 @@ package sic_model_pkg;
       if (update_lanes != 1 && update_lanes != 2)
         $fatal(1, "sic_model: UPDATE_LANES must be 1 or 2, not %0d", update_lanes);
       this.update_lanes = update_lanes;
+      edge_count        = 0;
       core_reset();
     endfunction
 

@@ -137,7 +137,7 @@ module oolong_sic_tb;
   int       seed;
   int       errors;
   bit       checks_on;
-  longint   cycle;
+  longint   cycle = 0;
 
   // stimulus and transfers
   seen_t  seen_queue[$];
