@@ -80,16 +80,18 @@ main beat below 1,024 passes, which counts the timeout.
 4. Results
 ==========
 
-The sign-off groups were run on commit ``9b9a784``, and the coverage
-group also on its parent ``469ae7e`` for the figures before. ``make model_check``
-gave 212 checks with none failed. The bench and coverage groups reported
-the lines below.
+The sign-off groups were run on commit ``9b9a784`` and again on
+``1965842``, which only gives the bench cycle count and the model edge count
+an explicit start value. Both gave the same results. The coverage group was
+also run on ``469ae7e``, the commit before this work, for the figures
+before. ``make model_check`` gave 212 checks with none failed. The bench and
+coverage groups of ``1965842`` reported the lines below.
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 4 s
-   PASS  bench        16 of 16 items passed, 124 s
-   PASS  coverage     3 of 3 items passed, 126 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 101 s
+   PASS  coverage     3 of 3 items passed, 104 s
    lines pass 100 % (at least 90), 795 of 795 covered
    branches pass 99.096 % (at least 90), 329 of 332 covered
 
@@ -133,7 +135,7 @@ Matcher decision checked         data and order of the output         also TREAD
                                                                       edge of every output transfer
 Timeouts decided by              bench, from stream silence           model, cycle by cycle
 Model self-check                 pass                                 212 checks, pass
-RTL simulation time, 12 runs     6.9 s                                8.9 s
+RTL simulation time, 12 runs     6.9 s                                7.9 to 8.9 s
 Line and branch coverage         100% and 98.8% (328 of 332)          100% and 99.1% (329 of 332)
 Mutants caught                   30 of 30, 19 of 20 (README)          30 of 30, 19 of 20
 ===============================  ===================================  ===================================
@@ -141,11 +143,12 @@ Mutants caught                   30 of 30, 19 of 20 (README)          30 of 30, 
 5. Mutants
 ==========
 
-The mutant group was run on the same commit and took 5 minutes.
+The mutant group was run on both commits and took 4 to 5 minutes. The lines
+below are those of ``1965842``.
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 297 s
+   PASS  mutants      2 of 2 items passed, 246 s
    all pass 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
    control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
    note: survivor 110 (control): rtl/sic_port_align.v:318: u_align.index_behind stuck at 0
