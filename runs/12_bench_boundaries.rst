@@ -164,7 +164,11 @@ reached first through the error beats that open the searching scenarios.
 6. Not checked
 ==============
 
-The gate-level runs and the rest of the sign-off command were not run. A
+The gate-level group was run on ``1965842`` with a netlist synthesized from
+the unchanged RTL. All twelve runs passed on it from three random starts and
+from all ones, with the cycle checks of this run in force. No layout was
+built, so the item for the final netlist failed for want of its files and
+was not judged, and the rest of the sign-off command was not run. A
 TIMEOUT write while beats pass is left free by the interface specification
 and has no scenario. TIMEOUT 0 and 1 are covered only by run
 ``band_control``. The hold after a short symbol is compared cycle by cycle
