@@ -198,3 +198,9 @@ clean_flow:
 
 include flow/backend.mk
 include tools/backend.mk
+
+# =============================================================================
+# Formal proofs
+# =============================================================================
+
+include formal/formal.mk
