@@ -711,9 +711,10 @@ The static IR drop limit is 3% of the supply per rail (54 mV at tt), with
 
 At ss_100C_1v60 a stage has 13.333 ns less 0.40 ns of uncertainty and 5% of
 on-chip variation, about 12.3 ns, of which 0.18 ns goes to the scan mux. The
-SRAM has a typical timing view only, so its read path keeps at least 3 ns of
-slack at ss and carries a 10% derate. Placed WNS at ss may be at most
--0.67 ns (5% of the period) at the trial netlist, and must be met at sign-off.
+SRAM has a typical timing view only. Its delays carry a 10% derate, and its
+read paths and pins keep the margins of section 14.5. Placed WNS at ss may be
+at most -0.67 ns (5% of the period) at the trial netlist, and must be met at
+sign-off.
 
 14.2 Reference input
 --------------------
@@ -765,8 +766,96 @@ The clock tree is built for a skew of at most 0.15 ns. The SRAM clock pins
 stay on the register tree, which balanced them to within 0.13 ns of the
 register mean, whereas hanging them on after the tree made them 0.49 ns late.
 
-14.5 RTL freeze
-----------------
+Paths into the SRAMs carry their own hold margin in the constraints (section
+14.5.3), so repair adds these margins on top of it.
+
+14.5 SRAM margins
+-----------------
+
+The macro's only timing view is characterized at tt, 25 C and 1.8 V, for
+input slews up to 0.04 ns. The margins below cover the distance from that view
+to the signed-off corners, so every figure that rests on them is an estimate.
+They are checked on the final layout at every corner, for each macro.
+
+14.5.1 Read path
+~~~~~~~~~~~~~~~~
+
+A read path starts at the falling edge, at which dout0 or dout1 is given, and
+ends in a read register at the next rising edge, so it has half a period. The
+kit gives corner views for one macro of the same compiler only
+(sram_1rw1r_32_256_8_sky130). Its largest clock-to-dout delay changes as shown
+below against its own typical view.
+
+=======================  ==================  ========
+View                     dout delay (ns)     Factor
+=======================  ==================  ========
+tt, 25 C, 1.8 V          0.595               1.00
+ss, 25 C, 1.8 V          0.654               1.10
+tt, 25 C, 1.7 V          0.630               1.06
+tt, 100 C, 1.8 V         7.834               13.2
+=======================  ==================  ========
+
+With the voltage step taken twice to reach 1.60 V (1.12), ss_100C_1v60 gives
+1.10 x 1.12 x 13.2 = 16.2 times the typical delay. The block's macro has at
+most 0.529 ns in its view, so about 8.6 ns at ss, where the timer counts
+0.58 ns with the derate. Its output transition grows by the same factor, to
+about 0.26 ns, which adds about 0.1 ns in the first cell behind the pin.
+Every read path must therefore keep at least 8.1 ns of slack at ss as timed on
+the view. The 3 ns of the first plan covered a factor of 6.8 only.
+
+A half-period read path cannot give 8.1 ns. The half period less the
+uncertainty, the read register's setup and the derated view delay leaves
+about 5.5 ns before any wire. The margin can be met only with a view
+characterized at ss_100C_1v60 that is faster than this estimate, or with a
+read pipeline that gives dout more than half a period. Either changes the
+architecture and needs a review.
+
+14.5.2 Input slew
+~~~~~~~~~~~~~~~~~
+
+The view's delay and check tables are flat over their slew range, and the
+timer extends them flat beyond 0.04 ns. What it leaves out is where in the
+edge the macro's input switches. On a linear edge with a 10-90% slew S, any
+threshold between 10% and 90% of the swing is crossed within S/2 of the 50%
+point that is timed, so beyond the table the error is at most (S - 0.04)/2.
+The bound sets that error equal to the hold uncertainty of 0.05 ns:
+
+.. code-block:: text
+
+   S = 0.04 + 2 x 0.05 = 0.14 ns
+
+Every address, mask, data and control pin must have a slew of at most
+0.14 ns at every corner. This can be met at ss, where a buf_4 gives 0.128 ns
+into 24 fF (the pin and about 100 um of wire). The flow's run-time copy of the
+view carries 0.14 ns as the maximum transition of those pins, so repair meets
+it. The clock pins are left to the clock tree, whose aim is 0.15 ns at ss.
+
+14.5.3 Hold margin
+~~~~~~~~~~~~~~~~~~
+
+The view's hold checks are used without derate at every corner. Its hold time
+of -0.056 ns is a typical figure, which moves towards zero at the fast corner,
+so no credit is taken for it. The edges beyond the table add the error of
+section 14.5.2 once for the data pin and once for the clock pin. The margin is
+the sum below, taken at the slews of ss, where they are largest, so that one
+figure holds at every corner.
+
+==============================================  ==========
+Term                                            Hold (ns)
+==============================================  ==========
+View's hold time, not credited                  0.056
+Data edge beyond the table, (0.14 - 0.04)/2     0.050
+Clock edge beyond the table, (0.15 - 0.04)/2    0.055
+Margin, rounded                                 0.16
+==============================================  ==========
+
+Every path into an SRAM pin keeps at least 0.16 ns of hold slack beyond its
+clock's uncertainty, at every corner. The constraints raise the hold
+uncertainty of the SRAM clock pins by this margin to 0.21 ns, so repair and
+sign-off both time it.
+
+14.6 RTL freeze
+---------------
 
 The RTL is frozen at the commit named in the README, with one update lane.
 A later RTL change needs a reason from a report, a review or a failing test,
