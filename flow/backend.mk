@@ -159,6 +159,31 @@ check_clock_tree_case:
 	    CHECK_SDC=tests/cases/clock_tree_bad.sdc CHECK_CORNER=ss_100C_1v60 CHECK_SPEF= \
 	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" $(PNR) scripts/check_clock_tree.tcl,FAIL clk)
 
+# Read-path slack, pin slack and pin slew of every SRAM at each corner
+.PHONY: check_sram_margins check_sram_margins_case
+
+check_sram_margins: $(FLOW_DIR)/11_final.odb $(VIEW_SPEFS)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in $(CORNERS); do \
+	    log=$(CHECKS_DIR)/sram_margins_$$corner.log; \
+	    $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/11_final.def CHECK_SDC=$(FLOW_SDC) CHECK_CORNER=$$corner \
+	    CHECK_LIB="$(call check_corner_lib,$$corner)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_$$corner.spef \
+	    $(PNR) scripts/check_sram_margins.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(worst|FAIL|hold margin|check_sram_margins)' $$log || tail -n 20 $$log; \
+	done; exit $$status
+
+# The committed case drives an address pin from a register 1.2 mm away,
+# clocks port 0 through three delay cells and sets no hold margin, so the
+# slew, hold, read and constraint bounds must all fail.
+check_sram_margins_case:
+	$(call expect_failure,check_sram_margins_case,$(CHECK_ENV) CHECK_DEF=tests/cases/sram_margins_bad.def \
+	    CHECK_SDC=tests/cases/sram_margins_bad.sdc CHECK_CORNER=ss_100C_1v60 CHECK_SPEF= \
+	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" $(PNR) scripts/check_sram_margins.tcl,is over 0.140 ns)
+	@for message in "hold slack" "read slack" "the constraints carry"; do \
+	    grep -q "$$message" $(CHECKS_DIR)/check_sram_margins_case.log || \
+	        { echo "check_sram_margins_case: failed without '$$message'"; exit 1; }; \
+	done
+
 # Slew at every clock pin in each mode and corner, held to the clock-path
 # limit of the constraints. It runs where the constraints set one.
 .PHONY: check_clock_slew check_clock_slew_case
@@ -290,10 +315,11 @@ shift_power: $(VIEWS_DIR)/oolong_sic.v $(VIEWS_DIR)/oolong_sic_tt_025C_1v80.spef
 
 # Four-state simulation of the RTL after reset: see tools/backend.mk.
 
-checks: check_utilization check_clock_tree check_clock_slew check_scan_shift check_reset_known check_views
+checks: check_utilization check_clock_tree check_clock_slew check_sram_margins check_scan_shift \
+        check_reset_known check_views
 
-check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_scan_shift_case \
-             check_reset_known_case check_views_case
+check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_sram_margins_case \
+             check_scan_shift_case check_reset_known_case check_views_case
 
 # =============================================================================
 # Sign-off
