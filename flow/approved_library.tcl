@@ -258,25 +258,35 @@ write_lines [file join $out_dir sky130_fd_sc_hd.lef] $kept
 puts "approved_library: sky130_fd_sc_hd.lef: [llength $lef_cells] macros in, $count out"
 
 # =============================================================================
-# SRAM Liberty without the address and mask slew limit
+# SRAM Liberty with an input slew limit that can be met
 # =============================================================================
 
 # The macro view limits addr0, addr1 and wmask0 to 0.04 ns, which no cell of
-# the kit can drive. The SDC sets a limit that can be met in its place.
-set sram_lib ${sram_name}_TT_1p8V_25C.lib
+# the kit can drive at the slow corner, and leaves din0 and the controls at its
+# default of 0.5 ns. The copy holds every input but the clocks to 0.14 ns, the
+# bound up to which the view's tables may be extended.
+set sram_lib       ${sram_name}_TT_1p8V_25C.lib
+set sram_pin_slew  0.14
 set lines [read_lines [file join $sram_dir lib $sram_lib]]
 set kept {}
-set bus ""
-set dropped 0
+set group ""
+set replaced 0
+set added 0
 foreach line $lines {
-    regexp {^\s*bus\s*\(\s*"?([^"\s\)]+)"?\s*\)} $line -> bus
-    if {$bus in {addr0 addr1 wmask0} && [regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
-        incr dropped
+    regexp {^\s*(?:bus|pin)\s*\(\s*"?([^"\s\)\[]+)"?\s*\)} $line -> group
+    if {$group in {addr0 addr1 wmask0} && [regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
+        lappend kept "        max_transition : $sram_pin_slew ;"
+        incr replaced
         continue
     }
     lappend kept $line
+    if {$group in {din0 csb0 web0 csb1} && [regexp {^\s*direction\s*:\s*input\s*;} $line]} {
+        lappend kept "        max_transition : $sram_pin_slew ;"
+        incr added
+    }
 }
-if {$dropped != 3} { fail "$sram_lib: expected 3 address and mask limits, found $dropped" }
+if {$replaced != 3} { fail "$sram_lib: expected 3 address and mask limits, found $replaced" }
+if {$added != 4} { fail "$sram_lib: expected din0, csb0, web0 and csb1, found $added" }
 write_lines [file join $out_dir $sram_lib] $kept
 
 # =============================================================================
