@@ -9,6 +9,15 @@
 set_clock_uncertainty -setup 0.40 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# The SRAM's hold figure is a typical one without derate, and its tables end
+# at 0.04 ns of slew. Paths into the macro therefore get 0.16 ns of hold
+# margin, as uncertainty on its clock pins. A pin's uncertainty replaces the
+# clock's, so the setup figure is given again.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] \
+                         -filter "direction == input && name =~ clk*"]
+set_clock_uncertainty -setup 0.40 $sram_clock_pins
+set_clock_uncertainty -hold  0.21 $sram_clock_pins
+
 # =============================================================================
 # Drivers and loads
 # =============================================================================
@@ -36,9 +45,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # =============================================================================
 
 # The SRAM view limits addr0, addr1 and wmask0 to 0.04 ns, which no cell of the
-# kit can drive, and the flow reads a copy of the view without it. The timer
-# takes a slew limit only on a design, port or clock, so these pins are held to
-# the 1.5 ns that the kit gives its own cells.
+# kit can drive. The flow reads a copy of the view that holds every SRAM input
+# but the clocks to 0.14 ns instead. The timer takes a slew limit only on a
+# design, port or clock, so here the pins are held to the 1.5 ns that the kit
+# gives its own cells.
 set_max_transition 1.5 [current_design]
 
 # =============================================================================
