@@ -39,7 +39,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "The SRAM view limits its address and mask pins to 0.04 ns, which no cell of the kit can drive. They are held to the SDC's limit instead."
+reason = "The SRAM view limits its address and mask pins to 0.04 ns, which no cell of the kit can drive. They are held to the SDC's limit here, and the flow and the project's SRAM check hold them to 0.14 ns."
 
 # =============================================================================
 # Scan
