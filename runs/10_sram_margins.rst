@@ -62,29 +62,27 @@ through three delay cells and whose constraints set no margin:
 ==========
 
 The check's figures for run 07 and run 10 are compared below, each the worst
-over the eight macros. Hold slack is given beyond the clock's own 0.05 ns of
-uncertainty, that is without the SRAM margin, and is held to 0.16 ns. The
-mask pins are tied and have no timed path.
+over the eight macros and over the address, data and control pins. Hold slack
+is given beyond the clock's own 0.05 ns of uncertainty, that is without the
+SRAM margin, and is held to 0.16 ns. The mask pins are tied high and have no
+timed path. The SRAM clock pins are reported but not bounded, at 0.139 ns
+(run 07) and 0.128 ns (run 10) at ss.
 
-===============================  ============  ===========  ===========
-Figure                           Corner        Run 07       Run 10
-===============================  ============  ===========  ===========
-Read slack, dout1                ss_100C_1v60  3.619 ns     3.728 ns
-Read slack, dout0                ss_100C_1v60  3.074 ns     2.795 ns
-Read slack, dout1                ff_n40C_1v95  5.080 ns     5.138 ns
-Setup slack, address             ss_100C_1v60  7.736 ns     6.932 ns
-Setup slack, data                ss_100C_1v60  10.138 ns    9.574 ns
-Setup slack, control             ss_100C_1v60  3.963 ns     3.266 ns
-Hold slack, address              ff_n40C_1v95  0.102 ns     0.255 ns
-Hold slack, data                 ff_n40C_1v95  0.130 ns     0.249 ns
-Hold slack, control              ff_n40C_1v95  0.165 ns     0.253 ns
-Hold slack, address              tt_025C_1v80  0.146 ns     0.385 ns
-Slew, address                    ss_100C_1v60  1.233 ns     0.115 ns
-Slew, data                       ss_100C_1v60  1.001 ns     0.114 ns
-Slew, control                    ss_100C_1v60  0.941 ns     0.091 ns
-Slew, clock pins (not bounded)   ss_100C_1v60  0.139 ns     0.128 ns
-Bounds missed (ss, tt, ff)       all           40, 25, 25   16, 0, 0
-===============================  ============  ===========  ===========
+============  ======  ========  ========  =========  ========  ========  ==========
+Corner        Run     dout1     dout0     Pin setup  Pin hold  Pin slew  Bounds
+                      (ns)      (ns)      (ns)       (ns)      (ns)      missed
+============  ======  ========  ========  =========  ========  ========  ==========
+ss_100C_1v60  07      3.619     3.074     3.963      0.329     1.233     40
+ss_100C_1v60  10      3.728     2.795     3.266      0.717     0.115     16
+tt_025C_1v80  07      4.653     4.376     8.495      0.146     0.718     25
+tt_025C_1v80  10      4.753     4.191     8.108      0.381     0.068     0
+ff_n40C_1v95  07      5.080     4.892     10.134     0.102     0.496     25
+ff_n40C_1v95  10      5.138     4.788     9.913      0.249     0.049     0
+============  ======  ========  ========  =========  ========  ========  ==========
+
+In run 10 the worst pin setup path ends at ``csb1`` of ``u_weight_odd_hi``,
+the read select of port 1, the worst hold is on the data pins at ff
+(0.249 ns) and the worst slew is on the address pins at ss (0.115 ns).
 
 The read slack of each macro at ss is listed below. Every one misses the
 8.1 ns margin, and in run 10 one readback path (dout0) also falls under the
