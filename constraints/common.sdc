@@ -51,6 +51,12 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # gives its own cells.
 set_max_transition 1.5 [current_design]
 
+# Clock pins are held to the slow-corner slew that gives the 150 ps sign-off
+# bar at the typical corner on every clock buffer. ss drives about 1.5 times
+# slower than tt at that load (clkbuf_16 rising: 0.227 ns), and ff is faster
+# than tt, so the one limit covers every corner.
+set_max_transition 0.225 -clock_path [all_clocks]
+
 # =============================================================================
 # Clock-domain crossings
 # =============================================================================
