@@ -95,25 +95,128 @@ set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_
 detailed_placement
 
 # =============================================================================
+# Clock gates beside their registers
+# =============================================================================
+
+# Each gate is put at the centroid of the clock pins it drives, so that its
+# own subtree starts in the middle of its registers and the gated and free
+# branches below the taps have about the same depth.
+proc sink_centroid {net} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    list [expr {round($sum_x / double($count))}] [expr {round($sum_y / double($count))}] $count
+}
+
+# Every gate is also taken to drive 4, because a gate of drive 1 that feeds
+# its registers directly arrives about 0.1 ns late at ss.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    $inst swapMaster $gate_master
+    lassign [sink_centroid [[$inst findITerm GCLK] getNet]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr gates_moved
+}
+puts "$gates_moved clock gates moved to their registers"
+
+set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+detailed_placement
+
+# =============================================================================
+# Trunks
+# =============================================================================
+
+# Both clock pins are on the west edge at mid height. Each clock enters a
+# clkbuf_16 at its pin and runs east along the centre band through further
+# clkbuf_16 stages, at most trunk_step apart, to a tap buffer at the middle
+# of the core. The far corners of the outer bands are then about 2,500 um
+# from the tap in every direction, which sets the depth of the tree below.
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_step   450.0
+
+proc build_trunk {clock_name} {
+    global block dbu trunk_buffer trunk_step
+    set bterm  [$block findBTerm $clock_name]
+    set net    [$bterm getNet]
+    set core   [$block getCoreArea]
+    set root_x [$core xMin]
+    set root_y [[$bterm getBBox] yMin]
+    set tap_x  [expr {([$core xMin] + [$core xMax]) / 2}]
+    set tap_y  [expr {([$core yMin] + [$core yMax]) / 2}]
+    set stages [expr {int(ceil(($tap_x - $root_x) / ($trunk_step * $dbu)))}]
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+        set x [expr {($root_x + $stage * ($tap_x - $root_x) / $stages) / double($dbu)}]
+        set y [expr {$root_y / double($dbu)}]
+        set name ${clock_name}_trunk_$stage
+        if {$stage == $stages} {
+            set y    [expr {$tap_y / double($dbu)}]
+            set name ${clock_name}_tap
+        }
+        set buffer [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] -location [list $x $y] \
+                        -buffer_name $name -net_name $name]
+        set net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+    }
+    return $net
+}
+
+set tap_nets {}
+foreach clock_name {clk reg_clk} {
+    lappend tap_nets [[build_trunk $clock_name] getName]
+}
+
+# The builder leaves a net behind a gate without a tree unless it is named.
+set gate_nets {}
+foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+
+set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+detailed_placement
+
+# =============================================================================
 # Clock trees
 # =============================================================================
 
 # The SRAM clock pins stay on the tree as sinks. This tree builder balances
 # them with the registers rather than ahead of them, where taking them off
-# and hanging them on leaves afterwards left them up to 0.5 ns late. The slew
-# aim at the slow corner keeps clock pins under 150 ps at the typical one.
+# and hanging them on leaves afterwards left them up to 0.5 ns late.
 set clock_buffers  {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root     sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.150
-set clock_max_slew 0.150
+set clock_max_slew 0.180
 
-set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
 estimate_parasitics -placement
+# The gated subtrees are built first, so that the tap trees above them see
+# each gate's own insertion delay and balance it against the free registers.
 clock_tree_synthesis \
+    -clk_nets $gate_nets \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew
+
+clock_tree_synthesis \
+    -clk_nets $tap_nets \
     -root_buf $clock_root \
     -buf_list $clock_buffers \
     -max_skew $clock_max_skew \
     -max_slew $clock_max_slew
+
+repair_clock_tree -no_timing -judge_by skew -max_skew $clock_max_skew -max_slew $clock_max_slew -rounds 4 -more_rounds
 
 # =============================================================================
 # Constraints against the built tree
