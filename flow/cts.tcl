@@ -177,6 +177,82 @@ foreach clock_name {clk reg_clk} {
     lappend tap_nets [[build_trunk $clock_name] getName]
 }
 
+# =============================================================================
+# Branches to the outer bands
+# =============================================================================
+
+# Clock wiring on met3 and met4 cannot cross a macro, so a net from the centre
+# band to a sink in an outer band detours through a gap, which the placement
+# estimates do not see (a port-0 gate reached 0.30 ns of slew at ss that
+# way). Every sink of a tap beyond a macro row's inner edge is therefore
+# driven by a branch buffer in the middle of the nearest gap or end channel
+# of that row.
+set branch_buffer sky130_fd_sc_hd__clkbuf_16
+
+set row_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend row_edges [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# gap centres of each row as {x y}, and the inner edge of each row
+set row_gaps {}
+foreach row_bottom [lsort -integer [dict keys $row_edges]] {
+    set macros   [lsort -integer -index 0 [dict get $row_edges $row_bottom]]
+    set row_top  [lindex $macros 0 2]
+    set middle_y [expr {($row_bottom + $row_top) / 2}]
+    set left     [$core xMin]
+    set gaps     {}
+    foreach macro $macros {
+        lappend gaps [list [expr {($left + [lindex $macro 0]) / 2}] $middle_y]
+        set left [lindex $macro 1]
+    }
+    lappend gaps [list [expr {($left + [$core xMax]) / 2}] $middle_y]
+    lappend row_gaps [list $row_bottom $row_top $gaps]
+}
+lassign [lindex $row_gaps 0] south_bottom south_top south_gaps
+lassign [lindex $row_gaps 1] north_bottom north_top north_gaps
+
+set branch_nets {}
+foreach tap_net $tap_nets {
+    set groups {}
+    foreach iterm [[$block findNet $tap_net] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$y > $north_bottom} {
+            set row north
+            set gaps $north_gaps
+        } elseif {$y < $south_top} {
+            set row south
+            set gaps $south_gaps
+        } else {
+            continue
+        }
+        set nearest {}
+        foreach gap $gaps {
+            if {$nearest eq "" || abs([lindex $gap 0] - $x) < abs([lindex $nearest 0] - $x)} {
+                set nearest $gap
+            }
+        }
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        dict lappend groups "$row $nearest" $pin
+    }
+    dict for {key pins} $groups {
+        lassign $key row gap_x gap_y
+        set name ${tap_net}_${row}_branch
+        set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
+                        -location [list [expr {$gap_x / double($dbu)}] [expr {$gap_y / double($dbu)}]] \
+                        -buffer_name $name -net_name $name]
+        lappend branch_nets [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+    }
+}
+set branch_nets [lmap net $branch_nets {$net getName}]
+puts "[llength $branch_nets] branch buffers in the macro gaps"
+
 # The builder leaves a net behind a gate without a tree unless it is named.
 set gate_nets {}
 foreach inst [$block getInsts] {
@@ -201,10 +277,18 @@ set clock_max_skew 0.150
 set clock_max_slew 0.180
 
 estimate_parasitics -placement
-# The gated subtrees are built first, so that the tap trees above them see
-# each gate's own insertion delay and balance it against the free registers.
+# The gated subtrees are built first, then the branches, so that each tree
+# above sees the insertion delay of those below it and balances it against
+# its free registers.
 clock_tree_synthesis \
     -clk_nets $gate_nets \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew
+
+clock_tree_synthesis \
+    -clk_nets $branch_nets \
+    -root_buf $clock_root \
     -buf_list $clock_buffers \
     -max_skew $clock_max_skew \
     -max_slew $clock_max_slew
