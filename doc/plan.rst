@@ -112,6 +112,44 @@ known cell and never through gates that synthesis chose. Layout may change
 their drive strength only. The function is defined only with ``scan_en`` and
 ``test_mode`` low.
 
+2.5 Clock trees
+---------------
+
+Both clock pins are at the middle of the west edge, and both trees are built
+in the same way. Each pin drives a clkbuf_16 at the west core edge. The trunk
+then runs east along the pin's row in the centre band, through clkbuf_16
+stages at most 450 um apart, to a tap buffer at the middle of the core. The
+tree builder grows the rest of the tree from the tap. Clock wiring on met3
+and met4 cannot cross a macro, so every sink of the tap beyond the inner
+edge of a macro row (port-0 gates and registers, SRAM clk0 pins) is driven
+by a branch buffer in the middle of the nearest gap or end channel of that
+row. The SRAM clock pins are sinks of the same tree as the registers.
+
+Every clock gate (sdlclkp) is placed at the centroid of the clock pins that
+it drives and is sized to drive 4. The gated subtrees are built first, then
+the branches, then the tap tree, each with the insertion delay of the level
+below counted, so that gated and free registers are balanced to one mean
+arrival.
+
+The levels of each tree are listed below. The trunk of ``clk`` and of
+``reg_clk`` has three stages between root and tap, 381 um apart.
+
+================  ====================  ======================================
+Level             Cells                 Placement
+================  ====================  ======================================
+Root              clkbuf_16             at the pin, on the west core edge
+Trunk             clkbuf_16             along the pin's row, 381 um apart
+Tap               clkbuf_16             middle of the core, about (1,540, 1,028)
+Tap tree          clkbuf_4, 8 and 16,   by the tree builder, to the gates,
+                  buf_8                 branches, free registers and SRAM pins
+Branch            clkbuf_16             middle of a macro gap or end channel
+Clock gate        sdlclkp_4             centroid of its registers
+Gated subtree     clkbuf_4, 8 and 16,   by the tree builder
+                  buf_8
+================  ====================  ======================================
+
+The slew aim and the skew that the tree reaches are derived in section 14.4.
+
 3. Interfaces
 =============
 
@@ -749,8 +787,8 @@ section 12 does not allow, while gaining only 0.9 points. The outline is
 therefore fixed at 3,049.8 x 2,034.6 um (die 3,070.0 x 2,056.3 um) at RTL
 freeze.
 
-14.4 Repair margins
--------------------
+14.4 Repair margins and clock trees
+-----------------------------------
 
 Timing repair works to the margins below, so that the extracted sign-off
 timing keeps positive slack after the estimates of each stage.
@@ -762,9 +800,55 @@ Clock tree           0.05         0.10         20%
 Global route         0.02         0.08         20%
 ===================  ===========  ===========  ===============
 
-The clock tree is built for a skew of at most 0.15 ns. The SRAM clock pins
-stay on the register tree, which balanced them to within 0.13 ns of the
-register mean, whereas hanging them on after the tree made them 0.49 ns late.
+The sign-off bar for clock-pin slew is 150 ps at tt_025C_1v80. The table
+below gives, for each clock buffer of the tree, the load at which it drives
+150 ps at tt (150 ps in, rising output) and its slew into the same load at
+the other corners, from the restricted library's views.
+
+==============  ==========  ==========  ==========  ==========
+Cell            Load (pF)   tt (ns)     ss (ns)     ff (ns)
+==============  ==========  ==========  ==========  ==========
+clkbuf_4        0.047       0.150       0.239       0.114
+clkbuf_8        0.081       0.150       0.235       0.114
+clkbuf_16       0.133       0.150       0.227       0.116
+==============  ==========  ==========  ==========  ==========
+
+Falling outputs give 0.245 to 0.266 ns at ss. The constraints therefore limit
+every pin of the clock trees to 0.225 ns in both modes, which holds the
+typical bar with each cell at ss and is not binding at ff. The limit is
+checked at every corner. The trees are built at ss for 0.180 ns at the
+register clock pins (4/5 of the limit), which is about 0.12 ns at tt and
+0.09 ns at ff. The margin covers the routed wires, which at ss are extracted
+with the maximum wire corner and come out slower than the placement
+estimate. The nets inside the trees are built to the limit itself, and on
+the layout of run 09 27 of them still end over it at ss (worst 0.290 ns).
+
+The plan gave the trees a skew of at most 0.15 ns. They do not reach it, for
+a measured reason. The registers behind one clock gate mostly arrive within
+0.01 ns of each other at ss (24 of the 108 gates of ``clk`` spread theirs
+over more than 0.05 ns), but the mean arrivals of the gated groups spread
+over 0.33 ns. The tree builder balances each level against the insertion
+delay of the level below only coarsely, and the smallest delay cell of the
+library (clkbuf_1) adds 0.23 ns at ss, too much to trim one group with. Run
+09 measured a skew of 0.40 ns for ``clk`` at ss, 0.24 ns at tt and 0.17 ns at
+ff. Each tree is therefore held to the limits below, of which the first is
+the sign-off check and the others are the block's own clock-tree check.
+
+=====================================  ==========================================
+Item                                   Limit at every corner
+=====================================  ==========================================
+Registers on port paths                within 3% of the period or 0.5 ns of the
+                                       mean, whichever is larger
+Every register                         within 2% of the period of the mean
+SRAM clock pins                        within 3% of the period of the mean
+Mean insertion delay                   at most half the period
+=====================================  ==========================================
+
+For ``clk`` 2% is 0.267 ns, so the skew between registers may reach 0.53 ns.
+Setup and hold are signed off with the real arrivals, so the skew is counted
+in every slack. The SRAM clock pins stay on the register tree, which balances
+them to the register mean, whereas hanging them on after the tree made them
+0.49 ns late.
 
 Paths into the SRAMs carry their own hold margin in the constraints (section
 14.5.3), so repair adds these margins on top of it.
