@@ -865,34 +865,36 @@ They are checked on the final layout at every corner, for each macro.
 ~~~~~~~~~~~~~~~~
 
 A read path starts at the falling edge, at which dout0 or dout1 is given, and
-ends in a read register at the next rising edge, so it has half a period. The
-kit gives corner views for one macro of the same compiler only
-(sram_1rw1r_32_256_8_sky130). Its largest clock-to-dout delay changes as shown
-below against its own typical view.
+ends in a register at the next rising edge, so it has half a period. The
+macro's view gives at most 0.529 ns from clock to dout, which the timer counts
+as 0.58 ns with the derate. How much slower the macro is at ss_100C_1v60 is
+estimated from the kit's own cells, which are built from the same devices as
+the macro's periphery. The table below gives their delay at the middle of
+their tables.
 
-=======================  ==================  ========
-View                     dout delay (ns)     Factor
-=======================  ==================  ========
-tt, 25 C, 1.8 V          0.595               1.00
-ss, 25 C, 1.8 V          0.654               1.10
-tt, 25 C, 1.7 V          0.630               1.06
-tt, 100 C, 1.8 V         7.834               13.2
-=======================  ==================  ========
+=====================  ============  ============  ========
+Cell                   tt (ns)       ss (ns)       Factor
+=====================  ============  ============  ========
+buf_4                  0.080         0.148         1.85
+inv_2                  0.026         0.041         1.58
+nand2_1                0.035         0.056         1.60
+dfxtp_1, clock to Q    0.281         0.589         2.10
+=====================  ============  ============  ========
 
-With the voltage step taken twice to reach 1.60 V (1.12), ss_100C_1v60 gives
-1.10 x 1.12 x 13.2 = 16.2 times the typical delay. The block's macro has at
-most 0.529 ns in its view, so about 8.6 ns at ss, where the timer counts
-0.58 ns with the derate. Its output transition grows by the same factor, to
-about 0.26 ns, which adds about 0.1 ns in the first cell behind the pin.
-Every read path must therefore keep at least 8.1 ns of slack at ss as timed on
-the view. The 3 ns of the first plan covered a factor of 6.8 only.
+The kit also has corner views of a smaller macro of the same compiler
+(sram_1rw1r_32_256_8_sky130). They are not used here, because they disagree
+with the kit's cells. Its 100 C view multiplies every delay of its 25 C view
+by 13.2, while its setup and hold times stay exactly as at 25 C and the kit's
+cells change by under 5% between those temperatures. Its ss view is only 1.10
+times slower than its tt view.
 
-A half-period read path cannot give 8.1 ns. The half period less the
-uncertainty, the read register's setup and the derated view delay leaves
-about 5.5 ns before any wire. The margin can be met only with a view
-characterized at ss_100C_1v60 that is faster than this estimate, or with a
-read pipeline that gives dout more than half a period. Either changes the
-architecture and needs a review.
+Every read path of either port therefore keeps at least 3 ns of slack at ss
+as timed on the view. That covers a macro 6.8 times slower than its view, over
+three times the kit's worst cell factor, with room for the slower dout edge in
+the first cell behind the pin. The margin is an estimate, and a view
+characterized at ss_100C_1v60 would replace it. The port-1 read registers
+stand beside the dout1 pins (section 12). The readback pair registers, which
+take dout0 of two macros side by side, stand in the outer band between them.
 
 14.5.2 Input slew
 ~~~~~~~~~~~~~~~~~

@@ -20,11 +20,12 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
-# Improvement slides the SRAM read registers along their regions towards
-# their loads and away from the dout1 pins, so they are held while it runs.
+# Improvement slides the SRAM read and readback registers along their
+# regions towards their loads and away from the SRAM pins, so they are held
+# while it runs.
 set held {}
 foreach region [$block getRegions] {
-    if {[string match read_* [$region getName]]} {
+    if {[string match read_* [$region getName]] || [string match readback_* [$region getName]]} {
         foreach inst [$region getRegionInsts] {
             $inst setPlacementStatus FIRM
             lappend held $inst

@@ -193,6 +193,129 @@ foreach macro [$block getInsts] {
 }
 
 # =============================================================================
+# Readback pair registers
+# =============================================================================
+
+# Flops that a net reaches through buffers and inverters and at most the given
+# number of other cells.
+proc cone_flops {net levels} {
+    set flops {}
+    set queue [list [list $net $levels]]
+    set seen  {}
+    while {$queue ne {}} {
+        lassign [lindex $queue 0] net left
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [lsearch -exact $seen $net] >= 0} {
+            continue
+        }
+        lappend seen $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$inst findITerm SCD] ne "NULL"} {
+                lappend flops $inst
+                continue
+            }
+            set ins  [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+            set outs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+            set next [expr {[llength $ins] == 1 ? $left : $left - 1}]
+            if {$next < 0} {
+                continue
+            }
+            foreach pin $outs {
+                lappend queue [list [$pin getNet] $next]
+            }
+        }
+    }
+    return [lsort -unique $flops]
+}
+
+# The readback takes dout0 of the two macros of one kind and parity, which
+# stand side by side, through a select into one register. That register is
+# held in a strip as deep as the read registers' along the dout0 pins of both
+# macros, which leaves the rest of the outer band to the buffers of the
+# port-0 nets.
+set readback_levels 1
+set macro_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+array set dout0_flops {}
+array set dout0_boxes {}
+array set readback_pins {}
+array set readback_at {}
+array set readback_select {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set dout0_flops($macro) {}
+    set dout0_boxes($macro) {}
+    foreach iterm [$macro getITerms] {
+        if {![string match {dout0\[*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        lappend dout0_boxes($macro) [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        foreach inst [cone_flops [$iterm getNet] $readback_levels] {
+            lappend dout0_flops($macro) $inst
+            lappend readback_pins($inst) [$pin xCenter]
+        }
+    }
+    set dout0_flops($macro) [lsort -unique $dout0_flops($macro)]
+}
+
+set macros [lsort -command {apply {{a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {$ay != $by ? $ay - $by : $ax - $bx}
+}}} [array names dout0_flops]]
+set pairs 0
+foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
+    if {[lindex [$west getLocation] 1] != [lindex [$east getLocation] 1]} {
+        continue
+    }
+    set shared [lmap inst $dout0_flops($west) {expr {$inst in $dout0_flops($east) ? $inst : [continue]}}]
+    if {$shared eq {}} {
+        continue
+    }
+    set boxes [concat $dout0_boxes($west) $dout0_boxes($east)]
+    set x_min [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set x_max [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set outline [$west getBBox]
+    if {[lindex $boxes 0 1] == [$outline yMin]} {
+        set box [list $x_min [expr {[$outline yMin] - $halo - $read_depth}] $x_max [expr {[$outline yMin] - $halo}]]
+        set row_y [expr {[lindex $box 3] - $macro_row_height}]
+    } else {
+        set box [list $x_min [expr {[$outline yMax] + $halo}] $x_max [expr {[$outline yMax] + $halo + $read_depth}]]
+        set row_y [lindex $box 1]
+    }
+    set name   readback_[lindex [split [$west getName] .] end-1]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    foreach inst $shared {
+        $region addInst $inst
+        set readback_at($inst) $row_y
+
+        # The select in front of the register joins it in its region.
+        set d_net [[$inst findITerm D] getNet]
+        foreach iterm [$d_net getITerms] {
+            set select [$iterm getInst]
+            if {[$iterm isOutputSignal] && [$select findITerm SCD] eq "NULL" && [$select getRegion] eq "NULL"} {
+                $region addInst $select
+                set readback_select($select) $inst
+            }
+        }
+    }
+    puts [format "region %-22s %4d flops in %.1f %.1f %.1f %.1f um" $name [llength $shared] \
+        {*}[lmap value $box {expr {$value / $dbu}}]]
+    incr pairs
+}
+if {$pairs != 4} {
+    error "found $pairs macro pairs with shared readback registers, not 4"
+}
+
+# =============================================================================
 # Placement
 # =============================================================================
 
@@ -212,6 +335,20 @@ foreach inst [array names level_with] {
     $inst setLocation $x $y
 }
 puts "[array size level_with] registers moved level with their pins"
+
+# A readback pair register is moved midway between its two dout0 pins, in the
+# row of its region next to the macros.
+foreach inst [array names readback_at] {
+    set pins $readback_pins($inst)
+    set x [expr {round(([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2.0 \
+                       - [[$inst getMaster] getWidth] / 2.0)}]
+    $inst setLocation $x $readback_at($inst)
+}
+foreach select [array names readback_select] {
+    lassign [$readback_select($select) getLocation] x y
+    $select setLocation [expr {$x - [[$select getMaster] getWidth]}] $y
+}
+puts "[array size readback_at] readback pair registers and [array size readback_select] selects moved between their pins"
 
 # =============================================================================
 # Readiness

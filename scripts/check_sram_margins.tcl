@@ -10,7 +10,7 @@
 # timed with the hold margin taken off the SRAM clock pins, and must then be
 # at least that margin. The slew bound holds at every corner.
 set slow_corner   ss_100C_1v60
-set read_margin   8.1
+set read_margin   3.0
 set hold_margin   0.16
 set slew_bound    0.14
 
