@@ -86,7 +86,11 @@ global_route -congestion_report_file $reports/$checkpoint_out.congestion.rpt
 # Repair on routes
 # =============================================================================
 
-set slew_margin_route  20
+# The routes are estimated with the nominal extraction rules, and sign-off
+# extracts the slow corner with the maximum ones. A long net to an SRAM pin
+# on the port-0 edge (addr1[7]) came out at 0.200 ns against the 0.14 ns
+# bound with a 20% slew margin, so the margin is 35%.
+set slew_margin_route  35
 set cap_margin_route   20
 set setup_margin_route 0.02
 set hold_margin_route  0.08
