@@ -797,8 +797,13 @@ timing keeps positive slack after the estimates of each stage.
 Stage                Setup (ns)   Hold (ns)    Slew and load
 ===================  ===========  ===========  ===============
 Clock tree           0.05         0.10         20%
-Global route         0.02         0.08         20%
+Global route         0.02         0.08         35% and 20%
 ===================  ===========  ===========  ===============
+
+The routes are estimated with the nominal extraction rules, while sign-off
+extracts the slow corner with the maximum ones, so the slew margin at global
+route is 35%. With 20%, a long net to an SRAM address pin on the port-0 edge
+came out at 0.200 ns against the bound of section 14.5.2.
 
 The sign-off bar for clock-pin slew is 150 ps at tt_025C_1v80. The table
 below gives, for each clock buffer of the tree, the load at which it drives
