@@ -170,3 +170,91 @@ and is fixed in the block specification.
        beat of the short symbol (section 9.5).
      - Bench run ``short_symbols`` with the reference late, including a long
        symbol followed by symbols of 1 to 6 beats; passed
+
+4. Findings on the implementation
+=================================
+
+The signed-off layout of run 07 was read against the block specification
+after sign-off. The findings below were fixed at their cause, or the
+specification was corrected with the measured reason. A state of "open"
+means that the covering check still fails and the item stands in the pending
+list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 38 30 21
+
+   * - Row
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by, state
+   * - I1
+     - medium
+     - The ``clk`` tree had 0.380 ns of skew at ss against the 0.15 ns of the
+       specification, no stated structure, and a slew aim applied at ss. With
+       a clock-path limit at the ss value of the 150 ps typical bar
+       (0.225 ns), 360 of its pins were over at ss.
+     - Trunk from the west pin to a tap at the middle of the core, branch
+       buffers in the macro gaps, gates at their registers (section 2.5). The
+       constraints limit clock paths to 0.225 ns. The skew figure of the
+       specification is corrected to the measured one, with its cause.
+     - Runs 09 and 15, own clock-tree and clock-slew checks; open: 22 inner
+       tree pins stay over 0.225 ns at ss
+   * - I2
+     - medium
+     - Run 07 placed all 256 SRAM read registers 221 to 894 um from their
+       dout1 pins (limit 100 um) and 212 of 344 port-0 registers outside the
+       outer band beside their macro. No check measured either.
+     - Regions built from each macro's pins: read registers in a 20 um strip
+       along dout1, level with their pins, and port-0 registers in a 30 um
+       strip at the outer core edge.
+     - Floorplan check group ``banks`` in CI, with its failing case; run 08:
+       worst read register 24.8 um from its pin; passed
+   * - I3
+     - high
+     - No record gave the SRAM read slack at ss. The readback path from dout0
+       had 3.074 ns in run 07 and 2.795 ns in run 10, under the 3 ns margin.
+       SRAM inputs reached 1.233 ns of slew on a view characterized to
+       0.04 ns, and SRAM hold checks had no margin on a typical-only view.
+     - Own SRAM check on every corner. The 3 ns read margin is kept, with
+       its derivation (section 14.5.1). Readback pair registers and their
+       selects stand in a strip along the dout0 pins. SRAM inputs are held
+       to 0.14 ns and SRAM pins get 0.16 ns of hold margin.
+     - ``make check_sram_margins`` and its failing case; runs 10 and 15;
+       passed (estimates)
+   * - I4
+     - medium
+     - The scan bypass of each reset synchronizer was an RTL select that
+       synthesis built of general gates, so an asynchronous reset passed
+       through unknown logic.
+     - The bypass is one mux2_1 and the register-half reset join one and2_1,
+       each a kit cell inside a wrapper, kept through synthesis.
+       ``test_mode`` still reaches five register-half flops by two paths,
+       which shift mode needs.
+     - Run 11: bench, equivalence, crossings, four-state reset check; passed
+   * - I5
+     - medium
+     - The bench kept every wait 16 cycles clear of TIMEOUT and no reference
+       start near main index 1,024 while searching, so a fault of one cycle
+       or one beat at either edge could not fail a test.
+     - Section 9.6 of the block specification fixes both edges cycle by
+       cycle. The model follows it, and the bench checks TREADY and every
+       output edge against it.
+     - Runs ``cyclic_prefix`` and ``sequence_errors`` and the model check's
+       failing case (run 12); passed
+   * - I6
+     - low
+     - The mutant that holds ``u_align.index_behind`` at 0 survives every
+       testbench run.
+     - None in the design. A proof by induction shows the flop is 0 wherever
+       it is read, so the mutant changes no output.
+     - ``make prove_align`` and its failing case (run 13); passed
+   * - I7
+     - high
+     - The Liberty views were written before the extracted parasitics were
+       read, so their arcs held pin loads alone (clock to output of
+       ``m_axis_out_tvalid`` 3.22 ns against 5.58 ns at ss).
+     - The views session reads its SPEF before it writes the timing model,
+       and every view is read back and compared with the layout.
+     - ``make check_views`` and its failing case (run 14); passed
