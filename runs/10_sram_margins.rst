@@ -191,3 +191,16 @@ paths into the macros and is timed by sign-off with the same margin. The
 clock pins of the macros are reported, but not bounded. The design rule
 check, LVS, power, IR drop, the RTL comparison and the testbench on the final
 netlist were not run on this layout.
+
+5. Later change
+===============
+
+The 8.1 ns read margin was not kept. The sibling macro's 100 C view
+multiplies every delay of its 25 C view by 13.2, while its setup and hold
+times stay as at 25 C, and the kit's own cells are only 1.6 to 2.1 times
+slower at ss_100C_1v60 than at tt. Section 14.5.1 of the block specification
+therefore keeps the 3 ns margin, with that derivation, and the SRAM check
+holds it. The readback pair registers and their selects were then placed in
+a strip along the dout0 pins, and the worst dout0 read slack at ss of the
+integrated layout is given in the record of run 15. The clock-tree miss of
+this run was overtaken by the trees of run 09.
