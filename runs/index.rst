@@ -89,3 +89,81 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 38,246 placed, 44.1%
+   * - 08
+     - SRAM read and port-0 registers in regions from the macro pins
+       (:doc:`08_register_placement`)
+     - fill, views; sign-off slack, electrical, placement, routing, antenna,
+       macros
+     - +0.429
+     - 0
+     - +0.092 (ff)
+     - 0
+     - 0 router
+     - 39,438 placed, 44.2%
+   * - 09
+     - clock trees from the floorplan, clock-path slew limit
+       (:doc:`09_clock_tree`)
+     - fill, GDS, views; sign-off clocks, slack, electrical
+     - +0.476
+     - 0
+     - +0.091 (ff)
+     - 0
+     - 0 router, decks not run
+     - 37,201 placed, 44.0%
+   * - 10
+     - SRAM input slew bound, SRAM hold margin, read margin
+       (:doc:`10_sram_margins`)
+     - fill, GDS, views; sign-off timing, placement, routing, antenna
+     - +1.572
+     - 0
+     - +0.070 (ff)
+     - 0
+     - 0 router, decks not run
+     - 40,227 placed, 44.2%
+   * - 11
+     - reset bypass and reset join as kit cells (:doc:`11_reset_bypass`)
+     - fill, GDS; sign-off logic and timing groups
+     - +0.916
+     - 0
+     - +0.074 (ff)
+     - 0
+     - 0 router, decks not run
+     - 38,558 placed, 44.2%
+   * - 12
+     - testbench at TIMEOUT and across main index 1,024
+       (:doc:`12_bench_boundaries`)
+     - RTL and synthesized-netlist simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 13
+     - proof that ``u_align.index_behind`` is 0 wherever it is read
+       (:doc:`13_alignment_proof`)
+     - formal, RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 14
+     - hand-off views of run 07 rebuilt and read back (:doc:`14_views`)
+     - views, read-back
+     - +0.589
+     - 0
+     - +0.072 (ff)
+     - 0
+     - 0
+     - 38,246 placed, 44.1%
+   * - 15
+     - runs 08 to 14 joined, figure record (:doc:`15_integration`)
+     - fill, GDS, views; sign-off groups with ``--record``; own checks
+     - +0.501
+     - 0
+     - +0.057 (ff)
+     - 0
+     - 0 router, decks not run
+     - 39,377 placed, 44.3%
