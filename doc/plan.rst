@@ -826,7 +826,8 @@ register clock pins (4/5 of the limit), which is about 0.12 ns at tt and
 0.09 ns at ff. The margin covers the routed wires, which at ss are extracted
 with the maximum wire corner and come out slower than the placement
 estimate. The nets inside the trees are built to the limit itself, and on
-the layout of run 09 27 of them still end over it at ss (worst 0.290 ns).
+the final layout (run 15) 25 inner pins still end over it at ss (worst
+0.270 ns), while every pin is within it at tt and ff. The miss is open.
 
 The plan gave the trees a skew of at most 0.15 ns. They do not reach it, for
 a measured reason. The registers behind one clock gate mostly arrive within
@@ -834,9 +835,9 @@ a measured reason. The registers behind one clock gate mostly arrive within
 over more than 0.05 ns), but the mean arrivals of the gated groups spread
 over 0.33 ns. The tree builder balances each level against the insertion
 delay of the level below only coarsely, and the smallest delay cell of the
-library (clkbuf_1) adds 0.23 ns at ss, too much to trim one group with. Run
-09 measured a skew of 0.40 ns for ``clk`` at ss, 0.24 ns at tt and 0.17 ns at
-ff. Each tree is therefore held to the limits below, of which the first is
+library (clkbuf_1) adds 0.23 ns at ss, too much to trim one group with. The
+final layout (run 15) measured a skew of 0.47 ns for ``clk`` at ss, 0.25 ns
+at tt and 0.18 ns at ff. Each tree is therefore held to the limits below, of which the first is
 the sign-off check and the others are the block's own clock-tree check.
 
 =====================================  ==========================================
