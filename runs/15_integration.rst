@@ -78,6 +78,15 @@ the block is not signed off while it does.
 3. Figures
 ==========
 
+The routed layout of run 15 is shown below, drawn without taps and fill. The
+read registers stand along the inner edges of the macro rows, and the port-0
+and readback registers in the outer bands.
+
+.. image:: ../doc/layout_routed.png
+   :width: 600
+   :alt: routed layout of run 15
+
+
 The sign-off figures below are from the ``--record`` run of run 15 and the
 clock and SRAM figures from the project's checks on the same layout. Run 07
 is the signed-off layout before the changes. Figures of paths through the
