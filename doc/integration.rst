@@ -22,14 +22,12 @@ SHA-256 beginning ``3d96c177``. Every figure names the run that measured it,
 and section 8 gives the commands that measure it again. Figures that rest on
 the SRAM's typical-only view are marked as estimates.
 
-The block is not signed off. Run 15 ran the sign-off command's testbench,
-size, placement, routing, power, IR-drop, slack, clock, constraint and
-exception groups and the project's own checks, and every one passed except
-the own clock-slew check. That check misses at ss on 25 inner pins of the
-``clk`` tree (section 3.2), and the miss stands in the block's pending list.
-The design rule check, LVS, the antenna, grid, macro, electrical and SDC
-checks, the equivalence proofs and the netlist simulations were not run on
-this layout.
+The block is not signed off. Run 16, a ``make signoff RELEASE=1`` from a
+clean checkout, rebuilt the same final DEF, and the sign-off command passed
+every check with the release bars, the design rule check and LVS included.
+The project's own checks passed except the clock-slew check, which misses at
+ss on 25 inner pins of the ``clk`` tree (section 3.2). The miss stands in the
+block's pending list.
 
 2. Outline and abstract
 =======================

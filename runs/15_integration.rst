@@ -174,3 +174,47 @@ checks of utilization, clock tree, SRAM margins, scan shift (8 chains of
 check failed as section 2 gives. The floorplan check passed, with the
 readback pair registers not among its groups; their placement is held by
 the dout0 read slack of the SRAM check instead.
+
+5. Run 16: release sign-off
+===========================
+
+Run 16 was one ``make signoff RELEASE=1`` in a fresh clone of commit
+``4de378a`` (the commit that recorded run 15's figures), with an empty build
+folder. It rebuilt the restricted library, synthesis, every stage to fill,
+the GDS and the hand-off views, ran the sign-off command with ``--release``
+and then the project's own checks. The final DEF was the same byte for byte
+as run 15's. The whole run took 64 minutes, and the sign-off command, whose
+longest check is the design rule check, ended 54 minutes after it started.
+The verdict was:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 963 s
+   PASS  lvs          10 of 10 items passed, 1632 s
+   PASS  drc          3 of 3 items passed, 3250 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS oolong_sic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures beyond run 15's are an IR drop of 0.41% (7.45 mV) on vccd1, 0 DRC
+markers, LVS with every pin and port on its net, 0 antenna nets, a ``clk``
+skew of 0.479 ns and a mean insertion of 6.34 ns at ss with derates, port
+registers within 0.210 ns of the mean (limit 0.5 ns), 119.5 ps at the
+register clock pins at tt, 100% of lines and 99.4% of branches covered, and
+30 of 30 mutants and 19 of 20 in control logic caught. The SRAM figures,
+the power and the IR drop are estimates.
+
+The own checks then passed, except the clock-slew check, which failed at ss in
+both modes on the 25 pins of section 2, so ``make signoff`` ended with exit
+status 2 and the block is not signed off:
+
+.. code-block:: text
+
+   check_clock_slew: 25 clock pins over their limit in func at ss_100C_1v60
+   check_clock_slew: 8790 clock pins within their limits in func at tt_025C_1v80
+   check_clock_tree: every clock within its limits at ss_100C_1v60
+   check_sram_margins: every SRAM pin within its bounds at ss_100C_1v60
+   check_scan_shift: 8 chains shift 256 bits each without error
+   liberty ss_100C_1v60: 652 port checks compared, 0 failed (bound 0.050 ns)
+
+Not checked in run 16: the inside of the SRAMs in DRC and LVS (black boxes),
+metal density, glitch power, and the shift mode in the Liberty views.

@@ -167,3 +167,13 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0 router, decks not run
      - 39,377 placed, 44.3%
+   * - 16
+     - ``make signoff RELEASE=1`` from a clean checkout of ``4de378a``,
+       SIGNOFF PASS, own clock-slew check open (:doc:`15_integration`)
+     - fill, GDS, views, full sign-off with ``--release``
+     - +0.501
+     - 0
+     - +0.057 (ff)
+     - 0
+     - 0
+     - 39,377 placed, 44.3%
