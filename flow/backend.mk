@@ -173,8 +173,9 @@ check_sram_margins: $(FLOW_DIR)/11_final.odb $(VIEW_SPEFS)
 	done; exit $$status
 
 # The committed case drives an address pin from a register 1.2 mm away,
-# clocks port 0 through three delay cells and sets no hold margin, so the
-# slew, hold, read and constraint bounds must all fail.
+# reads dout1 into a register 1.3 mm away, clocks both ports through three
+# delay cells and sets no hold margin, so the slew, hold, read and constraint
+# bounds must all fail.
 check_sram_margins_case:
 	$(call expect_failure,check_sram_margins_case,$(CHECK_ENV) CHECK_DEF=tests/cases/sram_margins_bad.def \
 	    CHECK_SDC=tests/cases/sram_margins_bad.sdc CHECK_CORNER=ss_100C_1v60 CHECK_SPEF= \

@@ -1,5 +1,5 @@
 # =============================================================================
-# sram_margins_bad.def -- SRAM with a far address driver and late clock
+# sram_margins_bad.def -- SRAM with far registers and a late clock
 # =============================================================================
 
 VERSION 5.8 ;
@@ -18,7 +18,7 @@ COMPONENTS 10 ;
     - addr_q sky130_fd_sc_hd__dfxtp_1 + PLACED ( 1400000 60000 ) N ;
     - data_q sky130_fd_sc_hd__dfxtp_1 + PLACED ( 215000 60000 ) N ;
     - select_q sky130_fd_sc_hd__dfxtp_1 + PLACED ( 80000 140000 ) N ;
-    - read_q sky130_fd_sc_hd__dfxtp_1 + PLACED ( 250000 560000 ) N ;
+    - read_q sky130_fd_sc_hd__dfxtp_1 + PLACED ( 1400000 560000 ) N ;
 END COMPONENTS
 PINS 1 ;
     - clk + NET clk + DIRECTION INPUT + USE CLOCK
@@ -26,10 +26,10 @@ PINS 1 ;
 END PINS
 NETS 11 ;
     - clk ( PIN clk ) ( root A ) ;
-    - clk_root ( root X ) ( delay_0 A ) ( u_sram.u_macro clk1 ) ( addr_q CLK ) ( data_q CLK ) ( select_q CLK ) ( read_q CLK ) ;
+    - clk_root ( root X ) ( delay_0 A ) ( addr_q CLK ) ( data_q CLK ) ( select_q CLK ) ( read_q CLK ) ;
     - clk_delay_0 ( delay_0 X ) ( delay_1 A ) ;
     - clk_delay_1 ( delay_1 X ) ( delay_2 A ) ;
-    - clk_port0 ( delay_2 X ) ( u_sram.u_macro clk0 ) ;
+    - clk_port0 ( delay_2 X ) ( u_sram.u_macro clk0 ) ( u_sram.u_macro clk1 ) ;
     - address ( addr_q Q ) ( u_sram.u_macro addr0[0] ) ;
     - data ( data_q Q ) ( u_sram.u_macro din0[0] ) ;
     - select ( select_q Q ) ( u_sram.u_macro csb0 ) ;
