@@ -216,5 +216,11 @@ status 2 and the block is not signed off:
    check_scan_shift: 8 chains shift 256 bits each without error
    liberty ss_100C_1v60: 652 port checks compared, 0 failed (bound 0.050 ns)
 
+``make check_cases`` on the same build then showed every own check failing
+on its committed bad case. The SRAM check's case first stopped for want of
+its read message, because its read slack (6.380 ns) met the 3 ns margin that
+replaced 8.1 ns. The case now reads dout1 into a distant register behind the
+delayed clock and fails on the read slack at 0.875 ns as well.
+
 Not checked in run 16: the inside of the SRAMs in DRC and LVS (black boxes),
 metal density, glitch power, and the shift mode in the Liberty views.
