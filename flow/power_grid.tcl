@@ -38,7 +38,10 @@ define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers [list $strap_v_layer $strap_h_layer]
 
-pdngen
+# By default the grid builder also makes a pin of each supply net from the
+# strap ends on the die edge, which doubled every shape of the pins made
+# below. The pins are therefore made by the loop alone.
+pdngen -dont_add_pins
 
 # =============================================================================
 # Supply pins
@@ -49,11 +52,11 @@ pdngen
 set die   [$block getDieArea]
 set layer [[ord::get_db_tech] findLayer $strap_h_layer]
 foreach net_name [list $power_net $ground_net] {
-    set net   [$block findNet $net_name]
-    set bterm [$block findBTerm $net_name]
-    if {$bterm eq "NULL"} {
-        set bterm [odb::dbBTerm_create $net $net_name]
+    if {[$block findBTerm $net_name] ne "NULL"} {
+        error "$net_name already has a pin before the supply pins are made"
     }
+    set net   [$block findNet $net_name]
+    set bterm [odb::dbBTerm_create $net $net_name]
     $bterm setSpecial
     $bterm setIoType INOUT
     $bterm setSigType [$net getSigType]
