@@ -262,7 +262,7 @@ endef
 compare_slack = tclsh scripts/compare_port_slack.tcl "$(1)" $(2) $(VIEWS_CHECK_DIR)/ports_$(3).tsv \
                 $(VIEWS_CHECK_DIR)/ports_$(4).tsv || status=1
 
-check_views: $(addprefix check_views-,$(CORNERS))
+check_views: check_lef_pins $(addprefix check_views-,$(CORNERS))
 
 check_views-%: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_OTHER) $(VIEW_SDCS) FORCE
 	@mkdir -p $(VIEWS_CHECK_DIR)
@@ -302,6 +302,27 @@ check_views_case: $(VIEWS_CHECK_DIR)/case_ss_100C_1v60.lib $(VIEW_SPEFS) $(VIEW_
 	    $(VIEWS_LIBERTY_BOUND) $(VIEWS_CHECK_DIR)/ports_case_layout.tsv \
 	    $(VIEWS_CHECK_DIR)/ports_case_model.tsv,FAIL liberty case: m_axis_out_tvalid (setup))
 
+# Every pin shape of the LEF view once, and one supply pin shape at each end
+# of a supply strap of the final layout on the die edge
+.PHONY: check_lef_pins check_lef_pins_case
+
+CHECK_LEF_PINS = tclsh scripts/check_lef_pins.tcl
+
+check_lef_pins: $(VIEWS_DIR)/oolong_sic.lef $(FLOW_DIR)/11_final.odb
+	$(CHECK_LEF_PINS) $(VIEWS_DIR)/oolong_sic.lef $(FLOW_DIR)/11_final.def
+
+# The committed edit writes one shape of vccd1 twice and leaves one shape of
+# vssd1 out.
+$(VIEWS_CHECK_DIR)/case_supply_pins.lef: $(VIEWS_DIR)/oolong_sic.lef tests/cases/lef_supply_pin_twice.awk
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	awk -f tests/cases/lef_supply_pin_twice.awk $< > $@
+	@! cmp -s $< $@ || { echo "the edit changed nothing"; exit 1; }
+
+check_lef_pins_case: $(VIEWS_CHECK_DIR)/case_supply_pins.lef $(FLOW_DIR)/11_final.odb
+	$(call expect_failure,check_lef_pins_case,$(CHECK_LEF_PINS) $< $(FLOW_DIR)/11_final.def,vccd1 shape .* stands 2 times)
+	@grep -q "vssd1 strap end .* has no pin shape" $(CHECKS_DIR)/check_lef_pins_case.log || \
+	    { echo "check_lef_pins_case: failed without the missing vssd1 shape"; exit 1; }
+
 # Power of the shift mode at the typical corner, without a workload
 .PHONY: shift_power
 
@@ -320,7 +341,7 @@ checks: check_utilization check_clock_tree check_clock_slew check_sram_margins c
         check_reset_known check_views
 
 check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_sram_margins_case \
-             check_scan_shift_case check_reset_known_case check_views_case
+             check_scan_shift_case check_reset_known_case check_views_case check_lef_pins_case
 
 # =============================================================================
 # Sign-off
