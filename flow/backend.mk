@@ -72,28 +72,46 @@ $(GDS): $(FLOW_DIR)/11_final.odb flow/gds.py $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
 # The timing models are written from a copy of the constraints without
 # set_driving_cell, which would otherwise be counted into every arc.
-VIEWS_SDC = $(VIEWS_DIR)/sdc/func.sdc $(VIEWS_DIR)/sdc/common.sdc
-
 $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	awk '/^[ \t]*set_driving_cell/ {skip = 1} skip {if (!/\\$$/) skip = 0; next} {print}' $< > $@
 
-VIEW_LIBS  = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/oolong_sic_$(corner).lib)
-VIEW_SPEFS = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/oolong_sic_$(corner).spef)
-VIEW_SDCS  = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/oolong_sic_$(mode)_$(corner).sdc))
-VIEW_OTHER = $(VIEWS_DIR)/oolong_sic.lef $(VIEWS_DIR)/oolong_sic.v
+# views_sdc_copy MODE: copies that the timing model of MODE is written from
+views_sdc_copy = $(VIEWS_DIR)/sdc/$(1).sdc $(VIEWS_DIR)/sdc/common.sdc
+
+VIEW_FUNC_LIBS  = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/oolong_sic_$(corner).lib)
+VIEW_SHIFT_LIBS = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/oolong_sic_shift_$(corner).lib)
+VIEW_LIBS       = $(VIEW_FUNC_LIBS) $(VIEW_SHIFT_LIBS)
+VIEW_SPEFS      = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/oolong_sic_$(corner).spef)
+VIEW_SDCS       = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEWS_DIR)/oolong_sic_$(mode)_$(corner).sdc))
+VIEW_OTHER      = $(VIEWS_DIR)/oolong_sic.lef $(VIEWS_DIR)/oolong_sic.v
 
 views: $(GDS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_OTHER) $(VIEW_SDCS)
 
-# One session per corner
+# One session per mode and corner. The functional session of a corner
+# extracts its SPEF, which the shift session reads.
 $(VIEWS_DIR)/oolong_sic_%.lib $(VIEWS_DIR)/oolong_sic_%.spef: $(FLOW_DIR)/11_final.odb flow/views.tcl \
-        $(VIEWS_SDC) $(LIB_DIR)/sky130_fd_sc_hd__%.lib
+        $(call views_sdc_copy,func) $(LIB_DIR)/sky130_fd_sc_hd__%.lib
 	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
-	$(STAGE_ENV) LIB_DIR=$(LIB_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/sdc/func.sdc \
+	$(STAGE_ENV) LIB_DIR=$(LIB_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=func VIEWS_CORNER=$* \
+	    VIEWS_SDC=$(VIEWS_DIR)/sdc/func.sdc \
 	    $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 \
 	    || (tail -n 20 $(FLOW_DIR)/logs/views_$*.log; exit 1)
 
-# The typical session writes the views that have no corner.
+# view_shift_lib CORNER
+define view_shift_lib
+$(VIEWS_DIR)/oolong_sic_shift_$(1).lib: $(FLOW_DIR)/11_final.odb flow/views.tcl $(call views_sdc_copy,shift) \
+        $(LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(VIEWS_DIR)/oolong_sic_$(1).spef
+	@mkdir -p $(FLOW_DIR)/logs
+	$$(STAGE_ENV) LIB_DIR=$$(LIB_DIR) VIEWS_DIR=$$(VIEWS_DIR) VIEWS_MODE=shift VIEWS_CORNER=$(1) \
+	    VIEWS_SDC=$(VIEWS_DIR)/sdc/shift.sdc \
+	    $$(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_shift_$(1).log 2>&1 \
+	    || (tail -n 20 $(FLOW_DIR)/logs/views_shift_$(1).log; exit 1)
+endef
+
+$(foreach corner,$(CORNERS),$(eval $(call view_shift_lib,$(corner))))
+
+# The typical functional session writes the views that have no corner.
 $(VIEW_OTHER): $(VIEWS_DIR)/oolong_sic_tt_025C_1v80.lib ;
 
 # One session per mode and corner, from the full constraints
@@ -231,10 +249,10 @@ check_scan_shift_case: $(CHECKS_DIR)/scan_shift_case.v $(SRAM_MODEL)
 	$(call expect_failure,check_scan_shift_case,$(SCAN_SHIFT) --netlist $(CHECKS_DIR)/scan_shift_case.v \
 	    --work $(CHECKS_DIR)/scan_shift_case,bits wrong)
 
-# Hand-off views read back in the timer at each corner. The Liberty view,
-# with the LEF view, stands as the only cell of a wrapper, and its port slack
-# is compared with that of the final netlist and its SPEF under the same
-# functional constraints. Each mode's SDC view is compared with the
+# Hand-off views read back in the timer at each corner. The Liberty view of
+# each mode, with the LEF view, stands as the only cell of a wrapper, and its
+# port slack is compared with that of the final netlist and its SPEF under
+# the constraints of the same mode. Each mode's SDC view is compared with the
 # constraints that it was written from, on the final netlist.
 .PHONY: check_views check_views_case
 
@@ -249,7 +267,7 @@ VIEWS_SDC_BOUND     = 0.001
 
 VIEWS_LAYOUT_ENV = CHECK_SIDE=layout CHECK_NETLIST=$(VIEWS_DIR)/oolong_sic.v
 VIEWS_MODEL_ENV  = CHECK_SIDE=model CHECK_LEF="$(TECH_LEF) $(VIEWS_DIR)/oolong_sic.lef" \
-                   CHECK_DEF=$(FLOW_DIR)/11_final.def CHECK_SDC=constraints/func.sdc CHECK_TREE=0
+                   CHECK_DEF=$(FLOW_DIR)/11_final.def CHECK_TREE=0
 
 # views_session NAME, SETTINGS: one timing session, its log kept under NAME
 define views_session
@@ -264,15 +282,19 @@ compare_slack = tclsh scripts/compare_port_slack.tcl "$(1)" $(2) $(VIEWS_CHECK_D
 
 check_views: check_lef_pins $(addprefix check_views-,$(CORNERS))
 
+# The functional Liberty view of a corner has no mode in its name.
 check_views-%: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_OTHER) $(VIEW_SDCS) FORCE
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
-	$(call views_session,layout_$*,$(VIEWS_LAYOUT_ENV) CHECK_CORNER=$* CHECK_LIB="$(call check_corner_lib,$*)" \
-	    CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_$*.spef CHECK_SDC=constraints/func.sdc CHECK_TREE=0); \
-	$(call views_session,model_$*,$(VIEWS_MODEL_ENV) CHECK_CORNER=$* \
-	    CHECK_LIB="$(call check_corner_lib,$*) $(VIEWS_DIR)/oolong_sic_$*.lib"); \
-	$(call compare_slack,liberty $*,$(VIEWS_LIBERTY_BOUND),layout_$*,model_$*); \
 	for mode in $(MODES); do \
+	    view=$(VIEWS_DIR)/oolong_sic_$${mode}_$*.lib; \
+	    if [ $$mode = func ]; then view=$(VIEWS_DIR)/oolong_sic_$*.lib; fi; \
+	    $(call views_session,layout_$${mode}_$*,$(VIEWS_LAYOUT_ENV) CHECK_CORNER=$* \
+	        CHECK_LIB="$(call check_corner_lib,$*)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_$*.spef \
+	        CHECK_SDC=constraints/$$mode.sdc CHECK_TREE=0); \
+	    $(call views_session,model_$${mode}_$*,$(VIEWS_MODEL_ENV) CHECK_CORNER=$* \
+	        CHECK_LIB="$(call check_corner_lib,$*) $$view" CHECK_SDC=constraints/$$mode.sdc); \
+	    $(call compare_slack,liberty $$mode $*,$(VIEWS_LIBERTY_BOUND),layout_$${mode}_$*,model_$${mode}_$*); \
 	    $(call views_session,source_$${mode}_$*,$(VIEWS_LAYOUT_ENV) CHECK_CORNER=$* \
 	        CHECK_LIB="$(call check_corner_lib,$*)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_$*.spef \
 	        CHECK_SDC=constraints/$$mode.sdc CHECK_TREE=1); \
@@ -296,7 +318,7 @@ check_views_case: $(VIEWS_CHECK_DIR)/case_ss_100C_1v60.lib $(VIEW_SPEFS) $(VIEW_
 	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_ss_100C_1v60.spef \
 	    CHECK_SDC=constraints/func.sdc CHECK_TREE=0); \
 	$(call views_session,case_model,$(VIEWS_MODEL_ENV) CHECK_CORNER=ss_100C_1v60 \
-	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60) $<"); \
+	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60) $<" CHECK_SDC=constraints/func.sdc); \
 	exit $$status
 	$(call expect_failure,check_views_case,tclsh scripts/compare_port_slack.tcl "liberty case" \
 	    $(VIEWS_LIBERTY_BOUND) $(VIEWS_CHECK_DIR)/ports_case_layout.tsv \

@@ -1,12 +1,17 @@
 # =============================================================================
-# views.tcl -- parasitics and hand-off views of one corner
+# views.tcl -- parasitics and hand-off views of one mode and corner
 # =============================================================================
 
 source flow/settings.tcl
 
 set checkpoint_in 11_final
+set mode          $::env(VIEWS_MODE)
 set corner        $::env(VIEWS_CORNER)
 set views         $::env(VIEWS_DIR)
+
+if {$mode ni {func shift}} {
+    error "no views for mode $mode"
+}
 
 # Extraction rules of each corner: maximum RC at the slow corner, minimum at
 # the fast one and nominal at the typical one.
@@ -34,9 +39,13 @@ read_db $::env(FLOW_DIR)/$checkpoint_in.odb
 # Parasitics
 # =============================================================================
 
-define_process_corner -ext_model_index 0 $rules
-extract_parasitics -ext_model_file $rules
-write_spef $views/${top_module}_$corner.spef
+# Extracted in the functional session of each corner. The shift session
+# reads the same file.
+if {$mode eq "func"} {
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $rules
+    write_spef $views/${top_module}_$corner.spef
+}
 
 # The timer sees the extracted parasitics only once they are read back.
 # Without them the model is written with pin loads alone.
@@ -52,15 +61,20 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
-    $views/${top_module}_$corner.lib
+# A functional view carries no mode in its name.
+if {$mode eq "func"} {
+    set library ${top_module}_$corner
+} else {
+    set library ${top_module}_${mode}_$corner
+}
+write_timing_model -library_name $library -cell_name $top_module $views/$library.lib
 
 # =============================================================================
 # Corner-free views
 # =============================================================================
 
-# Written once, from the typical session
-if {$corner eq "tt_025C_1v80"} {
+# Written once, from the typical functional session
+if {$mode eq "func" && $corner eq "tt_025C_1v80"} {
     write_abstract_lef -bloat_occupied_layers $views/$top_module.lef
     write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
         $views/$top_module.v
