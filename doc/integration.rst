@@ -22,6 +22,14 @@ SHA-256 beginning ``3d96c177``. Every figure names the run that measured it,
 and section 8 gives the commands that measure it again. Figures that rest on
 the SRAM's typical-only view are marked as estimates.
 
+The power-grid script now makes each supply pin shape once, where run 15
+wrote every shape twice. The final DEF of the layout rebuilt with that
+change has the SHA-256 beginning ``2237e407``. Its components, nets and special nets are those of run 15
+byte for byte, and its functional Liberty views are identical to those of
+run 15, so the figures of run 15 hold for it. Only the supply pins of its
+DEF and LEF view differ (section 2.4), and the shift views of section 6.1
+were first written from it.
+
 The block is not signed off. Run 16, a ``make signoff RELEASE=1`` from a
 clean checkout, rebuilt the same final DEF, and the sign-off command passed
 every check with the release bars, the design rule check and LVS included.
@@ -112,6 +120,10 @@ Net        Rows (y of the centre, um)           Per edge    Pins
 ``vccd1``  38.08 + 27.2 k, k = 0 to 73          74          148
 ``vssd1``  24.48 + 27.2 k, k = 0 to 74          75          150
 =========  ===================================  ==========  ==========
+
+The final DEF and the LEF view hold each pin square exactly once.
+``make check_views`` checks that every strap end on the die edge carries one
+pin shape of its net and that no shape is listed twice.
 
 The chip grid joins the block with met5 straps of the same width on the same
 rows, which end on the pin squares at both edges. Every pin must be joined,
@@ -288,7 +300,7 @@ insertion within their arcs. Their delay arcs are nominal, while their setup
 and hold arcs already contain the block's own 5% derates. The chip applies
 its derates to the block cell as to any other cell. So used, the views
 agreed with the final layout within 0.011 ns on every data port at every
-corner (run 15). The views hold only the functional mode.
+corner (run 15). Scan shift has views of its own (section 6.1).
 
 The views hold each reset pin as a recovery arc against the block's clock
 pin, and agree with the layout within 0.001 ns there (run 15). The block's
@@ -403,6 +415,43 @@ from their pins. Both clocks shift at 20 MHz (50 ns), and the scan ports have
 40% of that period as their budget. On the final netlist of run 15, every
 chain shifted 256 bits without an error.
 
+6.1 Shift timing at the chip
+----------------------------
+
+The chip times shift across the block with the shift views,
+``oolong_sic_shift_CORNER.lib``, one per corner, each read at its own corner.
+They are used as the functional views are (section 4.3). Every arc
+counts from a clock pin of the block and contains the insertion of
+section 3.1, and the chip applies its derates to the block cell as to any
+other cell.
+
+The shift views were written with both clocks at 50 ns and with
+``scan_en``, ``test_mode``, ``rst_n`` and ``reg_rst_n`` held high. The
+chip's shift mode must hold these four pins at the same values, because the
+views have no arcs for them. Each ``scan_in`` pin has setup and hold arcs,
+and each ``scan_out`` pin clock-to-output arcs, against ``clk`` for chains 0
+to 6 and against ``reg_clk`` for chain 7. The chip therefore times each
+chain from its scan source into the block, and from the block to its scan
+sink, as paths between registers, with no budget at these pins. The stream and register ports keep their arcs and are timed in shift
+as well. Apart from the recovery arcs of the two reset pins, which they
+lack, the shift views hold the arcs of the functional views within 0.001 ns.
+
+``make check_views`` compared each shift view with the final netlist and its
+SPEF under the shift constraints, on the rebuilt layout of section 1. The
+results are listed below in ns. The slack of the scan ports counts from the
+mean clock arrival with the shift budgets of section 4.1, as in sign-off,
+and comes from the project's own timing with the SPEF views. The difference
+is the largest of all 650 port checks of the corner, between the view and
+the layout.
+
+============  ==============  =============  ===============  ==============  ==========
+Corner        Setup, scan_in  Hold, scan_in  Setup, scan_out  Hold, scan_out  Difference
+============  ==============  =============  ===============  ==============  ==========
+ss_100C_1v60  25.546          0.635          25.346           1.114           0.011
+tt_025C_1v80  27.460          0.309          27.423           0.552           0.004
+ff_n40C_1v95  28.241          0.192          28.190           0.333           0.002
+============  ==============  =============  ===============  ==============  ==========
+
 7. Power and IR drop
 ====================
 
@@ -443,7 +492,10 @@ The static IR drop of run 15 was found by the sign-off command at the power
 of the functional mode, with 8 mW in each macro and an ideal source at every
 supply pin shape. It is 7.45 mV (0.41%) on ``vccd1``, at
 ``u_banks.u_weight_odd_hi``, and 7.25 mV (0.40%) on ``vssd1``, at
-``u_banks.u_norm_odd_lo``. Both are estimates. The limit is 3% per rail
+``u_banks.u_norm_odd_lo``. Both are estimates. Run 15 listed every pin
+shape twice, 296 on ``vccd1`` and 300 on ``vssd1``. The IR check of the
+sign-off command, run alone on the rebuilt layout of section 1 with 148 and
+150 shapes, gave the same drops at the same macros. The limit is 3% per rail
 (54 mV at 1.80 V) from the bumps to every cell, and the drops of the chip
 grid and of the block add. The block takes 13.8% of the limit, and the chip
 grid may drop at most 46.5 mV (2.59%) on ``vccd1`` and 46.8 mV (2.60%) on
@@ -455,25 +507,33 @@ grid may drop at most 46.5 mV (2.59%) on ``vccd1`` and 46.8 mV (2.60%) on
 ``make views`` builds the views below in ``build/flow``. None of them is
 committed.
 
-====================================  ====================================================
-File                                  Content
-====================================  ====================================================
-``final.gds``                         layout, with the kit's cells and SRAMs merged
-``views/oolong_sic.lef``              abstract, with pins and obstructions
-``views/oolong_sic_CORNER.lib``       timing model of the functional mode, one per corner,
-                                      each written in a session of its own
-``views/oolong_sic.v``                final netlist, without fill, decap and tap cells
-``views/oolong_sic_CORNER.spef``      parasitics, one per corner
-``views/oolong_sic_MODE_CORNER.sdc``  constraints of each mode, with the register nearest
-                                      the mean clock arrival at that corner named
-====================================  ====================================================
+=======================================  ====================================================
+File                                     Content
+=======================================  ====================================================
+``final.gds``                            layout, with the kit's cells and SRAMs merged
+``views/oolong_sic.lef``                 abstract, with pins and obstructions
+``views/oolong_sic_CORNER.lib``          timing model of the functional mode, one per corner
+``views/oolong_sic_shift_CORNER.lib``    timing model of the shift mode, one per corner
+``views/oolong_sic.v``                   final netlist, without fill, decap and tap cells
+``views/oolong_sic_CORNER.spef``         parasitics, one per corner
+``views/oolong_sic_MODE_CORNER.sdc``     constraints of each mode, with the register nearest
+                                         the mean clock arrival at that corner named
+=======================================  ====================================================
 
-``make check_views`` reads them back in the timer at each corner. The LEF and
-Liberty views are timed as the only cell of a wrapper and compared port by
-port with the final netlist and its SPEF, within 0.05 ns. Each SDC view is
-compared with its source constraints, within 1 ps. In run 15 every port, the
-reset pins included, and every SDC view agreed, and every loaded net was
-annotated.
+Each timing model is written in a session of its own mode and corner,
+because a session that holds several corners gives every model the slow
+corner's clock-to-output times.
+
+``make check_views`` reads the views back in the timer at each corner. The
+LEF view and the Liberty view of each mode are timed as the only cell of a
+wrapper and compared port by port with the final netlist and its SPEF under
+the constraints of the same mode, within 0.05 ns. Each SDC view is compared
+with its source constraints, within 1 ps. The pin shapes of the LEF view are
+checked against the supply straps of the final DEF (section 2.4). In run 15
+every port, the reset pins included, and every SDC view agreed, and every
+loaded net was annotated. On the rebuilt layout of section 1 the views of
+both modes agreed at every corner, within 0.011 ns, and the LEF view held
+148 and 150 supply pin shapes, one at each strap end.
 
 Once the layout changes, ``make views check_views`` renews the views and
 their comparison, ``make check_clock_tree`` and ``make check_clock_slew``
