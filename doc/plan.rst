@@ -725,6 +725,15 @@ gap. Write buses reach port 0 through the gaps and are registered in the outer
 band beside their macro. The SRAM read registers stand within 100 um of the
 dout1 pins.
 
+Each readback pair register takes dout0 of the two macros of one kind and
+parity, which stand side by side, through a 2:1 select. The register and its
+select stand in a strip in the outer band along the dout0 pins of both
+macros. The strip is 20 um deep and starts at the edge of the macros' 6 um
+keep-out. It runs from the first connected dout0 pin of the western macro to
+the last of the eastern one. The outline of every pair register and select
+lies wholly inside its strip. The flow places each register midway between
+its two pins, with its select beside it.
+
 The pins follow the edges of the statement of work: main and register ports
 and the clock and reset pins on the west, the output on the east, the
 reference port on the south, and scan pins on the north. The committed pin
@@ -899,8 +908,8 @@ as timed on the view. That covers a macro 6.8 times slower than its view, over
 three times the kit's worst cell factor, with room for the slower dout edge in
 the first cell behind the pin. The margin is an estimate, and a view
 characterized at ss_100C_1v60 would replace it. The port-1 read registers
-stand beside the dout1 pins (section 12). The readback pair registers, which
-take dout0 of two macros side by side, stand in the outer band between them.
+stand beside the dout1 pins, and the readback pair registers stand in a
+strip along the dout0 pins of their two macros (section 12).
 
 14.5.2 Input slew
 ~~~~~~~~~~~~~~~~~
