@@ -152,7 +152,9 @@ check_floorplan: $(FLOW_DIR)/7_detail_place.odb
 # The committed cases differ only in one macro's orientation: the first must
 # pass the macro checks and the second must fail them on that macro.
 # The bank cases differ in a read register moved 180 um from its pin and a
-# port-0 register moved beside the wrong macro.
+# port-0 register moved beside the wrong macro. The readback cases differ in a
+# pair register moved into the centre band and a select moved one row past
+# its strip into the keep-out.
 check_floorplan_case: $(CELL_LEF) | $(FLOW_DIR)
 	$(CHECK_FLOORPLAN) --only macros --def tests/cases/floorplan_macros.def
 	@if $(CHECK_FLOORPLAN) --only macros --def tests/cases/floorplan_flipped_macro.def \
@@ -169,6 +171,16 @@ check_floorplan_case: $(CELL_LEF) | $(FLOW_DIR)
 	@cat $(FLOW_DIR)/check_floorplan_case.log
 	@grep -q "port1_data_q.*stands 181.0 um from u_weight_even_lo/dout1\[0\]" $(FLOW_DIR)/check_floorplan_case.log
 	@grep -q "port0.*of u_norm_odd_hi/din0\[0\] .* is not in the south band" $(FLOW_DIR)/check_floorplan_case.log
+	$(CHECK_FLOORPLAN) --only readback --def tests/cases/floorplan_readback_registers.def
+	@if $(CHECK_FLOORPLAN) --only readback --def tests/cases/floorplan_stray_readback_registers.def \
+	        > $(FLOW_DIR)/check_floorplan_case.log; then \
+	    echo "check_floorplan passed stray readback registers"; exit 1; \
+	fi
+	@cat $(FLOW_DIR)/check_floorplan_case.log
+	@grep -q "^FAIL readback .*register u_banks.readback_pair_q.* lies 442.6 um outside the strip of u_weight_even_lo" \
+	    $(FLOW_DIR)/check_floorplan_case.log
+	@grep -q "^FAIL readback .*select _30147_ .* lies 3.0 um outside the strip of u_norm_odd_lo" \
+	    $(FLOW_DIR)/check_floorplan_case.log
 
 # The list check must pass the clean netlist and fail both banned cases.
 list_check_case: $(APPROVED_LIST) | $(FLOW_DIR)

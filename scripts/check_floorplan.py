@@ -30,6 +30,10 @@ EDGE_DISTANCE_UM = 150.0
 READ_PINS = r"^dout1\["
 PORT0_PINS = r"^(din0|addr0|wmask0)\[|^(csb0|web0)$"
 READ_DISTANCE_UM = 100.0
+READBACK_PINS = r"^dout0\["
+READBACK_OFFSET_UM = 6.0
+READBACK_DEPTH_UM = 20.0
+READBACK_TOLERANCE_UM = 0.001
 
 PIN_EDGES = [
     (r"^(clk|reg_clk|rst_n|reg_rst_n)$", "west"),
@@ -501,12 +505,9 @@ def check_edges(design, library, report):
     return {"edge_register_um": "%.1f" % worst}
 
 
-def macro_pin_centre(component, master, pin):
-    """Centre of a macro pin on the die, for the orientations of the rows."""
+def macro_point(component, master, x, y):
+    """A point of a macro's LEF on the die, for the orientations of the rows."""
     width, height = master["size"]
-    box = master["pins"][pin]["box"]
-    x = (box[0] + box[2]) / 2.0
-    y = (box[1] + box[3]) / 2.0
     lx, ly = component["location"]
     if component["orient"] == "R0":
         return lx + x, ly + y
@@ -517,6 +518,20 @@ def macro_pin_centre(component, master, pin):
     if component["orient"] == "MY":
         return lx + width - x, ly + y
     return None
+
+
+def macro_pin_centre(component, master, pin):
+    box = master["pins"][pin]["box"]
+    return macro_point(component, master, (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
+
+
+def macro_pin_box(component, master, pin):
+    box = master["pins"][pin]["box"]
+    corners = [macro_point(component, master, box[0], box[1]), macro_point(component, master, box[2], box[3])]
+    if None in corners:
+        return None
+    return (min(c[0] for c in corners), min(c[1] for c in corners),
+            max(c[0] for c in corners), max(c[1] for c in corners))
 
 
 def check_banks(design, library, report):
@@ -629,6 +644,150 @@ def check_banks(design, library, report):
                 continue
             figures["%s_%s" % (kind, short)] = "%3d registers, worst %6.1f um, mean %6.1f um" % (
                 len(distances), max(distances), sum(distances) / len(distances))
+    return figures
+
+
+def check_readback(design, library, settings, report):
+    components = design["components"]
+    pin_net, net_loads, _, _ = connectivity(design, library)
+    offset = READBACK_OFFSET_UM
+    depth = READBACK_DEPTH_UM
+
+    # The flow builds its strip from the keep-out and the read strip depth.
+    flow_offset = float(settings["macro_halo"])
+    flow_depth = float(settings["bank_read_depth"])
+    report.expect((flow_offset, flow_depth) == (offset, depth), "readback",
+                  "settings put the readback strip %.1f to %.1f um from the macros, the floorplan has %.1f to %.1f um"
+                  % (flow_offset, flow_offset + flow_depth, offset, offset + depth))
+
+    def master_of(inst):
+        return library[components[inst]["master"]]
+
+    def signal_pins(inst, direction):
+        return [p for p, v in master_of(inst)["pins"].items()
+                if v["direction"] == direction and v["use"] not in ("POWER", "GROUND")]
+
+    def is_flop(inst):
+        return "SCD" in master_of(inst)["pins"]
+
+    def is_pass(inst):
+        return len(signal_pins(inst, "INPUT")) == 1 and len(signal_pins(inst, "OUTPUT")) == 1
+
+    def reached(net):
+        """Cells and pins that a net reaches through buffers and inverters.
+        Antenna diodes have no output and are passed over."""
+        cells = []
+        nets = [net]
+        for _ in range(8):
+            following = []
+            for current in nets:
+                for inst, pin in net_loads.get(current, []):
+                    if not signal_pins(inst, "OUTPUT"):
+                        continue
+                    if not is_flop(inst) and is_pass(inst):
+                        following.append(pin_net.get((inst, signal_pins(inst, "OUTPUT")[0])))
+                    else:
+                        cells.append((inst, pin))
+            nets = [n for n in following if n is not None]
+        return cells
+
+    # Pair registers from the dout0 pins, through one select
+    macros, _ = macro_rows(design, library)
+    sources = defaultdict(list)
+    selects = defaultdict(set)
+    for name, component in sorted(macros):
+        master = library[component["master"]]
+        short = name.split(".")[-2] if name.count(".") else name
+        for pin in sorted(master["pins"]):
+            net = pin_net.get((name, pin))
+            if net is None or not re.search(READBACK_PINS, pin):
+                continue
+            registers = set()
+            for select, _ in reached(net):
+                if is_flop(select):
+                    report.fail("readback", "%s/%s reaches register %s without a select" % (short, pin, select))
+                    continue
+                for output in signal_pins(select, "OUTPUT"):
+                    for register, register_pin in reached(pin_net.get((select, output))):
+                        if is_flop(register) and register_pin == "D":
+                            registers.add(register)
+                            selects[register].add(select)
+                        else:
+                            report.fail("readback", "%s/%s reaches %s behind its select %s"
+                                        % (short, pin, register, select))
+            if len(registers) != 1:
+                report.fail("readback", "%s/%s reaches %d registers through a select, not one"
+                            % (short, pin, len(registers)))
+            for register in registers:
+                sources[register].append((name, pin))
+
+    pairs = defaultdict(list)
+    for register, pins in sorted(sources.items()):
+        pair = tuple(sorted({macro for macro, _ in pins}))
+        if len(pair) != 2:
+            report.fail("readback", "%s takes dout0 of %d macros, not of a pair" % (register, len(pair)))
+            continue
+        pairs[pair].append(register)
+    report.expect(len(pairs) == MACRO_COUNT // 2, "readback",
+                  "%d macro pairs share readback registers, the floorplan has %d"
+                  % (len(pairs), MACRO_COUNT // 2))
+
+    # Strip along the dout0 pins of both macros, past the keep-out
+    _, rows = macro_rows(design, library)
+    figures = {}
+    for pair, registers in sorted(pairs.items()):
+        west, east = sorted(pair, key=lambda macro: components[macro]["location"][0])
+        names = [macro.split(".")[-2] if macro.count(".") else macro for macro in (west, east)]
+        neighbours = any(row[i][1] == west and row[i + 1][1] == east
+                         for row in rows for i in range(len(row) - 1))
+        if not neighbours:
+            report.fail("readback", "%s and %s share readback registers but do not stand side by side" % tuple(names))
+            continue
+        boxes = []
+        for macro in (west, east):
+            master = library[components[macro]["master"]]
+            for pin in master["pins"]:
+                if re.search(READBACK_PINS, pin) and pin_net.get((macro, pin)) is not None:
+                    boxes.append(macro_pin_box(components[macro], master, pin))
+        if None in boxes:
+            report.fail("readback", "%s or %s is turned so that its pins cannot be placed" % tuple(names))
+            continue
+        bottom = components[west]["location"][1]
+        top = bottom + library[components[west]["master"]]["size"][1]
+        if all(abs(box[1] - bottom) < 1e-6 for box in boxes):
+            strip = (min(b[0] for b in boxes), bottom - offset - depth, max(b[2] for b in boxes), bottom - offset)
+        elif all(abs(box[3] - top) < 1e-6 for box in boxes):
+            strip = (min(b[0] for b in boxes), top + offset, max(b[2] for b in boxes), top + offset + depth)
+        else:
+            report.fail("readback", "the dout0 pins of %s and %s are not on one long edge" % tuple(names))
+            continue
+
+        outside = []
+        midpoint = []
+        select_count = 0
+        for register in sorted(registers):
+            cells = [("register", register)] + [("select", select) for select in sorted(selects[register])]
+            select_count += len(cells) - 1
+            for kind, cell in cells:
+                if components[cell]["location"] is None:
+                    report.fail("readback", "%s %s is not placed" % (kind, cell))
+                    continue
+                width, height = master_of(cell)["size"]
+                x, y = components[cell]["location"]
+                distance = max(strip[0] - x, strip[1] - y, x + width - strip[2], y + height - strip[3], 0.0)
+                outside.append(distance)
+                report.expect(distance <= READBACK_TOLERANCE_UM, "readback",
+                              "readback %s %s at (%.1f, %.1f) lies %.1f um outside the strip of %s and %s "
+                              "(%.1f to %.1f, %.1f to %.1f um)"
+                              % (kind, cell, x, y, distance, names[0], names[1],
+                                 strip[0], strip[2], strip[1], strip[3]))
+                if kind == "register":
+                    pins = [macro_pin_centre(components[m], master_of(m), p)[0] for m, p in sources[register]]
+                    midpoint.append(abs(x + width / 2.0 - (min(pins) + max(pins)) / 2.0))
+        if outside:
+            figures["readback_%s" % re.sub(r"^u_|_lo$", "", names[0])] = (
+                "%3d registers, %3d selects, worst %5.1f um outside, register %5.1f um from midpoint"
+                % (len(registers), select_count, max(outside), max(midpoint or [0.0])))
     return figures
 
 
@@ -747,7 +906,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--pin-order", required=True)
-    parser.add_argument("--only", default="macros,keepouts,pins,edges,banks,outline,layers,chains")
+    parser.add_argument("--only", default="macros,keepouts,pins,edges,banks,readback,outline,layers,chains")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -768,6 +927,8 @@ def main():
         figures.update(check_edges(design, library, report))
     if "banks" in chosen:
         figures.update(check_banks(design, library, report))
+    if "readback" in chosen:
+        figures.update(check_readback(design, library, settings, report))
     if "outline" in chosen:
         figures.update(check_outline(design, library, settings, report))
     if "layers" in chosen:
