@@ -140,32 +140,51 @@ detailed_placement
 # =============================================================================
 
 # Both clock pins are on the west edge at mid height. Each clock enters a
-# clkbuf_16 at its pin and runs east along the centre band through further
-# clkbuf_16 stages, at most trunk_step apart, to a tap buffer at the middle
-# of the core. The far corners of the outer bands are then about 2,500 um
-# from the tap in every direction, which sets the depth of the tree below.
+# clkbuf_16 at its pin and runs through further clkbuf_16 stages, at most
+# trunk_step apart, to a tap buffer at the middle of its registers' bounding
+# box, first east along the pin's row and then north or south. For clk that
+# is the middle of the core, and for reg_clk a point in the west of the
+# centre band, beside its 84 registers.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_step   450.0
 
-proc build_trunk {clock_name} {
+proc register_box_middle {clock_name} {
+    global block
+    set xs {}
+    set ys {}
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+        lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+proc build_trunk {clock_name tap_x tap_y} {
     global block dbu trunk_buffer trunk_step
     set bterm  [$block findBTerm $clock_name]
     set net    [$bterm getNet]
-    set core   [$block getCoreArea]
-    set root_x [$core xMin]
+    set root_x [[$block getCoreArea] xMin]
     set root_y [[$bterm getBBox] yMin]
-    set tap_x  [expr {([$core xMin] + [$core xMax]) / 2}]
-    set tap_y  [expr {([$core yMin] + [$core yMax]) / 2}]
-    set stages [expr {int(ceil(($tap_x - $root_x) / ($trunk_step * $dbu)))}]
+    set run_x  [expr {abs($tap_x - $root_x)}]
+    set run_y  [expr {abs($tap_y - $root_y)}]
+    set stages [expr {max(1, int(ceil(($run_x + $run_y) / ($trunk_step * $dbu))))}]
     for {set stage 0} {$stage <= $stages} {incr stage} {
-        set x [expr {($root_x + $stage * ($tap_x - $root_x) / $stages) / double($dbu)}]
-        set y [expr {$root_y / double($dbu)}]
+        set along [expr {$stage * ($run_x + $run_y) / double($stages)}]
+        if {$along <= $run_x} {
+            set x [expr {$root_x + $along}]
+            set y $root_y
+        } else {
+            set x $tap_x
+            set y [expr {$root_y + ($tap_y > $root_y ? 1 : -1) * ($along - $run_x)}]
+        }
         set name ${clock_name}_trunk_$stage
         if {$stage == $stages} {
-            set y    [expr {$tap_y / double($dbu)}]
             set name ${clock_name}_tap
         }
-        set buffer [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] -location [list $x $y] \
+        set buffer [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] \
+                        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                         -buffer_name $name -net_name $name]
         set net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
     }
@@ -174,7 +193,9 @@ proc build_trunk {clock_name} {
 
 set tap_nets {}
 foreach clock_name {clk reg_clk} {
-    lappend tap_nets [[build_trunk $clock_name] getName]
+    lassign [register_box_middle $clock_name] tap_x tap_y
+    puts [format "%s tap at (%.1f, %.1f)" $clock_name [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+    lappend tap_nets [[build_trunk $clock_name $tap_x $tap_y] getName]
 }
 
 # =============================================================================
@@ -253,12 +274,50 @@ foreach tap_net $tap_nets {
 set branch_nets [lmap net $branch_nets {$net getName}]
 puts "[llength $branch_nets] branch buffers in the macro gaps"
 
+# =============================================================================
+# Gate roots
+# =============================================================================
+
+# A drive-4 gate that fed the first level of its subtree directly reached
+# 0.270 ns at ss on 121 um of wire. Every gate therefore drives one
+# clkbuf_16 beside it, and the builder grows the subtree from that buffer.
 # The builder leaves a net behind a gate without a tree unless it is named.
-set gate_nets {}
+set gate_root_cell sky130_fd_sc_hd__clkbuf_16
+set row_height     [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_nets      {}
+set gate_roots     {}
 foreach inst [$block getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-        lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+        continue
     }
+    lassign [$inst getLocation] x y
+    set gated  [[[$inst findITerm GCLK] getNet] getName]
+    set name   gate_root_$gated
+    set buffer [insert_buffer -buffer_cell $gate_root_cell -net $gated \
+                    -location [list [expr {$x / double($dbu)}] [expr {($y + $row_height) / double($dbu)}]] \
+                    -buffer_name $name -net_name $name]
+    set root [$block findInst [get_full_name $buffer]]
+    lappend gate_roots $root
+    lappend gate_nets  [[$root findITerm X] getNet]
+}
+set gate_nets [lmap net $gate_nets {$net getName}]
+puts "[llength $gate_roots] gate root buffers"
+
+# Nets of the trunks, branches and gate roots are marked as clock nets, so
+# that later repair leaves them to the tree builder. Repair on the global
+# routes had put two buffers into each trunk net (0.4 ns on clk).
+set clock_nets [lmap name [concat clk reg_clk $branch_nets $gate_nets] {$block findNet $name}]
+foreach inst [$block getInsts] {
+    if {[regexp {^(reg_)?clk_(trunk_|tap)} [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend clock_nets [$iterm getNet]
+            }
+        }
+    }
+}
+foreach net $clock_nets {
+    $net setSigType CLOCK
 }
 
 set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
@@ -271,11 +330,18 @@ detailed_placement
 # The SRAM clock pins stay on the tree as sinks. This tree builder balances
 # them with the registers rather than ahead of them, where taking them off
 # and hanging them on leaves afterwards left them up to 0.5 ns late.
-set clock_buffers  {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_root     sky130_fd_sc_hd__clkbuf_16
-set clock_max_skew 0.150
-set clock_max_slew 0.180
 
+# The builder aims at 0.180 ns at the register pins, 4/5 of the limit. The
+# nets inside the trees are held to the same 0.180 ns during the build. With
+# only the constraints' 0.225 ns they were built to the limit on nominal
+# estimates, and 21 of them ended over it once routed and extracted at ss.
+set clock_buffers    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root       sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew   0.150
+set clock_max_slew   0.180
+set clock_inner_slew 0.180
+
+set_max_transition $clock_inner_slew -clock_path [all_clocks]
 estimate_parasitics -placement
 # The gated subtrees are built first, then the branches, so that each tree
 # above sees the insertion delay of those below it and balances it against

@@ -13,7 +13,7 @@
 # Exit 0 when every clock is within its limits, 1 otherwise.
 
 # =============================================================================
-# Limits, as shares of each clock's period
+# Limits
 # =============================================================================
 
 # Every register within 2% of the period of the mean arrival, as sign-off
@@ -21,10 +21,11 @@
 set register_share  0.02
 set macro_share     0.03
 
-# Two registers on unshared branches lose 10% of the insertion delay to the
-# 5% early and late derates. At half the period that reaches the 5%-of-period
-# allowance for on-chip variation in the stage budget.
-set insertion_share 0.50
+# Mean insertion delay and skew of each tree at ss, from its depth, and the
+# share of them at the other corners, from the delay of a trunk stage.
+set insertion_limit {clk 6.0 reg_clk 1.9}
+set skew_limit      {clk 0.50 reg_clk 0.35}
+set corner_scale    {ss_100C_1v60 1.0 tt_025C_1v80 0.56 ff_n40C_1v95 0.38}
 
 # =============================================================================
 # Design
@@ -108,12 +109,26 @@ foreach clock [all_clocks] {
 
     foreach {figure value share} [list \
             "register offset from the mean" $spread $register_share \
-            "SRAM offset from the mean"     $sram   $macro_share \
-            "insertion delay"               $mean   $insertion_share] {
+            "SRAM offset from the mean"     $sram   $macro_share] {
         set limit [expr {$share * $period}]
         if {$value > $limit} {
             puts [format "FAIL %s %s: %s %.3f ns is over %.3f ns (%.0f%% of %.3f ns)" \
                 $name $corner $figure $value $limit [expr {100 * $share}] $period]
+            incr failures
+        }
+    }
+
+    if {![dict exists $insertion_limit $name] || ![dict exists $corner_scale $corner]} {
+        puts "FAIL $name $corner: no insertion or skew limit for this clock or corner"
+        incr failures
+        continue
+    }
+    set scale [dict get $corner_scale $corner]
+    foreach {figure value limit} [list \
+            "mean insertion delay" $mean [expr {$scale * [dict get $insertion_limit $name]}] \
+            "skew"                 $skew [expr {$scale * [dict get $skew_limit $name]}]] {
+        if {$value > $limit} {
+            puts [format "FAIL %s %s: %s %.3f ns is over %.3f ns" $name $corner $figure $value $limit]
             incr failures
         }
     }
