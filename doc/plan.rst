@@ -117,38 +117,49 @@ their drive strength only. The function is defined only with ``scan_en`` and
 
 Both clock pins are at the middle of the west edge, and both trees are built
 in the same way. Each pin drives a clkbuf_16 at the west core edge. The trunk
-then runs east along the pin's row in the centre band, through clkbuf_16
-stages at most 450 um apart, to a tap buffer at the middle of the core. The
-tree builder grows the rest of the tree from the tap. Clock wiring on met3
-and met4 cannot cross a macro, so every sink of the tap beyond the inner
-edge of a macro row (port-0 gates and registers, SRAM clk0 pins) is driven
-by a branch buffer in the middle of the nearest gap or end channel of that
-row. The SRAM clock pins are sinks of the same tree as the registers.
+then runs through clkbuf_16 stages at most 450 um apart, first east along the
+pin's row and then north or south, to a tap buffer at the middle of the
+bounding box of the clock's registers. For ``clk`` the tap stands at the
+middle of the core, about (1,521, 1,027), after four stages of 381 um. For
+``reg_clk``, whose 84 registers lie in the west of the centre band, it stands
+at about (514, 817), after two stages. The tree builder grows the rest of each
+tree from its tap. Clock wiring on met3 and met4 cannot cross a macro, so
+every sink of the ``clk`` tap beyond the inner edge of a macro row (port-0
+gates and registers, SRAM clk0 pins) is driven by a branch buffer in the
+middle of the nearest gap or end channel of that row. The SRAM clock pins are
+sinks of the same tree as the registers.
 
-Every clock gate (sdlclkp) is placed at the centroid of the clock pins that
-it drives and is sized to drive 4. The gated subtrees are built first, then
-the branches, then the tap tree, each with the insertion delay of the level
-below counted, so that gated and free registers are balanced to one mean
-arrival.
+Every clock gate (sdlclkp) is placed at the centroid of the clock pins that it
+drives and is sized to drive 4. It drives exactly one clkbuf_16, placed one
+row above it, and the gated subtree is grown from that root buffer. A gate
+that drove the first level of its subtree itself was overloaded (four buffers
+on 121 um of wire reached 0.270 ns at ss). The gated subtrees are built first,
+then the branches, then the tap trees, each with the insertion delay of the
+level below counted, so that gated and free registers are balanced to one
+mean arrival.
 
-The levels of each tree are listed below. The trunk of ``clk`` and of
-``reg_clk`` has three stages between root and tap, 381 um apart.
+The levels of each tree are listed below.
 
 ================  ====================  ======================================
 Level             Cells                 Placement
 ================  ====================  ======================================
 Root              clkbuf_16             at the pin, on the west core edge
-Trunk             clkbuf_16             along the pin's row, 381 um apart
-Tap               clkbuf_16             middle of the core, about (1,540, 1,028)
+Trunk             clkbuf_16             east, then north or south, at most
+                                        450 um apart
+Tap               clkbuf_16             middle of the clock's register box
 Tap tree          clkbuf_4, 8 and 16,   by the tree builder, to the gates,
                   buf_8                 branches, free registers and SRAM pins
 Branch            clkbuf_16             middle of a macro gap or end channel
 Clock gate        sdlclkp_4             centroid of its registers
+Gate root         clkbuf_16             one row above its gate
 Gated subtree     clkbuf_4, 8 and 16,   by the tree builder
                   buf_8
 ================  ====================  ======================================
 
-The slew aim and the skew that the tree reaches are derived in section 14.4.
+The nets of the trunk, the taps, the branches and the gate roots are marked as
+clock nets, so that timing repair leaves every net of the trees to the tree
+builder. The slew targets, the insertion delay and the skew are derived in
+section 14.4.
 
 3. Interfaces
 =============
@@ -830,40 +841,87 @@ clkbuf_16       0.133       0.150       0.227       0.116
 Falling outputs give 0.245 to 0.266 ns at ss. The constraints therefore limit
 every pin of the clock trees to 0.225 ns in both modes, which holds the
 typical bar with each cell at ss and is not binding at ff. The limit is
-checked at every corner. The trees are built at ss for 0.180 ns at the
-register clock pins (4/5 of the limit), which is about 0.12 ns at tt and
-0.09 ns at ff. The margin covers the routed wires, which at ss are extracted
-with the maximum wire corner and come out slower than the placement
-estimate. The nets inside the trees are built to the limit itself, and on
-the final layout (run 15) 25 inner pins still end over it at ss (worst
-0.270 ns), while every pin is within it at tt and ff. The miss is open.
+checked at every corner.
 
-The plan gave the trees a skew of at most 0.15 ns. They do not reach it, for
-a measured reason. The registers behind one clock gate mostly arrive within
-0.01 ns of each other at ss (24 of the 108 gates of ``clk`` spread theirs
-over more than 0.05 ns), but the mean arrivals of the gated groups spread
-over 0.33 ns. The tree builder balances each level against the insertion
-delay of the level below only coarsely, and the smallest delay cell of the
-library (clkbuf_1) adds 0.23 ns at ss, too much to trim one group with. The
-final layout (run 15) measured a skew of 0.47 ns for ``clk`` at ss, 0.25 ns
-at tt and 0.18 ns at ff. Each tree is therefore held to the limits below, of which the first is
-the sign-off check and the others are the block's own clock-tree check.
+The tree builder works on nominal placement estimates, while sign-off
+extracts ss with the maximum wire corner. On the inner pins of the run 15
+tree, the extracted slew was a median 1.15 and at most 1.43 times the
+estimate, and 21 inner pins that the builder had sized against the 0.225 ns
+limit itself ended at 0.226 to 0.231 ns. The builder is therefore given
+0.180 ns (4/5 of the limit) both for the register clock pins and, through a
+clock-path limit set for the build alone, for every net inside the trees. The
+most likely ratio (1.15) then gives 0.207 ns, and the routed tree is judged
+before detailed routing on the global routes with the maximum extraction
+rules, where every clock pin must be within 0.225 ns. The register pins end
+at about 0.12 ns at tt and 0.09 ns at ff.
+
+The insertion delay follows from the depth of a balanced tree rather than
+from distance. A tree that only had to reach the farthest sink would need the
+four trunk stages to the tap (1.26 ns at ss, 0.31 ns for each 381 um stage),
+six more stages for the 2,540 um from the tap to the far corner of an outer
+band, the gate with its root buffer (0.62 ns) and a leaf buffer (0.33 ns),
+about 4.1 ns at ss. Every register is balanced to the latest one, however, and
+6,030 of the 6,433 registers of ``clk`` sit behind 110 clock gates. Each path
+below the tap of ``clk`` passes the levels below, which are counted for a tree
+that branches in two at each level.
+
+==========================================  ======  ========================================
+Part of the path                            Levels  Reason
+==========================================  ======  ========================================
+Tap tree                                    8       about 150 sinks (110 gate roots, 10
+                                                    branch buffers, 30 clusters of free
+                                                    registers)
+Branch buffer and branch root               2       sinks beyond a macro row
+Gate and gate root                          2       every gated register
+Gated subtree                               4       largest group, 237 registers in about
+                                                    15 clusters of 16
+Leaf                                        1       every register
+==========================================  ======  ========================================
+
+At about 0.28 ns a level at ss, for clock buffers that drive 100 to 450 um of
+net within the 0.180 ns aim, the 17 levels take 4.8 ns, and the insertion
+delay of ``clk`` is 1.26 + 4.8, or 6.0 ns at ss. ``reg_clk`` needs two trunk
+stages and its tap (0.9 ns), one gate with its root (0.62 ns) and a leaf
+(0.33 ns), or 1.9 ns. The stock tree of run 07 reached 4.1 ns for ``clk``
+because its nets were not held to the slew limit (leaf nets reached 0.57 ns,
+with 360 pins over the limit at ss).
+
+Each of the three nested builds (gated subtrees, branches, tap tree) is
+balanced by the builder to within 0.15 ns, so the registers of ``clk`` can lie
+up to 0.45 ns apart, and routed, extracted wires move them by up to 0.05 ns
+from the estimates that were balanced. The skew of ``clk`` is therefore 0.50
+ns at ss. ``reg_clk`` has two nested builds and reaches 0.35 ns. The earliest
+registers of ``clk`` are single free registers behind the branches, padded by
+chains of buffers, and the latest are the entries of the reference FIFO
+beyond the south macro row. Sizing each gate root to bring its group's mean
+to the register mean moved 33 group means at the clock tree stage but changed
+the skew there by less than 0.01 ns, because neither extreme is a gated group,
+so it is not used.
+
+At tt and ff every delay of a tree scales with that of a trunk stage (0.175
+ns and 0.117 ns, against 0.312 ns at ss), so the insertion and skew limits are
+taken at 0.56 and 0.38 of those at ss. Each tree is held to the limits below.
+The first is the sign-off check and the others are the block's own clock-tree
+check.
 
 =====================================  ==========================================
-Item                                   Limit at every corner
+Item                                   Limit
 =====================================  ==========================================
 Registers on port paths                within 3% of the period or 0.5 ns of the
                                        mean, whichever is larger
 Every register                         within 2% of the period of the mean
 SRAM clock pins                        within 3% of the period of the mean
-Mean insertion delay                   at most half the period
+Mean insertion delay at ss             6.0 ns (``clk``), 1.9 ns (``reg_clk``)
+Skew at ss                             0.50 ns (``clk``), 0.35 ns (``reg_clk``)
+Insertion and skew at tt and ff        0.56 and 0.38 of those at ss
 =====================================  ==========================================
 
-For ``clk`` 2% is 0.267 ns, so the skew between registers may reach 0.53 ns.
-Setup and hold are signed off with the real arrivals, so the skew is counted
-in every slack. The SRAM clock pins stay on the register tree, which balances
-them to the register mean, whereas hanging them on after the tree made them
-0.49 ns late.
+For ``clk`` 2% is 0.267 ns. Setup and hold are signed off with the real
+arrivals, so the skew is counted in every slack. The SRAM clock pins stay on
+the register tree, which balances them to the register mean, whereas hanging
+them on after the tree made them 0.49 ns late. The whole insertion delay
+below the trunk is divergent path under the 5% derates, which the stage budget
+of section 14.1 carries.
 
 Paths into the SRAMs carry their own hold margin in the constraints (section
 14.5.3), so repair adds these margins on top of it.
