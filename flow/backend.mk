@@ -37,8 +37,8 @@ $(BACKEND_STAGES): STAGE_ENV += LIB_DIR=$(LIB_DIR) SRAM_ANTENNA_LEF=$(SRAM_ANTEN
 $(FLOW_DIR)/10_detail_route.odb: THREADS = $(ROUTE_THREADS)
 
 $(eval $(call stage,8_cts,cts,flow/cts.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/7_detail_place.odb))
-$(eval $(call stage,9_global_route,global_route,flow/global_route.tcl $(BACKEND_INPUTS) \
-    $(SRAM_ANTENNA_LEF) $(FLOW_DIR)/8_cts.odb))
+$(eval $(call stage,9_global_route,global_route,flow/global_route.tcl scripts/check_route_clock_slew.tcl \
+    $(BACKEND_INPUTS) $(SRAM_ANTENNA_LEF) $(FLOW_DIR)/8_cts.odb))
 $(eval $(call stage,10_detail_route,detail_route,flow/detail_route.tcl $(BACKEND_INPUTS) \
     $(FLOW_DIR)/9_global_route.odb))
 $(eval $(call stage,11_final,fill,flow/fill.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/10_detail_route.odb))
@@ -164,13 +164,14 @@ check_utilization_case:
 
 check_clock_tree: $(FLOW_DIR)/11_final.odb $(VIEW_SPEFS)
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; for corner in $(CORNERS); do \
-	    log=$(CHECKS_DIR)/clock_tree_$$corner.log; \
-	    $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/11_final.def CHECK_SDC=$(FLOW_SDC) CHECK_CORNER=$$corner \
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+	    log=$(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log; \
+	    echo "mode $$mode"; \
+	    $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/11_final.def CHECK_SDC=constraints/$$mode.sdc CHECK_CORNER=$$corner \
 	    CHECK_LIB="$(call check_corner_lib,$$corner)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_$$corner.spef \
 	    $(PNR) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
 	    grep -v '^\[\|^read \|^generated' $$log; \
-	done; exit $$status
+	done; done; exit $$status
 
 # The second case is balanced but passes 14 delay cells, so only its
 # insertion delay fails.
@@ -233,6 +234,15 @@ check_clock_slew_case:
 	$(call expect_failure,check_clock_slew_case,$(CHECK_ENV) CHECK_DEF=tests/cases/clock_tree_bad.def \
 	    CHECK_SDC=tests/cases/clock_tree_bad.sdc CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 CHECK_SPEF= \
 	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" $(PNR) scripts/check_clock_slew.tcl,over 0.300 ns)
+
+# The global-route stage holds every clock pin to its limit on the routes.
+# The committed case is the weak tree above, routed by the check itself.
+.PHONY: check_route_clock_slew_case
+
+check_route_clock_slew_case:
+	$(call expect_failure,check_route_clock_slew_case,$(CHECK_ENV) CHECK_DEF=tests/cases/clock_tree_bad.def \
+	    CHECK_SDC=tests/cases/clock_tree_bad.sdc CHECK_REPORT= \
+	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" $(PNR) scripts/check_route_clock_slew.tcl,FAIL)
 
 # Scan shift of every chain on the final netlist
 .PHONY: check_scan_shift check_scan_shift_case
@@ -367,7 +377,8 @@ shift_power: $(VIEWS_DIR)/oolong_sic.v $(VIEWS_DIR)/oolong_sic_tt_025C_1v80.spef
 checks: check_utilization check_clock_tree check_clock_slew check_sram_margins check_scan_shift \
         check_reset_known check_views
 
-check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_sram_margins_case \
+check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_route_clock_slew_case \
+             check_sram_margins_case \
              check_scan_shift_case check_reset_known_case check_views_case check_lef_pins_case
 
 # =============================================================================

@@ -148,28 +148,10 @@ report_design_area
 # Clock-path slew on the routes
 # =============================================================================
 
-# Sign-off extracts the slow corner with the maximum rules, so the clock
-# pins are judged here on the global routes with those rules too.
-set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-estimate_parasitics -global_routing
-
-set clock_slews {}
-foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] eq "input" && [get_property $pin clocks] ne ""} {
-        lappend clock_slews [list [get_property $pin slew_max] [get_full_name $pin]]
-    }
-}
-set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
-set over 0
-foreach entry $clock_slews {
-    if {[lindex $entry 0] > 0.225} {
-        incr over
-    }
-}
-set handle [open $reports/$checkpoint_out.clock_slew.rpt w]
-puts $handle [format "clock pins %d, over 0.225 ns at %s with the maximum rules: %d" [llength $clock_slews] \
-    $corner_slow $over]
-foreach entry [lrange $clock_slews 0 19] {
-    puts $handle [format "%8.3f  %s" {*}$entry]
-}
-close $handle
+# Sign-off extracts the slow corner with the maximum rules, so every clock
+# pin is held to its limit here, on the global routes with those rules, and
+# the stage fails before detailed routing if one is over.
+set ::route_clock_slew_in_flow 1
+set ::env(CHECK_SDC)    $::env(SDC)
+set ::env(CHECK_REPORT) $reports/$checkpoint_out.clock_slew.rpt
+source scripts/check_route_clock_slew.tcl
