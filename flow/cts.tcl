@@ -331,15 +331,15 @@ detailed_placement
 # them with the registers rather than ahead of them, where taking them off
 # and hanging them on leaves afterwards left them up to 0.5 ns late.
 
-# The builder aims at 0.180 ns at the register pins, 4/5 of the limit. The
-# nets inside the trees are held to the same 0.180 ns during the build. With
-# only the constraints' 0.225 ns they were built to the limit on nominal
-# estimates, and 21 of them ended over it once routed and extracted at ss.
+# The builder aims at 0.175 ns at every pin of the trees, the register pins
+# and the nets inside. With only the constraints' 0.225 ns the inner nets
+# were built to the limit on nominal estimates, and 13 of their pins ended
+# over it once routed and extracted at ss.
 set clock_buffers    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root       sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew   0.150
-set clock_max_slew   0.180
-set clock_inner_slew 0.180
+set clock_max_slew   0.175
+set clock_inner_slew 0.175
 
 set_max_transition $clock_inner_slew -clock_path [all_clocks]
 estimate_parasitics -placement
