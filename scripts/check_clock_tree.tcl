@@ -21,10 +21,12 @@
 set register_share  0.02
 set macro_share     0.03
 
-# Mean insertion delay and skew of each tree at ss, from its depth, and the
-# share of them at the other corners, from the delay of a trunk stage.
-set insertion_limit {clk 6.0 reg_clk 1.9}
-set skew_limit      {clk 0.50 reg_clk 0.35}
+# Mean insertion delay and skew of each tree, as the block specification
+# derives them at ss. The insertion delay at the other corners scales with
+# the delay of a trunk stage there. The skew limit holds at every corner,
+# since the skew at tt and ff does not shrink in that proportion.
+set insertion_limit {clk 6.3 reg_clk 1.9}
+set skew_limit      {clk 0.45 reg_clk 0.10}
 set corner_scale    {ss_100C_1v60 1.0 tt_025C_1v80 0.56 ff_n40C_1v95 0.38}
 
 # =============================================================================
@@ -126,7 +128,7 @@ foreach clock [all_clocks] {
     set scale [dict get $corner_scale $corner]
     foreach {figure value limit} [list \
             "mean insertion delay" $mean [expr {$scale * [dict get $insertion_limit $name]}] \
-            "skew"                 $skew [expr {$scale * [dict get $skew_limit $name]}]] {
+            "skew"                 $skew [dict get $skew_limit $name]] {
         if {$value > $limit} {
             puts [format "FAIL %s %s: %s %.3f ns is over %.3f ns" $name $corner $figure $value $limit]
             incr failures
