@@ -8,11 +8,13 @@
 
 # The read margin applies at the slow corner only. The pin hold slack is
 # timed with the hold margin taken off the SRAM clock pins, and must then be
-# at least that margin. The slew bound holds at every corner.
+# at least that margin. The slew bounds, of the inputs and of the clock pins
+# that the hold margin assumes, hold at every corner.
 set slow_corner   ss_100C_1v60
 set read_margin   3.0
 set hold_margin   0.16
 set slew_bound    0.14
+set clock_bound   0.15
 
 # Pin groups of the macro. The dout pins start read paths, and the other
 # input groups end register paths at the macro.
@@ -243,6 +245,11 @@ foreach macro $macros {
             continue
         }
         if {$group eq "clock"} {
+            if {![finite $slew_value]} {
+                miss "$macro $group $corner: the clock pins have no slew"
+            } elseif {$slew_value > $clock_bound} {
+                miss [format "%s %s %s: slew %.3f ns is over %.3f ns" $macro $group $corner $slew_value $clock_bound]
+            }
             continue
         }
 
