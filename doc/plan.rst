@@ -120,9 +120,10 @@ in the same way. Each pin drives a clkbuf_16 at the west core edge. The trunk
 then runs through clkbuf_16 stages at most 450 um apart, first east along the
 pin's row and then north or south, to a tap buffer at the middle of the
 bounding box of the clock's registers. For ``clk`` the tap stands at the
-middle of the core, about (1,521, 1,027), after four stages of 381 um. For
-``reg_clk``, whose 84 registers lie in the west of the centre band, it stands
-at about (514, 817), after two stages. The tree builder grows the rest of each
+middle of the core, about (1,521, 1,027), four stages of about 388 um from
+the root. For ``reg_clk``, whose 84 registers lie in the west of the centre
+band, it stands at about (514, 817), two stages of about 357 um from the root
+(the root, one trunk buffer and the tap). The tree builder grows the rest of each
 tree from its tap. Clock wiring on met3 and met4 cannot cross a macro, so
 every sink of the ``clk`` tap beyond the inner edge of a macro row (port-0
 gates and registers, SRAM clk0 pins) is driven by a branch buffer in the
@@ -160,6 +161,13 @@ The nets of the trunk, the taps, the branches and the gate roots are marked as
 clock nets, so that timing repair leaves every net of the trees to the tree
 builder. The slew targets, the insertion delay and the skew are derived in
 section 14.4.
+
+The trees are the same in both modes. The block has no clock multiplexer,
+and in ``shift`` mode every clock gate is open, because ``scan_en`` drives its
+SCE pin. The arrivals are therefore those of ``func`` mode, and the clock
+checks of section 14.4 are run in both modes. ``scan_en`` is held by case
+analysis in each mode and is not timed to the gates. It must settle with the
+clocks stopped before the first edge of a shift or capture sequence.
 
 3. Interfaces
 =============
@@ -769,6 +777,11 @@ The static IR drop limit is 3% of the supply per rail (54 mV at tt), with
 
 At ss_100C_1v60 a stage has 13.333 ns less 0.40 ns of uncertainty and 5% of
 on-chip variation, about 12.3 ns, of which 0.18 ns goes to the scan mux. The
+clock paths carry the same 5% early and late derates, so two registers lose up
+to 10% of the insertion delay below their common point, less the
+reconvergence credit. For ``clk`` that is at most 0.49 ns at ss (the 4.9 ns
+below the tap of section 14.4). The worst register-to-register path of the
+final layout (run 17) loses 0.22 ns this way and keeps 1.09 ns of slack. The
 SRAM has a typical timing view only. Its delays carry a 10% derate, and its
 read paths and pins keep the margins of section 14.5. Placed WNS at ss may be
 at most -0.67 ns (5% of the period) at the trial netlist, and must be met at
@@ -780,6 +793,11 @@ sign-off.
 The reference port's 8.7 ns input budget leaves 13.333 - 8.7 - 0.40 = 4.2 ns
 from pin to flop, less derate and setup. The reference edge registers stand
 within 150 um of their pins, and the ready output register beside its pin.
+A port that feeds a clock-gate enable has less. The gate's clock pin arrives
+1.0 to 1.4 ns before the registers behind it, while the port delay counts from
+the register mean, so ``s_axis_ref_tvalid`` into the enable of the reference
+edge gate keeps only 0.42 ns at ss (run 17). This path is signed off with the
+other gating checks.
 
 14.3 Outline
 ------------
@@ -843,66 +861,79 @@ every pin of the clock trees to 0.225 ns in both modes, which holds the
 typical bar with each cell at ss and is not binding at ff. The limit is
 checked at every corner.
 
-The tree builder works on nominal placement estimates, while sign-off
-extracts ss with the maximum wire corner. On the inner pins of the run 15
-tree, the extracted slew was a median 1.15 and at most 1.43 times the
-estimate, and 21 inner pins that the builder had sized against the 0.225 ns
+The tree builder sizes its cells on nominal placement estimates, while
+sign-off extracts ss with the maximum wire corner. On the inner pins of the
+run 15 tree the extracted slew was a median 1.15 and at most 1.43 times the
+estimate, and 13 inner pins that the builder had sized against the 0.225 ns
 limit itself ended at 0.226 to 0.231 ns. The builder is therefore given
-0.180 ns (4/5 of the limit) both for the register clock pins and, through a
-clock-path limit set for the build alone, for every net inside the trees. The
-most likely ratio (1.15) then gives 0.207 ns, and the routed tree is judged
-before detailed routing on the global routes with the maximum extraction
-rules, where every clock pin must be within 0.225 ns. The register pins end
-at about 0.12 ns at tt and 0.09 ns at ff.
+0.175 ns for every pin of the trees, both the register pins and, through a
+clock-path limit set for the build alone, the nets inside. That covers the
+median ratio with 0.024 ns to spare but not the largest one, so the tree is
+judged before detailed routing. The global-route stage times every clock pin
+at ss on its routes with the maximum extraction rules and stops the flow if
+one is over 0.225 ns. On the final layout (run 17) the worst clock pin is
+0.203 ns there and 0.200 ns once routed and extracted, and every clock pin is
+within 0.122 ns at tt and 0.090 ns at ff.
 
-The insertion delay follows from the depth of a balanced tree rather than
-from distance. A tree that only had to reach the farthest sink would need the
-four trunk stages to the tap (1.26 ns at ss, 0.31 ns for each 381 um stage),
-six more stages for the 2,540 um from the tap to the far corner of an outer
-band, the gate with its root buffer (0.62 ns) and a leaf buffer (0.33 ns),
-about 4.1 ns at ss. Every register is balanced to the latest one, however, and
-6,030 of the 6,433 registers of ``clk`` sit behind 110 clock gates. Each path
-below the tap of ``clk`` passes the levels below, which are counted for a tree
-that branches in two at each level.
+The insertion delay follows from the depth of the balanced tree rather than
+from distance. A tree that only had to reach the farthest register (port 0
+of the south-east normalizer macro, 3,583 um from the pin) would need the
+four trunk stages to the tap (1.27 ns at ss), five more repeater stages of
+450 um, the gate with its root buffer and a leaf buffer, about 3.8 ns at ss.
+Every register is balanced to the latest one, however, and 6,030 of the
+6,433 registers of ``clk`` sit behind 108 clock gates. The latest path runs to
+the reference FIFO entries, whose gates stand in the gap below the reference
+pins and whose registers lie on both sides of the south macro row. The table
+below gives its cells.
 
-==========================================  ======  ========================================
-Part of the path                            Levels  Reason
-==========================================  ======  ========================================
-Tap tree                                    8       about 150 sinks (110 gate roots, 10
-                                                    branch buffers, 30 clusters of free
-                                                    registers)
-Branch buffer and branch root               2       sinks beyond a macro row
-Gate and gate root                          2       every gated register
-Gated subtree                               4       largest group, 237 registers in about
-                                                    15 clusters of 16
-Leaf                                        1       every register
-==========================================  ======  ========================================
+===============  =====  =============================================  =========
+Part             Cells  Reason                                         ss (ns)
+===============  =====  =============================================  =========
+Trunk            4      1,552 um from the pin to the tap, at most      1.27
+                        450 um a stage
+Tap tree         9      the tap and 8 levels below it, for 471 sinks   2.90
+                        (372 free registers in clusters of about 16,
+                        89 gates and 10 branch buffers), about 120
+                        loads in 7 levels of two-way branching, and
+                        the builder's root
+Branch           3      the gate lies beyond the inner edge of the     0.79
+                        south macro row
+Gate, gate root  2      every gated register                           0.67
+Gated subtree    2      one level and a leaf for 76 registers over     0.68
+                        580 um, across the macro row
+Total            20                                                    6.31
+===============  =====  =============================================  =========
 
-At about 0.28 ns a level at ss, for clock buffers that drive 100 to 450 um of
-net within the 0.180 ns aim, the 17 levels take 4.8 ns, and the insertion
-delay of ``clk`` is 1.26 + 4.8, or 6.0 ns at ss. ``reg_clk`` needs two trunk
-stages and its tap (0.9 ns), one gate with its root (0.62 ns) and a leaf
-(0.33 ns), or 1.9 ns. The stock tree of run 07 reached 4.1 ns for ``clk``
-because its nets were not held to the slew limit (leaf nets reached 0.57 ns,
-with 360 pins over the limit at ss).
+Every register of ``clk`` passes 19 to 22 cells. The mean insertion delay of
+``clk`` is held to this latest path, 6.3 ns at ss. ``reg_clk`` needs its root,
+one trunk stage and the tap (0.58 ns), then the builder's root, its gate, the
+gate root and a leaf (four cells at about 0.32 ns), or 1.84 ns, and is held to
+1.9 ns. The stock tree of run 07 reached 4.1 ns for ``clk`` only because its
+nets were not held to the slew limit (leaf nets reached 0.57 ns, with 360
+pins over the limit at ss). Building from the pin without the trunk and the
+branches gave 6.12 ns with three pins over the limit, the trunk without the
+branches 7.33 ns, and gates moved out of the macro rows 7.08 ns (run 17).
 
-Each of the three nested builds (gated subtrees, branches, tap tree) is
-balanced by the builder to within 0.15 ns, so the registers of ``clk`` can lie
-up to 0.45 ns apart, and routed, extracted wires move them by up to 0.05 ns
-from the estimates that were balanced. The skew of ``clk`` is therefore 0.50
-ns at ss. ``reg_clk`` has two nested builds and reaches 0.35 ns. The earliest
-registers of ``clk`` are single free registers behind the branches, padded by
-chains of buffers, and the latest are the entries of the reference FIFO
-beyond the south macro row. Sizing each gate root to bring its group's mean
-to the register mean moved 33 group means at the clock tree stage but changed
-the skew there by less than 0.01 ns, because neither extreme is a gated group,
-so it is not used.
+The tree reaches 0.34 ns of skew on the estimates that it balances and
+0.38 ns once routed and extracted at ss (run 17). Its parts are the spread of
+the gated groups' means (5.98 to 6.25 ns), because the builder balances each
+gated group as one sink, and the spread inside the widest groups (0.21 to
+0.24 ns for 161 to 237 registers over 600 um of the centre band), which the
+builder's 0.15 ns aim does not hold. Routing and extraction added 0.04 to
+0.09 ns to the balanced figure on the trees of runs 15 and 17, so the skew of
+``clk`` is held to 0.45 ns. ``reg_clk`` measures 0.036 ns and is held to
+0.10 ns. Sizing each gate root to bring its group's mean to the register mean
+moved 33 group means at the clock tree stage but changed the skew there by
+less than 0.01 ns, because the earliest registers are free ones, so it is not
+used.
 
-At tt and ff every delay of a tree scales with that of a trunk stage (0.175
-ns and 0.117 ns, against 0.312 ns at ss), so the insertion and skew limits are
-taken at 0.56 and 0.38 of those at ss. Each tree is held to the limits below.
-The first is the sign-off check and the others are the block's own clock-tree
-check.
+At tt and ff every delay of a tree scales about as a trunk stage does
+(0.175 ns and 0.117 ns, against 0.310 ns at ss), so the insertion limits there
+are 0.56 and 0.38 of those at ss. Run 17 measured 0.548 and 0.363 for
+``clk``. The skew does not shrink in that proportion (0.61 and 0.45 of its ss
+value), so its limit is the same at every corner. Each tree is held to the
+limits below. The first is the sign-off check and the others are the block's
+own clock checks, which run in both modes.
 
 =====================================  ==========================================
 Item                                   Limit
@@ -911,17 +942,16 @@ Registers on port paths                within 3% of the period or 0.5 ns of the
                                        mean, whichever is larger
 Every register                         within 2% of the period of the mean
 SRAM clock pins                        within 3% of the period of the mean
-Mean insertion delay at ss             6.0 ns (``clk``), 1.9 ns (``reg_clk``)
-Skew at ss                             0.50 ns (``clk``), 0.35 ns (``reg_clk``)
-Insertion and skew at tt and ff        0.56 and 0.38 of those at ss
+Mean insertion delay at ss             6.3 ns (``clk``), 1.9 ns (``reg_clk``)
+Mean insertion delay at tt and ff      0.56 and 0.38 of that at ss
+Skew                                   0.45 ns (``clk``), 0.10 ns (``reg_clk``)
+Every clock pin on the global routes   0.225 ns at ss, maximum extraction rules
 =====================================  ==========================================
 
 For ``clk`` 2% is 0.267 ns. Setup and hold are signed off with the real
 arrivals, so the skew is counted in every slack. The SRAM clock pins stay on
 the register tree, which balances them to the register mean, whereas hanging
-them on after the tree made them 0.49 ns late. The whole insertion delay
-below the trunk is divergent path under the 5% derates, which the stage budget
-of section 14.1 carries.
+them on after the tree made them 0.49 ns late.
 
 Paths into the SRAMs carry their own hold margin in the constraints (section
 14.5.3), so repair adds these margins on top of it.
@@ -987,7 +1017,8 @@ Every address, mask, data and control pin must have a slew of at most
 0.14 ns at every corner. This can be met at ss, where a buf_4 gives 0.128 ns
 into 24 fF (the pin and about 100 um of wire). The flow's run-time copy of the
 view carries 0.14 ns as the maximum transition of those pins, so repair meets
-it. The clock pins are left to the clock tree, whose aim is 0.15 ns at ss.
+it. The clock pins are held to 0.15 ns at every corner, the clock edge that
+section 14.5.3 assumes. The tree gives them at most 0.138 ns at ss.
 
 14.5.3 Hold margin
 ~~~~~~~~~~~~~~~~~~
