@@ -199,8 +199,8 @@ list.
        buffers in the macro gaps, gates at their registers (section 2.5). The
        constraints limit clock paths to 0.225 ns. The skew figure of the
        specification is corrected to the measured one, with its cause.
-     - Runs 09 and 15, own clock-tree and clock-slew checks; open: 22 inner
-       tree pins stay over 0.225 ns at ss
+     - Runs 09 and 15, own clock-tree and clock-slew checks; the slew miss
+       that stayed open is row I8, closed in run 17
    * - I2
      - medium
      - Run 07 placed all 256 SRAM read registers 221 to 894 um from their
@@ -258,3 +258,174 @@ list.
      - The views session reads its SPEF before it writes the timing model,
        and every view is read back and compared with the layout.
      - ``make check_views`` and its failing case (run 14); passed
+   * - I8
+     - high
+     - On run 15, 25 pins of the ``clk`` tree were over 0.225 ns at ss. Two
+       drive-4 gates drove the first level of their subtrees (four loads on
+       121 um reached 0.270 ns), and 13 pins sat on nets that the builder
+       had sized against the limit itself on nominal estimates.
+     - Every gate drives one clkbuf_16 root beside it. The builder is given
+       0.175 ns for every pin, and the global-route stage stops the flow if
+       a clock pin is over its limit with the maximum rules (section 14.4).
+     - Run 17, own clock-slew check in both modes at every corner (worst
+       0.200 ns at ss) and the global-route check (0.203 ns); passed
+   * - I9
+     - medium
+     - The designed tree was slower and wider than the stock one (6.24 ns
+       and 0.468 ns at ss against 4.13 ns and 0.380 ns), and its insertion
+       limit of half the period was set after the layout.
+     - Section 14.4 derives the insertion from the latest path of the tree,
+       cell by cell, and the skew from its measured parts, and the
+       clock-tree check holds both, in both modes. The stock figure rested
+       on nets far over the slew limit.
+     - Run 17, own clock-tree check and its two failing cases: 6.131 ns
+       (limit 6.3 ns) and 0.381 ns (limit 0.45 ns) at ss; passed
+   * - I10
+     - medium
+     - ``reg_clk`` ran to the middle of the core and back to its 84 registers
+       in the west of the centre band (4.12 ns at ss).
+     - Its trunk ends at the middle of its registers' bounding box.
+     - Run 17: 1.843 ns at ss (limit 1.9 ns); passed
+   * - I11
+     - low
+     - The final DEF listed each supply pin shape twice (296 and 300 shapes
+       for 148 and 150 pins), and so did the LEF view.
+     - The power grid makes no pins of its own, and the script's pin loop
+       stops if a supply pin exists before it.
+     - View read-back of the LEF pins and its failing case; 148 and 150
+       shapes; passed
+   * - I12
+     - medium
+     - The Liberty views carried the functional mode only, so the chip could
+       not time scan shift across the block.
+     - Views of the shift mode, one session per mode and corner, read back
+       like the functional ones (integration notes, section 6.1).
+     - ``make check_views``; passed
+   * - I13
+     - low
+     - The readback pair registers and their selects were held in their
+       strip only through the SRAM check's dout0 slack.
+     - The floorplan check has a group for them, stated in section 12.
+     - Floorplan check in CI and its failing case; passed
+
+5. Review of the clock trees
+============================
+
+The clock-tree structure of rows I8 to I10 changes section 2.5 and 14.4 of
+the block specification, so it was reviewed before release by a reader who
+had no part in it, against the requirements and sections 2.5, 12 and 14.4.
+The review read the tree of run 17 built with a 0.180 ns target and worked
+four cases with figures from the layout: the farthest sink of ``clk``, the
+reference FIFO groups across the south macro row, the SRAM clock pins and
+shift mode at ss. Its findings are listed below. A state of "open" means that
+the risk stands and is listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 38 30 21
+
+   * - Row
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by, state
+   * - T1
+     - high
+     - The insertion derivation did not describe the tree. The layout had 10
+       to 12 tap-tree levels (8 written), 471 direct sinks of the tap (about
+       150 written) and a largest group of 320 registers (237 written), and
+       only the total matched.
+     - Section 14.4 derives the insertion from the latest path, cell by cell,
+       with the layout's counts: 20 cells, 6.31 ns at ss.
+     - Trace of the latest and farthest sinks of run 17 (19 to 22 cells per
+       register); closed
+   * - T2
+     - medium
+     - The insertion limit was 65 ps above the measured figure and tied to no
+       budget, so a 1% change would fail the check whatever the slack.
+     - The limit is the latest path of the structure (6.3 ns, 0.17 ns above
+       the mean), and section 14.1 counts the clock derates.
+     - Run 17 clock-tree check; passed
+   * - T3
+     - medium
+     - The skew derivation assumed each nested build within 0.15 ns, while
+       single gated groups spread 0.20 to 0.23 ns. A check log made with a
+       0.45 ns limit failed at 0.450 ns.
+     - The skew is derived from its measured parts (group means, spread
+       inside the widest groups, extraction shift). The 0.175 ns target
+       reaches 0.381 ns against a 0.45 ns limit at every corner.
+     - Run 17 clock-tree check; passed
+   * - T4
+     - medium
+     - Section 14.1 claimed the stage budget carried the clock derates, while
+       its 5% is the data path's. Up to 10% of the insertion below the
+       common point is lost.
+     - Section 14.1 gives the clock derate cost (at most 0.49 ns for
+       ``clk``). The worst register path loses 0.22 ns and keeps 1.09 ns.
+     - Sign-off timing of run 17; closed
+   * - T5
+     - medium
+     - The 0.180 ns target covered the median ratio of extracted to
+       estimated slew only. The worst pin was 9 ps under the limit, and 1 ps
+       on the global routes.
+     - A 0.175 ns target, and the global-route check that stops the flow.
+     - Run 17: 0.200 ns extracted and 0.203 ns on the global routes at ss;
+       passed
+   * - T6
+     - medium
+     - The global-route figure was a report only, so a pin over the limit
+       would not have stopped detailed routing.
+     - The global-route stage fails on any clock pin over its limit. The
+       check also runs alone on a placed layout.
+     - Its failing case in CI; passed
+   * - T7
+     - low
+     - Ten gated groups span a macro row (the reference FIFO entries, the
+       readback pair gate over 1,922 um), outside the branch rule, with
+       pins over the build target (0.195 ns).
+     - Gates moved to the centre-band side of their macro row were tried
+       and made the tree deeper (7.08 ns, three pins over the limit), so the
+       groups stay as they are.
+     - Run 17 attempts; open (within every limit)
+   * - T8
+     - medium
+     - The SRAM hold margin assumes a 0.15 ns clock edge, which nothing
+       checked once the tree was built to a looser target.
+     - The SRAM check holds the SRAM clock pins to 0.15 ns at every corner
+       (section 14.5.2).
+     - SRAM check and its failing case; run 17: 0.138 ns at ss; passed
+   * - T9
+     - low
+     - A port into a clock-gate enable has 1.0 to 1.4 ns less than the
+       4.2 ns of section 14.2, because the gate's clock pin is early.
+     - Section 14.2 states it. The path is signed off as a gating check.
+     - Run 17: ``s_axis_ref_tvalid`` to the reference edge gate, 0.42 ns at
+       ss; closed
+   * - T10
+     - low
+     - The clock-tree check ran with the functional constraints only, and
+       ``scan_en`` is not timed to the gates' SCE pins in either mode.
+     - The clock checks run in both modes, and section 2.5 states the
+       clocking of shift mode and that ``scan_en`` settles with the clocks
+       stopped.
+     - Run 17 clock checks in both modes; ``scan_en`` to SCE open
+   * - T11
+     - low
+     - Section 2.5 counted the ``reg_clk`` trunk differently from the
+       layout, and its 0.35 ns skew limit bound nothing (0.043 ns measured).
+     - The trunk is given as built, and the skew limit is 0.10 ns.
+     - Run 17: 0.036 ns; closed
+   * - T12
+     - low
+     - The tt and ff limits were scaled by the trunk-stage ratio, shown on
+       one layout only.
+     - Section 14.4 gives the measured ratios (0.548 and 0.363 for the
+       insertion). The skew does not scale, so its limit holds at every
+       corner.
+     - Run 17 clock-tree check; closed
+   * - T13
+     - low
+     - The pending list still held the clock-slew miss of run 15, although
+       the new tree passes.
+     - The row is removed with the release sign-off.
+     - Run 18
