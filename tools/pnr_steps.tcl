@@ -1,0 +1,30 @@
+# =============================================================================
+# pnr_steps.tcl -- flow steps that use laypnr's own commands and options
+# =============================================================================
+
+# clock_trees NETS ROOT BUFFERS SKEW SLEW: one tree builder run on the named
+# nets, with no root buffer when ROOT is empty. laypnr spends skew on timing
+# unless -max_skew bounds it.
+proc clock_trees {nets root buffers skew slew} {
+    set root_args {}
+    if {$root ne ""} {
+        set root_args [list -root_buf $root]
+    }
+    clock_tree_synthesis -clk_nets $nets {*}$root_args -buf_list $buffers -max_skew $skew -max_slew $slew
+}
+
+# even_clock_trees SKEW SLEW: rounds that even out the built trees by skew
+# alone, without looking at the data paths.
+proc even_clock_trees {skew slew} {
+    repair_clock_tree -no_timing -judge_by skew -max_skew $skew -max_slew $slew -rounds 4 -more_rounds
+}
+
+# repair_routes RULES SLEW CAP BOTTOM TOP: setup, slew and load repair on the
+# routed design, which extracts with RULES and reroutes what it changes.
+proc repair_routes {rules slew_margin cap_margin bottom top} {
+    repair_routed_timing \
+        -skip_hold \
+        -extract_args [list -ext_model_file $rules] \
+        -design_args  [list -slew_margin $slew_margin -cap_margin $cap_margin] \
+        -route_args   [list -bottom_routing_layer $bottom -top_routing_layer $top]
+}
