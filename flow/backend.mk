@@ -29,7 +29,7 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF) | $(FLOW_DIR)
 
 BACKEND_LIBERTY = $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
                   $(LIB_DIR)/$(SRAM)_TT_1p8V_25C.lib
-BACKEND_INPUTS  = flow/settings.tcl tools/pnr.mk constraints/common.sdc \
+BACKEND_INPUTS  = flow/settings.tcl tools/pnr.mk tools/pnr_steps.tcl constraints/common.sdc \
                   $(FLOW_SDC) $(BACKEND_LIBERTY)
 BACKEND_STAGES  = $(foreach stage,8_cts 9_global_route 10_detail_route 11_final,$(FLOW_DIR)/$(stage).odb)
 

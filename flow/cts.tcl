@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source tools/pnr_steps.tcl
 
 set checkpoint_in  7_detail_place
 set checkpoint_out 8_cts
@@ -346,27 +347,11 @@ estimate_parasitics -placement
 # The gated subtrees are built first, then the branches, so that each tree
 # above sees the insertion delay of those below it and balances it against
 # its free registers.
-clock_tree_synthesis \
-    -clk_nets $gate_nets \
-    -buf_list $clock_buffers \
-    -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
+clock_trees $gate_nets   ""          $clock_buffers $clock_max_skew $clock_max_slew
+clock_trees $branch_nets $clock_root $clock_buffers $clock_max_skew $clock_max_slew
+clock_trees $tap_nets    $clock_root $clock_buffers $clock_max_skew $clock_max_slew
 
-clock_tree_synthesis \
-    -clk_nets $branch_nets \
-    -root_buf $clock_root \
-    -buf_list $clock_buffers \
-    -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
-
-clock_tree_synthesis \
-    -clk_nets $tap_nets \
-    -root_buf $clock_root \
-    -buf_list $clock_buffers \
-    -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
-
-repair_clock_tree -no_timing -judge_by skew -max_skew $clock_max_skew -max_slew $clock_max_slew -rounds 4 -more_rounds
+even_clock_trees $clock_max_skew $clock_max_slew
 
 # =============================================================================
 # Constraints against the built tree

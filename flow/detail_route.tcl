@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source tools/pnr_steps.tcl
 
 set checkpoint_in  9_global_route
 set checkpoint_out 10_detail_route
@@ -62,11 +63,7 @@ set cap_margin_routed  10
 # New cells keep the padding of the earlier legalizations.
 set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__and2_0] -left $conb_padding -right $conb_padding
 
-repair_routed_timing \
-    -skip_hold \
-    -extract_args [list -ext_model_file $rules_maximum] \
-    -design_args  [list -slew_margin $slew_margin_routed -cap_margin $cap_margin_routed] \
-    -route_args   [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max]
+repair_routes $rules_maximum $slew_margin_routed $cap_margin_routed $signal_layer_min $signal_layer_max
 
 set violations [detailed_route_num_drvs]
 set antennas   [check_antennas -report_file $reports/$checkpoint_out.antenna.rpt]
