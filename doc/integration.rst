@@ -10,32 +10,28 @@ Oolong-SIC integration notes
 ========
 
 ``oolong_sic`` is a flat hard block of the remote-PHY node ASIC, which carries
-two copies of it, one per upstream OFDMA channel. It holds about 39,000
+two copies of it, one per upstream OFDMA channel. It holds about 41,000
 standard cells of sky130_fd_sc_hd, restricted to the approved cell list, and
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The core clock ``clk`` runs at
 75 MHz and the register clock ``reg_clk`` at 25 MHz, asynchronous to it. The
 function, the ports and the registers are given in the Oolong-SIC block
 specification and the Oolong-SIC interface specification.
 
-These notes describe the final layout, run 15, whose final DEF has the
-SHA-256 beginning ``3d96c177``. Every figure names the run that measured it,
+These notes describe the final layout, run 17, whose final DEF has the
+SHA-256 beginning ``c86f6a16``. Every figure names the run that measured it,
 and section 8 gives the commands that measure it again. Figures that rest on
 the SRAM's typical-only view are marked as estimates.
 
-The power-grid script now makes each supply pin shape once, where run 15
-wrote every shape twice. The final DEF of the layout rebuilt with that
-change has the SHA-256 beginning ``2237e407``. Its components, nets and special nets are those of run 15
-byte for byte, and its functional Liberty views are identical to those of
-run 15, so the figures of run 15 hold for it. Only the supply pins of its
-DEF and LEF view differ (section 2.4), and the shift views of section 6.1
-were first written from it.
+Run 17 rebuilt the layout from the power grid on, with new clock trees and
+each supply pin shape made once (section 2.4). The outline, the pin
+positions and the scan chains are those of run 15.
 
-The block is not signed off. Run 16, a ``make signoff RELEASE=1`` from a
-clean checkout, rebuilt the same final DEF, and the sign-off command passed
-every check with the release bars, the design rule check and LVS included.
-The project's own checks passed except the clock-slew check, which misses at
-ss on 25 inner pins of the ``clk`` tree (section 3.2). The miss stands in the
-block's pending list.
+The sign-off command, run on the layout of run 17 without the release bars,
+passed every check, the design rule check and LVS included. The project's
+own clock, SRAM and views checks passed on the same layout.
+
+Release 1.1 is this layout. Its release sign-off from a clean checkout is
+run 18, recorded with run 17.
 
 2. Outline and abstract
 =======================
@@ -138,13 +134,13 @@ The block uses the layers below. The LEF view obstructs li1 and met1 to met5
 over the whole outline, so the chip routes nothing across the block.
 
 =======  ========================================  ==============================
-Layer    Use in the block                          Measured (run 15 sign-off)
+Layer    Use in the block                          Measured (run 17 sign-off)
 =======  ========================================  ==============================
 li1      cells                                     no routing
-met1     cell rails, signals                       799,106 um of wire
-met2     signals, south and north pins             707,063 um
-met3     signals, clock tree, west and east pins   763,096 um
-met4     signals, clock tree, vertical straps      473,170 um
+met1     cell rails, signals                       749,963 um of wire
+met2     signals, south and north pins             716,680 um
+met3     signals, clock tree, west and east pins   819,409 um
+met4     signals, clock tree, vertical straps      464,481 um
 met5     horizontal straps, supply pins            no signal wire
 =======  ========================================  ==============================
 
@@ -156,46 +152,51 @@ met5     horizontal straps, supply pins            no signal wire
 
 Both clock trees are built from a trunk. Each clock pin drives a clkbuf_16
 root at the west core edge, and a chain of clkbuf_16 stages carries the clock
-east along the centre band to a tap at the middle of the core, from which the
-tree builder grows the rest. Sinks beyond the macro rows are driven by branch
-buffers in the macro gaps and end channels, and the eight SRAM clock pins are
-sinks of the ``clk`` tree like the registers. The levels are listed in the
-Oolong-SIC block specification, section 2.5.
+to a tap at the middle of the clock's registers, from which the tree builder
+grows the rest. The tap of ``clk`` is at the middle of the core and that of
+``reg_clk`` in the west of the centre band. Every clock gate drives one
+clkbuf_16, from which its subtree is grown. Sinks beyond the macro rows are
+driven by branch buffers in the macro gaps and end channels, and the eight
+SRAM clock pins are sinks of the ``clk`` tree like the registers. The levels
+are listed in the Oolong-SIC block specification, section 2.5.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip tree must therefore deliver each
 clock to its pin earlier, by the block's mean insertion, than to the chip
 registers that exchange data with the block. The insertion of each clock on
-the layout of run 15 is listed below, in ns. Mean, least and greatest
+the layout of run 17 is listed below, in ns. Mean, least and greatest
 arrival and skew come from the project's own clock-tree check without
-derates, and the sign-off mean from the sign-off timing with its 5% derates.
-Both count from the input of the clkbuf_8 that the constraints assume at the
-pin. That driver adds 0.03 ns at ss_100C_1v60, because the pin drives only
-the root buffer beside it. The Liberty column gives the shortest and longest
-rising-edge clock tree path arcs of the views of run 15, from the pin, at
-zero input slew.
+derates, and the sign-off mean from the sign-off timing of run 17 with its
+5% derates. Both count from the input of the clkbuf_8 that the constraints
+assume at the pin. That driver adds 0.03 ns at ss_100C_1v60, because the pin
+drives only the root buffer beside it. The Liberty column gives the shortest
+and longest rising-edge clock tree path arcs of the views of run 17, from
+the pin, at zero input slew. The shift views hold the same arcs.
 
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 Clock        Corner        Registers   Mean   Least  Most   Skew   Sign-off mean  Liberty
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
-``clk``      ss_100C_1v60  6,433       6.243  6.006  6.474  0.468  6.341          5.88, 6.42
-``clk``      tt_025C_1v80  6,433       3.415  3.299  3.550  0.251  3.507          3.23, 3.52
-``clk``      ff_n40C_1v95  6,433       2.265  2.182  2.357  0.175  2.328          2.15, 2.34
-``reg_clk``  ss_100C_1v60  84          4.124  4.111  4.139  0.028  4.155          4.06, 4.08
-``reg_clk``  tt_025C_1v80  84          2.269  2.258  2.282  0.024  2.309          2.23, 2.25
-``reg_clk``  ff_n40C_1v95  84          1.513  1.504  1.527  0.023  1.543          1.49, 1.51
+``clk``      ss_100C_1v60  6,433       6.131  5.933  6.314  0.381  6.175          5.73, 6.25
+``clk``      tt_025C_1v80  6,433       3.358  3.234  3.467  0.233  3.411          3.16, 3.44
+``clk``      ff_n40C_1v95  6,433       2.227  2.134  2.305  0.171  2.264          2.10, 2.28
+``reg_clk``  ss_100C_1v60  84          1.843  1.837  1.873  0.036  1.835          1.78, 1.82
+``reg_clk``  tt_025C_1v80  84          1.005  1.000  1.034  0.034  1.006          0.97, 1.00
+``reg_clk``  ff_n40C_1v95  84          0.673  0.668  0.693  0.025  0.674          0.65, 0.67
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 
-The insertion of ``clk`` at ss is close to half its period, because every
-branch of the tap tree is delayed to the deepest gated subtree. Every
-register lies within 0.236 ns of the mean at ss (run 15), against the 2% of
+The block's own check holds the mean insertion at ss to 6.3 ns for ``clk``
+and 1.9 ns for ``reg_clk``, the limits of the Oolong-SIC block
+specification, section 14.4. At tt and ff the limits are 0.56 and 0.38 of
+those at ss. The skew is held to 0.45 ns for ``clk`` and 0.10 ns for
+``reg_clk`` at every corner. Both modes give the same arrivals. Every
+register lies within 0.198 ns of the mean at ss (run 17), against the 2% of
 the period (0.267 ns) that the check allows. The registers on port paths lie
-within 0.210 ns of the mean at ss (run 15 sign-off, limit 0.5 ns), so the
+within 0.206 ns of the mean at ss (run 17 sign-off, limit 0.5 ns), so the
 mean stands for every port register.
 
-The SRAM clock pins arrive within 0.309 ns of the register mean of ``clk``
+The SRAM clock pins arrive within 0.340 ns of the register mean of ``clk``
 at ss, against the 3% of the period (0.400 ns) that the check allows
-(run 15, an estimate). The constraints raise the hold uncertainty at
+(run 17, an estimate). The constraints raise the hold uncertainty at
 these pins from 0.05 to 0.21 ns, so that every path into a macro keeps
 0.16 ns of hold margin beyond the clock's own uncertainty, because the
 macro's timing view is typical only. The SDC views carry the same
@@ -207,33 +208,22 @@ uncertainty.
 The constraints limit the slew on every clock path to 0.225 ns, the value at
 ss_100C_1v60 of a 150 ps limit at tt. The project's own check reads the slew
 at every pin of both trees on the final layout, in both modes and at every
-corner. Its results for run 15 are listed below. They are the same in
+corner. Its results for run 17 are listed below. They are the same in
 ``func`` and ``shift``.
 
 ===========  ============  ======  ==========  ============
 Clock        Corner        Pins    Worst (ns)  Over 0.225
 ===========  ============  ======  ==========  ============
-``clk``      ss_100C_1v60  8,663   0.270       25
-``clk``      tt_025C_1v80  8,663   0.158       0
-``clk``      ff_n40C_1v95  8,663   0.113       0
-``reg_clk``  ss_100C_1v60  127     0.213       0
-``reg_clk``  tt_025C_1v80  127     0.126       0
-``reg_clk``  ff_n40C_1v95  127     0.090       0
+``clk``      ss_100C_1v60  9,051   0.200       0
+``clk``      tt_025C_1v80  9,051   0.122       0
+``clk``      ff_n40C_1v95  9,051   0.090       0
+``reg_clk``  ss_100C_1v60  123     0.157       0
+``reg_clk``  tt_025C_1v80  123     0.095       0
+``reg_clk``  ff_n40C_1v95  123     0.067       0
 ===========  ============  ======  ==========  ============
 
 The sign-off command's own limit, 150 ps at every register clock pin at tt,
-is met with 119.5 ps (run 15 sign-off).
-
-The 25 pins over the limit at ss lie in six subtrees of ``clk``, those of
-four clock gates (entry 0 of the main FIFO, entries 1 and 3 of the reference
-FIFO and stage 5 of the update lane) and those of two branch buffers of the
-north row. They are the outputs of two of these gates and the inputs and
-outputs of 23 tree buffers. None is a register or SRAM clock pin. The excess
-is at most 0.045 ns, at the four buffers below the gate of reference FIFO
-entry 3. The timing of sections 3 and 4 and the Liberty views were computed
-with these slews, so the figures there already include them. The miss leaves
-the block not signed off. A repair would rebuild part of the ``clk`` tree and
-change the insertion of section 3.1, so the views would be issued again.
+is met with 103.5 ps (run 17 sign-off).
 
 4. Port timing
 ==============
@@ -269,7 +259,7 @@ their bound.
 ---------
 
 The worst slack of each interface in ``func``, from the sign-off timing of
-run 15, is listed below in ns. Each figure is the least slack of the
+run 17, is listed below in ns. Each figure is the least slack of the
 endpoints whose worst path starts or ends at a port of the interface.
 
 ========================  ======  ======  ======  ======  ======  ======
@@ -277,20 +267,20 @@ Interface                 Setup                   Hold
 ------------------------  ----------------------  ----------------------
 \                         ss      tt      ff      ss      tt      ff
 ========================  ======  ======  ======  ======  ======  ======
-Main input                2.752   4.885   5.651   0.620   0.268   0.133
-Main ready output         5.661   6.277   6.515   1.056   0.498   0.299
-Reference input           0.501   2.450   3.116   0.557   0.291   0.142
-Reference ready output    2.564   3.348   3.660   1.394   0.673   0.415
-Output stream             5.305   6.445   6.846   1.283   0.633   0.384
-Output ready input        2.615   4.987   5.951   0.769   0.331   0.180
-Register input            16.950  18.191  18.688  0.247   0.114   0.057
-Register output           17.509  18.539  18.940  1.342   0.627   0.382
-Scan input                3.371   5.340   6.164   0.652   0.303   0.192
-Scan output               3.810   5.610   6.336   1.438   0.737   0.458
+Main input                2.911   4.937   5.660   0.609   0.281   0.152
+Main ready output         5.489   6.216   6.497   1.194   0.541   0.312
+Reference input           0.410   2.312   2.964   0.774   0.381   0.216
+Reference ready output    2.507   3.361   3.670   1.415   0.726   0.454
+Output stream             5.454   6.561   6.974   1.304   0.620   0.373
+Output ready input        2.365   4.846   5.847   0.785   0.384   0.233
+Register input            17.051  18.265  18.738  0.466   0.219   0.115
+Register output           17.456  18.511  18.934  1.338   0.648   0.395
+Scan input                3.724   5.520   6.270   0.565   0.303   0.185
+Scan output               3.933   5.704   6.410   1.522   0.772   0.474
 ========================  ======  ======  ======  ======  ======  ======
 
-In ``shift`` every port has at least 24.58 ns of setup slack, and the hold
-slack is that of ``func``.
+In ``shift`` every port has at least 24.33 ns of setup slack, and the hold
+slack is that of ``func`` (run 17 sign-off).
 
 4.3 Using the Liberty views
 ---------------------------
@@ -300,20 +290,20 @@ insertion within their arcs. Their delay arcs are nominal, while their setup
 and hold arcs already contain the block's own 5% derates. The chip applies
 its derates to the block cell as to any other cell. So used, the views
 agreed with the final layout within 0.011 ns on every data port at every
-corner (run 15). Scan shift has views of its own (section 6.1).
+corner (run 17). Scan shift has views of its own (section 6.1).
 
 The views hold each reset pin as a recovery arc against the block's clock
-pin, and agree with the layout within 0.001 ns there (run 15). The block's
+pin, and agree with the layout within 0.001 ns there (run 17). The block's
 own constraint on the reset pins is a bound from the pin that ignores clock
 latency, which a Liberty view cannot hold. The chip must keep the path from
 its reset source to each pin within the share of that bound that the block
-leaves, listed below in ns from the sign-off of run 15.
+leaves, listed below in ns from the sign-off of run 17.
 
 =============  ======  ======  ======  ======
 Pin            Bound   ss      tt      ff
 =============  ======  ======  ======  ======
-``rst_n``      13.333  11.641  12.401  12.709
-``reg_rst_n``  40.0    38.778  39.333  39.556
+``rst_n``      13.333  12.065  12.629  12.863
+``reg_rst_n``  40.0    38.842  39.376  39.588
 =============  ======  ======  ======  ======
 
 4.4 Reference port
@@ -323,9 +313,9 @@ The reference channelizer sits across the die beside the second ADC, so the
 reference port's input and output budgets are 8.7 ns. The chip's share of a
 reference transfer is the channelizer's clock-to-output and the route across
 the die to the south pins, which must fit within 8.7 ns of the mean clock
-arrival. At ss that arrival is 6.34 ns after the edge reaches the input of
+arrival. At ss that arrival is 6.18 ns after the edge reaches the input of
 the assumed clock driver (section 3.1). The block's own share leaves
-0.501 ns of setup slack at ss, the least of any path in the block (run 15).
+0.410 ns of setup slack at ss, the least of any path in the block (run 17).
 The placement holds the reference edge registers, and the register that
 drives ``s_axis_ref_tready``, in a region 100 um deep along the pins.
 
@@ -336,19 +326,20 @@ The SRAM paths stay inside the block, but they rest on the macro's
 typical-only view, so their figures are estimates. The project's own SRAM
 check holds every read path from dout1, and every readback path from dout0,
 to 3 ns of setup slack at ss. It holds every path into a macro to 0.16 ns of
-hold slack beyond the clock's own uncertainty, and the slew at every address,
-data and control pin to 0.14 ns. The placement holds the read registers in
-a strip 20 um deep along the dout1 pins, and each readback register in a
-strip along the dout0 pins of the two macros that it reads. The worst figures
-of run 15 over the eight macros are listed below in ns.
+hold slack beyond the clock's own uncertainty, the slew at every address,
+data and control pin to 0.14 ns, and the slew at every SRAM clock pin to
+0.15 ns. The placement holds the read registers in a strip 20 um deep along
+the dout1 pins, and each readback register in a strip along the dout0 pins
+of the two macros that it reads. The worst figures of run 17 over the eight
+macros are listed below in ns.
 
-============  ======  ======  =========  ========  ========
-Corner        dout1   dout0   Pin setup  Pin hold  Pin slew
-============  ======  ======  =========  ========  ========
-ss_100C_1v60  5.026   3.686   3.129      1.030     0.093
-tt_025C_1v80  5.357   4.626   8.076      0.521     0.058
-ff_n40C_1v95  5.489   5.031   9.904      0.338     0.044
-============  ======  ======  =========  ========  ========
+============  ======  ======  =========  ========  ========  ==========
+Corner        dout1   dout0   Pin setup  Pin hold  Pin slew  Clock slew
+============  ======  ======  =========  ========  ========  ==========
+ss_100C_1v60  4.949   3.585   3.025      0.954     0.096     0.138
+tt_025C_1v80  5.322   4.626   8.050      0.468     0.057     0.083
+ff_n40C_1v95  5.469   5.041   9.918      0.295     0.043     0.059
+============  ======  ======  =========  ========  ========  ==========
 
 5. Resets
 =========
@@ -382,15 +373,15 @@ Each reset passes through kit cells that synthesis keeps, never through
 logic that synthesis chose. The test-mode bypass of every synchronizer is one
 mux2, and the register half joins ``reg_rst_n`` with its copy of the core
 reset in one and2. Layout only resizes these cells and buffers their nets. In
-run 15 the core bypass is a mux2_4, the bypass of the register half's copy of
+run 17 the core bypass is a mux2_4, the bypass of the register half's copy of
 the core reset a mux2_1, the bypass of ``reg_rst_n`` a mux2_8 and the join an
 and2_0.
 
 The testbench applies each reset alone and both together at the minimum
 length, in mid-traffic and in every cycle of a register crossing, followed by
-an access in the first cycle after release. Every run passed on the RTL in
-the sign-off of run 15. The runs on the final netlist were not repeated on
-this layout. A four-state simulation of the RTL found both input readies,
+an access in the first cycle after release. Every run passed in the
+sign-off of run 17, on the RTL and on the synthesized and final netlists,
+the netlists from three random start states and from all ones. A four-state simulation of the RTL found both input readies,
 ``m_axis_out_tvalid`` and ``reg_ack`` known in all 267 samples after reset
 (run 15).
 
@@ -399,7 +390,7 @@ this layout. A four-state simulation of the RTL found both input readies,
 
 Every flop is a scan flop on one of eight chains. A chain never leaves its
 clock domain, and there are no lockup latches. The chains are listed below,
-with their lengths on the layout of run 15.
+with their lengths on the layout of run 17.
 
 =======  ===========  ======  ==================================
 Chain    Clock        Flops   Ports
@@ -413,7 +404,8 @@ Shift runs with ``scan_en`` and ``test_mode`` high and both resets held high.
 ``test_mode`` takes both resets around their synchronizers, so that they act
 from their pins. Both clocks shift at 20 MHz (50 ns), and the scan ports have
 40% of that period as their budget. On the final netlist of run 15, every
-chain shifted 256 bits without an error.
+chain shifted 256 bits without an error. The shift simulation was not
+repeated on the final netlist of run 17.
 
 6.1 Shift timing at the chip
 ----------------------------
@@ -437,7 +429,7 @@ as well. Apart from the recovery arcs of the two reset pins, which they
 lack, the shift views hold the arcs of the functional views within 0.001 ns.
 
 ``make check_views`` compared each shift view with the final netlist and its
-SPEF under the shift constraints, on the rebuilt layout of section 1. The
+SPEF under the shift constraints, on the layout of run 17. The
 results are listed below in ns. The slack of the scan ports counts from the
 mean clock arrival with the shift budgets of section 4.1, as in sign-off,
 and comes from the project's own timing with the SPEF views. The difference
@@ -447,16 +439,16 @@ the layout.
 ============  ==============  =============  ===============  ==============  ==========
 Corner        Setup, scan_in  Hold, scan_in  Setup, scan_out  Hold, scan_out  Difference
 ============  ==============  =============  ===============  ==============  ==========
-ss_100C_1v60  25.546          0.635          25.346           1.114           0.011
-tt_025C_1v80  27.460          0.309          27.423           0.552           0.004
-ff_n40C_1v95  28.241          0.192          28.190           0.333           0.002
+ss_100C_1v60  25.862          0.570          25.440           1.126           0.011
+tt_025C_1v80  27.618          0.298          27.431           0.703           0.004
+ff_n40C_1v95  28.358          0.164          28.235           0.338           0.003
 ============  ==============  =============  ===============  ==============  ==========
 
 7. Power and IR drop
 ====================
 
 The power of the functional mode is listed below. It was found by the
-sign-off of run 15 at tt_025C_1v80 from the activity of the testbench's
+sign-off of run 17 at tt_025C_1v80 from the activity of the testbench's
 sustained workload, in which both inputs are offered full rate and the
 output is always ready (150 Mbin/s, ``clk`` at 13.334 ns, ``reg_clk`` at
 40 ns). The SRAM share is an estimate, because it rests on the SRAM's typical
@@ -466,17 +458,18 @@ view and on the specification's allowance of 8 mW for each macro.
 Share                         mW
 ============================  ==========
 Eight SRAMs (estimate)        97.3
-Clock network                 10.2
+Clock network                 10.7
 Sequential cells              8.6
-Combinational cells           9.3
-Total, leakage 0.14 included  125.4
+Combinational cells           9.6
+Total, leakage 0.14 included  126.3
 ============================  ==========
 
 No workload of the shift mode was simulated for power. The estimate below
 was made without one on the views of run 15, at tt_025C_1v80 with both clocks
 at 20 MHz and every signal toggling in half the cycles, as a random shift
 pattern makes it. The SRAMs count with their own view alone, without the
-allowance of 8 mW, so their share is an estimate and may be low.
+allowance of 8 mW, so their share is an estimate and may be low. The
+estimate was not made again on the views of run 17.
 
 ============================  ==========
 Share                         mW
@@ -488,18 +481,15 @@ Combinational cells           11.8
 Total, leakage 0.14 included  36.4
 ============================  ==========
 
-The static IR drop of run 15 was found by the sign-off command at the power
-of the functional mode, with 8 mW in each macro and an ideal source at every
-supply pin shape. It is 7.45 mV (0.41%) on ``vccd1``, at
-``u_banks.u_weight_odd_hi``, and 7.25 mV (0.40%) on ``vssd1``, at
-``u_banks.u_norm_odd_lo``. Both are estimates. Run 15 listed every pin
-shape twice, 296 on ``vccd1`` and 300 on ``vssd1``. The IR check of the
-sign-off command, run alone on the rebuilt layout of section 1 with 148 and
-150 shapes, gave the same drops at the same macros. The limit is 3% per rail
-(54 mV at 1.80 V) from the bumps to every cell, and the drops of the chip
-grid and of the block add. The block takes 13.8% of the limit, and the chip
-grid may drop at most 46.5 mV (2.59%) on ``vccd1`` and 46.8 mV (2.60%) on
-``vssd1`` between the bumps and the block's pins.
+The static IR drop of run 17 was found by the sign-off command at the power
+of the functional mode, with 8 mW in each macro and an ideal source at each
+of the 148 supply pin shapes of ``vccd1`` and the 150 of ``vssd1``. It is
+7.47 mV (0.42%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.27 mV
+(0.40%) on ``vssd1``, at ``u_banks.u_norm_odd_lo``. Both are estimates. The
+limit is 3% per rail (54 mV at 1.80 V) from the bumps to every cell, and the
+drops of the chip grid and of the block add. The block takes 13.8% of the
+limit, and the chip grid may drop at most 46.5 mV (2.58%) on ``vccd1`` and
+46.7 mV (2.60%) on ``vssd1`` between the bumps and the block's pins.
 
 8. Hand-off views
 =================
@@ -529,11 +519,11 @@ LEF view and the Liberty view of each mode are timed as the only cell of a
 wrapper and compared port by port with the final netlist and its SPEF under
 the constraints of the same mode, within 0.05 ns. Each SDC view is compared
 with its source constraints, within 1 ps. The pin shapes of the LEF view are
-checked against the supply straps of the final DEF (section 2.4). In run 15
-every port, the reset pins included, and every SDC view agreed, and every
-loaded net was annotated. On the rebuilt layout of section 1 the views of
-both modes agreed at every corner, within 0.011 ns, and the LEF view held
-148 and 150 supply pin shapes, one at each strap end.
+checked against the supply straps of the final DEF (section 2.4). In run 17
+the Liberty views of both modes agreed with the layout at every timed port
+and every corner, the reset pins included, within 0.011 ns. Every SDC view
+agreed, every loaded net was annotated, and the LEF view held 148 and 150
+supply pin shapes, one at each strap end.
 
 Once the layout changes, ``make views check_views`` renews the views and
 their comparison, ``make check_clock_tree`` and ``make check_clock_slew``
@@ -558,6 +548,6 @@ The items below were not checked on the block and are left to the chip.
 - The reset pins in the Liberty views (section 4.3).
 - The LEF view in a placer or router.
 - The SPEF views against sign-off's own extraction. The views come from the
-  router's extraction. With them the worst hold slack was 0.029 ns above
-  sign-off's at ss, at the same port (``reg_addr``), and below it at tt and
-  ff (run 15).
+  router's extraction. With them the worst hold slack of all paths was
+  0.003 ns above sign-off's at ss and 0.001 ns above it at tt, and 0.001 ns
+  below it at ff (run 17).

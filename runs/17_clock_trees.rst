@@ -169,9 +169,24 @@ keeps 1.091 ns and loses 0.22 ns to the clock derates after the
 reconvergence credit.
 
 The SRAM figures at ss are 4.949 ns of read slack from dout1 and 3.585 ns
-from dout0 (margin 3 ns), 0.093 ns of input slew (bound 0.14 ns) and
+from dout0 (margin 3 ns), 0.096 ns of input slew (bound 0.14 ns) and
 0.138 ns at the clock pins (bound 0.15 ns). Every SRAM pin keeps the
 0.16 ns hold margin at every corner. These are estimates.
+
+The sign-off command, run on the same layout with ``--record``, gave SIGNOFF
+PASS with 29 checks passed, DRC, LVS and antennas included, and wrote
+``runs/signoff.csv``. It gives 126.3 mW of power (125.4 mW in run 15, the
+clock network 10.7 mW against 10.2 mW), 0.42% of static IR drop on vccd1
+and 2.751 m of signal wire, all estimates where the SRAMs count. The
+project's own checks all passed, with their failing cases failing as they
+must.
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 431 s
+   PASS  drc          3 of 3 items passed, 2296 s
+   figures: ... setup_slack_ns=0.40956 hold_slack_ns=0.097973 ...
+   SIGNOFF PASS oolong_sic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 5. Design review
 ================

@@ -177,3 +177,14 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 39,377 placed, 44.3%
+   * - 17
+     - clock trees with gate roots, a 0.175 ns target and the global-route
+       check, ``reg_clk`` at its registers; sign-off with ``--record``
+       (:doc:`17_clock_trees`)
+     - fill, GDS, views; full sign-off, SIGNOFF PASS; own checks passed
+     - +0.410
+     - 0
+     - +0.098 (ff)
+     - 0
+     - 0
+     - 40,608 placed, 44.4%

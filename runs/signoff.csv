@@ -1,16 +1,16 @@
 name,figure,value
 oolong_sic,bench_latency_cycles,6
 oolong_sic,bench_throughput_mbin_s,150
-oolong_sic,cell_area_um2,406306
+oolong_sic,cell_area_um2,414063
 oolong_sic,core_area_um2,6.205e+06
 oolong_sic,die_area_um2,6.31298e+06
 oolong_sic,excepted_endpoints,318
 oolong_sic,exceptions,11
-oolong_sic,hold_slack_ns,0.056559
+oolong_sic,hold_slack_ns,0.097973
 oolong_sic,max_delays_ns,53.333
 oolong_sic,period_ns,13.333
-oolong_sic,power_mw,125.404
-oolong_sic,setup_slack_ns,0.501171
+oolong_sic,power_mw,126.27
+oolong_sic,setup_slack_ns,0.409564
 oolong_sic,synth_cells,30150
 oolong_sic,timed_endpoints,28484
-oolong_sic,wire_length_um,2.74244e+06
+oolong_sic,wire_length_um,2.75053e+06
