@@ -427,5 +427,5 @@ the risk stands and is listed in the README.
      - low
      - The pending list still held the clock-slew miss of run 15, although
        the new tree passes.
-     - The row is removed with the release sign-off.
-     - Run 18
+     - The row is removed, since the check passes.
+     - Run 18, release sign-off with nothing pending; closed

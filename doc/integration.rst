@@ -30,8 +30,9 @@ The sign-off command, run on the layout of run 17 without the release bars,
 passed every check, the design rule check and LVS included. The project's
 own clock, SRAM and views checks passed on the same layout.
 
-Release 1.1 is this layout. Its release sign-off from a clean checkout is
-run 18, recorded with run 17.
+Release 1.1 is this layout. Its release sign-off, run 18, rebuilt it byte
+for byte from a clean checkout and gave SIGNOFF PASS under the release bars,
+with every own check of the project passing.
 
 2. Outline and abstract
 =======================

@@ -116,27 +116,27 @@ The clock figures below come from the project's clock checks on the
 extracted parasitics of each corner, in ``func`` mode. ``shift`` mode gives
 the same arrivals and slews.
 
-==========================  ==============  ==============
-Item                        Run 15          Run 17
-==========================  ==============  ==============
-``clk`` insertion, ss       6.243 ns        6.131 ns
-``clk`` insertion, tt       3.415 ns        3.358 ns
-``clk`` insertion, ff       2.265 ns        2.227 ns
-``clk`` skew, ss            0.468 ns        0.381 ns
-``clk`` skew, tt            0.251 ns        0.233 ns
-``clk`` skew, ff            0.175 ns        0.171 ns
-``clk`` register offset, ss 0.236 ns        0.198 ns
-``clk`` SRAM offset, ss     0.309 ns        0.340 ns
-``reg_clk`` insertion, ss   4.124 ns        1.843 ns
-``reg_clk`` insertion, tt   2.269 ns        1.005 ns
-``reg_clk`` insertion, ff   1.513 ns        0.673 ns
-``reg_clk`` skew, ss        0.028 ns        0.036 ns
-Worst clock pin, ss         0.270 ns        0.200 ns
-Worst clock pin, tt         0.158 ns        0.122 ns
-Worst clock pin, ff         0.113 ns        0.090 ns
-Pins over 0.225 ns, ss      25              0
-SRAM clock pins, ss         not checked     0.138 ns
-==========================  ==============  ==============
+============================  ==============  ==============
+Item                          Run 15          Run 17
+============================  ==============  ==============
+``clk`` insertion, ss         6.243 ns        6.131 ns
+``clk`` insertion, tt         3.415 ns        3.358 ns
+``clk`` insertion, ff         2.265 ns        2.227 ns
+``clk`` skew, ss              0.468 ns        0.381 ns
+``clk`` skew, tt              0.251 ns        0.233 ns
+``clk`` skew, ff              0.175 ns        0.171 ns
+``clk`` register offset, ss   0.236 ns        0.198 ns
+``clk`` SRAM offset, ss       0.309 ns        0.340 ns
+``reg_clk`` insertion, ss     4.124 ns        1.843 ns
+``reg_clk`` insertion, tt     2.269 ns        1.005 ns
+``reg_clk`` insertion, ff     1.513 ns        0.673 ns
+``reg_clk`` skew, ss          0.028 ns        0.036 ns
+Worst clock pin, ss           0.270 ns        0.200 ns
+Worst clock pin, tt           0.158 ns        0.122 ns
+Worst clock pin, ff           0.113 ns        0.090 ns
+Pins over 0.225 ns, ss        25              0
+SRAM clock pins, ss           not checked     0.138 ns
+============================  ==============  ==============
 
 .. code-block:: text
 
@@ -204,7 +204,28 @@ stops the flow.
 6. Release 1.1
 ==============
 
-Run 18 is recorded here once it has run.
+Run 18 is one ``make signoff RELEASE=1`` in a fresh clone of commit
+``8791cfb`` with an empty build folder, with 8 threads, and took 53 minutes. It rebuilt synthesis,
+every stage to fill, the GDS and all hand-off views, and the final DEF was
+run 17's byte for byte (SHA-256 beginning ``c86f6a16``). The sign-off command
+passed under the release bars, and every own check passed. The figures are
+those of run 17.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  clocks       16 of 16 items passed
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS oolong_sic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   check_clock_slew: 9174 clock pins within their limits in func at ss_100C_1v60
+   check_clock_tree: every clock within its limits at ss_100C_1v60
+
+``make check_cases`` on the same build made every own check fail on its
+committed bad case, with the expected message. An earlier run of the same
+commit, in a clone where the sign-off had no lock to compare, gave the same
+DEF and the same verdict with the lock check not applicable (59 minutes).
+The continuous-integration test passed on the release commit in a fresh
+clone with an empty home folder (11 steps, 669 s with 4 threads).
 
 7. Open and not checked
 =======================

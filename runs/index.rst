@@ -188,3 +188,14 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 40,608 placed, 44.4%
+   * - 18
+     - ``make signoff RELEASE=1`` from a clean checkout of ``8791cfb``,
+       release 1.1, SIGNOFF PASS and every own check passed
+       (:doc:`17_clock_trees`)
+     - fill, GDS, views, full sign-off with ``--release``
+     - +0.410
+     - 0
+     - +0.098 (ff)
+     - 0
+     - 0
+     - 40,608 placed, 44.4%
