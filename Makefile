@@ -222,3 +222,4 @@ include formal/formal.mk
 # =============================================================================
 
 include eco/eco.mk
+include eco/formal.mk

@@ -1,0 +1,43 @@
+# =============================================================================
+# formal.mk -- proofs of the alignment unit on the patched copy
+# =============================================================================
+
+ECO_FORMAL_DIR ?= $(ECO_DIR)/formal
+ECO_FORMAL_OUT  = $(abspath $(ECO_FORMAL_DIR))
+
+.PHONY: prove_align_eco
+
+$(ECO_FORMAL_DIR):
+	mkdir -p $@
+
+# =============================================================================
+# Alignment proof and symbol lead
+# =============================================================================
+
+ALIGN_ECO_PROOF = cd $(ECO_SRC)/formal && sby -f --prefix $(ECO_FORMAL_OUT)/align align_proof.sby
+
+# lead_held STATE: the unit with locked_state held at STATE, after which
+# symbol_lead must be gone as unread logic
+lead_held = cd $(ECO_SRC) && yosys -q -l $(ECO_FORMAL_OUT)/lead_held_$(1).log \
+    -p "script $(abspath eco/lead_read.ys); delete w:locked_state %ci1 c:* %i; connect -set locked_state 1'b$(1); \
+        opt -full; opt_clean -purge; select -assert-none w:symbol_lead"
+
+# The proof and covers of the frozen job, and the check that symbol_lead is
+# read only while locked. Held locked, the lead must still be read.
+prove_align_eco: $(ECO_DIR)/src.stamp | $(ECO_FORMAL_DIR)
+	$(ALIGN_ECO_PROOF) --sequential prove reach > $(ECO_FORMAL_OUT)/align.log 2>&1 || \
+	    { tail -n 40 $(ECO_FORMAL_OUT)/align.log; exit 1; }
+	@grep -E "summary: +(successful|Elapsed clock)|DONE" $(ECO_FORMAL_DIR)/align.log
+	@grep -q "^PASS" $(ECO_FORMAL_DIR)/align_prove/status
+	@grep -q "^PASS" $(ECO_FORMAL_DIR)/align_reach/status
+	@grep "reached cover" $(ECO_FORMAL_DIR)/align_reach/PASS
+	@for cover in wraps_up wraps_down wrapped_lock; do \
+	    grep -q "reached cover statement align_proof.cover_lead_$$cover " $(ECO_FORMAL_DIR)/align_reach/PASS || exit 1; \
+	done
+	$(call lead_held,0)
+	@echo "symbol_lead is unread with locked_state held at 0"
+	@if $(call lead_held,1) > /dev/null 2>&1; then \
+	    echo "symbol_lead was removed with locked_state held at 1"; exit 1; \
+	fi
+	@grep -q "selection is not empty" $(ECO_FORMAL_DIR)/lead_held_1.log
+	@echo "symbol_lead is read with locked_state held at 1"
