@@ -5,7 +5,7 @@
 ECO_FORMAL_DIR ?= $(ECO_DIR)/formal
 ECO_FORMAL_OUT  = $(abspath $(ECO_FORMAL_DIR))
 
-.PHONY: prove_align_eco
+.PHONY: prove_align_eco prove_wait_eco
 
 $(ECO_FORMAL_DIR):
 	mkdir -p $@
@@ -41,3 +41,27 @@ prove_align_eco: $(ECO_DIR)/src.stamp | $(ECO_FORMAL_DIR)
 	fi
 	@grep -q "selection is not empty" $(ECO_FORMAL_DIR)/lead_held_1.log
 	@echo "symbol_lead is read with locked_state held at 1"
+
+# =============================================================================
+# Bounded wait
+# =============================================================================
+
+WAIT_PROOF = cd eco && ECO_SRC=$(abspath $(ECO_SRC)) sby -f --prefix $(ECO_FORMAL_OUT)/wait wait_proof.sby
+
+# The proof and covers on the patched copy, then the frozen unit, which must
+# fail the property in each matcher state
+prove_wait_eco: $(ECO_DIR)/src.stamp | $(ECO_FORMAL_DIR)
+	$(WAIT_PROOF) --sequential prove reach > $(ECO_FORMAL_OUT)/wait.log 2>&1 || \
+	    { tail -n 40 $(ECO_FORMAL_OUT)/wait.log; exit 1; }
+	@grep -E "summary: +(successful|Elapsed clock)|DONE" $(ECO_FORMAL_DIR)/wait.log
+	@grep -q "^PASS" $(ECO_FORMAL_DIR)/wait_prove/status
+	@grep -q "^PASS" $(ECO_FORMAL_DIR)/wait_reach/status
+	@grep "reached cover" $(ECO_FORMAL_DIR)/wait_reach/PASS
+	@if $(WAIT_PROOF) --sequential frozen_wait frozen_locked > $(ECO_FORMAL_OUT)/wait_frozen.log 2>&1; then \
+	    echo "the frozen matcher passed the bounded wait"; exit 1; \
+	fi
+	@grep -E "summary: +(failed|Elapsed clock)|DONE" $(ECO_FORMAL_DIR)/wait_frozen.log
+	@grep -q "^FAIL" $(ECO_FORMAL_DIR)/wait_frozen_wait/status
+	@grep -q "^FAIL" $(ECO_FORMAL_DIR)/wait_frozen_locked/status
+	@grep -q "failed assertion wait_proof.wait_bounded at" $(ECO_FORMAL_DIR)/wait_frozen.log
+	@grep -q "failed assertion wait_proof.wait_bounded_locked at" $(ECO_FORMAL_DIR)/wait_frozen.log

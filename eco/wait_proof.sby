@@ -1,0 +1,61 @@
+# =============================================================================
+# wait_proof.sby -- bounded waits at the matcher
+# =============================================================================
+
+[tasks]
+prove         patched
+reach         patched
+frozen_wait   frozen
+frozen_locked frozen
+
+[options]
+prove:         mode prove
+prove:         depth 1
+reach:         mode cover
+reach:         depth 24
+frozen:        mode bmc
+frozen:        depth 24
+
+[engines]
+smtbmc z3
+
+[script]
+read_verilog -lib clock_gate_cell.v
+read_slang --top wait_proof --ignore-timing sic_clock_gate.v sic_edge_skid.v sic_beat_fifo.v sic_stream_checker.v sic_port_align.v wait_proof.sv
+hierarchy -top wait_proof
+proc
+flatten
+
+# The unit's own immediate assertions are left to the testbench. The frozen
+# matcher is judged on one form of the bound, without the lemma.
+chformal -remove t:$check a:src=sic_* %i
+frozen: chformal -remove c:*lemma_* c:*expire_in_time
+frozen_wait: chformal -remove c:*wait_bounded_locked
+frozen_locked: chformal -remove c:*wait_bounded
+opt_clean
+write_json gated.json
+
+# Gated flops become enabled flops, because a formal step is one clock cycle
+!python3 clock_gate_enables.py gated.json enabled.json wait_proof
+design -reset
+read_json enabled.json
+prep -top wait_proof
+splitcells
+opt_clean
+
+[files]
+patched: $ECO_SRC/rtl/sic_clock_gate.v
+patched: $ECO_SRC/rtl/sic_edge_skid.v
+patched: $ECO_SRC/rtl/sic_beat_fifo.v
+patched: $ECO_SRC/rtl/sic_stream_checker.v
+patched: $ECO_SRC/rtl/sic_port_align.v
+patched: $ECO_SRC/formal/clock_gate_cell.v
+patched: $ECO_SRC/formal/clock_gate_enables.py
+frozen: ../rtl/sic_clock_gate.v
+frozen: ../rtl/sic_edge_skid.v
+frozen: ../rtl/sic_beat_fifo.v
+frozen: ../rtl/sic_stream_checker.v
+frozen: ../rtl/sic_port_align.v
+frozen: ../formal/clock_gate_cell.v
+frozen: ../formal/clock_gate_enables.py
+wait_proof.sv
