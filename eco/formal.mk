@@ -5,7 +5,7 @@
 ECO_FORMAL_DIR ?= $(ECO_DIR)/formal
 ECO_FORMAL_OUT  = $(abspath $(ECO_FORMAL_DIR))
 
-.PHONY: prove_align_eco prove_wait_eco
+.PHONY: prove_align_eco prove_wait_eco prove_ref_wait_eco
 
 $(ECO_FORMAL_DIR):
 	mkdir -p $@
@@ -65,3 +65,11 @@ prove_wait_eco: $(ECO_DIR)/src.stamp | $(ECO_FORMAL_DIR)
 	@grep -q "^FAIL" $(ECO_FORMAL_DIR)/wait_frozen_locked/status
 	@grep -q "failed assertion wait_proof.wait_bounded at" $(ECO_FORMAL_DIR)/wait_frozen.log
 	@grep -q "failed assertion wait_proof.wait_bounded_locked at" $(ECO_FORMAL_DIR)/wait_frozen.log
+
+# A reference start that becomes the waiting beat must get a whole TIMEOUT of
+# its own. The bounded task gives the trace where it does not.
+prove_ref_wait_eco: $(ECO_DIR)/src.stamp | $(ECO_FORMAL_DIR)
+	@$(WAIT_PROOF) --sequential ref_wait ref_wait_bmc > $(ECO_FORMAL_OUT)/ref_wait.log 2>&1; \
+	    grep -E "summary: +(successful|failed|Elapsed clock)|DONE" $(ECO_FORMAL_OUT)/ref_wait.log
+	@grep -q "^PASS" $(ECO_FORMAL_DIR)/wait_ref_wait/status
+	@grep -q "^PASS" $(ECO_FORMAL_DIR)/wait_ref_wait_bmc/status

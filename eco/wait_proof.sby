@@ -5,6 +5,8 @@
 [tasks]
 prove         patched
 reach         patched
+ref_wait      patched reference
+ref_wait_bmc  patched reference
 frozen_wait   frozen
 frozen_locked frozen
 
@@ -13,6 +15,10 @@ prove:         mode prove
 prove:         depth 1
 reach:         mode cover
 reach:         depth 24
+ref_wait:      mode prove
+ref_wait:      depth 1
+ref_wait_bmc:  mode bmc
+ref_wait_bmc:  depth 12
 frozen:        mode bmc
 frozen:        depth 24
 
@@ -26,9 +32,13 @@ hierarchy -top wait_proof
 proc
 flatten
 
-# The unit's own immediate assertions are left to the testbench. The frozen
-# matcher is judged on one form of the bound, without the lemma.
+# The unit's own immediate assertions are left to the testbench. The wait of
+# a reference start has tasks of its own, where the bounded one runs without
+# the lemmas to give a trace of the property. The frozen matcher is judged
+# on one form of the main bound, without the lemma.
 chformal -remove t:$check a:src=sic_* %i
+~reference: chformal -remove c:*ref_lemma_wait_left c:*ref_wait_bounded c:*ref_expire_in_time
+ref_wait_bmc: chformal -remove c:*lemma_*
 frozen: chformal -remove c:*lemma_* c:*expire_in_time
 frozen_wait: chformal -remove c:*wait_bounded_locked
 frozen_locked: chformal -remove c:*wait_bounded

@@ -150,6 +150,40 @@ module wait_proof (
   end
 
   // ===========================================================================
+  // Wait of a reference start
+  // ===========================================================================
+
+  // While searching, a reference start waits when no main start is at the
+  // matcher. Its count starts from TIMEOUT read in the cycle before it
+  // became the waiting beat.
+  wire        ref_waiting = !locked && ref_start && !main_start;
+  reg  [15:0] ref_count;
+  reg  [15:0] ref_timeout;
+  wire [15:0] ref_bound   = ref_timeout == 16'd0 ? 16'd1 : ref_timeout;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_count   <= 16'd0;
+      ref_timeout <= 16'd1;
+    end else if (!ref_waiting || u_align.ref_go) begin
+      ref_count   <= 16'd0;
+      ref_timeout <= timeout;
+    end else begin
+      ref_count   <= ref_count + 16'd1;
+    end
+  end
+
+  always @* begin
+    if (rst_n && ref_waiting) begin
+      ref_lemma_wait_left: assert (u_align.wait_left == ref_timeout - ref_count);
+
+      ref_wait_bounded: assert (ref_count < ref_bound);
+      if (expire)
+        ref_expire_in_time: assert (ref_count == ref_bound - 16'd1);
+    end
+  end
+
+  // ===========================================================================
   // Reach
   // ===========================================================================
 
