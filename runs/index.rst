@@ -199,3 +199,14 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 40,608 placed, 44.4%
+   * - 19
+     - proofs of the timeout ECO on the patched alignment unit: bounded main
+       wait, the alignment proof again, the symbol lead, and the reference
+       start wait that fails (:doc:`19_matcher_wait_proof`)
+     - formal, RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
