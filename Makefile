@@ -222,3 +222,5 @@ include formal/formal.mk
 # =============================================================================
 
 include eco/eco.mk
+include eco/bench.mk
+include tools/eco_sim.mk
