@@ -34,8 +34,8 @@ $(ECO_DIR)/fault_src.stamp: $(ECO_BENCH_PATCH) $(ECO_COPIED) eco/bench.mk
 # Runs
 # =============================================================================
 
-# Every run on the patched copy. cyclic_prefix and sequence_errors carry the
-# new runs as parts.
+# Every run on the patched copy. cyclic_prefix, sequence_errors and
+# output_stall carry the new runs as parts.
 eco_bench: $(ECO_DIR)/src.stamp
 	@$(call eco_bench_runs,$(ECO_SRC),$(ECO_BENCH_DIR)/patched,$(ECO_BENCH_RUNS))
 

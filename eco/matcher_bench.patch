@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -23,32 +23,106 @@
+@@ -23,32 +23,132 @@
  
  Each run is selected by ``+test=NAME``.
  
@@ -62,28 +62,42 @@
 +``timeout_rule``          drops counted for a waiting main start, searching
 +                          and locked, at TIMEOUT - 1, TIMEOUT and TIMEOUT + 1
 +                          (256 and 37), drops and then silence, a wait from
-+                          locked into searching, output stalls, TIMEOUT
-+                          written in mid-wait, short symbols, a core reset in
++                          locked into searching, output stalls while
++                          reference beats wait to be dropped, TIMEOUT written
++                          in mid-wait, short symbols, a core reset in
 +                          mid-wait, a waiting reference start while main beats
 +                          pass
 +``timeout_extremes``      TIMEOUT 1 and 65,535
-+``start_after_unlock``    a reference start after a locked wait that ends in a
-+                          reference error, which waits with a count of its own
-+``realign_lost_start``    realignment within two symbols after a lost
-+                          reference start flag, both streams at full rate
++``start_after_unlock``    a reference start after a locked wait of 250 and
++                          244 cycles that ends in a reference error, which
++                          waits with a count of its own through 40 idle main
++                          cycles
++``realign_lost_start``    relock at the next symbol after a lost reference
++                          start flag, both streams at full rate
++``output_stall_wait``     reference beats behind a waiting main start kept
++                          through a 150-cycle output stall (300 and 255
++                          behind), a waiting reference start through a
++                          306-cycle stall, and one that waits while 200 main
++                          beats pass at TIMEOUT 100
 +========================  ====================================================
  
 -3. Mutants
-+The sign-off command takes twelve runs at most, so the last six runs above
-+also follow two of the first twelve, each after a core reset.
++The sign-off command takes twelve runs at most, so the last seven runs above
++also follow three of the first twelve, each after a core reset.
 +``sequence_errors`` goes on with ``lost_reference_start``,
-+``reference_behind`` and ``realign_lost_start``, and ``cyclic_prefix`` with
-+``timeout_rule``, ``timeout_extremes`` and ``start_after_unlock``.
++``reference_behind`` and ``realign_lost_start``, ``cyclic_prefix`` with
++``timeout_rule``, ``timeout_extremes`` and ``start_after_unlock``, and
++``output_stall`` with ``output_stall_wait``.
 +
-+The part of ``sequence_errors`` in which a main symbol loses its last 724
-+beats runs with TIMEOUT 1000, because every reference beat dropped as behind
-+counts for the waiting main start. The symbol after a lost reference start
-+flag is sent on both streams.
++Three parts of the first twelve runs were written to the release 1.1 rule and
++now follow the release 1.2 rule. The part of ``sequence_errors`` in which a
++main symbol loses its last 724 beats runs with TIMEOUT 1000, because every
++reference beat dropped as behind counts for the waiting main start, and the
++symbol after a lost reference start flag is sent on both streams. A
++reference start no longer counts while main beats pass, so the reference
++start of ``cyclic_prefix`` that waits TIMEOUT - 1 to TIMEOUT + 1 cycles waits
++with the main stream silent, and in ``sequence_errors`` a reference start
++that waits from main index 1,024 on meets the main start at TIMEOUT 256 too.
 +
 +3. Main port bound
 +==================
@@ -113,20 +127,32 @@
 +4. Release 1.2 timeout
 +======================
 +
-+The model follows the proposed timeout rule of release 1.2, in which a
-+waiting main beat counts the cycles in which reference beats are dropped. The
-+rule's text leaves one case open. A locked main beat that is not a start
-+stops waiting when an out-of-sequence reference beat unlocks the matcher,
-+because it passes at once while searching. Read word for word, a reference
-+start behind it takes over the count of that main beat. The model restarts
-+the count instead, so the reference start waits for a full TIMEOUT, as it did
-+in release 1.1. ``start_after_unlock`` checks this case.
++The model follows version 2 of the release 1.2 timeout rule. The count
++belongs to the waiting beat and restarts only when the next cycle has
++another waiting beat or none, so a reference drop never restarts it. While a
++main beat is at the matcher, nothing happens in a cycle without output
++credit, and reference beats behind or out of sequence wait for the credit.
++A waiting reference start counts only the cycles with no main beat at the
++matcher.
 +
-+A main start that times out after dropping a reference symbol leaves the main
-+stream about TIMEOUT beats behind the reference. The next reference start then
-+waits about as long for the main start and times out, and each later symbol
-+adds to the lag, so ``realign_lost_start`` is not realigned within two
-+symbols.
++The rule leaves the following cases to the reader, and the model takes the
++reading given here.
++
++* A reference start counts in a cycle without output credit when the main
++  FIFO head is empty, as the idle cycles of a cyclic prefix do.
++* A main beat at the head of its FIFO while locked is the waiting beat even
++  when it is out of sequence. It never counts and passes in the first cycle
++  with credit.
++* A reference start can wait without counting for as long as main beats of
++  index 1,024 and above, or main beats with a flag on a nonzero index, keep
++  coming. Ordered streams bound this to half a symbol.
++
++After an expiry the reference leads the main stream by about TIMEOUT beats,
++and a reference start that arrives while main beats of index 1,024 and above
++pass waits for the main start. ``realign_lost_start`` relocks at the next
++symbol. When the main stream loses more than half a symbol, or the reference
++is left behind by more than TIMEOUT beats (``reference_behind`` after the
++expiry), it relocks only at a later symbol.
 +
 +5. Mutants
  ==========
@@ -141,7 +167,26 @@
  // =============================================================================
  
    // ===========================================================================
-@@ -223,7 +223,7 @@
+@@ -198,14 +198,13 @@
+       expect_scenario(tag, late ? 0 : 4 * BAND_BEATS, counted, int'(late), what);
+       tag += 2;
+ 
+-      // Searching: the reference start waits while main beats above 1,024
+-      // and then a gap of two cycles go by. After an expiry the main start
+-      // meets the rest of the reference symbol and expires too.
++      // Searching: the reference start waits while the main stream is
++      // silent. After an expiry the main start meets the rest of the
++      // reference symbol and expires too.
+       what    = $sformatf("reference start waiting %0d cycles, TIMEOUT %0d", wait_cycles, limit);
+       counted = model.counts[EVENT_TIMEOUT];
+       queue_main_error();
+-      stimulus.queue_symbol(tag, wait_cycles - 2, 2048 - 2 * (wait_cycles - 2), 0, 0, 1'b1, 1'b0);
+-      stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 2, 1);
++      stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, wait_cycles, 1);
+       wait_idle();
+       expect_scenario(tag + 1, late ? 0 : 4 * BAND_BEATS, counted, late ? 2 : 0, what);
+       tag += 2;
+@@ -223,7 +222,7 @@
      stimulus.make_channel(11000);
      for (int tag = 0; tag <= 10; tag++)
        stimulus.queue_symbol(tag, SYMBOL_BEATS, 0, 0, (tag == 0) ? 1 : ((tag == 7) ? 40 : 0));
@@ -150,7 +195,7 @@
      edit_main(2, 0, 1'b0, 0);
      edit_main(4, 100, 1'b0, 206);
      edit_ref(5, 300, 1'b0, 604);
-@@ -301,7 +301,11 @@
+@@ -301,7 +300,11 @@
      if (model.counts[0] != 1 || model.counts[2] != 0)
        bench_error("the error after the short reference symbol was not as planned");
  
@@ -163,7 +208,19 @@
      stimulus.queue_symbol(24, 300);
      stimulus.queue_symbol(24, SYMBOL_BEATS - 300, 600, 0, 0, 1'b0, 1'b1);
      stimulus.queue_symbol(25, SYMBOL_BEATS);
-@@ -805,3 +809,389 @@
+@@ -364,10 +367,8 @@
+       note($sformatf("%s: %0d beats matched, %0d timeouts", what, matched_count(tag + 1),
+                      model.counts[EVENT_TIMEOUT] - counted));
+       csr_expect(REG_TIMEOUTS, what);
+-    end else if (limit > SYMBOL_BEATS / 2 + 32) begin
+-      expect_scenario(tag + 1, waits ? 4 * BAND_BEATS : 0, counted, waits ? 0 : 1, what);
+     end else begin
+-      expect_scenario(tag + 1, 0, counted, waits ? 2 : 1, what);
++      expect_scenario(tag + 1, waits ? 4 * BAND_BEATS : 0, counted, waits ? 0 : 1, what);
+     end
+     csr_expect(REG_MAIN_ERRORS, what);
+     tag += 2;
+@@ -805,3 +806,492 @@
      finish_traffic();
      expect_matched(10, 11, "traffic after the reset sweeps");
    endtask
@@ -362,11 +419,12 @@
 +      tag += 4;
 +    end
 +
-+    // Output stalls: without credit a cycle neither counts nor restarts.
-+    // The 60-cycle stall takes about 54 cycles of the wait.
-+    start_after_drops(130, 60, 0, -1, 0, "main start with 130 drops, 60 stalled, TIMEOUT 100",
++    // Output stalls: a main start without credit keeps the reference beats,
++    // so the drops that expire it are the same with and without a stall.
++    start_after_drops(130, 0, 1, -1, 0, "main start with 130 drops, TIMEOUT 100", tag);
++    start_after_drops(130, 60, 1, -1, 0, "main start with 130 drops, 60 stalled, TIMEOUT 100",
 +                      tag);
-+    start_after_drops(200, 60, 1, -1, 0, "main start with 200 drops, 60 stalled, TIMEOUT 100",
++    start_after_drops(99, 60, 0, -1, 0, "main start with 99 drops, 60 stalled, TIMEOUT 100",
 +                      tag);
 +
 +    // TIMEOUT written in mid-wait acts from the next restart.
@@ -447,13 +505,14 @@
 +    expect_counters_zero("aligned streams with TIMEOUT 1");
 +    tag = base + 2;
 +
-+    // A late reference start is dropped in its first counting cycle, which
-+    // is an expiry too. Behind, the main stream leaves the reference one or
-+    // two beats behind, so the next starts expire in their turn.
++    // One drop expires the main start. The reference start after it meets
++    // main beats below 1,024, which drop it without counting. Behind, the
++    // main stream leaves the reference one or two beats behind, so the next
++    // main start expires in its turn.
 +    for (int drops = 0; drops <= 2; drops++) begin
-+      start_after_drops(drops, 0, (drops >= 1) ? 2 : 0, -1, 0,
++      start_after_drops(drops, 0, (drops >= 1) ? 1 : 0, -1, 0,
 +                        $sformatf("main start with %0d drops, TIMEOUT 1", drops), tag);
-+      start_behind_drops(drops, 0, (drops >= 1) ? 4 : 0, drops == 0,
++      start_behind_drops(drops, 0, (drops >= 1) ? 2 : 0, drops == 0,
 +                         $sformatf("main start with %0d behind, TIMEOUT 1", drops), tag);
 +    end
 +
@@ -474,21 +533,31 @@
 +  // 17. Reference start after an unlock
 +  // ===========================================================================
 +
-+  // A locked main beat at index 1,900 waits 250 cycles, then an
-+  // out-of-sequence reference beat unlocks and a reference start follows.
-+  // The main beat stops waiting as it passes, and the start gets a count of
-+  // its own, so with TIMEOUT 300 it meets the main start 74 beats later.
++  // A locked main beat at index 1,900 waits, then an out-of-sequence
++  // reference beat unlocks and a reference start follows. The main beat
++  // passes and stops waiting, and the start gets a count of its own. It
++  // counts the idle cycles before the next main start, which the count of
++  // the main beat would have expired at TIMEOUT 256.
 +  task automatic part_start_after_unlock(input int base);
++    int limits[2] = '{300, DEFAULT_TIMEOUT};
++    int waits[2]  = '{250, DEFAULT_TIMEOUT - 12};
 +    int counted;
-+    csr_write(REG_TIMEOUT, 300);
-+    counted = model.counts[EVENT_TIMEOUT];
-+    stimulus.queue_symbol(base, 950, 0, 0, 1);
-+    stimulus.queue_symbol(base, SYMBOL_BEATS - 950, 1900, 0, 0, 1'b1, 1'b0);
-+    stimulus.queue_symbol(base, 1, 1902, 0, 250, 1'b0, 1'b1);
-+    stimulus.queue_symbol(base + 1, SYMBOL_BEATS);
++    int tag;
++    tag = base;
++    foreach (limits[i]) begin
++      csr_write(REG_TIMEOUT, limits[i]);
++      counted = model.counts[EVENT_TIMEOUT];
++      stimulus.queue_symbol(tag, 950, 0, 0, 1);
++      stimulus.queue_symbol(tag, SYMBOL_BEATS - 950, 1900, 0, 0, 1'b1, 1'b0);
++      stimulus.queue_symbol(tag, 1, 1902, 0, waits[i], 1'b0, 1'b1);
++      stimulus.queue_symbol(tag + 1, SYMBOL_BEATS, 0, 40, 0);
++      wait_idle();
++      expect_scenario(tag + 1, SYMBOL_BEATS, counted, 0,
++                      $sformatf({"reference start after a locked wait of %0d cycles that ends in ",
++                                 "a reference error, TIMEOUT %0d"}, waits[i], limits[i]));
++      tag += 10;
++    end
 +    finish_traffic();
-+    expect_scenario(base + 1, SYMBOL_BEATS, counted, 0,
-+                    "reference start after a locked wait that ends in a reference error");
 +  endtask
 +
 +  // ===========================================================================
@@ -496,14 +565,98 @@
 +  // ===========================================================================
 +
 +  // Streams at full rate, the reference start flag of symbol 1 lost after a
-+  // core reset: the streams must be realigned within two symbols.
++  // core reset. The main start expires and leaves its stream TIMEOUT beats
++  // behind, less than half a symbol, so symbol 2 must lock.
 +  task automatic part_realign_lost_start(input int base);
 +    stimulus.queue_symbol(base, 400, 1248);
 +    for (int tag = base + 1; tag <= base + 5; tag++) stimulus.queue_symbol(tag, SYMBOL_BEATS);
 +    edit_ref(base + 1, 0, 1'b0, 0);
 +    finish_traffic();
 +    note_matched(base + 1, base + 5, "lost reference start after a core reset");
-+    expect_matched(base + 3, base + 5, "two symbols after a lost reference start");
++    expect_matched(base + 2, base + 5, "symbols after a lost reference start");
++    if (model.counts[EVENT_TIMEOUT] != 1)
++      fail($sformatf("%0d timeouts after a lost reference start, specified 1",
++                     model.counts[EVENT_TIMEOUT]));
++  endtask
++
++  // ===========================================================================
++  // 19. Output stalls in a wait
++  // ===========================================================================
++
++  // Locked, a main symbol of 5 beats and `drops` reference beats behind it.
++  // The output stalls from the first beat, so the 5 beats take every credit
++  // and the next main start, held until they leave, waits at the matcher
++  // without credit.
++  task automatic short_behind_stall(input int drops, input int stall, input int timeouts,
++                                    input string what, inout int tag);
++    int counted;
++    int dropped;
++    int expect_drops;
++    counted = model.counts[EVENT_TIMEOUT];
++    dropped = model.counts[EVENT_REF_DROP];
++    stimulus.queue_symbol(tag, 5);
++    stimulus.queue_symbol(tag, drops, 10, 0, 0, 1'b0, 1'b1);
++    stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS);
++    stall_left = stall;
++    wait_idle();
++
++    expect_scenario(tag + 1, (timeouts != 0) ? 0 : 4 * BAND_BEATS, counted, timeouts, what);
++    expect_drops = (drops > timeout_cycles) ? timeout_cycles : drops;
++    if (model.counts[EVENT_REF_DROP] - dropped != expect_drops)
++      fail($sformatf("%s: %0d reference drops, specified %0d", what,
++                     model.counts[EVENT_REF_DROP] - dropped, expect_drops));
++    csr_expect(REG_REF_DROPS, what);
++    tag += 4;
++  endtask
++
++  task automatic part_output_stall_wait(input int base);
++    int tag;
++    int counted;
++    stimulus.queue_symbol(base, 4 * BAND_BEATS, 0, 0, 1);
++    wait_idle();
++    tag = base + 2;
++
++    // The reference beats behind stay through the stall, so the 256th drop
++    // expires the main start whatever the back-pressure.
++    short_behind_stall(300, 0, 1, "main start with 300 behind, TIMEOUT 256", tag);
++    core_reset_pulse(400.0);
++    wait_cycles(8);
++    stimulus.queue_symbol(tag, 4 * BAND_BEATS, 0, 0, 1);
++    wait_idle();
++    tag += 2;
++    short_behind_stall(300, 150, 1, "main start with 300 behind, 150 stalled, TIMEOUT 256", tag);
++    core_reset_pulse(400.0);
++    wait_cycles(8);
++    stimulus.queue_symbol(tag, 4 * BAND_BEATS, 0, 0, 1);
++    wait_idle();
++    tag += 2;
++    short_behind_stall(255, 150, 0, "main start with 255 behind, 150 stalled, TIMEOUT 256", tag);
++
++    // Searching, a reference start waits behind main beats above 1,024 that
++    // a stall longer than TIMEOUT holds at the matcher. It counts none of
++    // those cycles and meets the main start after them.
++    counted = model.counts[EVENT_TIMEOUT];
++    queue_main_error();
++    stimulus.queue_symbol(tag, 12, 2024, 0, 0, 1'b1, 1'b0);
++    stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 0, 8);
++    stall_left = DEFAULT_TIMEOUT + 50;
++    wait_idle();
++    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 0,
++                    "reference start through a 306-cycle output stall, TIMEOUT 256");
++    tag += 2;
++
++    // A reference start waits while 200 main beats above 1,024 pass, with
++    // TIMEOUT 100.
++    csr_write(REG_TIMEOUT, 100);
++    counted = model.counts[EVENT_TIMEOUT];
++    queue_main_error();
++    stimulus.queue_symbol(tag, 200, 1648, 0, 0, 1'b1, 1'b0);
++    stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 0, 8);
++    wait_idle();
++    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 0,
++                    "reference start while 200 main beats pass, TIMEOUT 100");
++    csr_write(REG_TIMEOUT, DEFAULT_TIMEOUT);
++    finish_traffic();
 +  endtask
 +
 +  // ===========================================================================
@@ -528,12 +681,13 @@
 +      "timeout_rule":         part_timeout_rule(0);
 +      "timeout_extremes":     part_timeout_extremes(0);
 +      "start_after_unlock":   part_start_after_unlock(0);
++      "output_stall_wait":    part_output_stall_wait(0);
 +      default:                part_realign_lost_start(0);
 +    endcase
 +  endtask
 +
 +  // The sign-off command takes twelve runs, so the parts also follow the
-+  // runs that they extend. Those that fail on the release 1.2 copy come last.
++  // runs that they extend.
 +  task automatic run_sequence_errors_parts();
 +    run_sequence_errors();
 +    next_part("lost_reference_start");
@@ -542,6 +696,12 @@
 +    part_reference_behind(2000);
 +    next_part("realign_lost_start");
 +    part_realign_lost_start(3000);
++  endtask
++
++  task automatic run_output_stall_parts();
++    run_output_stall();
++    next_part("output_stall_wait");
++    part_output_stall_wait(1000);
 +  endtask
 +
 +  task automatic run_cyclic_prefix_parts();
@@ -736,7 +896,7 @@
    endtask
  
    `include "oolong_sic_runs.svh"
-@@ -1130,8 +1201,8 @@
+@@ -1130,16 +1201,19 @@
      case (test_name)
        "workload":        run_workload();
        "backpressure":    run_backpressure();
@@ -747,12 +907,14 @@
        "short_symbols":   run_short_symbols();
        "band_control":    run_band_control();
        "readback":        run_readback();
-@@ -1140,6 +1211,9 @@
+       "extremes":        run_extremes();
+-      "output_stall":    run_output_stall();
++      "output_stall":    run_output_stall_parts();
        "core_reset":      run_core_reset();
        "register_reset":  run_register_reset();
        "both_resets":     run_both_resets();
 +      "lost_reference_start", "reference_behind", "timeout_rule", "timeout_extremes",
-+      "start_after_unlock", "realign_lost_start":
++      "start_after_unlock", "realign_lost_start", "output_stall_wait":
 +                         run_part(test_name);
        default:           fail($sformatf("unknown test '%s'", test_name));
      endcase
