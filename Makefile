@@ -223,3 +223,5 @@ include formal/formal.mk
 
 include eco/eco.mk
 include eco/formal.mk
+include eco/bench.mk
+include tools/eco_sim.mk
