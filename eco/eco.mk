@@ -15,7 +15,7 @@ ECO_COPIED    = $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/*.svh tb/*.rst t
 
 # The copy is made again only when a patch or a frozen source changes in
 # content. Each patch must apply without offset or fuzz.
-$(ECO_DIR)/src.sum: $(ECO_PATCHES) $(ECO_COPIED) eco/eco.mk FORCE
+$(ECO_DIR)/src.sum: $(ECO_PATCHES) $(ECO_COPIED) FORCE
 	@mkdir -p $(ECO_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -35,3 +35,98 @@ $(ECO_DIR)/src.stamp: $(ECO_DIR)/src.sum
 	touch $@
 
 eco_src: $(ECO_DIR)/src.stamp
+
+# =============================================================================
+# Synthesis of the patched copy
+# =============================================================================
+
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST   = $(ECO_SYNTH_DIR)/oolong_sic.v
+
+# The same synthesis script and library as the frozen design, on the copy.
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(ECO_SYNTH_DIR)))
+$(ECO_NETLIST): $(ECO_DIR)/src.stamp tools/synth.tcl flow/list_check.tcl $(APPROVED_LIST) $(SYNTH_SDC)
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    SYNTH_RTL="$$(ls $(ECO_SRC)/rtl/*.v | tr '\n' ' ')" $@
+endif
+
+# =============================================================================
+# Changed cones
+# =============================================================================
+
+# Endpoints of the frozen netlist and the patched one are compared one by
+# one, and the cells of the new netlist behind each changed endpoint become
+# the edits of the routed database.
+ECO_EDITS = $(ECO_DIR)/cones/edits.tcl
+
+$(ECO_EDITS): $(ECO_NETLIST) $(SYNTH_DIR)/oolong_sic.v eco/eco_cones.py $(APPROVED_LIST)
+	@mkdir -p $(dir $@)
+	python3 eco/eco_cones.py --liberty $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	    --macro-liberty $(LIB_DIR)/$(SRAM)_TT_1p8V_25C.lib \
+	    --old $(SYNTH_DIR)/oolong_sic.v --new $(ECO_NETLIST) --work $(ECO_DIR)/cones --edits $@.tmp \
+	    > $(ECO_DIR)/cones/report.txt || { cat $(ECO_DIR)/cones/report.txt; rm -f $@.tmp; exit 1; }
+	@grep '^eco_cones' $(ECO_DIR)/cones/report.txt
+	mv $@.tmp $@
+
+# =============================================================================
+# Stages on the routed database
+# =============================================================================
+
+ECO_FLOW_DIR = $(ECO_DIR)/flow
+ECO_START    = $(FLOW_DIR)/11_final.odb
+ECO_ENV      = FLOW_DIR=$(ECO_FLOW_DIR) ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(ECO_START) \
+               ECO_EDITS=$(ECO_EDITS) SDC=$(FLOW_SDC) LIB_DIR=$(LIB_DIR)
+ECO_INPUTS   = flow/settings.tcl $(BACKEND_INPUTS)
+
+$(ECO_FLOW_DIR):
+	mkdir -p $@
+
+# eco_stage CHECKPOINT, SCRIPT, INPUTS: one stage, redone when an input's
+# content changes, with the list check on its netlist
+define eco_stage
+$(ECO_FLOW_DIR)/$(1).sum: $(3) FORCE | $(ECO_FLOW_DIR)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_FLOW_DIR)/$(1).odb: $(ECO_FLOW_DIR)/$(1).sum
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	@echo "stage $(1)"
+	@start=$$$$(date +%s); \
+	$(ECO_ENV) $(PNR) eco/$(2).tcl > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1; \
+	status=$$$$?; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(ECO_FLOW_DIR)/logs/$(1).time; \
+	if [ $$$$status -ne 0 ]; then tail -n 20 $(ECO_FLOW_DIR)/logs/$(1).log; exit $$$$status; fi
+	@cat $(ECO_FLOW_DIR)/logs/$(1).time
+	tclsh flow/list_check.tcl $(APPROVED_LIST) $(ECO_FLOW_DIR)/$(1).v
+endef
+
+$(eval $(call eco_stage,eco_1_edit,eco_edit,eco/eco_edit.tcl $(ECO_INPUTS) $(ECO_EDITS) $(ECO_START)))
+$(eval $(call eco_stage,eco_2_route,eco_route,eco/eco_route.tcl flow/settings.tcl $(ECO_FLOW_DIR)/eco_1_edit.odb))
+
+$(ECO_FLOW_DIR)/eco_2_route.odb: THREADS = $(ROUTE_THREADS)
+
+# Fill and the final checkpoint come from the frozen fill stage, run on the
+# ECO's folder.
+$(ECO_FLOW_DIR)/11_final.odb: $(ECO_FLOW_DIR)/eco_2_route.odb flow/fill.tcl flow/settings.tcl
+	cp $(ECO_FLOW_DIR)/eco_2_route.odb $(ECO_FLOW_DIR)/10_detail_route.odb
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	$(ECO_ENV) $(PNR) flow/fill.tcl > $(ECO_FLOW_DIR)/logs/11_final.log 2>&1 || \
+	    { tail -n 20 $(ECO_FLOW_DIR)/logs/11_final.log; exit 1; }
+	tclsh flow/list_check.tcl $(APPROVED_LIST) $(ECO_FLOW_DIR)/11_final.v
+
+# =============================================================================
+# ECO layout, views and own checks
+# =============================================================================
+
+.PHONY: eco eco_views eco_checks eco_check_cases
+
+# The frozen back-end rules, run on the ECO's folder with its final
+# checkpoint taken as made
+ECO_BACKEND = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_FLOW_DIR)/views \
+              CHECKS_DIR=$(ECO_FLOW_DIR)/checks -o $(ECO_FLOW_DIR)/11_final.odb
+
+eco: $(ECO_FLOW_DIR)/11_final.odb
+	$(ECO_BACKEND) $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds
+
+eco_views: eco
+	$(ECO_BACKEND) views
