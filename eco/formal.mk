@@ -48,8 +48,15 @@ prove_align_eco: $(ECO_DIR)/src.stamp | $(ECO_FORMAL_DIR)
 
 WAIT_PROOF = cd eco && ECO_SRC=$(abspath $(ECO_SRC)) sby -f --prefix $(ECO_FORMAL_OUT)/wait wait_proof.sby
 
+# expect_fail TASK, ASSERTION: the task of the wait job failed on that
+# assertion
+expect_fail = grep -q "^FAIL" $(ECO_FORMAL_DIR)/wait_$(1)/status && \
+    grep -q "failed assertion wait_proof.$(2) at" $(ECO_FORMAL_DIR)/wait_$(1)/logfile.txt || \
+    { echo "wait_$(1) did not fail on $(2)"; exit 1; }
+
 # The proof and covers on the patched copy, then the frozen unit, which must
-# fail the property in each matcher state
+# fail the bound in each matcher state and act without credit, and the
+# patched unit with locked drops made without credit
 prove_wait_eco: $(ECO_DIR)/src.stamp | $(ECO_FORMAL_DIR)
 	$(WAIT_PROOF) --sequential prove reach > $(ECO_FORMAL_OUT)/wait.log 2>&1 || \
 	    { tail -n 40 $(ECO_FORMAL_OUT)/wait.log; exit 1; }
@@ -57,19 +64,28 @@ prove_wait_eco: $(ECO_DIR)/src.stamp | $(ECO_FORMAL_DIR)
 	@grep -q "^PASS" $(ECO_FORMAL_DIR)/wait_prove/status
 	@grep -q "^PASS" $(ECO_FORMAL_DIR)/wait_reach/status
 	@grep "reached cover" $(ECO_FORMAL_DIR)/wait_reach/PASS
-	@if $(WAIT_PROOF) --sequential frozen_wait frozen_locked > $(ECO_FORMAL_OUT)/wait_frozen.log 2>&1; then \
-	    echo "the frozen matcher passed the bounded wait"; exit 1; \
+	@if $(WAIT_PROOF) --sequential frozen_wait frozen_locked frozen_stall stall_case \
+	        > $(ECO_FORMAL_OUT)/wait_cases.log 2>&1; then \
+	    echo "a failing case of the bounded wait passed"; exit 1; \
 	fi
-	@grep -E "summary: +(failed|Elapsed clock)|DONE" $(ECO_FORMAL_DIR)/wait_frozen.log
-	@grep -q "^FAIL" $(ECO_FORMAL_DIR)/wait_frozen_wait/status
-	@grep -q "^FAIL" $(ECO_FORMAL_DIR)/wait_frozen_locked/status
-	@grep -q "failed assertion wait_proof.wait_bounded at" $(ECO_FORMAL_DIR)/wait_frozen.log
-	@grep -q "failed assertion wait_proof.wait_bounded_locked at" $(ECO_FORMAL_DIR)/wait_frozen.log
+	@grep -E "summary: +(failed|Elapsed clock)|DONE" $(ECO_FORMAL_DIR)/wait_cases.log
+	@$(call expect_fail,frozen_wait,wait_bounded)
+	@$(call expect_fail,frozen_locked,wait_bounded_locked)
+	@$(call expect_fail,frozen_stall,stall_no_action)
+	@$(call expect_fail,stall_case,stall_no_action)
 
-# A reference start that becomes the waiting beat must get a whole TIMEOUT of
-# its own. The bounded task gives the trace where it does not.
+# The wait of a reference start by induction and bounded without the lemma.
+# The patched unit with main passes restarting that wait must fail the
+# bound, and the frozen unit, which counts those passes, the expiry.
 prove_ref_wait_eco: $(ECO_DIR)/src.stamp | $(ECO_FORMAL_DIR)
-	@$(WAIT_PROOF) --sequential ref_wait ref_wait_bmc > $(ECO_FORMAL_OUT)/ref_wait.log 2>&1; \
-	    grep -E "summary: +(successful|failed|Elapsed clock)|DONE" $(ECO_FORMAL_OUT)/ref_wait.log
+	$(WAIT_PROOF) --sequential ref_wait ref_wait_bmc > $(ECO_FORMAL_OUT)/ref_wait.log 2>&1 || \
+	    { tail -n 40 $(ECO_FORMAL_OUT)/ref_wait.log; exit 1; }
+	@grep -E "summary: +(successful|Elapsed clock)|DONE" $(ECO_FORMAL_DIR)/ref_wait.log
 	@grep -q "^PASS" $(ECO_FORMAL_DIR)/wait_ref_wait/status
 	@grep -q "^PASS" $(ECO_FORMAL_DIR)/wait_ref_wait_bmc/status
+	@if $(WAIT_PROOF) --sequential ref_case frozen_ref > $(ECO_FORMAL_OUT)/ref_cases.log 2>&1; then \
+	    echo "a failing case of the reference start wait passed"; exit 1; \
+	fi
+	@grep -E "summary: +(failed|Elapsed clock)|DONE" $(ECO_FORMAL_DIR)/ref_cases.log
+	@$(call expect_fail,ref_case,ref_wait_bounded)
+	@$(call expect_fail,frozen_ref,ref_expire_in_time)

@@ -7,8 +7,12 @@ prove         patched
 reach         patched
 ref_wait      patched reference
 ref_wait_bmc  patched reference
-frozen_wait   frozen
-frozen_locked frozen
+ref_case      patched reference
+stall_case    patched stall
+frozen_wait   frozen frozen_bound
+frozen_locked frozen frozen_bound
+frozen_stall  frozen stall
+frozen_ref    frozen reference
 
 [options]
 prove:         mode prove
@@ -19,6 +23,10 @@ ref_wait:      mode prove
 ref_wait:      depth 1
 ref_wait_bmc:  mode bmc
 ref_wait_bmc:  depth 12
+ref_case:      mode bmc
+ref_case:      depth 16
+stall_case:    mode bmc
+stall_case:    depth 16
 frozen:        mode bmc
 frozen:        depth 24
 
@@ -26,6 +34,8 @@ frozen:        depth 24
 smtbmc z3
 
 [script]
+ref_case: !sed -i -f matcher_ref_restart_on_pass.sed sic_port_align.v
+stall_case: !sed -i -f matcher_drop_without_credit.sed sic_port_align.v
 read_verilog -lib clock_gate_cell.v
 read_slang --top wait_proof --ignore-timing sic_clock_gate.v sic_edge_skid.v sic_beat_fifo.v sic_stream_checker.v sic_port_align.v wait_proof.sv
 hierarchy -top wait_proof
@@ -33,15 +43,17 @@ proc
 flatten
 
 # The unit's own immediate assertions are left to the testbench. The wait of
-# a reference start has tasks of its own, where the bounded one runs without
-# the lemmas to give a trace of the property. The frozen matcher is judged
-# on one form of the main bound, without the lemma.
+# a reference start has tasks of its own, where the bounded ones run without
+# the lemmas. Each failing case is judged on one assertion alone.
 chformal -remove t:$check a:src=sic_* %i
 ~reference: chformal -remove c:*ref_lemma_wait_left c:*ref_wait_bounded c:*ref_expire_in_time
 ref_wait_bmc: chformal -remove c:*lemma_*
-frozen: chformal -remove c:*lemma_* c:*expire_in_time
-frozen_wait: chformal -remove c:*wait_bounded_locked
-frozen_locked: chformal -remove c:*wait_bounded
+ref_case: chformal -remove c:*lemma_* c:*expire_in_time
+stall: chformal -assert -remove t:$check c:*stall_no_action %d
+frozen_ref: chformal -assert -remove t:$check c:*ref_expire_in_time %d
+frozen_bound: chformal -remove c:*lemma_* c:*expire_in_time
+frozen_wait: chformal -remove c:*wait_bounded_locked c:*stall_no_action
+frozen_locked: chformal -remove c:*wait_bounded c:*stall_no_action
 opt_clean
 write_json gated.json
 
@@ -68,4 +80,6 @@ frozen: ../rtl/sic_stream_checker.v
 frozen: ../rtl/sic_port_align.v
 frozen: ../formal/clock_gate_cell.v
 frozen: ../formal/clock_gate_enables.py
+ref_case: ../tests/cases/matcher_ref_restart_on_pass.sed
+stall_case: ../tests/cases/matcher_drop_without_credit.sed
 wait_proof.sv

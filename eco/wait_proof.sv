@@ -150,13 +150,43 @@ module wait_proof (
   end
 
   // ===========================================================================
+  // No action without credit
+  // ===========================================================================
+
+  // In a cycle without output credit, with a main beat at the matcher while
+  // locked or a main start while searching, no beat may leave and the
+  // matcher's own state must hold. The check is made in the next cycle.
+  wire        stalled = rst_n && main_valid && (locked || main_start) && !credit;
+  reg         stalled_last;
+  reg         left_last;
+  reg         locked_last;
+  reg  [2:0]  lead_last;
+  reg  [15:0] wait_left_last;
+
+  always @(posedge clk) begin
+    stalled_last   <= stalled;
+    left_last      <= main_leaves || u_align.ref_go;
+    locked_last    <= locked;
+    lead_last      <= u_align.symbol_lead;
+    wait_left_last <= u_align.wait_left;
+  end
+
+  always @* begin
+    if (rst_n && stalled_last)
+      stall_no_action: assert (!left_last && locked == locked_last &&
+                               u_align.symbol_lead == lead_last && u_align.wait_left == wait_left_last);
+  end
+
+  // ===========================================================================
   // Wait of a reference start
   // ===========================================================================
 
   // While searching, a reference start waits when no main start is at the
-  // matcher. Its count starts from TIMEOUT read in the cycle before it
-  // became the waiting beat.
+  // matcher, and it counts only the cycles in which the main head is empty.
+  // Its count restarts, and TIMEOUT is read, after every cycle in which it
+  // is not the waiting beat or leaves.
   wire        ref_waiting = !locked && ref_start && !main_start;
+  wire        ref_counts  = ref_waiting && !main_valid;
   reg  [15:0] ref_count;
   reg  [15:0] ref_timeout;
   wire [15:0] ref_bound   = ref_timeout == 16'd0 ? 16'd1 : ref_timeout;
@@ -168,7 +198,7 @@ module wait_proof (
     end else if (!ref_waiting || u_align.ref_go) begin
       ref_count   <= 16'd0;
       ref_timeout <= timeout;
-    end else begin
+    end else if (ref_counts) begin
       ref_count   <= ref_count + 16'd1;
     end
   end
@@ -178,8 +208,9 @@ module wait_proof (
       ref_lemma_wait_left: assert (u_align.wait_left == ref_timeout - ref_count);
 
       ref_wait_bounded: assert (ref_count < ref_bound);
-      if (expire)
-        ref_expire_in_time: assert (ref_count == ref_bound - 16'd1);
+
+      // The start expires in its last counting cycle and in no other
+      ref_expire_in_time: assert (expire == (ref_counts && ref_count == ref_bound - 16'd1));
     end
   end
 
@@ -189,13 +220,30 @@ module wait_proof (
 
   wire ref_dropped = u_align.ref_go && !u_align.do_match;
 
+  // Main beats passed while the current reference start waits
+  reg ref_passed;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ref_passed <= 1'b0;
+    else if (!ref_waiting || u_align.ref_go)
+      ref_passed <= 1'b0;
+    else if (main_leaves)
+      ref_passed <= 1'b1;
+  end
+
   always @* begin
     if (rst_n && main_valid) begin
       cover_locked_expire_drop: cover (locked && expire && u_align.lock_drop && wait_bound == 16'd3);
       cover_search_expire_drop: cover (!locked && main_start && expire && ref_dropped && wait_bound == 16'd3);
       cover_bound_minus_one: cover (wait_count == wait_bound - 16'd1 && wait_bound == 16'd4);
       cover_expire_after_lock: cover (!locked && main_start && wait_locked && expire && wait_bound == 16'd3);
+      cover_stall_keeps_behind: cover (stalled && locked && ref_good && u_align.ref_behind);
+      cover_stall_keeps_ref_beat: cover (stalled && !locked && ref_valid && !ref_start);
     end
+
+    if (rst_n && ref_waiting)
+      cover_ref_expire_after_pass: cover (expire && ref_passed && ref_bound == 16'd3);
   end
 
 endmodule
