@@ -200,9 +200,10 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 40,608 placed, 44.4%
    * - 19
-     - proofs of the timeout ECO on the patched alignment unit: bounded main
-       wait, the alignment proof again, the symbol lead, and the reference
-       start wait that fails (:doc:`19_matcher_wait_proof`)
+     - proofs of the timeout ECO on the patched alignment unit: bounded
+       waits of a main beat and of a reference start, no action without
+       credit, the alignment proof again and the symbol lead
+       (:doc:`19_matcher_wait_proof`)
      - formal, RTL
      - n/a
      - n/a
