@@ -505,9 +505,9 @@ loads no settings, does not flip the symbol parity and does not count in
 SYMBOLS.
 
 Errors are counted when the beat arrives at its checker. The matcher leaves
-the locked state, and passes or drops the beat, when the beat reaches the head
-of its FIFO. A reference beat out of sequence counts as a reference sequence
-error only, not as a drop.
+the locked state, and passes or drops the beat, once the beat is at the head
+of its FIFO and the matcher can act (section 9.6.1). A reference beat out of
+sequence counts as a reference sequence error only, not as a drop.
 
 A main beat with a sequence error, or an unsynchronized main beat, is passed
 unchanged. A reference beat with a sequence error, or an unsynchronized one,
@@ -531,56 +531,86 @@ reference ahead of main                  pass the main beat unchanged, keep the
 no reference beat                        the main beat waits
 =======================================  ============================================
 
+Each action above takes place only in a cycle with output credit, and a
+reference beat behind or out of sequence is kept until credit returns
+(section 9.6.1).
+
 A reference beat that is ahead is held, however far ahead, and the reference
 port is back-pressured when its FIFO is full. It is dropped only once the main
-stream has passed its position. Main beats are never dropped. Output
-back-pressure therefore only delays data.
+stream has passed its position. Main beats are never dropped, and a cycle
+without output credit changes nothing at the matcher, so while locked output
+back-pressure only delays data.
 
-The reference timeout (TIMEOUT, default 256 cycles) counts the cycles in which
-a main beat waits at the matcher with output credit available and no
-reference beat present. It restarts at every matcher action. Idle cycles of a
-cyclic prefix and stalls of the output do not count. When it expires, the
-waiting main beat is passed unchanged, a timeout is counted, and the matcher
-returns to searching. Section 9.6 gives the cycle in which it expires.
+The reference timeout (TIMEOUT, default 256) bounds the wait of the main beat
+at the matcher. The beat counts every cycle with output credit in which it
+does not leave, that is every cycle with no reference beat at the matcher and
+every cycle in which a reference beat behind or out of sequence is dropped.
+It expires in its TIMEOUT-th counting cycle. It is then passed unchanged, a
+timeout is counted and the matcher returns to searching. Idle main cycles of
+a cyclic prefix leave no beat waiting, and stalls of the output do not count.
+Section 9.6 gives the count cycle by cycle.
 
 9.3 Searching
 -------------
 
-While searching, main beats without a start flag pass unchanged at once, and
-reference beats without a start flag are dropped (not counted as drops).
-Start-of-symbol beats are paired as follows.
+While searching, main beats without a start pass unchanged at once, and
+reference beats without a start are dropped (not counted as drops). A start
+is a start of symbol as section 9.1 defines it, so a flagged beat of a nonzero
+index is handled as a beat without a start. Starts are paired as follows.
 
 ==============================================  =======================================
 Case                                            Action
 ==============================================  =======================================
 main start and reference start at both heads    match them, equal the symbol counts,
                                                 lock
-main start at its head, no reference start      the main beat waits, for at most the
-                                                timeout, then passes unchanged
+main start at its head, no reference start      the main beat waits, for at most
+                                                TIMEOUT counting cycles, then passes
+                                                unchanged
 reference start at its head, no main start      the reference beat waits, for at most
-                                                the timeout, then is dropped
+                                                TIMEOUT counting cycles, then is
+                                                dropped
 reference start waiting, a main beat with no    the reference beat is dropped in the
 flag and an index below 1,024 passes            same cycle
 ==============================================  =======================================
 
-The timeout counts as in section 9.2 for a waiting main beat, and in every
-cycle for a waiting reference beat. Each expiry counts a timeout. A waiting
-start beat lets the other stream's beats without a flag go by, so a lead or
-lag of up to the timeout on either stream still locks at the next symbol. The
-last rule lets a reference start that arrives after the main symbol began
-(a lost main flag, or a core reset between the two start beats) be dropped at
-once instead of holding the reference port for the timeout. The beats that
-these rules compare are the ones at the matcher in the same cycle, as section
-9.6 states.
+A main start at the matcher is the waiting beat, and a reference start is the
+waiting beat only while no main start is there. A waiting main start counts
+every cycle with output credit in which no reference start is at the matcher,
+including the cycles in which a reference beat without a start is dropped. A
+waiting reference start counts only the cycles in which no main beat at all is
+at the matcher, with or without output credit. It does not count while main
+beats pass or while an output stall holds a main beat at the matcher. Each
+expiry counts a timeout.
+
+A waiting start lets the other stream's beats without a start go by, so the
+streams can lock again at the next symbol. After a lag of the reference
+stream they do if TIMEOUT exceeds the lag, counted in counting cycles of the
+waiting main start (at full rate, one for each reference beat dropped). After
+a lag of the main stream, for example when a main start expired, they do if
+the lag is at most about half a symbol and holds fewer than TIMEOUT idle main
+cycles, because the reference start waits without counting while main beats
+of index 1,024 and above pass. Main beats out of order, such as beats of
+index 1,024 and above or flagged beats of a nonzero index that keep coming,
+can hold a reference start without limit. The last rule of the table lets a
+reference start that arrives after the main symbol began (a lost main flag,
+or a core reset between the two start beats) be dropped at once instead of
+holding the reference port. The beats that these rules compare are the ones
+at the matcher in the same cycle, as section 9.6 states.
 
 9.4 Transaction view
 --------------------
 
 Apart from the timeout, the outcome depends only on the order of beats within
 each stream, not on their timing or on back-pressure. A reference beat that is
-still to come is treated as present. The timeout adds one condition: a wait
-that reaches TIMEOUT cycles. While searching, the outcome also depends on the
-main beat that is at the matcher when a reference start gets there.
+still to come is treated as present. The timeout adds one condition, a wait
+that reaches TIMEOUT counting cycles. A reference beat that is dropped while a
+main beat waits is dropped in a counting cycle of that beat. A main beat that
+meets TIMEOUT or more reference beats to drop ahead of its equal beat
+(locked) or ahead of the reference start (searching) therefore expires, at
+the TIMEOUT-th drop at the latest, whatever the timing. Only the counting
+cycles with no reference beat at the matcher depend on timing. While
+searching, the outcome also depends on the main beat that is at the matcher
+when a reference start gets there.
 
 9.5 Short symbols
 -----------------
@@ -605,18 +635,19 @@ The matcher takes one decision in every cycle of ``clk``, from the two FIFO
 heads, the output credit and the timeout count as they stand at the start of
 the cycle. At most one main and one reference beat leave it in a cycle. The
 figures below place a beat at the matcher from the transfers seen at the
-ports, counted in rising edges of ``clk``.
+ports, counted in rising edges of ``clk``, and cycle c is the cycle that ends
+at edge c.
 
 ==================================  ================================================
 Item                                Value
 ==================================  ================================================
-Port to matcher, FIFO empty         transfer at edge n, at the matcher in the cycle
-                                    that ends at edge n + 2
+Port to matcher, FIFO empty         transfer at edge n, at the matcher in cycle
+                                    n + 2
 FIFO of each input                  8 beats, the head included
 Edge and skid registers             2 beats, with TREADY low after an edge that
                                     leaves both full
-Output credits                      5 beats, each returned one edge after its
-                                    output transfer
+Output credits                      5 beats, the credit of an output transfer at
+                                    edge n usable by the matcher in cycle n + 1
 Matcher to output transfer          the first edge with ``m_axis_out_tready`` high
                                     that is at least 4 edges after the beat left
                                     the matcher and after the beat before it
@@ -627,48 +658,197 @@ Short-symbol hold (section 9.5)     the start stays in the edge register while t
 
 A beat enters its FIFO one edge after its transfer unless the FIFO is full or
 the hold keeps it, and it reaches the matcher one edge after it entered and
-not before the beat ahead of it has left. Beats transferred in the same cycle
-at the two ports therefore reach the matcher together while both FIFOs are
-empty.
+not before the beat ahead of it has left. A full FIFO takes no beat at the
+edge at which its head leaves. Beats transferred in the same cycle at the two
+ports therefore reach the matcher together while both FIFOs are empty.
+
+A beat that leaves the matcher at the end of cycle c is transferred at edge
+c + 4 at the earliest, and its credit is usable in cycle c + 5. The five
+credits cover the beats that leave in cycles c to c + 4, so with
+``m_axis_out_tready`` high the matcher can act in every cycle and full rate is
+sustained (section 5).
+
+9.6.1 Waiting beat
+~~~~~~~~~~~~~~~~~~
+
+The timeout count belongs to the waiting beat, which is given below for each
+state. When no entry applies, no beat waits.
+
+==========  ===================================================================
+State       Waiting beat
+==========  ===================================================================
+locked      the main beat at the matcher (head of the main FIFO)
+searching   a main start at the matcher, or if there is none, a reference start
+            at the matcher
+==========  ===================================================================
+
+While a main beat is at the matcher (locked) or a main start is at the
+matcher (searching), the matcher takes no action in a cycle without output
+credit. No beat is matched, passed or dropped and the state does not change,
+so a reference beat behind or out of sequence is kept until credit returns.
+With the main FIFO head empty while locked, a reference beat out of sequence
+is dropped and the matcher goes to searching. While searching with a main beat
+without a start at the matcher, reference beats without a start are dropped
+in every cycle, with credit or without.
+
+9.6.2 Counting cycles
+~~~~~~~~~~~~~~~~~~~~~
 
 A waiting beat counts the cycles given below.
 
 =====================  ==========  ============================================
 Waiting beat           State       A cycle counts when
 =====================  ==========  ============================================
-main beat in sequence  locked      no reference beat is at the matcher and
-                                   output credit is available
-main start             searching   no reference beat is at the matcher and
-                                   output credit is available
-reference start        searching   no main start is at the matcher
+main beat in sequence  locked      output credit is available and the beat
+                                   does not leave by a match or a pass, that
+                                   is no reference beat is at the matcher, or
+                                   the reference beat there is behind or out
+                                   of sequence and is dropped in that cycle
+main start             searching   output credit is available and no
+                                   reference start is at the matcher (a
+                                   reference beat without a start is then
+                                   dropped, and the cycle counts)
+reference start        searching   no main beat is at the matcher
 =====================  ==========  ============================================
 
-The count restarts after every cycle in which a beat leaves the matcher, and
-after every cycle in which both FIFO heads are empty. The one exception is a
-main beat that passes while a reference start waits, which leaves that count
-running. TIMEOUT is read when the count restarts, and 0 acts as 1.
+A main beat out of sequence at the matcher while locked does not count. It
+passes in its first cycle with output credit and returns the matcher to
+searching.
+
+The count restarts, and TIMEOUT is read with 0 acting as 1, after every cycle
+at whose end the waiting beat leaves, or after which another beat or no beat
+waits. A reference drop therefore does not restart the count of a waiting
+main beat. A main start that stays at the matcher across a change from locked
+to searching keeps its count. A main beat without a start that stays across
+that change stops waiting, and a reference start that then reaches the
+matcher begins a count of its own. A cycle without output credit neither
+counts nor restarts the count of a waiting main beat.
+
+9.6.3 Expiry
+~~~~~~~~~~~~
 
 The waiting beat expires in its TIMEOUT-th counting cycle. It leaves the
 matcher at the end of that cycle and one timeout is counted. A main beat is
-passed unchanged and a reference start is dropped. A wait of exactly
-TIMEOUT cycles is therefore an expiry, and a beat that the waiting beat meets
-at the matcher after TIMEOUT - 1 counting cycles is in time. For a waiting
-main beat, a cycle without output credit neither counts nor restarts the
-count.
+passed unchanged and a reference start is dropped. While locked, an expiry
+returns the matcher to searching. A reference beat behind or out of sequence
+at the matcher in the expiring cycle is dropped in the same cycle, with a
+drop counted for a beat behind, so one main and one reference beat leave
+together.
 
-A main start that waits lets reference beats without a start go by. Each is
-dropped in the cycle in which it reaches the matcher and restarts the count,
-so the main start waits until a reference start arrives or the reference
-stream has been silent for TIMEOUT counting cycles.
+A main beat therefore waits at the matcher for at most TIMEOUT counting
+cycles in total, in either state, whatever reference beats are dropped
+meanwhile. A cycle in which a reference start is at the matcher is not a
+counting cycle of a main start, so a main start that has counted
+TIMEOUT - 1 cycles matches a reference start that reaches the matcher in any
+later cycle with credit. The cases at the edges of the count are listed
+below.
+
+===================================  ===========================================
+Case                                 Outcome
+===================================  ===========================================
+reference start reaches a waiting    matched, because that cycle does not count,
+main start after TIMEOUT - 2 or      with credit in that cycle or in the first
+TIMEOUT - 1 counting cycles          cycle with credit after it
+equal reference beat reaches a       matched, with credit, in the same way
+locked main beat after TIMEOUT - 1
+counting cycles
+reference beat behind or out of      the main beat expires in that cycle and
+sequence dropped in the TIMEOUT-th   both beats leave, with one timeout and,
+counting cycle                       for a beat behind, one drop
+reference start after the main       the main start has passed unchanged, and the
+start expired                        reference start is dropped when the next
+                                     main beat, of an index below 1,024, passes
+TIMEOUT written during a wait        the wait keeps the value read at its
+                                     restart, and the new value acts from the
+                                     next restart
+TIMEOUT of 0 or 1                    a main beat must meet its partner in its
+                                     first counting cycle, and one drop expires
+                                     it in that cycle
+TIMEOUT of 65,535                    the count stays within 16 bits, and one
+                                     wait holds the main port for at most
+                                     65,536 cycles with output credit (0.87 ms)
+idle main cycles of a cyclic prefix  no main beat is at the matcher, so none
+                                     waits, and a waiting reference start counts
+                                     these cycles
+idle reference cycles                a waiting main beat counts them when output
+                                     credit is available
+output stall                         while a main beat is at the matcher no beat
+                                     counts, restarts or acts
+short-symbol hold (section 9.5)      the held start is not at the matcher and
+                                     does not wait, the FIFO beats ahead of it
+                                     wait as usual, and a waiting reference
+                                     start counts the cycles with the main FIFO
+                                     empty
+===================================  ===========================================
+
+After a lag of the reference stream the matcher locks again only if TIMEOUT
+exceeds the lag (section 9.3). At TIMEOUT 1 an expiry leaves the reference one
+or two beats behind the main stream, and the matcher does not relock while
+that lag lasts.
+
+9.6.4 Main port bound
+~~~~~~~~~~~~~~~~~~~~~
+
+With output credit, ``s_axis_main_tready`` is low for at most TIMEOUT + 1
+cycles in a row for one wait. While TREADY is low the main FIFO is full,
+unless the short-symbol hold keeps a start in the edge register, and the head
+of a full FIFO is at the matcher. That beat leaves by the end of its
+TIMEOUT-th cycle with credit. A full FIFO takes no beat at the edge at which
+its head leaves, so the beat in the edge register enters at the next edge,
+and TREADY, driven from a flop, is high in the cycle after it. Cycles without
+output credit lengthen the hold by their number.
+
+During a short-symbol hold the FIFO drains ahead of the held start, and each
+of its 8 beats can wait up to TIMEOUT - 1 counting cycles and then match. With
+a reference that delivers each matching beat just in time, TREADY is then low
+for about 8 x TIMEOUT + 14 cycles, which is 2,062 cycles at TIMEOUT 256 and
+about 524,300 cycles (7 ms) at 65,535.
+
+9.6.5 Late reference starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While searching, a reference start at the matcher is dropped, with no event
 counted, at the end of any cycle in which a main beat without a start flag
-and with an index below 1,024 passes. If its wait reaches TIMEOUT in that
-cycle, the expiry is counted as well. With both FIFOs empty and the output
-ready, a reference start transferred in the same cycle as the main beat of
-index 1,022 is dropped at once, and one transferred with the main beat of
-index 1,024 waits. When the main FIFO holds beats, the reference start meets
-an earlier main beat than the one at the main port in that cycle.
+and with an index below 1,024 passes. A reference start does not count while
+a main beat is at the matcher, so it cannot expire in that cycle. With both
+FIFOs empty and the output ready, a reference start transferred in the same
+cycle as the main beat of index 1,022 is dropped at once, and one transferred
+with the main beat of index 1,024 waits. When the main FIFO holds beats, the
+reference start meets an earlier main beat than the one at the main port in
+that cycle.
+
+9.6.6 Release 1.1
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 counted a cycle for a waiting main beat only when no reference
+beat was at the matcher and output credit was available. Its count restarted
+after every cycle in which any beat left the matcher, a reference drop
+included, and after every cycle in which both FIFO heads were empty, except
+that a main beat passing while a reference start waited left that count
+running. A waiting reference start counted every cycle without a main start
+at the matcher. Two faults followed from the restart at a drop. While
+searching, a main start that met a reference symbol without its start flag
+waited about 1,024 reference beats for the next reference start. While locked,
+a main start whose stream had lost part of a symbol waited while up to a
+symbol of reference beats behind it was dropped. In both cases the main port
+was held for about a symbol.
+
+9.7 Alignment state
+-------------------
+
+``symbol_lead`` holds the lead of the reference over the main stream in
+starts of symbol, as a signed 3-bit count. It is read only through
+``symbol_difference``, and every user of that acts only while the matcher is
+locked. A match loads the lead with 0 as the matcher locks. While locked, the
+starts of the two streams leave together or the matcher returns to searching,
+so the lead stays 0. This is the lemma ``lemma_lead``, proved by k-induction
+on release 1.1 and on the patched design (runs 13 and 19).
+
+While searching the lead is not read, and it can wrap. The covers of the
+proof reach the pattern 100 from +3 and back, and a lock taken with the
+wrapped value starts from 0. With ``locked_state`` held at 0, synthesis
+removes the lead as unread logic. The lead therefore never reaches +4 or -4
+where it is read, and 3 bits suffice.
 
 10. Register bridge
 ===================
