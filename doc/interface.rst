@@ -132,8 +132,8 @@ Address  Name          Bits    Access      Meaning (reset value)
                        15:8    RO          version, 0x01
                        7:0     RO          ``UPDATE_LANES``
 0x01     CONTROL       3:0     RW          SMOOTH, smoothing shift s (4)
-0x02     TIMEOUT       15:0    RW          reference timeout in ``clk`` cycles (256);
-                                           0 acts as 1
+0x02     TIMEOUT       15:0    RW          reference timeout, in counting cycles of a
+                                           wait (256); 0 acts as 1
 0x03     FLOOR         15:0    RW          power floor code (0x5000, a power of 512);
                                            codes below 0x4000 act as 0x4000
 0x04     STATUS        0       W1C         main sequence error seen
@@ -165,13 +165,45 @@ n                      1       RW          FREEZE (0)
 A write to a W1C bit of STATUS clears the bit and its counter in the same
 cycle; an event in that cycle is lost. Counters stop at 0xFFFF.
 
-CONTROL, TIMEOUT and FLOOR act at once, without a shadow copy. A beat in flight
-when one of them is written may use the old or the new value, so they should be
+CONTROL and FLOOR act at once, without a shadow copy. A beat in flight when
+one of them is written may use the old or the new value, so they should be
 written while no beat is passing, for example in a cyclic-prefix gap.
 
-The matcher reads TIMEOUT whenever its count restarts. A beat that has waited
-exactly TIMEOUT counting cycles expires. Section 9.6 of the Oolong-SIC block
-specification states which cycles count and when a beat reaches the matcher.
+TIMEOUT bounds the wait of a beat at the matcher. A main beat waits there for
+at most TIMEOUT counting cycles, in either matcher state and whatever
+reference beats are dropped meanwhile, and is then passed unchanged with one
+timeout counted. The matcher reads TIMEOUT when the count of a waiting beat
+restarts, and a wait in progress keeps the value read at its restart. A write
+therefore acts from the next wait, whether the new value is above or below the
+running count. A reference start that waits for the main start counts only
+the cycles with no main beat at the matcher, and it waits without counting
+while main beats pass or the output stalls. With output credit,
+``s_axis_main_tready`` is low for at most TIMEOUT + 1 cycles in a row for one
+wait. Section 9.6 of the Oolong-SIC block specification states which cycles
+count, when a beat reaches the matcher and the longer hold after a short
+symbol.
+
+The timeout behaviour seen at the ports differs from release 1.1 as listed
+below.
+
+==========================  ===========================  ===========================
+Case                        Release 1.1                  Release 1.2
+==========================  ===========================  ===========================
+Main beat waiting while     every drop restarted the     the drops count, and the
+reference beats are         count, so the start could    start passes after at most
+dropped                     wait about a symbol with     TIMEOUT counting cycles
+                            the main port held
+Reference beats behind a    dropped without credit       kept until output credit
+main beat, output stalled                                returns, and each drop
+                                                         then counts
+TIMEOUT written during a    read at the next restart,    read at the next restart,
+wait                        which every reference drop   which a reference drop
+                            caused                       does not cause
+Reference start waiting     counted every cycle without  counts only cycles with no
+                            a main start at the          main beat at the matcher
+                            matcher, including main
+                            passes and output stalls
+==========================  ===========================  ===========================
 
 4. Requests that meet
 =====================
