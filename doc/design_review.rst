@@ -429,3 +429,164 @@ the risk stands and is listed in the README.
        the new tree passes.
      - The row is removed, since the check passes.
      - Run 18, release sign-off with nothing pending; closed
+
+6. Review of the matcher timeout change
+=======================================
+
+The timeout rule of release 1.2 was reviewed against the statement of work
+and sections 5 and 9 of the block specification, and the table below lists
+the review's findings E1 to E9 with the findings F1 to F4 of the first
+testbench runs on the patched design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 38 30 21
+
+   * - Row
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by, state
+   * - E1
+     - medium
+     - A reference error that unlocked the matcher handed the count of the
+       waiting main beat, with its TIMEOUT, to the reference start behind
+       it. At TIMEOUT 256 a main beat of index 1,900 that had counted 251
+       cycles left the start 5 cycles, so it expired before the next main
+       start and that symbol was passed uncancelled.
+     - The count belongs to the waiting beat and restarts whenever the next
+       cycle has another waiting beat or none (section 9.6.2).
+     - Bench run ``start_after_unlock`` (waits of 250 and 244 cycles, then
+       40 idle main cycles) and the model self-check; passed.
+       ``make prove_ref_wait_eco`` fails on the patched copy
+       (``ref_lemma_wait_left`` undecided, ``ref_wait_bounded`` at step 5);
+       open
+   * - E2
+     - medium
+     - Whether a reference beat behind is dropped in a cycle without output
+       credit was not stated, and drops now expire a wait. With 300 beats
+       behind and a 100-cycle stall at TIMEOUT 256, one reading matched
+       after 200 counted drops and the other expired at the 256th.
+     - While a main beat is at the matcher, a cycle without output credit
+       changes nothing, so every drop falls in a counting cycle (sections
+       9.4 and 9.6.1).
+     - Bench runs ``reference_behind``, ``timeout_rule`` and
+       ``output_stall_wait`` (150-cycle stall with 300 and 255 beats behind,
+       the same drops and outcome as without it); model self-check;
+       ``make prove_wait_eco``; passed
+   * - E3
+     - medium
+     - A start was not defined for a flag on a nonzero index. Read as the
+       flag alone, a reference symbol flagged on every beat held a waiting
+       main start for up to 1,023 beats, as in the first fault of release
+       1.1.
+     - A start is a start of symbol as section 9.1 defines it. A flagged
+       beat of another index passes at once on the main side, and on the
+       reference side it is dropped and the cycle counts (section 9.3).
+     - Model self-check (flagged reference beats of nonzero index expire a
+       waiting main start); bench run ``lost_reference_start`` for beats
+       without a flag; passed. No bench run sends flagged reference beats
+       of nonzero index
+   * - E4
+     - medium
+     - Each wait was bounded but the main port hold was not. Under a
+       short-symbol hold, 8 FIFO beats that each match after TIMEOUT - 1
+       counting cycles keep TREADY low for about 8 x TIMEOUT + 14 cycles
+       (2,062 at TIMEOUT 256).
+     - Section 9.6.4 gives TIMEOUT + 1 cycles with output credit for one
+       wait and about 8 x TIMEOUT + 14 under a short-symbol hold. The count
+       is not changed during a hold.
+     - The main port bound in every bench run, which
+       ``lost_reference_start`` and ``reference_behind`` fail on release
+       1.1 (258 cycles against 257), and ``timeout_extremes`` at 65,535;
+       passed. The short-symbol figure is not covered by a run, because the
+       bench does not check the bound while a start is held
+   * - E5
+     - low
+     - A waiting reference start counted cycles without output credit. A
+       262-cycle stall at TIMEOUT 256, with four main beats still to pass
+       ahead of the main start, expired it, and the next symbol was passed
+       uncancelled although both streams were in order.
+     - A reference start counts only cycles with no main beat at the
+       matcher, so a stall that holds a main beat there does not count
+       (section 9.3).
+     - Bench run ``output_stall_wait`` (306-cycle stall) and the model
+       self-check (300-cycle stall); passed
+   * - E6
+     - low
+     - One sentence joined short-symbol holds and output stalls. It could be
+       read as freezing every count during a hold or as counting for a
+       waiting reference start, with different outcomes.
+     - Section 9.6.3 states that a held start is not at the matcher and
+       does not wait, and that a waiting reference start counts the cycles
+       with the main FIFO empty.
+     - Not covered by a run. ``timeout_rule`` holds a start after a
+       10-beat symbol with a waiting main beat, but places no expiry of a
+       reference start in a hold; open
+   * - E7
+     - low
+     - The interface specification had TIMEOUT both acting at once and read
+       at the restart. A write from 256 to 50 at a count of 100 would be
+       missed by an equality compare until the count wrapped.
+     - TIMEOUT is no longer among the registers that act at once, and a
+       wait keeps the value read at its restart.
+     - Bench run ``timeout_rule`` (TIMEOUT written in mid-wait) and the
+       model self-check; passed
+   * - E8
+     - low
+     - A consequence sentence described a reference start in the
+       TIMEOUT-th counting cycle of a main start, a cycle that cannot
+       exist.
+     - Section 9.6.3 states that a main start that has counted
+       TIMEOUT - 1 cycles matches a reference start in any later cycle
+       with credit, and lists the edge cases.
+     - Bench runs ``timeout_rule`` (TIMEOUT - 1, TIMEOUT and TIMEOUT + 1
+       at 256 and 37) and ``cyclic_prefix``; passed
+   * - E9
+     - medium
+     - The credit row said that a credit returns one edge after its output
+       transfer. Read as usable two cycles after the transfer, it allowed
+       5 beats in 6 cycles, below full rate.
+     - The credit of a transfer at edge n is usable in cycle n + 1, so a
+       beat that leaves the matcher in cycle c frees its credit for cycle
+       c + 5 and 5 credits sustain full rate (section 9.6). The design is
+       unchanged.
+     - Text only. The ``workload`` run gives 150.00 Mbin/s on the patched
+       copy
+   * - F1
+     - high
+     - With the first form of the rule, a main start that expired after a
+       lost reference start flag left the main stream about TIMEOUT beats
+       behind at full rate. The next reference start counted while main
+       beats passed and expired too, and the matcher did not relock in 5
+       symbols.
+     - A reference start counts only while no main beat is at the matcher,
+       so it waits while main beats of index 1,024 and above pass (section
+       9.3).
+     - Bench run ``realign_lost_start`` and the model self-check (TIMEOUT
+       256 and 480); passed
+   * - F2
+     - low
+     - A reference start can wait without limit while main beats out of
+       order, of index 1,024 and above or flagged on a nonzero index, keep
+       coming. Ordered streams bound the wait to half a symbol.
+     - None. Section 9.3 states the case.
+     - ``output_stall_wait`` lets 200 main beats pass a waiting reference
+       start at TIMEOUT 100; listed
+   * - F3
+     - low
+     - At TIMEOUT 1 an expiry leaves the reference one or two beats behind,
+       and each later main start expires in its turn, so the matcher does
+       not relock.
+     - None in the design. Section 9.6.3 states that TIMEOUT must exceed
+       the lag of the reference for a relock.
+     - Bench run ``timeout_extremes``; passed
+   * - F4
+     - low
+     - ``symbol_lead`` is a signed 3-bit count that wraps while searching.
+       A wrapped value read while locked would compare the wrong symbols.
+     - None. The lead is 0 wherever it is read, and its wrap changes no
+       decision (section 9.7).
+     - ``make prove_align_eco`` (``lemma_lead`` by k-induction, the wrap
+       covers, the lead removed as unread with ``locked_state`` held at 0);
+       passed
