@@ -130,3 +130,15 @@ eco: $(ECO_FLOW_DIR)/11_final.odb
 
 eco_views: eco
 	$(ECO_BACKEND) views
+
+# The four-state reset run reads the patched RTL, and the floorplan check
+# reads the ECO's final layout.
+ECO_RESET_FILES = $$(ls $(ECO_SRC)/rtl/*.v | tr '\n' ' ') tb/models/$(SRAM).v \
+                  tb/models/sky130_fd_sc_hd__sdlclkp_1.v tb/models/sky130_fd_sc_hd__mux2_1.v \
+                  tb/models/sky130_fd_sc_hd__and2_1.v scripts/check_reset_known_tb.sv
+
+eco_checks: eco_views
+	@status=0; \
+	$(ECO_BACKEND) -k RESET_SIM_FILES="$(ECO_RESET_FILES)" checks || status=1; \
+	$(CHECK_FLOORPLAN) --def $(ECO_FLOW_DIR)/11_final.def || status=1; \
+	exit $$status

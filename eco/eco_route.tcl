@@ -17,14 +17,15 @@ detailed_route \
     -output_drc           $reports/$checkpoint_out.drc.rpt \
     -verbose 1
 
-# Rerouted long nets can break the antenna rule again
+# Rerouted long nets can break the antenna rule again. Diodes alone mend
+# them, since bridges would move the routes of nets that break no rule.
 for {set round 1} {$round <= 3} {incr round} {
     set antennas [check_antennas -report_file $reports/$checkpoint_out.antenna_$round.rpt]
     puts "eco: antenna round $round, $antennas violations"
     if {$antennas == 0} {
         break
     }
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only
     global_connect
     detailed_route \
         -bottom_routing_layer $signal_layer_min \

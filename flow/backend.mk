@@ -389,8 +389,19 @@ check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case 
 # under which nothing may be open.
 SIGNOFF_ARGS = $(if $(filter 1,$(RELEASE)),--release)
 
-signoff: $(GDS) $(FLOW_DIR)/final.def views
+# The block and its ECO are signed off side by side, each with half of the
+# machine, and then the own checks run on both layouts.
+SIGNOFF_THREADS ?= 7
+
+signoff: $(GDS) $(FLOW_DIR)/final.def views eco_views
 	@status=0; \
-	signoff run signoff/oolong_sic.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/oolong_sic.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) > build/signoff_block.log 2>&1 & \
+	block=$$!; \
+	signoff run signoff/oolong_sic_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) > build/signoff_eco.log 2>&1 & \
+	eco=$$!; \
+	wait $$block || status=1; \
+	wait $$eco || status=1; \
+	tail -n 1 build/signoff_block.log build/signoff_eco.log; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k eco_checks || status=1; \
 	exit $$status
