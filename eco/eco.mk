@@ -126,7 +126,7 @@ ECO_BACKEND = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(
               CHECKS_DIR=$(ECO_FLOW_DIR)/checks -o $(ECO_FLOW_DIR)/11_final.odb
 
 eco: $(ECO_FLOW_DIR)/11_final.odb
-	$(ECO_BACKEND) $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds
+	$(ECO_BACKEND) $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/$(SRAM).antenna.lef
 
 eco_views: eco
 	$(ECO_BACKEND) views

@@ -33,10 +33,15 @@ set db      [ord::get_db]
 set reports $::env(ECO_FLOW_DIR)/reports
 file mkdir $reports
 
-# Every cell of the start database, and its placement status
+# Every cell of the start database, with its placement status and place
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [$inst getPlacementStatus]
+    dict set start_cells [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
+}
+
+# The route stage finds the start cells by this mark.
+foreach inst [$block getInsts] {
+    odb::dbBoolProperty_create $inst eco_start 1
 }
 
 # =============================================================================
@@ -337,21 +342,31 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# The legalizer moved some LOCKED neighbours of new cells by a few sites,
+# so the start cells are FIRM (fixed) around each legalization and checked after it.
 proc lock_start_cells {} {
-    dict for {name status} $::start_cells {
+    dict for {name state} $::start_cells {
         set inst [$::block findInst $name]
-        if {$inst ne "NULL" && $status ne "NONE" && ![string match sky130_fd_sc_hd__fill* [[$inst getMaster] getName]]} {
-            $inst setPlacementStatus LOCKED
+        if {$inst ne "NULL" && [lindex $state 0] ne "NONE" && ![string match sky130_fd_sc_hd__fill* [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus FIRM
         }
     }
 }
 
 proc unlock_start_cells {} {
-    dict for {name status} $::start_cells {
+    set moved {}
+    dict for {name state} $::start_cells {
         set inst [$::block findInst $name]
-        if {$inst ne "NULL" && $status ne "NONE"} {
-            $inst setPlacementStatus $status
+        if {$inst eq "NULL" || [lindex $state 0] eq "NONE"} {
+            continue
         }
+        $inst setPlacementStatus [lindex $state 0]
+        if {[$inst getLocation] ne [lindex $state 1] || [$inst getOrient] ne [lindex $state 2]} {
+            lappend moved $name
+        }
+    }
+    if {[llength $moved] > 0} {
+        error "[llength $moved] start cells moved, [lindex $moved 0] among them"
     }
 }
 
@@ -374,10 +389,13 @@ global_route -end_incremental
 # =============================================================================
 
 # The start cells keep their sizes, so repair works on the new cells and
-# on buffers that it adds. Margins are those of the global-route stage.
+# on buffers that it adds. The slew, load and hold margins are those of the
+# global-route stage. New nets route round the wires already there, and
+# the first routed ECO read 0.75 ns worse than its global routes, so setup
+# keeps 0.4 ns in hand here and is repaired again once routed.
 set slew_margin_route  35
 set cap_margin_route   20
-set setup_margin_route 0.02
+set setup_margin_route 0.40
 set hold_margin_route  0.08
 
 set_dont_touch [get_cells *]
@@ -390,12 +408,16 @@ unset_dont_touch [get_cells $new_names]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# Repair legalizes what it adds as it goes, so the start cells stay fixed
+# through it.
 global_route -start_incremental
+lock_start_cells
 repair_design -slew_margin $slew_margin_route -cap_margin $cap_margin_route
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_route
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_route
 repair_design -slew_margin $slew_margin_route -cap_margin $cap_margin_route
-lock_start_cells
 detailed_placement
 unlock_start_cells
 global_route -end_incremental
@@ -420,6 +442,7 @@ report_checks -path_delay min -scenes $corner_fast -group_path_count 10 -digits 
 set handle [open $reports/$checkpoint_out.summary.rpt w]
 puts $handle [format "%-32s %10d" "cells added by the edits" [llength $new_cells]]
 puts $handle [format "%-32s %10d" "cells removed" [llength $removed]]
+set_case_analysis 0 [get_ports scan_en]
 foreach corner [list $corner_slow $corner_fast] {
     puts $handle [format "%-32s %10.3f" "setup WNS $corner (ns)" [sta::worst_slack -max -scene $corner]]
     puts $handle [format "%-32s %10.3f" "hold WNS $corner (ns)" [sta::worst_slack -min -scene $corner]]
