@@ -1238,6 +1238,58 @@ so that an asynchronous reset passes through a known cell. The behaviour of
 sections 2 and 10 is unchanged, and the equivalence proof, the testbench and
 the crossing and reset checks were run again after the change (run 11).
 
+14.7 ECO of release 1.2
+-----------------------
+
+Release 1.2 changes the matcher's timeout rule (section 9.6) as a functional
+ECO on the routed database of release 1.1. The frozen RTL, testbench, model
+and scripts are unchanged, and ``make`` still builds release 1.1's layout.
+The RTL change is a patch that the build applies to a copy, and the ECO
+stage works on a copy of release 1.1's final database.
+
+The patched copy is synthesized with the frozen script and library. Every
+endpoint of the two synthesized netlists (register and clock-gate inputs,
+macro inputs and output ports, 15,109 in all) is compared by SAT on its
+cone, cut at registers, macros and ports. The table below gives the cone of
+the patch.
+
+==========================================  ==========
+Item                                        Value
+==========================================  ==========
+Endpoints proved unchanged                  14,887
+Endpoints changed                           222
+Cells of the patched netlist in their cones 1,959
+Cells of the frozen netlist in their cones  1,967
+==========================================  ==========
+
+The changed endpoints are the matcher's own registers, the pointers, fill
+counts and clock-gate enables of both input FIFOs, the output credits, the
+match and event registers, the band marks and pass registers of band
+control, and the first update stage, since all of them read ``main_go`` or
+``ref_go`` in the same cycle. The ECO copies the 1,959 cells into the
+database by register name, moves each changed endpoint onto them and
+removes the start cells that then drive nothing. Only new cells are placed,
+with every start cell fixed, and repair may size and buffer only new cells.
+No register is added, so the scan chains and their lengths are those of
+release 1.1.
+
+The ECO's own targets bound what it may change, from the cone above and the
+growth of the flow. Repair, hold buffers and antenna diodes took the frozen
+design from 30,150 synthesized to 40,608 placed cells, 35% more.
+
+==================  ==========  ===========================================
+Figure              Bound       Derivation
+==================  ==========  ===========================================
+Cells added         2,940       the 1,959 cells of the cone and half as
+                                many again for repair, hold and diodes
+Cells removed       2,660       the 1,967 frozen cells of the same cones,
+                                grown by 35% as in the flow
+Cells resized       0           start cells keep their sizes
+Cells moved         0           start cells keep their places
+Nets rerouted       8,800       four nets for each cell that may be added
+                                or removed, for its pins
+==================  ==========  ===========================================
+
 15. Approved cell list
 ======================
 

@@ -125,7 +125,7 @@ $(ECO_FLOW_DIR)/11_final.odb: $(ECO_FLOW_DIR)/eco_2_route.odb flow/fill.tcl flow
 ECO_BACKEND = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_FLOW_DIR)/views \
               CHECKS_DIR=$(ECO_FLOW_DIR)/checks -o $(ECO_FLOW_DIR)/11_final.odb
 
-eco: $(ECO_FLOW_DIR)/11_final.odb
+eco: $(ECO_FLOW_DIR)/11_final.odb eco_frozen_check
 	$(ECO_BACKEND) $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/$(SRAM).antenna.lef
 
 eco_views: eco
@@ -142,3 +142,41 @@ eco_checks: eco_views
 	$(ECO_BACKEND) -k RESET_SIM_FILES="$(ECO_RESET_FILES)" checks || status=1; \
 	$(CHECK_FLOORPLAN) --def $(ECO_FLOW_DIR)/11_final.def || status=1; \
 	exit $$status
+
+# =============================================================================
+# Frozen table of the sign-off configuration
+# =============================================================================
+
+.PHONY: eco_frozen_table eco_frozen_check
+
+ECO_FROZEN_TABLE = signoff/oolong_sic_eco.frozen.toml
+ECO_REMOVED      = $(ECO_FLOW_DIR)/reports/eco_1_edit.removed.txt
+
+$(ECO_DIR)/frozen.toml: $(ECO_FLOW_DIR)/eco_1_edit.odb eco/frozen_table.py
+	python3 eco/frozen_table.py $(ECO_REMOVED) $@
+
+# The committed table must list exactly the cells that the edit removed.
+eco_frozen_check: $(ECO_DIR)/frozen.toml
+	@cmp -s $< $(ECO_FROZEN_TABLE) || { diff $< $(ECO_FROZEN_TABLE) | head -n 10; \
+	    echo "$(ECO_FROZEN_TABLE) differs from the edit; run make eco_frozen_table"; exit 1; }
+	@echo "$(ECO_FROZEN_TABLE) lists the $$(wc -l < $(ECO_REMOVED)) removed cells"
+
+eco_frozen_table: $(ECO_DIR)/frozen.toml
+	cp $< $(ECO_FROZEN_TABLE)
+
+# =============================================================================
+# Picture of the ECO cells
+# =============================================================================
+
+.PHONY: eco_picture
+
+ECO_PICTURE = $(ECO_FLOW_DIR)/reports/eco_cells.png
+
+eco_picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FLOW_DIR)/11_final.odb eco/eco_picture.tcl
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	$(STAGE_ENV) PICTURE_DEF=$(ECO_FLOW_DIR)/11_final.def ECO_ADDED=$(ECO_FLOW_DIR)/reports/eco_2_route.added.txt \
+	    PICTURE=$(ECO_FLOW_DIR)/reports/eco_cells_full.png $(VIEWER) eco/eco_picture.tcl \
+	    > $(ECO_FLOW_DIR)/logs/eco_picture.log 2>&1 || (tail -n 20 $(ECO_FLOW_DIR)/logs/eco_picture.log; exit 1)
+	$(SHRINK) $(ECO_FLOW_DIR)/reports/eco_cells_full.png -resize 1000x -colors 64 $@

@@ -339,6 +339,24 @@ def main():
                 seen.add(input_net)
                 queue.append(input_net)
 
+    # The same endpoints' cones in the frozen netlist, for the ECO's bounds
+    old_cone = set()
+    queue = deque(old_endpoints[key] for key in changed)
+    seen = set(queue)
+    while queue:
+        net = queue.popleft()
+        driver = old_drivers[net]
+        if driver[0] == "port" or driver[1] in old_state:
+            continue
+        name = driver[1]
+        if name in old_cone:
+            continue
+        old_cone.add(name)
+        for pin, input_net in old.instances[name][1].items():
+            if direction_of(cells, old.instances[name][0], pin) != "output" and input_net not in seen:
+                seen.add(input_net)
+                queue.append(input_net)
+
     # Edits for the database: new cells, the nets into them from state
     # elements and ports, and the endpoints to move onto the new logic
     net_ids = {}
@@ -375,6 +393,7 @@ def main():
         masters[new.instances[name][0]] += 1
     print(f"eco_cones: {len(old_endpoints)} endpoints, {proven} proven equal, {len(changed)} changed")
     print(f"eco_cones: {len(cone)} cells in the changed cones, {len(net_ids)} new nets")
+    print(f"eco_cones: {len(old_cone)} cells of the frozen netlist in the same cones")
     for key in changed:
         print(f"changed {key}")
 

@@ -139,7 +139,19 @@ write_db      $::env(ECO_FLOW_DIR)/$checkpoint_out.odb
 write_def     $::env(ECO_FLOW_DIR)/$checkpoint_out.def
 write_verilog $::env(ECO_FLOW_DIR)/$checkpoint_out.v
 
+# The cells that the ECO added, for its picture and record
+set added {}
+foreach inst [$block getInsts] {
+    if {[odb::dbBoolProperty_find $inst eco_start] eq "NULL"} {
+        lappend added [$inst getName]
+    }
+}
+set handle [open $reports/$checkpoint_out.added.txt w]
+puts $handle [join [lsort $added] "\n"]
+close $handle
+
 set handle [open $reports/$checkpoint_out.summary.rpt w]
 puts $handle [format "%-32s %10d" "router violations" $violations]
 puts $handle [format "%-32s %10d" "antenna violations" $antennas]
+puts $handle [format "%-32s %10d" "cells added by the ECO" [llength $added]]
 close $handle
