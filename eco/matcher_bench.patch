@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -23,32 +23,132 @@
+@@ -23,32 +23,135 @@
  
  Each run is selected by ``+test=NAME``.
  
@@ -77,8 +77,11 @@
 +``output_stall_wait``     reference beats behind a waiting main start kept
 +                          through a 150-cycle output stall (300 and 255
 +                          behind), a waiting reference start through a
-+                          306-cycle stall, and one that waits while 200 main
-+                          beats pass at TIMEOUT 100
++                          306-cycle stall, one that waits while 200 main
++                          beats pass at TIMEOUT 100, and a reference beat out
++                          of sequence (wrong index, flag on index 300) kept
++                          at the head of a full FIFO under a locked main beat
++                          through a 150-cycle stall without credit
 +========================  ====================================================
  
 -3. Mutants
@@ -158,6 +161,17 @@
  ==========
  
  The mutation check of the sign-off command catches 30 of 30 mutants and 19 of
+@@ -59,3 +162,10 @@
+ (``make prove_align``, run 13), so the mutant changes no output. The proof
+ fails, as it must, on the committed case
+ ``tests/cases/align_timeout_keeps_lock.sed``.
++
++On the patched copy the check also catches 30 of 30 and 19 of 20 in control
++logic, with the same survivor. One of its mutants holds the credit condition
++of ``u_align.lock_ref_bad`` at 1, so that a reference beat out of sequence is
++dropped while a locked main beat waits without output credit. Only the last
++case of ``output_stall_wait`` catches it, in ``output_stall``, because the
++mutant releases the reference port during the stall while the model holds it.
 --- a/tb/oolong_sic_runs.svh
 +++ b/tb/oolong_sic_runs.svh
 @@ -1,5 +1,5 @@
@@ -220,7 +234,7 @@
      end
      csr_expect(REG_MAIN_ERRORS, what);
      tag += 2;
-@@ -805,3 +806,492 @@
+@@ -805,3 +806,542 @@
      finish_traffic();
      expect_matched(10, 11, "traffic after the reset sweeps");
    endtask
@@ -609,6 +623,50 @@
 +    tag += 4;
 +  endtask
 +
++  // Locked, the five beats after a pause of both streams take every output
++  // credit of a stall, and the next main beat waits at the matcher. A
++  // reference beat out of sequence then reaches the head of an empty FIFO.
++  // It must stay there until credit returns, so the FIFO fills behind it and
++  // the reference port is held to the end of the stall.
++  task automatic bad_reference_in_stall(input bit flagged, input string what, inout int tag);
++    int counted;
++    int first;
++    int held;
++    counted = model.counts[EVENT_TIMEOUT];
++    first   = stimulus.main_queued_total;
++    stimulus.queue_symbol(tag, 100);
++    stimulus.queue_symbol(tag, 5, 200, 40, 40);
++    stimulus.queue_symbol(tag, 40, 210, 0, 0, 1'b1, 1'b0);
++    stimulus.queue_symbol(tag, 40, 210, 0, 20, 1'b0, 1'b1);
++    edit_ref(tag, 0, flagged, 300);
++
++    // The next reference start comes late, so that it does not meet the
++    // last main beats of this symbol passing, which would drop it.
++    stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 0, 40);
++
++    // Stall from the middle of the pause, with every credit returned. The
++    // reference port is full about 55 cycles into the stall.
++    while (main_sent_total < first + 100) @(negedge clk);
++    wait_cycles(20);
++    stall_left = 150;
++    held       = 0;
++    repeat (150) begin
++      @(negedge clk);
++      if (ref_hold > held) held = ref_hold;
++    end
++    note($sformatf("%s: reference port held %0d cycles", what, held));
++    if (held < 80)
++      fail($sformatf("%s: reference port held %0d cycles of the 150-cycle stall, 80 at least",
++                     what, held));
++    wait_idle();
++
++    expect_scenario(tag, 105, counted, 0, what);
++    csr_expect(REG_REF_ERRORS, what);
++    csr_expect(REG_REF_DROPS, what);
++    expect_matched(tag + 1, tag + 1, {what, ", next symbol"});
++    tag += 2;
++  endtask
++
 +  task automatic part_output_stall_wait(input int base);
 +    int tag;
 +    int counted;
@@ -656,6 +714,12 @@
 +    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 0,
 +                    "reference start while 200 main beats pass, TIMEOUT 100");
 +    csr_write(REG_TIMEOUT, DEFAULT_TIMEOUT);
++    tag += 2;
++
++    // locked, a reference beat out of sequence in a stall without credit
++    bad_reference_in_stall(1'b0, "reference beat of a wrong index in a stall without credit", tag);
++    bad_reference_in_stall(1'b1, "reference beat flagged on index 300 in a stall without credit",
++                           tag);
 +    finish_traffic();
 +  endtask
 +
