@@ -81,3 +81,29 @@ scheme = "reset"
 from   = ["reg_rst_n"]
 modes  = ["func"]
 reason = "The register reset is asserted asynchronously and released through sic_reset_sync in reg_clk."
+
+# =============================================================================
+# Goals of the ECO
+# =============================================================================
+
+# Bounds on what the ECO changes of release 1.1's layout, derived from the
+# cone of the patch in section 14.7 of the block specification.
+[[goal]]
+figure = "cells_added"
+max    = 2940
+
+[[goal]]
+figure = "cells_removed"
+max    = 2660
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 8800
