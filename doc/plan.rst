@@ -1286,8 +1286,9 @@ Cells removed       2,660       the 1,967 frozen cells of the same cones,
                                 grown by 35% as in the flow
 Cells resized       0           start cells keep their sizes
 Cells moved         0           start cells keep their places
-Nets rerouted       8,800       four nets for each cell that may be added
-                                or removed, for its pins
+Nets rerouted       11,700      four nets for each cell that may be added,
+                                one for each signal pin of a three-input
+                                cell
 ==================  ==========  ===========================================
 
 15. Approved cell list
