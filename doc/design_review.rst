@@ -457,10 +457,9 @@ testbench runs on the patched design.
      - The count belongs to the waiting beat and restarts whenever the next
        cycle has another waiting beat or none (section 9.6.2).
      - Bench run ``start_after_unlock`` (waits of 250 and 244 cycles, then
-       40 idle main cycles) and the model self-check; passed.
-       ``make prove_ref_wait_eco`` fails on the patched copy
-       (``ref_lemma_wait_left`` undecided, ``ref_wait_bounded`` at step 5);
-       open
+       40 idle main cycles), the model self-check and ``make
+       prove_ref_wait_eco``, which proves the reference start's bound by
+       induction (run 19); passed
    * - E2
      - medium
      - Whether a reference beat behind is dropped in a cycle without output

@@ -116,7 +116,7 @@ hand, and added 318 buffers and 314 hold buffers. The route stage routes
 the changed nets, repairs on extracted wires with the maximum rules (about
 780 buffers), and needed no antenna diode. The fill stage is the frozen one.
 
-The first routed ECO missed setup by 0.75 ns (``u_main_fifo.head[76]`` to
+The first routed ECO (run 20a in the table of runs) missed setup by 0.75 ns (``u_main_fifo.head[76]`` to
 ``index_equal``, 18 endpoints) and left 33 slew and 5 load pins, because
 new nets route round the wires already there and read worse than their
 global routes. It also moved 42 start cells by a few sites: the legalizer

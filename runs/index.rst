@@ -211,3 +211,24 @@ every figure that contains an SRAM path is an estimate.
      - n/a
      - n/a
      - n/a
+   * - 20a
+     - first routed ECO of the matcher timeout, missed setup by 0.75 ns
+       and moved 42 start cells (:doc:`20_timeout_eco`)
+     - ECO edit, routes, fill, sign-off without DRC and LVS
+     - -0.746
+     - -4.178
+     - n/a
+     - 0
+     - 0
+     - 2,874 cells added
+   * - 20
+     - ECO of the matcher timeout with start cells fixed and routed
+       repair, record run of ``oolong_sic_eco`` (:doc:`20_timeout_eco`)
+     - ECO edit, routes, fill, views, sign-off with ``--record`` without
+       DRC and LVS, own checks
+     - +0.345
+     - 0
+     - +0.087 (ff)
+     - 0
+     - n/a
+     - 2,635 added, 1,184 removed, 44.5%
