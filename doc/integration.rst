@@ -10,29 +10,91 @@ Oolong-SIC integration notes
 ========
 
 ``oolong_sic`` is a flat hard block of the remote-PHY node ASIC, which carries
-two copies of it, one per upstream OFDMA channel. It holds about 41,000
+two copies of it, one per upstream OFDMA channel. It holds about 42,000
 standard cells of sky130_fd_sc_hd, restricted to the approved cell list, and
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The core clock ``clk`` runs at
 75 MHz and the register clock ``reg_clk`` at 25 MHz, asynchronous to it. The
 function, the ports and the registers are given in the Oolong-SIC block
 specification and the Oolong-SIC interface specification.
 
-These notes describe the final layout, run 17, whose final DEF has the
-SHA-256 beginning ``c86f6a16``. Every figure names the run that measured it,
-and section 8 gives the commands that measure it again. Figures that rest on
-the SRAM's typical-only view are marked as estimates.
+These notes describe release 1.2, the ECO layout of run 20, whose final DEF
+has the SHA-256 beginning ``d93ab86c``. Every figure names the run that
+measured it, and section 8 gives the commands that measure it again. Figures
+that rest on the SRAM's typical-only view are marked as estimates.
 
-Run 17 rebuilt the layout from the power grid on, with new clock trees and
-each supply pin shape made once (section 2.4). The outline, the pin
-positions and the scan chains are those of run 15.
+Release 1.2 is a functional ECO on the routed database of release 1.1, the
+layout of run 17 (final DEF beginning ``c86f6a16``), which passed its release
+sign-off in run 18. It changes the matcher's timeout rule (section 1.1). The
+changed logic was placed and routed into that database with every other cell
+held in place, so the ECO keeps release 1.1's outline, pins, clock tree
+cells, scan chains and the placement of every cell that it did not remove.
+It added 2,635 cells, removed 1,184 and rerouted 8,255 nets (run 20
+sign-off). The figures that the ECO does not change are kept from release
+1.1 with their runs: the outline and the pins of run 15 (sections 2.1 to
+2.3), the supply pins of run 17 (section 2.4), the layer use (section 2.5)
+and the scan chains of run 17 (section 6). Every figure that it changes
+comes from run 20.
 
-The sign-off command, run on the layout of run 17 without the release bars,
-passed every check, the design rule check and LVS included. The project's
-own clock, SRAM and views checks passed on the same layout.
+The sign-off command was run on the layout of run 20 in the ECO's own
+configuration, which adds the frozen layout of release 1.1 and the ECO's own
+bounds to the specification's limits. DRC and LVS were not run. Every other
+check passed but one. The check of the frozen layout's list of removed cells
+failed on one listed name, an antenna diode of release 1.1 whose name the
+router gave again to a new diode, so the verdict was FAIL. The project's own
+clock, SRAM, scan, reset and views checks passed on the same layout. Release
+1.2 has not had a release sign-off from a clean checkout.
 
-Release 1.1 is this layout. Its release sign-off, run 18, rebuilt it byte
-for byte from a clean checkout and gave SIGNOFF PASS under the release bars,
-with every own check of the project passing.
+1.1 What the chip sees differently from release 1.1
+----------------------------------------------------
+
+The ports are those of release 1.1, in name, position and timing budget, and
+so are the register map and its reset values. The ID register reads version
+0x01 in both releases, so software cannot tell them apart by it. What changes
+is how long a beat waits at the matcher for its partner from the other
+stream. The register TIMEOUT (reset value 256) bounds that wait in counting
+cycles, and the rule is stated in the Oolong-SIC interface specification,
+section 3.2, and counted cycle by cycle in the Oolong-SIC block
+specification, section 9.6.
+
+The behaviour at the ports differs as listed below.
+
+=========================  ============================  ============================
+Case                       Release 1.1                   Release 1.2
+=========================  ============================  ============================
+Main beat waiting while    every drop restarted the      the drops count, and the
+reference beats are        count, so the main port       beat passes unchanged after
+dropped                    could be held for about a     at most TIMEOUT counting
+                           symbol                        cycles
+``s_axis_main_tready``     low for about a symbol after  low for at most TIMEOUT + 1
+with output credit         a lost reference start, or    cycles in a row for one
+                           with the reference behind     wait
+Reference beats behind or  dropped without output        kept until output credit
+out of sequence while a    credit                        returns
+main beat waits and the
+output is stalled
+Reference start waiting    counted every cycle without   counts only cycles with no
+for a main start           a main start at the matcher   main beat at the matcher
+TIMEOUT written during a   read at the next restart,     read at the next restart,
+wait                       which every reference drop    which a reference drop does
+                           caused                        not cause
+=========================  ============================  ============================
+
+At the reset value of TIMEOUT a main beat therefore waits at the matcher
+for at most 256 counting cycles, whatever reference beats are dropped
+meanwhile, and ``s_axis_main_tready`` is low for at most 257 cycles
+(3.4 us) with output credit. Cycles without output credit lengthen the hold
+by their number.
+
+Because a waiting reference start counts only while no main beat is at the
+matcher, ``s_axis_ref_tready`` can stay low while main beats pass. Main beats
+out of order, such as beats of index 1,024 and above that keep coming, can
+hold a reference start, and so the reference port, without limit.
+
+After a short symbol of fewer than 64 beats, the next main start is held
+ahead of the matcher until the main FIFO and the pipelines hold no beat of
+the earlier symbol, and each of the up to 8 beats ahead of it may wait almost
+TIMEOUT counting cycles. The main port can then be held for about
+8 x TIMEOUT + 14 cycles, which is 2,062 cycles (27 us) at the reset value.
 
 2. Outline and abstract
 =======================
@@ -135,13 +197,13 @@ The block uses the layers below. The LEF view obstructs li1 and met1 to met5
 over the whole outline, so the chip routes nothing across the block.
 
 =======  ========================================  ==============================
-Layer    Use in the block                          Measured (run 17 sign-off)
+Layer    Use in the block                          Measured (run 20 sign-off)
 =======  ========================================  ==============================
 li1      cells                                     no routing
-met1     cell rails, signals                       749,963 um of wire
-met2     signals, south and north pins             716,680 um
-met3     signals, clock tree, west and east pins   819,409 um
-met4     signals, clock tree, vertical straps      464,481 um
+met1     cell rails, signals                       830,661 um of wire
+met2     signals, south and north pins             764,605 um
+met3     signals, clock tree, west and east pins   890,646 um
+met4     signals, clock tree, vertical straps      513,696 um
 met5     horizontal straps, supply pins            no signal wire
 =======  ========================================  ==============================
 
@@ -159,29 +221,32 @@ grows the rest. The tap of ``clk`` is at the middle of the core and that of
 clkbuf_16, from which its subtree is grown. Sinks beyond the macro rows are
 driven by branch buffers in the macro gaps and end channels, and the eight
 SRAM clock pins are sinks of the ``clk`` tree like the registers. The levels
-are listed in the Oolong-SIC block specification, section 2.5.
+are listed in the Oolong-SIC block specification, section 2.5. The ECO kept
+every cell and sink of both trees, but the router moved some clock wires
+while it routed the changed nets, so the clock figures below come from
+run 20.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip tree must therefore deliver each
 clock to its pin earlier, by the block's mean insertion, than to the chip
 registers that exchange data with the block. The insertion of each clock on
-the layout of run 17 is listed below, in ns. Mean, least and greatest
+the layout of run 20 is listed below, in ns. Mean, least and greatest
 arrival and skew come from the project's own clock-tree check without
-derates, and the sign-off mean from the sign-off timing of run 17 with its
+derates, and the sign-off mean from the sign-off timing of run 20 with its
 5% derates. Both count from the input of the clkbuf_8 that the constraints
 assume at the pin. That driver adds 0.03 ns at ss_100C_1v60, because the pin
 drives only the root buffer beside it. The Liberty column gives the shortest
-and longest rising-edge clock tree path arcs of the views of run 17, from
+and longest rising-edge clock tree path arcs of the views of run 20, from
 the pin, at zero input slew. The shift views hold the same arcs.
 
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 Clock        Corner        Registers   Mean   Least  Most   Skew   Sign-off mean  Liberty
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
-``clk``      ss_100C_1v60  6,433       6.131  5.933  6.314  0.381  6.175          5.73, 6.25
-``clk``      tt_025C_1v80  6,433       3.358  3.234  3.467  0.233  3.411          3.16, 3.44
-``clk``      ff_n40C_1v95  6,433       2.227  2.134  2.305  0.171  2.264          2.10, 2.28
-``reg_clk``  ss_100C_1v60  84          1.843  1.837  1.873  0.036  1.835          1.78, 1.82
-``reg_clk``  tt_025C_1v80  84          1.005  1.000  1.034  0.034  1.006          0.97, 1.00
+``clk``      ss_100C_1v60  6,433       6.173  5.952  6.384  0.432  6.229          5.78, 6.33
+``clk``      tt_025C_1v80  6,433       3.379  3.236  3.512  0.275  3.441          3.18, 3.48
+``clk``      ff_n40C_1v95  6,433       2.239  2.135  2.325  0.190  2.281          2.11, 2.30
+``reg_clk``  ss_100C_1v60  84          1.843  1.838  1.875  0.037  1.837          1.78, 1.82
+``reg_clk``  tt_025C_1v80  84          1.005  1.000  1.034  0.035  1.007          0.97, 1.01
 ``reg_clk``  ff_n40C_1v95  84          0.673  0.668  0.693  0.025  0.674          0.65, 0.67
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 
@@ -190,14 +255,14 @@ and 1.9 ns for ``reg_clk``, the limits of the Oolong-SIC block
 specification, section 14.4. At tt and ff the limits are 0.56 and 0.38 of
 those at ss. The skew is held to 0.45 ns for ``clk`` and 0.10 ns for
 ``reg_clk`` at every corner. Both modes give the same arrivals. Every
-register lies within 0.198 ns of the mean at ss (run 17), against the 2% of
+register lies within 0.220 ns of the mean at ss (run 20), against the 2% of
 the period (0.267 ns) that the check allows. The registers on port paths lie
-within 0.206 ns of the mean at ss (run 17 sign-off, limit 0.5 ns), so the
+within 0.249 ns of the mean at ss (run 20 sign-off, limit 0.5 ns), so the
 mean stands for every port register.
 
-The SRAM clock pins arrive within 0.340 ns of the register mean of ``clk``
+The SRAM clock pins arrive within 0.332 ns of the register mean of ``clk``
 at ss, against the 3% of the period (0.400 ns) that the check allows
-(run 17, an estimate). The constraints raise the hold uncertainty at
+(run 20, an estimate). The constraints raise the hold uncertainty at
 these pins from 0.05 to 0.21 ns, so that every path into a macro keeps
 0.16 ns of hold margin beyond the clock's own uncertainty, because the
 macro's timing view is typical only. The SDC views carry the same
@@ -209,22 +274,22 @@ uncertainty.
 The constraints limit the slew on every clock path to 0.225 ns, the value at
 ss_100C_1v60 of a 150 ps limit at tt. The project's own check reads the slew
 at every pin of both trees on the final layout, in both modes and at every
-corner. Its results for run 17 are listed below. They are the same in
+corner. Its results for run 20 are listed below. They are the same in
 ``func`` and ``shift``.
 
 ===========  ============  ======  ==========  ============
 Clock        Corner        Pins    Worst (ns)  Over 0.225
 ===========  ============  ======  ==========  ============
-``clk``      ss_100C_1v60  9,051   0.200       0
-``clk``      tt_025C_1v80  9,051   0.122       0
+``clk``      ss_100C_1v60  9,051   0.217       0
+``clk``      tt_025C_1v80  9,051   0.129       0
 ``clk``      ff_n40C_1v95  9,051   0.090       0
-``reg_clk``  ss_100C_1v60  123     0.157       0
+``reg_clk``  ss_100C_1v60  123     0.158       0
 ``reg_clk``  tt_025C_1v80  123     0.095       0
-``reg_clk``  ff_n40C_1v95  123     0.067       0
+``reg_clk``  ff_n40C_1v95  123     0.068       0
 ===========  ============  ======  ==========  ============
 
 The sign-off command's own limit, 150 ps at every register clock pin at tt,
-is met with 103.5 ps (run 17 sign-off).
+is met with 117.4 ps (run 20 sign-off).
 
 4. Port timing
 ==============
@@ -260,7 +325,7 @@ their bound.
 ---------
 
 The worst slack of each interface in ``func``, from the sign-off timing of
-run 17, is listed below in ns. Each figure is the least slack of the
+run 20, is listed below in ns. Each figure is the least slack of the
 endpoints whose worst path starts or ends at a port of the interface.
 
 ========================  ======  ======  ======  ======  ======  ======
@@ -268,20 +333,20 @@ Interface                 Setup                   Hold
 ------------------------  ----------------------  ----------------------
 \                         ss      tt      ff      ss      tt      ff
 ========================  ======  ======  ======  ======  ======  ======
-Main input                2.911   4.937   5.660   0.609   0.281   0.152
-Main ready output         5.489   6.216   6.497   1.194   0.541   0.312
-Reference input           0.410   2.312   2.964   0.774   0.381   0.216
-Reference ready output    2.507   3.361   3.670   1.415   0.726   0.454
-Output stream             5.454   6.561   6.974   1.304   0.620   0.373
-Output ready input        2.365   4.846   5.847   0.785   0.384   0.233
-Register input            17.051  18.265  18.738  0.466   0.219   0.115
-Register output           17.456  18.511  18.934  1.338   0.648   0.395
-Scan input                3.724   5.520   6.270   0.565   0.303   0.185
-Scan output               3.933   5.704   6.410   1.522   0.772   0.474
+Main input                2.891   4.927   5.655   0.619   0.286   0.154
+Main ready output         5.295   6.114   6.430   1.353   0.623   0.366
+Reference input           0.414   2.319   2.968   0.759   0.369   0.209
+Reference ready output    2.479   3.345   3.661   1.441   0.741   0.463
+Output stream             5.306   6.482   6.921   1.408   0.674   0.407
+Output ready input        2.282   4.788   5.822   0.824   0.404   0.244
+Register input            17.053  18.266  18.739  0.465   0.219   0.115
+Register output           17.457  18.511  18.935  1.337   0.647   0.395
+Scan input                3.591   5.449   6.237   0.530   0.282   0.175
+Scan output               3.627   5.564   6.339   1.478   0.749   0.461
 ========================  ======  ======  ======  ======  ======  ======
 
-In ``shift`` every port has at least 24.33 ns of setup slack, and the hold
-slack is that of ``func`` (run 17 sign-off).
+In ``shift`` every port has at least 24.25 ns of setup slack, and the hold
+slack is that of ``func`` (run 20 sign-off).
 
 4.3 Using the Liberty views
 ---------------------------
@@ -291,19 +356,19 @@ insertion within their arcs. Their delay arcs are nominal, while their setup
 and hold arcs already contain the block's own 5% derates. The chip applies
 its derates to the block cell as to any other cell. So used, the views
 agreed with the final layout within 0.011 ns on every data port at every
-corner (run 17). Scan shift has views of its own (section 6.1).
+corner (run 20). Scan shift has views of its own (section 6.1).
 
 The views hold each reset pin as a recovery arc against the block's clock
-pin, and agree with the layout within 0.001 ns there (run 17). The block's
+pin, and agree with the layout within 0.001 ns there (run 20). The block's
 own constraint on the reset pins is a bound from the pin that ignores clock
 latency, which a Liberty view cannot hold. The chip must keep the path from
 its reset source to each pin within the share of that bound that the block
-leaves, listed below in ns from the sign-off of run 17.
+leaves, listed below in ns from the sign-off of run 20.
 
 =============  ======  ======  ======  ======
 Pin            Bound   ss      tt      ff
 =============  ======  ======  ======  ======
-``rst_n``      13.333  12.065  12.629  12.863
+``rst_n``      13.333  11.432  12.295  12.655
 ``reg_rst_n``  40.0    38.842  39.376  39.588
 =============  ======  ======  ======  ======
 
@@ -314,9 +379,13 @@ The reference channelizer sits across the die beside the second ADC, so the
 reference port's input and output budgets are 8.7 ns. The chip's share of a
 reference transfer is the channelizer's clock-to-output and the route across
 the die to the south pins, which must fit within 8.7 ns of the mean clock
-arrival. At ss that arrival is 6.18 ns after the edge reaches the input of
+arrival. At ss that arrival is 6.23 ns after the edge reaches the input of
 the assumed clock driver (section 3.1). The block's own share leaves
-0.410 ns of setup slack at ss, the least of any path in the block (run 17).
+0.414 ns of setup slack at ss, the least of any port path (run 20 sign-off).
+At tt and ff it is the least of any path in the block. At ss the least,
+0.345 ns, is on logic that the ECO added inside the block, from the
+reference FIFO's head (``u_align.u_ref_fifo.head[77]``) to the enable of a
+clock gate of the main FIFO (``u_align.u_main_fifo.g_entry[3]``).
 The placement holds the reference edge registers, and the register that
 drives ``s_axis_ref_tready``, in a region 100 um deep along the pins.
 
@@ -331,15 +400,15 @@ hold slack beyond the clock's own uncertainty, the slew at every address,
 data and control pin to 0.14 ns, and the slew at every SRAM clock pin to
 0.15 ns. The placement holds the read registers in a strip 20 um deep along
 the dout1 pins, and each readback register in a strip along the dout0 pins
-of the two macros that it reads. The worst figures of run 17 over the eight
+of the two macros that it reads. The worst figures of run 20 over the eight
 macros are listed below in ns.
 
 ============  ======  ======  =========  ========  ========  ==========
 Corner        dout1   dout0   Pin setup  Pin hold  Pin slew  Clock slew
 ============  ======  ======  =========  ========  ========  ==========
-ss_100C_1v60  4.949   3.585   3.025      0.954     0.096     0.138
-tt_025C_1v80  5.322   4.626   8.050      0.468     0.057     0.083
-ff_n40C_1v95  5.469   5.041   9.918      0.295     0.043     0.059
+ss_100C_1v60  4.954   3.572   2.559      0.954     0.096     0.138
+tt_025C_1v80  5.324   4.636   7.811      0.468     0.057     0.083
+ff_n40C_1v95  5.470   5.046   9.797      0.295     0.043     0.059
 ============  ======  ======  =========  ========  ========  ==========
 
 5. Resets
@@ -376,22 +445,24 @@ mux2, and the register half joins ``reg_rst_n`` with its copy of the core
 reset in one and2. Layout only resizes these cells and buffers their nets. In
 run 17 the core bypass is a mux2_4, the bypass of the register half's copy of
 the core reset a mux2_1, the bypass of ``reg_rst_n`` a mux2_8 and the join an
-and2_0.
+and2_0. The ECO kept all four (run 20).
 
 The testbench applies each reset alone and both together at the minimum
 length, in mid-traffic and in every cycle of a register crossing, followed by
 an access in the first cycle after release. Every run passed in the
-sign-off of run 17, on the RTL and on the synthesized and final netlists,
-the netlists from three random start states and from all ones. A four-state simulation of the RTL found both input readies,
+sign-off of run 20, on the patched RTL and on its synthesized and final
+netlists, the netlists from three random start states and from all ones. A
+four-state simulation of the RTL found both input readies,
 ``m_axis_out_tvalid`` and ``reg_ack`` known in all 267 samples after reset
-(run 15).
+(run 15), and the same simulation passed on the patched RTL (run 20).
 
 6. Scan
 =======
 
 Every flop is a scan flop on one of eight chains. A chain never leaves its
 clock domain, and there are no lockup latches. The chains are listed below,
-with their lengths on the layout of run 17.
+with their lengths on the layout of run 17. The ECO added no flop and kept
+every chain (run 20).
 
 =======  ===========  ======  ==================================
 Chain    Clock        Flops   Ports
@@ -404,9 +475,8 @@ Shift runs with ``scan_en`` and ``test_mode`` high and both resets held high.
 ``scan_en`` selects the scan inputs and enables every clock gate.
 ``test_mode`` takes both resets around their synchronizers, so that they act
 from their pins. Both clocks shift at 20 MHz (50 ns), and the scan ports have
-40% of that period as their budget. On the final netlist of run 15, every
-chain shifted 256 bits without an error. The shift simulation was not
-repeated on the final netlist of run 17.
+40% of that period as their budget. On the final netlist of run 20, every
+chain shifted 256 bits without an error.
 
 6.1 Shift timing at the chip
 ----------------------------
@@ -430,7 +500,7 @@ as well. Apart from the recovery arcs of the two reset pins, which they
 lack, the shift views hold the arcs of the functional views within 0.001 ns.
 
 ``make check_views`` compared each shift view with the final netlist and its
-SPEF under the shift constraints, on the layout of run 17. The
+SPEF under the shift constraints, on the layout of run 20. The
 results are listed below in ns. The slack of the scan ports counts from the
 mean clock arrival with the shift budgets of section 4.1, as in sign-off,
 and comes from the project's own timing with the SPEF views. The difference
@@ -440,16 +510,16 @@ the layout.
 ============  ==============  =============  ===============  ==============  ==========
 Corner        Setup, scan_in  Hold, scan_in  Setup, scan_out  Hold, scan_out  Difference
 ============  ==============  =============  ===============  ==============  ==========
-ss_100C_1v60  25.862          0.570          25.440           1.126           0.011
-tt_025C_1v80  27.618          0.298          27.431           0.703           0.004
-ff_n40C_1v95  28.358          0.164          28.235           0.338           0.003
+ss_100C_1v60  25.727          0.537          25.326           1.084           0.011
+tt_025C_1v80  27.545          0.280          27.354           0.546           0.004
+ff_n40C_1v95  28.323          0.172          28.227           0.314           0.003
 ============  ==============  =============  ===============  ==============  ==========
 
 7. Power and IR drop
 ====================
 
 The power of the functional mode is listed below. It was found by the
-sign-off of run 17 at tt_025C_1v80 from the activity of the testbench's
+sign-off of run 20 at tt_025C_1v80 from the activity of the testbench's
 sustained workload, in which both inputs are offered full rate and the
 output is always ready (150 Mbin/s, ``clk`` at 13.334 ns, ``reg_clk`` at
 40 ns). The SRAM share is an estimate, because it rests on the SRAM's typical
@@ -459,10 +529,10 @@ view and on the specification's allowance of 8 mW for each macro.
 Share                         mW
 ============================  ==========
 Eight SRAMs (estimate)        97.3
-Clock network                 10.7
-Sequential cells              8.6
-Combinational cells           9.6
-Total, leakage 0.14 included  126.3
+Clock network                 10.9
+Sequential cells              8.7
+Combinational cells           9.8
+Total, leakage 0.14 included  126.6
 ============================  ==========
 
 No workload of the shift mode was simulated for power. The estimate below
@@ -470,7 +540,8 @@ was made without one on the views of run 15, at tt_025C_1v80 with both clocks
 at 20 MHz and every signal toggling in half the cycles, as a random shift
 pattern makes it. The SRAMs count with their own view alone, without the
 allowance of 8 mW, so their share is an estimate and may be low. The
-estimate was not made again on the views of run 17.
+estimate was not made again on the views of run 17 or on those of the ECO
+layout.
 
 ============================  ==========
 Share                         mW
@@ -482,21 +553,22 @@ Combinational cells           11.8
 Total, leakage 0.14 included  36.4
 ============================  ==========
 
-The static IR drop of run 17 was found by the sign-off command at the power
+The static IR drop of run 20 was found by the sign-off command at the power
 of the functional mode, with 8 mW in each macro and an ideal source at each
 of the 148 supply pin shapes of ``vccd1`` and the 150 of ``vssd1``. It is
-7.47 mV (0.42%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.27 mV
+7.49 mV (0.42%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.29 mV
 (0.40%) on ``vssd1``, at ``u_banks.u_norm_odd_lo``. Both are estimates. The
 limit is 3% per rail (54 mV at 1.80 V) from the bumps to every cell, and the
-drops of the chip grid and of the block add. The block takes 13.8% of the
+drops of the chip grid and of the block add. The block takes 13.9% of the
 limit, and the chip grid may drop at most 46.5 mV (2.58%) on ``vccd1`` and
 46.7 mV (2.60%) on ``vssd1`` between the bumps and the block's pins.
 
 8. Hand-off views
 =================
 
-``make views`` builds the views below in ``build/flow``. None of them is
-committed.
+``make eco_views`` builds the layout of release 1.2 and the views below in
+``build/eco/flow``. ``make views`` still builds those of release 1.1 in
+``build/flow``. None of them is committed.
 
 =======================================  ====================================================
 File                                     Content
@@ -520,17 +592,20 @@ LEF view and the Liberty view of each mode are timed as the only cell of a
 wrapper and compared port by port with the final netlist and its SPEF under
 the constraints of the same mode, within 0.05 ns. Each SDC view is compared
 with its source constraints, within 1 ps. The pin shapes of the LEF view are
-checked against the supply straps of the final DEF (section 2.4). In run 17
-the Liberty views of both modes agreed with the layout at every timed port
-and every corner, the reset pins included, within 0.011 ns. Every SDC view
-agreed, every loaded net was annotated, and the LEF view held 148 and 150
-supply pin shapes, one at each strap end.
+checked against the supply straps of the final DEF (section 2.4).
+``make eco_checks`` runs the same comparison on the views of the ECO layout.
+In run 20 the Liberty views of both modes agreed with the layout at every
+timed port and every corner, the reset pins included, within 0.011 ns. Every
+SDC view agreed, every loaded net was annotated, and the LEF view held 148
+and 150 supply pin shapes, one at each strap end. The LEF view of release
+1.2 is the same file as that of release 1.1.
 
-Once the layout changes, ``make views check_views`` renews the views and
-their comparison, ``make check_clock_tree`` and ``make check_clock_slew``
-the clock figures of section 3, ``make check_sram_margins`` those of
-section 4.5, ``make signoff`` the slack, power and drop of sections 4 and 7,
-and ``make shift_power`` the estimate of the shift mode.
+Once the ECO layout changes, ``make eco_views eco_checks`` renews the views,
+their comparison and the clock, SRAM and scan figures of sections 3, 4.5
+and 6. ``make signoff`` renews the slack, power and drop of sections 4 and 7,
+for release 1.1 and its ECO side by side. ``make shift_power`` makes the
+estimate of the shift mode on the views in ``build/flow`` only, which hold
+release 1.1.
 
 9. Not checked at block level
 =============================
@@ -550,5 +625,10 @@ The items below were not checked on the block and are left to the chip.
 - The LEF view in a placer or router.
 - The SPEF views against sign-off's own extraction. The views come from the
   router's extraction. With them the worst hold slack of all paths was
-  0.003 ns above sign-off's at ss and 0.001 ns above it at tt, and 0.001 ns
-  below it at ff (run 17).
+  0.005 ns above sign-off's at ss, 0.022 ns above it at tt and 0.013 ns
+  above it at ff (run 20). The worst setup slack at ss was 0.037 ns with
+  them, against 0.345 ns in sign-off (run 20). On release 1.1 it was
+  0.342 ns against 0.410 ns (run 17).
+- The main-port hold after a short symbol (section 1.1), which the testbench
+  does not check. It rests on the Oolong-SIC block specification, section
+  9.6.4, alone.
