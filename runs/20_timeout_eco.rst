@@ -114,7 +114,7 @@ start at the mean of the pins they connect to and are legalized with every
 start cell fixed. Repair works on new cells only, with 0.4 ns of setup in
 hand, and added 318 buffers and 314 hold buffers. The route stage routes
 the changed nets, repairs on extracted wires with the maximum rules (about
-780 buffers), and needed no antenna diode. The fill stage is the frozen one.
+780 buffers), and the detailed router placed one antenna diode itself. The fill stage is the frozen one.
 
 The first routed ECO (run 20a in the table of runs) missed setup by 0.75 ns (``u_main_fifo.head[76]`` to
 ``index_equal``, 18 endpoints) and left 33 slew and 5 load pins, because
@@ -133,6 +133,8 @@ channel to the reference FIFO at the south edge.
 .. image:: ../doc/eco_cells.png
    :width: 600
    :alt: cells added by the ECO on the final layout
+
+The picture is made by ``make eco_picture`` and copied to ``doc/``.
 
 4. Frozen figures
 =================
@@ -209,8 +211,14 @@ the group is left out on the ECO layout.
 7. Release 1.2
 ==============
 
-Run 21 is one ``make signoff RELEASE=1`` in a fresh clone beside the
-specification's lock, with an empty build folder.
+Run 21 is one ``make signoff RELEASE=1`` in a fresh clone of commit
+``791d2cd`` beside the specification's lock, with an empty build folder. It
+rebuilt release 1.1's final DEF byte for byte (SHA-256 beginning
+``c86f6a16``) and the ECO's final DEF byte for byte as run 20 had it
+(``d93ab86c``), although run 20 had routed with 6 threads and run 21 with 8.
+So every layout figure of run 20 holds for run 21.
+
+RUN21_RESULTS
 
 8. Not checked
 ==============
