@@ -35,14 +35,13 @@ sign-off). The figures that the ECO does not change are kept from release
 and the scan chains of run 17 (section 6). Every figure that it changes
 comes from run 20.
 
-The sign-off command was run on the layout of run 20 in the ECO's own
-configuration, which adds the frozen layout of release 1.1 and the ECO's own
-bounds to the specification's limits. DRC and LVS were not run. Every other
-check passed but one. The check of the frozen layout's list of removed cells
-failed on one listed name, an antenna diode of release 1.1 whose name the
-router gave again to a new diode, so the verdict was FAIL. The project's own
-clock, SRAM, scan, reset and views checks passed on the same layout. Release
-1.2 has not had a release sign-off from a clean checkout.
+The sign-off command was run on this layout in the ECO's own configuration,
+which adds the frozen layout of release 1.1 and the ECO's own bounds to the
+specification's limits. Run 21, one ``make signoff RELEASE=1`` in a fresh
+clone of commit ``791d2cd``, rebuilt the layout byte for byte and gave SIGNOFF
+PASS under the release bars for the block and for the ECO, DRC and LVS
+included. The project's own clock, SRAM, scan, reset and views checks passed
+on the same layout.
 
 1.1 What the chip sees differently from release 1.1
 ----------------------------------------------------

@@ -218,7 +218,24 @@ rebuilt release 1.1's final DEF byte for byte (SHA-256 beginning
 (``d93ab86c``), although run 20 had routed with 6 threads and run 21 with 8.
 So every layout figure of run 20 holds for run 21.
 
-RUN21_RESULTS
+The sign-off command ran on both configurations side by side, with 7
+threads each, and gave the verdicts below. The whole run took 77 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS oolong_sic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS oolong_sic_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both report files say ``release: true``. On the ECO configuration, DRC
+(3 of 3 items, 2,418 s) and LVS (10 of 10) passed, the record check
+compared the figures of run 20 (17 of 17), the goals passed (9 of 9) and the
+frozen check passed every kept item. The mutation check left only the
+``index_behind`` survivor. Every own check passed on both layouts: clock
+tree and clock slew in both modes at every corner, SRAM margins, scan shift
+of the 8 chains, the four-state reset run (on the patched RTL for the ECO),
+the views and LEF pins, utilization, and the floorplan groups of section 6
+on the ECO layout. ``make check_cases eco_check_cases`` on the same build
+made all 11 own checks fail on their committed bad cases.
 
 8. Not checked
 ==============

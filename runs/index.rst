@@ -232,3 +232,15 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - n/a
      - 2,635 added, 1,184 removed, 44.5%
+   * - 21
+     - ``make signoff RELEASE=1`` from a clean checkout of ``791d2cd``,
+       release 1.2, SIGNOFF PASS for ``oolong_sic`` and ``oolong_sic_eco``
+       and every own check passed on both layouts (:doc:`20_timeout_eco`)
+     - block and ECO to fill, GDS, views, full sign-off of both with
+       ``--release``
+     - +0.345
+     - 0
+     - +0.087 (ff)
+     - 0
+     - 0
+     - 2,635 added, 1,184 removed, 44.5%
