@@ -128,6 +128,39 @@ model_check_case: tests/cases/model_timer_early.sed
 
 unit_benches: $(addprefix unit-,$(UNIT_RUNS))
 
+# =============================================================================
+# Fault runs
+# =============================================================================
+
+# Two bench runs hold the main port's wait to TIMEOUT + 1 cycles. Both must
+# fail on release 1.1's timeout rule, restored in a copy of the RTL and model
+# by the committed patches, with the bound's message, and pass on the design.
+.PHONY: fault_runs
+
+FAULT_DIR        ?= build/faults
+FAULT_SRC         = $(FAULT_DIR)/src
+FAULT_RUNS        = lost_reference_start reference_behind
+FAULT_BOUND_TEXT  = over the bound TIMEOUT + 1 =
+FAULT_PATCHES     = tests/cases/timeout_rule_release_1_1_rtl.patch \
+                    tests/cases/timeout_rule_release_1_1_model.patch
+
+$(FAULT_DIR)/src.stamp: $(FAULT_PATCHES) $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/*.svh tb/models/*.v))
+	rm -rf $(FAULT_SRC)
+	mkdir -p $(FAULT_SRC)
+	cp -r rtl model tb $(FAULT_SRC)/
+	@for patch in $(FAULT_PATCHES); do \
+	    patch -p1 -s -F 0 -d $(FAULT_SRC) < $$patch > $(FAULT_DIR)/patch.log 2>&1 || \
+	        { cat $(FAULT_DIR)/patch.log; exit 1; }; \
+	    if grep -q "offset\|fuzz" $(FAULT_DIR)/patch.log; then \
+	        cat $(FAULT_DIR)/patch.log; echo "$$patch does not apply exactly"; exit 1; fi; \
+	done
+	@find $(FAULT_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	touch $@
+
+fault_runs: $(FAULT_DIR)/src.stamp
+	@$(call copy_expect_failures,$(FAULT_SRC),$(FAULT_DIR)/earlier,$(FAULT_RUNS),$(FAULT_BOUND_TEXT))
+	@$(call copy_bench_runs,.,$(FAULT_DIR)/design,$(FAULT_RUNS))
+
 # unit-NAME or unit-NAME-LANES; the lane count is a parameter of the unit bench
 unit-%: FORCE
 	@mkdir -p $(UNIT_DIR)/$*
@@ -222,6 +255,4 @@ include formal/formal.mk
 # =============================================================================
 
 include eco/eco.mk
-include eco/formal.mk
-include eco/bench.mk
-include tools/eco_sim.mk
+include tools/copy_sim.mk

@@ -724,6 +724,12 @@ that change stops waiting, and a reference start that then reaches the
 matcher begins a count of its own. A cycle without output credit neither
 counts nor restarts the count of a waiting main beat.
 
+A main start that reaches a waiting reference start is the one exception to
+these rules. The main start is then the waiting beat, but neither beat counts,
+and the count is held rather than restarted. The two match in the first cycle
+with output credit, and that match restarts the count, so the held value is
+never read.
+
 9.6.3 Expiry
 ~~~~~~~~~~~~
 
@@ -1241,11 +1247,12 @@ the crossing and reset checks were run again after the change (run 11).
 14.7 ECO of release 1.2
 -----------------------
 
-Release 1.2 changes the matcher's timeout rule (section 9.6) as a functional
-ECO on the routed database of release 1.1. The frozen RTL, testbench, model
-and scripts are unchanged, and ``make`` still builds release 1.1's layout.
-The RTL change is a patch that the build applies to a copy, and the ECO
-stage works on a copy of release 1.1's final database.
+Release 1.2 changed the matcher's timeout rule (section 9.6) as a functional
+ECO on the routed database of release 1.1. At its commit the RTL, testbench,
+model and scripts stood as release 1.1 had them, the RTL change was a patch
+that the build applied to a copy, and the ECO stage worked on a copy of
+release 1.1's final database. The rule now stands in the RTL, and the
+figures of this section are those of release 1.2.
 
 The patched copy is synthesized with the frozen script and library. Every
 endpoint of the two synthesized netlists (register and clock-gate inputs,

@@ -737,9 +737,25 @@ package sic_model_pkg;
       return wait_count + 1 >= wait_limit;
     endfunction
 
+    // The beat whose count runs: main beats by sequence number, reference
+    // beats by sequence number and above every main number; -1 for none
+    function longint waiting_beat();
+      bit main_ok;
+      bit ref_ok;
+      main_ok = main_queue.size() != 0;
+      ref_ok  = ref_queue.size() != 0;
+      if (main_ok && (locked || main_queue[0].judgement == JUDGED_START))
+        return longint'(main_queue[0].seq);
+      if (!locked && ref_ok && ref_queue[0].judgement == JUDGED_START)
+        return (longint'(1) << 40) + longint'(ref_queue[0].seq);
+      return -1;
+    endfunction
+
     // One edge while locked: at most one main and one reference beat leave.
-    // Returns whether a waiting main beat counted, and sets restart.
-    function bit act_locked(output bit restart);
+    // Returns whether the waiting main beat counted. With a main beat at the
+    // matcher nothing acts without output credit, so a reference beat behind
+    // or out of sequence is kept until credit returns.
+    function bit act_locked();
       bit     main_ok;
       bit     ref_ok;
       bit     main_good;
@@ -747,6 +763,7 @@ package sic_model_pkg;
       bit     both_good;
       bit     equal;
       bit     behind;
+      bit     acting;
       bit     counting;
       bit     expire;
       bit     match;
@@ -772,29 +789,30 @@ package sic_model_pkg;
         behind        = ref_position < main_position;
       end
 
-      counting = main_good && !ref_ok && credit();
+      acting   = !main_ok || credit();
+      counting = main_good && credit() && (!ref_ok || ref_bad || behind);
       expire   = counting && wait_due();
       match    = both_good && equal && credit();
-      drop     = both_good && behind;
+      drop     = both_good && behind && credit();
       pass     = (main_bad || (both_good && !equal && !behind)) && credit();
-      restart  = match || drop || ref_bad || pass || expire;
 
       if (match) begin
         match_heads();
       end else begin
-        if (ref_bad || drop) void'(ref_queue.pop_front());
+        if ((ref_bad && acting) || drop) void'(ref_queue.pop_front());
         if (drop) count_event(EVENT_REF_DROP);
         if (pass || expire) pass_main();
       end
       if (expire) count_event(EVENT_TIMEOUT);
       // an out-of-sequence reference beat counts as an error, never as a drop
-      if (ref_bad || (main_bad && credit()) || expire) locked = 0;
+      if ((ref_bad && acting) || (main_bad && credit()) || expire) locked = 0;
       return counting;
     endfunction
 
-    // One edge while searching. A main pass leaves the wait of a reference
-    // start running.
-    function bit act_searching(output bit restart);
+    // One edge while searching. A main start waits ahead of a reference
+    // start, and a reference start counts only while no main beat is at the
+    // matcher. A main start without credit keeps every reference beat.
+    function bit act_searching();
       bit main_ok;
       bit ref_ok;
       bit main_start;
@@ -805,20 +823,21 @@ package sic_model_pkg;
       bit pass;
       bit late_ref;
       bit drop;
-      bit main_go;
-      main_ok    = main_queue.size() != 0;
-      ref_ok     = ref_queue.size() != 0;
-      main_start = main_ok && main_queue[0].judgement == JUDGED_START;
-      ref_start  = ref_ok && ref_queue[0].judgement == JUDGED_START;
-      count_main = main_start && !ref_ok && credit();
-      count_ref  = ref_start && !main_start;
-      match      = main_start && ref_start && credit();
-      pass       = main_ok && !main_start && credit();
-      late_ref   = ref_start && pass && !main_queue[0].beat.start &&
-                   main_queue[0].beat.index < 11'(LOW_HALF);
-      drop       = (ref_ok && !ref_start) || late_ref || (count_ref && wait_due());
-      main_go    = match || pass || (count_main && wait_due());
-      restart    = (main_go && !count_ref) || (ref_ok && (match || drop));
+      bit main_expire;
+      bit ref_expire;
+      main_ok     = main_queue.size() != 0;
+      ref_ok      = ref_queue.size() != 0;
+      main_start  = main_ok && main_queue[0].judgement == JUDGED_START;
+      ref_start   = ref_ok && ref_queue[0].judgement == JUDGED_START;
+      count_main  = main_start && !ref_start && credit();
+      count_ref   = ref_start && !main_ok;
+      match       = main_start && ref_start && credit();
+      pass        = main_ok && !main_start && credit();
+      late_ref    = ref_start && pass && !main_queue[0].beat.start &&
+                    main_queue[0].beat.index < 11'(LOW_HALF);
+      main_expire = count_main && wait_due();
+      ref_expire  = count_ref && wait_due();
+      drop        = (ref_ok && !ref_start && (!main_start || credit())) || late_ref || ref_expire;
 
       if (match) begin
         symbol_offset = main_queue[0].symbol - ref_queue[0].symbol;
@@ -826,9 +845,9 @@ package sic_model_pkg;
         match_heads();
       end else begin
         if (drop) void'(ref_queue.pop_front());
-        if (main_go) pass_main();
+        if (pass || main_expire) pass_main();
       end
-      if ((count_main || count_ref) && wait_due()) count_event(EVENT_TIMEOUT);
+      if (main_expire || ref_expire) count_event(EVENT_TIMEOUT);
       return count_main || count_ref;
     endfunction
 
@@ -860,23 +879,16 @@ package sic_model_pkg;
       bit      main_take;
       bit      ref_take;
       bit      counting;
-      bit      restart;
-      bit      empty;
+      longint  waiting;
       int      gone;
       queued_t entry;
       edge_count++;
       main_take = main_edge.size() != 0 && main_queue.size() < FIFO_DEPTH && !start_held();
       ref_take  = ref_edge.size() != 0 && ref_queue.size() < FIFO_DEPTH;
-      empty     = main_queue.size() == 0 && ref_queue.size() == 0;
 
       gone     = main_gone;
-      counting = locked ? act_locked(restart) : act_searching(restart);
-      if (restart || empty) begin
-        wait_count = 0;
-        wait_limit = (timeout == 16'd0) ? 1 : int'(timeout);
-      end else if (counting && !wait_due()) begin
-        wait_count++;
-      end
+      waiting  = waiting_beat();
+      counting = locked ? act_locked() : act_searching();
 
       credits_used      = credits_used + (main_gone - gone) - int'(out_transfer_seen);
       out_transfer_seen = out_transfer;
@@ -888,6 +900,15 @@ package sic_model_pkg;
         main_queue.push_back(entry);
       end
       if (ref_take) ref_queue.push_back(take(STREAM_REF, ref_edge.pop_front()));
+
+      // The count belongs to the waiting beat, and restarts whenever the
+      // next cycle has another one or none.
+      if (waiting < 0 || waiting_beat() != waiting) begin
+        wait_count = 0;
+        wait_limit = (timeout == 16'd0) ? 1 : int'(timeout);
+      end else if (counting) begin
+        wait_count++;
+      end
 
       if (main_valid) begin
         if (!main_ready()) $error("sic_model: main beat transferred with the skid register full");

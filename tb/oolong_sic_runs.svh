@@ -1,5 +1,5 @@
 // =============================================================================
-// oolong_sic_runs.svh -- the twelve runs of the testbench
+// oolong_sic_runs.svh -- the runs of the testbench
 // =============================================================================
 
   // ===========================================================================
@@ -198,14 +198,13 @@
       expect_scenario(tag, late ? 0 : 4 * BAND_BEATS, counted, int'(late), what);
       tag += 2;
 
-      // Searching: the reference start waits while main beats above 1,024
-      // and then a gap of two cycles go by. After an expiry the main start
-      // meets the rest of the reference symbol and expires too.
+      // Searching: the reference start waits while the main stream is
+      // silent. After an expiry the main start meets the rest of the
+      // reference symbol and expires too.
       what    = $sformatf("reference start waiting %0d cycles, TIMEOUT %0d", wait_cycles, limit);
       counted = model.counts[EVENT_TIMEOUT];
       queue_main_error();
-      stimulus.queue_symbol(tag, wait_cycles - 2, 2048 - 2 * (wait_cycles - 2), 0, 0, 1'b1, 1'b0);
-      stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 2, 1);
+      stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, wait_cycles, 1);
       wait_idle();
       expect_scenario(tag + 1, late ? 0 : 4 * BAND_BEATS, counted, late ? 2 : 0, what);
       tag += 2;
@@ -223,7 +222,7 @@
     stimulus.make_channel(11000);
     for (int tag = 0; tag <= 10; tag++)
       stimulus.queue_symbol(tag, SYMBOL_BEATS, 0, 0, (tag == 0) ? 1 : ((tag == 7) ? 40 : 0));
-    stimulus.queue_symbol(11, SYMBOL_BEATS, 0, 0, 0, 1'b0, 1'b1);
+    stimulus.queue_symbol(11, SYMBOL_BEATS);
     edit_main(2, 0, 1'b0, 0);
     edit_main(4, 100, 1'b0, 206);
     edit_ref(5, 300, 1'b0, 604);
@@ -301,7 +300,11 @@
     if (model.counts[0] != 1 || model.counts[2] != 0)
       bench_error("the error after the short reference symbol was not as planned");
 
-    // main symbol cut short, so the reference tail is dropped while locked
+    // Main symbol cut short, so the reference tail is dropped while locked.
+    // Each drop counts for the waiting main start, so TIMEOUT must exceed
+    // the 724 drops for the lock to hold.
+    wait_idle();
+    csr_write(REG_TIMEOUT, 1000);
     stimulus.queue_symbol(24, 300);
     stimulus.queue_symbol(24, SYMBOL_BEATS - 300, 600, 0, 0, 1'b0, 1'b1);
     stimulus.queue_symbol(25, SYMBOL_BEATS);
@@ -364,10 +367,8 @@
       note($sformatf("%s: %0d beats matched, %0d timeouts", what, matched_count(tag + 1),
                      model.counts[EVENT_TIMEOUT] - counted));
       csr_expect(REG_TIMEOUTS, what);
-    end else if (limit > SYMBOL_BEATS / 2 + 32) begin
-      expect_scenario(tag + 1, waits ? 4 * BAND_BEATS : 0, counted, waits ? 0 : 1, what);
     end else begin
-      expect_scenario(tag + 1, 0, counted, waits ? 2 : 1, what);
+      expect_scenario(tag + 1, waits ? 4 * BAND_BEATS : 0, counted, waits ? 0 : 1, what);
     end
     csr_expect(REG_MAIN_ERRORS, what);
     tag += 2;
@@ -804,4 +805,543 @@
       stimulus.queue_symbol(tag, SYMBOL_BEATS, 0, 0, (tag == 10) ? 2 : 0);
     finish_traffic();
     expect_matched(10, 11, "traffic after the reset sweeps");
+  endtask
+
+  // ===========================================================================
+  // Helpers of the timeout runs
+  // ===========================================================================
+
+  // Beats still queued at the sources are taken as sent, so that the tags
+  // queued later keep their numbering.
+  function automatic void flush_sources();
+    main_sent_total += stimulus.main_queue.size();
+    ref_sent_total  += stimulus.ref_queue.size();
+    stimulus.main_queue.delete();
+    stimulus.ref_queue.delete();
+    main_loaded = 1'b0;
+    ref_loaded  = 1'b0;
+  endfunction
+
+  // A held main port must have been seen, or the run did not test its bound.
+  task automatic expect_main_held(input int least, input string what);
+    note($sformatf("%s: longest main hold with output credit %0d cycles", what, ready_held_max));
+    if (ready_held_max < least)
+      bench_error($sformatf("%s: main port held %0d cycles only, %0d planned", what,
+                            ready_held_max, least));
+  endtask
+
+  function automatic void note_matched(int first_tag, int last_tag, string what);
+    string counts;
+    counts = "";
+    for (int tag = first_tag; tag <= last_tag; tag++)
+      counts = {counts, $sformatf(" %0d", matched_count(tag))};
+    note($sformatf("%s: beats matched per symbol%s", what, counts));
+  endfunction
+
+  // Searching after a main error, the main start reaches the matcher
+  // together with the first of `drops` reference beats without a start flag,
+  // and the reference start comes straight after the last of them. With a
+  // stall, four main beats take the place of the gap before the start and
+  // hold every output credit, so the first cycles of the wait do not count.
+  // A TIMEOUT write can be made at write_at cycles into the wait.
+  task automatic start_after_drops(input int drops, input int stall, input int timeouts,
+                                   input int write_at, input int write_value, input string what,
+                                   inout int tag);
+    int counted;
+    counted = model.counts[EVENT_TIMEOUT];
+    queue_main_error();
+    if (stall > 0) stimulus.queue_symbol(tag, 4, 1040, 0, 0, 1'b1, 1'b0);
+    if (drops > 0) stimulus.queue_symbol(tag, drops, 2048 - 2 * drops, 0, 5, 1'b0, 1'b1);
+    stimulus.queue_symbol(tag, 4 * BAND_BEATS, 0, (stall > 0) ? 0 : 4, (drops > 0) ? 0 : 5);
+    stall_left = stall;
+
+    if (write_at >= 0) begin
+      wait_cycles(write_at);
+      timeout_in_wait = 1'b1;
+      csr_write(REG_TIMEOUT, write_value);
+      timeout_in_wait = 1'b0;
+      csr_expect(REG_TIMEOUT, {what, ", read during the wait"});
+    end
+    wait_idle();
+    expect_scenario(tag, (timeouts != 0) ? 0 : 4 * BAND_BEATS, counted, timeouts, what);
+    csr_expect(REG_REF_ERRORS, what);
+    tag += 2;
+  endtask
+
+  // Locked, the main symbol ends after 128 beats and the reference carries
+  // `drops` beats more, each dropped as behind while the next main start
+  // waits, then a gap before the reference start. The symbol after that
+  // must lock again unless the reference is left behind by TIMEOUT or more.
+  task automatic start_behind_drops(input int drops, input int gap, input int timeouts,
+                                    input bit relock, input string what, inout int tag);
+    int counted;
+    int dropped;
+    int expect_drops;
+    counted = model.counts[EVENT_TIMEOUT];
+    dropped = model.counts[EVENT_REF_DROP];
+    stimulus.queue_symbol(tag, 4 * BAND_BEATS);
+    if (drops > 0) stimulus.queue_symbol(tag, drops, 8 * BAND_BEATS, 0, 0, 1'b0, 1'b1);
+    stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 0, gap);
+    stimulus.queue_symbol(tag + 2, 4 * BAND_BEATS);
+    wait_idle();
+
+    expect_scenario(tag + 1, (timeouts != 0) ? 0 : 4 * BAND_BEATS, counted, timeouts, what);
+    expect_drops = (drops > timeout_cycles) ? timeout_cycles : drops;
+    if (model.counts[EVENT_REF_DROP] - dropped != expect_drops)
+      fail($sformatf("%s: %0d reference drops, specified %0d", what,
+                     model.counts[EVENT_REF_DROP] - dropped, expect_drops));
+    csr_expect(REG_REF_DROPS, what);
+    if (relock) expect_matched(tag + 2, tag + 2, {what, ", next symbol"});
+    tag += 4;
+  endtask
+
+  // ===========================================================================
+  // 13. Lost reference start flag
+  // ===========================================================================
+
+  // A main start waits while a reference symbol without its start flag is
+  // dropped beat by beat. The main port must be released within TIMEOUT + 1
+  // cycles, first after the core reset of power-up and then after a timeout.
+  task automatic part_lost_reference_start(input int base);
+    // after a core reset
+    stimulus.queue_symbol(base, 400, 1248);
+    for (int tag = base + 1; tag <= base + 4; tag++) stimulus.queue_symbol(tag, SYMBOL_BEATS);
+    edit_ref(base + 1, 0, 1'b0, 0);
+    wait_idle();
+    expect_main_held(DEFAULT_TIMEOUT - 16, "lost reference start after a core reset");
+    note_matched(base + 1, base + 4, "lost reference start after a core reset");
+    if (model.counts[EVENT_TIMEOUT] == 0) fail("no timeout counted for the waiting main start");
+
+    // after a timeout: the reference pauses in symbol 10, and symbol 11
+    // comes without its start flag
+    ready_held_max = 0;
+    for (int tag = base + 10; tag <= base + 14; tag++) stimulus.queue_symbol(tag, SYMBOL_BEATS);
+    set_ref_gap(base + 10, 500, DEFAULT_TIMEOUT + 50);
+    edit_ref(base + 11, 0, 1'b0, 0);
+    finish_traffic();
+    expect_main_held(DEFAULT_TIMEOUT - 16, "lost reference start after a timeout");
+    note_matched(base + 10, base + 14, "lost reference start after a timeout");
+  endtask
+
+  // ===========================================================================
+  // 14. Reference behind
+  // ===========================================================================
+
+  // Locked, the main stream loses the last 724 beats of symbol 1, so its
+  // next start waits while those beats of the reference are dropped as
+  // behind. The main port must be released within TIMEOUT + 1 cycles.
+  task automatic part_reference_behind(input int base);
+    stimulus.queue_symbol(base, SYMBOL_BEATS, 0, 0, 1);
+    stimulus.queue_symbol(base + 1, 300);
+    stimulus.queue_symbol(base + 1, SYMBOL_BEATS - 300, 600, 0, 0, 1'b0, 1'b1);
+    for (int tag = base + 2; tag <= base + 5; tag++) stimulus.queue_symbol(tag, SYMBOL_BEATS);
+    finish_traffic();
+
+    expect_main_held(DEFAULT_TIMEOUT - 16, "reference behind");
+    note_matched(base + 2, base + 5, "reference behind");
+    expect_matched(base, base, "before the lost main beats");
+    if (model.counts[EVENT_REF_DROP] != DEFAULT_TIMEOUT)
+      fail($sformatf("%0d reference beats dropped as behind, specified %0d",
+                     model.counts[EVENT_REF_DROP], DEFAULT_TIMEOUT));
+    if (model.counts[EVENT_TIMEOUT] == 0) fail("no timeout counted for the waiting main start");
+  endtask
+
+  // ===========================================================================
+  // 15. Timeout rule
+  // ===========================================================================
+
+  task automatic part_timeout_rule(input int base);
+    int limits[2] = '{DEFAULT_TIMEOUT, 37};
+    int tag;
+    stimulus.queue_symbol(base, 4 * BAND_BEATS, 0, 0, 1);
+    wait_idle();
+    tag = base + 2;
+
+    // Reference beats dropped under a waiting main start count, searching
+    // and locked. Meeting the reference start after TIMEOUT - 1 counting
+    // cycles is in time, in the TIMEOUT-th it is late.
+    foreach (limits[i]) begin
+      csr_write(REG_TIMEOUT, limits[i]);
+      for (int drops = limits[i] - 1; drops <= limits[i] + 1; drops++) begin
+        start_after_drops(drops, 0, int'(drops >= limits[i]), -1, 0,
+                          $sformatf("main start with %0d drops, TIMEOUT %0d", drops, limits[i]),
+                          tag);
+        start_behind_drops(drops, 0, int'(drops >= limits[i]), 1'b1,
+                           $sformatf("main start with %0d behind, TIMEOUT %0d", drops, limits[i]),
+                           tag);
+      end
+    end
+
+    // drops and then silence, in a wait of TIMEOUT - 1 and TIMEOUT cycles
+    start_behind_drops(20, 16, 0, 1'b1, "main start with 20 behind and 16 silent, TIMEOUT 37",
+                       tag);
+    start_behind_drops(20, 17, 1, 1'b1, "main start with 20 behind and 17 silent, TIMEOUT 37",
+                       tag);
+
+    // Locked to searching in mid-wait: 40 beats behind, one out of
+    // sequence, then beats without a start flag. The main start keeps its
+    // count.
+    csr_write(REG_TIMEOUT, 100);
+    for (int total = 99; total <= 100; total++) begin
+      int    counted;
+      string what;
+      what    = $sformatf("main start waiting %0d cycles from locked into searching", total);
+      counted = model.counts[EVENT_TIMEOUT];
+      stimulus.queue_symbol(tag, 4 * BAND_BEATS);
+      stimulus.queue_symbol(tag, total, 8 * BAND_BEATS, 0, 0, 1'b0, 1'b1);
+      edit_ref(tag, 40, 1'b0, 8 * BAND_BEATS + 2 * 40 + 2);
+      stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS);
+      stimulus.queue_symbol(tag + 2, 4 * BAND_BEATS);
+      wait_idle();
+      expect_scenario(tag + 1, (total >= 100) ? 0 : 4 * BAND_BEATS, counted, int'(total >= 100),
+                      what);
+      csr_expect(REG_REF_ERRORS, what);
+      csr_expect(REG_REF_DROPS, what);
+      expect_matched(tag + 2, tag + 2, {what, ", next symbol"});
+      tag += 4;
+    end
+
+    // Output stalls: a main start without credit keeps the reference beats,
+    // so the drops that expire it are the same with and without a stall.
+    start_after_drops(130, 0, 1, -1, 0, "main start with 130 drops, TIMEOUT 100", tag);
+    start_after_drops(130, 60, 1, -1, 0, "main start with 130 drops, 60 stalled, TIMEOUT 100",
+                      tag);
+    start_after_drops(99, 60, 0, -1, 0, "main start with 99 drops, 60 stalled, TIMEOUT 100",
+                      tag);
+
+    // TIMEOUT written in mid-wait acts from the next restart.
+    csr_write(REG_TIMEOUT, 600);
+    start_after_drops(400, 0, 0, 40, 100, "400 drops, TIMEOUT 600 written to 100 in the wait",
+                      tag);
+    start_after_drops(150, 0, 1, -1, 0, "150 drops after TIMEOUT 100 was written", tag);
+    start_after_drops(150, 0, 1, 40, 600, "150 drops, TIMEOUT 100 written to 600 in the wait",
+                      tag);
+    start_after_drops(400, 0, 0, -1, 0, "400 drops after TIMEOUT 600 was written", tag);
+
+    // Short symbols: the start after a 10-beat symbol is held ahead of the
+    // matcher, and the reference beats behind it are dropped only once it
+    // is there.
+    csr_write(REG_TIMEOUT, 37);
+    for (int drops = 36; drops <= 37; drops++) begin
+      int    counted;
+      string what;
+      what    = $sformatf("main start after a short symbol with %0d behind, TIMEOUT 37", drops);
+      counted = model.counts[EVENT_TIMEOUT];
+      stimulus.queue_symbol(tag, 4 * BAND_BEATS);
+      stimulus.queue_symbol(tag + 1, 10);
+      stimulus.queue_symbol(tag + 1, drops, 20, 0, 0, 1'b0, 1'b1);
+      stimulus.queue_symbol(tag + 2, 4 * BAND_BEATS);
+      stimulus.queue_symbol(tag + 3, 4 * BAND_BEATS);
+      wait_idle();
+      expect_scenario(tag + 2, (drops >= 37) ? 0 : 4 * BAND_BEATS, counted, int'(drops >= 37),
+                      what);
+      expect_matched(tag + 3, tag + 3, {what, ", next symbol"});
+      tag += 4;
+    end
+
+    // Core reset in mid-wait, then a wait of TIMEOUT - 1 with the reset
+    // value at once
+    csr_write(REG_TIMEOUT, 300);
+    queue_main_error();
+    stimulus.queue_symbol(tag, 600, 2048 - 2 * 600, 0, 5, 1'b0, 1'b1);
+    stimulus.queue_symbol(tag, 4 * BAND_BEATS, 0, 4, 0);
+    wait_cycles(150);
+    if (main_hold == 0) bench_error("no main beat waiting at the core reset");
+    assert_core_reset();
+    flush_sources();
+    #(RESET_MIN_NS);
+    release_core_reset();
+    tag += 2;
+    begin
+      int counted;
+      counted = model.counts[EVENT_TIMEOUT];
+      stimulus.queue_symbol(tag, DEFAULT_TIMEOUT - 1, 2048 - 2 * (DEFAULT_TIMEOUT - 1), 0, 0,
+                            1'b0, 1'b1);
+      stimulus.queue_symbol(tag, 4 * BAND_BEATS);
+      wait_idle();
+      expect_scenario(tag, 4 * BAND_BEATS, counted, 0, "main start with 255 drops after a core reset");
+      csr_expect(REG_TIMEOUT, "after a core reset in mid-wait");
+      tag += 2;
+    end
+    start_after_drops(DEFAULT_TIMEOUT, 0, 1, -1, 0, "main start with 256 drops after a core reset",
+                      tag);
+
+    // unchanged: a waiting reference start lets main beats pass
+    timeout_edges(50, tag);
+    finish_traffic();
+  endtask
+
+  // ===========================================================================
+  // 16. TIMEOUT extremes
+  // ===========================================================================
+
+  task automatic part_timeout_extremes(input int base);
+    int tag;
+
+    // TIMEOUT 1: aligned streams never wait, any counting cycle expires
+    csr_write(REG_TIMEOUT, 1);
+    stimulus.queue_symbol(base, SYMBOL_BEATS);
+    stimulus.queue_symbol(base + 1, SYMBOL_BEATS);
+    wait_idle();
+    expect_matched(base, base + 1, "aligned streams with TIMEOUT 1");
+    expect_counters_zero("aligned streams with TIMEOUT 1");
+    tag = base + 2;
+
+    // One drop expires the main start. The reference start after it meets
+    // main beats below 1,024, which drop it without counting. Behind, the
+    // main stream leaves the reference one or two beats behind, so the next
+    // main start expires in its turn.
+    for (int drops = 0; drops <= 2; drops++) begin
+      start_after_drops(drops, 0, (drops >= 1) ? 1 : 0, -1, 0,
+                        $sformatf("main start with %0d drops, TIMEOUT 1", drops), tag);
+      start_behind_drops(drops, 0, (drops >= 1) ? 2 : 0, drops == 0,
+                         $sformatf("main start with %0d behind, TIMEOUT 1", drops), tag);
+    end
+
+    // TIMEOUT 65,535: 500 beats behind and then silence, a wait of 65,534
+    // and of 65,535 cycles
+    watchdog_ns = watchdog_ns + 3.0 * 65536.0 * period_ns;
+    csr_write(REG_TIMEOUT, 65535);
+    start_behind_drops(500, 65534 - 500, 0, 1'b1,
+                       "main start waiting 65,534 cycles, TIMEOUT 65,535", tag);
+    start_behind_drops(500, 65535 - 500, 1, 1'b1,
+                       "main start waiting 65,535 cycles, TIMEOUT 65,535", tag);
+    expect_main_held(65535 - 16, "TIMEOUT 65,535");
+    csr_write(REG_TIMEOUT, DEFAULT_TIMEOUT);
+    finish_traffic();
+  endtask
+
+  // ===========================================================================
+  // 17. Reference start after an unlock
+  // ===========================================================================
+
+  // A locked main beat at index 1,900 waits, then an out-of-sequence
+  // reference beat unlocks and a reference start follows. The main beat
+  // passes and stops waiting, and the start gets a count of its own. It
+  // counts the idle cycles before the next main start, which the count of
+  // the main beat would have expired at TIMEOUT 256.
+  task automatic part_start_after_unlock(input int base);
+    int limits[2] = '{300, DEFAULT_TIMEOUT};
+    int waits[2]  = '{250, DEFAULT_TIMEOUT - 12};
+    int counted;
+    int tag;
+    tag = base;
+    foreach (limits[i]) begin
+      csr_write(REG_TIMEOUT, limits[i]);
+      counted = model.counts[EVENT_TIMEOUT];
+      stimulus.queue_symbol(tag, 950, 0, 0, 1);
+      stimulus.queue_symbol(tag, SYMBOL_BEATS - 950, 1900, 0, 0, 1'b1, 1'b0);
+      stimulus.queue_symbol(tag, 1, 1902, 0, waits[i], 1'b0, 1'b1);
+      stimulus.queue_symbol(tag + 1, SYMBOL_BEATS, 0, 40, 0);
+      wait_idle();
+      expect_scenario(tag + 1, SYMBOL_BEATS, counted, 0,
+                      $sformatf({"reference start after a locked wait of %0d cycles that ends in ",
+                                 "a reference error, TIMEOUT %0d"}, waits[i], limits[i]));
+      tag += 10;
+    end
+    finish_traffic();
+  endtask
+
+  // ===========================================================================
+  // 18. Realignment after a lost reference start
+  // ===========================================================================
+
+  // Streams at full rate, the reference start flag of symbol 1 lost after a
+  // core reset. The main start expires and leaves its stream TIMEOUT beats
+  // behind, less than half a symbol, so symbol 2 must lock.
+  task automatic part_realign_lost_start(input int base);
+    stimulus.queue_symbol(base, 400, 1248);
+    for (int tag = base + 1; tag <= base + 5; tag++) stimulus.queue_symbol(tag, SYMBOL_BEATS);
+    edit_ref(base + 1, 0, 1'b0, 0);
+    finish_traffic();
+    note_matched(base + 1, base + 5, "lost reference start after a core reset");
+    expect_matched(base + 2, base + 5, "symbols after a lost reference start");
+    if (model.counts[EVENT_TIMEOUT] != 1)
+      fail($sformatf("%0d timeouts after a lost reference start, specified 1",
+                     model.counts[EVENT_TIMEOUT]));
+  endtask
+
+  // ===========================================================================
+  // 19. Output stalls in a wait
+  // ===========================================================================
+
+  // Locked, a main symbol of 5 beats and `drops` reference beats behind it.
+  // The output stalls from the first beat, so the 5 beats take every credit
+  // and the next main start, held until they leave, waits at the matcher
+  // without credit.
+  task automatic short_behind_stall(input int drops, input int stall, input int timeouts,
+                                    input string what, inout int tag);
+    int counted;
+    int dropped;
+    int expect_drops;
+    counted = model.counts[EVENT_TIMEOUT];
+    dropped = model.counts[EVENT_REF_DROP];
+    stimulus.queue_symbol(tag, 5);
+    stimulus.queue_symbol(tag, drops, 10, 0, 0, 1'b0, 1'b1);
+    stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS);
+    stall_left = stall;
+    wait_idle();
+
+    expect_scenario(tag + 1, (timeouts != 0) ? 0 : 4 * BAND_BEATS, counted, timeouts, what);
+    expect_drops = (drops > timeout_cycles) ? timeout_cycles : drops;
+    if (model.counts[EVENT_REF_DROP] - dropped != expect_drops)
+      fail($sformatf("%s: %0d reference drops, specified %0d", what,
+                     model.counts[EVENT_REF_DROP] - dropped, expect_drops));
+    csr_expect(REG_REF_DROPS, what);
+    tag += 4;
+  endtask
+
+  // Locked, the five beats after a pause of both streams take every output
+  // credit of a stall, and the next main beat waits at the matcher. A
+  // reference beat out of sequence then reaches the head of an empty FIFO.
+  // It must stay there until credit returns, so the FIFO fills behind it and
+  // the reference port is held to the end of the stall.
+  task automatic bad_reference_in_stall(input bit flagged, input string what, inout int tag);
+    int counted;
+    int first;
+    int held;
+    counted = model.counts[EVENT_TIMEOUT];
+    first   = stimulus.main_queued_total;
+    stimulus.queue_symbol(tag, 100);
+    stimulus.queue_symbol(tag, 5, 200, 40, 40);
+    stimulus.queue_symbol(tag, 40, 210, 0, 0, 1'b1, 1'b0);
+    stimulus.queue_symbol(tag, 40, 210, 0, 20, 1'b0, 1'b1);
+    edit_ref(tag, 0, flagged, 300);
+
+    // The next reference start comes late, so that it does not meet the
+    // last main beats of this symbol passing, which would drop it.
+    stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 0, 40);
+
+    // Stall from the middle of the pause, with every credit returned. The
+    // reference port is full about 55 cycles into the stall.
+    while (main_sent_total < first + 100) @(negedge clk);
+    wait_cycles(20);
+    stall_left = 150;
+    held       = 0;
+    repeat (150) begin
+      @(negedge clk);
+      if (ref_hold > held) held = ref_hold;
+    end
+    note($sformatf("%s: reference port held %0d cycles", what, held));
+    if (held < 80)
+      fail($sformatf("%s: reference port held %0d cycles of the 150-cycle stall, 80 at least",
+                     what, held));
+    wait_idle();
+
+    expect_scenario(tag, 105, counted, 0, what);
+    csr_expect(REG_REF_ERRORS, what);
+    csr_expect(REG_REF_DROPS, what);
+    expect_matched(tag + 1, tag + 1, {what, ", next symbol"});
+    tag += 2;
+  endtask
+
+  task automatic part_output_stall_wait(input int base);
+    int tag;
+    int counted;
+    stimulus.queue_symbol(base, 4 * BAND_BEATS, 0, 0, 1);
+    wait_idle();
+    tag = base + 2;
+
+    // The reference beats behind stay through the stall, so the 256th drop
+    // expires the main start whatever the back-pressure.
+    short_behind_stall(300, 0, 1, "main start with 300 behind, TIMEOUT 256", tag);
+    core_reset_pulse(400.0);
+    wait_cycles(8);
+    stimulus.queue_symbol(tag, 4 * BAND_BEATS, 0, 0, 1);
+    wait_idle();
+    tag += 2;
+    short_behind_stall(300, 150, 1, "main start with 300 behind, 150 stalled, TIMEOUT 256", tag);
+    core_reset_pulse(400.0);
+    wait_cycles(8);
+    stimulus.queue_symbol(tag, 4 * BAND_BEATS, 0, 0, 1);
+    wait_idle();
+    tag += 2;
+    short_behind_stall(255, 150, 0, "main start with 255 behind, 150 stalled, TIMEOUT 256", tag);
+
+    // Searching, a reference start waits behind main beats above 1,024 that
+    // a stall longer than TIMEOUT holds at the matcher. It counts none of
+    // those cycles and meets the main start after them.
+    counted = model.counts[EVENT_TIMEOUT];
+    queue_main_error();
+    stimulus.queue_symbol(tag, 12, 2024, 0, 0, 1'b1, 1'b0);
+    stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 0, 8);
+    stall_left = DEFAULT_TIMEOUT + 50;
+    wait_idle();
+    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 0,
+                    "reference start through a 306-cycle output stall, TIMEOUT 256");
+    tag += 2;
+
+    // A reference start waits while 200 main beats above 1,024 pass, with
+    // TIMEOUT 100.
+    csr_write(REG_TIMEOUT, 100);
+    counted = model.counts[EVENT_TIMEOUT];
+    queue_main_error();
+    stimulus.queue_symbol(tag, 200, 1648, 0, 0, 1'b1, 1'b0);
+    stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 0, 8);
+    wait_idle();
+    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 0,
+                    "reference start while 200 main beats pass, TIMEOUT 100");
+    csr_write(REG_TIMEOUT, DEFAULT_TIMEOUT);
+    tag += 2;
+
+    // locked, a reference beat out of sequence in a stall without credit
+    bad_reference_in_stall(1'b0, "reference beat of a wrong index in a stall without credit", tag);
+    bad_reference_in_stall(1'b1, "reference beat flagged on index 300 in a stall without credit",
+                           tag);
+    finish_traffic();
+  endtask
+
+  // ===========================================================================
+  // Runs of the timeout parts
+  // ===========================================================================
+
+  // Each part starts from a core reset with no traffic, and takes tags from
+  // its base up.
+  task automatic next_part(input string name);
+    note({"part ", name});
+    core_reset_pulse(400.0);
+    wait_cycles(8);
+    ready_held_max = 0;
+  endtask
+
+  task automatic run_part(input string name);
+    power_up(400.0);
+    stimulus.make_channel(11000);
+    case (name)
+      "lost_reference_start": part_lost_reference_start(0);
+      "reference_behind":     part_reference_behind(0);
+      "timeout_rule":         part_timeout_rule(0);
+      "timeout_extremes":     part_timeout_extremes(0);
+      "start_after_unlock":   part_start_after_unlock(0);
+      "output_stall_wait":    part_output_stall_wait(0);
+      default:                part_realign_lost_start(0);
+    endcase
+  endtask
+
+  // The sign-off command takes twelve runs, so the parts also follow the
+  // runs that they extend.
+  task automatic run_sequence_errors_parts();
+    run_sequence_errors();
+    next_part("lost_reference_start");
+    part_lost_reference_start(1000);
+    next_part("reference_behind");
+    part_reference_behind(2000);
+    next_part("realign_lost_start");
+    part_realign_lost_start(3000);
+  endtask
+
+  task automatic run_output_stall_parts();
+    run_output_stall();
+    next_part("output_stall_wait");
+    part_output_stall_wait(1000);
+  endtask
+
+  task automatic run_cyclic_prefix_parts();
+    run_cyclic_prefix();
+    next_part("timeout_rule");
+    part_timeout_rule(1000);
+    next_part("timeout_extremes");
+    part_timeout_extremes(3000);
+    next_part("start_after_unlock");
+    part_start_after_unlock(4000);
   endtask

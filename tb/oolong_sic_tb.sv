@@ -37,6 +37,7 @@ module oolong_sic_tb;
   localparam real RESET_MIN_NS    = 160.0;
   localparam real WATCHDOG_NS     = 4.0e6;
   localparam int  STALL_LIMIT     = 6000;
+  localparam int  READY_PIPELINE  = 1;
   localparam int  REG_LIMIT       = 400;
 
   // ===========================================================================
@@ -138,6 +139,7 @@ module oolong_sic_tb;
   int       errors;
   bit       checks_on;
   longint   cycle = 0;
+  real      watchdog_ns = WATCHDOG_NS;
 
   // stimulus and transfers
   seen_t  seen_queue[$];
@@ -201,12 +203,24 @@ module oolong_sic_tb;
   int     out_stall_max;
   int     out_stall_run;
 
+  // main port hold against TIMEOUT
+  int     bound_timeout = DEFAULT_TIMEOUT;
+  bit     main_recent_start[2];
+  bit     out_ready_before;
+  int     ready_held;
+  int     ready_held_credit;
+  int     ready_held_max;
+  bit     ready_bound_failed;
+
   // register master
   bit          reg_abort;
   realtime     reg_last_ack_time = -1.0;
   int          reg_request_outputs;
   int          reg_request_resets;
   logic [31:0] reg_request_snapshot;
+  int          reg_request_count;
+  longint      reg_request_cycle;
+  bit          timeout_in_wait;
   bit          reg_ack_previous;
   bit          readback_stale;
 
@@ -311,7 +325,9 @@ module oolong_sic_tb;
       bench_error("main beat transferred before the model was built");
       return;
     end
-    main_arrival = item.beat;
+    main_arrival         = item.beat;
+    main_recent_start[1] = main_recent_start[0];
+    main_recent_start[0] = item.beat.start && item.beat.index == 0;
 
     main_in_cycle.push_back(cycle);
     main_tag.push_back(item.tag);
@@ -505,15 +521,51 @@ module oolong_sic_tb;
     end
   endtask
 
+  // While TREADY is low the edge and skid registers hold the last two main
+  // beats transferred. Unless one of them is a start that the short-symbol
+  // hold can keep there, the FIFO is full and its head waits at the matcher,
+  // so the hold ends one edge after that beat leaves. Output credit is
+  // certain in a cycle whose output ready was high in it and in the cycle
+  // before, and only those cycles are counted.
+  task automatic check_ready_bound();
+    bit held;
+    bit credit;
+    credit           = out_tready && out_ready_before;
+    out_ready_before = out_tready;
+    if (outputs_seen == main_pushed) bound_timeout = timeout_cycles;
+    held = rst_n === 1'b1 && posedges_since_release > 4 && main_tvalid && main_tready !== 1'b1 &&
+           !main_recent_start[0] && !main_recent_start[1];
+    if (!held) begin
+      ready_held         = 0;
+      ready_held_credit  = 0;
+      ready_bound_failed = 1'b0;
+      return;
+    end
+
+    ready_held++;
+    if (credit) ready_held_credit++;
+    if (ready_held_credit > ready_held_max) ready_held_max = ready_held_credit;
+    if (ready_held_credit > bound_timeout + READY_PIPELINE && !ready_bound_failed) begin
+      ready_bound_failed = 1'b1;
+      fail($sformatf({"s_axis_main_tready low for %0d cycles with a main beat offered and output ",
+                      "credit, over the bound TIMEOUT + %0d = %0d"}, ready_held_credit,
+                     READY_PIPELINE, bound_timeout + READY_PIPELINE));
+    end
+  endtask
+
+  function automatic int progress_limit();
+    return STALL_LIMIT + ((timeout_cycles > bound_timeout) ? timeout_cycles : bound_timeout);
+  endfunction
+
   task automatic check_progress();
-    if (main_hold > STALL_LIMIT || ref_hold > STALL_LIMIT) begin
+    if (main_hold > progress_limit() || ref_hold > progress_limit()) begin
       fail($sformatf("stream input held off for %0d cycles (main) and %0d (reference)",
                      main_hold, ref_hold));
       $fatal(1, "oolong_sic_tb: input stalled");
     end
-    if (outputs_seen < main_pushed && cycle - last_activity_cycle > STALL_LIMIT) begin
+    if (outputs_seen < main_pushed && cycle - last_activity_cycle > progress_limit()) begin
       fail($sformatf("%0d main beats in flight and no transfer for %0d cycles",
-                     main_pushed - outputs_seen, STALL_LIMIT));
+                     main_pushed - outputs_seen, progress_limit()));
       $fatal(1, "oolong_sic_tb: no progress");
     end
   endtask
@@ -585,6 +637,7 @@ module oolong_sic_tb;
 
     if (checks_on) check_ports();
     if (model != null && rst_n === 1'b1 && posedges_since_release > 4) check_ready();
+    if (checks_on) check_ready_bound();
     if (main_fire) accept_main();
     if (ref_fire) accept_ref();
     if (model != null) model.clock(main_fire, main_arrival, ref_fire, ref_arrival, out_fire);
@@ -667,7 +720,11 @@ module oolong_sic_tb;
     reg_wdata          <= master_write ? master_wdata : 32'd0;
     reg_request_outputs = outputs_seen;
     reg_request_resets  = core_resets;
-    if (model != null) reg_request_snapshot = model.reg_read(master_addr);
+    if (model != null) begin
+      reg_request_snapshot = model.reg_read(master_addr);
+      reg_request_count    = model.wait_count;
+      reg_request_cycle    = cycle;
+    end
 
     forever begin
       @(posedge reg_clk);
@@ -744,6 +801,13 @@ module oolong_sic_tb;
           bench_error($sformatf("write of 0x%02h may have met the start of symbol at main beat %0d",
                                 addr, seq));
       model.reg_write_at(main_pushed, addr, data);
+    end else if (addr == REG_TIMEOUT && timeout_in_wait) begin
+      // The write lands between the request and the acknowledge. A count
+      // that has grown, from more than the cycles between the two, cannot
+      // have restarted, so the write lands inside one wait.
+      if (model.wait_count <= reg_request_count || reg_request_count <= cycle - reg_request_cycle)
+        bench_error("TIMEOUT write did not land inside one wait");
+      model.reg_write(addr, data);
     end else if (acts_at_once(addr)) begin
       bench_error($sformatf("register 0x%02h written while beats are in flight", addr));
     end else begin
@@ -751,7 +815,10 @@ module oolong_sic_tb;
     end
 
     if (addr == REG_RB_ADDR) readback_stale = !traffic_drained();
-    if (addr == REG_TIMEOUT) timeout_cycles = (data[15:0] == 16'd0) ? 1 : int'(data[15:0]);
+    if (addr == REG_TIMEOUT) begin
+      timeout_cycles = (data[15:0] == 16'd0) ? 1 : int'(data[15:0]);
+      if (timeout_cycles > bound_timeout) bound_timeout = timeout_cycles;
+    end
   endfunction
 
   task automatic csr_read(input logic [7:0] addr, output logic [31:0] data);
@@ -942,6 +1009,8 @@ module oolong_sic_tb;
     expect_popped     = 0;
     out_last_cycle    = -1;
     timeout_cycles    = DEFAULT_TIMEOUT;
+    bound_timeout     = DEFAULT_TIMEOUT;
+    main_recent_start = '{1'b0, 1'b0};
     readback_stale    = 1'b0;
     reset_since_hold  = 1'b1;
   endfunction
@@ -1045,7 +1114,7 @@ module oolong_sic_tb;
     wait_sent();
     while (!bench_quiet()) begin
       @(negedge clk);
-      if (cycle - begin_cycle > 4 * STALL_LIMIT) begin
+      if (cycle - begin_cycle > 4 * progress_limit()) begin
         fail("traffic did not drain");
         $fatal(1, "oolong_sic_tb: traffic did not drain");
       end
@@ -1105,6 +1174,8 @@ module oolong_sic_tb;
              test_name, model.counts[0], model.counts[1], model.counts[2], model.counts[3]);
     $display("CHECKED %s: longest holds main %0d, reference %0d, output %0d cycles",
              test_name, main_hold_max, ref_hold_max, out_stall_max);
+    $display("CHECKED %s: longest main hold with output credit %0d cycles, bound TIMEOUT + %0d",
+             test_name, ready_held_max, READY_PIPELINE);
   endtask
 
   `include "oolong_sic_runs.svh"
@@ -1130,16 +1201,19 @@ module oolong_sic_tb;
     case (test_name)
       "workload":        run_workload();
       "backpressure":    run_backpressure();
-      "cyclic_prefix":   run_cyclic_prefix();
-      "sequence_errors": run_sequence_errors();
+      "cyclic_prefix":   run_cyclic_prefix_parts();
+      "sequence_errors": run_sequence_errors_parts();
       "short_symbols":   run_short_symbols();
       "band_control":    run_band_control();
       "readback":        run_readback();
       "extremes":        run_extremes();
-      "output_stall":    run_output_stall();
+      "output_stall":    run_output_stall_parts();
       "core_reset":      run_core_reset();
       "register_reset":  run_register_reset();
       "both_resets":     run_both_resets();
+      "lost_reference_start", "reference_behind", "timeout_rule", "timeout_extremes",
+      "start_after_unlock", "realign_lost_start", "output_stall_wait":
+                         run_part(test_name);
       default:           fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (model != null) end_checks();
@@ -1155,8 +1229,8 @@ module oolong_sic_tb;
 
   initial begin
     wait (clocks_on);
-    #(WATCHDOG_NS);
-    fail($sformatf("watchdog: run not finished after %0.0f ns", WATCHDOG_NS));
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
+    fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
     $fatal(1, "oolong_sic_tb: watchdog");
   end
 
