@@ -81,3 +81,13 @@ scheme = "reset"
 from   = ["reg_rst_n"]
 modes  = ["func"]
 reason = "The register reset is asserted asynchronously and released through sic_reset_sync in reg_clk."
+
+# =============================================================================
+# Goals
+# =============================================================================
+
+# Release 1.3 spends the clock tree's power on the node's fixed budget, with
+# two blocks per ASIC: 126.6 mW at release 1.2, less the clock power saved.
+[[goal]]
+figure = "power_mw"
+max    = 125.0
