@@ -360,6 +360,32 @@ check_lef_pins_case: $(VIEWS_CHECK_DIR)/case_supply_pins.lef $(FLOW_DIR)/11_fina
 	@grep -q "vssd1 strap end .* has no pin shape" $(CHECKS_DIR)/check_lef_pins_case.log || \
 	    { echo "check_lef_pins_case: failed without the missing vssd1 shape"; exit 1; }
 
+# Outline and pin shapes of the LEF view against those of release 1.1, so
+# that chip integration sees the same die, pins and pin order
+.PHONY: check_pin_table check_pin_table_case
+
+PIN_TABLE       = tests/cases/lef_pins_release_1_1.txt
+CHECK_PIN_TABLE = tclsh scripts/lef_pin_table.tcl
+
+# compare_pin_table LEF, NAME: the LEF's table against the committed one
+compare_pin_table = ( mkdir -p $(CHECKS_DIR) && $(CHECK_PIN_TABLE) $(1) > $(CHECKS_DIR)/$(2).txt && \
+    if grep -v '^\#' $(PIN_TABLE) | diff - $(CHECKS_DIR)/$(2).txt > $(CHECKS_DIR)/$(2).diff; then \
+        echo "$(2): outline and $$(grep -c '^pin' $(CHECKS_DIR)/$(2).txt) pin shapes as in release 1.1"; \
+    else \
+        head -n 6 $(CHECKS_DIR)/$(2).diff; echo "FAIL $(2): the view differs from release 1.1"; exit 1; \
+    fi )
+
+check_pin_table: $(VIEWS_DIR)/oolong_sic.lef
+	@$(call compare_pin_table,$<,pin_table)
+
+$(CHECKS_DIR)/pin_table_case.lef: $(VIEWS_DIR)/oolong_sic.lef tests/cases/lef_pin_moved.awk
+	@mkdir -p $(CHECKS_DIR)
+	awk -f tests/cases/lef_pin_moved.awk $< > $@
+	@! cmp -s $< $@ || { echo "the edit changed nothing"; exit 1; }
+
+check_pin_table_case: $(CHECKS_DIR)/pin_table_case.lef
+	$(call expect_failure,check_pin_table_case,$(call compare_pin_table,$<,pin_table_case),the view differs)
+
 # Power of the shift mode at the typical corner, without a workload
 .PHONY: shift_power
 
@@ -375,11 +401,12 @@ shift_power: $(VIEWS_DIR)/oolong_sic.v $(VIEWS_DIR)/oolong_sic_tt_025C_1v80.spef
 # Four-state simulation of the RTL after reset: see tools/backend.mk.
 
 checks: check_utilization check_clock_tree check_clock_slew check_sram_margins check_scan_shift \
-        check_reset_known check_views
+        check_reset_known check_views check_pin_table
 
 check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_route_clock_slew_case \
              check_sram_margins_case \
-             check_scan_shift_case check_reset_known_case check_views_case check_lef_pins_case
+             check_scan_shift_case check_reset_known_case check_views_case check_lef_pins_case \
+             check_pin_table_case
 
 # =============================================================================
 # Sign-off
