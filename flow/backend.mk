@@ -88,10 +88,22 @@ VIEW_OTHER      = $(VIEWS_DIR)/oolong_sic.lef $(VIEWS_DIR)/oolong_sic.v
 
 views: $(GDS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_OTHER) $(VIEW_SDCS)
 
-# One session per mode and corner. The functional session of a corner
-# extracts its SPEF, which the shift session reads.
-$(VIEWS_DIR)/oolong_sic_%.lib $(VIEWS_DIR)/oolong_sic_%.spef: $(FLOW_DIR)/11_final.odb flow/views.tcl \
-        $(call views_sdc_copy,func) $(LIB_DIR)/sky130_fd_sc_hd__%.lib
+# The router's extraction gave the worst setup path at ss 0.07 ns less than
+# sign-off on release 1.1 and 0.31 ns less on its ECO, so the SPEF of each
+# corner is extracted as sign-off extracts it, in OpenROAD from the final DEF.
+EXTRACTOR   = openroad -exit -no_splash -threads $(THREADS)
+EXTRACT_LEF = $(LEF_FILES)
+
+$(VIEWS_DIR)/oolong_sic_%.spef: $(FLOW_DIR)/11_final.odb flow/extract.tcl flow/settings.tcl $(PNR_CELL_LEF)
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	FLOW_DIR=$(FLOW_DIR) EXTRACT_LEF="$(EXTRACT_LEF)" EXTRACT_SPEF=$@.tmp VIEWS_CORNER=$* \
+	    $(EXTRACTOR) flow/extract.tcl > $(FLOW_DIR)/logs/extract_$*.log 2>&1 \
+	    || (tail -n 20 $(FLOW_DIR)/logs/extract_$*.log; rm -f $@.tmp; exit 1)
+	mv $@.tmp $@
+
+# One session per mode and corner
+$(VIEWS_DIR)/oolong_sic_%.lib: $(FLOW_DIR)/11_final.odb flow/views.tcl $(call views_sdc_copy,func) \
+        $(LIB_DIR)/sky130_fd_sc_hd__%.lib $(VIEWS_DIR)/oolong_sic_%.spef
 	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
 	$(STAGE_ENV) LIB_DIR=$(LIB_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=func VIEWS_CORNER=$* \
 	    VIEWS_SDC=$(VIEWS_DIR)/sdc/func.sdc \

@@ -1,5 +1,5 @@
 # =============================================================================
-# views.tcl -- parasitics and hand-off views of one mode and corner
+# views.tcl -- hand-off views of one mode and corner
 # =============================================================================
 
 source flow/settings.tcl
@@ -12,18 +12,6 @@ set views         $::env(VIEWS_DIR)
 if {$mode ni {func shift}} {
     error "no views for mode $mode"
 }
-
-# Extraction rules of each corner: maximum RC at the slow corner, minimum at
-# the fast one and nominal at the typical one.
-array set rc_rules {
-    ss_100C_1v60 max
-    tt_025C_1v80 nom
-    ff_n40C_1v95 min
-}
-if {![info exists rc_rules($corner)]} {
-    error "no extraction rules for corner $corner"
-}
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules($corner).calibre
 
 # =============================================================================
 # Design at one corner
@@ -39,16 +27,9 @@ read_db $::env(FLOW_DIR)/$checkpoint_in.odb
 # Parasitics
 # =============================================================================
 
-# Extracted in the functional session of each corner. The shift session
-# reads the same file.
-if {$mode eq "func"} {
-    define_process_corner -ext_model_index 0 $rules
-    extract_parasitics -ext_model_file $rules
-    write_spef $views/${top_module}_$corner.spef
-}
-
-# The timer sees the extracted parasitics only once they are read back.
-# Without them the model is written with pin loads alone.
+# The SPEF of the corner comes from flow/extract.tcl. The timer sees
+# parasitics only once they are read, and without them the model is written
+# with pin loads alone.
 read_spef $views/${top_module}_$corner.spef
 
 # =============================================================================
