@@ -152,7 +152,8 @@ check_floorplan: $(FLOW_DIR)/7_detail_place.odb
 # The committed cases differ only in one macro's orientation: the first must
 # pass the macro checks and the second must fail them on that macro.
 # The bank cases differ in a read register moved 180 um from its pin and a
-# port-0 register moved beside the wrong macro. The readback cases differ in a
+# port-0 register moved beside the wrong macro, and the routed bank case in
+# fifteen buffers before one port-0 pin. The readback cases differ in a
 # pair register moved into the centre band and a select moved one row past
 # its strip into the keep-out.
 check_floorplan_case: $(CELL_LEF) | $(FLOW_DIR)
@@ -171,6 +172,16 @@ check_floorplan_case: $(CELL_LEF) | $(FLOW_DIR)
 	@cat $(FLOW_DIR)/check_floorplan_case.log
 	@grep -q "port1_data_q.*stands 181.0 um from u_weight_even_lo/dout1\[0\]" $(FLOW_DIR)/check_floorplan_case.log
 	@grep -q "port0.*of u_norm_odd_hi/din0\[0\] .* is not in the south band" $(FLOW_DIR)/check_floorplan_case.log
+	$(CHECK_FLOORPLAN) --routed --only banks --def tests/cases/floorplan_bank_registers.def
+	awk -f tests/cases/floorplan_long_bank_chain.awk tests/cases/floorplan_bank_registers.def \
+	    > $(FLOW_DIR)/floorplan_long_bank_chain.def
+	@if $(CHECK_FLOORPLAN) --routed --only banks --def $(FLOW_DIR)/floorplan_long_bank_chain.def \
+	        > $(FLOW_DIR)/check_floorplan_case.log; then \
+	    echo "check_floorplan passed a routed bank chain over its bound"; exit 1; \
+	fi
+	@cat $(FLOW_DIR)/check_floorplan_case.log
+	@grep -q "u_norm_odd_hi.u_macro/din0\[0\] has no port-0 register (more than 14 buffers)" \
+	    $(FLOW_DIR)/check_floorplan_case.log
 	$(CHECK_FLOORPLAN) --only readback --def tests/cases/floorplan_readback_registers.def
 	@if $(CHECK_FLOORPLAN) --only readback --def tests/cases/floorplan_stray_readback_registers.def \
 	        > $(FLOW_DIR)/check_floorplan_case.log; then \

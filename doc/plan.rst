@@ -924,6 +924,13 @@ gap. Write buses reach port 0 through the gaps and are registered in the outer
 band beside their macro. The SRAM read registers stand within 100 um of the
 dout1 pins.
 
+Only buffers and inverters may stand between a port-0 or read register and
+its SRAM pin, at most 7 on one chain of the placed layout. Repair at the
+clock tree stage and on the routes adds more of them to these nets, up to 6
+on one chain in releases 1.1 and 1.2, whose longest chain grew from 4 cells
+placed to 8 routed. A routed layout may therefore hold 14 on one chain, the
+placed bound and as many again for those repairs.
+
 Each readback pair register takes dout0 of the two macros of one kind and
 parity, which stand side by side, through a 2:1 select. The register and its
 select stand in a strip in the outer band along the dout0 pins of both

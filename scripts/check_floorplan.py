@@ -30,6 +30,8 @@ EDGE_DISTANCE_UM = 150.0
 READ_PINS = r"^dout1\["
 PORT0_PINS = r"^(din0|addr0|wmask0)\[|^(csb0|web0)$"
 READ_DISTANCE_UM = 100.0
+BANK_BUFFERS_PLACED = 7
+BANK_BUFFERS_ROUTED = 14
 READBACK_PINS = r"^dout0\["
 READBACK_OFFSET_UM = 6.0
 READBACK_DEPTH_UM = 20.0
@@ -534,7 +536,7 @@ def macro_pin_box(component, master, pin):
             max(c[0] for c in corners), max(c[1] for c in corners))
 
 
-def check_banks(design, library, report):
+def check_banks(design, library, report, buffer_limit):
     components = design["components"]
     pin_net, net_loads, net_driver, _ = connectivity(design, library)
     core = core_box(design, library)
@@ -562,7 +564,7 @@ def check_banks(design, library, report):
         Antenna diodes have no output and are passed over."""
         flops, others = set(), set()
         nets = [net]
-        for _ in range(8):
+        for _ in range(buffer_limit + 1):
             following = []
             for current in nets:
                 for inst, pin in net_loads.get(current, []):
@@ -578,22 +580,24 @@ def check_banks(design, library, report):
         return flops, others
 
     def write_driver(net):
-        """Flop behind a net through buffers and inverters, or why there is none."""
-        for _ in range(8):
+        """Flop behind a net through buffers and inverters, and the number of
+        these, or why there is none."""
+        for passed in range(buffer_limit + 1):
             if net not in net_driver:
                 return None, "no driver"
             inst = net_driver[net][0]
             if is_flop(inst):
-                return inst, None
+                return inst, passed
             if not signal_pins(inst, "INPUT"):
                 return None, "tie"
             if not is_pass(inst):
                 return None, "logic %s" % inst
             net = pin_net.get((inst, signal_pins(inst, "INPUT")[0]))
-        return None, "more than 8 buffers"
+        return None, "more than %d buffers" % buffer_limit
 
     macros, _ = macro_rows(design, library)
     figures = {}
+    longest = 0
     for name, component in sorted(macros):
         master = library[component["master"]]
         short = name.split(".")[-2] if name.count(".") else name
@@ -631,6 +635,7 @@ def check_banks(design, library, report):
                     if reason != "tie":
                         report.fail("banks", "%s/%s has no port-0 register (%s)" % (name, pin, reason))
                     continue
+                longest = max(longest, reason)
                 fx, fy = centre(flop)
                 written.append(((fx - px) ** 2 + (fy - py) ** 2) ** 0.5)
                 in_band = core[1] <= fy < ly if south else ly + height < fy <= core[3]
@@ -644,6 +649,7 @@ def check_banks(design, library, report):
                 continue
             figures["%s_%s" % (kind, short)] = "%3d registers, worst %6.1f um, mean %6.1f um" % (
                 len(distances), max(distances), sum(distances) / len(distances))
+    figures["port0_buffers"] = "%d at most, bound %d" % (longest, buffer_limit)
     return figures
 
 
@@ -907,6 +913,8 @@ def main():
     parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--only", default="macros,keepouts,pins,edges,banks,readback,outline,layers,chains")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed, and repair on the routes has lengthened the bank chains")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -926,7 +934,8 @@ def main():
     if "edges" in chosen:
         figures.update(check_edges(design, library, report))
     if "banks" in chosen:
-        figures.update(check_banks(design, library, report))
+        buffer_limit = BANK_BUFFERS_ROUTED if args.routed else BANK_BUFFERS_PLACED
+        figures.update(check_banks(design, library, report, buffer_limit))
     if "readback" in chosen:
         figures.update(check_readback(design, library, settings, report))
     if "outline" in chosen:
