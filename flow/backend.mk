@@ -384,10 +384,18 @@ shift_power: $(VIEWS_DIR)/oolong_sic.v $(VIEWS_DIR)/oolong_sic_tt_025C_1v80.spef
 	    || { tail -n 20 $(CHECKS_DIR)/shift_power.log; exit 1; }
 	@sed -n '/^Group/,$$p' $(CHECKS_DIR)/shift_power.log
 
+# Floorplan of the final layout. Repair at the clock tree stage and on the
+# routes lengthens the buffer chains between the SRAM pins and their
+# registers, so the bank group takes the bound of a routed layout.
+.PHONY: check_floorplan_final
+
+check_floorplan_final: $(FLOW_DIR)/11_final.odb
+	$(CHECK_FLOORPLAN) --routed --def $(FLOW_DIR)/11_final.def
+
 # Four-state simulation of the RTL after reset: see tools/backend.mk.
 
 checks: check_utilization check_clock_tree check_clock_slew check_sram_margins check_scan_shift \
-        check_reset_known check_views
+        check_reset_known check_views check_floorplan_final
 
 check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_route_clock_slew_case \
              check_sram_margins_case \
