@@ -622,12 +622,17 @@ The items below were not checked on the block and are left to the chip.
   estimate of section 7 was made.
 - The reset pins in the Liberty views (section 4.3).
 - The LEF view in a placer or router.
-- The SPEF views against sign-off's own extraction. The views come from the
-  router's extraction. With them the worst hold slack of all paths was
-  0.005 ns above sign-off's at ss, 0.022 ns above it at tt and 0.013 ns
-  above it at ff (run 20). The worst setup slack at ss was 0.037 ns with
-  them, against 0.345 ns in sign-off (run 20). On release 1.1 it was
-  0.342 ns against 0.410 ns (run 17).
+- The SPEF views of release 1.2 against sign-off's extraction. The SPEF
+  views are extracted as sign-off extracts them, in OpenROAD from the final
+  DEF with the kit's via resistance (run 23). On release 1.1 they hold the
+  net capacitance of sign-off's SPEF at each corner, and the worst setup and
+  hold slack of all paths with them equals sign-off's within 1 ps in both
+  modes at every corner (0.410 ns of setup at ss). The router's extraction,
+  from which the views came before, gave 0.342 ns there. The views of
+  release 1.2 were not rebuilt since. They gave 0.037 ns against 0.345 ns in
+  sign-off (run 20). The new extraction of that layout, timed by hand, gave
+  0.343 ns, and every other worst slack of the functional mode within 1 ps
+  of sign-off's (run 23).
 - The main-port hold after a short symbol (section 1.1), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
