@@ -244,3 +244,14 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 2,635 added, 1,184 removed, 44.5%
+   * - 23
+     - SPEF views extracted as sign-off extracts them, and the floorplan
+       check with a routed bound on the final layout
+       (:doc:`23_views_floorplan`)
+     - views and own checks on the final layout of release 1.1
+     - +0.410
+     - 0
+     - +0.098 (ff)
+     - n/a
+     - n/a
+     - unchanged, 44.4%
