@@ -6,12 +6,15 @@
 Run 23: SPEF views against sign-off, routed floorplan check
 ===========================================================
 
-Run 23 took the final layout of release 1.1 as run 21 had built it (final
-DEF SHA-256 beginning ``c86f6a16``) and ran no stage of the flow again. It
-rebuilt the views with ``make views THREADS=4`` and ran ``make check_views``,
-``make checks`` and ``make check_floorplan_case`` on them. The reference is
-the sign-off of run 21 on the same DEF. The ECO layout of release 1.2 (DEF
-``d93ab86c``, run 21) was extracted and timed by hand, as section 1.3 says.
+Run 23 started from a copy of a build of release 1.1 whose final DEF is
+that of run 21 (SHA-256 beginning ``c86f6a16``). It rebuilt the views with
+``make views THREADS=4`` and ran ``make check_views``, ``make checks`` and
+``make check_floorplan_case`` on them. It then built the clock tree, the
+routes and the fill again from the placed layout with 4 threads (``make
+THREADS=4 ROUTE_THREADS=4``), which gave the same final DEF byte for byte,
+and ran ``make views`` and ``make checks`` once more on it. The reference is the sign-off of run 21 on
+the same DEF. The ECO layout of release 1.2 (DEF ``d93ab86c``, run 21) was
+extracted and timed by hand, as section 1.3 says.
 
 1. SPEF views against sign-off
 ==============================
@@ -205,9 +208,8 @@ fails the earlier cases:
 - The views of the ECO layout were not rebuilt with ``make eco_views``, and
   ``make eco_checks`` was not run. Its new extraction was timed by hand in
   the functional mode only.
-- The route stages were not run again, so the final layout is that of
-  run 21. Keeping the buffers off the SRAM pin nets during the repair on
-  routes was not tried.
+- Keeping the buffers off the SRAM pin nets during the repair on routes
+  was not tried.
 - The routed bound of 14 rests on the chains of two releases of one
   floorplan.
 - The figures of the integration notes that came from the router's SPEF
