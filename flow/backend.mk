@@ -88,10 +88,22 @@ VIEW_OTHER      = $(VIEWS_DIR)/oolong_sic.lef $(VIEWS_DIR)/oolong_sic.v
 
 views: $(GDS) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_OTHER) $(VIEW_SDCS)
 
-# One session per mode and corner. The functional session of a corner
-# extracts its SPEF, which the shift session reads.
-$(VIEWS_DIR)/oolong_sic_%.lib $(VIEWS_DIR)/oolong_sic_%.spef: $(FLOW_DIR)/11_final.odb flow/views.tcl \
-        $(call views_sdc_copy,func) $(LIB_DIR)/sky130_fd_sc_hd__%.lib
+# The router's extraction gave the worst setup path at ss 0.07 ns less than
+# sign-off on release 1.1 and 0.31 ns less on its ECO, so the SPEF of each
+# corner is extracted as sign-off extracts it, in OpenROAD from the final DEF.
+EXTRACTOR   = openroad -exit -no_splash -threads $(THREADS)
+EXTRACT_LEF = $(LEF_FILES)
+
+$(VIEWS_DIR)/oolong_sic_%.spef: $(FLOW_DIR)/11_final.odb flow/extract.tcl flow/settings.tcl $(PNR_CELL_LEF)
+	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
+	FLOW_DIR=$(FLOW_DIR) EXTRACT_LEF="$(EXTRACT_LEF)" EXTRACT_SPEF=$@.tmp VIEWS_CORNER=$* \
+	    $(EXTRACTOR) flow/extract.tcl > $(FLOW_DIR)/logs/extract_$*.log 2>&1 \
+	    || (tail -n 20 $(FLOW_DIR)/logs/extract_$*.log; rm -f $@.tmp; exit 1)
+	mv $@.tmp $@
+
+# One session per mode and corner
+$(VIEWS_DIR)/oolong_sic_%.lib: $(FLOW_DIR)/11_final.odb flow/views.tcl $(call views_sdc_copy,func) \
+        $(LIB_DIR)/sky130_fd_sc_hd__%.lib $(VIEWS_DIR)/oolong_sic_%.spef
 	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
 	$(STAGE_ENV) LIB_DIR=$(LIB_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=func VIEWS_CORNER=$* \
 	    VIEWS_SDC=$(VIEWS_DIR)/sdc/func.sdc \
@@ -398,10 +410,18 @@ shift_power: $(VIEWS_DIR)/oolong_sic.v $(VIEWS_DIR)/oolong_sic_tt_025C_1v80.spef
 	    || { tail -n 20 $(CHECKS_DIR)/shift_power.log; exit 1; }
 	@sed -n '/^Group/,$$p' $(CHECKS_DIR)/shift_power.log
 
+# Floorplan of the final layout. Repair at the clock tree stage and on the
+# routes lengthens the buffer chains between the SRAM pins and their
+# registers, so the bank group takes the bound of a routed layout.
+.PHONY: check_floorplan_final
+
+check_floorplan_final: $(FLOW_DIR)/11_final.odb
+	$(CHECK_FLOORPLAN) --routed --def $(FLOW_DIR)/11_final.def
+
 # Four-state simulation of the RTL after reset: see tools/backend.mk.
 
 checks: check_utilization check_clock_tree check_clock_slew check_sram_margins check_scan_shift \
-        check_reset_known check_views check_pin_table
+        check_reset_known check_views check_pin_table check_floorplan_final
 
 check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_route_clock_slew_case \
              check_sram_margins_case \
