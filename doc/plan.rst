@@ -1267,14 +1267,14 @@ macro inputs and output ports, 15,109 in all) is compared by SAT on its
 cone, cut at registers, macros and ports. The table below gives the cone of
 the patch.
 
-==========================================  ==========
-Item                                        Value
-==========================================  ==========
-Endpoints proved unchanged                  14,887
-Endpoints changed                           222
-Cells of the patched netlist in their cones 1,959
-Cells of the frozen netlist in their cones  1,967
-==========================================  ==========
+===========================================  ==========
+Item                                         Value
+===========================================  ==========
+Endpoints proved unchanged                   14,887
+Endpoints changed                            222
+Cells of the patched netlist in their cones  1,959
+Cells of the frozen netlist in their cones   1,967
+===========================================  ==========
 
 The changed endpoints are the matcher's own registers, the pointers, fill
 counts and clock-gate enables of both input FIFOs, the output credits, the
