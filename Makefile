@@ -243,6 +243,21 @@ picture: $(PICTURE)
 $(PICTURE): $(FLOW_DIR)/7_detail_place.odb flow/layout_picture.tcl
 	$(call run_picture,layout_picture)
 
+# The final layout's clock tree and spare clusters, for the documents
+CLOCK_PICTURE ?= $(FLOW_DIR)/reports/clock_spares.png
+
+.PHONY: clock_picture
+
+clock_picture: $(CLOCK_PICTURE)
+
+$(CLOCK_PICTURE): $(FLOW_DIR)/11_final.odb flow/clock_picture.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	$(STAGE_ENV) PICTURE_DEF=$(FLOW_DIR)/11_final.def PICTURE=$(FLOW_DIR)/reports/clock_spares_full.png \
+	    $(VIEWER) flow/clock_picture.tcl > $(FLOW_DIR)/logs/clock_picture.log 2>&1 || \
+	    (tail -n 20 $(FLOW_DIR)/logs/clock_picture.log; exit 1)
+	@grep "^clock picture" $(FLOW_DIR)/logs/clock_picture.log
+	$(SHRINK) $(FLOW_DIR)/reports/clock_spares_full.png -resize 1000x -colors 64 $@
+
 FORCE:
 
 clean_flow:
