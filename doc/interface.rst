@@ -162,6 +162,13 @@ n                      1       RW          FREEZE (0)
                        15:8    RW          STEP, step size mu (0x10)
 =======  ============  ======  ==========  =================================================
 
+The version field of ID names the layout revision, and reads 0x01 in this
+release. Each bit is wired from its own tie cell, so a metal-only ECO can set
+the field to any value. A metal-only ECO that changes what is seen at the
+ports or registers sets the field to the next value, so that software can
+tell the revisions apart. The code and the lane count in the other bits do
+not change in such an ECO.
+
 A write to a W1C bit of STATUS clears the bit and its counter in the same
 cycle; an event in that cycle is lost. Counters stop at 0xFFFF.
 

@@ -868,6 +868,30 @@ equals its request toggle again, with ``reg_rdata`` valid in that cycle.
 Section 2 gives the behaviour under each reset. Registers are written, or
 cleared by writing one, never by reading.
 
+10.1 Revision field
+-------------------
+
+The version byte of the ID register (bits 15:8, value 0x01) is not a
+constant of the logic. It comes from ``sic_revision``, which holds one
+sky130_fd_sc_hd__conb_1 for each bit and wires the bit to the cell's HI or LO
+output as the value requires. The cells are the only conb_1 instances of the
+RTL. Synthesis keeps them and treats their outputs as unknown, so the read
+logic has a real input from each cell. The flow places each cell beside the
+read hold register of its bit and fixes it there.
+
+The cells are listed below.
+
+=======  =========================================  ==============
+ID bit   Cell                                       Output at 0x01
+=======  =========================================  ==============
+8        ``u_regs.u_revision.g_bit[0].u_cell``      HI
+9 to 15  ``u_regs.u_revision.g_bit[1..7].u_cell``   LO
+=======  =========================================  ==============
+
+A later revision changes any bit by moving the wire of that bit from one
+output of its cell to the other. The change lies in the metal and via layers
+over the cell, so the base layers stay those of the revision before it.
+
 11. Scan and clock gating
 =========================
 
@@ -882,6 +906,8 @@ placement. No chain ends on a synchronizer's first stage. ``scan_in[7:0]`` and
 FIFO entries, pipeline stage banks and band registers are clock gated by their
 valid or write enable through ``sic_clock_gate``. ``scan_en`` enables every
 gate during shift.
+
+The spare flops of section 14.8 are on no chain and take no clock.
 
 12. Floorplan
 =============
@@ -1290,6 +1316,112 @@ Nets rerouted       11,700      four nets for each cell that may be added,
                                 one for each signal pin of a three-input
                                 cell
 ==================  ==========  ===========================================
+
+14.8 Spare cells
+----------------
+
+Spare cells let a metal-only ECO add logic with the base layers unchanged.
+They stand in clusters, each holding the cells of one small fix, spread over
+the standard-cell area in proportion to the logic.
+
+14.8.1 Count
+~~~~~~~~~~~~
+
+The spares are 1% of the logic cells. Release 1.1 placed 40,608 cells
+besides 50,762 tap cells and the 8 macros (run 17). Tap cells hold only the
+well and supply contacts, and no fix can use them, so they are not counted.
+Counting them would more than double the spares without adding a usable
+cell. One percent of 40,608 is 406 cells, or 40.6 clusters of the content
+below. The block therefore has 41 clusters and 410 spare cells (1.01%).
+
+14.8.2 Cluster content
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every cluster holds the cells below, all on the approved list.
+
+====================  =====  ===================================================
+Cell                  Count  Use
+====================  =====  ===================================================
+nand2_2               2      a two-input term; two NANDs and an inverter make
+                             an AND-OR
+nor2_2                2      a two-input term; two NORs make an OR-AND
+inv_2                 2      polarity, and with a NAND or NOR an AND or OR
+mux2_2                1      a select between an old and a new value, or a
+                             bypass
+sdfrtp_1              1      a register stage or a sticky bit, reset by an
+                             asynchronous reset like the design's registers
+buf_4                 1      a longer net from the fix, or a slew repair
+conb_1                1      LO ties the cluster's inputs, HI is a spare
+                             constant 1
+====================  =====  ===================================================
+
+The gates have drive 2 because a fix may have to drive the wire from its
+cluster, up to the reach of section 14.8.3. A cluster is 31.74 um of cells
+wide (86.3 um2), and the 41 clusters take 3,540 um2, or 0.06% of the core.
+
+Every input of a cluster, the flop's clock, reset, scan enable and scan data
+included, is tied to the LO output of the cluster's conb_1. Every output is
+open, but for that LO output. The gates then hold constant outputs, and the
+flop is held in reset with Q at 0, takes no clock and is on no scan chain. A
+fix that uses a spare cuts its inputs from the tie net and wires them in
+metal. A flop so used stays off the chains.
+
+14.8.3 Placement and pitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The standard-cell area is divided into the centre band, the north and south
+outer bands, and the gaps and end channels of each macro row. Each region
+gets its share of the 41 clusters in proportion to the logic cells that
+global placement puts in it, rounded by largest remainder. Inside a region
+the logic cells are split by recursive bisection, across the longer side of
+their bounding box, into as many groups of equal count as the region has
+clusters. Each cluster stands at the median position of its group. The
+table below applies the rule to the cells of release 1.1 (run 17).
+
+================================  ===========  ======  ========
+Region                            Logic cells  Share   Clusters
+================================  ===========  ======  ========
+Centre band                       35,041       35.38   35
+South outer band                  2,392        2.42    3
+North outer band                  1,468        1.48    2
+South row, gap below the          1,279        1.29    1
+reference pins
+Other gaps and end channels       428          0.44    0
+================================  ===========  ======  ========
+
+No other gap or channel holds more than 0.09 of a share, and their cells lie
+within about 420 um of a cluster in the centre band.
+
+Each cluster serves about 990 logic cells. Release 1.1's logic cells average
+10.2 um2 (0.414 mm2 for 40,608 cells), so a group covers about 10,100 um2 of
+cells, or 16,800 um2 of core at the global placement density of 0.60. Where
+the logic is packed, the cluster pitch is therefore about 130 um, and a cell
+is at most about 130 um from its cluster, half a pitch in each direction.
+At ss a net of that length adds about 26 fF, well within what a drive-2
+spare gate drives in the 12.3 ns of a stage. Where the logic is sparse the
+pitch grows, so that every cluster keeps its share. The outer bands hold
+2 and 3 clusters along 3,050 um, so a fix there reaches up to about 800 um
+and uses the cluster's buffer.
+
+14.8.4 Flow
+~~~~~~~~~~~
+
+The clusters are made at the end of the global placement stage, after its
+readiness checks, because a spare flop has no clock by design. Each cell is
+named ``spare_CC_CELL_N``, with CC the cluster and N the copy. Scan stitching
+leaves every spare flop out. The first legalization of detailed placement
+settles each cluster beside its point, and every spare cell and revision cell
+is then fixed, so that no later legalization moves it. Every spare cell but
+the flop is marked dont_touch, so that repair neither sizes nor removes it.
+The flop is left free, since a dont_touch flop stops the tree builder. It is
+on no timed path, so repair does not change it.
+
+The project's spare-cell check reads the final layout and fails when the
+count is not 410 in 41 clusters, when a cluster lacks a cell of the content
+above, when a spare input is not on its cluster's tie net, when a spare
+output other than the tie is connected, when the spare flop's clock or scan
+data come from anything but the tie, when its output feeds a scan input, or
+when a spare cell is not fixed.
 
 15. Approved cell list
 ======================
