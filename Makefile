@@ -88,14 +88,15 @@ place: detail_place
 UNIT_DIR     ?= build/unit
 VERILATE      = verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal
 CELL_MODELS   = tb/models/sky130_fd_sc_hd__sdlclkp_1.v tb/models/sky130_fd_sc_hd__mux2_1.v \
-                tb/models/sky130_fd_sc_hd__and2_1.v tb/models/$(SRAM).v
+                tb/models/sky130_fd_sc_hd__and2_1.v tb/models/$(SRAM).v \
+                sim/models/sky130_fd_sc_hd__conb_1.v
 
 UNIT_SOURCES_cancel_lane  = model/sic_model_pkg.sv rtl/sic_clock_gate.v rtl/sic_cancel_lane.v
 UNIT_SOURCES_update_lane  = model/sic_model_pkg.sv rtl/sic_clock_gate.v rtl/sic_update_lane.v
 UNIT_SOURCES_state_banks  = rtl/sic_clock_gate.v rtl/sic_sram_512x32.v rtl/sic_state_banks.v
 UNIT_SOURCES_band_control = rtl/sic_clock_gate.v rtl/sic_band_control.v
 UNIT_SOURCES_reg_bridge   = rtl/sic_clock_gate.v rtl/sic_sync.v rtl/sic_reset_sync.v rtl/sic_reset_and.v \
-                            rtl/sic_reg_bridge.v
+                            rtl/sic_revision.v rtl/sic_reg_bridge.v
 
 UNIT_RUNS = cancel_lane update_lane state_banks band_control-1 band_control-2 reg_bridge-1 reg_bridge-2
 

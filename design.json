@@ -14,6 +14,7 @@
     "rtl/sic_update_lane.v",
     "rtl/sic_state_banks.v",
     "rtl/sic_band_control.v",
+    "rtl/sic_revision.v",
     "rtl/sic_reg_bridge.v",
     "rtl/oolong_sic.v"
   ],

@@ -62,7 +62,6 @@ module sic_reg_bridge #(
   localparam [2:0] PAGE_BAND        = 3'b001;
 
   localparam [15:0] ID_CODE         = 16'h051C;
-  localparam [7:0]  ID_VERSION      = 8'h01;
   localparam [7:0]  ID_LANES        = UPDATE_LANES;
 
   localparam [3:0]  SMOOTH_RESET    = 4'd4;
@@ -394,10 +393,17 @@ module sic_reg_bridge #(
   reg  [31:0] read_data;
   reg  [31:0] read_hold;
   wire        read_hold_clk;
+  wire [7:0]  id_version;
+
+  sic_revision #(
+    .VERSION (8'h01)
+  ) u_revision (
+    .version (id_version)
+  );
 
   always @(*) begin
     case (core_addr)
-      ADDR_ID:          read_data = {ID_CODE, ID_VERSION, ID_LANES};
+      ADDR_ID:          read_data = {ID_CODE, id_version, ID_LANES};
       ADDR_CONTROL:     read_data = {28'd0, smooth_q};
       ADDR_TIMEOUT:     read_data = {16'd0, timeout_q};
       ADDR_FLOOR:       read_data = {16'd0, floor_q};
