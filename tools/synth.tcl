@@ -93,6 +93,16 @@ if {[llength $reset_cells] != 4} {
 }
 set_dont_touch $reset_cells
 
+# The version bits of ID come from tie cells, one per bit, so that a metal
+# change can flip a bit. Kept cells leave their outputs unknown to the read
+# logic, which then has a real input to rewire.
+set revision_cells [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]
+if {[llength $revision_cells] != 8} {
+    puts stderr "synth: expected 8 revision tie cells, found [llength $revision_cells]"
+    exit 1
+}
+set_dont_touch $revision_cells
+
 # =============================================================================
 # Synthesis
 # =============================================================================
