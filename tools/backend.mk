@@ -7,7 +7,7 @@
 RESET_SIM       = poppy sim
 RESET_SIM_FILES = $(sort $(wildcard rtl/*.v)) tb/models/$(SRAM).v tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
                   tb/models/sky130_fd_sc_hd__mux2_1.v tb/models/sky130_fd_sc_hd__and2_1.v \
-                  scripts/check_reset_known_tb.sv
+                  sim/models/sky130_fd_sc_hd__conb_1.v scripts/check_reset_known_tb.sv
 RESET_SIM_ARGS  = --top check_reset_known_tb --seed 1
 
 # Four-state run of the RTL: no control output may be unknown once both

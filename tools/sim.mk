@@ -15,7 +15,7 @@ BENCH_RUNS   = workload backpressure cyclic_prefix sequence_errors short_symbols
                band_control readback extremes output_stall core_reset register_reset \
                both_resets
 BENCH_FILES  = model/sic_model_pkg.sv $(sort $(wildcard rtl/*.v)) \
-               $(sort $(wildcard tb/models/*.v)) tb/oolong_sic_tb.sv
+               $(sort $(wildcard tb/models/*.v)) $(sort $(wildcard sim/models/*.v)) tb/oolong_sic_tb.sv
 BENCH_DEPS   = $(BENCH_FILES) tb/oolong_sic_runs.svh tb/oolong_sic_stimulus.svh
 
 SIM_TWO_STATE = $(if $(SIM_START),$(SIM_START) --two-state-module oolong_sic)
