@@ -54,9 +54,13 @@ proc clock_port {iterm} {
     return $port
 }
 
+# Spare flops stay off the chains, with their scan pins tied.
 array set flops_of {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+        continue
+    }
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
         continue
     }
     set port [clock_port [$inst findITerm CLK]]

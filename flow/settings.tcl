@@ -111,3 +111,26 @@ set bank_write_pins      {^(din0|addr0|wmask0)\[|^(csb0|web0)$}
 set bank_read_depth      20.0
 set bank_write_depth     30.0
 set bank_region_margin   20.0
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# 1% of release 1.1's 40,608 logic cells, taps not counted, in clusters of
+# the content below. Every input is tied to the LO output of the cluster's
+# tie cell.
+set spare_clusters       41
+set spare_prefix         spare
+set spare_tie_master     sky130_fd_sc_hd__conb_1
+set spare_content {
+    sky130_fd_sc_hd__nand2_2   2
+    sky130_fd_sc_hd__nor2_2    2
+    sky130_fd_sc_hd__inv_2     2
+    sky130_fd_sc_hd__mux2_2    1
+    sky130_fd_sc_hd__sdfrtp_1  1
+    sky130_fd_sc_hd__buf_4     1
+    sky130_fd_sc_hd__conb_1    1
+}
+set spare_cluster_rows   2
+set spare_region_cells   100
+set revision_pattern     u_regs.u_revision.*
