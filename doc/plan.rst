@@ -1369,39 +1369,46 @@ metal. A flop so used stays off the chains.
 14.8.3 Placement and pitch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The standard-cell area is divided into the centre band, the north and south
-outer bands, and the gaps and end channels of each macro row. Each region
-gets its share of the 41 clusters in proportion to the logic cells that
-global placement puts in it, rounded by largest remainder. Inside a region
-the logic cells are split by recursive bisection, across the longer side of
-their bounding box, into as many groups of equal count as the region has
-clusters. Each cluster stands at the median position of its group. The
-table below applies the rule to the cells of release 1.1 (run 17).
+The standard-cell area is divided into regions: the centre band, the gaps
+and end channels beside the macros of each row, and the north and south
+outer bands, each cut into one segment per macro at the middle of the gaps.
+Every region that holds at least 100 logic cells after global placement gets
+one cluster, so that the logic of every unit has spares near it. Each further
+cluster goes to the region that is furthest below its share of the 41 in
+proportion to its logic cells. Inside a region the logic cells are split by
+recursive bisection, across the longer side of their bounding box, into as
+many groups of equal count as the region has clusters, and each cluster
+stands at the median position of its group.
 
-================================  ===========  ======  ========
-Region                            Logic cells  Share   Clusters
-================================  ===========  ======  ========
-Centre band                       35,041       35.38   35
-South outer band                  2,392        2.42    3
-North outer band                  1,468        1.48    2
-South row, gap below the          1,279        1.29    1
-reference pins
-Other gaps and end channels       428          0.44    0
-================================  ===========  ======  ========
+The outer-band segments hold the port-0 registers and buffers of their
+macro (``u_banks``) and, below the reference pins, the reference edge
+registers (``u_align``). Their proportional shares are 0.2 to 0.4 of a
+cluster but for that one, and a share rounded to nothing would leave a
+macro's write logic 700 um or more from its nearest spare. The table below
+applies the rule to the global placement of the first build with spares
+(34,085 logic cells).
 
-No other gap or channel holds more than 0.09 of a share, and their cells lie
-within about 420 um of a cluster in the centre band.
+=========================================  ============  ============  ========
+Region                                     Logic cells   Share         Clusters
+=========================================  ============  ============  ========
+Centre band                                30,108        36.22         32
+South row gap below the reference pins     1,184         1.42          1
+South outer band below the reference pins  1,072         1.29          1
+Seven other outer-band segments            167 to 324    0.20 to 0.39  1 each
+Nine other gaps and end channels           0 to 53       0 to 0.06     0
+=========================================  ============  ============  ========
 
-Each cluster serves about 990 logic cells. Release 1.1's logic cells average
-10.2 um2 (0.414 mm2 for 40,608 cells), so a group covers about 10,100 um2 of
-cells, or 16,800 um2 of core at the global placement density of 0.60. Where
-the logic is packed, the cluster pitch is therefore about 130 um, and a cell
-is at most about 130 um from its cluster, half a pitch in each direction.
-At ss a net of that length adds about 26 fF, well within what a drive-2
-spare gate drives in the 12.3 ns of a stage. Where the logic is sparse the
-pitch grows, so that every cluster keeps its share. The outer bands hold
-2 and 3 clusters along 3,050 um, so a fix there reaches up to about 800 um
-and uses the cluster's buffer.
+A cluster of the centre band serves about 940 logic cells. Release 1.1's
+logic cells average 10.2 um2 (0.414 mm2 for 40,608 cells in run 17), so a
+group covers about 9,600 um2 of cells, or 16,000 um2 of core at the global
+placement density of 0.60. Where the logic is packed, the cluster pitch is
+therefore about 125 um, and a cell is at most about 125 um from its cluster,
+half a pitch in each direction. A net of that length on met2 adds about
+25 fF, which a drive-2 spare gate drives in about 0.3 ns at ss, a small part
+of the 12.3 ns of a stage. Where the
+logic is sparse the pitch grows, so that every cluster keeps its share. An
+outer-band segment is about 770 um long and 125 um deep, so a fix there
+reaches up to about 500 um and uses the cluster's buffer.
 
 14.8.4 Flow
 ~~~~~~~~~~~
