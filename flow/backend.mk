@@ -159,6 +159,37 @@ check_utilization_case:
 	$(call expect_failure,check_utilization_case,$(CHECK_ENV) \
 	    CHECK_DEF=tests/cases/utilization_overfull.def $(PNR) scripts/check_utilization.tcl,FAIL utilization)
 
+# Spare clusters of the final layout: count, content, ties, open outputs,
+# flops off the chains and the clock trees, and fixed places
+.PHONY: check_spare_cells check_spare_cells_case
+
+check_spare_cells: $(FLOW_DIR)/11_final.odb
+	$(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/11_final.def $(PNR) scripts/check_spare_cells.tcl
+
+# The committed case holds two clusters. The first has an input on a logic
+# net, an output that drives a gate, and its flop clocked and on a chain.
+# The second lacks its mux and has a buffer that is not fixed.
+check_spare_cells_case:
+	$(call expect_failure,check_spare_cells_case,$(CHECK_ENV) CHECK_DEF=tests/cases/spare_cells_bad.def \
+	    $(PNR) scripts/check_spare_cells.tcl,FAIL count: 19 spare cells in 2 clusters)
+	@for message in "lacks sky130_fd_sc_hd__mux2_2" "spare_00_nand2_2_0/B is on logic_y" \
+	        "spare_00_inv_2_1/Y is connected" "spare_00_sdfrtp_1_0/CLK takes a clock" \
+	        "spare_00_sdfrtp_1_0/SCD is on a scan chain" "spare_01_buf_4_0 is PLACED, not fixed"; do \
+	    grep -q "$$message" $(CHECKS_DIR)/check_spare_cells_case.log || \
+	        { echo "check_spare_cells_case: failed without '$$message'"; exit 1; }; \
+	done
+
+# Spare cells by cluster and position, for the integration notes. The table
+# names this command and the final DEF's hash.
+.PHONY: spare_table
+
+SPARE_TABLE = doc/spare_cells.rst
+
+spare_table: $(FLOW_DIR)/11_final.odb scripts/spare_table.tcl
+	$(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/11_final.def TABLE_OUT=$(SPARE_TABLE) \
+	    TABLE_SOURCE="\`\`make spare_table\`\` from the final layout whose DEF has the SHA-256 beginning \`\`$$(sha256sum $(FLOW_DIR)/11_final.def | cut -c1-8)\`\`" \
+	    $(PNR) scripts/spare_table.tcl
+
 # Skew, insertion delay and SRAM clock offset of each clock at each corner
 .PHONY: check_clock_tree check_clock_tree_case
 
@@ -375,10 +406,10 @@ shift_power: $(VIEWS_DIR)/oolong_sic.v $(VIEWS_DIR)/oolong_sic_tt_025C_1v80.spef
 # Four-state simulation of the RTL after reset: see tools/backend.mk.
 
 checks: check_utilization check_clock_tree check_clock_slew check_sram_margins check_scan_shift \
-        check_reset_known check_views
+        check_reset_known check_views check_spare_cells
 
 check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_route_clock_slew_case \
-             check_sram_margins_case \
+             check_sram_margins_case check_spare_cells_case \
              check_scan_shift_case check_reset_known_case check_views_case check_lef_pins_case
 
 # =============================================================================
