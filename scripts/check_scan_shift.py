@@ -82,7 +82,13 @@ def trace_chains(instances, aliases, chain_count):
     for source, target in aliases:
         loads.setdefault(source, []).append((None, target))
 
-    scan_flops = [index for index, (cell, name, pins) in enumerate(instances) if "SCD" in pins]
+    # Spare flops have their scan data and clock on a tie cell and belong to
+    # no chain.
+    tied = {net for cell, name, pins in instances if "__conb_" in cell for net in pins.values()}
+    scan_flops = [index for index, (cell, name, pins) in enumerate(instances)
+                  if "SCD" in pins and not (pins["SCD"] in tied and pins.get("CLK") in tied)]
+    spares = sum(1 for cell, name, pins in instances
+                 if "SCD" in pins and pins["SCD"] in tied and pins.get("CLK") in tied)
 
     def follow(net, parity):
         """Scan inputs and scan_out ports behind a net, through buffers and
@@ -137,7 +143,7 @@ def trace_chains(instances, aliases, chain_count):
         chains.append((len(flops), parity))
 
     missing = [instances[index][1] for index in scan_flops if index not in on_chain]
-    return chains, missing
+    return chains, missing, spares
 
 
 # =============================================================================
@@ -262,13 +268,14 @@ def main():
 
     instances, aliases = read_netlist(args.netlist, args.top)
     try:
-        chains, missing = trace_chains(instances, aliases, args.chains)
+        chains, missing, spares = trace_chains(instances, aliases, args.chains)
     except ChainError as error:
         print(f"FAIL {error}")
         return 1
     print(f"{'chain':>5} {'flops':>7} {'parity':>7}")
     for chain, (length, parity) in enumerate(chains):
         print(f"{chain:>5} {length:>7} {parity:>7}")
+    print(f"{spares} spare flops, with scan data and clock tied, are on no chain")
     if missing:
         print(f"FAIL {len(missing)} scan flops on no chain, first {missing[0]}")
         return 1
