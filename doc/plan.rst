@@ -1369,10 +1369,11 @@ metal. A flop so used stays off the chains.
 14.8.3 Placement and pitch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The standard-cell area is divided into regions: the centre band, the gaps
-and end channels beside the macros of each row, and the north and south
+The standard-cell area is divided into regions: the edge-register regions
+of the three streams (100 um deep along their pins), the centre band, the
+gaps and end channels beside the macros of each row, and the north and south
 outer bands, each cut into one segment per macro at the middle of the gaps.
-Every region that holds at least 100 logic cells after global placement gets
+Every region that holds at least 50 logic cells after global placement gets
 one cluster, so that the logic of every unit has spares near it. Each further
 cluster goes to the region that is furthest below its share of the 41 in
 proportion to its logic cells. Inside a region the logic cells are split by
@@ -1380,35 +1381,39 @@ recursive bisection, across the longer side of their bounding box, into as
 many groups of equal count as the region has clusters, and each cluster
 stands at the median position of its group.
 
-The outer-band segments hold the port-0 registers and buffers of their
-macro (``u_banks``) and, below the reference pins, the reference edge
-registers (``u_align``). Their proportional shares are 0.2 to 0.4 of a
-cluster but for that one, and a share rounded to nothing would leave a
-macro's write logic 700 um or more from its nearest spare. The table below
-applies the rule to the global placement of the first build with spares
-(34,085 logic cells).
+The small regions lie far from the packed logic of the centre band. The
+outer-band segments hold the port-0 registers and buffers of their macro
+(``u_banks``), and the edge-register regions hold the stream registers of
+``u_align``, to which the clock tree stage adds a buffer at every port. Their
+proportional shares are 0.1 to 0.4 of a cluster, and a share rounded to
+nothing would leave them 700 um or more from the nearest spare. The gaps
+with fewer than 50 cells hold only buffers of nets that pass through. The
+table below applies the rule to the global placement of the first build
+with spares (34,085 logic cells).
 
 =========================================  ============  ============  ========
 Region                                     Logic cells   Share         Clusters
 =========================================  ============  ============  ========
-Centre band                                30,108        36.22         32
+Centre band                                29,934        36.01         28
 South row gap below the reference pins     1,184         1.42          1
-South outer band below the reference pins  1,072         1.29          1
-Seven other outer-band segments            167 to 324    0.20 to 0.39  1 each
-Nine other gaps and end channels           0 to 53       0 to 0.06     0
+South outer band below the reference pins  1,027         1.24          1
+Seven other outer-band segments            167 to 275    0.20 to 0.33  1 each
+Edge-register regions of the streams       86 to 94      0.10 to 0.11  1 each
+North row gap between the weight macros    53            0.06          1
+Eight other gaps and end channels          0 to 27       0 to 0.03     0
 =========================================  ============  ============  ========
 
-A cluster of the centre band serves about 940 logic cells. Release 1.1's
+A cluster of the centre band serves about 1,070 logic cells. Release 1.1's
 logic cells average 10.2 um2 (0.414 mm2 for 40,608 cells in run 17), so a
-group covers about 9,600 um2 of cells, or 16,000 um2 of core at the global
+group covers about 10,900 um2 of cells, or 18,200 um2 of core at the global
 placement density of 0.60. Where the logic is packed, the cluster pitch is
-therefore about 125 um, and a cell is at most about 125 um from its cluster,
+therefore about 135 um, and a cell is at most about 135 um from its cluster,
 half a pitch in each direction. A net of that length on met2 adds about
-25 fF, which a drive-2 spare gate drives in about 0.3 ns at ss, a small part
-of the 12.3 ns of a stage. Where the
-logic is sparse the pitch grows, so that every cluster keeps its share. An
-outer-band segment is about 770 um long and 125 um deep, so a fix there
-reaches up to about 500 um and uses the cluster's buffer.
+27 fF, which a drive-2 spare gate drives in about 0.3 ns at ss, a small part
+of the 12.3 ns of a stage. Where the logic is sparse the pitch grows, so that
+every cluster keeps its share. An outer-band segment is about 770 um long and
+125 um deep, so a fix there reaches up to about 500 um and uses the
+cluster's buffer.
 
 14.8.4 Flow
 ~~~~~~~~~~~

@@ -132,5 +132,5 @@ set spare_content {
     sky130_fd_sc_hd__conb_1    1
 }
 set spare_cluster_rows   2
-set spare_region_cells   100
+set spare_region_cells   50
 set revision_pattern     u_regs.u_revision.*

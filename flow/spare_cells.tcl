@@ -13,9 +13,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # =============================================================================
 
 # The macros stand in two rows. The regions are the centre band between
-# them, the gaps and end channels beside the macros of each row, and the
-# outer bands above and below the rows, cut into one segment per macro at
-# the middle of each gap.
+# them, the gaps and end channels beside the macros of each row, the outer
+# bands above and below the rows, cut into one segment per macro at the
+# middle of each gap, and the edge-register regions of the streams.
 set core [$block getCoreArea]
 set macro_rows {}
 foreach inst [$block getInsts] {
@@ -32,6 +32,15 @@ set south_top [lindex [dict get $macro_rows $south_bottom] 0 2]
 set north_top [lindex [dict get $macro_rows $north_bottom] 0 2]
 
 set regions [list [list centre_band [$core xMin] $south_top [$core xMax] $north_bottom]]
+
+# The edge-register regions of the streams lie along the core edges, far from
+# the packed logic, and come first so that their cells count there.
+foreach region [$block getRegions] {
+    if {[string match edge_* [$region getName]]} {
+        set box [lindex [$region getBoundaries] 0]
+        set regions [linsert $regions 0 [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+}
 foreach {row bottom top band_bottom band_top} [list \
         south $south_bottom $south_top [$core yMin] $south_bottom \
         north $north_bottom $north_top $north_top [$core yMax]] {
