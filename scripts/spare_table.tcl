@@ -80,6 +80,29 @@ foreach cluster [lsort [array names cells_of]] {
 }
 
 # =============================================================================
+# Revision cells
+# =============================================================================
+
+# The output that drives the read logic gives the bit's present value.
+set revision_rows {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match $revision_pattern [$inst getName]]} {
+        continue
+    }
+    set used {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            lappend used [[$iterm getMTerm] getName]
+        }
+    }
+    regexp {g_bit\\?\[([0-9]+)\\?\]} [$inst getName] -> bit
+    lassign [$inst getLocation] x y
+    lappend revision_rows [list [expr {8 + $bit}] "``[string map {\\ {}} [$inst getName]]``" [join $used ", "] \
+        [microns $x] [microns $y]]
+}
+
+# =============================================================================
 # Reach
 # =============================================================================
 
@@ -153,6 +176,11 @@ puts $handle ""
 puts $handle "The clusters are listed below."
 puts $handle ""
 puts $handle [table {Cluster Region "x min" "y min" "x max" "y max" Cells} {9 17 9 9 9 9 5} $cluster_rows]
+puts $handle ""
+puts $handle "The tie cells of the version field of ID are listed below, with the"
+puts $handle "output that drives the read logic."
+puts $handle ""
+puts $handle [table {"ID bit" Cell Output "x" "y"} {6 38 6 9 9} $revision_rows]
 puts $handle ""
 puts $handle "The cells of every cluster are listed below."
 puts $handle ""
