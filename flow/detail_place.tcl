@@ -16,15 +16,15 @@ repair_design
 set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
 detailed_placement
 
-# Spare and revision cells stay where this first legalization put them.
-set fixed 0
-foreach inst [$block getInsts] {
-    if {[string match ${spare_prefix}_* [$inst getName]] || [string match $revision_pattern [$inst getName]]} {
-        $inst setPlacementStatus FIRM
-        incr fixed
-    }
-}
-puts "$fixed spare and revision cells fixed"
+# =============================================================================
+# Spare and revision cells
+# =============================================================================
+
+source flow/spare_cells.tcl
+
+# =============================================================================
+# Timing repair and improvement
+# =============================================================================
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

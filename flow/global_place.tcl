@@ -371,11 +371,5 @@ if {$floating > 0} {
     error "$floating supply pins are not connected"
 }
 
-# =============================================================================
-# Spare and revision cells
-# =============================================================================
-
-source flow/spare_cells.tcl
-
 write_db      $::env(FLOW_DIR)/5_global_place.odb
 write_verilog $::env(FLOW_DIR)/5_global_place.v

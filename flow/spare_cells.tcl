@@ -2,9 +2,9 @@
 # spare_cells.tcl -- spare clusters and revision tie cells
 # =============================================================================
 
-# Sourced at the end of global_place.tcl, after its readiness checks, since a
-# spare flop has no clock by design. The detail_place stage fixes every cell
-# placed here once it is legal.
+# Sourced by detail_place.tcl once the logic is legal. The cells made or
+# moved here are then made legal with every other cell held, so they take
+# only empty sites and the logic stays where it was placed.
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -136,13 +136,13 @@ proc cluster_points {points count} {
 
 set sites {}
 foreach region $regions {
-    set name  [lindex $region 0]
-    set count $clusters_of($name)
-    set cells [expr {[info exists points($name)] ? [llength $points($name)] : 0}]
+    set name     [lindex $region 0]
+    set clusters $clusters_of($name)
+    set cells    [expr {[info exists points($name)] ? [llength $points($name)] : 0}]
     puts [format "spare region %-12s %6d logic cells  share %6.2f  %2d clusters" \
-        $name $cells $share_of($name) $count]
-    if {$count > 0} {
-        foreach point [cluster_points $points($name) $count] {
+        $name $cells $share_of($name) $clusters]
+    if {$clusters > 0} {
+        foreach point [cluster_points $points($name) $clusters] {
             lappend sites [list {*}$point $name]
         }
     }
@@ -157,6 +157,7 @@ set sites [lsort -integer -index 1 $sites]
 # =============================================================================
 
 set db [ord::get_db]
+set new_cells {}
 set spare_cells 0
 set cluster 0
 foreach site $sites {
@@ -218,6 +219,7 @@ foreach site $sites {
         }
     }
 
+    set new_cells [concat $new_cells $cells]
     puts [format "spare cluster %s %-12s at %.1f %.1f um" $label $region \
         [expr {$site_x / double($dbu)}] [expr {$site_y / double($dbu)}]]
     incr spare_cells [llength $cells]
@@ -279,11 +281,34 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
+    lappend new_cells $inst
     puts "revision cell [$inst getName] beside [$register getName]"
     incr revision_cells
 }
 if {$revision_cells != 8} {
     error "found $revision_cells revision cells, not 8"
 }
+
+# =============================================================================
+# Legal places
+# =============================================================================
+
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# No later legalization moves a spare or revision cell.
+foreach inst $new_cells {
+    $inst setPlacementStatus FIRM
+}
+puts "[llength $new_cells] spare and revision cells placed on empty sites and fixed"
 
 global_connect
