@@ -1373,8 +1373,8 @@ The standard-cell area is divided into regions: the edge-register regions
 of the three streams (100 um deep along their pins), the centre band, the
 gaps and end channels beside the macros of each row, and the north and south
 outer bands, each cut into one segment per macro at the middle of the gaps.
-Every region that holds at least 50 logic cells after global placement gets
-one cluster, so that the logic of every unit has spares near it. Each further
+Every region that holds at least 50 logic cells at the first legalization
+gets one cluster, so that the logic of every unit has spares near it. Each further
 cluster goes to the region that is furthest below its share of the 41 in
 proportion to its logic cells. Inside a region the logic cells are split by
 recursive bisection, across the longer side of their bounding box, into as
@@ -1388,28 +1388,28 @@ outer-band segments hold the port-0 registers and buffers of their macro
 proportional shares are 0.1 to 0.4 of a cluster, and a share rounded to
 nothing would leave them 700 um or more from the nearest spare. The gaps
 with fewer than 50 cells hold only buffers of nets that pass through. The
-table below applies the rule to the global placement of the first build
-with spares (34,085 logic cells).
+table below applies the rule to the first legal placement of the build with
+spares (34,676 logic cells).
 
 =========================================  ============  ============  ========
 Region                                     Logic cells   Share         Clusters
 =========================================  ============  ============  ========
-Centre band                                29,934        36.01         28
-South row gap below the reference pins     1,184         1.42          1
-South outer band below the reference pins  1,027         1.24          1
-Seven other outer-band segments            167 to 275    0.20 to 0.33  1 each
-Edge-register regions of the streams       86 to 94      0.10 to 0.11  1 each
-North row gap between the weight macros    53            0.06          1
-Eight other gaps and end channels          0 to 27       0 to 0.03     0
+Centre band                                30,065        35.55         27
+South row gap below the reference pins     1,231         1.46          1
+South outer band below the reference pins  1,055         1.25          1
+Seven other outer-band segments            199 to 344    0.24 to 0.41  1 each
+Edge-register regions of the streams       77 to 86      0.09 to 0.10  1 each
+Gaps between the weight macros             61 and 78     0.07, 0.09    1 each
+Seven other gaps and end channels          10 to 45      0.01 to 0.05  0
 =========================================  ============  ============  ========
 
-A cluster of the centre band serves about 1,070 logic cells. Release 1.1's
+A cluster of the centre band serves about 1,110 logic cells. Release 1.1's
 logic cells average 10.2 um2 (0.414 mm2 for 40,608 cells in run 17), so a
-group covers about 10,900 um2 of cells, or 18,200 um2 of core at the global
+group covers about 11,300 um2 of cells, or 18,900 um2 of core at the global
 placement density of 0.60. Where the logic is packed, the cluster pitch is
-therefore about 135 um, and a cell is at most about 135 um from its cluster,
+therefore about 140 um, and a cell is at most about 140 um from its cluster,
 half a pitch in each direction. A net of that length on met2 adds about
-27 fF, which a drive-2 spare gate drives in about 0.3 ns at ss, a small part
+28 fF, which a drive-2 spare gate drives in about 0.3 ns at ss, a small part
 of the 12.3 ns of a stage. Where the logic is sparse the pitch grows, so that
 every cluster keeps its share. An outer-band segment is about 770 um long and
 125 um deep, so a fix there reaches up to about 500 um and uses the
@@ -1418,15 +1418,16 @@ cluster's buffer.
 14.8.4 Flow
 ~~~~~~~~~~~
 
-The clusters are made at the end of the global placement stage, after its
-readiness checks, because a spare flop has no clock by design. Each cell is
-named ``spare_CC_CELL_N``, with CC the cluster and N the copy. Scan stitching
-leaves every spare flop out. The first legalization of detailed placement
-settles each cluster beside its point, and every spare cell and revision cell
-is then fixed, so that no later legalization moves it. Every spare cell but
-the flop is marked dont_touch, so that repair neither sizes nor removes it.
-The flop is left free, since a dont_touch flop stops the tree builder. It is
-on no timed path, so repair does not change it.
+The clusters are made in the detailed placement stage, once the logic is
+legal. Each cell is named ``spare_CC_CELL_N``, with CC the cluster and N the
+copy. The spare cells, and the revision cells moved beside their registers,
+are then made legal with every other cell held, so that they take only empty
+sites and leave the logic where it was. They are fixed at once, so that no
+later legalization moves them. Every spare cell but the flop is marked
+dont_touch, so that repair neither sizes nor removes it. The flop is left
+free, since a dont_touch flop stops the tree builder. It is on no timed path,
+so repair does not change it. The scan chains are stitched before the
+clusters exist, and the stitching leaves any spare flop out.
 
 The project's spare-cell check reads the final layout and fails when the
 count is not 410 in 41 clusters, when a cluster lacks a cell of the content
