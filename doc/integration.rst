@@ -606,8 +606,72 @@ for release 1.1 and its ECO side by side. ``make shift_power`` makes the
 estimate of the shift mode on the views in ``build/flow`` only, which hold
 release 1.1.
 
-9. Not checked at block level
-=============================
+9. Spare cells and version field
+================================
+
+9.1 Spare cells
+---------------
+
+The block holds 410 spare cells for metal-only ECOs, in 41 clusters of the
+ten cells below. Every one is on the approved list and in the final netlist
+of the hand-off views, and each is named ``spare_CC_KIND_N``, with CC the
+cluster. The count and the content are derived in the Oolong-SIC block
+specification, section 14.8.
+
+The content of each cluster is listed below.
+
+======================================  =====  ==========================================
+Cell                                    Count  Pins
+======================================  =====  ==========================================
+sky130_fd_sc_hd__nand2_2                2      A, B tied, Y open
+sky130_fd_sc_hd__nor2_2                 2      A, B tied, Y open
+sky130_fd_sc_hd__inv_2                  2      A tied, Y open
+sky130_fd_sc_hd__mux2_2                 1      A0, A1, S tied, X open
+sky130_fd_sc_hd__sdfrtp_1               1      CLK, D, SCD, SCE, RESET_B tied, Q open
+sky130_fd_sc_hd__buf_4                  1      A tied, X open
+sky130_fd_sc_hd__conb_1                 1      LO drives the tie net, HI open
+======================================  =====  ==========================================
+
+Every input of a cluster is on the LO output of its tie cell (net
+``spare_CC_tie_lo``). The gates hold constant outputs, and the flop is held
+in reset with Q at 0. It takes no clock and is on no scan chain, so the
+chains and the clock trees are those of the logic alone. Every spare cell
+took an empty site once the logic was placed, and is fixed there. A fix uses
+a spare by cutting its inputs from the tie net and wiring them to the logic
+in metal. The HI output of a tie cell gives a constant 1 where a fix needs
+one.
+
+The clusters follow the logic. Every region of the standard-cell area with
+at least 50 logic cells at the first legal placement has one, the stream
+edge-register regions and each macro's segment of the outer bands included,
+and the remaining clusters are shared out in proportion to the logic, most of
+them in the centre band. The reach from each logic cell to its nearest
+cluster, and the place of every cluster and cell, are listed in section 9.3.
+
+``make check_spare_cells`` holds the final layout to the count, the content,
+the ties, the open outputs, the flops off the chains and clocks, and the
+fixed places.
+
+9.2 Version field
+-----------------
+
+The version field of ID (bits 15:8) reads 0x01. Each bit comes from its own
+sky130_fd_sc_hd__conb_1 in ``u_regs.u_revision``, wired to HI for a 1 and LO
+for a 0, and each cell stands beside the read hold register of its bit
+(``u_regs.read_hold[8]`` to ``[15]``). A metal-only ECO sets a new version by
+moving the wire of each changed bit to the other output of its cell. The
+Oolong-SIC interface specification, section 3.2, states when the version
+changes.
+
+9.3 Positions
+-------------
+
+The tables of this section come from the final layout of run 22.
+
+.. include:: spare_cells.rst
+
+10. Not checked at block level
+==============================
 
 The items below were not checked on the block and are left to the chip.
 
