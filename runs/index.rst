@@ -244,3 +244,24 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 2,635 added, 1,184 removed, 44.5%
+   * - 22a
+     - spare clusters made at global placement, 100-cell floor; edge
+       registers up to 1,248 um from a spare (:doc:`22_spare_cells`)
+     - fill, GDS, views; sign-off with LVS and DRC, own checks
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 39,506 placed, 44.31%
+   * - 22
+     - 410 spare cells on empty sites after the first legalization, and
+       the version tie cells (:doc:`22_spare_cells`)
+     - fill, GDS, views; sign-off of slack, LVS and DRC; clock tree check
+       fails
+     - +0.096
+     - 0
+     - +0.082 (ff)
+     - 0
+     - 0
+     - 40,576 placed, 44.33%
