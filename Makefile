@@ -77,7 +77,8 @@ $(eval $(call stage,3_tapcell,tapcell,flow/tapcell.tcl $(STAGE_INPUTS) $(FLOW_DI
 $(eval $(call stage,4_power_grid,power_grid,flow/power_grid.tcl $(STAGE_INPUTS) $(FLOW_DIR)/3_tapcell.odb))
 $(eval $(call stage,5_global_place,global_place,flow/global_place.tcl $(STAGE_INPUTS) $(FLOW_DIR)/4_power_grid.odb))
 $(eval $(call stage,6_scan_stitch,scan_stitch,flow/scan_stitch.tcl $(STAGE_INPUTS) $(FLOW_DIR)/5_global_place.odb))
-$(eval $(call stage,7_detail_place,detail_place,flow/detail_place.tcl $(STAGE_INPUTS) $(FLOW_DIR)/6_scan_stitch.odb))
+$(eval $(call stage,7_detail_place,detail_place,flow/detail_place.tcl flow/spare_cells.tcl $(STAGE_INPUTS) \
+    $(FLOW_DIR)/6_scan_stitch.odb))
 
 place: detail_place
 
@@ -88,14 +89,15 @@ place: detail_place
 UNIT_DIR     ?= build/unit
 VERILATE      = verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal
 CELL_MODELS   = tb/models/sky130_fd_sc_hd__sdlclkp_1.v tb/models/sky130_fd_sc_hd__mux2_1.v \
-                tb/models/sky130_fd_sc_hd__and2_1.v tb/models/$(SRAM).v
+                tb/models/sky130_fd_sc_hd__and2_1.v tb/models/$(SRAM).v \
+                sim/models/sky130_fd_sc_hd__conb_1.v
 
 UNIT_SOURCES_cancel_lane  = model/sic_model_pkg.sv rtl/sic_clock_gate.v rtl/sic_cancel_lane.v
 UNIT_SOURCES_update_lane  = model/sic_model_pkg.sv rtl/sic_clock_gate.v rtl/sic_update_lane.v
 UNIT_SOURCES_state_banks  = rtl/sic_clock_gate.v rtl/sic_sram_512x32.v rtl/sic_state_banks.v
 UNIT_SOURCES_band_control = rtl/sic_clock_gate.v rtl/sic_band_control.v
 UNIT_SOURCES_reg_bridge   = rtl/sic_clock_gate.v rtl/sic_sync.v rtl/sic_reset_sync.v rtl/sic_reset_and.v \
-                            rtl/sic_reg_bridge.v
+                            rtl/sic_revision.v rtl/sic_reg_bridge.v
 
 UNIT_RUNS = cancel_lane update_lane state_banks band_control-1 band_control-2 reg_bridge-1 reg_bridge-2
 

@@ -874,6 +874,30 @@ equals its request toggle again, with ``reg_rdata`` valid in that cycle.
 Section 2 gives the behaviour under each reset. Registers are written, or
 cleared by writing one, never by reading.
 
+10.1 Revision field
+-------------------
+
+The version byte of the ID register (bits 15:8, value 0x01) is not a
+constant of the logic. It comes from ``sic_revision``, which holds one
+sky130_fd_sc_hd__conb_1 for each bit and wires the bit to the cell's HI or LO
+output as the value requires. The cells are the only conb_1 instances of the
+RTL. Synthesis keeps them and treats their outputs as unknown, so the read
+logic has a real input from each cell. The flow places each cell beside the
+read hold register of its bit and fixes it there.
+
+The cells are listed below.
+
+=======  =========================================  ==============
+ID bit   Cell                                       Output at 0x01
+=======  =========================================  ==============
+8        ``u_regs.u_revision.g_bit[0].u_cell``      HI
+9 to 15  ``u_regs.u_revision.g_bit[1..7].u_cell``   LO
+=======  =========================================  ==============
+
+A later revision changes any bit by moving the wire of that bit from one
+output of its cell to the other. The change lies in the metal and via layers
+over the cell, so the base layers stay those of the revision before it.
+
 11. Scan and clock gating
 =========================
 
@@ -888,6 +912,8 @@ placement. No chain ends on a synchronizer's first stage. ``scan_in[7:0]`` and
 FIFO entries, pipeline stage banks and band registers are clock gated by their
 valid or write enable through ``sic_clock_gate``. ``scan_en`` enables every
 gate during shift.
+
+The spare flops of section 14.8 are on no chain and take no clock.
 
 12. Floorplan
 =============
@@ -1304,6 +1330,125 @@ Nets rerouted       11,700      four nets for each cell that may be added,
                                 one for each signal pin of a three-input
                                 cell
 ==================  ==========  ===========================================
+
+14.8 Spare cells
+----------------
+
+Spare cells let a metal-only ECO add logic with the base layers unchanged.
+They stand in clusters, each holding the cells of one small fix, spread over
+the standard-cell area in proportion to the logic.
+
+14.8.1 Count
+~~~~~~~~~~~~
+
+The spares are 1% of the logic cells. Release 1.1 placed 40,608 cells
+besides 50,762 tap cells and the 8 macros (run 17). Tap cells hold only the
+well and supply contacts, and no fix can use them, so they are not counted.
+Counting them would more than double the spares without adding a usable
+cell. One percent of 40,608 is 406 cells, or 40.6 clusters of the content
+below. The block therefore has 41 clusters and 410 spare cells (1.01%).
+
+14.8.2 Cluster content
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every cluster holds the cells below, all on the approved list.
+
+====================  =====  ===================================================
+Cell                  Count  Use
+====================  =====  ===================================================
+nand2_2               2      a two-input term; two NANDs and an inverter make
+                             an AND-OR
+nor2_2                2      a two-input term; two NORs make an OR-AND
+inv_2                 2      polarity, and with a NAND or NOR an AND or OR
+mux2_2                1      a select between an old and a new value, or a
+                             bypass
+sdfrtp_1              1      a register stage or a sticky bit, reset by an
+                             asynchronous reset like the design's registers
+buf_4                 1      a longer net from the fix, or a slew repair
+conb_1                1      LO ties the cluster's inputs, HI is a spare
+                             constant 1
+====================  =====  ===================================================
+
+The gates have drive 2 because a fix may have to drive the wire from its
+cluster, up to the reach of section 14.8.3. A cluster is 31.74 um of cells
+wide (86.3 um2), and the 41 clusters take 3,540 um2, or 0.06% of the core.
+
+Every input of a cluster, the flop's clock, reset, scan enable and scan data
+included, is tied to the LO output of the cluster's conb_1. Every output is
+open, but for that LO output. The gates then hold constant outputs, and the
+flop is held in reset with Q at 0, takes no clock and is on no scan chain. A
+fix that uses a spare cuts its inputs from the tie net and wires them in
+metal. A flop so used stays off the chains.
+
+14.8.3 Placement and pitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The standard-cell area is divided into regions: the edge-register regions
+of the three streams (100 um deep along their pins), the centre band, the
+gaps and end channels beside the macros of each row, and the north and south
+outer bands, each cut into one segment per macro at the middle of the gaps.
+Every region that holds at least 50 logic cells at the first legalization
+gets one cluster, so that the logic of every unit has spares near it. Each further
+cluster goes to the region that is furthest below its share of the 41 in
+proportion to its logic cells. Inside a region the logic cells are split by
+recursive bisection, across the longer side of their bounding box, into as
+many groups of equal count as the region has clusters, and each cluster
+stands at the median position of its group.
+
+The small regions lie far from the packed logic of the centre band. The
+outer-band segments hold the port-0 registers and buffers of their macro
+(``u_banks``), and the edge-register regions hold the stream registers of
+``u_align``, to which the clock tree stage adds a buffer at every port. Their
+proportional shares are 0.1 to 0.4 of a cluster, and a share rounded to
+nothing would leave them 700 um or more from the nearest spare. The gaps
+with fewer than 50 cells hold only buffers of nets that pass through. The
+table below applies the rule to the first legal placement of the build with
+spares (34,676 logic cells).
+
+=========================================  ============  ============  ========
+Region                                     Logic cells   Share         Clusters
+=========================================  ============  ============  ========
+Centre band                                30,065        35.55         27
+South row gap below the reference pins     1,231         1.46          1
+South outer band below the reference pins  1,055         1.25          1
+Seven other outer-band segments            199 to 344    0.24 to 0.41  1 each
+Edge-register regions of the streams       77 to 86      0.09 to 0.10  1 each
+Gaps between the weight macros             61 and 78     0.07, 0.09    1 each
+Seven other gaps and end channels          10 to 45      0.01 to 0.05  0
+=========================================  ============  ============  ========
+
+A cluster of the centre band serves about 1,110 logic cells. Release 1.1's
+logic cells average 10.2 um2 (0.414 mm2 for 40,608 cells in run 17), so a
+group covers about 11,300 um2 of cells, or 18,900 um2 of core at the global
+placement density of 0.60. Where the logic is packed, the cluster pitch is
+therefore about 140 um, and a cell is at most about 140 um from its cluster,
+half a pitch in each direction. A net of that length on met2 adds about
+28 fF, which a drive-2 spare gate drives in about 0.3 ns at ss, a small part
+of the 12.3 ns of a stage. Where the logic is sparse the pitch grows, so that
+every cluster keeps its share. An outer-band segment is about 770 um long and
+125 um deep, so a fix there reaches up to about 500 um and uses the
+cluster's buffer.
+
+14.8.4 Flow
+~~~~~~~~~~~
+
+The clusters are made in the detailed placement stage, once the logic is
+legal. Each cell is named ``spare_CC_CELL_N``, with CC the cluster and N the
+copy. The spare cells, and the revision cells moved beside their registers,
+are then made legal with every other cell held, so that they take only empty
+sites and leave the logic where it was. They are fixed at once, so that no
+later legalization moves them. Every spare cell but the flop is marked
+dont_touch, so that repair neither sizes nor removes it. The flop is left
+free, since a dont_touch flop stops the tree builder. It is on no timed path,
+so repair does not change it. The scan chains are stitched before the
+clusters exist, and the stitching leaves any spare flop out.
+
+The project's spare-cell check reads the final layout and fails when the
+count is not 410 in 41 clusters, when a cluster lacks a cell of the content
+above, when a spare input is not on its cluster's tie net, when a spare
+output other than the tie is connected, when the spare flop's clock or scan
+data come from anything but the tie, when its output feeds a scan input, or
+when a spare cell is not fixed.
 
 15. Approved cell list
 ======================

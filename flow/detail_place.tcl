@@ -16,6 +16,16 @@ repair_design
 set_placement_padding -masters $tie_master -left $conb_padding -right $conb_padding
 detailed_placement
 
+# =============================================================================
+# Spare and revision cells
+# =============================================================================
+
+source flow/spare_cells.tcl
+
+# =============================================================================
+# Timing repair and improvement
+# =============================================================================
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -255,3 +255,24 @@ every figure that contains an SRAM path is an estimate.
      - n/a
      - n/a
      - unchanged, 44.4%
+   * - 24a
+     - spare clusters made at global placement, 100-cell floor; edge
+       registers up to 1,248 um from a spare (:doc:`24_spare_cells`)
+     - fill, GDS, views; sign-off with LVS and DRC, own checks
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 39,506 placed, 44.31%
+   * - 24
+     - 410 spare cells on empty sites after the first legalization, and
+       the version tie cells (:doc:`24_spare_cells`)
+     - fill, GDS, views; sign-off of slack, LVS and DRC; clock tree check
+       fails
+     - +0.096
+     - 0
+     - +0.082 (ff)
+     - 0
+     - 0
+     - 40,576 placed, 44.33%
