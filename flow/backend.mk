@@ -230,10 +230,15 @@ else
 	done; done; exit $$status
 endif
 
+# The second case gives the weak tree a clock-path limit of 2.0 ns, so that
+# only the layout limit of 0.200 ns fails it.
 check_clock_slew_case:
 	$(call expect_failure,check_clock_slew_case,$(CHECK_ENV) CHECK_DEF=tests/cases/clock_tree_bad.def \
 	    CHECK_SDC=tests/cases/clock_tree_bad.sdc CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 CHECK_SPEF= \
 	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" $(PNR) scripts/check_clock_slew.tcl,over 0.300 ns)
+	$(call expect_failure,check_clock_slew_layout_case,$(CHECK_ENV) CHECK_DEF=tests/cases/clock_tree_bad.def \
+	    CHECK_SDC=tests/cases/clock_slew_loose.sdc CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 CHECK_SPEF= \
+	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" $(PNR) scripts/check_clock_slew.tcl,over the layout limit of 0.200 ns)
 
 # The global-route stage holds every clock pin to its limit on the routes.
 # The committed case is the weak tree above, routed by the check itself.

@@ -12,7 +12,17 @@
 #   CHECK_CORNER  names of the corner and the mode, for the report
 #   CHECK_MODE
 # Exit 0 when every pin of every clock network is within the clock-path
-# limit that the constraints set, 1 otherwise or when they set none.
+# limit that the constraints set and within the layout limit below, 1
+# otherwise or when the constraints set none.
+
+# =============================================================================
+# Layout limit
+# =============================================================================
+
+# The final layout is held to 0.200 ns at every clock pin, below the
+# constraints' 0.225 ns, so that the extracted tree keeps the margin that the
+# block specification asks of it at ss.
+set layout_limit 0.200
 
 # =============================================================================
 # Design
@@ -118,19 +128,25 @@ foreach pin $pins {
                 puts [format "FAIL %s %s %s: %s slew %.3f ns over %.3f ns" \
                     $name $mode $corner [get_full_name $pin] $slew $limit($name)]
             }
+        } elseif {$slew > $layout_limit} {
+            incr failures
+            if {$failures <= 20} {
+                puts [format "FAIL %s %s %s: %s slew %.3f ns over the layout limit of %.3f ns" \
+                    $name $mode $corner [get_full_name $pin] $slew $layout_limit]
+            }
         }
     }
 }
 
-puts [format "%-10s %-6s %-14s %8s %10s %10s  %s" clock mode corner pins "worst ns" "limit ns" "worst pin"]
+puts [format "%-10s %-6s %-14s %8s %10s %10s %10s  %s" clock mode corner pins "worst ns" "limit ns" "layout ns" "worst pin"]
 foreach name [lsort [array names limit]] {
     if {$count($name) == 0} {
         puts "FAIL $name: no pin of its network has a slew"
         incr failures
         continue
     }
-    puts [format "%-10s %-6s %-14s %8d %10.3f %10.3f  %s" \
-        $name $mode $corner $count($name) $worst($name) $limit($name) $worst_pin($name)]
+    puts [format "%-10s %-6s %-14s %8d %10.3f %10.3f %10.3f  %s" \
+        $name $mode $corner $count($name) $worst($name) $limit($name) $layout_limit $worst_pin($name)]
 }
 
 if {$failures} {
