@@ -100,8 +100,7 @@ detailed_placement
 # =============================================================================
 
 # Each gate is put at the centroid of the clock pins it drives, so that its
-# own subtree starts in the middle of its registers and the gated and free
-# branches below the taps have about the same depth.
+# own subtree starts in the middle of its registers.
 proc sink_centroid {net} {
     set sum_x 0
     set sum_y 0
@@ -117,8 +116,8 @@ proc sink_centroid {net} {
     list [expr {round($sum_x / double($count))}] [expr {round($sum_y / double($count))}] $count
 }
 
-# Every gate is also taken to drive 4, because a gate of drive 1 that feeds
-# its registers directly arrives about 0.1 ns late at ss.
+# Every gate is taken to drive 4, because it drives the root buffer of its
+# subtree over up to 70 um of wire.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set gates_moved 0
 foreach inst [$block getInsts] {
@@ -137,15 +136,12 @@ set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_
 detailed_placement
 
 # =============================================================================
-# Trunks
+# reg_clk trunk
 # =============================================================================
 
-# Both clock pins are on the west edge at mid height. Each clock enters a
-# clkbuf_16 at its pin and runs through further clkbuf_16 stages, at most
-# trunk_step apart, to a tap buffer at the middle of its registers' bounding
-# box, first east along the pin's row and then north or south. For clk that
-# is the middle of the core, and for reg_clk a point in the west of the
-# centre band, beside its 84 registers.
+# reg_clk enters a clkbuf_16 at its pin and runs east through further
+# clkbuf_16 stages, at most trunk_step apart, to a tap at the middle of its
+# registers' bounding box in the west of the centre band.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_step   450.0
 
@@ -162,42 +158,61 @@ proc register_box_middle {clock_name} {
          [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 }
 
-proc build_trunk {clock_name tap_x tap_y} {
-    global block dbu trunk_buffer trunk_step
-    set bterm  [$block findBTerm $clock_name]
-    set net    [$bterm getNet]
-    set root_x [[$block getCoreArea] xMin]
-    set root_y [[$bterm getBBox] yMin]
-    set run_x  [expr {abs($tap_x - $root_x)}]
-    set run_y  [expr {abs($tap_y - $root_y)}]
-    set stages [expr {max(1, int(ceil(($run_x + $run_y) / ($trunk_step * $dbu))))}]
-    for {set stage 0} {$stage <= $stages} {incr stage} {
-        set along [expr {$stage * ($run_x + $run_y) / double($stages)}]
-        if {$along <= $run_x} {
-            set x [expr {$root_x + $along}]
-            set y $root_y
-        } else {
-            set x $tap_x
-            set y [expr {$root_y + ($tap_y > $root_y ? 1 : -1) * ($along - $run_x)}]
-        }
-        set name ${clock_name}_trunk_$stage
-        if {$stage == $stages} {
-            set name ${clock_name}_tap
-        }
-        set buffer [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] \
-                        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                        -buffer_name $name -net_name $name]
-        set net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+lassign [register_box_middle reg_clk] tap_x tap_y
+set net    [[$block findBTerm reg_clk] getNet]
+set root_x [$core xMin]
+set root_y [[[$block findBTerm reg_clk] getBBox] yMin]
+set run    [expr {abs($tap_x - $root_x) + abs($tap_y - $root_y)}]
+set stages [expr {max(1, int(ceil($run / ($trunk_step * $dbu))))}]
+for {set stage 0} {$stage <= $stages} {incr stage} {
+    set along [expr {$stage * $run / double($stages)}]
+    if {$along <= abs($tap_x - $root_x)} {
+        set x [expr {$root_x + $along}]
+        set y $root_y
+    } else {
+        set x $tap_x
+        set y [expr {$root_y + ($tap_y > $root_y ? 1 : -1) * ($along - abs($tap_x - $root_x))}]
     }
-    return $net
+    set name reg_clk_trunk_$stage
+    if {$stage == $stages} {
+        set name reg_clk_tap
+    }
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name $name -net_name $name]
+    set net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
 }
+set reg_clk_tap_net [$net getName]
+puts [format "reg_clk tap at (%.1f, %.1f)" [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
 
-set tap_nets {}
-foreach clock_name {clk reg_clk} {
-    lassign [register_box_middle $clock_name] tap_x tap_y
-    puts [format "%s tap at (%.1f, %.1f)" $clock_name [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
-    lappend tap_nets [[build_trunk $clock_name $tap_x $tap_y] getName]
+# =============================================================================
+# clk spine
+# =============================================================================
+
+# clk enters a clkbuf_16 at its pin on the west edge, and the spine runs east
+# along the pin's row through clkbuf_16 stages about spine_step apart, ending
+# spine_end short of the east core edge. Each spine buffer drives the next
+# one and the ribs of its column. Every sink stays on the last spine net
+# until the branches and ribs take it.
+set spine_step 385.0
+set spine_end  345.0
+
+set net      [[$block findBTerm clk] getNet]
+set spine_y  [[[$block findBTerm clk] getBBox] yMin]
+set spine_x0 [$core xMin]
+set spine_x1 [expr {[$core xMax] - round($spine_end * $dbu)}]
+set stages   [expr {int(round(($spine_x1 - $spine_x0) / ($spine_step * $dbu)))}]
+set spine    {}
+for {set stage 0} {$stage <= $stages} {incr stage} {
+    set x [expr {$spine_x0 + $stage * ($spine_x1 - $spine_x0) / double($stages)}]
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] \
+                    -location [list [expr {$x / double($dbu)}] [expr {$spine_y / double($dbu)}]] \
+                    -buffer_name clk_spine_$stage -net_name clk_spine_$stage]
+    set inst [$block findInst [get_full_name $buffer]]
+    set net  [[$inst findITerm X] getNet]
+    lappend spine $inst
 }
+puts "[llength $spine] spine buffers"
 
 # =============================================================================
 # Branches to the outer bands
@@ -205,11 +220,12 @@ foreach clock_name {clk reg_clk} {
 
 # Clock wiring on met3 and met4 cannot cross a macro, so a net from the centre
 # band to a sink in an outer band detours through a gap, which the placement
-# estimates do not see (a port-0 gate reached 0.30 ns of slew at ss that
-# way). Every sink of a tap beyond a macro row's inner edge is therefore
-# driven by a branch buffer in the middle of the nearest gap or end channel
-# of that row.
+# estimates do not see. Every sink beyond a macro row's inner edge is
+# therefore driven by a branch buffer at the inner mouth of the nearest gap
+# or end channel of that row, from where the way to the sink is as short as
+# the estimates take it.
 set branch_buffer sky130_fd_sc_hd__clkbuf_16
+set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set row_edges {}
 foreach inst [$block getInsts] {
@@ -219,106 +235,155 @@ foreach inst [$block getInsts] {
     }
 }
 
-# gap centres of each row as {x y}, and the inner edge of each row
+# gap mouths of each row as {x y}, and the inner edge of each row
 set row_gaps {}
 foreach row_bottom [lsort -integer [dict keys $row_edges]] {
-    set macros   [lsort -integer -index 0 [dict get $row_edges $row_bottom]]
-    set row_top  [lindex $macros 0 2]
-    set middle_y [expr {($row_bottom + $row_top) / 2}]
-    set left     [$core xMin]
-    set gaps     {}
+    set macros  [lsort -integer -index 0 [dict get $row_edges $row_bottom]]
+    set row_top [lindex $macros 0 2]
+    if {$row_bottom > $spine_y} {
+        set mouth_y [expr {$row_bottom - 2 * $row_height}]
+    } else {
+        set mouth_y [expr {$row_top + $row_height}]
+    }
+    set left [$core xMin]
+    set gaps {}
     foreach macro $macros {
-        lappend gaps [list [expr {($left + [lindex $macro 0]) / 2}] $middle_y]
+        lappend gaps [list [expr {($left + [lindex $macro 0]) / 2}] $mouth_y]
         set left [lindex $macro 1]
     }
-    lappend gaps [list [expr {($left + [$core xMax]) / 2}] $middle_y]
+    lappend gaps [list [expr {($left + [$core xMax]) / 2}] $mouth_y]
     lappend row_gaps [list $row_bottom $row_top $gaps]
 }
 lassign [lindex $row_gaps 0] south_bottom south_top south_gaps
 lassign [lindex $row_gaps 1] north_bottom north_top north_gaps
 
-set branch_nets {}
-foreach tap_net $tap_nets {
-    set groups {}
-    foreach iterm [[$block findNet $tap_net] getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        if {$y > $north_bottom} {
-            set row north
-            set gaps $north_gaps
-        } elseif {$y < $south_top} {
-            set row south
-            set gaps $south_gaps
-        } else {
-            continue
-        }
-        set nearest {}
-        foreach gap $gaps {
-            if {$nearest eq "" || abs([lindex $gap 0] - $x) < abs([lindex $nearest 0] - $x)} {
-                set nearest $gap
-            }
-        }
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        dict lappend groups "$row $nearest" $pin
-    }
-    dict for {key pins} $groups {
-        lassign $key row gap_x gap_y
-        set name ${tap_net}_${row}_branch
-        set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
-                        -location [list [expr {$gap_x / double($dbu)}] [expr {$gap_y / double($dbu)}]] \
-                        -buffer_name $name -net_name $name]
-        lappend branch_nets [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
-    }
+proc pin_of {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-set branch_nets [lmap net $branch_nets {$net getName}]
-puts "[llength $branch_nets] branch buffers in the macro gaps"
 
-# =============================================================================
-# Gate roots
-# =============================================================================
-
-# A drive-4 gate that fed the first level of its subtree directly reached
-# 0.270 ns at ss on 121 um of wire. Every gate therefore drives one
-# clkbuf_16 beside it, and the builder grows the subtree from that buffer.
-# The builder leaves a net behind a gate without a tree unless it is named.
-set gate_root_cell sky130_fd_sc_hd__clkbuf_16
-set row_height     [[[lindex [$block getRows] 0] getSite] getHeight]
-set gate_nets      {}
-set gate_roots     {}
-foreach inst [$block getInsts] {
-    if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+set branch_groups {}
+set far_gate_nets {}
+foreach iterm [[[[lindex $spine end] findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
         continue
     }
-    lassign [$inst getLocation] x y
-    set gated  [[[$inst findITerm GCLK] getNet] getName]
-    set name   gate_root_$gated
-    set buffer [insert_buffer -buffer_cell $gate_root_cell -net $gated \
-                    -location [list [expr {$x / double($dbu)}] [expr {($y + $row_height) / double($dbu)}]] \
-                    -buffer_name $name -net_name $name]
-    set root [$block findInst [get_full_name $buffer]]
-    lappend gate_roots $root
-    lappend gate_nets  [[$root findITerm X] getNet]
-}
-set gate_nets [lmap net $gate_nets {$net getName}]
-puts "[llength $gate_roots] gate root buffers"
-
-# Nets of the trunks, branches and gate roots are marked as clock nets, so
-# that later repair leaves them to the tree builder. Repair on the global
-# routes had put two buffers into each trunk net (0.4 ns on clk).
-set clock_nets [lmap name [concat clk reg_clk $branch_nets $gate_nets] {$block findNet $name}]
-foreach inst [$block getInsts] {
-    if {[regexp {^(reg_)?clk_(trunk_|tap)} [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend clock_nets [$iterm getNet]
-            }
+    lassign [$iterm getAvgXY] found x y
+    if {$y > $north_bottom} {
+        set row  north
+        set gaps $north_gaps
+    } elseif {$y < $south_top} {
+        set row  south
+        set gaps $south_gaps
+    } else {
+        continue
+    }
+    set nearest {}
+    foreach gap $gaps {
+        if {$nearest eq "" || abs([lindex $gap 0] - $x) < abs([lindex $nearest 0] - $x)} {
+            set nearest $gap
         }
     }
+    dict lappend branch_groups "$row $nearest" [pin_of $iterm]
+    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend far_gate_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
 }
-foreach net $clock_nets {
-    $net setSigType CLOCK
+
+set branch_nets {}
+dict for {key pins} $branch_groups {
+    lassign $key row gap_x gap_y
+    set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
+                    -location [list [expr {$gap_x / double($dbu)}] [expr {$gap_y / double($dbu)}]] \
+                    -buffer_name clk_${row}_branch -net_name clk_${row}_branch]
+    lappend branch_nets [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+}
+set branch_nets [lmap net $branch_nets {$net getName}]
+puts "[llength $branch_nets] branch buffers at the gap mouths"
+
+# =============================================================================
+# Ribs
+# =============================================================================
+
+# Each sink left on the spine is taken by the column of the nearest spine
+# buffer. A column has a rib for its clock gates, one for its registers and
+# SRAM clock pins, and one for each branch, so that the gates, whose subtrees
+# are deepest, get the shortest way from the spine. A rib is a clkbuf_16 two
+# rows above its spine buffer.
+set rib_buffer sky130_fd_sc_hd__clkbuf_16
+
+set columns {}
+foreach iterm [[[[lindex $spine end] findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set column 0
+    for {set stage 1} {$stage < [llength $spine]} {incr stage} {
+        lassign [[lindex $spine $stage] getLocation] spine_x
+        lassign [[lindex $spine $column] getLocation] best_x
+        if {abs($spine_x - $x) < abs($best_x - $x)} {
+            set column $stage
+        }
+    }
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        set kind gates
+    } elseif {[string match clk_*_branch* [$inst getName]]} {
+        set kind branch_[$inst getId]
+    } else {
+        set kind registers
+    }
+    dict lappend columns "$column $kind" [pin_of $iterm]
+}
+
+set ribs      {}
+set rib_nets  {}
+foreach key [lsort [dict keys $columns]] {
+    lassign $key column kind
+    lassign [[lindex $spine $column] getLocation] x y
+    set buffer [insert_buffer -buffer_cell $rib_buffer -load_pins [dict get $columns $key] \
+                    -location [list [expr {$x / double($dbu)}] [expr {($y + 2 * $row_height) / double($dbu)}]] \
+                    -buffer_name clk_rib_${column}_$kind -net_name clk_rib_${column}_$kind]
+    set rib [$block findInst [get_full_name $buffer]]
+    set input [$rib findITerm A]
+    $input disconnect
+    $input connect [[[lindex $spine $column] findITerm X] getNet]
+    lappend ribs $rib
+    if {![string match branch_* $kind]} {
+        lappend rib_nets [[$rib findITerm X] getNet]
+    }
+}
+set rib_nets [lmap net $rib_nets {$net getName}]
+puts "[llength $ribs] ribs"
+
+# =============================================================================
+# Clock nets
+# =============================================================================
+
+# The builder grows each gated subtree from a root buffer of its own, which
+# the gate drives alone. A gate root placed by the flow in front of it only
+# added a stage. Nets behind a gate get no tree unless they are named.
+set gate_nets {}
+foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+
+# Nets of the trunk, spine, ribs, branches and gates are marked as clock
+# nets, so that later repair leaves them to the tree builder. Repair on the
+# global routes had put two buffers into each trunk net (0.4 ns on clk).
+set clock_nets [concat clk reg_clk $branch_nets $gate_nets]
+foreach inst [concat $spine $ribs] {
+    lappend clock_nets [[[$inst findITerm X] getNet] getName]
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^reg_clk_(trunk_|tap)} [$inst getName]]} {
+        lappend clock_nets [[[$inst findITerm X] getNet] getName]
+    }
+}
+foreach name $clock_nets {
+    [$block findNet $name] setSigType CLOCK
 }
 
 set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
@@ -341,17 +406,173 @@ set clock_root       sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew   0.150
 set clock_max_slew   0.175
 set clock_inner_slew 0.175
+set far_slew         0.160
 
 set_max_transition $clock_inner_slew -clock_path [all_clocks]
 estimate_parasitics -placement
-# The gated subtrees are built first, then the branches, so that each tree
-# above sees the insertion delay of those below it and balances it against
-# its free registers.
-clock_trees $gate_nets   ""          $clock_buffers $clock_max_skew $clock_max_slew
-clock_trees $branch_nets $clock_root $clock_buffers $clock_max_skew $clock_max_slew
-clock_trees $tap_nets    $clock_root $clock_buffers $clock_max_skew $clock_max_slew
 
-even_clock_trees $clock_max_skew $clock_max_slew
+# The gated subtrees are built first, then the branches and the ribs, so that
+# each tree above sees the insertion delay of those below it.
+set near_gate_nets {}
+foreach net $gate_nets {
+    if {$net ni $far_gate_nets} {
+        lappend near_gate_nets $net
+    }
+}
+clock_trees $near_gate_nets          ""          $clock_buffers $clock_max_skew $clock_max_slew
+
+# Beyond the macro rows the nets run through the gaps, where the routes
+# detour most, and some that the builder had sized to 0.175 ns on the
+# estimates came out at 0.201 to 0.206 ns once extracted. The gated subtrees
+# and branch trees there are built to far_slew.
+set_max_transition $far_slew -clock_path [all_clocks]
+clock_trees $far_gate_nets           ""          $clock_buffers $clock_max_skew $far_slew
+clock_trees $branch_nets             $clock_root $clock_buffers $clock_max_skew $far_slew
+set_max_transition $clock_inner_slew -clock_path [all_clocks]
+clock_trees $rib_nets                ""          $clock_buffers $clock_max_skew $clock_max_slew
+clock_trees [list $reg_clk_tap_net]  $clock_root $clock_buffers $clock_max_skew $clock_max_slew
+
+# =============================================================================
+# Clock nets on the global routes
+# =============================================================================
+
+# The trees are judged on global routes with the maximum extraction rules,
+# which sign-off uses at ss. A driver with a pin over route_slew on them
+# takes the next larger size.
+set route_slew 0.175
+set larger {
+    sky130_fd_sc_hd__clkbuf_4  sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8  sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__buf_8     sky130_fd_sc_hd__clkbuf_16
+}
+
+set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+detailed_placement
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_route
+set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+estimate_parasitics -global_routing
+
+set resized {}
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin clocks] eq "" || [get_property $pin direction] ne "input"
+            || [get_property $pin slew_max] <= $route_slew} {
+        continue
+    }
+    set driver [[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $larger $master] && [$inst getName] ni $resized} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        lappend resized [$inst getName]
+    }
+}
+puts "[llength $resized] clock drivers resized on the global routes"
+
+# =============================================================================
+# Rib padding
+# =============================================================================
+
+# The columns reach the spine at different times and their sinks lie at
+# different depths, so every rib is padded with delay cells in front of it
+# until the mean arrival of the registers and SRAM clock pins below it is
+# within pad_step of the latest rib. On placement estimates with the nominal
+# rules the ribs of delay cells came out early once routed, and the skew of
+# the extracted tree was 0.42 ns, so the ribs are padded on the global routes.
+set pad_step 0.08
+
+proc clock_sinks_below {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                lappend sinks [pin_of $iterm]
+            } elseif {[string match *sdlclkp* [$master getName]]} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks [pin_of $iterm]
+            } else {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+set rib_sinks [lmap rib $ribs {clock_sinks_below [[$rib findITerm X] getNet]}]
+
+set pads 0
+for {set round 0} {$round < 30} {incr round} {
+    estimate_parasitics -global_routing
+    set means {}
+    foreach sinks $rib_sinks {
+        set sum 0.0
+        foreach pin $sinks {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        }
+        lappend means [expr {$sum / [llength $sinks]}]
+    }
+    if {$round == 0} {
+        set latest [tcl::mathfunc::max {*}$means]
+        set latest_rib [[lindex $ribs [lsearch -exact $means $latest]] getName]
+    }
+
+    # The pad is picked by the time still missing: clkdlybuf4s50_1 gives
+    # about 0.8 ns at ss, clkdlybuf4s25_1 about 0.45 ns and clkbuf_2 0.2 ns.
+    global_route -start_incremental
+    set added 0
+    foreach rib $ribs mean $means {
+        set missing [expr {$latest - $mean}]
+        if {$missing <= $pad_step} {
+            continue
+        }
+        if {$missing > 0.95} {
+            set pad_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+        } elseif {$missing > 0.55} {
+            set pad_cell sky130_fd_sc_hd__clkdlybuf4s25_1
+        } else {
+            set pad_cell sky130_fd_sc_hd__clkbuf_2
+        }
+        lassign [$rib getLocation] x y
+        insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$rib getName]/A] \
+            -location [list [expr {$x / double($dbu)}] [expr {($y - $row_height) / double($dbu)}]] \
+            -buffer_name clk_pad -net_name clk_pad
+        incr added
+    }
+    set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+    detailed_placement
+    global_route -end_incremental
+    incr pads $added
+    if {$added == 0} {
+        break
+    }
+}
+puts [format "%d pad cells, latest rib %s at %.3f ns" $pads $latest_rib $latest]
+
+foreach net [$block getNets] {
+    if {[string match clk_pad* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 
 # =============================================================================
 # Constraints against the built tree
