@@ -13,12 +13,6 @@ proc clock_trees {nets root buffers skew slew} {
     clock_tree_synthesis -clk_nets $nets {*}$root_args -buf_list $buffers -max_skew $skew -max_slew $slew
 }
 
-# even_clock_trees SKEW SLEW: rounds that even out the built trees by skew
-# alone, without looking at the data paths.
-proc even_clock_trees {skew slew} {
-    repair_clock_tree -no_timing -judge_by skew -max_skew $skew -max_slew $slew -rounds 4 -more_rounds
-}
-
 # repair_routes RULES SLEW CAP BOTTOM TOP: setup, slew and load repair on the
 # routed design, which extracts with RULES and reroutes what it changes.
 proc repair_routes {rules slew_margin cap_margin bottom top} {
