@@ -115,52 +115,81 @@ their drive strength only. The function is defined only with ``scan_en`` and
 2.5 Clock trees
 ---------------
 
-Both clock pins are at the middle of the west edge, and both trees are built
-in the same way. Each pin drives a clkbuf_16 at the west core edge. The trunk
-then runs through clkbuf_16 stages at most 450 um apart, first east along the
-pin's row and then north or south, to a tap buffer at the middle of the
-bounding box of the clock's registers. For ``clk`` the tap stands at the
-middle of the core, about (1,521, 1,027), four stages of about 388 um from
-the root. For ``reg_clk``, whose 84 registers lie in the west of the centre
-band, it stands at about (514, 817), two stages of about 357 um from the root
-(the root, one trunk buffer and the tap). The tree builder grows the rest of each
-tree from its tap. Clock wiring on met3 and met4 cannot cross a macro, so
-every sink of the ``clk`` tap beyond the inner edge of a macro row (port-0
-gates and registers, SRAM clk0 pins) is driven by a branch buffer in the
-middle of the nearest gap or end channel of that row. The SRAM clock pins are
-sinks of the same tree as the registers.
+Both clock pins are at the middle of the west edge. The ``clk`` tree is a
+spine along the centre band with ribs into each column. The pin drives a
+clkbuf_16 at the west core edge, and the spine continues east along the pin's
+row (y about 1,050 um) through seven more clkbuf_16 stages about 386 um
+apart. The last spine buffer stands 345 um short of the east core edge, at
+x about 2,715 um. Each spine buffer drives the next one and the ribs of its
+column, which holds every sink whose x is nearest to that spine buffer. A rib
+is a clkbuf_16 two rows above its spine buffer. A column has a gate rib,
+which drives its clock gates, a register rib, which drives its free
+registers, and one branch rib for each branch buffer in the column.
+The tree has 8 spine buffers, 10 branch buffers and 25 ribs (7 gate ribs, 8
+register ribs and 10 branch ribs). The gates, whose subtrees are the deepest,
+reach the spine through their rib and the builder's levels of its rib tree,
+without sharing a tree with the free registers.
+
+Clock wiring on met3 and met4 cannot cross a macro. Every sink beyond the
+inner edge of a macro row (port-0 gates and registers, the readback pair
+registers, the registers of the reference FIFO in the south gap and all 16
+SRAM clock pins, which lie on the macros' faces) is therefore driven by a branch buffer at the inner mouth of the
+nearest gap or end channel of that row. From there the way to each of its
+sinks runs through the gap and is as long as the placement estimates take
+it. A branch rib drives its branch buffer over about 450 to 500 um.
 
 Every clock gate (sdlclkp) is placed at the centroid of the clock pins that it
-drives and is sized to drive 4. It drives exactly one clkbuf_16, placed one
-row above it, and the gated subtree is grown from that root buffer. A gate
-that drove the first level of its subtree itself was overloaded (four buffers
-on 121 um of wire reached 0.270 ns at ss). The gated subtrees are built first,
-then the branches, then the tap trees, each with the insertion delay of the
-level below counted, so that gated and free registers are balanced to one
-mean arrival.
+drives and is sized to drive 4. The tree builder grows each gated subtree from
+a root buffer of its own, which the gate drives alone over at most about 70
+um. The gated subtrees are built first, then the branch trees, then the rib
+trees, each with the insertion delay of the trees below it counted. The gated
+subtrees of gates beyond the macro rows and the branch trees are built to a
+slew of 0.160 ns, and all others to 0.175 ns (section 14.4).
+
+The columns reach the spine at different times, and their sinks lie at
+different depths. Every rib is therefore padded with delay cells in front of
+it until the mean arrival of the registers and SRAM clock pins below it is
+within 0.08 ns of the latest rib's. The arrivals are taken at ss on global
+routes with the maximum extraction rules. A clkdlybuf4s50_1 adds about 0.8 ns,
+a clkdlybuf4s25_1 about 0.45 ns and a clkbuf_2 about 0.2 ns, and the largest
+that fits the time still missing is taken. Before the padding, a clock driver
+with a pin over 0.175 ns on those routes takes the next larger size
+(clkbuf_4 to clkbuf_8, clkbuf_8 or buf_8 to clkbuf_16).
+
+``reg_clk`` keeps a trunk. Its pin drives a clkbuf_16 at the west core edge,
+and two stages of about 357 um (one trunk buffer and the tap, both
+clkbuf_16) take it to the middle of the bounding box of its 84 registers, at
+about (514, 817). The builder grows the rest of that tree from the tap.
 
 The levels of each tree are listed below.
 
-================  ====================  ======================================
-Level             Cells                 Placement
-================  ====================  ======================================
-Root              clkbuf_16             at the pin, on the west core edge
-Trunk             clkbuf_16             east, then north or south, at most
-                                        450 um apart
-Tap               clkbuf_16             middle of the clock's register box
-Tap tree          clkbuf_4, 8 and 16,   by the tree builder, to the gates,
-                  buf_8                 branches, free registers and SRAM pins
-Branch            clkbuf_16             middle of a macro gap or end channel
-Clock gate        sdlclkp_4             centroid of its registers
-Gate root         clkbuf_16             one row above its gate
-Gated subtree     clkbuf_4, 8 and 16,   by the tree builder
-                  buf_8
-================  ====================  ======================================
+================  =========================  ======================================
+Level             Cells                      Placement
+================  =========================  ======================================
+Root              clkbuf_16                  at the pin, on the west core edge
+Spine (``clk``)   7 clkbuf_16                east along the pin's row, about 386 um
+                                             apart
+Pad               clkdlybuf4s50_1,           in front of a rib, as many as its
+                  clkdlybuf4s25_1, clkbuf_2  column needs
+Rib               clkbuf_16                  two rows above its spine buffer
+Rib tree          clkbuf_4, 8 and 16, buf_8  by the tree builder, to the gates
+                                             and free registers
+Branch            clkbuf_16                  inner mouth of a macro gap or end
+                                             channel
+Branch tree       clkbuf_4, 8 and 16, buf_8  by the tree builder, to the sinks
+                                             beyond the macro row and the SRAM
+                                             clock pins
+Trunk, tap        2 clkbuf_16                ``reg_clk`` only, to the middle of
+(``reg_clk``)                                its register box
+Clock gate        sdlclkp_4                  centroid of its registers
+Gated subtree     clkbuf_4, 8 and 16, buf_8  by the tree builder, from its own
+                                             root buffer beside the gate
+================  =========================  ======================================
 
-The nets of the trunk, the taps, the branches and the gate roots are marked as
-clock nets, so that timing repair leaves every net of the trees to the tree
-builder. The slew targets, the insertion delay and the skew are derived in
-section 14.4.
+The nets of the spine, the ribs, the branches, the ``reg_clk`` trunk and the
+gate outputs are marked as clock nets, so that timing repair leaves every net
+of the trees to the tree builder. The slew targets, the insertion delay and
+the skew are derived in section 14.4.
 
 The trees are the same in both modes. The block has no clock multiplexer,
 and in ``shift`` mode every clock gate is open, because ``scan_en`` drives its
@@ -1044,76 +1073,87 @@ checked at every corner.
 The tree builder sizes its cells on nominal placement estimates, while
 sign-off extracts ss with the maximum wire corner. On the inner pins of the
 run 15 tree the extracted slew was a median 1.15 and at most 1.43 times the
-estimate, and 13 inner pins that the builder had sized against the 0.225 ns
-limit itself ended at 0.226 to 0.231 ns. The builder is therefore given
-0.175 ns for every pin of the trees, both the register pins and, through a
-clock-path limit set for the build alone, the nets inside. That covers the
-median ratio with 0.024 ns to spare but not the largest one, so the tree is
-judged before detailed routing. The global-route stage times every clock pin
-at ss on its routes with the maximum extraction rules and stops the flow if
-one is over 0.225 ns. On the final layout (run 17) the worst clock pin is
-0.203 ns there and 0.200 ns once routed and extracted, and every clock pin is
-within 0.122 ns at tt and 0.090 ns at ff.
+estimate. The builder is therefore given 0.175 ns for every pin of the trees,
+both the register pins and, through a clock-path limit set for the build
+alone, the nets inside. Beyond the macro rows the clock nets run through the
+gaps, where the routes detour most, and nets that the builder had sized to
+0.175 ns there came out at 0.201 to 0.206 ns once extracted. The gated
+subtrees of the gates beyond the rows and the branch trees are therefore built
+to 0.160 ns. After the build the trees are routed globally and timed at ss
+with the maximum extraction rules, and a driver with a pin over 0.175 ns
+there takes the next larger size. The global-route stage times every clock
+pin again on its own routes and stops the flow if one is over 0.225 ns. The
+final layout is held to 0.200 ns at every clock pin, below the constraints'
+0.225 ns, by the block's own clock-slew check. On the final layout (run 22)
+the worst clock pin is 0.193 ns at ss on the global routes and 0.193 ns once
+routed and extracted, and every clock pin is within 0.121 ns at tt and
+0.088 ns at ff.
 
-The insertion delay follows from the depth of the balanced tree rather than
-from distance. A tree that only had to reach the farthest register (port 0
-of the south-east normalizer macro, 3,583 um from the pin) would need the
-four trunk stages to the tap (1.27 ns at ss), five more repeater stages of
-450 um, the gate with its root buffer and a leaf buffer, about 3.8 ns at ss.
-Every register is balanced to the latest one, however, and 6,030 of the
-6,433 registers of ``clk`` sit behind 108 clock gates. The latest path runs to
-the reference FIFO entries, whose gates stand in the gap below the reference
-pins and whose registers lie on both sides of the south macro row. The table
-below gives its cells.
+A tree that only had to reach the farthest register (port 0 of the
+south-east normalizer macro, 3,583 um from the pin) would need about nine
+stages of 400 um and the gate with a leaf behind it, about 3.8 ns at ss. The
+insertion delay of the balanced tree is set instead by the deepest gated
+subtree and by the time that the spine takes to reach its column. Every rib
+is padded to the latest one, so the mean insertion delay of ``clk`` is that
+of the latest rib, the gate rib of column 4, whose spine buffer stands at
+x = 1,559 um. Its deepest gate is that of the readback pair registers. Its
+128 registers lie along the port-0 edges of all four macro pairs (a box of
+1,922 x 1,809 um), so its subtree runs from the middle of the core down the
+south gap and along the south outer band. The table below gives the cells of
+that latest path on the extracted layout of run 22.
 
 ===============  =====  =============================================  =========
 Part             Cells  Reason                                         ss (ns)
 ===============  =====  =============================================  =========
-Trunk            4      1,552 um from the pin to the tap, at most      1.27
-                        450 um a stage
-Tap tree         9      the tap and 8 levels below it, for 471 sinks   2.90
-                        (372 free registers in clusters of about 16,
-                        89 gates and 10 branch buffers), about 120
-                        loads in 7 levels of two-way branching, and
-                        the builder's root
-Branch           3      the gate lies beyond the inner edge of the     0.79
-                        south macro row
-Gate, gate root  2      every gated register                           0.67
-Gated subtree    2      one level and a leaf for 76 registers over     0.68
-                        580 um, across the macro row
-Total            20                                                    6.31
+Root, spine      5      1,549 um from the west core edge to the        1.73
+                        spine buffer of column 4, about 386 um a
+                        stage
+Pad              1      clkbuf_2, taken while the other ribs were      0.25
+                        padded and the estimates moved
+Gate rib         1      clkbuf_16 beside the spine buffer              0.24
+Gate             1      sdlclkp_4 at the centroid of its registers     0.38
+Gated subtree    9      the builder's root and 8 levels for 128        2.47
+                        registers over 1,900 um, through the south
+                        gap
+Total            17                                                    5.08
 ===============  =====  =============================================  =========
 
-Every register of ``clk`` passes 19 to 22 cells. The mean insertion delay of
-``clk`` is held to this latest path, 6.3 ns at ss. ``reg_clk`` needs its root,
+The update stage groups, the other deep ones, pass the same spine, pad and
+rib, then four levels of the rib tree, the gate and four cells of their
+subtree (16 cells, 4.99 ns for 213 registers of stage 2 over 600 um). Every
+register of ``clk`` passes 8 to 17 cells, and 5,357 of the 6,433 pass 15 to
+17. The fewest are those of ribs made mostly of delay cells. The registers
+of the latest rib spread from 4.73 to 5.08 ns around a mean of 4.89 ns, and the mean of all
+registers lies within 0.02 ns of it. The mean insertion delay of ``clk`` is
+held to 5.0 ns at ss, the latest path less half the spread of its rib
+(0.17 ns), 4.91 ns, and 0.09 ns for the variation between builds (4.87 to
+4.91 ns over run 22 and two trial builds). ``reg_clk`` needs its root,
 one trunk stage and the tap (0.58 ns), then the builder's root, its gate, the
-gate root and a leaf (four cells at about 0.32 ns), or 1.84 ns, and is held to
-1.9 ns. The stock tree of run 07 reached 4.1 ns for ``clk`` only because its
-nets were not held to the slew limit (leaf nets reached 0.57 ns, with 360
-pins over the limit at ss). Building from the pin without the trunk and the
-branches gave 6.12 ns with three pins over the limit, the trunk without the
-branches 7.33 ns, and gates moved out of the macro rows 7.08 ns (run 17).
+gated subtree's root and a leaf (four cells at about 0.28 ns), or 1.72 ns,
+and is held to 1.9 ns. The trunk of run 17 with the builder's tap tree
+reached 6.13 ns, because the tap tree took 9 levels for 471 sinks and padded
+them to the deepest gated group. Run 22 lists the structures tried.
 
-The tree reaches 0.34 ns of skew on the estimates that it balances and
-0.38 ns once routed and extracted at ss (run 17). Its parts are the spread of
-the gated groups' means (5.98 to 6.25 ns), because the builder balances each
-gated group as one sink, and the spread inside the widest groups (0.21 to
-0.24 ns for 161 to 237 registers over 600 um of the centre band), which the
-builder's 0.15 ns aim does not hold. Routing and extraction added 0.04 to
-0.09 ns to the balanced figure on the trees of runs 15 and 17, so the skew of
-``clk`` is held to 0.45 ns. ``reg_clk`` measures 0.036 ns and is held to
-0.10 ns. Sizing each gate root to bring its group's mean to the register mean
-moved 33 group means at the clock tree stage but changed the skew there by
-less than 0.01 ns, because the earliest registers are free ones, so it is not
-used.
+The skew is set by the spread of the registers inside a rib, not by the
+alignment of the ribs. The ribs are padded until their means lie within
+0.08 ns of the latest on the global routes. Once extracted, the earliest and
+latest registers of run 22 lie in ribs whose means differ by 0.05 ns, while
+the widest ribs spread their own registers over 0.31 to 0.35 ns. That spread
+comes from the widest gated groups (0.22 to 0.25 ns for the readback pair
+registers, the update stages 1, 2, 4 and 5 and the reference FIFO entries),
+which the builder's 0.15 ns aim does not hold, and from the builder's
+balance of gates of unequal depth in one rib tree. The skew of ``clk`` is
+therefore held to 0.37 ns, the spread of the widest rib on the extracted
+layout (0.35 ns) and 0.02 ns for the variation between builds. Run 22
+measures 0.359 ns. ``reg_clk`` measures 0.057 ns and is held to 0.10 ns.
 
-At tt and ff every delay of a tree scales about as a trunk stage does
-(0.175 ns and 0.117 ns, against 0.310 ns at ss), so the insertion limits there
-are 0.56 and 0.38 of those at ss. Run 17 measured 0.548 and 0.363 for
-``clk``. The skew does not shrink in that proportion (0.61 and 0.45 of its ss
-value), so its limit is the same at every corner. Each tree is held to the
-limits below. The first is the sign-off check and the others are the block's
-own clock checks, which run in both modes.
+At tt and ff every delay of a tree scales about as a spine stage does, so
+the insertion limits there are 0.56 and 0.38 of those at ss. Run 22
+measured 0.551 and 0.365 of its ss mean for ``clk``, the same ratios as the
+trunk of run 17. The skew does not shrink in that proportion, so its limit
+is the same at every corner. Each tree is held to the limits
+below. The first is the sign-off check and the others are the block's own
+clock checks, which run in both modes.
 
 =====================================  ==========================================
 Item                                   Limit
@@ -1122,16 +1162,18 @@ Registers on port paths                within 3% of the period or 0.5 ns of the
                                        mean, whichever is larger
 Every register                         within 2% of the period of the mean
 SRAM clock pins                        within 3% of the period of the mean
-Mean insertion delay at ss             6.3 ns (``clk``), 1.9 ns (``reg_clk``)
+Mean insertion delay at ss             5.0 ns (``clk``), 1.9 ns (``reg_clk``)
 Mean insertion delay at tt and ff      0.56 and 0.38 of that at ss
-Skew                                   0.45 ns (``clk``), 0.10 ns (``reg_clk``)
+Skew                                   0.37 ns (``clk``), 0.10 ns (``reg_clk``)
 Every clock pin on the global routes   0.225 ns at ss, maximum extraction rules
+Every clock pin of the final layout    0.200 ns at every corner, extracted
 =====================================  ==========================================
 
 For ``clk`` 2% is 0.267 ns. Setup and hold are signed off with the real
 arrivals, so the skew is counted in every slack. The SRAM clock pins stay on
-the register tree, which balances them to the register mean, whereas hanging
-them on after the tree made them 0.49 ns late.
+the register tree. They hang on the branch trees, and the padding counts
+them with the registers below each branch rib, so they come within 0.21 ns
+of the register mean at ss (run 22).
 
 Paths into the SRAMs carry their own hold margin in the constraints (section
 14.5.3), so repair adds these margins on top of it.
