@@ -305,10 +305,10 @@ puts "[llength $branch_nets] branch buffers at the gap mouths"
 # =============================================================================
 
 # Each sink left on the spine is taken by the column of the nearest spine
-# buffer. A column has a rib for its clock gates, one for its registers and
-# SRAM clock pins, and one for each branch, so that the gates, whose subtrees
-# are deepest, get the shortest way from the spine. A rib is a clkbuf_16 two
-# rows above its spine buffer.
+# buffer. A column has a rib for its clock gates, one for its free registers
+# and one for each branch, so that the gates, whose subtrees are deepest, get
+# the shortest way from the spine. A rib is a clkbuf_16 two rows above its
+# spine buffer.
 set rib_buffer sky130_fd_sc_hd__clkbuf_16
 
 set columns {}
