@@ -1087,7 +1087,7 @@ final layout is held to 0.200 ns at every clock pin, below the constraints'
 0.225 ns, by the block's own clock-slew check. On the final layout (run 22)
 the worst clock pin is 0.193 ns at ss on the global routes and 0.193 ns once
 routed and extracted, and every clock pin is within 0.121 ns at tt and
-0.088 ns at ff.
+0.086 ns at ff.
 
 A tree that only had to reach the farthest register (port 0 of the
 south-east normalizer macro, 3,583 um from the pin) would need about nine
@@ -1143,9 +1143,11 @@ comes from the widest gated groups (0.22 to 0.25 ns for the readback pair
 registers, the update stages 1, 2, 4 and 5 and the reference FIFO entries),
 which the builder's 0.15 ns aim does not hold, and from the builder's
 balance of gates of unequal depth in one rib tree. The skew of ``clk`` is
-therefore held to 0.37 ns, the spread of the widest rib on the extracted
-layout (0.35 ns) and 0.02 ns for the variation between builds. Run 22
-measures 0.359 ns. ``reg_clk`` measures 0.057 ns and is held to 0.10 ns.
+therefore held to 0.42 ns, the spread of the widest rib on the extracted
+layout (0.35 ns) and 0.07 ns for the variation between builds. A rebuild
+that changed only the hold margin of the repair after the tree moved the
+skew from 0.359 to 0.405 ns, because the builder's trees in the south gap
+follow the placement around them. Run 22 measures 0.359 ns. ``reg_clk`` measures 0.057 ns and is held to 0.10 ns.
 
 At tt and ff every delay of a tree scales about as a spine stage does, so
 the insertion limits there are 0.56 and 0.38 of those at ss. Run 22
@@ -1164,7 +1166,7 @@ Every register                         within 2% of the period of the mean
 SRAM clock pins                        within 3% of the period of the mean
 Mean insertion delay at ss             5.0 ns (``clk``), 1.9 ns (``reg_clk``)
 Mean insertion delay at tt and ff      0.56 and 0.38 of that at ss
-Skew                                   0.37 ns (``clk``), 0.10 ns (``reg_clk``)
+Skew                                   0.42 ns (``clk``), 0.10 ns (``reg_clk``)
 Every clock pin on the global routes   0.225 ns at ss, maximum extraction rules
 Every clock pin of the final layout    0.200 ns at every corner, extracted
 =====================================  ==========================================

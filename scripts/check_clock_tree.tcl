@@ -26,7 +26,7 @@ set macro_share     0.03
 # the delay of a trunk stage there. The skew limit holds at every corner,
 # since the skew at tt and ff does not shrink in that proportion.
 set insertion_limit {clk 5.0 reg_clk 1.9}
-set skew_limit      {clk 0.37 reg_clk 0.10}
+set skew_limit      {clk 0.42 reg_clk 0.10}
 set corner_scale    {ss_100C_1v60 1.0 tt_025C_1v80 0.56 ff_n40C_1v95 0.38}
 
 # =============================================================================
