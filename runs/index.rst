@@ -244,3 +244,14 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 2,635 added, 1,184 removed, 44.5%
+   * - 22
+     - ``clk`` rebuilt as a spine with ribs on the release 1.1 placement,
+       mean insertion 4.87 ns at ss (:doc:`22_clock_tree`)
+     - clock tree to fill, SPEF views, sign-off slack and power, own clock
+       and SRAM checks
+     - +0.702
+     - 0
+     - +0.075 (ff)
+     - 0
+     - 0 (router)
+     - 44.4%
