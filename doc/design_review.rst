@@ -436,7 +436,10 @@ the risk stands and is listed in the README.
 The timeout rule of release 1.2 was reviewed against the statement of work
 and sections 5 and 9 of the block specification, and the table below lists
 the review's findings E1 to E9 with the findings F1 to F4 of the first
-testbench runs on the patched design.
+testbench runs on the patched design. Since the rule was folded into the
+RTL, the proofs named ``prove_*_eco`` below run on the RTL as ``make
+prove_wait``, ``prove_ref_wait`` and ``prove_lead``, and the fault runs as
+``make fault_runs``.
 
 .. list-table::
    :header-rows: 1
