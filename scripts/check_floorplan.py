@@ -825,8 +825,16 @@ def check_chains(design, library, report):
                 return None
         return None
 
+    # Spare flops have their scan data and clock on a tie cell and belong to
+    # no chain. A spare taken by a fix is stitched in and counts.
+    def tied(inst, pin):
+        driver = net_driver.get(pin_net.get((inst, pin)))
+        return driver is not None and "__conb_" in components[driver[0]]["master"]
+
     scan_flops = {name for name, c in components.items()
                   if {"SCD", "SCE"} <= set(library.get(c["master"], {}).get("pins", {}))}
+    spares = {name for name in scan_flops if tied(name, "SCD") and tied(name, "CLK")}
+    scan_flops -= spares
     plain_flops = [name for name, c in components.items()
                    if re.search(r"__e?df", c["master"])]
     for name in plain_flops[:10]:
@@ -898,7 +906,9 @@ def check_chains(design, library, report):
             if c == clock:
                 report.expect(abs(length - mean) <= CHAIN_MARGIN * mean, "chains",
                               "chain %d holds %d flops, the %s mean is %.1f" % (index, length, clock, mean))
-    return {"chain_%d" % index: "%s %d" % (clock, length) for index, clock, length in lengths}
+    figures = {"chain_%d" % index: "%s %d" % (clock, length) for index, clock, length in lengths}
+    figures["chain_spares"] = "%d spare flops on no chain" % len(spares)
+    return figures
 
 
 # =============================================================================
