@@ -77,7 +77,7 @@ $(eval $(call stage,3_tapcell,tapcell,flow/tapcell.tcl $(STAGE_INPUTS) $(FLOW_DI
 $(eval $(call stage,4_power_grid,power_grid,flow/power_grid.tcl $(STAGE_INPUTS) $(FLOW_DIR)/3_tapcell.odb))
 $(eval $(call stage,5_global_place,global_place,flow/global_place.tcl $(STAGE_INPUTS) $(FLOW_DIR)/4_power_grid.odb))
 $(eval $(call stage,6_scan_stitch,scan_stitch,flow/scan_stitch.tcl $(STAGE_INPUTS) $(FLOW_DIR)/5_global_place.odb))
-$(eval $(call stage,7_detail_place,detail_place,flow/detail_place.tcl flow/spare_cells.tcl $(STAGE_INPUTS) \
+$(eval $(call stage,7_detail_place,detail_place,flow/detail_place.tcl flow/spare_cells.tcl flow/spare_reach.tcl $(STAGE_INPUTS) \
     $(FLOW_DIR)/6_scan_stitch.odb))
 
 place: detail_place

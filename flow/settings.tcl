@@ -132,5 +132,17 @@ set spare_content {
     sky130_fd_sc_hd__conb_1    1
 }
 set spare_cluster_rows   2
-set spare_region_cells   50
+
+# Reach from a logic cell to its nearest cluster, round the macros. At
+# 350 um a met2 wire and a pin load a driver with 75 fF. The cover target
+# leaves 50 um for the legalization of the clusters and later repair.
+set spare_reach_um        350.0
+set spare_cover_um        300.0
+set spare_reach_step_um   5.0
+set spare_centring_passes 6
+set spare_reach_excluded  {__(tapvpwrvgnd|fill|decap|diode|conb|buf|clkbuf|bufinv|inv|clkinv|clkinvlp|dlygate|dlymetal)_}
+
+# Spares taken by metal fixes, one instance name a line
+set spare_used_list       eco/used_spares.txt
+
 set revision_pattern     u_regs.u_revision.*

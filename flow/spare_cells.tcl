@@ -9,148 +9,190 @@
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # =============================================================================
-# Regions of the standard-cell area
+# Reach grid and logic cells
 # =============================================================================
 
-# The macros stand in two rows. The regions are the centre band between
-# them, the gaps and end channels beside the macros of each row, the outer
-# bands above and below the rows, cut into one segment per macro at the
-# middle of each gap, and the edge-register regions of the streams.
-set core [$block getCoreArea]
-set macro_rows {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        dict lappend macro_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
-    }
-}
-if {[dict size $macro_rows] != 2} {
-    error "expected two macro rows, found [dict size $macro_rows]"
-}
-lassign [lsort -integer [dict keys $macro_rows]] south_bottom north_bottom
-set south_top [lindex [dict get $macro_rows $south_bottom] 0 2]
-set north_top [lindex [dict get $macro_rows $north_bottom] 0 2]
+source flow/spare_reach.tcl
+reach_grid $block $spare_reach_step_um
 
-set regions [list [list centre_band [$core xMin] $south_top [$core xMax] $north_bottom]]
-
-# The edge-register regions of the streams lie along the core edges, far from
-# the packed logic, and come first so that their cells count there.
-foreach region [$block getRegions] {
-    if {[string match edge_* [$region getName]]} {
-        set box [lindex [$region getBoundaries] 0]
-        set regions [linsert $regions 0 [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-    }
-}
-foreach {row bottom top band_bottom band_top} [list \
-        south $south_bottom $south_top [$core yMin] $south_bottom \
-        north $north_bottom $north_top $north_top [$core yMax]] {
-    set macros [lsort -integer -index 0 [dict get $macro_rows $bottom]]
-    set left   [$core xMin]
-    set index  0
-    foreach macro $macros {
-        lappend regions [list ${row}_gap_$index $left $bottom [lindex $macro 0] $top]
-        set left [lindex $macro 1]
-        incr index
-    }
-    lappend regions [list ${row}_gap_$index $left $bottom [$core xMax] $top]
-
-    set cut [$core xMin]
-    set index 0
-    foreach macro $macros next [lrange $macros 1 end] {
-        set end [expr {$next eq "" ? [$core xMax] : ([lindex $macro 1] + [lindex $next 0]) / 2}]
-        lappend regions [list ${row}_band_$index $cut $band_bottom $end $band_top]
-        set cut $end
-        incr index
-    }
-}
-
-# =============================================================================
-# Logic cells of each region
-# =============================================================================
-
-array set points {}
-set logic_cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-        continue
-    }
+set points {}
+foreach inst [reach_cells $block $spare_reach_excluded $spare_prefix] {
     set box [$inst getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
-    foreach region $regions {
-        lassign $region name x_min y_min x_max y_max
-        if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
-            lappend points($name) [list $x $y]
-            incr logic_cells
-            break
+    lappend points [list [$box xCenter] [$box yCenter] [reach_square [$box xCenter] [$box yCenter]]]
+}
+set logic_cells [llength $points]
+
+proc worst_reach {points} {
+    global reach
+    set worst {0 {}}
+    foreach point $points {
+        set distance [lindex $reach(distance) [lindex $point 2]]
+        if {$distance > [lindex $worst 0]} {
+            set worst [list $distance $point]
         }
+    }
+    return $worst
+}
+
+proc place_sites {sites} {
+    global reach
+    set reach(distance) [lrepeat [expr {$reach(nx) * $reach(ny)}] 1000000000]
+    set reach(owner)    [lrepeat [expr {$reach(nx) * $reach(ny)}] -1]
+    set index 0
+    foreach site $sites {
+        reach_add {*}[lrange $site 0 1] $index
+        incr index
     }
 }
 
 # =============================================================================
-# Clusters of each region
+# Cover
 # =============================================================================
 
-# A region with at least spare_region_cells logic cells gets one cluster,
-# so that the logic of every unit has spares near it. Each further cluster
-# goes to the region that is furthest below its share in proportion to its
-# logic cells.
-array set clusters_of {}
-array set share_of {}
-set given 0
-foreach region $regions {
-    set name  [lindex $region 0]
-    set cells [expr {[info exists points($name)] ? [llength $points($name)] : 0}]
-    set share_of($name) [expr {double($spare_clusters) * $cells / $logic_cells}]
-    set clusters_of($name) [expr {$cells >= $spare_region_cells ? 1 : 0}]
-    incr given $clusters_of($name)
-}
-for {} {$given < $spare_clusters} {incr given} {
-    set neediest ""
-    foreach name [array names share_of] {
-        if {$neediest eq "" ||
-            $share_of($name) - $clusters_of($name) > $share_of($neediest) - $clusters_of($neediest)} {
-            set neediest $name
-        }
+# Clusters are first placed to bound the reach. Farthest-point placement
+# puts each new cluster on the logic cell farthest from every cluster so far,
+# starting from the median cell. It runs until no cell is farther than the
+# bound, and each set is then centred.
+set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+set middle [expr {$logic_cells / 2}]
+set farthest_sites [list [list [lindex $xs $middle] [lindex $ys $middle]]]
+place_sites $farthest_sites
+while {[llength $farthest_sites] < $spare_clusters} {
+    lassign [worst_reach $points] distance point
+    if {$distance * $spare_reach_step_um <= $spare_reach_um} {
+        break
     }
-    incr clusters_of($neediest)
+    reach_add {*}[lrange $point 0 1] [llength $farthest_sites]
+    lappend farthest_sites [lrange $point 0 1]
 }
 
-# Splits the points across the longer side of their bounding box into groups
-# of equal count, one for each cluster, and gives each group's median.
-proc cluster_points {points count} {
-    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-    if {$count == 1} {
-        set middle [expr {[llength $points] / 2}]
-        return [list [list [lindex $xs $middle] [lindex $ys $middle]]]
-    }
-    set axis   [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $points]
-    set first  [expr {$count / 2}]
-    set cut    [expr {round(double([llength $points]) * $first / $count)}]
-    concat [cluster_points [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-           [cluster_points [lrange $sorted $cut end] [expr {$count - $first}]]
-}
-
-set sites {}
-foreach region $regions {
-    set name     [lindex $region 0]
-    set clusters $clusters_of($name)
-    set cells    [expr {[info exists points($name)] ? [llength $points($name)] : 0}]
-    puts [format "spare region %-12s %6d logic cells  share %6.2f  %2d clusters" \
-        $name $cells $share_of($name) $clusters]
-    if {$clusters > 0} {
-        foreach point [cluster_points $points($name) $clusters] {
-            lappend sites [list {*}$point $name]
+# Farthest-point placement leaves clusters on the outermost cells. Each pass
+# moves every cluster to the cell of its group nearest the middle of the
+# group's extremes along the diagonals, and the best set is kept.
+proc centre_sites {sites points passes} {
+    global reach
+    place_sites $sites
+    set best_sites $sites
+    set best_worst [lindex [worst_reach $points] 0]
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        array unset group
+        array unset low
+        array unset high
+        foreach point $points {
+            lassign $point x y square
+            set owner [lindex $reach(owner) $square]
+            set u [expr {$x + $y}]
+            set v [expr {$x - $y}]
+            if {![info exists low($owner)]} {
+                set low($owner)  [list $u $v]
+                set high($owner) [list $u $v]
+            }
+            set low($owner)  [list [expr {min([lindex $low($owner) 0], $u)}] [expr {min([lindex $low($owner) 1], $v)}]]
+            set high($owner) [list [expr {max([lindex $high($owner) 0], $u)}] [expr {max([lindex $high($owner) 1], $v)}]]
+            lappend group($owner) $point
+        }
+        set moved {}
+        for {set index 0} {$index < [llength $sites]} {incr index} {
+            if {![info exists group($index)]} {
+                lappend moved [lindex $sites $index]
+                continue
+            }
+            set extremes {}
+            foreach point $group($index) {
+                lassign $point x y
+                if {$x + $y in [list [lindex $low($index) 0] [lindex $high($index) 0]] ||
+                    $x - $y in [list [lindex $low($index) 1] [lindex $high($index) 1]]} {
+                    lappend extremes $point
+                }
+            }
+            set nearest ""
+            foreach point $group($index) {
+                lassign $point x y
+                set farthest 0
+                foreach extreme $extremes {
+                    set farthest [expr {max($farthest, abs($x - [lindex $extreme 0]) + abs($y - [lindex $extreme 1]))}]
+                }
+                if {$nearest eq "" || $farthest < $nearest} {
+                    set nearest $farthest
+                    set chosen [lrange $point 0 1]
+                }
+            }
+            lappend moved $chosen
+        }
+        set sites $moved
+        place_sites $sites
+        set worst [lindex [worst_reach $points] 0]
+        if {$worst < $best_worst} {
+            set best_worst $worst
+            set best_sites $sites
         }
     }
+    place_sites $best_sites
+    list $best_sites $best_worst
+}
+
+# The cover target lies below the bound by the legalization of the clusters
+# and the moves of later repair. While the centred set misses it, the set
+# takes one more farthest point.
+set covering [llength $farthest_sites]
+while 1 {
+    lassign [centre_sites [lrange $farthest_sites 0 [expr {$covering - 1}]] $points $spare_centring_passes] \
+        sites worst
+    puts [format "spare cover: %2d clusters, worst reach %.0f um" $covering [expr {$worst * $spare_reach_step_um}]]
+    if {$worst * $spare_reach_step_um <= $spare_cover_um || $covering >= $spare_clusters} {
+        break
+    }
+    if {$covering == [llength $farthest_sites]} {
+        place_sites $farthest_sites
+        lassign [worst_reach $points] distance point
+        lappend farthest_sites [lrange $point 0 1]
+    }
+    incr covering
+}
+
+# =============================================================================
+# Share
+# =============================================================================
+
+# The remaining clusters follow the logic. Each goes to the farthest cell of
+# the cluster that serves the most logic cells.
+while {[llength $sites] < $spare_clusters} {
+    array unset served
+    array unset farthest
+    foreach point $points {
+        set square [lindex $point 2]
+        set owner [lindex $reach(owner) $square]
+        incr served($owner)
+        set distance [lindex $reach(distance) $square]
+        if {![info exists farthest($owner)] || $distance > [lindex $farthest($owner) 0]} {
+            set farthest($owner) [list $distance {*}[lrange $point 0 1]]
+        }
+    }
+    set busiest [lindex [lsort -integer -decreasing -stride 2 -index 1 [array get served]] 0]
+    reach_add {*}[lrange $farthest($busiest) 1 2] [llength $sites]
+    lappend sites [lrange $farthest($busiest) 1 2]
 }
 
 # Clusters are numbered from south to north and west to east.
-set sites [lsort -integer -index 0 $sites]
+array unset served
+foreach point $points {
+    incr served([lindex $reach(owner) [lindex $point 2]])
+}
+set numbered {}
+set index 0
+foreach site $sites {
+    set served_cells [expr {[info exists served($index)] ? $served($index) : 0}]
+    lappend numbered [list {*}$site [reach_band $block [lindex $site 1]] $served_cells]
+    incr index
+}
+set sites [lsort -integer -index 0 $numbered]
 set sites [lsort -integer -index 1 $sites]
+set distances [lsort -integer [lmap point $points {lindex $reach(distance) [lindex $point 2]}]]
+puts [format "spare reach: %d clusters to cover %.0f um, %d shared by logic, median %.0f um, worst %.0f um" \
+    $covering $spare_cover_um [expr {$spare_clusters - $covering}] \
+    [expr {[lindex $distances [expr {$logic_cells / 2}]] * $spare_reach_step_um}] \
+    [expr {[lindex $distances end] * $spare_reach_step_um}]]
 
 # =============================================================================
 # Spare cells
@@ -161,7 +203,7 @@ set new_cells {}
 set spare_cells 0
 set cluster 0
 foreach site $sites {
-    lassign $site site_x site_y region
+    lassign $site site_x site_y region served_cells
     set label [format "%s_%02d" $spare_prefix $cluster]
 
     set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] ${label}_tie]
@@ -220,8 +262,8 @@ foreach site $sites {
     }
 
     set new_cells [concat $new_cells $cells]
-    puts [format "spare cluster %s %-12s at %.1f %.1f um" $label $region \
-        [expr {$site_x / double($dbu)}] [expr {$site_y / double($dbu)}]]
+    puts [format "spare cluster %s %-16s at %7.1f %7.1f um, %5d logic cells" $label $region \
+        [expr {$site_x / double($dbu)}] [expr {$site_y / double($dbu)}] $served_cells]
     incr spare_cells [llength $cells]
     incr cluster
 }
