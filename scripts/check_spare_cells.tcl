@@ -3,12 +3,15 @@
 # =============================================================================
 #
 # Run in the router's Tcl shell with the environment:
-#   CHECK_LEF  technology, cell and SRAM LEF files
-#   CHECK_DEF  layout
-# The count, the content and the names come from flow/settings.tcl. Exit 0
-# when every cluster is complete, tied, open and fixed, 1 otherwise.
+#   CHECK_LEF   technology, cell and SRAM LEF files
+#   CHECK_DEF   layout
+#   CHECK_USED  list of used spare cells, eco/used_spares.txt if not set
+# The count, the content, the names and the reach bound come from
+# flow/settings.tcl. Exit 0 when every cluster is complete, tied, open and
+# fixed, and every logic cell is within the reach bound, 1 otherwise.
 
 source flow/settings.tcl
+source flow/spare_reach.tcl
 
 foreach lef $::env(CHECK_LEF) {
     read_lef $lef
@@ -16,6 +19,7 @@ foreach lef $::env(CHECK_LEF) {
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
+set dbu   [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set failures 0
 
 proc fail {message} {
@@ -41,6 +45,27 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Used spares
+set used_file [expr {[info exists ::env(CHECK_USED)] ? $::env(CHECK_USED) : $spare_used_list}]
+if {[catch {open $used_file} handle]} {
+    puts "check_spare_cells: cannot read $used_file"
+    exit 1
+}
+set used {}
+foreach line [split [read $handle] "\n"] {
+    set name [string trim [lindex [split $line "#"] 0]]
+    if {$name eq ""} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp "^${spare_prefix}_\[0-9\]+_" $name]} {
+        fail "used: $name in $used_file is no spare cell of the layout"
+        continue
+    }
+    lappend used $inst
+}
+close $handle
+
 set per_cluster 0
 foreach {master copies} $spare_content {
     incr per_cluster $copies
@@ -48,6 +73,7 @@ foreach {master copies} $spare_content {
 set expected [expr {$spare_clusters * $per_cluster}]
 puts [format "%-24s %8d %10s" "spare cells" $spare_cells "of $expected"]
 puts [format "%-24s %8d %10s" "clusters" [array size cells_of] "of $spare_clusters"]
+puts [format "%-24s %8d" "used spare cells" [llength $used]]
 if {$spare_cells != $expected || [array size cells_of] != $spare_clusters} {
     fail "count: $spare_cells spare cells in [array size cells_of] clusters, not $expected in $spare_clusters"
 }
@@ -85,6 +111,9 @@ foreach cluster [lsort [array names cells_of]] {
 
     # Every input is on the tie net, and every output but the tie is open.
     foreach inst $cells_of($cluster) {
+        if {[lsearch -exact $used $inst] >= 0} {
+            continue
+        }
         set flop [expr {[$inst findITerm SCD] ne "NULL"}]
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
@@ -125,7 +154,7 @@ foreach cluster [lsort [array names cells_of]] {
         }
     }
 
-    # The tie reaches only its own cluster.
+    # The tie reaches only its own cluster, used spares included.
     if {$tie_net eq "NULL"} {
         fail "tie: cluster $cluster has no tie net"
         continue
@@ -140,9 +169,144 @@ foreach cluster [lsort [array names cells_of]] {
     }
 }
 
+# =============================================================================
+# Used spares
+# =============================================================================
+
+# A used cell leaves the tie. A used flop must be stitched into a scan
+# chain: scan enable and scan data off the tie, and Q on to the scan input
+# of the next flop or a scan output, through buffers and inverters.
+proc scan_load {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    return "port [$bterm getName]"
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    return [pin_name $iterm]
+                }
+                set outputs {}
+                foreach pin [$inst getITerms] {
+                    if {[$pin isOutputSignal]} {
+                        lappend outputs $pin
+                    }
+                }
+                if {[regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]] && [llength $outputs] == 1} {
+                    lappend next [[lindex $outputs 0] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}
+
+foreach inst $used {
+    regexp "^(${spare_prefix}_\[0-9\]+)_" [$inst getName] -> cluster
+    set tie_net "NULL"
+    foreach cell $cells_of($cluster) {
+        if {[[$cell getMaster] getName] eq $spare_tie_master} {
+            set tie_net [[$cell findITerm LO] getNet]
+        }
+    }
+    set inputs 0
+    set tied 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr inputs
+            if {[$iterm getNet] eq $tie_net} {
+                incr tied
+            }
+        }
+    }
+    if {$inputs > 0 && $tied == $inputs} {
+        fail "used: [$inst getName] is listed as used but every input is on its tie"
+    }
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    foreach pin {CLK SCE SCD} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || $net eq $tie_net} {
+            fail "chain: used flop [$inst getName] has $pin on [expr {$net eq "NULL" ? "no net" : "its tie"}], so it is on no scan chain"
+        }
+    }
+    set load [scan_load [[$inst findITerm Q] getNet]]
+    if {$load eq ""} {
+        fail "chain: used flop [$inst getName] feeds no scan input, so it is on no scan chain"
+    } else {
+        puts [format "%-24s %s feeds %s" "used flop" [$inst getName] $load]
+    }
+}
+
+# =============================================================================
+# Reach
+# =============================================================================
+
+# Reach round the macros from every logic cell to the centre of the nearest
+# cluster's box
+reach_grid $block $spare_reach_step_um
+foreach cluster [lsort [array names cells_of]] {
+    set boxes [lmap inst $cells_of($cluster) {$inst getBBox}]
+    set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] +
+                  [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] +
+                  [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / 2}]
+    reach_add $x $y $cluster
+}
+
+array set reach_of {}
+set far {}
+foreach inst [reach_cells $block $spare_reach_excluded $spare_prefix] {
+    set box [$inst getBBox]
+    lassign [reach_at [$box xCenter] [$box yCenter]] distance cluster
+    set band [reach_band $block [$box yCenter]]
+    lappend reach_of($band) $distance
+    if {[string match *port1_data_q* [$inst getName]]} {
+        lappend reach_of(port1_data_q) $distance
+    }
+    if {$distance > $spare_reach_um} {
+        lappend far [list $distance [$inst getName] $cluster [$box xCenter] [$box yCenter]]
+    }
+}
+
+puts ""
+puts [format "%-24s %8s %10s %10s %10s" "reach (um)" "cells" "median" "95%" "most"]
+foreach group {"centre band" "south outer band" "north outer band" "south row gap" "north row gap" core port1_data_q} {
+    if {![info exists reach_of($group)]} {
+        continue
+    }
+    set distances [lsort -real $reach_of($group)]
+    set count [llength $distances]
+    puts [format "%-24s %8d %10.0f %10.0f %10.0f" $group $count [lindex $distances [expr {$count / 2}]] \
+        [lindex $distances [expr {int($count * 0.95)}]] [lindex $distances end]]
+}
+set far [lsort -real -decreasing -index 0 $far]
+foreach cell [lrange $far 0 9] {
+    lassign $cell distance name cluster x y
+    fail [format "reach: %s at (%.0f, %.0f) is %.0f um from %s round the macros, over %.0f um" \
+        $name [expr {$x / $dbu}] [expr {$y / $dbu}] $distance $cluster $spare_reach_um]
+}
+if {[llength $far] > 10} {
+    fail "reach: [expr {[llength $far] - 10}] more logic cells are over $spare_reach_um um"
+}
+
 if {$failures} {
     puts "check_spare_cells: $failures failures"
     exit 1
 }
-puts "check_spare_cells: $spare_cells cells in $spare_clusters clusters, complete, tied, open and fixed"
+puts "check_spare_cells: $spare_cells cells in $spare_clusters clusters, complete, tied, open and fixed,\
+    [llength $used] used, every logic cell within $spare_reach_um um"
 exit 0

@@ -1,0 +1,3 @@
+# =============================================================================
+# used_spares.txt -- spare cells taken by metal fixes
+# =============================================================================
