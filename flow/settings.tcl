@@ -135,12 +135,12 @@ set spare_cluster_rows   2
 
 # Reach from a logic cell to its nearest cluster, round the macros. At
 # 350 um a met2 wire and a pin load a driver with 75 fF. The cover target
-# leaves 50 um for the legalization of the clusters and later repair.
+# leaves 80 um for the legalization of the clusters and later repair.
 set spare_reach_um        350.0
-set spare_cover_um        300.0
+set spare_cover_um        270.0
 set spare_reach_step_um   5.0
 set spare_centring_passes 6
-set spare_reach_excluded  {__(tapvpwrvgnd|fill|decap|diode|conb|buf|clkbuf|bufinv|inv|clkinv|clkinvlp|dlygate|dlymetal)_}
+set spare_reach_excluded  {__(tapvpwrvgnd|fill|decap|diode|conb|buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_}
 
 # Spares taken by metal fixes, one instance name a line
 set spare_used_list       eco/used_spares.txt
