@@ -172,16 +172,19 @@ check_utilization_case:
 	    CHECK_DEF=tests/cases/utilization_overfull.def $(PNR) scripts/check_utilization.tcl,FAIL utilization)
 
 # Spare clusters of the final layout: count, content, ties, open outputs,
-# flops off the chains and the clock trees, and fixed places
-.PHONY: check_spare_cells check_spare_cells_case
+# flops off the chains and the clock trees, fixed places, used spares and
+# the reach from the logic
+.PHONY: check_spare_cells check_spare_cells_case check_spare_eco_case
 
 check_spare_cells: $(FLOW_DIR)/11_final.odb
 	$(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/11_final.def $(PNR) scripts/check_spare_cells.tcl
 
 # The committed case holds two clusters. The first has an input on a logic
 # net, an output that drives a gate, and its flop clocked and on a chain.
-# The second lacks its mux and has a buffer that is not fixed.
-check_spare_cells_case:
+# The second lacks its mux and has a buffer that is not fixed. The reach
+# case moves the cluster nearest to the middle of a read strip 600 um west
+# on a copy of the final layout.
+check_spare_cells_case: $(FLOW_DIR)/11_final.odb
 	$(call expect_failure,check_spare_cells_case,$(CHECK_ENV) CHECK_DEF=tests/cases/spare_cells_bad.def \
 	    $(PNR) scripts/check_spare_cells.tcl,FAIL count: 19 spare cells in 2 clusters)
 	@for message in "lacks sky130_fd_sc_hd__mux2_2" "spare_00_nand2_2_0/B is on logic_y" \
@@ -190,6 +193,39 @@ check_spare_cells_case:
 	    grep -q "$$message" $(CHECKS_DIR)/check_spare_cells_case.log || \
 	        { echo "check_spare_cells_case: failed without '$$message'"; exit 1; }; \
 	done
+	python3 tests/cases/spare_cluster_moved.py --def $(FLOW_DIR)/11_final.def \
+	    --out $(CHECKS_DIR)/spare_cluster_moved.def
+	$(call expect_failure,check_spare_reach_case,$(CHECK_ENV) CHECK_DEF=$(CHECKS_DIR)/spare_cluster_moved.def \
+	    $(PNR) scripts/check_spare_cells.tcl,FAIL reach: u_banks.port1_data_q)
+
+# A spare flop taken by a fix, on copies of the final DEF and netlist. Listed
+# as used and stitched into a chain, it must pass the spare-cell, floorplan
+# chain and scan-shift checks. Clocked but left off the chain, it must fail
+# all three.
+SPARE_ECO_DIR  = $(CHECKS_DIR)/spare_eco
+SPARE_ECO_USED = CHECK_USED=tests/cases/spare_flop_used.txt
+
+check_spare_eco_case: $(FLOW_DIR)/11_final.odb $(VIEWS_DIR)/oolong_sic.v $(SRAM_MODEL)
+	@mkdir -p $(SPARE_ECO_DIR)
+	python3 tests/cases/spare_flop_used.py --stitched --def $(FLOW_DIR)/11_final.def \
+	    --netlist $(VIEWS_DIR)/oolong_sic.v --out-def $(SPARE_ECO_DIR)/stitched.def \
+	    --out-netlist $(SPARE_ECO_DIR)/stitched.v
+	python3 tests/cases/spare_flop_used.py --def $(FLOW_DIR)/11_final.def \
+	    --netlist $(VIEWS_DIR)/oolong_sic.v --out-def $(SPARE_ECO_DIR)/off_chain.def \
+	    --out-netlist $(SPARE_ECO_DIR)/off_chain.v
+	$(CHECK_ENV) $(SPARE_ECO_USED) CHECK_DEF=$(SPARE_ECO_DIR)/stitched.def $(PNR) scripts/check_spare_cells.tcl \
+	    > $(SPARE_ECO_DIR)/spare_cells.log 2>&1 || { cat $(SPARE_ECO_DIR)/spare_cells.log; exit 1; }
+	@grep "used flop\|^check_spare_cells" $(SPARE_ECO_DIR)/spare_cells.log
+	$(CHECK_FLOORPLAN) --routed --only chains --def $(SPARE_ECO_DIR)/stitched.def \
+	    > $(SPARE_ECO_DIR)/floorplan.log 2>&1 || { cat $(SPARE_ECO_DIR)/floorplan.log; exit 1; }
+	@grep "chain_0 \|chain_spares\|^check_floorplan" $(SPARE_ECO_DIR)/floorplan.log
+	$(SCAN_SHIFT) --netlist $(SPARE_ECO_DIR)/stitched.v --work $(SPARE_ECO_DIR)/scan_shift
+	$(call expect_failure,check_spare_eco_spare_cells,$(CHECK_ENV) $(SPARE_ECO_USED) \
+	    CHECK_DEF=$(SPARE_ECO_DIR)/off_chain.def $(PNR) scripts/check_spare_cells.tcl,FAIL chain: used flop)
+	$(call expect_failure,check_spare_eco_floorplan,$(CHECK_FLOORPLAN) --routed --only chains \
+	    --def $(SPARE_ECO_DIR)/off_chain.def,FAIL chains *spare_00_sdfrtp_1_0 is in no chain)
+	$(call expect_failure,check_spare_eco_scan_shift,$(SCAN_SHIFT) --netlist $(SPARE_ECO_DIR)/off_chain.v \
+	    --work $(SPARE_ECO_DIR)/scan_shift_off,FAIL 1 scan flops on no chain)
 
 # Spare cells by cluster and position, for the integration notes. The table
 # names this command and the final DEF's hash.
@@ -460,7 +496,7 @@ checks: check_utilization check_clock_tree check_clock_slew check_sram_margins c
         check_reset_known check_views check_pin_table check_floorplan_final check_spare_cells
 
 check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_route_clock_slew_case \
-             check_sram_margins_case check_spare_cells_case \
+             check_sram_margins_case check_spare_cells_case check_spare_eco_case \
              check_scan_shift_case check_reset_known_case check_views_case check_lef_pins_case \
              check_pin_table_case
 
