@@ -641,16 +641,26 @@ a spare by cutting its inputs from the tie net and wiring them to the logic
 in metal. The HI output of a tie cell gives a constant 1 where a fix needs
 one.
 
-The clusters follow the logic. Every region of the standard-cell area with
-at least 50 logic cells at the first legal placement has one, the stream
-edge-register regions and each macro's segment of the outer bands included,
-and the remaining clusters are shared out in proportion to the logic, most of
-them in the centre band. The reach from each logic cell to its nearest
-cluster, and the place of every cluster and cell, are listed in section 9.3.
+A fix that uses a spare adds its instance name to ``eco/used_spares.txt``,
+one name a line, which is empty at this release. A used flop is stitched in
+metal into the scan chain of its clock domain, ahead of a chained flop
+nearby: its SCE joins that flop's scan enable, its SCD takes the net that fed
+that flop's SCD, and its Q drives that flop's SCD. A used flop left off the
+chains would break full scan, and the spare-cell, floorplan and scan-shift
+checks fail on it.
+
+No logic cell is more than 350 um from a cluster, measured along x and y
+round the macros. Buffers, inverters and delay cells are not counted, since a
+fix taps a net at its logic. Within that reach a spare gate or a drive-1 register drives
+the wire with a slew of at most 1.3 ns at ss, below the 1.5 ns limit. The
+Oolong-SIC block specification, section 14.8.3, derives the bound and the
+placement. The reach of the logic of each band, and the place of every
+cluster and cell, are listed in section 9.3.
 
 ``make check_spare_cells`` holds the final layout to the count, the content,
-the ties, the open outputs, the flops off the chains and clocks, and the
-fixed places.
+the ties, the open outputs, the unused flops off the chains and clocks, the
+fixed places, the used spares of the list, the used flops on the chains, and
+the 350 um reach.
 
 9.2 Version field
 -----------------
@@ -666,7 +676,7 @@ changes.
 9.3 Positions
 -------------
 
-The tables of this section come from the final layout of run 24.
+The tables of this section come from the final layout of build 24c of run 24.
 
 .. include:: spare_cells.rst
 

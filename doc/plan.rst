@@ -942,7 +942,9 @@ FIFO entries, pipeline stage banks and band registers are clock gated by their
 valid or write enable through ``sic_clock_gate``. ``scan_en`` enables every
 gate during shift.
 
-The spare flops of section 14.8 are on no chain and take no clock.
+An unused spare flop of section 14.8 is on no chain and takes no clock. A
+spare flop taken by a fix is stitched into the chain of its clock domain in
+metal, as section 14.8.2 describes.
 
 12. Floorplan
 =============
@@ -1421,57 +1423,75 @@ Every input of a cluster, the flop's clock, reset, scan enable and scan data
 included, is tied to the LO output of the cluster's conb_1. Every output is
 open, but for that LO output. The gates then hold constant outputs, and the
 flop is held in reset with Q at 0, takes no clock and is on no scan chain. A
-fix that uses a spare cuts its inputs from the tie net and wires them in
-metal. A flop so used stays off the chains.
+fix that uses a spare cuts its inputs from the tie net, wires them in metal
+and adds the cell to the list of used spares (``eco/used_spares.txt``, empty
+at release).
 
-14.8.3 Placement and pitch
+A used flop must keep full scan, so it is stitched in metal into the chain of
+its clock domain, ahead of a chained flop nearby. SCE goes to that flop's scan
+enable net, SCD takes the chain net that fed that flop, and Q drives that
+flop's SCD. RESET_B goes to the reset of the registers beside it. The chain
+grows by one flop, well within the balance of section 11.
+
+14.8.3 Reach and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The standard-cell area is divided into regions: the edge-register regions
-of the three streams (100 um deep along their pins), the centre band, the
-gaps and end channels beside the macros of each row, and the north and south
-outer bands, each cut into one segment per macro at the middle of the gaps.
-Every region that holds at least 50 logic cells at the first legalization
-gets one cluster, so that the logic of every unit has spares near it. Each further
-cluster goes to the region that is furthest below its share of the 41 in
-proportion to its logic cells. Inside a region the logic cells are split by
-recursive bisection, across the longer side of their bounding box, into as
-many groups of equal count as the region has clusters, and each cluster
-stands at the median position of its group.
+A fix wires a spare into the logic with one wire out to the cluster and one
+back. The longer of the two sets the slew at the spare and at the logic it
+drives, and so bounds the reach, the distance from a logic cell to the nearest
+cluster. The reach is measured as the shortest path along x and y round the
+macros, because the signal layers (met1 to met4) cannot cross a macro.
+Buffers, inverters, delay cells, ties and taps are not counted, since a fix
+taps a net at the logic that drives or loads it.
 
-The small regions lie far from the packed logic of the centre band. The
-outer-band segments hold the port-0 registers and buffers of their macro
-(``u_banks``), and the edge-register regions hold the stream registers of
-``u_align``, to which the clock tree stage adds a buffer at every port. Their
-proportional shares are 0.1 to 0.4 of a cluster, and a share rounded to
-nothing would leave them 700 um or more from the nearest spare. The gaps
-with fewer than 50 cells hold only buffers of nets that pass through. The
-table below applies the rule to the first legal placement of the build with
-spares (34,676 logic cells).
+The table below gives the worst delay and output slew of each spare gate,
+and of sdfxtp_1, the weakest register of the design, from the ss_100C_1v60
+Liberty at 0.3 ns of input slew. The load is a met2 wire of 0.2 fF/um and
+5 fF of pins.
 
-=========================================  ============  ============  ========
-Region                                     Logic cells   Share         Clusters
-=========================================  ============  ============  ========
-Centre band                                30,065        35.55         27
-South row gap below the reference pins     1,231         1.46          1
-South outer band below the reference pins  1,055         1.25          1
-Seven other outer-band segments            199 to 344    0.24 to 0.41  1 each
-Edge-register regions of the streams       77 to 86      0.09 to 0.10  1 each
-Gaps between the weight macros             61 and 78     0.07, 0.09    1 each
-Seven other gaps and end channels          10 to 45      0.01 to 0.05  0
-=========================================  ============  ============  ========
+==========  ===================  ===================  ===================
+Driver      130 um, 31 fF (ns)   350 um, 75 fF (ns)   500 um, 105 fF (ns)
+==========  ===================  ===================  ===================
+nand2_2     0.36, slew 0.29      0.61, slew 0.62      0.78, slew 0.86
+nor2_2      0.60, slew 0.57      1.14, slew 1.30      1.51, slew 1.80
+inv_2       0.31, slew 0.25      0.54, slew 0.55      0.69, slew 0.76
+mux2_2      0.92, slew 0.28      1.09, slew 0.62      1.18, slew 0.85
+buf_4       0.41, slew 0.16      0.51, slew 0.34      0.60, slew 0.46
+sdfxtp_1    1.02, slew 0.47      1.47, slew 1.10      1.78, slew 1.54
+==========  ===================  ===================  ===================
 
-A cluster of the centre band serves about 1,110 logic cells. Release 1.1's
-logic cells average 10.2 um2 (0.414 mm2 for 40,608 cells in run 17), so a
-group covers about 11,300 um2 of cells, or 18,900 um2 of core at the global
-placement density of 0.60. Where the logic is packed, the cluster pitch is
-therefore about 140 um, and a cell is at most about 140 um from its cluster,
-half a pitch in each direction. A net of that length on met2 adds about
-28 fF, which a drive-2 spare gate drives in about 0.3 ns at ss, a small part
-of the 12.3 ns of a stage. Where the logic is sparse the pitch grows, so that
-every cluster keeps its share. An outer-band segment is about 770 um long and
-125 um deep, so a fix there reaches up to about 500 um and uses the
-cluster's buffer.
+At 500 um the nor2_2 and the sdfxtp_1 exceed the 1.5 ns slew limit of the
+constraints. At 350 um the worst slew is the nor2_2's 1.30 ns, which leaves
+0.2 ns for the resistance of the wire. The reach bound is therefore 350 um
+for every logic cell in every region. Within it a fix needs no buffer for its
+reach, and the cluster's buf_4 remains for a longer net or a slew repair, so
+the content and count of sections 14.8.1 and 14.8.2 are unchanged. The delay
+of a spare gate is taken as that of the slowest gate it could be, 1.14 ns
+(nor2_2) at the bound, or 1.09 ns for the mux2_2, against the 12.3 ns of a
+stage.
+
+The clusters are placed in three steps on the first legal placement.
+
+1. Cover. Farthest-point placement puts the first cluster at the median of
+   the logic cells and each further cluster on the logic cell farthest from
+   every cluster so far, until no cell is farther than the 350 um bound.
+2. Centring. Farthest-point placement leaves clusters on the outermost cells.
+   In each of six passes every cluster moves to the cell of its group (the
+   cells nearest to it) that lies closest to the middle of the group's
+   extremes along the diagonals, and the set with the smallest worst reach is
+   kept. While that reach is over the cover target of 270 um, the set takes
+   one more farthest point and is centred again. The 80 um between target and
+   bound is kept for the legalization of the clusters and the moves of later
+   repair.
+3. Share. The remaining clusters follow the logic. Each is placed on the
+   farthest cell of the cluster that serves the most logic cells.
+
+The reach is computed on a grid of 5 um with the squares under a macro
+closed. The bound, not the count of logic cells, then sets the pitch. The
+outer bands, the read strips of the SRAMs and the sparse east of the centre
+band have clusters near them, and the clusters in the packed west of the
+centre band serve the most cells. The run record "Run 24: spare cells and
+the version field", section 3, gives the reach and the load of the clusters.
 
 14.8.4 Flow
 ~~~~~~~~~~~
@@ -1487,12 +1507,21 @@ free, since a dont_touch flop stops the tree builder. It is on no timed path,
 so repair does not change it. The scan chains are stitched before the
 clusters exist, and the stitching leaves any spare flop out.
 
-The project's spare-cell check reads the final layout and fails when the
-count is not 410 in 41 clusters, when a cluster lacks a cell of the content
-above, when a spare input is not on its cluster's tie net, when a spare
-output other than the tie is connected, when the spare flop's clock or scan
-data come from anything but the tie, when its output feeds a scan input, or
-when a spare cell is not fixed.
+The project's spare-cell check reads the final layout and the list of used
+spares. It fails when the count is not 410 in 41 clusters, when a cluster
+lacks a cell of the content above, or when a spare cell is not fixed. For an
+unused spare it fails when an input is not on its cluster's tie net, when an
+output other than the tie is connected, when the flop's clock or scan data
+come from anything but the tie, or when its output feeds a scan input. A
+used spare fails when every input is still on the tie, and a used flop fails
+when its clock, scan enable or scan data are on the tie, or its Q reaches no
+scan input or scan output. Last, it fails when a logic cell is beyond the
+reach bound of section 14.8.3, and it reports the reach of each band and of
+the SRAM read registers (``port1_data_q``).
+
+The scan-shift and floorplan checks leave a flop off the chain rule when its
+clock and scan data are both on a tie cell. An unused spare is thereby exempt,
+and a used one is held to the chains like every other flop.
 
 15. Approved cell list
 ======================
