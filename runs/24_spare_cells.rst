@@ -97,3 +97,121 @@ spares stopped at global routing with one clock pin over 0.225 ns. The trees
 of this block therefore sit at their limits, and a small change of the
 placement moves them across. This is open, and the clock tree stage is
 where it is mended.
+
+3. Reach round the macros, build 24c
+=====================================
+
+The region rule of section 1 put every centre-band cluster at the median of
+a group of equal count, so the ends of the band and the SRAM read strips had
+none. The spare table measured the distance along x and y straight through
+the macros and did not show it. Measured round the macros, on the final
+layout of the main branch before this change (DEF ``38a44921``), 272 logic
+cells are over 350 um from a cluster. The spare-cell check now gives, on that
+layout:
+
+.. code-block:: text
+
+    port1_data_q                  256        515        805        845
+    FAIL reach: u_banks.port1_data_q\[231\]$_DFF_P_ at (2578, 567) is 845 um from spare_04 round the macros, over 350 um
+    FAIL reach: 262 more logic cells are over 350.0 um
+
+The Oolong-SIC block specification, section 14.8.3, derives a reach bound of
+350 um from the slew of the weakest driver (nor2_2, 1.30 ns at 75 fF) and
+places the clusters by farthest point, centring and then by logic. Build 24c
+was made by ``make THREADS=4 ROUTE_THREADS=4 route gds views`` from synthesis
+on, in the build folder ``/var/cache/oolong-wt-spare2``. Its final DEF has
+the SHA-256 beginning ``9af4441b``, and a second make call after a change of
+a comment in the settings gave the same DEF. The placement log reads:
+
+.. code-block:: text
+
+    spare cover: 36 clusters, worst reach 280 um
+    spare cover: 37 clusters, worst reach 265 um
+    spare reach: 37 clusters to cover 270 um, 4 shared by logic, median 120 um, worst 265 um
+
+The reach of the final layouts before and after, from the spare-cell check,
+is listed below in um. Buffers, inverters, delay cells, ties and taps are not
+counted.
+
+=====================  ======  =====================  =====================
+Region                 Cells   Before, median / most  24c, median / most
+=====================  ======  =====================  =====================
+Centre band            25,824  75 / 845               120 / 265
+South outer band       976     80 / 420               110 / 260
+North outer band       361     135 / 420              75 / 165
+South row gap          937     95 / 220               125 / 260
+SRAM read registers    256     515 / 845              115 / 265
+Cells over 350 um              272                    0
+=====================  ======  =====================  =====================
+
+The before column counts 25,880 centre-band cells and 938 in the south row
+gap, since the repair of the two builds differs. The median in the packed
+centre band rose from 75 to 120 um, because the bound, not the count of
+cells, now sets the pitch. The load of a cluster ranges from 2 logic cells
+(spare_16 and spare_20, in the sparse east of the centre band) to 2,987
+(spare_22, in the packed west), against a mean of 684.
+
+The first build of the change used a cover target of 300 um, which 36
+clusters met. It stopped at global routing with 11 clock pins of one
+``u_ref_fifo`` leaf over their limit, on a placement that differed only in the
+clusters:
+
+.. code-block:: text
+
+    FAIL    0.238    0.225  clkbuf_leaf_0__00613_/X
+    Error: global_route.tcl, 157 11 clock pins over their limit on the global routes
+
+With the target at 270 um a 37th covering cluster is added, and build 24c
+routes with no clock pin over its limit (highest 0.199 ns). This is the
+same sensitivity of the clock trees as noted in section 2, and it was met by
+a change of the placement, not mended.
+
+4. Used spares and the chain rule
+=================================
+
+A used spare is listed in ``eco/used_spares.txt``, which is empty. The spare
+check exempts a listed cell from the tie and open rules, and holds a listed
+flop to a scan chain. The floorplan check now leaves a flop with its clock and
+scan data on a tie cell out of its chain rule, as the scan shift check does,
+and passes on build 24c with ``chain_spares 41 spare flops on no chain``.
+
+``make check_spare_eco_case`` takes copies of the final DEF and netlist and
+uses ``spare_00_sdfrtp_1_0``. The stitched copy puts it ahead of the nearest
+chained sdfrtp flop. The other copy gives it that flop's clock and reset
+only.
+
+The results are listed below. Each check is the project's own, run on
+build 24c.
+
+=====================  ==========================  ===================================
+Check                  Stitched used flop          Used flop off the chain
+=====================  ==========================  ===================================
+Spare cells            passes, 1 used              fails, SCE and SCD on the tie
+Floorplan, chain rule  passes, chain 0 holds 920   fails, ``is in no chain``
+Scan shift             passes, 8 chains, 0 errors  fails, ``1 scan flops on no chain``
+=====================  ==========================  ===================================
+
+On build 24c itself, with no used spare, the spare-cell check passes with
+the reach above, the floorplan check passes every rule on the placed and on
+the final layout, and the scan shift check shifts 7 chains of 919 flops and one of 84 without
+error. The committed floorplan and list cases fail as before, and the list
+check passed at every checkpoint. The new reach case moves ``spare_09`` 600 um
+west of the ``u_norm_odd_hi`` read strip, and the check fails on 24 cells, the
+worst ``port1_data_q[252]`` at 590 um.
+
+Timing at global routing is listed below against the same report of the
+layout before this change, from the main branch's default build folder,
+whose final DEF also begins ``38a44921``.
+
+==============================  ==============  ==============
+Figure, global routing          Before          24c
+==============================  ==============  ==============
+Setup WNS, ss (ns)              +0.539          +0.473
+Hold WNS, ss (ns)               +0.368          +0.370
+Hold WNS, ff (ns)               +0.097          +0.094
+==============================  ==============  ==============
+
+Sign-off, the clock tree check and the equivalence proof were not run on
+build 24c. The trial ECO of the review, a spare nor2_2 wired in at the far
+end of an outer-band segment and timed without repair at ss, was not made.
+The reach bound rests on the Liberty figures of the specification instead.
