@@ -211,7 +211,15 @@ Hold WNS, ss (ns)               +0.368          +0.370
 Hold WNS, ff (ns)               +0.097          +0.094
 ==============================  ==============  ==============
 
+A trial ECO was timed on the global-route checkpoint of build 24c, by a
+script kept outside the repository. It takes the sdfxtp_1 of the outer bands
+farthest from a cluster, ``u_align.u_ref_fifo.g_entry[5].data[6]`` (260 um
+from spare_06 round the macros), and puts ``spare_06_nor2_2_0`` between its
+Q and one of its loads, with one wire out to the cluster and one back. With
+placement parasitics at ss and no repair, the two wires load their drivers
+with 50 fF and 44 fF. The worst slew is 0.75 ns at the flop's Q and 0.78 ns
+at the NOR's output, and the timer reports no slew or capacitance violation.
+A trial at the full 350 um was not made.
+
 Sign-off, the clock tree check and the equivalence proof were not run on
-build 24c. The trial ECO of the review, a spare nor2_2 wired in at the far
-end of an outer-band segment and timed without repair at ss, was not made.
-The reach bound rests on the Liberty figures of the specification instead.
+build 24c.
