@@ -9,8 +9,8 @@
 # Grid of the die
 proc reach_grid {block step_um} {
     global reach
-    set dbu  [[$block getDataBase] getTech]
-    set step [expr {int(round($step_um * [$dbu getDbUnitsPerMicron]))}]
+    set tech [[$block getDataBase] getTech]
+    set step [expr {int(round($step_um * [$tech getDbUnitsPerMicron]))}]
     set die  [$block getDieArea]
     set nx   [expr {[$die dx] / $step + 1}]
     set ny   [expr {[$die dy] / $step + 1}]
@@ -109,36 +109,6 @@ proc reach_cells {block excluded prefix} {
     return $cells
 }
 
-# Squares within a number of steps of a point
-proc reach_ball {x y steps} {
-    global reach
-    set nx $reach(nx)
-    set last [expr {$nx * $reach(ny) - 1}]
-    set start [reach_square $x $y]
-    set seen($start) 0
-    set front [list $start]
-    for {set step 1} {$step <= $steps && [llength $front]} {incr step} {
-        set next {}
-        foreach square $front {
-            set i [expr {$square % $nx}]
-            set neighbours {}
-            if {$i > 0}         { lappend neighbours [expr {$square - 1}] }
-            if {$i < $nx - 1}   { lappend neighbours [expr {$square + 1}] }
-            if {$square >= $nx} { lappend neighbours [expr {$square - $nx}] }
-            if {$square + $nx <= $last} { lappend neighbours [expr {$square + $nx}] }
-            foreach neighbour $neighbours {
-                if {[info exists seen($neighbour)] || [lindex $reach(closed) $neighbour]} {
-                    continue
-                }
-                set seen($neighbour) $step
-                lappend next $neighbour
-            }
-        }
-        set front $next
-    }
-    array get seen
-}
-
 # Band of the standard-cell area at a height, from the two macro rows
 proc reach_band {block y} {
     global reach
@@ -155,8 +125,8 @@ proc reach_band {block y} {
             lappend reach(rows) $bottom [dict get $rows $bottom]
         }
     }
-    lassign $reach(rows) south_bottom south_top north_bottom north_top
     if {[llength $reach(rows)] != 4} { return "core" }
+    lassign $reach(rows) south_bottom south_top north_bottom north_top
     if {$y < $south_bottom} { return "south outer band" }
     if {$y < $south_top}    { return "south row gap" }
     if {$y < $north_bottom} { return "centre band" }
