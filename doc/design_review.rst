@@ -592,3 +592,72 @@ prove_wait``, ``prove_ref_wait`` and ``prove_lead``, and the fault runs as
      - ``make prove_align_eco`` (``lemma_lead`` by k-induction, the wrap
        covers, the lead removed as unread with ``locked_state`` held at 0);
        passed
+
+7. Review of the respin's clock tree and spare cells
+=====================================================
+
+The spare-cell plan and the revision field of section 14.8 and 10.1 of the
+block specification, and the first ``clk`` structure of release 1.3 (a spine
+with ribs, sections 2.5 and 14.4 as first written), were reviewed by a reader
+with no part in them. The reviewer worked the farthest sink, the largest
+gated group, the SRAM clock pins, shift mode and hold at ff through the
+structure, on its routed layout (run 22), and the reach, drive, ties and
+checks of the spare plan on the placed layout of its first build. The
+spare plan was reviewed after its text was written and before the final
+placement rule. The clock structure was reviewed on the layout that its
+author had built to choose it, before the respin's final layout. The table
+below lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 38 30 21
+
+   * - Row
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by, state
+   * - S1
+     - medium
+     - The plan put every centre-band cluster at the median of an
+       equal-count group of logic cells, all between x = 627 and 1,992 um.
+       Measured round the macros, which signals cannot cross, 514 logic
+       cells were more than 500 um from a cluster. The SRAM read registers
+       had a median reach of 490 um, and ``port1_data_q[231]`` was 835 um
+       from its nearest cluster, where a drive-1 flop reaches 2.50 ns of
+       slew at ss, over the 1.5 ns limit. The spare table measured through
+       the macros and understated the reach.
+     - Clusters are placed first to bound the reach round the macros, by
+       farthest-point placement to 350 um and then to 270 um, and the rest
+       by share of the logic. The 350 um bound is derived from slew
+       (section 14.8.3). Reach is measured on a 5 um grid with the macros
+       closed, by one script for the flow, the check and the table.
+     - The spare-cell check fails any logic cell over 350 um round the
+       macros, and its failing case moves one cluster 600 um from a read
+       strip (``make check_spare_cells_case``); passed on build 24c with a
+       worst reach of 265 um
+   * - S2
+     - low
+     - The plan gave 0.3 ns for a drive-2 spare into 27 fF. That holds for
+       nand2_2 and inv_2 but not for nor2_2 (0.60 ns) or mux2_2 (0.91 ns),
+       and the 500 um reach allowed in the outer bands gave 1.54 to 1.80 ns
+       of slew, over the limit, with one buf_4 per cluster.
+     - The 350 um bound holds in every region, so one buf_4 suffices. Section
+       14.8.3 tabulates delay and slew of each spare cell at 130, 350 and
+       500 um and states the worst gate's delay.
+     - The reach test of S1, and a trial ECO on build 24c that put a spare
+       nor2_2 after an outer-band register 260 um away: 0.75 and 0.78 ns of
+       slew, no slew or load violation; the trial script is not committed,
+       and a trial at 350 um was not run
+   * - S3
+     - low
+     - The plan kept a spare flop used by a fix off the chains. On the first
+       ECO layout the scan-shift check would then count it as an unchained
+       scan flop, and the spare-cell check would fail its count and its
+       clock.
+     - A used spare flop is stitched into its domain's chain in metal. Used
+       spares are listed in ``eco/used_spares.txt`` (empty), which the
+       spare-cell check reads and exempts from the tie and open rules.
+     - ``make check_spare_eco_case``: a used, stitched flop passes the
+       spare-cell, chain and scan-shift checks, and the same flop left off
+       the chain fails all three; passed
