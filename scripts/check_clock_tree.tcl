@@ -26,8 +26,12 @@ set macro_share     0.03
 # the delay of a trunk stage there. The skew limit holds at every corner,
 # since the skew at tt and ff does not shrink in that proportion.
 set insertion_limit {clk 5.0 reg_clk 1.9}
-set skew_limit      {clk 0.42 reg_clk 0.10}
+set skew_limit      {clk 0.35 reg_clk 0.10}
 set corner_scale    {ss_100C_1v60 1.0 tt_025C_1v80 0.56 ff_n40C_1v95 0.38}
+
+# Mean arrivals of the ribs of clk within rib_band of each other, at ss.
+# The band scales with the corner as the insertion delay does.
+set rib_band        0.10
 
 # =============================================================================
 # Design
@@ -133,6 +137,67 @@ foreach clock [all_clocks] {
             puts [format "FAIL %s %s: %s %.3f ns is over %.3f ns" $name $corner $figure $value $limit]
             incr failures
         }
+    }
+}
+
+# =============================================================================
+# Ribs
+# =============================================================================
+
+# Register and SRAM clock pins below a clock buffer, through the buffers and
+# gates of its tree
+proc clock_pins_below {net} {
+    set pins  {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            set pin    [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK"
+                    && ![string match *dlclkp* [$master getName]])} {
+                lappend pins $pin
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+set rib_means {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+        [lmap inst [[ord::get_db_block] getInsts] {
+            if {![string match clk_rib_* [$inst getName]]} continue
+            set inst
+        }]] {
+    set arrivals [lmap pin [clock_pins_below [[$inst findITerm X] getNet]] {
+        get_property $pin arrival_max_rise
+    }]
+    if {[llength $arrivals] == 0} {
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend rib_means $mean
+    puts [format "rib %-36s %5d pins %9.3f %9.3f %9.3f" [$inst getName] [llength $arrivals] \
+        $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+if {[llength $rib_means] && [dict exists $corner_scale $corner]} {
+    set band  [expr {[tcl::mathfunc::max {*}$rib_means] - [tcl::mathfunc::min {*}$rib_means]}]
+    set limit [expr {[dict get $corner_scale $corner] * $rib_band}]
+    puts [format "ribs       %-14s %9d %9.3f" $corner [llength $rib_means] $band]
+    if {$band > $limit} {
+        puts [format "FAIL clk %s: rib means spread %.3f ns, over %.3f ns" $corner $band $limit]
+        incr failures
     }
 }
 
