@@ -96,6 +96,137 @@ set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_
 detailed_placement
 
 # =============================================================================
+# Macro rows
+# =============================================================================
+
+# Gap mouths of each row as {x y}, and the inner edge of each row. The clk
+# pin lies in the centre band, so a row above its pin is the north row.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_y      [[[$block findBTerm clk] getBBox] yMin]
+
+set row_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend row_edges [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+}
+
+set row_gaps {}
+foreach row_bottom [lsort -integer [dict keys $row_edges]] {
+    set macros  [lsort -integer -index 0 [dict get $row_edges $row_bottom]]
+    set row_top [lindex $macros 0 2]
+    if {$row_bottom > $pin_y} {
+        set mouth_y [expr {$row_bottom - 2 * $row_height}]
+    } else {
+        set mouth_y [expr {$row_top + $row_height}]
+    }
+    set left [$core xMin]
+    set gaps {}
+    foreach macro $macros {
+        lappend gaps [list [expr {($left + [lindex $macro 0]) / 2}] $mouth_y]
+        set left [lindex $macro 1]
+    }
+    lappend gaps [list [expr {($left + [$core xMax]) / 2}] $mouth_y]
+    lappend row_gaps [list $row_bottom $row_top $gaps]
+}
+lassign [lindex $row_gaps 0] south_bottom south_top south_gaps
+lassign [lindex $row_gaps 1] north_bottom north_top north_gaps
+
+# Region of a point: the row beyond whose inner edge it lies with the gap
+# nearest to it, or the centre band.
+proc region_of {x y} {
+    global north_bottom north_gaps south_top south_gaps
+    if {$y > $north_bottom} {
+        set row  north
+        set gaps $north_gaps
+    } elseif {$y < $south_top} {
+        set row  south
+        set gaps $south_gaps
+    } else {
+        return centre
+    }
+    set nearest {}
+    foreach gap $gaps {
+        if {$nearest eq "" || abs([lindex $gap 0] - $x) < abs([lindex $nearest 0] - $x)} {
+            set nearest $gap
+        }
+    }
+    list $row {*}$nearest
+}
+
+# =============================================================================
+# Clock gate clones
+# =============================================================================
+
+# A gate whose registers lie in several regions gets a copy for each region,
+# and a wide gate in the centre band one for each half of its registers' box.
+# Every copy takes the clock, enable and test enable nets of its original,
+# so the gated clock of each register keeps its function. The subtrees then
+# stop crossing the macro rows and the wide centre groups.
+set clone_min_sinks 40
+set clone_min_span  [expr {round(400.0 * $dbu)}]
+set clone_min_group 24
+
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sinks [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    set groups {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups [region_of $x $y] $iterm
+    }
+
+    # A few registers just past a region's edge stay with the largest group.
+    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+        [dict map {region iterms} $groups {llength $iterms}]] 0]
+    dict for {region iterms} $groups {
+        if {$region ne $largest && [llength $iterms] < $clone_min_group} {
+            dict lappend groups $largest {*}$iterms
+            dict unset groups $region
+        }
+    }
+    if {[dict size $groups] == 1 && [llength $sinks] >= $clone_min_sinks} {
+        set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+        set low  [tcl::mathfunc::min {*}$xs]
+        set high [tcl::mathfunc::max {*}$xs]
+        if {$high - $low > $clone_min_span} {
+            set middle [expr {($low + $high) / 2}]
+            set groups {}
+            foreach iterm $sinks {
+                dict lappend groups [expr {[lindex [$iterm getAvgXY] 1] < $middle ? "west" : "east"}] $iterm
+            }
+        }
+    }
+    if {[dict size $groups] < 2} {
+        continue
+    }
+    foreach region [lrange [dict keys $groups] 1 end] {
+        incr clones
+        set clone [odb::dbInst_create $block [$inst getMaster] clk_gate_clone_$clones]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block clk_gated_$clones]
+        [$clone findITerm GCLK] connect $net
+        foreach iterm [dict get $groups $region] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setLocation {*}[$inst getLocation]
+        $clone setPlacementStatus PLACED
+    }
+    puts "[$inst getName]: [dict size $groups] gates, [join [lmap {region iterms} $groups {format "%s %d" [lindex $region 0] [llength $iterms]}] {, }]"
+}
+puts "$clones clock gate clones"
+
+# =============================================================================
 # Clock gates beside their registers
 # =============================================================================
 
@@ -143,7 +274,7 @@ detailed_placement
 # clkbuf_16 stages, at most trunk_step apart, to a tap at the middle of its
 # registers' bounding box in the west of the centre band.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_step   450.0
+set trunk_step   700.0
 
 proc register_box_middle {clock_name} {
     global block
@@ -225,42 +356,14 @@ puts "[llength $spine] spine buffers"
 # or end channel of that row, from where the way to the sink is as short as
 # the estimates take it.
 set branch_buffer sky130_fd_sc_hd__clkbuf_16
-set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
-
-set row_edges {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        dict lappend row_edges [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
-    }
-}
-
-# gap mouths of each row as {x y}, and the inner edge of each row
-set row_gaps {}
-foreach row_bottom [lsort -integer [dict keys $row_edges]] {
-    set macros  [lsort -integer -index 0 [dict get $row_edges $row_bottom]]
-    set row_top [lindex $macros 0 2]
-    if {$row_bottom > $spine_y} {
-        set mouth_y [expr {$row_bottom - 2 * $row_height}]
-    } else {
-        set mouth_y [expr {$row_top + $row_height}]
-    }
-    set left [$core xMin]
-    set gaps {}
-    foreach macro $macros {
-        lappend gaps [list [expr {($left + [lindex $macro 0]) / 2}] $mouth_y]
-        set left [lindex $macro 1]
-    }
-    lappend gaps [list [expr {($left + [$core xMax]) / 2}] $mouth_y]
-    lappend row_gaps [list $row_bottom $row_top $gaps]
-}
-lassign [lindex $row_gaps 0] south_bottom south_top south_gaps
-lassign [lindex $row_gaps 1] north_bottom north_top north_gaps
 
 proc pin_of {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Gates and registers beyond a row take separate branch buffers at the
+# same mouth, so the deep gated subtrees do not share a tree with the
+# registers beside them.
 set branch_groups {}
 set far_gate_nets {}
 foreach iterm [[[[lindex $spine end] findITerm X] getNet] getITerms] {
@@ -268,30 +371,23 @@ foreach iterm [[[[lindex $spine end] findITerm X] getNet] getITerms] {
         continue
     }
     lassign [$iterm getAvgXY] found x y
-    if {$y > $north_bottom} {
-        set row  north
-        set gaps $north_gaps
-    } elseif {$y < $south_top} {
-        set row  south
-        set gaps $south_gaps
-    } else {
+    set region [region_of $x $y]
+    if {$region eq "centre"} {
         continue
     }
-    set nearest {}
-    foreach gap $gaps {
-        if {$nearest eq "" || abs([lindex $gap 0] - $x) < abs([lindex $nearest 0] - $x)} {
-            set nearest $gap
-        }
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        set kind gates
+        lappend far_gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    } else {
+        set kind registers
     }
-    dict lappend branch_groups "$row $nearest" [pin_of $iterm]
-    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-        lappend far_gate_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
-    }
+    dict lappend branch_groups "$region $kind" [pin_of $iterm]
 }
 
 set branch_nets {}
 dict for {key pins} $branch_groups {
-    lassign $key row gap_x gap_y
+    lassign $key row gap_x gap_y kind
     set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
                     -location [list [expr {$gap_x / double($dbu)}] [expr {$gap_y / double($dbu)}]] \
                     -buffer_name clk_${row}_branch -net_name clk_${row}_branch]
@@ -413,9 +509,29 @@ estimate_parasitics -placement
 
 # The gated subtrees are built first, then the branches and the ribs, so that
 # each tree above sees the insertion delay of those below it.
+# The gates of reg_clk hold 10 to 32 registers each, for which the builder
+# made two levels, and reg_clk then missed its insertion delay by that
+# level. Each drives two clkbuf_16 instead, one at the centroid of each half
+# of its registers, since one clkbuf_16 left 65 pins over 0.200 ns.
 set near_gate_nets {}
 foreach net $gate_nets {
-    if {$net ni $far_gate_nets} {
+    set gate [[[$block findNet $net] getFirstOutput] getInst]
+    if {[[[$gate findITerm CLK] getNet] getName] eq $reg_clk_tap_net} {
+        set sinks [lmap iterm [[$block findNet $net] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm
+        }]
+        set sinks [lsort -integer -index 0 $sinks]
+        set half  [expr {[llength $sinks] / 2}]
+        foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / double([llength $part]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]))}]
+            set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [lmap sink $part {pin_of [lindex $sink 2]}] \
+                            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                            -buffer_name reg_clk_leaf -net_name reg_clk_leaf]
+            [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+        }
+    } elseif {$net ni $far_gate_nets} {
         lappend near_gate_nets $net
     }
 }
@@ -430,7 +546,7 @@ clock_trees $far_gate_nets           ""          $clock_buffers $clock_max_skew 
 clock_trees $branch_nets             $clock_root $clock_buffers $clock_max_skew $far_slew
 set_max_transition $clock_inner_slew -clock_path [all_clocks]
 clock_trees $rib_nets                ""          $clock_buffers $clock_max_skew $clock_max_slew
-clock_trees [list $reg_clk_tap_net]  $clock_root $clock_buffers $clock_max_skew $clock_max_slew
+clock_trees [list $reg_clk_tap_net]  ""          $clock_buffers $clock_max_skew $clock_max_slew
 
 # =============================================================================
 # Clock nets on the global routes
@@ -475,17 +591,56 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts "[llength $resized] clock drivers resized on the global routes"
 
+# Most builder buffers that drive a short net are clkbuf_16 or buf_8, whose
+# own switching is a third of the clock power. A driver under light_load
+# takes a clkbuf_8, one under small_load a clkbuf_4, unless a pin it drives
+# then goes over route_slew.
+set light_load 0.050
+set small_load 0.025
+set lighter {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_8}
+
+set downsized {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $lighter || [$inst getName] in $resized || [regexp {^(clk_spine|clk_rib|reg_clk_)} [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    if {[[$inst findITerm A] getNet] eq "NULL" || [$output getNet] eq "NULL"
+            || [get_property [pin_of [$inst findITerm A]] clocks] eq ""} {
+        continue
+    }
+    set load [get_property [get_nets [[$output getNet] getName]] capacitance]
+    if {$load >= $light_load} {
+        continue
+    }
+    set smaller [expr {$load < $small_load ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__clkbuf_8"}]
+    $inst swapMaster [[ord::get_db] findMaster $smaller]
+    lappend downsized [list $inst $master]
+}
+set restored 0
+foreach item $downsized {
+    lassign $item inst master
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [get_property [pin_of $iterm] slew_max] > $route_slew} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr restored
+            break
+        }
+    }
+}
+puts "[expr {[llength $downsized] - $restored}] clock drivers under $light_load pF made smaller, $restored kept"
+
 # =============================================================================
-# Rib padding
+# Padding on the global routes
 # =============================================================================
 
-# The columns reach the spine at different times and their sinks lie at
-# different depths, so every rib is padded with delay cells in front of it
-# until the mean arrival of the registers and SRAM clock pins below it is
-# within pad_step of the latest rib. On placement estimates with the nominal
-# rules the ribs of delay cells came out early once routed, and the skew of
-# the extracted tree was 0.42 ns, so the ribs are padded on the global routes.
-set pad_step 0.08
+# Gates and ribs are slowed by delay cells in front of them until the mean
+# arrival of the registers and SRAM clock pins below each is within pad_band
+# of the latest. On placement estimates with the nominal rules the ribs of
+# delay cells came out early once routed, so the padding is done on the
+# global routes.
+set pad_band 0.04
 
 proc clock_sinks_below {net} {
     set sinks {}
@@ -519,53 +674,264 @@ proc clock_sinks_below {net} {
 
 set rib_sinks [lmap rib $ribs {clock_sinks_below [[$rib findITerm X] getNet]}]
 
-set pads 0
-for {set round 0} {$round < 30} {incr round} {
-    estimate_parasitics -global_routing
-    set means {}
-    foreach sinks $rib_sinks {
-        set sum 0.0
-        foreach pin $sinks {
-            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        }
-        lappend means [expr {$sum / [llength $sinks]}]
-    }
-    if {$round == 0} {
-        set latest [tcl::mathfunc::max {*}$means]
-        set latest_rib [[lindex $ribs [lsearch -exact $means $latest]] getName]
-    }
+# The latest rib without a pad sets the aim, so no pad time is common to
+# every rib, and a rib that overshoots does not move the aim. Each round
+# measures the ribs again, since every pad loads the spine, and gives a rib
+# the largest delay cell that overshoots the aim by no more than half the
+# band. The delays are those seen at ss on the global routes.
+set pad_delay {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.80
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.45
+    sky130_fd_sc_hd__clkbuf_2        0.22
+    sky130_fd_sc_hd__clkbuf_1        0.17
+}
 
-    # The pad is picked by the time still missing: clkdlybuf4s50_1 gives
-    # about 0.8 ns at ss, clkdlybuf4s25_1 about 0.45 ns and clkbuf_2 0.2 ns.
+proc rib_mean {sinks} {
+    set sum 0.0
+    foreach pin $sinks {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $sinks]}
+}
+
+# The first incremental pass moved some rib means by up to 0.26 ns with no
+# pad added, so the routes are settled by one pass before the first round.
+global_route -start_incremental
+set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+detailed_placement
+global_route -end_incremental
+
+# =============================================================================
+# Gate padding
+# =============================================================================
+
+# The builder balances the gates of one rib tree against each other only
+# coarsely, and on the global routes their means spread by up to 0.36 ns
+# inside one rib. Within each rib, every gate is padded towards the latest
+# unpadded gate of that rib, in the same way as the ribs below.
+proc gates_below {net} {
+    set gates {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+                lappend gates $inst
+            } elseif {[is_buffer $inst]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $gates
+}
+
+proc pad_cell_for {missing} {
+    global pad_delay pad_band
+    dict for {cell delay} $pad_delay {
+        if {$delay <= $missing + $pad_band / 2} {
+            return $cell
+        }
+    }
+    return ""
+}
+
+set rib_gates {}
+foreach rib $ribs {
+    set gates [gates_below [[$rib findITerm X] getNet]]
+    if {[llength $gates] > 1} {
+        lappend rib_gates [lmap gate $gates {list $gate [clock_sinks_below [[$gate findITerm GCLK] getNet]]}]
+    }
+}
+
+set padded_gates {}
+set gate_pads 0
+for {set round 0} {$round < 10} {incr round} {
+    estimate_parasitics -global_routing
     global_route -start_incremental
     set added 0
+    foreach gates $rib_gates {
+        set means  [lmap item $gates {rib_mean [lindex $item 1]}]
+        set latest 0.0
+        foreach item $gates mean $means {
+            if {[[lindex $item 0] getName] ni $padded_gates} {
+                set latest [expr {max($latest, $mean)}]
+            }
+        }
+        foreach item $gates mean $means {
+            set gate [lindex $item 0]
+            set pad_cell [pad_cell_for [expr {$latest - $mean}]]
+            if {$latest - $mean <= $pad_band || $pad_cell eq ""} {
+                continue
+            }
+            lassign [$gate getLocation] x y
+            insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$gate getName]/CLK] \
+                -location [list [expr {$x / double($dbu)}] [expr {($y + $row_height) / double($dbu)}]] \
+                -buffer_name clk_gate_pad -net_name clk_gate_pad
+            lappend padded_gates [$gate getName]
+            incr added
+        }
+    }
+    set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+    detailed_placement
+    global_route -end_incremental
+    incr gate_pads $added
+    if {$added == 0} {
+        break
+    }
+}
+puts "$gate_pads gate pads in [llength $rib_gates] ribs"
+
+# =============================================================================
+# Rib padding
+# =============================================================================
+
+# No delay cell is shorter than about 0.17 ns at ss. A rib missing less is
+# slowed by a weaker drive of its own, clkbuf_8 and then clkbuf_4, as long
+# as the pins it drives stay under route_slew.
+set weaker {
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8  sky130_fd_sc_hd__clkbuf_4
+}
+
+proc worst_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [pin_of $iterm] slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# Every pad takes a rib's clkbuf_16 input off the spine, which then runs
+# faster, and the latest rib came out up to 0.2 ns earlier after the first
+# round. A padded rib that ends later than the aim by more than the band
+# has one of its pads changed for a shorter delay cell, or removed, by the
+# step that leaves the smallest error. Such a rib takes no pad afterwards,
+# which had made it swing between two states.
+set rib_pads {}
+
+proc shorten_pads {rib_name over} {
+    global rib_pads pad_delay block
+    set best  ""
+    set error $over
+    foreach pad [dict get $rib_pads $rib_name] {
+        set cell [[[$block findInst $pad] getMaster] getName]
+        set delay [dict get $pad_delay $cell]
+        foreach {shorter shorter_delay} [concat $pad_delay {remove 0.0}] {
+            set cut [expr {$delay - $shorter_delay}]
+            if {$cut > 0 && abs($over - $cut) < $error} {
+                set best  [list $pad $shorter]
+                set error [expr {abs($over - $cut)}]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return
+    }
+    lassign $best pad shorter
+    set inst [$block findInst $pad]
+    if {$shorter ne "remove"} {
+        $inst swapMaster [[ord::get_db] findMaster $shorter]
+        return
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads  [lmap iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    set pads [lsearch -all -inline -not -exact [dict get $rib_pads $rib_name] $pad]
+    if {[llength $pads]} {
+        dict set rib_pads $rib_name $pads
+    } else {
+        dict unset rib_pads $rib_name
+    }
+}
+
+set padded_ribs {}
+set shortened   {}
+set drives      0
+for {set round 0} {$round < 15} {incr round} {
+    estimate_parasitics -global_routing
+    set means [lmap sinks $rib_sinks {rib_mean $sinks}]
+    set latest 0.0
+    foreach rib $ribs mean $means {
+        if {[$rib getName] ni $padded_ribs && $mean > $latest} {
+            set latest $mean
+            set latest_rib [$rib getName]
+        }
+    }
+    if {$round == 0} {
+        foreach rib $ribs mean $means sinks $rib_sinks {
+            puts [format "rib %-40s %5d sinks %.3f ns" [$rib getName] [llength $sinks] $mean]
+        }
+    }
+    puts [format "pad round %d: rib means %.3f to %.3f ns, aim %.3f ns" $round \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $latest]
+
+    global_route -start_incremental
+    set added   0
+    set changed 0
     foreach rib $ribs mean $means {
         set missing [expr {$latest - $mean}]
-        if {$missing <= $pad_step} {
+        if {-$missing > $pad_band && [dict exists $rib_pads [$rib getName]]} {
+            shorten_pads [$rib getName] [expr {-$missing}]
+            lappend shortened [$rib getName]
+            incr changed
             continue
         }
-        if {$missing > 0.95} {
-            set pad_cell sky130_fd_sc_hd__clkdlybuf4s50_1
-        } elseif {$missing > 0.55} {
-            set pad_cell sky130_fd_sc_hd__clkdlybuf4s25_1
-        } else {
-            set pad_cell sky130_fd_sc_hd__clkbuf_2
+        if {$missing <= $pad_band || [$rib getName] in $shortened} {
+            continue
+        }
+        set pad_cell [pad_cell_for $missing]
+        if {$pad_cell eq ""} {
+            set drive [[$rib getMaster] getName]
+            if {[dict exists $weaker $drive]} {
+                $rib swapMaster [[ord::get_db] findMaster [dict get $weaker $drive]]
+                if {[worst_load_slew $rib] > $route_slew} {
+                    $rib swapMaster [[ord::get_db] findMaster $drive]
+                } else {
+                    lappend padded_ribs [$rib getName]
+                    incr drives
+                    incr changed
+                }
+            }
+            continue
         }
         lassign [$rib getLocation] x y
-        insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$rib getName]/A] \
-            -location [list [expr {$x / double($dbu)}] [expr {($y - $row_height) / double($dbu)}]] \
-            -buffer_name clk_pad -net_name clk_pad
+        set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$rib getName]/A] \
+                     -location [list [expr {$x / double($dbu)}] [expr {($y - $row_height) / double($dbu)}]] \
+                     -buffer_name clk_pad -net_name clk_pad]
+        dict lappend rib_pads [$rib getName] [get_full_name $pad]
+        lappend padded_ribs [$rib getName]
         incr added
     }
     set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
     detailed_placement
     global_route -end_incremental
-    incr pads $added
-    if {$added == 0} {
+    if {$added + $changed == 0} {
         break
     }
 }
-puts [format "%d pad cells, latest rib %s at %.3f ns" $pads $latest_rib $latest]
+set pads [llength [concat {*}[dict values $rib_pads]]]
+estimate_parasitics -global_routing
+set means [lmap sinks $rib_sinks {rib_mean $sinks}]
+puts [format "%d pad cells, %d weaker ribs, rib means %.3f to %.3f ns, latest rib %s" $pads $drives \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $latest_rib]
+foreach rib $ribs mean $means {
+    puts [format "rib %-40s %.3f ns" [$rib getName] $mean]
+}
 
 foreach net [$block getNets] {
     if {[string match clk_pad* [$net getName]]} {
