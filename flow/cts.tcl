@@ -594,9 +594,12 @@ puts "[llength $resized] clock drivers resized on the global routes"
 # Most builder buffers that drive a short net are clkbuf_16 or buf_8, whose
 # own switching is a third of the clock power. A driver under light_load
 # takes a clkbuf_8, one under small_load a clkbuf_4, unless a pin it drives
-# then goes over route_slew.
+# then goes over light_slew. With route_slew as the bound, 11 pins came out
+# at 0.201 ns once extracted, and 4 SRAM clock pins over their 0.15 ns, so
+# drivers of SRAM clock pins keep their size.
 set light_load 0.050
 set small_load 0.025
+set light_slew 0.150
 set lighter {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_8}
 
 set downsized {}
@@ -608,6 +611,15 @@ foreach inst [$block getInsts] {
     set output [$inst findITerm X]
     if {[[$inst findITerm A] getNet] eq "NULL" || [$output getNet] eq "NULL"
             || [get_property [pin_of [$inst findITerm A]] clocks] eq ""} {
+        continue
+    }
+    set drives_macro 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set drives_macro 1
+        }
+    }
+    if {$drives_macro} {
         continue
     }
     set load [get_property [get_nets [[$output getNet] getName]] capacitance]
@@ -622,7 +634,7 @@ set restored 0
 foreach item $downsized {
     lassign $item inst master
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [get_property [pin_of $iterm] slew_max] > $route_slew} {
+        if {[$iterm isInputSignal] && [get_property [pin_of $iterm] slew_max] > $light_slew} {
             $inst swapMaster [[ord::get_db] findMaster $master]
             incr restored
             break
@@ -792,7 +804,7 @@ puts "$gate_pads gate pads in [llength $rib_gates] ribs"
 
 # No delay cell is shorter than about 0.17 ns at ss. A rib missing less is
 # slowed by a weaker drive of its own, clkbuf_8 and then clkbuf_4, as long
-# as the pins it drives stay under route_slew.
+# as the pins it drives stay under light_slew.
 set weaker {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_8  sky130_fd_sc_hd__clkbuf_4
@@ -812,8 +824,7 @@ proc worst_load_slew {inst} {
 # faster, and the latest rib came out up to 0.2 ns earlier after the first
 # round. A padded rib that ends later than the aim by more than the band
 # has one of its pads changed for a shorter delay cell, or removed, by the
-# step that leaves the smallest error. Such a rib takes no pad afterwards,
-# which had made it swing between two states.
+# step that leaves the smallest error.
 set rib_pads {}
 
 proc shorten_pads {rib_name over} {
@@ -860,8 +871,7 @@ proc shorten_pads {rib_name over} {
 }
 
 set padded_ribs {}
-set shortened   {}
-set drives      0
+set drives 0
 for {set round 0} {$round < 15} {incr round} {
     estimate_parasitics -global_routing
     set means [lmap sinks $rib_sinks {rib_mean $sinks}]
@@ -887,11 +897,10 @@ for {set round 0} {$round < 15} {incr round} {
         set missing [expr {$latest - $mean}]
         if {-$missing > $pad_band && [dict exists $rib_pads [$rib getName]]} {
             shorten_pads [$rib getName] [expr {-$missing}]
-            lappend shortened [$rib getName]
             incr changed
             continue
         }
-        if {$missing <= $pad_band || [$rib getName] in $shortened} {
+        if {$missing <= $pad_band} {
             continue
         }
         set pad_cell [pad_cell_for $missing]
@@ -899,7 +908,7 @@ for {set round 0} {$round < 15} {incr round} {
             set drive [[$rib getMaster] getName]
             if {[dict exists $weaker $drive]} {
                 $rib swapMaster [[ord::get_db] findMaster [dict get $weaker $drive]]
-                if {[worst_load_slew $rib] > $route_slew} {
+                if {[worst_load_slew $rib] > $light_slew} {
                     $rib swapMaster [[ord::get_db] findMaster $drive]
                 } else {
                     lappend padded_ribs [$rib getName]
