@@ -218,7 +218,8 @@ check_clock_tree: $(FLOW_DIR)/11_final.odb $(VIEW_SPEFS)
 
 # The second case is balanced but passes 14 delay cells, so only its
 # insertion delay fails. The third has one rib behind a pad and one without,
-# so only the spread of the rib means fails.
+# so only the spread of the rib means fails. The fourth has one rib with
+# half of its registers behind two buffers, so only its skew fails.
 check_clock_tree_case:
 	$(call expect_failure,check_clock_tree_case,$(CHECK_ENV) CHECK_DEF=tests/cases/clock_tree_bad.def \
 	    CHECK_SDC=tests/cases/clock_tree_bad.sdc CHECK_CORNER=ss_100C_1v60 CHECK_SPEF= \
@@ -229,6 +230,9 @@ check_clock_tree_case:
 	$(call expect_failure,check_clock_tree_rib_case,$(CHECK_ENV) CHECK_DEF=tests/cases/clock_tree_rib_early.def \
 	    CHECK_SDC=tests/cases/clock_tree_bad.sdc CHECK_CORNER=ss_100C_1v60 CHECK_SPEF= \
 	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" $(PNR) scripts/check_clock_tree.tcl,rib means spread)
+	$(call expect_failure,check_clock_tree_skew_case,$(CHECK_ENV) CHECK_DEF=tests/cases/clock_tree_skew.def \
+	    CHECK_SDC=tests/cases/clock_tree_bad.sdc CHECK_CORNER=ss_100C_1v60 CHECK_SPEF= \
+	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" $(PNR) scripts/check_clock_tree.tcl,skew 0)
 
 # Read-path slack, pin slack and pin slew of every SRAM at each corner
 .PHONY: check_sram_margins check_sram_margins_case

@@ -29,9 +29,9 @@ set insertion_limit {clk 5.0 reg_clk 1.9}
 set skew_limit      {clk 0.35 reg_clk 0.10}
 set corner_scale    {ss_100C_1v60 1.0 tt_025C_1v80 0.56 ff_n40C_1v95 0.38}
 
-# Mean arrivals of the ribs of clk within rib_band of each other, at ss.
-# The band scales with the corner as the insertion delay does.
-set rib_band        0.10
+# Mean arrivals of the ribs of clk within rib_band of each other. Like the
+# skew, the band holds at every corner.
+set rib_band        0.07
 
 # =============================================================================
 # Design
@@ -191,12 +191,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     puts [format "rib %-36s %5d pins %9.3f %9.3f %9.3f" [$inst getName] [llength $arrivals] \
         $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
-if {[llength $rib_means] && [dict exists $corner_scale $corner]} {
-    set band  [expr {[tcl::mathfunc::max {*}$rib_means] - [tcl::mathfunc::min {*}$rib_means]}]
-    set limit [expr {[dict get $corner_scale $corner] * $rib_band}]
+if {[llength $rib_means]} {
+    set band [expr {[tcl::mathfunc::max {*}$rib_means] - [tcl::mathfunc::min {*}$rib_means]}]
     puts [format "ribs       %-14s %9d %9.3f" $corner [llength $rib_means] $band]
-    if {$band > $limit} {
-        puts [format "FAIL clk %s: rib means spread %.3f ns, over %.3f ns" $corner $band $limit]
+    if {$band > $rib_band} {
+        puts [format "FAIL clk %s: rib means spread %.3f ns, over %.3f ns" $corner $band $rib_band]
         incr failures
     }
 }
