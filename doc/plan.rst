@@ -124,42 +124,75 @@ x about 2,715 um. Each spine buffer drives the next one and the ribs of its
 column, which holds every sink whose x is nearest to that spine buffer. A rib
 is a clkbuf_16 two rows above its spine buffer. A column has a gate rib,
 which drives its clock gates, a register rib, which drives its free
-registers, and one branch rib for each branch buffer in the column.
-The tree has 8 spine buffers, 10 branch buffers and 25 ribs (7 gate ribs, 8
-register ribs and 10 branch ribs). The gates, whose subtrees are the deepest,
-reach the spine through their rib and the builder's levels of its rib tree,
-without sharing a tree with the free registers.
+registers, and one branch rib for each branch buffer in the column. The tree
+has 8 spine buffers, 18 branch buffers and 32 ribs (7 gate ribs, 7 register
+ribs and 18 branch ribs).
 
 Clock wiring on met3 and met4 cannot cross a macro. Every sink beyond the
 inner edge of a macro row (port-0 gates and registers, the readback pair
-registers, the registers of the reference FIFO in the south gap and all 16
-SRAM clock pins, which lie on the macros' faces) is therefore driven by a branch buffer at the inner mouth of the
-nearest gap or end channel of that row. From there the way to each of its
-sinks runs through the gap and is as long as the placement estimates take
-it. A branch rib drives its branch buffer over about 450 to 500 um.
+gates, the reference FIFO gates in the south gap and all 16 SRAM clock pins,
+which lie on the macros' faces) is therefore driven by a branch buffer at the
+inner mouth of the nearest gap or end channel of that row. The gates and the
+other sinks at one mouth take separate branch buffers, so that the deep gated
+subtrees do not share a tree with the registers beside them. A branch rib
+drives its branch buffer over about 450 to 500 um.
 
-Every clock gate (sdlclkp) is placed at the centroid of the clock pins that it
-drives and is sized to drive 4. The tree builder grows each gated subtree from
-a root buffer of its own, which the gate drives alone over at most about 70
-um. The gated subtrees are built first, then the branch trees, then the rib
-trees, each with the insertion delay of the trees below it counted. The gated
-subtrees of gates beyond the macro rows and the branch trees are built to a
-slew of 0.160 ns, and all others to 0.175 ns (section 14.4).
+A clock gate (sdlclkp) whose registers lie beyond a macro row in more than
+one strip gets a copy for each further strip, and a gate of 40 registers or
+more spread over more than 400 um in x a copy for its second half, split at
+the middle of its registers' box. A strip that would hold fewer than 24
+registers stays with the largest one. Every copy is fed from the clock,
+enable and test-enable nets of its original, so each register keeps its
+gated clock. The flow makes the 16 copies listed below. The readback pair
+subtree then no longer crosses a macro row.
 
-The columns reach the spine at different times, and their sinks lie at
-different depths. Every rib is therefore padded with delay cells in front of
-it until the mean arrival of the registers and SRAM clock pins below it is
-within 0.08 ns of the latest rib's. The arrivals are taken at ss on global
-routes with the maximum extraction rules. A clkdlybuf4s50_1 adds about 0.8 ns,
-a clkdlybuf4s25_1 about 0.45 ns and a clkbuf_2 about 0.2 ns, and the largest
-that fits the time still missing is taken. Before the padding, a clock driver
-with a pin over 0.175 ns on those routes takes the next larger size
-(clkbuf_4 to clkbuf_8, clkbuf_8 or buf_8 to clkbuf_16).
+==============================  ======  =======================================
+Gate                            Copies  Registers of each gate
+==============================  ======  =======================================
+Readback pair                   3       32 in each outer-band strip, beyond the
+                                        gaps at x 766 and 2,304 um, north and
+                                        south
+Update stages 1 to 8            8       36 to 176 in each half
+Matcher                         1       132 and 12
+Main FIFO head                  1       70 and 11
+``u_stage3`` and ``u_stage4``   2       47 and 37 each
+``reg_clk`` hold gate           1       31 and 10
+==============================  ======  =======================================
+
+Every clock gate is placed at the centroid of the clock pins that it drives
+and is sized to drive 4. The tree builder grows each gated subtree from a
+root buffer of its own. The gated subtrees are built first, then the branch
+trees, then the rib trees, each with the insertion delay of the trees below
+it counted. The gated subtrees beyond the macro rows and the branch trees
+are built to a slew of 0.160 ns, and all others to 0.175 ns (section 14.4).
+
+The trees are then routed globally and timed at ss with the maximum
+extraction rules. A driver with a pin over 0.175 ns takes the next larger
+size. A clkbuf_16 or buf_8 of the builder's trees that drives under 0.05 pF
+takes a clkbuf_8, and under 0.025 pF a clkbuf_4, unless a pin that it drives
+then goes over 0.150 ns or it drives an SRAM clock pin (397 cells).
+
+The builder balances the gates of one rib tree against each other only
+coarsely, and the columns reach the spine at different times. On the same
+routes every gate is therefore padded with a delay cell in front of it
+until the mean arrival of its registers is within 0.04 ns of the latest gate
+of its rib, and then every rib is padded in the same way against the latest
+rib without a pad. The pads are clkdlybuf4s50_1 (about 0.8 ns),
+clkdlybuf4s25_1 (0.45 ns), clkbuf_2 (0.22 ns) and clkbuf_1 (0.17 ns), and
+the largest that overshoots the aim by no more than 0.02 ns is taken. The
+means are measured again in every round, because each pad takes a rib's
+clkbuf_16 input off the spine, which then runs faster. A rib short by less
+than the smallest pad gets a weaker drive (clkbuf_8, then clkbuf_4), and a
+padded rib that ends later than the aim by more than 0.04 ns has one pad
+changed for a shorter cell or removed. The latest rib takes no pad, so no
+pad time is common to every rib.
 
 ``reg_clk`` keeps a trunk. Its pin drives a clkbuf_16 at the west core edge,
-and two stages of about 357 um (one trunk buffer and the tap, both
-clkbuf_16) take it to the middle of the bounding box of its 84 registers, at
-about (514, 817). The builder grows the rest of that tree from the tap.
+and one trunk stage and the tap, both clkbuf_16 and about 486 um apart, take
+it to the middle of the bounding box of its 84 registers, at about
+(811, 847). The builder grows the tap tree without a root buffer of its own.
+Each of the three gates of ``reg_clk`` drives two clkbuf_16, one at the
+centroid of each half of its registers, in place of a builder tree.
 
 The levels of each tree are listed below.
 
@@ -169,9 +202,11 @@ Level             Cells                      Placement
 Root              clkbuf_16                  at the pin, on the west core edge
 Spine (``clk``)   7 clkbuf_16                east along the pin's row, about 386 um
                                              apart
-Pad               clkdlybuf4s50_1,           in front of a rib, as many as its
-                  clkdlybuf4s25_1, clkbuf_2  column needs
-Rib               clkbuf_16                  two rows above its spine buffer
+Rib pad           clkdlybuf4s50_1,           in front of a rib, as many as its
+                  clkdlybuf4s25_1,           column needs
+                  clkbuf_2, clkbuf_1
+Rib               clkbuf_16, clkbuf_8 or     two rows above its spine buffer
+                  clkbuf_4
 Rib tree          clkbuf_4, 8 and 16, buf_8  by the tree builder, to the gates
                                              and free registers
 Branch            clkbuf_16                  inner mouth of a macro gap or end
@@ -179,17 +214,19 @@ Branch            clkbuf_16                  inner mouth of a macro gap or end
 Branch tree       clkbuf_4, 8 and 16, buf_8  by the tree builder, to the sinks
                                              beyond the macro row and the SRAM
                                              clock pins
+Gate pad          as the rib pad             in front of a gate, one row above it
 Trunk, tap        2 clkbuf_16                ``reg_clk`` only, to the middle of
 (``reg_clk``)                                its register box
 Clock gate        sdlclkp_4                  centroid of its registers
 Gated subtree     clkbuf_4, 8 and 16, buf_8  by the tree builder, from its own
-                                             root buffer beside the gate
+                                             root buffer beside the gate; two
+                                             clkbuf_16 on ``reg_clk``
 ================  =========================  ======================================
 
-The nets of the spine, the ribs, the branches, the ``reg_clk`` trunk and the
-gate outputs are marked as clock nets, so that timing repair leaves every net
-of the trees to the tree builder. The slew targets, the insertion delay and
-the skew are derived in section 14.4.
+The nets of the spine, the ribs, the branches, the ``reg_clk`` trunk, the
+pads and the gate outputs are marked as clock nets, so that timing repair
+leaves every net of the trees to the tree builder. The slew targets, the
+insertion delay, the skew and the clock power are derived in section 14.4.
 
 The trees are the same in both modes. The block has no clock multiplexer,
 and in ``shift`` mode every clock gate is open, because ``scan_en`` drives its
@@ -1120,81 +1157,81 @@ gaps, where the routes detour most, and nets that the builder had sized to
 subtrees of the gates beyond the rows and the branch trees are therefore built
 to 0.160 ns. After the build the trees are routed globally and timed at ss
 with the maximum extraction rules, and a driver with a pin over 0.175 ns
-there takes the next larger size. The global-route stage times every clock
-pin again on its own routes and stops the flow if one is over 0.225 ns. The
-final layout is held to 0.200 ns at every clock pin, below the constraints'
-0.225 ns, by the block's own clock-slew check. On the final layout (run 22)
-the worst clock pin is 0.193 ns at ss on the global routes and 0.193 ns once
-routed and extracted, and every clock pin is within 0.121 ns at tt and
-0.086 ns at ff.
+there takes the next larger size. A driver that is made smaller for power
+(section 2.5) must keep every pin it drives within 0.150 ns there, and a
+driver of an SRAM clock pin keeps its size. The global-route stage times
+every clock pin again on its own routes and stops the flow if one is over
+0.225 ns. The final layout is held to 0.200 ns at every clock pin, below the
+constraints' 0.225 ns, by the block's own clock-slew check. On the final
+layout (run 25) the worst clock pin is 0.206 ns at ss once routed and
+extracted, on six pins of a branch rib's net and of one gated subtree's
+root net, and every clock pin is within 0.122 ns at tt and 0.089 ns at ff.
 
 A tree that only had to reach the farthest register (port 0 of the
 south-east normalizer macro, 3,583 um from the pin) would need about nine
 stages of 400 um and the gate with a leaf behind it, about 3.8 ns at ss. The
 insertion delay of the balanced tree is set instead by the deepest gated
-subtree and by the time that the spine takes to reach its column. Every rib
-is padded to the latest one, so the mean insertion delay of ``clk`` is that
-of the latest rib, the gate rib of column 4, whose spine buffer stands at
-x = 1,559 um. Its deepest gate is that of the readback pair registers. Its
-128 registers lie along the port-0 edges of all four macro pairs (a box of
-1,922 x 1,809 um), so its subtree runs from the middle of the core down the
-south gap and along the south outer band. The table below gives the cells of
-that latest path on the extracted layout of run 22.
+subtree and by the time that the spine takes to reach its column. The latest
+register of run 25 is a reference FIFO entry in the south gap, behind the
+branch rib of column 4, whose spine buffer stands at x = 1,558 um. The table
+below gives the cells of that path on the extracted layout.
 
 ===============  =====  =============================================  =========
 Part             Cells  Reason                                         ss (ns)
 ===============  =====  =============================================  =========
-Root, spine      5      1,549 um from the west core edge to the        1.73
+Root, spine      5      1,543 um from the west core edge to the        1.73
                         spine buffer of column 4, about 386 um a
                         stage
-Pad              1      clkbuf_2, taken while the other ribs were      0.25
-                        padded and the estimates moved
-Gate rib         1      clkbuf_16 beside the spine buffer              0.24
-Gate             1      sdlclkp_4 at the centroid of its registers     0.38
-Gated subtree    9      the builder's root and 8 levels for 128        2.47
-                        registers over 1,900 um, through the south
-                        gap
-Total            17                                                    5.08
+Branch rib       1      clkbuf_16 beside the spine buffer, 506 um to   0.38
+                        the mouth of the south gap
+Branch           1      clkbuf_16 at the gap mouth                     0.35
+Branch tree      3      the builder's root and two leaves, 290 um      0.83
+                        down the gap
+Gate pad         1      clkbuf_1, to the latest gate of its rib        0.20
+Gate             1      sdlclkp_4 at the centroid of its registers     0.33
+Gated subtree    3      the builder's root and two levels for 76       0.98
+                        registers
+Total            15                                                    4.83
 ===============  =====  =============================================  =========
 
-The update stage groups, the other deep ones, pass the same spine, pad and
-rib, then four levels of the rib tree, the gate and four cells of their
-subtree (16 cells, 4.99 ns for 213 registers of stage 2 over 600 um). Every
-register of ``clk`` passes 8 to 17 cells, and 5,357 of the 6,433 pass 15 to
-17. The fewest are those of ribs made mostly of delay cells. The registers
-of the latest rib spread from 4.73 to 5.08 ns around a mean of 4.89 ns, and the mean of all
-registers lies within 0.02 ns of it. The mean insertion delay of ``clk`` is
-held to 5.0 ns at ss, the latest path less half the spread of its rib
-(0.17 ns), 4.91 ns, and 0.09 ns for the variation between builds (4.87 to
-4.91 ns over run 22 and two trial builds). ``reg_clk`` needs its root,
-one trunk stage and the tap (0.58 ns), then the builder's root, its gate, the
-gated subtree's root and a leaf (four cells at about 0.28 ns), or 1.72 ns,
-and is held to 1.9 ns. The trunk of run 17 with the builder's tap tree
-reached 6.13 ns, because the tap tree took 9 levels for 471 sinks and padded
-them to the deepest gated group. Run 22 lists the structures tried.
+The earliest register, an edge register of the main input behind the gate
+rib of column 0, passes 11 cells, five of them pads (2.75 ns). The registers of the latest rib spread from 4.57 to
+4.83 ns around a mean of 4.73 ns, and the mean of all registers is 4.68 ns.
+The mean insertion delay of ``clk`` is held to 5.0 ns at ss, the latest path
+less half the spread of its rib (0.13 ns), 4.70 ns, and 0.30 ns for the
+variation between builds and for one more pad level.
 
-The skew is set by the spread of the registers inside a rib, not by the
-alignment of the ribs. The ribs are padded until their means lie within
-0.08 ns of the latest on the global routes. Once extracted, the earliest and
-latest registers of run 22 lie in ribs whose means differ by 0.05 ns, while
-the widest ribs spread their own registers over 0.31 to 0.35 ns. That spread
-comes from the widest gated groups (0.22 to 0.25 ns for the readback pair
-registers, the update stages 1, 2, 4 and 5 and the reference FIFO entries),
-which the builder's 0.15 ns aim does not hold, and from the builder's
-balance of gates of unequal depth in one rib tree. The skew of ``clk`` is
-therefore held to 0.42 ns, the spread of the widest rib on the extracted
-layout (0.35 ns) and 0.07 ns for the variation between builds. A rebuild
-that changed only the hold margin of the repair after the tree moved the
-skew from 0.359 to 0.405 ns, because the builder's trees in the south gap
-follow the placement around them. Run 22 measures 0.359 ns. ``reg_clk`` measures 0.057 ns and is held to 0.10 ns.
+``reg_clk`` needs its root, one trunk stage and the tap (0.64 ns), the
+builder's leaf in front of the gates (0.31 ns), its gate (0.31 ns), the
+gate's leaf over up to 180 um (0.40 ns) and the register (0.32 ns), or
+1.98 ns for the latest register. The mean of its 84 registers is 1.946 ns at
+ss. It is held to 1.9 ns, which run 25 misses.
+
+The skew of ``clk`` comes from the registers inside the widest ribs and from
+the alignment of the ribs. On the extracted layout of run 25 the gate rib of
+column 2 (1,662 registers) spreads its own registers over 0.28 ns, the
+south-gap branch rib (866) over 0.25 ns and the gate ribs of columns 3 and 4
+over 0.23 to 0.24 ns, while the rib means lie within 0.24 ns of each other.
+The earliest register is in the gate rib of column 0 (4.483 ns) and the
+latest in the south-gap branch rib (4.826 ns). The global routes on which
+the ribs are padded put the rib means within 0.21 ns, since a rib short by
+less than the smallest pad (0.17 ns) can only take a weaker drive. The
+extraction then makes every rib 0.15 to 0.26 ns earlier than on those
+routes, so the ribs move against each other by up to 0.12 ns. The skew is held to the target, 0.35 ns. Of that,
+0.28 ns are left to the widest rib's own spread and 0.07 ns to the
+alignment of the rib means, which the clock check holds at every corner.
+Run 25 measures 0.343 ns, and two builds that differed only in their pad
+rules gave 0.367 and 0.450 ns, so the tree as built has no margin for the
+variation between builds. ``reg_clk`` measures 0.061 ns and is held to
+0.10 ns.
 
 At tt and ff every delay of a tree scales about as a spine stage does, so
-the insertion limits there are 0.56 and 0.38 of those at ss. Run 22
-measured 0.551 and 0.365 of its ss mean for ``clk``, the same ratios as the
-trunk of run 17. The skew does not shrink in that proportion, so its limit
-is the same at every corner. Each tree is held to the limits
-below. The first is the sign-off check and the others are the block's own
-clock checks, which run in both modes.
+the insertion limits there are 0.56 and 0.38 of those at ss. Run 25
+measured 0.556 and 0.369 of its ss mean for ``clk``. The skew and the rib
+alignment do not shrink in that proportion, so their limits are the same
+at every corner. Each tree is held to the limits below. The first is the
+sign-off check and the others are the block's own clock checks, which run
+in both modes.
 
 =====================================  ==========================================
 Item                                   Limit
@@ -1205,7 +1242,8 @@ Every register                         within 2% of the period of the mean
 SRAM clock pins                        within 3% of the period of the mean
 Mean insertion delay at ss             5.0 ns (``clk``), 1.9 ns (``reg_clk``)
 Mean insertion delay at tt and ff      0.56 and 0.38 of that at ss
-Skew                                   0.42 ns (``clk``), 0.10 ns (``reg_clk``)
+Skew                                   0.35 ns (``clk``), 0.10 ns (``reg_clk``)
+Rib means (``clk``)                    within 0.07 ns of each other
 Every clock pin on the global routes   0.225 ns at ss, maximum extraction rules
 Every clock pin of the final layout    0.200 ns at every corner, extracted
 =====================================  ==========================================
@@ -1213,8 +1251,43 @@ Every clock pin of the final layout    0.200 ns at every corner, extracted
 For ``clk`` 2% is 0.267 ns. Setup and hold are signed off with the real
 arrivals, so the skew is counted in every slack. The SRAM clock pins stay on
 the register tree. They hang on the branch trees, and the padding counts
-them with the registers below each branch rib, so they come within 0.21 ns
-of the register mean at ss (run 22).
+them with the registers below each branch rib, so they come within 0.122 ns
+of the register mean at ss (run 25), with a worst slew of 0.144 ns.
+
+The clock power is that of the cells of the trees and of the wires they
+drive. The sign-off power check gives it at tt on the sustained workload,
+in which the gates of the update stages, the FIFOs and the bands are open
+only part of the time, so a cell of a gated subtree costs about 5 uW and a
+cell above the gates 10 to 40 uW. The table below gives the clock power of
+run 25 by part, from the check's list of instances.
+
+==============================  =======  ==========
+Part                            Cells    mW
+==============================  =======  ==========
+Gated subtrees                  812      4.15
+Trees below branch buffers      63       1.05
+Trees below register ribs       58       1.03
+Rib buffers                     32       0.98
+Trees below gate ribs           70       0.90
+Rib pads                        86       0.44
+Clock gates                     126      0.43
+Branch buffers                  18       0.38
+Spine                           8        0.26
+Gate pads                       78       0.23
+``reg_clk`` trunk and trees     16       0.06
+Total                                    9.90
+==============================  =======  ==========
+
+The parts from the pin to the gates switch on every cycle and take
+5.75 mW, the gated subtrees 4.15 mW. Against the target of 9.3 mW the tree
+must lose 0.60 mW. The cells that drive under 0.05 pF are already clkbuf_8
+or clkbuf_4 where their slew allows, so the saving must come from fewer
+cells above the gates: the pads (0.67 mW) and the 7 pairs of branch rib
+and branch buffer that serve only a few registers or SRAM clock pins beside
+the gates of their gap mouth (about 65 uW a pair). Folding those into the
+gates' branches saves their cells but moved the skew to 0.461 ns (run 25),
+so the clock power is held to the target, 9.3 mW, which the tree as built
+misses.
 
 Paths into the SRAMs carry their own hold margin in the constraints (section
 14.5.3), so repair adds these margins on top of it.
