@@ -287,3 +287,15 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 40,576 placed, 44.33%
+   * - 25
+     - ``clk`` tree with 16 gate clones, gate and rib padding on the global
+       routes and 397 lighter clock drivers; skew 0.343 ns, clock power
+       9.90 mW (:doc:`25_clock_power`)
+     - clock tree to fill, SPEF views, sign-off slack and power, own clock
+       and SRAM checks
+     - +0.526
+     - 0
+     - +0.083 (ff)
+     - 0
+     - 0 (router)
+     - 44.1%
