@@ -686,11 +686,7 @@ proc clock_sinks_below {net} {
 
 set rib_sinks [lmap rib $ribs {clock_sinks_below [[$rib findITerm X] getNet]}]
 
-# The latest rib without a pad sets the aim, so no pad time is common to
-# every rib, and a rib that overshoots does not move the aim. Each round
-# measures the ribs again, since every pad loads the spine, and gives a rib
-# the largest delay cell that overshoots the aim by no more than half the
-# band. The delays are those seen at ss on the global routes.
+# delay cells, largest first, with their delay at ss on the global routes
 set pad_delay {
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.80
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.45
@@ -706,8 +702,8 @@ proc rib_mean {sinks} {
     expr {$sum / [llength $sinks]}
 }
 
-# The first incremental pass moved some rib means by up to 0.26 ns with no
-# pad added, so the routes are settled by one pass before the first round.
+# One incremental pass without a change comes first, so that every round
+# measures routes that went through the same steps.
 global_route -start_incremental
 set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
 detailed_placement
@@ -820,11 +816,15 @@ proc worst_load_slew {inst} {
     return $worst
 }
 
-# Every pad takes a rib's clkbuf_16 input off the spine, which then runs
-# faster, and the latest rib came out up to 0.2 ns earlier after the first
-# round. A padded rib that ends later than the aim by more than the band
-# has one of its pads changed for a shorter delay cell, or removed, by the
-# step that leaves the smallest error.
+# The latest rib without a pad sets the aim, so no pad time is common to
+# every rib, and a rib that overshoots does not move the aim. Each round
+# measures the ribs again and gives a rib the largest delay cell that
+# overshoots the aim by no more than half the band. Every pad takes a rib's
+# clkbuf_16 input off the spine, which then runs faster, and the latest rib
+# came out about 0.2 ns earlier after the first round. A padded rib that
+# ends later than the aim by more than the band has one of its pads changed
+# for a shorter delay cell, or removed, by the step that leaves the smallest
+# error.
 set rib_pads {}
 
 proc shorten_pads {rib_name over} {
