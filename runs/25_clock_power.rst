@@ -210,7 +210,7 @@ can miss the target again.
 C2, clock power. Not fixed: 9.90 mW against 9.3 mW, and 125.15 mW in total
 against 125.0 mW, down from 10.84 and 125.95 mW. Section 14.4 now derives
 the clock power by part from the check's list of instances. The 397 light
-drivers made smaller and the copied gates took the clock cells of ``clk``
+drivers made smaller and the copied gates took the clock cells of both trees
 from 534 to 407 clkbuf_16 and from 454 to 158 buf_8, and the gated subtrees
 from 4.81 to 4.15 mW. The separate gate branches, the gate pads and the weaker ribs added
 cells above the gates, which switch on every cycle. Folding the few
