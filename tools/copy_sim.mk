@@ -9,7 +9,7 @@ COPY_SIM_PERIOD ?= 13.333
 # the checkout
 copy_file_list = mkdir -p $(2) && \
     printf '%s\n' +incdir+$(1)/tb $(1)/model/sic_model_pkg.sv $(sort $(wildcard $(1)/rtl/*.v)) \
-        $(sort $(wildcard tb/models/*.v)) $(1)/tb/oolong_sic_tb.sv > $(2)/bench.f
+        $(sort $(wildcard tb/models/*.v)) $(sort $(wildcard sim/models/*.v)) $(1)/tb/oolong_sic_tb.sv > $(2)/bench.f
 
 copy_sim = poppy sim -f $(1)/bench.f --top oolong_sic_tb --timescale 1ns/1ps --seed $(COPY_SIM_SEED) \
     --build-threads 3 --threads 1 --cache $(1)/cache +period_ns=$(COPY_SIM_PERIOD)
