@@ -132,20 +132,16 @@ eco_views: eco
 	$(ECO_BACKEND) views
 
 # The four-state reset run reads the patched RTL, and the floorplan check
-# reads the ECO's final layout. Its bank group allows at most 8 buffers
-# between an SRAM pin and its register, which holds on the placed layout of
-# the block; repair on the routes adds more there, on release 1.1's final
-# layout as on the ECO's, and the ECO moves no register.
-ECO_FLOORPLAN_GROUPS = macros,keepouts,pins,edges,readback,outline,layers,chains
-
+# reads the ECO's final layout with the bound of a routed layout.
 ECO_RESET_FILES = $$(ls $(ECO_SRC)/rtl/*.v | tr '\n' ' ') tb/models/$(SRAM).v \
                   tb/models/sky130_fd_sc_hd__sdlclkp_1.v tb/models/sky130_fd_sc_hd__mux2_1.v \
-                  tb/models/sky130_fd_sc_hd__and2_1.v scripts/check_reset_known_tb.sv
+                  tb/models/sky130_fd_sc_hd__and2_1.v sim/models/sky130_fd_sc_hd__conb_1.v \
+                  scripts/check_reset_known_tb.sv
 
 eco_checks: eco_views
 	@status=0; \
 	$(ECO_BACKEND) -k RESET_SIM_FILES="$(ECO_RESET_FILES)" checks || status=1; \
-	$(CHECK_FLOORPLAN) --only $(ECO_FLOORPLAN_GROUPS) --def $(ECO_FLOW_DIR)/11_final.def || status=1; \
+	$(CHECK_FLOORPLAN) --routed --def $(ECO_FLOW_DIR)/11_final.def || status=1; \
 	exit $$status
 
 # =============================================================================
