@@ -167,6 +167,7 @@ proc region_of {x y} {
 set clone_min_sinks 40
 set clone_min_span  [expr {round(400.0 * $dbu)}]
 set clone_min_group 24
+set clone_min_half  8
 
 set clones 0
 foreach inst [$block getInsts] {
@@ -198,9 +199,18 @@ foreach inst [$block getInsts] {
         set high [tcl::mathfunc::max {*}$xs]
         if {$high - $low > $clone_min_span} {
             set middle [expr {($low + $high) / 2}]
-            set groups {}
+            set halves {}
             foreach iterm $sinks {
-                dict lappend groups [expr {[lindex [$iterm getAvgXY] 1] < $middle ? "west" : "east"}] $iterm
+                dict lappend halves [expr {[lindex [$iterm getAvgXY] 1] < $middle ? "west" : "east"}] $iterm
+            }
+
+            # A half of a few registers stays with the other half. The
+            # reference match gate's west half of 5 registers got a copy of
+            # its own, and they were the latest of the clock by 0.28 ns once
+            # extracted. With 24 as the bound the reg_clk hold gate, left
+            # whole, drove its two leaves at 0.36 ns.
+            if {[tcl::mathfunc::min {*}[lmap {half iterms} $halves {llength $iterms}]] >= $clone_min_half} {
+                set groups $halves
             }
         }
     }
@@ -738,14 +748,32 @@ proc gates_below {net} {
     return $gates
 }
 
-proc pad_cell_for {missing} {
+proc pad_cell_for {missing {overshoot ""}} {
     global pad_delay pad_band
+    if {$overshoot eq ""} {
+        set overshoot [expr {$pad_band / 2}]
+    }
     dict for {cell delay} $pad_delay {
-        if {$delay <= $missing + $pad_band / 2} {
+        if {$delay <= $missing + $overshoot} {
             return $cell
         }
     }
     return ""
+}
+
+proc worst_load_slew {inst} {
+    set worst 0.0
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set worst [expr {max($worst, [get_property [pin_of $iterm] slew_max])}]
+            }
+        }
+    }
+    return $worst
 }
 
 set rib_gates {}
@@ -773,7 +801,23 @@ for {set round 0} {$round < 10} {incr round} {
         foreach item $gates mean $means {
             set gate [lindex $item 0]
             set pad_cell [pad_cell_for [expr {$latest - $mean}]]
-            if {$latest - $mean <= $pad_band || $pad_cell eq ""} {
+            if {$latest - $mean <= $pad_band} {
+                continue
+            }
+
+            # A gate missing less than the shortest delay cell takes the
+            # weaker gate instead, while its own loads stay under light_slew.
+            # The two gates of rib 0 stayed 0.11 ns apart without it.
+            if {$pad_cell eq ""} {
+                if {[[$gate getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4"} {
+                    $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_2]
+                    if {[worst_load_slew $gate] > $light_slew} {
+                        $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+                    } else {
+                        lappend padded_gates [$gate getName]
+                        incr added
+                    }
+                }
                 continue
             }
             lassign [$gate getLocation] x y
@@ -806,16 +850,6 @@ set weaker {
     sky130_fd_sc_hd__clkbuf_8  sky130_fd_sc_hd__clkbuf_4
 }
 
-proc worst_load_slew {inst} {
-    set worst 0.0
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set worst [expr {max($worst, [get_property [pin_of $iterm] slew_max])}]
-        }
-    }
-    return $worst
-}
-
 # The latest rib without a pad sets the aim, so no pad time is common to
 # every rib, and a rib that overshoots does not move the aim. Each round
 # measures the ribs again and gives a rib the largest delay cell that
@@ -827,29 +861,50 @@ proc worst_load_slew {inst} {
 # error.
 set rib_pads {}
 
+# A pad may also be shortened and a clkbuf_1 or clkbuf_2 added in front of
+# the rib, which gives the steps that the table lacks between its delay
+# cells. The gate rib of column 3 had one clkdlybuf4s50_1 and stayed 0.14 ns
+# past the aim, since a clkdlybuf4s25_1 in its place cut 0.35 ns.
+set pad_fillers {sky130_fd_sc_hd__clkbuf_2 0.22 sky130_fd_sc_hd__clkbuf_1 0.17}
+
+proc add_rib_pad {rib_name pad_cell} {
+    global rib_pads block dbu row_height
+    set rib [$block findInst $rib_name]
+    lassign [$rib getLocation] x y
+    set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $rib_name/A] \
+                 -location [list [expr {$x / double($dbu)}] [expr {($y - $row_height) / double($dbu)}]] \
+                 -buffer_name clk_pad -net_name clk_pad]
+    dict lappend rib_pads $rib_name [get_full_name $pad]
+}
+
 proc shorten_pads {rib_name over} {
-    global rib_pads pad_delay block
+    global rib_pads pad_delay pad_fillers block padded_ribs rib_buffer
     set best  ""
     set error $over
     foreach pad [dict get $rib_pads $rib_name] {
         set cell [[[$block findInst $pad] getMaster] getName]
         set delay [dict get $pad_delay $cell]
         foreach {shorter shorter_delay} [concat $pad_delay {remove 0.0}] {
-            set cut [expr {$delay - $shorter_delay}]
-            if {$cut > 0 && abs($over - $cut) < $error} {
-                set best  [list $pad $shorter]
-                set error [expr {abs($over - $cut)}]
+            foreach {filler filler_delay} [concat {none 0.0} $pad_fillers] {
+                set cut [expr {$delay - $shorter_delay - $filler_delay}]
+                if {$cut > 0 && abs($over - $cut) < $error} {
+                    set best  [list $pad $shorter $filler]
+                    set error [expr {abs($over - $cut)}]
+                }
             }
         }
     }
     if {$best eq ""} {
-        return
+        return 0
     }
-    lassign $best pad shorter
+    lassign $best pad shorter filler
+    if {$filler ne "none"} {
+        add_rib_pad $rib_name $filler
+    }
     set inst [$block findInst $pad]
     if {$shorter ne "remove"} {
         $inst swapMaster [[ord::get_db] findMaster $shorter]
-        return
+        return 1
     }
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
@@ -867,8 +922,22 @@ proc shorten_pads {rib_name over} {
         dict set rib_pads $rib_name $pads
     } else {
         dict unset rib_pads $rib_name
+        if {[[[$block findInst $rib_name] getMaster] getName] eq $rib_buffer} {
+            set padded_ribs [lsearch -all -inline -not -exact $padded_ribs $rib_name]
+        }
     }
+    return 1
 }
+
+# A weakened rib that overshoots gets its drive back one step, and is not
+# weakened again. Back at full drive and without pads it counts for the aim
+# again, since its own gates set its time. Without this, the gate ribs of
+# columns 3 and 4 stayed 0.14 ns past the aim through every round.
+set stronger {
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set restored_ribs {}
 
 set padded_ribs {}
 set drives 0
@@ -896,7 +965,16 @@ for {set round 0} {$round < 15} {incr round} {
     foreach rib $ribs mean $means {
         set missing [expr {$latest - $mean}]
         if {-$missing > $pad_band && [dict exists $rib_pads [$rib getName]]} {
-            shorten_pads [$rib getName] [expr {-$missing}]
+            incr changed [shorten_pads [$rib getName] [expr {-$missing}]]
+            continue
+        }
+        set drive [[$rib getMaster] getName]
+        if {-$missing > $pad_band && [dict exists $stronger $drive]} {
+            $rib swapMaster [[ord::get_db] findMaster [dict get $stronger $drive]]
+            lappend restored_ribs [$rib getName]
+            if {[dict get $stronger $drive] eq $rib_buffer} {
+                set padded_ribs [lsearch -all -inline -not -exact $padded_ribs [$rib getName]]
+            }
             incr changed
             continue
         }
@@ -905,24 +983,26 @@ for {set round 0} {$round < 15} {incr round} {
         }
         set pad_cell [pad_cell_for $missing]
         if {$pad_cell eq ""} {
-            set drive [[$rib getMaster] getName]
-            if {[dict exists $weaker $drive]} {
+            if {[dict exists $weaker $drive] && [$rib getName] ni $restored_ribs} {
                 $rib swapMaster [[ord::get_db] findMaster [dict get $weaker $drive]]
-                if {[worst_load_slew $rib] > $light_slew} {
-                    $rib swapMaster [[ord::get_db] findMaster $drive]
-                } else {
+                if {[worst_load_slew $rib] <= $light_slew} {
                     lappend padded_ribs [$rib getName]
                     incr drives
                     incr changed
+                    continue
                 }
+                $rib swapMaster [[ord::get_db] findMaster $drive]
             }
-            continue
+
+            # A rib that can take no weaker drive takes the shortest delay
+            # cell if it overshoots by no more than the band. The branch
+            # rib of column 6 stayed 0.14 ns early without it.
+            set pad_cell [pad_cell_for $missing $pad_band]
+            if {$pad_cell eq ""} {
+                continue
+            }
         }
-        lassign [$rib getLocation] x y
-        set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$rib getName]/A] \
-                     -location [list [expr {$x / double($dbu)}] [expr {($y - $row_height) / double($dbu)}]] \
-                     -buffer_name clk_pad -net_name clk_pad]
-        dict lappend rib_pads [$rib getName] [get_full_name $pad]
+        add_rib_pad [$rib getName] $pad_cell
         lappend padded_ribs [$rib getName]
         incr added
     }
