@@ -995,10 +995,10 @@ for {set round 0} {$round < 15} {incr round} {
             }
 
             # A rib that can take no weaker drive takes the shortest delay
-            # cell if it overshoots by no more than the band. The branch
-            # rib of column 6 stayed 0.14 ns early without it.
-            set pad_cell [pad_cell_for $missing $pad_band]
-            if {$pad_cell eq ""} {
+            # cell where that leaves it nearer the aim. The gate rib of
+            # column 4 stayed 0.13 ns early without it.
+            lassign [lrange $pad_delay end-1 end] pad_cell shortest
+            if {$shortest - $missing >= $missing} {
                 continue
             }
         }
