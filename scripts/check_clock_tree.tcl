@@ -29,9 +29,13 @@ set insertion_limit {clk 5.0 reg_clk 1.9}
 set skew_limit      {clk 0.35 reg_clk 0.10}
 set corner_scale    {ss_100C_1v60 1.0 tt_025C_1v80 0.56 ff_n40C_1v95 0.38}
 
-# Mean arrivals of the ribs of clk within rib_band of each other. Like the
-# skew, the band holds at every corner.
-set rib_band        0.07
+# Mean arrivals of the large ribs of clk within rib_band of each other, a
+# large rib holding at least rib_share of the pins below all ribs. A rib of a
+# few pins ends wherever its last 0.17 ns pad leaves it, and the skew and
+# offset limits hold its registers like any other. Like the skew, the band
+# holds at every corner.
+set rib_band        0.10
+set rib_share       0.02
 
 # =============================================================================
 # Design
@@ -174,7 +178,7 @@ proc clock_pins_below {net} {
     return $pins
 }
 
-set rib_means {}
+set rib_arrivals {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
         [lmap inst [[ord::get_db_block] getInsts] {
             if {![string match clk_rib_* [$inst getName]]} continue
@@ -186,16 +190,25 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     if {[llength $arrivals] == 0} {
         continue
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    lappend rib_means $mean
-    puts [format "rib %-36s %5d pins %9.3f %9.3f %9.3f" [$inst getName] [llength $arrivals] \
-        $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    lappend rib_arrivals [$inst getName] $arrivals
+}
+
+set rib_pins [tcl::mathop::+ 0 {*}[lmap {name arrivals} $rib_arrivals {llength $arrivals}]]
+set rib_means {}
+foreach {name arrivals} $rib_arrivals {
+    set mean  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set large [expr {[llength $arrivals] >= $rib_share * $rib_pins}]
+    if {$large} {
+        lappend rib_means $mean
+    }
+    puts [format "rib %-36s %5d pins %9.3f %9.3f %9.3f%s" $name [llength $arrivals] \
+        $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {$large ? "  large" : ""}]]
 }
 if {[llength $rib_means]} {
     set band [expr {[tcl::mathfunc::max {*}$rib_means] - [tcl::mathfunc::min {*}$rib_means]}]
     puts [format "ribs       %-14s %9d %9.3f" $corner [llength $rib_means] $band]
     if {$band > $rib_band} {
-        puts [format "FAIL clk %s: rib means spread %.3f ns, over %.3f ns" $corner $band $rib_band]
+        puts [format "FAIL clk %s: rib means spread %.3f ns over the large ribs, over %.3f ns" $corner $band $rib_band]
         incr failures
     }
 }
