@@ -931,8 +931,7 @@ proc shorten_pads {rib_name over} {
 
 # A weakened rib that overshoots gets its drive back one step, and is not
 # weakened again. Back at full drive and without pads it counts for the aim
-# again, since its own gates set its time. Without this, the gate ribs of
-# columns 3 and 4 stayed 0.14 ns past the aim through every round.
+# again, since its own gates then set its time.
 set stronger {
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -995,8 +994,8 @@ for {set round 0} {$round < 15} {incr round} {
             }
 
             # A rib that can take no weaker drive takes the shortest delay
-            # cell where that leaves it nearer the aim. The gate rib of
-            # column 4 stayed 0.13 ns early without it.
+            # cell where that leaves it nearer the aim. Ribs of columns 2
+            # and 4 stayed 0.11 to 0.13 ns early without it.
             lassign [lrange $pad_delay end-1 end] pad_cell shortest
             if {$shortest - $missing >= $missing} {
                 continue
