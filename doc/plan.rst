@@ -141,8 +141,9 @@ A clock gate (sdlclkp) whose registers lie beyond a macro row in more than
 one strip gets a copy for each further strip, and a gate of 40 registers or
 more spread over more than 400 um in x a copy for its second half, split at
 the middle of its registers' box. A strip that would hold fewer than 24
-registers stays with the largest one. Every copy is fed from the clock,
-enable and test-enable nets of its original, so each register keeps its
+registers stays with the largest one, and a half of fewer than 8 registers
+stays with the other half. Every copy is fed from the clock, enable and
+test-enable nets of its original, so each register keeps its
 gated clock. The flow makes the 16 copies listed below. The readback pair
 subtree then no longer crosses a macro row.
 
@@ -156,12 +157,13 @@ Update stages 1 to 8            8       36 to 176 in each half
 Matcher                         1       132 and 12
 Main FIFO head                  1       70 and 11
 ``u_stage3`` and ``u_stage4``   2       47 and 37 each
-``reg_clk`` hold gate           1       31 and 10
+``reg_clk`` hold gate           1       32 and 9
 ==============================  ======  =======================================
 
 Every clock gate is placed at the centroid of the clock pins that it drives
-and is sized to drive 4. The tree builder grows each gated subtree from a
-root buffer of its own. The gated subtrees are built first, then the branch
+and is sized to drive 4, unless the padding below weakens it. The tree
+builder grows each gated subtree from a root buffer of its own. The gated
+subtrees are built first, then the branch
 trees, then the rib trees, each with the insertion delay of the trees below
 it counted. The gated subtrees beyond the macro rows and the branch trees
 are built to a slew of 0.160 ns, and all others to 0.175 ns (section 14.4).
@@ -170,7 +172,7 @@ The trees are then routed globally and timed at ss with the maximum
 extraction rules. A driver with a pin over 0.175 ns takes the next larger
 size. A clkbuf_16 or buf_8 of the builder's trees that drives under 0.05 pF
 takes a clkbuf_8, and under 0.025 pF a clkbuf_4, unless a pin that it drives
-then goes over 0.150 ns or it drives an SRAM clock pin (397 cells).
+then goes over 0.150 ns or it drives an SRAM clock pin (399 cells).
 
 The builder balances the gates of one rib tree against each other only
 coarsely, and the columns reach the spine at different times. On the same
@@ -179,13 +181,22 @@ until the mean arrival of its registers is within 0.04 ns of the latest gate
 of its rib, and then every rib is padded in the same way against the latest
 rib without a pad. The pads are clkdlybuf4s50_1 (about 0.8 ns),
 clkdlybuf4s25_1 (0.45 ns), clkbuf_2 (0.22 ns) and clkbuf_1 (0.17 ns), and
-the largest that overshoots the aim by no more than 0.02 ns is taken. The
-means are measured again in every round, because each pad takes a rib's
-clkbuf_16 input off the spine, which then runs faster. A rib short by less
-than the smallest pad gets a weaker drive (clkbuf_8, then clkbuf_4), and a
-padded rib that ends later than the aim by more than 0.04 ns has one pad
-changed for a shorter cell or removed. The latest rib takes no pad, so no
-pad time is common to every rib.
+the largest that overshoots the aim by no more than 0.02 ns is taken. A gate
+short by less than the smallest pad is weakened to sdlclkp_2, as long as the
+pins it drives stay within 0.150 ns. The means are measured again in every
+round, because each pad takes a rib's clkbuf_16 input off the spine, which
+then runs faster.
+
+A rib short by less than the smallest pad gets a weaker drive (clkbuf_8,
+then clkbuf_4). Where its slew forbids that, it takes a clkbuf_1 if that
+leaves it nearer the aim. A padded rib that ends later than the aim by more
+than 0.04 ns has one pad changed for a shorter cell or removed, and a
+clkbuf_1 or clkbuf_2 may be added in front of the rib with it, which gives
+the steps that the delay cells lack (a clkdlybuf4s25_1 and a clkbuf_2 in
+place of a clkdlybuf4s50_1 cut 0.13 ns). A weakened rib that ends late gets
+its drive back one step and is not weakened again. The latest rib takes no
+pad, so no pad time is common to every rib. The kept tree has 134 rib pads,
+60 gate pads, 45 gates weakened to sdlclkp_2 and 3 weaker ribs.
 
 ``reg_clk`` keeps a trunk. Its pin drives a clkbuf_16 at the west core edge,
 and one trunk stage and the tap, both clkbuf_16 and about 486 um apart, take
@@ -217,7 +228,7 @@ Branch tree       clkbuf_4, 8 and 16, buf_8  by the tree builder, to the sinks
 Gate pad          as the rib pad             in front of a gate, one row above it
 Trunk, tap        2 clkbuf_16                ``reg_clk`` only, to the middle of
 (``reg_clk``)                                its register box
-Clock gate        sdlclkp_4                  centroid of its registers
+Clock gate        sdlclkp_4 or sdlclkp_2     centroid of its registers
 Gated subtree     clkbuf_4, 8 and 16, buf_8  by the tree builder, from its own
                                              root buffer beside the gate; two
                                              clkbuf_16 on ``reg_clk``
@@ -1165,9 +1176,10 @@ driver of an SRAM clock pin keeps its size. The global-route stage times
 every clock pin again on its own routes and stops the flow if one is over
 0.225 ns. The final layout is held to 0.200 ns at every clock pin, below the
 constraints' 0.225 ns, by the block's own clock-slew check. On the final
-layout (run 25) the worst clock pin is 0.206 ns at ss once routed and
-extracted, on six pins of a branch rib's net and of one gated subtree's
-root net, and every clock pin is within 0.122 ns at tt and 0.089 ns at ff.
+layout (run 25, third attempt) the worst clock pin is 0.210 ns at ss once
+routed and extracted, on eight pins of the spine, branch and rib nets and of
+the ``reg_clk`` hold gate's leaves, and every clock pin is within 0.127 ns
+at tt and 0.091 ns at ff.
 
 A tree that only had to reach the farthest register (port 0 of the
 south-east normalizer macro, 3,583 um from the pin) would need about nine
@@ -1201,31 +1213,39 @@ rib of column 0, passes 11 cells, five of them pads (2.75 ns). The registers of 
 4.83 ns around a mean of 4.73 ns, and the mean of all registers is 4.68 ns.
 The mean insertion delay of ``clk`` is held to 5.0 ns at ss, the latest path
 less half the spread of its rib (0.13 ns), 4.70 ns, and 0.30 ns for the
-variation between builds and for one more pad level.
+variation between builds and for one more pad level. On the final placement
+the mean is 4.616 ns and the latest register 4.809 ns (run 25, third
+attempt).
 
 ``reg_clk`` needs its root, one trunk stage and the tap (0.64 ns), the
 builder's leaf in front of the gates (0.31 ns), its gate (0.31 ns), the
 gate's leaf over up to 180 um (0.40 ns) and the register (0.32 ns), or
-1.98 ns for the latest register. The mean of its 84 registers is 1.946 ns at
-ss. It is held to 1.9 ns, which run 25 misses.
+1.98 ns for the latest register. The mean of its 84 registers is 1.911 ns at
+ss on the final layout. It is held to 1.9 ns, which the final layout misses.
 
 The skew of ``clk`` comes from the registers inside the widest ribs and from
-the alignment of the ribs. On the extracted layout of run 25 the gate rib of
-column 2 (1,662 registers) spreads its own registers over 0.28 ns, the
-south-gap branch rib (866) over 0.25 ns and the gate ribs of columns 3 and 4
-over 0.23 to 0.24 ns, while the rib means lie within 0.24 ns of each other.
-The earliest register is in the gate rib of column 0 (4.483 ns) and the
-latest in the south-gap branch rib (4.826 ns). The global routes on which
-the ribs are padded put the rib means within 0.21 ns, since a rib short by
-less than the smallest pad (0.17 ns) can only take a weaker drive. The
-extraction then makes every rib 0.15 to 0.26 ns earlier than on those
-routes, so the ribs move against each other by up to 0.12 ns. The skew is held to the target, 0.35 ns. Of that,
-0.28 ns are left to the widest rib's own spread and 0.07 ns to the
-alignment of the rib means, which the clock check holds at every corner.
-Run 25 measures 0.343 ns, and two builds that differed only in their pad
-rules gave 0.367 and 0.450 ns, so the tree as built has no margin for the
-variation between builds. ``reg_clk`` measures 0.061 ns and is held to
-0.10 ns.
+the alignment of the ribs. On the final layout (run 25, third attempt) the
+gate rib of column 2 (1,630 pins) spreads its own registers over 0.32 ns,
+the gate rib of column 3 (1,407) over 0.28 ns and the south-gap branch rib
+(866) over 0.25 ns. Inside a rib the spread comes from the gates, whose
+registers lie within 0.1 ns of each other, and gates with a pad came out
+0.05 to 0.12 ns later than those without, because the wires of the unpadded
+gates shrink more from the global routes to extraction than a pad does. The
+earliest register is behind a reference FIFO gate in the south gap
+(4.438 ns) and the latest behind a weight gate of column 2 (4.809 ns).
+
+The skew is held to the target, 0.35 ns. Of that, 0.25 ns go to the
+widest rib's own spread, the least that the structure has held (0.32 ns
+on the final layout), and 0.10 ns to the alignment of the large ribs,
+those holding 2% of the clock pins or more (8 ribs, 140 to 1,630 pins). The clock check holds their means
+within 0.10 ns of each other at every corner. The small ribs (1 to 74
+pins) are left out of that band. Each ends wherever its last pad of 0.17 ns
+or more leaves it, and a few long wires move it by up to 0.2 ns once
+extracted, so their means spread 0.20 to 0.30 ns in every build. Their
+registers are held by the skew and offset limits like every other
+register. The final layout measures 0.091 ns for the large ribs and
+0.371 ns of skew, which misses the target. ``reg_clk`` measures 0.074 ns
+and is held to 0.10 ns.
 
 At tt and ff every delay of a tree scales about as a spine stage does, so
 the insertion limits there are 0.56 and 0.38 of those at ss. Run 25
@@ -1245,7 +1265,7 @@ SRAM clock pins                        within 3% of the period of the mean
 Mean insertion delay at ss             5.0 ns (``clk``), 1.9 ns (``reg_clk``)
 Mean insertion delay at tt and ff      0.56 and 0.38 of that at ss
 Skew                                   0.35 ns (``clk``), 0.10 ns (``reg_clk``)
-Rib means (``clk``)                    within 0.07 ns of each other
+Large rib means (``clk``)              within 0.10 ns of each other
 Every clock pin on the global routes   0.225 ns at ss, maximum extraction rules
 Every clock pin of the final layout    0.200 ns at every corner, extracted
 =====================================  ==========================================
@@ -1253,8 +1273,9 @@ Every clock pin of the final layout    0.200 ns at every corner, extracted
 For ``clk`` 2% is 0.267 ns. Setup and hold are signed off with the real
 arrivals, so the skew is counted in every slack. The SRAM clock pins stay on
 the register tree. They hang on the branch trees, and the padding counts
-them with the registers below each branch rib, so they come within 0.122 ns
-of the register mean at ss (run 25), with a worst slew of 0.144 ns.
+them with the registers below each branch rib, so they come within 0.095 ns
+of the register mean at ss on the final layout, with a worst slew of
+0.147 ns.
 
 The clock power is that of the cells of the trees and of the wires they
 drive. The sign-off power check gives it at tt on the sustained workload,
@@ -1289,7 +1310,8 @@ and branch buffer that serve only a few registers or SRAM clock pins beside
 the gates of their gap mouth (about 65 uW a pair). Folding those into the
 gates' branches saves their cells but moved the skew to 0.461 ns (run 25),
 so the clock power is held to the target, 9.3 mW, which the tree as built
-misses.
+misses. On the final layout the sign-off power check gives 9.90 mW of clock
+power and 125.36 mW in total (run 25, third attempt), with 134 rib pads.
 
 Paths into the SRAMs carry their own hold margin in the constraints (section
 14.5.3), so repair adds these margins on top of it.

@@ -267,3 +267,193 @@ not changed.
 - A route stage of F3 was ended from outside while it wrote its checkpoint,
   and the stage was taken up again from that checkpoint. The kept DEF was
   rebuilt from the clock tree stage and compared by its hash.
+
+6. Third attempt
+================
+
+The final spare-cell placement (reach-bounded clusters) moved F3 to a skew
+of 0.533 ns, a register offset of 0.307 ns and a ``reg_clk`` mean of
+1.914 ns once extracted, with the rib means 0.297 ns apart. The structure
+was kept, and the script was changed where the reports of that layout
+showed a cause. Every build below ran with 8 threads on the placement of
+that release, in the folder given, and was judged on the global routes
+and then routed and extracted.
+
+6.1 Cause
+---------
+
+Tables of the gates below the ribs named by the clock check, on the
+extracted layouts of F3 and of the first builds, gave the causes below.
+
+- The latest registers of the clock (4.996 to 5.027 ns) were 5 registers
+  of the reference match gate's west half, which had a gate copy of its
+  own. Its root buffer drove them over about 400 um, and their subtree came
+  out 0.28 ns past the clock mean.
+- The two gates of the column 0 gate rib (4.520 and 4.629 ns) lay 0.11 ns
+  apart, less than the shortest pad, so neither was padded.
+- The rib padding ended with the rib means 4.772 to 5.053 ns on the global
+  routes, and the last ten rounds changed nothing. The gate rib of column 4
+  stayed 0.14 ns past the aim with pads that no shorter cell brought nearer,
+  and a branch rib of column 6 stayed 0.14 ns short at full drive, because
+  the shortest pad overshot by more than 0.02 ns. In T2 the gate rib of
+  column 3 held one clkdlybuf4s50_1 and stayed 0.14 ns past the aim, since
+  a clkdlybuf4s25_1 in its place cut 0.35 ns.
+- Within one rib, gates with a pad came out 0.05 to 0.12 ns later than
+  gates without once extracted (T5, four ribs). The wires of the unpadded
+  gates shrink more from the global routes to extraction than a pad does.
+
+6.2 Builds
+----------
+
+The builds are listed below, each adding to the one before unless noted.
+Folders are relative to the build folder of the worktree. ``exp/b2`` and
+``exp/b5`` keep the final DEF and SPEF files only, and T3 and T4 were
+overwritten in ``exp/b3`` by T6.
+
+=====  ====================================================================  ================
+Name   Change                                                                Build
+=====  ====================================================================  ================
+T1     a half of fewer than 24 registers stays with its gate                 stopped
+T2     that bound at 8, a weaker gate (sdlclkp_2) as the finest gate step,   ``exp/b2``
+       an overshooting weakened rib gets its drive back, a rib that can
+       take no weaker drive takes the shortest pad if it overshoots by no
+       more than 0.04 ns
+T3     T2 with a rib back at full drive and without pads counting for the    not routed
+       aim
+T4     T3 with every overshooting rib that no shorter pad helps counting     not routed
+       for the aim
+T5     T3 with a clkbuf_1 or clkbuf_2 added where a pad is shortened         ``exp/b5``
+T6     T5 with that shortest pad taken wherever it leaves the rib nearer     ``flow``
+       the aim, kept
+T7     T6 with gate pads that must fall short of the aim by the band         ``exp/b7``
+=====  ====================================================================  ================
+
+T1 kept the ``reg_clk`` hold gate whole (9 and 32 registers), and its two
+leaves were driven at 0.362 ns, so the global-route stage stopped on 7
+clock pins over 0.225 ns. T3 built the same tree as T2, because the rib
+that stayed late held a pad. In T4 the aim rose round after round, to 5.23 ns
+with 146 rib pads on the global routes, so it was dropped. T7's rib
+padding swung between two states until its last round and ended with the
+rib means 0.25 ns apart on the global routes.
+
+The figures of each build at ss are listed below, in ns, from the clock
+check on the routed and extracted layout without derates. F3 is the layout
+of the release build on the final placement. "Large ribs" is
+the spread of the means of the 8 ribs that hold 2% of the clock pins or
+more, and "Routes" the spread of all rib means on the global routes at the
+end of the padding.
+
+=====  =====  =====  ======  =====  ======  ======  =========  ======
+Name   Mean   Skew   Offset  SRAM   Ribs    Large   reg_clk    Routes
+=====  =====  =====  ======  =====  ======  ======  =========  ======
+F3     4.720  0.533  0.307   0.091  0.297   0.258   1.914      0.281
+T2     4.628  0.488  0.267   0.126  0.258   0.248   1.912      0.270
+T5     4.585  0.398  0.206   0.096  0.201   0.138   1.905      0.182
+T6     4.616  0.371  0.193   0.095  0.199   0.091   1.911      0.154
+T7     4.617  0.473  0.263   0.120  0.302   0.212   1.912      0.250
+=====  =====  =====  ======  =====  ======  ======  =========  ======
+
+6.3 Kept build
+--------------
+
+T6 is kept. Its final DEF has the SHA-256 beginning ``e3fa451b``, built by
+``make THREADS=8 cts global_route`` and ``make THREADS=8 ROUTE_THREADS=8
+route gds views`` in ``exp/b3`` and copied with its stage records to
+``flow``, where ``make build/flow/final.def`` and the checks ran. It has 16
+gate copies, 134 rib pads, 60 gate pads, 45 gates weakened to sdlclkp_2,
+3 weaker ribs and 399 builder buffers made smaller. The own checks gave the
+figures below on the extracted layout, in ``func`` and ``shift`` alike.
+
+============================  ==============  ==============  ==============
+Item                          Target          F3, this        T6
+                                              placement
+============================  ==============  ==============  ==============
+``clk`` insertion, ss         5.0 ns          4.720 ns        4.616 ns
+``clk`` insertion, tt / ff    2.80 / 1.90 ns  2.637 / 1.752   2.559 / 1.697
+``clk`` skew, ss              0.35 ns         0.533 ns        0.371 ns
+``clk`` skew, tt / ff         0.35 ns         0.271 / 0.182   0.250 / 0.178
+``clk`` register offset, ss   0.267 ns        0.307 ns        0.193 ns
+``clk`` SRAM offset, ss       0.40 ns         0.091 ns        0.095 ns
+Large rib means, ss / tt      0.10 ns         0.258 ns        0.091 / 0.100
+``reg_clk`` insertion, ss     1.9 ns          1.914 ns        1.911 ns
+``reg_clk`` skew, ss          0.10 ns         0.077 ns        0.074 ns
+Worst clock pin, ss           0.200 ns        0.218 ns        0.210 ns
+Worst clock pin, tt / ff      0.200 ns        n/a             0.127 / 0.091
+SRAM clock pins, ss           0.150 ns        n/a             0.147 ns
+============================  ==============  ==============  ==============
+
+The checks printed the lines below at ss in ``func``.
+
+.. code-block:: text
+
+   clk        ss_100C_1v60        6433     4.616     4.438     4.809     0.371     0.193     0.095
+   FAIL clk ss_100C_1v60: skew 0.371 ns is over 0.350 ns
+   reg_clk    ss_100C_1v60          84     1.911     1.883     1.957     0.074     0.046     0.000
+   FAIL reg_clk ss_100C_1v60: mean insertion delay 1.911 ns is over 1.900 ns
+   ribs       ss_100C_1v60           8     0.091
+   clk        func   ss_100C_1v60       9224      0.210      0.225      0.200  clk_south_branch6836/A
+   check_clock_slew: 8 clock pins over their limit in func at ss_100C_1v60
+
+The SRAM margin check passes at every corner. The sign-off power and slack
+checks on the same DEF (``so-t6``, ``--only power,slack``, both passed)
+gave the figures below, against F3 on the earlier placement.
+
+============================  ==============  ==============  ==============
+Item                          Target          F3 (``so-f3``)  T6 (``so-t6``)
+============================  ==============  ==============  ==============
+Clock power                   9.3 mW          9.90 mW         9.90 mW
+Total power                   125.0 mW        125.15 mW       125.36 mW
+Setup, ss, ``func``           +0.40 ns        +0.526 ns       +0.685 ns
+Hold, ff, ``func``            +0.08 ns        +0.083 ns       +0.092 ns
+Setup / hold, ``shift``                       +11.578 /       +11.578 /
+                                              +0.083 ns       +0.092 ns
+============================  ==============  ==============  ==============
+
+6.4 Findings
+------------
+
+Skew and register offset. The offset is met with 0.074 ns to spare, and
+the skew improved from 0.533 to 0.371 ns but misses 0.35 ns. The large ribs
+now sit within 0.091 ns of each other, so the skew is set inside the
+ribs. The latest registers (4.809 ns) are behind the ``g_weight[6]`` gate
+of the column 2 gate rib, which has a clkbuf_1 pad, and the earliest
+(4.438 ns) behind reference FIFO entry 3 in the south gap, which has none.
+That rib spreads its own registers over 0.317 ns and the south-gap branch
+rib over 0.249 ns. T7 aimed at this with shorter gate pads and narrowed the
+column 2 rib to 0.251 ns, but its rib padding did not settle, so the skew
+was worse. The skew has no margin for the variation between builds.
+
+Rib band. The extracted rib means spread 0.199 to 0.302 ns over all 32
+ribs in every build, set by ribs of 1 to 74 pins, whose few long wires
+move them once extracted and whose arrival moves in steps of a whole pad.
+Their registers are held by the skew and offset limits like any other. The
+band is therefore restated for the large ribs, which must sit within
+0.10 ns of each other so that the widest rib's own spread fits in the
+skew. The rib case of the clock check still fails on the band alone.
+
+``reg_clk`` and clock pins. Not fixed. ``reg_clk`` is 1.911 ns against
+1.9 ns, as before. Eight pins are at 0.201 to 0.210 ns at ss. Two are the
+inputs of the ``reg_clk`` hold gate's leaves (0.205 ns), as in F3. The
+others are on nets of the ``clk`` spine, branches and ribs, among them the
+output of a weakened branch rib (0.208 ns) and the input of the south-gap
+branch buffer (0.210 ns). The 0.218 ns pin of F3, on the tree of the
+5-register gate copy, is gone.
+
+Power. No change aimed at power. The clkbuf_1 and clkbuf_2 cells added
+where pads are shortened, and the shortest pads of the short ribs, raised
+the rib pads from 86 (F3 on the earlier placement) to 134. The rule that
+gives a weakened rib its drive back rests on no case seen in the reports.
+It was added with T2 as a guard, and whether it acted in T6 was not
+logged.
+
+6.5 Open and not checked
+------------------------
+
+- Skew 0.371 ns against 0.35 ns, ``reg_clk`` 1.911 ns against 1.9 ns and
+  8 clock pins over 0.200 ns at ss.
+- Clock power 9.90 mW against 9.3 mW and total power 125.36 mW against
+  125.0 mW.
+- The large-rib band is met at tt with no margin (0.100 ns).
+- The rib padding can swing between two states until its last round (T7).
+- The full sign-off, DRC, LVS, scan shift and the views checks were not run
+  on T6.
