@@ -326,6 +326,7 @@ T5     T3 with a clkbuf_1 or clkbuf_2 added where a pad is shortened         ``e
 T6     T5 with that shortest pad taken wherever it leaves the rib nearer     ``flow``
        the aim, kept
 T7     T6 with gate pads that must fall short of the aim by the band         ``exp/b7``
+T8     T7 with a rib left alone after its second reversal                    not routed
 =====  ====================================================================  ================
 
 T1 kept the ``reg_clk`` hold gate whole (9 and 32 registers), and its two
@@ -334,7 +335,9 @@ clock pins over 0.225 ns. T3 built the same tree as T2, because the rib
 that stayed late held a pad. In T4 the aim rose round after round, to 5.23 ns
 with 146 rib pads on the global routes, so it was dropped. T7's rib
 padding swung between two states until its last round and ended with the
-rib means 0.25 ns apart on the global routes.
+rib means 0.25 ns apart on the global routes. T8 froze ribs on the wrong
+side of the aim and ended at 4.696 to 4.936 ns on the global routes, worse
+than T6, so it was dropped (``exp/b9``).
 
 The figures of each build at ss are listed below, in ns, from the clock
 check on the routed and extracted layout without derates. F3 is the layout
