@@ -748,13 +748,10 @@ proc gates_below {net} {
     return $gates
 }
 
-proc pad_cell_for {missing {overshoot ""}} {
+proc pad_cell_for {missing} {
     global pad_delay pad_band
-    if {$overshoot eq ""} {
-        set overshoot [expr {$pad_band / 2}]
-    }
     dict for {cell delay} $pad_delay {
-        if {$delay <= $missing + $overshoot} {
+        if {$delay <= $missing + $pad_band / 2} {
             return $cell
         }
     }
