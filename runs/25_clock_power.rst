@@ -363,9 +363,10 @@ T6 is kept. Its final DEF has the SHA-256 beginning ``e3fa451b``, built by
 ``make THREADS=8 cts global_route`` and ``make THREADS=8 ROUTE_THREADS=8
 route gds views`` in ``exp/b3`` and copied with its stage records to
 ``flow``, where ``make build/flow/final.def`` and the checks ran. The
-script's comments were then reworded, and a rebuild from the clock tree
-stage to the final stage with the committed script (``exp/b8``) gave the
-same final DEF. It has 16
+script's comments were then reworded and an unused argument dropped. A
+rebuild from the clock tree stage to the final stage (``exp/b8``) gave the
+same final DEF, and the clock tree stage rerun in ``flow`` with the last
+script wrote a checkpoint of the same hash, so the later stages stood. It has 16
 gate copies, 134 rib pads, 60 gate pads, 45 gates weakened to sdlclkp_2,
 3 weaker ribs and 399 builder buffers made smaller. The own checks gave the
 figures below on the extracted layout, in ``func`` and ``shift`` alike.
