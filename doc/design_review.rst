@@ -661,3 +661,57 @@ below lists the findings.
      - ``make check_spare_eco_case``: a used, stitched flop passes the
        spare-cell, chain and scan-shift checks, and the same flop left off
        the chain fails all three; passed
+   * - C1
+     - high
+     - The first structure held the skew of ``clk`` to 0.37 ns, above the
+       0.35 ns target, so the clock check passed its own layout at
+       0.359 ns. The cause was the spread inside the widest ribs: the gate
+       rib of column 4 (1,812 registers over 0.349 ns) and the south-gap
+       branch rib (890 registers over 0.311 ns).
+     - The widest gates are copied by region from the same enable, the gates
+       beyond the macro rows take their own branches, and the check holds
+       the target, 0.35 ns, derived in section 14.4 as the widest rib's
+       spread and the rib alignment. Padding is re-measured each round.
+     - Own clock check at 0.35 ns with failing cases for one early rib and
+       for 0.468 ns inside one rib (``make check_clock_tree_case``). Run
+       25: 0.343 ns on one placement, then 0.371 ns on the final one after
+       a third attempt; open, listed in ``signoff/pending``
+   * - C2
+     - high
+     - Sign-off power of the first structure was 10.84 mW for the clock
+       network and 125.95 mW in all, against targets of 9.3 and 125.0 mW.
+       Half of its 1,337 clock nets had fanout 1 or 2 (pads and repeater
+       chains), and clkbuf_16 and buf_8 drew 83% of the tree's power,
+       many of them driving under 0.05 pF.
+     - Gate copies by region shorten the gated subtrees, there is no pad
+       common to every rib, and 397 to 399 light drivers are made clkbuf_8
+       or clkbuf_4. Section 14.4 derives the clock power by part.
+     - Sign-off power check: 9.90 mW and 125.15 to 125.36 mW on runs 25
+       and 26; 5.75 mW lies in the parts above the gates, which switch every
+       cycle. Open after three attempts, listed in ``signoff/pending``
+   * - C3
+     - medium
+     - The readback pair gate stood in the middle of the core, and its
+       subtree crossed both macro rows to 128 registers in four outer-band
+       strips. It held the worst clock pin (0.193 ns in the north gap) and
+       the latest path (5.075 ns).
+     - One gate copy per strip, in the outer band, on the branch trees built
+       to 0.160 ns.
+     - Run 25: the pair registers arrive at 4.578 to 4.822 ns; the own
+       clock-slew check at 0.200 ns on the final layout; passed for these
+       registers
+   * - C4
+     - medium
+     - The rib padding fixed its aim in the first round and its smallest
+       pad was 0.20 to 0.25 ns, so ribs overshot. Every rib carried a pad
+       (98 in all), a common 0.2 ns in every path, and the extracted rib
+       means spread 0.191 ns against a stated 0.08 ns.
+     - The aim is measured again each round, shorter pads (clkbuf_1,
+       clkbuf_2, a weaker rib or gate drive) are taken where they leave a
+       rib nearer the aim, and no pad is common to every rib. The check
+       prints every rib and holds the eight ribs with 2% of the clock pins
+       or more to 0.10 ns.
+     - Own clock check with a failing case of one rib 0.21 ns early; the
+       large ribs lie within 0.091 ns on the final layout of run 26; the
+       small ribs still spread up to 0.2 ns once extracted (run 25,
+       section 6)
