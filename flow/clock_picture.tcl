@@ -53,4 +53,32 @@ foreach inst [$block getInsts] {
 }
 puts "clock picture: $clock_cells clock cells and $spare_cells spare cells drawn"
 
+# A cluster is about 32 um of cells, under a pixel or so of the shrunk
+# picture, so each one is marked by a met5 square 60 um wider on every side.
+set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin  [expr {round(60.0 * $dbu)}]
+set boxes   [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+        set box [$inst getBBox]
+        if {[dict exists $boxes $cluster]} {
+            lassign [dict get $boxes $cluster] x0 y0 x1 y1
+            dict set boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set mark_net   [odb::dbNet_create $block spare_marks]
+$mark_net setSpecial
+set mark_wire  [odb::dbSWire_create $mark_net ROUTED]
+set mark_layer [[ord::get_db_tech] findLayer met5]
+dict for {cluster box} $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbSBox_create $mark_wire $mark_layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+        [expr {$x1 + $margin}] [expr {$y1 + $margin}] NONE
+}
+puts "clock picture: [dict size $boxes] spare clusters marked"
+
 save_image -resolution 1.5 $::env(PICTURE)
