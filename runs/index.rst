@@ -299,3 +299,45 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0 (router)
      - 44.1%
+   * - 26a
+     - the folded RTL on release 1.2's flow; setup miss on the reference
+       port after hold repair (:doc:`26_release_1_3`)
+     - fill, views, sign-off power and slack, own checks
+     - -0.087
+     - -0.087
+     - +0.097 (ff)
+     - 0
+     - 0 (router)
+     - 44.4%
+   * - 26b
+     - first spare placement and tree K integrated; skew 0.494 ns,
+       ``reg_clk`` 2.573 ns (:doc:`26_release_1_3`)
+     - fill, views, sign-off power and slack, own checks
+     - +0.886
+     - 0
+     - +0.104 (ff)
+     - 0
+     - 0 (router)
+     - 44.3%
+   * - 26c
+     - reach-bounded spares and tree F3; skew 0.533 ns
+       (:doc:`26_release_1_3`)
+     - fill, views, sign-off power and slack, own checks
+     - +0.493
+     - 0
+     - +0.089 (ff)
+     - 0
+     - 0 (router)
+     - 44.3%
+   * - 26
+     - release 1.3 layout, tree T6, ``make signoff RELEASE=1`` from a clean
+       checkout of ``625a0c1``; five clock and power targets open
+       (:doc:`26_release_1_3`)
+     - block to fill, GDS, views, full sign-off with ``--release``, own
+       checks
+     - +0.685
+     - 0
+     - +0.092 (ff)
+     - 0
+     - DRC_COUNT
+     - 44.33%
