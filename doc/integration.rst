@@ -10,55 +10,101 @@ Oolong-SIC integration notes
 ========
 
 ``oolong_sic`` is a flat hard block of the remote-PHY node ASIC, which carries
-two copies of it, one per upstream OFDMA channel. It holds about 42,000
+two copies of it, one per upstream OFDMA channel. It holds about 39,500
 standard cells of sky130_fd_sc_hd, restricted to the approved cell list, and
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The core clock ``clk`` runs at
 75 MHz and the register clock ``reg_clk`` at 25 MHz, asynchronous to it. The
 function, the ports and the registers are given in the Oolong-SIC block
 specification and the Oolong-SIC interface specification.
 
-These notes describe release 1.2, the ECO layout of run 20, whose final DEF
-has the SHA-256 beginning ``d93ab86c``. Every figure names the run that
-measured it, and section 8 gives the commands that measure it again. Figures
-that rest on the SRAM's typical-only view are marked as estimates.
+These notes describe release 1.3, the layout of run 26, whose final DEF has
+the SHA-256 beginning ``e3fa451b``. Release 1.3 is a respin of the base
+layers. Its RTL holds the matcher timeout rule of release 1.2 (section 1.2),
+which release 1.2 had added as a functional ECO, together with spare cells
+and a version field made of tie cells (section 9). The block was synthesized,
+placed, clocked and routed again from that RTL, with a new ``clk`` tree. The
+figures are run 26's, and each names its source. Section 8 gives the
+commands that measure them again. Figures that rest on the SRAM's
+typical-only view, the power and the IR drop are estimates and are marked so.
 
-Release 1.2 is a functional ECO on the routed database of release 1.1, the
-layout of run 17 (final DEF beginning ``c86f6a16``), which passed its release
-sign-off in run 18. It changes the matcher's timeout rule (section 1.1). The
-changed logic was placed and routed into that database with every other cell
-held in place, so the ECO keeps release 1.1's outline, pins, clock tree
-cells, scan chains and the placement of every cell that it did not remove.
-It added 2,635 cells, removed 1,184 and rerouted 8,255 nets (run 20
-sign-off). The figures that the ECO does not change are kept from release
-1.1 with their runs: the outline and the pins of run 15 (sections 2.1 to
-2.3), the supply pins of run 17 (section 2.4), the layer use (section 2.5)
-and the scan chains of run 17 (section 6). Every figure that it changes
-comes from run 20.
+Release 1.3 is not signed off, and release 1.2 stays the signed-off release.
+Release 1.2 is the ECO layout of run 20 (final DEF beginning ``d93ab86c``),
+which gave SIGNOFF PASS under the release bars in run 21 and is rebuilt from
+commit ``791d2cd``. A chip that needs a signed-off block must take release
+1.2 with the previous edition of these notes. The layout of run 26 misses the
+targets listed below, which stay open.
 
-The sign-off command was run on this layout in the ECO's own configuration,
-which adds the frozen layout of release 1.1 and the ECO's own bounds to the
-specification's limits. Run 21, one ``make signoff RELEASE=1`` in a fresh
-clone of commit ``791d2cd``, rebuilt the layout byte for byte and gave SIGNOFF
-PASS under the release bars for the block and for the ECO, DRC and LVS
-included. The project's own clock, SRAM, scan, reset and views checks passed
-on the same layout.
+=====================================  ============  ==========================
+Item                                   Target        Run 26
+=====================================  ============  ==========================
+``clk`` skew at ss_100C_1v60           0.35 ns       0.371 ns
+``reg_clk`` mean insertion at ss       1.9 ns        1.911 ns
+Clock pins of the final layout at ss   0.200 ns      8 pins over, worst 0.210 ns
+Clock network power                    9.3 mW        9.90 mW (estimate)
+Total power                            125.0 mW      125.36 mW (estimate)
+=====================================  ============  ==========================
 
-1.1 What the chip sees differently from release 1.1
-----------------------------------------------------
+Every clock pin is within the constraints' limit of 0.225 ns, so the misses
+of clock slew lie against the block's own tighter bound (section 3.2). The
+sign-off command was run on the layout of run 26 for its size, placement,
+routing, constraints, exceptions, slack and power checks and for its clock,
+electrical and IR checks, without the release bars. Every check that was run
+passed. Its check of the goals, which holds the power target, was not run,
+and neither were DRC, LVS, antennas, equivalence and the testbench on the
+final netlist.
 
-The ports are those of release 1.1, in name, position and timing budget, and
-so are the register map and its reset values. The ID register reads version
-0x01 in both releases, so software cannot tell them apart by it. What changes
-is how long a beat waits at the matcher for its partner from the other
-stream. The register TIMEOUT (reset value 256) bounds that wait in counting
-cycles, and the rule is stated in the Oolong-SIC interface specification,
-section 3.2, and counted cycle by cycle in the Oolong-SIC block
-specification, section 9.6.
+1.1 What the chip sees differently from release 1.2
+---------------------------------------------------
 
-The behaviour at the ports differs as listed below.
+The outline, the pins and their order are those of release 1.2 (section 2).
+The LEF view of run 26 gives the same die and the same 629 pin shapes, in
+layer, place and size, as the committed pin table of release 1.1, which
+``make check_pin_table`` compares. The register map, the reset values and the
+behaviour at the ports are those of release 1.2, which the timeout rule of
+section 1.2 set. The ID register still reads version 0x01, because the
+locked testbench reads that value, so software cannot tell release 1.3 from
+release 1.2 by it.
+
+The changes that the chip sees are listed below.
+
+=======================  ======================================  ======================================
+Item                     Release 1.2 (run 20)                    Release 1.3 (run 26)
+=======================  ======================================  ======================================
+``clk`` tree             trunk to a tap at the core centre       spine with ribs into each column, gate
+                                                                 copies by region (section 3.1)
+``clk`` mean insertion   6.173 ns at ss                          4.616 ns at ss
+``reg_clk`` mean         1.843 ns at ss                          1.911 ns at ss
+insertion
+Hand-off views           written from the layout of run 20,      written from the layout of run 26, with
+                         with SPEF from the router's             SPEF extracted as sign-off extracts it
+                         extraction                              (section 8)
+Spare cells              none                                    410 in 41 clusters (section 9.1)
+Version field            constant of the logic                   one tie cell per bit (section 9.2)
+Power, functional mode   126.6 mW (estimate)                     125.36 mW (estimate, section 7)
+=======================  ======================================  ======================================
+
+The chip's clock tree must be balanced again against the new insertion
+(section 3.1), because every port budget counts from the mean clock arrival
+at the block's registers. The timing views, the SPEF and the SDC views of
+release 1.2 do not describe release 1.3 and must be replaced with those of
+section 8. The spare cells and the version field let a later revision be
+made in the metal layers alone.
+
+1.2 Matcher timeout since release 1.2
+-------------------------------------
+
+Release 1.2 changed how long a beat waits at the matcher for its partner
+from the other stream, and release 1.3 keeps that rule in its RTL unchanged.
+The ports, the register map and its reset values are those of release 1.1,
+and the ID register reads version 0x01 in all three releases. The register
+TIMEOUT (reset value 256) bounds the wait in counting cycles. The rule is
+stated in the Oolong-SIC interface specification, section 3.2, and counted
+cycle by cycle in the Oolong-SIC block specification, section 9.6.
+
+The behaviour at the ports differs from release 1.1 as listed below.
 
 =========================  ============================  ============================
-Case                       Release 1.1                   Release 1.2
+Case                       Release 1.1                   Releases 1.2 and 1.3
 =========================  ============================  ============================
 Main beat waiting while    every drop restarted the      the drops count, and the
 reference beats are        count, so the main port       beat passes unchanged after
@@ -707,6 +753,6 @@ The items below were not checked on the block and are left to the chip.
   sign-off (run 20). The new extraction of that layout, timed by hand, gave
   0.343 ns, and every other worst slack of the functional mode within 1 ps
   of sign-off's (run 23).
-- The main-port hold after a short symbol (section 1.1), which the testbench
+- The main-port hold after a short symbol (section 1.2), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
