@@ -242,13 +242,13 @@ The block uses the layers below. The LEF view obstructs li1 and met1 to met5
 over the whole outline, so the chip routes nothing across the block.
 
 =======  ========================================  ==============================
-Layer    Use in the block                          Measured (run 20 sign-off)
+Layer    Use in the block                          Measured (run 26 sign-off)
 =======  ========================================  ==============================
 li1      cells                                     no routing
-met1     cell rails, signals                       830,661 um of wire
-met2     signals, south and north pins             764,605 um
-met3     signals, clock tree, west and east pins   890,646 um
-met4     signals, clock tree, vertical straps      513,696 um
+met1     cell rails, signals                       867,283 um of wire
+met2     signals, south and north pins             747,290 um
+met3     signals, clock tree, west and east pins   757,320 um
+met4     signals, clock tree, vertical straps      470,161 um
 met5     horizontal straps, supply pins            no signal wire
 =======  ========================================  ==============================
 
