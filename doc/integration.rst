@@ -370,7 +370,7 @@ their bound.
 ---------
 
 The worst slack of each interface in ``func``, from the sign-off timing of
-run 20, is listed below in ns. Each figure is the least slack of the
+run 26, is listed below in ns. Each figure is the least slack of the
 endpoints whose worst path starts or ends at a port of the interface.
 
 ========================  ======  ======  ======  ======  ======  ======
@@ -378,20 +378,20 @@ Interface                 Setup                   Hold
 ------------------------  ----------------------  ----------------------
 \                         ss      tt      ff      ss      tt      ff
 ========================  ======  ======  ======  ======  ======  ======
-Main input                2.891   4.927   5.655   0.619   0.286   0.154
-Main ready output         5.295   6.114   6.430   1.353   0.623   0.366
-Reference input           0.414   2.319   2.968   0.759   0.369   0.209
-Reference ready output    2.479   3.345   3.661   1.441   0.741   0.463
-Output stream             5.306   6.482   6.921   1.408   0.674   0.407
-Output ready input        2.282   4.788   5.822   0.824   0.404   0.244
-Register input            17.053  18.266  18.739  0.465   0.219   0.115
-Register output           17.457  18.511  18.935  1.337   0.647   0.395
-Scan input                3.591   5.449   6.237   0.530   0.282   0.175
-Scan output               3.627   5.564   6.339   1.478   0.749   0.461
+Main input                2.862   5.018   5.743   0.843   0.369   0.191
+Main ready output         5.083   5.906   6.288   1.421   0.757   0.466
+Reference input           0.758   2.547   3.181   0.671   0.289   0.133
+Reference ready output    2.721   3.473   3.757   1.308   0.616   0.367
+Output stream             5.007   6.271   6.767   1.094   0.551   0.342
+Output ready input        1.828   4.597   5.729   1.320   0.481   0.243
+Register input            16.342  17.892  18.537  0.510   0.251   0.145
+Register output           17.366  18.427  18.854  1.388   0.663   0.406
+Scan input                3.651   5.494   6.269   0.723   0.402   0.234
+Scan output               3.910   5.723   6.433   1.526   0.759   0.474
 ========================  ======  ======  ======  ======  ======  ======
 
-In ``shift`` every port has at least 24.25 ns of setup slack, and the hold
-slack is that of ``func`` (run 20 sign-off).
+In ``shift`` every port has at least 23.79 ns of setup slack, and the hold
+slack is that of ``func`` (run 26 sign-off).
 
 4.3 Using the Liberty views
 ---------------------------
@@ -400,21 +400,21 @@ The Liberty views time every port from the clock pin and hold the clock
 insertion within their arcs. Their delay arcs are nominal, while their setup
 and hold arcs already contain the block's own 5% derates. The chip applies
 its derates to the block cell as to any other cell. So used, the views
-agreed with the final layout within 0.011 ns on every data port at every
-corner (run 20). Scan shift has views of its own (section 6.1).
+agreed with the final layout within 0.009 ns on every data port at every
+corner (run 26). Scan shift has views of its own (section 6.1).
 
 The views hold each reset pin as a recovery arc against the block's clock
-pin, and agree with the layout within 0.001 ns there (run 20). The block's
+pin, and agree with the layout within 0.001 ns there (run 26). The block's
 own constraint on the reset pins is a bound from the pin that ignores clock
 latency, which a Liberty view cannot hold. The chip must keep the path from
 its reset source to each pin within the share of that bound that the block
-leaves, listed below in ns from the sign-off of run 20.
+leaves, listed below in ns from the sign-off of run 26.
 
 =============  ======  ======  ======  ======
 Pin            Bound   ss      tt      ff
 =============  ======  ======  ======  ======
-``rst_n``      13.333  11.432  12.295  12.655
-``reg_rst_n``  40.0    38.842  39.376  39.588
+``rst_n``      13.333  10.484  11.786  12.316
+``reg_rst_n``  40.0    38.155  38.998  39.333
 =============  ======  ======  ======  ======
 
 4.4 Reference port
@@ -424,13 +424,14 @@ The reference channelizer sits across the die beside the second ADC, so the
 reference port's input and output budgets are 8.7 ns. The chip's share of a
 reference transfer is the channelizer's clock-to-output and the route across
 the die to the south pins, which must fit within 8.7 ns of the mean clock
-arrival. At ss that arrival is 6.23 ns after the edge reaches the input of
-the assumed clock driver (section 3.1). The block's own share leaves
-0.414 ns of setup slack at ss, the least of any port path (run 20 sign-off).
-At tt and ff it is the least of any path in the block. At ss the least,
-0.345 ns, is on logic that the ECO added inside the block, from the
-reference FIFO's head (``u_align.u_ref_fifo.head[77]``) to the enable of a
-clock gate of the main FIFO (``u_align.u_main_fifo.g_entry[3]``).
+arrival. At ss that arrival is ARRIVAL_SS ns after the edge reaches the input
+of the assumed clock driver (section 3.1), 1.6 ns earlier than in release
+1.2. The block's own share leaves 0.758 ns of setup slack at ss, the least of
+any port path (run 26 sign-off), on ``s_axis_ref_tdata[12]``. At tt and ff
+it is the least of any path in the block. At ss the least, 0.685 ns, is
+inside the block, from the weight half register of the state banks
+(``u_banks.weight_half_q``) to the odd cancellation lane's sum
+(``u_cancel_odd.sum_i[22]``).
 The placement holds the reference edge registers, and the register that
 drives ``s_axis_ref_tready``, in a region 100 um deep along the pins.
 
@@ -445,15 +446,15 @@ hold slack beyond the clock's own uncertainty, the slew at every address,
 data and control pin to 0.14 ns, and the slew at every SRAM clock pin to
 0.15 ns. The placement holds the read registers in a strip 20 um deep along
 the dout1 pins, and each readback register in a strip along the dout0 pins
-of the two macros that it reads. The worst figures of run 20 over the eight
+of the two macros that it reads. The worst figures of run 26 over the eight
 macros are listed below in ns.
 
 ============  ======  ======  =========  ========  ========  ==========
 Corner        dout1   dout0   Pin setup  Pin hold  Pin slew  Clock slew
 ============  ======  ======  =========  ========  ========  ==========
-ss_100C_1v60  4.954   3.572   2.559      0.954     0.096     0.138
-tt_025C_1v80  5.324   4.636   7.811      0.468     0.057     0.083
-ff_n40C_1v95  5.470   5.046   9.797      0.295     0.043     0.059
+ss_100C_1v60  5.075   3.864   2.885      0.841     0.099     0.147
+tt_025C_1v80  5.481   4.782   7.880      0.415     0.061     0.091
+ff_n40C_1v95  5.591   5.181   9.762      0.263     0.045     0.065
 ============  ======  ======  =========  ========  ========  ==========
 
 5. Resets
@@ -488,18 +489,19 @@ Each reset passes through kit cells that synthesis keeps, never through
 logic that synthesis chose. The test-mode bypass of every synchronizer is one
 mux2, and the register half joins ``reg_rst_n`` with its copy of the core
 reset in one and2. Layout only resizes these cells and buffers their nets. In
-run 17 the core bypass is a mux2_4, the bypass of the register half's copy of
+run 26 the core bypass is a mux2_1, the bypass of the register half's copy of
 the core reset a mux2_1, the bypass of ``reg_rst_n`` a mux2_8 and the join an
-and2_0. The ECO kept all four (run 20).
+and2_0. Release 1.2 had a mux2_4 as the core bypass and the same other three.
 
 The testbench applies each reset alone and both together at the minimum
 length, in mid-traffic and in every cycle of a register crossing, followed by
 an access in the first cycle after release. Every run passed in the
-sign-off of run 20, on the patched RTL and on its synthesized and final
-netlists, the netlists from three random start states and from all ones. A
-four-state simulation of the RTL found both input readies,
-``m_axis_out_tvalid`` and ``reg_ack`` known in all 267 samples after reset
-(run 15), and the same simulation passed on the patched RTL (run 20).
+sign-off of run 20, on the RTL of release 1.2 and on its synthesized and
+final netlists, the netlists from three random start states and from all
+ones. The netlists of run 26 were not simulated. A four-state simulation of
+the RTL found both input readies, ``m_axis_out_tvalid`` and ``reg_ack`` known
+in all 267 samples after reset (run 15), and the same simulation passed on
+the RTL of release 1.2 (run 20).
 
 6. Scan
 =======
