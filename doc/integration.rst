@@ -508,8 +508,8 @@ the RTL of release 1.2 (run 20).
 
 Every flop is a scan flop on one of eight chains. A chain never leaves its
 clock domain, and there are no lockup latches. The chains are listed below,
-with their lengths on the layout of run 17. The ECO added no flop and kept
-every chain (run 20).
+with their lengths on the layout of run 26, which are those of release 1.2.
+The spare flops are on no chain (section 9.1).
 
 =======  ===========  ======  ==================================
 Chain    Clock        Flops   Ports
@@ -523,7 +523,8 @@ Shift runs with ``scan_en`` and ``test_mode`` high and both resets held high.
 ``test_mode`` takes both resets around their synchronizers, so that they act
 from their pins. Both clocks shift at 20 MHz (50 ns), and the scan ports have
 40% of that period as their budget. On the final netlist of run 20, every
-chain shifted 256 bits without an error.
+chain shifted 256 bits without an error. No result of the shift simulation
+on the final netlist of run 26 was recorded.
 
 6.1 Shift timing at the chip
 ----------------------------
@@ -547,7 +548,7 @@ as well. Apart from the recovery arcs of the two reset pins, which they
 lack, the shift views hold the arcs of the functional views within 0.001 ns.
 
 ``make check_views`` compared each shift view with the final netlist and its
-SPEF under the shift constraints, on the layout of run 20. The
+SPEF under the shift constraints, on the layout of run 26. The
 results are listed below in ns. The slack of the scan ports counts from the
 mean clock arrival with the shift budgets of section 4.1, as in sign-off,
 and comes from the project's own timing with the SPEF views. The difference
@@ -557,9 +558,9 @@ the layout.
 ============  ==============  =============  ===============  ==============  ==========
 Corner        Setup, scan_in  Hold, scan_in  Setup, scan_out  Hold, scan_out  Difference
 ============  ==============  =============  ===============  ==============  ==========
-ss_100C_1v60  25.727          0.537          25.326           1.084           0.011
-tt_025C_1v80  27.545          0.280          27.354           0.546           0.004
-ff_n40C_1v95  28.323          0.172          28.227           0.314           0.003
+ss_100C_1v60  25.648          0.722          25.729           1.169           0.009
+tt_025C_1v80  27.494          0.402          27.625           0.563           0.004
+ff_n40C_1v95  28.269          0.235          28.303           0.358           0.002
 ============  ==============  =============  ===============  ==============  ==========
 
 7. Power and IR drop
