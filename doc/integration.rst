@@ -567,29 +567,37 @@ ff_n40C_1v95  28.269          0.235          28.303           0.358           0.
 ====================
 
 The power of the functional mode is listed below. It was found by the
-sign-off of run 20 at tt_025C_1v80 from the activity of the testbench's
+sign-off of run 26 at tt_025C_1v80 from the activity of the testbench's
 sustained workload, in which both inputs are offered full rate and the
 output is always ready (150 Mbin/s, ``clk`` at 13.334 ns, ``reg_clk`` at
 40 ns). The SRAM share is an estimate, because it rests on the SRAM's typical
-view and on the specification's allowance of 8 mW for each macro.
+view and on the specification's allowance of 8 mW for each macro. The
+total is an estimate for the same reason.
 
 ============================  ==========
 Share                         mW
 ============================  ==========
-Eight SRAMs (estimate)        97.3
-Clock network                 10.9
-Sequential cells              8.7
-Combinational cells           9.8
-Total, leakage 0.14 included  126.6
+Eight SRAMs (estimate)        97.32
+Clock network                 9.90
+Sequential cells              8.49
+Combinational cells           9.66
+Total (estimate)              125.36
 ============================  ==========
+
+By kind, the cells and the SRAMs' own view draw 47.58 mW of internal power,
+13.64 mW of switching power and 0.14 mW of leakage. The remaining 64.00 mW
+is the allowance of the eight macros, which the sign-off command adds to
+their share. The total misses the target of 125.0 mW, and the clock network
+the 9.3 mW that the Oolong-SIC block specification, section 14.4, allots to
+it. Release 1.2 drew 126.6 mW, of which 10.9 mW in the clock network
+(run 20).
 
 No workload of the shift mode was simulated for power. The estimate below
 was made without one on the views of run 15, at tt_025C_1v80 with both clocks
 at 20 MHz and every signal toggling in half the cycles, as a random shift
 pattern makes it. The SRAMs count with their own view alone, without the
 allowance of 8 mW, so their share is an estimate and may be low. The
-estimate was not made again on the views of run 17 or on those of the ECO
-layout.
+estimate was not made again on the views of later runs, run 26 included.
 
 ============================  ==========
 Share                         mW
