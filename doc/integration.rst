@@ -622,9 +622,9 @@ limit, and the chip grid may drop at most 46.5 mV (2.58%) on ``vccd1`` and
 8. Hand-off views
 =================
 
-``make eco_views`` builds the layout of release 1.2 and the views below in
-``build/eco/flow``. ``make views`` still builds those of release 1.1 in
-``build/flow``. None of them is committed.
+``make views`` builds the layout of release 1.3 and the views below in
+``build/flow``. The views of release 1.2 are built by ``make eco_views`` in a
+checkout of commit ``791d2cd``. None of them is committed.
 
 =======================================  ====================================================
 File                                     Content
@@ -634,14 +634,18 @@ File                                     Content
 ``views/oolong_sic_CORNER.lib``          timing model of the functional mode, one per corner
 ``views/oolong_sic_shift_CORNER.lib``    timing model of the shift mode, one per corner
 ``views/oolong_sic.v``                   final netlist, without fill, decap and tap cells
-``views/oolong_sic_CORNER.spef``         parasitics, one per corner
+``views/oolong_sic_CORNER.spef``         parasitics, one per corner, extracted from the final
+                                         DEF as sign-off extracts them
 ``views/oolong_sic_MODE_CORNER.sdc``     constraints of each mode, with the register nearest
                                          the mean clock arrival at that corner named
 =======================================  ====================================================
 
 Each timing model is written in a session of its own mode and corner,
 because a session that holds several corners gives every model the slow
-corner's clock-to-output times.
+corner's clock-to-output times. The SPEF views come from OpenROAD's
+extraction of the final DEF with the kit's rules of each corner and the
+kit's via resistance, as in sign-off (run 23), and no longer from the
+router's extraction, which release 1.2's views used.
 
 ``make check_views`` reads the views back in the timer at each corner. The
 LEF view and the Liberty view of each mode are timed as the only cell of a
@@ -649,19 +653,18 @@ wrapper and compared port by port with the final netlist and its SPEF under
 the constraints of the same mode, within 0.05 ns. Each SDC view is compared
 with its source constraints, within 1 ps. The pin shapes of the LEF view are
 checked against the supply straps of the final DEF (section 2.4).
-``make eco_checks`` runs the same comparison on the views of the ECO layout.
-In run 20 the Liberty views of both modes agreed with the layout at every
-timed port and every corner, the reset pins included, within 0.011 ns. Every
-SDC view agreed, every loaded net was annotated, and the LEF view held 148
-and 150 supply pin shapes, one at each strap end. The LEF view of release
-1.2 is the same file as that of release 1.1.
+``make check_pin_table`` compares the outline and every pin shape of the LEF
+view with the committed table of release 1.1. In run 26 the Liberty views of
+both modes agreed with the layout at every timed port and every corner, the
+reset pins included, within 0.009 ns. Every SDC view agreed with its source
+within 1 ps, every loaded net was annotated, and the pin table matched. The
+LEF view holds 148 and 150 supply pin shapes. It differs from the LEF view
+of release 1.2 only in the antenna figures of the pins.
 
-Once the ECO layout changes, ``make eco_views eco_checks`` renews the views,
-their comparison and the clock, SRAM and scan figures of sections 3, 4.5
-and 6. ``make signoff`` renews the slack, power and drop of sections 4 and 7,
-for release 1.1 and its ECO side by side. ``make shift_power`` makes the
-estimate of the shift mode on the views in ``build/flow`` only, which hold
-release 1.1.
+``make views checks`` renews the views, their comparison and the clock,
+SRAM and scan figures of sections 3, 4.5 and 6. ``make signoff`` renews the
+slack, power and drop of sections 4 and 7. ``make shift_power`` makes the
+estimate of the shift mode on the views in ``build/flow``.
 
 9. Spare cells and version field
 ================================
