@@ -756,17 +756,27 @@ The items below were not checked on the block and are left to the chip.
   estimate of section 7 was made.
 - The reset pins in the Liberty views (section 4.3).
 - The LEF view in a placer or router.
-- The SPEF views of release 1.2 against sign-off's extraction. The SPEF
-  views are extracted as sign-off extracts them, in OpenROAD from the final
-  DEF with the kit's via resistance (run 23). On release 1.1 they hold the
-  net capacitance of sign-off's SPEF at each corner, and the worst setup and
-  hold slack of all paths with them equals sign-off's within 1 ps in both
-  modes at every corner (0.410 ns of setup at ss). The router's extraction,
-  from which the views came before, gave 0.342 ns there. The views of
-  release 1.2 were not rebuilt since. They gave 0.037 ns against 0.345 ns in
-  sign-off (run 20). The new extraction of that layout, timed by hand, gave
-  0.343 ns, and every other worst slack of the functional mode within 1 ps
-  of sign-off's (run 23).
+- The SPEF views of release 1.3 against sign-off's SPEF. The views are
+  extracted as sign-off extracts them, in OpenROAD from the final DEF with
+  the kit's via resistance. On release 1.1 that extraction held the net
+  capacitance of sign-off's SPEF at each corner, and the worst slack of all
+  paths with it equalled sign-off's within 1 ps (run 23). On the layout of
+  run 26 the worst input slack of each interface that ``make check_views``
+  finds with the views lies within 0.004 ns of sign-off's in both modes at
+  every corner, but the net capacitance and the worst slack of all paths
+  were not compared.
 - The main-port hold after a short symbol (section 1.2), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
+
+The checks below were not run on the layout of run 26, or left no result,
+and stand open until release 1.3 is signed off. Release 1.2 passed each of
+them (runs 20 and 21).
+
+- DRC, LVS and antennas, and equivalence of the final netlist with the RTL.
+- The testbench on the synthesized and final netlists.
+- The scan shift simulation of every chain on the final netlist.
+- The four-state simulation after reset on the RTL of release 1.3.
+- The floorplan check and the spare-cell check on the final layout.
+- The power target of 125.0 mW, which the sign-off command holds in its
+  check of goals (section 7).
