@@ -770,13 +770,14 @@ The items below were not checked on the block and are left to the chip.
   9.6.4, alone.
 
 The checks below were not run on the layout of run 26, or left no result,
-and stand open until release 1.3 is signed off. Release 1.2 passed each of
-them (runs 20 and 21).
+and stand open until release 1.3 is signed off. Release 1.2 passed the
+first five (runs 20, 21 and 23). The last two are new in release 1.3.
 
 - DRC, LVS and antennas, and equivalence of the final netlist with the RTL.
 - The testbench on the synthesized and final netlists.
 - The scan shift simulation of every chain on the final netlist.
 - The four-state simulation after reset on the RTL of release 1.3.
-- The floorplan check and the spare-cell check on the final layout.
+- The floorplan check on the final layout.
+- The spare-cell check on the final layout.
 - The power target of 125.0 mW, which the sign-off command holds in its
   check of goals (section 7).
