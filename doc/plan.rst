@@ -1077,10 +1077,21 @@ At ss_100C_1v60 a stage has 13.333 ns less 0.40 ns of uncertainty and 5% of
 on-chip variation, about 12.3 ns, of which 0.18 ns goes to the scan mux. The
 clock paths carry the same 5% early and late derates, so two registers lose up
 to 10% of the insertion delay below their common point, less the
-reconvergence credit. For ``clk`` that is at most 0.49 ns at ss (the 4.9 ns
-below the tap of section 14.4). The worst register-to-register path of the
-final layout (run 17) loses 0.22 ns this way and keeps 1.09 ns of slack. The
-SRAM has a typical timing view only. Its delays carry a 10% derate, and its
+reconvergence credit. Registers of two columns part at a spine buffer, and
+the rib and gate pads lie below that point, so their delay counts in the
+loss. In the sign-off timing of run 26 at ss, without derates, the latest
+register of ``clk`` arrives at 4.81 ns, 4.48 ns after the output of the root
+buffer, so the loss is at most 0.45 ns.
+
+The worst register-to-register path of run 26, from
+``u_banks.weight_half_q`` to ``u_cancel_odd.sum_i[22]``, parts at the third
+spine buffer. Below it the launch clock passes seven rib pads, the register
+rib of column 2 and two builder buffers (3.66 ns with the late derate), and
+the capture clock two rib pads, the gate rib of column 2, a clock gate and
+its subtree (3.42 ns with the early derate). The path loses 0.35 ns this way
+and keeps 0.685 ns of slack (run 26 sign-off).
+
+The SRAM has a typical timing view only. Its delays carry a 10% derate, and its
 read paths and pins keep the margins of section 14.5. Placed WNS at ss may be
 at most -0.67 ns (5% of the period) at the trial netlist, and must be met at
 sign-off.
@@ -1091,10 +1102,14 @@ sign-off.
 The reference port's 8.7 ns input budget leaves 13.333 - 8.7 - 0.40 = 4.2 ns
 from pin to flop, less derate and setup. The reference edge registers stand
 within 150 um of their pins, and the ready output register beside its pin.
-A port that feeds a clock-gate enable has less. The gate's clock pin arrives
-1.0 to 1.4 ns before the registers behind it, while the port delay counts from
-the register mean, so ``s_axis_ref_tvalid`` into the enable of the reference
-edge gate keeps only 0.42 ns at ss (run 17). This path is signed off with the
+A port that feeds a clock-gate enable has less, because the gate's clock pin
+arrives ahead of the registers behind it while the port delay counts from the
+register mean. On the paths that the sign-off timing of run 26 reports at
+ss, the clock pins of 11 ``clk`` gates arrive 0.59 to 1.51 ns before their
+registers (derated arrivals), and that of the reference edge gate 1.09 ns
+before the edge registers. ``s_axis_ref_tvalid`` into the enable of that gate keeps 1.37 ns,
+the least of any port into a gate enable, and ``m_axis_out_tready`` into the
+enable of the output head gate 1.83 ns. These paths are signed off with the
 other gating checks.
 
 14.3 Outline
