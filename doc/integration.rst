@@ -72,9 +72,9 @@ Item                     Release 1.2 (run 20)                    Release 1.3 (ru
 =======================  ======================================  ======================================
 ``clk`` tree             trunk to a tap at the core centre       spine with ribs into each column, gate
                                                                  copies by region (section 3.1)
-``clk`` mean insertion   6.173 ns at ss                          4.616 ns at ss
-``reg_clk`` mean         1.843 ns at ss                          1.911 ns at ss
-insertion
+``clk`` mean arrival     6.229 ns at ss                          4.616 ns at ss
+``reg_clk`` mean         1.837 ns at ss                          1.911 ns at ss
+arrival
 Hand-off views           written from the layout of run 20,      written from the layout of run 26, with
                          with SPEF from the router's             SPEF extracted as sign-off extracts it
                          extraction                              (section 8)
@@ -258,56 +258,65 @@ met5     horizontal straps, supply pins            no signal wire
 3.1 Trees and insertion
 -----------------------
 
-Both clock trees are built from a trunk. Each clock pin drives a clkbuf_16
-root at the west core edge, and a chain of clkbuf_16 stages carries the clock
-to a tap at the middle of the clock's registers, from which the tree builder
-grows the rest. The tap of ``clk`` is at the middle of the core and that of
-``reg_clk`` in the west of the centre band. Every clock gate drives one
-clkbuf_16, from which its subtree is grown. Sinks beyond the macro rows are
-driven by branch buffers in the macro gaps and end channels, and the eight
-SRAM clock pins are sinks of the ``clk`` tree like the registers. The levels
-are listed in the Oolong-SIC block specification, section 2.5. The ECO kept
-every cell and sink of both trees, but the router moved some clock wires
-while it routed the changed nets, so the clock figures below come from
-run 20.
+The ``clk`` tree is a spine along the centre band with ribs into each
+column. The pin drives a clkbuf_16 root at the west core edge, and seven
+more clkbuf_16 continue the spine east along the pin's row. Each spine buffer
+drives the ribs of its column: a gate rib to the clock gates, a register rib
+to the free registers and one branch rib for each branch buffer at the mouth
+of a macro gap or end channel. The branch buffers drive every sink beyond
+the macro rows, the 16 SRAM clock pins among them, which are sinks of the
+``clk`` tree like the registers. The widest clock gates are copied by
+region, and delay cells in front of the ribs and the gates bring the
+registers of every rib to about the same arrival. ``reg_clk`` keeps a trunk
+of two clkbuf_16 from its root to a tap in the middle of its 84 registers.
+The levels are listed in the Oolong-SIC block specification, section 2.5.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip tree must therefore deliver each
 clock to its pin earlier, by the block's mean insertion, than to the chip
-registers that exchange data with the block. The insertion of each clock on
-the layout of run 20 is listed below, in ns. Mean, least and greatest
-arrival and skew come from the project's own clock-tree check without
-derates, and the sign-off mean from the sign-off timing of run 20 with its
-5% derates. Both count from the input of the clkbuf_8 that the constraints
-assume at the pin. That driver adds 0.03 ns at ss_100C_1v60, because the pin
+registers that exchange data with the block. At ss the sign-off mean of
+``clk`` is 1.61 ns shorter than in release 1.2 (6.229 ns, run 20), and that
+of ``reg_clk`` 0.07 ns longer (1.837 ns), so the chip tree must be balanced
+again.
+
+The insertion of each clock on the layout of run 26 is listed below, in ns.
+Mean, least and greatest arrival and skew come from the project's own
+clock-tree check without derates, and the sign-off mean from the clock check
+of the sign-off command. Both read the same extraction and agree within
+1 ps. Both count from the input of the clkbuf_8 that the constraints assume
+at the pin. That driver adds 0.035 ns at ss_100C_1v60, because the pin
 drives only the root buffer beside it. The Liberty column gives the shortest
-and longest rising-edge clock tree path arcs of the views of run 20, from
+and longest rising-edge clock tree path arcs of the views of run 26, from
 the pin, at zero input slew. The shift views hold the same arcs.
 
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 Clock        Corner        Registers   Mean   Least  Most   Skew   Sign-off mean  Liberty
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
-``clk``      ss_100C_1v60  6,433       6.173  5.952  6.384  0.432  6.229          5.78, 6.33
-``clk``      tt_025C_1v80  6,433       3.379  3.236  3.512  0.275  3.441          3.18, 3.48
-``clk``      ff_n40C_1v95  6,433       2.239  2.135  2.325  0.190  2.281          2.11, 2.30
-``reg_clk``  ss_100C_1v60  84          1.843  1.838  1.875  0.037  1.837          1.78, 1.82
-``reg_clk``  tt_025C_1v80  84          1.005  1.000  1.034  0.035  1.007          0.97, 1.01
-``reg_clk``  ff_n40C_1v95  84          0.673  0.668  0.693  0.025  0.674          0.65, 0.67
+``clk``      ss_100C_1v60  6,433       4.616  4.438  4.809  0.371  4.616          4.37, 4.75
+``clk``      tt_025C_1v80  6,433       2.559  2.448  2.698  0.250  2.559          2.41, 2.66
+``clk``      ff_n40C_1v95  6,433       1.697  1.620  1.798  0.178  1.697          1.60, 1.78
+``reg_clk``  ss_100C_1v60  84          1.911  1.883  1.957  0.074  1.911          1.83, 1.90
+``reg_clk``  tt_025C_1v80  84          1.046  1.032  1.070  0.038  1.046          1.00, 1.04
+``reg_clk``  ff_n40C_1v95  84          0.695  0.687  0.710  0.023  0.695          0.67, 0.69
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 
-The block's own check holds the mean insertion at ss to 6.3 ns for ``clk``
+The block's own check holds the mean insertion at ss to 5.0 ns for ``clk``
 and 1.9 ns for ``reg_clk``, the limits of the Oolong-SIC block
 specification, section 14.4. At tt and ff the limits are 0.56 and 0.38 of
-those at ss. The skew is held to 0.45 ns for ``clk`` and 0.10 ns for
-``reg_clk`` at every corner. Both modes give the same arrivals. Every
-register lies within 0.220 ns of the mean at ss (run 20), against the 2% of
-the period (0.267 ns) that the check allows. The registers on port paths lie
-within 0.249 ns of the mean at ss (run 20 sign-off, limit 0.5 ns), so the
-mean stands for every port register.
+those at ss. The skew is held to 0.35 ns for ``clk`` and 0.10 ns for
+``reg_clk`` at every corner, and the means of the eight large ribs of
+``clk`` to within 0.10 ns of each other. Both modes give the same arrivals.
+At ss the skew of ``clk`` (0.371 ns) and the mean insertion of ``reg_clk``
+(1.911 ns) miss their limits, and every other figure is within its limit.
+The large ribs lie within 0.091 ns at ss, 0.100 ns at tt and 0.074 ns at
+ff. Every register lies within 0.193 ns of the mean at ss (run 26), against
+the 2% of the period (0.267 ns) that the check allows. The registers on port
+paths lie within 0.109 ns of the mean at ss (run 26 sign-off, limit
+0.5 ns), so the mean stands for every port register.
 
-The SRAM clock pins arrive within 0.332 ns of the register mean of ``clk``
+The SRAM clock pins arrive within 0.095 ns of the register mean of ``clk``
 at ss, against the 3% of the period (0.400 ns) that the check allows
-(run 20, an estimate). The constraints raise the hold uncertainty at
+(run 26, an estimate). The constraints raise the hold uncertainty at
 these pins from 0.05 to 0.21 ns, so that every path into a macro keeps
 0.16 ns of hold margin beyond the clock's own uncertainty, because the
 macro's timing view is typical only. The SDC views carry the same
@@ -319,22 +328,26 @@ uncertainty.
 The constraints limit the slew on every clock path to 0.225 ns, the value at
 ss_100C_1v60 of a 150 ps limit at tt. The project's own check reads the slew
 at every pin of both trees on the final layout, in both modes and at every
-corner. Its results for run 20 are listed below. They are the same in
+corner, and holds the final layout to 0.200 ns, below the constraints'
+limit. Its results for run 26 are listed below. They are the same in
 ``func`` and ``shift``.
 
-===========  ============  ======  ==========  ============
-Clock        Corner        Pins    Worst (ns)  Over 0.225
-===========  ============  ======  ==========  ============
-``clk``      ss_100C_1v60  9,051   0.217       0
-``clk``      tt_025C_1v80  9,051   0.129       0
-``clk``      ff_n40C_1v95  9,051   0.090       0
-``reg_clk``  ss_100C_1v60  123     0.158       0
-``reg_clk``  tt_025C_1v80  123     0.095       0
-``reg_clk``  ff_n40C_1v95  123     0.068       0
-===========  ============  ======  ==========  ============
+===========  ============  ======  ==========  ============  ============
+Clock        Corner        Pins    Worst (ns)  Over 0.200    Over 0.225
+===========  ============  ======  ==========  ============  ============
+``clk``      ss_100C_1v60  9,224   0.210       5             0
+``clk``      tt_025C_1v80  9,224   0.127       0             0
+``clk``      ff_n40C_1v95  9,224   0.091       0             0
+``reg_clk``  ss_100C_1v60  127     0.205       3             0
+``reg_clk``  tt_025C_1v80  127     0.119       0             0
+``reg_clk``  ff_n40C_1v95  127     0.084       0             0
+===========  ============  ======  ==========  ============  ============
 
+The eight pins over 0.200 ns at ss lie on the nets of the ``clk`` spine,
+branches and ribs and of a copy of the ``reg_clk`` hold gate and its leaves. The worst is
+the input of the south-gap branch buffer (``clk_south_branch6836/A``).
 The sign-off command's own limit, 150 ps at every register clock pin at tt,
-is met with 117.4 ps (run 20 sign-off).
+is met with 105.6 ps (run 26 sign-off).
 
 4. Port timing
 ==============
@@ -424,9 +437,8 @@ The reference channelizer sits across the die beside the second ADC, so the
 reference port's input and output budgets are 8.7 ns. The chip's share of a
 reference transfer is the channelizer's clock-to-output and the route across
 the die to the south pins, which must fit within 8.7 ns of the mean clock
-arrival. At ss that arrival is ARRIVAL_SS ns after the edge reaches the input
-of the assumed clock driver (section 3.1), 1.6 ns earlier than in release
-1.2. The block's own share leaves 0.758 ns of setup slack at ss, the least of
+arrival. At ss that arrival is 4.62 ns after the edge reaches the input of
+the assumed clock driver (section 3.1), 1.61 ns earlier than in release 1.2. The block's own share leaves 0.758 ns of setup slack at ss, the least of
 any port path (run 26 sign-off), on ``s_axis_ref_tdata[12]``. At tt and ff
 it is the least of any path in the block. At ss the least, 0.685 ns, is
 inside the block, from the weight half register of the state banks
