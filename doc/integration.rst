@@ -621,14 +621,14 @@ Combinational cells           11.8
 Total, leakage 0.14 included  36.4
 ============================  ==========
 
-The static IR drop of run 20 was found by the sign-off command at the power
+The static IR drop of run 26 was found by the sign-off command at the power
 of the functional mode, with 8 mW in each macro and an ideal source at each
 of the 148 supply pin shapes of ``vccd1`` and the 150 of ``vssd1``. It is
-7.49 mV (0.42%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.29 mV
+7.46 mV (0.41%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.25 mV
 (0.40%) on ``vssd1``, at ``u_banks.u_norm_odd_lo``. Both are estimates. The
 limit is 3% per rail (54 mV at 1.80 V) from the bumps to every cell, and the
-drops of the chip grid and of the block add. The block takes 13.9% of the
-limit, and the chip grid may drop at most 46.5 mV (2.58%) on ``vccd1`` and
+drops of the chip grid and of the block add. The block takes 13.8% of the
+limit, and the chip grid may drop at most 46.5 mV (2.59%) on ``vccd1`` and
 46.7 mV (2.60%) on ``vssd1`` between the bumps and the block's pins.
 
 8. Hand-off views
