@@ -777,10 +777,9 @@ The items below were not checked on the block and are left to the chip.
   finds with the views lies within 0.004 ns of sign-off's in both modes at
   every corner, but the net capacitance and the worst slack of all paths
   were not compared. At the outputs the same timing reads 0.03 to 0.43 ns
-  less slack than sign-off, in setup and hold alike, so the
-  difference lies in the reference of the output budgets rather than in the
-  parasitics. It was not traced, and the ``scan_out`` figures of section 6.1
-  carry it.
+  less slack than sign-off, in setup and hold alike, which points at the
+  reference of the output budgets rather than at the parasitics. The cause
+  was not traced, and the ``scan_out`` figures of section 6.1 carry it.
 - The main-port hold after a short symbol (section 1.2), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
