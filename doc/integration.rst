@@ -344,10 +344,10 @@ Clock        Corner        Pins    Worst (ns)  Over 0.200    Over 0.225
 ===========  ============  ======  ==========  ============  ============
 
 The eight pins over 0.200 ns at ss lie on the nets of the ``clk`` spine,
-branches and ribs and of a copy of the ``reg_clk`` hold gate and its leaves. The worst is
-the input of the south-gap branch buffer (``clk_south_branch6836/A``).
-The sign-off command's own limit, 150 ps at every register clock pin at tt,
-is met with 105.6 ps (run 26 sign-off).
+branches and ribs and of a copy of the ``reg_clk`` hold gate and its leaves.
+The worst is the input of the south-gap branch buffer
+(``clk_south_branch6836/A``). The sign-off command's own limit, 150 ps at
+every register clock pin at tt, is met with 105.6 ps (run 26 sign-off).
 
 4. Port timing
 ==============
