@@ -438,14 +438,15 @@ reference port's input and output budgets are 8.7 ns. The chip's share of a
 reference transfer is the channelizer's clock-to-output and the route across
 the die to the south pins, which must fit within 8.7 ns of the mean clock
 arrival. At ss that arrival is 4.62 ns after the edge reaches the input of
-the assumed clock driver (section 3.1), 1.61 ns earlier than in release 1.2. The block's own share leaves 0.758 ns of setup slack at ss, the least of
-any port path (run 26 sign-off), on ``s_axis_ref_tdata[12]``. At tt and ff
-it is the least of any path in the block. At ss the least, 0.685 ns, is
-inside the block, from the weight half register of the state banks
+the assumed clock driver (section 3.1), 1.61 ns earlier than in release 1.2.
+The block's own share leaves 0.758 ns of setup slack at ss, the least of any
+port path (run 26 sign-off), on ``s_axis_ref_tdata[12]``. At tt and ff it is
+the least of any path in the block. At ss the least, 0.685 ns, is inside the
+block, from the weight half register of the state banks
 (``u_banks.weight_half_q``) to the odd cancellation lane's sum
-(``u_cancel_odd.sum_i[22]``).
-The placement holds the reference edge registers, and the register that
-drives ``s_axis_ref_tready``, in a region 100 um deep along the pins.
+(``u_cancel_odd.sum_i[22]``). The placement holds the reference edge
+registers, and the register that drives ``s_axis_ref_tready``, in a region
+100 um deep along the pins.
 
 4.5 SRAM paths
 --------------
