@@ -1107,10 +1107,10 @@ arrives ahead of the registers behind it while the port delay counts from the
 register mean. On the paths that the sign-off timing of run 26 reports at
 ss, the clock pins of 11 ``clk`` gates arrive 0.59 to 1.51 ns before their
 registers (derated arrivals), and that of the reference edge gate 1.09 ns
-before the edge registers. ``s_axis_ref_tvalid`` into the enable of that gate keeps 1.37 ns,
-the least of any port into a gate enable, and ``m_axis_out_tready`` into the
-enable of the output head gate 1.83 ns. These paths are signed off with the
-other gating checks.
+before the edge registers. ``s_axis_ref_tvalid`` into the enable of that
+gate keeps 1.37 ns, the least of any port into a gate enable, and
+``m_axis_out_tready`` into the enable of the output head gate 1.83 ns. These
+paths are signed off with the other gating checks.
 
 14.3 Outline
 ------------
