@@ -10,55 +10,101 @@ Oolong-SIC integration notes
 ========
 
 ``oolong_sic`` is a flat hard block of the remote-PHY node ASIC, which carries
-two copies of it, one per upstream OFDMA channel. It holds about 42,000
+two copies of it, one per upstream OFDMA channel. It holds about 39,500
 standard cells of sky130_fd_sc_hd, restricted to the approved cell list, and
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The core clock ``clk`` runs at
 75 MHz and the register clock ``reg_clk`` at 25 MHz, asynchronous to it. The
 function, the ports and the registers are given in the Oolong-SIC block
 specification and the Oolong-SIC interface specification.
 
-These notes describe release 1.2, the ECO layout of run 20, whose final DEF
-has the SHA-256 beginning ``d93ab86c``. Every figure names the run that
-measured it, and section 8 gives the commands that measure it again. Figures
-that rest on the SRAM's typical-only view are marked as estimates.
+These notes describe release 1.3, the layout of run 26, whose final DEF has
+the SHA-256 beginning ``e3fa451b``. Release 1.3 is a respin of the base
+layers. Its RTL holds the matcher timeout rule of release 1.2 (section 1.2),
+which release 1.2 had added as a functional ECO, together with spare cells
+and a version field made of tie cells (section 9). The block was synthesized,
+placed, clocked and routed again from that RTL, with a new ``clk`` tree. The
+figures are run 26's, and each names its source. Section 8 gives the
+commands that measure them again. Figures that rest on the SRAM's
+typical-only view, the power and the IR drop are estimates and are marked so.
 
-Release 1.2 is a functional ECO on the routed database of release 1.1, the
-layout of run 17 (final DEF beginning ``c86f6a16``), which passed its release
-sign-off in run 18. It changes the matcher's timeout rule (section 1.1). The
-changed logic was placed and routed into that database with every other cell
-held in place, so the ECO keeps release 1.1's outline, pins, clock tree
-cells, scan chains and the placement of every cell that it did not remove.
-It added 2,635 cells, removed 1,184 and rerouted 8,255 nets (run 20
-sign-off). The figures that the ECO does not change are kept from release
-1.1 with their runs: the outline and the pins of run 15 (sections 2.1 to
-2.3), the supply pins of run 17 (section 2.4), the layer use (section 2.5)
-and the scan chains of run 17 (section 6). Every figure that it changes
-comes from run 20.
+Release 1.3 is not signed off, and release 1.2 stays the signed-off release.
+Release 1.2 is the ECO layout of run 20 (final DEF beginning ``d93ab86c``),
+which gave SIGNOFF PASS under the release bars in run 21 and is rebuilt from
+commit ``791d2cd``. A chip that needs a signed-off block must take release
+1.2 with the previous edition of these notes. The layout of run 26 misses the
+targets listed below, which stay open.
 
-The sign-off command was run on this layout in the ECO's own configuration,
-which adds the frozen layout of release 1.1 and the ECO's own bounds to the
-specification's limits. Run 21, one ``make signoff RELEASE=1`` in a fresh
-clone of commit ``791d2cd``, rebuilt the layout byte for byte and gave SIGNOFF
-PASS under the release bars for the block and for the ECO, DRC and LVS
-included. The project's own clock, SRAM, scan, reset and views checks passed
-on the same layout.
+=====================================  ============  ==========================
+Item                                   Target        Run 26
+=====================================  ============  ==========================
+``clk`` skew at ss_100C_1v60           0.35 ns       0.371 ns
+``reg_clk`` mean insertion at ss       1.9 ns        1.911 ns
+Clock pins of the final layout at ss   0.200 ns      8 pins over, worst 0.210 ns
+Clock network power                    9.3 mW        9.90 mW (estimate)
+Total power                            125.0 mW      125.36 mW (estimate)
+=====================================  ============  ==========================
 
-1.1 What the chip sees differently from release 1.1
-----------------------------------------------------
+Every clock pin is within the constraints' limit of 0.225 ns, so the misses
+of clock slew lie against the block's own tighter bound (section 3.2). The
+sign-off command was run on the layout of run 26 for its size, placement,
+routing, constraints, exceptions, slack and power checks and for its clock,
+electrical and IR checks, without the release bars. Every check that was run
+passed. Its check of the goals, which holds the power target, was not run,
+and neither were DRC, LVS, antennas, equivalence and the testbench on the
+final netlist.
 
-The ports are those of release 1.1, in name, position and timing budget, and
-so are the register map and its reset values. The ID register reads version
-0x01 in both releases, so software cannot tell them apart by it. What changes
-is how long a beat waits at the matcher for its partner from the other
-stream. The register TIMEOUT (reset value 256) bounds that wait in counting
-cycles, and the rule is stated in the Oolong-SIC interface specification,
-section 3.2, and counted cycle by cycle in the Oolong-SIC block
-specification, section 9.6.
+1.1 What the chip sees differently from release 1.2
+---------------------------------------------------
 
-The behaviour at the ports differs as listed below.
+The outline, the pins and their order are those of release 1.2 (section 2).
+The LEF view of run 26 gives the same die and the same 629 pin shapes, in
+layer, place and size, as the committed pin table of release 1.1, which
+``make check_pin_table`` compares. The register map, the reset values and the
+behaviour at the ports are those of release 1.2, which the timeout rule of
+section 1.2 set. The ID register still reads version 0x01, because the
+locked testbench reads that value, so software cannot tell release 1.3 from
+release 1.2 by it.
+
+The changes that the chip sees are listed below.
+
+=======================  ======================================  ======================================
+Item                     Release 1.2 (run 20)                    Release 1.3 (run 26)
+=======================  ======================================  ======================================
+``clk`` tree             trunk to a tap at the core centre       spine with ribs into each column, gate
+                                                                 copies by region (section 3.1)
+``clk`` mean arrival     6.229 ns at ss                          4.616 ns at ss
+``reg_clk`` mean         1.837 ns at ss                          1.911 ns at ss
+arrival
+Hand-off views           written from the layout of run 20,      written from the layout of run 26, with
+                         with SPEF from the router's             SPEF extracted as sign-off extracts it
+                         extraction                              (section 8)
+Spare cells              none                                    410 in 41 clusters (section 9.1)
+Version field            constant of the logic                   one tie cell per bit (section 9.2)
+Power, functional mode   126.6 mW (estimate)                     125.36 mW (estimate, section 7)
+=======================  ======================================  ======================================
+
+The chip's clock tree must be balanced again against the new insertion
+(section 3.1), because every port budget counts from the mean clock arrival
+at the block's registers. The timing views, the SPEF and the SDC views of
+release 1.2 do not describe release 1.3 and must be replaced with those of
+section 8. The spare cells and the version field let a later revision be
+made in the metal layers alone.
+
+1.2 Matcher timeout since release 1.2
+-------------------------------------
+
+Release 1.2 changed how long a beat waits at the matcher for its partner
+from the other stream, and release 1.3 keeps that rule in its RTL unchanged.
+The ports, the register map and its reset values are those of release 1.1,
+and the ID register reads version 0x01 in all three releases. The register
+TIMEOUT (reset value 256) bounds the wait in counting cycles. The rule is
+stated in the Oolong-SIC interface specification, section 3.2, and counted
+cycle by cycle in the Oolong-SIC block specification, section 9.6.
+
+The behaviour at the ports differs from release 1.1 as listed below.
 
 =========================  ============================  ============================
-Case                       Release 1.1                   Release 1.2
+Case                       Release 1.1                   Releases 1.2 and 1.3
 =========================  ============================  ============================
 Main beat waiting while    every drop restarted the      the drops count, and the
 reference beats are        count, so the main port       beat passes unchanged after
@@ -196,13 +242,13 @@ The block uses the layers below. The LEF view obstructs li1 and met1 to met5
 over the whole outline, so the chip routes nothing across the block.
 
 =======  ========================================  ==============================
-Layer    Use in the block                          Measured (run 20 sign-off)
+Layer    Use in the block                          Measured (run 26 sign-off)
 =======  ========================================  ==============================
 li1      cells                                     no routing
-met1     cell rails, signals                       830,661 um of wire
-met2     signals, south and north pins             764,605 um
-met3     signals, clock tree, west and east pins   890,646 um
-met4     signals, clock tree, vertical straps      513,696 um
+met1     cell rails, signals                       867,283 um of wire
+met2     signals, south and north pins             747,290 um
+met3     signals, clock tree, west and east pins   757,320 um
+met4     signals, clock tree, vertical straps      470,161 um
 met5     horizontal straps, supply pins            no signal wire
 =======  ========================================  ==============================
 
@@ -212,56 +258,65 @@ met5     horizontal straps, supply pins            no signal wire
 3.1 Trees and insertion
 -----------------------
 
-Both clock trees are built from a trunk. Each clock pin drives a clkbuf_16
-root at the west core edge, and a chain of clkbuf_16 stages carries the clock
-to a tap at the middle of the clock's registers, from which the tree builder
-grows the rest. The tap of ``clk`` is at the middle of the core and that of
-``reg_clk`` in the west of the centre band. Every clock gate drives one
-clkbuf_16, from which its subtree is grown. Sinks beyond the macro rows are
-driven by branch buffers in the macro gaps and end channels, and the eight
-SRAM clock pins are sinks of the ``clk`` tree like the registers. The levels
-are listed in the Oolong-SIC block specification, section 2.5. The ECO kept
-every cell and sink of both trees, but the router moved some clock wires
-while it routed the changed nets, so the clock figures below come from
-run 20.
+The ``clk`` tree is a spine along the centre band with ribs into each
+column. The pin drives a clkbuf_16 root at the west core edge, and seven
+more clkbuf_16 continue the spine east along the pin's row. Each spine buffer
+drives the ribs of its column: a gate rib to the clock gates, a register rib
+to the free registers and one branch rib for each branch buffer at the mouth
+of a macro gap or end channel. The branch buffers drive every sink beyond
+the macro rows, the 16 SRAM clock pins among them, which are sinks of the
+``clk`` tree like the registers. The widest clock gates are copied by
+region, and delay cells in front of the ribs and the gates bring the
+registers of every rib to about the same arrival. ``reg_clk`` keeps a trunk
+of two clkbuf_16 from its root to a tap in the middle of its 84 registers.
+The levels are listed in the Oolong-SIC block specification, section 2.5.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip tree must therefore deliver each
 clock to its pin earlier, by the block's mean insertion, than to the chip
-registers that exchange data with the block. The insertion of each clock on
-the layout of run 20 is listed below, in ns. Mean, least and greatest
-arrival and skew come from the project's own clock-tree check without
-derates, and the sign-off mean from the sign-off timing of run 20 with its
-5% derates. Both count from the input of the clkbuf_8 that the constraints
-assume at the pin. That driver adds 0.03 ns at ss_100C_1v60, because the pin
+registers that exchange data with the block. At ss the sign-off mean of
+``clk`` is 1.61 ns shorter than in release 1.2 (6.229 ns, run 20), and that
+of ``reg_clk`` 0.07 ns longer (1.837 ns), so the chip tree must be balanced
+again.
+
+The insertion of each clock on the layout of run 26 is listed below, in ns.
+Mean, least and greatest arrival and skew come from the project's own
+clock-tree check without derates, and the sign-off mean from the clock check
+of the sign-off command. Both read the same extraction and agree within
+1 ps. Both count from the input of the clkbuf_8 that the constraints assume
+at the pin. That driver adds 0.035 ns at ss_100C_1v60, because the pin
 drives only the root buffer beside it. The Liberty column gives the shortest
-and longest rising-edge clock tree path arcs of the views of run 20, from
+and longest rising-edge clock tree path arcs of the views of run 26, from
 the pin, at zero input slew. The shift views hold the same arcs.
 
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 Clock        Corner        Registers   Mean   Least  Most   Skew   Sign-off mean  Liberty
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
-``clk``      ss_100C_1v60  6,433       6.173  5.952  6.384  0.432  6.229          5.78, 6.33
-``clk``      tt_025C_1v80  6,433       3.379  3.236  3.512  0.275  3.441          3.18, 3.48
-``clk``      ff_n40C_1v95  6,433       2.239  2.135  2.325  0.190  2.281          2.11, 2.30
-``reg_clk``  ss_100C_1v60  84          1.843  1.838  1.875  0.037  1.837          1.78, 1.82
-``reg_clk``  tt_025C_1v80  84          1.005  1.000  1.034  0.035  1.007          0.97, 1.01
-``reg_clk``  ff_n40C_1v95  84          0.673  0.668  0.693  0.025  0.674          0.65, 0.67
+``clk``      ss_100C_1v60  6,433       4.616  4.438  4.809  0.371  4.616          4.37, 4.75
+``clk``      tt_025C_1v80  6,433       2.559  2.448  2.698  0.250  2.559          2.41, 2.66
+``clk``      ff_n40C_1v95  6,433       1.697  1.620  1.798  0.178  1.697          1.60, 1.78
+``reg_clk``  ss_100C_1v60  84          1.911  1.883  1.957  0.074  1.911          1.83, 1.90
+``reg_clk``  tt_025C_1v80  84          1.046  1.032  1.070  0.038  1.046          1.00, 1.04
+``reg_clk``  ff_n40C_1v95  84          0.695  0.687  0.710  0.023  0.695          0.67, 0.69
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 
-The block's own check holds the mean insertion at ss to 6.3 ns for ``clk``
+The block's own check holds the mean insertion at ss to 5.0 ns for ``clk``
 and 1.9 ns for ``reg_clk``, the limits of the Oolong-SIC block
 specification, section 14.4. At tt and ff the limits are 0.56 and 0.38 of
-those at ss. The skew is held to 0.45 ns for ``clk`` and 0.10 ns for
-``reg_clk`` at every corner. Both modes give the same arrivals. Every
-register lies within 0.220 ns of the mean at ss (run 20), against the 2% of
-the period (0.267 ns) that the check allows. The registers on port paths lie
-within 0.249 ns of the mean at ss (run 20 sign-off, limit 0.5 ns), so the
-mean stands for every port register.
+those at ss. The skew is held to 0.35 ns for ``clk`` and 0.10 ns for
+``reg_clk`` at every corner, and the means of the eight large ribs of
+``clk`` to within 0.10 ns of each other. Both modes give the same arrivals.
+At ss the skew of ``clk`` (0.371 ns) and the mean insertion of ``reg_clk``
+(1.911 ns) miss their limits, and every other figure is within its limit.
+The large ribs lie within 0.091 ns at ss, 0.100 ns at tt and 0.074 ns at
+ff. Every register lies within 0.193 ns of the mean at ss (run 26), against
+the 2% of the period (0.267 ns) that the check allows. The registers on port
+paths lie within 0.109 ns of the mean at ss (run 26 sign-off, limit
+0.5 ns), so the mean stands for every port register.
 
-The SRAM clock pins arrive within 0.332 ns of the register mean of ``clk``
+The SRAM clock pins arrive within 0.095 ns of the register mean of ``clk``
 at ss, against the 3% of the period (0.400 ns) that the check allows
-(run 20, an estimate). The constraints raise the hold uncertainty at
+(run 26, an estimate). The constraints raise the hold uncertainty at
 these pins from 0.05 to 0.21 ns, so that every path into a macro keeps
 0.16 ns of hold margin beyond the clock's own uncertainty, because the
 macro's timing view is typical only. The SDC views carry the same
@@ -273,22 +328,26 @@ uncertainty.
 The constraints limit the slew on every clock path to 0.225 ns, the value at
 ss_100C_1v60 of a 150 ps limit at tt. The project's own check reads the slew
 at every pin of both trees on the final layout, in both modes and at every
-corner. Its results for run 20 are listed below. They are the same in
+corner, and holds the final layout to 0.200 ns, below the constraints'
+limit. Its results for run 26 are listed below. They are the same in
 ``func`` and ``shift``.
 
-===========  ============  ======  ==========  ============
-Clock        Corner        Pins    Worst (ns)  Over 0.225
-===========  ============  ======  ==========  ============
-``clk``      ss_100C_1v60  9,051   0.217       0
-``clk``      tt_025C_1v80  9,051   0.129       0
-``clk``      ff_n40C_1v95  9,051   0.090       0
-``reg_clk``  ss_100C_1v60  123     0.158       0
-``reg_clk``  tt_025C_1v80  123     0.095       0
-``reg_clk``  ff_n40C_1v95  123     0.068       0
-===========  ============  ======  ==========  ============
+===========  ============  ======  ==========  ============  ============
+Clock        Corner        Pins    Worst (ns)  Over 0.200    Over 0.225
+===========  ============  ======  ==========  ============  ============
+``clk``      ss_100C_1v60  9,224   0.210       5             0
+``clk``      tt_025C_1v80  9,224   0.127       0             0
+``clk``      ff_n40C_1v95  9,224   0.091       0             0
+``reg_clk``  ss_100C_1v60  127     0.205       3             0
+``reg_clk``  tt_025C_1v80  127     0.119       0             0
+``reg_clk``  ff_n40C_1v95  127     0.084       0             0
+===========  ============  ======  ==========  ============  ============
 
-The sign-off command's own limit, 150 ps at every register clock pin at tt,
-is met with 117.4 ps (run 20 sign-off).
+The eight pins over 0.200 ns at ss lie on the nets of the ``clk`` spine,
+branches and ribs and of a copy of the ``reg_clk`` hold gate and its leaves.
+The worst is the input of the south-gap branch buffer
+(``clk_south_branch6836/A``). The sign-off command's own limit, 150 ps at
+every register clock pin at tt, is met with 105.6 ps (run 26 sign-off).
 
 4. Port timing
 ==============
@@ -324,7 +383,7 @@ their bound.
 ---------
 
 The worst slack of each interface in ``func``, from the sign-off timing of
-run 20, is listed below in ns. Each figure is the least slack of the
+run 26, is listed below in ns. Each figure is the least slack of the
 endpoints whose worst path starts or ends at a port of the interface.
 
 ========================  ======  ======  ======  ======  ======  ======
@@ -332,20 +391,20 @@ Interface                 Setup                   Hold
 ------------------------  ----------------------  ----------------------
 \                         ss      tt      ff      ss      tt      ff
 ========================  ======  ======  ======  ======  ======  ======
-Main input                2.891   4.927   5.655   0.619   0.286   0.154
-Main ready output         5.295   6.114   6.430   1.353   0.623   0.366
-Reference input           0.414   2.319   2.968   0.759   0.369   0.209
-Reference ready output    2.479   3.345   3.661   1.441   0.741   0.463
-Output stream             5.306   6.482   6.921   1.408   0.674   0.407
-Output ready input        2.282   4.788   5.822   0.824   0.404   0.244
-Register input            17.053  18.266  18.739  0.465   0.219   0.115
-Register output           17.457  18.511  18.935  1.337   0.647   0.395
-Scan input                3.591   5.449   6.237   0.530   0.282   0.175
-Scan output               3.627   5.564   6.339   1.478   0.749   0.461
+Main input                2.862   5.018   5.743   0.843   0.369   0.191
+Main ready output         5.083   5.906   6.288   1.421   0.757   0.466
+Reference input           0.758   2.547   3.181   0.671   0.289   0.133
+Reference ready output    2.721   3.473   3.757   1.308   0.616   0.367
+Output stream             5.007   6.271   6.767   1.094   0.551   0.342
+Output ready input        1.828   4.597   5.729   1.320   0.481   0.243
+Register input            16.342  17.892  18.537  0.510   0.251   0.145
+Register output           17.366  18.427  18.854  1.388   0.663   0.406
+Scan input                3.651   5.494   6.269   0.723   0.402   0.234
+Scan output               3.910   5.723   6.433   1.526   0.759   0.474
 ========================  ======  ======  ======  ======  ======  ======
 
-In ``shift`` every port has at least 24.25 ns of setup slack, and the hold
-slack is that of ``func`` (run 20 sign-off).
+In ``shift`` every port has at least 23.79 ns of setup slack, and the hold
+slack is that of ``func`` (run 26 sign-off).
 
 4.3 Using the Liberty views
 ---------------------------
@@ -354,21 +413,21 @@ The Liberty views time every port from the clock pin and hold the clock
 insertion within their arcs. Their delay arcs are nominal, while their setup
 and hold arcs already contain the block's own 5% derates. The chip applies
 its derates to the block cell as to any other cell. So used, the views
-agreed with the final layout within 0.011 ns on every data port at every
-corner (run 20). Scan shift has views of its own (section 6.1).
+agreed with the final layout within 0.009 ns on every data port at every
+corner (run 26). Scan shift has views of its own (section 6.1).
 
 The views hold each reset pin as a recovery arc against the block's clock
-pin, and agree with the layout within 0.001 ns there (run 20). The block's
+pin, and agree with the layout within 0.001 ns there (run 26). The block's
 own constraint on the reset pins is a bound from the pin that ignores clock
 latency, which a Liberty view cannot hold. The chip must keep the path from
 its reset source to each pin within the share of that bound that the block
-leaves, listed below in ns from the sign-off of run 20.
+leaves, listed below in ns from the sign-off of run 26.
 
 =============  ======  ======  ======  ======
 Pin            Bound   ss      tt      ff
 =============  ======  ======  ======  ======
-``rst_n``      13.333  11.432  12.295  12.655
-``reg_rst_n``  40.0    38.842  39.376  39.588
+``rst_n``      13.333  10.484  11.786  12.316
+``reg_rst_n``  40.0    38.155  38.998  39.333
 =============  ======  ======  ======  ======
 
 4.4 Reference port
@@ -378,15 +437,16 @@ The reference channelizer sits across the die beside the second ADC, so the
 reference port's input and output budgets are 8.7 ns. The chip's share of a
 reference transfer is the channelizer's clock-to-output and the route across
 the die to the south pins, which must fit within 8.7 ns of the mean clock
-arrival. At ss that arrival is 6.23 ns after the edge reaches the input of
-the assumed clock driver (section 3.1). The block's own share leaves
-0.414 ns of setup slack at ss, the least of any port path (run 20 sign-off).
-At tt and ff it is the least of any path in the block. At ss the least,
-0.345 ns, is on logic that the ECO added inside the block, from the
-reference FIFO's head (``u_align.u_ref_fifo.head[77]``) to the enable of a
-clock gate of the main FIFO (``u_align.u_main_fifo.g_entry[3]``).
-The placement holds the reference edge registers, and the register that
-drives ``s_axis_ref_tready``, in a region 100 um deep along the pins.
+arrival. At ss that arrival is 4.62 ns after the edge reaches the input of
+the assumed clock driver (section 3.1), 1.61 ns earlier than in release 1.2.
+The block's own share leaves 0.758 ns of setup slack at ss, the least of any
+port path (run 26 sign-off), on ``s_axis_ref_tdata[12]``. At tt and ff it is
+the least of any path in the block. At ss the least, 0.685 ns, is inside the
+block, from the weight half register of the state banks
+(``u_banks.weight_half_q``) to the odd cancellation lane's sum
+(``u_cancel_odd.sum_i[22]``). The placement holds the reference edge
+registers, and the register that drives ``s_axis_ref_tready``, in a region
+100 um deep along the pins.
 
 4.5 SRAM paths
 --------------
@@ -399,15 +459,15 @@ hold slack beyond the clock's own uncertainty, the slew at every address,
 data and control pin to 0.14 ns, and the slew at every SRAM clock pin to
 0.15 ns. The placement holds the read registers in a strip 20 um deep along
 the dout1 pins, and each readback register in a strip along the dout0 pins
-of the two macros that it reads. The worst figures of run 20 over the eight
+of the two macros that it reads. The worst figures of run 26 over the eight
 macros are listed below in ns.
 
 ============  ======  ======  =========  ========  ========  ==========
 Corner        dout1   dout0   Pin setup  Pin hold  Pin slew  Clock slew
 ============  ======  ======  =========  ========  ========  ==========
-ss_100C_1v60  4.954   3.572   2.559      0.954     0.096     0.138
-tt_025C_1v80  5.324   4.636   7.811      0.468     0.057     0.083
-ff_n40C_1v95  5.470   5.046   9.797      0.295     0.043     0.059
+ss_100C_1v60  5.075   3.864   2.885      0.841     0.099     0.147
+tt_025C_1v80  5.481   4.782   7.880      0.415     0.061     0.091
+ff_n40C_1v95  5.591   5.181   9.762      0.263     0.045     0.065
 ============  ======  ======  =========  ========  ========  ==========
 
 5. Resets
@@ -442,26 +502,27 @@ Each reset passes through kit cells that synthesis keeps, never through
 logic that synthesis chose. The test-mode bypass of every synchronizer is one
 mux2, and the register half joins ``reg_rst_n`` with its copy of the core
 reset in one and2. Layout only resizes these cells and buffers their nets. In
-run 17 the core bypass is a mux2_4, the bypass of the register half's copy of
+run 26 the core bypass is a mux2_1, the bypass of the register half's copy of
 the core reset a mux2_1, the bypass of ``reg_rst_n`` a mux2_8 and the join an
-and2_0. The ECO kept all four (run 20).
+and2_0. Release 1.2 had a mux2_4 as the core bypass and the same other three.
 
 The testbench applies each reset alone and both together at the minimum
 length, in mid-traffic and in every cycle of a register crossing, followed by
 an access in the first cycle after release. Every run passed in the
-sign-off of run 20, on the patched RTL and on its synthesized and final
-netlists, the netlists from three random start states and from all ones. A
-four-state simulation of the RTL found both input readies,
-``m_axis_out_tvalid`` and ``reg_ack`` known in all 267 samples after reset
-(run 15), and the same simulation passed on the patched RTL (run 20).
+sign-off of run 20, on the RTL of release 1.2 and on its synthesized and
+final netlists, the netlists from three random start states and from all
+ones. The netlists of run 26 were not simulated. A four-state simulation of
+the RTL found both input readies, ``m_axis_out_tvalid`` and ``reg_ack`` known
+in all 267 samples after reset (run 15), and the same simulation passed on
+the RTL of release 1.2 (run 20).
 
 6. Scan
 =======
 
 Every flop is a scan flop on one of eight chains. A chain never leaves its
 clock domain, and there are no lockup latches. The chains are listed below,
-with their lengths on the layout of run 17. The ECO added no flop and kept
-every chain (run 20).
+with their lengths on the layout of run 26, which are those of release 1.2.
+The spare flops are on no chain (section 9.1).
 
 =======  ===========  ======  ==================================
 Chain    Clock        Flops   Ports
@@ -475,7 +536,8 @@ Shift runs with ``scan_en`` and ``test_mode`` high and both resets held high.
 ``test_mode`` takes both resets around their synchronizers, so that they act
 from their pins. Both clocks shift at 20 MHz (50 ns), and the scan ports have
 40% of that period as their budget. On the final netlist of run 20, every
-chain shifted 256 bits without an error.
+chain shifted 256 bits without an error. No result of the shift simulation
+on the final netlist of run 26 was recorded.
 
 6.1 Shift timing at the chip
 ----------------------------
@@ -499,7 +561,7 @@ as well. Apart from the recovery arcs of the two reset pins, which they
 lack, the shift views hold the arcs of the functional views within 0.001 ns.
 
 ``make check_views`` compared each shift view with the final netlist and its
-SPEF under the shift constraints, on the layout of run 20. The
+SPEF under the shift constraints, on the layout of run 26. The
 results are listed below in ns. The slack of the scan ports counts from the
 mean clock arrival with the shift budgets of section 4.1, as in sign-off,
 and comes from the project's own timing with the SPEF views. The difference
@@ -509,38 +571,46 @@ the layout.
 ============  ==============  =============  ===============  ==============  ==========
 Corner        Setup, scan_in  Hold, scan_in  Setup, scan_out  Hold, scan_out  Difference
 ============  ==============  =============  ===============  ==============  ==========
-ss_100C_1v60  25.727          0.537          25.326           1.084           0.011
-tt_025C_1v80  27.545          0.280          27.354           0.546           0.004
-ff_n40C_1v95  28.323          0.172          28.227           0.314           0.003
+ss_100C_1v60  25.648          0.722          25.729           1.169           0.009
+tt_025C_1v80  27.494          0.402          27.625           0.563           0.004
+ff_n40C_1v95  28.269          0.235          28.303           0.358           0.002
 ============  ==============  =============  ===============  ==============  ==========
 
 7. Power and IR drop
 ====================
 
 The power of the functional mode is listed below. It was found by the
-sign-off of run 20 at tt_025C_1v80 from the activity of the testbench's
+sign-off of run 26 at tt_025C_1v80 from the activity of the testbench's
 sustained workload, in which both inputs are offered full rate and the
 output is always ready (150 Mbin/s, ``clk`` at 13.334 ns, ``reg_clk`` at
 40 ns). The SRAM share is an estimate, because it rests on the SRAM's typical
-view and on the specification's allowance of 8 mW for each macro.
+view and on the specification's allowance of 8 mW for each macro. The
+total is an estimate for the same reason.
 
 ============================  ==========
 Share                         mW
 ============================  ==========
-Eight SRAMs (estimate)        97.3
-Clock network                 10.9
-Sequential cells              8.7
-Combinational cells           9.8
-Total, leakage 0.14 included  126.6
+Eight SRAMs (estimate)        97.32
+Clock network                 9.90
+Sequential cells              8.49
+Combinational cells           9.66
+Total (estimate)              125.36
 ============================  ==========
+
+By kind, the cells and the SRAMs' own view draw 47.58 mW of internal power,
+13.64 mW of switching power and 0.14 mW of leakage. The remaining 64.00 mW
+is the allowance of the eight macros, which the sign-off command adds to
+their share. The total misses the target of 125.0 mW, and the clock network
+the 9.3 mW that the Oolong-SIC block specification, section 14.4, allots to
+it. Release 1.2 drew 126.6 mW, of which 10.9 mW in the clock network
+(run 20).
 
 No workload of the shift mode was simulated for power. The estimate below
 was made without one on the views of run 15, at tt_025C_1v80 with both clocks
 at 20 MHz and every signal toggling in half the cycles, as a random shift
 pattern makes it. The SRAMs count with their own view alone, without the
 allowance of 8 mW, so their share is an estimate and may be low. The
-estimate was not made again on the views of run 17 or on those of the ECO
-layout.
+estimate was not made again on the views of later runs, run 26 included.
 
 ============================  ==========
 Share                         mW
@@ -552,22 +622,22 @@ Combinational cells           11.8
 Total, leakage 0.14 included  36.4
 ============================  ==========
 
-The static IR drop of run 20 was found by the sign-off command at the power
+The static IR drop of run 26 was found by the sign-off command at the power
 of the functional mode, with 8 mW in each macro and an ideal source at each
 of the 148 supply pin shapes of ``vccd1`` and the 150 of ``vssd1``. It is
-7.49 mV (0.42%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.29 mV
+7.46 mV (0.41%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.25 mV
 (0.40%) on ``vssd1``, at ``u_banks.u_norm_odd_lo``. Both are estimates. The
 limit is 3% per rail (54 mV at 1.80 V) from the bumps to every cell, and the
-drops of the chip grid and of the block add. The block takes 13.9% of the
-limit, and the chip grid may drop at most 46.5 mV (2.58%) on ``vccd1`` and
+drops of the chip grid and of the block add. The block takes 13.8% of the
+limit, and the chip grid may drop at most 46.5 mV (2.59%) on ``vccd1`` and
 46.7 mV (2.60%) on ``vssd1`` between the bumps and the block's pins.
 
 8. Hand-off views
 =================
 
-``make eco_views`` builds the layout of release 1.2 and the views below in
-``build/eco/flow``. ``make views`` still builds those of release 1.1 in
-``build/flow``. None of them is committed.
+``make views`` builds the layout of release 1.3 and the views below in
+``build/flow``. The views of release 1.2 are built by ``make eco_views`` in a
+checkout of commit ``791d2cd``. None of them is committed.
 
 =======================================  ====================================================
 File                                     Content
@@ -577,14 +647,18 @@ File                                     Content
 ``views/oolong_sic_CORNER.lib``          timing model of the functional mode, one per corner
 ``views/oolong_sic_shift_CORNER.lib``    timing model of the shift mode, one per corner
 ``views/oolong_sic.v``                   final netlist, without fill, decap and tap cells
-``views/oolong_sic_CORNER.spef``         parasitics, one per corner
+``views/oolong_sic_CORNER.spef``         parasitics, one per corner, extracted from the final
+                                         DEF as sign-off extracts them
 ``views/oolong_sic_MODE_CORNER.sdc``     constraints of each mode, with the register nearest
                                          the mean clock arrival at that corner named
 =======================================  ====================================================
 
 Each timing model is written in a session of its own mode and corner,
 because a session that holds several corners gives every model the slow
-corner's clock-to-output times.
+corner's clock-to-output times. The SPEF views come from OpenROAD's
+extraction of the final DEF with the kit's rules of each corner and the
+kit's via resistance, as in sign-off (run 23), and no longer from the
+router's extraction, which release 1.2's views used.
 
 ``make check_views`` reads the views back in the timer at each corner. The
 LEF view and the Liberty view of each mode are timed as the only cell of a
@@ -592,19 +666,18 @@ wrapper and compared port by port with the final netlist and its SPEF under
 the constraints of the same mode, within 0.05 ns. Each SDC view is compared
 with its source constraints, within 1 ps. The pin shapes of the LEF view are
 checked against the supply straps of the final DEF (section 2.4).
-``make eco_checks`` runs the same comparison on the views of the ECO layout.
-In run 20 the Liberty views of both modes agreed with the layout at every
-timed port and every corner, the reset pins included, within 0.011 ns. Every
-SDC view agreed, every loaded net was annotated, and the LEF view held 148
-and 150 supply pin shapes, one at each strap end. The LEF view of release
-1.2 is the same file as that of release 1.1.
+``make check_pin_table`` compares the outline and every pin shape of the LEF
+view with the committed table of release 1.1. In run 26 the Liberty views of
+both modes agreed with the layout at every timed port and every corner, the
+reset pins included, within 0.009 ns. Every SDC view agreed with its source
+within 1 ps, every loaded net was annotated, and the pin table matched. The
+LEF view holds 148 and 150 supply pin shapes. It differs from the LEF view
+of release 1.2 only in the antenna figures of the pins.
 
-Once the ECO layout changes, ``make eco_views eco_checks`` renews the views,
-their comparison and the clock, SRAM and scan figures of sections 3, 4.5
-and 6. ``make signoff`` renews the slack, power and drop of sections 4 and 7,
-for release 1.1 and its ECO side by side. ``make shift_power`` makes the
-estimate of the shift mode on the views in ``build/flow`` only, which hold
-release 1.1.
+``make views checks`` renews the views, their comparison and the clock,
+SRAM and scan figures of sections 3, 4.5 and 6. ``make signoff`` renews the
+slack, power and drop of sections 4 and 7. ``make shift_power`` makes the
+estimate of the shift mode on the views in ``build/flow``.
 
 9. Spare cells and version field
 ================================
@@ -696,17 +769,31 @@ The items below were not checked on the block and are left to the chip.
   estimate of section 7 was made.
 - The reset pins in the Liberty views (section 4.3).
 - The LEF view in a placer or router.
-- The SPEF views of release 1.2 against sign-off's extraction. The SPEF
-  views are extracted as sign-off extracts them, in OpenROAD from the final
-  DEF with the kit's via resistance (run 23). On release 1.1 they hold the
-  net capacitance of sign-off's SPEF at each corner, and the worst setup and
-  hold slack of all paths with them equals sign-off's within 1 ps in both
-  modes at every corner (0.410 ns of setup at ss). The router's extraction,
-  from which the views came before, gave 0.342 ns there. The views of
-  release 1.2 were not rebuilt since. They gave 0.037 ns against 0.345 ns in
-  sign-off (run 20). The new extraction of that layout, timed by hand, gave
-  0.343 ns, and every other worst slack of the functional mode within 1 ps
-  of sign-off's (run 23).
-- The main-port hold after a short symbol (section 1.1), which the testbench
+- The SPEF views of release 1.3 against sign-off's SPEF. The views are
+  extracted as sign-off extracts them, in OpenROAD from the final DEF with
+  the kit's via resistance. On release 1.1 that extraction held the net
+  capacitance of sign-off's SPEF at each corner, and the worst slack of all
+  paths with it equalled sign-off's within 1 ps (run 23). On the layout of
+  run 26 the worst input slack of each interface that ``make check_views``
+  finds with the views lies within 0.004 ns of sign-off's in both modes at
+  every corner, but the net capacitance and the worst slack of all paths
+  were not compared. At the outputs the same timing reads 0.03 to 0.43 ns
+  less slack than sign-off, in setup and hold alike, which points at the
+  reference of the output budgets rather than at the parasitics. The cause
+  was not traced, and the ``scan_out`` figures of section 6.1 carry it.
+- The main-port hold after a short symbol (section 1.2), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
+
+The checks below were not run on the layout of run 26, or left no result,
+and stand open until release 1.3 is signed off. Release 1.2 passed the
+first five (runs 20, 21 and 23). The last two are new in release 1.3.
+
+- DRC, LVS and antennas, and equivalence of the final netlist with the RTL.
+- The testbench on the synthesized and final netlists.
+- The scan shift simulation of every chain on the final netlist.
+- The four-state simulation after reset on the RTL of release 1.3.
+- The floorplan check on the final layout.
+- The spare-cell check on the final layout.
+- The power target of 125.0 mW, which the sign-off command holds in its
+  check of goals (section 7).
