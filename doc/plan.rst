@@ -1191,7 +1191,7 @@ driver of an SRAM clock pin keeps its size. The global-route stage times
 every clock pin again on its own routes and stops the flow if one is over
 0.225 ns. The final layout is held to 0.200 ns at every clock pin, below the
 constraints' 0.225 ns, by the block's own clock-slew check. On the final
-layout (run 25, third attempt) the worst clock pin is 0.210 ns at ss once
+layout (run 26) the worst clock pin is 0.210 ns at ss once
 routed and extracted, on eight pins of the spine, branch and rib nets and of
 the ``reg_clk`` hold gate's leaves, and every clock pin is within 0.127 ns
 at tt and 0.091 ns at ff.
@@ -1229,8 +1229,7 @@ rib of column 0, passes 11 cells, five of them pads (2.75 ns). The registers of 
 The mean insertion delay of ``clk`` is held to 5.0 ns at ss, the latest path
 less half the spread of its rib (0.13 ns), 4.70 ns, and 0.30 ns for the
 variation between builds and for one more pad level. On the final placement
-the mean is 4.616 ns and the latest register 4.809 ns (run 25, third
-attempt).
+the mean is 4.616 ns and the latest register 4.809 ns (run 26).
 
 ``reg_clk`` needs its root, one trunk stage and the tap (0.64 ns), the
 builder's leaf in front of the gates (0.31 ns), its gate (0.31 ns), the
@@ -1239,7 +1238,7 @@ gate's leaf over up to 180 um (0.40 ns) and the register (0.32 ns), or
 ss on the final layout. It is held to 1.9 ns, which the final layout misses.
 
 The skew of ``clk`` comes from the registers inside the widest ribs and from
-the alignment of the ribs. On the final layout (run 25, third attempt) the
+the alignment of the ribs. On the final layout (run 26) the
 gate rib of column 2 (1,630 pins) spreads its own registers over 0.32 ns,
 the gate rib of column 3 (1,407) over 0.28 ns and the south-gap branch rib
 (866) over 0.25 ns. Inside a rib the spread comes from the gates, whose
@@ -1326,7 +1325,7 @@ the gates of their gap mouth (about 65 uW a pair). Folding those into the
 gates' branches saves their cells but moved the skew to 0.461 ns (run 25),
 so the clock power is held to the target, 9.3 mW, which the tree as built
 misses. On the final layout the sign-off power check gives 9.90 mW of clock
-power and 125.36 mW in total (run 25, third attempt), with 134 rib pads.
+power and 125.36 mW in total (run 26), with 134 rib pads.
 
 Paths into the SRAMs carry their own hold margin in the constraints (section
 14.5.3), so repair adds these margins on top of it.
