@@ -749,7 +749,7 @@ changes.
 9.3 Positions
 -------------
 
-The tables of this section come from the final layout of build 24c of run 24.
+The tables of this section come from the final layout of run 26.
 
 .. include:: spare_cells.rst
 
