@@ -73,7 +73,40 @@ the sign-off command. It rebuilt synthesis and every stage, and the netlist
 of each checkpoint and the final DEF (``e3fa451b``) came out byte for byte
 as in the main build folder.
 
-RELEASE_RESULT
+The run took 47 minutes (2,820 s). The sign-off command passed 29 checks
+under the release bars and failed one, so it gave SIGNOFF FAIL. Frozen,
+rebuilt, levels and faults had nothing to judge. Its last lines were these.
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 1124 s
+   PASS  drc          3 of 3 items passed, 2217 s
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail power_mw: 125.36 (at most 125) [open: total power 125.36 mW ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL oolong_sic (not signed off): 29 passed; failed: goals;
+     not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks then ran on the same layout. The clock-tree check
+missed the ``clk`` skew (0.371 ns) and the ``reg_clk`` insertion (1.911 ns)
+at ss, and the clock-slew check found 8 pins at ss over the final-layout
+limit of 0.200 ns, in both modes. Utilization, SRAM margins, scan shift of
+the 8 chains, the four-state reset run, the views at every corner, the LEF
+pins, the pin table, the floorplan check on the final layout and the
+spare-cell check passed.
+
+.. code-block:: text
+
+   check_clock_tree: 2 limits missed at ss_100C_1v60
+   check_clock_slew: 8 clock pins over their limit in func at ss_100C_1v60
+   check_scan_shift: 8 chains shift 256 bits each without error
+   pin_table: outline and 629 pin shapes as in release 1.1
+   check_floorplan: PASS (macros,keepouts,pins,edges,banks,readback,outline,layers,chains)
+   check_spare_cells: 410 cells in 41 clusters, complete, tied, open and fixed,
+     0 used, every logic cell within 350.0 um
+
+CI (``.ci/run``) on the same commit in a fresh clone with an empty HOME and
+4 threads passed all 13 steps in 752 s.
 
 3. Against release 1.2
 ======================
@@ -103,7 +136,7 @@ Outline, pins and pin order            as release 1.1  as release 1.1  as releas
 List check, every checkpoint           0               0               0               yes
 Utilization                            about 45%       44.5%           44.33%          yes
 Scan chains                            8               8               8               yes
-IR drop                                3%              0.42%           IR_DROP         yes
+IR drop                                3%              0.42%           0.41%           yes
 =====================================  ==============  ==============  ==============  =======
 
 The views row compares the worst setup slack at ss of the project's own

@@ -339,5 +339,5 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - +0.092 (ff)
      - 0
-     - DRC_COUNT
+     - 0
      - 44.33%
