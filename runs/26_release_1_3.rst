@@ -105,8 +105,11 @@ spare-cell check passed.
    check_spare_cells: 410 cells in 41 clusters, complete, tied, open and fixed,
      0 used, every logic cell within 350.0 um
 
-CI (``.ci/run``) on the same commit in a fresh clone with an empty HOME and
-4 threads passed all 13 steps in 752 s.
+``make check_cases check_floorplan_case list_check_case`` on the same
+build then made each of the 19 own layout checks fail on its committed bad
+case, and the floorplan and list checks on theirs. CI (``.ci/run``) on the
+same commit in a fresh clone with an empty HOME and 4 threads passed all 13
+steps in 752 s.
 
 3. Against release 1.2
 ======================
