@@ -34,12 +34,13 @@ came out late against the mean that the port's hold budget counts from.
 Build 26b adds the spare cells of their first placement rule, the revision
 tie cells and the spine-and-rib tree of run 22 (structure K). Build 26c adds
 the reach-bounded spare placement of run 24 (build 24c) and the tree of run
-25 (structure F3). The figures below come from the sign-off command's power
-and slack checks and from the project's clock checks on each final layout.
-Build 26 adds the third attempt at the tree (run 25, section 6, structure
-T6) and is the layout of release 1.3. Its final DEF has the SHA-256
-beginning ``e3fa451b``. The figures of each build at ss are listed below.
-Build 26a was timed on the views' SPEF of the router's extraction, before
+25 (structure F3). Build 26 adds the third attempt at the tree (run 25,
+section 6, structure T6) and is the layout of release 1.3. Its final DEF
+has the SHA-256 beginning ``e3fa451b``.
+
+The figures of each build at ss are listed below, from the sign-off
+command's power and slack checks and from the project's clock checks on
+each final layout. Build 26a was timed on the views' SPEF of the router's extraction, before
 run 23 changed it, so its clock figures are not comparable to the others.
 
 =====  ========  =======  ========  ========  ========  =======  =======  =========
