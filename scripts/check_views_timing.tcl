@@ -165,8 +165,96 @@ if {$side eq "model"} {
 # the reference of the Liberty view. With it they count from the mean clock
 # arrival, as in sign-off.
 set ::clock_tree_built $::env(CHECK_TREE)
+
+# Sign-off times an output budget from its reference register's late clock
+# arrival at setup and early arrival at hold, with no reconvergence credit.
+# The router's timer takes that register as a capture clock instead, early
+# at setup and late at hold, and read up to 0.43 ns less output slack at ss
+# on run 26. An output delay with a reference pin is therefore held back
+# while the constraints are read, and set afterwards against the clock edge,
+# less the register's late arrival at setup and its early arrival at hold.
+set referenced_outputs {}
+rename set_output_delay timer_set_output_delay
+proc set_output_delay {args} {
+    set at [lsearch -exact $args -reference_pin]
+    if {$at < 0} {
+        return [timer_set_output_delay {*}$args]
+    }
+    lappend ::referenced_outputs [list [lindex $args $at+1] [lreplace $args $at $at+1]]
+}
+
 read_sdc $::env(CHECK_SDC)
+rename set_output_delay {}
+rename timer_set_output_delay set_output_delay
 set_propagated_clock [all_clocks]
+
+# Reference arrivals
+# Every arrival is read before the first delay is set, so that the timer
+# updates once and not after each command.
+set arrivals {}
+foreach entry $referenced_outputs {
+    set pin [lindex $entry 0 0]
+    set name [get_full_name $pin]
+    if {[dict exists $arrivals $name]} {
+        continue
+    }
+    foreach bound {max min} {
+        set arrival [get_property $pin arrival_${bound}_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "no clock arrival at the reference pin $name"
+        }
+        dict set arrivals $name $bound $arrival
+    }
+}
+
+# Output delays from the reference arrivals
+foreach entry $referenced_outputs {
+    lassign $entry reference arguments
+    set name [get_full_name [lindex $reference 0]]
+    if {"-clock_fall" in $arguments} {
+        error "output delay against the falling edge at $name"
+    }
+    set bounds {}
+    foreach bound {max min} {
+        if {"-$bound" in $arguments} {
+            lappend bounds $bound
+        }
+    }
+    if {![llength $bounds]} {
+        set bounds {max min}
+    }
+
+    # The delay is the first word that is neither an option nor its value.
+    set words [lsearch -all -inline -not -regexp $arguments {^-(max|min)$}]
+    set delay_at -1
+    for {set i 0} {$i < [llength $words]} {incr i} {
+        set word [lindex $words $i]
+        if {$word eq "-clock"} {
+            incr i
+        } elseif {![string match -* $word]} {
+            set delay_at $i
+            break
+        }
+    }
+    set delay [lindex $words $delay_at]
+    if {$delay_at < 0 || ![string is double -strict $delay]} {
+        error "no delay in the output delay against $name: $arguments"
+    }
+
+    foreach bound $bounds {
+        set arrival [dict get $arrivals $name $bound]
+        set_output_delay -$bound {*}[lreplace $words $delay_at $delay_at [expr {$delay - $arrival}]]
+        if {"-add_delay" ni $words} {
+            lappend words -add_delay
+        }
+    }
+}
+if {$::clock_tree_built} {
+    if {![llength $referenced_outputs]} {
+        error "no output delay with a reference pin in $::env(CHECK_SDC)"
+    }
+    puts "outputs $corner: [llength $referenced_outputs] output delays set from their reference registers"
+}
 
 # Reset pins against the view
 # A Liberty view can hold a reset pin only as a recovery and removal arc
