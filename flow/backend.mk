@@ -361,7 +361,7 @@ check_scan_shift_case: $(CHECKS_DIR)/scan_shift_case.v $(SRAM_MODEL)
 # port slack is compared with that of the final netlist and its SPEF under
 # the constraints of the same mode. Each mode's SDC view is compared with the
 # constraints that it was written from, on the final netlist.
-.PHONY: check_views check_views_case
+.PHONY: check_views check_views_case check_views_sdc_case
 
 VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
 
@@ -430,6 +430,28 @@ check_views_case: $(VIEWS_CHECK_DIR)/case_ss_100C_1v60.lib $(VIEW_SPEFS) $(VIEW_
 	$(call expect_failure,check_views_case,tclsh scripts/compare_port_slack.tcl "liberty case" \
 	    $(VIEWS_LIBERTY_BOUND) $(VIEWS_CHECK_DIR)/ports_case_layout.tsv \
 	    $(VIEWS_CHECK_DIR)/ports_case_model.tsv,FAIL liberty case: m_axis_out_tvalid (setup))
+
+# The committed edit counts the output budget of m_axis_out_tvalid from the
+# earliest register of clk in the slow corner's functional SDC view, so the
+# view must fail against its source constraints.
+$(VIEWS_CHECK_DIR)/case_func_ss_100C_1v60.sdc: $(VIEWS_DIR)/oolong_sic_func_ss_100C_1v60.sdc \
+        tests/cases/views_sdc_early_reference.awk
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	awk -f tests/cases/views_sdc_early_reference.awk $< > $@
+	@! cmp -s $< $@ || { echo "the edit changed nothing"; exit 1; }
+
+check_views_sdc_case: $(VIEWS_CHECK_DIR)/case_func_ss_100C_1v60.sdc $(VIEW_SPEFS) $(VIEW_OTHER)
+	@status=0; \
+	$(call views_session,case_source,$(VIEWS_LAYOUT_ENV) CHECK_CORNER=ss_100C_1v60 \
+	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_ss_100C_1v60.spef \
+	    CHECK_SDC=constraints/func.sdc CHECK_TREE=1); \
+	$(call views_session,case_sdc,$(VIEWS_LAYOUT_ENV) CHECK_CORNER=ss_100C_1v60 \
+	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_ss_100C_1v60.spef \
+	    CHECK_SDC=$< CHECK_TREE=1); \
+	exit $$status
+	$(call expect_failure,check_views_sdc_case,tclsh scripts/compare_port_slack.tcl "sdc case" \
+	    $(VIEWS_SDC_BOUND) $(VIEWS_CHECK_DIR)/ports_case_source.tsv \
+	    $(VIEWS_CHECK_DIR)/ports_case_sdc.tsv,FAIL sdc case: m_axis_out_tvalid (setup))
 
 # Every pin shape of the LEF view once, and one supply pin shape at each end
 # of a supply strap of the final layout on the die edge
@@ -505,7 +527,8 @@ checks: check_utilization check_clock_tree check_clock_slew check_sram_margins c
 
 check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case check_route_clock_slew_case \
              check_sram_margins_case check_spare_cells_case check_spare_eco_case \
-             check_scan_shift_case check_reset_known_case check_views_case check_lef_pins_case \
+             check_scan_shift_case check_reset_known_case check_views_case check_views_sdc_case \
+             check_lef_pins_case \
              check_pin_table_case
 
 # =============================================================================
