@@ -406,6 +406,15 @@ Scan output               3.910   5.723   6.433   1.526   0.759   0.474
 In ``shift`` every port has at least 23.79 ns of setup slack, and the hold
 slack is that of ``func`` (run 26 sign-off).
 
+Sign-off counts an output budget from the register nearest the mean clock
+arrival, taking that register's late arrival at setup and its early arrival
+at hold. With the 5% derates these lie 5% of the insertion on either side of
+the mean, which is 0.231, 0.128 and 0.085 ns for ``clk`` at ss, tt and ff,
+and 0.096 ns for ``reg_clk`` at ss. Counted from the mean itself, each
+output figure above would be smaller by that amount. The least output slack
+would then be 2.490 ns in setup at ss (reference ready output) and 0.257 ns
+in hold at ff (output stream).
+
 4.3 Using the Liberty views
 ---------------------------
 
@@ -559,19 +568,20 @@ as well. Apart from the recovery arcs of the two reset pins, which they
 lack, the shift views hold the arcs of the functional views within 0.001 ns.
 
 ``make check_views`` compared each shift view with the final netlist and its
-SPEF under the shift constraints, on the layout of run 26. The
-results are listed below in ns. The slack of the scan ports counts from the
-mean clock arrival with the shift budgets of section 4.1, as in sign-off,
-and comes from the project's own timing with the SPEF views. The difference
-is the largest of all 650 port checks of the corner, between the view and
-the layout.
+SPEF under the shift constraints, on the layout of run 26 (run 29). The
+results are listed below in ns. The slack of the scan ports comes from the
+project's own timing with the SPEF views and the shift budgets of
+section 4.1. It counts each budget from the register nearest the mean clock
+arrival as sign-off does (section 8), and agrees with sign-off within
+0.001 ns. The difference is the largest of all 650 port checks of the
+corner, between the view and the layout.
 
 ============  ==============  =============  ===============  ==============  ==========
 Corner        Setup, scan_in  Hold, scan_in  Setup, scan_out  Hold, scan_out  Difference
 ============  ==============  =============  ===============  ==============  ==========
-ss_100C_1v60  25.648          0.722          25.729           1.169           0.009
-tt_025C_1v80  27.494          0.402          27.625           0.563           0.004
-ff_n40C_1v95  28.269          0.235          28.303           0.358           0.002
+ss_100C_1v60  25.648          0.722          25.911           1.527           0.009
+tt_025C_1v80  27.494          0.402          27.722           0.759           0.004
+ff_n40C_1v95  28.269          0.235          28.433           0.474           0.002
 ============  ==============  =============  ===============  ==============  ==========
 
 7. Power and IR drop
@@ -671,6 +681,20 @@ reset pins included, within 0.009 ns. Every SDC view agreed with its source
 within 1 ps, every loaded net was annotated, and the pin table matched. The
 LEF view holds 148 and 150 supply pin shapes. It differs from the LEF view
 of release 1.2 only in the antenna figures of the pins.
+
+Like the constraints, each SDC view gives an output budget as an output
+delay against the clock pin of the register nearest the mean arrival
+(``-reference_pin``). Timers differ in which arrival of that pin they take.
+Sign-off takes its late arrival at setup and its early arrival at hold. The
+router's timer takes the register as a capture clock, early at setup and
+late at hold, and credits only the clock path that it shares with the
+launching register. On the layout of run 26 the second reading gave 0.03 to
+0.43 ns less output slack, in setup and hold alike, while both read the
+inputs alike. ``make check_views`` therefore sets each such output delay
+against the clock edge, less the register's late arrival at setup and its
+early arrival at hold, and its output slack agrees with sign-off within
+0.001 ns at every corner in both modes (run 29). A chip timer that re-times
+the block with the SDC views must be checked for the same difference.
 
 ``make views checks`` renews the views, their comparison and the clock,
 SRAM and scan figures of sections 3, 4.5 and 6. ``make signoff`` renews the
@@ -772,12 +796,10 @@ The items below were not checked on the block and are left to the chip.
   the final DEF with the kit's via resistance. On release 1.1 that
   extraction held the net capacitance of sign-off's SPEF at each corner
   (run 23). On the layout of run 26 the worst setup slack at ss of all paths
-  on the views' SPEF is 0.684 ns against sign-off's 0.685 ns, and the worst
-  input slack of each interface that ``make check_views`` finds lies within
-  0.004 ns of sign-off's. At the outputs the same check reads 0.03 to
-  0.43 ns less slack than sign-off, in setup and hold alike, which points at
-  the reference of the output budgets rather than at the parasitics. The
-  cause was not traced, and the ``scan_out`` figures of section 6.1 carry it.
+  on the views' SPEF is 0.684 ns against sign-off's 0.685 ns. The slack
+  that ``make check_views`` finds lies within 0.001 ns of sign-off's at
+  every output, and within 0.004 ns at the worst input of each interface
+  (run 29).
 - The main-port hold after a short symbol (section 1.2), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
