@@ -341,3 +341,14 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 44.33%
+   * - 29
+     - own output slack of the views read as sign-off reads the reference
+       pin of an output budget; outputs within 0.001 ns of sign-off
+       (:doc:`29_views_outputs`)
+     - own view checks on the final layout of run 26
+     - +0.685
+     - 0
+     - +0.092 (ff)
+     - n/a
+     - n/a
+     - unchanged, 44.33%
