@@ -431,9 +431,9 @@ check_views_case: $(VIEWS_CHECK_DIR)/case_ss_100C_1v60.lib $(VIEW_SPEFS) $(VIEW_
 	    $(VIEWS_LIBERTY_BOUND) $(VIEWS_CHECK_DIR)/ports_case_layout.tsv \
 	    $(VIEWS_CHECK_DIR)/ports_case_model.tsv,FAIL liberty case: m_axis_out_tvalid (setup))
 
-# The committed edit counts the output budget of m_axis_out_tvalid from the
-# earliest register of clk in the slow corner's functional SDC view, so the
-# view must fail against its source constraints.
+# The committed edit counts the output budget of m_axis_out_tvalid from an
+# early register of clk (the earliest on run 26) in the slow corner's
+# functional SDC view, so the view must fail against its source constraints.
 $(VIEWS_CHECK_DIR)/case_func_ss_100C_1v60.sdc: $(VIEWS_DIR)/oolong_sic_func_ss_100C_1v60.sdc \
         tests/cases/views_sdc_early_reference.awk
 	@mkdir -p $(VIEWS_CHECK_DIR)
