@@ -250,7 +250,9 @@ check_clock_tree: $(FLOW_DIR)/11_final.odb $(VIEW_SPEFS)
 	    CHECK_LIB="$(call check_corner_lib,$$corner)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_$$corner.spef \
 	    $(PNR) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
 	    grep -v '^\[\|^read \|^generated' $$log; \
-	done; done; exit $$status
+	done; done; \
+	$(MAKE) --no-print-directory check_edge_registers || status=1; \
+	exit $$status
 
 # The second case is balanced but passes 14 delay cells, so only its
 # insertion delay fails. The third has one rib behind a pad and one without,
@@ -269,6 +271,31 @@ check_clock_tree_case:
 	$(call expect_failure,check_clock_tree_skew_case,$(CHECK_ENV) CHECK_DEF=tests/cases/clock_tree_skew.def \
 	    CHECK_SDC=tests/cases/clock_tree_bad.sdc CHECK_CORNER=ss_100C_1v60 CHECK_SPEF= \
 	    CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" $(PNR) scripts/check_clock_tree.tcl,skew 0)
+	@$(MAKE) --no-print-directory check_edge_registers_case
+
+# Clocks of the input edge registers against the mean of their clock, in the
+# functional mode: early at ss, where it costs setup, and late at ff, where
+# hold repair pays for it with delay cells.
+.PHONY: check_edge_registers check_edge_registers_case
+
+EDGE_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
+check_edge_registers: $(FLOW_DIR)/11_final.odb $(VIEW_SPEFS)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in $(EDGE_CORNERS); do \
+	    log=$(CHECKS_DIR)/edge_registers_$$corner.log; \
+	    $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/11_final.def CHECK_SDC=constraints/func.sdc CHECK_CORNER=$$corner \
+	    CHECK_LIB="$(call check_corner_lib,$$corner)" CHECK_SPEF=$(VIEWS_DIR)/oolong_sic_$$corner.spef \
+	    $(PNR) scripts/check_edge_registers.tcl > $$log 2>&1 || status=1; \
+	    grep -v '^\[\|^read \|^generated' $$log; \
+	done; exit $$status
+
+# The committed case clocks the reference edge registers through a delay
+# cell behind the rib, 0.25 ns after the mean at ff.
+check_edge_registers_case:
+	$(call expect_failure,check_edge_registers_case,$(CHECK_ENV) CHECK_DEF=tests/cases/edge_register_late.def \
+	    CHECK_SDC=tests/cases/edge_register_late.sdc CHECK_CORNER=ff_n40C_1v95 CHECK_SPEF= \
+	    CHECK_LIB="$(call check_corner_lib,ff_n40C_1v95)" $(PNR) scripts/check_edge_registers.tcl,after the clk mean)
 
 # Read-path slack, pin slack and pin slew of every SRAM at each corner
 .PHONY: check_sram_margins check_sram_margins_case
