@@ -1112,6 +1112,68 @@ gate keeps 1.37 ns, the least of any port into a gate enable, and
 ``m_axis_out_tready`` into the enable of the output head gate 1.83 ns. These
 paths are signed off with the other gating checks.
 
+14.2.1 Input edge registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input budget counts from the mean clock arrival of the registers,
+while an edge register captures at its own arrival. The input delay starts
+at a reference register whose clock is taken late (+5%), and the edge
+register's clock is taken early (-5%). The timer gives no reconvergence
+credit between the two, so a port path loses 5% of both insertion delays,
+0.50 ns at the 5.0 ns limit of ``clk`` at ss and 0.19 ns at the 1.9 ns
+limit at ff.
+
+An edge register clocked early at ss loses that much of its setup budget.
+One clocked late at ff needs that much more hold delay, which hold repair
+adds as delay cells on the port path. The delay cells are up to 2.9 times
+slower at ss than at ff (dlygate4sd3_1 gives 0.38 ns at ff and 1.10 ns at
+ss), so a register late by ``a`` at ff costs up to 2.9 ``a`` of setup at ss.
+No credit is taken for the same register arriving late at ss as well.
+
+At the mean, the hold need of the shortest reference path (pin, port buffer
+and the skid register) is the hold uncertainty (0.05 ns), the repair margin
+at the clock-tree stage (0.10 ns) and the derates at ff (0.19 ns), less the
+register's hold time (-0.09 ns) and the path itself (0.08 ns), or about
+0.17 ns. Hold repair meets it in whole cells near the pin, so the edge
+register's longer path through the load-enable select carries them too. On
+run 26 most reference data paths hold one dlygate4sd3_1 and one smaller
+cell, 1.2 to 1.5 ns at ss.
+
+The setup room of a port at ss is the period less the input delay, the
+setup uncertainty (0.40 ns), the edge register's setup time (0.46 ns,
+sdfxtp_1), the derates, the setup target (0.40 ns) and the longest
+pin-to-register delay of the port group. That delay includes the hold
+cells of registers at the mean and is taken from run 26, whose edge
+registers are within 0.11 ns of the mean at ss and 0.10 ns at ff. The
+room is the share left to the clock. An edge register may be early at ss
+by the room, or late at ff by the room divided by 2.9. The table below
+gives the bounds of each input port group.
+
+=============================  ===========  ======  =======  ==========  ======  ===========  ==========
+Group                          Clock        Input   Derates  Pin to      Room    Early at ss  Late at ff
+                                            delay            register
+=============================  ===========  ======  =======  ==========  ======  ===========  ==========
+Main (``s_axis_main_*``)       ``clk``      6.0     0.50     3.11        2.46    2.46         0.85
+Reference (``s_axis_ref_*``)   ``clk``      8.7     0.50     2.58        0.29    0.29         0.10
+Output ready                   ``clk``      5.3     0.50     4.26        2.01    2.01         0.69
+(``m_axis_out_tready``)
+Register port (``reg_*``)      ``reg_clk``  20.0    0.19     2.28        16.27   16.27        5.61
+=============================  ===========  ======  =======  ==========  ======  ===========  ==========
+
+All figures are in ns. The reference port binds, because most of its
+budget goes to one large delay cell per path at the mean. An edge
+register later at ff makes hold repair add more, as in build 26a of run 26,
+where 1.78 ns of hold cells on ``s_axis_ref_tuser[7]`` missed setup by
+0.087 ns.
+
+The clock check measures the arrival of every register at the end of a
+timed path from an input port of each group, without derates, against the
+mean of its clock in ``func``. It fails on a register earlier than its
+bound at ss or later than its bound at ff. Clock-gate enables and SRAM pins
+are left to the gating and SRAM checks. The pin-to-register delays are
+those of run 26, so the bounds are derived again when a layout lengthens
+them.
+
 14.3 Outline
 ------------
 
