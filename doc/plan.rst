@@ -1036,11 +1036,42 @@ band beside their macro. The SRAM read registers stand within 100 um of the
 dout1 pins.
 
 Only buffers and inverters may stand between a port-0 or read register and
-its SRAM pin, at most 7 on one chain of the placed layout. Repair at the
-clock tree stage and on the routes adds more of them to these nets, up to 6
-on one chain in releases 1.1 and 1.2, whose longest chain grew from 4 cells
-placed to 8 routed. A routed layout may therefore hold 14 on one chain, the
-placed bound and as many again for those repairs.
+its SRAM pin, at most 7 on one chain of the placed layout. The repairs at
+the clock tree stage and on the routes add more of them, and the bound of a
+routed layout follows from their rules.
+
+* Setup repair acts only on paths under its margin (0.05 ns). A write path
+  into port 0 keeps over 9 ns of slack at ss and a read path over 3 ns
+  (section 14.5.1), so it adds nothing to a chain.
+* Hold repair adds buffers and delay cells, and makes cells smaller, until
+  the hold slack of a path at ff reaches its margin.
+* Slew and load repair cuts a net whose slew or load is over its limit less
+  the margin. On a chain only the last net can be, because of the 0.14 ns
+  limit of the SRAM pin, and it fails again when hold repair has made its
+  driver smaller.
+
+The hold need of a chain at ff is at most the SRAM's hold uncertainty
+(0.21 ns), the hold margin of the clock tree stage (0.10 ns), the derates
+(0.19 ns, 5% of twice the 1.9 ns insertion limit at ff) and the SRAM clock
+pin arriving later than the register (0.40 + 0.267 ns, the offsets that the
+clock check allows), less the register's clock-to-output delay (0.19 ns), or
+0.98 ns. Every cell of a chain adds at least 0.045 ns at ff (clkbuf_1 into
+2 fF with the early derate), so up to the last hold repair the repairs
+leave at most 22 cells on one chain beyond the placed ones.
+
+The slew and load repairs after the last hold repair, the second on the
+global routes and the one on the detailed routes, can add more. Their rules
+fix what a net must meet, not how many cells they put in series to meet
+it, and on run 26 the second repair on the global routes put 3 cells in
+front of one SRAM pin. The bound takes 3 for each of the two repairs. A
+routed layout may therefore hold 7 + 22 + 6 = 35 buffers on one chain.
+
+The bound is loose, because the clock check lets the SRAM clock pin and
+the register part by up to 0.667 ns. The longest chain of run 26 holds 9
+cells, 7 of them added by hold and slew repair on the global routes and at
+the clock tree stage, and no port-0 pin has less than 0.10 ns of hold slack
+at ff beyond the SRAM's uncertainty. The register's place is held on the
+routed layout by the band and distance rules above, as on the placed one.
 
 Each readback pair register takes dout0 of the two macros of one kind and
 parity, which stand side by side, through a 2:1 select. The register and its
