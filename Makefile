@@ -188,7 +188,7 @@ check_floorplan: $(FLOW_DIR)/7_detail_place.odb
 # pass the macro checks and the second must fail them on that macro.
 # The bank cases differ in a read register moved 180 um from its pin and a
 # port-0 register moved beside the wrong macro, and the routed bank case in
-# fifteen buffers before one port-0 pin. The readback cases differ in a
+# 36 buffers before one port-0 pin. The readback cases differ in a
 # pair register moved into the centre band and a select moved one row past
 # its strip into the keep-out.
 check_floorplan_case: $(CELL_LEF) | $(FLOW_DIR)
@@ -215,7 +215,7 @@ check_floorplan_case: $(CELL_LEF) | $(FLOW_DIR)
 	    echo "check_floorplan passed a routed bank chain over its bound"; exit 1; \
 	fi
 	@cat $(FLOW_DIR)/check_floorplan_case.log
-	@grep -q "u_norm_odd_hi.u_macro/din0\[0\] has no port-0 register (more than 14 buffers)" \
+	@grep -q "u_norm_odd_hi.u_macro/din0\[0\] has no port-0 register (more than 35 buffers)" \
 	    $(FLOW_DIR)/check_floorplan_case.log
 	$(CHECK_FLOORPLAN) --only readback --def tests/cases/floorplan_readback_registers.def
 	@if $(CHECK_FLOORPLAN) --only readback --def tests/cases/floorplan_stray_readback_registers.def \

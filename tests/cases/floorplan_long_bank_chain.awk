@@ -1,13 +1,13 @@
 # =============================================================================
-# floorplan_long_bank_chain.awk -- fifteen buffers before one port-0 pin
+# floorplan_long_bank_chain.awk -- 36 buffers before one port-0 pin
 # =============================================================================
 
-# The port-0 register of u_norm_odd_hi reaches din0[0] through fifteen
+# The port-0 register of u_norm_odd_hi reaches din0[0] through 36
 # buffers, one more than the bound of a routed layout. Everything else is
 # copied unchanged.
 
 BEGIN {
-    buffers = 15
+    buffers = 36
     register = "u_banks.port0\\[7\\].data_q\\[0\\]"
 }
 
