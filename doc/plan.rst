@@ -975,6 +975,13 @@ A later revision changes any bit by moving the wire of that bit from one
 output of its cell to the other. The change lies in the metal and via layers
 over the cell, so the base layers stay those of the revision before it.
 
+The change is checked on a copy of the final netlist in which the cells of
+ID bits 8 and 9 have their wires swapped (version 0x02). The copy must be
+proved equal to the RTL at version 0x02 and found unequal to the RTL at
+0x01. The clock tree's copies of the clock gates (section 2.5) are merged
+back into their originals in the copy first, because the equivalence
+checker pairs no register with them.
+
 11. Scan and clock gating
 =========================
 
