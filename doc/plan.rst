@@ -1062,9 +1062,10 @@ The hold need of a chain at ff is at most the SRAM's hold uncertainty
 (0.19 ns, 5% of twice the 1.9 ns insertion limit at ff) and the SRAM clock
 pin arriving later than the register (0.40 + 0.267 ns, the offsets that the
 clock check allows), less the register's clock-to-output delay (0.19 ns), or
-0.98 ns. Every cell of a chain adds at least 0.045 ns at ff (clkbuf_1 into
-2 fF with the early derate), so up to the last hold repair the repairs
-leave at most 22 cells on one chain beyond the placed ones.
+0.98 ns. Every buffer or delay cell that a repair adds gives at least
+0.045 ns at ff (clkbuf_1 into 2 fF with the early derate), so up to the
+last hold repair the repairs leave at most 22 cells on one chain beyond the
+placed ones.
 
 The slew and load repairs after the last hold repair, the second on the
 global routes and the one on the detailed routes, can add more. Their rules
