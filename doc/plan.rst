@@ -1054,8 +1054,8 @@ routed layout follows from their rules.
   the hold slack of a path at ff reaches its margin.
 * Slew and load repair cuts a net whose slew or load is over its limit less
   the margin. On a chain only the last net can be, because of the 0.14 ns
-  limit of the SRAM pin, and it fails again when hold repair has made its
-  driver smaller.
+  limit of the SRAM pin, and it fails again when a later repair has made
+  its driver smaller.
 
 The hold need of a chain at ff is at most the SRAM's hold uncertainty
 (0.21 ns), the hold margin of the clock tree stage (0.10 ns), the derates
