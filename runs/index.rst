@@ -341,3 +341,13 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 44.33%
+   * - 30
+     - input edge register check, routed bank bound derived (35), revision
+       field case (:doc:`30_checks`)
+     - own checks and cases on the final layout of run 26
+     - +0.685 (run 26)
+     - 0
+     - +0.092 (ff, run 26)
+     - n/a
+     - n/a
+     - unchanged, 44.33%
