@@ -1047,9 +1047,10 @@ its SRAM pin, at most 7 on one chain of the placed layout. The repairs at
 the clock tree stage and on the routes add more of them, and the bound of a
 routed layout follows from their rules.
 
-* Setup repair acts only on paths under its margin (0.05 ns). A write path
-  into port 0 keeps over 9 ns of slack at ss and a read path over 3 ns
-  (section 14.5.1), so it adds nothing to a chain.
+* Setup repair adds buffers only on paths under its margin (0.05 ns). A
+  write path into port 0 keeps over 9 ns of slack at ss and a read path
+  over 3 ns (section 14.5.1), so it may size the cells of a chain but adds
+  none.
 * Hold repair adds buffers and delay cells, and makes cells smaller, until
   the hold slack of a path at ff reaches its margin.
 * Slew and load repair cuts a net whose slew or load is over its limit less

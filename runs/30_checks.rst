@@ -101,8 +101,10 @@ repair put in series in front of the pin. The buf_6 that placement had put
 beside the pin was a clkbuf_1 by then, made smaller by the timing repairs
 of the same stage.
 
-The bound is now derived from the repairs' rules. Setup repair leaves these
-paths alone (port-0 pins keep at least 9.52 ns of setup slack at ss). Hold
+The bound is now derived from the repairs' rules. Setup repair adds no
+buffer to these paths (port-0 pins keep at least 9.52 ns of setup slack at
+ss), and the 427 setup-repair buffers on the final chains all date from
+placement. Hold
 repair stops at the hold need, at most 0.98 ns at ff with the clock
 check's offsets, which takes at most 22 of the smallest buffers. The two
 slew repairs after the last hold repair are taken at 3 cells each, the
