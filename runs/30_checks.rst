@@ -103,7 +103,7 @@ of the same stage.
 
 The bound is now derived from the repairs' rules. Setup repair adds no
 buffer to these paths (port-0 pins keep at least 9.52 ns of setup slack at
-ss), and the 427 setup-repair buffers on the final chains all date from
+ss), and the setup-repair buffers on the final chains all date from
 placement. Hold
 repair stops at the hold need, at most 0.98 ns at ff with the clock
 check's offsets, which takes at most 22 of the smallest buffers. The two
