@@ -1160,7 +1160,7 @@ while an edge register captures at its own arrival. The input delay starts
 at a reference register whose clock is taken late (+5%), and the edge
 register's clock is taken early (-5%). The timer gives no reconvergence
 credit between the two, so a port path loses 5% of both insertion delays,
-0.50 ns at the 5.0 ns limit of ``clk`` at ss and 0.19 ns at the 1.9 ns
+0.50 ns at the 5.0 ns limit of ``clk`` at ss and 0.19 ns at its 1.9 ns
 limit at ff.
 
 An edge register clocked early at ss loses that much of its setup budget.
@@ -1172,8 +1172,8 @@ No credit is taken for the same register arriving late at ss as well.
 
 At the mean, the hold need of the shortest reference path (pin, port buffer
 and the skid register) is the hold uncertainty (0.05 ns), the repair margin
-at the clock-tree stage (0.10 ns) and the derates at ff (0.19 ns), less the
-register's hold time (-0.09 ns) and the path itself (0.08 ns), or about
+at the clock-tree stage (0.10 ns), the derates at ff (0.19 ns) and the
+register's hold time (-0.09 ns), less the path itself (0.08 ns), or about
 0.17 ns. Hold repair meets it in whole cells near the pin, so the edge
 register's longer path through the load-enable select carries them too. On
 run 26 most reference data paths hold one dlygate4sd3_1 and one smaller
