@@ -1180,25 +1180,26 @@ run 26 most reference data paths hold one dlygate4sd3_1 and one smaller
 cell, 1.2 to 1.5 ns at ss.
 
 The setup room of a port at ss is the period less the input delay, the
-setup uncertainty (0.40 ns), the edge register's setup time (0.46 ns,
-sdfxtp_1), the derates, the setup target (0.40 ns) and the longest
-pin-to-register delay of the port group. That delay includes the hold
-cells of registers at the mean and is taken from run 26, whose edge
-registers are within 0.11 ns of the mean at ss and 0.10 ns at ff. The
-room is the share left to the clock. An edge register may be early at ss
-by the room, or late at ff by the room divided by 2.9. The table below
-gives the bounds of each input port group.
+setup uncertainty (0.40 ns), the edge register's setup time, the derates,
+the setup target (0.40 ns) and the longest pin-to-register delay of the
+port group. That delay includes the hold cells of registers at the mean and
+is taken from run 26, whose edge registers are within 0.11 ns of the mean at
+ss and 0.10 ns at ff. The setup time is that of the register at the end of
+that path (0.46 ns for sdfxtp_1, 0.68 to 0.69 ns for sdfrtp_1). The room is
+the share left to the clock. An edge register may be early at ss by the
+room, or late at ff by the room divided by 2.9. The table below gives the
+bounds of each input port group.
 
-=============================  ===========  ======  =======  ==========  ======  ===========  ==========
-Group                          Clock        Input   Derates  Pin to      Room    Early at ss  Late at ff
-                                            delay            register
-=============================  ===========  ======  =======  ==========  ======  ===========  ==========
-Main (``s_axis_main_*``)       ``clk``      6.0     0.50     3.11        2.46    2.46         0.85
-Reference (``s_axis_ref_*``)   ``clk``      8.7     0.50     2.58        0.29    0.29         0.10
-Output ready                   ``clk``      5.3     0.50     4.26        2.01    2.01         0.69
+=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
+Group                          Clock        Input   Setup  Derates  Pin to    Room    Early at ss  Late at ff
+                                            delay                   register
+=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
+Main (``s_axis_main_*``)       ``clk``      6.0     0.46   0.50     3.11      2.46    2.46         0.85
+Reference (``s_axis_ref_*``)   ``clk``      8.7     0.46   0.50     2.58      0.29    0.29         0.10
+Output ready                   ``clk``      5.3     0.68   0.50     4.26      1.79    1.79         0.62
 (``m_axis_out_tready``)
-Register port (``reg_*``)      ``reg_clk``  20.0    0.19     2.28        16.27   16.27        5.61
-=============================  ===========  ======  =======  ==========  ======  ===========  ==========
+Register port (``reg_*``)      ``reg_clk``  20.0    0.69   0.19     2.28      16.04   16.04        5.53
+=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
 
 All figures are in ns. The reference port binds, because most of its
 budget goes to one large delay cell per path at the mean. An edge

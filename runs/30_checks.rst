@@ -39,8 +39,8 @@ Group                      Early at ss (ns)        Late at ff (ns)
 =========================  ======================  ======================
 Main                       2.46                    0.85
 Reference                  0.29                    0.10
-Output ready               2.01                    0.69
-Register port              16.27                   5.61
+Output ready               1.79                    0.62
+Register port              16.04                   5.53
 =========================  ======================  ======================
 
 ``scripts/check_edge_registers.tcl`` finds every register at the end of a
@@ -54,13 +54,13 @@ below.
    group      corner         registers  early ns   late ns  bound ns
    main       ss_100C_1v60         155    -0.110     0.070    -2.460
    reference  ss_100C_1v60         155    -0.046     0.070    -0.290
-   output     ss_100C_1v60           9    -0.023     0.027    -2.010
-   register   ss_100C_1v60          43    -0.008     0.046   -16.270
+   output     ss_100C_1v60           9    -0.023     0.027    -1.790
+   register   ss_100C_1v60          43    -0.008     0.046   -16.040
    check_edge_registers: every input edge register within its bound at ss_100C_1v60
    main       ff_n40C_1v95         155    -0.000     0.075     0.850
    reference  ff_n40C_1v95         155    -0.017     0.025     0.100
-   output     ff_n40C_1v95           9     0.020     0.101     0.690
-   register   ff_n40C_1v95          43    -0.005     0.015     5.610
+   output     ff_n40C_1v95           9     0.020     0.101     0.620
+   register   ff_n40C_1v95          43    -0.005     0.015     5.530
    check_edge_registers: every input edge register within its bound at ff_n40C_1v95
 
 The committed case (``tests/cases/edge_register_late.def``) clocks four

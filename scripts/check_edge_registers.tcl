@@ -24,8 +24,8 @@
 set port_groups {
     main       {s_axis_main_*}                          clk      2.46   0.85
     reference  {s_axis_ref_*}                           clk      0.29   0.10
-    output     {m_axis_out_*}                           clk      2.01   0.69
-    register   {reg_req reg_write reg_addr* reg_wdata*}  reg_clk  16.27  5.61
+    output     {m_axis_out_*}                           clk      1.79   0.62
+    register   {reg_req reg_write reg_addr* reg_wdata*}  reg_clk  16.04  5.53
 }
 
 set corner $::env(CHECK_CORNER)
