@@ -975,6 +975,13 @@ A later revision changes any bit by moving the wire of that bit from one
 output of its cell to the other. The change lies in the metal and via layers
 over the cell, so the base layers stay those of the revision before it.
 
+The change is checked on a copy of the final netlist in which the cells of
+ID bits 8 and 9 have their wires swapped (version 0x02). The copy must be
+proved equal to the RTL at version 0x02 and found unequal to the RTL at
+0x01. The clock tree's copies of the clock gates (section 2.5) are merged
+back into their originals in the copy first, because the equivalence
+checker pairs no register with them.
+
 11. Scan and clock gating
 =========================
 
@@ -1036,11 +1043,44 @@ band beside their macro. The SRAM read registers stand within 100 um of the
 dout1 pins.
 
 Only buffers and inverters may stand between a port-0 or read register and
-its SRAM pin, at most 7 on one chain of the placed layout. Repair at the
-clock tree stage and on the routes adds more of them to these nets, up to 6
-on one chain in releases 1.1 and 1.2, whose longest chain grew from 4 cells
-placed to 8 routed. A routed layout may therefore hold 14 on one chain, the
-placed bound and as many again for those repairs.
+its SRAM pin, at most 7 on one chain of the placed layout. The repairs at
+the clock tree stage and on the routes add more of them, and the bound of a
+routed layout follows from their rules.
+
+* Setup repair adds buffers only on paths under its margin (0.05 ns). A
+  write path into port 0 keeps over 9 ns of slack at ss and a read path
+  over 3 ns (section 14.5.1), so it may size the cells of a chain but adds
+  none.
+* Hold repair adds buffers and delay cells, and makes cells smaller, until
+  the hold slack of a path at ff reaches its margin.
+* Slew and load repair cuts a net whose slew or load is over its limit less
+  the margin. On a chain only the last net can be, because of the 0.14 ns
+  limit of the SRAM pin, and it fails again when a later repair has made
+  its driver smaller.
+
+The hold need of a chain at ff is at most the SRAM's hold uncertainty
+(0.21 ns), the hold margin of the clock tree stage (0.10 ns), the derates
+(0.19 ns, 5% of twice the 1.9 ns insertion limit at ff) and the SRAM clock
+pin arriving later than the register (0.40 + 0.267 ns, the offsets that the
+clock check allows), less the register's clock-to-output delay (0.19 ns), or
+0.98 ns. Every buffer or delay cell that a repair adds gives at least
+0.045 ns at ff (clkbuf_1 into 2 fF with the early derate), so up to the
+last hold repair the repairs leave at most 22 cells on one chain beyond the
+placed ones.
+
+The slew and load repairs after the last hold repair, the second on the
+global routes and the one on the detailed routes, can add more. Their rules
+fix what a net must meet, not how many cells they put in series to meet
+it, and on run 26 the second repair on the global routes put 3 cells in
+front of one SRAM pin. The bound takes 3 for each of the two repairs. A
+routed layout may therefore hold 7 + 22 + 6 = 35 buffers on one chain.
+
+The bound is loose, because the clock check lets the SRAM clock pin and
+the register part by up to 0.667 ns. The longest chain of run 26 holds 9
+cells, 7 of them added by hold and slew repair on the global routes and at
+the clock tree stage, and no port-0 pin has less than 0.10 ns of hold slack
+at ff beyond the SRAM's uncertainty. The register's place is held on the
+routed layout by the band and distance rules above, as on the placed one.
 
 Each readback pair register takes dout0 of the two macros of one kind and
 parity, which stand side by side, through a 2:1 select. The register and its
@@ -1111,6 +1151,69 @@ before the edge registers. ``s_axis_ref_tvalid`` into the enable of that
 gate keeps 1.37 ns, the least of any port into a gate enable, and
 ``m_axis_out_tready`` into the enable of the output head gate 1.83 ns. These
 paths are signed off with the other gating checks.
+
+14.2.1 Input edge registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input budget counts from the mean clock arrival of the registers,
+while an edge register captures at its own arrival. The input delay starts
+at a reference register whose clock is taken late (+5%), and the edge
+register's clock is taken early (-5%). The timer gives no reconvergence
+credit between the two, so a port path loses 5% of both insertion delays,
+0.50 ns at the 5.0 ns limit of ``clk`` at ss and 0.19 ns at its 1.9 ns
+limit at ff.
+
+An edge register clocked early at ss loses that much of its setup budget.
+One clocked late at ff needs that much more hold delay, which hold repair
+adds as delay cells on the port path. The delay cells are up to 2.9 times
+slower at ss than at ff (dlygate4sd3_1 gives 0.38 ns at ff and 1.10 ns at
+ss), so a register late by ``a`` at ff costs up to 2.9 ``a`` of setup at ss.
+No credit is taken for the same register arriving late at ss as well.
+
+At the mean, the hold need of the shortest reference path (pin, port buffer
+and the skid register) is the hold uncertainty (0.05 ns), the repair margin
+at the clock-tree stage (0.10 ns), the derates at ff (0.19 ns) and the
+register's hold time (-0.09 ns), less the path itself (0.08 ns), or about
+0.17 ns. Hold repair meets it in whole cells near the pin, so the edge
+register's longer path through the load-enable select carries them too. On
+run 26 most reference data paths hold one dlygate4sd3_1 and one smaller
+cell, 1.2 to 1.5 ns at ss.
+
+The setup room of a port at ss is the period less the input delay, the
+setup uncertainty (0.40 ns), the edge register's setup time, the derates,
+the setup target (0.40 ns) and the longest pin-to-register delay of the
+port group. That delay includes the hold cells of registers at the mean and
+is taken from run 26, whose edge registers are within 0.11 ns of the mean at
+ss and 0.10 ns at ff. The setup time is that of the register at the end of
+that path (0.46 ns for sdfxtp_1, 0.68 to 0.69 ns for sdfrtp_1). The room is
+the share left to the clock. An edge register may be early at ss by the
+room, or late at ff by the room divided by 2.9. The table below gives the
+bounds of each input port group.
+
+=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
+Group                          Clock        Input   Setup  Derates  Pin to    Room    Early at ss  Late at ff
+                                            delay                   register
+=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
+Main (``s_axis_main_*``)       ``clk``      6.0     0.46   0.50     3.11      2.46    2.46         0.85
+Reference (``s_axis_ref_*``)   ``clk``      8.7     0.46   0.50     2.58      0.29    0.29         0.10
+Output ready                   ``clk``      5.3     0.68   0.50     4.26      1.79    1.79         0.62
+(``m_axis_out_tready``)
+Register port (``reg_*``)      ``reg_clk``  20.0    0.69   0.19     2.28      16.04   16.04        5.53
+=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
+
+All figures are in ns. The reference port binds, because most of its
+budget goes to one large delay cell per path at the mean. An edge
+register later at ff makes hold repair add more, as in build 26a of run 26,
+where 1.78 ns of hold cells on ``s_axis_ref_tuser[7]`` missed setup by
+0.087 ns.
+
+The clock check measures the arrival of every register at the end of a
+timed path from an input port of each group, without derates, against the
+mean of its clock in ``func``. It fails on a register earlier than its
+bound at ss or later than its bound at ff. Clock-gate enables and SRAM pins
+are left to the gating and SRAM checks. The pin-to-register delays are
+those of run 26, so the bounds are derived again when a layout lengthens
+them.
 
 14.3 Outline
 ------------
