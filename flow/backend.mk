@@ -238,6 +238,24 @@ spare_table: $(FLOW_DIR)/11_final.odb scripts/spare_table.tcl
 	    TABLE_SOURCE="\`\`make spare_table\`\` from the final layout whose DEF has the SHA-256 beginning \`\`$$(sha256sum $(FLOW_DIR)/11_final.def | cut -c1-8)\`\`" \
 	    $(PNR) scripts/spare_table.tcl
 
+# Sign-off power of the cells outside the clock by kind and by the stage
+# that put them in. POWER_DIR is the power folder of a sign-off run.
+.PHONY: power_breakdown hold_offsets
+
+POWER_DIR ?= build/signoff/oolong_sic/power
+
+power_breakdown: $(FLOW_DIR)/10_detail_route.odb scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py $(POWER_DIR) $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# Hold repair cells on the global routes by the clock offset at their ends
+hold_offsets: $(FLOW_DIR)/9_global_route.odb scripts/hold_offsets.tcl
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/9_global_route.def CHECK_SDC=$(FLOW_SDC) \
+	    CHECK_LIB="$(call check_corner_lib,ff_n40C_1v95)" HOLD_REPORT=$(FLOW_DIR)/reports/hold_offsets.rpt \
+	    $(PNR) scripts/hold_offsets.tcl > $(FLOW_DIR)/logs/hold_offsets.log 2>&1 \
+	    || (tail -n 20 $(FLOW_DIR)/logs/hold_offsets.log; exit 1)
+	cat $(FLOW_DIR)/reports/hold_offsets.rpt
+
 # Skew, insertion delay and SRAM clock offset of each clock at each corner
 .PHONY: check_clock_tree check_clock_tree_case
 
