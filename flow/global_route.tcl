@@ -99,6 +99,19 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin_route -cap_margin $cap_margin_route
 repair_timing -setup -setup_margin $setup_margin_route
+
+# Power recovery sizes cells down on paths with slack, with scan_en at 0 as
+# sign-off times func. The flow holds the scan_en paths to the func clock,
+# which no mode of sign-off does, and with them under the margin the repair
+# takes every change back. A margin of 0.45 ns left +0.367 ns at sign-off,
+# where a smaller mux drove 97 fF on the weight_half_q paths, so it is 0.60 ns.
+set recover_percent    100
+set recover_margin     0.60
+
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -recover_power $recover_percent -setup_margin $recover_margin -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+
 repair_timing -hold -hold_margin $hold_margin_route
 repair_design -slew_margin $slew_margin_route -cap_margin $cap_margin_route
 # conb_1 and and2_0 keep a free site on each side, as in the clock tree stage.
