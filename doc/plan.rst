@@ -1156,6 +1156,13 @@ extracts the slow corner with the maximum ones, so the slew margin at global
 route is 35%. With 20%, a long net to an SRAM address pin on the port-0 edge
 came out at 0.200 ns against the bound of section 14.5.2.
 
+After setup repair on the global routes, cells on paths with slack are sized
+down for power to a setup margin of 0.60 ns, timed in ``func`` with
+``scan_en`` at 0. The margin covers the difference between the stage's
+estimate and sign-off on the heaviest nets. A margin of 0.45 ns left
++0.367 ns at sign-off, against the 0.40 ns that the setup target requires,
+and 0.60 ns left +0.646 ns (run 28).
+
 The sign-off bar for clock-pin slew is 150 ps at tt_025C_1v80. The table
 below gives, for each clock buffer of the tree, the load at which it drives
 150 ps at tt (150 ps in, rising output) and its slew into the same load at
@@ -1326,6 +1333,16 @@ gates' branches saves their cells but moved the skew to 0.461 ns (run 25),
 so the clock power is held to the target, 9.3 mW, which the tree as built
 misses. On the final layout the sign-off power check gives 9.90 mW of clock
 power and 125.36 mW in total (run 26), with 134 rib pads.
+
+Outside the clock, the cells draw 18.14 mW (run 26), of which 13.15 mW in
+the cells of synthesis and 3.48 mW in the setup buffers of timing-driven
+placement, whose power is mostly the switching of the long nets they drive.
+The flops on ungated clocks draw about 2.2 uW each, and those behind the
+clock gates under 0.5 uW. Sizing down on the global routes saves 0.11 mW,
+to 125.25 mW in total with run 26's tree (run 28), so the power target
+rests on the clock tree. The 655 flops on ungated clocks whose outputs do
+not switch in the workload draw 1.74 mW, most of which a clock gate on
+their enables could save, at the cost of a change of the RTL.
 
 Paths into the SRAMs carry their own hold margin in the constraints (section
 14.5.3), so repair adds these margins on top of it.

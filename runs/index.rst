@@ -341,3 +341,15 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 44.33%
+   * - 28
+     - power outside the clock by kind and stage on run 26's tree, and
+       cells sized down for power on the global routes at a 0.60 ns
+       margin, 125.36 to 125.25 mW (:doc:`28_power_recovery`)
+     - global route to fill, GDS, views, sign-off power, slack,
+       equivalence, DRC, LVS, antennas and clocks, own checks
+     - +0.646
+     - 0
+     - +0.092 (ff)
+     - 0
+     - 0
+     - 44.3%
