@@ -715,3 +715,144 @@ below lists the findings.
        large ribs lie within 0.091 ns on the final layout of run 26; the
        small ribs still spread up to 0.2 ns once extracted (run 25,
        section 6)
+
+8. Review of release 1.4's clock distribution
+=============================================
+
+The ``clk`` distribution of release 1.4 (the spine and cut ribs of sections
+2.5 and 14.4 of the block specification, structure K6 of run 27) and the
+``reg_clk`` tap at the centroid of its pin's sinks were reviewed before
+routing by a reader with no part in them. The structure was rebuilt with
+the committed script from release 1.3's detailed placement, and its routed
+layout came out as in run 27 (final DEF beginning ``8f4c5494``). Each case
+was worked in a timing session of its own, on the extracted final layout
+and on the global-route checkpoint with placement estimates, with the
+constraints of each mode, propagated clocks and the slow and fast Liberty.
+Arrivals are given without derates and slacks with the constraints'
+derates, at ss unless stated. The cases below hold:
+
+- Farthest sink. ``u_banks.port1_data_q[167]`` is reached through 15 cells
+  and about 3,970 um of clock wire (summed from driver to load on each
+  net), and arrives at 4.706 ns, 0.049 ns after the mean of 4.657 ns.
+- Largest gated group. ``u_bands.u_active_gate`` drives 320 registers,
+  which arrive at 4.648 to 4.719 ns. Of the gates with copies, update stage
+  1 (204 registers) spreads 0.151 ns and the product gates of the two
+  cancel lanes (264 registers) 0.132 ns, all within the 0.267 ns offset.
+- SRAM clock pins. The 16 pins arrive 0.077 ns before to 0.100 ns after
+  the register mean, with a worst slew of 0.137 ns at ss and 0.062 ns at
+  ff. The SRAM inputs keep +0.118 ns of hold at ff beyond the 0.21 ns
+  uncertainty of their clock pins.
+- Shift mode. Every arrival equals that of ``func`` (mean 4.657 ns, 4.513
+  to 4.834 ns). Its chain hold at ff is row D1.
+- ``reg_clk``. Its registers arrive at 1.737 to 1.808 ns (mean 1.759 ns),
+  and its worst hold at ff is +0.159 ns, on the register port. Its
+  crossings with ``clk`` carry no hold check, so hold between regions of
+  the tree is a ``clk`` case only (row D1).
+
+The clock power by part was not measured again, because the sign-off power
+check was not run. The second placement was not reviewed. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 38 30 21
+
+   * - Row
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by, state
+   * - D1
+     - high
+     - Hold at ff in ``func`` is +0.077 ns against the +0.08 ns target, from
+       ``u_align.u_ref_fifo.g_entry[1].data[9]`` to the scan input of
+       ``g_entry[2].data[9]``. The two entries hang on the two south-gap
+       branch ribs of column 4, which part at the output of
+       ``clk_spine_46817``. The launch clock passes one clkbuf_2 pad and
+       the capture clock two clkbuf_1 pads, so the capture arrives 0.222 ns
+       later (1.586 and 1.808 ns, derated) with 0.070 ns of common-path
+       credit. The same path is the worst chain hold in ``shift`` at ff
+       (+0.077 ns). It is the only endpoint under 0.08 ns, and the next
+       holds 0.080 ns.
+     - proposed: stitch the south-gap chain so that registers which shift
+       into each other share a branch, or repair hold at global route to
+       the target plus the loss to extraction on paths whose clocks part
+       at the spine
+     - proposed: sign-off hold at ff in both modes at +0.08 ns on both
+       placements; open
+   * - D2
+     - medium
+     - The block's clock-slew check finds 18 clock pins over 0.200 ns at ss
+       on the final layout. ``clk_spine_26815`` (column 2) drives the next
+       spine buffer and 9 rib pads through 0.10 pF of wire (0.12 pF in
+       all), and all 10 inputs are at 0.212 to 0.213 ns. The net was
+       already at 0.200 ns on the estimates of the clock-tree stage, but
+       a clkbuf_16 has no larger size for the rule of section 2.5 to take,
+       and the global-route stop is at 0.225 ns, so no step of the flow
+       acts on it. The others are two branch ribs of column 2 (0.206 and
+       0.202 ns), the inputs of two south branch buffers (0.207 and
+       0.203 ns) and the root of one gated subtree, ``clkbuf_0__00599_``
+       (0.212 ns).
+     - proposed: one head buffer beside each spine buffer to drive the
+       pads of its column, so that a spine net carries one load for each
+       column, and a stop at 0.200 ns on the global routes for drivers
+       that have no larger size
+     - proposed: the clock-slew check at 0.200 ns on the final layout at
+       every corner; open
+   * - D3
+     - medium
+     - Section 14.4 gives 0.25 ns of the skew to the widest rib's own
+       spread and 0.10 ns to the alignment of the large ribs. On the final
+       layout the two south-gap branch ribs of column 4 spread 0.267 ns
+       (486 pins, 4.548 to 4.815 ns) and 0.273 ns (380 pins, 4.557 to
+       4.830 ns), and the 16 large rib means lie 0.110 ns apart, so the
+       clock check fails. The skew of 0.321 ns is met only because the
+       earliest register (a main edge register behind the gate rib of
+       column 0, 4.513 ns) and the latest (a readback pair register,
+       4.834 ns) lie on other ribs. Run 27 measured 0.353 ns on the
+       second placement.
+     - proposed: cut the gates of each south-gap branch by their y so
+       that no branch rib spreads more than 0.25 ns, keeping the chain
+       order of D1
+     - proposed: the clock check's rib band and skew on both placements;
+       open
+   * - D4
+     - medium
+     - The first registers behind the stream inputs are clocked at the
+       mean (main -0.033 to +0.014 ns, reference -0.066 to -0.059 ns), yet
+       149 of the 155 stream inputs have hold cells on their worst setup
+       path, 0.79 ns at ss on average. ``s_axis_ref_tdata[2]`` has a dlygate4sd3_1 on the port
+       net, shared by its skid and edge registers, and a dlygate4sd1_1
+       after the select, 1.746 ns at ss and 0.484 ns at ff. At ff the edge
+       path keeps +0.501 ns of hold, 0.42 ns over the target, and at ss
+       its setup is +0.595 ns, second only to the block's worst
+       (+0.52 ns). The input delay's minimum counts from the mean with the
+       early derate while the register captures with the late one and no
+       common-path credit, so a register at the mean lacks about 0.1 ns
+       at ff, and the delay cells that repair takes cost 3.3 to 4.5 times
+       as much at ss. Section 14.2 still derives no bound on an edge
+       register's offset from the mean, and the clock check holds the
+       edge registers only as it holds every register, within 0.267 ns.
+     - proposed: derive the bound in section 14.2 from the hold window at
+       ff and the setup budget at ss, and repair input hold on each
+       register's own branch with a cell sized to the shortfall at ff
+     - proposed: the clock check holds the edge registers to the derived
+       bound, with a failing case of one reference edge register clocked
+       late, and every input port keeps +0.40 ns of setup at ss after
+       hold repair; open
+   * - D5
+     - low
+     - Section 14.4 tabulates the latest path of run 25 (5 spine stages,
+       1.73 ns, to a reference FIFO entry). In the kept structure the
+       latest register is ``u_banks.readback_pair_q[80]`` (4.834 ns),
+       behind 7 spine stages (2.485 ns), a clkbuf_1 pad, the north branch
+       of column 6, two branch tree cells, the gate copy
+       ``clk_gate_clone_5`` and two cells of its subtree. Its rib of 74
+       pins has a mean of 4.831 ns, 0.174 ns after the register mean.
+       The SRAM figures of section 14.4 (0.095 ns from the mean, slew
+       0.147 ns) and of section 14.5.2 (0.138 ns) disagree with each other
+       and with the layout (0.100 and 0.137 ns).
+     - proposed: tabulate the latest path of the kept structure, and give
+       the SRAM clock figures once
+     - proposed: the derivation read against the latest arrival of the
+       clock check on both placements; open
