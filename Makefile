@@ -163,12 +163,15 @@ fault_runs: $(FAULT_DIR)/src.stamp
 	@$(call copy_expect_failures,$(FAULT_SRC),$(FAULT_DIR)/earlier,$(FAULT_RUNS),$(FAULT_BOUND_TEXT))
 	@$(call copy_bench_runs,.,$(FAULT_DIR)/design,$(FAULT_RUNS))
 
-# unit-NAME or unit-NAME-LANES; the lane count is a parameter of the unit bench
+# unit-NAME or unit-NAME-LANES; the lane count is a parameter of the unit bench.
+# The unit benches change inputs at the falling edge, and Verilator's gate
+# optimization then lets a clock gate's latch read an enable before it has
+# settled, so they are built without it.
 unit-%: FORCE
 	@mkdir -p $(UNIT_DIR)/$*
 	$(eval unit_name := $(firstword $(subst -, ,$*)))
 	$(eval unit_lanes := $(word 2,$(subst -, ,$*)))
-	$(VERILATE) --top-module tb_sic_$(unit_name) $(if $(unit_lanes),-GUPDATE_LANES=$(unit_lanes)) \
+	$(VERILATE) -fno-gate --top-module tb_sic_$(unit_name) $(if $(unit_lanes),-GUPDATE_LANES=$(unit_lanes)) \
 	    --Mdir $(UNIT_DIR)/$* $(CELL_MODELS) $(UNIT_SOURCES_$(unit_name)) tests/unit/tb_sic_$(unit_name).sv \
 	    > $(UNIT_DIR)/$*/build.log 2>&1
 	$(UNIT_DIR)/$*/Vtb_sic_$(unit_name) > $(UNIT_DIR)/$*/run.log 2>&1; tail -n 4 $(UNIT_DIR)/$*/run.log

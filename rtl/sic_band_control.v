@@ -115,10 +115,11 @@ module sic_band_control #(
   reg  [31:0] active_mark;
   wire [31:0] beat_band_bit = 32'd1 << beat_band;
   wire [31:0] mark_drop;
+  wire        mark_clk;
 
   assign beat_clear = symbol_start ? (active_mark[0] | pending_mark[0]) : active_mark[beat_band];
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge mark_clk or negedge rst_n) begin
     if (!rst_n)
       pending_mark <= 32'd0;
     else if (symbol_start)
@@ -127,7 +128,7 @@ module sic_band_control #(
       pending_mark <= pending_mark | clear_wdata;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge mark_clk or negedge rst_n) begin
     if (!rst_n)
       active_mark <= 32'hFFFFFFFF;
     else if (symbol_start)
@@ -174,7 +175,7 @@ module sic_band_control #(
 
       assign mark_drop = cleared_bit & other_done;
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge mark_clk or negedge rst_n) begin
         if (!rst_n) begin
           even_done <= 32'd0;
           odd_done  <= 32'd0;
@@ -214,6 +215,19 @@ module sic_band_control #(
   end
 
   wire [31:0] drain_mark = (drain_count != 5'd0) ? (32'd1 << drain_band) : 32'd0;
+
+  // ===========================================================================
+  // Mark clock gate
+  // ===========================================================================
+
+  // The marks and done bits change only at a start of symbol, a clear write
+  // or the last beat of a complete pass.
+  sic_clock_gate u_mark_gate (
+    .clk       (clk),
+    .enable    (symbol_start | clear_write | pass_complete | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (mark_clk)
+  );
 
   assign marks = pending_mark | active_mark | drain_mark;
 

@@ -312,6 +312,14 @@ module sic_reg_bridge #(
   wire [3:0]  status_clear = write_status ? core_wdata[3:0] : 4'd0;
   wire [3:0]  status_seen;
   wire [63:0] event_count;
+  wire        status_clk;
+
+  sic_clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (write_status | (|event_pulse) | symbol_start | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
 
   genvar i;
   generate
@@ -320,7 +328,7 @@ module sic_reg_bridge #(
       reg [15:0] count;
 
       // A clear wins over an event in the same cycle
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge status_clk or negedge rst_n) begin
         if (!rst_n) begin
           seen  <= 1'b0;
           count <= 16'd0;
@@ -341,7 +349,7 @@ module sic_reg_bridge #(
 
   reg [15:0] symbols_q;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge status_clk or negedge rst_n) begin
     if (!rst_n)
       symbols_q <= 16'd0;
     else if (symbol_start)
