@@ -997,6 +997,17 @@ FIFO entries, pipeline stage banks and band registers are clock gated by their
 valid or write enable through ``sic_clock_gate``. ``scan_en`` enables every
 gate during shift.
 
+Registers that change only on rare events are gated in groups. The pending
+and active clear marks and the one-lane done bits of band control share one
+gate, which opens at a start of symbol, a CLEAR write and the last beat of a
+complete band pass. The status bits, event counters and SYMBOLS counter of the
+register bridge share another, which opens at a STATUS write, an event and a
+start of symbol. Each enable covers every cycle in which a register behind the
+gate can change, and a gate in front of flops with an asynchronous reset is
+also open while that reset is asserted. Synchronizers, reset synchronizers,
+the edge registers on input ports and the flops of the clock crossing are
+not gated.
+
 An unused spare flop of section 14.8 is on no chain and takes no clock. A
 spare flop taken by a fix is stitched into the chain of its clock domain in
 metal, as section 14.8.2 describes.

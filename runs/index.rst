@@ -374,3 +374,14 @@ every figure that contains an SRAM path is an estimate.
      - n/a
      - n/a
      - unchanged, 44.33%
+   * - 31
+     - clock gates on the band clear marks and the status counters (212
+       flops), 125.25 to 123.34 mW; setup on the reference port under the
+       +0.40 ns margin (:doc:`31_clock_gates`)
+     - synthesis to fill, views, sign-off power and slack, own clock checks
+     - +0.360
+     - 0
+     - +0.087 (ff)
+     - 0
+     - 0 (router)
+     - 44.18%
