@@ -319,7 +319,11 @@ if {$pairs != 4} {
 # Placement
 # =============================================================================
 
-global_placement -timing_driven -density $place_density
+# PLACE_SEED draws another placement of the same flow, on which a later
+# stage can be judged beyond one placement.
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # An edge or read register that serves one pin is moved level with it,
 # inside its region, and detailed placement settles it there.
