@@ -281,25 +281,27 @@ detailed_placement
 # =============================================================================
 
 # reg_clk enters a clkbuf_16 at its pin and runs east through further
-# clkbuf_16 stages, at most trunk_step apart, to a tap at the middle of its
-# registers' bounding box in the west of the centre band.
+# clkbuf_16 stages, at most trunk_step apart, to a tap at the centroid of the
+# gates and free registers that its pin drives. The tap then reaches them
+# without a builder level in front of the gates.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_step   700.0
 
-proc register_box_middle {clock_name} {
-    global block
+proc first_sink_centroid {net} {
     set xs {}
     set ys {}
-    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-        lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
     }
-    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
 
-lassign [register_box_middle reg_clk] tap_x tap_y
+lassign [first_sink_centroid [[$block findBTerm reg_clk] getNet]] tap_x tap_y
 set net    [[$block findBTerm reg_clk] getNet]
 set root_x [$core xMin]
 set root_y [[[$block findBTerm reg_clk] getBBox] yMin]
@@ -371,9 +373,46 @@ proc pin_of {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# cut_by_y PINS: the clock pins of gates cut by the gates' y into parts of
+# about rib_pins registers each. One gate rib for a whole column spread its
+# registers over up to 0.34 ns once extracted (columns 2 and 3, 1,407 and
+# 1,630 pins), and the gates of the south gap 0.32 ns on one branch, while
+# ribs of 100 to 300 pins spread 0.06 to 0.12 ns.
+set rib_pins 450
+
+proc cut_by_y {pins} {
+    global block rib_pins
+    set gates {}
+    set total 0
+    foreach pin $pins {
+        set gate  [$block findInst [get_full_name [$pin instance]]]
+        set count [llength [[[$gate findITerm GCLK] getNet] getITerms]]
+        lappend gates [list [lindex [$gate getLocation] 1] $count $pin]
+        incr total $count
+    }
+    set parts [expr {max(1, int(round($total / double($rib_pins))))}]
+    set groups {}
+    set group  {}
+    set sum    0
+    foreach gate [lsort -integer -index 0 $gates] {
+        lassign $gate y count pin
+        lappend group $pin
+        incr sum $count
+        if {$sum >= ([llength $groups] + 1) * $total / double($parts) && [llength $groups] < $parts - 1} {
+            lappend groups $group
+            set group {}
+        }
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    return $groups
+}
+
 # Gates and registers beyond a row take separate branch buffers at the
 # same mouth, so the deep gated subtrees do not share a tree with the
-# registers beside them.
+# registers beside them. The gates at one mouth are cut by their y, each
+# part with a branch buffer of its own.
 set branch_groups {}
 set far_gate_nets {}
 foreach iterm [[[[lindex $spine end] findITerm X] getNet] getITerms] {
@@ -398,10 +437,13 @@ foreach iterm [[[[lindex $spine end] findITerm X] getNet] getITerms] {
 set branch_nets {}
 dict for {key pins} $branch_groups {
     lassign $key row gap_x gap_y kind
-    set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
-                    -location [list [expr {$gap_x / double($dbu)}] [expr {$gap_y / double($dbu)}]] \
-                    -buffer_name clk_${row}_branch -net_name clk_${row}_branch]
-    lappend branch_nets [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+    set groups [expr {$kind eq "gates" ? [cut_by_y $pins] : [list $pins]}]
+    foreach group $groups {
+        set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $group \
+                        -location [list [expr {$gap_x / double($dbu)}] [expr {$gap_y / double($dbu)}]] \
+                        -buffer_name clk_${row}_branch -net_name clk_${row}_branch]
+        lappend branch_nets [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+    }
 }
 set branch_nets [lmap net $branch_nets {$net getName}]
 puts "[llength $branch_nets] branch buffers at the gap mouths"
@@ -411,10 +453,10 @@ puts "[llength $branch_nets] branch buffers at the gap mouths"
 # =============================================================================
 
 # Each sink left on the spine is taken by the column of the nearest spine
-# buffer. A column has a rib for its clock gates, one for its free registers
-# and one for each branch, so that the gates, whose subtrees are deepest, get
-# the shortest way from the spine. A rib is a clkbuf_16 two rows above its
-# spine buffer.
+# buffer. A column has ribs for its clock gates, cut by their y, one for its
+# free registers and one for each branch, so that the gates, whose subtrees
+# are deepest, get the shortest way from the spine. A rib is a clkbuf_16 two
+# rows above its spine buffer.
 set rib_buffer sky130_fd_sc_hd__clkbuf_16
 
 set columns {}
@@ -442,13 +484,35 @@ foreach iterm [[[[lindex $spine end] findITerm X] getNet] getITerms] {
     dict lappend columns "$column $kind" [pin_of $iterm]
 }
 
+foreach key [dict keys $columns] {
+    lassign $key column kind
+    if {$kind ne "gates"} {
+        continue
+    }
+    set part 0
+    foreach pins [cut_by_y [dict get $columns $key]] {
+        dict set columns "$column gates_$part" $pins
+        incr part
+    }
+    dict unset columns $key
+}
+
 set ribs      {}
 set rib_nets  {}
 foreach key [lsort [dict keys $columns]] {
     lassign $key column kind
     lassign [[lindex $spine $column] getLocation] x y
-    set buffer [insert_buffer -buffer_cell $rib_buffer -load_pins [dict get $columns $key] \
-                    -location [list [expr {$x / double($dbu)}] [expr {($y + 2 * $row_height) / double($dbu)}]] \
+    set y [expr {$y + 2 * $row_height}]
+
+    # The gate ribs of a cut column take a clkbuf_8, whose input loads the
+    # spine half as much. With clkbuf_16 the spine buffer of column 4 drove
+    # the inputs of its ribs at 0.228 ns once extracted.
+    set cell $rib_buffer
+    if {[string match gates_* $kind] && [dict exists $columns "$column gates_1"]} {
+        set cell sky130_fd_sc_hd__clkbuf_8
+    }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [dict get $columns $key] \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                     -buffer_name clk_rib_${column}_$kind -net_name clk_rib_${column}_$kind]
     set rib [$block findInst [get_full_name $buffer]]
     set input [$rib findITerm A]
@@ -521,12 +585,15 @@ estimate_parasitics -placement
 # each tree above sees the insertion delay of those below it.
 # The gates of reg_clk hold 10 to 32 registers each, for which the builder
 # made two levels, and reg_clk then missed its insertion delay by that
-# level. Each drives two clkbuf_16 instead, one at the centroid of each half
-# of its registers, since one clkbuf_16 left 65 pins over 0.200 ns.
+# level. Each drives two clkbuf_16 instead, one for each half of its
+# registers, since one clkbuf_16 left 65 pins over 0.200 ns. A leaf stands
+# midway between its gate and the centroid of its half. At the centroids the
+# gate drove both leaves at 0.203 ns on the global routes.
 set near_gate_nets {}
 foreach net $gate_nets {
     set gate [[[$block findNet $net] getFirstOutput] getInst]
     if {[[[$gate findITerm CLK] getNet] getName] eq $reg_clk_tap_net} {
+        lassign [$gate getLocation] gate_x gate_y
         set sinks [lmap iterm [[$block findNet $net] getITerms] {
             if {![$iterm isInputSignal]} continue
             list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm
@@ -534,8 +601,8 @@ foreach net $gate_nets {
         set sinks [lsort -integer -index 0 $sinks]
         set half  [expr {[llength $sinks] / 2}]
         foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
-            set x [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / double([llength $part]))}]
-            set y [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]))}]
+            set x [expr {round(([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / double([llength $part]) + $gate_x) / 2)}]
+            set y [expr {round(([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]) + $gate_y) / 2)}]
             set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [lmap sink $part {pin_of [lindex $sink 2]}] \
                             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                             -buffer_name reg_clk_leaf -net_name reg_clk_leaf]
@@ -841,7 +908,8 @@ puts "$gate_pads gate pads in [llength $rib_gates] ribs"
 
 # No delay cell is shorter than about 0.17 ns at ss. A rib missing less is
 # slowed by a weaker drive of its own, clkbuf_8 and then clkbuf_4, as long
-# as the pins it drives stay under light_slew.
+# as the pins it drives stay under light_slew. A branch rib keeps its drive,
+# because a weakened one drove its long net at 0.208 ns once extracted.
 set weaker {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_8  sky130_fd_sc_hd__clkbuf_4
@@ -979,7 +1047,8 @@ for {set round 0} {$round < 15} {incr round} {
         }
         set pad_cell [pad_cell_for $missing]
         if {$pad_cell eq ""} {
-            if {[dict exists $weaker $drive] && [$rib getName] ni $restored_ribs} {
+            if {[dict exists $weaker $drive] && [$rib getName] ni $restored_ribs
+                    && ![string match *_branch_* [$rib getName]]} {
                 $rib swapMaster [[ord::get_db] findMaster [dict get $weaker $drive]]
                 if {[worst_load_slew $rib] <= $light_slew} {
                     lappend padded_ribs [$rib getName]
