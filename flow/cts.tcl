@@ -282,8 +282,9 @@ detailed_placement
 
 # reg_clk enters a clkbuf_16 at its pin and runs east through further
 # clkbuf_16 stages, at most trunk_step apart, to a tap at the centroid of the
-# gates and free registers that its pin drives. The tap then reaches them
-# without a builder level in front of the gates.
+# gates and free registers that its pin drives, so that its tree reaches
+# them over short wires. At the middle of the registers' box the tap stood
+# 190 um east of the gates.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_step   700.0
 
