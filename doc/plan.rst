@@ -122,11 +122,14 @@ row (y about 1,050 um) through seven more clkbuf_16 stages about 386 um
 apart. The last spine buffer stands 345 um short of the east core edge, at
 x about 2,715 um. Each spine buffer drives the next one and the ribs of its
 column, which holds every sink whose x is nearest to that spine buffer. A rib
-is a clkbuf_16 two rows above its spine buffer. A column has a gate rib,
-which drives its clock gates, a register rib, which drives its free
-registers, and one branch rib for each branch buffer in the column. The tree
-has 8 spine buffers, 18 branch buffers and 32 ribs (7 gate ribs, 7 register
-ribs and 18 branch ribs).
+stands two rows above its spine buffer. A column has gate ribs, which drive
+its clock gates, a register rib, which drives its free registers, and one
+branch rib for each branch buffer in the column. The gates of a column are
+cut by their y into gate ribs of about 450 registers each, so that no rib
+tree spans the whole height of the band. A rib is a clkbuf_16, but the gate
+ribs of a cut column are clkbuf_8, whose input loads the spine half as much.
+On release 1.3's placement the tree has 8 spine buffers, 19 branch buffers
+and 40 ribs (14 gate ribs, 7 register ribs and 19 branch ribs).
 
 Clock wiring on met3 and met4 cannot cross a macro. Every sink beyond the
 inner edge of a macro row (port-0 gates and registers, the readback pair
@@ -134,8 +137,9 @@ gates, the reference FIFO gates in the south gap and all 16 SRAM clock pins,
 which lie on the macros' faces) is therefore driven by a branch buffer at the
 inner mouth of the nearest gap or end channel of that row. The gates and the
 other sinks at one mouth take separate branch buffers, so that the deep gated
-subtrees do not share a tree with the registers beside them. A branch rib
-drives its branch buffer over about 450 to 500 um.
+subtrees do not share a tree with the registers beside them, and the gates at
+one mouth are cut by their y in the same way as the gate ribs. A branch rib
+drives its branch buffer over about 450 to 500 um and keeps its full drive.
 
 A clock gate (sdlclkp) whose registers lie beyond a macro row in more than
 one strip gets a copy for each further strip, and a gate of 40 registers or
@@ -188,22 +192,24 @@ round, because each pad takes a rib's clkbuf_16 input off the spine, which
 then runs faster.
 
 A rib short by less than the smallest pad gets a weaker drive (clkbuf_8,
-then clkbuf_4). Where its slew forbids that, it takes a clkbuf_1 if that
-leaves it nearer the aim. A padded rib that ends later than the aim by more
+then clkbuf_4), unless it is a branch rib. Where its slew forbids that, it
+takes a clkbuf_1 if that leaves it nearer the aim. A padded rib that ends later than the aim by more
 than 0.04 ns has one pad changed for a shorter cell or removed, and a
 clkbuf_1 or clkbuf_2 may be added in front of the rib with it, which gives
 the steps that the delay cells lack (a clkdlybuf4s25_1 and a clkbuf_2 in
 place of a clkdlybuf4s50_1 cut 0.13 ns). A weakened rib that ends late gets
 its drive back one step and is not weakened again. The latest rib takes no
-pad, so no pad time is common to every rib. The kept tree has 134 rib pads,
-60 gate pads, 45 gates weakened to sdlclkp_2 and 3 weaker ribs.
+pad, so no pad time is common to every rib. On release 1.3's placement the
+tree has 143 rib pads, 14 gate pads, 60 gates weakened to sdlclkp_2 and
+7 weaker ribs (run 27).
 
 ``reg_clk`` keeps a trunk. Its pin drives a clkbuf_16 at the west core edge,
-and one trunk stage and the tap, both clkbuf_16 and about 486 um apart, take
-it to the middle of the bounding box of its 84 registers, at about
-(811, 847). The builder grows the tap tree without a root buffer of its own.
-Each of the three gates of ``reg_clk`` drives two clkbuf_16, one at the
-centroid of each half of its registers, in place of a builder tree.
+and one trunk stage and the tap, both clkbuf_16 and about 410 um apart, take
+it to the centroid of the gates and free registers that the pin drives, at
+about (646, 837). The builder grows the tap tree without a root buffer of
+its own. Each of the three gates of ``reg_clk`` drives two clkbuf_16 in
+place of a builder tree, one for each half of its registers, placed midway
+between the gate and the centroid of that half.
 
 The levels of each tree are listed below.
 
@@ -216,8 +222,9 @@ Spine (``clk``)   7 clkbuf_16                east along the pin's row, about 386
 Rib pad           clkdlybuf4s50_1,           in front of a rib, as many as its
                   clkdlybuf4s25_1,           column needs
                   clkbuf_2, clkbuf_1
-Rib               clkbuf_16, clkbuf_8 or     two rows above its spine buffer
-                  clkbuf_4
+Rib               clkbuf_16, clkbuf_8 or     two rows above its spine buffer,
+                  clkbuf_4                   gates cut by their y into ribs of
+                                             about 450 registers
 Rib tree          clkbuf_4, 8 and 16, buf_8  by the tree builder, to the gates
                                              and free registers
 Branch            clkbuf_16                  inner mouth of a macro gap or end
@@ -226,8 +233,8 @@ Branch tree       clkbuf_4, 8 and 16, buf_8  by the tree builder, to the sinks
                                              beyond the macro row and the SRAM
                                              clock pins
 Gate pad          as the rib pad             in front of a gate, one row above it
-Trunk, tap        2 clkbuf_16                ``reg_clk`` only, to the middle of
-(``reg_clk``)                                its register box
+Trunk, tap        2 clkbuf_16                ``reg_clk`` only, to the centroid
+(``reg_clk``)                                of its pin's sinks
 Clock gate        sdlclkp_4 or sdlclkp_2     centroid of its registers
 Gated subtree     clkbuf_4, 8 and 16, buf_8  by the tree builder, from its own
                                              root buffer beside the gate; two
@@ -1190,11 +1197,12 @@ there takes the next larger size. A driver that is made smaller for power
 driver of an SRAM clock pin keeps its size. The global-route stage times
 every clock pin again on its own routes and stops the flow if one is over
 0.225 ns. The final layout is held to 0.200 ns at every clock pin, below the
-constraints' 0.225 ns, by the block's own clock-slew check. On the final
-layout (run 26) the worst clock pin is 0.210 ns at ss once
-routed and extracted, on eight pins of the spine, branch and rib nets and of
-the ``reg_clk`` hold gate's leaves, and every clock pin is within 0.127 ns
-at tt and 0.091 ns at ff.
+constraints' 0.225 ns, by the block's own clock-slew check. On the layouts
+of run 27 the worst clock pin is 0.213 and 0.211 ns at ss once routed and
+extracted, on the spine nets of columns 2 and 3, the nets of the south-gap
+branch ribs and the root of one gated subtree, and every clock pin is
+within 0.131 ns at tt and 0.096 ns at ff. The leaves of the ``reg_clk``
+gates, which stand midway to their gates, are driven within 0.179 ns.
 
 A tree that only had to reach the farthest register (port 0 of the
 south-east normalizer macro, 3,583 um from the pin) would need about nine
@@ -1228,38 +1236,75 @@ rib of column 0, passes 11 cells, five of them pads (2.75 ns). The registers of 
 4.83 ns around a mean of 4.73 ns, and the mean of all registers is 4.68 ns.
 The mean insertion delay of ``clk`` is held to 5.0 ns at ss, the latest path
 less half the spread of its rib (0.13 ns), 4.70 ns, and 0.30 ns for the
-variation between builds and for one more pad level. On the final placement
-the mean is 4.616 ns and the latest register 4.809 ns (run 26).
+variation between builds and for one more pad level. On release 1.3's
+placement the mean is 4.657 ns and the latest register 4.834 ns, and on the
+second placement of run 27 4.573 and 4.740 ns.
 
-``reg_clk`` needs its root, one trunk stage and the tap (0.64 ns), the
-builder's leaf in front of the gates (0.31 ns), its gate (0.31 ns), the
-gate's leaf over up to 180 um (0.40 ns) and the register (0.32 ns), or
-1.98 ns for the latest register. The mean of its 84 registers is 1.911 ns at
-ss on the final layout. It is held to 1.9 ns, which the final layout misses.
+A tree that reaches every tap at one time was built for comparison (run
+27). A clkbuf_16 stage takes about 0.24 ns at ss plus 1.1 ns for each pF
+that it drives, 0.27 to 0.35 ns on the trees. An H-tree from the pin to
+16 taps on a grid of 381 x 475 um regions needs a trunk to the middle of
+the band and four levels of branching, with repeaters on the arms longer
+than 240 um. The levels of that tree are listed below, with their delay at
+ss on placement estimates, from the pin to each level's output, and the
+spread of that delay over the taps (structure H1 of run 27).
+
+=========================  ===============  ===========  ===========
+Level                      Cells            ss (ns)      Spread (ns)
+=========================  ===============  ===========  ===========
+Trunk to the middle        5 clkbuf_16      1.61         0
+Arms and nodes             6 clkbuf_16      3.30 to      0.21
+                                            3.51
+Tap, tap tree, gate and    clkbuf_16 and    4.68 to      1.23
+gated subtree (tap means)  the builder's    5.91
+=========================  ===============  ===========  ===========
+
+The western taps come later because their arms run through the dense part
+of the band, where the routes detour. Below a tap the builder's tree grows
+with the number of registers of its region, from 1.4 ns for 55 pins to
+2.4 ns for 2,043. Equal arrival at the taps therefore puts the mean
+insertion delay at 5.3 to 5.6 ns, over the 5.0 ns limit, and leaves the tap
+means 1.2 ns apart, which only delay cells at the sparse taps could close.
+The spine reaches the dense columns first and the sparse east later, so it
+is kept.
+
+``reg_clk`` needs its root, one trunk stage and the tap (0.90 ns), the
+builder's leaf in front of the gates (0.32 ns), its gate (0.37 ns) and the
+gate's leaf (0.26 ns), or 1.85 ns for the latest register on release 1.3's
+placement (run 27, falling edge). With the tap at the middle of the
+registers' box, 190 um east of the gates, the gate's leaf alone took
+0.40 ns and the mean was 1.911 ns (run 26). The mean of its 84 registers is
+1.759 ns at ss on release 1.3's placement. On the second placement of run 27
+the tap stands within one trunk step of the pin, the trunk has no middle
+stage and the mean is 1.266 ns. It is held to 1.9 ns.
 
 The skew of ``clk`` comes from the registers inside the widest ribs and from
-the alignment of the ribs. On the final layout (run 26) the
-gate rib of column 2 (1,630 pins) spreads its own registers over 0.32 ns,
+the alignment of the ribs. With one gate rib to a column (run 26) the
+gate rib of column 2 (1,630 pins) spread its own registers over 0.32 ns,
 the gate rib of column 3 (1,407) over 0.28 ns and the south-gap branch rib
 (866) over 0.25 ns. Inside a rib the spread comes from the gates, whose
 registers lie within 0.1 ns of each other, and gates with a pad came out
 0.05 to 0.12 ns later than those without, because the wires of the unpadded
-gates shrink more from the global routes to extraction than a pad does. The
-earliest register is behind a reference FIFO gate in the south gap
-(4.438 ns) and the latest behind a weight gate of column 2 (4.809 ns).
+gates shrink more from the global routes to extraction than a pad does.
+Ribs of 100 to 300 pins spread 0.06 to 0.12 ns, so the gates of a column
+and of a gap mouth are cut into ribs of about 450 registers (section 2.5).
+On the two placements of run 27 the gate ribs then spread their own
+registers over 0.08 to 0.25 ns and 0.07 to 0.29 ns, and the south-gap
+branch ribs over 0.27 and 0.16 ns.
 
 The skew is held to the target, 0.35 ns. Of that, 0.25 ns go to the
-widest rib's own spread, the least that the structure has held (0.32 ns
-on the final layout), and 0.10 ns to the alignment of the large ribs,
-those holding 2% of the clock pins or more (8 ribs, 140 to 1,630 pins). The clock check holds their means
-within 0.10 ns of each other at every corner. The small ribs (1 to 74
-pins) are left out of that band. Each ends wherever its last pad of 0.17 ns
-or more leaves it, and a few long wires move it by up to 0.2 ns once
-extracted, so their means spread 0.20 to 0.30 ns in every build. Their
-registers are held by the skew and offset limits like every other
-register. The final layout measures 0.091 ns for the large ribs and
-0.371 ns of skew, which misses the target. ``reg_clk`` measures 0.074 ns
-and is held to 0.10 ns.
+widest rib's own spread and 0.10 ns to the alignment of the large ribs,
+those holding 2% of the clock pins or more (16 ribs of 140 to 648 pins on
+release 1.3's placement). The clock check holds their means within 0.10 ns
+of each other at every corner. The small ribs (1 to 74 pins) are left out
+of that band. Each ends wherever its last pad of 0.17 ns or more leaves it,
+and a few long wires move it by up to 0.2 ns once extracted, so their means
+spread 0.20 to 0.30 ns in every build. Their registers are held by the skew
+and offset limits like every other register. Run 27 measures 0.321 and
+0.353 ns of skew on its two placements. Its widest ribs spread 0.27 and
+0.29 ns and its large rib means lie 0.110 and 0.149 ns apart, so both
+shares are missed on both placements, and the skew misses the target on
+the second. ``reg_clk`` measures 0.071 and 0.100 ns and is held to 0.10 ns.
 
 At tt and ff every delay of a tree scales about as a spine stage does, so
 the insertion limits there are 0.56 and 0.38 of those at ss. Run 25
@@ -1285,7 +1330,11 @@ Every clock pin of the final layout    0.200 ns at every corner, extracted
 =====================================  ==========================================
 
 For ``clk`` 2% is 0.267 ns. Setup and hold are signed off with the real
-arrivals, so the skew is counted in every slack. The SRAM clock pins stay on
+arrivals, so the skew is counted in every slack. Registers on two ribs share their
+clock only up to a spine buffer, and the derates act on the rest. The cut
+of the south gap puts reference FIFO entries 1 and 2, which shift into each
+other, on two branches, and their hold path keeps +0.077 ns at ff on
+release 1.3's placement (run 27), under the 0.08 ns target. The SRAM clock pins stay on
 the register tree. They hang on the branch trees, and the padding counts
 them with the registers below each branch rib, so they come within 0.095 ns
 of the register mean at ss on the final layout, with a worst slew of
@@ -1296,36 +1345,38 @@ drive. The sign-off power check gives it at tt on the sustained workload,
 in which the gates of the update stages, the FIFOs and the bands are open
 only part of the time, so a cell of a gated subtree costs about 5 uW and a
 cell above the gates 10 to 40 uW. The table below gives the clock power of
-run 25 by part, from the check's list of instances.
+run 27 on release 1.3's placement by part, from the check's list of
+instances.
 
 ==============================  =======  ==========
 Part                            Cells    mW
 ==============================  =======  ==========
-Gated subtrees                  812      4.15
-Trees below branch buffers      63       1.05
-Trees below register ribs       58       1.03
-Rib buffers                     32       0.98
-Trees below gate ribs           70       0.90
-Rib pads                        86       0.44
-Clock gates                     126      0.43
-Branch buffers                  18       0.38
+Gated subtrees                  816      4.18
+Trees below ribs                115      1.94
+Trees below branch buffers      63       1.03
+Rib buffers                     40       1.06
+Rib pads                        143      0.55
+Clock gates                     123      0.41
+Branch buffers                  19       0.41
 Spine                           8        0.26
-Gate pads                       78       0.23
-``reg_clk`` trunk and trees     16       0.06
-Total                                    9.90
+Gate pads                       14       0.04
+``reg_clk`` trunk and trees     19       0.06
+Total                                    9.94
 ==============================  =======  ==========
 
 The parts from the pin to the gates switch on every cycle and take
-5.75 mW, the gated subtrees 4.15 mW. Against the target of 9.3 mW the tree
-must lose 0.60 mW. The cells that drive under 0.05 pF are already clkbuf_8
+5.76 mW, the gated subtrees 4.18 mW. Against the target of 9.3 mW the tree
+must lose 0.64 mW. The cells that drive under 0.05 pF are already clkbuf_8
 or clkbuf_4 where their slew allows, so the saving must come from fewer
-cells above the gates: the pads (0.67 mW) and the 7 pairs of branch rib
+cells above the gates: the rib pads (0.55 mW) and the pairs of branch rib
 and branch buffer that serve only a few registers or SRAM clock pins beside
 the gates of their gap mouth (about 65 uW a pair). Folding those into the
-gates' branches saves their cells but moved the skew to 0.461 ns (run 25),
-so the clock power is held to the target, 9.3 mW, which the tree as built
-misses. On the final layout the sign-off power check gives 9.90 mW of clock
-power and 125.36 mW in total (run 26), with 134 rib pads.
+gates' branches saves their cells but moved the skew to 0.461 ns (run 25).
+The trees that reach every tap at one time drew 10.2 to 12.3 mW on the
+timer's estimate against 9.7 mW for the spine (run 27). The clock power is
+held to the target, 9.3 mW, which the tree as built misses.
+The sign-off power check gives 9.94 and 10.07 mW of clock power and 125.52
+and 125.35 mW in total on the two placements of run 27.
 
 Paths into the SRAMs carry their own hold margin in the constraints (section
 14.5.3), so repair adds these margins on top of it.
