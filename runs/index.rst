@@ -341,3 +341,35 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 44.33%
+   * - 27a
+     - ``clk`` trees built for equal arrival (H-tree, one builder tree,
+       count-balanced tree) and the spine fed at its fourth column, judged
+       at the clock tree stage; none kept (:doc:`27_clock_distribution`)
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 27b
+     - tree K6 on a second placement (``PLACE_SEED=2``); skew 0.353 ns,
+       ``reg_clk`` 1.266 ns (:doc:`27_clock_distribution`)
+     - fill, views, sign-off power and slack, own clock and SRAM checks
+     - +1.239
+     - 0
+     - +0.089 (ff)
+     - 0
+     - 0 (router)
+     - 44.40%
+   * - 27
+     - tree K6 on release 1.3's placement, gate ribs cut by their y;
+       skew 0.321 ns, ``reg_clk`` 1.759 ns, hold +0.077 ns
+       (:doc:`27_clock_distribution`)
+     - fill, views, sign-off power and slack, own clock and SRAM checks
+     - +0.518
+     - 0
+     - +0.077 (ff)
+     - 0
+     - 0 (router)
+     - 44.48%

@@ -1,0 +1,359 @@
+.. =============================================================================
+.. 27_clock_distribution.rst -- clk distribution built for equal arrival
+.. =============================================================================
+
+=================================================
+Run 27: clk distribution built for equal arrival
+=================================================
+
+Run 27 looks for a ``clk`` distribution that reaches its taps at equal delay
+by construction, so that little or no padding is left, and brings
+``reg_clk`` and the clock pins to their targets (block specification,
+section 14.4). Every structure was built with 4 threads from release 1.3's
+detailed placement (run 26, ``7_detail_place``, whose DEF has the SHA-256
+beginning ``83dddc80``), called placement 1 below. Placement 2 is the same
+flow with the global placement seed set to 2 (``make PLACE_SEED=2``), which
+moved the cells and let timing repair place one more buffer. Build folders
+are named below without their common prefix ``oolong-``.
+
+1. Cause
+========
+
+Run 26 ended with a ``clk`` skew of 0.371 ns, a ``reg_clk`` mean of
+1.911 ns, eight clock pins at 0.201 to 0.210 ns and 9.90 mW of clock power.
+The spine of structure T6 runs east from the pin, so the arrival at a rib
+grows with its column, and 134 rib pads and 60 gate pads cancel that. The
+registers are not spread evenly. Of the 6,433 registers of ``clk``, about
+4,700 lie in x 390 to 1,916 um and y 553 to 1,265 um, behind gates of 75 to
+320 registers, and the east half of the band holds a few hundred.
+
+2. Structures
+=============
+
+The structures tried are listed below. H1 to B1 are the structures built
+for equal arrival. K1 to K7 keep the spine and ribs of T6, and S1 to S4 feed
+that spine at its fourth column.
+
+=====  ======================================================================  ==========================
+Name   Structure                                                               Build
+=====  ======================================================================  ==========================
+T6     run 26                                                                  ``rel-f``
+H1     trunk of 5 clkbuf_16 to the middle of the band, H-tree of 38 clkbuf_16  ``bld-clock4-a``,
+       to 16 taps on an 8 x 2 grid of 381 x 475 um regions, gates copied by    ``bld-clock4-c``
+       region, one builder run over the 16 tap nets, no padding
+H3     the trunk of H1 and one builder tree over every band sink               ``bld-clock4-b``,
+                                                                               ``bld-clock4-c``
+G1     every gate copied per group of at most 24 registers, each gate          ``bld-clock4-a``,
+       driving one clkbuf_16 leaf, and one builder tree as in H3                ``bld-clock4-c``
+HG1    H1 with the leaf groups of G1; also with 32 taps (8 x 4)                ``bld-clock4-a``,
+                                                                               ``bld-clock4-b``
+B1     leaf groups of 16, sinks halved by count four times to 16 taps, each    ``bld-clock4-a``
+       node midway between its two children, so its two arms are equal; also
+       with 32 taps
+K2     T6 with the ``reg_clk`` tap at the centroid of the gates and free       ``bld-clock4``
+       registers that the pin drives, and branch ribs kept at full drive
+K1     K2 with a gate of its own for each half of a ``reg_clk`` gate, and      ``bld-clock4``
+       each branch rib midway to its branch buffer
+S1     K2 with the trunk running to the fourth spine place and the spine       ``bld-clock4-c``
+       fed there, its buffer driving both chains
+S2     S1 with one head buffer for each chain beside the feed; fed at the      ``bld-clock4-a``,
+                                                                               ``bld-clock4-c``
+       third and the fourth column
+K3     K2 with the ``reg_clk`` leaves midway between their gate and the        ``bld-clock4``,
+       centroid of their half                                                  ``bld-clock4-p2``
+S3     S2 at the fourth column with the changes of K3                          ``bld-clock4-s``,
+                                                                               ``bld-clock4-p2s``
+K4     K3 with one gate rib on each side of the spine in every column          ``bld-clock4``,
+                                                                               ``bld-clock4-p2``
+S4     S3 with the gate ribs of K4                                             ``bld-clock4-s``
+K5     K3 with the gates of a column cut by their y into ribs of about 450     ``bld-clock4``,
+       registers                                                               ``bld-clock4-p2``
+K6     K5 with clkbuf_8 gate ribs in a cut column and the gates of the south   ``bld-clock4``,
+       gap cut onto two branches, kept                                         ``bld-clock4-p2``
+K7     K6 with the gates of the south gap on one branch                        ``bld-clock4``,
+                                                                               ``bld-clock4-p2``
+=====  ======================================================================  ==========================
+
+3. Figures at the clock tree stage
+==================================
+
+The figures of each structure at ss on placement 1 are listed below, in ns,
+from the clock tree checkpoint with placement estimates and the nominal
+extraction rules, without derates. The slew is the worst clock pin with the
+maximum rules, and the power column is the timer's clock group at ss with
+its default activity (mW), which only ranks the structures.
+
+=====  =====  =====  ======  =====  ======  ========  =======  =======  =====
+Name   Mean   Skew   Offset  SRAM   Slew    Over 0.2  reg_clk  reg_clk  mW
+                                                      mean     skew
+=====  =====  =====  ======  =====  ======  ========  =======  =======  =====
+T6     4.483  0.442  0.272   0.109  0.211   2         1.873    0.050    9.73
+H1     5.621  2.276  1.756   1.045  0.350   23        1.771    0.075    10.2
+H3     6.447  0.435  0.242   0.353  0.354   23        1.774    0.076    10.6
+G1     6.183  0.307  0.163   0.161  0.458   618       1.765    0.096    10.6
+HG1    5.293  1.501  1.084   0.858  0.300   365       1.791    0.054    11.0
+B1     4.697  2.653  1.438   1.250  0.385   148       1.790    0.114    12.3
+K2     4.485  0.453  0.285   0.133  0.198   0         1.781    0.050    9.73
+K1     5.023  0.359  0.181   0.155  0.306   27        1.996    0.089    9.73
+S1     4.461  0.366  0.206   0.109  0.291   4         1.779    0.050    9.64
+S2     4.567  0.388  0.232   0.095  0.200   0         1.778    0.049    9.73
+K3     4.494  0.479  0.266   0.135  0.211   1         1.739    0.041    9.73
+S3     4.561  0.404  0.239   0.099  0.200   0         1.741    0.039    9.71
+=====  =====  =====  ======  =====  ======  ========  =======  =======  =====
+
+S2 fed at the third column gave a skew of 0.450 ns, and the row above is S2
+at the fourth. K5 to K7 were judged routed only (section 5).
+
+4. Structures for equal arrival
+===============================
+
+4.1 Tap arrival
+---------------
+
+H1 and HG1 reached their 16 taps through 12 clkbuf_16 stages: the root,
+four trunk stages and the middle node, then two repeaters and a node on each arm of
+762 um, one repeater and a node on each arm of 381 um, a node on each arm
+of 237 um and the tap. Each stage took 0.27 to 0.35 ns at ss, about
+0.24 ns plus 1.1 ns for each pF that it drives. The taps were reached at
+3.30 to 3.51 ns on placement estimates, not at one time. The arms west of
+the middle run through the dense part of the band, where the estimates lead
+wires round closed rows, so their nodes drove 0.058 to 0.092 pF against
+0.043 to 0.070 pF in the east, and the western taps came 0.09 to 0.21 ns
+later. On the global routes the taps were reached at 3.45 to 3.68 ns.
+
+4.2 Trees below the taps
+------------------------
+
+Below the taps the builder's trees differ with the number of sinks in each
+region. On the global routes of H1 the means below each tap ranged from 4.04
+ns (a tap of 2 pins) and 4.89 ns (55 pins) to 6.21 ns (2,043 pins), so the
+tap means lay 1.3 ns apart with the tap inputs within 0.23 ns. The builder
+made 7 to 8 levels below the densest tap, whose tree and gated subtrees took
+2.5 ns, against 1.4 ns below a tap of 55 pins. The leaf groups of HG1 made
+every gated subtree one clkbuf_16 (each leaf spread 0.06 ns at most), and
+the tap means still ranged from 4.41 to 5.81 ns, because the depth of the
+builder's tree above the gates grows with the number of its sinks. B1 gave
+each tap the same number of sinks, and its tap inputs then lay 2.60 to 3.35
+ns (the long arms of the sparse east are slower), and the taps that hold
+branch buffers came latest (6.07 and 6.34 ns against 3.66 ns).
+
+One builder tree over the whole band (H3 and G1) balances the sinks by
+itself. G1 gave the lowest skew of all, 0.307 ns on estimates, but the
+builder needed 15 to 18 levels over the 3,050 um of the band, 4.6 to 4.8 ns
+from the middle, so the mean came to 6.18 ns, and 618 clock pins were over
+0.200 ns. A longer distance between the builder's cells (300 um) cut only
+0.6 ns of that.
+
+4.3 Finding
+-----------
+
+A distribution that reaches every tap at one time must reach the farthest
+east tap, 3,000 um of wire from the pin, so every tap comes at about
+3.4 ns, and the dense taps then need 2.1 to 2.5 ns more. That puts the mean
+over 5.0 ns, and the sparse taps 1.2 to 1.4 ns early, which only delay
+cells at the sparse taps could make up. Such pads would be larger than the
+rib pads of T6, whose spine reaches the dense columns first. No structure
+of this kind was carried to routing.
+
+5. Spine and ribs
+=================
+
+5.1 Builds
+----------
+
+Every build from K2 on keeps the spine, ribs, branches and padding of T6
+and changes one cause that the reports of the build before named.
+
+- ``reg_clk``. The tap of T6 stood at the middle of the registers' box,
+  190 um east of the gates, so the gate's leaf took 0.40 ns. K2 puts the
+  tap at the centroid of the pin's gates and free registers (1.873 to
+  1.781 ns on estimates). In K1 each half of a gate got a gate of its own,
+  the builder then made one more level for the six gates, and ``reg_clk``
+  came to 1.996 ns. K3 keeps the three gates and puts each leaf midway
+  between its gate and its half (1.739 ns), since at the centroids the gate
+  drove both leaves at 0.203 ns on the global routes.
+- Spine fed at its fourth column (S1 to S4). The dense columns then get the
+  clock first and the outer ones later, and the pads fell from 225 to 181.
+  Driving both chains from the feed buffer left the input of the next spine
+  buffer at 0.291 ns (S1), so each chain got a head buffer (S2). Routed, S3
+  gave a skew of 0.436 ns and a register offset of 0.267 ns on placement 1,
+  and S4 0.393 ns, worse than the spine from the west, so it was dropped.
+- Gate ribs. The skew of K3 on placement 1 (0.413 ns) was set inside the
+  gate ribs of columns 2 and 3 (0.339 and 0.278 ns of their own spread) and
+  the south-gap branch rib (0.235 ns). K4 gave each column one gate rib on
+  each side of the spine, which did not cut those ribs, because their
+  registers lie south of the spine row. K5 cuts the gates of a column by
+  their y into ribs of about 450 registers (39 ribs), and the skew came to
+  0.323 and 0.348 ns. A spine buffer then drove up to three more rib
+  inputs, and the input of a branch rib came to 0.228 ns on placement 2.
+- K6 gives the gate ribs of a cut column a clkbuf_8 and cuts the gates of
+  the south gap onto two branches. Its skew was 0.321 and 0.353 ns, but
+  sign-off found +0.077 ns of hold at ff on placement 1, from reference FIFO
+  entry 1 to entry 2, whose clocks parted at the spine with the two
+  branches (capture 0.22 ns later through two pads). K7 keeps the gates of
+  the south gap on one branch.
+
+5.2 Figures
+-----------
+
+The figures of the routed builds at ss are listed below, in ns, from the
+project's clock checks on the extracted layouts of each placement, without
+derates. "Ribs" is the spread of the large rib means and "Over" the number
+of clock pins over 0.200 ns.
+
+=====  =====  =====  =====  ======  =====  =====  =======  =======  =====  ====
+Name   Place  Mean   Skew   Offset  SRAM   Ribs   reg_clk  reg_clk  Worst  Over
+                                                  mean     skew     pin
+=====  =====  =====  =====  ======  =====  =====  =======  =======  =====  ====
+T6     1      4.616  0.371  0.193   0.095  0.091  1.911    0.074    0.210  8
+K3     1      4.635  0.413  0.242   0.117  0.093  1.752    0.055    0.217  12
+K3     2      4.491  0.309  0.170   0.115  0.132  1.280    0.100    0.204  11
+S3     1      4.712  0.436  0.267   0.101  0.108  1.760    0.052    0.214  8
+S3     2      4.637  0.339  0.179   0.153  0.116  1.278    0.101    0.201  1
+K4     1      4.581  0.335  0.199   0.083  0.076  1.748    0.068    0.204  12
+K4     2      4.508  0.376  0.205   0.103  0.139  1.275    0.096    0.206  8
+S4     1      4.718  0.393  0.212   0.079  0.143  1.756    0.069    0.211  15
+K5     1      4.637  0.323  0.173   0.143  0.134  1.749    0.067    0.217  15
+K5     2      4.587  0.348  0.197   0.092  0.145  1.263    0.098    0.228  12
+K6     1      4.657  0.321  0.177   0.100  0.110  1.759    0.071    0.213  18
+K6     2      4.573  0.353  0.186   0.086  0.149  1.266    0.100    0.211  12
+K7     1      4.646  0.373  0.196   0.088  0.129  1.746    0.063    0.216  13
+K7     2      4.542  0.373  0.207   0.091  0.187  1.283    0.101    0.220  16
+=====  =====  =====  =====  ======  =====  =====  =======  =======  =====  ====
+
+On placement 2 the ``reg_clk`` tap stands within one trunk step of the pin,
+so the trunk has no middle stage, and the mean is about 0.5 ns lower. The
+SRAM check failed two bounds on placement 2 for K3 and S3 (a read slack of
+2.949 ns against 3.0 ns and an SRAM clock pin at 0.155 ns against
+0.150 ns), and passed at every corner for the others.
+
+The sign-off power and slack checks (``--only power,slack``) gave the
+figures below, in ``func``.
+
+=====  =====  ==========  ==========  ==========  ==========  ==================
+Name   Place  Clock (mW)  Total (mW)  Setup, ss   Hold, ff    Folder
+=====  =====  ==========  ==========  ==========  ==========  ==================
+T6     1      9.90        125.36      +0.685      +0.092      run 26
+K3     1      9.89        125.08      +0.637      +0.085      ``bld-clock4/so-k3p1``
+K6     1      9.94        125.52      +0.518      +0.077      ``bld-clock4/so-k6p1``
+K6     2      10.07       125.35      +1.239      +0.089      ``bld-clock4-p2/so-k6p2``
+K7     1      9.86        125.21      +0.189      +0.087      ``bld-clock4/so-k7p1``
+K7     2      9.94        125.08      +0.676      +0.087      ``bld-clock4-p2/so-k7p2``
+=====  =====  ==========  ==========  ==========  ==========  ==================
+
+6. Kept script
+==============
+
+K6 is kept (``flow/cts.tcl``). K5 held the skew on both placements but
+drove one clock pin at 0.228 ns, over the constraints' 0.225 ns, and K7
+lost its skew on both placements and its setup on placement 1. Its final DEF has the SHA-256 beginning
+``8f4c5494`` on placement 1 and ``3868e212`` on placement 2, each built by
+``make THREADS=4 ROUTE_THREADS=4 cts global_route route gds views`` (with
+``FLOW_DIR`` and ``PLACE_SEED=2`` for placement 2) and checked by ``make
+check_clock_tree check_clock_slew check_sram_margins``. The clock tree stage
+run again with the committed script, whose comments had changed since,
+wrote the same checkpoint on placement 1. The figures are listed below
+against T6 (run 26), in ``func`` at ss unless stated. ``shift`` gives the
+same arrivals and slews.
+
+================================  ==============  ==============  ==============  ==============
+Item                              Target          T6, run 26      K6, place 1     K6, place 2
+================================  ==============  ==============  ==============  ==============
+``clk`` insertion, ss             5.0 ns          4.616 ns        4.657 ns        4.573 ns
+``clk`` insertion, tt / ff        2.80 / 1.90 ns  2.559 / 1.697   2.602 / 1.727   2.538 / 1.682
+``clk`` skew, ss                  0.35 ns         0.371 ns        0.321 ns        0.353 ns
+``clk`` register offset, ss       0.267 ns        0.193 ns        0.177 ns        0.186 ns
+``clk`` SRAM offset, ss           0.40 ns         0.095 ns        0.100 ns        0.086 ns
+Large rib means, ss               0.10 ns         0.091 ns        0.110 ns        0.149 ns
+``reg_clk`` insertion, ss         1.9 ns          1.911 ns        1.759 ns        1.266 ns
+``reg_clk`` skew, ss              0.10 ns         0.074 ns        0.071 ns        0.100 ns
+Worst clock pin, ss               0.200 ns        0.210 ns        0.213 ns        0.211 ns
+Worst clock pin, tt / ff          0.200 ns        0.127 / 0.091   0.131 / 0.096   0.130 / 0.094
+Clock power (sign-off)            9.3 mW          9.90 mW         9.94 mW         10.07 mW
+Total power (sign-off)            125.0 mW        125.36 mW       125.52 mW       125.35 mW
+Setup, ss                         +0.40 ns        +0.685 ns       +0.518 ns       +1.239 ns
+Hold, ff                          +0.08 ns        +0.092 ns       +0.077 ns       +0.089 ns
+================================  ==============  ==============  ==============  ==============
+
+The clock check printed the lines below at ss on placement 1.
+
+.. code-block:: text
+
+   clk        ss_100C_1v60        6433     4.657     4.513     4.834     0.321     0.177     0.100
+   reg_clk    ss_100C_1v60          84     1.759     1.737     1.808     0.071     0.049     0.000
+   ribs       ss_100C_1v60          16     0.110
+   FAIL clk ss_100C_1v60: rib means spread 0.110 ns over the large ribs, over 0.100 ns
+   clk        func   ss_100C_1v60       9131      0.213      0.225      0.200  clk_spine_36816/A
+
+The sign-off power check put the clock power of placement 1 into the parts
+below, from its list of instances, against T6 on the same placement
+(run 26, its final layout and sign-off list of instances).
+
+==============================  ===========  ==========  ===========  ==========
+Part                            T6 cells     T6 (mW)     K6 cells     K6 (mW)
+==============================  ===========  ==========  ===========  ==========
+Gated subtrees                  819          4.14        816          4.18
+Trees below ribs                130          2.05        115          1.94
+Trees below branch buffers      63           1.01        63           1.03
+Rib buffers                     32           0.94        40           1.06
+Rib pads                        134          0.48        143          0.55
+Clock gates                     123          0.41        123          0.41
+Branch buffers                  18           0.37        19           0.41
+Spine                           8            0.26        8            0.26
+Gate pads                       60           0.18        14           0.04
+``reg_clk`` trunk and trees     21           0.07        19           0.06
+Total                                        9.90                     9.94
+==============================  ===========  ==========  ===========  ==========
+
+7. Findings
+===========
+
+``reg_clk``. Fixed on both placements: 1.759 and 1.266 ns against 1.9 ns,
+with 0.071 and 0.100 ns of skew. The tap at the centroid of the pin's sinks
+and the leaves midway to their gates took 0.15 ns off, and no ``reg_clk``
+pin is over 0.179 ns, against 0.205 ns at the leaves' inputs in T6.
+
+Skew. Met on placement 1 (0.321 ns) and missed on placement 2 by 3 ps.
+Cutting the gate ribs brought the own spread of the widest gate rib from
+0.34 to 0.25 ns (placement 1), but the large rib means lie 0.110 and
+0.149 ns apart once extracted, over the 0.10 ns that the check holds. The
+builds K4 to K7 gave 0.321 to 0.376 ns, and each moved by up to 0.04 ns
+between the placements, so the target is not held with margin.
+
+Clock pins. Not fixed. The worst pins are the input of the spine buffer of
+column 3 (0.213 and 0.211 ns) and the pad inputs on the spine net of column
+2, which drives more ribs since the cut. The clkbuf_8 gate ribs brought the
+worst pin from 0.228 to 0.211 ns on placement 2. The other pins over
+0.200 ns are on the branch rib nets into the south gap and at the root of
+one gated subtree, as in T6.
+
+Hold. The cut of the south-gap gates onto two branches put reference FIFO
+entries 1 and 2 on branches that part at the spine, and their hold path
+came to +0.077 ns at ff on placement 1. K7 keeps those gates on one branch,
+and its hold came to +0.087 ns on both placements, but its skew to
+0.373 ns on both, and its setup on placement 1 to +0.189 ns, on
+``s_axis_ref_tvalid`` into the enable of the reference edge gate, whose
+clock pin came earlier against the register mean that the port's budget
+counts from.
+
+Power. 9.94 and 10.07 mW of clock power against 9.3 mW, about as T6. The
+cut adds 8 rib buffers (40 against 32) and 9 rib pads, and the gate pads
+fell from 60 to 14, with 60 gates weakened to sdlclkp_2 in their place. The equal-arrival structures drew 10.2 to 12.3 mW on the timer's
+estimate against 9.7 mW for T6, so none of them would have closed the
+clock power either.
+
+8. Open and not checked
+=======================
+
+- ``clk`` skew 0.353 ns on placement 2, the large rib means 0.110 and
+  0.149 ns apart, 13 to 18 clock pins at 0.201 to 0.213 ns at ss, clock
+  power 9.94 and 10.07 mW, total power 125.52 and 125.35 mW, and hold
+  +0.077 ns at ff on placement 1.
+- Only the power and slack checks of sign-off were run on the kept layouts.
+  DRC, LVS, antennas, IR drop, equivalence, the views checks, scan shift and
+  the spare-cell check were not run on them.
+- The structures of section 4 were judged at the clock tree stage and on
+  the global routes of that stage only, since none came near the insertion
+  limit. Their figures are on placement 1 only.
+- The figures rest on the SRAM's typical view and are estimates where a path
+  touches an SRAM.
