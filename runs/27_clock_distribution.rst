@@ -72,6 +72,8 @@ K6     K5 with clkbuf_8 gate ribs in a cut column and the gates of the south   `
        gap cut onto two branches, kept                                         ``bld-clock4-p2``
 K7     K6 with the gates of the south gap on one branch                        ``bld-clock4``,
                                                                                ``bld-clock4-p2``
+K8     K6 with a spine step of 345 um (9 spine buffers)                        ``bld-clock4``,
+                                                                               ``bld-clock4-p2``
 =====  ======================================================================  ==========================
 
 3. Figures at the clock tree stage
@@ -192,6 +194,11 @@ and changes one cause that the reports of the build before named.
   entry 1 to entry 2, whose clocks parted at the spine with the two
   branches (capture 0.22 ns later through two pads). K7 keeps the gates of
   the south gap on one branch.
+- K8 shortens the spine step from 385 to 345 um, so that each spine net
+  carries less wire. The spine buffers then no longer stand over the gap
+  mouths, the branch rib nets into the south gap grew longer, and the
+  inputs of two branch buffers came to 0.235 and 0.241 ns, over the
+  constraints' 0.225 ns.
 
 5.2 Figures
 -----------
@@ -219,6 +226,8 @@ K6     1      4.657  0.321  0.177   0.100  0.110  1.759    0.071    0.213  18
 K6     2      4.573  0.353  0.186   0.086  0.149  1.266    0.100    0.211  12
 K7     1      4.646  0.373  0.196   0.088  0.129  1.746    0.063    0.216  13
 K7     2      4.542  0.373  0.207   0.091  0.187  1.283    0.101    0.220  16
+K8     1      4.868  0.372  0.193   0.091  0.162  1.761    0.061    0.235  3
+K8     2      4.728  0.287  0.160   0.127  0.170  1.278    0.098    0.241  3
 =====  =====  =====  =====  ======  =====  =====  =======  =======  =====  ====
 
 On placement 2 the ``reg_clk`` tap stands within one trunk step of the pin,
@@ -245,8 +254,9 @@ K7     2      9.94        125.08      +0.676      +0.087      ``bld-clock4-p2/so
 ==============
 
 K6 is kept (``flow/cts.tcl``). K5 held the skew on both placements but
-drove one clock pin at 0.228 ns, over the constraints' 0.225 ns, and K7
-lost its skew on both placements and its setup on placement 1. Its final DEF has the SHA-256 beginning
+drove one clock pin at 0.228 ns, over the constraints' 0.225 ns, K7
+lost its skew on both placements and its setup on placement 1, and K8
+drove two branch buffers over 0.225 ns. Its final DEF has the SHA-256 beginning
 ``8f4c5494`` on placement 1 and ``3868e212`` on placement 2, each built by
 ``make THREADS=4 ROUTE_THREADS=4 cts global_route route gds views`` (with
 ``FLOW_DIR`` and ``PLACE_SEED=2`` for placement 2) and checked by ``make
@@ -274,6 +284,24 @@ Total power (sign-off)            125.0 mW        125.36 mW       125.52 mW     
 Setup, ss                         +0.40 ns        +0.685 ns       +0.518 ns       +1.239 ns
 Hold, ff                          +0.08 ns        +0.092 ns       +0.077 ns       +0.089 ns
 ================================  ==============  ==============  ==============  ==============
+
+The figures of K6 at each stage are listed below, at ss without derates, in
+ns. The clock tree stage uses placement estimates and the routes stage a
+global routing of the global-route checkpoint, both with the nominal
+rules, and the worst pin is taken with the maximum rules. "Routed" is the
+clock check on the extracted layout.
+
+=====  ======  =====  =====  ======  =====  =====  ====  =======  =======
+Place  Stage   Mean   Skew   Offset  SRAM   Worst  Over  reg_clk  reg_clk
+                                                         mean     skew
+=====  ======  =====  =====  ======  =====  =====  ====  =======  =======
+1      tree    4.510  0.379  0.193   0.118  0.216  10    1.739    0.041
+1      routes  4.493  0.326  0.167   0.127  0.212  12    1.733    0.044
+1      routed  4.657  0.321  0.177   0.100  0.213  18    1.759    0.071
+2      tree    4.443  0.361  0.202   0.099  0.211  19    1.255    0.101
+2      routes  4.422  0.374  0.202   0.099  0.207  9     1.260    0.096
+2      routed  4.573  0.353  0.186   0.086  0.211  12    1.266    0.100
+=====  ======  =====  =====  ======  =====  =====  ====  =======  =======
 
 The clock check printed the lines below at ss on placement 1.
 
@@ -325,7 +353,8 @@ column 3 (0.213 and 0.211 ns) and the pad inputs on the spine net of column
 2, which drives more ribs since the cut. The clkbuf_8 gate ribs brought the
 worst pin from 0.228 to 0.211 ns on placement 2. The other pins over
 0.200 ns are on the branch rib nets into the south gap and at the root of
-one gated subtree, as in T6.
+one gated subtree, as in T6. A shorter spine step (K8) left only 3 pins over
+0.200 ns, but two of them at 0.235 and 0.241 ns.
 
 Hold. The cut of the south-gap gates onto two branches put reference FIFO
 entries 1 and 2 on branches that part at the spine, and their hold path
