@@ -254,15 +254,15 @@ K7     2      9.94        125.08      +0.676      +0.087      ``bld-clock4-p2/so
 ==============
 
 K6 is kept (``flow/cts.tcl``). K5 held the skew on both placements but
-drove one clock pin at 0.228 ns, over the constraints' 0.225 ns, K7
-lost its skew on both placements and its setup on placement 1, and K8
-drove two branch buffers over 0.225 ns. Its final DEF has the SHA-256 beginning
+drove one clock pin at 0.228 ns, over the constraints' 0.225 ns, K7 lost
+its skew on both placements and its setup on placement 1, and K8 drove two
+branch buffers over 0.225 ns. The final DEF of K6 has the SHA-256 beginning
 ``8f4c5494`` on placement 1 and ``3868e212`` on placement 2, each built by
 ``make THREADS=4 ROUTE_THREADS=4 cts global_route route gds views`` (with
 ``FLOW_DIR`` and ``PLACE_SEED=2`` for placement 2) and checked by ``make
-check_clock_tree check_clock_slew check_sram_margins``. The clock tree stage
-run again with the committed script, whose comments had changed since,
-wrote the same checkpoint on placement 1. The figures are listed below
+check_clock_tree check_clock_slew check_sram_margins``. Rebuilt from the
+placement stages with the committed script, whose comments had changed
+since, it gave the same final DEFs on both placements. The figures are listed below
 against T6 (run 26), in ``func`` at ss unless stated. ``shift`` gives the
 same arrivals and slews.
 
