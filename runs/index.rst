@@ -341,36 +341,35 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 44.33%
-   * - 28
-     - power outside the clock by kind and stage on run 26's tree, and
-       cells sized down for power on the global routes at a 0.60 ns
-       margin, 125.36 to 125.25 mW (:doc:`28_power_recovery`)
-     - global route to fill, GDS, views, sign-off power, slack,
-       equivalence, DRC, LVS, antennas and clocks, own checks
-     - +0.646
-     - 0
-     - +0.092 (ff)
-     - 0
-     - 0
-     - 44.3%
-   * - 29
-     - own output slack of the views read as sign-off reads the reference
-       pin of an output budget; outputs within 0.001 ns of sign-off
-       (:doc:`29_views_outputs`)
-     - own view checks on the final layout of run 26
-     - +0.685
-     - 0
-     - +0.092 (ff)
+   * - 27a
+     - ``clk`` trees built for equal arrival (H-tree, one builder tree,
+       count-balanced tree) and the spine fed at its fourth column, judged
+       at the clock tree stage; none kept (:doc:`27_clock_distribution`)
+     - clock tree
      - n/a
      - n/a
-     - unchanged, 44.33%
-   * - 30
-     - input edge register check, routed bank bound derived (35), revision
-       field case (:doc:`30_checks`)
-     - own checks and cases on the final layout of run 26
-     - +0.685 (run 26)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 27b
+     - tree K6 on a second placement (``PLACE_SEED=2``); skew 0.353 ns,
+       ``reg_clk`` 1.266 ns (:doc:`27_clock_distribution`)
+     - fill, views, sign-off power and slack, own clock and SRAM checks
+     - +1.239
      - 0
-     - +0.092 (ff, run 26)
-     - n/a
-     - n/a
-     - unchanged, 44.33%
+     - +0.089 (ff)
+     - 0
+     - 0 (router)
+     - 44.40%
+   * - 27
+     - tree K6 on release 1.3's placement, gate ribs cut by their y;
+       skew 0.321 ns, ``reg_clk`` 1.759 ns, hold +0.077 ns
+       (:doc:`27_clock_distribution`)
+     - fill, views, sign-off power and slack, own clock and SRAM checks
+     - +0.518
+     - 0
+     - +0.077 (ff)
+     - 0
+     - 0 (router)
+     - 44.48%
