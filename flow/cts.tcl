@@ -528,6 +528,41 @@ set rib_nets [lmap net $rib_nets {$net getName}]
 puts "[llength $ribs] ribs"
 
 # =============================================================================
+# Column drivers
+# =============================================================================
+
+# The ribs of a column hang on a clkbuf_16 beside its spine buffer, fed from
+# the spine buffer's own input, so that a spine net drives only the next
+# spine buffer and the next column driver. Every rib keeps its number of
+# stages from the pin, and a pad put in front of a rib no longer changes the
+# spine. The spine net of column 2 drove the next stage and nine rib pads
+# through 0.12 pF at 0.213 ns once extracted. The last column keeps its ribs
+# on the last spine buffer, which has no next stage.
+set column_drivers {}
+for {set column 0} {$column < [llength $spine] - 1} {incr column} {
+    set spine_buffer [lindex $spine $column]
+    set pins {}
+    foreach rib $ribs {
+        if {[[$rib findITerm A] getNet] eq [[$spine_buffer findITerm X] getNet]} {
+            lappend pins [pin_of [$rib findITerm A]]
+        }
+    }
+    if {![llength $pins]} {
+        continue
+    }
+    lassign [$spine_buffer getLocation] x y
+    set buffer [insert_buffer -buffer_cell $rib_buffer -load_pins $pins \
+                    -location [list [expr {$x / double($dbu)}] [expr {($y - 2 * $row_height) / double($dbu)}]] \
+                    -buffer_name clk_spine_column_$column -net_name clk_spine_column_$column]
+    set driver [$block findInst [get_full_name $buffer]]
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect [[$spine_buffer findITerm A] getNet]
+    lappend column_drivers $driver
+}
+puts "[llength $column_drivers] column drivers"
+
+# =============================================================================
 # Clock nets
 # =============================================================================
 
@@ -545,7 +580,7 @@ foreach inst [$block getInsts] {
 # nets, so that later repair leaves them to the tree builder. Repair on the
 # global routes had put two buffers into each trunk net (0.4 ns on clk).
 set clock_nets [concat clk reg_clk $branch_nets $gate_nets]
-foreach inst [concat $spine $ribs] {
+foreach inst [concat $spine $column_drivers $ribs] {
     lappend clock_nets [[[$inst findITerm X] getNet] getName]
 }
 foreach inst [$block getInsts] {

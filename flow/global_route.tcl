@@ -89,11 +89,14 @@ global_route -congestion_report_file $reports/$checkpoint_out.congestion.rpt
 # The routes are estimated with the nominal extraction rules, and sign-off
 # extracts the slow corner with the maximum ones. A long net to an SRAM pin
 # on the port-0 edge (addr1[7]) came out at 0.200 ns against the 0.14 ns
-# bound with a 20% slew margin, so the margin is 35%.
+# bound with a 20% slew margin, so the margin is 35%. Hold repaired to
+# 0.08 ns here left +0.077 ns at ff once extracted, between two reference
+# FIFO entries whose clocks part at the spine, so hold is repaired to
+# 0.10 ns.
 set slew_margin_route  35
 set cap_margin_route   20
 set setup_margin_route 0.02
-set hold_margin_route  0.08
+set hold_margin_route  0.10
 
 estimate_parasitics -global_routing
 global_route -start_incremental
