@@ -829,7 +829,7 @@ global_route -end_incremental
 # The builder balances the gates of one rib tree against each other only
 # coarsely, and on the global routes their means spread by up to 0.36 ns
 # inside one rib. Within each rib, every gate is padded towards the latest
-# unpadded gate of that rib, in the same way as the ribs below.
+# unpadded gate of that rib.
 proc gates_below {net} {
     set gates {}
     set queue [list $net]
@@ -942,31 +942,92 @@ puts "$gate_pads gate pads in [llength $rib_gates] ribs"
 # Rib padding
 # =============================================================================
 
-# No delay cell is shorter than about 0.17 ns at ss. A rib missing less is
-# slowed by a weaker drive of its own, clkbuf_8 and then clkbuf_4, as long
-# as the pins it drives stay under light_slew. A branch rib keeps its drive,
-# because a weakened one drove its long net at 0.208 ns once extracted.
-set weaker {
-    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_8  sky130_fd_sc_hd__clkbuf_4
+# Every rib gets a chain of delay cells in front of it, chosen afresh in
+# each round so that its mean comes nearest the aim. The aim is set from the
+# latest rib before any pad. Changing one pad at a time instead left the
+# south-gap branch rib of column 4 going 0.13 ns past the aim and back in
+# alternate rounds until the last one.
+set rib_pad_delay {
+    sky130_fd_sc_hd__clkbuf_1        0.155
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.850
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.490
+    sky130_fd_sc_hd__clkdlybuf4s18_1 0.360
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.340
+    sky130_fd_sc_hd__clkbuf_2        0.175
+}
+set longest_pad sky130_fd_sc_hd__clkdlybuf4s50_1
+
+# A chain is a run of the longest cell and a tail of up to four cells, and
+# it ends in a clkbuf_2 that drives the rib. A clkbuf_1 drove a clkbuf_16
+# rib at 0.201 ns once extracted, and a clkdlybuf4s50_1 one at 0.209 ns on
+# the global routes. The delays are those of the cells inside chains on the
+# global routes at ss.
+set tails [list {}]
+set grown [list {}]
+for {set length 1} {$length <= 4} {incr length} {
+    set next {}
+    foreach chain $grown {
+        set first [expr {[llength $chain] ? [lsearch [dict keys $rib_pad_delay] [lindex $chain end]] : 0}]
+        foreach cell [lrange [dict keys $rib_pad_delay] $first end] {
+            lappend next [concat $chain $cell]
+        }
+    }
+    set grown $next
+    lappend tails {*}$grown
 }
 
-# The latest rib without a pad sets the aim, so no pad time is common to
-# every rib, and a rib that overshoots does not move the aim. Each round
-# measures the ribs again and gives a rib the largest delay cell that
-# overshoots the aim by no more than half the band. Every pad takes a rib's
-# clkbuf_16 input off the spine, which then runs faster, and the latest rib
-# came out about 0.2 ns earlier after the first round. A padded rib that
-# ends later than the aim by more than the band has one of its pads changed
-# for a shorter delay cell, or removed, by the step that leaves the smallest
-# error.
-set rib_pads {}
+proc chains_for {needed} {
+    global rib_pad_delay longest_pad tails
+    set cells [dict keys $rib_pad_delay]
+    set most  [expr {int($needed / [dict get $rib_pad_delay $longest_pad])}]
+    set chains {}
+    for {set count [expr {max(0, $most - 2)}]} {$count <= $most} {incr count} {
+        foreach tail $tails {
+            set chain [lsort -command [list apply {{cells a b} {
+                expr {[lsearch $cells $a] - [lsearch $cells $b]}}} $cells] \
+                [concat [lrepeat $count $longest_pad] $tail]]
+            if {[llength $chain] && [lindex $chain end] ne "sky130_fd_sc_hd__clkbuf_2"} {
+                continue
+            }
+            lappend chains $chain
+        }
+    }
+    lsort -unique $chains
+}
 
-# A pad may also be shortened and a clkbuf_1 or clkbuf_2 added in front of
-# the rib, which gives the steps that the table lacks between its delay
-# cells. The gate rib of column 3 had one clkdlybuf4s50_1 and stayed 0.14 ns
-# past the aim, since a clkdlybuf4s25_1 in its place cut 0.35 ns.
-set pad_fillers {sky130_fd_sc_hd__clkbuf_2 0.22 sky130_fd_sc_hd__clkbuf_1 0.17}
+# A rib's mean with a chain it has had is taken as measured. With any other
+# chain it is taken as its mean without pads, plus the chain's sum in the
+# table, plus the mean error of the table on the chains it has had. A pad's
+# delay depends on its place in the chain, and the rib's own delay on the
+# slew that the last pad gives it, so the table alone left the large ribs
+# 0.14 ns apart.
+set mean_seen {}
+set mean_bare {}
+
+proc table_delay {chain} {
+    global rib_pad_delay
+    tcl::mathop::+ 0.0 {*}[lmap cell $chain {dict get $rib_pad_delay $cell}]
+}
+
+proc predicted_mean {rib_name chain} {
+    global mean_seen mean_bare
+    if {[dict exists $mean_seen $rib_name $chain]} {
+        return [dict get $mean_seen $rib_name $chain]
+    }
+    set bare   [dict get $mean_bare $rib_name]
+    set errors {}
+    if {[dict exists $mean_seen $rib_name]} {
+        dict for {seen mean} [dict get $mean_seen $rib_name] {
+            if {[llength $seen]} {
+                lappend errors [expr {$mean - $bare - [table_delay $seen]}]
+            }
+        }
+    }
+    set error [expr {[llength $errors] ? [tcl::mathop::+ {*}$errors] / [llength $errors] : 0.0}]
+    expr {$bare + [table_delay $chain] + $error}
+}
+
+set rib_pads {}
 
 proc add_rib_pad {rib_name pad_cell} {
     global rib_pads block dbu row_height
@@ -978,35 +1039,11 @@ proc add_rib_pad {rib_name pad_cell} {
     dict lappend rib_pads $rib_name [get_full_name $pad]
 }
 
-proc shorten_pads {rib_name over} {
-    global rib_pads pad_delay pad_fillers block padded_ribs rib_buffer
-    set best  ""
-    set error $over
-    foreach pad [dict get $rib_pads $rib_name] {
-        set cell [[[$block findInst $pad] getMaster] getName]
-        set delay [dict get $pad_delay $cell]
-        foreach {shorter shorter_delay} [concat $pad_delay {remove 0.0}] {
-            foreach {filler filler_delay} [concat {none 0.0} $pad_fillers] {
-                set cut [expr {$delay - $shorter_delay - $filler_delay}]
-                if {$cut > 0 && abs($over - $cut) < $error} {
-                    set best  [list $pad $shorter $filler]
-                    set error [expr {abs($over - $cut)}]
-                }
-            }
-        }
-    }
-    if {$best eq ""} {
-        return 0
-    }
-    lassign $best pad shorter filler
-    if {$filler ne "none"} {
-        add_rib_pad $rib_name $filler
-    }
+# The pad next to the rib is taken out and its loads go back on its input.
+proc remove_rib_pad {rib_name} {
+    global rib_pads block
+    set pad  [lindex [dict get $rib_pads $rib_name] end]
     set inst [$block findInst $pad]
-    if {$shorter ne "remove"} {
-        $inst swapMaster [[ord::get_db] findMaster $shorter]
-        return 1
-    }
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
     set loads  [lmap iterm [$output getITerms] {
@@ -1018,111 +1055,144 @@ proc shorten_pads {rib_name over} {
         $iterm connect $input
     }
     odb::dbNet_destroy $output
-    set pads [lsearch -all -inline -not -exact [dict get $rib_pads $rib_name] $pad]
-    if {[llength $pads]} {
-        dict set rib_pads $rib_name $pads
-    } else {
-        dict unset rib_pads $rib_name
-        if {[[[$block findInst $rib_name] getMaster] getName] eq $rib_buffer} {
-            set padded_ribs [lsearch -all -inline -not -exact $padded_ribs $rib_name]
+    dict set rib_pads $rib_name [lrange [dict get $rib_pads $rib_name] 0 end-1]
+}
+
+# Pads run from the column driver to the rib in the order of the chain.
+proc set_rib_chain {rib_name chain} {
+    global rib_pads block
+    if {![dict exists $rib_pads $rib_name]} {
+        dict set rib_pads $rib_name {}
+    }
+    while {[llength [dict get $rib_pads $rib_name]] > [llength $chain]} {
+        remove_rib_pad $rib_name
+    }
+    set index 0
+    foreach cell $chain {
+        set pads [dict get $rib_pads $rib_name]
+        if {$index < [llength $pads]} {
+            set inst [$block findInst [lindex $pads $index]]
+            if {[[$inst getMaster] getName] ne $cell} {
+                $inst swapMaster [[ord::get_db] findMaster $cell]
+            }
+        } else {
+            add_rib_pad $rib_name $cell
+        }
+        incr index
+    }
+}
+
+proc rib_chain {rib_name} {
+    global rib_pads block
+    if {![dict exists $rib_pads $rib_name]} {
+        return {}
+    }
+    lmap pad [dict get $rib_pads $rib_name] {[[$block findInst $pad] getMaster] getName}
+}
+
+# Large ribs hold at least large_share of the pins below all ribs, as in the
+# clock check.
+set large_share 0.02
+set all_rib_pins [tcl::mathop::+ 0 {*}[lmap sinks $rib_sinks {llength $sinks}]]
+set large_ribs   [lmap rib $ribs sinks $rib_sinks {
+    if {[llength $sinks] < $large_share * $all_rib_pins} continue
+    $rib getName
+}]
+
+proc large_spread {means} {
+    global ribs large_ribs
+    set large {}
+    foreach rib $ribs mean $means {
+        if {[$rib getName] in $large_ribs} {
+            lappend large $mean
         }
     }
-    return 1
+    expr {[tcl::mathfunc::max {*}$large] - [tcl::mathfunc::min {*}$large]}
 }
 
-# A weakened rib that overshoots gets its drive back one step, and is not
-# weakened again. Back at full drive and without pads it counts for the aim
-# again, since its own gates then set its time.
-set stronger {
-    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-}
-set restored_ribs {}
+# The aim lies aim_margin past the latest rib. Chains shorter than about
+# 0.5 ns come in steps of 0.15 ns or more, and without the margin the large
+# ribs near the latest one stayed 0.06 to 0.16 ns off the aim. Longer chains
+# come in steps of a few tens of ps.
+set aim_margin 0.25
 
-set padded_ribs {}
-set drives 0
-for {set round 0} {$round < 15} {incr round} {
+# A rib keeps its chain unless another comes nearer the aim by more than
+# chain_gain, so that a few ps of change in the routes do not swap chains.
+set chain_gain 0.010
+
+set best_spread 1e9
+set best_chains {}
+set rib_chains  {}
+for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -global_routing
     set means [lmap sinks $rib_sinks {rib_mean $sinks}]
-    set latest 0.0
     foreach rib $ribs mean $means {
-        if {[$rib getName] ni $padded_ribs && $mean > $latest} {
-            set latest $mean
-            set latest_rib [$rib getName]
+        if {$round == 0} {
+            dict set mean_bare [$rib getName] $mean
+        } else {
+            dict set mean_seen [$rib getName] [dict get $rib_chains [$rib getName]] $mean
         }
     }
     if {$round == 0} {
-        foreach rib $ribs mean $means sinks $rib_sinks {
-            puts [format "rib %-40s %5d sinks %.3f ns" [$rib getName] [llength $sinks] $mean]
-        }
+        set aim [expr {[tcl::mathfunc::max {*}$means] + $aim_margin}]
     }
-    puts [format "pad round %d: rib means %.3f to %.3f ns, aim %.3f ns" $round \
-        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $latest]
+    set spread [large_spread $means]
+    puts [format "pad round %d: rib means %.3f to %.3f ns, large ribs %.3f ns apart, aim %.3f ns" $round \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $spread $aim]
+    if {$round > 0 && $spread < $best_spread} {
+        set best_spread $spread
+        set best_chains $rib_chains
+    }
+
+    set next_chains {}
+    foreach rib $ribs mean $means sinks $rib_sinks {
+        set rib_name [$rib getName]
+        set bare   [dict get $mean_bare $rib_name]
+        set best   [rib_chain $rib_name]
+        set error  [expr {abs($aim - [predicted_mean $rib_name $best]) - $chain_gain}]
+        foreach chain [chains_for [expr {$aim - $bare}]] {
+            set miss [expr {abs($aim - [predicted_mean $rib_name $chain])}]
+            if {$miss < $error - 0.001} {
+                set best  $chain
+                set error $miss
+            }
+        }
+        dict set next_chains $rib_name $best
+        puts [format "  %-36s %4d sinks mean %.3f bare %.3f: %s" $rib_name [llength $sinks] \
+            $mean $bare [expr {[llength $best] ? [lmap cell $best {string range $cell 16 end}] : "none"}]]
+    }
+    if {$next_chains eq $rib_chains} {
+        break
+    }
 
     global_route -start_incremental
-    set added   0
-    set changed 0
-    foreach rib $ribs mean $means {
-        set missing [expr {$latest - $mean}]
-        if {-$missing > $pad_band && [dict exists $rib_pads [$rib getName]]} {
-            incr changed [shorten_pads [$rib getName] [expr {-$missing}]]
-            continue
-        }
-        set drive [[$rib getMaster] getName]
-        if {-$missing > $pad_band && [dict exists $stronger $drive]} {
-            $rib swapMaster [[ord::get_db] findMaster [dict get $stronger $drive]]
-            lappend restored_ribs [$rib getName]
-            if {[dict get $stronger $drive] eq $rib_buffer} {
-                set padded_ribs [lsearch -all -inline -not -exact $padded_ribs [$rib getName]]
-            }
-            incr changed
-            continue
-        }
-        if {$missing <= $pad_band} {
-            continue
-        }
-        set pad_cell [pad_cell_for $missing]
-        if {$pad_cell eq ""} {
-            if {[dict exists $weaker $drive] && [$rib getName] ni $restored_ribs
-                    && ![string match *_branch_* [$rib getName]]} {
-                $rib swapMaster [[ord::get_db] findMaster [dict get $weaker $drive]]
-                if {[worst_load_slew $rib] <= $light_slew} {
-                    lappend padded_ribs [$rib getName]
-                    incr drives
-                    incr changed
-                    continue
-                }
-                $rib swapMaster [[ord::get_db] findMaster $drive]
-            }
+    dict for {rib_name chain} $next_chains {
+        set_rib_chain $rib_name $chain
+    }
+    set rib_chains $next_chains
+    set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+    detailed_placement
+    global_route -end_incremental
+}
 
-            # A rib that can take no weaker drive takes the shortest delay
-            # cell where that leaves it nearer the aim. Ribs of columns 2
-            # and 4 stayed 0.11 to 0.13 ns early without it.
-            lassign [lrange $pad_delay end-1 end] pad_cell shortest
-            if {$shortest - $missing >= $missing} {
-                continue
-            }
-        }
-        add_rib_pad [$rib getName] $pad_cell
-        lappend padded_ribs [$rib getName]
-        incr added
+# The round with the smallest spread of the large ribs is kept.
+if {$best_chains ne "" && $best_chains ne $rib_chains} {
+    global_route -start_incremental
+    dict for {rib_name chain} $best_chains {
+        set_rib_chain $rib_name $chain
     }
     set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
     detailed_placement
     global_route -end_incremental
-    if {$added + $changed == 0} {
-        break
-    }
 }
 set pads [llength [concat {*}[dict values $rib_pads]]]
 estimate_parasitics -global_routing
 set means [lmap sinks $rib_sinks {rib_mean $sinks}]
-puts [format "%d pad cells, %d weaker ribs, rib means %.3f to %.3f ns, latest rib %s" $pads $drives \
-    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $latest_rib]
+puts [format "%d pad cells, rib means %.3f to %.3f ns, large ribs %.3f ns apart" $pads \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [large_spread $means]]
 foreach rib $ribs mean $means {
-    puts [format "rib %-40s %.3f ns" [$rib getName] $mean]
+    puts [format "rib %-40s %.3f ns  %s" [$rib getName] $mean [lmap cell [rib_chain [$rib getName]] {string range $cell 16 end}]]
 }
-
 foreach net [$block getNets] {
     if {[string match clk_pad* [$net getName]]} {
         $net setSigType CLOCK
