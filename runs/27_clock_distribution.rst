@@ -386,3 +386,196 @@ clock power either.
   limit. Their figures are on placement 1 only.
 - The figures rest on the SRAM's typical view and are estimates where a path
   touches an SRAM.
+
+9. K10 and later
+================
+
+The builds below start from the release 1.4 netlist, which has the two
+clock gates of run 31. Placement 3 is its detailed placement with the
+global placement seed 1, and placement 4 the same with seed 2
+(``make PLACE_SEED=2``). K9 is K6 with a column driver: the ribs of each
+column hang on a clkbuf_16 beside the spine buffer, fed from the spine
+buffer's input, so that a pad no longer changes the spine's timing.
+
+9.1 Cause
+---------
+
+The rib padding of K9 ended with the large ribs 0.267 ns apart on
+placement 3 once extracted. Its log shows that the loop settled on two
+states and alternated between them until its last round.
+
+.. code-block:: text
+
+   pad round 9: rib means 4.527 to 4.738 ns, aim 4.609 ns
+   pad round 10: rib means 4.454 to 4.677 ns, aim 4.609 ns
+   pad round 11: rib means 4.527 to 4.738 ns, aim 4.609 ns
+   ...
+   pad round 14: rib means 4.454 to 4.677 ns, aim 4.609 ns
+
+In the late state the 470-pin south-gap branch rib of column 4
+(``clk_rib_4_branch_866317940``) stood 0.13 ns past the aim. The rules
+shorten a pad of such a rib, and give a rib that is then early by more than
+the band a clkbuf_1 again, so the two states recur. The last round changed
+the pads without a measurement after it, and the rib was left in the late
+state (4.738 ns on the global routes, 4.601 ns extracted). Apart from that rib the other large ribs were still
+0.15 ns apart on the global routes, because the shortest delay cell
+(0.17 ns) and the weaker drives moved a rib by more than the 0.04 ns band.
+
+Between the global routes of the clock tree stage and the extracted layout
+every large rib came out earlier, by 0.175 to 0.258 ns on placement 3
+(K10c below). The spread of these offsets, 0.08 ns, is common to every
+build here, so the band on the global routes must be far below 0.10 ns for
+the extracted band to meet it.
+
+9.2 Padding by chains
+---------------------
+
+K10 replaces the pad-by-pad rules. In each round every rib gets the whole
+chain of delay cells whose mean comes nearest the aim. A chain is a run of
+clkdlybuf4s50_1 and a tail of up to four cells. The mean of a chain that
+the rib has had is taken as measured, and that of any other chain from the
+rib's mean before padding, the chain's sum in the table and the rib's own
+mean error of the table. The aim is set once, 0.25 ns past the latest rib
+before padding, because chains under about 0.5 ns come in steps of 0.15 ns
+or more. A rib keeps its chain unless another is 0.01 ns nearer the aim,
+and the round with the smallest spread of the large ribs is kept. Every
+chain ends in a clkbuf_2 that drives the rib, since a clkbuf_1 drove a
+clkbuf_16 rib at 0.201 ns extracted (K9) and a clkdlybuf4s50_1 one at
+0.209 ns on the global routes (K10b). The weaker rib drives are gone.
+
+The intermediate builds are listed below with the spread of the large rib
+means on the global routes at the end of the clock tree stage, at ss, in
+ns.
+
+=====  ====================================================================  =======  =======
+Name   Change                                                                Place 3  Place 4
+=====  ====================================================================  =======  =======
+K9     pads added, shortened or swapped one at a time                        0.211    --
+K10a   chains of up to three cells, table from the mean delay of each cell   0.251    --
+K10b   runs of clkdlybuf4s50_1 added, each chain's own measured delay        0.145    --
+K10c   aim 0.25 ns past the latest rib, no clkbuf_1 driving a clkbuf_16 rib  0.143    0.133
+K10d   untried chains from the present chain and the table's difference      --       0.195
+K10e   every chain ends in a clkbuf_2                                        --       0.137
+K10f   means measured per chain, with the rib's own mean table error         --       0.133
+K10g   table taken from cells inside chains, tails of up to four cells       0.103    0.088
+K11    K10g with each branch rib midway to its branch buffer                 --       0.115
+=====  ====================================================================  =======  =======
+
+K10a alternated as the table changed with the pads in place. In K10b to
+K10f the table still took a clkbuf_1 at 0.17 ns or 0.05 ns, while in front
+of a clkbuf_2 it adds 0.155 ns. K10d swung between 0.21 and 0.66 ns of
+spread. K11 was meant for the branch rib nets into the south gap, but it
+put the pads of the branch ribs midway too, and the column driver net then
+drove their inputs at 0.201 ns on the global routes, so it was not routed.
+K10g is kept (``flow/cts.tcl``).
+
+9.3 Figures
+-----------
+
+The figures of the routed builds are listed below, at ss in ns, from the
+project's clock checks on the extracted layouts without derates, with the
+sign-off power and slack checks in ``func``. K9 was built in ``bld-k9``
+(placement 3) and ``bld-p4`` (placement 4), K10c and K10g in ``bld-clka``
+(placement 3) and ``bld-clka-p4`` (placement 4). K10g was built by ``make
+THREADS=4 ROUTE_THREADS=4 cts global_route route views`` and checked by
+``make check_clock_tree check_clock_slew check_sram_margins``. Its final
+DEFs have the SHA-256 beginning ``7c917498`` (placement 3) and
+``653655ed`` (placement 4). Rebuilt with the committed script, whose
+comments had changed since, the clock tree and global route checkpoints
+came out the same, so make kept those final DEFs.
+
+==========================  ========  ========  ========  ========  ========
+Item                        K9, 3     K9, 4     K10c, 3   K10g, 3   K10g, 4
+==========================  ========  ========  ========  ========  ========
+``clk`` mean                4.409     4.385     4.628     4.668     4.679
+``clk`` skew                0.503     0.329     0.309     0.323     0.327
+Register offset             0.332     0.192     0.158     0.184     0.177
+SRAM offset                 0.088     0.125     0.086     0.143     0.081
+Large rib means             0.267     0.160     0.178     0.112     0.131
+``reg_clk`` mean            1.289     1.283     1.286     1.299     1.282
+``reg_clk`` skew            0.073     0.039     0.075     0.078     0.040
+Worst clock pin             0.218     0.198     0.201     0.219     0.216
+Pins over 0.200 ns          6         0         1         5         8
+Setup, ss (sign-off)        +0.454    +0.108    +0.276    +0.598    +0.293
+Hold, ff (sign-off)         +0.091    +0.091    +0.077    +0.090    +0.089
+Clock power (mW)            9.42      9.60      9.56      9.66      9.84
+Total power (mW)            123.73    123.95    123.92    123.99    124.19
+==========================  ========  ========  ========  ========  ========
+
+The clock check printed the lines below for K10g on placement 3.
+
+.. code-block:: text
+
+   clk        ss_100C_1v60        6433     4.668     4.529     4.852     0.323     0.184     0.143
+   reg_clk    ss_100C_1v60          84     1.299     1.283     1.361     0.078     0.062     0.000
+   ribs       ss_100C_1v60          16     0.112
+   FAIL clk ss_100C_1v60: rib means spread 0.112 ns over the large ribs, over 0.100 ns
+
+The clock pins over 0.200 ns of K10g are the inputs of two south-gap
+branch buffers (0.201 ns, on the nets of their branch ribs) and the output
+of the gate ``u_stage2_gate`` with the two builder buffers it drives
+(0.219 ns) on placement 3, and on placement 4 a south-gap branch rib net
+(0.201 and 0.202 ns), the tree below one south-gap branch buffer (0.214 to
+0.216 ns) and the tree below one gate (0.203 and 0.204 ns). The pins over
+0.200 ns of K9 were on the branch rib nets and on the clkbuf_1 pad in
+front of the gate rib of column 4, which K10 no longer puts there. The
+SRAM check failed one bound for K10g on placement 3 (the clock pin of
+``u_weight_odd_lo`` at 0.152 ns against 0.150 ns) and for K9 on placement
+4 (``u_weight_even_hi`` at 0.162 ns).
+
+9.4 Findings
+------------
+
+Band. The padding now settles by its sixth round on both placements, and the
+band of the large ribs fell from 0.267 and 0.160 ns to 0.112 and 0.131 ns,
+still over 0.10 ns. On the global routes it ends at 0.103 and 0.088 ns,
+and the offsets of section 9.1 add the rest. The check keeps its 0.10 ns.
+
+Skew and offsets. Met on both placements (0.323 and 0.327 ns, register
+offsets 0.184 and 0.177 ns). The mean rose by 0.26 and 0.29 ns with the
+aim margin and stays 0.32 ns under 5.0 ns.
+
+Clock pins. Not fixed. The pins over 0.200 ns moved from the pads and rib
+nets into builder trees below the south gap and two gates, and their
+number rose on placement 4 from 0 to 8.
+
+South-gap cut (review finding D1). The two south-gap branches now part at
+the column driver of column 4 and differ only by their pad chains. On K10c
+the hold path from reference FIFO entry 2 to entry 1, launched through
+``clk_rib_4_branch_866327941`` and captured through
+``clk_rib_4_branch_866317940``, came to +0.077 ns at ff. On K10g the worst
+hold is +0.090 and +0.089 ns on other paths, so that path is at least as
+large. The cut is kept, because K7 showed that one branch costs skew and
+setup. The hold of that path is met on K10g but not with margin, since it
+follows the two chains, whose delay cells and buffers scale differently
+from ss to ff.
+
+Reference port (review finding D4). With hold repaired to 0.10 ns the
+reference inputs kept their setup. A separate timing run on the extracted
+K10g layouts at ss with 5% derates gave +0.61 ns (placement 3) and
++0.90 ns (placement 4) from the reference inputs into the enable of the
+reference edge gate, against +0.40 ns. The worst setup of sign-off is on
+``u_align.match_ref_q`` into ``u_cancel_even.sum_i`` on placement 4 (and
+for K10c), launched below the south-gap branch ribs, and on
+``u_align.u_ref_fifo.head`` into ``u_bands.drain_band`` on placement 3.
+
+Power. K10g has 182 and 178 rib pads, against 139 for K9 on placement 3,
+and the clock power rose by 0.24 mW to 9.66 and 9.84 mW, further over
+9.3 mW.
+
+9.5 Open and not checked
+------------------------
+
+- The large rib means 0.112 and 0.131 ns apart, 5 and 8 clock pins at
+  0.201 to 0.219 ns, one SRAM clock pin at 0.152 ns on placement 3, and
+  clock power 9.66 and 9.84 mW.
+- Only the power and slack checks of sign-off were run. DRC, LVS,
+  antennas, IR drop, equivalence, the views checks, scan shift and the
+  spare-cell check were not run on these layouts.
+- The reference port figures come from a separate timing run, not from
+  sign-off, and the hold of the reference FIFO path on K10g was not read
+  out on its own.
+- The intermediate builds of section 9.2 were judged on the global routes
+  of the clock tree stage only.
+- The figures rest on the SRAM's typical view and are estimates where a path
+  touches an SRAM.
