@@ -1120,6 +1120,16 @@ set aim_margin 0.25
 # chain_gain, so that a few ps of change in the routes do not swap chains.
 set chain_gain 0.010
 
+# Once extracted, a rib comes out earlier than on the global routes by about
+# 0.19 ns plus 0.014 to 0.023 ns for each ns of its chain (K10g on both
+# placements), so a rib is aimed later by chain_shrink times its chain.
+set chain_shrink 0.02
+
+proc extracted_mean {rib_name mean} {
+    global mean_bare chain_shrink
+    expr {$mean - $chain_shrink * ($mean - [dict get $mean_bare $rib_name])}
+}
+
 set best_spread 1e9
 set best_chains {}
 set rib_chains  {}
@@ -1136,7 +1146,7 @@ for {set round 0} {$round < 10} {incr round} {
     if {$round == 0} {
         set aim [expr {[tcl::mathfunc::max {*}$means] + $aim_margin}]
     }
-    set spread [large_spread $means]
+    set spread [large_spread [lmap rib $ribs mean $means {extracted_mean [$rib getName] $mean}]]
     puts [format "pad round %d: rib means %.3f to %.3f ns, large ribs %.3f ns apart, aim %.3f ns" $round \
         [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $spread $aim]
     if {$round > 0 && $spread < $best_spread} {
@@ -1149,9 +1159,9 @@ for {set round 0} {$round < 10} {incr round} {
         set rib_name [$rib getName]
         set bare   [dict get $mean_bare $rib_name]
         set best   [rib_chain $rib_name]
-        set error  [expr {abs($aim - [predicted_mean $rib_name $best]) - $chain_gain}]
+        set error  [expr {abs($aim - [extracted_mean $rib_name [predicted_mean $rib_name $best]]) - $chain_gain}]
         foreach chain [chains_for [expr {$aim - $bare}]] {
-            set miss [expr {abs($aim - [predicted_mean $rib_name $chain])}]
+            set miss [expr {abs($aim - [extracted_mean $rib_name [predicted_mean $rib_name $chain]])}]
             if {$miss < $error - 0.001} {
                 set best  $chain
                 set error $miss
