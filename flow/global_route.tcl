@@ -91,12 +91,13 @@ global_route -congestion_report_file $reports/$checkpoint_out.congestion.rpt
 # on the port-0 edge (addr1[7]) came out at 0.200 ns against the 0.14 ns
 # bound with a 20% slew margin, so the margin is 35%. Hold repaired to
 # 0.08 ns here left +0.077 ns at ff once extracted, between two reference
-# FIFO entries whose clocks part at the spine, so hold is repaired to
-# 0.10 ns.
+# FIFO entries whose clocks part at the spine, and 0.10 ns left +0.073 ns
+# between entries whose clocks part at the column driver of column 4, so
+# hold is repaired to 0.12 ns.
 set slew_margin_route  35
 set cap_margin_route   20
 set setup_margin_route 0.02
-set hold_margin_route  0.10
+set hold_margin_route  0.12
 
 estimate_parasitics -global_routing
 global_route -start_incremental
