@@ -459,6 +459,7 @@ K10e   every chain ends in a clkbuf_2                                        -- 
 K10f   means measured per chain, with the rib's own mean table error         --       0.133
 K10g   table taken from cells inside chains, tails of up to four cells       0.103    0.088
 K11    K10g with each branch rib midway to its branch buffer                 --       0.115
+K12    K10g with each rib aimed 0.02 ns later for each ns of its chain       0.122    0.096
 =====  ====================================================================  =======  =======
 
 K10a alternated as the table changed with the pads in place. In K10b to
@@ -467,7 +468,14 @@ of a clkbuf_2 it adds 0.155 ns. K10d swung between 0.21 and 0.66 ns of
 spread. K11 was meant for the branch rib nets into the south gap, but it
 put the pads of the branch ribs midway too, and the column driver net then
 drove their inputs at 0.201 ns on the global routes, so it was not routed.
-K10g is kept (``flow/cts.tcl``).
+
+Once extracted, the large ribs of K10g came out earlier than on the global
+routes by about 0.19 ns plus 0.023 ns (placement 3) and 0.014 ns
+(placement 4) for each ns of their chain, with 0.02 to 0.03 ns left
+around that line. K12 therefore aims each rib later by 0.02 ns for each ns
+of its chain, and takes the spread for the kept round from the means so
+corrected. On the global routes its band looks wider, but once extracted
+it is narrower on both placements. K12 is kept (``flow/cts.tcl``).
 
 9.3 Figures
 -----------
@@ -475,106 +483,148 @@ K10g is kept (``flow/cts.tcl``).
 The figures of the routed builds are listed below, at ss in ns, from the
 project's clock checks on the extracted layouts without derates, with the
 sign-off power and slack checks in ``func``. K9 was built in ``bld-k9``
-(placement 3) and ``bld-p4`` (placement 4), K10c and K10g in ``bld-clka``
-(placement 3) and ``bld-clka-p4`` (placement 4). K10g was built by ``make
-THREADS=4 ROUTE_THREADS=4 cts global_route route views`` and checked by
-``make check_clock_tree check_clock_slew check_sram_margins``. Its final
-DEFs have the SHA-256 beginning ``7c917498`` (placement 3) and
-``653655ed`` (placement 4). Rebuilt with the committed script, whose
-comments had changed since, the clock tree and global route checkpoints
-came out the same, so make kept those final DEFs.
+(placement 3) and ``bld-p4`` (placement 4), the others in ``bld-clka``
+(placement 3) and ``bld-clka-p4`` (placement 4). K12 was built with the
+committed script by ``make THREADS=4 ROUTE_THREADS=4 cts global_route
+route views`` and checked by ``make check_clock_tree check_clock_slew
+check_sram_margins``. Its final DEFs have the SHA-256 beginning
+``093475fd`` (placement 3) and ``5783d88e`` (placement 4).
 
-==========================  ========  ========  ========  ========  ========
-Item                        K9, 3     K9, 4     K10c, 3   K10g, 3   K10g, 4
-==========================  ========  ========  ========  ========  ========
-``clk`` mean                4.409     4.385     4.628     4.668     4.679
-``clk`` skew                0.503     0.329     0.309     0.323     0.327
-Register offset             0.332     0.192     0.158     0.184     0.177
-SRAM offset                 0.088     0.125     0.086     0.143     0.081
-Large rib means             0.267     0.160     0.178     0.112     0.131
-``reg_clk`` mean            1.289     1.283     1.286     1.299     1.282
-``reg_clk`` skew            0.073     0.039     0.075     0.078     0.040
-Worst clock pin             0.218     0.198     0.201     0.219     0.216
-Pins over 0.200 ns          6         0         1         5         8
-Setup, ss (sign-off)        +0.454    +0.108    +0.276    +0.598    +0.293
-Hold, ff (sign-off)         +0.091    +0.091    +0.077    +0.090    +0.089
-Clock power (mW)            9.42      9.60      9.56      9.66      9.84
-Total power (mW)            123.73    123.95    123.92    123.99    124.19
-==========================  ========  ========  ========  ========  ========
+=======================  =======  =======  =======  =======  =======  =======  =======
+Item                     K9, 3    K9, 4    K10c, 3  K10g, 3  K10g, 4  K12, 3   K12, 4
+=======================  =======  =======  =======  =======  =======  =======  =======
+``clk`` mean             4.409    4.385    4.628    4.668    4.679    4.701    4.716
+``clk`` skew             0.503    0.329    0.309    0.323    0.327    0.284    0.332
+Register offset          0.332    0.192    0.158    0.184    0.177    0.165    0.170
+SRAM offset              0.088    0.125    0.086    0.143    0.081    0.102    0.073
+Large rib means          0.267    0.160    0.178    0.112    0.131    0.059    0.111
+Large rib means, tt      0.156    0.113    0.075    0.064    0.104    0.112    0.112
+``reg_clk`` mean         1.289    1.283    1.286    1.299    1.282    1.288    1.280
+``reg_clk`` skew         0.073    0.039    0.075    0.078    0.040    0.078    0.037
+Worst clock pin          0.218    0.198    0.201    0.219    0.216    0.220    0.207
+Pins over 0.200 ns       6        0        1        5        8        5        6
+Setup, ss (sign-off)     +0.454   +0.108   +0.276   +0.598   +0.293   +0.417   +0.536
+Hold, ff (sign-off)      +0.091   +0.091   +0.077   +0.090   +0.089   +0.081   +0.073
+Clock power (mW)         9.42     9.60     9.56     9.66     9.84     9.66     9.85
+Total power (mW)         123.73   123.95   123.92   123.99   124.19   124.02   124.35
+=======================  =======  =======  =======  =======  =======  =======  =======
 
-The clock check printed the lines below for K10g on placement 3.
+The clock check printed the lines below for K12 on placement 3.
 
 .. code-block:: text
 
-   clk        ss_100C_1v60        6433     4.668     4.529     4.852     0.323     0.184     0.143
-   reg_clk    ss_100C_1v60          84     1.299     1.283     1.361     0.078     0.062     0.000
-   ribs       ss_100C_1v60          16     0.112
-   FAIL clk ss_100C_1v60: rib means spread 0.112 ns over the large ribs, over 0.100 ns
+   clk        ss_100C_1v60        6433     4.701     4.582     4.866     0.284     0.165     0.102
+   reg_clk    ss_100C_1v60          84     1.288     1.273     1.351     0.078     0.063     0.000
+   ribs       ss_100C_1v60          16     0.059
+   ribs       tt_025C_1v80          16     0.112
+   FAIL clk tt_025C_1v80: rib means spread 0.112 ns over the large ribs, over 0.100 ns
 
-The clock pins over 0.200 ns of K10g are the inputs of two south-gap
-branch buffers (0.201 ns, on the nets of their branch ribs) and the output
-of the gate ``u_stage2_gate`` with the two builder buffers it drives
-(0.219 ns) on placement 3, and on placement 4 a south-gap branch rib net
-(0.201 and 0.202 ns), the tree below one south-gap branch buffer (0.214 to
-0.216 ns) and the tree below one gate (0.203 and 0.204 ns). The pins over
-0.200 ns of K9 were on the branch rib nets and on the clkbuf_1 pad in
-front of the gate rib of column 4, which K10 no longer puts there. The
-SRAM check failed one bound for K10g on placement 3 (the clock pin of
-``u_weight_odd_lo`` at 0.152 ns against 0.150 ns) and for K9 on placement
-4 (``u_weight_even_hi`` at 0.162 ns).
+The clock pins over 0.200 ns of K12 are, on placement 3, the output of the
+gate ``u_stage2_gate`` and the two builder buffers it drives (0.220 ns),
+one branch rib net of column 2 and one south-gap branch buffer input
+(0.201 and 0.202 ns), and on placement 4 the three south-gap branch rib
+nets of column 4 (0.201 to 0.207 ns). Those of K9 were on the branch rib
+nets and on a clkbuf_1 pad in front of the gate rib of column 4, which K10
+no longer puts there. The SRAM check failed the clock pin of
+``u_weight_even_hi`` on placement 4 for K9 (0.162 ns) and K12 (0.168 ns),
+and that of ``u_weight_odd_lo`` on placement 3 for K10g (0.152 ns),
+against 0.150 ns. It passed at every corner otherwise.
 
 9.4 Findings
 ------------
 
-Band. The padding now settles by its sixth round on both placements, and the
-band of the large ribs fell from 0.267 and 0.160 ns to 0.112 and 0.131 ns,
-still over 0.10 ns. On the global routes it ends at 0.103 and 0.088 ns,
-and the offsets of section 9.1 add the rest. The check keeps its 0.10 ns.
+Band. The padding now settles by its sixth round on both placements. At
+ss the band of the large ribs fell from 0.267 and 0.160 ns (K9) to 0.059
+and 0.111 ns (K12), and at tt it is 0.112 ns on both. Placement 4 and the
+tt corner still miss 0.10 ns. The chains aim at ss, and their delay cells
+and buffers scale differently to tt. The check keeps its 0.10 ns.
 
-Skew and offsets. Met on both placements (0.323 and 0.327 ns, register
-offsets 0.184 and 0.177 ns). The mean rose by 0.26 and 0.29 ns with the
-aim margin and stays 0.32 ns under 5.0 ns.
+Skew and offsets. Met on both placements (0.284 and 0.332 ns, register
+offsets 0.165 and 0.170 ns). The mean rose by about 0.3 ns with the aim
+margin and stays 0.28 ns under 5.0 ns.
 
-Clock pins. Not fixed. The pins over 0.200 ns moved from the pads and rib
-nets into builder trees below the south gap and two gates, and their
-number rose on placement 4 from 0 to 8.
+Clock pins. Not fixed. The pads no longer drive a pin over 0.200 ns, but
+the south-gap branch rib nets and one gated subtree still do, and on
+placement 4 one SRAM clock pin is over its 0.150 ns.
 
 South-gap cut (review finding D1). The two south-gap branches now part at
 the column driver of column 4 and differ only by their pad chains. On K10c
 the hold path from reference FIFO entry 2 to entry 1, launched through
 ``clk_rib_4_branch_866327941`` and captured through
-``clk_rib_4_branch_866317940``, came to +0.077 ns at ff. On K10g the worst
-hold is +0.090 and +0.089 ns on other paths, so that path is at least as
-large. The cut is kept, because K7 showed that one branch costs skew and
-setup. The hold of that path is met on K10g but not with margin, since it
-follows the two chains, whose delay cells and buffers scale differently
-from ss to ff.
+``clk_rib_4_branch_866317940``, came to +0.077 ns at ff. On K10g and K12
+the worst hold of sign-off is on other paths, so that path is at least as
+large. On K12 the worst hold of placement 4 is this kind of path, from
+entry 4 to entry 1, launched through ``clk_rib_4_branch_859906752`` and
+captured through ``clk_rib_4_branch_859896751``, at +0.073 ns against
++0.08 ns. Its margin follows the two pad chains, whose delay cells and
+buffers scale differently from ss to ff. The cut is kept, because K7
+showed that one branch costs skew and setup, and the hold margin of the
+global route stage is raised instead (section 9.5).
 
 Reference port (review finding D4). With hold repaired to 0.10 ns the
 reference inputs kept their setup. A separate timing run on the extracted
-K10g layouts at ss with 5% derates gave +0.61 ns (placement 3) and
-+0.90 ns (placement 4) from the reference inputs into the enable of the
-reference edge gate, against +0.40 ns. The worst setup of sign-off is on
-``u_align.match_ref_q`` into ``u_cancel_even.sum_i`` on placement 4 (and
-for K10c), launched below the south-gap branch ribs, and on
-``u_align.u_ref_fifo.head`` into ``u_bands.drain_band`` on placement 3.
+layouts at ss with 5% derates gave +0.76 ns (placement 3) and +0.94 ns
+(placement 4) for K12 from the reference inputs into the reference edge
+registers and gate enable, against +0.40 ns. The worst setup of sign-off
+is elsewhere: on K12 from ``u_align.match_ref_q`` into
+``u_cancel_even.sum_i`` on placement 3 (+0.417 ns, launched below the
+south-gap branch ribs) and inside ``u_update[0]`` on placement 4.
 
-Power. K10g has 182 and 178 rib pads, against 139 for K9 on placement 3,
-and the clock power rose by 0.24 mW to 9.66 and 9.84 mW, further over
-9.3 mW.
+Power. K12 has 185 and 184 rib pads, against 139 for K9 on placement 3,
+and the clock power rose to 9.66 and 9.85 mW, further over 9.3 mW.
 
-9.5 Open and not checked
+9.5 Hold margin
+---------------
+
+The global route stage repairs hold to 0.12 ns instead of 0.10 ns (K12h),
+since 0.10 ns left +0.073 ns at ff once extracted between reference FIFO
+entries on the two south-gap branches (K12, placement 4). The clock tree
+stage is the same as K12. Its final DEFs have the SHA-256 beginning
+``e6c5207a`` (placement 3) and ``fc662bf1`` (placement 4). The figures
+are listed below in the same way as in section 9.3.
+
+=======================  =======  =======  =======  =======
+Item                     K12, 3   K12, 4   K12h, 3  K12h, 4
+=======================  =======  =======  =======  =======
+``clk`` mean             4.701    4.716    4.705    4.716
+``clk`` skew             0.284    0.332    0.285    0.346
+Register offset          0.165    0.170    0.158    0.174
+SRAM offset              0.102    0.073    0.096    0.079
+Large rib means          0.059    0.111    0.057    0.131
+Large rib means, tt      0.112    0.112    0.114    0.121
+``reg_clk`` mean         1.288    1.280    1.287    1.281
+``reg_clk`` skew         0.078    0.037    0.073    0.036
+Worst clock pin          0.220    0.207    0.216    0.205
+Pins over 0.200 ns       5        6        3        3
+Setup, ss (sign-off)     +0.417   +0.536   +0.573   +0.516
+Hold, ff (sign-off)      +0.081   +0.073   +0.086   +0.095
+Clock power (mW)         9.66     9.85     9.66     9.85
+Total power (mW)         124.02   124.35   124.02   124.38
+=======================  =======  =======  =======  =======
+
+Hold now meets +0.08 ns on both placements, and setup did not fall below
++0.40 ns. The repair of the global route stage moved cells of the clock
+trees as well, and on placement 4 the band went from 0.111 to 0.131 ns and
+the skew from 0.332 to 0.346 ns, which shows how little margin the band
+has. The pins over 0.200 ns of K12h are those of ``u_stage2_gate``
+(0.216 ns) on placement 3 and the south-gap branch rib nets of column 4
+(0.201 to 0.205 ns) on placement 4. The SRAM clock pin of
+``u_weight_even_hi`` stays at 0.167 ns on placement 4. K12h is the kept
+build.
+
+9.6 Open and not checked
 ------------------------
 
-- The large rib means 0.112 and 0.131 ns apart, 5 and 8 clock pins at
-  0.201 to 0.219 ns, one SRAM clock pin at 0.152 ns on placement 3, and
-  clock power 9.66 and 9.84 mW.
+- For K12h, the large rib means 0.131 ns apart at ss on placement 4 and
+  0.114 and 0.121 ns at tt, 3 clock pins at 0.201 to 0.216 ns on each
+  placement, the SRAM clock pin of ``u_weight_even_hi`` at 0.167 ns on
+  placement 4, and clock power 9.66 and 9.85 mW.
 - Only the power and slack checks of sign-off were run. DRC, LVS,
   antennas, IR drop, equivalence, the views checks, scan shift and the
   spare-cell check were not run on these layouts.
-- The reference port figures come from a separate timing run, not from
-  sign-off, and the hold of the reference FIFO path on K10g was not read
-  out on its own.
+- The reference port figures come from a separate timing run on K12, not
+  from sign-off, and were not repeated on K12h. The hold of the reference
+  FIFO path was read out on its own only where it was the worst path.
 - The intermediate builds of section 9.2 were judged on the global routes
   of the clock tree stage only.
 - The figures rest on the SRAM's typical view and are estimates where a path

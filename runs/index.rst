@@ -374,23 +374,23 @@ every figure that contains an SRAM path is an estimate.
      - 0 (router)
      - 44.48%
    * - 27c
-     - tree K10g (rib pads chosen as whole chains) on release 1.4's
-       placement with seed 1; skew 0.323 ns, large rib means 0.112 ns
-       apart (:doc:`27_clock_distribution`)
+     - tree K12h (rib pads chosen as whole chains, hold repaired to
+       0.12 ns) on release 1.4's placement with seed 1; skew 0.285 ns,
+       large rib means 0.057 ns apart (:doc:`27_clock_distribution`)
      - fill, views, sign-off power and slack, own clock and SRAM checks
-     - +0.598
+     - +0.573
      - 0
-     - +0.090 (ff)
+     - +0.086 (ff)
      - 0
      - 0 (router)
      - 44.3%
    * - 27d
-     - tree K10g on release 1.4's placement with seed 2; skew 0.327 ns,
+     - tree K12h on release 1.4's placement with seed 2; skew 0.346 ns,
        large rib means 0.131 ns apart (:doc:`27_clock_distribution`)
      - fill, views, sign-off power and slack, own clock and SRAM checks
-     - +0.293
+     - +0.516
      - 0
-     - +0.089 (ff)
+     - +0.095 (ff)
      - 0
      - 0 (router)
      - 44.3%
