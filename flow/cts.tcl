@@ -281,25 +281,28 @@ detailed_placement
 # =============================================================================
 
 # reg_clk enters a clkbuf_16 at its pin and runs east through further
-# clkbuf_16 stages, at most trunk_step apart, to a tap at the middle of its
-# registers' bounding box in the west of the centre band.
+# clkbuf_16 stages, at most trunk_step apart, to a tap at the centroid of the
+# gates and free registers that its pin drives, so that its tree reaches
+# them over short wires. At the middle of the registers' box the tap stood
+# 190 um east of the gates.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_step   700.0
 
-proc register_box_middle {clock_name} {
-    global block
+proc first_sink_centroid {net} {
     set xs {}
     set ys {}
-    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-        lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
     }
-    list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
 
-lassign [register_box_middle reg_clk] tap_x tap_y
+lassign [first_sink_centroid [[$block findBTerm reg_clk] getNet]] tap_x tap_y
 set net    [[$block findBTerm reg_clk] getNet]
 set root_x [$core xMin]
 set root_y [[[$block findBTerm reg_clk] getBBox] yMin]
@@ -371,9 +374,46 @@ proc pin_of {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# cut_by_y PINS: the clock pins of gates cut by the gates' y into parts of
+# about rib_pins registers each. One gate rib for a whole column spread its
+# registers over up to 0.34 ns once extracted (columns 2 and 3, 1,407 and
+# 1,630 pins), and the gates of the south gap 0.32 ns on one branch, while
+# ribs of 100 to 300 pins spread 0.06 to 0.12 ns.
+set rib_pins 450
+
+proc cut_by_y {pins} {
+    global block rib_pins
+    set gates {}
+    set total 0
+    foreach pin $pins {
+        set gate  [$block findInst [get_full_name [$pin instance]]]
+        set count [llength [[[$gate findITerm GCLK] getNet] getITerms]]
+        lappend gates [list [lindex [$gate getLocation] 1] $count $pin]
+        incr total $count
+    }
+    set parts [expr {max(1, int(round($total / double($rib_pins))))}]
+    set groups {}
+    set group  {}
+    set sum    0
+    foreach gate [lsort -integer -index 0 $gates] {
+        lassign $gate y count pin
+        lappend group $pin
+        incr sum $count
+        if {$sum >= ([llength $groups] + 1) * $total / double($parts) && [llength $groups] < $parts - 1} {
+            lappend groups $group
+            set group {}
+        }
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    return $groups
+}
+
 # Gates and registers beyond a row take separate branch buffers at the
 # same mouth, so the deep gated subtrees do not share a tree with the
-# registers beside them.
+# registers beside them. The gates at one mouth are cut by their y, each
+# part with a branch buffer of its own.
 set branch_groups {}
 set far_gate_nets {}
 foreach iterm [[[[lindex $spine end] findITerm X] getNet] getITerms] {
@@ -398,10 +438,13 @@ foreach iterm [[[[lindex $spine end] findITerm X] getNet] getITerms] {
 set branch_nets {}
 dict for {key pins} $branch_groups {
     lassign $key row gap_x gap_y kind
-    set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
-                    -location [list [expr {$gap_x / double($dbu)}] [expr {$gap_y / double($dbu)}]] \
-                    -buffer_name clk_${row}_branch -net_name clk_${row}_branch]
-    lappend branch_nets [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+    set groups [expr {$kind eq "gates" ? [cut_by_y $pins] : [list $pins]}]
+    foreach group $groups {
+        set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $group \
+                        -location [list [expr {$gap_x / double($dbu)}] [expr {$gap_y / double($dbu)}]] \
+                        -buffer_name clk_${row}_branch -net_name clk_${row}_branch]
+        lappend branch_nets [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+    }
 }
 set branch_nets [lmap net $branch_nets {$net getName}]
 puts "[llength $branch_nets] branch buffers at the gap mouths"
@@ -411,10 +454,10 @@ puts "[llength $branch_nets] branch buffers at the gap mouths"
 # =============================================================================
 
 # Each sink left on the spine is taken by the column of the nearest spine
-# buffer. A column has a rib for its clock gates, one for its free registers
-# and one for each branch, so that the gates, whose subtrees are deepest, get
-# the shortest way from the spine. A rib is a clkbuf_16 two rows above its
-# spine buffer.
+# buffer. A column has ribs for its clock gates, cut by their y, one for its
+# free registers and one for each branch, so that the gates, whose subtrees
+# are deepest, get the shortest way from the spine. A rib is a clkbuf_16 two
+# rows above its spine buffer.
 set rib_buffer sky130_fd_sc_hd__clkbuf_16
 
 set columns {}
@@ -442,13 +485,35 @@ foreach iterm [[[[lindex $spine end] findITerm X] getNet] getITerms] {
     dict lappend columns "$column $kind" [pin_of $iterm]
 }
 
+foreach key [dict keys $columns] {
+    lassign $key column kind
+    if {$kind ne "gates"} {
+        continue
+    }
+    set part 0
+    foreach pins [cut_by_y [dict get $columns $key]] {
+        dict set columns "$column gates_$part" $pins
+        incr part
+    }
+    dict unset columns $key
+}
+
 set ribs      {}
 set rib_nets  {}
 foreach key [lsort [dict keys $columns]] {
     lassign $key column kind
     lassign [[lindex $spine $column] getLocation] x y
-    set buffer [insert_buffer -buffer_cell $rib_buffer -load_pins [dict get $columns $key] \
-                    -location [list [expr {$x / double($dbu)}] [expr {($y + 2 * $row_height) / double($dbu)}]] \
+    set y [expr {$y + 2 * $row_height}]
+
+    # The gate ribs of a cut column take a clkbuf_8, whose input loads the
+    # spine half as much. With clkbuf_16 the spine buffer of column 4 drove
+    # the inputs of its ribs at 0.228 ns once extracted.
+    set cell $rib_buffer
+    if {[string match gates_* $kind] && [dict exists $columns "$column gates_1"]} {
+        set cell sky130_fd_sc_hd__clkbuf_8
+    }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [dict get $columns $key] \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                     -buffer_name clk_rib_${column}_$kind -net_name clk_rib_${column}_$kind]
     set rib [$block findInst [get_full_name $buffer]]
     set input [$rib findITerm A]
@@ -461,6 +526,41 @@ foreach key [lsort [dict keys $columns]] {
 }
 set rib_nets [lmap net $rib_nets {$net getName}]
 puts "[llength $ribs] ribs"
+
+# =============================================================================
+# Column drivers
+# =============================================================================
+
+# The ribs of a column hang on a clkbuf_16 beside its spine buffer, fed from
+# the spine buffer's own input, so that a spine net drives only the next
+# spine buffer and the next column driver. Every rib keeps its number of
+# stages from the pin, and a pad put in front of a rib no longer changes the
+# spine. The spine net of column 2 drove the next stage and nine rib pads
+# through 0.12 pF at 0.213 ns once extracted. The last column keeps its ribs
+# on the last spine buffer, which has no next stage.
+set column_drivers {}
+for {set column 0} {$column < [llength $spine] - 1} {incr column} {
+    set spine_buffer [lindex $spine $column]
+    set pins {}
+    foreach rib $ribs {
+        if {[[$rib findITerm A] getNet] eq [[$spine_buffer findITerm X] getNet]} {
+            lappend pins [pin_of [$rib findITerm A]]
+        }
+    }
+    if {![llength $pins]} {
+        continue
+    }
+    lassign [$spine_buffer getLocation] x y
+    set buffer [insert_buffer -buffer_cell $rib_buffer -load_pins $pins \
+                    -location [list [expr {$x / double($dbu)}] [expr {($y - 2 * $row_height) / double($dbu)}]] \
+                    -buffer_name clk_spine_column_$column -net_name clk_spine_column_$column]
+    set driver [$block findInst [get_full_name $buffer]]
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect [[$spine_buffer findITerm A] getNet]
+    lappend column_drivers $driver
+}
+puts "[llength $column_drivers] column drivers"
 
 # =============================================================================
 # Clock nets
@@ -480,7 +580,7 @@ foreach inst [$block getInsts] {
 # nets, so that later repair leaves them to the tree builder. Repair on the
 # global routes had put two buffers into each trunk net (0.4 ns on clk).
 set clock_nets [concat clk reg_clk $branch_nets $gate_nets]
-foreach inst [concat $spine $ribs] {
+foreach inst [concat $spine $column_drivers $ribs] {
     lappend clock_nets [[[$inst findITerm X] getNet] getName]
 }
 foreach inst [$block getInsts] {
@@ -521,12 +621,15 @@ estimate_parasitics -placement
 # each tree above sees the insertion delay of those below it.
 # The gates of reg_clk hold 10 to 32 registers each, for which the builder
 # made two levels, and reg_clk then missed its insertion delay by that
-# level. Each drives two clkbuf_16 instead, one at the centroid of each half
-# of its registers, since one clkbuf_16 left 65 pins over 0.200 ns.
+# level. Each drives two clkbuf_16 instead, one for each half of its
+# registers, since one clkbuf_16 left 65 pins over 0.200 ns. A leaf stands
+# midway between its gate and the centroid of its half. At the centroids the
+# gate drove both leaves at 0.203 ns on the global routes.
 set near_gate_nets {}
 foreach net $gate_nets {
     set gate [[[$block findNet $net] getFirstOutput] getInst]
     if {[[[$gate findITerm CLK] getNet] getName] eq $reg_clk_tap_net} {
+        lassign [$gate getLocation] gate_x gate_y
         set sinks [lmap iterm [[$block findNet $net] getITerms] {
             if {![$iterm isInputSignal]} continue
             list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm
@@ -534,8 +637,8 @@ foreach net $gate_nets {
         set sinks [lsort -integer -index 0 $sinks]
         set half  [expr {[llength $sinks] / 2}]
         foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
-            set x [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / double([llength $part]))}]
-            set y [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]))}]
+            set x [expr {round(([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / double([llength $part]) + $gate_x) / 2)}]
+            set y [expr {round(([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]) + $gate_y) / 2)}]
             set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [lmap sink $part {pin_of [lindex $sink 2]}] \
                             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                             -buffer_name reg_clk_leaf -net_name reg_clk_leaf]
@@ -726,7 +829,7 @@ global_route -end_incremental
 # The builder balances the gates of one rib tree against each other only
 # coarsely, and on the global routes their means spread by up to 0.36 ns
 # inside one rib. Within each rib, every gate is padded towards the latest
-# unpadded gate of that rib, in the same way as the ribs below.
+# unpadded gate of that rib.
 proc gates_below {net} {
     set gates {}
     set queue [list $net]
@@ -839,30 +942,92 @@ puts "$gate_pads gate pads in [llength $rib_gates] ribs"
 # Rib padding
 # =============================================================================
 
-# No delay cell is shorter than about 0.17 ns at ss. A rib missing less is
-# slowed by a weaker drive of its own, clkbuf_8 and then clkbuf_4, as long
-# as the pins it drives stay under light_slew.
-set weaker {
-    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_8  sky130_fd_sc_hd__clkbuf_4
+# Every rib gets a chain of delay cells in front of it, chosen afresh in
+# each round so that its mean comes nearest the aim. The aim is set from the
+# latest rib before any pad. Changing one pad at a time instead left the
+# south-gap branch rib of column 4 going 0.13 ns past the aim and back in
+# alternate rounds until the last one.
+set rib_pad_delay {
+    sky130_fd_sc_hd__clkbuf_1        0.155
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.850
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.490
+    sky130_fd_sc_hd__clkdlybuf4s18_1 0.360
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.340
+    sky130_fd_sc_hd__clkbuf_2        0.175
+}
+set longest_pad sky130_fd_sc_hd__clkdlybuf4s50_1
+
+# A chain is a run of the longest cell and a tail of up to four cells, and
+# it ends in a clkbuf_2 that drives the rib. A clkbuf_1 drove a clkbuf_16
+# rib at 0.201 ns once extracted, and a clkdlybuf4s50_1 one at 0.209 ns on
+# the global routes. The delays are those of the cells inside chains on the
+# global routes at ss.
+set tails [list {}]
+set grown [list {}]
+for {set length 1} {$length <= 4} {incr length} {
+    set next {}
+    foreach chain $grown {
+        set first [expr {[llength $chain] ? [lsearch [dict keys $rib_pad_delay] [lindex $chain end]] : 0}]
+        foreach cell [lrange [dict keys $rib_pad_delay] $first end] {
+            lappend next [concat $chain $cell]
+        }
+    }
+    set grown $next
+    lappend tails {*}$grown
 }
 
-# The latest rib without a pad sets the aim, so no pad time is common to
-# every rib, and a rib that overshoots does not move the aim. Each round
-# measures the ribs again and gives a rib the largest delay cell that
-# overshoots the aim by no more than half the band. Every pad takes a rib's
-# clkbuf_16 input off the spine, which then runs faster, and the latest rib
-# came out about 0.2 ns earlier after the first round. A padded rib that
-# ends later than the aim by more than the band has one of its pads changed
-# for a shorter delay cell, or removed, by the step that leaves the smallest
-# error.
-set rib_pads {}
+proc chains_for {needed} {
+    global rib_pad_delay longest_pad tails
+    set cells [dict keys $rib_pad_delay]
+    set most  [expr {int($needed / [dict get $rib_pad_delay $longest_pad])}]
+    set chains {}
+    for {set count [expr {max(0, $most - 2)}]} {$count <= $most} {incr count} {
+        foreach tail $tails {
+            set chain [lsort -command [list apply {{cells a b} {
+                expr {[lsearch $cells $a] - [lsearch $cells $b]}}} $cells] \
+                [concat [lrepeat $count $longest_pad] $tail]]
+            if {[llength $chain] && [lindex $chain end] ne "sky130_fd_sc_hd__clkbuf_2"} {
+                continue
+            }
+            lappend chains $chain
+        }
+    }
+    lsort -unique $chains
+}
 
-# A pad may also be shortened and a clkbuf_1 or clkbuf_2 added in front of
-# the rib, which gives the steps that the table lacks between its delay
-# cells. The gate rib of column 3 had one clkdlybuf4s50_1 and stayed 0.14 ns
-# past the aim, since a clkdlybuf4s25_1 in its place cut 0.35 ns.
-set pad_fillers {sky130_fd_sc_hd__clkbuf_2 0.22 sky130_fd_sc_hd__clkbuf_1 0.17}
+# A rib's mean with a chain it has had is taken as measured. With any other
+# chain it is taken as its mean without pads, plus the chain's sum in the
+# table, plus the mean error of the table on the chains it has had. A pad's
+# delay depends on its place in the chain, and the rib's own delay on the
+# slew that the last pad gives it, so the table alone left the large ribs
+# 0.14 ns apart.
+set mean_seen {}
+set mean_bare {}
+
+proc table_delay {chain} {
+    global rib_pad_delay
+    tcl::mathop::+ 0.0 {*}[lmap cell $chain {dict get $rib_pad_delay $cell}]
+}
+
+proc predicted_mean {rib_name chain} {
+    global mean_seen mean_bare
+    if {[dict exists $mean_seen $rib_name $chain]} {
+        return [dict get $mean_seen $rib_name $chain]
+    }
+    set bare   [dict get $mean_bare $rib_name]
+    set errors {}
+    if {[dict exists $mean_seen $rib_name]} {
+        dict for {seen mean} [dict get $mean_seen $rib_name] {
+            if {[llength $seen]} {
+                lappend errors [expr {$mean - $bare - [table_delay $seen]}]
+            }
+        }
+    }
+    set error [expr {[llength $errors] ? [tcl::mathop::+ {*}$errors] / [llength $errors] : 0.0}]
+    expr {$bare + [table_delay $chain] + $error}
+}
+
+set rib_pads {}
 
 proc add_rib_pad {rib_name pad_cell} {
     global rib_pads block dbu row_height
@@ -874,35 +1039,11 @@ proc add_rib_pad {rib_name pad_cell} {
     dict lappend rib_pads $rib_name [get_full_name $pad]
 }
 
-proc shorten_pads {rib_name over} {
-    global rib_pads pad_delay pad_fillers block padded_ribs rib_buffer
-    set best  ""
-    set error $over
-    foreach pad [dict get $rib_pads $rib_name] {
-        set cell [[[$block findInst $pad] getMaster] getName]
-        set delay [dict get $pad_delay $cell]
-        foreach {shorter shorter_delay} [concat $pad_delay {remove 0.0}] {
-            foreach {filler filler_delay} [concat {none 0.0} $pad_fillers] {
-                set cut [expr {$delay - $shorter_delay - $filler_delay}]
-                if {$cut > 0 && abs($over - $cut) < $error} {
-                    set best  [list $pad $shorter $filler]
-                    set error [expr {abs($over - $cut)}]
-                }
-            }
-        }
-    }
-    if {$best eq ""} {
-        return 0
-    }
-    lassign $best pad shorter filler
-    if {$filler ne "none"} {
-        add_rib_pad $rib_name $filler
-    }
+# The pad next to the rib is taken out and its loads go back on its input.
+proc remove_rib_pad {rib_name} {
+    global rib_pads block
+    set pad  [lindex [dict get $rib_pads $rib_name] end]
     set inst [$block findInst $pad]
-    if {$shorter ne "remove"} {
-        $inst swapMaster [[ord::get_db] findMaster $shorter]
-        return 1
-    }
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
     set loads  [lmap iterm [$output getITerms] {
@@ -914,110 +1055,154 @@ proc shorten_pads {rib_name over} {
         $iterm connect $input
     }
     odb::dbNet_destroy $output
-    set pads [lsearch -all -inline -not -exact [dict get $rib_pads $rib_name] $pad]
-    if {[llength $pads]} {
-        dict set rib_pads $rib_name $pads
-    } else {
-        dict unset rib_pads $rib_name
-        if {[[[$block findInst $rib_name] getMaster] getName] eq $rib_buffer} {
-            set padded_ribs [lsearch -all -inline -not -exact $padded_ribs $rib_name]
+    dict set rib_pads $rib_name [lrange [dict get $rib_pads $rib_name] 0 end-1]
+}
+
+# Pads run from the column driver to the rib in the order of the chain.
+proc set_rib_chain {rib_name chain} {
+    global rib_pads block
+    if {![dict exists $rib_pads $rib_name]} {
+        dict set rib_pads $rib_name {}
+    }
+    while {[llength [dict get $rib_pads $rib_name]] > [llength $chain]} {
+        remove_rib_pad $rib_name
+    }
+    set index 0
+    foreach cell $chain {
+        set pads [dict get $rib_pads $rib_name]
+        if {$index < [llength $pads]} {
+            set inst [$block findInst [lindex $pads $index]]
+            if {[[$inst getMaster] getName] ne $cell} {
+                $inst swapMaster [[ord::get_db] findMaster $cell]
+            }
+        } else {
+            add_rib_pad $rib_name $cell
+        }
+        incr index
+    }
+}
+
+proc rib_chain {rib_name} {
+    global rib_pads block
+    if {![dict exists $rib_pads $rib_name]} {
+        return {}
+    }
+    lmap pad [dict get $rib_pads $rib_name] {[[$block findInst $pad] getMaster] getName}
+}
+
+# Large ribs hold at least large_share of the pins below all ribs, as in the
+# clock check.
+set large_share 0.02
+set all_rib_pins [tcl::mathop::+ 0 {*}[lmap sinks $rib_sinks {llength $sinks}]]
+set large_ribs   [lmap rib $ribs sinks $rib_sinks {
+    if {[llength $sinks] < $large_share * $all_rib_pins} continue
+    $rib getName
+}]
+
+proc large_spread {means} {
+    global ribs large_ribs
+    set large {}
+    foreach rib $ribs mean $means {
+        if {[$rib getName] in $large_ribs} {
+            lappend large $mean
         }
     }
-    return 1
+    expr {[tcl::mathfunc::max {*}$large] - [tcl::mathfunc::min {*}$large]}
 }
 
-# A weakened rib that overshoots gets its drive back one step, and is not
-# weakened again. Back at full drive and without pads it counts for the aim
-# again, since its own gates then set its time.
-set stronger {
-    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-}
-set restored_ribs {}
+# The aim lies aim_margin past the latest rib. Chains shorter than about
+# 0.5 ns come in steps of 0.15 ns or more, and without the margin the large
+# ribs near the latest one stayed 0.06 to 0.16 ns off the aim. Longer chains
+# come in steps of a few tens of ps.
+set aim_margin 0.25
 
-set padded_ribs {}
-set drives 0
-for {set round 0} {$round < 15} {incr round} {
+# A rib keeps its chain unless another comes nearer the aim by more than
+# chain_gain, so that a few ps of change in the routes do not swap chains.
+set chain_gain 0.010
+
+# Once extracted, a rib comes out earlier than on the global routes by about
+# 0.19 ns plus 0.014 to 0.023 ns for each ns of its chain (K10g on both
+# placements), so a rib is aimed later by chain_shrink times its chain.
+set chain_shrink 0.02
+
+proc extracted_mean {rib_name mean} {
+    global mean_bare chain_shrink
+    expr {$mean - $chain_shrink * ($mean - [dict get $mean_bare $rib_name])}
+}
+
+set best_spread 1e9
+set best_chains {}
+set rib_chains  {}
+for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -global_routing
     set means [lmap sinks $rib_sinks {rib_mean $sinks}]
-    set latest 0.0
     foreach rib $ribs mean $means {
-        if {[$rib getName] ni $padded_ribs && $mean > $latest} {
-            set latest $mean
-            set latest_rib [$rib getName]
+        if {$round == 0} {
+            dict set mean_bare [$rib getName] $mean
+        } else {
+            dict set mean_seen [$rib getName] [dict get $rib_chains [$rib getName]] $mean
         }
     }
     if {$round == 0} {
-        foreach rib $ribs mean $means sinks $rib_sinks {
-            puts [format "rib %-40s %5d sinks %.3f ns" [$rib getName] [llength $sinks] $mean]
-        }
+        set aim [expr {[tcl::mathfunc::max {*}$means] + $aim_margin}]
     }
-    puts [format "pad round %d: rib means %.3f to %.3f ns, aim %.3f ns" $round \
-        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $latest]
+    set spread [large_spread [lmap rib $ribs mean $means {extracted_mean [$rib getName] $mean}]]
+    puts [format "pad round %d: rib means %.3f to %.3f ns, large ribs %.3f ns apart, aim %.3f ns" $round \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $spread $aim]
+    if {$round > 0 && $spread < $best_spread} {
+        set best_spread $spread
+        set best_chains $rib_chains
+    }
+
+    set next_chains {}
+    foreach rib $ribs mean $means sinks $rib_sinks {
+        set rib_name [$rib getName]
+        set bare   [dict get $mean_bare $rib_name]
+        set best   [rib_chain $rib_name]
+        set error  [expr {abs($aim - [extracted_mean $rib_name [predicted_mean $rib_name $best]]) - $chain_gain}]
+        foreach chain [chains_for [expr {$aim - $bare}]] {
+            set miss [expr {abs($aim - [extracted_mean $rib_name [predicted_mean $rib_name $chain]])}]
+            if {$miss < $error - 0.001} {
+                set best  $chain
+                set error $miss
+            }
+        }
+        dict set next_chains $rib_name $best
+        puts [format "  %-36s %4d sinks mean %.3f bare %.3f: %s" $rib_name [llength $sinks] \
+            $mean $bare [expr {[llength $best] ? [lmap cell $best {string range $cell 16 end}] : "none"}]]
+    }
+    if {$next_chains eq $rib_chains} {
+        break
+    }
 
     global_route -start_incremental
-    set added   0
-    set changed 0
-    foreach rib $ribs mean $means {
-        set missing [expr {$latest - $mean}]
-        if {-$missing > $pad_band && [dict exists $rib_pads [$rib getName]]} {
-            incr changed [shorten_pads [$rib getName] [expr {-$missing}]]
-            continue
-        }
-        set drive [[$rib getMaster] getName]
-        if {-$missing > $pad_band && [dict exists $stronger $drive]} {
-            $rib swapMaster [[ord::get_db] findMaster [dict get $stronger $drive]]
-            lappend restored_ribs [$rib getName]
-            if {[dict get $stronger $drive] eq $rib_buffer} {
-                set padded_ribs [lsearch -all -inline -not -exact $padded_ribs [$rib getName]]
-            }
-            incr changed
-            continue
-        }
-        if {$missing <= $pad_band} {
-            continue
-        }
-        set pad_cell [pad_cell_for $missing]
-        if {$pad_cell eq ""} {
-            if {[dict exists $weaker $drive] && [$rib getName] ni $restored_ribs} {
-                $rib swapMaster [[ord::get_db] findMaster [dict get $weaker $drive]]
-                if {[worst_load_slew $rib] <= $light_slew} {
-                    lappend padded_ribs [$rib getName]
-                    incr drives
-                    incr changed
-                    continue
-                }
-                $rib swapMaster [[ord::get_db] findMaster $drive]
-            }
+    dict for {rib_name chain} $next_chains {
+        set_rib_chain $rib_name $chain
+    }
+    set rib_chains $next_chains
+    set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+    detailed_placement
+    global_route -end_incremental
+}
 
-            # A rib that can take no weaker drive takes the shortest delay
-            # cell where that leaves it nearer the aim. Ribs of columns 2
-            # and 4 stayed 0.11 to 0.13 ns early without it.
-            lassign [lrange $pad_delay end-1 end] pad_cell shortest
-            if {$shortest - $missing >= $missing} {
-                continue
-            }
-        }
-        add_rib_pad [$rib getName] $pad_cell
-        lappend padded_ribs [$rib getName]
-        incr added
+# The round with the smallest spread of the large ribs is kept.
+if {$best_chains ne "" && $best_chains ne $rib_chains} {
+    global_route -start_incremental
+    dict for {rib_name chain} $best_chains {
+        set_rib_chain $rib_name $chain
     }
     set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
     detailed_placement
     global_route -end_incremental
-    if {$added + $changed == 0} {
-        break
-    }
 }
 set pads [llength [concat {*}[dict values $rib_pads]]]
 estimate_parasitics -global_routing
 set means [lmap sinks $rib_sinks {rib_mean $sinks}]
-puts [format "%d pad cells, %d weaker ribs, rib means %.3f to %.3f ns, latest rib %s" $pads $drives \
-    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $latest_rib]
+puts [format "%d pad cells, rib means %.3f to %.3f ns, large ribs %.3f ns apart" $pads \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [large_spread $means]]
 foreach rib $ribs mean $means {
-    puts [format "rib %-40s %.3f ns" [$rib getName] $mean]
+    puts [format "rib %-40s %.3f ns  %s" [$rib getName] $mean [lmap cell [rib_chain [$rib getName]] {string range $cell 16 end}]]
 }
-
 foreach net [$block getNets] {
     if {[string match clk_pad* [$net getName]]} {
         $net setSigType CLOCK
