@@ -629,3 +629,221 @@ build.
   of the clock tree stage only.
 - The figures rest on the SRAM's typical view and are estimates where a path
   touches an SRAM.
+
+10. Balanced top
+================
+
+10.1 Structure
+--------------
+
+The balanced top replaces the spine of K9 (K6 with a column driver for each
+column) by a trunk and a binary tree, so that the column drivers of the
+dense columns switch at one time by construction. It was built on the
+release 1.4 netlist, whose placements with seed 1 and seed 2 are called
+placement 3 and placement 4 below. The columns, ribs, branches, clock gate
+copies, builder runs, resizing rules and repair are those of K9.
+
+- The pin drives a clkbuf_16 at the west core edge, whose net holds every
+  sink until the branches and ribs take them. The eight columns keep the x
+  positions of the old spine buffers (386 um apart).
+- The four adjacent columns with the most sinks (columns 2 to 5 on both
+  placements) are the dense columns. The trunk runs along the pin's row
+  through two clkbuf_16 repeaters 451 um apart to the root at x 1,362 um,
+  midway between columns 2 and 5. Each side of the root has a clkbuf_16 of
+  its own, which drives a node midway between its two columns over 386 um,
+  and each node drives the column drivers of its two columns over 193 um. A
+  dense column driver is the sixth stage from the pin.
+- The other columns hang on a chain beside each node, fed from the node's
+  arm, with one clkbuf_16 for each column passed. Columns 1 and 6 are one
+  stage later than the dense columns, and columns 0 and 7 two stages later.
+- Each rib's own delay (its input to the mean of its sinks) is measured on
+  the global routes. A rib that would end more than 0.02 ns past the aim
+  takes its column driver's input instead of its output, one stage earlier.
+  The aim is the latest that a large rib reaches from that earlier tap.
+
+The builds are listed below. Each adds one change to the last build that was
+kept. BT4 and BT8 were dropped.
+
+=====  ======================================================================
+Name   Change
+=====  ======================================================================
+BT1    balanced top and rib taps as above, chains fed from the nodes
+BT2    a rib once shortened or restored by the padding takes no further pad
+BT3    each chain fed from its node's arm by a clkbuf_16 of its own
+BT4    a clock gate over 0.175 ns on the global routes gets a clkbuf_16
+       beside it
+BT5    a gate pad (clkbuf_1 or clkbuf_2) made one size stronger where its
+       gate leaves a load over 0.150 ns
+BT6    the same rule for rib pads
+BT7    a clkbuf_16 beside each sdlclkp_4 whose loads are over 0.150 ns on
+       the global routes
+BT8    a shortened rib may take a pad that does not overshoot the aim
+=====  ======================================================================
+
+10.2 Figures at the clock tree stage
+------------------------------------
+
+On the global routes of the clock tree stage (BT1, maximum rules, before any
+pad) the dense column drivers switched within 0.097 ns of each other on
+placement 3 (2.050 to 2.147 ns) and within 0.118 ns on placement 4, where
+the spine put one clkbuf_16 stage (0.27 to 0.35 ns, section 4.1) between one
+column and the next. Columns 1 and 6 came at 2.42 to 2.46 ns and columns 0
+and 7 at 2.72 to 2.83 ns.
+
+The rib trees below the drivers still differ. The own delays of the large
+ribs of placement 3 are listed below, in ns.
+
+==============================  =====  =====
+Rib                             Pins   Own
+==============================  =====  =====
+Gate ribs of columns 2 to 5     336    1.84
+                                to     to
+                                658    2.29
+South-gap branch ribs           368,   2.59,
+                                470    2.67
+Gate ribs of columns 0, 1, 7    137    1.56
+                                to     to
+                                152    1.58
+==============================  =====  =====
+
+Ribs of about the same size differ by 0.45 ns, because a gate rib is as late
+as the deepest gated subtree below it, and the gates below one rib differ in
+size (up to 320 registers, section 1). The two south-gap ribs take their
+column driver's input, which took 0.15 to 0.25 ns off them. The chains put
+the sparse gate ribs of columns 0, 1 and 7 within the range of the dense
+ones before padding (4.00 to 4.39 ns against 3.98 to 4.36 ns). The rib
+padding then still needed 86 to 123 rib pads (K9 139), because the spread of
+the own delays is left to it.
+
+10.3 Figures
+------------
+
+The figures of the routed builds at ss are listed below, in ns, from the
+project's clock checks on the extracted layouts, as in section 5.2. K9 is
+the structure before this work on the same placements.
+
+=====  =====  =====  =====  ======  =====  =====  =======  =======  =====  ====
+Name   Place  Mean   Skew   Offset  SRAM   Ribs   reg_clk  reg_clk  Worst  Over
+                                                  mean     skew     pin
+=====  =====  =====  =====  ======  =====  =====  =======  =======  =====  ====
+K9     3      4.409  0.503  0.332   0.088  0.267  1.289    0.073    0.217  4
+K9     4      4.385  0.329  0.192   0.125  0.160  1.283    0.039    0.198  0
+BT1    3      4.561  0.476  0.306   0.153  0.310  1.293    0.076    0.216  5
+BT1    4      4.573  0.419  0.263   0.134  0.212  1.272    0.040    0.206  14
+BT2    3      4.497  0.389  0.218   0.126  0.181  1.297    0.074    0.208  2
+BT3    4      4.426  0.326  0.177   0.147  0.189  1.280    0.037    0.198  0
+BT5    4      4.412  0.308  0.161   0.134  0.187  1.279    0.037    0.201  5
+BT7    3      4.414  0.345  0.183   0.152  0.225  1.294    0.075    0.206  2
+BT7    4      4.575  0.403  0.205   0.117  0.213  1.279    0.033    0.208  10
+=====  =====  =====  =====  ======  =====  =====  =======  =======  =====  ====
+
+BT3 to BT6 stopped at the global-route stage on placement 3, where the
+constraints' 0.225 ns was reached: BT3 and BT6 with the output of the clock
+gate ``u_stage2_gate`` and its two level-1 buffers at 0.225 ns, BT4 with a
+rib pad's net at 0.226 ns as well, and BT5 with a clkbuf_1 rib pad driving
+its rib at 0.227 ns. BT1 had the same gate at 0.224 ns. BT8 stopped there on
+placement 4, with a leaf of the reference FIFO's gated subtree at 0.245 ns.
+The SRAM check missed one bound on placement 4 for BT1 and BT7 (the clock
+pin of ``u_weight_even_hi`` at 0.165 and 0.180 ns against 0.150 ns) and
+passed at every corner for the others. It also missed one bound for K9 on
+placement 4.
+
+10.4 Findings
+-------------
+
+Insertion. The mean stays under 5.0 ns on both placements (BT7: 4.414 and
+4.575 ns). A dense column driver is the sixth stage from the pin, against
+the third to sixth on the spine, and the deepest ribs take the earlier tap,
+so the mean is about that of K9.
+
+Top. The dense column drivers of BT7 switched within 0.103 ns of each other
+on placement 3 and 0.118 ns on placement 4 on the global routes, against one
+clkbuf_16 stage from one column to the next on the spine. The west side is
+the later on both placements, as the western arms of H1 were (section 4.1).
+
+Skew. BT7 met it on placement 3 (0.345 ns) and missed it on placement 4 by
+0.053 ns (0.403 ns), between the 368-pin south-gap rib at its earlier tap
+(earliest register 4.370 ns) and the gate rib of 517 pins in column 3
+(latest register 4.773 ns). BT3 and BT5 met it on placement 4 (0.326 and
+0.308 ns) but stopped at the global-route stage on placement 3, so no build
+has met the skew on both placements.
+
+Large-rib band. Missed on every build (BT7: 0.225 and 0.213 ns against 0.10
+ns). The top equalizes the rib inputs, but the rib trees below them differ
+by 0.45 ns among gate ribs of 336 to 658 pins, because each is as late as
+its deepest gated subtree. The padding then leaves the large ribs 0.19 to
+0.21 ns apart on the global routes, since its shortest step is 0.17 ns and a
+rib that was shortened takes no further pad (BT8, which allowed one, stopped
+at the global-route stage on placement 4). Equal arrival at the rib inputs
+therefore does not make the padding a trim. That needs ribs whose trees are
+equal below them, for example gates grouped into ribs by the depth of their
+subtrees as well as by their y, which was not built. The band of the check
+was not changed.
+
+Clock pins. BT7 passes the global-route stage on both placements (worst
+0.187 and 0.190 ns). Once extracted, 2 pins on placement 3 are over 0.200 ns
+(0.206 ns, the south-gap branch rib's net) and 10 on placement 4 (0.208 ns,
+the net of the west node and its two column drivers, and the leaves of one
+gated subtree). The clock pin of ``u_weight_even_hi`` is at 0.180 ns on
+placement 4, over the SRAM check's 0.150 ns.
+
+``reg_clk``. Unchanged from K9 and within its targets on both placements
+(1.294 and 1.279 ns, skew 0.075 and 0.033 ns).
+
+Pads. BT7 used 87 and 96 rib pads, and 81 and 91 gate pads, against 139 rib
+pads and 71 gate pads of K9 on placement 3.
+
+10.5 Sign-off figures
+---------------------
+
+The sign-off power and slack checks (``--only power,slack``) gave the
+figures below for BT7, in ``func``.
+
+=====  =====  ==========  ==========  ==========  ==========  ==================
+Name   Place  Clock (mW)  Total (mW)  Setup, ss   Hold, ff    Folder
+=====  =====  ==========  ==========  ==========  ==========  ==================
+BT7    3      9.47        123.75      +0.628      +0.087      ``so-bt7p3``
+BT7    4      9.67        123.92      +0.351      +0.083      ``so-bt7p4``
+=====  =====  ==========  ==========  ==========  ==========  ==================
+
+Both checks passed on both placements. Against the specification's targets,
+the total power and the hold slack are met on both placements, the setup
+slack on placement 3 only, and the clock power on neither. The worst setup
+path on placement 4 is the recovery check from the core reset synchronizer
+(``u_rst_sync.stage2``, clock at 4.792 ns) to the output FIFO's
+``head_valid_q`` (clock at 4.373 ns), which loses 0.42 ns to the skew
+between the two.
+
+10.6 Last build
+---------------
+
+BT7 was built on branch ``clkb`` and is not carried into ``flow/cts.tcl``,
+which keeps K12h (section 9), because BT7 missed the skew on placement 4
+and the setup margin there. The output net of each top stage is named apart
+from the stage, which the sign-off power check needs in order to read the
+netlist. Rebuilt with that change, both placements gave the clock figures
+of section 10.3 again. The final DEFs have SHA-256 values beginning
+``0bc00cf4`` on placement 3 and ``0a5f06c1`` on placement 4, each built by
+``make THREADS=4 ROUTE_THREADS=4 cts global_route route views`` (with
+``PLACE_SEED=2`` and a build folder holding placement 4 for the second) and
+checked by ``make check_clock_tree check_clock_slew check_sram_margins``.
+
+10.7 Open and not checked
+-------------------------
+
+- The large-rib band is missed on both placements (0.225 and 0.213 ns
+  against 0.10 ns), the skew on placement 4 (0.403 ns against 0.35 ns), the
+  clock pins on both (2 and 10 pins at up to 0.206 and 0.208 ns), the SRAM
+  clock pin of ``u_weight_even_hi`` on placement 4 (0.180 ns against 0.150
+  ns), the clock power on both (9.47 and 9.67 mW against 9.3 mW) and the
+  setup slack on placement 4 (+0.351 ns against +0.40 ns).
+- No build met the skew on both placements. The builds that met it on
+  placement 4 (BT3, BT5) stopped at the global-route stage on placement 3.
+- BT2 was routed on placement 3 only, BT3 and BT5 on placement 4 only, and
+  BT4, BT6 and BT8 were not routed.
+- Only the power and slack checks of sign-off were run, on BT7 only. DRC,
+  LVS, antennas, IR drop, equivalence, the views checks, scan shift and the
+  spare-cell check were not run.
+- Section 2.5 of the block specification still describes the spine.
+- The figures rest on the SRAM's typical view and are estimates where a path
+  touches an SRAM.
