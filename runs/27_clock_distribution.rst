@@ -817,7 +817,7 @@ between the two.
 10.6 Last build
 ---------------
 
-BT7 was built on branch ``clkb`` and is not carried into ``flow/cts.tcl``,
+BT7 was built by a variant of the clock tree script and is not carried into ``flow/cts.tcl``,
 which keeps K12h (section 9), because BT7 missed the skew on placement 4
 and the setup margin there. The output net of each top stage is named apart
 from the stage, which the sign-off power check needs in order to read the
