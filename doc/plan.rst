@@ -120,16 +120,22 @@ spine along the centre band with ribs into each column. The pin drives a
 clkbuf_16 at the west core edge, and the spine continues east along the pin's
 row (y about 1,050 um) through seven more clkbuf_16 stages about 386 um
 apart. The last spine buffer stands 345 um short of the east core edge, at
-x about 2,715 um. Each spine buffer drives the next one and the ribs of its
-column, which holds every sink whose x is nearest to that spine buffer. A rib
-stands two rows above its spine buffer. A column has gate ribs, which drive
-its clock gates, a register rib, which drives its free registers, and one
-branch rib for each branch buffer in the column. The gates of a column are
-cut by their y into gate ribs of about 450 registers each, so that no rib
-tree spans the whole height of the band. A rib is a clkbuf_16, but the gate
-ribs of a cut column are clkbuf_8, whose input loads the spine half as much.
-On release 1.3's placement the tree has 8 spine buffers, 19 branch buffers
-and 40 ribs (14 gate ribs, 7 register ribs and 19 branch ribs).
+x about 2,715 um. A column holds every sink whose x is nearest to its spine
+buffer. A column has gate ribs, which drive its clock gates, a register rib,
+which drives its free registers, and one branch rib for each branch buffer
+in the column. The gates of a column are cut by their y into gate ribs of
+about 450 registers each, so that no rib tree spans the whole height of the
+band. A rib is a clkbuf_16 two rows above its spine buffer, and the gate
+ribs of a cut column are clkbuf_8.
+
+The ribs of each column hang on a column driver, a clkbuf_16 two rows below
+the spine buffer and fed from the spine buffer's input. A spine net
+therefore drives exactly two inputs, the next spine buffer and the next
+column driver, and a pad in front of a rib does not change the spine. The
+last column has no next stage and keeps its ribs on the last spine buffer.
+On the release layout (run 32) the tree has 8 spine buffers, 7 column
+drivers, 19 branch buffers and 41 ribs (14 gate ribs, 8 register ribs and
+19 branch ribs).
 
 Clock wiring on met3 and met4 cannot cross a macro. Every sink beyond the
 inner edge of a macro row (port-0 gates and registers, the readback pair
@@ -138,8 +144,10 @@ which lie on the macros' faces) is therefore driven by a branch buffer at the
 inner mouth of the nearest gap or end channel of that row. The gates and the
 other sinks at one mouth take separate branch buffers, so that the deep gated
 subtrees do not share a tree with the registers beside them, and the gates at
-one mouth are cut by their y in the same way as the gate ribs. A branch rib
-drives its branch buffer over about 450 to 500 um and keeps its full drive.
+one mouth are cut by their y in the same way as the gate ribs. The gates of
+the south gap below column 4 are cut onto two branches in this way. A branch
+rib drives its branch buffer over about 450 to 500 um and keeps its full
+drive.
 
 A clock gate (sdlclkp) whose registers lie beyond a macro row in more than
 one strip gets a copy for each further strip, and a gate of 40 registers or
@@ -147,9 +155,9 @@ more spread over more than 400 um in x a copy for its second half, split at
 the middle of its registers' box. A strip that would hold fewer than 24
 registers stays with the largest one, and a half of fewer than 8 registers
 stays with the other half. Every copy is fed from the clock, enable and
-test-enable nets of its original, so each register keeps its
-gated clock. The flow makes the 16 copies listed below. The readback pair
-subtree then no longer crosses a macro row.
+test-enable nets of its original, so each register keeps its gated clock.
+On the release layout the flow makes the 16 copies listed below, and the
+readback pair subtree no longer crosses a macro row.
 
 ==============================  ======  =======================================
 Gate                            Copies  Registers of each gate
@@ -157,59 +165,86 @@ Gate                            Copies  Registers of each gate
 Readback pair                   3       32 in each outer-band strip, beyond the
                                         gaps at x 766 and 2,304 um, north and
                                         south
-Update stages 1 to 8            8       36 to 176 in each half
-Matcher                         1       132 and 12
-Main FIFO head                  1       70 and 11
-``u_stage3`` and ``u_stage4``   2       47 and 37 each
-``reg_clk`` hold gate           1       32 and 9
+Update stages 1 to 8            8       33 to 170 in each half
+Matcher                         1       133 and 11
+Main FIFO head                  1       71 and 10
+Reference FIFO head             1       48 beyond the south row, 28 in the
+                                        centre band
+``u_stage3`` and ``u_stage4``   2       45 and 39, 40 and 44
 ==============================  ======  =======================================
 
 Every clock gate is placed at the centroid of the clock pins that it drives
 and is sized to drive 4, unless the padding below weakens it. The tree
 builder grows each gated subtree from a root buffer of its own. The gated
-subtrees are built first, then the branch
-trees, then the rib trees, each with the insertion delay of the trees below
-it counted. The gated subtrees beyond the macro rows and the branch trees
-are built to a slew of 0.160 ns, and all others to 0.175 ns (section 14.4).
+subtrees are built first, then the branch trees, then the rib trees, each
+with the insertion delay of the trees below it counted. The gated subtrees
+beyond the macro rows and the branch trees are built to a slew of 0.160 ns,
+and all others to 0.175 ns (section 14.4).
 
 The trees are then routed globally and timed at ss with the maximum
 extraction rules. A driver with a pin over 0.175 ns takes the next larger
-size. A clkbuf_16 or buf_8 of the builder's trees that drives under 0.05 pF
-takes a clkbuf_8, and under 0.025 pF a clkbuf_4, unless a pin that it drives
-then goes over 0.150 ns or it drives an SRAM clock pin (399 cells).
+size. A clkbuf_16 or buf_8 below the ribs that drives under 0.05 pF takes a
+clkbuf_8, and under 0.025 pF a clkbuf_4, unless a pin that it drives then
+goes over 0.150 ns or it drives an SRAM clock pin (323 cells on the release
+layout). Branch buffers are sized by the same rule.
 
 The builder balances the gates of one rib tree against each other only
-coarsely, and the columns reach the spine at different times. On the same
-routes every gate is therefore padded with a delay cell in front of it
-until the mean arrival of its registers is within 0.04 ns of the latest gate
-of its rib, and then every rib is padded in the same way against the latest
-rib without a pad. The pads are clkdlybuf4s50_1 (about 0.8 ns),
-clkdlybuf4s25_1 (0.45 ns), clkbuf_2 (0.22 ns) and clkbuf_1 (0.17 ns), and
-the largest that overshoots the aim by no more than 0.02 ns is taken. A gate
-short by less than the smallest pad is weakened to sdlclkp_2, as long as the
-pins it drives stay within 0.150 ns. The means are measured again in every
-round, because each pad takes a rib's clkbuf_16 input off the spine, which
-then runs faster.
+coarsely. On the same routes every gate is therefore padded with a delay
+cell one row above it until the mean arrival of its registers is within
+0.04 ns of the latest unpadded gate of its rib. The gate pads are
+clkdlybuf4s50_1 (about 0.8 ns), clkdlybuf4s25_1 (0.45 ns), clkbuf_2
+(0.22 ns) and clkbuf_1 (0.17 ns), and the largest that overshoots by no
+more than 0.02 ns is taken. A gate short by less than the smallest pad is
+weakened to sdlclkp_2, as long as the pins it drives stay within 0.150 ns.
+The release layout has 10 gate pads and 61 gates weakened to sdlclkp_2, in
+20 ribs.
 
-A rib short by less than the smallest pad gets a weaker drive (clkbuf_8,
-then clkbuf_4), unless it is a branch rib. Where its slew forbids that, it
-takes a clkbuf_1 if that leaves it nearer the aim. A padded rib that ends later than the aim by more
-than 0.04 ns has one pad changed for a shorter cell or removed, and a
-clkbuf_1 or clkbuf_2 may be added in front of the rib with it, which gives
-the steps that the delay cells lack (a clkdlybuf4s25_1 and a clkbuf_2 in
-place of a clkdlybuf4s50_1 cut 0.13 ns). A weakened rib that ends late gets
-its drive back one step and is not weakened again. The latest rib takes no
-pad, so no pad time is common to every rib. On release 1.3's placement the
-tree has 143 rib pads, 14 gate pads, 60 gates weakened to sdlclkp_2 and
-7 weaker ribs (run 27).
+The columns reach the spine at different times, and the rib trees below
+them differ in depth, so every rib is then given a chain of delay cells
+between its column driver and its input, one row below the rib. A chain
+is a run of clkdlybuf4s50_1 and a tail of up to four cells from the table
+below, and it always ends in a clkbuf_2 that drives the rib. The aim is set once, 0.25 ns
+past the latest rib mean before padding, because chains under about 0.5 ns
+come in steps of 0.15 ns or more. In each round every rib takes the whole
+chain whose mean comes nearest the aim. The mean of a chain that the rib
+has had is taken as measured. Any other chain is predicted from the rib's
+mean before padding, the chain's sum in the table below and the rib's own
+mean error of that table on the chains it has had. A rib is aimed later by
+0.02 ns for each ns of its chain, because once extracted a rib comes out
+earlier than on the global routes by about 0.19 ns plus 0.014 to 0.023 ns
+for each ns of its chain. A rib keeps its chain unless another comes
+0.01 ns nearer the aim. The padding runs for at most ten rounds and stops
+when no chain changes, and the round with the smallest spread of the large
+ribs (section 14.4) is kept.
 
-``reg_clk`` keeps a trunk. Its pin drives a clkbuf_16 at the west core edge,
-and one trunk stage and the tap, both clkbuf_16 and about 410 um apart, take
-it to the centroid of the gates and free registers that the pin drives, at
-about (646, 837). The builder grows the tap tree without a root buffer of
-its own. Each of the three gates of ``reg_clk`` drives two clkbuf_16 in
-place of a builder tree, one for each half of its registers, placed midway
-between the gate and the centroid of that half.
+The delays of the table are those of cells inside chains on the global
+routes at ss.
+
+==================  ==========
+Cell                Delay (ns)
+==================  ==========
+clkdlybuf4s50_1     0.850
+clkdlybuf4s25_1     0.490
+clkdlybuf4s18_1     0.360
+clkdlybuf4s15_1     0.340
+clkbuf_2            0.175
+clkbuf_1            0.155
+==================  ==========
+
+Every rib carries a chain, the latest one included, so every path from the
+pin passes at least 0.39 ns of pads (two clkbuf_2 in front of the 470-pin
+south-gap branch rib). The release layout has 185 rib pads in chains of 2
+to 8 cells, and its padding stopped after six rounds of measurement.
+
+``reg_clk`` keeps a trunk. Its pin drives a clkbuf_16 at the west core
+edge, and clkbuf_16 stages at most 700 um apart take it to a tap at the
+centroid of the gates and free registers that the pin drives. On the
+release layout the tap stands at about (495, 873), within one step of the
+pin, so the trunk is the root and the tap alone. The builder grows the tap
+tree without a root buffer of its own. Each of the two gates of
+``reg_clk`` (``u_hold_gate`` and ``u_reg_rdata_gate``) drives two
+clkbuf_16 in place of a builder tree, one for each half of its registers,
+placed midway between the gate and the centroid of that half.
 
 The levels of each tree are listed below.
 
@@ -219,21 +254,27 @@ Level             Cells                      Placement
 Root              clkbuf_16                  at the pin, on the west core edge
 Spine (``clk``)   7 clkbuf_16                east along the pin's row, about 386 um
                                              apart
-Rib pad           clkdlybuf4s50_1,           in front of a rib, as many as its
-                  clkdlybuf4s25_1,           column needs
-                  clkbuf_2, clkbuf_1
-Rib               clkbuf_16, clkbuf_8 or     two rows above its spine buffer,
-                  clkbuf_4                   gates cut by their y into ribs of
-                                             about 450 registers
+Column driver     7 clkbuf_16                two rows below the spine buffer of
+(``clk``)                                    columns 0 to 6, fed from its input
+Rib pad chain     clkdlybuf4s50_1,           one row below its rib, 2 to 8 cells
+                  clkdlybuf4s25_1,           ending in a clkbuf_2
+                  clkdlybuf4s18_1,
+                  clkdlybuf4s15_1,
+                  clkbuf_1, clkbuf_2
+Rib               clkbuf_16, or clkbuf_8     two rows above its spine buffer,
+                  for the gate ribs of a     gates cut by their y into ribs of
+                  cut column                 about 450 registers
 Rib tree          clkbuf_4, 8 and 16, buf_8  by the tree builder, to the gates
                                              and free registers
-Branch            clkbuf_16                  inner mouth of a macro gap or end
-                                             channel
+Branch            clkbuf_16, or clkbuf_8     inner mouth of a macro gap or end
+                  and 4 where lightly        channel
+                  loaded
 Branch tree       clkbuf_4, 8 and 16, buf_8  by the tree builder, to the sinks
                                              beyond the macro row and the SRAM
                                              clock pins
-Gate pad          as the rib pad             in front of a gate, one row above it
-Trunk, tap        2 clkbuf_16                ``reg_clk`` only, to the centroid
+Gate pad          clkbuf_1, clkbuf_2, or a   one row above its gate
+                  delay cell
+Trunk, tap        clkbuf_16                  ``reg_clk`` only, to the centroid
 (``reg_clk``)                                of its pin's sinks
 Clock gate        sdlclkp_4 or sdlclkp_2     centroid of its registers
 Gated subtree     clkbuf_4, 8 and 16, buf_8  by the tree builder, from its own
@@ -241,10 +282,11 @@ Gated subtree     clkbuf_4, 8 and 16, buf_8  by the tree builder, from its own
                                              clkbuf_16 on ``reg_clk``
 ================  =========================  ======================================
 
-The nets of the spine, the ribs, the branches, the ``reg_clk`` trunk, the
-pads and the gate outputs are marked as clock nets, so that timing repair
-leaves every net of the trees to the tree builder. The slew targets, the
-insertion delay, the skew and the clock power are derived in section 14.4.
+The nets of the spine, the column drivers, the ribs, the branches, the
+``reg_clk`` trunk, the pads and the gate outputs are marked as clock nets,
+so that timing repair leaves every net of the trees to the tree builder.
+The slew targets, the insertion delay, the skew and the clock power are
+derived in section 14.4.
 
 The trees are the same in both modes. The block has no clock multiplexer,
 and in ``shift`` mode every clock gate is open, because ``scan_en`` drives its
@@ -1269,7 +1311,7 @@ timing keeps positive slack after the estimates of each stage.
 Stage                Setup (ns)   Hold (ns)    Slew and load
 ===================  ===========  ===========  ===============
 Clock tree           0.05         0.10         20%
-Global route         0.02         0.08         35% and 20%
+Global route         0.02         0.12         35% and 20%
 ===================  ===========  ===========  ===============
 
 The routes are estimated with the nominal extraction rules, while sign-off
@@ -1277,12 +1319,29 @@ extracts the slow corner with the maximum ones, so the slew margin at global
 route is 35%. With 20%, a long net to an SRAM address pin on the port-0 edge
 came out at 0.200 ns against the bound of section 14.5.2.
 
+Hold is repaired to 0.12 ns on the global routes because the hold of
+registers whose clocks part below the spine shrinks once extracted. The
+reference FIFO entries of the south gap hang on the two south-gap branch
+ribs of column 4, whose clocks part at the column driver and differ by
+their pad chains, and those chains scale differently from ss to ff. With a
+margin of 0.08 ns a path between two of these entries kept +0.077 ns at ff
+once extracted (K6, whose branches parted at the spine), and with 0.10 ns
++0.073 ns (K12), both under the 0.08 ns target (run 27). With 0.12 ns the
+worst hold of sign-off on the release layout is +0.086 ns at ff in both
+modes, from reference FIFO entry 0 to entry 3.
+
 After setup repair on the global routes, cells on paths with slack are sized
 down for power to a setup margin of 0.60 ns, timed in ``func`` with
 ``scan_en`` at 0. The margin covers the difference between the stage's
 estimate and sign-off on the heaviest nets. A margin of 0.45 ns left
 +0.367 ns at sign-off, against the 0.40 ns that the setup target requires,
 and 0.60 ns left +0.646 ns (run 28).
+
+Paths into the SRAMs carry their own hold margin in the constraints (section
+14.5.3), so repair adds these margins on top of it.
+
+14.4.1 Clock slew
+~~~~~~~~~~~~~~~~~
 
 The sign-off bar for clock-pin slew is 150 ps at tt_025C_1v80. The table
 below gives, for each clock buffer of the tree, the load at which it drives
@@ -1318,122 +1377,143 @@ there takes the next larger size. A driver that is made smaller for power
 driver of an SRAM clock pin keeps its size. The global-route stage times
 every clock pin again on its own routes and stops the flow if one is over
 0.225 ns. The final layout is held to 0.200 ns at every clock pin, below the
-constraints' 0.225 ns, by the block's own clock-slew check. On the layouts
-of run 27 the worst clock pin is 0.213 and 0.211 ns at ss once routed and
-extracted, on the spine nets of columns 2 and 3, the nets of the south-gap
-branch ribs and the root of one gated subtree, and every clock pin is
-within 0.131 ns at tt and 0.096 ns at ff. The leaves of the ``reg_clk``
-gates, which stand midway to their gates, are driven within 0.179 ns.
+constraints' 0.225 ns, by the block's own clock-slew check.
+
+A spine net drives only the next spine buffer and the next column driver,
+so the spine and column driver inputs are within 0.173 ns at ss on the
+release layout, the rib inputs within 0.156 ns and the pad inputs within
+0.111 ns. The branch buffer inputs, at the end of the branch rib nets, are
+within 0.200 ns. The worst clock pins are the output of ``u_stage2_gate``
+and the inputs of the two builder buffers that it drives, at 0.216 ns at
+ss, which the clock-slew check fails. Every clock pin is within 0.122 ns at
+tt and 0.086 ns at ff, and every ``reg_clk`` pin within 0.160 ns at ss.
+
+14.4.2 Insertion delay
+~~~~~~~~~~~~~~~~~~~~~~
 
 A tree that only had to reach the farthest register (port 0 of the
 south-east normalizer macro, 3,583 um from the pin) would need about nine
 stages of 400 um and the gate with a leaf behind it, about 3.8 ns at ss. The
-insertion delay of the balanced tree is set instead by the deepest gated
-subtree and by the time that the spine takes to reach its column. The latest
-register of run 25 is a reference FIFO entry in the south gap, behind the
-branch rib of column 4, whose spine buffer stands at x = 1,558 um. The table
-below gives the cells of that path on the extracted layout.
+insertion delay of the tree as built is set instead by the aim of the rib
+padding. Before padding, the latest rib on the global routes of the release
+layout was a south branch rib of column 6 (74 pins) at 4.643 ns, so the aim
+was 4.893 ns. Once extracted the ribs come out about 0.19 ns earlier, which
+puts the mean near the latest unpadded rib plus 0.06 ns. The mean of all
+registers is 4.705 ns at ss on the release layout.
+
+The latest register is ``u_banks.port0[3].enable_q`` at 4.863 ns, the only
+register of a branch rib of column 2 that also drives two SRAM clock pins.
+The table below gives the cells of its clock path, read on the extracted
+release layout at ss without derates, as the clock check reads it.
 
 ===============  =====  =============================================  =========
 Part             Cells  Reason                                         ss (ns)
 ===============  =====  =============================================  =========
-Root, spine      5      1,543 um from the west core edge to the        1.73
-                        spine buffer of column 4, about 386 um a
-                        stage
-Branch rib       1      clkbuf_16 beside the spine buffer, 506 um to   0.38
-                        the mouth of the south gap
-Branch           1      clkbuf_16 at the gap mouth                     0.35
-Branch tree      3      the builder's root and two leaves, 290 um      0.83
-                        down the gap
-Gate pad         1      clkbuf_1, to the latest gate of its rib        0.20
-Gate             1      sdlclkp_4 at the centroid of its registers     0.33
-Gated subtree    3      the builder's root and two levels for 76       0.98
-                        registers
-Total            15                                                    4.83
+Root, spine      2      the root at the west core edge and the spine   0.69
+                        buffer of column 1
+Column driver    1      clkbuf_16 of column 2, fed from the input of   0.28
+                        the spine buffer of column 2
+Rib pad chain    6      three clkbuf_1, two clkdlybuf4s50_1 and the    2.24
+                        clkbuf_2 into the rib
+Branch rib       1      clkbuf_16 two rows above the spine buffer      0.34
+Branch           1      clkbuf_8 at the mouth of the south gap         0.35
+                        between the two odd weight macros
+Branch tree      3      the builder's root and two levels to one       0.96
+                        register and two SRAM clock pins
+Total            14                                                    4.86
 ===============  =====  =============================================  =========
 
-The earliest register, an edge register of the main input behind the gate
-rib of column 0, passes 11 cells, five of them pads (2.75 ns). The registers of the latest rib spread from 4.57 to
-4.83 ns around a mean of 4.73 ns, and the mean of all registers is 4.68 ns.
-The mean insertion delay of ``clk`` is held to 5.0 ns at ss, the latest path
-less half the spread of its rib (0.13 ns), 4.70 ns, and 0.30 ns for the
-variation between builds and for one more pad level. On release 1.3's
-placement the mean is 4.657 ns and the latest register 4.834 ns, and on the
-second placement of run 27 4.573 and 4.740 ns.
+A small rib is not held in the band of the large ribs (section 14.4.3), so
+the latest register can sit on one. Its rib has a mean of 4.785 ns. The
+earliest register, ``u_align.u_ref_fifo.head[54]`` behind the gate rib of
+column 4 and a gate copy, passes 16 cells, four of them pads (4.578 ns).
+The mean insertion delay of ``clk`` is held to 5.0 ns at ss, the aim's
+4.70 ns and 0.30 ns for the variation between builds and placements.
+K12h gave 4.705 and 4.716 ns on the two placements of run 27.
 
-A tree that reaches every tap at one time was built for comparison (run
-27). A clkbuf_16 stage takes about 0.24 ns at ss plus 1.1 ns for each pF
-that it drives, 0.27 to 0.35 ns on the trees. An H-tree from the pin to
-16 taps on a grid of 381 x 475 um regions needs a trunk to the middle of
-the band and four levels of branching, with repeaters on the arms longer
-than 240 um. The levels of that tree are listed below, with their delay at
-ss on placement estimates, from the pin to each level's output, and the
-spread of that delay over the taps (structure H1 of run 27).
-
-=========================  ===============  ===========  ===========
-Level                      Cells            ss (ns)      Spread (ns)
-=========================  ===============  ===========  ===========
-Trunk to the middle        5 clkbuf_16      1.61         0
-Arms and nodes             6 clkbuf_16      3.30 to      0.21
-                                            3.51
-Tap, tap tree, gate and    clkbuf_16 and    4.68 to      1.23
-gated subtree (tap means)  the builder's    5.91
-=========================  ===============  ===========  ===========
-
-The western taps come later because their arms run through the dense part
-of the band, where the routes detour. Below a tap the builder's tree grows
-with the number of registers of its region, from 1.4 ns for 55 pins to
-2.4 ns for 2,043. Equal arrival at the taps therefore puts the mean
-insertion delay at 5.3 to 5.6 ns, over the 5.0 ns limit, and leaves the tap
-means 1.2 ns apart, which only delay cells at the sparse taps could close.
-The spine reaches the dense columns first and the sparse east later, so it
-is kept.
-
-``reg_clk`` needs its root, one trunk stage and the tap (0.90 ns), the
-builder's leaf in front of the gates (0.32 ns), its gate (0.37 ns) and the
-gate's leaf (0.26 ns), or 1.85 ns for the latest register on release 1.3's
-placement (run 27, falling edge). With the tap at the middle of the
-registers' box, 190 um east of the gates, the gate's leaf alone took
-0.40 ns and the mean was 1.911 ns (run 26). The mean of its 84 registers is
-1.759 ns at ss on release 1.3's placement. On the second placement of run 27
-the tap stands within one trunk step of the pin, the trunk has no middle
-stage and the mean is 1.266 ns. It is held to 1.9 ns.
-
-The skew of ``clk`` comes from the registers inside the widest ribs and from
-the alignment of the ribs. With one gate rib to a column (run 26) the
-gate rib of column 2 (1,630 pins) spread its own registers over 0.32 ns,
-the gate rib of column 3 (1,407) over 0.28 ns and the south-gap branch rib
-(866) over 0.25 ns. Inside a rib the spread comes from the gates, whose
-registers lie within 0.1 ns of each other, and gates with a pad came out
-0.05 to 0.12 ns later than those without, because the wires of the unpadded
-gates shrink more from the global routes to extraction than a pad does.
-Ribs of 100 to 300 pins spread 0.06 to 0.12 ns, so the gates of a column
-and of a gap mouth are cut into ribs of about 450 registers (section 2.5).
-On the two placements of run 27 the gate ribs then spread their own
-registers over 0.08 to 0.25 ns and 0.07 to 0.29 ns, and the south-gap
-branch ribs over 0.27 and 0.16 ns.
-
-The skew is held to the target, 0.35 ns. Of that, 0.25 ns go to the
-widest rib's own spread and 0.10 ns to the alignment of the large ribs,
-those holding 2% of the clock pins or more (16 ribs of 140 to 648 pins on
-release 1.3's placement). The clock check holds their means within 0.10 ns
-of each other at every corner. The small ribs (1 to 74 pins) are left out
-of that band. Each ends wherever its last pad of 0.17 ns or more leaves it,
-and a few long wires move it by up to 0.2 ns once extracted, so their means
-spread 0.20 to 0.30 ns in every build. Their registers are held by the skew
-and offset limits like every other register. Run 27 measures 0.321 and
-0.353 ns of skew on its two placements. Its widest ribs spread 0.27 and
-0.29 ns and its large rib means lie 0.110 and 0.149 ns apart, so both
-shares are missed on both placements, and the skew misses the target on
-the second. ``reg_clk`` measures 0.071 and 0.100 ns and is held to 0.10 ns.
+``reg_clk`` needs its root (0.32 ns), the tap (0.30 ns), a gate (0.35 ns)
+and the gate's leaf (0.30 ns), or 1.272 to 1.288 ns for its 73 gated
+registers on the release layout. The 11 free registers hang on three levels
+of the tap tree and arrive at 1.341 to 1.346 ns, and the mean of its 84
+registers is 1.287 ns at ss. It is held to 1.9 ns, which also covers a
+placement whose tap needs a middle trunk stage (1.759 ns on release 1.3's
+placement, run 27).
 
 At tt and ff every delay of a tree scales about as a spine stage does, so
-the insertion limits there are 0.56 and 0.38 of those at ss. Run 25
-measured 0.556 and 0.369 of its ss mean for ``clk``. The skew and the rib
-alignment do not shrink in that proportion, so their limits are the same
-at every corner. Each tree is held to the limits below. The first is the
-sign-off check and the others are the block's own clock checks, which run
-in both modes.
+the insertion limits there are 0.56 and 0.38 of those at ss. The release
+layout measures 0.552 and 0.366 of its ss mean for ``clk``. The skew and
+the rib alignment do not shrink in that proportion, so their limits are the
+same at every corner.
+
+14.4.3 Skew
+~~~~~~~~~~~
+
+The skew of ``clk`` comes from the spread of the registers inside the
+widest ribs and from the alignment of the ribs. The table below gives the
+range of each level over the 16 large ribs at ss on the release layout,
+from the pin to the output of each level.
+
+==============================  ==================  ============
+Level                           Delay (ns)          Spread (ns)
+==============================  ==================  ============
+Column driver output            0.29 to 2.59        2.29
+Rib pad chain                   0.39 to 2.91        2.52
+Rib input                       2.06 to 3.23        1.17
+Rib tree, rib input to mean     1.50 to 2.67        1.17
+Rib mean                        4.680 to 4.737      0.057
+==============================  ==================  ============
+
+A spine stage takes 0.31 to 0.35 ns at ss and a column driver 0.23 to
+0.27 ns, so the columns reach their ribs one stage apart, and column 7
+hangs on the last spine buffer. The rib trees differ by 1.17 ns, from the
+gate ribs of columns 0, 1 and 7 (137 to 152 pins) to the 470-pin south-gap
+branch rib, which passes a branch buffer and a branch tree before its gates.
+The chains take up both, so the large rib means lie within 0.057 ns.
+
+Inside a rib the spread comes from the gates. A gate takes 0.27 to 0.45 ns
+and its subtree 0.24 to 1.18 ns to the mean of its registers, which lie
+within 0.15 ns of each other. The gate padding holds the gates of one rib
+within 0.04 ns on the global routes, but once extracted the gate means of
+one rib spread up to 0.21 ns (gate rib 3 of column 2 and gate rib 2 of
+column 3), because the wires of the unpadded gates shrink more from the
+global routes to extraction than a pad does (run 26). Gate ribs of 137 to
+658 pins spread their own registers over 0.08 to 0.23 ns at ss.
+
+The skew is held to the target, 0.35 ns. Of that, 0.25 ns go to the
+widest large rib's own spread and 0.10 ns to the alignment of the large
+ribs, those holding 2% of the clock pins below the ribs or more (16 ribs of
+137 to 658 pins, 5,820 of the 6,449 pins, on the release layout). The clock
+check holds their means within 0.10 ns of each other at every corner. The
+small ribs (1 to 74 pins) are left out of that band. Their chains end
+wherever the coarse steps of short chains leave them, and their means lie
+4.661 to 4.791 ns at ss. Their registers are held by the skew and offset
+limits like every other register. The release layout measures the figures
+below in ``func``, and ``shift`` gives the same arrivals.
+
+=======  ============================  ==============  ========  =======
+Corner   Widest large rib              Large rib       Skew      Mean
+                                       means
+=======  ============================  ==============  ========  =======
+ss       0.231 (gate rib 2 of          0.057           0.285     4.705
+         column 3, 359 pins)
+tt       0.116 (the same rib)          0.114           0.245     2.595
+ff       0.073 (gate rib 3 of          0.091           0.178     1.720
+         column 3, 396 pins)
+=======  ============================  ==============  ========  =======
+
+All figures are in ns. At ss the skew runs from the earliest register of
+section 14.4.2 (4.578 ns) to the latest (4.863 ns), both within the
+register offset limit (0.158 ns from the mean). The band misses 0.10 ns at
+tt by 0.014 ns. The chains aim at ss, and at tt a clkdlybuf4s50_1 takes
+0.59 of its ss delay, against 0.53 to 0.56 for the other pads and the
+clkbuf_16 stages. The ribs behind long runs of it therefore come later at
+tt. The gate rib of column 0, behind three clkdlybuf4s50_1, is the latest
+large rib at tt (2.667 ns), and gate rib 1 of column 3, behind three short
+delay cells, the earliest (2.553 ns). ``reg_clk`` measures 0.073, 0.053
+and 0.037 ns of skew at ss, tt and ff, and is held to 0.10 ns.
+
+Each tree is held to the limits below. The first is the sign-off check and
+the others are the block's own clock checks, which run in both modes.
 
 =====================================  ==========================================
 Item                                   Limit
@@ -1451,66 +1531,78 @@ Every clock pin of the final layout    0.200 ns at every corner, extracted
 =====================================  ==========================================
 
 For ``clk`` 2% is 0.267 ns. Setup and hold are signed off with the real
-arrivals, so the skew is counted in every slack. Registers on two ribs share their
-clock only up to a spine buffer, and the derates act on the rest. The cut
-of the south gap puts reference FIFO entries 1 and 2, which shift into each
-other, on two branches, and their hold path keeps +0.077 ns at ff on
-release 1.3's placement (run 27), under the 0.08 ns target. The SRAM clock pins stay on
-the register tree. They hang on the branch trees, and the padding counts
-them with the registers below each branch rib, so they come within 0.095 ns
-of the register mean at ss on the final layout, with a worst slew of
-0.147 ns.
+arrivals, so the skew is counted in every slack. Registers on two ribs
+share their clock only up to a spine buffer or column driver, and the
+derates act on the rest. The SRAM clock pins stay on the register tree.
+They hang on the branch trees, and the padding counts them with the
+registers below each branch rib, so they come within 0.096 ns of the
+register mean at ss on the release layout (0.119 ns at tt and 0.093 ns at
+ff). Their slew is given in section 14.5.2.
+
+14.4.4 Clock power
+~~~~~~~~~~~~~~~~~~
 
 The clock power is that of the cells of the trees and of the wires they
 drive. The sign-off power check gives it at tt on the sustained workload,
 in which the gates of the update stages, the FIFOs and the bands are open
-only part of the time, so a cell of a gated subtree costs about 5 uW and a
-cell above the gates 10 to 40 uW. The table below gives the clock power of
-run 27 on release 1.3's placement by part, from the check's list of
-instances.
+only part of the time. It rests on the SRAM's typical view, so it is an
+estimate. The table below gives the clock power of the release layout by
+part, from the check's list of instances, grouped by instance name.
 
-==============================  =======  ==========
-Part                            Cells    mW
-==============================  =======  ==========
-Gated subtrees                  816      4.18
-Trees below ribs                115      1.94
-Trees below branch buffers      63       1.03
-Rib buffers                     40       1.06
-Rib pads                        143      0.55
-Clock gates                     123      0.41
-Branch buffers                  19       0.41
-Spine                           8        0.26
-Gate pads                       14       0.04
-``reg_clk`` trunk and trees     19       0.06
-Total                                    9.94
-==============================  =======  ==========
+==================================  =======  ==========
+Part                                Cells    mW
+==================================  =======  ==========
+Spine                               8        0.235
+Column drivers                      7        0.120
+Rib pads                            185      0.779
+Ribs                                41       1.136
+Trees below ribs                    128      1.630
+Branch buffers                      19       0.353
+Trees below branch buffers          72       1.083
+Clock gates                         128      0.417
+Gate pads                           10       0.028
+Gated subtrees                      761      3.838
+``reg_clk`` trunk, tap tree and     10       0.032
+leaves
+Antenna repair cells on clock nets  8        0.006
+Total                               1,377    9.66
+==================================  =======  ==========
 
 The parts from the pin to the gates switch on every cycle and take
-5.76 mW, the gated subtrees 4.18 mW. Against the target of 9.3 mW the tree
-must lose 0.64 mW. The cells that drive under 0.05 pF are already clkbuf_8
-or clkbuf_4 where their slew allows, so the saving must come from fewer
-cells above the gates: the rib pads (0.55 mW) and the pairs of branch rib
-and branch buffer that serve only a few registers or SRAM clock pins beside
-the gates of their gap mouth (about 65 uW a pair). Folding those into the
-gates' branches saves their cells but moved the skew to 0.461 ns (run 25).
-The trees that reach every tap at one time drew 10.2 to 12.3 mW on the
-timer's estimate against 9.7 mW for the spine (run 27). The clock power is
-held to the target, 9.3 mW, which the tree as built misses.
-The sign-off power check gives 9.94 and 10.07 mW of clock power and 125.52
-and 125.35 mW in total on the two placements of run 27.
+5.82 mW, the gated subtrees 3.84 mW. Against the target of 9.3 mW the tree
+must lose 0.36 mW. The rib pads that align the ribs and the column drivers
+take 0.90 mW between them. The cells that drive under 0.05 pF are already
+clkbuf_8 or clkbuf_4 where their slew allows, so a saving must come from
+fewer cells above the gates. Folding the pairs of branch rib and branch
+buffer that serve only a few registers or SRAM clock pins into the gates'
+branches saves their cells but moved the skew to 0.461 ns (run 25). The
+clock power is held to the target, 9.3 mW, which the release layout misses
+at 9.66 mW.
 
-Outside the clock, the cells draw 18.14 mW (run 26), of which 13.15 mW in
-the cells of synthesis and 3.48 mW in the setup buffers of timing-driven
-placement, whose power is mostly the switching of the long nets they drive.
-The flops on ungated clocks draw about 2.2 uW each, and those behind the
-clock gates under 0.5 uW. Sizing down on the global routes saves 0.11 mW,
-to 125.25 mW in total with run 26's tree (run 28), so the power target
-rests on the clock tree. The 655 flops on ungated clocks whose outputs do
-not switch in the workload draw 1.74 mW, most of which a clock gate on
-their enables could save, at the cost of a change of the RTL.
+On the release layout sign-off gives 124.02 mW in total, of which 97.32 mW
+in the macros, 9.17 mW in combinational cells and 7.87 mW in sequential
+cells. Outside the clock, the cells drew 18.14 mW on run 26, of which
+13.15 mW in the cells of synthesis and 3.48 mW in the setup buffers of
+timing-driven placement, whose power is mostly the switching of the long
+nets they drive. The flops on ungated clocks draw about 2.2 uW each, and
+those behind the clock gates under 0.5 uW. Sizing down on the global routes
+saves 0.11 mW (run 28).
 
-Paths into the SRAMs carry their own hold margin in the constraints (section
-14.5.3), so repair adds these margins on top of it.
+14.4.5 Structures for equal arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trees that reach every tap or column at one time were built and not kept
+(Run 27: clk distribution built for equal arrival, sections 4 and 10). An
+H-tree to 16 taps must reach the farthest east tap, so every tap came at
+about 3.4 ns, and the builder's trees below the dense taps needed 2.1 to
+2.5 ns more, which put the mean at 5.3 to 5.6 ns, over 5.0 ns, with the
+sparse taps 1.2 to 1.4 ns early. A balanced top that fed the dense column
+drivers within 0.12 ns of each other (BT7) still left the rib trees below
+them 0.45 ns apart, so the padding stayed. It missed the band of the large
+ribs on both placements (0.225 and 0.213 ns) and the skew on one
+(0.403 ns). The H-trees drew 10.2 to 12.3 mW on the timer's estimate
+against 9.7 mW for the spine, and BT7 drew 9.47 and 9.67 mW at sign-off,
+so none of them would have met the clock power either.
 
 14.5 SRAM margins
 -----------------
@@ -1574,7 +1666,8 @@ Every address, mask, data and control pin must have a slew of at most
 into 24 fF (the pin and about 100 um of wire). The flow's run-time copy of the
 view carries 0.14 ns as the maximum transition of those pins, so repair meets
 it. The clock pins are held to 0.15 ns at every corner, the clock edge that
-section 14.5.3 assumes. The tree gives them at most 0.138 ns at ss.
+section 14.5.3 assumes. On the release layout the tree gives them at most
+0.140 ns at ss, 0.082 ns at tt and 0.059 ns at ff.
 
 14.5.3 Hold margin
 ~~~~~~~~~~~~~~~~~~
