@@ -751,7 +751,10 @@ derates, at ss unless stated. The cases below hold:
 
 The clock power by part was not measured again, because the sign-off power
 check was not run. The second placement was not reviewed. The findings are
-listed below.
+listed below, each with the change that release 1.4 made (structure K12h of
+run 27) and its state on the release layout (run 32, final DEF beginning
+``e6c5207a``), from the block's own clock checks and the sign-off power and
+slack checks.
 
 .. list-table::
    :header-rows: 1
@@ -774,12 +777,15 @@ listed below.
        credit. The same path is the worst chain hold in ``shift`` at ff
        (+0.077 ns). It is the only endpoint under 0.08 ns, and the next
        holds 0.080 ns.
-     - proposed: stitch the south-gap chain so that registers which shift
-       into each other share a branch, or repair hold at global route to
-       the target plus the loss to extraction on paths whose clocks part
-       at the spine
-     - proposed: sign-off hold at ff in both modes at +0.08 ns on both
-       placements; open
+     - The south-gap cut is kept, because one branch cost skew and setup
+       (K7 of run 27). The two branches now part at the column driver of column 4
+       and differ only by their pad chains. Hold is repaired to 0.12 ns on
+       the global routes (block specification, section 14.4), because
+       0.10 ns left +0.073 ns on such a path (K12).
+     - Sign-off hold at ff on the release layout is +0.086 ns in ``func``
+       and ``shift``, on such a path (reference FIFO entry 0 to entry 3,
+       launched through the 368-pin and captured through the 470-pin
+       branch rib), and +0.095 ns on placement 4 of run 27. Passed
    * - D2
      - medium
      - The block's clock-slew check finds 18 clock pins over 0.200 ns at ss
@@ -793,12 +799,16 @@ listed below.
        0.202 ns), the inputs of two south branch buffers (0.207 and
        0.203 ns) and the root of one gated subtree, ``clkbuf_0__00599_``
        (0.212 ns).
-     - proposed: one head buffer beside each spine buffer to drive the
-       pads of its column, so that a spine net carries one load for each
-       column, and a stop at 0.200 ns on the global routes for drivers
-       that have no larger size
-     - proposed: the clock-slew check at 0.200 ns on the final layout at
-       every corner; open
+     - Each column's ribs hang on a column driver beside its spine buffer,
+       fed from the spine buffer's input, so every spine net drives exactly
+       two inputs, the next spine buffer and the next column driver. The
+       stop at 0.200 ns on the global routes was not made, and the
+       global-route stage still stops at the constraints' 0.225 ns.
+     - The clock-slew check at 0.200 ns on the release layout. The spine
+       and column driver inputs are within 0.173 ns at ss and the branch
+       buffer inputs within 0.200 ns. Three pins are over 0.200 ns at ss,
+       the output of ``u_stage2_gate`` and the inputs of the two builder
+       buffers it drives (0.216 ns). Open, listed in ``signoff/pending``
    * - D3
      - medium
      - Section 14.4 gives 0.25 ns of the skew to the widest rib's own
@@ -811,11 +821,16 @@ listed below.
        column 0, 4.513 ns) and the latest (a readback pair register,
        4.834 ns) lie on other ribs. Run 27 measured 0.353 ns on the
        second placement.
-     - proposed: cut the gates of each south-gap branch by their y so
-       that no branch rib spreads more than 0.25 ns, keeping the chain
-       order of D1
-     - proposed: the clock check's rib band and skew on both placements;
-       open
+     - The rib pads are chosen as whole chains from measured rib means
+       (K10), and each rib is aimed 0.02 ns later for each ns of its chain
+       (K12), so that the extracted band closes at ss. The south-gap gates
+       stay on two branches, whose ribs now spread 0.199 ns (470 pins) and
+       0.128 ns (368 pins).
+     - The clock check on the release layout. The large rib means lie
+       0.057, 0.114 and 0.091 ns apart at ss, tt and ff, the widest large
+       rib (gate rib 2 of column 3, 359 pins) spreads 0.231 ns at ss, and
+       the skew is 0.285, 0.245 and 0.178 ns. Open at tt, listed in
+       ``signoff/pending``
    * - D4
      - medium
      - The first registers behind the stream inputs are clocked at the
@@ -833,13 +848,18 @@ listed below.
        as much at ss. Section 14.2 still derives no bound on an edge
        register's offset from the mean, and the clock check holds the
        edge registers only as it holds every register, within 0.267 ns.
-     - proposed: derive the bound in section 14.2 from the hold window at
-       ff and the setup budget at ss, and repair input hold on each
-       register's own branch with a cell sized to the shortfall at ff
-     - proposed: the clock check holds the edge registers to the derived
-       bound, with a failing case of one reference edge register clocked
-       late, and every input port keeps +0.40 ns of setup at ss after
-       hold repair; open
+     - Section 14.2.1 of the block specification derives the bound of the
+       edge registers of each input group from the hold window at ff and
+       the setup room at ss, and the clock check holds them to it. Input
+       hold is still repaired by the flow's hold repair, not sized per
+       register.
+     - The edge register check (``make check_edge_registers_case`` fails
+       one late reference edge register) passes on the release layout.
+       The reference edge registers lie at most 0.071 ns before the mean
+       at ss (bound 0.29 ns) and 0.035 ns after it at ff (bound 0.10 ns).
+       The worst setup of sign-off at ss is +0.573 ns, on an internal
+       path, so every reference input keeps at least that against the
+       +0.40 ns target. Passed
    * - D5
      - low
      - Section 14.4 tabulates the latest path of run 25 (5 spine stages,
@@ -852,7 +872,10 @@ listed below.
        The SRAM figures of section 14.4 (0.095 ns from the mean, slew
        0.147 ns) and of section 14.5.2 (0.138 ns) disagree with each other
        and with the layout (0.100 and 0.137 ns).
-     - proposed: tabulate the latest path of the kept structure, and give
-       the SRAM clock figures once
-     - proposed: the derivation read against the latest arrival of the
-       clock check on both placements; open
+     - Section 14.4.2 of the block specification tabulates the latest path
+       of the release layout (``u_banks.port0[3].enable_q``, 14 cells,
+       4.863 ns at ss), and the SRAM clock figures are given once, the
+       offset in section 14.4.3 and the slew in section 14.5.2.
+     - The latest arrival of the clock check on the release layout
+       (4.863 ns at ss) read against the table, with the SRAM clock pins
+       0.096 ns from the mean and at most 0.140 ns of slew at ss. Passed
