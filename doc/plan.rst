@@ -183,10 +183,10 @@ and all others to 0.175 ns (section 14.4).
 
 The trees are then routed globally and timed at ss with the maximum
 extraction rules. A driver with a pin over 0.175 ns takes the next larger
-size. A clkbuf_16 or buf_8 below the ribs that drives under 0.05 pF takes a
-clkbuf_8, and under 0.025 pF a clkbuf_4, unless a pin that it drives then
-goes over 0.150 ns or it drives an SRAM clock pin (323 cells on the release
-layout). Branch buffers are sized by the same rule.
+size. A branch buffer or a clkbuf_16 or buf_8 of the builder's trees that
+drives under 0.05 pF takes a clkbuf_8, and under 0.025 pF a clkbuf_4, unless
+a pin that it drives then goes over 0.150 ns or it drives an SRAM clock pin
+(323 cells on the release layout).
 
 The builder balances the gates of one rib tree against each other only
 coarsely. On the same routes every gate is therefore padded with a delay
@@ -201,21 +201,22 @@ The release layout has 10 gate pads and 61 gates weakened to sdlclkp_2, in
 
 The columns reach the spine at different times, and the rib trees below
 them differ in depth, so every rib is then given a chain of delay cells
-between its column driver and its input, one row below the rib. A chain
-is a run of clkdlybuf4s50_1 and a tail of up to four cells from the table
-below, and it always ends in a clkbuf_2 that drives the rib. The aim is set once, 0.25 ns
-past the latest rib mean before padding, because chains under about 0.5 ns
-come in steps of 0.15 ns or more. In each round every rib takes the whole
-chain whose mean comes nearest the aim. The mean of a chain that the rib
-has had is taken as measured. Any other chain is predicted from the rib's
-mean before padding, the chain's sum in the table below and the rib's own
-mean error of that table on the chains it has had. A rib is aimed later by
-0.02 ns for each ns of its chain, because once extracted a rib comes out
-earlier than on the global routes by about 0.19 ns plus 0.014 to 0.023 ns
-for each ns of its chain. A rib keeps its chain unless another comes
-0.01 ns nearer the aim. The padding runs for at most ten rounds and stops
-when no chain changes, and the round with the smallest spread of the large
-ribs (section 14.4) is kept.
+between its column driver (in column 7 the last spine buffer) and its
+input, one row below the rib. A chain is a run of clkdlybuf4s50_1 and a
+tail of up to four cells from the table below, and it always ends in a
+clkbuf_2 that drives the rib. The aim is set once, 0.25 ns past the latest
+rib mean before padding, because chains under about 0.5 ns come in steps of
+0.15 ns or more. In each round every rib takes the whole chain whose mean
+comes nearest the aim. The mean of a chain that the rib has had is taken as
+measured. Any other chain is predicted from the rib's mean before padding,
+the chain's sum in the table and the rib's own mean error of that table on
+the chains it has had. A rib is aimed later by 0.02 ns for each ns of its
+chain, because once extracted a rib comes out earlier than on the global
+routes by about 0.19 ns plus 0.014 to 0.023 ns for each ns of its chain. A
+rib keeps its chain unless another comes 0.01 ns nearer the aim. The
+padding runs for at most ten rounds and stops when no chain changes. The
+round whose large ribs (section 14.4.3) spread least, on means corrected in
+the same way, is kept.
 
 The delays of the table are those of cells inside chains on the global
 routes at ss.
@@ -283,7 +284,7 @@ Gated subtree     clkbuf_4, 8 and 16, buf_8  by the tree builder, from its own
 ================  =========================  ======================================
 
 The nets of the spine, the column drivers, the ribs, the branches, the
-``reg_clk`` trunk, the pads and the gate outputs are marked as clock nets,
+``reg_clk`` trunk, the rib pads and the gate outputs are marked as clock nets,
 so that timing repair leaves every net of the trees to the tree builder.
 The slew targets, the insertion delay, the skew and the clock power are
 derived in section 14.4.
@@ -1424,12 +1425,14 @@ Total            14                                                    4.86
 ===============  =====  =============================================  =========
 
 A small rib is not held in the band of the large ribs (section 14.4.3), so
-the latest register can sit on one. Its rib has a mean of 4.785 ns. The
+the latest register can sit on one. Its rib of 3 pins has a mean of
+4.785 ns, 0.08 ns after the register mean. The
 earliest register, ``u_align.u_ref_fifo.head[54]`` behind the gate rib of
 column 4 and a gate copy, passes 16 cells, four of them pads (4.578 ns).
-The mean insertion delay of ``clk`` is held to 5.0 ns at ss, the aim's
-4.70 ns and 0.30 ns for the variation between builds and placements.
-K12h gave 4.705 and 4.716 ns on the two placements of run 27.
+The mean insertion delay of ``clk`` is held to 5.0 ns at ss, which leaves
+0.30 ns over the mean that the aim gives for the variation between builds
+and placements. K12h gave 4.705 and 4.716 ns on the two placements of
+run 27.
 
 ``reg_clk`` needs its root (0.32 ns), the tap (0.30 ns), a gate (0.35 ns)
 and the gate's leaf (0.30 ns), or 1.272 to 1.288 ns for its 73 gated
@@ -1463,7 +1466,7 @@ Rib tree, rib input to mean     1.50 to 2.67        1.17
 Rib mean                        4.680 to 4.737      0.057
 ==============================  ==================  ============
 
-A spine stage takes 0.31 to 0.35 ns at ss and a column driver 0.23 to
+A spine stage takes 0.29 to 0.35 ns at ss and a column driver 0.23 to
 0.27 ns, so the columns reach their ribs one stage apart, and column 7
 hangs on the last spine buffer. The rib trees differ by 1.17 ns, from the
 gate ribs of columns 0, 1 and 7 (137 to 152 pins) to the 470-pin south-gap
@@ -1484,9 +1487,10 @@ widest large rib's own spread and 0.10 ns to the alignment of the large
 ribs, those holding 2% of the clock pins below the ribs or more (16 ribs of
 137 to 658 pins, 5,820 of the 6,449 pins, on the release layout). The clock
 check holds their means within 0.10 ns of each other at every corner. The
-small ribs (1 to 74 pins) are left out of that band. Their chains end
-wherever the coarse steps of short chains leave them, and their means lie
-4.661 to 4.791 ns at ss. Their registers are held by the skew and offset
+small ribs (1 to 74 pins) are left out of that band. Their chains are
+aimed like the others, but the kept round is chosen on the large ribs
+alone, and a few long wires move a small rib once extracted, so their means
+lie 4.661 to 4.791 ns at ss. Their registers are held by the skew and offset
 limits like every other register. The release layout measures the figures
 below in ``func``, and ``shift`` gives the same arrivals.
 
@@ -1502,8 +1506,8 @@ ff       0.073 (gate rib 3 of          0.091           0.178     1.720
 =======  ============================  ==============  ========  =======
 
 All figures are in ns. At ss the skew runs from the earliest register of
-section 14.4.2 (4.578 ns) to the latest (4.863 ns), both within the
-register offset limit (0.158 ns from the mean). The band misses 0.10 ns at
+section 14.4.2 (4.578 ns) to the latest (4.863 ns), and the register
+offset is 0.158 ns against 0.267 ns. The band misses 0.10 ns at
 tt by 0.014 ns. The chains aim at ss, and at tt a clkdlybuf4s50_1 takes
 0.59 of its ss delay, against 0.53 to 0.56 for the other pads and the
 clkbuf_16 stages. The ribs behind long runs of it therefore come later at
@@ -1580,8 +1584,8 @@ clock power is held to the target, 9.3 mW, which the release layout misses
 at 9.66 mW.
 
 On the release layout sign-off gives 124.02 mW in total, of which 97.32 mW
-in the macros, 9.17 mW in combinational cells and 7.87 mW in sequential
-cells. Outside the clock, the cells drew 18.14 mW on run 26, of which
+in the macros, 7.87 mW in sequential cells and 9.17 mW in combinational
+cells. On run 26 the cells outside the clock drew 18.14 mW, of which
 13.15 mW in the cells of synthesis and 3.48 mW in the setup buffers of
 timing-driven placement, whose power is mostly the switching of the long
 nets they drive. The flops on ungated clocks draw about 2.2 uW each, and
