@@ -10,101 +10,116 @@ Oolong-SIC integration notes
 ========
 
 ``oolong_sic`` is a flat hard block of the remote-PHY node ASIC, which carries
-two copies of it, one per upstream OFDMA channel. It holds about 39,500
-standard cells of sky130_fd_sc_hd, restricted to the approved cell list, and
-eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The core clock ``clk`` runs at
-75 MHz and the register clock ``reg_clk`` at 25 MHz, asynchronous to it. The
-function, the ports and the registers are given in the Oolong-SIC block
-specification and the Oolong-SIC interface specification.
+two copies of it, one per upstream OFDMA channel. It holds 41,417 placed
+standard cells of sky130_fd_sc_hd besides taps and fill, restricted to the
+approved cell list, and eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The
+core clock ``clk`` runs at 75 MHz and the register clock ``reg_clk`` at
+25 MHz, asynchronous to it. The function, the ports and the registers are
+given in the Oolong-SIC block specification and the Oolong-SIC interface
+specification.
 
-These notes describe release 1.3, the layout of run 26, whose final DEF has
-the SHA-256 beginning ``e3fa451b``. Release 1.3 is a respin of the base
-layers. Its RTL holds the matcher timeout rule of release 1.2 (section 1.2),
-which release 1.2 had added as a functional ECO, together with spare cells
-and a version field made of tie cells (section 9). The block was synthesized,
-placed, clocked and routed again from that RTL, with a new ``clk`` tree. The
-figures are run 26's, and each names its source. Section 8 gives the
-commands that measure them again. Figures that rest on the SRAM's
-typical-only view, the power and the IR drop are estimates and are marked so.
+These notes describe release 1.4, the layout of run 32, whose final DEF has
+the SHA-256 beginning ``e6c5207a``. Run 32 is one ``make signoff RELEASE=1``
+in a fresh clone of commit ``5f03fbb`` with an empty build folder. Release
+1.4 is a respin of the base layers with the outline and pins of release 1.3.
+Its RTL adds two clock gates, on the band clear marks and on the status
+counters, which change no behaviour at the ports (run 31). The block was
+synthesized, placed, clocked and routed again from that RTL. The ``clk``
+tree is new (section 3.1), and the global routes size cells down where setup
+allows, to save power (run 28). The project's own checks and the sign-off
+power and slack were taken on a build that gave the same final DEF, and the
+other sign-off figures come from run 32 itself. Each figure names its run.
+Section 8 gives the commands that measure them again. Figures that rest on
+the SRAM's typical-only view, the power and the IR drop are estimates and
+are marked so.
 
-Release 1.3 is not signed off, and release 1.2 stays the signed-off release.
+Release 1.4 is not signed off, and release 1.2 stays the signed-off release.
 Release 1.2 is the ECO layout of run 20 (final DEF beginning ``d93ab86c``),
 which gave SIGNOFF PASS under the release bars in run 21 and is rebuilt from
 commit ``791d2cd``. A chip that needs a signed-off block must take release
-1.2 with the previous edition of these notes. The layout of run 26 misses the
+1.2 with its own edition of these notes. The layout of run 32 misses the
 targets listed below, which stay open.
 
 =====================================  ============  ==========================
-Item                                   Target        Run 26
+Item                                   Target        Run 32
 =====================================  ============  ==========================
-``clk`` skew at ss_100C_1v60           0.35 ns       0.371 ns
-``reg_clk`` mean insertion at ss       1.9 ns        1.911 ns
-Clock pins of the final layout at ss   0.200 ns      8 pins over, worst 0.210 ns
-Clock network power                    9.3 mW        9.90 mW (estimate)
-Total power                            125.0 mW      125.36 mW (estimate)
+Large rib means of ``clk`` at          0.10 ns       0.114 ns apart
+tt_025C_1v80
+Clock pins of the final layout at ss   0.200 ns      3 pins over, worst 0.216 ns
+Clock network power                    9.3 mW        9.66 mW (estimate)
 =====================================  ============  ==========================
 
-Every clock pin is within the constraints' limit of 0.225 ns, so the misses
-of clock slew lie against the block's own tighter bound (section 3.2). Run
-26 is one ``make signoff RELEASE=1`` in a fresh clone of commit ``625a0c1``.
-The sign-off command passed 29 checks under the release bars, DRC, LVS,
-antennas, equivalence and the testbench on the netlists among them, and
-failed its check of goals on the power target, so it gave SIGNOFF FAIL. The
-project's own checks passed but for the clock-tree and clock-slew misses
-above.
+Every clock pin is within the constraints' limit of 0.225 ns, so the miss of
+clock slew lies against the block's own tighter bound (section 3.2). The
+``clk`` skew, the ``reg_clk`` insertion and the total power, which release
+1.3 missed, are now met. The project's own checks pass but for the
+clock-tree and clock-slew misses above.
 
-1.1 What the chip sees differently from release 1.2
----------------------------------------------------
+1.1 What the chip sees differently from releases 1.2 and 1.3
+------------------------------------------------------------
 
 The outline, the pins and their order are those of release 1.2 (section 2).
-The LEF view of run 26 gives the same die and the same 629 pin shapes, in
+The LEF view of run 32 gives the same die and the same 629 pin shapes, in
 layer, place and size, as the committed pin table of release 1.1, which
-``make check_pin_table`` compares. The register map, the reset values and the
-behaviour at the ports are those of release 1.2, which the timeout rule of
-section 1.2 set. The ID register still reads version 0x01, because the
-locked testbench reads that value, so software cannot tell release 1.3 from
-release 1.2 by it.
+``make check_pin_table`` compares, and it differs from the LEF view of
+release 1.3 only in the antenna figures of the pins. The register map, the
+reset values and the behaviour at the ports are those of release 1.2, which
+the timeout rule of section 1.2 set. The ID register still reads version
+0x01, because the locked testbench reads that value, so software cannot tell
+releases 1.2, 1.3 and 1.4 apart by it.
 
 The changes that the chip sees are listed below.
 
-=======================  ======================================  ======================================
-Item                     Release 1.2 (run 20)                    Release 1.3 (run 26)
-=======================  ======================================  ======================================
-``clk`` tree             trunk to a tap at the core centre       spine with ribs into each column, gate
-                                                                 copies by region (section 3.1)
-``clk`` mean arrival     6.229 ns at ss                          4.616 ns at ss
-``reg_clk`` mean         1.837 ns at ss                          1.911 ns at ss
+===================  ========================  ========================  ==========================
+Item                 Release 1.2 (run 20)      Release 1.3 (run 26)      Release 1.4 (run 32)
+===================  ========================  ========================  ==========================
+``clk`` tree         trunk to a tap at the     spine with ribs into      spine with a driver for
+                     core centre               each column, gate copies  the ribs of each column,
+                                               by region                 gate ribs cut by their y,
+                                                                         pad chains in front of the
+                                                                         ribs (section 3.1)
+``clk`` mean         6.229 ns at ss            4.616 ns at ss            4.705 ns at ss
 arrival
-Hand-off views           written from the layout of run 20,      written from the layout of run 26, with
-                         with SPEF from the router's             SPEF extracted as sign-off extracts it
-                         extraction                              (section 8)
-Spare cells              none                                    410 in 41 clusters (section 9.1)
-Version field            constant of the logic                   one tie cell per bit (section 9.2)
-Power, functional mode   126.6 mW (estimate)                     125.36 mW (estimate, section 7)
-=======================  ======================================  ======================================
+``reg_clk`` mean     1.837 ns at ss            1.911 ns at ss            1.287 ns at ss
+arrival
+RTL                  timeout rule added by a   timeout rule in the RTL   two more clock gates, on the
+                     functional ECO                                      band clear marks and the
+                                                                         status counters (run 31)
+Hand-off views       written from the layout   written from the layout   written from the layout of
+                     of run 20, with SPEF      of run 26, with SPEF      run 32 in the same way
+                     from the router's         extracted as sign-off     (section 8)
+                     extraction                extracts it
+Spare cells          none                      410 in 41 clusters        410 in 41 clusters, at new
+                                                                         places (section 9.3)
+Version field        constant of the logic     one tie cell per bit      one tie cell per bit
+Power, functional    126.6 mW (estimate)       125.36 mW (estimate)      124.02 mW (estimate,
+mode                                                                     section 7)
+===================  ========================  ========================  ==========================
 
-The chip's clock tree must be balanced again against the new insertion
+The chip's clock trees must be balanced again against the new insertion
 (section 3.1), because every port budget counts from the mean clock arrival
-at the block's registers. The timing views, the SPEF and the SDC views of
-release 1.2 do not describe release 1.3 and must be replaced with those of
-section 8. The spare cells and the version field let a later revision be
-made in the metal layers alone.
+at the block's registers. At ss ``clk`` now arrives 0.09 ns later than in
+release 1.3 and ``reg_clk`` 0.62 ns earlier. The timing views, the SPEF and
+the SDC views of releases 1.2 and 1.3 do not describe release 1.4 and must
+be replaced with those of section 8. A metal-only ECO must take the spare
+cells from the positions of section 9.3, because 38 of the 41 clusters have
+moved.
 
 1.2 Matcher timeout since release 1.2
 -------------------------------------
 
 Release 1.2 changed how long a beat waits at the matcher for its partner
-from the other stream, and release 1.3 keeps that rule in its RTL unchanged.
-The ports, the register map and its reset values are those of release 1.1,
-and the ID register reads version 0x01 in all three releases. The register
-TIMEOUT (reset value 256) bounds the wait in counting cycles. The rule is
-stated in the Oolong-SIC interface specification, section 3.2, and counted
-cycle by cycle in the Oolong-SIC block specification, section 9.6.
+from the other stream, and releases 1.3 and 1.4 keep that rule in their RTL
+unchanged. The ports, the register map and its reset values are those of
+release 1.1, and the ID register reads version 0x01 in all four releases. The
+register TIMEOUT (reset value 256) bounds the wait in counting cycles. The
+rule is stated in the Oolong-SIC interface specification, section 3.2, and
+counted cycle by cycle in the Oolong-SIC block specification, section 9.6.
 
 The behaviour at the ports differs from release 1.1 as listed below.
 
 =========================  ============================  ============================
-Case                       Release 1.1                   Releases 1.2 and 1.3
+Case                       Release 1.1                   Releases 1.2 to 1.4
 =========================  ============================  ============================
 Main beat waiting while    every drop restarted the      the drops count, and the
 reference beats are        count, so the main port       beat passes unchanged after
@@ -242,13 +257,13 @@ The block uses the layers below. The LEF view obstructs li1 and met1 to met5
 over the whole outline, so the chip routes nothing across the block.
 
 =======  ========================================  ==============================
-Layer    Use in the block                          Measured (run 26 sign-off)
+Layer    Use in the block                          Measured (run 32 sign-off)
 =======  ========================================  ==============================
 li1      cells                                     no routing
-met1     cell rails, signals                       867,283 um of wire
-met2     signals, south and north pins             747,290 um
-met3     signals, clock tree, west and east pins   757,320 um
-met4     signals, clock tree, vertical straps      470,161 um
+met1     cell rails, signals                       817,354 um of wire
+met2     signals, south and north pins             713,815 um
+met3     signals, clock tree, west and east pins   741,201 um
+met4     signals, clock tree, vertical straps      474,019 um
 met5     horizontal straps, supply pins            no signal wire
 =======  ========================================  ==============================
 
@@ -259,64 +274,69 @@ met5     horizontal straps, supply pins            no signal wire
 -----------------------
 
 The ``clk`` tree is a spine along the centre band with ribs into each
-column. The pin drives a clkbuf_16 root at the west core edge, and seven
-more clkbuf_16 continue the spine east along the pin's row. Each spine buffer
-drives the ribs of its column: a gate rib to the clock gates, a register rib
-to the free registers and one branch rib for each branch buffer at the mouth
-of a macro gap or end channel. The branch buffers drive every sink beyond
-the macro rows, the 16 SRAM clock pins among them, which are sinks of the
-``clk`` tree like the registers. The widest clock gates are copied by
-region, and delay cells in front of the ribs and the gates bring the
-registers of every rib to about the same arrival. ``reg_clk`` keeps a trunk
-of two clkbuf_16 from its root to a tap in the middle of its 84 registers.
-The levels are listed in the Oolong-SIC block specification, section 2.5.
+column. The pin drives the first spine buffer, a clkbuf_16 at the west core
+edge, and seven more clkbuf_16 continue the spine east along the pin's row.
+Beside each spine buffer but the last stands a column driver, a clkbuf_16 fed
+from the spine buffer's input, which drives the ribs of its column, so a
+spine net drives only the next spine buffer and the next column driver. The
+last spine buffer drives the ribs of its column itself. A column has gate
+ribs to its clock gates, cut by their y into ribs of about 450 registers, a
+register rib to its free registers and one branch rib for each branch buffer
+at the mouth of a macro gap or end channel. The branch buffers drive every
+sink beyond the macro rows, the 16 SRAM clock pins among them, which are
+sinks of the ``clk`` tree like the registers. Each rib is fed through a chain
+of delay cells chosen so that the ribs reach about the same arrival, 185
+cells in all. ``reg_clk`` keeps a trunk of two clkbuf_16 from the west core
+edge to a tap at the centroid of the gates and free registers that its pin
+drives, at about (500, 870) um. The levels are listed in the Oolong-SIC block
+specification, section 2.5.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip tree must therefore deliver each
 clock to its pin earlier, by the block's mean insertion, than to the chip
-registers that exchange data with the block. At ss the sign-off mean of
-``clk`` is 1.61 ns shorter than in release 1.2 (6.229 ns, run 20), and that
-of ``reg_clk`` 0.07 ns longer (1.837 ns), so the chip tree must be balanced
-again.
+registers that exchange data with the block. At ss the mean of ``clk`` is
+0.09 ns longer than in release 1.3 (4.616 ns, run 26) and 1.52 ns shorter
+than in release 1.2 (6.229 ns, run 20). That of ``reg_clk`` is 0.62 ns
+shorter than in release 1.3 (1.911 ns) and 0.55 ns shorter than in release
+1.2 (1.837 ns). The chip tree must be balanced again.
 
-The insertion of each clock on the layout of run 26 is listed below, in ns.
+The insertion of each clock on the layout of run 32 is listed below, in ns.
 Mean, least and greatest arrival and skew come from the project's own
-clock-tree check without derates, and the sign-off mean from the clock check
-of the sign-off command. Both read the same extraction and agree within
-1 ps. Both count from the input of the clkbuf_8 that the constraints assume
-at the pin. That driver adds 0.035 ns at ss_100C_1v60, because the pin
-drives only the root buffer beside it. The Liberty column gives the shortest
-and longest rising-edge clock tree path arcs of the views of run 26, from
-the pin, at zero input slew. The shift views hold the same arcs.
+clock-tree check without derates, and the sign-off mean from the clock
+arrivals of the sign-off timing. Both read the same extraction and agree
+within 1 ps. Both count from the input of the clkbuf_8 that the constraints
+assume at the pin. The Liberty column gives the shortest and longest
+rising-edge clock tree path arcs of the views of run 32, from the pin, at
+zero input slew. The shift views hold the same arcs.
 
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 Clock        Corner        Registers   Mean   Least  Most   Skew   Sign-off mean  Liberty
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
-``clk``      ss_100C_1v60  6,433       4.616  4.438  4.809  0.371  4.616          4.37, 4.75
-``clk``      tt_025C_1v80  6,433       2.559  2.448  2.698  0.250  2.559          2.41, 2.66
-``clk``      ff_n40C_1v95  6,433       1.697  1.620  1.798  0.178  1.697          1.60, 1.78
-``reg_clk``  ss_100C_1v60  84          1.911  1.883  1.957  0.074  1.911          1.83, 1.90
-``reg_clk``  tt_025C_1v80  84          1.046  1.032  1.070  0.038  1.046          1.00, 1.04
-``reg_clk``  ff_n40C_1v95  84          0.695  0.687  0.710  0.023  0.695          0.67, 0.69
+``clk``      ss_100C_1v60  6,433       4.705  4.578  4.863  0.285  4.704          4.48, 4.76
+``clk``      tt_025C_1v80  6,433       2.595  2.499  2.743  0.245  2.594          2.44, 2.69
+``clk``      ff_n40C_1v95  6,433       1.720  1.646  1.824  0.178  1.720          1.61, 1.79
+``reg_clk``  ss_100C_1v60  84          1.287  1.272  1.346  0.073  1.287          1.22, 1.29
+``reg_clk``  tt_025C_1v80  84          0.704  0.693  0.746  0.053  0.704          0.66, 0.72
+``reg_clk``  ff_n40C_1v95  84          0.470  0.463  0.500  0.037  0.470          0.44, 0.48
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 
 The block's own check holds the mean insertion at ss to 5.0 ns for ``clk``
 and 1.9 ns for ``reg_clk``, the limits of the Oolong-SIC block
 specification, section 14.4. At tt and ff the limits are 0.56 and 0.38 of
 those at ss. The skew is held to 0.35 ns for ``clk`` and 0.10 ns for
-``reg_clk`` at every corner, and the means of the eight large ribs of
-``clk`` to within 0.10 ns of each other. Both modes give the same arrivals.
-At ss the skew of ``clk`` (0.371 ns) and the mean insertion of ``reg_clk``
-(1.911 ns) miss their limits, and every other figure is within its limit.
-The large ribs lie within 0.091 ns at ss, 0.100 ns at tt and 0.074 ns at
-ff. Every register lies within 0.193 ns of the mean at ss (run 26), against
-the 2% of the period (0.267 ns) that the check allows. The registers on port
-paths lie within 0.109 ns of the mean at ss (run 26 sign-off, limit
-0.5 ns), so the mean stands for every port register.
+``reg_clk`` at every corner, and the means of the 16 large ribs of ``clk``
+to within 0.10 ns of each other. Both modes give the same arrivals. The
+large ribs lie within 0.057 ns at ss and 0.091 ns at ff, but 0.114 ns apart
+at tt, which misses the limit. The pad chains are aimed at ss, and their
+delay cells and buffers scale differently to tt. Every other figure is
+within its limit. Every register lies within 0.158 ns of the mean at ss
+(run 32), against the 2% of the period (0.267 ns) that the check allows.
+The input edge registers lie within 0.071 ns of the mean at ss and within
+0.082 ns at ff (section 4.5), so the mean stands for every such register.
 
-The SRAM clock pins arrive within 0.095 ns of the register mean of ``clk``
+The SRAM clock pins arrive within 0.096 ns of the register mean of ``clk``
 at ss, against the 3% of the period (0.400 ns) that the check allows
-(run 26, an estimate). The constraints raise the hold uncertainty at
+(run 32, an estimate). The constraints raise the hold uncertainty at
 these pins from 0.05 to 0.21 ns, so that every path into a macro keeps
 0.16 ns of hold margin beyond the clock's own uncertainty, because the
 macro's timing view is typical only. The SDC views carry the same
@@ -329,25 +349,24 @@ The constraints limit the slew on every clock path to 0.225 ns, the value at
 ss_100C_1v60 of a 150 ps limit at tt. The project's own check reads the slew
 at every pin of both trees on the final layout, in both modes and at every
 corner, and holds the final layout to 0.200 ns, below the constraints'
-limit. Its results for run 26 are listed below. They are the same in
+limit. Its results for run 32 are listed below. They are the same in
 ``func`` and ``shift``.
 
 ===========  ============  ======  ==========  ============  ============
 Clock        Corner        Pins    Worst (ns)  Over 0.200    Over 0.225
 ===========  ============  ======  ==========  ============  ============
-``clk``      ss_100C_1v60  9,224   0.210       5             0
-``clk``      tt_025C_1v80  9,224   0.127       0             0
-``clk``      ff_n40C_1v95  9,224   0.091       0             0
-``reg_clk``  ss_100C_1v60  127     0.205       3             0
-``reg_clk``  tt_025C_1v80  127     0.119       0             0
-``reg_clk``  ff_n40C_1v95  127     0.084       0             0
+``clk``      ss_100C_1v60  9,180   0.216       3             0
+``clk``      tt_025C_1v80  9,180   0.122       0             0
+``clk``      ff_n40C_1v95  9,180   0.086       0             0
+``reg_clk``  ss_100C_1v60  109     0.160       0             0
+``reg_clk``  tt_025C_1v80  109     0.103       0             0
+``reg_clk``  ff_n40C_1v95  109     0.075       0             0
 ===========  ============  ======  ==========  ============  ============
 
-The eight pins over 0.200 ns at ss lie on the nets of the ``clk`` spine,
-branches and ribs and of a copy of the ``reg_clk`` hold gate and its leaves.
-The worst is the input of the south-gap branch buffer
-(``clk_south_branch6836/A``). The sign-off command's own limit, 150 ps at
-every register clock pin at tt, is met with 105.6 ps (run 26 sign-off).
+The three pins over 0.200 ns at ss lie on the output net of the clock gate
+``u_stage2_gate``, its GCLK pin and the inputs of the two buffers that it
+drives (``clkbuf_1_0__f__00571_/A`` and ``clkbuf_1_1__f__00571_/A``), all at
+0.216 ns.
 
 4. Port timing
 ==============
@@ -383,7 +402,7 @@ their bound.
 ---------
 
 The worst slack of each interface in ``func``, from the sign-off timing of
-run 26, is listed below in ns. Each figure is the least slack of the
+run 32, is listed below in ns. Each figure is the least slack of the
 endpoints whose worst path starts or ends at a port of the interface.
 
 ========================  ======  ======  ======  ======  ======  ======
@@ -391,28 +410,28 @@ Interface                 Setup                   Hold
 ------------------------  ----------------------  ----------------------
 \                         ss      tt      ff      ss      tt      ff
 ========================  ======  ======  ======  ======  ======  ======
-Main input                2.862   5.018   5.743   0.843   0.369   0.191
-Main ready output         5.083   5.906   6.288   1.421   0.757   0.466
-Reference input           0.758   2.547   3.181   0.671   0.289   0.133
-Reference ready output    2.721   3.473   3.757   1.308   0.616   0.367
-Output stream             5.007   6.271   6.767   1.094   0.551   0.342
-Output ready input        1.828   4.597   5.729   1.320   0.481   0.243
-Register input            16.342  17.892  18.537  0.510   0.251   0.145
-Register output           17.366  18.427  18.854  1.388   0.663   0.406
-Scan input                3.651   5.494   6.269   0.723   0.402   0.234
-Scan output               3.910   5.723   6.433   1.526   0.759   0.474
+Main input                3.139   5.180   5.852   0.795   0.263   0.131
+Main ready output         5.450   6.063   6.368   1.215   0.672   0.423
+Reference input           0.701   2.505   3.129   0.702   0.355   0.185
+Reference ready output    2.628   3.394   3.704   1.322   0.639   0.388
+Output stream             5.342   6.467   6.895   1.085   0.539   0.336
+Output ready input        1.959   4.679   5.753   1.074   0.523   0.284
+Register input            17.387  18.456  18.868  0.511   0.244   0.132
+Register output           17.434  18.443  18.859  1.335   0.643   0.393
+Scan input                3.367   5.374   6.190   0.489   0.269   0.160
+Scan output               3.752   5.631   6.371   1.565   0.810   0.507
 ========================  ======  ======  ======  ======  ======  ======
 
-In ``shift`` every port has at least 23.79 ns of setup slack, and the hold
-slack is that of ``func`` (run 26 sign-off).
+In ``shift`` every port has at least 23.93 ns of setup slack, and the hold
+slack is that of ``func`` (run 32 sign-off).
 
 Sign-off counts an output budget from the register nearest the mean clock
 arrival, taking that register's late arrival at setup and its early arrival
 at hold. With the 5% derates these lie 5% of the insertion on either side of
-the mean, which is 0.231, 0.128 and 0.085 ns for ``clk`` at ss, tt and ff,
-and 0.096 ns for ``reg_clk`` at ss. Counted from the mean itself, each
+the mean, which is 0.235, 0.130 and 0.086 ns for ``clk`` at ss, tt and ff,
+and 0.064 ns for ``reg_clk`` at ss. Counted from the mean itself, each
 output figure above would be smaller by that amount. The least output slack
-would then be 2.490 ns in setup at ss (reference ready output) and 0.257 ns
+would then be 2.392 ns in setup at ss (reference ready output) and 0.250 ns
 in hold at ff (output stream).
 
 4.3 Using the Liberty views
@@ -422,21 +441,21 @@ The Liberty views time every port from the clock pin and hold the clock
 insertion within their arcs. Their delay arcs are nominal, while their setup
 and hold arcs already contain the block's own 5% derates. The chip applies
 its derates to the block cell as to any other cell. So used, the views
-agreed with the final layout within 0.009 ns on every data port at every
-corner (run 26). Scan shift has views of its own (section 6.1).
+agreed with the final layout within 0.010 ns on every data port at every
+corner (run 32). Scan shift has views of its own (section 6.1).
 
-The views hold each reset pin as a recovery arc against the block's clock
-pin, and agree with the layout within 0.001 ns there (run 26). The block's
-own constraint on the reset pins is a bound from the pin that ignores clock
+The views hold each reset pin as a setup arc against the block's clock pin,
+and agree with the layout within 0.001 ns there (run 32). The block's own
+constraint on the reset pins is a bound from the pin that ignores clock
 latency, which a Liberty view cannot hold. The chip must keep the path from
 its reset source to each pin within the share of that bound that the block
-leaves, listed below in ns from the sign-off of run 26.
+leaves, listed below in ns from the sign-off timing of run 32.
 
 =============  ======  ======  ======  ======
 Pin            Bound   ss      tt      ff
 =============  ======  ======  ======  ======
-``rst_n``      13.333  10.484  11.786  12.316
-``reg_rst_n``  40.0    38.155  38.998  39.333
+``rst_n``      13.333  11.668  12.439  12.739
+``reg_rst_n``  40.0    38.578  39.228  39.481
 =============  ======  ======  ======  ======
 
 4.4 Reference port
@@ -446,18 +465,42 @@ The reference channelizer sits across the die beside the second ADC, so the
 reference port's input and output budgets are 8.7 ns. The chip's share of a
 reference transfer is the channelizer's clock-to-output and the route across
 the die to the south pins, which must fit within 8.7 ns of the mean clock
-arrival. At ss that arrival is 4.62 ns after the edge reaches the input of
-the assumed clock driver (section 3.1), 1.61 ns earlier than in release 1.2.
-The block's own share leaves 0.758 ns of setup slack at ss, the least of any
-port path (run 26 sign-off), on ``s_axis_ref_tdata[12]``. At tt and ff it is
-the least of any path in the block. At ss the least, 0.685 ns, is inside the
-block, from the weight half register of the state banks
-(``u_banks.weight_half_q``) to the odd cancellation lane's sum
-(``u_cancel_odd.sum_i[22]``). The placement holds the reference edge
+arrival. At ss that arrival is 4.70 ns after the edge reaches the input of
+the assumed clock driver (section 3.1), 0.09 ns later than in release 1.3
+and 1.52 ns earlier than in release 1.2. The block's own share leaves
+0.701 ns of setup slack at ss, the least of any port path (run 32 sign-off),
+on ``s_axis_ref_tdata[19]``. At tt and ff the least slack of any path in the
+block is on this port, from ``s_axis_ref_tvalid`` to the enable of the edge
+register's clock gate (2.505 and 3.129 ns). At ss the least, 0.573 ns, is
+inside the block, from the weight half register of the state banks
+(``u_banks.weight_half_q``) to the even cancellation lane's sum
+(``u_cancel_even.sum_i[19]``). The placement holds the reference edge
 registers, and the register that drives ``s_axis_ref_tready``, in a region
 100 um deep along the pins.
 
-4.5 SRAM paths
+4.5 Input edge registers
+------------------------
+
+An input edge register clocked away from the mean spends the slack of its
+port, because the budget counts from the mean. Hold repair pads a port path
+whose register is clocked late at ff, and those delay cells are up to 2.9
+times slower at ss. The project's own check therefore reads the clock
+arrival of every register at the end of a timed path from an input port,
+in ``func`` at ss and ff, against the bounds that the Oolong-SIC block
+specification, section 14.2.1, derives. Its results for run 32 are listed
+below in ns from the mean of ``clk`` or ``reg_clk``. A negative figure is
+early.
+
+================  =========  ============  =========  ============  =========
+Group             Registers  Earliest, ss  Bound      Latest, ff    Bound
+================  =========  ============  =========  ============  =========
+Main              155        -0.032        -2.46      +0.082        +0.85
+Reference         155        -0.071        -0.29      +0.035        +0.10
+Output ready      9          +0.024        -1.79      +0.043        +0.62
+Register port     43         -0.015        -16.04     +0.029        +5.53
+================  =========  ============  =========  ============  =========
+
+4.6 SRAM paths
 --------------
 
 The SRAM paths stay inside the block, but they rest on the macro's
@@ -468,15 +511,17 @@ hold slack beyond the clock's own uncertainty, the slew at every address,
 data and control pin to 0.14 ns, and the slew at every SRAM clock pin to
 0.15 ns. The placement holds the read registers in a strip 20 um deep along
 the dout1 pins, and each readback register in a strip along the dout0 pins
-of the two macros that it reads. The worst figures of run 26 over the eight
-macros are listed below in ns.
+of the two macros that it reads. A routed chain from a port-0 or read
+register to its SRAM pin holds at most 11 buffers, against the bound of 35
+that the Oolong-SIC block specification, section 12, derives. The worst
+figures of run 32 over the eight macros are listed below in ns.
 
 ============  ======  ======  =========  ========  ========  ==========
 Corner        dout1   dout0   Pin setup  Pin hold  Pin slew  Clock slew
 ============  ======  ======  =========  ========  ========  ==========
-ss_100C_1v60  5.075   3.864   2.885      0.841     0.099     0.147
-tt_025C_1v80  5.481   4.782   7.880      0.415     0.061     0.091
-ff_n40C_1v95  5.591   5.181   9.762      0.263     0.045     0.065
+ss_100C_1v60  5.030   3.708   1.894      0.851     0.091     0.140
+tt_025C_1v80  5.389   4.773   7.562      0.446     0.057     0.082
+ff_n40C_1v95  5.529   5.178   9.643      0.289     0.043     0.059
 ============  ======  ======  =========  ========  ========  ==========
 
 5. Resets
@@ -511,25 +556,24 @@ Each reset passes through kit cells that synthesis keeps, never through
 logic that synthesis chose. The test-mode bypass of every synchronizer is one
 mux2, and the register half joins ``reg_rst_n`` with its copy of the core
 reset in one and2. Layout only resizes these cells and buffers their nets. In
-run 26 the core bypass is a mux2_1, the bypass of the register half's copy of
+run 32 the core bypass is a mux2_4, the bypass of the register half's copy of
 the core reset a mux2_1, the bypass of ``reg_rst_n`` a mux2_8 and the join an
-and2_0. Release 1.2 had a mux2_4 as the core bypass and the same other three.
+and2_1. Release 1.3 had a mux2_1 as the core bypass and an and2_0 as the
+join, and release 1.2 a mux2_4 and an and2_0.
 
 The testbench applies each reset alone and both together at the minimum
 length, in mid-traffic and in every cycle of a register crossing, followed by
-an access in the first cycle after release. Every run passed in the
-sign-off of run 26, on the RTL of release 1.3 and on its synthesized and
-final netlists, the netlists from three random start states and from all
-ones. A four-state simulation of the RTL found both input readies,
-``m_axis_out_tvalid`` and ``reg_ack`` known in all 267 samples after reset
-(run 26).
+an access in the first cycle after release. Every run passed on the RTL of
+release 1.4 in the sign-off testbench check (run 32). A four-state
+simulation of the RTL found both input readies, ``m_axis_out_tvalid`` and
+``reg_ack`` known in all 267 samples after reset (run 32).
 
 6. Scan
 =======
 
 Every flop is a scan flop on one of eight chains. A chain never leaves its
 clock domain, and there are no lockup latches. The chains are listed below,
-with their lengths on the layout of run 26, which are those of release 1.2.
+with their lengths on the layout of run 32, which are those of release 1.2.
 The spare flops are on no chain (section 9.1).
 
 =======  ===========  ======  ==================================
@@ -543,7 +587,7 @@ Shift runs with ``scan_en`` and ``test_mode`` high and both resets held high.
 ``scan_en`` selects the scan inputs and enables every clock gate.
 ``test_mode`` takes both resets around their synchronizers, so that they act
 from their pins. Both clocks shift at 20 MHz (50 ns), and the scan ports have
-40% of that period as their budget. On the final netlist of run 26, every
+40% of that period as their budget. On the final netlist of run 32, every
 chain shifted 256 bits without an error.
 
 6.1 Shift timing at the chip
@@ -563,32 +607,33 @@ views have no arcs for them. Each ``scan_in`` pin has setup and hold arcs,
 and each ``scan_out`` pin clock-to-output arcs, against ``clk`` for chains 0
 to 6 and against ``reg_clk`` for chain 7. The chip therefore times each
 chain from its scan source into the block, and from the block to its scan
-sink, as paths between registers, with no budget at these pins. The stream and register ports keep their arcs and are timed in shift
-as well. Apart from the recovery arcs of the two reset pins, which they
-lack, the shift views hold the arcs of the functional views within 0.001 ns.
+sink, as paths between registers, with no budget at these pins. The stream
+and register ports keep their arcs and are timed in shift as well. Apart
+from the arcs of the two reset pins, which they lack, the shift views hold
+the arcs of the functional views within 0.001 ns.
 
 ``make check_views`` compared each shift view with the final netlist and its
-SPEF under the shift constraints, on the layout of run 26 (run 29). The
-results are listed below in ns. The slack of the scan ports comes from the
-project's own timing with the SPEF views and the shift budgets of
-section 4.1. It counts each budget from the register nearest the mean clock
-arrival as sign-off does (section 8), and agrees with sign-off within
-0.001 ns. The difference is the largest of all 650 port checks of the
-corner, between the view and the layout.
+SPEF under the shift constraints, on the layout of run 32. The results are
+listed below in ns. The slack of the scan ports comes from the project's own
+timing with the SPEF views and the shift budgets of section 4.1. It counts
+each budget from the register nearest the mean clock arrival as sign-off
+does (section 8), and agrees with sign-off within 0.002 ns. The difference
+is the largest of all 650 port checks of the corner, between the view and
+the layout.
 
 ============  ==============  =============  ===============  ==============  ==========
 Corner        Setup, scan_in  Hold, scan_in  Setup, scan_out  Hold, scan_out  Difference
 ============  ==============  =============  ===============  ==============  ==========
-ss_100C_1v60  25.648          0.722          25.911           1.527           0.009
-tt_025C_1v80  27.494          0.402          27.722           0.759           0.004
-ff_n40C_1v95  28.269          0.235          28.433           0.474           0.002
+ss_100C_1v60  25.369          0.490          25.711           1.565           0.010
+tt_025C_1v80  27.372          0.269          27.610           0.811           0.004
+ff_n40C_1v95  28.189          0.160          28.371           0.507           0.002
 ============  ==============  =============  ===============  ==============  ==========
 
 7. Power and IR drop
 ====================
 
 The power of the functional mode is listed below. It was found by the
-sign-off of run 26 at tt_025C_1v80 from the activity of the testbench's
+sign-off of run 32 at tt_025C_1v80 from the activity of the testbench's
 sustained workload, in which both inputs are offered full rate and the
 output is always ready (150 Mbin/s, ``clk`` at 13.334 ns, ``reg_clk`` at
 40 ns). The SRAM share is an estimate, because it rests on the SRAM's typical
@@ -599,26 +644,29 @@ total is an estimate for the same reason.
 Share                         mW
 ============================  ==========
 Eight SRAMs (estimate)        97.32
-Clock network                 9.90
-Sequential cells              8.49
-Combinational cells           9.66
-Total (estimate)              125.36
+Clock network                 9.66
+Sequential cells              7.87
+Combinational cells           9.17
+Total (estimate)              124.02
 ============================  ==========
 
-By kind, the cells and the SRAMs' own view draw 47.58 mW of internal power,
-13.64 mW of switching power and 0.14 mW of leakage. The remaining 64.00 mW
+By kind, the cells and the SRAMs' own view draw 46.83 mW of internal power,
+13.05 mW of switching power and 0.14 mW of leakage. The remaining 64.00 mW
 is the allowance of the eight macros, which the sign-off command adds to
-their share. The total misses the target of 125.0 mW, and the clock network
-the 9.3 mW that the Oolong-SIC block specification, section 14.4, allots to
-it. Release 1.2 drew 126.6 mW, of which 10.9 mW in the clock network
-(run 20).
+their share. The total meets the target of 125.0 mW, while the clock network
+misses the 9.3 mW that the Oolong-SIC block specification, section 14.4,
+allots to it. The delay cells that align the ribs (section 3.1) and the cut
+gate ribs add clock cells above the gates. The two new clock gates save
+about 0.72 mW in the registers behind them (run 31). Release 1.3 drew
+125.36 mW, of which 9.90 mW in the clock network (run 26), and release 1.2
+126.6 mW, of which 10.9 mW (run 20).
 
 No workload of the shift mode was simulated for power. The estimate below
 was made without one on the views of run 15, at tt_025C_1v80 with both clocks
 at 20 MHz and every signal toggling in half the cycles, as a random shift
 pattern makes it. The SRAMs count with their own view alone, without the
 allowance of 8 mW, so their share is an estimate and may be low. The
-estimate was not made again on the views of later runs, run 26 included.
+estimate was not made again on the views of later runs, run 32 included.
 
 ============================  ==========
 Share                         mW
@@ -643,8 +691,9 @@ limit, and the chip grid may drop at most 46.5 mV (2.59%) on ``vccd1`` and
 8. Hand-off views
 =================
 
-``make views`` builds the layout of release 1.3 and the views below in
-``build/flow``. The views of release 1.2 are built by ``make eco_views`` in a
+``make views`` builds the layout of release 1.4 and the views below in
+``build/flow``. The views of release 1.3 are built the same way in a checkout
+of commit ``625a0c1``, and those of release 1.2 by ``make eco_views`` in a
 checkout of commit ``791d2cd``. None of them is committed.
 
 =======================================  ====================================================
@@ -675,12 +724,12 @@ the constraints of the same mode, within 0.05 ns. Each SDC view is compared
 with its source constraints, within 1 ps. The pin shapes of the LEF view are
 checked against the supply straps of the final DEF (section 2.4).
 ``make check_pin_table`` compares the outline and every pin shape of the LEF
-view with the committed table of release 1.1. In run 26 the Liberty views of
+view with the committed table of release 1.1. In run 32 the Liberty views of
 both modes agreed with the layout at every timed port and every corner, the
-reset pins included, within 0.009 ns. Every SDC view agreed with its source
+reset pins included, within 0.010 ns. Every SDC view agreed with its source
 within 1 ps, every loaded net was annotated, and the pin table matched. The
 LEF view holds 148 and 150 supply pin shapes. It differs from the LEF view
-of release 1.2 only in the antenna figures of the pins.
+of release 1.3 only in the antenna figures of the pins.
 
 Like the constraints, each SDC view gives an output budget as an output
 delay against the clock pin of the register nearest the mean arrival
@@ -692,14 +741,16 @@ launching register. On the layout of run 26 the second reading gave 0.03 to
 0.43 ns less output slack, in setup and hold alike, while both read the
 inputs alike. ``make check_views`` therefore sets each such output delay
 against the clock edge, less the register's late arrival at setup and its
-early arrival at hold, and its output slack agrees with sign-off within
-0.001 ns at every corner in both modes (run 29). A chip timer that re-times
-the block with the SDC views must be checked for the same difference.
+early arrival at hold (run 29). On the layout of run 32 its output slack
+agrees with sign-off within 0.001 ns at every corner in both modes. A chip
+timer that re-times the block with the SDC views must be checked for the
+same difference.
 
 ``make views checks`` renews the views, their comparison and the clock,
-SRAM and scan figures of sections 3, 4.5 and 6. ``make signoff`` renews the
-slack, power and drop of sections 4 and 7. ``make shift_power`` makes the
-estimate of the shift mode on the views in ``build/flow``.
+edge register, SRAM and scan figures of sections 3, 4.5, 4.6 and 6.
+``make signoff`` renews the slack, power and drop of sections 4 and 7.
+``make shift_power`` makes the estimate of the shift mode on the views in
+``build/flow``.
 
 9. Spare cells and version field
 ================================
@@ -771,12 +822,34 @@ changes.
 9.3 Positions
 -------------
 
-The tables of this section come from the final layout of run 26.
+The tables of this section come from the final layout of run 32.
 
 .. include:: spare_cells.rst
 
-10. Not checked at block level
-==============================
+10. Open items and checks not made
+==================================
+
+10.1 Open items
+---------------
+
+The items below are open on release 1.4. They stand in the block's list of
+pending items with their figures, and each is a reason why the release is
+not signed off.
+
+=====================  ==========================================================
+Item                   State on run 32
+=====================  ==========================================================
+Clock network power    9.66 mW against 9.3 mW (estimate). Every ``clk`` tree of
+                       run 27 that held the skew drew 9.42 to 9.85 mW.
+Large rib means at tt  0.114 ns apart against 0.10 ns, while they lie within
+                       0.057 ns at ss and within their limit at ff (section 3.1)
+Clock pin slew         3 pins at ss over 0.200 ns, all on the output net of
+                       ``u_stage2_gate`` at 0.216 ns, within the constraints'
+                       0.225 ns (section 3.2)
+=====================  ==========================================================
+
+10.2 Not checked at block level
+-------------------------------
 
 The items below were not checked on the block and are left to the chip.
 
@@ -791,15 +864,16 @@ The items below were not checked on the block and are left to the chip.
   estimate of section 7 was made.
 - The reset pins in the Liberty views (section 4.3).
 - The LEF view in a placer or router.
-- The net capacitance of the SPEF views of release 1.3 against sign-off's
+- The input edge registers in ``shift`` and at tt, since their check runs
+  in ``func`` at ss and ff only (section 4.5).
+- The net capacitance of the SPEF views of release 1.4 against sign-off's
   SPEF. The views are extracted as sign-off extracts them, in OpenROAD from
   the final DEF with the kit's via resistance. On release 1.1 that
   extraction held the net capacitance of sign-off's SPEF at each corner
-  (run 23). On the layout of run 26 the worst setup slack at ss of all paths
-  on the views' SPEF is 0.684 ns against sign-off's 0.685 ns. The slack
+  (run 23). On the layout of run 32 the worst setup slack at ss of all paths
+  on the views' SPEF is 0.571 ns against sign-off's 0.573 ns. The slack
   that ``make check_views`` finds lies within 0.001 ns of sign-off's at
-  every output, and within 0.004 ns at the worst input of each interface
-  (run 29).
+  every output, and within 0.003 ns at the worst input of each port.
 - The main-port hold after a short symbol (section 1.2), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
