@@ -26,19 +26,20 @@ Its RTL adds two clock gates, on the band clear marks and on the status
 counters, which change no behaviour at the ports (run 31). The block was
 synthesized, placed, clocked and routed again from that RTL. The ``clk``
 tree is new (section 3.1), and the global routes size cells down where setup
-allows, to save power (run 28). The project's own checks and the sign-off
-power and slack were taken on a build that gave the same final DEF, and the
-other sign-off figures come from run 32 itself. Each figure names its run.
-Section 8 gives the commands that measure them again. Figures that rest on
-the SRAM's typical-only view, the power and the IR drop are estimates and
-are marked so.
+allows, to save power (run 28). The figures come from the sign-off and the
+project's own checks of run 32 unless they name another run. Section 8 gives
+the commands that measure them again. Figures that rest on the SRAM's
+typical-only view, the power and the IR drop are estimates and are marked
+so.
 
-Release 1.4 is not signed off, and release 1.2 stays the signed-off release.
-Release 1.2 is the ECO layout of run 20 (final DEF beginning ``d93ab86c``),
-which gave SIGNOFF PASS under the release bars in run 21 and is rebuilt from
-commit ``791d2cd``. A chip that needs a signed-off block must take release
-1.2 with its own edition of these notes. The layout of run 32 misses the
-targets listed below, which stay open.
+Release 1.4 is not signed off, and release 1.2 stays the signed-off release,
+because the project's own clock checks and the clock power target of the
+Oolong-SIC block specification, section 14.4, stay open. Release 1.2 is the
+ECO layout of run 20 (final DEF beginning ``d93ab86c``), which gave SIGNOFF
+PASS under the release bars in run 21 and is rebuilt from commit
+``791d2cd``. A chip that needs a signed-off block must take release 1.2 with
+its own edition of these notes. The layout of run 32 misses the targets
+listed below, which stay open.
 
 =====================================  ============  ==========================
 Item                                   Target        Run 32
@@ -52,8 +53,11 @@ Clock network power                    9.3 mW        9.66 mW (estimate)
 Every clock pin is within the constraints' limit of 0.225 ns, so the miss of
 clock slew lies against the block's own tighter bound (section 3.2). The
 ``clk`` skew, the ``reg_clk`` insertion and the total power, which release
-1.3 missed, are now met. The project's own checks pass but for the
-clock-tree and clock-slew misses above.
+1.3 missed, are now met. Run 32 gave SIGNOFF PASS under the release bars.
+The sign-off command passed 29 checks, DRC, LVS, antennas, the electrical
+limits, equivalence and the testbench on the netlists among them, and found
+the other five not applicable. The project's own checks that ``make signoff``
+runs after it passed but for the clock-tree and clock-slew misses above.
 
 1.1 What the chip sees differently from releases 1.2 and 1.3
 ------------------------------------------------------------
@@ -303,7 +307,7 @@ shorter than in release 1.3 (1.911 ns) and 0.55 ns shorter than in release
 The insertion of each clock on the layout of run 32 is listed below, in ns.
 Mean, least and greatest arrival and skew come from the project's own
 clock-tree check without derates, and the sign-off mean from the clock
-arrivals of the sign-off timing. Both read the same extraction and agree
+check of the sign-off command. Both read the same extraction and agree
 within 1 ps. Both count from the input of the clkbuf_8 that the constraints
 assume at the pin. The Liberty column gives the shortest and longest
 rising-edge clock tree path arcs of the views of run 32, from the pin, at
@@ -331,8 +335,9 @@ at tt, which misses the limit. The pad chains are aimed at ss, and their
 delay cells and buffers scale differently to tt. Every other figure is
 within its limit. Every register lies within 0.158 ns of the mean at ss
 (run 32), against the 2% of the period (0.267 ns) that the check allows.
-The input edge registers lie within 0.071 ns of the mean at ss and within
-0.082 ns at ff (section 4.5), so the mean stands for every such register.
+The registers on port paths lie within 0.076 ns of the mean at ss and
+0.109 ns at tt (run 32 sign-off, limit 0.5 ns), so the mean stands for every
+port register. Section 4.5 gives the input edge registers at ss and ff.
 
 The SRAM clock pins arrive within 0.096 ns of the register mean of ``clk``
 at ss, against the 3% of the period (0.400 ns) that the check allows
@@ -366,7 +371,8 @@ Clock        Corner        Pins    Worst (ns)  Over 0.200    Over 0.225
 The three pins over 0.200 ns at ss lie on the output net of the clock gate
 ``u_stage2_gate``, its GCLK pin and the inputs of the two buffers that it
 drives (``clkbuf_1_0__f__00571_/A`` and ``clkbuf_1_1__f__00571_/A``), all at
-0.216 ns.
+0.216 ns. The sign-off command's own limit, 150 ps at every register clock
+pin at tt, is met with 102.5 ps (run 32 sign-off).
 
 4. Port timing
 ==============
@@ -563,10 +569,12 @@ join, and release 1.2 a mux2_4 and an and2_0.
 
 The testbench applies each reset alone and both together at the minimum
 length, in mid-traffic and in every cycle of a register crossing, followed by
-an access in the first cycle after release. Every run passed on the RTL of
-release 1.4 in the sign-off testbench check (run 32). A four-state
-simulation of the RTL found both input readies, ``m_axis_out_tvalid`` and
-``reg_ack`` known in all 267 samples after reset (run 32).
+an access in the first cycle after release. Every run passed in the
+sign-off of run 32, on the RTL of release 1.4 and on its synthesized and
+final netlists, the netlists from three random start states and from all
+ones. A four-state simulation of the RTL found both input readies,
+``m_axis_out_tvalid`` and ``reg_ack`` known in all 267 samples after reset
+(run 32).
 
 6. Scan
 =======
@@ -678,15 +686,15 @@ Combinational cells           11.8
 Total, leakage 0.14 included  36.4
 ============================  ==========
 
-The static IR drop of run 26 was found by the sign-off command at the power
+The static IR drop of run 32 was found by the sign-off command at the power
 of the functional mode, with 8 mW in each macro and an ideal source at each
 of the 148 supply pin shapes of ``vccd1`` and the 150 of ``vssd1``. It is
-7.46 mV (0.41%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.25 mV
+7.39 mV (0.41%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.19 mV
 (0.40%) on ``vssd1``, at ``u_banks.u_norm_odd_lo``. Both are estimates. The
 limit is 3% per rail (54 mV at 1.80 V) from the bumps to every cell, and the
-drops of the chip grid and of the block add. The block takes 13.8% of the
-limit, and the chip grid may drop at most 46.5 mV (2.59%) on ``vccd1`` and
-46.7 mV (2.60%) on ``vssd1`` between the bumps and the block's pins.
+drops of the chip grid and of the block add. The block takes 13.7% of the
+limit, and the chip grid may drop at most 46.6 mV (2.59%) on ``vccd1`` and
+46.8 mV (2.60%) on ``vssd1`` between the bumps and the block's pins.
 
 8. Hand-off views
 =================
