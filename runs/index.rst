@@ -438,3 +438,16 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0 (router)
      - 44.18%
+   * - 32
+     - release 1.4 layout, tree K12h with the clock gates of run 31,
+       ``make signoff RELEASE=1`` from a clean checkout of ``5f03fbb``;
+       SIGNOFF PASS, own clock-tree and clock-slew checks and the clock
+       power open (:doc:`32_release_1_4`)
+     - block to fill, GDS, views, full sign-off with ``--release``, own
+       checks
+     - +0.573
+     - 0
+     - +0.086 (ff)
+     - 0
+     - 0
+     - 44.35%
