@@ -756,6 +756,29 @@ run 27) and its state on the release layout (run 32, final DEF beginning
 ``e6c5207a``), from the block's own clock checks and the sign-off power and
 slack checks.
 
+Structure K12h (the column drivers, the rib pad chains chosen whole
+from measured rib means and hold repaired to 0.12 ns on the global routes)
+was then reviewed on the release layout, in separate timing sessions on
+the extracted final layout at ss, tt and ff with the constraints of each
+mode and propagated clocks. The farthest sink
+(``u_banks.port0[7].data_q[25]``, 16 cells) arrives 0.015 ns after the
+mean of 4.705 ns at ss, and the 320 registers of ``u_bands.u_active_gate``
+lie within 0.048 ns of each other. The 16 SRAM clock pins lie 0.013 ns
+before to 0.096 ns after the mean at ss, with slews of at most 0.140, 0.082
+and 0.059 ns at ss, tt and ff, and the SRAM inputs keep +0.129 ns of hold
+at ff beyond their 0.21 ns uncertainty in both modes. The edge registers
+of every input group lie within the bounds of section 14.2.1 of the block
+specification, whose pin-to-register delays the release layout does not
+lengthen (2.87, 2.55, 4.14 and 1.43 ns at ss against 3.11, 2.58, 4.26 and
+2.28 ns). In ``shift`` every arrival equals that of ``func``. Hold at ff is
++0.086 ns in both modes, and its worst register paths part at the column
+driver of column 4 or inside one rib. The spread per level, the
+large rib band and the clock power by part (9.66 mW, from the sign-off
+power check's list of instances) agree with section 14.4. Rows D1, D3, D4
+and D5 were checked again in these sessions and stand as stated. Row D2 was
+read from the clock-slew check's logs of run 32 and not timed again. The
+new findings are rows D6 and D7.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 6 38 30 21
@@ -879,3 +902,37 @@ slack checks.
      - The latest arrival of the clock check on the release layout
        (4.863 ns at ss) read against the table, with the SRAM clock pins
        0.096 ns from the mean and at most 0.140 ns of slew at ss. Passed
+   * - D6
+     - low
+     - Section 14.4.3 of the block specification splits the 0.35 ns skew into 0.25 ns for the widest
+       large rib's own spread and 0.10 ns for the alignment of the large
+       ribs, and gives the 25 small ribs no share. Yet the latest register
+       sits on a small rib at every corner. At ss it is
+       ``u_banks.port0[3].enable_q`` (4.863 ns) on the 3-pin branch rib
+       ``clk_rib_2_branch_866197924``, whose mean of 4.785 ns is 0.048 ns
+       after the latest large rib mean (4.737 ns). Over every rib the means
+       spread 0.131, 0.178 and 0.138 ns at ss, tt and ff (4.661 to
+       4.791 ns at ss). Added to the widest large rib (0.231 ns at ss) the
+       budget comes to 0.362 ns, over the target. The skew of 0.285 ns is
+       met only because the widest large rib holds neither the earliest nor
+       the latest register.
+     - None yet. Give the small ribs a share of the budget, either by
+       holding every rib mean within a band in the clock check or by
+       deriving the skew as the widest large rib plus the range of all rib
+       means, and narrowing the large rib band to suit.
+     - The clock check prints every rib mean and holds the skew to 0.35 ns
+       (0.285, 0.245 and 0.178 ns on run 32), but no check bounds the
+       small rib means. Open
+   * - D7
+     - low
+     - Section 2.5 of the block specification states that every path from the pin passes at least
+       0.39 ns of pads, the two clkbuf_2 in front of the 470-pin south-gap
+       branch rib. On the release layout the two 74-pin branch ribs of
+       column 6 (``clk_rib_6_branch_866307950`` and
+       ``clk_rib_6_branch_866337951``) have chains of one clkbuf_1 and one
+       clkbuf_2, 0.349 and 0.346 ns at ss from the column driver output to
+       the rib input, against 0.385 ns for the south-gap rib.
+     - None yet. State the shortest chain as measured, about 0.35 ns of a
+       clkbuf_1 and a clkbuf_2 in front of the 74-pin branch ribs of
+       column 6.
+     - Read on the extracted release layout at ss. Open
