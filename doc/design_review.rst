@@ -904,18 +904,17 @@ new findings are rows D6 and D7.
        0.096 ns from the mean and at most 0.140 ns of slew at ss. Passed
    * - D6
      - low
-     - Section 14.4.3 of the block specification splits the 0.35 ns skew into 0.25 ns for the widest
-       large rib's own spread and 0.10 ns for the alignment of the large
-       ribs, and gives the 25 small ribs no share. Yet the latest register
-       sits on a small rib at every corner. At ss it is
+     - Section 14.4.3 of the block specification splits the 0.35 ns skew into
+       0.25 ns for the widest large rib's own spread and 0.10 ns for the
+       alignment of the large ribs, and gives the 25 small ribs no share. Yet
+       the latest register sits on a small rib at every corner. At ss it is
        ``u_banks.port0[3].enable_q`` (4.863 ns) on the 3-pin branch rib
-       ``clk_rib_2_branch_866197924``, whose mean of 4.785 ns is 0.048 ns
-       after the latest large rib mean (4.737 ns). Over every rib the means
-       spread 0.131, 0.178 and 0.138 ns at ss, tt and ff (4.661 to
-       4.791 ns at ss). Added to the widest large rib (0.231 ns at ss) the
-       budget comes to 0.362 ns, over the target. The skew of 0.285 ns is
-       met only because the widest large rib holds neither the earliest nor
-       the latest register.
+       ``clk_rib_2_branch_866197924``, whose mean of 4.785 ns is 0.048 ns after
+       the latest large rib mean (4.737 ns). Over every rib the means spread
+       0.131, 0.178 and 0.138 ns at ss, tt and ff (4.661 to 4.791 ns at ss).
+       Added to the widest large rib (0.231 ns at ss) the budget comes to
+       0.362 ns, over the target. The skew of 0.285 ns is met only because the
+       widest large rib holds neither the earliest nor the latest register.
      - None yet. Give the small ribs a share of the budget, either by
        holding every rib mean within a band in the clock check or by
        deriving the skew as the widest large rib plus the range of all rib
@@ -925,13 +924,13 @@ new findings are rows D6 and D7.
        small rib means. Open
    * - D7
      - low
-     - Section 2.5 of the block specification states that every path from the pin passes at least
-       0.39 ns of pads, the two clkbuf_2 in front of the 470-pin south-gap
-       branch rib. On the release layout the two 74-pin branch ribs of
-       column 6 (``clk_rib_6_branch_866307950`` and
+     - Section 2.5 of the block specification states that every path from the
+       pin passes at least 0.39 ns of pads, the two clkbuf_2 in front of the
+       470-pin south-gap branch rib. On the release layout the two 74-pin
+       branch ribs of column 6 (``clk_rib_6_branch_866307950`` and
        ``clk_rib_6_branch_866337951``) have chains of one clkbuf_1 and one
-       clkbuf_2, 0.349 and 0.346 ns at ss from the column driver output to
-       the rib input, against 0.385 ns for the south-gap rib.
+       clkbuf_2, 0.349 and 0.346 ns at ss from the column driver output to the
+       rib input, against 0.385 ns for the south-gap rib.
      - None yet. State the shortest chain as measured, about 0.35 ns of a
        clkbuf_1 and a clkbuf_2 in front of the 74-pin branch ribs of
        column 6.
