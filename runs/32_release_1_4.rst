@@ -144,7 +144,13 @@ over 0.200 ns at ss, in both modes. Every other check passed.
    check_spare_cells: 410 cells in 41 clusters, complete, tied, open and fixed,
      0 used, every logic cell within 350.0 um
 
-CASES_TEXT
+``make check_cases check_floorplan_case list_check_case`` on the same
+build then made each of the 21 own layout checks fail on its committed bad
+case (the edge register case and the views' SDC case among them), and the
+floorplan and list checks on theirs. The revision field case (run 30) was
+not run on this build. CI (``.ci/run``) passed all 13 steps on the main
+line before and after the clock tree was joined (runs 28 to 31 and this
+run's commit).
 
 5. Against release 1.3
 ======================
