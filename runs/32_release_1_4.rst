@@ -148,9 +148,11 @@ over 0.200 ns at ss, in both modes. Every other check passed.
 build then made each of the 21 own layout checks fail on its committed bad
 case (the edge register case and the views' SDC case among them), and the
 floorplan and list checks on theirs. The revision field case (run 30) was
-not run on this build. CI (``.ci/run``) passed all 13 steps on the main
-line before and after the clock tree was joined (runs 28 to 31 and this
-run's commit).
+not run on this build. CI (``.ci/run``, a fresh clone with an empty
+HOME) passed all 13 steps in about 11 minutes on the main line after the
+clock gates of run 31 were joined, after the clock tree was joined, and on
+commit ``42c0d35``, which adds this record and documents to the release
+commit.
 
 5. Against release 1.3
 ======================
