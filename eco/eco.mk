@@ -51,22 +51,16 @@ $(ECO_NETLIST): $(ECO_DIR)/src.stamp tools/synth.tcl flow/list_check.tcl $(APPRO
 endif
 
 # =============================================================================
-# Changed cones
+# Logic patch
 # =============================================================================
 
-# Endpoints of the frozen netlist and the patched one are compared one by
-# one, and the cells of the new netlist behind each changed endpoint become
-# the edits of the routed database.
-ECO_EDITS = $(ECO_DIR)/cones/edits.tcl
+# The patch of the copy mapped onto spare cells, as edits of the routed
+# database (connect INST PIN NET, disconnect INST PIN), and the spares it
+# takes, eco/used_spares.txt
+ECO_PATCH_DIR ?= $(ECO_DIR)/patch
+ECO_EDITS     ?= $(ECO_PATCH_DIR)/edits.txt
 
-$(ECO_EDITS): $(ECO_NETLIST) $(SYNTH_DIR)/oolong_sic.v eco/eco_cones.py $(APPROVED_LIST)
-	@mkdir -p $(dir $@)
-	python3 eco/eco_cones.py --liberty $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	    --macro-liberty $(LIB_DIR)/$(SRAM)_TT_1p8V_25C.lib \
-	    --old $(SYNTH_DIR)/oolong_sic.v --new $(ECO_NETLIST) --work $(ECO_DIR)/cones --edits $@.tmp \
-	    > $(ECO_DIR)/cones/report.txt || { cat $(ECO_DIR)/cones/report.txt; rm -f $@.tmp; exit 1; }
-	@grep '^eco_cones' $(ECO_DIR)/cones/report.txt
-	mv $@.tmp $@
+include $(wildcard eco/patch.mk)
 
 # =============================================================================
 # Stages on the routed database
@@ -76,13 +70,21 @@ ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_START    = $(FLOW_DIR)/11_final.odb
 ECO_ENV      = FLOW_DIR=$(ECO_FLOW_DIR) ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(ECO_START) \
                ECO_EDITS=$(ECO_EDITS) SDC=$(FLOW_SDC) LIB_DIR=$(LIB_DIR)
-ECO_INPUTS   = flow/settings.tcl $(BACKEND_INPUTS)
+ECO_CLOCK    = $(wildcard eco/clock_net_route.tcl)
+
+# Every stage must leave the cells of the start as they were, with their
+# masters, places, orientations and fixed marks.
+CHECK_CELLS  = python3 eco/check_cells.py $(FLOW_DIR)/11_final.def
+
+# The back-end rules below run again with FLOW_DIR set to the ECO's folder,
+# where the stages of the ECO are not defined.
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_FLOW_DIR)))
 
 $(ECO_FLOW_DIR):
 	mkdir -p $@
 
 # eco_stage CHECKPOINT, SCRIPT, INPUTS: one stage, redone when an input's
-# content changes, with the list check on its netlist
+# content changes, with the cell and list checks on its layout
 define eco_stage
 $(ECO_FLOW_DIR)/$(1).sum: $(3) FORCE | $(ECO_FLOW_DIR)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
@@ -95,103 +97,105 @@ $(ECO_FLOW_DIR)/$(1).odb: $(ECO_FLOW_DIR)/$(1).sum
 	$(ECO_ENV) $(PNR) eco/$(2).tcl > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1; \
 	status=$$$$?; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(ECO_FLOW_DIR)/logs/$(1).time; \
-	if [ $$$$status -ne 0 ]; then tail -n 20 $(ECO_FLOW_DIR)/logs/$(1).log; exit $$$$status; fi
+	if [ $$$$status -ne 0 ]; then grep '^FAIL\|^Error' $(ECO_FLOW_DIR)/logs/$(1).log; \
+	    tail -n 20 $(ECO_FLOW_DIR)/logs/$(1).log; exit $$$$status; fi
 	@cat $(ECO_FLOW_DIR)/logs/$(1).time
-	tclsh flow/list_check.tcl $(APPROVED_LIST) $(ECO_FLOW_DIR)/$(1).v
+	$(CHECK_CELLS) $(ECO_FLOW_DIR)/$(1).def
+	tclsh flow/list_check.tcl $(APPROVED_LIST) $(ECO_FLOW_DIR)/$(1).v $(ECO_FLOW_DIR)/$(1).def
 endef
 
-$(eval $(call eco_stage,eco_1_edit,eco_edit,eco/eco_edit.tcl $(ECO_INPUTS) $(ECO_EDITS) $(ECO_START)))
-$(eval $(call eco_stage,eco_2_route,eco_route,eco/eco_route.tcl flow/settings.tcl $(ECO_FLOW_DIR)/eco_1_edit.odb))
+$(eval $(call eco_stage,eco_1_edit,eco_edit,eco/eco_edit.tcl flow/settings.tcl eco/check_cells.py \
+    $(ECO_EDITS) $(ECO_START)))
+$(eval $(call eco_stage,eco_2_route,eco_route,eco/eco_route.tcl tools/eco_steps.tcl $(ECO_CLOCK) \
+    $(BACKEND_INPUTS) $(ECO_FLOW_DIR)/eco_1_edit.odb))
 
 $(ECO_FLOW_DIR)/eco_2_route.odb: THREADS = $(ROUTE_THREADS)
 
-# Fill and the final checkpoint come from the frozen fill stage, run on the
-# ECO's folder.
-$(ECO_FLOW_DIR)/11_final.odb: $(ECO_FLOW_DIR)/eco_2_route.odb flow/fill.tcl flow/settings.tcl
-	cp $(ECO_FLOW_DIR)/eco_2_route.odb $(ECO_FLOW_DIR)/10_detail_route.odb
-	@mkdir -p $(ECO_FLOW_DIR)/logs
-	$(ECO_ENV) $(PNR) flow/fill.tcl > $(ECO_FLOW_DIR)/logs/11_final.log 2>&1 || \
-	    { tail -n 20 $(ECO_FLOW_DIR)/logs/11_final.log; exit 1; }
-	tclsh flow/list_check.tcl $(APPROVED_LIST) $(ECO_FLOW_DIR)/11_final.v
+# The start's fill stays, so the routed checkpoint is the final one.
+$(ECO_FLOW_DIR)/11_final.odb: $(ECO_FLOW_DIR)/eco_2_route.odb
+	cp $(ECO_FLOW_DIR)/eco_2_route.def $(ECO_FLOW_DIR)/11_final.def
+	cp $(ECO_FLOW_DIR)/eco_2_route.v $(ECO_FLOW_DIR)/11_final.v
+	cp $< $@
+
+endif
 
 # =============================================================================
 # ECO layout, views and own checks
 # =============================================================================
 
-.PHONY: eco eco_views eco_checks eco_check_cases
+.PHONY: eco eco_views eco_checks eco_revision_case eco_check_cases
 
 # The frozen back-end rules, run on the ECO's folder with its final
 # checkpoint taken as made
 ECO_BACKEND = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_FLOW_DIR)/views \
               CHECKS_DIR=$(ECO_FLOW_DIR)/checks -o $(ECO_FLOW_DIR)/11_final.odb
 
-eco: $(ECO_FLOW_DIR)/11_final.odb eco_frozen_check
+eco: $(ECO_FLOW_DIR)/11_final.odb
 	$(ECO_BACKEND) $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/$(SRAM).antenna.lef
 
 eco_views: eco
 	$(ECO_BACKEND) views
 
-# The four-state reset run reads the patched RTL, and the floorplan check
-# reads the ECO's final layout with the bound of a routed layout.
+# The ECO's sign-off compares its layout with the patched copy's netlist.
+signoff: $(ECO_NETLIST)
+
+# The four-state reset run reads the patched RTL, and the spare check the
+# spares that the patch takes.
 ECO_RESET_FILES = $$(ls $(ECO_SRC)/rtl/*.v | tr '\n' ' ') tb/models/$(SRAM).v \
                   tb/models/sky130_fd_sc_hd__sdlclkp_1.v tb/models/sky130_fd_sc_hd__mux2_1.v \
                   tb/models/sky130_fd_sc_hd__and2_1.v sim/models/sky130_fd_sc_hd__conb_1.v \
                   scripts/check_reset_known_tb.sv
 
-eco_checks: eco_views
+eco_checks: eco_views eco_src
 	@status=0; \
-	$(ECO_BACKEND) -k RESET_SIM_FILES="$(ECO_RESET_FILES)" checks || status=1; \
-	$(CHECK_FLOORPLAN) --routed --def $(ECO_FLOW_DIR)/11_final.def || status=1; \
+	$(ECO_BACKEND) -k RESET_SIM_FILES="$(ECO_RESET_FILES)" SPARE_USED=eco/used_spares.txt checks || status=1; \
+	$(MAKE) --no-print-directory eco_revision_case || status=1; \
 	exit $$status
 
-# =============================================================================
-# Frozen table of the sign-off configuration
-# =============================================================================
+# The ECO's final netlist carries the revision flip in metal. Its gate
+# copies merged back as in the block's case, it must be proved equal to the
+# patched copy's RTL, at version 0x02, and unequal to the frozen RTL.
+ECO_REVISION_NETLIST ?= $(ECO_FLOW_DIR)/views/oolong_sic.v
 
-.PHONY: eco_frozen_table eco_frozen_check
-
-ECO_FROZEN_TABLE = signoff/oolong_sic_eco.frozen.toml
-ECO_REMOVED      = $(ECO_FLOW_DIR)/reports/eco_1_edit.removed.txt
-
-ECO_ADDED        = $(ECO_FLOW_DIR)/reports/eco_2_route.added.txt
-
-$(ECO_DIR)/frozen.toml: $(ECO_FLOW_DIR)/eco_2_route.odb eco/frozen_table.py
-	python3 eco/frozen_table.py $(ECO_REMOVED) $(ECO_ADDED) $@
-
-# The committed table must list exactly the cells that the edit removed.
-eco_frozen_check: $(ECO_DIR)/frozen.toml
-	@cmp -s $< $(ECO_FROZEN_TABLE) || { diff $< $(ECO_FROZEN_TABLE) | head -n 10; \
-	    echo "$(ECO_FROZEN_TABLE) differs from the edit; run make eco_frozen_table"; exit 1; }
-	@echo "$(ECO_FROZEN_TABLE) lists $$(grep -c '^  "' $(ECO_FROZEN_TABLE)) removed cells"
-
-eco_frozen_table: $(ECO_DIR)/frozen.toml
-	cp $< $(ECO_FROZEN_TABLE)
+eco_revision_case: REVISION_WORK = eco_revision_case
+eco_revision_case: $(ECO_REVISION_NETLIST) $(ECO_DIR)/src.stamp $(EQ_RTL) $(APPROVED_LIST) \
+        tools/eqcheck.yaml tools/drop_port.tcl scripts/merge_gate_copies.py
+	@test -d $(EQ_STAGES) || { echo "eco_revision_case: no synthesis stages in $(EQ_STAGES)"; exit 1; }
+	rm -rf build/$(REVISION_WORK) && mkdir -p build/$(REVISION_WORK)
+	python3 scripts/merge_gate_copies.py $(ECO_REVISION_NETLIST) build/$(REVISION_WORK)/net_0x02.v \
+	    > build/$(REVISION_WORK)/merge.log
+	@tail -n 1 build/$(REVISION_WORK)/merge.log
+	@$(call revision_proof,matching,$(ECO_SRC)/rtl,0)
+	@$(call revision_proof,unchanged,rtl,1)
+	@echo "eco_revision_case: the ECO netlist is proved equal to the patched RTL and unequal to the frozen RTL"
 
 # =============================================================================
-# Picture of the ECO cells
+# Failing cases of the ECO stages
 # =============================================================================
 
-.PHONY: eco_picture
+ECO_CASE_DIR = $(ECO_DIR)/cases
 
-ECO_PICTURE = $(ECO_FLOW_DIR)/reports/eco_cells.png
+eco_check_cases: eco_edits_case eco_cells_case
 
-eco_picture: $(ECO_PICTURE)
+# The committed edits name a pin that the cell lacks, and drive a net that
+# has a driver already, so the edit stage must fail on both.
+.PHONY: eco_edits_case eco_cells_case
 
-$(ECO_PICTURE): $(ECO_FLOW_DIR)/11_final.odb eco/eco_picture.tcl
-	@mkdir -p $(ECO_FLOW_DIR)/logs
-	$(STAGE_ENV) PICTURE_DEF=$(ECO_FLOW_DIR)/11_final.def ECO_ADDED=$(ECO_FLOW_DIR)/reports/eco_2_route.added.txt \
-	    PICTURE=$(ECO_FLOW_DIR)/reports/eco_cells_full.png $(VIEWER) eco/eco_picture.tcl \
-	    > $(ECO_FLOW_DIR)/logs/eco_picture.log 2>&1 || (tail -n 20 $(ECO_FLOW_DIR)/logs/eco_picture.log; exit 1)
-	$(SHRINK) $(ECO_FLOW_DIR)/reports/eco_cells_full.png -resize 1000x -colors 64 $@
+eco_edits_case: $(ECO_START)
+	@mkdir -p $(ECO_CASE_DIR)/missing_pin/reports $(ECO_CASE_DIR)/two_drivers/reports
+	$(call expect_failure,eco_missing_pin_case,$(ECO_ENV) ECO_FLOW_DIR=$(ECO_CASE_DIR)/missing_pin \
+	    ECO_EDITS=tests/cases/eco_missing_pin.txt $(PNR) eco/eco_edit.tcl,spare_16_nand2_2_0 (sky130_fd_sc_hd__nand2_2) has no pin C)
+	$(call expect_failure,eco_two_drivers_case,$(ECO_ENV) ECO_FLOW_DIR=$(ECO_CASE_DIR)/two_drivers \
+	    ECO_EDITS=tests/cases/eco_two_drivers.txt $(PNR) eco/eco_edit.tcl,FAIL net _25688_ has 2 drivers)
 
-# The committed case drops one removed cell from the table, which the check
-# must find.
-.PHONY: eco_frozen_check_case eco_check_cases
-
-eco_check_cases: eco_frozen_check_case
-
-eco_frozen_check_case: $(ECO_DIR)/frozen.toml tests/cases/eco_frozen_missing.sed
-	sed -f tests/cases/eco_frozen_missing.sed $(ECO_FROZEN_TABLE) > $(ECO_DIR)/frozen_case.toml
-	@! cmp -s $(ECO_FROZEN_TABLE) $(ECO_DIR)/frozen_case.toml || { echo "the edit changed nothing"; exit 1; }
-	$(call expect_failure,eco_frozen_check_case,$(MAKE) --no-print-directory ECO_FROZEN_TABLE=$(ECO_DIR)/frozen_case.toml \
-	    -o $(ECO_DIR)/frozen.toml eco_frozen_check,differs from the edit)
+# The committed edit resizes, moves and removes one cell each in a copy of
+# the start's DEF, and the cell check must find all three.
+eco_cells_case: $(ECO_START) tests/cases/eco_cells_changed.sed
+	@mkdir -p $(ECO_CASE_DIR)
+	sed -f tests/cases/eco_cells_changed.sed $(FLOW_DIR)/11_final.def > $(ECO_CASE_DIR)/cells_changed.def
+	$(call expect_failure,eco_cells_case,$(CHECK_CELLS) $(ECO_CASE_DIR)/cells_changed.def,3 changes to the base layers)
+	@for message in "ANTENNA_1 (sky130_fd_sc_hd__diode_2) was removed" "spare_16_inv_2_1 was resized" \
+	        "spare_16_nand2_2_1 moved"; do \
+	    grep -qF "$$message" $(CHECKS_DIR)/eco_cells_case.log || \
+	        { echo "eco_cells_case: failed without '$$message'"; exit 1; }; \
+	done

@@ -1,10 +1,11 @@
 # =============================================================================
-# eco_route.tcl -- detailed routes of the ECO, routed repair and antennas
+# eco_route.tcl -- routes of the edited nets on met1 to met4
 # =============================================================================
 
 source flow/settings.tcl
-source tools/pnr_steps.tcl
+source tools/eco_steps.tcl
 
+set checkpoint_in  eco_1_edit
 set checkpoint_out eco_2_route
 
 # =============================================================================
@@ -19,7 +20,7 @@ foreach corner [list $corner_slow $corner_fast] {
     read_liberty -corner $corner $::env(LIB_DIR)/sky130_fd_sc_hd__$corner.lib
     read_liberty -corner $corner $::env(LIB_DIR)/${sram_master}_TT_1p8V_25C.lib
 }
-read_db $::env(ECO_FLOW_DIR)/eco_1_edit.odb
+read_db $::env(ECO_FLOW_DIR)/$checkpoint_in.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -31,127 +32,153 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set block   [ord::get_db_block]
 set reports $::env(ECO_FLOW_DIR)/reports
 
-# Antenna repair legalizes its diodes, and moved a placed diode to do so.
-# Every placed cell is therefore FIRM (fixed) during this stage, and checked
-# after. The start cells, marked by the edit stage, keep their sizes.
-set placed [dict create]
-set start_count 0
-set new_names {}
-foreach inst [$block getInsts] {
-    set status [$inst getPlacementStatus]
-    set start [expr {[odb::dbBoolProperty_find $inst eco_start] ne "NULL"}]
-    if {$status ne "NONE"} {
-        dict set placed [$inst getName] [list $status [$inst getLocation] [$inst getOrient] $start]
-        $inst setPlacementStatus FIRM
+# =============================================================================
+# Wires before routing
+# =============================================================================
+
+proc wire_table {block} {
+    set table [dict create]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set box [$wire getBBox]
+            dict set table [$net getName] [list [$wire getLength] [$wire length] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
-    if {$start} {
-        incr start_count
-    } else {
-        lappend new_names [$inst getName]
+    return $table
+}
+
+set wires_before [wire_table $block]
+
+# =============================================================================
+# Global routes of the edited nets
+# =============================================================================
+
+set handle [open $::env(ECO_FLOW_DIR)/$checkpoint_in.nets.txt]
+set eco_nets [split [string trim [read $handle]] "\n"]
+close $handle
+
+global_route -start_incremental
+
+foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "edited net $name is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-if {$start_count == 0} {
-    error "no start cell is marked"
+
+# A clock net to be routed again destroys its own wire here and adds its
+# name to eco_nets.
+if {[file exists eco/clock_net_route.tcl]} {
+    source eco/clock_net_route.tcl
 }
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells $new_names]
+
+global_route -end_incremental
 
 # =============================================================================
 # Detailed routes
 # =============================================================================
 
-proc route_details {} {
-    detailed_route \
-        -bottom_routing_layer $::signal_layer_min \
-        -top_routing_layer    $::signal_layer_max \
-        -output_drc           $::reports/eco_2_route.drc.rpt \
-        -verbose 1
-}
-
-# The router keeps the wires of the start database and routes the nets that
-# the edit stage left without them.
-route_details
-
-# =============================================================================
-# Repair on extracted wires
-# =============================================================================
-
-# As in the flow's routed stage, long new nets are repaired for slew, load
-# and setup on the maximum extraction rules, and routed again. The shift
-# paths keep scan_en free for hold, which routed repair leaves alone.
-set rules_maximum $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set slew_margin_routed 10
-set cap_margin_routed  10
-
-set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__and2_0] -left $conb_padding -right $conb_padding
-set_case_analysis 0 [get_ports scan_en]
-repair_routes $rules_maximum $slew_margin_routed $cap_margin_routed $signal_layer_min $signal_layer_max
+# The router keeps the wires of the start database and routes the nets left
+# without them. Its antenna cure may add repeaters or diodes, which a metal
+# change cannot, so it is left out here and antennas are mended below by
+# routing alone.
+set route_start [clock seconds]
+eco_route $signal_layer_min $signal_layer_max $reports/$checkpoint_out.drc.rpt skip
 
 # =============================================================================
 # Antennas
 # =============================================================================
 
-# Rerouted long nets can break the antenna rule again. Diodes alone mend
-# them, since bridges would move the routes of nets that break no rule.
-for {set round 1} {$round <= 3} {incr round} {
-    set antennas [check_antennas -report_file $reports/$checkpoint_out.antenna_$round.rpt]
-    puts "eco: antenna round $round, $antennas violations"
-    if {$antennas == 0} {
-        break
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only
-    global_connect
-    route_details
-}
-
-# =============================================================================
-# Start cells in place
-# =============================================================================
-
-# Repair may take back a buffer of the edit stage, but no start cell
-set moved {}
-dict for {name state} $placed {
-    lassign $state status location orient start
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        if {$start} {
-            error "start cell $name was removed"
+proc eco_antennas {round} {
+    set count 0
+    set nets {}
+    foreach name $::eco_nets {
+        set violations [check_antennas -net $name -report_file $::reports/$::checkpoint_out.antenna_$round.$name.rpt]
+        if {$violations > 0} {
+            incr count $violations
+            lappend nets $name
+        } else {
+            file delete $::reports/$::checkpoint_out.antenna_$round.$name.rpt
         }
-        continue
     }
-    $inst setPlacementStatus $status
-    if {$start && ([$inst getLocation] ne $location || [$inst getOrient] ne $orient)} {
-        lappend moved $name
+    puts "eco antennas, round $round: $count violations on [llength $nets] nets $nets"
+    return $nets
+}
+
+# A violation is mended by the router's metal bridges, which lift the wire
+# to a higher layer next to the gate. Should that leave one, the net is
+# routed again with met1 and met2 kept for pin access.
+set antenna_nets [eco_antennas 1]
+if {[llength $antenna_nets] > 0} {
+    eco_route $signal_layer_min $signal_layer_max $reports/$checkpoint_out.drc.rpt bridges
+    set antenna_nets [eco_antennas 2]
+}
+if {[llength $antenna_nets] > 0} {
+    global_route -start_incremental
+    foreach name $antenna_nets {
+        set net [$block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        net_layers [get_nets $name] met3-$signal_layer_max
     }
+    global_route -end_incremental
+    eco_route $signal_layer_min $signal_layer_max $reports/$checkpoint_out.drc.rpt skip
+    set antenna_nets [eco_antennas 3]
 }
-if {[llength $moved] > 0} {
-    error "[llength $moved] start cells moved, [lindex $moved 0] among them"
-}
+set route_seconds [expr {[clock seconds] - $route_start}]
 
 # =============================================================================
 # Outputs and reports
 # =============================================================================
 
+# The router's own check over the whole layout, fill included
+detailed_route -check_only -output_drc $reports/$checkpoint_out.drc.rpt
 set violations [detailed_route_num_drvs]
 set antennas   [check_antennas -report_file $reports/$checkpoint_out.antenna.rpt]
+
+# Nets whose wires differ from the start, the edited ones and any that the
+# router moved to make way
+set wires_after [wire_table $block]
+set rerouted {}
+dict for {name wire} $wires_after {
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $wire} {
+        lappend rerouted $name
+    }
+}
+foreach name [dict keys $wires_before] {
+    if {![dict exists $wires_after $name]} {
+        lappend rerouted $name
+    }
+}
+set others 0
+foreach name $rerouted {
+    if {$name ni $eco_nets} {
+        incr others
+    }
+}
 
 write_db      $::env(ECO_FLOW_DIR)/$checkpoint_out.odb
 write_def     $::env(ECO_FLOW_DIR)/$checkpoint_out.def
 write_verilog $::env(ECO_FLOW_DIR)/$checkpoint_out.v
 
-# The cells that the ECO added, for its picture and record
-set added {}
-foreach inst [$block getInsts] {
-    if {[odb::dbBoolProperty_find $inst eco_start] eq "NULL"} {
-        lappend added [$inst getName]
-    }
-}
-set handle [open $reports/$checkpoint_out.added.txt w]
-puts $handle [join [lsort $added] "\n"]
+set handle [open $reports/$checkpoint_out.rerouted.txt w]
+puts -nonewline $handle [join [lsort $rerouted] "\n"]
 close $handle
 
 set handle [open $reports/$checkpoint_out.summary.rpt w]
-puts $handle [format "%-32s %10d" "router violations" $violations]
-puts $handle [format "%-32s %10d" "antenna violations" $antennas]
-puts $handle [format "%-32s %10d" "cells added by the ECO" [llength $added]]
+puts $handle [format "%-36s %10d" "edited nets" [llength $eco_nets]]
+puts $handle [format "%-36s %10d" "nets with new wires" [llength $rerouted]]
+puts $handle [format "%-36s %10d" "nets moved to make way" $others]
+puts $handle [format "%-36s %10d" "router violations" $violations]
+puts $handle [format "%-36s %10d" "antenna violations, edited nets" [llength $antenna_nets]]
+puts $handle [format "%-36s %10d" "antenna violations, all nets" $antennas]
+puts $handle [format "%-36s %10d" "routing time (s)" $route_seconds]
 close $handle
+
+if {$violations > 0 || [llength $antenna_nets] > 0} {
+    error "$violations router violations and [llength $antenna_nets] antenna nets left"
+}
