@@ -176,8 +176,11 @@ check_utilization_case:
 # the reach from the logic
 .PHONY: check_spare_cells check_spare_cells_case check_spare_eco_case
 
+# The block's layout takes no spare. An ECO names the spares that it takes.
+SPARE_USED ?= /dev/null
+
 check_spare_cells: $(FLOW_DIR)/11_final.odb
-	$(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/11_final.def $(PNR) scripts/check_spare_cells.tcl
+	$(CHECK_ENV) CHECK_USED=$(SPARE_USED) CHECK_DEF=$(FLOW_DIR)/11_final.def $(PNR) scripts/check_spare_cells.tcl
 
 # The committed case holds two clusters. The first has an input on a logic
 # net, an output that drives a gate, and its flop clocked and on a chain.
@@ -581,14 +584,22 @@ check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case 
 # =============================================================================
 
 # Runs every check, then fails if any did. RELEASE=1 adds the release bars,
-# under which nothing may be open.
+# under which nothing may be open. The block and its ECO are signed off side
+# by side, each with half of the threads and a log of its own, and then the
+# own checks run on both layouts.
 SIGNOFF_ARGS = $(if $(filter 1,$(RELEASE)),--release)
 
-SIGNOFF_THREADS ?= 14
+SIGNOFF_THREADS ?= 7
 
-signoff: $(GDS) $(FLOW_DIR)/final.def views
+signoff: $(GDS) $(FLOW_DIR)/final.def views eco_views
 	@status=0; \
-	signoff run signoff/oolong_sic.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) > build/signoff_block.log 2>&1 || status=1; \
-	tail -n 1 build/signoff_block.log; \
+	signoff run signoff/oolong_sic.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) > build/signoff_block.log 2>&1 & \
+	block=$$!; \
+	signoff run signoff/oolong_sic_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) > build/signoff_eco.log 2>&1 & \
+	eco=$$!; \
+	wait $$block || status=1; \
+	wait $$eco || status=1; \
+	tail -n 1 build/signoff_block.log build/signoff_eco.log; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k eco_checks || status=1; \
 	exit $$status
