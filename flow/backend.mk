@@ -272,7 +272,7 @@ check_clock_tree: $(FLOW_DIR)/11_final.odb $(VIEW_SPEFS)
 	    $(PNR) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
 	    grep -v '^\[\|^read \|^generated' $$log; \
 	done; done; \
-	$(MAKE) --no-print-directory check_edge_registers || status=1; \
+	$(MAKE) --no-print-directory -o $(FLOW_DIR)/11_final.odb check_edge_registers || status=1; \
 	exit $$status
 
 # The second case is balanced but passes 14 delay cells, so only its
