@@ -146,9 +146,11 @@ ECO_RESET_FILES = $$(ls $(ECO_SRC)/rtl/*.v | tr '\n' ' ') tb/models/$(SRAM).v \
                   tb/models/sky130_fd_sc_hd__and2_1.v sim/models/sky130_fd_sc_hd__conb_1.v \
                   scripts/check_reset_known_tb.sv
 
+ECO_USED_SPARES ?= eco/used_spares.txt
+
 eco_checks: eco_views eco_src
 	@status=0; \
-	$(ECO_BACKEND) -k RESET_SIM_FILES="$(ECO_RESET_FILES)" SPARE_USED=eco/used_spares.txt checks || status=1; \
+	$(ECO_BACKEND) -k RESET_SIM_FILES="$(ECO_RESET_FILES)" SPARE_USED=$(ECO_USED_SPARES) checks || status=1; \
 	$(MAKE) --no-print-directory eco_revision_case || status=1; \
 	exit $$status
 

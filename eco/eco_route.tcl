@@ -98,12 +98,13 @@ proc eco_antennas {round} {
     set count 0
     set nets {}
     foreach name $::eco_nets {
-        set violations [check_antennas -net $name -report_file $::reports/$::checkpoint_out.antenna_$round.$name.rpt]
+        set report $::reports/$::checkpoint_out.antenna_$round.[regsub -all {[^A-Za-z0-9_.]} $name _].rpt
+        set violations [check_antennas -net $name -report_file $report]
         if {$violations > 0} {
             incr count $violations
             lappend nets $name
         } else {
-            file delete $::reports/$::checkpoint_out.antenna_$round.$name.rpt
+            file delete $report
         }
     }
     puts "eco antennas, round $round: $count violations on [llength $nets] nets $nets"
@@ -112,7 +113,8 @@ proc eco_antennas {round} {
 
 # A violation is mended by the router's metal bridges, which lift the wire
 # to a higher layer next to the gate. Should that leave one, the net is
-# routed again with met1 and met2 kept for pin access.
+# routed again on met3 and met4, with met1 and met2 left for the ways into
+# its pins.
 set antenna_nets [eco_antennas 1]
 if {[llength $antenna_nets] > 0} {
     eco_route $signal_layer_min $signal_layer_max $reports/$checkpoint_out.drc.rpt bridges
@@ -179,6 +181,6 @@ puts $handle [format "%-36s %10d" "antenna violations, all nets" $antennas]
 puts $handle [format "%-36s %10d" "routing time (s)" $route_seconds]
 close $handle
 
-if {$violations > 0 || [llength $antenna_nets] > 0} {
-    error "$violations router violations and [llength $antenna_nets] antenna nets left"
+if {$violations > 0 || $antennas > 0} {
+    error "$violations router violations and $antennas antenna violations left"
 }
