@@ -8,6 +8,7 @@ import sys
 
 COPY_PREFIX = "clk_gate_clone"
 PASS_CELLS = re.compile(r"__(buf|clkbuf|bufbuf|dlygate|clkdlybuf|dlymetal)\w*$")
+INVERTERS = re.compile(r"__(inv|clkinv)_\w*$")
 INSTANCE = re.compile(r"(\n\s*)(sky130_fd_sc_hd__\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S)
 CONNECTION = re.compile(r"\.(\w+)\(([^)]*)\)")
 OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK", "HI", "LO")
@@ -31,16 +32,23 @@ def main():
                 drivers[nets[pin]] = name
 
     # Repair buffers the enables of a copy apart from its original's, so
-    # both are traced back through buffers to the net they come from.
+    # both are traced back through buffers to the net they come from. The
+    # scan enable tree of release 1.4 is built of inverters, so inverters
+    # are passed too and their count is kept by its parity.
     def source_net(net):
+        inverted = False
         for _ in range(len(cells)):
             if net not in drivers:
                 break
             master, nets, _ = cells[drivers[net]]
-            if not PASS_CELLS.search(master) or "A" not in nets:
+            if "A" not in nets:
+                break
+            if INVERTERS.search(master):
+                inverted = not inverted
+            elif not PASS_CELLS.search(master):
                 break
             net = nets["A"]
-        return net
+        return net, inverted
 
     gates = {name: cell for name, cell in cells.items() if "dlclkp" in cell[0]}
 
@@ -58,9 +66,11 @@ def main():
     for name in sorted(gates):
         if not name.startswith(COPY_PREFIX):
             continue
-        found = originals.get(enables(name), [])
-        if len(found) != 1:
-            sys.exit("merge_gate_copies: %s has %d originals %s" % (name, len(found), found))
+        # Gates of one enable are equal, so a copy of either merges into the
+        # first by name.
+        found = sorted(originals.get(enables(name), []))
+        if not found:
+            sys.exit("merge_gate_copies: %s has no original" % name)
         renamed[gates[name][1]["GCLK"]] = gates[found[0]][1]["GCLK"]
         removed.append(gates[name][2])
         print("%s merged into %s" % (name, found[0]))
