@@ -11,13 +11,13 @@
 -  // Searching. A reference start counts only while no main beat is at the
 -  // matcher, and a waiting main start keeps the other reference beats
 -  // until output credit is available.
-+  // Searching. A reference start counts every cycle without a main beat in
-+  // sequence at the matcher, so main beats out of order cannot hold it, and
-+  // a waiting main start keeps the other reference beats until output
-+  // credit is available.
++  // Searching. A reference start counts the cycles with no main beat at
++  // the matcher and those in which a main beat out of sequence passes, so
++  // such beats cannot hold it. A waiting main start keeps the other
++  // reference beats until output credit is available.
    wire search_count_main = main_head_start && !ref_head_start && credit;
 -  wire search_count_ref  = ref_head_start && !main_fifo_valid;
-+  wire search_count_ref  = ref_head_start && !main_head_good;
++  wire search_count_ref  = ref_head_start && (!main_fifo_valid || (main_head_bad && credit));
    wire search_match      = main_head_start && ref_head_start && credit;
    wire search_pass       = main_fifo_valid && !main_head_start && credit;
    wire search_late_ref   = ref_head_start && search_pass && !main_head_flag && main_head_low;
