@@ -11,7 +11,8 @@ proc eco_route {bottom top report antennas} {
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report $cure -verbose 1
 }
 
-# net_layers NETS LAYERS: routing layers of single nets, min-max
-proc net_layers {nets layers} {
-    set_net_routing -layers $layers $nets
+# net_layers NET RANGE: holds one database net to a range of routing layers
+# in the global and detailed routes that follow.
+proc net_layers {net range} {
+    set_net_routing -layers $range [get_nets [$net getName]]
 }
