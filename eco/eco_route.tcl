@@ -71,13 +71,20 @@ foreach name $eco_nets {
     }
 }
 
-# A clock net to be routed again destroys its own wire here and adds its
-# name to eco_nets.
+global_route -end_incremental
+
+# A clock net that is routed again for its slew holds an incremental
+# session of its own. The nets whose wires it takes away join the edited
+# nets, for the antenna checks below.
 if {[file exists eco/clock_net_route.tcl]} {
     source eco/clock_net_route.tcl
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getWire] eq "NULL" && [dict exists $wires_before $name] && $name ni $eco_nets} {
+            lappend eco_nets $name
+        }
+    }
 }
-
-global_route -end_incremental
 
 # =============================================================================
 # Detailed routes
@@ -125,7 +132,7 @@ if {[llength $antenna_nets] > 0} {
     foreach name $antenna_nets {
         set net [$block findNet $name]
         odb::dbWire_destroy [$net getWire]
-        net_layers [get_nets $name] met3-$signal_layer_max
+        net_layers $net met3-$signal_layer_max
     }
     global_route -end_incremental
     eco_route $signal_layer_min $signal_layer_max $reports/$checkpoint_out.drc.rpt skip
