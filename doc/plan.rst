@@ -1237,44 +1237,56 @@ at the clock-tree stage (0.10 ns), the derates at ff (0.19 ns) and the
 register's hold time (-0.09 ns), less the path itself (0.08 ns), or about
 0.17 ns. Hold repair meets it in whole cells near the pin, so the edge
 register's longer path through the load-enable select carries them too. On
-run 26 most reference data paths hold one dlygate4sd3_1 and one smaller
-cell, 1.2 to 1.5 ns at ss.
+release 1.4 a reference data path holds up to three such cells, most of
+them one clkbuf_1 or one dlygate4sd3_1. The longest,
+``s_axis_ref_tdata[13]``, holds a dlygate4sd3_1 and a clkbuf_1 (1.33 ns at
+ss without derates).
 
 The setup room of a port at ss is the period less the input delay, the
 setup uncertainty (0.40 ns), the edge register's setup time, the derates,
 the setup target (0.40 ns) and the longest pin-to-register delay of the
-port group. That delay includes the hold cells of registers at the mean and
-is taken from run 26, whose edge registers are within 0.11 ns of the mean at
-ss and 0.10 ns at ff. The setup time is that of the register at the end of
-that path (0.46 ns for sdfxtp_1, 0.68 to 0.69 ns for sdfrtp_1). The room is
-the share left to the clock. An edge register may be early at ss by the
-room, or late at ff by the room divided by 2.9. The table below gives the
-bounds of each input port group.
+port group. That delay runs from the input delay to the register's data
+pin, so it holds the port's own wire and the hold cells of registers near
+the mean, and it carries the 5% late derate of the constraints. It is
+measured on release 1.4's final layout (run 32) with the sign-off
+parasitics at ss, where the edge registers lie within 0.071 ns of the mean
+(0.082 ns at ff). The setup time is the library's for the register at the
+end of that path, with the slew it sees there. The room is the share left
+to the clock. An edge register may be early at ss by the room, or late at
+ff by the room divided by 2.9. Both bounds are rounded down to 0.01 ns. The
+table below gives the longest path and the bounds of each input port
+group.
 
-=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
-Group                          Clock        Input   Setup  Derates  Pin to    Room    Early at ss  Late at ff
-                                            delay                   register
-=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
-Main (``s_axis_main_*``)       ``clk``      6.0     0.46   0.50     3.11      2.46    2.46         0.85
-Reference (``s_axis_ref_*``)   ``clk``      8.7     0.46   0.50     2.58      0.29    0.29         0.10
-Output ready                   ``clk``      5.3     0.68   0.50     4.26      1.79    1.79         0.62
-(``m_axis_out_tready``)
-Register port (``reg_*``)      ``reg_clk``  20.0    0.69   0.19     2.28      16.04   16.04        5.53
-=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
+=============================  ============  ========================================  =========  ======  ======  ========  =========  =======  ============  ==========
+Group                          Clock         Longest path                              Register   Input   Setup   Derates   Pin to     Room     Early at ss   Late at ff
+                                                                                       cell       delay                     register
+=============================  ============  ========================================  =========  ======  ======  ========  =========  =======  ============  ==========
+Main (``s_axis_main_*``)       ``clk``       ``s_axis_main_tdata[34]`` to              sdfxtp_1   6.0     0.426   0.50      2.869      2.738    2.73          0.94
+                                             ``u_align.u_main_edge.edge_data[34]``
+Reference (``s_axis_ref_*``)   ``clk``       ``s_axis_ref_tdata[13]`` to               sdfxtp_1   8.7     0.427   0.50      2.549      0.357    0.35          0.12
+                                             ``u_align.u_ref_edge.edge_data[13]``
+Ready (``m_axis_out_tready``)  ``clk``       ``m_axis_out_tready`` to                  sdfrtp_1   5.3     0.693   0.50      4.143      1.898    1.89          0.65
+                                             ``u_align.u_out_fifo.write_pointer[1]``
+Register port (``reg_*``)      ``reg_clk``   ``reg_req`` to                            sdfrtp_1   20.0    0.645   0.19      1.433      16.932   16.93         5.83
+                                             ``u_regs.port_ready``
+=============================  ============  ========================================  =========  ======  ======  ========  =========  =======  ============  ==========
 
-All figures are in ns. The reference port binds, because most of its
-budget goes to one large delay cell per path at the mean. An edge
-register later at ff makes hold repair add more, as in build 26a of run 26,
-where 1.78 ns of hold cells on ``s_axis_ref_tuser[7]`` missed setup by
-0.087 ns.
+All figures are in ns. For the reference port the room is 13.333 - 8.7 -
+0.40 - 0.427 - 0.50 - 0.40 - 2.549 = 0.357 ns. The reference port binds,
+because its input delay leaves the least, and the hold cells of its skid
+registers take much of the rest. An edge register later at ff makes hold
+repair add more, as in build 26a of run 26, where 1.78 ns of hold cells on
+``s_axis_ref_tuser[7]`` missed setup by 0.087 ns. Release 1.3 (run 26) had
+longer port paths (3.11, 2.58, 4.26 and 2.28 ns) and tighter bounds
+(0.29 ns early and 0.10 ns late for the reference port).
 
 The clock check measures the arrival of every register at the end of a
 timed path from an input port of each group, without derates, against the
 mean of its clock in ``func``. It fails on a register earlier than its
 bound at ss or later than its bound at ff. Clock-gate enables and SRAM pins
 are left to the gating and SRAM checks. The pin-to-register delays are
-those of run 26, so the bounds are derived again when a layout lengthens
-them.
+those of release 1.4, so the bounds are derived again when a layout
+lengthens them.
 
 14.3 Outline
 ------------

@@ -22,10 +22,10 @@
 # late at the hold corner. Columns: group, port pattern, clock, early bound
 # at ss, late bound at ff (ns).
 set port_groups {
-    main       {s_axis_main_*}                          clk      2.46   0.85
-    reference  {s_axis_ref_*}                           clk      0.29   0.10
-    output     {m_axis_out_*}                           clk      1.79   0.62
-    register   {reg_req reg_write reg_addr* reg_wdata*}  reg_clk  16.04  5.53
+    main       {s_axis_main_*}                          clk      2.73   0.94
+    reference  {s_axis_ref_*}                           clk      0.35   0.12
+    output     {m_axis_out_*}                           clk      1.89   0.65
+    register   {reg_req reg_write reg_addr* reg_wdata*}  reg_clk  16.93  5.83
 }
 
 set corner $::env(CHECK_CORNER)
