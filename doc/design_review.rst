@@ -915,13 +915,18 @@ new findings are rows D6 and D7.
        Added to the widest large rib (0.231 ns at ss) the budget comes to
        0.362 ns, over the target. The skew of 0.285 ns is met only because the
        widest large rib holds neither the earliest nor the latest register.
-     - None yet. Give the small ribs a share of the budget, either by
-       holding every rib mean within a band in the clock check or by
-       deriving the skew as the widest large rib plus the range of all rib
-       means, and narrowing the large rib band to suit.
-     - The clock check prints every rib mean and holds the skew to 0.35 ns
-       (0.285, 0.245 and 0.178 ns on run 32), but no check bounds the
-       small rib means. Open
+     - Section 14.4.3 of the block specification takes the skew budget
+       over every register: the spread of all 41 rib means, the latest
+       register after its rib mean and the earliest register before its
+       rib mean. On the release layout these sum to 0.409 ns at ss (0.131,
+       0.157 and 0.122 ns), 0.314 ns at tt and 0.223 ns at ff. The
+       specification states that the budget does not close at ss and that
+       the measured skew remains the check. The small rib means are not
+       banded.
+     - The clock check holds the skew over every register to 0.35 ns at
+       every corner (0.285, 0.245 and 0.178 ns on run 32). The budget's
+       terms were read per rib on the extracted release layout at each
+       corner. Specification stated, budget open at ss
    * - D7
      - low
      - Section 2.5 of the block specification states that every path from the
@@ -931,7 +936,11 @@ new findings are rows D6 and D7.
        ``clk_rib_6_branch_866337951``) have chains of one clkbuf_1 and one
        clkbuf_2, 0.349 and 0.346 ns at ss from the column driver output to the
        rib input, against 0.385 ns for the south-gap rib.
-     - None yet. State the shortest chain as measured, about 0.35 ns of a
-       clkbuf_1 and a clkbuf_2 in front of the 74-pin branch ribs of
-       column 6.
-     - Read on the extracted release layout at ss. Open
+     - Section 14.4.3 of the block specification gives the pad chains as
+       built. The shortest are a clkbuf_1 and a clkbuf_2 in front of the
+       two 74-pin branch ribs of column 6, 0.347 and 0.350 ns at ss, and
+       the shortest of a large rib is the two clkbuf_2 in front of the
+       470-pin south-gap branch rib, 0.386 ns. Section 2.5 still gives
+       0.39 ns.
+     - Read on the extracted release layout at ss, tt and ff. Open in
+       section 2.5

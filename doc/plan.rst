@@ -1463,27 +1463,41 @@ same at every corner.
 14.4.3 Skew
 ~~~~~~~~~~~
 
-The skew of ``clk`` comes from the spread of the registers inside the
-widest ribs and from the alignment of the ribs. The table below gives the
-range of each level over the 16 large ribs at ss on the release layout,
-from the pin to the output of each level.
+The skew of ``clk`` comes from the alignment of the ribs and from the
+spread of the registers inside each rib. Every register of ``clk`` lies
+below one of the 41 ribs. The large ribs are those holding 2% of the clock
+pins below the ribs or more (16 ribs of 137 to 658 pins, 5,820 of the
+6,449 pins, on the release layout), and the other 25 are the small ribs
+(1 to 74 pins). The table below gives the range of each level at ss on the
+release layout, without derates. The driver output (in column 7 the last
+spine buffer), the rib input and the rib mean are arrivals from the pin, and the pad chain and the rib tree are
+the delays of those levels alone.
 
-==============================  ==================  ============
-Level                           Delay (ns)          Spread (ns)
-==============================  ==================  ============
-Column driver output            0.29 to 2.59        2.29
-Rib pad chain                   0.39 to 2.91        2.52
-Rib input                       2.06 to 3.23        1.17
-Rib tree, rib input to mean     1.50 to 2.67        1.17
-Rib mean                        4.680 to 4.737      0.057
-==============================  ==================  ============
+==============================  ==================  =======  ==================  =======
+Level                           16 large ribs (ns)  Spread   All 41 ribs (ns)    Spread
+==============================  ==================  =======  ==================  =======
+Column driver output            0.294 to 2.585      2.292    0.294 to 2.585      2.292
+Rib pad chain                   0.386 to 2.911      2.525    0.347 to 4.179      3.832
+Rib input                       2.060 to 3.227      1.167    2.060 to 4.472      2.412
+Rib tree, rib input to mean     1.499 to 2.666      1.167    0.233 to 2.666      2.433
+Rib mean                        4.680 to 4.737      0.057    4.661 to 4.791      0.131
+==============================  ==================  =======  ==================  =======
 
 A spine stage takes 0.29 to 0.35 ns at ss and a column driver 0.23 to
 0.27 ns, so the columns reach their ribs one stage apart, and column 7
-hangs on the last spine buffer. The rib trees differ by 1.17 ns, from the
-gate ribs of columns 0, 1 and 7 (137 to 152 pins) to the 470-pin south-gap
-branch rib, which passes a branch buffer and a branch tree before its gates.
-The chains take up both, so the large rib means lie within 0.057 ns.
+hangs on the last spine buffer. The rib trees of the large ribs differ by
+1.17 ns, from the gate ribs of columns 0, 1 and 7 (137 to 152 pins) to the
+470-pin south-gap branch rib, which passes a branch buffer and a branch
+tree before its gates. The chains take up both, so the large rib means lie
+within 0.057 ns.
+
+The release layout has 185 rib pads in chains of 2 to 8 cells. The
+shortest chains are a clkbuf_1 and a clkbuf_2 in front of each of the two
+74-pin branch ribs of column 6, 0.347 and 0.350 ns at ss (0.188 and
+0.190 ns at tt, 0.126 and 0.127 ns at ff). The shortest chain of a large
+rib is the two clkbuf_2 in front of the 470-pin south-gap branch rib
+(0.386 ns at ss). The longest is the chain of eight cells in front of the
+2-pin register rib of column 0 (4.179 ns at ss).
 
 Inside a rib the spread comes from the gates. A gate takes 0.27 to 0.45 ns
 and its subtree 0.24 to 1.18 ns to the mean of its registers, which lie
@@ -1494,39 +1508,56 @@ column 3), because the wires of the unpadded gates shrink more from the
 global routes to extraction than a pad does (run 26). Gate ribs of 137 to
 658 pins spread their own registers over 0.08 to 0.23 ns at ss.
 
-The skew is held to the target, 0.35 ns. Of that, 0.25 ns go to the
-widest large rib's own spread and 0.10 ns to the alignment of the large
-ribs, those holding 2% of the clock pins below the ribs or more (16 ribs of
-137 to 658 pins, 5,820 of the 6,449 pins, on the release layout). The clock
-check holds their means within 0.10 ns of each other at every corner. The
-small ribs (1 to 74 pins) are left out of that band. Their chains are
-aimed like the others, but the kept round is chosen on the large ribs
-alone, and a few long wires move a small rib once extracted, so their means
-lie 4.661 to 4.791 ns at ss. Their registers are held by the skew and offset
-limits like every other register. The release layout measures the figures
-below in ``func``, and ``shift`` gives the same arrivals.
+Two registers on ribs A and B differ by the difference of the two rib
+means plus the offset of each register from its own rib mean. The skew
+budget over every register is therefore the spread of all 41 rib means,
+the latest register after its rib mean and the earliest register before
+its rib mean. A rib mean is taken over every clock pin below the rib, the
+SRAM clock pins included, as the clock check takes it. The widest rib's
+own spread does not cover two ribs, because the latest offset and the
+earliest offset can lie on different ribs, as they do at ss (gate ribs 3
+and 2 of column 3). The release layout measures the terms below in
+``func``, and ``shift`` gives the same arrivals.
 
-=======  ============================  ==============  ========  =======
-Corner   Widest large rib              Large rib       Skew      Mean
-                                       means
-=======  ============================  ==============  ========  =======
-ss       0.231 (gate rib 2 of          0.057           0.285     4.705
-         column 3, 359 pins)
-tt       0.116 (the same rib)          0.114           0.245     2.595
-ff       0.073 (gate rib 3 of          0.091           0.178     1.720
-         column 3, 396 pins)
-=======  ============================  ==============  ========  =======
+=======  ========  ========  ========  ========  ========  ========  ======  =======  =======
+Corner   Large     All rib   Widest    Latest    Earliest  Budget    Limit   Skew     Mean
+         rib       means     rib       after     before
+         means                         its rib   its rib
+                                       mean      mean
+=======  ========  ========  ========  ========  ========  ========  ======  =======  =======
+ss       0.057     0.131     0.231     0.157     0.122     0.409     0.35    0.285    4.705
+tt       0.114     0.178     0.116     0.076     0.061     0.314     0.35    0.245    2.595
+ff       0.091     0.138     0.073     0.043     0.042     0.223     0.35    0.178    1.720
+=======  ========  ========  ========  ========  ========  ========  ======  =======  =======
 
-All figures are in ns. At ss the skew runs from the earliest register of
-section 14.4.2 (4.578 ns) to the latest (4.863 ns), and the register
-offset is 0.158 ns against 0.267 ns. The band misses 0.10 ns at
-tt by 0.014 ns. The chains aim at ss, and at tt a clkdlybuf4s50_1 takes
-0.59 of its ss delay, against 0.53 to 0.56 for the other pads and the
-clkbuf_16 stages. The ribs behind long runs of it therefore come later at
-tt. The gate rib of column 0, behind three clkdlybuf4s50_1, is the latest
-large rib at tt (2.667 ns), and gate rib 1 of column 3, behind three short
-delay cells, the earliest (2.553 ns). ``reg_clk`` measures 0.073, 0.053
-and 0.037 ns of skew at ss, tt and ff, and is held to 0.10 ns.
+All figures are in ns. The widest rib is gate rib 2 of column 3 (359 pins)
+at ss and tt, and gate rib 3 of column 3 (396 pins) at ff. The budget does
+not close at ss. Its terms sum to 0.409 ns, over the 0.35 ns limit of the
+specification, so the structure does not hold the skew by construction.
+The skew measured over every register remains the check, and the clock
+check holds it to 0.35 ns at every corner. Over the 16 large ribs alone the
+terms sum to 0.336 ns at ss. The small ribs widen the spread of the rib
+means from 0.057 to 0.131 ns at ss. Their chains are aimed like the others,
+but the kept round is chosen on the large ribs alone, and a few long wires
+move a small rib once extracted. The latest register at ss,
+``u_banks.port0[3].enable_q`` (4.863 ns), lies on the 3-pin branch rib of
+column 2, whose mean of 4.785 ns is 0.048 ns after the latest large rib
+mean. Summing the widest rib and the spread of all rib means instead gives
+0.362 ns at ss, which also misses the limit.
+
+At ss the skew runs from the earliest register of section 14.4.2
+(4.578 ns) to the latest (4.863 ns), and the register offset is 0.158 ns
+against 0.267 ns. The clock check holds the large rib means within 0.10 ns
+of each other at every corner, and this band misses at tt by 0.014 ns. The
+chains aim at ss, and at tt a clkdlybuf4s50_1 takes 0.59 of its ss delay,
+against 0.53 to 0.56 for the other pads and the clkbuf_16 stages. The ribs
+behind long runs of it therefore come later at tt. The gate rib of column
+0, behind three clkdlybuf4s50_1, is the latest large rib at tt (2.667 ns),
+and gate rib 1 of column 3, behind three short delay cells, the earliest
+(2.553 ns). No limit holds the small rib means, and their registers are
+held by the skew and offset limits like every other register.
+``reg_clk`` measures 0.073, 0.053 and 0.037 ns of skew at ss, tt and ff,
+and is held to 0.10 ns.
 
 Each tree is held to the limits below. The first is the sign-off check and
 the others are the block's own clock checks, which run in both modes.
