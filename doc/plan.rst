@@ -1130,18 +1130,47 @@ last hold repair the repairs leave at most 22 cells on one chain beyond the
 placed ones.
 
 The slew and load repairs after the last hold repair, the second on the
-global routes and the one on the detailed routes, can add more. Their rules
-fix what a net must meet, not how many cells they put in series to meet
-it, and on run 26 the second repair on the global routes put 3 cells in
-front of one SRAM pin. The bound takes 3 for each of the two repairs. A
-routed layout may therefore hold 7 + 22 + 6 = 35 buffers on one chain.
+global routes and the one on the detailed routes, can add more. Each meets
+the 0.14 ns limit of the SRAM pin less its margin, 0.091 ns on the global
+routes (35%, nominal extraction rules) and 0.126 ns on the detailed routes
+(10%, maximum rules), with a cell placed about 30 um from the pin. Over
+that wire at ss a buf_4 gives 0.097 to 0.099 ns and a buf_6 0.079 ns, so
+the repair on the global routes needs a buf_6 and the one on the detailed
+routes a buf_4. On the global routes it puts two clkbuf_1 in front of the
+buf_6, and one more cell where the wire or a small last cell of the chain
+calls for it. On the detailed routes it puts at most one cell in front of
+the buf_4. The rest of the wire only has to meet the 1.5 ns limit of a
+cell input less the margin. A port-0 register stands in the band beside
+its macro, so its wire from the pin is at most 993 um long (Manhattan,
+from ``addr0[8]`` on the west face to the far corner of the band). The
+table below gives the most cells that one repair put in series in trials
+up to that length.
+
+==================  ============  ============  ==========
+Repair              Pin limit     Cell at the   Cells in
+                    less margin   pin           series
+==================  ============  ============  ==========
+Global routes       0.091 ns      buf_6         4
+Detailed routes     0.126 ns      buf_4         2
+==================  ============  ============  ==========
+
+These counts come from the two repairs repeated on one chain of release 1.4
+(``din0[22]`` of ``u_weight_even_lo``, whose three repair cells were taken
+out first), with the chain's last cell sized from clkbuf_1 to buf_8 and
+placed 32 to 992 um from the pin. The repair on the detailed routes was
+stood in for by the same repair on placement estimates with the maximum
+rules and its own margins. A chain whose last cell already meets the limit
+gets none. The repairs after the last hold repair therefore add
+at most 4 + 2 = 6 cells, and a routed layout may hold 7 + 22 + 6 = 35
+buffers on one chain.
 
 The bound is loose, because the clock check lets the SRAM clock pin and
-the register part by up to 0.667 ns. The longest chain of run 26 holds 9
-cells, 7 of them added by hold and slew repair on the global routes and at
-the clock tree stage, and no port-0 pin has less than 0.10 ns of hold slack
-at ff beyond the SRAM's uncertainty. The register's place is held on the
-routed layout by the band and distance rules above, as on the placed one.
+the register part by up to 0.667 ns. The longest chains of release 1.4
+hold 11 cells, among them ``din0[22]`` of ``u_weight_even_lo``, whose three
+cells beside the pin are the group of the second repair on the global
+routes. The port-0 pins keep at least 0.129 ns of hold slack at ff in
+``func`` beyond the SRAM's uncertainty. The register's place is held on the routed layout
+by the band and distance rules above, as on the placed one.
 
 Each readback pair register takes dout0 of the two macros of one kind and
 parity, which stand side by side, through a 2:1 select. The register and its
