@@ -1271,29 +1271,30 @@ them one clkbuf_1 or one dlygate4sd3_1. The longest,
 ``s_axis_ref_tdata[13]``, holds a dlygate4sd3_1 and a clkbuf_1 (1.33 ns at
 ss without derates).
 
-The setup room of a port at ss is the period less the input delay, the
-setup uncertainty (0.40 ns), the edge register's setup time, the derates,
-the setup target (0.40 ns) and the longest pin-to-register delay of the
-port group. That delay runs from the input delay to the register's data
-pin, so it holds the port's own wire and the hold cells of registers near
-the mean, and it carries the 5% late derate of the constraints. It is
-measured on release 1.4's final layout (run 32) with the sign-off
-parasitics at ss, where the edge registers lie within 0.071 ns of the mean
-(0.082 ns at ff). The setup time is the library's for the register at the
-end of that path, with the slew it sees there. The room is the share left
-to the clock. An edge register may be early at ss by the room, or late at
-ff by the room divided by 2.9. Both bounds are rounded down to 0.01 ns. The
-table below gives the longest path and the bounds of each input port
+The setup room of a port path at ss is the period less the input delay,
+the setup uncertainty (0.40 ns), the edge register's setup time, the
+derates, the setup target (0.40 ns) and the pin-to-register delay. That
+delay runs from the input delay to the register's data pin, so it holds
+the port's own wire and the hold cells of registers near the mean, and it
+carries the 5% late derate of the constraints. The setup time is the
+library's for the register at the end of the path, with the slew it sees
+there. Each group is bound by its path with the largest sum of delay and
+setup time, which is measured on release 1.4's final layout (run 32) with
+the sign-off parasitics at ss, where the edge registers lie within
+0.071 ns of the mean (0.082 ns at ff). The room is the share left to the
+clock. An edge register may be early at ss by the room, or late at ff by
+the room divided by 2.9. Both bounds are rounded down to 0.01 ns. The
+table below gives the binding path and the bounds of each input port
 group.
 
 =============================  ============  ========================================  =========  ======  ======  ========  =========  =======  ============  ==========
-Group                          Clock         Longest path                              Register   Input   Setup   Derates   Pin to     Room     Early at ss   Late at ff
+Group                          Clock         Binding path                              Register   Input   Setup   Derates   Pin to     Room     Early at ss   Late at ff
                                                                                        cell       delay                     register
 =============================  ============  ========================================  =========  ======  ======  ========  =========  =======  ============  ==========
 Main (``s_axis_main_*``)       ``clk``       ``s_axis_main_tdata[34]`` to              sdfxtp_1   6.0     0.426   0.50      2.869      2.738    2.73          0.94
                                              ``u_align.u_main_edge.edge_data[34]``
-Reference (``s_axis_ref_*``)   ``clk``       ``s_axis_ref_tdata[13]`` to               sdfxtp_1   8.7     0.427   0.50      2.549      0.357    0.35          0.12
-                                             ``u_align.u_ref_edge.edge_data[13]``
+Reference (``s_axis_ref_*``)   ``clk``       ``s_axis_ref_tdata[19]`` to               sdfxtp_2   8.7     0.478   0.50      2.519      0.336    0.33          0.11
+                                             ``u_align.u_ref_edge.edge_data[19]``
 Ready (``m_axis_out_tready``)  ``clk``       ``m_axis_out_tready`` to                  sdfrtp_1   5.3     0.693   0.50      4.143      1.898    1.89          0.65
                                              ``u_align.u_out_fifo.write_pointer[1]``
 Register port (``reg_*``)      ``reg_clk``   ``reg_req`` to                            sdfrtp_1   20.0    0.645   0.19      1.433      16.932   16.93         5.83
@@ -1301,7 +1302,10 @@ Register port (``reg_*``)      ``reg_clk``   ``reg_req`` to                     
 =============================  ============  ========================================  =========  ======  ======  ========  =========  =======  ============  ==========
 
 All figures are in ns. For the reference port the room is 13.333 - 8.7 -
-0.40 - 0.427 - 0.50 - 0.40 - 2.549 = 0.357 ns. The reference port binds,
+0.40 - 0.478 - 0.50 - 0.40 - 2.519 = 0.336 ns. The longest pin-to-register
+delays of the four groups are 2.869, 2.549, 4.143 and 1.433 ns, and only
+the reference port is bound by a shorter path, whose register is a
+sdfxtp_2 with a longer setup time. The reference port binds the block,
 because its input delay leaves the least, and the hold cells of its skid
 registers take much of the rest. An edge register later at ff makes hold
 repair add more, as in build 26a of run 26, where 1.78 ns of hold cells on

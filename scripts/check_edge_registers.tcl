@@ -23,7 +23,7 @@
 # at ss, late bound at ff (ns).
 set port_groups {
     main       {s_axis_main_*}                          clk      2.73   0.94
-    reference  {s_axis_ref_*}                           clk      0.35   0.12
+    reference  {s_axis_ref_*}                           clk      0.33   0.11
     output     {m_axis_out_*}                           clk      1.89   0.65
     register   {reg_req reg_write reg_addr* reg_wdata*}  reg_clk  16.93  5.83
 }

@@ -57,8 +57,7 @@ proc is_block {inst} {
 }
 
 # The delay counts from the input delay, so the port's own wire and drive
-# are in it, with the constraints' derates. It is read off the report, since
-# the first point of a timed path already holds the port's step.
+# are in it, with the constraints' derates.
 proc report_figure {text label column} {
     foreach line [split $text "\n"] {
         if {[string match "*$label*" $line]} {
@@ -68,9 +67,15 @@ proc report_figure {text label column} {
     error "no line '$label' in the path report"
 }
 
+# The first point of a timed path already holds the port's step, so paths
+# are ranked on the points, and those near the top are read again off the
+# report, from the input delay. The margin covers the port's step and the
+# widest difference of setup time between the flops (sdfxtp_1, sdfrtp_1).
+set near 0.35
+
 puts [format "%-10s %8s %8s %8s %8s %8s %8s  %s" group "delay" setup derates room "early" "late" path]
 foreach {group pattern clock period input_delay insertion} $port_groups {
-    set longest -1.0
+    set candidates {}
     foreach port [get_ports -quiet -filter "direction == input" $pattern] {
         foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
             set end  [get_property $path endpoint]
@@ -79,24 +84,32 @@ foreach {group pattern clock period input_delay insertion} $port_groups {
                 continue
             }
             set points [get_property $path points]
-            set delay  [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-            if {$delay > $longest} {
-                set longest $delay
-                set worst   [list $port $end]
-            }
+            lappend candidates [list [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}] $port $end]
         }
     }
-    if {$longest < 0} {
+    if {![llength $candidates]} {
         puts "FAIL $group: no register behind $pattern"
         continue
     }
 
+    set top [lindex [lsort -real -decreasing -index 0 $candidates] 0 0]
+    set need -1.0
+    foreach candidate $candidates {
+        lassign $candidate ranked port end
+        if {$ranked < $top - $near} {
+            continue
+        }
+        with_output_to_variable text {report_checks -from $port -to $end -path_delay max -digits 4}
+        set measured [expr {[report_figure $text "data arrival time" 0] - [report_figure $text "input external delay" 1]}]
+        set library  [expr {-[report_figure $text "library setup time" 0]}]
+        if {$measured + $library > $need} {
+            set need  [expr {$measured + $library}]
+            set delay $measured
+            set setup $library
+            set worst [list $port $end]
+        }
+    }
     lassign $worst port end
-    with_output_to_variable text {report_checks -from $port -to $end -path_delay max -digits 4}
-    set external [report_figure $text "input external delay" 1]
-    set arrival  [report_figure $text "data arrival time" 0]
-    set setup    [expr {-[report_figure $text "library setup time" 0]}]
-    set delay    [expr {$arrival - $external}]
 
     set derates [expr {2 * $clock_derate * $insertion}]
     set room    [expr {$period - $input_delay - $uncertainty - $setup - $derates - $setup_target - $delay}]
