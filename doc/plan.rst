@@ -1130,18 +1130,47 @@ last hold repair the repairs leave at most 22 cells on one chain beyond the
 placed ones.
 
 The slew and load repairs after the last hold repair, the second on the
-global routes and the one on the detailed routes, can add more. Their rules
-fix what a net must meet, not how many cells they put in series to meet
-it, and on run 26 the second repair on the global routes put 3 cells in
-front of one SRAM pin. The bound takes 3 for each of the two repairs. A
-routed layout may therefore hold 7 + 22 + 6 = 35 buffers on one chain.
+global routes and the one on the detailed routes, can add more. Each meets
+the 0.14 ns limit of the SRAM pin less its margin, 0.091 ns on the global
+routes (35%, nominal extraction rules) and 0.126 ns on the detailed routes
+(10%, maximum rules), with a cell placed about 30 um from the pin. Over
+that wire at ss a buf_4 gives 0.097 to 0.099 ns and a buf_6 0.079 ns, so
+the repair on the global routes needs a buf_6 and the one on the detailed
+routes a buf_4. On the global routes it puts two clkbuf_1 in front of the
+buf_6, and one more cell where the wire or a small last cell of the chain
+calls for it. On the detailed routes it puts at most one cell in front of
+the buf_4. The rest of the wire only has to meet the 1.5 ns limit of a
+cell input less the margin. A port-0 register stands in the band beside
+its macro, so its wire from the pin is at most 993 um long (Manhattan,
+from ``addr0[8]`` on the west face to the far corner of the band). The
+table below gives the most cells that one repair put in series in trials
+up to that length.
+
+==================  ============  ============  ==========
+Repair              Pin limit     Cell at the   Cells in
+                    less margin   pin           series
+==================  ============  ============  ==========
+Global routes       0.091 ns      buf_6         4
+Detailed routes     0.126 ns      buf_4         2
+==================  ============  ============  ==========
+
+These counts come from the two repairs repeated on one chain of release 1.4
+(``din0[22]`` of ``u_weight_even_lo``, whose three repair cells were taken
+out first), with the chain's last cell sized from clkbuf_1 to buf_8 and
+placed 32 to 992 um from the pin. The repair on the detailed routes was
+stood in for by the same repair on placement estimates with the maximum
+rules and its own margins. A chain whose last cell already meets the limit
+gets none. The repairs after the last hold repair therefore add
+at most 4 + 2 = 6 cells, and a routed layout may hold 7 + 22 + 6 = 35
+buffers on one chain.
 
 The bound is loose, because the clock check lets the SRAM clock pin and
-the register part by up to 0.667 ns. The longest chain of run 26 holds 9
-cells, 7 of them added by hold and slew repair on the global routes and at
-the clock tree stage, and no port-0 pin has less than 0.10 ns of hold slack
-at ff beyond the SRAM's uncertainty. The register's place is held on the
-routed layout by the band and distance rules above, as on the placed one.
+the register part by up to 0.667 ns. The longest chains of release 1.4
+hold 11 cells, among them ``din0[22]`` of ``u_weight_even_lo``, whose three
+cells beside the pin are the group of the second repair on the global
+routes. The port-0 pins keep at least 0.129 ns of hold slack at ff in
+``func`` beyond the SRAM's uncertainty. The register's place is held on the routed layout
+by the band and distance rules above, as on the placed one.
 
 Each readback pair register takes dout0 of the two macros of one kind and
 parity, which stand side by side, through a 2:1 select. The register and its
@@ -1237,44 +1266,60 @@ at the clock-tree stage (0.10 ns), the derates at ff (0.19 ns) and the
 register's hold time (-0.09 ns), less the path itself (0.08 ns), or about
 0.17 ns. Hold repair meets it in whole cells near the pin, so the edge
 register's longer path through the load-enable select carries them too. On
-run 26 most reference data paths hold one dlygate4sd3_1 and one smaller
-cell, 1.2 to 1.5 ns at ss.
+release 1.4 a reference data path holds up to three such cells, most of
+them one clkbuf_1 or one dlygate4sd3_1. The longest,
+``s_axis_ref_tdata[13]``, holds a dlygate4sd3_1 and a clkbuf_1 (1.33 ns at
+ss without derates).
 
-The setup room of a port at ss is the period less the input delay, the
-setup uncertainty (0.40 ns), the edge register's setup time, the derates,
-the setup target (0.40 ns) and the longest pin-to-register delay of the
-port group. That delay includes the hold cells of registers at the mean and
-is taken from run 26, whose edge registers are within 0.11 ns of the mean at
-ss and 0.10 ns at ff. The setup time is that of the register at the end of
-that path (0.46 ns for sdfxtp_1, 0.68 to 0.69 ns for sdfrtp_1). The room is
-the share left to the clock. An edge register may be early at ss by the
-room, or late at ff by the room divided by 2.9. The table below gives the
-bounds of each input port group.
+The setup room of a port path at ss is the period less the input delay,
+the setup uncertainty (0.40 ns), the edge register's setup time, the
+derates, the setup target (0.40 ns) and the pin-to-register delay. That
+delay runs from the input delay to the register's data pin, so it holds
+the port's own wire and the hold cells of registers near the mean, and it
+carries the 5% late derate of the constraints. The setup time is the
+library's for the register at the end of the path, with the slew it sees
+there. Each group is bound by its path with the largest sum of delay and
+setup time, which is measured on release 1.4's final layout (run 32) with
+the sign-off parasitics at ss, where the edge registers lie within
+0.071 ns of the mean (0.082 ns at ff). The room is the share left to the
+clock. An edge register may be early at ss by the room, or late at ff by
+the room divided by 2.9. Both bounds are rounded down to 0.01 ns. The
+table below gives the binding path and the bounds of each input port
+group.
 
-=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
-Group                          Clock        Input   Setup  Derates  Pin to    Room    Early at ss  Late at ff
-                                            delay                   register
-=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
-Main (``s_axis_main_*``)       ``clk``      6.0     0.46   0.50     3.11      2.46    2.46         0.85
-Reference (``s_axis_ref_*``)   ``clk``      8.7     0.46   0.50     2.58      0.29    0.29         0.10
-Output ready                   ``clk``      5.3     0.68   0.50     4.26      1.79    1.79         0.62
-(``m_axis_out_tready``)
-Register port (``reg_*``)      ``reg_clk``  20.0    0.69   0.19     2.28      16.04   16.04        5.53
-=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
+=============================  ============  ========================================  =========  ======  ======  ========  =========  =======  ============  ==========
+Group                          Clock         Binding path                              Register   Input   Setup   Derates   Pin to     Room     Early at ss   Late at ff
+                                                                                       cell       delay                     register
+=============================  ============  ========================================  =========  ======  ======  ========  =========  =======  ============  ==========
+Main (``s_axis_main_*``)       ``clk``       ``s_axis_main_tdata[34]`` to              sdfxtp_1   6.0     0.426   0.50      2.869      2.738    2.73          0.94
+                                             ``u_align.u_main_edge.edge_data[34]``
+Reference (``s_axis_ref_*``)   ``clk``       ``s_axis_ref_tdata[19]`` to               sdfxtp_2   8.7     0.478   0.50      2.519      0.336    0.33          0.11
+                                             ``u_align.u_ref_edge.edge_data[19]``
+Ready (``m_axis_out_tready``)  ``clk``       ``m_axis_out_tready`` to                  sdfrtp_1   5.3     0.693   0.50      4.143      1.898    1.89          0.65
+                                             ``u_align.u_out_fifo.write_pointer[1]``
+Register port (``reg_*``)      ``reg_clk``   ``reg_req`` to                            sdfrtp_1   20.0    0.645   0.19      1.433      16.932   16.93         5.83
+                                             ``u_regs.port_ready``
+=============================  ============  ========================================  =========  ======  ======  ========  =========  =======  ============  ==========
 
-All figures are in ns. The reference port binds, because most of its
-budget goes to one large delay cell per path at the mean. An edge
-register later at ff makes hold repair add more, as in build 26a of run 26,
-where 1.78 ns of hold cells on ``s_axis_ref_tuser[7]`` missed setup by
-0.087 ns.
+All figures are in ns. For the reference port the room is 13.333 - 8.7 -
+0.40 - 0.478 - 0.50 - 0.40 - 2.519 = 0.336 ns. The longest pin-to-register
+delays of the four groups are 2.869, 2.549, 4.143 and 1.433 ns, and only
+the reference port is bound by a shorter path, whose register is a
+sdfxtp_2 with a longer setup time. The reference port binds the block,
+because its input delay leaves the least, and the hold cells of its skid
+registers take much of the rest. An edge register later at ff makes hold
+repair add more, as in build 26a of run 26, where 1.78 ns of hold cells on
+``s_axis_ref_tuser[7]`` missed setup by 0.087 ns. Release 1.3 (run 26) had
+longer port paths (3.11, 2.58, 4.26 and 2.28 ns) and tighter bounds
+(0.29 ns early and 0.10 ns late for the reference port).
 
 The clock check measures the arrival of every register at the end of a
 timed path from an input port of each group, without derates, against the
 mean of its clock in ``func``. It fails on a register earlier than its
 bound at ss or later than its bound at ff. Clock-gate enables and SRAM pins
 are left to the gating and SRAM checks. The pin-to-register delays are
-those of run 26, so the bounds are derived again when a layout lengthens
-them.
+those of release 1.4, so the bounds are derived again when a layout
+lengthens them.
 
 14.3 Outline
 ------------
@@ -1451,27 +1496,41 @@ same at every corner.
 14.4.3 Skew
 ~~~~~~~~~~~
 
-The skew of ``clk`` comes from the spread of the registers inside the
-widest ribs and from the alignment of the ribs. The table below gives the
-range of each level over the 16 large ribs at ss on the release layout,
-from the pin to the output of each level.
+The skew of ``clk`` comes from the alignment of the ribs and from the
+spread of the registers inside each rib. Every register of ``clk`` lies
+below one of the 41 ribs. The large ribs are those holding 2% of the clock
+pins below the ribs or more (16 ribs of 137 to 658 pins, 5,820 of the
+6,449 pins, on the release layout), and the other 25 are the small ribs
+(1 to 74 pins). The table below gives the range of each level at ss on the
+release layout, without derates. The driver output (in column 7 the last
+spine buffer), the rib input and the rib mean are arrivals from the pin, and the pad chain and the rib tree are
+the delays of those levels alone.
 
-==============================  ==================  ============
-Level                           Delay (ns)          Spread (ns)
-==============================  ==================  ============
-Column driver output            0.29 to 2.59        2.29
-Rib pad chain                   0.39 to 2.91        2.52
-Rib input                       2.06 to 3.23        1.17
-Rib tree, rib input to mean     1.50 to 2.67        1.17
-Rib mean                        4.680 to 4.737      0.057
-==============================  ==================  ============
+==============================  ==================  =======  ==================  =======
+Level                           16 large ribs (ns)  Spread   All 41 ribs (ns)    Spread
+==============================  ==================  =======  ==================  =======
+Column driver output            0.294 to 2.585      2.292    0.294 to 2.585      2.292
+Rib pad chain                   0.386 to 2.911      2.525    0.347 to 4.179      3.832
+Rib input                       2.060 to 3.227      1.167    2.060 to 4.472      2.412
+Rib tree, rib input to mean     1.499 to 2.666      1.167    0.233 to 2.666      2.433
+Rib mean                        4.680 to 4.737      0.057    4.661 to 4.791      0.131
+==============================  ==================  =======  ==================  =======
 
 A spine stage takes 0.29 to 0.35 ns at ss and a column driver 0.23 to
 0.27 ns, so the columns reach their ribs one stage apart, and column 7
-hangs on the last spine buffer. The rib trees differ by 1.17 ns, from the
-gate ribs of columns 0, 1 and 7 (137 to 152 pins) to the 470-pin south-gap
-branch rib, which passes a branch buffer and a branch tree before its gates.
-The chains take up both, so the large rib means lie within 0.057 ns.
+hangs on the last spine buffer. The rib trees of the large ribs differ by
+1.17 ns, from the gate ribs of columns 0, 1 and 7 (137 to 152 pins) to the
+470-pin south-gap branch rib, which passes a branch buffer and a branch
+tree before its gates. The chains take up both, so the large rib means lie
+within 0.057 ns.
+
+The release layout has 185 rib pads in chains of 2 to 8 cells. The
+shortest chains are a clkbuf_1 and a clkbuf_2 in front of each of the two
+74-pin branch ribs of column 6, 0.347 and 0.350 ns at ss (0.188 and
+0.190 ns at tt, 0.126 and 0.127 ns at ff). The shortest chain of a large
+rib is the two clkbuf_2 in front of the 470-pin south-gap branch rib
+(0.386 ns at ss). The longest is the chain of eight cells in front of the
+2-pin register rib of column 0 (4.179 ns at ss).
 
 Inside a rib the spread comes from the gates. A gate takes 0.27 to 0.45 ns
 and its subtree 0.24 to 1.18 ns to the mean of its registers, which lie
@@ -1482,39 +1541,56 @@ column 3), because the wires of the unpadded gates shrink more from the
 global routes to extraction than a pad does (run 26). Gate ribs of 137 to
 658 pins spread their own registers over 0.08 to 0.23 ns at ss.
 
-The skew is held to the target, 0.35 ns. Of that, 0.25 ns go to the
-widest large rib's own spread and 0.10 ns to the alignment of the large
-ribs, those holding 2% of the clock pins below the ribs or more (16 ribs of
-137 to 658 pins, 5,820 of the 6,449 pins, on the release layout). The clock
-check holds their means within 0.10 ns of each other at every corner. The
-small ribs (1 to 74 pins) are left out of that band. Their chains are
-aimed like the others, but the kept round is chosen on the large ribs
-alone, and a few long wires move a small rib once extracted, so their means
-lie 4.661 to 4.791 ns at ss. Their registers are held by the skew and offset
-limits like every other register. The release layout measures the figures
-below in ``func``, and ``shift`` gives the same arrivals.
+Two registers on ribs A and B differ by the difference of the two rib
+means plus the offset of each register from its own rib mean. The skew
+budget over every register is therefore the spread of all 41 rib means,
+the latest register after its rib mean and the earliest register before
+its rib mean. A rib mean is taken over every clock pin below the rib, the
+SRAM clock pins included, as the clock check takes it. The widest rib's
+own spread does not cover two ribs, because the latest offset and the
+earliest offset can lie on different ribs, as they do at ss (gate ribs 3
+and 2 of column 3). The release layout measures the terms below in
+``func``, and ``shift`` gives the same arrivals.
 
-=======  ============================  ==============  ========  =======
-Corner   Widest large rib              Large rib       Skew      Mean
-                                       means
-=======  ============================  ==============  ========  =======
-ss       0.231 (gate rib 2 of          0.057           0.285     4.705
-         column 3, 359 pins)
-tt       0.116 (the same rib)          0.114           0.245     2.595
-ff       0.073 (gate rib 3 of          0.091           0.178     1.720
-         column 3, 396 pins)
-=======  ============================  ==============  ========  =======
+=======  ========  ========  ========  ========  ========  ========  ======  =======  =======
+Corner   Large     All rib   Widest    Latest    Earliest  Budget    Limit   Skew     Mean
+         rib       means     rib       after     before
+         means                         its rib   its rib
+                                       mean      mean
+=======  ========  ========  ========  ========  ========  ========  ======  =======  =======
+ss       0.057     0.131     0.231     0.157     0.122     0.409     0.35    0.285    4.705
+tt       0.114     0.178     0.116     0.076     0.061     0.314     0.35    0.245    2.595
+ff       0.091     0.138     0.073     0.043     0.042     0.223     0.35    0.178    1.720
+=======  ========  ========  ========  ========  ========  ========  ======  =======  =======
 
-All figures are in ns. At ss the skew runs from the earliest register of
-section 14.4.2 (4.578 ns) to the latest (4.863 ns), and the register
-offset is 0.158 ns against 0.267 ns. The band misses 0.10 ns at
-tt by 0.014 ns. The chains aim at ss, and at tt a clkdlybuf4s50_1 takes
-0.59 of its ss delay, against 0.53 to 0.56 for the other pads and the
-clkbuf_16 stages. The ribs behind long runs of it therefore come later at
-tt. The gate rib of column 0, behind three clkdlybuf4s50_1, is the latest
-large rib at tt (2.667 ns), and gate rib 1 of column 3, behind three short
-delay cells, the earliest (2.553 ns). ``reg_clk`` measures 0.073, 0.053
-and 0.037 ns of skew at ss, tt and ff, and is held to 0.10 ns.
+All figures are in ns. The widest rib is gate rib 2 of column 3 (359 pins)
+at ss and tt, and gate rib 3 of column 3 (396 pins) at ff. The budget does
+not close at ss. Its terms sum to 0.409 ns, over the 0.35 ns limit of the
+specification, so the structure does not hold the skew by construction.
+The skew measured over every register remains the check, and the clock
+check holds it to 0.35 ns at every corner. Over the 16 large ribs alone the
+terms sum to 0.336 ns at ss. The small ribs widen the spread of the rib
+means from 0.057 to 0.131 ns at ss. Their chains are aimed like the others,
+but the kept round is chosen on the large ribs alone, and a few long wires
+move a small rib once extracted. The latest register at ss,
+``u_banks.port0[3].enable_q`` (4.863 ns), lies on the 3-pin branch rib of
+column 2, whose mean of 4.785 ns is 0.048 ns after the latest large rib
+mean. Summing the widest rib and the spread of all rib means instead gives
+0.362 ns at ss, which also misses the limit.
+
+At ss the skew runs from the earliest register of section 14.4.2
+(4.578 ns) to the latest (4.863 ns), and the register offset is 0.158 ns
+against 0.267 ns. The clock check holds the large rib means within 0.10 ns
+of each other at every corner, and this band misses at tt by 0.014 ns. The
+chains aim at ss, and at tt a clkdlybuf4s50_1 takes 0.59 of its ss delay,
+against 0.53 to 0.56 for the other pads and the clkbuf_16 stages. The ribs
+behind long runs of it therefore come later at tt. The gate rib of column
+0, behind three clkdlybuf4s50_1, is the latest large rib at tt (2.667 ns),
+and gate rib 1 of column 3, behind three short delay cells, the earliest
+(2.553 ns). No limit holds the small rib means, and their registers are
+held by the skew and offset limits like every other register.
+``reg_clk`` measures 0.073, 0.053 and 0.037 ns of skew at ss, tt and ff,
+and is held to 0.10 ns.
 
 Each tree is held to the limits below. The first is the sign-off check and
 the others are the block's own clock checks, which run in both modes.
