@@ -289,4 +289,5 @@ include formal/formal.mk
 # =============================================================================
 
 include eco/eco.mk
+include eco/rule.mk
 include tools/copy_sim.mk

@@ -1,0 +1,254 @@
+# =============================================================================
+# ref_wait_model.patch -- reference start count in the model and self-check
+# =============================================================================
+
+--- a/model/sic_model_check.sv
++++ b/model/sic_model_check.sv
+@@ -835,9 +835,9 @@ module sic_model_check;
+             $sformatf("reference start meeting main index %0d", 1024 + 2 * offset));
+     end
+ 
+-    // Main beats above 1,024 pass for 40 cycles without counting for the
+-    // reference start, so the low main beat after them drops it at once.
+-    // With 60 idle cycles before that beat the start expires.
++    // Main beats above 1,024 from reset are unsynchronized, so the reference
++    // start counts them as they pass and expires at the 20th, idle cycles or
++    // not.
+     foreach (idle_cycles[i]) begin
+       model  = new(2);
+       driver = new(model);
+@@ -846,9 +846,8 @@ module sic_model_check;
+       driver.queue_main(main_beat(2), idle_cycles[i]);
+       driver.queue_ref(ref_beat(0), 2);
+       void'(driver.run());
+-      check(model.counts[2] == int'(idle_cycles[i] != 0) && model.ref_in_flight() == 0 &&
+-            model.out.size() == 41,
+-            $sformatf("reference start behind 40 main beats and %0d idle cycles, TIMEOUT 20",
++      check(model.counts[2] == 1 && model.ref_in_flight() == 0 && model.out.size() == 41,
++            $sformatf("reference start behind 40 unsynchronized main beats and %0d idle cycles, TIMEOUT 20",
+                       idle_cycles[i]));
+     end
+   endfunction
+@@ -1148,8 +1147,9 @@ module sic_model_check;
+     check(same_outcome(model, stalled),
+           "a 150-cycle output stall keeps the reference beats and the outcome");
+ 
+-    // A reference start waits behind a main beat held by a 300-cycle output
+-    // stall, and counts none of those cycles.
++    // A reference start waits behind an unsynchronized main beat held by a
++    // 300-cycle output stall. It counts those cycles and expires in the
++    // stall, and the main start after it expires too.
+     model  = new(2);
+     driver = new(model);
+     plant_scene();
+@@ -1159,10 +1159,13 @@ module sic_model_check;
+       driver.queue_ref(ref_beat(2 * beat), (beat == 0) ? 8 : 0);
+     end
+     driver.stall(1, 300);
++    driver.steps(280);
++    check(model.counts[2] == 1 && model.out.size() == 5 && !model.credit(),
++          "reference start behind an unsynchronized main beat expires in a 300-cycle output stall");
+     void'(driver.run());
+-    all_good = model.out.size() == 112 && model.counts[2] == 0 && model.locked;
+-    for (int beat = 12; beat < 112; beat++) if (!model.out[beat].matched) all_good = 0;
+-    check(all_good, "reference start waiting through a 300-cycle output stall, TIMEOUT 256");
++    all_good = model.out.size() == 112 && model.counts[2] == 2 && !model.locked;
++    foreach (model.out[beat]) if (model.out[beat].matched) all_good = 0;
++    check(all_good, "main start after the expired reference start expires, TIMEOUT 256");
+ 
+     // After a reset the first reference start flag is lost. The main start
+     // expires, and its stream lags by TIMEOUT beats, which is less than half
+@@ -1201,6 +1204,154 @@ module sic_model_check;
+     check(all_good, "main start waiting while 300 flagged reference beats are dropped expires");
+   endfunction
+ 
++  // ===========================================================================
++  // Reference start against main beats out of sequence
++  // ===========================================================================
++
++  // From reset the reference start and the first of `beats` main beats out
++  // of sequence reach the matcher together: unsynchronized beats from index
++  // 1,024 on, or flagged beats of a nonzero index from 2 on. A main start
++  // and a symbol of 100 beats on both streams follow, or with `low_beat` set
++  // an unsynchronized main beat of index 2 and no reference beat more.
++  function automatic void start_behind_disorder(sic_model model, int beats, bit flagged,
++                                                bit low_beat);
++    port_driver driver;
++    driver = new(model);
++    for (int beat = 0; beat < beats; beat++)
++      driver.queue_main(flagged ? make_beat(1, 2 + 2 * (beat % 1000), 64'd0)
++                                : main_beat(1024 + 2 * (beat % 512)));
++    if (low_beat) begin
++      driver.queue_main(main_beat(2));
++      driver.queue_ref(ref_beat(0));
++    end else begin
++      for (int beat = 0; beat < 100; beat++) begin
++        driver.queue_main(main_beat(2 * beat));
++        driver.queue_ref(ref_beat(2 * beat));
++      end
++    end
++    void'(driver.run());
++  endfunction
++
++  function automatic bit all_matched(sic_model model, int first, bit matched);
++    if (model.out.size() != first + 100) return 0;
++    foreach (model.out[beat])
++      if (model.out[beat].matched != (matched && beat >= first)) return 0;
++    return 1;
++  endfunction
++
++  // Searching, the main start of `main_limit` expires with the reference
++  // silent and the rest of its symbol passes in sequence. The reference
++  // start reaches the matcher with main index 1,366, `idle` cycles go by
++  // before the next main start, and a stall may hold a main beat of the
++  // first symbol at the matcher.
++  function automatic void start_behind_sequence(sic_model model, int idle, longint stall_first,
++                                                longint stall_last);
++    port_driver driver;
++    driver = new(model);
++    for (int beat = 0; beat < 1024; beat++) driver.queue_main(main_beat(2 * beat));
++    for (int beat = 0; beat < 100; beat++) begin
++      driver.queue_main(main_beat(2 * beat), (beat == 0) ? idle : 0);
++      driver.queue_ref(ref_beat(2 * beat), (beat == 0) ? 700 : 0);
++    end
++    if (stall_last > 0) driver.stall(stall_first, stall_last);
++    void'(driver.run());
++  endfunction
++
++  function automatic void check_out_of_sequence_main();
++    sic_model   model;
++    port_driver driver;
++    int         limits[3] = '{20, 1, 0};
++    int         limit;
++    bit         late;
++    string      kind;
++    bit         all_good;
++
++    // Unsynchronized and flagged main beats count for a waiting reference
++    // start. The main start after them is held one cycle in the edge
++    // register (short-symbol hold), which counts too, so with TIMEOUT - 2 of
++    // them it matches the reference start. With TIMEOUT of them the
++    // reference start expires with the last, and the main start then
++    // expires against the reference beats behind it.
++    foreach (limits[i]) begin
++      limit = (limits[i] == 0) ? 1 : limits[i];
++      for (int flagged = 0; flagged <= 1; flagged++) begin
++        for (int beats = (limit < 2) ? 0 : limit - 2; beats <= limit; beats += (limit < 2) ? 1 : 2) begin
++          late  = beats == limit;
++          kind  = flagged ? "flagged" : "unsynchronized";
++          model = new(2);
++          plant_scene();
++          model.reg_write(8'h02, 32'(limits[i]));
++          start_behind_disorder(model, beats, flagged, 0);
++          check(all_matched(model, beats, !late) && model.locked != late &&
++                model.counts[2] == (late ? 2 : 0),
++                $sformatf("reference start behind %0d %s main beats, TIMEOUT %0d", beats, kind,
++                          limits[i]));
++        end
++      end
++    end
++
++    // Main beats out of sequence that never stop: the reference start
++    // leaves at the edge that ends its TIMEOUT-th counting cycle.
++    foreach (limits[i]) begin
++      limit  = (limits[i] == 0) ? 1 : limits[i];
++      model  = new(2);
++      driver = new(model);
++      plant_scene();
++      model.reg_write(8'h02, 32'(limits[i]));
++      for (int beat = 0; beat < 2000; beat++) driver.queue_main(main_beat(1024 + 2 * (beat % 512)));
++      driver.queue_ref(ref_beat(0));
++      driver.steps(1 + limit);
++      all_good = model.ref_in_flight() == 1 && model.counts[2] == 0;
++      driver.step();
++      check(all_good && model.ref_in_flight() == 0 && model.counts[2] == 1,
++            $sformatf("reference start behind endless unsynchronized main beats leaves at edge %0d, TIMEOUT %0d",
++                      2 + limit, limits[i]));
++      void'(driver.run());
++    end
++
++    // The low main beat that drops a late reference start passes in the
++    // start's TIMEOUT - 1-th or TIMEOUT-th counting cycle. In the second
++    // case the start also expires there, and a timeout is counted.
++    foreach (limits[i]) begin
++      limit = (limits[i] == 0) ? 1 : limits[i];
++      for (int beats = (limit < 2) ? 0 : limit - 2; beats < limit; beats++) begin
++        model = new(2);
++        plant_scene();
++        model.reg_write(8'h02, 32'(limits[i]));
++        start_behind_disorder(model, beats, 0, 1);
++        check(model.out.size() == beats + 1 && model.ref_in_flight() == 0 &&
++              model.counts[2] == int'(beats == limit - 1),
++              $sformatf("late reference start dropped in its counting cycle %0d, TIMEOUT %0d", beats + 1,
++                        limits[i]));
++      end
++    end
++
++    // Main beats in sequence of index 1,024 and above pass without
++    // counting, and a reference start that meets them waits for the main
++    // start. Idle main cycles count.
++    model = new(2);
++    plant_scene();
++    model.reg_write(8'h02, 32'd20);
++    start_behind_sequence(model, 0, 0, 0);
++    check(all_matched(model, 1024, 1) && model.locked && model.counts[2] == 1,
++          "reference start behind 340 main beats in sequence, TIMEOUT 20");
++    model = new(2);
++    plant_scene();
++    model.reg_write(8'h02, 32'd20);
++    start_behind_sequence(model, 60, 0, 0);
++    check(all_matched(model, 1024, 0) && !model.locked && model.counts[2] == 3,
++          "reference start behind main beats in sequence and 60 idle cycles, TIMEOUT 20");
++
++    // An output stall that holds a main beat in sequence at the matcher
++    // stops the count of the reference start.
++    model = new(2);
++    plant_scene();
++    model.reg_write(8'h02, 32'd20);
++    start_behind_sequence(model, 0, 750, 1050);
++    check(all_matched(model, 1024, 1) && model.locked && model.counts[2] == 1,
++          "reference start behind a main beat in sequence in a 300-cycle output stall, TIMEOUT 20");
++  endfunction
++
+   // ===========================================================================
+   // Main
+   // ===========================================================================
+@@ -1230,6 +1381,7 @@ module sic_model_check;
+     check_sequence_errors();
+     check_drops_count();
+     check_version_two();
++    check_out_of_sequence_main();
+ 
+     $display("%0d checks, %0d failed", checks, failures);
+     if (failures != 0) begin
+--- a/model/sic_model_pkg.sv
++++ b/model/sic_model_pkg.sv
+@@ -810,12 +810,14 @@ package sic_model_pkg;
+     endfunction
+ 
+     // One edge while searching. A main start waits ahead of a reference
+-    // start, and a reference start counts only while no main beat is at the
+-    // matcher. A main start without credit keeps every reference beat.
++    // start, and a reference start counts every cycle without a main beat
++    // in sequence at the matcher, with credit or without. A main start
++    // without credit keeps every reference beat.
+     function bit act_searching();
+       bit main_ok;
+       bit ref_ok;
+       bit main_start;
++      bit main_good;
+       bit ref_start;
+       bit count_main;
+       bit count_ref;
+@@ -828,9 +830,10 @@ package sic_model_pkg;
+       main_ok     = main_queue.size() != 0;
+       ref_ok      = ref_queue.size() != 0;
+       main_start  = main_ok && main_queue[0].judgement == JUDGED_START;
++      main_good   = main_ok && in_sequence(main_queue[0]);
+       ref_start   = ref_ok && ref_queue[0].judgement == JUDGED_START;
+       count_main  = main_start && !ref_start && credit();
+-      count_ref   = ref_start && !main_ok;
++      count_ref   = ref_start && !main_good;
+       match       = main_start && ref_start && credit();
+       pass        = main_ok && !main_start && credit();
+       late_ref    = ref_start && pass && !main_queue[0].beat.start &&
