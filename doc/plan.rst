@@ -694,8 +694,9 @@ main start at its head, no reference start      the main beat waits, for at most
                                                 TIMEOUT counting cycles, then passes
                                                 unchanged
 reference start at its head, no main start      the reference beat waits, for at most
-                                                TIMEOUT counting cycles, then is
-                                                dropped
+                                                TIMEOUT counting cycles, which are the
+                                                cycles without a main beat in sequence
+                                                at the matcher, then is dropped
 reference start waiting, a main beat with no    the reference beat is dropped in the
 flag and an index below 1,024 passes            same cycle
 ==============================================  =======================================
@@ -703,26 +704,72 @@ flag and an index below 1,024 passes            same cycle
 A main start at the matcher is the waiting beat, and a reference start is the
 waiting beat only while no main start is there. A waiting main start counts
 every cycle with output credit in which no reference start is at the matcher,
-including the cycles in which a reference beat without a start is dropped. A
-waiting reference start counts only the cycles in which no main beat at all is
-at the matcher, with or without output credit. It does not count while main
-beats pass or while an output stall holds a main beat at the matcher. Each
-expiry counts a timeout.
+including the cycles in which a reference beat without a start is dropped.
+
+A waiting reference start counts every cycle in which no main beat in
+sequence is at the matcher, with or without output credit. A main beat in
+sequence is a start of symbol or an in-sequence beat of section 9.1. The
+reference start therefore counts the cycles with the main FIFO head empty and
+the cycles with a main beat out of sequence at the matcher (a sequence error,
+a flagged beat of a nonzero index included, or an unsynchronized beat),
+whether that beat passes or an output stall holds it. It does not count while
+a main beat in sequence is at the matcher, passing or held without output
+credit. Each expiry counts a timeout.
+
+A main beat without a flag and with an index below 1,024 that passes drops
+the reference start in the same cycle (last row of the table). If that cycle
+is also the start's TIMEOUT-th counting cycle, which needs a beat out of
+sequence, the start expires in it and the timeout is counted. The main beats
+in sequence that pass without dropping the start or counting for it are the
+beats of index 1,024 to 2,046 of one symbol, at most 512, and a main start
+ends the wait by a match. Section 9.6.6 gives the bound that follows for the
+reference port.
 
 A waiting start lets the other stream's beats without a start go by, so the
 streams can lock again at the next symbol. After a lag of the reference
 stream they do if TIMEOUT exceeds the lag, counted in counting cycles of the
 waiting main start (at full rate, one for each reference beat dropped). After
-a lag of the main stream, for example when a main start expired, they do if
-the lag is at most about half a symbol and holds fewer than TIMEOUT idle main
-cycles, because the reference start waits without counting while main beats
-of index 1,024 and above pass. Main beats out of order, such as beats of
-index 1,024 and above or flagged beats of a nonzero index that keep coming,
-can hold a reference start without limit. The last rule of the table lets a
-reference start that arrives after the main symbol began (a lost main flag,
-or a core reset between the two start beats) be dropped at once instead of
-holding the reference port. The beats that these rules compare are the ones
-at the matcher in the same cycle, as section 9.6 states.
+a lag of the main stream in sequence, for example when a main start expired,
+they do if the lag is at most half a symbol and holds fewer than TIMEOUT idle
+main cycles, because the reference start waits without counting while main
+beats in sequence of index 1,024 and above pass. The last rule of the table
+lets a reference start that arrives after the main symbol began (a lost main
+flag, or a core reset between the two start beats) be dropped at once instead
+of holding the reference port. The beats that these rules compare are the
+ones at the matcher in the same cycle, as section 9.6 states.
+
+The rule has a cost after a core reset, when the main beats are
+unsynchronized until the first main start and so count for a reference start
+that waits for it. With both streams at full rate and the main stream L beats
+behind the reference, the reference start counts those L beats and the cycle
+in which the main start is held in the edge register behind them (section
+9.5). The cases are listed below, with the outcome of release 1.4 at a
+TIMEOUT of 2 or more beside them.
+
+==========================  ========================================  ==========================
+Main lag L (beats)          Release 1.5                               Release 1.4
+==========================  ========================================  ==========================
+0 to TIMEOUT - 2, 512 max   locked at the first symbol                locked at the first symbol
+TIMEOUT - 1 to 511          the reference start expires, the main     locked at the first symbol
+                            start expires against the reference
+                            beats dropped behind it (two timeouts),
+                            and the streams lock at the next symbol
+512, TIMEOUT 513 or less    as above, except that the two expiries    locked at the first symbol
+                            can leave the main stream more than half
+                            a symbol behind (513 beats at TIMEOUT
+                            256), so the next reference start is
+                            dropped at once and the lock waits until
+                            the lag, grown by the later main
+                            expiries, falls within half a symbol
+                            (three symbols later at TIMEOUT 256)
+513 and more                the first reference start is dropped at   the same
+                            once, and the lock waits until the lag
+                            falls within half a symbol
+==========================  ========================================  ==========================
+
+Idle main cycles within the lag count as well. A TIMEOUT of at least L + 2
+plus those idle cycles keeps the lock at the first symbol, so 514 covers
+every lag up to half a symbol at full rate.
 
 9.4 Transaction view
 --------------------
@@ -835,7 +882,10 @@ main start             searching   output credit is available and no
                                    reference start is at the matcher (a
                                    reference beat without a start is then
                                    dropped, and the cycle counts)
-reference start        searching   no main beat is at the matcher
+reference start        searching   no main beat in sequence is at the
+                                   matcher, that is the main FIFO head is
+                                   empty or holds a beat out of sequence,
+                                   with or without output credit
 =====================  ==========  ============================================
 
 A main beat out of sequence at the matcher while locked does not count. It
@@ -896,22 +946,43 @@ TIMEOUT written during a wait        the wait keeps the value read at its
                                      next restart
 TIMEOUT of 0 or 1                    a main beat must meet its partner in its
                                      first counting cycle, and one drop expires
-                                     it in that cycle
+                                     it in that cycle; a reference start
+                                     expires beside one main beat out of
+                                     sequence, or in one idle main cycle
 TIMEOUT of 65,535                    the count stays within 16 bits, and one
                                      wait holds the main port for at most
                                      65,536 cycles with output credit (0.87 ms)
+                                     and the reference port for at most 66,048
+                                     (section 9.6.6)
 idle main cycles of a cyclic prefix  no main beat is at the matcher, so none
                                      waits, and a waiting reference start counts
-                                     these cycles
+                                     these cycles as it counts main beats out
+                                     of sequence
 idle reference cycles                a waiting main beat counts them when output
                                      credit is available
-output stall                         while a main beat is at the matcher no beat
-                                     counts, restarts or acts
+output stall                         while a main beat is at the matcher no main
+                                     beat counts, restarts or acts, and a
+                                     waiting reference start counts the stalled
+                                     cycles only if that main beat is out of
+                                     sequence
+main beats out of sequence that      a waiting reference start counts each
+never stop                           cycle and expires in its TIMEOUT-th, and
+                                     the reference beats behind it are then
+                                     dropped
+late drop in the TIMEOUT-th          a main beat out of sequence, without a flag
+counting cycle of a reference start  and below index 1,024, passes in that
+                                     cycle, and the start is dropped, expires
+                                     and counts one timeout
+main start held behind main beats    the held cycle has the main FIFO head
+out of sequence (section 9.5)        empty and counts for a waiting reference
+                                     start, so TIMEOUT - 2 such beats are the
+                                     most before the main start that still
+                                     allow a match
 short-symbol hold (section 9.5)      the held start is not at the matcher and
                                      does not wait, the FIFO beats ahead of it
                                      wait as usual, and a waiting reference
                                      start counts the cycles with the main FIFO
-                                     empty
+                                     empty or a beat out of sequence at its head
 ===================================  ===========================================
 
 After a lag of the reference stream the matcher locks again only if TIMEOUT
@@ -940,17 +1011,56 @@ about 524,300 cycles (7 ms) at 65,535.
 9.6.5 Late reference starts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While searching, a reference start at the matcher is dropped, with no event
-counted, at the end of any cycle in which a main beat without a start flag
-and with an index below 1,024 passes. A reference start does not count while
-a main beat is at the matcher, so it cannot expire in that cycle. With both
-FIFOs empty and the output ready, a reference start transferred in the same
-cycle as the main beat of index 1,022 is dropped at once, and one transferred
-with the main beat of index 1,024 waits. When the main FIFO holds beats, the
-reference start meets an earlier main beat than the one at the main port in
-that cycle.
+While searching, a reference start at the matcher is dropped at the end of
+any cycle in which a main beat without a start flag and with an index below
+1,024 passes. No event is counted, unless the beat is out of sequence and the
+cycle is the start's TIMEOUT-th counting cycle, in which the start also
+expires and one timeout is counted. With both FIFOs empty and the output
+ready, a reference start transferred in the same cycle as the main beat of
+index 1,022 is dropped at once, and one transferred with the main beat of
+index 1,024 waits. When the main FIFO holds beats, the reference start meets
+an earlier main beat than the one at the main port in that cycle.
 
-9.6.6 Release 1.1
+9.6.6 Reference port bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While searching, a reference start leaves the matcher within TIMEOUT
+counting cycles, at most 512 cycles in which a main beat in sequence passes,
+and the cycles without output credit in which a main beat in sequence is at
+the matcher. Every other cycle of its wait counts (section 9.6.2). The main
+beats in sequence that pass beside it are those of index 1,024 to 2,046 of
+one symbol, because a lower one drops it (section 9.6.5) and the next beat in
+sequence after them is a main start, which matches it in its first cycle
+with output credit. With output credit in every cycle the start therefore
+stays at the matcher for at most TIMEOUT + 512 cycles, either TIMEOUT
+counting cycles and 512 passes or TIMEOUT - 1 counting cycles, 512 passes and
+the match.
+
+While ``s_axis_ref_tready`` is low with a beat offered, the reference edge and
+skid registers are full and so is the reference FIFO, whose head is at the
+matcher. While searching with output credit, a head beat without a start is
+dropped in its first cycle there, so the head that stays is a waiting
+reference start. A full FIFO takes no beat at the edge at which its head
+leaves, so the beat in the edge register enters at the next edge, and TREADY,
+driven from a flop, is high in the cycle after it. With output credit,
+``s_axis_ref_tready`` is therefore low for at most TIMEOUT + 513 cycles in a
+row for one wait. The figures are listed below.
+
+=========  ==================  ========
+TIMEOUT    Cycles              Time
+=========  ==================  ========
+256        769                 10.3 us
+65,535     66,048              0.88 ms
+=========  ==================  ========
+
+Cycles without output credit in which a main beat in sequence is at the
+matcher lengthen the hold by their number. A main start without output credit
+also keeps the reference beats behind it (section 9.6.1), so an output stall
+can hold the reference port for as long as it lasts. While locked, a
+reference beat ahead of the main stream is held until the main stream reaches
+its position (section 9.2), and this bound does not cover that wait.
+
+9.6.7 Release 1.1
 ~~~~~~~~~~~~~~~~~
 
 Release 1.1 counted a cycle for a waiting main beat only when no reference
@@ -965,6 +1075,21 @@ waited about 1,024 reference beats for the next reference start. While locked,
 a main start whose stream had lost part of a symbol waited while up to a
 symbol of reference beats behind it was dropped. In both cases the main port
 was held for about a symbol.
+
+9.6.8 Release 1.4
+~~~~~~~~~~~~~~~~~
+
+Releases 1.2 to 1.4 counted a cycle for a waiting reference start only when
+no main beat at all was at the matcher, with or without output credit. A
+main beat out of sequence at the matcher, passing or held by an output
+stall, neither counted nor restarted the count, and neither did a passing
+main beat below index 1,024 that dropped the start, so that drop never
+counted a timeout. Main beats out of sequence that kept coming, such as
+unsynchronized beats of index 1,024 and above or flagged beats of a nonzero
+index, therefore held a reference start, and with it ``s_axis_ref_tready``,
+without limit. After a core reset a main lag of up to 512 beats locked at the
+first symbol at any TIMEOUT of 2 or more. The version field of the ID
+register reads 0x01 in release 1.4.
 
 9.7 Alignment state
 -------------------
