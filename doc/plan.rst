@@ -1129,8 +1129,9 @@ cleared by writing one, never by reading.
 10.1 Revision field
 -------------------
 
-The version byte of the ID register (bits 15:8, value 0x01) is not a
-constant of the logic. It comes from ``sic_revision``, which holds one
+The version byte of the ID register (bits 15:8) is not a constant of the
+logic. It reads 0x01 up to release 1.4 and 0x02 on the layout of release
+1.5. It comes from ``sic_revision``, which holds one
 sky130_fd_sc_hd__conb_1 for each bit and wires the bit to the cell's HI or LO
 output as the value requires. The cells are the only conb_1 instances of the
 RTL. Synthesis keeps them and treats their outputs as unknown, so the read
@@ -1139,16 +1140,20 @@ read hold register of its bit and fixes it there.
 
 The cells are listed below.
 
-=======  =========================================  ==============
-ID bit   Cell                                       Output at 0x01
-=======  =========================================  ==============
-8        ``u_regs.u_revision.g_bit[0].u_cell``      HI
-9 to 15  ``u_regs.u_revision.g_bit[1..7].u_cell``   LO
-=======  =========================================  ==============
+=========  =========================================  ==============  ==============
+ID bit     Cell                                       Output at 0x01  Output at 0x02
+=========  =========================================  ==============  ==============
+8          ``u_regs.u_revision.g_bit[0].u_cell``      HI              LO
+9          ``u_regs.u_revision.g_bit[1].u_cell``      LO              HI
+10 to 15   ``u_regs.u_revision.g_bit[2..7].u_cell``   LO              LO
+=========  =========================================  ==============  ==============
 
 A later revision changes any bit by moving the wire of that bit from one
 output of its cell to the other. The change lies in the metal and via layers
 over the cell, so the base layers stay those of the revision before it.
+Release 1.5 sets the field to 0x02 in this way, by moving the wire of bit 8
+from HI to LO and that of bit 9 from LO to HI, in the same metal-only ECO as
+its matcher change.
 
 The change is checked on a copy of the final netlist in which the cells of
 ID bits 8 and 9 have their wires swapped (version 0x02). The copy must be
