@@ -129,7 +129,7 @@ writing one.
 Address  Name          Bits    Access      Meaning (reset value)
 =======  ============  ======  ==========  =================================================
 0x00     ID            31:16   RO          0x051C
-                       15:8    RO          version, 0x01
+                       15:8    RO          version, 0x02
                        7:0     RO          ``UPDATE_LANES``
 0x01     CONTROL       3:0     RW          SMOOTH, smoothing shift s (4)
 0x02     TIMEOUT       15:0    RW          reference timeout, in counting cycles of a
@@ -162,9 +162,11 @@ n                      1       RW          FREEZE (0)
                        15:8    RW          STEP, step size mu (0x10)
 =======  ============  ======  ==========  =================================================
 
-The version field of ID names the layout revision, and reads 0x01 in this
-release. Each bit is wired from its own tie cell, so a metal-only ECO can set
-the field to any value. A metal-only ECO that changes what is seen at the
+The version field of ID names the layout revision. It reads 0x02 in release
+1.5 and read 0x01 up to release 1.4. Each bit is wired from its own tie cell,
+so a metal-only ECO can set the field to any value. Release 1.5 sets 0x02 by
+moving the wires of the cells of bits 8 (HI to LO) and 9 (LO to HI) in the
+metal layers. A metal-only ECO that changes what is seen at the
 ports or registers sets the field to the next value, so that software can
 tell the revisions apart. The code and the lane count in the other bits do
 not change in such an ECO.
@@ -182,13 +184,15 @@ reference beats are dropped meanwhile, and is then passed unchanged with one
 timeout counted. The matcher reads TIMEOUT when the count of a waiting beat
 restarts, and a wait in progress keeps the value read at its restart. A write
 therefore acts from the next wait, whether the new value is above or below the
-running count. A reference start that waits for the main start counts only
-the cycles with no main beat at the matcher, and it waits without counting
-while main beats pass or the output stalls. With output credit,
-``s_axis_main_tready`` is low for at most TIMEOUT + 1 cycles in a row for one
-wait. Section 9.6 of the Oolong-SIC block specification states which cycles
-count, when a beat reaches the matcher and the longer hold after a short
-symbol.
+running count. A reference start that waits for the main start counts every
+cycle without a main beat in sequence at the matcher, with or without output
+credit, so main beats out of sequence count for it whether they pass or an
+output stall holds them. It waits without counting while a main beat in
+sequence is at the matcher. With output credit, ``s_axis_main_tready`` is low
+for at most TIMEOUT + 1 cycles in a row for one wait, and
+``s_axis_ref_tready`` for at most TIMEOUT + 513 while searching. Section 9.6
+of the Oolong-SIC block specification states which cycles count, when a beat
+reaches the matcher and the longer hold after a short symbol.
 
 The timeout behaviour seen at the ports differs from release 1.1 as listed
 below.
@@ -210,6 +214,27 @@ Reference start waiting     counted every cycle without  counts only cycles with
                             a main start at the          main beat at the matcher
                             matcher, including main
                             passes and output stalls
+==========================  ===========================  ===========================
+
+Release 1.5 differs from release 1.4 as listed below.
+
+==========================  ===========================  ===========================
+Case                        Release 1.4                  Release 1.5
+==========================  ===========================  ===========================
+Reference start waiting     counts only cycles with no   counts every cycle without
+                            main beat at the matcher,    a main beat in sequence at
+                            so main beats out of         the matcher, so it leaves
+                            sequence that keep coming    the matcher within
+                            hold it and the reference    TIMEOUT + 512 cycles with
+                            port without limit           output credit
+Late reference start        dropped with no timeout      dropped, and a timeout is
+dropped in its TIMEOUT-th                                counted, when the main beat
+counting cycle                                           is out of sequence
+Main lag after a core       locked at the first symbol   locked at the first symbol
+reset of L beats, up to     at TIMEOUT 2 or more         only for L up to
+half a symbol                                            TIMEOUT - 2, otherwise at
+                                                         the next symbol or later
+ID version                  0x01                         0x02
 ==========================  ===========================  ===========================
 
 4. Requests that meet
