@@ -572,9 +572,16 @@ prove_wait``, ``prove_ref_wait`` and ``prove_lead``, and the fault runs as
      - A reference start can wait without limit while main beats out of
        order, of index 1,024 and above or flagged on a nonzero index, keep
        coming. Ordered streams bound the wait to half a symbol.
-     - None. Section 9.3 states the case.
-     - ``output_stall_wait`` lets 200 main beats pass a waiting reference
-       start at TIMEOUT 100; listed
+     - Release 1.5, a metal-only ECO: a waiting reference start counts
+       every cycle without a main beat in sequence at the matcher (section
+       9.3), so it leaves within TIMEOUT + 512 cycles with output credit
+       (section 9.6.6).
+     - ``make eco_model_check`` and ``eco_model_check_case`` (the new
+       self-checks fail on release 1.4's model), ``make
+       eco_prove_ref_wait`` (bound by induction on the patched copy,
+       release 1.4's count fails it); open, because ``sequence_errors``,
+       ``output_stall`` and ``output_stall_wait`` still expect release
+       1.4's wait and fail on the patched copy
    * - F3
      - low
      - At TIMEOUT 1 an expiry leaves the reference one or two beats behind,
