@@ -29,40 +29,72 @@
                        idle_cycles[i]));
      end
    endfunction
-@@ -1148,8 +1147,9 @@ module sic_model_check;
+@@ -1126,6 +1125,9 @@ module sic_model_check;
+     port_driver driver;
+     bit         all_good;
+     int         realign_limits[2] = '{256, 480};
++    int         stall_limits[3]   = '{256, 9, 8};
++    bit         late;
++    string      outcome;
+ 
+     // Reference beats behind a main start without credit are kept, so the
+     // drops that expire it do not depend on back-pressure.
+@@ -1148,21 +1150,37 @@ module sic_model_check;
      check(same_outcome(model, stalled),
            "a 150-cycle output stall keeps the reference beats and the outcome");
  
 -    // A reference start waits behind a main beat held by a 300-cycle output
 -    // stall, and counts none of those cycles.
+-    model  = new(2);
+-    driver = new(model);
+-    plant_scene();
+-    for (int beat = 0; beat < 12; beat++) driver.queue_main(main_beat(2024 + 2 * beat));
+-    for (int beat = 0; beat < 100; beat++) begin
+-      driver.queue_main(main_beat(2 * beat));
+-      driver.queue_ref(ref_beat(2 * beat), (beat == 0) ? 8 : 0);
 +    // A reference start waits behind an unsynchronized main beat held by a
-+    // 300-cycle output stall. It counts those cycles and expires in the
-+    // stall, and the main start after it expires too.
-     model  = new(2);
-     driver = new(model);
-     plant_scene();
-@@ -1159,10 +1159,13 @@ module sic_model_check;
-       driver.queue_ref(ref_beat(2 * beat), (beat == 0) ? 8 : 0);
++    // 300-cycle output stall and counts none of those cycles. After the
++    // stall the 7 unsynchronized beats left pass and count, and so does the
++    // cycle in which the main start is held behind them (short-symbol hold).
++    // The reference start meets the main start from TIMEOUT 9 on. At
++    // TIMEOUT 8 it expires in the held cycle, and the main start then
++    // expires against the reference beats behind it.
++    foreach (stall_limits[i]) begin
++      late   = stall_limits[i] < 9;
++      model  = new(2);
++      driver = new(model);
++      plant_scene();
++      model.reg_write(8'h02, 32'(stall_limits[i]));
++      for (int beat = 0; beat < 12; beat++) driver.queue_main(main_beat(2024 + 2 * beat));
++      for (int beat = 0; beat < 100; beat++) begin
++        driver.queue_main(main_beat(2 * beat));
++        driver.queue_ref(ref_beat(2 * beat), (beat == 0) ? 8 : 0);
++      end
++      driver.stall(1, 300);
++      driver.steps(280);
++      check(model.counts[2] == 0 && model.wait_count == 0 && model.out.size() == 5 && !model.credit() &&
++            model.ref_queue.size() != 0 && model.ref_queue[0].judgement == JUDGED_START,
++            $sformatf("reference start behind an unsynchronized main beat counts none of a 300-cycle output stall, TIMEOUT %0d",
++                      stall_limits[i]));
++      void'(driver.run());
++      all_good = model.out.size() == 112 && model.counts[2] == (late ? 2 : 0) && model.locked != late;
++      foreach (model.out[beat]) if (model.out[beat].matched != (!late && beat >= 12)) all_good = 0;
++      outcome = late ? "expires" : "meets the main start";
++      check(all_good, $sformatf("reference start %s after the stall as 7 unsynchronized main beats pass, TIMEOUT %0d",
++                                outcome, stall_limits[i]));
      end
-     driver.stall(1, 300);
-+    driver.steps(280);
-+    check(model.counts[2] == 1 && model.out.size() == 5 && !model.credit(),
-+          "reference start behind an unsynchronized main beat expires in a 300-cycle output stall");
-     void'(driver.run());
+-    driver.stall(1, 300);
+-    void'(driver.run());
 -    all_good = model.out.size() == 112 && model.counts[2] == 0 && model.locked;
 -    for (int beat = 12; beat < 112; beat++) if (!model.out[beat].matched) all_good = 0;
 -    check(all_good, "reference start waiting through a 300-cycle output stall, TIMEOUT 256");
-+    all_good = model.out.size() == 112 && model.counts[2] == 2 && !model.locked;
-+    foreach (model.out[beat]) if (model.out[beat].matched) all_good = 0;
-+    check(all_good, "main start after the expired reference start expires, TIMEOUT 256");
  
      // After a reset the first reference start flag is lost. The main start
      // expires, and its stream lags by TIMEOUT beats, which is less than half
-@@ -1201,6 +1204,154 @@ module sic_model_check;
-     check(all_good, "main start waiting while 300 flagged reference beats are dropped expires");
+@@ -1202,6 +1220,154 @@ module sic_model_check;
    endfunction
  
-+  // ===========================================================================
+   // ===========================================================================
 +  // Reference start against main beats out of sequence
 +  // ===========================================================================
 +
@@ -125,9 +157,9 @@
 +    bit         all_good;
 +
 +    // Unsynchronized and flagged main beats count for a waiting reference
-+    // start. The main start after them is held one cycle in the edge
-+    // register (short-symbol hold), which counts too, so with TIMEOUT - 2 of
-+    // them it matches the reference start. With TIMEOUT of them the
++    // start as they pass. The main start after them is held one cycle in the
++    // edge register (short-symbol hold), which counts too, so with
++    // TIMEOUT - 2 of them it matches the reference start. With TIMEOUT of them the
 +    // reference start expires with the last, and the main start then
 +    // expires against the reference beats behind it.
 +    foreach (limits[i]) begin
@@ -210,10 +242,11 @@
 +          "reference start behind a main beat in sequence in a 300-cycle output stall, TIMEOUT 20");
 +  endfunction
 +
-   // ===========================================================================
++  // ===========================================================================
    // Main
    // ===========================================================================
-@@ -1230,6 +1381,7 @@ module sic_model_check;
+ 
+@@ -1230,6 +1396,7 @@ module sic_model_check;
      check_sequence_errors();
      check_drops_count();
      check_version_two();
@@ -223,15 +256,16 @@
      if (failures != 0) begin
 --- a/model/sic_model_pkg.sv
 +++ b/model/sic_model_pkg.sv
-@@ -810,12 +810,14 @@ package sic_model_pkg;
+@@ -810,12 +810,15 @@ package sic_model_pkg;
      endfunction
  
      // One edge while searching. A main start waits ahead of a reference
 -    // start, and a reference start counts only while no main beat is at the
 -    // matcher. A main start without credit keeps every reference beat.
-+    // start, and a reference start counts every cycle without a main beat
-+    // in sequence at the matcher, with credit or without. A main start
-+    // without credit keeps every reference beat.
++    // start. A reference start counts the cycles with no main beat at the
++    // matcher and those in which a main beat out of sequence passes, so an
++    // output stall holds its count. A main start without credit keeps every
++    // reference beat.
      function bit act_searching();
        bit main_ok;
        bit ref_ok;
@@ -240,7 +274,7 @@
        bit ref_start;
        bit count_main;
        bit count_ref;
-@@ -828,9 +830,10 @@ package sic_model_pkg;
+@@ -828,9 +831,10 @@ package sic_model_pkg;
        main_ok     = main_queue.size() != 0;
        ref_ok      = ref_queue.size() != 0;
        main_start  = main_ok && main_queue[0].judgement == JUDGED_START;
@@ -248,7 +282,7 @@
        ref_start   = ref_ok && ref_queue[0].judgement == JUDGED_START;
        count_main  = main_start && !ref_start && credit();
 -      count_ref   = ref_start && !main_ok;
-+      count_ref   = ref_start && !main_good;
++      count_ref   = ref_start && (!main_ok || (!main_good && credit()));
        match       = main_start && ref_start && credit();
        pass        = main_ok && !main_start && credit();
        late_ref    = ref_start && pass && !main_queue[0].beat.start &&

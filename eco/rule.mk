@@ -2,7 +2,7 @@
 # rule.mk -- checks of the reference start rule on the patched copy
 # =============================================================================
 
-.PHONY: eco_model_check eco_model_check_case eco_prove_ref_wait eco_bench
+.PHONY: eco_model_check eco_model_check_case eco_model_check_stall_case eco_prove_ref_wait eco_bench
 
 ECO_RULE_DIR = $(abspath $(ECO_DIR))/rule
 
@@ -22,7 +22,7 @@ eco_model_check: $(ECO_DIR)/src.stamp
 # The self-check of the rule patch, run on release 1.4's model, must fail
 # on the new checks and on no other.
 MODEL_RULE_CASE = $(ECO_RULE_DIR)/model_case
-MODEL_RULE_FAILS = unsynchronized main beat|flagged main beats|late reference start dropped|expired reference start
+MODEL_RULE_FAILS = unsynchronized main beat|flagged main beats|late reference start dropped
 
 eco_model_check_case: eco/ref_wait_model.patch
 	rm -rf $(MODEL_RULE_CASE)
@@ -42,9 +42,34 @@ eco_model_check_case: eco/ref_wait_model.patch
 	@grep -q "^FAIL: late reference start dropped in its counting cycle 20, TIMEOUT 20" $(MODEL_RULE_CASE)/run.log
 	@grep -q "^FAIL: reference start behind endless unsynchronized main beats leaves at edge 3, TIMEOUT 0" \
 	    $(MODEL_RULE_CASE)/run.log
-	@grep -q "^FAIL: reference start behind an unsynchronized main beat expires in a 300-cycle output stall" \
+	@grep -q "^FAIL: reference start expires after the stall as 7 unsynchronized main beats pass, TIMEOUT 8" \
 	    $(MODEL_RULE_CASE)/run.log
 	@! grep "^FAIL" $(MODEL_RULE_CASE)/run.log | grep -v -E "$(MODEL_RULE_FAILS)"
+
+# The first form of the rule counted for a reference start in an output
+# stall too. On the patched model that line must fail the stall checks
+# and no other.
+MODEL_STALL_CASE = $(ECO_RULE_DIR)/model_stall_case
+MODEL_STALL_FAILS = 300-cycle output stall|after the stall as 7 unsynchronized main beats pass
+
+eco_model_check_stall_case: $(ECO_DIR)/src.stamp tests/cases/model_ref_count_in_stall.sed
+	rm -rf $(MODEL_STALL_CASE)
+	mkdir -p $(MODEL_STALL_CASE)/model
+	cp $(ECO_SRC)/model/sic_model_check.sv $(ECO_SRC)/model/sic_model_pkg.sv $(MODEL_STALL_CASE)/model/
+	sed -i -f tests/cases/model_ref_count_in_stall.sed $(MODEL_STALL_CASE)/model/sic_model_pkg.sv
+	@grep -q "count_ref   = ref_start && !main_good;" $(MODEL_STALL_CASE)/model/sic_model_pkg.sv || \
+	    { echo "model_ref_count_in_stall.sed did not apply"; exit 1; }
+	cd $(MODEL_STALL_CASE) && $(VERILATE) --top-module sic_model_check --Mdir obj \
+	    model/sic_model_pkg.sv model/sic_model_check.sv > build.log 2>&1
+	@if $(MODEL_STALL_CASE)/obj/Vsic_model_check > $(MODEL_STALL_CASE)/run.log 2>&1; then \
+	    echo "the stall checks passed a model that counts in output stalls"; exit 1; \
+	fi
+	@grep "^FAIL\|checks," $(MODEL_STALL_CASE)/run.log
+	@for limit in 256 9 8; do \
+	    grep -q "^FAIL: reference start behind an unsynchronized main beat counts none of a 300-cycle output stall, TIMEOUT $$limit$$" \
+	        $(MODEL_STALL_CASE)/run.log || { echo "no stall failure at TIMEOUT $$limit"; exit 1; }; \
+	done
+	@! grep "^FAIL" $(MODEL_STALL_CASE)/run.log | grep -v -E "$(MODEL_STALL_FAILS)"
 
 # =============================================================================
 # Reference start wait proof
