@@ -76,10 +76,10 @@ eco_model_check_stall_case: $(ECO_DIR)/src.stamp tests/cases/model_ref_count_in_
 # =============================================================================
 
 # The main beat proof and the covers, the reference start proof by
-# induction and bounded without the lemmas, then two cases that must fail:
-# the copy with main passes restarting the wait, and release 1.4's count,
+# induction and bounded without the lemmas, then three cases that must
+# fail: the copy with main passes restarting the wait, release 1.4's count,
 # which lets a start outstay TIMEOUT cycles behind main beats out of
-# sequence.
+# sequence, and the first form of the rule, which counts in output stalls.
 ECO_WAIT_PROOF = cd $(ECO_SRC)/formal && sby -f --prefix $(ECO_RULE_DIR)/wait wait_proof.sby
 
 eco_expect_fail = grep -q "^FAIL" $(ECO_RULE_DIR)/wait_$(1)/status && \
@@ -88,7 +88,7 @@ eco_expect_fail = grep -q "^FAIL" $(ECO_RULE_DIR)/wait_$(1)/status && \
 
 eco_prove_ref_wait: $(ECO_DIR)/src.stamp
 	@mkdir -p $(ECO_RULE_DIR) $(ECO_SRC)/tests/cases
-	cp tests/cases/matcher_ref_restart_on_pass.sed $(ECO_SRC)/tests/cases/
+	cp tests/cases/matcher_ref_restart_on_pass.sed tests/cases/matcher_ref_count_in_stall.sed $(ECO_SRC)/tests/cases/
 	$(ECO_WAIT_PROOF) --sequential prove reach ref_wait ref_wait_bmc > $(ECO_RULE_DIR)/ref_wait.log 2>&1 || \
 	    { tail -n 40 $(ECO_RULE_DIR)/ref_wait.log; exit 1; }
 	@grep -E "summary: +(successful|Elapsed clock)|DONE" $(ECO_RULE_DIR)/ref_wait.log
@@ -96,15 +96,16 @@ eco_prove_ref_wait: $(ECO_DIR)/src.stamp
 	    grep -q "^PASS" $(ECO_RULE_DIR)/wait_$$task/status || { echo "wait_$$task did not pass"; exit 1; }; \
 	done
 	@grep "reached cover" $(ECO_RULE_DIR)/wait_reach/PASS
-	@for cover in expire_late_drop expire_stalled held_in_sequence; do \
+	@for cover in expire_late_drop expire_after_stall held_in_sequence; do \
 	    grep -q "reached cover statement wait_proof.cover_ref_$$cover " $(ECO_RULE_DIR)/wait_reach/PASS || exit 1; \
 	done
-	@if $(ECO_WAIT_PROOF) --sequential ref_case release_1_4_ref > $(ECO_RULE_DIR)/ref_cases.log 2>&1; then \
+	@if $(ECO_WAIT_PROOF) --sequential ref_case release_1_4_ref stall_count_ref > $(ECO_RULE_DIR)/ref_cases.log 2>&1; then \
 	    echo "a failing case of the reference start wait passed"; exit 1; \
 	fi
 	@grep -E "summary: +(failed|Elapsed clock)|DONE" $(ECO_RULE_DIR)/ref_cases.log
 	@$(call eco_expect_fail,ref_case,ref_wait_bounded)
 	@$(call eco_expect_fail,release_1_4_ref,ref_cycle_bound)
+	@$(call eco_expect_fail,stall_count_ref,ref_stall_holds)
 
 # =============================================================================
 # Testbench
