@@ -91,7 +91,7 @@
  
      // After a reset the first reference start flag is lost. The main start
      // expires, and its stream lags by TIMEOUT beats, which is less than half
-@@ -1202,6 +1220,154 @@ module sic_model_check;
+@@ -1202,6 +1220,182 @@ module sic_model_check;
    endfunction
  
    // ===========================================================================
@@ -150,7 +150,9 @@
 +  function automatic void check_out_of_sequence_main();
 +    sic_model   model;
 +    port_driver driver;
-+    int         limits[3] = '{20, 1, 0};
++    int         limits[3]     = '{20, 1, 0};
++    int         lag_limits[2] = '{256, 514};
++    int         first;
 +    int         limit;
 +    bit         late;
 +    string      kind;
@@ -240,13 +242,39 @@
 +    start_behind_sequence(model, 0, 750, 1050);
 +    check(all_matched(model, 1024, 1) && model.locked && model.counts[2] == 1,
 +          "reference start behind a main beat in sequence in a 300-cycle output stall, TIMEOUT 20");
++
++    // After a core reset the main stream lags by 512 unsynchronized beats.
++    // At TIMEOUT 256 both starts expire, the main stream is then more than
++    // half a symbol behind, and each later main start expires and adds to
++    // the lag until main symbol 3 meets reference symbol 4. TIMEOUT 514
++    // keeps the lock at the first symbol.
++    foreach (lag_limits[i]) begin
++      late   = lag_limits[i] < 514;
++      first  = late ? 512 + 3 * 1024 : 512;
++      model  = new(2);
++      driver = new(model);
++      plant_scene();
++      model.reg_write(8'h02, 32'(lag_limits[i]));
++      for (int beat = 0; beat < 512; beat++) driver.queue_main(main_beat(1024 + 2 * beat));
++      for (int symbol = 0; symbol < 8; symbol++)
++        for (int beat = 0; beat < 1024; beat++) begin
++          driver.queue_main(main_beat(2 * beat));
++          driver.queue_ref(ref_beat(2 * beat));
++        end
++      void'(driver.run());
++      all_good = model.out.size() == 512 + 8 * 1024 && model.counts[2] == (late ? 5 : 0);
++      foreach (model.out[beat])
++        if (model.out[beat].matched != (beat >= first && beat < 512 + (late ? 7 : 8) * 1024)) all_good = 0;
++      check(all_good, $sformatf("main lag of 512 unsynchronized beats after reset locks at main symbol %0d, TIMEOUT %0d",
++                                late ? 3 : 0, lag_limits[i]));
++    end
 +  endfunction
 +
 +  // ===========================================================================
    // Main
    // ===========================================================================
  
-@@ -1230,6 +1396,7 @@ module sic_model_check;
+@@ -1230,6 +1424,7 @@ module sic_model_check;
      check_sequence_errors();
      check_drops_count();
      check_version_two();

@@ -22,7 +22,7 @@ eco_model_check: $(ECO_DIR)/src.stamp
 # The self-check of the rule patch, run on release 1.4's model, must fail
 # on the new checks and on no other.
 MODEL_RULE_CASE = $(ECO_RULE_DIR)/model_case
-MODEL_RULE_FAILS = unsynchronized main beat|flagged main beats|late reference start dropped
+MODEL_RULE_FAILS = unsynchronized main beat|flagged main beats|late reference start dropped|main lag of 512
 
 eco_model_check_case: eco/ref_wait_model.patch
 	rm -rf $(MODEL_RULE_CASE)
@@ -43,6 +43,8 @@ eco_model_check_case: eco/ref_wait_model.patch
 	@grep -q "^FAIL: reference start behind endless unsynchronized main beats leaves at edge 3, TIMEOUT 0" \
 	    $(MODEL_RULE_CASE)/run.log
 	@grep -q "^FAIL: reference start expires after the stall as 7 unsynchronized main beats pass, TIMEOUT 8" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: main lag of 512 unsynchronized beats after reset locks at main symbol 3, TIMEOUT 256" \
 	    $(MODEL_RULE_CASE)/run.log
 	@! grep "^FAIL" $(MODEL_RULE_CASE)/run.log | grep -v -E "$(MODEL_RULE_FAILS)"
 
