@@ -695,8 +695,9 @@ main start at its head, no reference start      the main beat waits, for at most
                                                 unchanged
 reference start at its head, no main start      the reference beat waits, for at most
                                                 TIMEOUT counting cycles, which are the
-                                                cycles without a main beat in sequence
-                                                at the matcher, then is dropped
+                                                cycles with no main beat at the matcher
+                                                and those in which a main beat out of
+                                                sequence passes, then is dropped
 reference start waiting, a main beat with no    the reference beat is dropped in the
 flag and an index below 1,024 passes            same cycle
 ==============================================  =======================================
@@ -706,15 +707,15 @@ waiting beat only while no main start is there. A waiting main start counts
 every cycle with output credit in which no reference start is at the matcher,
 including the cycles in which a reference beat without a start is dropped.
 
-A waiting reference start counts every cycle in which no main beat in
-sequence is at the matcher, with or without output credit. A main beat in
-sequence is a start of symbol or an in-sequence beat of section 9.1. The
-reference start therefore counts the cycles with the main FIFO head empty and
-the cycles with a main beat out of sequence at the matcher (a sequence error,
-a flagged beat of a nonzero index included, or an unsynchronized beat),
-whether that beat passes or an output stall holds it. It does not count while
-a main beat in sequence is at the matcher, passing or held without output
-credit. Each expiry counts a timeout.
+A waiting reference start counts the cycles in which no main beat is at the
+matcher, with or without output credit, and the cycles in which a main beat
+out of sequence passes. A main beat out of sequence has a sequence error (a
+flagged beat of a nonzero index included) or is unsynchronized (section 9.1),
+and it passes in every cycle with output credit. The reference start does not
+count while a main beat in sequence (a start of symbol or an in-sequence
+beat) is at the matcher. Nor does it count in a cycle without output credit
+in which any main beat is at the matcher, so an output stall holds its count
+as it holds the wait of a main beat. Each expiry counts a timeout.
 
 A main beat without a flag and with an index below 1,024 that passes drops
 the reference start in the same cycle (last row of the table). If that cycle
@@ -740,11 +741,12 @@ ones at the matcher in the same cycle, as section 9.6 states.
 
 The rule has a cost after a core reset, when the main beats are
 unsynchronized until the first main start and so count for a reference start
-that waits for it. With both streams at full rate and the main stream L beats
-behind the reference, the reference start counts those L beats and the cycle
-in which the main start is held in the edge register behind them (section
-9.5). The cases are listed below, with the outcome of release 1.4 at a
-TIMEOUT of 2 or more beside them.
+that waits for it as they pass. With both streams at full rate, the output
+ready and the main stream L beats behind the reference, the reference start
+counts those L beats and the cycle in which the main start is held in the
+edge register behind them (section 9.5). The cases are listed below, as the
+reference model gives them, with the outcome of release 1.4 at a TIMEOUT of 2
+or more beside them.
 
 ==========================  ========================================  ==========================
 Main lag L (beats)          Release 1.5                               Release 1.4
@@ -754,21 +756,39 @@ TIMEOUT - 1 to 511          the reference start expires, the main     locked at 
                             start expires against the reference
                             beats dropped behind it (two timeouts),
                             and the streams lock at the next symbol
-512, TIMEOUT 513 or less    as above, except that the two expiries    locked at the first symbol
-                            can leave the main stream more than half
-                            a symbol behind (513 beats at TIMEOUT
-                            256), so the next reference start is
-                            dropped at once and the lock waits until
-                            the lag, grown by the later main
-                            expiries, falls within half a symbol
-                            (three symbols later at TIMEOUT 256)
-513 and more                the first reference start is dropped at   the same
-                            once, and the lock waits until the lag
-                            falls within half a symbol
+512, TIMEOUT 513 or less    the two expiries leave the main stream    locked at the first symbol
+                            more than half a symbol behind. Later
+                            reference starts are then dropped at
+                            once (section 9.6.5) and later main
+                            starts expire, each expiry adding about
+                            TIMEOUT beats to the lag, until a main
+                            start meets a reference start
+513 to 1,023                the first reference start is dropped at   the same
+                            once, and the streams lock when a main
+                            start meets the next reference start
+                            within TIMEOUT counting cycles, as after
+                            a lag of the reference stream
 ==========================  ========================================  ==========================
 
-Idle main cycles within the lag count as well. A TIMEOUT of at least L + 2
-plus those idle cycles keeps the lock at the first symbol, so 514 covers
+After a main lag of 512 beats the number of main symbols that pass before
+the lock depends on TIMEOUT, as listed below for the reference model with 16
+symbols on each stream. The lock then pairs each main symbol with the
+reference symbol after it.
+
+================  ==============================
+TIMEOUT           Main symbols before the lock
+================  ==============================
+512, 513          1
+300, 400, 511     2
+200, 256          3
+128               5
+64                9
+2, 16             all 16, no lock
+================  ==============================
+
+Idle main cycles within the lag count as well, and cycles without output
+credit in which a main beat is at the matcher do not. A TIMEOUT of at least
+L + 2 plus those idle cycles keeps the lock at the first symbol, so 514 covers
 every lag up to half a symbol at full rate.
 
 9.4 Transaction view
@@ -882,10 +902,10 @@ main start             searching   output credit is available and no
                                    reference start is at the matcher (a
                                    reference beat without a start is then
                                    dropped, and the cycle counts)
-reference start        searching   no main beat in sequence is at the
-                                   matcher, that is the main FIFO head is
-                                   empty or holds a beat out of sequence,
-                                   with or without output credit
+reference start        searching   no main beat is at the matcher, with or
+                                   without output credit, or a main beat out
+                                   of sequence is there and output credit is
+                                   available, so that the beat passes
 =====================  ==========  ============================================
 
 A main beat out of sequence at the matcher while locked does not count. It
@@ -946,9 +966,9 @@ TIMEOUT written during a wait        the wait keeps the value read at its
                                      next restart
 TIMEOUT of 0 or 1                    a main beat must meet its partner in its
                                      first counting cycle, and one drop expires
-                                     it in that cycle; a reference start
-                                     expires beside one main beat out of
-                                     sequence, or in one idle main cycle
+                                     it in that cycle. A reference start
+                                     expires as one main beat out of sequence
+                                     passes, or in one idle main cycle
 TIMEOUT of 65,535                    the count stays within 16 bits, and one
                                      wait holds the main port for at most
                                      65,536 cycles with output credit (0.87 ms)
@@ -956,19 +976,20 @@ TIMEOUT of 65,535                    the count stays within 16 bits, and one
                                      (section 9.6.6)
 idle main cycles of a cyclic prefix  no main beat is at the matcher, so none
                                      waits, and a waiting reference start counts
-                                     these cycles as it counts main beats out
-                                     of sequence
+                                     these cycles as it counts passing main
+                                     beats out of sequence
 idle reference cycles                a waiting main beat counts them when output
                                      credit is available
 output stall                         while a main beat is at the matcher no main
                                      beat counts, restarts or acts, and a
-                                     waiting reference start counts the stalled
-                                     cycles only if that main beat is out of
-                                     sequence
+                                     waiting reference start neither counts nor
+                                     leaves, whatever the sequence class of
+                                     that main beat
 main beats out of sequence that      a waiting reference start counts each
-never stop                           cycle and expires in its TIMEOUT-th, and
-                                     the reference beats behind it are then
-                                     dropped
+never stop                           cycle in which one passes and expires in
+                                     its TIMEOUT-th, and the reference beats
+                                     behind it are then dropped. An output
+                                     stall delays the expiry by its length
 late drop in the TIMEOUT-th          a main beat out of sequence, without a flag
 counting cycle of a reference start  and below index 1,024, passes in that
                                      cycle, and the start is dropped, expires
@@ -982,7 +1003,7 @@ short-symbol hold (section 9.5)      the held start is not at the matcher and
                                      does not wait, the FIFO beats ahead of it
                                      wait as usual, and a waiting reference
                                      start counts the cycles with the main FIFO
-                                     empty or a beat out of sequence at its head
+                                     empty or a beat out of sequence passing
 ===================================  ===========================================
 
 After a lag of the reference stream the matcher locks again only if TIMEOUT
@@ -1024,17 +1045,16 @@ an earlier main beat than the one at the main port in that cycle.
 9.6.6 Reference port bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While searching, a reference start leaves the matcher within TIMEOUT
-counting cycles, at most 512 cycles in which a main beat in sequence passes,
-and the cycles without output credit in which a main beat in sequence is at
-the matcher. Every other cycle of its wait counts (section 9.6.2). The main
-beats in sequence that pass beside it are those of index 1,024 to 2,046 of
-one symbol, because a lower one drops it (section 9.6.5) and the next beat in
-sequence after them is a main start, which matches it in its first cycle
-with output credit. With output credit in every cycle the start therefore
-stays at the matcher for at most TIMEOUT + 512 cycles, either TIMEOUT
-counting cycles and 512 passes or TIMEOUT - 1 counting cycles, 512 passes and
-the match.
+While searching, a reference start leaves the matcher within TIMEOUT counting
+cycles, at most 512 cycles in which a main beat in sequence passes, and the
+cycles without output credit in which a main beat is at the matcher. Every
+other cycle of its wait counts (section 9.6.2). The main beats in sequence
+that pass beside it are those of index 1,024 to 2,046 of one symbol, because a
+lower one drops it (section 9.6.5) and the next beat in sequence after them is
+a main start, which matches it in its first cycle with output credit. With
+output credit in every cycle the start therefore stays at the matcher for at
+most TIMEOUT + 512 cycles, either TIMEOUT counting cycles and 512 passes or
+TIMEOUT - 1 counting cycles, 512 passes and the match.
 
 While ``s_axis_ref_tready`` is low with a beat offered, the reference edge and
 skid registers are full and so is the reference FIFO, whose head is at the
@@ -1053,12 +1073,13 @@ TIMEOUT    Cycles              Time
 65,535     66,048              0.88 ms
 =========  ==================  ========
 
-Cycles without output credit in which a main beat in sequence is at the
-matcher lengthen the hold by their number. A main start without output credit
-also keeps the reference beats behind it (section 9.6.1), so an output stall
-can hold the reference port for as long as it lasts. While locked, a
-reference beat ahead of the main stream is held until the main stream reaches
-its position (section 9.2), and this bound does not cover that wait.
+Cycles without output credit in which a main beat is at the matcher, in
+sequence or out of it, lengthen the hold by their number. A main start without
+output credit also keeps the reference beats behind it (section 9.6.1), so an
+output stall can hold the reference port for as long as it lasts. While
+locked, a reference beat ahead of the main stream is held until the main
+stream reaches its position (section 9.2), and this bound does not cover that
+wait.
 
 9.6.7 Release 1.1
 ~~~~~~~~~~~~~~~~~
@@ -1079,17 +1100,17 @@ was held for about a symbol.
 9.6.8 Release 1.4
 ~~~~~~~~~~~~~~~~~
 
-Releases 1.2 to 1.4 counted a cycle for a waiting reference start only when
-no main beat at all was at the matcher, with or without output credit. A
-main beat out of sequence at the matcher, passing or held by an output
-stall, neither counted nor restarted the count, and neither did a passing
-main beat below index 1,024 that dropped the start, so that drop never
-counted a timeout. Main beats out of sequence that kept coming, such as
-unsynchronized beats of index 1,024 and above or flagged beats of a nonzero
-index, therefore held a reference start, and with it ``s_axis_ref_tready``,
-without limit. After a core reset a main lag of up to 512 beats locked at the
-first symbol at any TIMEOUT of 2 or more. The version field of the ID
-register reads 0x01 in release 1.4.
+Releases 1.2 to 1.4 counted a cycle for a waiting reference start only when no
+main beat at all was at the matcher, with or without output credit. A main
+beat out of sequence at the matcher neither counted nor restarted the count as
+it passed, and neither did a passing main beat below index 1,024 that dropped
+the start, so that drop never counted a timeout. An output stall with a main
+beat at the matcher held the count, as it does in release 1.5. Main beats out
+of sequence that kept coming, such as unsynchronized beats of index 1,024 and
+above or flagged beats of a nonzero index, therefore held a reference start,
+and with it ``s_axis_ref_tready``, without limit. After a core reset a main
+lag of up to 512 beats locked at the first symbol at any TIMEOUT of 2 or more.
+The version field of the ID register reads 0x01 in release 1.4.
 
 9.7 Alignment state
 -------------------
