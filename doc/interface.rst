@@ -184,12 +184,12 @@ reference beats are dropped meanwhile, and is then passed unchanged with one
 timeout counted. The matcher reads TIMEOUT when the count of a waiting beat
 restarts, and a wait in progress keeps the value read at its restart. A write
 therefore acts from the next wait, whether the new value is above or below the
-running count. A reference start that waits for the main start counts every
-cycle without a main beat in sequence at the matcher, with or without output
-credit, so main beats out of sequence count for it whether they pass or an
-output stall holds them. It waits without counting while a main beat in
-sequence is at the matcher. With output credit, ``s_axis_main_tready`` is low
-for at most TIMEOUT + 1 cycles in a row for one wait, and
+running count. A reference start that waits for the main start counts the
+cycles with no main beat at the matcher, with or without output credit, and
+the cycles in which a main beat out of sequence passes. It waits without
+counting while a main beat in sequence is at the matcher, and while an output
+stall holds any main beat there. With output credit, ``s_axis_main_tready`` is
+low for at most TIMEOUT + 1 cycles in a row for one wait, and
 ``s_axis_ref_tready`` for at most TIMEOUT + 513 while searching. Section 9.6
 of the Oolong-SIC block specification states which cycles count, when a beat
 reaches the matcher and the longer hold after a short symbol.
@@ -221,10 +221,10 @@ Release 1.5 differs from release 1.4 as listed below.
 ==========================  ===========================  ===========================
 Case                        Release 1.4                  Release 1.5
 ==========================  ===========================  ===========================
-Reference start waiting     counts only cycles with no   counts every cycle without
-                            main beat at the matcher,    a main beat in sequence at
-                            so main beats out of         the matcher, so it leaves
-                            sequence that keep coming    the matcher within
+Reference start waiting     counts only cycles with no   also counts the cycles in
+                            main beat at the matcher,    which a main beat out of
+                            so main beats out of         sequence passes, so it
+                            sequence that keep coming    leaves the matcher within
                             hold it and the reference    TIMEOUT + 512 cycles with
                             port without limit           output credit
 Late reference start        dropped with no timeout      dropped, and a timeout is
