@@ -509,11 +509,16 @@ prove_wait``, ``prove_ref_wait`` and ``prove_lead``, and the fault runs as
        262-cycle stall at TIMEOUT 256, with four main beats still to pass
        ahead of the main start, expired it, and the next symbol was passed
        uncancelled although both streams were in order.
-     - A reference start counts only cycles with no main beat at the
-       matcher, so a stall that holds a main beat there does not count
-       (section 9.3).
+     - A reference start counts no cycle without output credit in which a
+       main beat is at the matcher, so a stall that holds a main beat there
+       does not count (section 9.3). Release 1.5 keeps this for main beats
+       out of sequence, which count only as they pass.
      - Bench run ``output_stall_wait`` (306-cycle stall) and the model
-       self-check (300-cycle stall); passed
+       self-check (300-cycle stall); passed. On the patched copy of release
+       1.5 the model's stall checks at TIMEOUT 256, 9 and 8 and
+       ``ref_stall_holds`` of ``make eco_prove_ref_wait`` pass, and
+       ``eco_model_check_stall_case`` and the proof's ``stall_count_ref``
+       case show them failing on a count in output stalls
    * - E6
      - low
      - One sentence joined short-symbol holds and output stalls. It could be
@@ -572,16 +577,18 @@ prove_wait``, ``prove_ref_wait`` and ``prove_lead``, and the fault runs as
      - A reference start can wait without limit while main beats out of
        order, of index 1,024 and above or flagged on a nonzero index, keep
        coming. Ordered streams bound the wait to half a symbol.
-     - Release 1.5, a metal-only ECO: a waiting reference start counts
-       every cycle without a main beat in sequence at the matcher (section
-       9.3), so it leaves within TIMEOUT + 512 cycles with output credit
-       (section 9.6.6).
+     - Release 1.5, a metal-only ECO: a waiting reference start also
+       counts the cycles in which a main beat out of sequence passes
+       (section 9.3), so it leaves within TIMEOUT + 512 cycles with output
+       credit (section 9.6.6). An output stall still holds its count (row
+       E5).
      - ``make eco_model_check`` and ``eco_model_check_case`` (the new
        self-checks fail on release 1.4's model), ``make
-       eco_prove_ref_wait`` (bound by induction on the patched copy,
-       release 1.4's count fails it); open, because ``sequence_errors``,
-       ``output_stall`` and ``output_stall_wait`` still expect release
-       1.4's wait and fail on the patched copy
+       eco_prove_ref_wait`` (TIMEOUT bound by induction while every cycle
+       of the wait counts, which release 1.4's count fails); open, because
+       ``sequence_errors`` (512 unsynchronized main beats at TIMEOUT 256),
+       ``output_stall`` and ``output_stall_wait`` (200 at TIMEOUT 100)
+       still expect release 1.4's wait and fail on the patched copy
    * - F3
      - low
      - At TIMEOUT 1 an expiry leaves the reference one or two beats behind,
