@@ -48,8 +48,8 @@ eco_model_check_case: eco/ref_wait_model.patch
 	    $(MODEL_RULE_CASE)/run.log
 	@! grep "^FAIL" $(MODEL_RULE_CASE)/run.log | grep -v -E "$(MODEL_RULE_FAILS)"
 
-# The first form of the rule counted for a reference start in an output
-# stall too. On the patched model that line must fail the stall checks
+# The patched model with the count's credit term removed, so that a
+# reference start counts in output stalls too, must fail the stall checks
 # and no other.
 MODEL_STALL_CASE = $(ECO_RULE_DIR)/model_stall_case
 MODEL_STALL_FAILS = 300-cycle output stall|after the stall as 7 unsynchronized main beats pass
@@ -81,7 +81,8 @@ eco_model_check_stall_case: $(ECO_DIR)/src.stamp tests/cases/model_ref_count_in_
 # induction and bounded without the lemmas, then three cases that must
 # fail: the copy with main passes restarting the wait, release 1.4's count,
 # which lets a start outstay TIMEOUT cycles behind main beats out of
-# sequence, and the first form of the rule, which counts in output stalls.
+# sequence, and a count without the credit term, which goes on in output
+# stalls.
 ECO_WAIT_PROOF = cd $(ECO_SRC)/formal && sby -f --prefix $(ECO_RULE_DIR)/wait wait_proof.sby
 
 eco_expect_fail = grep -q "^FAIL" $(ECO_RULE_DIR)/wait_$(1)/status && \
