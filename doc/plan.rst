@@ -694,8 +694,10 @@ main start at its head, no reference start      the main beat waits, for at most
                                                 TIMEOUT counting cycles, then passes
                                                 unchanged
 reference start at its head, no main start      the reference beat waits, for at most
-                                                TIMEOUT counting cycles, then is
-                                                dropped
+                                                TIMEOUT counting cycles, which are the
+                                                cycles with no main beat at the matcher
+                                                and those in which a main beat out of
+                                                sequence passes, then is dropped
 reference start waiting, a main beat with no    the reference beat is dropped in the
 flag and an index below 1,024 passes            same cycle
 ==============================================  =======================================
@@ -703,26 +705,91 @@ flag and an index below 1,024 passes            same cycle
 A main start at the matcher is the waiting beat, and a reference start is the
 waiting beat only while no main start is there. A waiting main start counts
 every cycle with output credit in which no reference start is at the matcher,
-including the cycles in which a reference beat without a start is dropped. A
-waiting reference start counts only the cycles in which no main beat at all is
-at the matcher, with or without output credit. It does not count while main
-beats pass or while an output stall holds a main beat at the matcher. Each
-expiry counts a timeout.
+including the cycles in which a reference beat without a start is dropped.
+
+A waiting reference start counts the cycles in which no main beat is at the
+matcher, with or without output credit, and the cycles in which a main beat
+out of sequence passes. A main beat out of sequence has a sequence error (a
+flagged beat of a nonzero index included) or is unsynchronized (section 9.1),
+and it passes in every cycle with output credit. The reference start does not
+count while a main beat in sequence (a start of symbol or an in-sequence
+beat) is at the matcher. Nor does it count in a cycle without output credit
+in which any main beat is at the matcher, so an output stall holds its count
+as it holds the wait of a main beat. Each expiry counts a timeout.
+
+A main beat without a flag and with an index below 1,024 that passes drops
+the reference start in the same cycle (last row of the table). If that cycle
+is also the start's TIMEOUT-th counting cycle, which needs a beat out of
+sequence, the start expires in it and the timeout is counted. The main beats
+in sequence that pass without dropping the start or counting for it are the
+beats of index 1,024 to 2,046 of one symbol, at most 512, and a main start
+ends the wait by a match. Section 9.6.6 gives the bound that follows for the
+reference port.
 
 A waiting start lets the other stream's beats without a start go by, so the
 streams can lock again at the next symbol. After a lag of the reference
 stream they do if TIMEOUT exceeds the lag, counted in counting cycles of the
 waiting main start (at full rate, one for each reference beat dropped). After
-a lag of the main stream, for example when a main start expired, they do if
-the lag is at most about half a symbol and holds fewer than TIMEOUT idle main
-cycles, because the reference start waits without counting while main beats
-of index 1,024 and above pass. Main beats out of order, such as beats of
-index 1,024 and above or flagged beats of a nonzero index that keep coming,
-can hold a reference start without limit. The last rule of the table lets a
-reference start that arrives after the main symbol began (a lost main flag,
-or a core reset between the two start beats) be dropped at once instead of
-holding the reference port. The beats that these rules compare are the ones
-at the matcher in the same cycle, as section 9.6 states.
+a lag of the main stream in sequence, for example when a main start expired,
+they do if the lag is at most half a symbol and holds fewer than TIMEOUT idle
+main cycles, because the reference start waits without counting while main
+beats in sequence of index 1,024 and above pass. The last rule of the table
+lets a reference start that arrives after the main symbol began (a lost main
+flag, or a core reset between the two start beats) be dropped at once instead
+of holding the reference port. The beats that these rules compare are the
+ones at the matcher in the same cycle, as section 9.6 states.
+
+The rule has a cost after a core reset, when the main beats are
+unsynchronized until the first main start and so count for a reference start
+that waits for it as they pass. With both streams at full rate, the output
+ready and the main stream L beats behind the reference, the reference start
+counts those L beats and the cycle in which the main start is held in the
+edge register behind them (section 9.5). The cases are listed below, as the
+reference model gives them, with the outcome of release 1.4 at a TIMEOUT of 2
+or more beside them.
+
+==========================  ========================================  ==========================
+Main lag L (beats)          Release 1.5                               Release 1.4
+==========================  ========================================  ==========================
+0 to TIMEOUT - 2, 512 max   locked at the first symbol                locked at the first symbol
+TIMEOUT - 1 to 511          the reference start expires, the main     locked at the first symbol
+                            start expires against the reference
+                            beats dropped behind it (two timeouts),
+                            and the streams lock at the next symbol
+512, TIMEOUT 513 or less    the two expiries leave the main stream    locked at the first symbol
+                            more than half a symbol behind. Later
+                            reference starts are then dropped at
+                            once (section 9.6.5) and later main
+                            starts expire, each expiry adding about
+                            TIMEOUT beats to the lag, until a main
+                            start meets a reference start
+513 to 1,023                the first reference start is dropped at   the same
+                            once, and the streams lock when a main
+                            start meets the next reference start
+                            within TIMEOUT counting cycles, as after
+                            a lag of the reference stream
+==========================  ========================================  ==========================
+
+After a main lag of 512 beats the number of main symbols that pass before
+the lock depends on TIMEOUT, as listed below for the reference model with 16
+symbols on each stream. The lock then pairs each main symbol with the
+reference symbol after it.
+
+================  ==============================
+TIMEOUT           Main symbols before the lock
+================  ==============================
+512, 513          1
+300, 400, 511     2
+200, 256          3
+128               5
+64                9
+2, 16             all 16, no lock
+================  ==============================
+
+Idle main cycles within the lag count as well, and cycles without output
+credit in which a main beat is at the matcher do not. A TIMEOUT of at least
+L + 2 plus those idle cycles keeps the lock at the first symbol, so 514 covers
+every lag up to half a symbol at full rate.
 
 9.4 Transaction view
 --------------------
@@ -835,7 +902,10 @@ main start             searching   output credit is available and no
                                    reference start is at the matcher (a
                                    reference beat without a start is then
                                    dropped, and the cycle counts)
-reference start        searching   no main beat is at the matcher
+reference start        searching   no main beat is at the matcher, with or
+                                   without output credit, or a main beat out
+                                   of sequence is there and output credit is
+                                   available, so that the beat passes
 =====================  ==========  ============================================
 
 A main beat out of sequence at the matcher while locked does not count. It
@@ -896,22 +966,44 @@ TIMEOUT written during a wait        the wait keeps the value read at its
                                      next restart
 TIMEOUT of 0 or 1                    a main beat must meet its partner in its
                                      first counting cycle, and one drop expires
-                                     it in that cycle
+                                     it in that cycle. A reference start
+                                     expires as one main beat out of sequence
+                                     passes, or in one idle main cycle
 TIMEOUT of 65,535                    the count stays within 16 bits, and one
                                      wait holds the main port for at most
                                      65,536 cycles with output credit (0.87 ms)
+                                     and the reference port for at most 66,048
+                                     (section 9.6.6)
 idle main cycles of a cyclic prefix  no main beat is at the matcher, so none
                                      waits, and a waiting reference start counts
-                                     these cycles
+                                     these cycles as it counts passing main
+                                     beats out of sequence
 idle reference cycles                a waiting main beat counts them when output
                                      credit is available
-output stall                         while a main beat is at the matcher no beat
-                                     counts, restarts or acts
+output stall                         while a main beat is at the matcher no main
+                                     beat counts, restarts or acts, and a
+                                     waiting reference start neither counts nor
+                                     leaves, whatever the sequence class of
+                                     that main beat
+main beats out of sequence that      a waiting reference start counts each
+never stop                           cycle in which one passes and expires in
+                                     its TIMEOUT-th, and the reference beats
+                                     behind it are then dropped. An output
+                                     stall delays the expiry by its length
+late drop in the TIMEOUT-th          a main beat out of sequence, without a flag
+counting cycle of a reference start  and below index 1,024, passes in that
+                                     cycle, and the start is dropped, expires
+                                     and counts one timeout
+main start held behind main beats    the held cycle has the main FIFO head
+out of sequence (section 9.5)        empty and counts for a waiting reference
+                                     start, so TIMEOUT - 2 such beats are the
+                                     most before the main start that still
+                                     allow a match
 short-symbol hold (section 9.5)      the held start is not at the matcher and
                                      does not wait, the FIFO beats ahead of it
                                      wait as usual, and a waiting reference
                                      start counts the cycles with the main FIFO
-                                     empty
+                                     empty or a beat out of sequence passing
 ===================================  ===========================================
 
 After a lag of the reference stream the matcher locks again only if TIMEOUT
@@ -940,17 +1032,56 @@ about 524,300 cycles (7 ms) at 65,535.
 9.6.5 Late reference starts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While searching, a reference start at the matcher is dropped, with no event
-counted, at the end of any cycle in which a main beat without a start flag
-and with an index below 1,024 passes. A reference start does not count while
-a main beat is at the matcher, so it cannot expire in that cycle. With both
-FIFOs empty and the output ready, a reference start transferred in the same
-cycle as the main beat of index 1,022 is dropped at once, and one transferred
-with the main beat of index 1,024 waits. When the main FIFO holds beats, the
-reference start meets an earlier main beat than the one at the main port in
-that cycle.
+While searching, a reference start at the matcher is dropped at the end of
+any cycle in which a main beat without a start flag and with an index below
+1,024 passes. No event is counted, unless the beat is out of sequence and the
+cycle is the start's TIMEOUT-th counting cycle, in which the start also
+expires and one timeout is counted. With both FIFOs empty and the output
+ready, a reference start transferred in the same cycle as the main beat of
+index 1,022 is dropped at once, and one transferred with the main beat of
+index 1,024 waits. When the main FIFO holds beats, the reference start meets
+an earlier main beat than the one at the main port in that cycle.
 
-9.6.6 Release 1.1
+9.6.6 Reference port bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While searching, a reference start leaves the matcher within TIMEOUT counting
+cycles, at most 512 cycles in which a main beat in sequence passes, and the
+cycles without output credit in which a main beat is at the matcher. Every
+other cycle of its wait counts (section 9.6.2). The main beats in sequence
+that pass beside it are those of index 1,024 to 2,046 of one symbol, because a
+lower one drops it (section 9.6.5) and the next beat in sequence after them is
+a main start, which matches it in its first cycle with output credit. With
+output credit in every cycle the start therefore stays at the matcher for at
+most TIMEOUT + 512 cycles, either TIMEOUT counting cycles and 512 passes or
+TIMEOUT - 1 counting cycles, 512 passes and the match.
+
+While ``s_axis_ref_tready`` is low with a beat offered, the reference edge and
+skid registers are full and so is the reference FIFO, whose head is at the
+matcher. While searching with output credit, a head beat without a start is
+dropped in its first cycle there, so the head that stays is a waiting
+reference start. A full FIFO takes no beat at the edge at which its head
+leaves, so the beat in the edge register enters at the next edge, and TREADY,
+driven from a flop, is high in the cycle after it. With output credit,
+``s_axis_ref_tready`` is therefore low for at most TIMEOUT + 513 cycles in a
+row for one wait. The figures are listed below.
+
+=========  ==================  ========
+TIMEOUT    Cycles              Time
+=========  ==================  ========
+256        769                 10.3 us
+65,535     66,048              0.88 ms
+=========  ==================  ========
+
+Cycles without output credit in which a main beat is at the matcher, in
+sequence or out of it, lengthen the hold by their number. A main start without
+output credit also keeps the reference beats behind it (section 9.6.1), so an
+output stall can hold the reference port for as long as it lasts. While
+locked, a reference beat ahead of the main stream is held until the main
+stream reaches its position (section 9.2), and this bound does not cover that
+wait.
+
+9.6.7 Release 1.1
 ~~~~~~~~~~~~~~~~~
 
 Release 1.1 counted a cycle for a waiting main beat only when no reference
@@ -965,6 +1096,21 @@ waited about 1,024 reference beats for the next reference start. While locked,
 a main start whose stream had lost part of a symbol waited while up to a
 symbol of reference beats behind it was dropped. In both cases the main port
 was held for about a symbol.
+
+9.6.8 Release 1.4
+~~~~~~~~~~~~~~~~~
+
+Releases 1.2 to 1.4 counted a cycle for a waiting reference start only when no
+main beat at all was at the matcher, with or without output credit. A main
+beat out of sequence at the matcher neither counted nor restarted the count as
+it passed, and neither did a passing main beat below index 1,024 that dropped
+the start, so that drop never counted a timeout. An output stall with a main
+beat at the matcher held the count, as it does in release 1.5. Main beats out
+of sequence that kept coming, such as unsynchronized beats of index 1,024 and
+above or flagged beats of a nonzero index, therefore held a reference start,
+and with it ``s_axis_ref_tready``, without limit. After a core reset a main
+lag of up to 512 beats locked at the first symbol at any TIMEOUT of 2 or more.
+The version field of the ID register reads 0x01 in release 1.4.
 
 9.7 Alignment state
 -------------------
@@ -1004,8 +1150,9 @@ cleared by writing one, never by reading.
 10.1 Revision field
 -------------------
 
-The version byte of the ID register (bits 15:8, value 0x01) is not a
-constant of the logic. It comes from ``sic_revision``, which holds one
+The version byte of the ID register (bits 15:8) is not a constant of the
+logic. It reads 0x01 up to release 1.4 and 0x02 on the layout of release
+1.5. It comes from ``sic_revision``, which holds one
 sky130_fd_sc_hd__conb_1 for each bit and wires the bit to the cell's HI or LO
 output as the value requires. The cells are the only conb_1 instances of the
 RTL. Synthesis keeps them and treats their outputs as unknown, so the read
@@ -1014,16 +1161,20 @@ read hold register of its bit and fixes it there.
 
 The cells are listed below.
 
-=======  =========================================  ==============
-ID bit   Cell                                       Output at 0x01
-=======  =========================================  ==============
-8        ``u_regs.u_revision.g_bit[0].u_cell``      HI
-9 to 15  ``u_regs.u_revision.g_bit[1..7].u_cell``   LO
-=======  =========================================  ==============
+=========  =========================================  ==============  ==============
+ID bit     Cell                                       Output at 0x01  Output at 0x02
+=========  =========================================  ==============  ==============
+8          ``u_regs.u_revision.g_bit[0].u_cell``      HI              LO
+9          ``u_regs.u_revision.g_bit[1].u_cell``      LO              HI
+10 to 15   ``u_regs.u_revision.g_bit[2..7].u_cell``   LO              LO
+=========  =========================================  ==============  ==============
 
 A later revision changes any bit by moving the wire of that bit from one
 output of its cell to the other. The change lies in the metal and via layers
 over the cell, so the base layers stay those of the revision before it.
+Release 1.5 sets the field to 0x02 in this way, by moving the wire of bit 8
+from HI to LO and that of bit 9 from LO to HI, in the same metal-only ECO as
+its matcher change.
 
 The change is checked on a copy of the final netlist in which the cells of
 ID bits 8 and 9 have their wires swapped (version 0x02). The copy must be
