@@ -289,4 +289,6 @@ include formal/formal.mk
 # =============================================================================
 
 include eco/eco.mk
+include eco/patch.mk
+include eco/rule.mk
 include tools/copy_sim.mk

@@ -509,11 +509,16 @@ prove_wait``, ``prove_ref_wait`` and ``prove_lead``, and the fault runs as
        262-cycle stall at TIMEOUT 256, with four main beats still to pass
        ahead of the main start, expired it, and the next symbol was passed
        uncancelled although both streams were in order.
-     - A reference start counts only cycles with no main beat at the
-       matcher, so a stall that holds a main beat there does not count
-       (section 9.3).
+     - A reference start counts no cycle without output credit in which a
+       main beat is at the matcher, so a stall that holds a main beat there
+       does not count (section 9.3). Release 1.5 keeps this for main beats
+       out of sequence, which count only as they pass.
      - Bench run ``output_stall_wait`` (306-cycle stall) and the model
-       self-check (300-cycle stall); passed
+       self-check (300-cycle stall); passed. On the patched copy of release
+       1.5 the model's stall checks at TIMEOUT 256, 9 and 8 and
+       ``ref_stall_holds`` of ``make eco_prove_ref_wait`` pass, and
+       ``eco_model_check_stall_case`` and the proof's ``stall_count_ref``
+       case show them failing on a count in output stalls
    * - E6
      - low
      - One sentence joined short-symbol holds and output stalls. It could be
@@ -572,9 +577,18 @@ prove_wait``, ``prove_ref_wait`` and ``prove_lead``, and the fault runs as
      - A reference start can wait without limit while main beats out of
        order, of index 1,024 and above or flagged on a nonzero index, keep
        coming. Ordered streams bound the wait to half a symbol.
-     - None. Section 9.3 states the case.
-     - ``output_stall_wait`` lets 200 main beats pass a waiting reference
-       start at TIMEOUT 100; listed
+     - Release 1.5, a metal-only ECO: a waiting reference start also
+       counts the cycles in which a main beat out of sequence passes
+       (section 9.3), so it leaves within TIMEOUT + 512 cycles with output
+       credit (section 9.6.6). An output stall still holds its count (row
+       E5).
+     - ``make eco_model_check`` and ``eco_model_check_case`` (the new
+       self-checks fail on release 1.4's model), ``make
+       eco_prove_ref_wait`` (TIMEOUT bound by induction while every cycle
+       of the wait counts, which release 1.4's count fails); open, because
+       ``sequence_errors`` (512 unsynchronized main beats at TIMEOUT 256),
+       ``output_stall`` and ``output_stall_wait`` (200 at TIMEOUT 100)
+       still expect release 1.4's wait and fail on the patched copy
    * - F3
      - low
      - At TIMEOUT 1 an expiry leaves the reference one or two beats behind,
@@ -915,13 +929,18 @@ new findings are rows D6 and D7.
        Added to the widest large rib (0.231 ns at ss) the budget comes to
        0.362 ns, over the target. The skew of 0.285 ns is met only because the
        widest large rib holds neither the earliest nor the latest register.
-     - None yet. Give the small ribs a share of the budget, either by
-       holding every rib mean within a band in the clock check or by
-       deriving the skew as the widest large rib plus the range of all rib
-       means, and narrowing the large rib band to suit.
-     - The clock check prints every rib mean and holds the skew to 0.35 ns
-       (0.285, 0.245 and 0.178 ns on run 32), but no check bounds the
-       small rib means. Open
+     - Section 14.4.3 of the block specification takes the skew budget
+       over every register: the spread of all 41 rib means, the latest
+       register after its rib mean and the earliest register before its
+       rib mean. On the release layout these sum to 0.409 ns at ss (0.131,
+       0.157 and 0.122 ns), 0.314 ns at tt and 0.223 ns at ff. The
+       specification states that the budget does not close at ss and that
+       the measured skew remains the check. The small rib means are not
+       banded.
+     - The clock check holds the skew over every register to 0.35 ns at
+       every corner (0.285, 0.245 and 0.178 ns on run 32). The budget's
+       terms were read per rib on the extracted release layout at each
+       corner. Specification stated, budget open at ss
    * - D7
      - low
      - Section 2.5 of the block specification states that every path from the
@@ -931,7 +950,11 @@ new findings are rows D6 and D7.
        ``clk_rib_6_branch_866337951``) have chains of one clkbuf_1 and one
        clkbuf_2, 0.349 and 0.346 ns at ss from the column driver output to the
        rib input, against 0.385 ns for the south-gap rib.
-     - None yet. State the shortest chain as measured, about 0.35 ns of a
-       clkbuf_1 and a clkbuf_2 in front of the 74-pin branch ribs of
-       column 6.
-     - Read on the extracted release layout at ss. Open
+     - Section 14.4.3 of the block specification gives the pad chains as
+       built. The shortest are a clkbuf_1 and a clkbuf_2 in front of the
+       two 74-pin branch ribs of column 6, 0.347 and 0.350 ns at ss, and
+       the shortest of a large rib is the two clkbuf_2 in front of the
+       470-pin south-gap branch rib, 0.386 ns. Section 2.5 still gives
+       0.39 ns.
+     - Read on the extracted release layout at ss, tt and ff. Open in
+       section 2.5

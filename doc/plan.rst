@@ -694,8 +694,10 @@ main start at its head, no reference start      the main beat waits, for at most
                                                 TIMEOUT counting cycles, then passes
                                                 unchanged
 reference start at its head, no main start      the reference beat waits, for at most
-                                                TIMEOUT counting cycles, then is
-                                                dropped
+                                                TIMEOUT counting cycles, which are the
+                                                cycles with no main beat at the matcher
+                                                and those in which a main beat out of
+                                                sequence passes, then is dropped
 reference start waiting, a main beat with no    the reference beat is dropped in the
 flag and an index below 1,024 passes            same cycle
 ==============================================  =======================================
@@ -703,26 +705,91 @@ flag and an index below 1,024 passes            same cycle
 A main start at the matcher is the waiting beat, and a reference start is the
 waiting beat only while no main start is there. A waiting main start counts
 every cycle with output credit in which no reference start is at the matcher,
-including the cycles in which a reference beat without a start is dropped. A
-waiting reference start counts only the cycles in which no main beat at all is
-at the matcher, with or without output credit. It does not count while main
-beats pass or while an output stall holds a main beat at the matcher. Each
-expiry counts a timeout.
+including the cycles in which a reference beat without a start is dropped.
+
+A waiting reference start counts the cycles in which no main beat is at the
+matcher, with or without output credit, and the cycles in which a main beat
+out of sequence passes. A main beat out of sequence has a sequence error (a
+flagged beat of a nonzero index included) or is unsynchronized (section 9.1),
+and it passes in every cycle with output credit. The reference start does not
+count while a main beat in sequence (a start of symbol or an in-sequence
+beat) is at the matcher. Nor does it count in a cycle without output credit
+in which any main beat is at the matcher, so an output stall holds its count
+as it holds the wait of a main beat. Each expiry counts a timeout.
+
+A main beat without a flag and with an index below 1,024 that passes drops
+the reference start in the same cycle (last row of the table). If that cycle
+is also the start's TIMEOUT-th counting cycle, which needs a beat out of
+sequence, the start expires in it and the timeout is counted. The main beats
+in sequence that pass without dropping the start or counting for it are the
+beats of index 1,024 to 2,046 of one symbol, at most 512, and a main start
+ends the wait by a match. Section 9.6.6 gives the bound that follows for the
+reference port.
 
 A waiting start lets the other stream's beats without a start go by, so the
 streams can lock again at the next symbol. After a lag of the reference
 stream they do if TIMEOUT exceeds the lag, counted in counting cycles of the
 waiting main start (at full rate, one for each reference beat dropped). After
-a lag of the main stream, for example when a main start expired, they do if
-the lag is at most about half a symbol and holds fewer than TIMEOUT idle main
-cycles, because the reference start waits without counting while main beats
-of index 1,024 and above pass. Main beats out of order, such as beats of
-index 1,024 and above or flagged beats of a nonzero index that keep coming,
-can hold a reference start without limit. The last rule of the table lets a
-reference start that arrives after the main symbol began (a lost main flag,
-or a core reset between the two start beats) be dropped at once instead of
-holding the reference port. The beats that these rules compare are the ones
-at the matcher in the same cycle, as section 9.6 states.
+a lag of the main stream in sequence, for example when a main start expired,
+they do if the lag is at most half a symbol and holds fewer than TIMEOUT idle
+main cycles, because the reference start waits without counting while main
+beats in sequence of index 1,024 and above pass. The last rule of the table
+lets a reference start that arrives after the main symbol began (a lost main
+flag, or a core reset between the two start beats) be dropped at once instead
+of holding the reference port. The beats that these rules compare are the
+ones at the matcher in the same cycle, as section 9.6 states.
+
+The rule has a cost after a core reset, when the main beats are
+unsynchronized until the first main start and so count for a reference start
+that waits for it as they pass. With both streams at full rate, the output
+ready and the main stream L beats behind the reference, the reference start
+counts those L beats and the cycle in which the main start is held in the
+edge register behind them (section 9.5). The cases are listed below, as the
+reference model gives them, with the outcome of release 1.4 at a TIMEOUT of 2
+or more beside them.
+
+==========================  ========================================  ==========================
+Main lag L (beats)          Release 1.5                               Release 1.4
+==========================  ========================================  ==========================
+0 to TIMEOUT - 2, 512 max   locked at the first symbol                locked at the first symbol
+TIMEOUT - 1 to 511          the reference start expires, the main     locked at the first symbol
+                            start expires against the reference
+                            beats dropped behind it (two timeouts),
+                            and the streams lock at the next symbol
+512, TIMEOUT 513 or less    the two expiries leave the main stream    locked at the first symbol
+                            more than half a symbol behind. Later
+                            reference starts are then dropped at
+                            once (section 9.6.5) and later main
+                            starts expire, each expiry adding about
+                            TIMEOUT beats to the lag, until a main
+                            start meets a reference start
+513 to 1,023                the first reference start is dropped at   the same
+                            once, and the streams lock when a main
+                            start meets the next reference start
+                            within TIMEOUT counting cycles, as after
+                            a lag of the reference stream
+==========================  ========================================  ==========================
+
+After a main lag of 512 beats the number of main symbols that pass before
+the lock depends on TIMEOUT, as listed below for the reference model with 16
+symbols on each stream. The lock then pairs each main symbol with the
+reference symbol after it.
+
+================  ==============================
+TIMEOUT           Main symbols before the lock
+================  ==============================
+512, 513          1
+300, 400, 511     2
+200, 256          3
+128               5
+64                9
+2, 16             all 16, no lock
+================  ==============================
+
+Idle main cycles within the lag count as well, and cycles without output
+credit in which a main beat is at the matcher do not. A TIMEOUT of at least
+L + 2 plus those idle cycles keeps the lock at the first symbol, so 514 covers
+every lag up to half a symbol at full rate.
 
 9.4 Transaction view
 --------------------
@@ -835,7 +902,10 @@ main start             searching   output credit is available and no
                                    reference start is at the matcher (a
                                    reference beat without a start is then
                                    dropped, and the cycle counts)
-reference start        searching   no main beat is at the matcher
+reference start        searching   no main beat is at the matcher, with or
+                                   without output credit, or a main beat out
+                                   of sequence is there and output credit is
+                                   available, so that the beat passes
 =====================  ==========  ============================================
 
 A main beat out of sequence at the matcher while locked does not count. It
@@ -896,22 +966,44 @@ TIMEOUT written during a wait        the wait keeps the value read at its
                                      next restart
 TIMEOUT of 0 or 1                    a main beat must meet its partner in its
                                      first counting cycle, and one drop expires
-                                     it in that cycle
+                                     it in that cycle. A reference start
+                                     expires as one main beat out of sequence
+                                     passes, or in one idle main cycle
 TIMEOUT of 65,535                    the count stays within 16 bits, and one
                                      wait holds the main port for at most
                                      65,536 cycles with output credit (0.87 ms)
+                                     and the reference port for at most 66,048
+                                     (section 9.6.6)
 idle main cycles of a cyclic prefix  no main beat is at the matcher, so none
                                      waits, and a waiting reference start counts
-                                     these cycles
+                                     these cycles as it counts passing main
+                                     beats out of sequence
 idle reference cycles                a waiting main beat counts them when output
                                      credit is available
-output stall                         while a main beat is at the matcher no beat
-                                     counts, restarts or acts
+output stall                         while a main beat is at the matcher no main
+                                     beat counts, restarts or acts, and a
+                                     waiting reference start neither counts nor
+                                     leaves, whatever the sequence class of
+                                     that main beat
+main beats out of sequence that      a waiting reference start counts each
+never stop                           cycle in which one passes and expires in
+                                     its TIMEOUT-th, and the reference beats
+                                     behind it are then dropped. An output
+                                     stall delays the expiry by its length
+late drop in the TIMEOUT-th          a main beat out of sequence, without a flag
+counting cycle of a reference start  and below index 1,024, passes in that
+                                     cycle, and the start is dropped, expires
+                                     and counts one timeout
+main start held behind main beats    the held cycle has the main FIFO head
+out of sequence (section 9.5)        empty and counts for a waiting reference
+                                     start, so TIMEOUT - 2 such beats are the
+                                     most before the main start that still
+                                     allow a match
 short-symbol hold (section 9.5)      the held start is not at the matcher and
                                      does not wait, the FIFO beats ahead of it
                                      wait as usual, and a waiting reference
                                      start counts the cycles with the main FIFO
-                                     empty
+                                     empty or a beat out of sequence passing
 ===================================  ===========================================
 
 After a lag of the reference stream the matcher locks again only if TIMEOUT
@@ -940,17 +1032,56 @@ about 524,300 cycles (7 ms) at 65,535.
 9.6.5 Late reference starts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While searching, a reference start at the matcher is dropped, with no event
-counted, at the end of any cycle in which a main beat without a start flag
-and with an index below 1,024 passes. A reference start does not count while
-a main beat is at the matcher, so it cannot expire in that cycle. With both
-FIFOs empty and the output ready, a reference start transferred in the same
-cycle as the main beat of index 1,022 is dropped at once, and one transferred
-with the main beat of index 1,024 waits. When the main FIFO holds beats, the
-reference start meets an earlier main beat than the one at the main port in
-that cycle.
+While searching, a reference start at the matcher is dropped at the end of
+any cycle in which a main beat without a start flag and with an index below
+1,024 passes. No event is counted, unless the beat is out of sequence and the
+cycle is the start's TIMEOUT-th counting cycle, in which the start also
+expires and one timeout is counted. With both FIFOs empty and the output
+ready, a reference start transferred in the same cycle as the main beat of
+index 1,022 is dropped at once, and one transferred with the main beat of
+index 1,024 waits. When the main FIFO holds beats, the reference start meets
+an earlier main beat than the one at the main port in that cycle.
 
-9.6.6 Release 1.1
+9.6.6 Reference port bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While searching, a reference start leaves the matcher within TIMEOUT counting
+cycles, at most 512 cycles in which a main beat in sequence passes, and the
+cycles without output credit in which a main beat is at the matcher. Every
+other cycle of its wait counts (section 9.6.2). The main beats in sequence
+that pass beside it are those of index 1,024 to 2,046 of one symbol, because a
+lower one drops it (section 9.6.5) and the next beat in sequence after them is
+a main start, which matches it in its first cycle with output credit. With
+output credit in every cycle the start therefore stays at the matcher for at
+most TIMEOUT + 512 cycles, either TIMEOUT counting cycles and 512 passes or
+TIMEOUT - 1 counting cycles, 512 passes and the match.
+
+While ``s_axis_ref_tready`` is low with a beat offered, the reference edge and
+skid registers are full and so is the reference FIFO, whose head is at the
+matcher. While searching with output credit, a head beat without a start is
+dropped in its first cycle there, so the head that stays is a waiting
+reference start. A full FIFO takes no beat at the edge at which its head
+leaves, so the beat in the edge register enters at the next edge, and TREADY,
+driven from a flop, is high in the cycle after it. With output credit,
+``s_axis_ref_tready`` is therefore low for at most TIMEOUT + 513 cycles in a
+row for one wait. The figures are listed below.
+
+=========  ==================  ========
+TIMEOUT    Cycles              Time
+=========  ==================  ========
+256        769                 10.3 us
+65,535     66,048              0.88 ms
+=========  ==================  ========
+
+Cycles without output credit in which a main beat is at the matcher, in
+sequence or out of it, lengthen the hold by their number. A main start without
+output credit also keeps the reference beats behind it (section 9.6.1), so an
+output stall can hold the reference port for as long as it lasts. While
+locked, a reference beat ahead of the main stream is held until the main
+stream reaches its position (section 9.2), and this bound does not cover that
+wait.
+
+9.6.7 Release 1.1
 ~~~~~~~~~~~~~~~~~
 
 Release 1.1 counted a cycle for a waiting main beat only when no reference
@@ -965,6 +1096,21 @@ waited about 1,024 reference beats for the next reference start. While locked,
 a main start whose stream had lost part of a symbol waited while up to a
 symbol of reference beats behind it was dropped. In both cases the main port
 was held for about a symbol.
+
+9.6.8 Release 1.4
+~~~~~~~~~~~~~~~~~
+
+Releases 1.2 to 1.4 counted a cycle for a waiting reference start only when no
+main beat at all was at the matcher, with or without output credit. A main
+beat out of sequence at the matcher neither counted nor restarted the count as
+it passed, and neither did a passing main beat below index 1,024 that dropped
+the start, so that drop never counted a timeout. An output stall with a main
+beat at the matcher held the count, as it does in release 1.5. Main beats out
+of sequence that kept coming, such as unsynchronized beats of index 1,024 and
+above or flagged beats of a nonzero index, therefore held a reference start,
+and with it ``s_axis_ref_tready``, without limit. After a core reset a main
+lag of up to 512 beats locked at the first symbol at any TIMEOUT of 2 or more.
+The version field of the ID register reads 0x01 in release 1.4.
 
 9.7 Alignment state
 -------------------
@@ -1004,8 +1150,9 @@ cleared by writing one, never by reading.
 10.1 Revision field
 -------------------
 
-The version byte of the ID register (bits 15:8, value 0x01) is not a
-constant of the logic. It comes from ``sic_revision``, which holds one
+The version byte of the ID register (bits 15:8) is not a constant of the
+logic. It reads 0x01 up to release 1.4 and 0x02 on the layout of release
+1.5. It comes from ``sic_revision``, which holds one
 sky130_fd_sc_hd__conb_1 for each bit and wires the bit to the cell's HI or LO
 output as the value requires. The cells are the only conb_1 instances of the
 RTL. Synthesis keeps them and treats their outputs as unknown, so the read
@@ -1014,16 +1161,20 @@ read hold register of its bit and fixes it there.
 
 The cells are listed below.
 
-=======  =========================================  ==============
-ID bit   Cell                                       Output at 0x01
-=======  =========================================  ==============
-8        ``u_regs.u_revision.g_bit[0].u_cell``      HI
-9 to 15  ``u_regs.u_revision.g_bit[1..7].u_cell``   LO
-=======  =========================================  ==============
+=========  =========================================  ==============  ==============
+ID bit     Cell                                       Output at 0x01  Output at 0x02
+=========  =========================================  ==============  ==============
+8          ``u_regs.u_revision.g_bit[0].u_cell``      HI              LO
+9          ``u_regs.u_revision.g_bit[1].u_cell``      LO              HI
+10 to 15   ``u_regs.u_revision.g_bit[2..7].u_cell``   LO              LO
+=========  =========================================  ==============  ==============
 
 A later revision changes any bit by moving the wire of that bit from one
 output of its cell to the other. The change lies in the metal and via layers
 over the cell, so the base layers stay those of the revision before it.
+Release 1.5 sets the field to 0x02 in this way, by moving the wire of bit 8
+from HI to LO and that of bit 9 from LO to HI, in the same metal-only ECO as
+its matcher change.
 
 The change is checked on a copy of the final netlist in which the cells of
 ID bits 8 and 9 have their wires swapped (version 0x02). The copy must be
@@ -1130,18 +1281,47 @@ last hold repair the repairs leave at most 22 cells on one chain beyond the
 placed ones.
 
 The slew and load repairs after the last hold repair, the second on the
-global routes and the one on the detailed routes, can add more. Their rules
-fix what a net must meet, not how many cells they put in series to meet
-it, and on run 26 the second repair on the global routes put 3 cells in
-front of one SRAM pin. The bound takes 3 for each of the two repairs. A
-routed layout may therefore hold 7 + 22 + 6 = 35 buffers on one chain.
+global routes and the one on the detailed routes, can add more. Each meets
+the 0.14 ns limit of the SRAM pin less its margin, 0.091 ns on the global
+routes (35%, nominal extraction rules) and 0.126 ns on the detailed routes
+(10%, maximum rules), with a cell placed about 30 um from the pin. Over
+that wire at ss a buf_4 gives 0.097 to 0.099 ns and a buf_6 0.079 ns, so
+the repair on the global routes needs a buf_6 and the one on the detailed
+routes a buf_4. On the global routes it puts two clkbuf_1 in front of the
+buf_6, and one more cell where the wire or a small last cell of the chain
+calls for it. On the detailed routes it puts at most one cell in front of
+the buf_4. The rest of the wire only has to meet the 1.5 ns limit of a
+cell input less the margin. A port-0 register stands in the band beside
+its macro, so its wire from the pin is at most 993 um long (Manhattan,
+from ``addr0[8]`` on the west face to the far corner of the band). The
+table below gives the most cells that one repair put in series in trials
+up to that length.
+
+==================  ============  ============  ==========
+Repair              Pin limit     Cell at the   Cells in
+                    less margin   pin           series
+==================  ============  ============  ==========
+Global routes       0.091 ns      buf_6         4
+Detailed routes     0.126 ns      buf_4         2
+==================  ============  ============  ==========
+
+These counts come from the two repairs repeated on one chain of release 1.4
+(``din0[22]`` of ``u_weight_even_lo``, whose three repair cells were taken
+out first), with the chain's last cell sized from clkbuf_1 to buf_8 and
+placed 32 to 992 um from the pin. The repair on the detailed routes was
+stood in for by the same repair on placement estimates with the maximum
+rules and its own margins. A chain whose last cell already meets the limit
+gets none. The repairs after the last hold repair therefore add
+at most 4 + 2 = 6 cells, and a routed layout may hold 7 + 22 + 6 = 35
+buffers on one chain.
 
 The bound is loose, because the clock check lets the SRAM clock pin and
-the register part by up to 0.667 ns. The longest chain of run 26 holds 9
-cells, 7 of them added by hold and slew repair on the global routes and at
-the clock tree stage, and no port-0 pin has less than 0.10 ns of hold slack
-at ff beyond the SRAM's uncertainty. The register's place is held on the
-routed layout by the band and distance rules above, as on the placed one.
+the register part by up to 0.667 ns. The longest chains of release 1.4
+hold 11 cells, among them ``din0[22]`` of ``u_weight_even_lo``, whose three
+cells beside the pin are the group of the second repair on the global
+routes. The port-0 pins keep at least 0.129 ns of hold slack at ff in
+``func`` beyond the SRAM's uncertainty. The register's place is held on the routed layout
+by the band and distance rules above, as on the placed one.
 
 Each readback pair register takes dout0 of the two macros of one kind and
 parity, which stand side by side, through a 2:1 select. The register and its
@@ -1237,44 +1417,60 @@ at the clock-tree stage (0.10 ns), the derates at ff (0.19 ns) and the
 register's hold time (-0.09 ns), less the path itself (0.08 ns), or about
 0.17 ns. Hold repair meets it in whole cells near the pin, so the edge
 register's longer path through the load-enable select carries them too. On
-run 26 most reference data paths hold one dlygate4sd3_1 and one smaller
-cell, 1.2 to 1.5 ns at ss.
+release 1.4 a reference data path holds up to three such cells, most of
+them one clkbuf_1 or one dlygate4sd3_1. The longest,
+``s_axis_ref_tdata[13]``, holds a dlygate4sd3_1 and a clkbuf_1 (1.33 ns at
+ss without derates).
 
-The setup room of a port at ss is the period less the input delay, the
-setup uncertainty (0.40 ns), the edge register's setup time, the derates,
-the setup target (0.40 ns) and the longest pin-to-register delay of the
-port group. That delay includes the hold cells of registers at the mean and
-is taken from run 26, whose edge registers are within 0.11 ns of the mean at
-ss and 0.10 ns at ff. The setup time is that of the register at the end of
-that path (0.46 ns for sdfxtp_1, 0.68 to 0.69 ns for sdfrtp_1). The room is
-the share left to the clock. An edge register may be early at ss by the
-room, or late at ff by the room divided by 2.9. The table below gives the
-bounds of each input port group.
+The setup room of a port path at ss is the period less the input delay,
+the setup uncertainty (0.40 ns), the edge register's setup time, the
+derates, the setup target (0.40 ns) and the pin-to-register delay. That
+delay runs from the input delay to the register's data pin, so it holds
+the port's own wire and the hold cells of registers near the mean, and it
+carries the 5% late derate of the constraints. The setup time is the
+library's for the register at the end of the path, with the slew it sees
+there. Each group is bound by its path with the largest sum of delay and
+setup time, which is measured on release 1.4's final layout (run 32) with
+the sign-off parasitics at ss, where the edge registers lie within
+0.071 ns of the mean (0.082 ns at ff). The room is the share left to the
+clock. An edge register may be early at ss by the room, or late at ff by
+the room divided by 2.9. Both bounds are rounded down to 0.01 ns. The
+table below gives the binding path and the bounds of each input port
+group.
 
-=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
-Group                          Clock        Input   Setup  Derates  Pin to    Room    Early at ss  Late at ff
-                                            delay                   register
-=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
-Main (``s_axis_main_*``)       ``clk``      6.0     0.46   0.50     3.11      2.46    2.46         0.85
-Reference (``s_axis_ref_*``)   ``clk``      8.7     0.46   0.50     2.58      0.29    0.29         0.10
-Output ready                   ``clk``      5.3     0.68   0.50     4.26      1.79    1.79         0.62
-(``m_axis_out_tready``)
-Register port (``reg_*``)      ``reg_clk``  20.0    0.69   0.19     2.28      16.04   16.04        5.53
-=============================  ===========  ======  =====  =======  ========  ======  ===========  ==========
+=============================  ============  ========================================  =========  ======  ======  ========  =========  =======  ============  ==========
+Group                          Clock         Binding path                              Register   Input   Setup   Derates   Pin to     Room     Early at ss   Late at ff
+                                                                                       cell       delay                     register
+=============================  ============  ========================================  =========  ======  ======  ========  =========  =======  ============  ==========
+Main (``s_axis_main_*``)       ``clk``       ``s_axis_main_tdata[34]`` to              sdfxtp_1   6.0     0.426   0.50      2.869      2.738    2.73          0.94
+                                             ``u_align.u_main_edge.edge_data[34]``
+Reference (``s_axis_ref_*``)   ``clk``       ``s_axis_ref_tdata[19]`` to               sdfxtp_2   8.7     0.478   0.50      2.519      0.336    0.33          0.11
+                                             ``u_align.u_ref_edge.edge_data[19]``
+Ready (``m_axis_out_tready``)  ``clk``       ``m_axis_out_tready`` to                  sdfrtp_1   5.3     0.693   0.50      4.143      1.898    1.89          0.65
+                                             ``u_align.u_out_fifo.write_pointer[1]``
+Register port (``reg_*``)      ``reg_clk``   ``reg_req`` to                            sdfrtp_1   20.0    0.645   0.19      1.433      16.932   16.93         5.83
+                                             ``u_regs.port_ready``
+=============================  ============  ========================================  =========  ======  ======  ========  =========  =======  ============  ==========
 
-All figures are in ns. The reference port binds, because most of its
-budget goes to one large delay cell per path at the mean. An edge
-register later at ff makes hold repair add more, as in build 26a of run 26,
-where 1.78 ns of hold cells on ``s_axis_ref_tuser[7]`` missed setup by
-0.087 ns.
+All figures are in ns. For the reference port the room is 13.333 - 8.7 -
+0.40 - 0.478 - 0.50 - 0.40 - 2.519 = 0.336 ns. The longest pin-to-register
+delays of the four groups are 2.869, 2.549, 4.143 and 1.433 ns, and only
+the reference port is bound by a shorter path, whose register is a
+sdfxtp_2 with a longer setup time. The reference port binds the block,
+because its input delay leaves the least, and the hold cells of its skid
+registers take much of the rest. An edge register later at ff makes hold
+repair add more, as in build 26a of run 26, where 1.78 ns of hold cells on
+``s_axis_ref_tuser[7]`` missed setup by 0.087 ns. Release 1.3 (run 26) had
+longer port paths (3.11, 2.58, 4.26 and 2.28 ns) and tighter bounds
+(0.29 ns early and 0.10 ns late for the reference port).
 
 The clock check measures the arrival of every register at the end of a
 timed path from an input port of each group, without derates, against the
 mean of its clock in ``func``. It fails on a register earlier than its
 bound at ss or later than its bound at ff. Clock-gate enables and SRAM pins
 are left to the gating and SRAM checks. The pin-to-register delays are
-those of run 26, so the bounds are derived again when a layout lengthens
-them.
+those of release 1.4, so the bounds are derived again when a layout
+lengthens them.
 
 14.3 Outline
 ------------
@@ -1451,27 +1647,41 @@ same at every corner.
 14.4.3 Skew
 ~~~~~~~~~~~
 
-The skew of ``clk`` comes from the spread of the registers inside the
-widest ribs and from the alignment of the ribs. The table below gives the
-range of each level over the 16 large ribs at ss on the release layout,
-from the pin to the output of each level.
+The skew of ``clk`` comes from the alignment of the ribs and from the
+spread of the registers inside each rib. Every register of ``clk`` lies
+below one of the 41 ribs. The large ribs are those holding 2% of the clock
+pins below the ribs or more (16 ribs of 137 to 658 pins, 5,820 of the
+6,449 pins, on the release layout), and the other 25 are the small ribs
+(1 to 74 pins). The table below gives the range of each level at ss on the
+release layout, without derates. The driver output (in column 7 the last
+spine buffer), the rib input and the rib mean are arrivals from the pin, and the pad chain and the rib tree are
+the delays of those levels alone.
 
-==============================  ==================  ============
-Level                           Delay (ns)          Spread (ns)
-==============================  ==================  ============
-Column driver output            0.29 to 2.59        2.29
-Rib pad chain                   0.39 to 2.91        2.52
-Rib input                       2.06 to 3.23        1.17
-Rib tree, rib input to mean     1.50 to 2.67        1.17
-Rib mean                        4.680 to 4.737      0.057
-==============================  ==================  ============
+==============================  ==================  =======  ==================  =======
+Level                           16 large ribs (ns)  Spread   All 41 ribs (ns)    Spread
+==============================  ==================  =======  ==================  =======
+Column driver output            0.294 to 2.585      2.292    0.294 to 2.585      2.292
+Rib pad chain                   0.386 to 2.911      2.525    0.347 to 4.179      3.832
+Rib input                       2.060 to 3.227      1.167    2.060 to 4.472      2.412
+Rib tree, rib input to mean     1.499 to 2.666      1.167    0.233 to 2.666      2.433
+Rib mean                        4.680 to 4.737      0.057    4.661 to 4.791      0.131
+==============================  ==================  =======  ==================  =======
 
 A spine stage takes 0.29 to 0.35 ns at ss and a column driver 0.23 to
 0.27 ns, so the columns reach their ribs one stage apart, and column 7
-hangs on the last spine buffer. The rib trees differ by 1.17 ns, from the
-gate ribs of columns 0, 1 and 7 (137 to 152 pins) to the 470-pin south-gap
-branch rib, which passes a branch buffer and a branch tree before its gates.
-The chains take up both, so the large rib means lie within 0.057 ns.
+hangs on the last spine buffer. The rib trees of the large ribs differ by
+1.17 ns, from the gate ribs of columns 0, 1 and 7 (137 to 152 pins) to the
+470-pin south-gap branch rib, which passes a branch buffer and a branch
+tree before its gates. The chains take up both, so the large rib means lie
+within 0.057 ns.
+
+The release layout has 185 rib pads in chains of 2 to 8 cells. The
+shortest chains are a clkbuf_1 and a clkbuf_2 in front of each of the two
+74-pin branch ribs of column 6, 0.347 and 0.350 ns at ss (0.188 and
+0.190 ns at tt, 0.126 and 0.127 ns at ff). The shortest chain of a large
+rib is the two clkbuf_2 in front of the 470-pin south-gap branch rib
+(0.386 ns at ss). The longest is the chain of eight cells in front of the
+2-pin register rib of column 0 (4.179 ns at ss).
 
 Inside a rib the spread comes from the gates. A gate takes 0.27 to 0.45 ns
 and its subtree 0.24 to 1.18 ns to the mean of its registers, which lie
@@ -1482,39 +1692,56 @@ column 3), because the wires of the unpadded gates shrink more from the
 global routes to extraction than a pad does (run 26). Gate ribs of 137 to
 658 pins spread their own registers over 0.08 to 0.23 ns at ss.
 
-The skew is held to the target, 0.35 ns. Of that, 0.25 ns go to the
-widest large rib's own spread and 0.10 ns to the alignment of the large
-ribs, those holding 2% of the clock pins below the ribs or more (16 ribs of
-137 to 658 pins, 5,820 of the 6,449 pins, on the release layout). The clock
-check holds their means within 0.10 ns of each other at every corner. The
-small ribs (1 to 74 pins) are left out of that band. Their chains are
-aimed like the others, but the kept round is chosen on the large ribs
-alone, and a few long wires move a small rib once extracted, so their means
-lie 4.661 to 4.791 ns at ss. Their registers are held by the skew and offset
-limits like every other register. The release layout measures the figures
-below in ``func``, and ``shift`` gives the same arrivals.
+Two registers on ribs A and B differ by the difference of the two rib
+means plus the offset of each register from its own rib mean. The skew
+budget over every register is therefore the spread of all 41 rib means,
+the latest register after its rib mean and the earliest register before
+its rib mean. A rib mean is taken over every clock pin below the rib, the
+SRAM clock pins included, as the clock check takes it. The widest rib's
+own spread does not cover two ribs, because the latest offset and the
+earliest offset can lie on different ribs, as they do at ss (gate ribs 3
+and 2 of column 3). The release layout measures the terms below in
+``func``, and ``shift`` gives the same arrivals.
 
-=======  ============================  ==============  ========  =======
-Corner   Widest large rib              Large rib       Skew      Mean
-                                       means
-=======  ============================  ==============  ========  =======
-ss       0.231 (gate rib 2 of          0.057           0.285     4.705
-         column 3, 359 pins)
-tt       0.116 (the same rib)          0.114           0.245     2.595
-ff       0.073 (gate rib 3 of          0.091           0.178     1.720
-         column 3, 396 pins)
-=======  ============================  ==============  ========  =======
+=======  ========  ========  ========  ========  ========  ========  ======  =======  =======
+Corner   Large     All rib   Widest    Latest    Earliest  Budget    Limit   Skew     Mean
+         rib       means     rib       after     before
+         means                         its rib   its rib
+                                       mean      mean
+=======  ========  ========  ========  ========  ========  ========  ======  =======  =======
+ss       0.057     0.131     0.231     0.157     0.122     0.409     0.35    0.285    4.705
+tt       0.114     0.178     0.116     0.076     0.061     0.314     0.35    0.245    2.595
+ff       0.091     0.138     0.073     0.043     0.042     0.223     0.35    0.178    1.720
+=======  ========  ========  ========  ========  ========  ========  ======  =======  =======
 
-All figures are in ns. At ss the skew runs from the earliest register of
-section 14.4.2 (4.578 ns) to the latest (4.863 ns), and the register
-offset is 0.158 ns against 0.267 ns. The band misses 0.10 ns at
-tt by 0.014 ns. The chains aim at ss, and at tt a clkdlybuf4s50_1 takes
-0.59 of its ss delay, against 0.53 to 0.56 for the other pads and the
-clkbuf_16 stages. The ribs behind long runs of it therefore come later at
-tt. The gate rib of column 0, behind three clkdlybuf4s50_1, is the latest
-large rib at tt (2.667 ns), and gate rib 1 of column 3, behind three short
-delay cells, the earliest (2.553 ns). ``reg_clk`` measures 0.073, 0.053
-and 0.037 ns of skew at ss, tt and ff, and is held to 0.10 ns.
+All figures are in ns. The widest rib is gate rib 2 of column 3 (359 pins)
+at ss and tt, and gate rib 3 of column 3 (396 pins) at ff. The budget does
+not close at ss. Its terms sum to 0.409 ns, over the 0.35 ns limit of the
+specification, so the structure does not hold the skew by construction.
+The skew measured over every register remains the check, and the clock
+check holds it to 0.35 ns at every corner. Over the 16 large ribs alone the
+terms sum to 0.336 ns at ss. The small ribs widen the spread of the rib
+means from 0.057 to 0.131 ns at ss. Their chains are aimed like the others,
+but the kept round is chosen on the large ribs alone, and a few long wires
+move a small rib once extracted. The latest register at ss,
+``u_banks.port0[3].enable_q`` (4.863 ns), lies on the 3-pin branch rib of
+column 2, whose mean of 4.785 ns is 0.048 ns after the latest large rib
+mean. Summing the widest rib and the spread of all rib means instead gives
+0.362 ns at ss, which also misses the limit.
+
+At ss the skew runs from the earliest register of section 14.4.2
+(4.578 ns) to the latest (4.863 ns), and the register offset is 0.158 ns
+against 0.267 ns. The clock check holds the large rib means within 0.10 ns
+of each other at every corner, and this band misses at tt by 0.014 ns. The
+chains aim at ss, and at tt a clkdlybuf4s50_1 takes 0.59 of its ss delay,
+against 0.53 to 0.56 for the other pads and the clkbuf_16 stages. The ribs
+behind long runs of it therefore come later at tt. The gate rib of column
+0, behind three clkdlybuf4s50_1, is the latest large rib at tt (2.667 ns),
+and gate rib 1 of column 3, behind three short delay cells, the earliest
+(2.553 ns). No limit holds the small rib means, and their registers are
+held by the skew and offset limits like every other register.
+``reg_clk`` measures 0.073, 0.053 and 0.037 ns of skew at ss, tt and ff,
+and is held to 0.10 ns.
 
 Each tree is held to the limits below. The first is the sign-off check and
 the others are the block's own clock checks, which run in both modes.
