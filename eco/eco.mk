@@ -55,12 +55,9 @@ endif
 # =============================================================================
 
 # The patch of the copy mapped onto spare cells, as edits of the routed
-# database (connect INST PIN NET, disconnect INST PIN), and the spares it
-# takes, eco/used_spares.txt
-ECO_PATCH_DIR ?= $(ECO_DIR)/patch
-ECO_EDITS     ?= $(ECO_PATCH_DIR)/edits.txt
-
-include $(wildcard eco/patch.mk)
+# database (connect INST PIN NET, disconnect INST PIN), is made by the rules
+# of eco/patch.mk, and the spares that it takes stand in eco/used_spares.txt.
+ECO_EDITS ?= $(ECO_DIR)/patch/edits.txt
 
 # =============================================================================
 # Stages on the routed database
