@@ -108,8 +108,11 @@ $(eval $(call eco_stage,eco_2_route,eco_route,eco/eco_route.tcl tools/eco_steps.
 
 $(ECO_FLOW_DIR)/eco_2_route.odb: THREADS = $(ROUTE_THREADS)
 
-# The start's fill stays, so the routed checkpoint is the final one.
+# The start's fill stays, so the routed checkpoint is the final one. The
+# back-end rules take it as made (-o) and so would keep the files of an
+# earlier ECO layout, which therefore go.
 $(ECO_FLOW_DIR)/11_final.odb: $(ECO_FLOW_DIR)/eco_2_route.odb
+	rm -rf $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/views $(ECO_FLOW_DIR)/checks
 	cp $(ECO_FLOW_DIR)/eco_2_route.def $(ECO_FLOW_DIR)/11_final.def
 	cp $(ECO_FLOW_DIR)/eco_2_route.v $(ECO_FLOW_DIR)/11_final.v
 	cp $< $@
