@@ -893,7 +893,7 @@ new findings are rows D6 and D7.
      - The edge register check (``make check_edge_registers_case`` fails
        one late reference edge register) passes on the release layout.
        The reference edge registers lie at most 0.071 ns before the mean
-       at ss (bound 0.29 ns) and 0.035 ns after it at ff (bound 0.10 ns).
+       at ss (bound 0.33 ns) and 0.035 ns after it at ff (bound 0.11 ns).
        The worst setup of sign-off at ss is +0.573 ns, on an internal
        path, so every reference input keeps at least that against the
        +0.40 ns target. Passed
@@ -954,7 +954,6 @@ new findings are rows D6 and D7.
        built. The shortest are a clkbuf_1 and a clkbuf_2 in front of the
        two 74-pin branch ribs of column 6, 0.347 and 0.350 ns at ss, and
        the shortest of a large rib is the two clkbuf_2 in front of the
-       470-pin south-gap branch rib, 0.386 ns. Section 2.5 still gives
-       0.39 ns.
-     - Read on the extracted release layout at ss, tt and ff. Open in
-       section 2.5
+       470-pin south-gap branch rib, 0.386 ns. Section 2.5 now gives the
+       least padding as 0.347 ns.
+     - Read on the extracted release layout at ss, tt and ff. Closed

@@ -233,8 +233,8 @@ clkbuf_1            0.155
 ==================  ==========
 
 Every rib carries a chain, the latest one included, so every path from the
-pin passes at least 0.39 ns of pads (two clkbuf_2 in front of the 470-pin
-south-gap branch rib). The release layout has 185 rib pads in chains of 2
+pin passes at least 0.347 ns of pads (a clkbuf_1 and a clkbuf_2 in front
+of the two 74-pin branch ribs of column 6, section 14.4.3). The release layout has 185 rib pads in chains of 2
 to 8 cells, and its padding stopped after six rounds of measurement.
 
 ``reg_clk`` keeps a trunk. Its pin drives a clkbuf_16 at the west core
