@@ -67,7 +67,6 @@ ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_START    = $(FLOW_DIR)/11_final.odb
 ECO_ENV      = FLOW_DIR=$(ECO_FLOW_DIR) ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(ECO_START) \
                ECO_EDITS=$(ECO_EDITS) SDC=$(FLOW_SDC) LIB_DIR=$(LIB_DIR)
-ECO_CLOCK    = $(wildcard eco/clock_net_route.tcl)
 
 # Every stage must leave the cells of the start as they were, with their
 # masters, places, orientations and fixed marks.
@@ -103,7 +102,7 @@ endef
 
 $(eval $(call eco_stage,eco_1_edit,eco_edit,eco/eco_edit.tcl flow/settings.tcl eco/check_cells.py \
     $(ECO_EDITS) $(ECO_START)))
-$(eval $(call eco_stage,eco_2_route,eco_route,eco/eco_route.tcl tools/eco_steps.tcl $(ECO_CLOCK) \
+$(eval $(call eco_stage,eco_2_route,eco_route,eco/eco_route.tcl tools/eco_steps.tcl \
     $(BACKEND_INPUTS) $(ECO_FLOW_DIR)/eco_1_edit.odb))
 
 $(ECO_FLOW_DIR)/eco_2_route.odb: THREADS = $(ROUTE_THREADS)

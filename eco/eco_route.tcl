@@ -73,19 +73,6 @@ foreach name $eco_nets {
 
 global_route -end_incremental
 
-# A clock net that is routed again for its slew holds an incremental
-# session of its own. The nets whose wires it takes away join the edited
-# nets, for the antenna checks below.
-if {[file exists eco/clock_net_route.tcl]} {
-    source eco/clock_net_route.tcl
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[$net getWire] eq "NULL" && [dict exists $wires_before $name] && $name ni $eco_nets} {
-            lappend eco_nets $name
-        }
-    }
-}
-
 # =============================================================================
 # Detailed routes
 # =============================================================================
