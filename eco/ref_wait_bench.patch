@@ -14,7 +14,19 @@
  2. Runs
  =======
  
-@@ -79,12 +82,35 @@
+@@ -72,19 +75,43 @@
+ ``output_stall_wait``     reference beats behind a waiting main start kept
+                           through a 150-cycle output stall (300 and 255
+                           behind), a waiting reference start through a
+-                          306-cycle stall, one that waits while 200 main
+-                          beats pass at TIMEOUT 100, and a reference beat out
+-                          of sequence (wrong index, flag on index 300) kept
+-                          at the head of a full FIFO under a locked main beat
++                          306-cycle stall and one that waits while 200 main
++                          beats pass, both among main beats in sequence, at
++                          TIMEOUT 256 and 100, and a reference beat out of
++                          sequence (wrong index, flag on index 300) kept at
++                          the head of a full FIFO under a locked main beat
                            through a 150-cycle stall without credit
  ========================  ====================================================
  
@@ -55,7 +67,23 @@
  
  Three parts of the first twelve runs were written to the release 1.1 rule and
  now follow the release 1.2 rule. The part of ``sequence_errors`` in which a
-@@ -121,7 +147,50 @@
+@@ -96,6 +123,15 @@
+ with the main stream silent, and in ``sequence_errors`` a reference start
+ that waits from main index 1,024 on meets the main start at TIMEOUT 256 too.
+ 
++Three cases were written to the release 1.4 rule and now follow the release
++1.5 rule, under which main beats out of sequence no longer hold a reference
++start. In ``sequence_errors`` the reference start that waits from main index
++1,024 of an unsynchronized tail counts its 512 beats, so at TIMEOUT 256 it
++expires and the main start after the tail expires too. In
++``output_stall_wait`` the main beats that pass or stall under a waiting
++reference start are now in sequence, from a main start that expired with no
++reference before them, and the case counts that timeout.
++
+ 3. Main port bound
+ ==================
+ 
+@@ -121,16 +157,59 @@
  edge registers are not checked. TIMEOUT is taken as the largest value written
  since the block last held no main beat.
  
@@ -103,13 +131,51 @@
 +start that expires, and the runs with flagged or misplaced main beats
 +compare MAIN_ERRORS with the number of errors sent.
 +
-+5. Release 1.2 timeout
++5. Release 1.5 timeout
  ======================
  
- The model follows version 2 of the release 1.2 timeout rule. The count
-@@ -151,7 +220,7 @@
- is left behind by more than TIMEOUT beats (``reference_behind`` after the
- expiry), it relocks only at a later symbol.
+-The model follows version 2 of the release 1.2 timeout rule. The count
+-belongs to the waiting beat and restarts only when the next cycle has
+-another waiting beat or none, so a reference drop never restarts it. While a
+-main beat is at the matcher, nothing happens in a cycle without output
+-credit, and reference beats behind or out of sequence wait for the credit.
+-A waiting reference start counts only the cycles with no main beat at the
+-matcher.
++The model follows the release 1.5 timeout rule. The count belongs to the
++waiting beat and restarts only when the next cycle has another waiting beat
++or none, so a reference drop never restarts it. While a main beat is at the
++matcher, nothing happens in a cycle without output credit, and reference
++beats behind or out of sequence wait for the credit. A waiting reference
++start counts every cycle without a main beat in sequence at the matcher, so
++main beats out of sequence or unsynchronized do not hold it.
+ 
+ The rule leaves the following cases to the reader, and the model takes the
+ reading given here.
+@@ -140,18 +219,21 @@
+ * A main beat at the head of its FIFO while locked is the waiting beat even
+   when it is out of sequence. It never counts and passes in the first cycle
+   with credit.
+-* A reference start can wait without counting for as long as main beats of
+-  index 1,024 and above, or main beats with a flag on a nonzero index, keep
+-  coming. Ordered streams bound this to half a symbol.
++* A main beat without a flag and of an index below 1,024 that passes drops
++  a waiting reference start. If that beat is out of sequence, the cycle also
++  counts, so at TIMEOUT 1 the start expires in it with a timeout.
+ 
+ After an expiry the reference leads the main stream by about TIMEOUT beats,
+-and a reference start that arrives while main beats of index 1,024 and above
+-pass waits for the main start. ``realign_lost_start`` relocks at the next
+-symbol. When the main stream loses more than half a symbol, or the reference
+-is left behind by more than TIMEOUT beats (``reference_behind`` after the
+-expiry), it relocks only at a later symbol.
++and a reference start that arrives while main beats in sequence of index
++1,024 and above pass waits for the main start. ``realign_lost_start``
++relocks at the next symbol. When the main stream loses more than half a
++symbol, or the reference is left behind by more than TIMEOUT beats
++(``reference_behind`` after the expiry), it relocks only at a later symbol.
++After a core reset the main beats are unsynchronized until the main start,
++so a main lag of TIMEOUT beats or more then expires the reference start, and
++the streams relock one symbol later.
  
 -5. Mutants
 +6. Mutants
@@ -118,7 +184,95 @@
  The mutation check of the sign-off command catches 30 of 30 mutants and 19 of
 --- a/tb/oolong_sic_runs.svh
 +++ b/tb/oolong_sic_runs.svh
-@@ -1292,6 +1292,194 @@
+@@ -317,8 +317,9 @@
+       bench_error($sformatf("%0d reference beats dropped, %0d planned", model.counts[3],
+                             SYMBOL_BEATS - 300));
+ 
+-    // Reference start at every beat from main index 992 to 1,056. With
+-    // TIMEOUT 600 a start that waits meets the next main start.
++    // Reference start at every beat from main index 992 to 1,056. A start
++    // that waits counts the rest of the unsynchronized tail, so with TIMEOUT
++    // 600 it meets the next main start, and with TIMEOUT 256 it expires.
+     tag = 100;
+     csr_write(REG_TIMEOUT, 600);
+     for (int offset = -16; offset <= 16; offset++)
+@@ -339,12 +340,14 @@
+   // The reference start is sent with main beat 1024 + 2 * offset of an
+   // unsynchronized tail, and both reach the matcher together while it
+   // searches. Below 1,024 the start is dropped at once. From 1,024 on it
+-  // waits, and either meets the main start or expires after TIMEOUT cycles
+-  // and leaves the main start to expire in its turn.
++  // waits and counts a cycle for each of the 512 - offset beats of the tail,
++  // and either meets the main start or expires after TIMEOUT cycles and
++  // leaves the main start to expire in its turn.
+   task automatic window_start(input int offset, input int limit, input string ready, inout int tag);
+     int    counted;
+     int    first;
+     bit    waits;
++    bit    expires;
+     string what;
+     what    = $sformatf("reference start with main index %0d, TIMEOUT %0d, ready %s",
+                         1024 + 2 * offset, limit, ready);
+@@ -362,13 +365,15 @@
+     ready_mode = READY_ALWAYS;
+     wait_idle();
+ 
+-    waits = offset >= 0;
++    waits   = offset >= 0;
++    expires = waits && 512 - offset >= limit;
+     if (ready != "1") begin
+       note($sformatf("%s: %0d beats matched, %0d timeouts", what, matched_count(tag + 1),
+                      model.counts[EVENT_TIMEOUT] - counted));
+       csr_expect(REG_TIMEOUTS, what);
+     end else begin
+-      expect_scenario(tag + 1, waits ? 4 * BAND_BEATS : 0, counted, waits ? 0 : 1, what);
++      expect_scenario(tag + 1, (waits && !expires) ? 4 * BAND_BEATS : 0, counted,
++                      waits ? (expires ? 2 : 0) : 1, what);
+     end
+     csr_expect(REG_MAIN_ERRORS, what);
+     tag += 2;
+@@ -1258,28 +1263,31 @@
+     tag += 2;
+     short_behind_stall(255, 150, 0, "main start with 255 behind, 150 stalled, TIMEOUT 256", tag);
+ 
+-    // Searching, a reference start waits behind main beats above 1,024 that
+-    // a stall longer than TIMEOUT holds at the matcher. It counts none of
+-    // those cycles and meets the main start after them.
++    // Searching, a reference start waits behind main beats in sequence
++    // above 1,024 that a stall longer than TIMEOUT holds at the matcher. It
++    // counts none of those cycles and meets the main start after them. The
++    // main start of their symbol has expired with no reference before.
+     counted = model.counts[EVENT_TIMEOUT];
+     queue_main_error();
+-    stimulus.queue_symbol(tag, 12, 2024, 0, 0, 1'b1, 1'b0);
++    stimulus.queue_symbol(tag, SYMBOL_BEATS, 0, 0, 0, 1'b1, 1'b0);
++    wait_main_beat(tag, SYMBOL_BEATS - 13);
+     stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 0, 8);
+     stall_left = DEFAULT_TIMEOUT + 50;
+     wait_idle();
+-    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 0,
++    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 1,
+                     "reference start through a 306-cycle output stall, TIMEOUT 256");
+     tag += 2;
+ 
+-    // A reference start waits while 200 main beats above 1,024 pass, with
+-    // TIMEOUT 100.
++    // A reference start waits while 200 main beats in sequence above 1,024
++    // pass, with TIMEOUT 100.
+     csr_write(REG_TIMEOUT, 100);
+     counted = model.counts[EVENT_TIMEOUT];
+     queue_main_error();
+-    stimulus.queue_symbol(tag, 200, 1648, 0, 0, 1'b1, 1'b0);
++    stimulus.queue_symbol(tag, SYMBOL_BEATS, 0, 0, 0, 1'b1, 1'b0);
++    wait_main_beat(tag, SYMBOL_BEATS - 201);
+     stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 0, 8);
+     wait_idle();
+-    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 0,
++    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 1,
+                     "reference start while 200 main beats pass, TIMEOUT 100");
+     csr_write(REG_TIMEOUT, DEFAULT_TIMEOUT);
+     tag += 2;
+@@ -1292,6 +1300,194 @@
    endtask
  
    // ===========================================================================
@@ -313,7 +467,7 @@
    // Runs of the timeout parts
    // ===========================================================================
  
-@@ -1308,13 +1496,17 @@
+@@ -1308,13 +1504,17 @@
      power_up(400.0);
      stimulus.make_channel(11000);
      case (name)
@@ -338,7 +492,7 @@
      endcase
    endtask
  
-@@ -1328,6 +1520,12 @@
+@@ -1328,6 +1528,12 @@
      part_reference_behind(2000);
      next_part("realign_lost_start");
      part_realign_lost_start(3000);
@@ -351,7 +505,7 @@
    endtask
  
    task automatic run_output_stall_parts();
-@@ -1344,4 +1542,6 @@
+@@ -1344,4 +1550,6 @@
      part_timeout_extremes(3000);
      next_part("start_after_unlock");
      part_start_after_unlock(4000);
