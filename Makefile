@@ -290,3 +290,4 @@ include formal/formal.mk
 
 include eco/eco.mk
 include tools/copy_sim.mk
+include eco/bench.mk
