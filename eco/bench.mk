@@ -10,7 +10,7 @@ ECO_FAULT_INPUTS  = $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/*.svh tb/*.r
 
 ECO_WAIT_RUNS     = ref_wait_unsynchronized ref_wait_sequence_errors ref_wait_flagged \
                     ref_wait_timeout_one
-ECO_WAIT_TEXT     = s_axis_ref_tready low for [0-9]* cycles .* over the bound TIMEOUT + 1 =
+ECO_WAIT_TEXT     = s_axis_ref_tready low for [0-9]* counting cycles .* over the bound TIMEOUT + 1 =
 ECO_VERSION_RUNS  = ref_wait_flagged
 ECO_VERSION_TEXT  = ID reads 051c01[0-9a-f]*. version 02 expected
 

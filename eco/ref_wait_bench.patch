@@ -14,20 +14,19 @@
  2. Runs
  =======
  
-@@ -72,19 +75,43 @@
- ``output_stall_wait``     reference beats behind a waiting main start kept
+@@ -73,18 +76,42 @@
                            through a 150-cycle output stall (300 and 255
                            behind), a waiting reference start through a
--                          306-cycle stall, one that waits while 200 main
+                           306-cycle stall, one that waits while 200 main
 -                          beats pass at TIMEOUT 100, and a reference beat out
 -                          of sequence (wrong index, flag on index 300) kept
 -                          at the head of a full FIFO under a locked main beat
-+                          306-cycle stall and one that waits while 200 main
-+                          beats pass, both among main beats in sequence, at
-+                          TIMEOUT 256 and 100, and a reference beat out of
-+                          sequence (wrong index, flag on index 300) kept at
-+                          the head of a full FIFO under a locked main beat
-                           through a 150-cycle stall without credit
+-                          through a 150-cycle stall without credit
++                          beats in sequence pass at TIMEOUT 100, and a
++                          reference beat out of sequence (wrong index, flag on
++                          index 300) kept at the head of a full FIFO under a
++                          locked main beat through a 150-cycle stall without
++                          credit
  ========================  ====================================================
  
 -The sign-off command takes twelve runs at most, so the last seven runs above
@@ -40,8 +39,8 @@
 +============================  ================================================
 +``ref_wait_unsynchronized``   unsynchronized main beats of index 1,024 and
 +                              above after a core reset, with two reference
-+                              starts among them and one through a 300-cycle
-+                              output stall, at TIMEOUT 100
++                              starts among them and one that waits through a
++                              300-cycle output stall, at TIMEOUT 100
 +``ref_wait_sequence_errors``  a reference start among main beats in sequence
 +                              above 1,024 through a 150-cycle stall, then
 +                              after index 2,046 (with a 60-cycle stall) or at
@@ -71,19 +70,19 @@
  with the main stream silent, and in ``sequence_errors`` a reference start
  that waits from main index 1,024 on meets the main start at TIMEOUT 256 too.
  
-+Three cases were written to the release 1.4 rule and now follow the release
-+1.5 rule, under which main beats out of sequence no longer hold a reference
-+start. In ``sequence_errors`` the reference start that waits from main index
-+1,024 of an unsynchronized tail counts its 512 beats, so at TIMEOUT 256 it
-+expires and the main start after the tail expires too. In
-+``output_stall_wait`` the main beats that pass or stall under a waiting
++Two cases were written to the release 1.4 rule and now follow the release
++1.5 rule, under which main beats out of sequence that pass count for a
++waiting reference start. In ``sequence_errors`` the reference start that
++waits from main index 1,024 of an unsynchronized tail counts its 512 beats,
++so at TIMEOUT 256 it expires and the main start after the tail expires too.
++In ``output_stall_wait`` the 200 main beats that pass under a waiting
 +reference start are now in sequence, from a main start that expired with no
 +reference before them, and the case counts that timeout.
 +
  3. Main port bound
  ==================
  
-@@ -121,16 +157,59 @@
+@@ -121,16 +157,65 @@
  edge registers are not checked. TIMEOUT is taken as the largest value written
  since the block last held no main beat.
  
@@ -93,36 +92,41 @@
 +
 +The reference wait runs check, apart from the model, that
 +``s_axis_ref_tready`` is never low with a reference beat offered for more
-+than TIMEOUT + 1 cycles in which no main beat in sequence may be at the
-+matcher. The bound is derived from the rule of section 9.3 of the block
-+specification and the figures of section 9.6.
++than TIMEOUT + 1 counting cycles of the waiting reference start. The bound
++is derived from the rule of section 9.3 of the block specification and the
++figures of section 9.6.
 +
 +While TREADY is low, the edge and skid registers hold the last two
 +reference beats transferred. A beat enters the FIFO one edge after its
 +transfer unless the FIFO is full, so the FIFO is full and its head is at
 +the matcher. The runs keep the matcher searching with no main start, where
 +reference beats without a start are dropped in every cycle, so the head is
-+a waiting reference start. It counts every cycle in which no main beat in
-+sequence (a start, or a beat of the expected index) is at the matcher, with
-+or without output credit, and leaves at the end of its TIMEOUT-th counting
++a waiting reference start. It counts the cycles in which no main beat is at
++the matcher, with or without output credit, and those in which a main beat
++out of sequence passes, and it leaves at the end of its TIMEOUT-th counting
 +cycle. The full FIFO takes no beat at the edge at which its head leaves, so
 +the beat in the edge register enters at the next edge, and TREADY, driven
 +from a flop, is high in the cycle after it. This adds one cycle.
 +
-+The cycles with a main beat in sequence at the matcher do not count. They
-+are at most 512 in which such a beat of index 1,024 and above passes, and
-+the cycles without output credit. The bench cannot see the matcher, but a
-+main beat reaches it two edges after its transfer at the earliest and
-+leaves it four edges before its output transfer at the latest. A cycle is
-+therefore counted only while no main beat in sequence is between the main
-+port and the output, by the bench's own reading of the sequence rules of
-+section 9.1. With main beats out of order only, the bound is TIMEOUT + 1
-+cycles in a row, with or without credit.
++The other cycles of the wait do not count. In them a main beat in sequence
++(a start, or a beat of the expected index) is at the matcher, which happens
++in at most 512 cycles with credit, or a main beat is there without output
++credit. The bench sees neither the matcher nor the credits. A main beat
++reaches the matcher two edges after its transfer at the earliest and leaves
++it four edges before its output transfer at the latest, so a cycle is
++counted only while no main beat in sequence is between the main port and
++the output, by the bench's own reading of the sequence rules of section
++9.1. Of those, a cycle with a main beat in flight is counted only with
++certain credit, as for the main port, and a cycle with none is counted
++always. With main beats out of order only and the output ready, the bound is
++TIMEOUT + 1 cycles in a row.
 +
 +The runs use TIMEOUT 100, so the bound is 101 cycles, and each start meets
 +at least 170 beats out of order. Release 1.5 holds the port for 93 to 97
-+counted cycles, because the FIFO and the edge registers fill about eight
-+cycles after the start reaches the matcher. Release 1.4 holds it for as long
++counted cycles where the start meets such beats at once, because the FIFO
++and the edge registers fill about eight cycles after the start reaches the
++matcher, and for exactly 101 where an output stall has filled them before
++the count begins. Release 1.4 holds it for as long
 +as such beats keep coming, and the check fails at 102 cycles. At TIMEOUT 1
 +the bound is 2 cycles. Each start then leaves in its first cycle at the
 +matcher, so the port is not held at all, and release 1.4 fails at 3 cycles.
@@ -146,12 +150,13 @@
 +or none, so a reference drop never restarts it. While a main beat is at the
 +matcher, nothing happens in a cycle without output credit, and reference
 +beats behind or out of sequence wait for the credit. A waiting reference
-+start counts every cycle without a main beat in sequence at the matcher, so
-+main beats out of sequence or unsynchronized do not hold it.
++start counts the cycles with no main beat at the matcher and those in which
++a main beat out of sequence passes, so main beats out of sequence or
++unsynchronized do not hold it, while an output stall holds its count.
  
  The rule leaves the following cases to the reader, and the model takes the
  reading given here.
-@@ -140,18 +219,21 @@
+@@ -140,18 +225,22 @@
  * A main beat at the head of its FIFO while locked is the waiting beat even
    when it is out of sequence. It never counts and passes in the first cycle
    with credit.
@@ -174,8 +179,9 @@
 +symbol, or the reference is left behind by more than TIMEOUT beats
 +(``reference_behind`` after the expiry), it relocks only at a later symbol.
 +After a core reset the main beats are unsynchronized until the main start,
-+so a main lag of TIMEOUT beats or more then expires the reference start, and
-+the streams relock one symbol later.
++so a main lag of about TIMEOUT beats or more then expires the reference
++start, and the streams relock at a later symbol (section 9.3 of the block
++specification lists the cases).
  
 -5. Mutants
 +6. Mutants
@@ -231,27 +237,7 @@
      end
      csr_expect(REG_MAIN_ERRORS, what);
      tag += 2;
-@@ -1258,28 +1263,31 @@
-     tag += 2;
-     short_behind_stall(255, 150, 0, "main start with 255 behind, 150 stalled, TIMEOUT 256", tag);
- 
--    // Searching, a reference start waits behind main beats above 1,024 that
--    // a stall longer than TIMEOUT holds at the matcher. It counts none of
--    // those cycles and meets the main start after them.
-+    // Searching, a reference start waits behind main beats in sequence
-+    // above 1,024 that a stall longer than TIMEOUT holds at the matcher. It
-+    // counts none of those cycles and meets the main start after them. The
-+    // main start of their symbol has expired with no reference before.
-     counted = model.counts[EVENT_TIMEOUT];
-     queue_main_error();
--    stimulus.queue_symbol(tag, 12, 2024, 0, 0, 1'b1, 1'b0);
-+    stimulus.queue_symbol(tag, SYMBOL_BEATS, 0, 0, 0, 1'b1, 1'b0);
-+    wait_main_beat(tag, SYMBOL_BEATS - 13);
-     stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 0, 8);
-     stall_left = DEFAULT_TIMEOUT + 50;
-     wait_idle();
--    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 0,
-+    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 1,
+@@ -1271,15 +1276,16 @@
                      "reference start through a 306-cycle output stall, TIMEOUT 256");
      tag += 2;
  
@@ -272,7 +258,7 @@
                      "reference start while 200 main beats pass, TIMEOUT 100");
      csr_write(REG_TIMEOUT, DEFAULT_TIMEOUT);
      tag += 2;
-@@ -1292,6 +1300,194 @@
+@@ -1292,6 +1298,195 @@
    endtask
  
    // ===========================================================================
@@ -342,8 +328,9 @@
 +
 +  // After a core reset the main stream sends beats of index 1,024 and above
 +  // with no start, so each is unsynchronized and passes. Each reference
-+  // start that arrives among them must expire after TIMEOUT cycles, also
-+  // when an output stall holds such a beat at the matcher.
++  // start that arrives among them must expire after TIMEOUT of them. An
++  // output stall that holds such a beat at the matcher holds the count, so
++  // the start waits through it and expires after it.
 +  task automatic part_ref_wait_unsynchronized(input int base);
 +    int    timeouts;
 +    string what;
@@ -375,7 +362,7 @@
 +  // above, where they neither count nor drop it, and an output stall holds
 +  // one of them. The main stream then leaves its sequence, by a beat after
 +  // index 2,046 or at a wrong index, and from there the start must expire
-+  // within TIMEOUT cycles, also through a stall.
++  // after TIMEOUT beats out of sequence, with a stall among them.
 +  task automatic part_ref_wait_sequence_errors(input int base);
 +    int    timeouts;
 +    string what;
@@ -467,7 +454,7 @@
    // Runs of the timeout parts
    // ===========================================================================
  
-@@ -1308,13 +1504,17 @@
+@@ -1308,13 +1503,17 @@
      power_up(400.0);
      stimulus.make_channel(11000);
      case (name)
@@ -492,7 +479,7 @@
      endcase
    endtask
  
-@@ -1328,6 +1528,12 @@
+@@ -1328,6 +1527,12 @@
      part_reference_behind(2000);
      next_part("realign_lost_start");
      part_realign_lost_start(3000);
@@ -505,7 +492,7 @@
    endtask
  
    task automatic run_output_stall_parts();
-@@ -1344,4 +1550,6 @@
+@@ -1344,4 +1549,6 @@
      part_timeout_extremes(3000);
      next_part("start_after_unlock");
      part_start_after_unlock(4000);
@@ -589,20 +576,25 @@
      outputs_seen++;
      last_activity_cycle = cycle;
      if (outputs_seen > main_pushed)
-@@ -553,6 +593,34 @@
+@@ -553,6 +593,39 @@
      end
    endtask
  
 +  // While TREADY is low the reference FIFO is full, and the runs that set
-+  // ref_bound_on keep a waiting start at its head. The start counts every
-+  // cycle without a main beat in sequence at the matcher, and TREADY is high
-+  // one edge after the FIFO takes the next beat. The bench cannot see the
-+  // matcher, so a cycle is counted only while no main beat in sequence is
-+  // between the port and the output.
++  // ref_bound_on keep a waiting start at its head. The start counts the
++  // cycles with no main beat at the matcher and those in which a main beat
++  // out of sequence passes, and TREADY is high one edge after the FIFO takes
++  // the next beat. The bench cannot see the matcher or the credits, so a
++  // cycle is counted only while no main beat in sequence is between the
++  // port and the output, and only with certain credit (as for the main
++  // port) unless no main beat is there at all. It runs before
++  // check_ready_bound, which moves out_ready_before on.
 +  task automatic check_ref_bound();
 +    bit held;
-+    held = ref_bound_on && rst_n === 1'b1 && posedges_since_release > 4 && ref_tvalid &&
-+           ref_tready !== 1'b1;
++    bit credit;
++    credit = out_tready && out_ready_before;
++    held   = ref_bound_on && rst_n === 1'b1 && posedges_since_release > 4 && ref_tvalid &&
++             ref_tready !== 1'b1;
 +    if (!held) begin
 +      ref_held         = 0;
 +      ref_held_counted = 0;
@@ -611,12 +603,12 @@
 +    end
 +
 +    ref_held++;
-+    if (sequence_flight == 0) ref_held_counted++;
++    if (sequence_flight == 0 && (credit || outputs_seen == main_pushed)) ref_held_counted++;
 +    if (ref_held_counted > ref_held_max) ref_held_max = ref_held_counted;
 +    if (ref_held_counted > bound_timeout + READY_PIPELINE && !ref_bound_failed) begin
 +      ref_bound_failed = 1'b1;
-+      fail($sformatf({"s_axis_ref_tready low for %0d cycles with a reference beat offered and no ",
-+                      "main beat in sequence in flight, over the bound TIMEOUT + %0d = %0d"},
++      fail($sformatf({"s_axis_ref_tready low for %0d counting cycles with a reference beat ",
++                      "offered, over the bound TIMEOUT + %0d = %0d"},
 +                     ref_held_counted, READY_PIPELINE, bound_timeout + READY_PIPELINE));
 +    end
 +  endtask
@@ -624,15 +616,15 @@
    function automatic int progress_limit();
      return STALL_LIMIT + ((timeout_cycles > bound_timeout) ? timeout_cycles : bound_timeout);
    endfunction
-@@ -638,6 +706,7 @@
+@@ -637,6 +710,7 @@
+ 
      if (checks_on) check_ports();
      if (model != null && rst_n === 1'b1 && posedges_since_release > 4) check_ready();
-     if (checks_on) check_ready_bound();
 +    if (checks_on) check_ref_bound();
+     if (checks_on) check_ready_bound();
      if (main_fire) accept_main();
      if (ref_fire) accept_ref();
-     if (model != null) model.clock(main_fire, main_arrival, ref_fire, ref_arrival, out_fire);
-@@ -1002,6 +1071,7 @@
+@@ -1002,6 +1076,7 @@
      ref_in_cycle.delete();
      main_tag.delete();
      main_is_start.delete();
@@ -640,7 +632,7 @@
      out_cycle.delete();
      main_pushed       = 0;
      ref_pushed        = 0;
-@@ -1011,6 +1081,8 @@
+@@ -1011,6 +1086,8 @@
      timeout_cycles    = DEFAULT_TIMEOUT;
      bound_timeout     = DEFAULT_TIMEOUT;
      main_recent_start = '{1'b0, 1'b0};
@@ -649,7 +641,7 @@
      readback_stale    = 1'b0;
      reset_since_hold  = 1'b1;
    endfunction
-@@ -1088,8 +1160,9 @@
+@@ -1088,8 +1165,9 @@
      rst_n     = 1'b1;
      checks_on = 1'b1;
      csr_read(REG_ID, id);
@@ -661,7 +653,7 @@
      model            = new((id[7:0] === 8'd1) ? 1 : 2);
      model_base_cycle = cycle;
      note($sformatf("ID %08h, UPDATE_LANES %0d, clk period %0.3f ns", id, model.update_lanes,
-@@ -1176,6 +1249,8 @@
+@@ -1176,6 +1254,8 @@
               test_name, main_hold_max, ref_hold_max, out_stall_max);
      $display("CHECKED %s: longest main hold with output credit %0d cycles, bound TIMEOUT + %0d",
               test_name, ready_held_max, READY_PIPELINE);
@@ -670,7 +662,7 @@
    endtask
  
    `include "oolong_sic_runs.svh"
-@@ -1212,7 +1287,9 @@
+@@ -1212,7 +1292,9 @@
        "register_reset":  run_register_reset();
        "both_resets":     run_both_resets();
        "lost_reference_start", "reference_behind", "timeout_rule", "timeout_extremes",
