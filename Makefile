@@ -292,3 +292,4 @@ include eco/eco.mk
 include eco/patch.mk
 include eco/rule.mk
 include tools/copy_sim.mk
+include eco/bench.mk
