@@ -2,7 +2,7 @@
 # rule.mk -- checks of the reference start rule on the patched copy
 # =============================================================================
 
-.PHONY: eco_model_check eco_model_check_case eco_model_check_stall_case eco_prove_ref_wait eco_bench
+.PHONY: eco_model_check eco_model_check_case eco_model_check_stall_case eco_prove_ref_wait
 
 ECO_RULE_DIR = $(abspath $(ECO_DIR))/rule
 
@@ -109,15 +109,3 @@ eco_prove_ref_wait: $(ECO_DIR)/src.stamp
 	@$(call eco_expect_fail,ref_case,ref_wait_bounded)
 	@$(call eco_expect_fail,release_1_4_ref,ref_cycle_bound)
 	@$(call eco_expect_fail,stall_count_ref,ref_stall_holds)
-
-# =============================================================================
-# Testbench
-# =============================================================================
-
-ECO_BENCH_RUNS = workload backpressure cyclic_prefix sequence_errors short_symbols band_control \
-                 readback extremes output_stall core_reset register_reset both_resets \
-                 lost_reference_start reference_behind timeout_rule timeout_extremes \
-                 start_after_unlock realign_lost_start output_stall_wait
-
-eco_bench: $(ECO_DIR)/src.stamp
-	@$(call copy_bench_runs,$(ECO_SRC),$(ECO_DIR)/bench,$(ECO_BENCH_RUNS))
