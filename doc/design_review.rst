@@ -958,3 +958,134 @@ new findings are rows D6 and D7.
        0.39 ns.
      - Read on the extracted release layout at ss, tt and ff. Open in
        section 2.5
+
+9. Review of release 1.5's matcher rule and its mapping
+=======================================================
+
+The counting rule of release 1.5 (sections 9.3, 9.6.2, 9.6.3, 9.6.6 and
+9.6.8 of the block specification, with the RTL and model patches) and its
+mapping onto the spare cells of release 1.4's routed layout were reviewed
+by a reader with no part in either. The rule was worked by hand, cycle by
+cycle, through these cases: a main lag of half a symbol in sequence and
+one of unsynchronized beats after a core reset, a lost main start flag,
+main beats out of sequence that never stop, TIMEOUT of 0, 1 and 65,535,
+TIMEOUT written during a wait, output stalls with a main beat in or out of
+sequence at the matcher, a core reset during a wait, short symbols,
+cyclic-prefix gaps and a late drop in the TIMEOUT-th counting cycle. The
+RTL line and the model agree with the text in each of them, and the
+reference port bound of section 9.6.6 (TIMEOUT + 513 cycles, 769 at
+TIMEOUT 256) follows from the counting table.
+
+The mapping was traced on release 1.4's final netlist. ``_00936_`` is
+``search_count_main || search_count_ref`` and ``_01311_`` is
+``search_drop``. The new term is built from ``_00932_`` (main head in
+sequence), ``_00946_`` (the complement of ``lock_pass``) and ``net3204``
+(reference start at the head). The term that joins the drop leaves out the
+reference start, which changes no endpoint, because a drop with the
+reference FIFO empty or with a reference beat without a start at its head
+has no effect. The mapping was then timed in a session of its own on the
+final layout with release 1.4's sign-off parasitics and the constraints of
+``func``, with the edits applied to the netlist and each new or changed net
+given 0.2 fF/um of wire (section 14.8.3) along its length between cell
+positions. Its figures are therefore estimates. Without the edits the
+session gives release 1.4's slacks through the two points (+1.276 and
++3.115 ns at ss). With them every new net lies within the 350 um reach
+bound (the longest, ``eco_0_0`` from cluster 16 to cluster 17, about
+275 um), no slew or load limit is exceeded, hold at ff keeps +0.589 ns or
+more on every path through an edited net, and no scan or test-mode net is
+touched. The HI outputs of the two conb_1 cells serve as constants, as
+section 14.8.2 allows. The changed nets reach clock-gate enables (the head
+and entry gates of the reference FIFO), whose latches hold the enable
+while the clock is high, so a glitch there is harmless and only the gating
+setup check matters. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 38 30 21
+
+   * - Row
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by, state
+   * - G1
+     - high
+     - The mapping fails setup at ss. ``eco_0_0`` is driven by the nor2_2 of
+       cluster 16 over about 275 um to the inv_2 of cluster 17 (1.106 ns,
+       slew 1.119 ns), and the o21ai_0 that drives ``_00946_`` now carries
+       about 53 um more wire (0.897 ns, slew 1.043 ns). The path from
+       ``u_align.out_transfer`` through the output credit, ``_00946_``,
+       ``eco_0_0`` and ``eco_0_2`` to ``u_bands.drain_band[1]`` has
+       -0.776 ns, and the same path from ``u_align.u_ref_fifo.head[76]``
+       through the position compare of ``_00946_`` has -2.025 ns (release
+       1.4: +1.276 ns through ``_00936_``). The gating check of
+       ``u_align.u_ref_fifo.g_entry[4]`` through ``eco_1_2`` has -0.848 ns
+       (+3.115 ns), and the or4_1 of ``_00910_``, which now also drives
+       about 234 um to cluster 17, leaves +0.391 ns (+1.111 ns). A
+       metal-only ECO cannot add a buffer to recover any of this.
+     - Rectify at an input of each point instead of its output. Three cells
+       of cluster 16 form ``main_fifo_valid && !(main_head_bad && credit)``
+       (a nand2 of ``_00941_`` and ``net3252``, a nand2 of that and
+       ``u_align.u_main_fifo.head_valid_q``, an inv_2). Their output
+       replaces ``u_align.u_main_fifo.head_valid_q`` at pin A1 of
+       ``_26629_`` (``_00936_``) and pin A of ``_27005_`` (``_01312_``,
+       the drop at expiry), and both points then equal the patched RTL on
+       every input. Timed the same way, every path through the new nets
+       keeps +0.856 ns at ss and +0.574 ns of hold at ff, and neither
+       cluster 17, a mux2 nor a tie output is used. The patch step should
+       time its plans and reject any below +0.40 ns at ss.
+     - Timing of both mappings on release 1.4's final layout at ss and ff
+       (estimates); sign-off slack on the ECO layout. Open
+   * - G2
+     - medium
+     - Section 14.8.3 bounds a fix by the slew of one spare gate driving
+       one wire out to its cluster and one back, and takes 1.14 ns as the
+       delay of a spare gate against a 12.3 ns stage. The mapping of row
+       G1 lies within the 350 um bound, yet it chains three gates in
+       series, runs a net between two clusters, and hangs the wire out to
+       a cluster on weak drivers of the logic (an o21ai_0 and an or4_1),
+       whose own delay grows by up to 0.44 ns. None of this is in the
+       model, and the path loses 2.05 ns on a point that had 1.276 ns.
+     - Section 14.8.3 states that the reach bound covers slew only, and
+       that a mapping is accepted on a timed netlist with the estimated
+       wires of its new and changed nets, every path keeping the +0.40 ns
+       setup target at ss and the hold target at ff. The logic driver that
+       gains a wire to a cluster is timed with it.
+     - Text, and the timing of row G1. Open
+   * - G3
+     - low
+     - Section 9.3 gives the cost of the rule only after a core reset. A
+       main sequence error anywhere else also leaves the main beats
+       unsynchronized until the next main start, and they count for a
+       waiting reference start as they pass. With the main stream TIMEOUT
+       beats behind in sequence, as an expired main start leaves it (row
+       F1), an index error in the first 1,024 - TIMEOUT beats of that main
+       symbol makes the rest of it unsynchronized. The next reference
+       start counts those beats and the held cycle of the main start, and
+       expires. The main start then expires against the reference beats
+       behind it, so the streams lock one symbol later than in release
+       1.4, with two more timeouts.
+     - Section 9.3 states the cost for every run of unsynchronized main
+       beats (after a core reset or after a main sequence error), and the
+       model self-check adds the case above at TIMEOUT 256.
+     - Text and model self-check. Open
+   * - G4
+     - low
+     - Section 9.3 (table of main lags after a core reset) and section
+       9.6.3 (main start held behind main beats out of sequence, at most
+       TIMEOUT - 2 of them) count exactly one held cycle of the main start.
+       With no beat ahead of it (a lag of 0) the start is not held and
+       both starts meet, so at TIMEOUT 0 or 1 the streams lock where the
+       table lists an expiry. After a match in an enabled band the hold
+       lasts up to 12 edges (section 9.6), and each held cycle counts. At
+       TIMEOUT 8, a short main symbol whose last beat matches, followed by
+       two flagged main beats of nonzero index (the first unlocks, the
+       second counts) and the main start, expires the waiting reference
+       start during the hold, after one counted beat against the six that
+       section 9.6.3 allows.
+     - Both sections count the held cycles as section 9.5 defines them
+       (none without a beat ahead, up to 12 edges after a match in an
+       enabled band), and the bench places an expiry of a reference start
+       in a short-symbol hold, which also covers row E6.
+     - Text; a bench run with a reference start waiting through a
+       short-symbol hold. Open
