@@ -1055,37 +1055,48 @@ setup check matters. The findings are listed below.
    * - G3
      - low
      - Section 9.3 gives the cost of the rule only after a core reset. A
-       main sequence error anywhere else also leaves the main beats
-       unsynchronized until the next main start, and they count for a
-       waiting reference start as they pass. With the main stream TIMEOUT
-       beats behind in sequence, as an expired main start leaves it (row
-       F1), an index error in the first 1,024 - TIMEOUT beats of that main
-       symbol makes the rest of it unsynchronized. The next reference
-       start counts those beats and the held cycle of the main start, and
-       expires. The main start then expires against the reference beats
-       behind it, so the streams lock one symbol later than in release
-       1.4, with two more timeouts.
+       main sequence error also leaves the main beats unsynchronized until
+       the next main start, and a waiting reference start counts them as
+       they pass. With both streams at full rate, the output ready and the
+       main stream L beats behind the reference (the premise of the table
+       in section 9.3), a main index error before the beat of index 126
+       leaves the rest of that symbol unsynchronized and the next main
+       start held for one cycle. The next reference start then counts
+       L + 1 cycles, and for L from TIMEOUT - 1 to 511 it expires, the main
+       start expires after it and the streams lock one symbol later with
+       two timeouts, where release 1.4 matched at the next symbol. A lost
+       main start flag after a long symbol does the same for L from
+       TIMEOUT to 511.
      - Section 9.3 states the cost for every run of unsynchronized main
-       beats (after a core reset or after a main sequence error), and the
-       model self-check adds the case above at TIMEOUT 256.
+       beats before a main start, after a core reset or after a main
+       sequence error, and the model self-check adds a main index error
+       and a lost main start flag with such a lag.
      - Text and model self-check. Open
    * - G4
      - low
-     - Section 9.3 (table of main lags after a core reset) and section
-       9.6.3 (main start held behind main beats out of sequence, at most
+     - Section 9.3 (the table of main lags after a core reset) and section
+       9.6.3 (a main start held behind main beats out of sequence, at most
        TIMEOUT - 2 of them) count exactly one held cycle of the main start.
-       With no beat ahead of it (a lag of 0) the start is not held and
-       both starts meet, so at TIMEOUT 0 or 1 the streams lock where the
-       table lists an expiry. After a match in an enabled band the hold
-       lasts up to 12 edges (section 9.6), and each held cycle counts. At
-       TIMEOUT 8, a short main symbol whose last beat matches, followed by
-       two flagged main beats of nonzero index (the first unlocks, the
-       second counts) and the main start, expires the waiting reference
-       start during the hold, after one counted beat against the six that
+       The hold of section 9.5 gives none, one or up to 12. With no beat
+       ahead (a lag of 0) the start is not held and both starts meet, so
+       at TIMEOUT 0 or 1 the streams lock where the table lists an expiry.
+       After a symbol that reached index 126 in sequence, ``symbol_long``
+       stays set through beats out of sequence (a lost main start flag
+       included), the next start is not held, and TIMEOUT - 1 such beats
+       still allow a match, although section 9.5 states that the first
+       start after main beats out of sequence is held. After a match in an
+       enabled band the hold lasts up to 12 edges, and each held cycle
+       counts. At TIMEOUT 8, with short symbols on both streams, a main
+       symbol whose last beat matches is followed by two flagged main
+       beats of nonzero index and the main start, and the next reference
+       start reaches the matcher beside the first flagged beat. The first
+       unlocks, the second counts, and the held cycles expire the
+       reference start after one counted beat against the six that
        section 9.6.3 allows.
-     - Both sections count the held cycles as section 9.5 defines them
-       (none without a beat ahead, up to 12 edges after a match in an
-       enabled band), and the bench places an expiry of a reference start
-       in a short-symbol hold, which also covers row E6.
+     - Sections 9.3, 9.5 and 9.6.3 count the held cycles as the hold
+       makes them (none without a beat ahead or after a long symbol, up to
+       12 edges after a match in an enabled band), and the bench places an
+       expiry of a reference start in a short-symbol hold, which also
+       covers row E6.
      - Text; a bench run with a reference start waiting through a
        short-symbol hold. Open
