@@ -972,8 +972,8 @@ main beats out of sequence that never stop, TIMEOUT of 0, 1 and 65,535,
 TIMEOUT written during a wait, output stalls with a main beat in or out of
 sequence at the matcher, a core reset during a wait, short symbols,
 cyclic-prefix gaps and a late drop in the TIMEOUT-th counting cycle. The
-RTL line and the model agree with the text in each of them, and the
-reference port bound of section 9.6.6 (TIMEOUT + 513 cycles, 769 at
+RTL line and the model patch behave alike in each of them, the text agrees
+with both except in rows G3 and G4, and the reference port bound of section 9.6.6 (TIMEOUT + 513 cycles, 769 at
 TIMEOUT 256) follows from the counting table.
 
 The mapping was traced on release 1.4's final netlist. ``_00936_`` is
@@ -1043,9 +1043,10 @@ setup check matters. The findings are listed below.
        delay of a spare gate against a 12.3 ns stage. The mapping of row
        G1 lies within the 350 um bound, yet it chains three gates in
        series, runs a net between two clusters, and hangs the wire out to
-       a cluster on weak drivers of the logic (an o21ai_0 and an or4_1),
-       whose own delay grows by up to 0.44 ns. None of this is in the
-       model, and the path loses 2.05 ns on a point that had 1.276 ns.
+       a cluster on weak drivers of the logic. The o21ai_0 of ``_00946_``
+       goes from 0.177 to 0.481 ns and the or4_1 of ``_00910_`` from
+       1.383 to 1.875 ns. None of this is in the model, and the path from
+       the output credit loses 2.05 ns on a point that had 1.276 ns.
      - Section 14.8.3 states that the reach bound covers slew only, and
        that a mapping is accepted on a timed netlist with the estimated
        wires of its new and changed nets, every path keeping the +0.40 ns
