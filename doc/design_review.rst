@@ -1067,7 +1067,11 @@ setup check matters. The findings are listed below.
        start expires after it and the streams lock one symbol later with
        two timeouts, where release 1.4 matched at the next symbol. A lost
        main start flag after a long symbol does the same for L from
-       TIMEOUT to 511.
+       TIMEOUT to 511. In the reference model at TIMEOUT 256, with an
+       index error at the fifth main beat and the next reference start
+       about 260 to 500 beats ahead of the main start, release 1.4 matches
+       the next symbol and release 1.5 matches none of it, with two more
+       timeouts. With the same symbol in sequence both releases match it.
      - Section 9.3 states the cost for every run of unsynchronized main
        beats before a main start, after a core reset or after a main
        sequence error, and the model self-check adds a main index error
@@ -1088,12 +1092,15 @@ setup check matters. The findings are listed below.
        start after main beats out of sequence is held. After a match in an
        enabled band the hold lasts up to 12 edges, and each held cycle
        counts. At TIMEOUT 8, with short symbols on both streams, a main
-       symbol whose last beat matches is followed by two flagged main
-       beats of nonzero index and the main start, and the next reference
-       start reaches the matcher beside the first flagged beat. The first
-       unlocks, the second counts, and the held cycles expire the
-       reference start after one counted beat against the six that
-       section 9.6.3 allows.
+       symbol of 5 beats whose last beat matches is followed by one
+       flagged main beat of nonzero index and the main start, and the next
+       reference start reaches the matcher beside the flagged beat. That
+       beat unlocks the matcher without counting, and the held cycles
+       alone expire the reference start, against the six beats that
+       section 9.6.3 allows. The reference model gives all three: a lock
+       at a lag of 0 with TIMEOUT 0 and 1, a match after 20 flagged beats
+       behind a long symbol at TIMEOUT 20 (19 of them counted, expiry at
+       21), and the expiry at TIMEOUT 8 in both releases (a match at 16).
      - Sections 9.3, 9.5 and 9.6.3 count the held cycles as the hold
        makes them (none without a beat ahead or after a long symbol, up to
        12 edges after a match in an enabled band), and the bench places an
