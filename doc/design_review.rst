@@ -972,9 +972,11 @@ main beats out of sequence that never stop, TIMEOUT of 0, 1 and 65,535,
 TIMEOUT written during a wait, output stalls with a main beat in or out of
 sequence at the matcher, a core reset during a wait, short symbols,
 cyclic-prefix gaps and a late drop in the TIMEOUT-th counting cycle. The
-RTL line and the model patch behave alike in each of them, the text agrees
-with both except in rows G3 and G4, and the reference port bound of section 9.6.6 (TIMEOUT + 513 cycles, 769 at
-TIMEOUT 256) follows from the counting table.
+RTL line and the model patch behave alike in each of them, and the text
+agrees with both except in rows G3 and G4, whose cases were also run on
+the reference model of both releases. The reference port bound of section
+9.6.6 (TIMEOUT + 513 cycles, 769 at TIMEOUT 256) follows from the counting
+table.
 
 The mapping was traced on release 1.4's final netlist. ``_00936_`` is
 ``search_count_main || search_count_ref`` and ``_01311_`` is
@@ -987,8 +989,9 @@ has no effect. The mapping was then timed in a session of its own on the
 final layout with release 1.4's sign-off parasitics and the constraints of
 ``func``, with the edits applied to the netlist and each new or changed net
 given 0.2 fF/um of wire (section 14.8.3) along its length between cell
-positions. Its figures are therefore estimates. Without the edits the
-session gives release 1.4's slacks through the two points (+1.276 and
+positions. Its figures are therefore estimates, and neither the timing
+session nor the model cases are kept in the repository. Without the edits
+the session gives release 1.4's slacks through the two points (+1.276 and
 +3.115 ns at ss). With them every new net lies within the 350 um reach
 bound (the longest, ``eco_0_0`` from cluster 16 to cluster 17, about
 275 um), no slew or load limit is exceeded, hold at ff keeps +0.589 ns or
