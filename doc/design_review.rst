@@ -1021,7 +1021,8 @@ setup check matters. The findings are listed below.
        ``eco_0_0`` and ``eco_0_2`` to ``u_bands.drain_band[1]`` has
        -0.776 ns, and the same path from ``u_align.u_ref_fifo.head[76]``
        through the position compare of ``_00946_`` has -2.025 ns (release
-       1.4: +1.276 ns through ``_00936_``). The gating check of
+       1.4: +1.276 ns through ``_00936_``, +0.926 ns through
+       ``_00946_``). The gating check of
        ``u_align.u_ref_fifo.g_entry[4]`` through ``eco_1_2`` has -0.848 ns
        (+3.115 ns), and the or4_1 of ``_00910_``, which now also drives
        about 234 um to cluster 17, leaves +0.391 ns (+1.111 ns). A
