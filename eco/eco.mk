@@ -200,3 +200,40 @@ eco_cells_case: $(ECO_START) tests/cases/eco_cells_changed.sed
 	    grep -qF "$$message" $(CHECKS_DIR)/eco_cells_case.log || \
 	        { echo "eco_cells_case: failed without '$$message'"; exit 1; }; \
 	done
+
+# =============================================================================
+# Picture of the used spares and rerouted nets
+# =============================================================================
+
+.PHONY: eco_picture
+
+ECO_PICTURE = $(ECO_FLOW_DIR)/reports/eco_cells.png
+
+eco_picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FLOW_DIR)/11_final.odb eco/eco_picture.tcl eco/used_spares.txt
+	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
+	$(STAGE_ENV) PICTURE_DEF=$(ECO_FLOW_DIR)/11_final.def ECO_NETS=$(ECO_FLOW_DIR)/eco_1_edit.nets.txt \
+	    ECO_USED=eco/used_spares.txt PICTURE=$(ECO_FLOW_DIR)/reports/eco_cells_full.png \
+	    PICTURE_FULL=$(ECO_FLOW_DIR)/reports/eco_die.png $(VIEWER) eco/eco_picture.tcl \
+	    > $(ECO_FLOW_DIR)/logs/eco_picture.log 2>&1 || (tail -n 20 $(ECO_FLOW_DIR)/logs/eco_picture.log; exit 1)
+	$(SHRINK) $(ECO_FLOW_DIR)/reports/eco_cells_full.png -colors 64 $@
+
+# =============================================================================
+# Report of the ECO's nets
+# =============================================================================
+
+.PHONY: eco_report
+
+ECO_REPORT = $(ECO_FLOW_DIR)/reports/eco_nets.rpt
+
+eco_report: $(ECO_REPORT)
+
+$(ECO_REPORT): $(ECO_FLOW_DIR)/11_final.odb eco/eco_report.tcl | eco_views
+	@mkdir -p $(ECO_FLOW_DIR)/reports
+	$(CHECK_ENV) CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" CHECK_DEF=$(ECO_FLOW_DIR)/11_final.def \
+	    CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(ECO_FLOW_DIR)/views/oolong_sic_ss_100C_1v60.spef \
+	    ECO_NETS=$(ECO_FLOW_DIR)/eco_1_edit.nets.txt $(PNR) eco/eco_report.tcl > $@.log 2>&1 || \
+	    { tail -n 20 $@.log; exit 1; }
+	grep -A 100 '^net ' $@.log | grep -v '^\[' > $@
+	cat $@
