@@ -91,7 +91,7 @@
  
      // After a reset the first reference start flag is lost. The main start
      // expires, and its stream lags by TIMEOUT beats, which is less than half
-@@ -1202,6 +1220,182 @@ module sic_model_check;
+@@ -1202,6 +1220,335 @@ module sic_model_check;
    endfunction
  
    // ===========================================================================
@@ -271,14 +271,168 @@
 +  endfunction
 +
 +  // ===========================================================================
++  // Unsynchronized main beats before a main start
++  // ===========================================================================
++
++  // Five symbols on each stream from reset. Without `lost_flag` the fifth
++  // main beat of symbol 0 has a wrong index, with it main symbol 1 loses its
++  // start flag. The reference symbol before the next start is `lag` + 1
++  // beats short, so the main stream is `lag` beats behind when that start
++  // reaches the matcher.
++  function automatic void lag_after_error(sic_model model, bit lost_flag, int lag);
++    port_driver driver;
++    int         short_symbol;
++    driver       = new(model);
++    short_symbol = lost_flag ? 1 : 0;
++    for (int symbol = 0; symbol < 5; symbol++) begin
++      for (int beat = 0; beat < 1024; beat++) begin
++        if (!lost_flag && symbol == 0 && beat == 4) driver.queue_main(main_beat(10));
++        else if (lost_flag && symbol == 1 && beat == 0) driver.queue_main(make_beat(0, 0, 64'd0));
++        else driver.queue_main(main_beat(2 * beat));
++      end
++      for (int beat = 0; beat < ((symbol == short_symbol) ? 1023 - lag : 1024); beat++)
++        driver.queue_ref(ref_beat(2 * beat));
++    end
++    void'(driver.run());
++  endfunction
++
++  function automatic bit symbols_matched(sic_model model, int wanted[5]);
++    int matched[5] = '{0, 0, 0, 0, 0};
++    if (model.out.size() != 5 * 1024) return 0;
++    foreach (model.out[beat]) if (model.out[beat].matched) matched[beat / 1024]++;
++    return matched == wanted;
++  endfunction
++
++  // Symbol 0, then `flagged` flagged main beats of a nonzero index, then two
++  // symbols, with no gap on either stream. The reference start of symbol 1
++  // waits from the first of those beats, which unlocks the matcher.
++  function automatic void start_behind_flagged(sic_model model, int first_beats, int flagged);
++    port_driver driver;
++    driver = new(model);
++    for (int beat = 0; beat < first_beats; beat++) begin
++      driver.queue_main(main_beat(2 * beat));
++      driver.queue_ref(ref_beat(2 * beat));
++    end
++    for (int beat = 0; beat < flagged; beat++) driver.queue_main(make_beat(1, 2 + 2 * beat, 64'd0));
++    for (int symbol = 0; symbol < 2; symbol++)
++      for (int beat = 0; beat < 1024; beat++) begin
++        driver.queue_main(main_beat(2 * beat));
++        driver.queue_ref(ref_beat(2 * beat));
++      end
++    void'(driver.run());
++  endfunction
++
++  function automatic void check_unsynchronized_lag();
++    sic_model model;
++    int       error_lags[3]  = '{254, 255, 511};
++    int       flag_lags[3]   = '{255, 256, 512};
++    int       hold_limits[2] = '{12, 13};
++    int       flagged;
++    int       first;
++    bit       late;
++    string    outcome;
++    string    length;
++    bit       all_good;
++
++    // An index error leaves the rest of the symbol unsynchronized, and the
++    // next main start is held one cycle behind the last of those beats,
++    // because the symbol did not reach index 126. The reference start
++    // counts lag + 1 cycles.
++    foreach (error_lags[i]) begin
++      late    = error_lags[i] >= 255;
++      outcome = late ? "expire twice and lock one symbol later" : "lock at the next symbol";
++      model   = new(2);
++      plant_scene();
++      model.reg_write(8'h02, 32'd256);
++      lag_after_error(model, 0, error_lags[i]);
++      check(symbols_matched(model, late ? '{4, 0, 1024, 1024, 1024} : '{4, 1024, 1024, 1024, 1024}) &&
++            model.counts[2] == (late ? 2 : 0) && model.locked,
++            $sformatf("main index error at beat 5 and a lag of %0d beats %s, TIMEOUT 256",
++                      error_lags[i], outcome));
++    end
++
++    // A lost start flag after a long symbol leaves that symbol
++    // unsynchronized. Its own reference start is dropped at once by the main
++    // beat of index 0. The next main start is not held, so the next
++    // reference start counts the lag alone.
++    foreach (flag_lags[i]) begin
++      late    = flag_lags[i] >= 256;
++      outcome = late ? "expire twice and lock one symbol later" : "lock at the next symbol";
++      model   = new(2);
++      plant_scene();
++      model.reg_write(8'h02, 32'd256);
++      lag_after_error(model, 1, flag_lags[i]);
++      check(symbols_matched(model, late ? '{1024, 0, 0, 1024, 1024} : '{1024, 0, 1024, 1024, 1024}) &&
++            model.counts[2] == (late ? 2 : 0) && model.locked,
++            $sformatf("lost main start flag after a long symbol and a lag of %0d beats %s, TIMEOUT 256",
++                      flag_lags[i], outcome));
++    end
++
++    // Without a beat ahead the first main start is not held and meets the
++    // reference start, even at TIMEOUT 0 and 1.
++    for (int limit = 0; limit <= 1; limit++) begin
++      model = new(2);
++      plant_scene();
++      model.reg_write(8'h02, 32'(limit));
++      start_behind_flagged(model, 0, 0);
++      all_good = model.out.size() == 2048 && model.counts[2] == 0 && model.locked;
++      foreach (model.out[beat]) if (!model.out[beat].matched) all_good = 0;
++      check(all_good, $sformatf("main lag of 0 after reset locks at the first symbol, TIMEOUT %0d", limit));
++    end
++
++    // Flagged beats behind a long symbol: the first unlocks the matcher, the
++    // rest count, and the main start after them is not held. Behind a short
++    // symbol the start is held one cycle, which counts too.
++    for (int long_symbol = 0; long_symbol <= 1; long_symbol++) begin
++      first = long_symbol ? 1024 : 5;
++      for (int extra = 0; extra <= 1; extra++) begin
++        flagged = (long_symbol ? 20 : 19) + extra;
++        late    = extra != 0;
++        outcome = late ? "expires behind" : "meets the main start behind";
++        model   = new(2);
++        plant_scene();
++        model.reg_write(8'h02, 32'd20);
++        start_behind_flagged(model, first, flagged);
++        all_good = model.out.size() == first + flagged + 2048 && model.counts[2] == (late ? 2 : 0) &&
++                   model.locked;
++        foreach (model.out[beat])
++          if (model.out[beat].matched != (beat < first || beat >= first + flagged + (late ? 1024 : 0)))
++            all_good = 0;
++        length  = long_symbol ? "long" : "short";
++        check(all_good, $sformatf("reference start %s %0d flagged main beats after a %s symbol, TIMEOUT 20",
++                                  outcome, flagged, length));
++      end
++    end
++
++    // After the matched last beat of a short symbol the next main start is
++    // held until 12 edges after that match. One flagged beat between them
++    // unlocks the matcher, and the reference start counts 12 cycles, beat
++    // and held cycles together, in both releases.
++    foreach (hold_limits[i]) begin
++      late    = hold_limits[i] <= 12;
++      outcome = late ? "expires in" : "outlasts";
++      model   = new(2);
++      plant_scene();
++      model.reg_write(8'h02, 32'(hold_limits[i]));
++      start_behind_flagged(model, 5, 1);
++      all_good = model.out.size() == 5 + 1 + 2048 && model.counts[2] == (late ? 2 : 0) && model.locked;
++      foreach (model.out[beat])
++        if (model.out[beat].matched != (beat < 5 || beat >= 6 + (late ? 1024 : 0))) all_good = 0;
++      check(all_good, $sformatf("reference start %s the short-symbol hold after a match, TIMEOUT %0d",
++                                outcome, hold_limits[i]));
++    end
++  endfunction
++
++  // ===========================================================================
    // Main
    // ===========================================================================
  
-@@ -1230,6 +1424,7 @@ module sic_model_check;
+@@ -1230,6 +1577,8 @@ module sic_model_check;
      check_sequence_errors();
      check_drops_count();
      check_version_two();
 +    check_out_of_sequence_main();
++    check_unsynchronized_lag();
  
      $display("%0d checks, %0d failed", checks, failures);
      if (failures != 0) begin

@@ -22,7 +22,7 @@ eco_model_check: $(ECO_DIR)/src.stamp
 # The self-check of the rule patch, run on release 1.4's model, must fail
 # on the new checks and on no other.
 MODEL_RULE_CASE = $(ECO_RULE_DIR)/model_case
-MODEL_RULE_FAILS = unsynchronized main beat|flagged main beats|late reference start dropped|main lag of 512
+MODEL_RULE_FAILS = unsynchronized main beat|flagged main beats|late reference start dropped|main lag of 512|expire twice
 
 eco_model_check_case: eco/ref_wait_model.patch
 	rm -rf $(MODEL_RULE_CASE)
@@ -45,6 +45,14 @@ eco_model_check_case: eco/ref_wait_model.patch
 	@grep -q "^FAIL: reference start expires after the stall as 7 unsynchronized main beats pass, TIMEOUT 8" \
 	    $(MODEL_RULE_CASE)/run.log
 	@grep -q "^FAIL: main lag of 512 unsynchronized beats after reset locks at main symbol 3, TIMEOUT 256" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: main index error at beat 5 and a lag of 255 beats expire twice and lock one symbol later, TIMEOUT 256" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: lost main start flag after a long symbol and a lag of 256 beats expire twice and lock one symbol later, TIMEOUT 256" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: reference start expires behind 21 flagged main beats after a long symbol, TIMEOUT 20" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: reference start expires behind 20 flagged main beats after a short symbol, TIMEOUT 20" \
 	    $(MODEL_RULE_CASE)/run.log
 	@! grep "^FAIL" $(MODEL_RULE_CASE)/run.log | grep -v -E "$(MODEL_RULE_FAILS)"
 
