@@ -739,41 +739,59 @@ flag, or a core reset between the two start beats) be dropped at once instead
 of holding the reference port. The beats that these rules compare are the
 ones at the matcher in the same cycle, as section 9.6 states.
 
-The rule has a cost after a core reset, when the main beats are
-unsynchronized until the first main start and so count for a reference start
-that waits for it as they pass. With both streams at full rate, the output
-ready and the main stream L beats behind the reference, the reference start
-counts those L beats and the cycle in which the main start is held in the
-edge register behind them (section 9.5). The cases are listed below, as the
-reference model gives them, with the outcome of release 1.4 at a TIMEOUT of 2
-or more beside them.
+The rule has a cost whenever main beats are unsynchronized ahead of a main
+start, because a reference start that waits for that start counts them as
+they pass. The main stream is unsynchronized after a core reset until the
+first main start, after a main sequence error until the next main start, and
+through the whole symbol whose start flag was lost. After a lost flag the
+reference start of that symbol is dropped by the first main beat below index
+1,024 that passes beside it (section 9.6.5), and the next reference start is
+the one that waits.
 
-==========================  ========================================  ==========================
-Main lag L (beats)          Release 1.5                               Release 1.4
-==========================  ========================================  ==========================
-0 to TIMEOUT - 2, 512 max   locked at the first symbol                locked at the first symbol
-TIMEOUT - 1 to 511          the reference start expires, the main     locked at the first symbol
-                            start expires against the reference
-                            beats dropped behind it (two timeouts),
-                            and the streams lock at the next symbol
-512, TIMEOUT 513 or less    the two expiries leave the main stream    locked at the first symbol
-                            more than half a symbol behind. Later
-                            reference starts are then dropped at
-                            once (section 9.6.5) and later main
-                            starts expire, each expiry adding about
-                            TIMEOUT beats to the lag, until a main
-                            start meets a reference start
-513 to 1,023                the first reference start is dropped at   the same
-                            once, and the streams lock when a main
-                            start meets the next reference start
-                            within TIMEOUT counting cycles, as after
-                            a lag of the reference stream
-==========================  ========================================  ==========================
+With both streams at full rate, the output ready and the main stream L beats
+behind the reference, the reference start counts those L beats and the H
+cycles in which the main start is held in the edge register behind them
+(section 9.5). H is 0 when L is 0 or when the symbol before the start reached
+index 126 in sequence, as for a lost start flag after a long symbol. It is 1
+after a core reset and after a symbol that a sequence error cut short before
+index 126, such as an index error at its fifth beat. These values assume no
+match in an enabled band within the 12 edges before the main start (section
+9.6.3). The starts meet when L + H is below TIMEOUT. The cases are listed
+below, as the reference model gives them, with the outcome of release 1.4 at a
+TIMEOUT of 2 or more beside them.
 
-After a main lag of 512 beats the number of main symbols that pass before
-the lock depends on TIMEOUT, as listed below for the reference model with 16
-symbols on each stream. The lock then pairs each main symbol with the
-reference symbol after it.
+================================  ========================================  ===============
+Main lag L (beats)                Release 1.5                               Release 1.4
+================================  ========================================  ===============
+0 to TIMEOUT - 1 - H, 512 max     the starts meet and the streams lock at   the same
+                                  that symbol
+TIMEOUT - H to 511                the reference start expires, the main     the starts meet
+                                  start expires against the reference
+                                  beats dropped behind it (two timeouts),
+                                  and the streams lock at the next symbol
+512, H of 0, TIMEOUT 512 or less  as in the row above                       the starts meet
+512, H of 1, TIMEOUT 513 or less  the two expiries leave the main stream    the starts meet
+                                  more than half a symbol behind. Later
+                                  reference starts are then dropped at
+                                  once (section 9.6.5) and later main
+                                  starts expire, each expiry adding about
+                                  TIMEOUT beats to the lag, until a main
+                                  start meets a reference start
+513 to 1,023                      the first reference start is dropped at   the same
+                                  once, and the streams lock when a main
+                                  start meets the next reference start
+                                  within TIMEOUT counting cycles, as after
+                                  a lag of the reference stream
+================================  ========================================  ===============
+
+At TIMEOUT 256 the edge between the first two rows lies between lags of 254
+and 255 beats after an index error at the fifth main beat, and between 255
+and 256 beats after a lost start flag behind a long symbol.
+
+After a core reset and a main lag of 512 beats the number of main symbols
+that pass before the lock depends on TIMEOUT, as listed below for the
+reference model with 16 symbols on each stream. The lock then pairs each main
+symbol with the reference symbol after it.
 
 ================  ==============================
 TIMEOUT           Main symbols before the lock
@@ -788,8 +806,8 @@ TIMEOUT           Main symbols before the lock
 
 Idle main cycles within the lag count as well, and cycles without output
 credit in which a main beat is at the matcher do not. A TIMEOUT of at least
-L + 2 plus those idle cycles keeps the lock at the first symbol, so 514 covers
-every lag up to half a symbol at full rate.
+L + H + 1 plus those idle cycles lets the starts meet, so 514 covers every lag
+up to half a symbol at full rate.
 
 9.4 Transaction view
 --------------------
@@ -818,9 +836,14 @@ of 64 beats or more, the beats of the earlier symbol still in flight (at most
 new symbol has read only indices below 48 by the time they are written.
 
 A symbol counts as long once its beat of index 126 has entered the main FIFO
-in sequence. The first start after a core reset, or after main beats out of
-sequence, is therefore held in the same way, which delays it by one cycle
-behind the beat ahead of it.
+in sequence, and it stays long until the next start of symbol enters. Main
+beats out of sequence do not change this. The first start after a core reset
+is therefore held in the same way, and so is the start after a symbol that a
+sequence error cut short before index 126. A start after a long symbol is not
+held, even when beats out of sequence or a lost start flag came between. At
+full rate a start held behind a beat reaches the matcher one cycle after that
+beat has left. After a match in an enabled band the hold lasts longer (section
+9.6.3).
 
 9.6 Matcher timing
 ------------------
@@ -994,16 +1017,27 @@ late drop in the TIMEOUT-th          a main beat out of sequence, without a flag
 counting cycle of a reference start  and below index 1,024, passes in that
                                      cycle, and the start is dropped, expires
                                      and counts one timeout
-main start held behind main beats    the held cycle has the main FIFO head
+main start held behind main beats    each held cycle has the main FIFO head
 out of sequence (section 9.5)        empty and counts for a waiting reference
-                                     start, so TIMEOUT - 2 such beats are the
-                                     most before the main start that still
-                                     allow a match
+                                     start. At full rate a start after a core
+                                     reset, or after a symbol cut short before
+                                     index 126, is held for one cycle, so
+                                     TIMEOUT - 2 counted beats are the most
+                                     that still allow a match. A start after a
+                                     long symbol, or with no beat ahead of it,
+                                     is not held, and TIMEOUT - 1 are
 short-symbol hold (section 9.5)      the held start is not at the matcher and
                                      does not wait, the FIFO beats ahead of it
                                      wait as usual, and a waiting reference
                                      start counts the cycles with the main FIFO
                                      empty or a beat out of sequence passing
+short-symbol hold after a match in   the start is held until 12 edges after
+an enabled band                      the match. When at full rate one flagged
+                                     main beat unlocks the matcher after the
+                                     matched last beat of a short symbol, the
+                                     next reference start counts 12 cycles
+                                     before the main start reaches it, and
+                                     expires at a TIMEOUT of 12 or less
 ===================================  ===========================================
 
 After a lag of the reference stream the matcher locks again only if TIMEOUT
@@ -1108,8 +1142,9 @@ the start, so that drop never counted a timeout. An output stall with a main
 beat at the matcher held the count, as it does in release 1.5. Main beats out
 of sequence that kept coming, such as unsynchronized beats of index 1,024 and
 above or flagged beats of a nonzero index, therefore held a reference start,
-and with it ``s_axis_ref_tready``, without limit. After a core reset a main
-lag of up to 512 beats locked at the first symbol at any TIMEOUT of 2 or more.
+and with it ``s_axis_ref_tready``, without limit. After a core reset, a main
+sequence error or a lost main start flag, a main lag of up to 512 beats locked
+at the next main start at any TIMEOUT of 2 or more.
 The version field of the ID register reads 0x01 in release 1.4.
 
 9.7 Alignment state
