@@ -230,10 +230,12 @@ Reference start waiting     counts only cycles with no   also counts the cycles 
 Late reference start        dropped with no timeout      dropped, and a timeout is
 dropped in its TIMEOUT-th                                counted, when the main beat
 counting cycle                                           is out of sequence
-Main lag after a core       locked at the first symbol   locked at the first symbol
-reset of L beats, up to     at TIMEOUT 2 or more         only for L up to
-half a symbol                                            TIMEOUT - 2, otherwise at
-                                                         the next symbol or later
+Main lag of L beats, up to  locked at the next main      locked at the next main
+half a symbol, after a      start at TIMEOUT 2 or more   start only while L + H is
+core reset, a main                                       below TIMEOUT (H, the held
+sequence error or a lost                                 cycles of that start, 0 or
+main start flag                                          1), otherwise one symbol
+                                                         later or more
 ID version                  0x01                         0x02
 ==========================  ===========================  ===========================
 
