@@ -83,32 +83,34 @@ eco_model_check_stall_case: $(ECO_DIR)/src.stamp tests/cases/model_ref_count_in_
 	@! grep "^FAIL" $(MODEL_STALL_CASE)/run.log | grep -v -E "$(MODEL_STALL_FAILS)"
 
 # The patched model with the short-symbol hold changed must fail the
-# held-cycle checks and no other: main beats out of sequence that clear the
-# long-symbol flag, and a hold after an updating match that ends an edge
-# early.
-MODEL_HOLD_CASE  = $(ECO_RULE_DIR)/model_hold_case
-MODEL_HOLD_SEDS  = model_hold_cleared_by_error model_hold_span_short
-MODEL_HOLD_FAILS = flagged main beats after a|lost main start flag after a long symbol|short-symbol hold
+# held-cycle checks: main beats out of sequence that clear the long-symbol
+# flag, a hold after an updating match that ends an edge early, and one
+# that is busy from reset. The first two may fail no other check. The third
+# also fails the timeout edge checks that start from reset, which are not
+# listed.
+MODEL_HOLD_CASE = $(ECO_RULE_DIR)/model_hold_case
+MODEL_HOLD_SEDS = model_hold_cleared_by_error model_hold_span_short model_hold_busy_from_reset
+
+# model_hold_run CASE, FAIL that must appear (a dot for each comma), FAILs
+# allowed
+define model_hold_run
+rm -rf $(MODEL_HOLD_CASE)/$(1) && mkdir -p $(MODEL_HOLD_CASE)/$(1)/model && \
+cp $(ECO_SRC)/model/sic_model_check.sv $(ECO_SRC)/model/sic_model_pkg.sv $(MODEL_HOLD_CASE)/$(1)/model/ && \
+sed -i -f tests/cases/$(1).sed $(MODEL_HOLD_CASE)/$(1)/model/sic_model_pkg.sv && \
+if cmp -s $(ECO_SRC)/model/sic_model_pkg.sv $(MODEL_HOLD_CASE)/$(1)/model/sic_model_pkg.sv; then \
+    echo "$(1).sed did not apply"; exit 1; fi && \
+cd $(MODEL_HOLD_CASE)/$(1) && $(VERILATE) --top-module sic_model_check --Mdir obj \
+    model/sic_model_pkg.sv model/sic_model_check.sv > build.log 2>&1 && \
+if obj/Vsic_model_check > run.log 2>&1; then echo "the hold checks passed $(1)"; exit 1; fi && \
+echo "$(1):" && grep "^FAIL\|checks," run.log && \
+{ grep -q "^FAIL: $(2)$$" run.log || { echo "$(1) did not fail on: $(2)"; exit 1; }; } && \
+! grep "^FAIL" run.log | grep -v -E "$(3)"
+endef
 
 eco_model_check_hold_case: $(ECO_DIR)/src.stamp $(MODEL_HOLD_SEDS:%=tests/cases/%.sed)
-	rm -rf $(MODEL_HOLD_CASE)
-	@for case in $(MODEL_HOLD_SEDS); do \
-	    mkdir -p $(MODEL_HOLD_CASE)/$$case/model; \
-	    cp $(ECO_SRC)/model/sic_model_check.sv $(ECO_SRC)/model/sic_model_pkg.sv $(MODEL_HOLD_CASE)/$$case/model/; \
-	    sed -i -f tests/cases/$$case.sed $(MODEL_HOLD_CASE)/$$case/model/sic_model_pkg.sv; \
-	    if cmp -s $(ECO_SRC)/model/sic_model_pkg.sv $(MODEL_HOLD_CASE)/$$case/model/sic_model_pkg.sv; then \
-	        echo "$$case.sed did not apply"; exit 1; fi; \
-	    (cd $(MODEL_HOLD_CASE)/$$case && $(VERILATE) --top-module sic_model_check --Mdir obj \
-	        model/sic_model_pkg.sv model/sic_model_check.sv > build.log 2>&1) || exit 1; \
-	    if $(MODEL_HOLD_CASE)/$$case/obj/Vsic_model_check > $(MODEL_HOLD_CASE)/$$case/run.log 2>&1; then \
-	        echo "the hold checks passed $$case"; exit 1; fi; \
-	    echo "$$case:"; grep "^FAIL\|checks," $(MODEL_HOLD_CASE)/$$case/run.log; \
-	done
-	@grep -q "^FAIL: reference start meets the main start behind 20 flagged main beats after a long symbol, TIMEOUT 20" \
-	    $(MODEL_HOLD_CASE)/model_hold_cleared_by_error/run.log
-	@grep -q "^FAIL: reference start expires in the short-symbol hold after a match, TIMEOUT 12" \
-	    $(MODEL_HOLD_CASE)/model_hold_span_short/run.log
-	@! cat $(MODEL_HOLD_CASE)/*/run.log | grep "^FAIL" | grep -v -E "$(MODEL_HOLD_FAILS)"
+	@$(call model_hold_run,model_hold_cleared_by_error,reference start meets the main start behind 20 flagged main beats after a long symbol. TIMEOUT 20,flagged main beats after a long symbol|lost main start flag after a long symbol)
+	@$(call model_hold_run,model_hold_span_short,reference start expires in the short-symbol hold after a match. TIMEOUT 12,short-symbol hold after a match)
+	@$(call model_hold_run,model_hold_busy_from_reset,main lag of 0 after reset locks at the first symbol. TIMEOUT 0,.)
 
 # =============================================================================
 # Reference start wait proof
