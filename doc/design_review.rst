@@ -1076,10 +1076,18 @@ setup check matters. The findings are listed below.
        the next symbol and release 1.5 matches none of it, with two more
        timeouts. With the same symbol in sequence both releases match it.
      - Section 9.3 states the cost for every run of unsynchronized main
-       beats before a main start, after a core reset or after a main
-       sequence error, and the model self-check adds a main index error
-       and a lost main start flag with such a lag.
-     - Text and model self-check. Open
+       beats before a main start (after a core reset, a main sequence
+       error or a lost main start flag), with the lag table in L and the
+       held cycles H of the main start, which meet when L + H is below
+       TIMEOUT. Section 9.6.8 and the release table of the interface
+       specification cover the same three cases. The model self-check
+       adds, at TIMEOUT 256, an index error at the fifth main beat with
+       lags of 254 (lock at the next symbol), 255 and 511 beats (two
+       timeouts, lock one symbol later), and a lost main start flag after
+       a long symbol with lags of 255, 256 and 512 beats.
+     - Model self-check, 285 checks passing on the patched copy. Release
+       1.4's model fails the four expiries, and among the other new checks
+       only the two flagged-beat expiries of row G4. Closed
    * - G4
      - low
      - Section 9.3 (the table of main lags after a core reset) and section
@@ -1104,10 +1112,24 @@ setup check matters. The findings are listed below.
        at a lag of 0 with TIMEOUT 0 and 1, a match after 20 flagged beats
        behind a long symbol at TIMEOUT 20 (19 of them counted, expiry at
        21), and the expiry at TIMEOUT 8 in both releases (a match at 16).
-     - Sections 9.3, 9.5 and 9.6.3 count the held cycles as the hold
-       makes them (none without a beat ahead or after a long symbol, up to
-       12 edges after a match in an enabled band), and the bench places an
-       expiry of a reference start in a short-symbol hold, which also
-       covers row E6.
-     - Text; a bench run with a reference start waiting through a
-       short-symbol hold. Open
+     - Section 9.5 states that a symbol stays long until the next start
+       enters, as ``symbol_long`` is cleared only by a start taken into the
+       main FIFO, so a start after a long symbol is not held. Sections 9.3
+       and 9.6.3 count the held cycles as the hold makes them: none without
+       a beat ahead or after a long symbol, one at full rate after a core
+       reset or a symbol cut short before index 126, and until 12 edges
+       after a match in an enabled band. The model self-check adds a lag
+       of 0 after reset at TIMEOUT 0 and 1 (lock), 20 and 21 flagged beats
+       behind a long symbol and 19 and 20 behind a short one at TIMEOUT 20
+       (match, then expiry), and one flagged beat after the matched last
+       beat of a short symbol, which expires the reference start at
+       TIMEOUT 12 and lets it match at 13 in both releases.
+     - Model self-check. Release 1.4's model fails the two flagged-beat
+       expiries. ``eco_model_check_hold_case`` fails the match behind 20
+       flagged beats after a long symbol on a model whose beats out of
+       sequence clear the long-symbol flag, the expiry at TIMEOUT 12 with
+       the hold after a match an edge short, and the lag of 0 with that
+       hold busy from reset. The match behind 19 flagged beats after a
+       short symbol fails in no committed case. No bench run places an
+       expiry of a reference start in a short-symbol hold (row E6 as
+       well), so that stays uncovered on the RTL. Closed
