@@ -2,7 +2,8 @@
 # rule.mk -- checks of the reference start rule on the patched copy
 # =============================================================================
 
-.PHONY: eco_model_check eco_model_check_case eco_model_check_stall_case eco_prove_ref_wait
+.PHONY: eco_model_check eco_model_check_case eco_model_check_stall_case eco_model_check_hold_case \
+        eco_prove_ref_wait
 
 ECO_RULE_DIR = $(abspath $(ECO_DIR))/rule
 
@@ -22,7 +23,7 @@ eco_model_check: $(ECO_DIR)/src.stamp
 # The self-check of the rule patch, run on release 1.4's model, must fail
 # on the new checks and on no other.
 MODEL_RULE_CASE = $(ECO_RULE_DIR)/model_case
-MODEL_RULE_FAILS = unsynchronized main beat|flagged main beats|late reference start dropped|main lag of 512
+MODEL_RULE_FAILS = unsynchronized main beat|flagged main beats|late reference start dropped|main lag of 512|expire twice
 
 eco_model_check_case: eco/ref_wait_model.patch
 	rm -rf $(MODEL_RULE_CASE)
@@ -45,6 +46,14 @@ eco_model_check_case: eco/ref_wait_model.patch
 	@grep -q "^FAIL: reference start expires after the stall as 7 unsynchronized main beats pass, TIMEOUT 8" \
 	    $(MODEL_RULE_CASE)/run.log
 	@grep -q "^FAIL: main lag of 512 unsynchronized beats after reset locks at main symbol 3, TIMEOUT 256" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: main index error at beat 5 and a lag of 255 beats expire twice and lock one symbol later, TIMEOUT 256" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: lost main start flag after a long symbol and a lag of 256 beats expire twice and lock one symbol later, TIMEOUT 256" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: reference start expires behind 21 flagged main beats after a long symbol, TIMEOUT 20" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: reference start expires behind 20 flagged main beats after a short symbol, TIMEOUT 20" \
 	    $(MODEL_RULE_CASE)/run.log
 	@! grep "^FAIL" $(MODEL_RULE_CASE)/run.log | grep -v -E "$(MODEL_RULE_FAILS)"
 
@@ -72,6 +81,36 @@ eco_model_check_stall_case: $(ECO_DIR)/src.stamp tests/cases/model_ref_count_in_
 	        $(MODEL_STALL_CASE)/run.log || { echo "no stall failure at TIMEOUT $$limit"; exit 1; }; \
 	done
 	@! grep "^FAIL" $(MODEL_STALL_CASE)/run.log | grep -v -E "$(MODEL_STALL_FAILS)"
+
+# The patched model with the short-symbol hold changed must fail the
+# held-cycle checks: main beats out of sequence that clear the long-symbol
+# flag, a hold after an updating match that ends an edge early, and one
+# that is busy from reset. The first two may fail no other check. The third
+# also fails the timeout edge checks that start from reset, which are not
+# listed.
+MODEL_HOLD_CASE = $(ECO_RULE_DIR)/model_hold_case
+MODEL_HOLD_SEDS = model_hold_cleared_by_error model_hold_span_short model_hold_busy_from_reset
+
+# model_hold_run CASE, FAIL that must appear (a dot for each comma), FAILs
+# allowed
+define model_hold_run
+rm -rf $(MODEL_HOLD_CASE)/$(1) && mkdir -p $(MODEL_HOLD_CASE)/$(1)/model && \
+cp $(ECO_SRC)/model/sic_model_check.sv $(ECO_SRC)/model/sic_model_pkg.sv $(MODEL_HOLD_CASE)/$(1)/model/ && \
+sed -i -f tests/cases/$(1).sed $(MODEL_HOLD_CASE)/$(1)/model/sic_model_pkg.sv && \
+if cmp -s $(ECO_SRC)/model/sic_model_pkg.sv $(MODEL_HOLD_CASE)/$(1)/model/sic_model_pkg.sv; then \
+    echo "$(1).sed did not apply"; exit 1; fi && \
+cd $(MODEL_HOLD_CASE)/$(1) && $(VERILATE) --top-module sic_model_check --Mdir obj \
+    model/sic_model_pkg.sv model/sic_model_check.sv > build.log 2>&1 && \
+if obj/Vsic_model_check > run.log 2>&1; then echo "the hold checks passed $(1)"; exit 1; fi && \
+echo "$(1):" && grep "^FAIL\|checks," run.log && \
+{ grep -q "^FAIL: $(2)$$" run.log || { echo "$(1) did not fail on: $(2)"; exit 1; }; } && \
+! grep "^FAIL" run.log | grep -v -E "$(3)"
+endef
+
+eco_model_check_hold_case: $(ECO_DIR)/src.stamp $(MODEL_HOLD_SEDS:%=tests/cases/%.sed)
+	@$(call model_hold_run,model_hold_cleared_by_error,reference start meets the main start behind 20 flagged main beats after a long symbol. TIMEOUT 20,flagged main beats after a long symbol|lost main start flag after a long symbol)
+	@$(call model_hold_run,model_hold_span_short,reference start expires in the short-symbol hold after a match. TIMEOUT 12,short-symbol hold after a match)
+	@$(call model_hold_run,model_hold_busy_from_reset,main lag of 0 after reset locks at the first symbol. TIMEOUT 0,.)
 
 # =============================================================================
 # Reference start wait proof
