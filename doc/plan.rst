@@ -2173,6 +2173,74 @@ The scan-shift and floorplan checks leave a flop off the chain rule when its
 clock and scan data are both on a tie cell. An unused spare is thereby exempt,
 and a used one is held to the chains like every other flop.
 
+14.9 ECO of release 1.5
+-----------------------
+
+Release 1.5 changes the count of a waiting reference start (section 9.3)
+and the ID version (section 10.1) as a metal-only ECO on the routed database
+of release 1.4. The RTL, testbench, model and scripts of release 1.4 stay as
+they are, the changes are patches that the build applies to a copy, and the
+ECO reconnects only spare cells, the revision tie cells and the nets around
+them.
+
+The patched copy is synthesized with the frozen script and library. Its
+netlist is the reference of the patch, but its cells are not copied: a metal
+change cannot add a cell, and synthesis restructures the matcher's logic, so
+that few of its nets have an equal in the routed netlist. The patch is
+instead searched on release 1.4's routed netlist. Every endpoint of that
+netlist (register, clock-gate and macro inputs and output ports, with the
+scan enable and test mode at 0 and the scan outputs left out) is evaluated
+with the patched netlist on the same random register and port values, and
+the endpoints that differ are the changed ones. A rectification point is a
+net, or one load pin of a net, in the cones of the changed endpoints whose
+value, set by some function, makes every endpoint that it reaches equal.
+Single points are tried first, then pairs. The function of each point is
+the cheapest tree of spare gates (nand2, nor2, inv and mux2, a mux2 counted
+as 2.5 gates for its delay) over up to three existing nets, or the point's
+own value joined with a cube of up to four existing nets. A later point may
+use the gates of an earlier one. The candidates are ranked by gates plus
+moved loads.
+
+Each candidate is mapped onto the cluster with the shortest longest path,
+round the macros, to the pins that it connects, within the reach of section
+14.8.3, and its setup slack at ss is estimated from the slack of release
+1.4's pins and the delay per load of each driver that gains a wire. The
+first candidate estimated at 0.6 ns or more is taken. The patched routed
+netlist is then compared with the patched synthesized netlist at every
+endpoint on 262,144 random values, and the sign-off equivalence check proves
+it. The table below gives the patch of release 1.5.
+
+==========================================  ==========================================
+Item                                        Value
+==========================================  ==========================================
+Endpoints compared                          8,350
+Endpoints changed                           37, all in the matcher and the reference
+                                            FIFO (``wait_left``, ``timeout_q``,
+                                            ``symbol_lead``, pointers, fill counts and
+                                            gate enables of the reference FIFO)
+Rectification points tried                  2,390 (1,263 of them load pins)
+Points that carry the change                81 pairs, no single net
+Patch                                       two loads of ``u_main_fifo.head_valid_q``
+                                            (``_26629_`` A1 and ``_27005_`` A) take
+                                            ``head_valid AND NOT (main head out of
+                                            sequence AND credit)``
+Spare cells                                 ``spare_16_nand2_2_0``, ``spare_16_nand2_2_1``
+                                            and ``spare_16_inv_2_0``
+Estimated setup slack through the patch     0.82 ns at ss
+==========================================  ==========================================
+
+The two loads feed the searching-state count term and the reference drop at
+expiry. Holding the main head valid low for them when a main beat out of
+sequence passes lets the reference start count that cycle as one without a
+main beat, which is the rule of section 9.3. The revision cells of ID bits 8
+and 9 move their nets from HI to LO and from LO to HI.
+
+The ECO's own targets bound what it may change. No cell is added, removed,
+sized or moved. The 14 edits route 8 nets again, and the router may shift
+the pin access of one neighbouring net at each of the 12 pins that they
+connect, so at most 20 nets are rerouted. Only met1 to met4 and the vias
+below via4 may change, with the cells, fill and pins as they were.
+
 15. Approved cell list
 ======================
 
