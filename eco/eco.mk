@@ -129,7 +129,9 @@ endif
 ECO_BACKEND = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_FLOW_DIR)/views \
               CHECKS_DIR=$(ECO_FLOW_DIR)/checks -o $(ECO_FLOW_DIR)/11_final.odb
 
-eco: $(ECO_FLOW_DIR)/11_final.odb
+# The spare check reads the committed list of used spares, which must be
+# the one that the patch wrote.
+eco: $(ECO_FLOW_DIR)/11_final.odb eco_used_check
 	$(ECO_BACKEND) $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/$(SRAM).antenna.lef
 
 eco_views: eco
