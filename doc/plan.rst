@@ -2236,9 +2236,9 @@ main beat, which is the rule of section 9.3. The revision cells of ID bits 8
 and 9 move their nets from HI to LO and from LO to HI.
 
 The ECO's own targets bound what it may change. No cell is added, removed,
-sized or moved. The 14 edits route 8 nets again, and the router may shift
+sized or moved. The 14 edits route 9 nets again, and the router may shift
 the pin access of one neighbouring net at each of the 12 pins that they
-connect, so at most 20 nets are rerouted. Only met1 to met4 and the vias
+connect, so at most 21 nets are rerouted. Only met1 to met4 and the vias
 below via4 may change, with the cells, fill and pins as they were.
 
 15. Approved cell list

@@ -231,11 +231,15 @@ ECO_REPORT = $(ECO_FLOW_DIR)/reports/eco_nets.rpt
 
 eco_report: $(ECO_REPORT)
 
+# Setup is read at ss and hold at ff, each from its own extraction.
 $(ECO_REPORT): $(ECO_FLOW_DIR)/11_final.odb eco/eco_report.tcl | eco_views
 	@mkdir -p $(ECO_FLOW_DIR)/reports
-	$(CHECK_ENV) CHECK_LIB="$(call check_corner_lib,ss_100C_1v60)" CHECK_DEF=$(ECO_FLOW_DIR)/11_final.def \
-	    CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(ECO_FLOW_DIR)/views/oolong_sic_ss_100C_1v60.spef \
-	    ECO_NETS=$(ECO_FLOW_DIR)/eco_1_edit.nets.txt $(PNR) eco/eco_report.tcl > $@.log 2>&1 || \
-	    { tail -n 20 $@.log; exit 1; }
-	grep -A 100 '^net ' $@.log | grep -v '^\[' > $@
+	@rm -f $@
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    $(CHECK_ENV) CHECK_LIB="$(call check_corner_lib,$$corner)" CHECK_DEF=$(ECO_FLOW_DIR)/11_final.def \
+	        CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(ECO_FLOW_DIR)/views/oolong_sic_$$corner.spef \
+	        ECO_NETS=$(ECO_FLOW_DIR)/eco_1_edit.nets.txt $(PNR) eco/eco_report.tcl > $@.$$corner.log 2>&1 || \
+	        { tail -n 20 $@.$$corner.log; exit 1; }; \
+	    echo "$$corner" >> $@; grep -A 100 '^net ' $@.$$corner.log | grep -v '^\[' >> $@; \
+	done
 	cat $@

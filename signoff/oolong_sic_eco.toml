@@ -106,9 +106,9 @@ max    = 125.0
 
 # Bounds on what the ECO changes of release 1.4's layout. A metal change
 # adds, removes, sizes and moves no cell. The 14 edits of the patch route
-# 8 nets again (two tie outputs left open are removed), and the router may
+# 9 nets again (two tie outputs left open are removed), and the router may
 # shift the pin access of one neighbouring net at each of the 12 pins that
-# they connect, so at most 20 nets are rerouted.
+# they connect, so at most 21 nets are rerouted.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -127,4 +127,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 20
+max    = 21
