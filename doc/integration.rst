@@ -18,31 +18,46 @@ core clock ``clk`` runs at 75 MHz and the register clock ``reg_clk`` at
 given in the Oolong-SIC block specification and the Oolong-SIC interface
 specification.
 
-These notes describe release 1.4, the layout of run 32, whose final DEF has
-the SHA-256 beginning ``e6c5207a``. Run 32 is one ``make signoff RELEASE=1``
-in a fresh clone of commit ``5f03fbb`` with an empty build folder. Release
-1.4 is a respin of the base layers with the outline and pins of release 1.3.
-Its RTL adds two clock gates, on the band clear marks and on the status
-counters, which change no behaviour at the ports (run 31). The block was
-synthesized, placed, clocked and routed again from that RTL. The ``clk``
-tree is new (section 3.1), and the global routes size cells down where setup
-allows, to save power (run 28). The figures come from the sign-off and the
-project's own checks of run 32 unless they name another run. Section 8 gives
-the commands that measure them again. Figures that rest on the SRAM's
-typical-only view, the power and the IR drop are estimates and are marked
-so.
+These notes describe release 1.5, a metal-only ECO on the routed database of
+release 1.4. The ECO changes how long a reference start of symbol may wait at
+the matcher (section 1.1) and sets the version field of the ID register to
+0x02 (section 9.2). It reconnects three spare cells and the tie cells of two
+ID bits in met1 to met4 and the vias below via4, and it adds, removes, moves
+and resizes no cell. The cells, their places, the fill, the clock trees, the
+scan chains, the outline and the pins of release 1.5 are therefore those of
+release 1.4. The hand-off views of release 1.5 are written from the ECO's
+final DEF (section 8).
 
-Release 1.4 is not signed off, and release 1.2 stays the signed-off release,
-because the project's own clock checks and the clock power target of the
-Oolong-SIC block specification, section 14.4, stay open. Release 1.2 is the
-ECO layout of run 20 (final DEF beginning ``d93ab86c``), which gave SIGNOFF
-PASS under the release bars in run 21 and is rebuilt from commit
-``791d2cd``. A chip that needs a signed-off block must take release 1.2 with
-its own edition of these notes. The layout of run 32 misses the targets
-listed below, which stay open.
+Release 1.4 is the layout of run 32, whose final DEF has the SHA-256
+beginning ``e6c5207a``. Run 32 is one ``make signoff RELEASE=1`` in a fresh
+clone of commit ``5f03fbb`` with an empty build folder. Release 1.4 is a
+respin of the base layers with the outline and pins of release 1.3. Its RTL
+adds two clock gates, on the band clear marks and on the status counters,
+which change no behaviour at the ports (run 31). The block was synthesized,
+placed, clocked and routed again from that RTL. The ``clk`` tree is new
+(section 3.1), and the global routes size cells down where setup allows, to
+save power (run 28).
+
+The figures of these notes come from the sign-off and the project's own
+checks of run 32, on the layout of release 1.4, unless they name release 1.5
+or another run. The figures of release 1.5's own release run follow in its
+run record. Section 8 gives the commands that measure them again. Figures
+that rest on the SRAM's typical-only view, the power and the IR drop are
+estimates and are marked so.
+
+Releases 1.4 and 1.5 are not signed off, and release 1.2 stays the
+signed-off release, because the project's own clock checks and the clock
+power target of the Oolong-SIC block specification, section 14.4, stay
+open. Release 1.2 is the ECO layout of run 20 (final DEF beginning
+``d93ab86c``), which gave SIGNOFF PASS under the release bars in run 21 and
+is rebuilt from commit ``791d2cd``. A chip that needs a signed-off block
+must take release 1.2 with its own edition of these notes. The layout of
+run 32 misses the targets listed below, which stay open. The ECO keeps
+every cell and reroutes no clock net, so they stand on release 1.5 as
+well.
 
 =====================================  ============  ==========================
-Item                                   Target        Run 32
+Item                                   Target        Release 1.4 (run 32)
 =====================================  ============  ==========================
 Large rib means of ``clk`` at          0.10 ns       0.114 ns apart
 tt_025C_1v80
@@ -53,24 +68,129 @@ Clock network power                    9.3 mW        9.66 mW (estimate)
 Every clock pin is within the constraints' limit of 0.225 ns, so the miss of
 clock slew lies against the block's own tighter bound (section 3.2). The
 ``clk`` skew, the ``reg_clk`` insertion and the total power, which release
-1.3 missed, are now met. Run 32 gave SIGNOFF PASS under the release bars.
-The sign-off command passed 29 checks, DRC, LVS, antennas, the electrical
-limits, equivalence and the testbench on the netlists among them, and found
-the other five not applicable. The project's own checks that ``make signoff``
-runs after it passed but for the clock-tree and clock-slew misses above.
+1.3 missed, are met on release 1.4. Run 32 gave SIGNOFF PASS under the
+release bars. The sign-off command passed 29 checks, DRC, LVS, antennas, the
+electrical limits, equivalence and the testbench on the netlists among them,
+and found the other five not applicable. The project's own checks that
+``make signoff`` runs after it passed but for the clock-tree and clock-slew
+misses above.
 
-1.1 What the chip sees differently from releases 1.2 and 1.3
-------------------------------------------------------------
+1.1 What the chip sees differently in release 1.5
+-------------------------------------------------
+
+Release 1.5 fixes a fault of release 1.4 at the reference port. While the
+matcher searches, a reference start of symbol waits at the matcher for the
+main start, for at most TIMEOUT counting cycles. In release 1.4 it counted
+only the cycles with no main beat at the matcher, so main beats out of
+sequence that kept coming held it, and with it ``s_axis_ref_tready``,
+without limit. A main beat is out of sequence when it has a sequence error,
+a flagged beat of a nonzero index included, or when it is unsynchronized,
+as every main beat is after a core reset or a sequence error until the next
+main start. In release 1.5 the waiting start also counts each cycle in
+which a main beat out of sequence passes, that is, is at the matcher with
+output credit. It is dropped after TIMEOUT counting cycles and a timeout is
+counted, also when main beats out of sequence keep passing. The rule is stated in the Oolong-SIC interface
+specification, section 3.2, and counted cycle by cycle in the Oolong-SIC
+block specification, sections 9.3 and 9.6.
+
+The changes that the chip sees are listed below.
+
+=========================  ===========================  ===========================
+Item                       Release 1.4                  Release 1.5
+=========================  ===========================  ===========================
+Reference start waiting    counts only cycles with no   also counts the cycles in
+for a main start           main beat at the matcher     which a main beat out of
+                                                        sequence passes
+``s_axis_ref_tready``      low without limit while      low for at most
+with output credit, while  main beats out of sequence   TIMEOUT + 513 cycles in a
+searching                  keep passing                 row for one wait
+Late reference start       dropped, no timeout counted  dropped, and a timeout is
+dropped in its TIMEOUT-th                               counted, when the main beat
+counting cycle                                          is out of sequence
+Main lag of up to half a   relocks at the next main     relocks at the next main
+symbol after a core        start at TIMEOUT 2 or more   start only while the lag is
+reset, a main sequence                                  below about TIMEOUT beats
+error or a lost main
+start flag
+ID version field           0x01                         0x02
+Hand-off views             from the final DEF of run    from the ECO's final DEF
+                           32, in ``build/flow``        in ``build/eco/flow``
+Free spare cells           410 in 41 clusters           407, three of cluster 16
+                                                        used (section 9.1)
+=========================  ===========================  ===========================
+
+A waiting reference start still waits without counting while a main beat in
+sequence passes, and only the beats of index 1,024 to 2,046 of one main
+symbol, at most 512, pass beside it that way. A main beat in sequence of a
+lower index drops it at once, and a main start matches it. Cycles without
+output credit in which a main beat is at the matcher do not count either,
+so an output stall holds the wait as it holds that of a main beat. With
+output credit, ``s_axis_ref_tready`` is therefore low for at most
+TIMEOUT + 513 cycles in a row for one wait, which is 769 cycles (10.3 us) at
+the reset value of 256. Each cycle without output credit with a main beat at
+the matcher lengthens the hold by one. The bound does not cover a reference
+beat that is ahead of the main stream while locked, which is held until the
+main stream reaches its position, as in every earlier release.
+
+The fix has a cost after an unsynchronized main lag. After a core reset, a
+main sequence error or a lost main start flag, the main beats are
+unsynchronized until the next main start, and a reference start that waits
+for that start now counts them as they pass. With both streams at full rate
+and the output ready, the two starts meet only while the lag of the main
+stream in beats, plus the cycles for which the main start is held behind
+them (0 or 1), stays below TIMEOUT. At the reset value a main lag of 255
+to 512 beats after a core reset therefore no longer relocks at the first
+symbol. The reference start expires, the main start expires after it, two
+timeouts are counted and the streams lock one symbol later or more. A main
+stream that lags by up to half a symbol in sequence at full rate, for
+example after an expired main start, still relocks at the next symbol, as
+in release 1.4. The Oolong-SIC block specification, section 9.3, lists the
+outcome for every lag.
+
+A chip that needs release 1.4's relock after any main lag of up to half a
+symbol must write TIMEOUT with 514 or more. That value covers every such lag
+at full rate, and idle main cycles within the lag add to the value needed.
+It also lengthens the bounds of both ports with output credit, to
+TIMEOUT + 1 cycles for ``s_axis_main_tready`` and TIMEOUT + 513 cycles for
+``s_axis_ref_tready``, which is 515 and 1,027 cycles (13.7 us) at 514.
+
+The version field of the ID register reads 0x02, so software can tell
+release 1.5 from releases 1.2 to 1.4, which read 0x01. The register map and
+its reset values, and the behaviour at the ports apart from the rows above,
+are those of release 1.4.
+
+The ECO leaves the timing of release 1.4 as it was. The worst slack of the
+sign-off timing on the ECO layout is listed below in ns (``signoff run
+signoff/oolong_sic_eco.toml --only slack``). Every figure lies within
+0.001 ns of run 32. The worst setup slack of a path through the patch's
+nets is 0.823 ns at ss (``make eco_report``).
+
+==========  ================  ======  ======  ======
+Mode        Check             ss      tt      ff
+==========  ================  ======  ======  ======
+``func``    setup             0.573   2.505   3.129
+``func``    hold              0.489   0.191   0.086
+``shift``   setup             11.313  12.355  12.735
+``shift``   hold              0.489   0.191   0.086
+==========  ================  ======  ======  ======
+
+The GDS, the final netlist and the SPEF views of release 1.4 do not
+describe release 1.5, because the ECO changes the logic of the matcher and
+the wires of the nets that it reconnects. Every view must be taken from
+those that ``make eco_views`` writes (section 8).
+
+1.2 Release 1.4 against releases 1.2 and 1.3
+--------------------------------------------
 
 The outline, the pins and their order are those of release 1.2 (section 2).
 The LEF view of run 32 gives the same die and the same 629 pin shapes, in
 layer, place and size, as the committed pin table of release 1.1, which
 ``make check_pin_table`` compares, and it differs from the LEF view of
 release 1.3 only in the antenna figures of the pins. The register map, the
-reset values and the behaviour at the ports are those of release 1.2, which
-the timeout rule of section 1.2 set. The ID register still reads version
-0x01, because the locked testbench reads that value, so software cannot tell
-releases 1.2, 1.3 and 1.4 apart by it.
+reset values and the behaviour at the ports of release 1.4 are those of
+release 1.2, which the timeout rule of section 1.3 set. Its ID register
+still reads version 0x01, because the locked testbench reads that value, so
+software cannot tell releases 1.2, 1.3 and 1.4 apart by it.
 
 The changes that the chip sees are listed below.
 
@@ -109,16 +229,18 @@ be replaced with those of section 8. A metal-only ECO must take the spare
 cells from the positions of section 9.3, because 38 of the 41 clusters have
 moved.
 
-1.2 Matcher timeout since release 1.2
+1.3 Matcher timeout since release 1.2
 -------------------------------------
 
 Release 1.2 changed how long a beat waits at the matcher for its partner
 from the other stream, and releases 1.3 and 1.4 keep that rule in their RTL
-unchanged. The ports, the register map and its reset values are those of
-release 1.1, and the ID register reads version 0x01 in all four releases. The
-register TIMEOUT (reset value 256) bounds the wait in counting cycles. The
-rule is stated in the Oolong-SIC interface specification, section 3.2, and
-counted cycle by cycle in the Oolong-SIC block specification, section 9.6.
+unchanged. Release 1.5 keeps it too, apart from the count of a waiting
+reference start (section 1.1). The ports, the register map and its reset
+values are those of release 1.1, and the ID register reads version 0x01 in
+releases 1.1 to 1.4. The register TIMEOUT (reset value 256) bounds the wait
+in counting cycles. The rule is stated in the Oolong-SIC interface
+specification, section 3.2, and counted cycle by cycle in the Oolong-SIC
+block specification, section 9.6.
 
 The behaviour at the ports differs from release 1.1 as listed below.
 
@@ -149,10 +271,12 @@ meanwhile, and ``s_axis_main_tready`` is low for at most 257 cycles
 (3.4 us) with output credit. Cycles without output credit lengthen the hold
 by their number.
 
-Because a waiting reference start counts only while no main beat is at the
-matcher, ``s_axis_ref_tready`` can stay low while main beats pass. Main beats
-out of order, such as beats of index 1,024 and above that keep coming, can
-hold a reference start, and so the reference port, without limit.
+In releases 1.2 to 1.4 a waiting reference start counted only while no
+main beat was at the matcher, so ``s_axis_ref_tready`` could stay low while
+main beats passed. Main beats out of sequence that kept coming, such as
+unsynchronized beats of index 1,024 and above, could hold a reference start,
+and so the reference port, without limit. Release 1.5 bounds that hold
+(section 1.1).
 
 After a short symbol of fewer than 64 beats, the next main start is held
 ahead of the matcher until the main FIFO and the pipelines hold no beat of
@@ -699,10 +823,17 @@ limit, and the chip grid may drop at most 46.6 mV (2.59%) on ``vccd1`` and
 8. Hand-off views
 =================
 
-``make views`` builds the layout of release 1.4 and the views below in
-``build/flow``. The views of release 1.3 are built the same way in a checkout
-of commit ``625a0c1``, and those of release 1.2 by ``make eco_views`` in a
-checkout of commit ``791d2cd``. None of them is committed.
+``make eco_views`` builds the layout of release 1.5 and its views in
+``build/eco/flow``. It builds release 1.4's layout in ``build/flow`` first,
+runs the ECO stages on its routed database (``make eco``) and writes every
+view from the ECO's final DEF, ``build/eco/flow/final.def``, by the same
+rules as ``make views``. ``make views`` writes the views of release 1.4 from
+its own final DEF in ``build/flow``. The views of release 1.3 are built that
+way in a checkout of commit ``625a0c1``, and those of release 1.2 by
+``make eco_views`` in a checkout of commit ``791d2cd``. None of them is
+committed.
+
+The views are listed below, by their path in the folder of the release.
 
 =======================================  ====================================================
 File                                     Content
@@ -730,14 +861,15 @@ LEF view and the Liberty view of each mode are timed as the only cell of a
 wrapper and compared port by port with the final netlist and its SPEF under
 the constraints of the same mode, within 0.05 ns. Each SDC view is compared
 with its source constraints, within 1 ps. The pin shapes of the LEF view are
-checked against the supply straps of the final DEF (section 2.4).
-``make check_pin_table`` compares the outline and every pin shape of the LEF
-view with the committed table of release 1.1. In run 32 the Liberty views of
-both modes agreed with the layout at every timed port and every corner, the
-reset pins included, within 0.010 ns. Every SDC view agreed with its source
-within 1 ps, every loaded net was annotated, and the pin table matched. The
-LEF view holds 148 and 150 supply pin shapes. It differs from the LEF view
-of release 1.3 only in the antenna figures of the pins.
+checked against the supply straps of the final DEF (section 2.4). ``make
+check_pin_table`` compares the outline and every pin shape of the LEF view
+with the committed table of release 1.1. ``make eco_checks`` runs the same
+checks on the views of release 1.5. On the layout of release 1.4 (run 32) the
+Liberty views of both modes agreed with the layout at every timed port and
+every corner, the reset pins included, within 0.010 ns. Every SDC view agreed
+with its source within 1 ps, every loaded net was annotated, and the pin
+table matched. The LEF view holds 148 and 150 supply pin shapes. It differs
+from the LEF view of release 1.3 only in the antenna figures of the pins.
 
 Like the constraints, each SDC view gives an output budget as an output
 delay against the clock pin of the register nearest the mean arrival
@@ -754,11 +886,12 @@ agrees with sign-off within 0.001 ns at every corner in both modes. A chip
 timer that re-times the block with the SDC views must be checked for the
 same difference.
 
-``make views checks`` renews the views, their comparison and the clock,
-edge register, SRAM and scan figures of sections 3, 4.5, 4.6 and 6.
-``make signoff`` renews the slack, power and drop of sections 4 and 7.
-``make shift_power`` makes the estimate of the shift mode on the views in
-``build/flow``.
+``make views checks`` renews the views of release 1.4, their comparison and
+the clock, edge register, SRAM and scan figures of sections 3, 4.5, 4.6 and
+6, and ``make eco_checks`` does the same for release 1.5. ``make signoff``
+renews the slack, power and drop of sections 4 and 7 for both layouts.
+``make shift_power`` makes the estimate of the shift mode on the views of
+release 1.4 in ``build/flow``.
 
 9. Spare cells and version field
 ================================
@@ -786,9 +919,9 @@ sky130_fd_sc_hd__buf_4                  1      A tied, X open
 sky130_fd_sc_hd__conb_1                 1      LO drives the tie net, HI open
 ======================================  =====  ==========================================
 
-Every input of a cluster is on the LO output of its tie cell (net
-``spare_CC_tie_lo``). The gates hold constant outputs, and the flop is held
-in reset with Q at 0. It takes no clock and is on no scan chain, so the
+Every input of an unused spare is on the LO output of its cluster's tie cell
+(net ``spare_CC_tie_lo``). The gates hold constant outputs, and the flop is
+held in reset with Q at 0. It takes no clock and is on no scan chain, so the
 chains and the clock trees are those of the logic alone. Every spare cell
 took an empty site once the logic was placed, and is fixed there. A fix uses
 a spare by cutting its inputs from the tie net and wiring them to the logic
@@ -796,12 +929,11 @@ in metal. The HI output of a tie cell gives a constant 1 where a fix needs
 one.
 
 A fix that uses a spare adds its instance name to ``eco/used_spares.txt``,
-one name a line, which is empty at this release. A used flop is stitched in
-metal into the scan chain of its clock domain, ahead of a chained flop
-nearby: its SCE joins that flop's scan enable, its SCD takes the net that fed
-that flop's SCD, and its Q drives that flop's SCD. A used flop left off the
-chains would break full scan, and the spare-cell, floorplan and scan-shift
-checks fail on it.
+one name a line. A used flop is stitched in metal into the scan chain of its
+clock domain, ahead of a chained flop nearby: its SCE joins that flop's scan
+enable, its SCD takes the net that fed that flop's SCD, and its Q drives that
+flop's SCD. A used flop left off the chains would break full scan, and the
+spare-cell, floorplan and scan-shift checks fail on it.
 
 No logic cell is more than 350 um from a cluster, measured along x and y
 round the macros. Buffers, inverters and delay cells are not counted, since a
@@ -816,21 +948,43 @@ the ties, the open outputs, the unused flops off the chains and clocks, the
 fixed places, the used spares of the list, the used flops on the chains, and
 the 350 um reach.
 
+Release 1.5 uses the three spares of cluster 16 listed below, and 407 spare
+cells stay free. They replace the main FIFO's head valid
+(``u_align.u_main_fifo.head_valid_q``) at two of its loads, pin A1 of
+``_26629_`` and pin A of ``_27005_``, with the head valid held low while a
+main beat out of sequence passes (Oolong-SIC block specification, section
+14.9).
+
+======================  ========  ==========================================
+Cell                    Kind      Output in release 1.5
+======================  ========  ==========================================
+``spare_16_nand2_2_0``  nand2_2   NAND of main head out of sequence and
+                                  output credit (``eco_0_0``)
+``spare_16_nand2_2_1``  nand2_2   NAND of the head valid and ``eco_0_0``
+                                  (``eco_0_1``)
+``spare_16_inv_2_0``    inv_2     inverse of ``eco_0_1`` (``eco_0_2``), to
+                                  the two loads
+======================  ========  ==========================================
+
 9.2 Version field
 -----------------
 
-The version field of ID (bits 15:8) reads 0x01. Each bit comes from its own
-sky130_fd_sc_hd__conb_1 in ``u_regs.u_revision``, wired to HI for a 1 and LO
-for a 0, and each cell stands beside the read hold register of its bit
-(``u_regs.read_hold[8]`` to ``[15]``). A metal-only ECO sets a new version by
-moving the wire of each changed bit to the other output of its cell. The
-Oolong-SIC interface specification, section 3.2, states when the version
-changes.
+The version field of ID (bits 15:8) reads 0x02 in release 1.5 and read 0x01
+up to release 1.4. Each bit comes from its own sky130_fd_sc_hd__conb_1 in
+``u_regs.u_revision``, wired to HI for a 1 and LO for a 0, and each cell
+stands beside the read hold register of its bit (``u_regs.read_hold[8]`` to
+``[15]``). A metal-only ECO sets a new version by moving the wire of each
+changed bit to the other output of its cell. Release 1.5 moved the wire of
+bit 8 (``u_regs.u_revision.g_bit[0].u_cell``) from HI to LO and that of bit 9
+(``g_bit[1]``) from LO to HI. The Oolong-SIC interface specification, section
+3.2, states when the version changes.
 
 9.3 Positions
 -------------
 
-The tables of this section come from the final layout of run 32.
+The tables of this section come from the final layout of run 32. They hold
+for release 1.5, which moves no cell, and they list the three spares that
+release 1.5 uses (section 9.1) with the free ones.
 
 .. include:: spare_cells.rst
 
@@ -840,9 +994,10 @@ The tables of this section come from the final layout of run 32.
 10.1 Open items
 ---------------
 
-The items below are open on release 1.4. They stand in the block's list of
-pending items with their figures, and each is a reason why the release is
-not signed off.
+The items below are open on releases 1.4 and 1.5. They stand in the
+block's list of pending items with their figures, and each is a reason why
+neither release is signed off. The figures are those of release 1.4, whose
+cells and clock trees release 1.5 keeps.
 
 =====================  ==========================================================
 Item                   State on run 32
@@ -882,6 +1037,10 @@ The items below were not checked on the block and are left to the chip.
   on the views' SPEF is 0.571 ns against sign-off's 0.573 ns. The slack
   that ``make check_views`` finds lies within 0.001 ns of sign-off's at
   every output, and within 0.003 ns at the worst input of each port.
-- The main-port hold after a short symbol (section 1.2), which the testbench
+- The main-port hold after a short symbol (section 1.3), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
+- The expiry of a waiting reference start while the main start is held
+  after a short symbol, which the reference model checks and no testbench
+  run places. It rests on the Oolong-SIC block specification, sections 9.5
+  and 9.6.3, and on the reference model.
