@@ -88,8 +88,12 @@ Oolong-SIC block specification.
 and rise within four cycles after it ends. Both are driven from flops, so a
 source may see TREADY high for one cycle after the block has become full; the
 skid registers take that beat. The reference port is back-pressured while its
-FIFO is full, which happens while the reference stream is ahead of the main
-stream or the main stream is stalled by the output.
+FIFO is full. That happens while the reference stream is ahead of the main
+stream, while the output stalls the main stream, and while the matcher
+searches and a reference start waits for the main start. Such a wait ends
+after TIMEOUT counting cycles at the latest, also while main beats out of
+sequence keep passing, and section 3.2 bounds the time for which it holds
+``s_axis_ref_tready`` low.
 
 ``m_axis_out_tready`` may be low for any number of cycles. Main beats then
 wait in the main FIFO and at the main port. No beat is lost or repeated.
