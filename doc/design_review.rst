@@ -585,10 +585,11 @@ prove_wait``, ``prove_ref_wait`` and ``prove_lead``, and the fault runs as
      - ``make eco_model_check`` and ``eco_model_check_case`` (the new
        self-checks fail on release 1.4's model), ``make
        eco_prove_ref_wait`` (TIMEOUT bound by induction while every cycle
-       of the wait counts, which release 1.4's count fails); open, because
-       ``sequence_errors`` (512 unsynchronized main beats at TIMEOUT 256),
-       ``output_stall`` and ``output_stall_wait`` (200 at TIMEOUT 100)
-       still expect release 1.4's wait and fail on the patched copy
+       of the wait counts, which release 1.4's count fails), ``make
+       eco_fault_runs`` (four bench runs hold the reference port past
+       TIMEOUT + 1 counting cycles on release 1.4 and pass on the patched
+       copy) and ``make eco_bench`` (every run on the patched copy); passed
+       in release 1.5 (run 33)
    * - F3
      - low
      - At TIMEOUT 1 an expiry leaves the reference one or two beats behind,
@@ -1036,9 +1037,16 @@ setup check matters. The findings are listed below.
        every input. Timed the same way, every path through the new nets
        keeps +0.856 ns at ss and +0.574 ns of hold at ff, and neither
        cluster 17, a mux2 nor a tie output is used. The patch step should
-       time its plans and reject any below +0.40 ns at ss.
-     - Timing of both mappings on release 1.4's final layout at ss and ff
-       (estimates); sign-off slack on the ECO layout. Open
+       time its plans and reject any below +0.40 ns at ss. The patch step
+       now takes single load pins as points, estimates each mapping's
+       setup from the frozen layout's pin slacks and its drivers' delay per
+       load, takes the first mapping estimated at 0.6 ns or more, and
+       counts a mux2 as 2.5 gates (section 14.9). It chose these three
+       cells, with ``_01315_`` as the credit input.
+     - Sign-off slack on the routed ECO layout (run 33): -1.880 ns at ss
+       for this mapping, +0.410 ns for a nand2 and mux2 at the same pins,
+       and +0.573 ns for the three cells, +0.823 ns through them at ss and
+       +0.345 ns of hold at ff. Closed
    * - G2
      - medium
      - Section 14.8.3 bounds a fix by the slew of one spare gate driving
@@ -1054,8 +1062,9 @@ setup check matters. The findings are listed below.
        that a mapping is accepted on a timed netlist with the estimated
        wires of its new and changed nets, every path keeping the +0.40 ns
        setup target at ss and the hold target at ff. The logic driver that
-       gains a wire to a cluster is timed with it.
-     - Text, and the timing of row G1. Open
+       gains a wire to a cluster is timed with it. Sections 14.8.3 and
+       14.9 now state this.
+     - The timing of row G1. Closed
    * - G3
      - low
      - Section 9.3 gives the cost of the rule only after a core reset. A

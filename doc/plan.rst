@@ -2118,7 +2118,10 @@ reach, and the cluster's buf_4 remains for a longer net or a slew repair, so
 the content and count of sections 14.8.1 and 14.8.2 are unchanged. The delay
 of a spare gate is taken as that of the slowest gate it could be, 1.14 ns
 (nor2_2) at the bound, or 1.09 ns for the mux2_2, against the 12.3 ns of a
-stage.
+stage. The bound covers slew only. A fix may chain gates, join clusters or
+hang a wire on a weak driver of the logic, so a mapping is accepted on the
+frozen layout's timing with its new wires estimated (section 14.9), and on
+the sign-off timing of the ECO layout.
 
 The clusters are placed in three steps on the first legal placement.
 
