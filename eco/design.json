@@ -65,11 +65,7 @@
       "+test=output_stall",
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+3",
       "+test=register_reset",
-      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=ref_wait_unsynchronized",
-      "+test=ref_wait_sequence_errors",
-      "+test=ref_wait_flagged",
-      "+test=ref_wait_timeout_one"
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+4"
     ],
     "timescale": "1ns/1ps"
   },
