@@ -451,3 +451,29 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 44.35%
+   * - 33
+     - metal-only ECO of release 1.5 on release 1.4's routed database,
+       three spares of cluster 16 and the revision flip; mappings A
+       (-1.880 ns) and B (+0.410 ns) rejected on setup
+       (:doc:`33_release_1_5`)
+     - ECO edit and route, GDS, views, sign-off subset with ``--record``,
+       own checks
+     - +0.573
+     - 0
+     - +0.086 (ff)
+     - 0
+     - 0
+     - 44.35%
+   * - 34
+     - release 1.5, ``make signoff RELEASE=1`` from a clean checkout of
+       ``76fa46d`` beside the lock; the block SIGNOFF PASS, the ECO
+       configuration again on ``f3424f8`` after its design check failed
+       (:doc:`33_release_1_5`)
+     - block and ECO to GDS, full sign-off of both with ``--release``, own
+       checks on both layouts
+     - +0.573
+     - 0
+     - +0.086 (ff)
+     - 0
+     - 0
+     - 44.35%
