@@ -9,6 +9,7 @@ EQ_NETLIST ?= build/synth/oolong_sic.v
 EQ_STAGES  ?= build/synth/stages
 EQ_RTL     ?= $(sort $(wildcard rtl/*.v))
 EQ_WORK    ?= equivalence
+EQ_TOOL_FILES = tools/eqcheck.yaml tools/drop_port.tcl
 EQ_LIBS    := $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
               $(LIB_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
