@@ -162,7 +162,7 @@ ECO_REVISION_NETLIST ?= $(ECO_FLOW_DIR)/views/oolong_sic.v
 
 eco_revision_case: REVISION_WORK = eco_revision_case
 eco_revision_case: $(ECO_REVISION_NETLIST) $(ECO_DIR)/src.stamp $(EQ_RTL) $(APPROVED_LIST) \
-        tools/eqcheck.yaml tools/drop_port.tcl scripts/merge_gate_copies.py
+        $(EQ_TOOL_FILES) scripts/merge_gate_copies.py
 	@test -d $(EQ_STAGES) || { echo "eco_revision_case: no synthesis stages in $(EQ_STAGES)"; exit 1; }
 	rm -rf build/$(REVISION_WORK) && mkdir -p build/$(REVISION_WORK)
 	python3 scripts/merge_gate_copies.py $(ECO_REVISION_NETLIST) build/$(REVISION_WORK)/net_0x02.v \
