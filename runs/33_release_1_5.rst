@@ -3,14 +3,15 @@
 .. =============================================================================
 
 ==================================================
-Runs 33 and 34: metal-only ECO and release 1.5
+Runs 33 to 35: metal-only ECO and release 1.5
 ==================================================
 
 Run 33 is the block's first metal-only ECO, made on the routed database of
 release 1.4 (run 32, final DEF SHA-256 beginning ``e6c5207a``). It bounds
 the wait of a reference start (fault F2 of the design review) and sets the
-ID version to 0x02 with the base layers unchanged. Run 34 is ``make signoff
-RELEASE=1`` from a clean checkout of the release commit, given in section 8.
+ID version to 0x02 with the base layers unchanged. Runs 34 and 35 are
+``make signoff RELEASE=1`` from a clean checkout, given in section 8. Run 35,
+on commit ``d812cff``, is the release run of release 1.5.
 
 1. Fault
 ========
@@ -274,9 +275,47 @@ spare check (0 used on the block, 3 on the ECO) and the revision case on
 the ECO netlist. CI (``.ci/run`` in a fresh clone of ``76fa46d`` with an
 empty HOME and 6 threads) passed 18 steps in 943 s.
 
-Release 1.5 is therefore not the one clean run that a release asks for:
-the block was signed off in run 34, and the ECO in a second run of its
-configuration on the same layouts after a fix of its bench list.
+Run 34 was therefore not the one clean run that a release asks for: the
+block passed in run 34, and the ECO in a second run of its configuration on
+the same layouts after a fix of its bench list. Run 35 is that run.
+
+Run 35 is one ``make signoff RELEASE=1 THREADS=8`` in a fresh clone of
+commit ``d812cff`` beside the specification's lock, with the build folder
+empty at the start. Commits after ``f3424f8`` change only documents, the
+text of ``signoff/pending`` and one prerequisite of the revision case. The
+run rebuilt release 1.4's final DEF byte for byte (SHA-256 beginning
+``e6c5207a``) and the ECO's as runs 33 and 34 had it (``f195036e``). The
+patch step wrote the same two revision flips, the same 14 edits and the
+same three used spares in 703 s. The frozen check of the ECO stages found
+520,238 cells as in release 1.4's final DEF, none added, removed, resized
+or moved. The run took 4,993 s (83 minutes).
+
+.. code-block:: text
+
+   SIGNOFF PASS oolong_sic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS oolong_sic_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both reports say ``release: true``. The lock check passed on both (3 of 3
+on the block, 2 of 2 on the ECO), and the ECO's frozen (9 of 9), goals (10
+of 10) and record (17 of 17) checks passed. The sign-off figures are those
+of runs 33 and 34: setup +0.573 ns at ss on both layouts (0.57315 and
+0.57307 ns), hold +0.086 ns at ff, power 124.02 mW (an estimate, resting on
+the SRAM's typical view), 28,520 timed endpoints.
+
+The own checks ran on both layouts. On each, the clock-tree check missed
+the band of the large ribs at tt (0.114 ns against 0.100 ns) and the
+clock-slew check the three pins of ``u_stage2_gate``'s net at ss, in func
+and shift (0.216 ns against 0.200 ns), the items of ``signoff/pending``, so
+``make`` ended with exit status 2 after the ECO's checks. Every other own
+check passed on both layouts: utilization (44.35%), edge registers at ss
+and ff, SRAM margins at every corner, scan shift of 8 chains of 256 bits,
+four-state reset (267 samples), LEF pins (331 signal and 2 supply pins),
+views against sign-off (0 failed of 650 to 654 port checks in each mode
+and corner), every floorplan group, the spare check (410 spares in 41
+clusters, 0 used on the block and 3 on the ECO, every other spare tied,
+open and fixed) and the revision case (the ECO
+netlist proved equal to the patched RTL and unequal to the frozen RTL).
+CI (``.ci/run``) passed on commit ``d812cff`` in 957 s.
 
 9. Not checked
 ==============

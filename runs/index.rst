@@ -477,3 +477,16 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 44.35%
+   * - 35
+     - release 1.5, ``make signoff RELEASE=1`` from a clean checkout of
+       ``d812cff`` beside the lock, empty build folder; SIGNOFF PASS for
+       the block and the ECO, own clock-tree and clock-slew checks open as
+       in ``signoff/pending`` (:doc:`33_release_1_5`)
+     - block and ECO to GDS, full sign-off of both with ``--release``, own
+       checks on both layouts
+     - +0.573
+     - 0
+     - +0.086 (ff)
+     - 0
+     - 0
+     - 44.35%
