@@ -456,7 +456,7 @@ package sic_model_pkg;
       end
 
       case (addr)
-        ADDR_ID:          return {16'h051C, 8'h01, 8'(update_lanes)};
+        ADDR_ID:          return {16'h051C, 8'h03, 8'(update_lanes)};
         ADDR_CONTROL:     return {28'd0, smooth};
         ADDR_TIMEOUT:     return {16'd0, timeout};
         ADDR_FLOOR:       return {16'd0, floor_code};
@@ -810,12 +810,15 @@ package sic_model_pkg;
     endfunction
 
     // One edge while searching. A main start waits ahead of a reference
-    // start, and a reference start counts only while no main beat is at the
-    // matcher. A main start without credit keeps every reference beat.
+    // start. A reference start counts the cycles with no main beat at the
+    // matcher and those in which a main beat out of sequence passes, so an
+    // output stall holds its count. A main start without credit keeps every
+    // reference beat.
     function bit act_searching();
       bit main_ok;
       bit ref_ok;
       bit main_start;
+      bit main_good;
       bit ref_start;
       bit count_main;
       bit count_ref;
@@ -828,9 +831,10 @@ package sic_model_pkg;
       main_ok     = main_queue.size() != 0;
       ref_ok      = ref_queue.size() != 0;
       main_start  = main_ok && main_queue[0].judgement == JUDGED_START;
+      main_good   = main_ok && in_sequence(main_queue[0]);
       ref_start   = ref_ok && ref_queue[0].judgement == JUDGED_START;
       count_main  = main_start && !ref_start && credit();
-      count_ref   = ref_start && !main_ok;
+      count_ref   = ref_start && (!main_ok || (!main_good && credit()));
       match       = main_start && ref_start && credit();
       pass        = main_ok && !main_start && credit();
       late_ref    = ref_start && pass && !main_queue[0].beat.start &&

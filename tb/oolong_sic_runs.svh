@@ -317,8 +317,9 @@
       bench_error($sformatf("%0d reference beats dropped, %0d planned", model.counts[3],
                             SYMBOL_BEATS - 300));
 
-    // Reference start at every beat from main index 992 to 1,056. With
-    // TIMEOUT 600 a start that waits meets the next main start.
+    // Reference start at every beat from main index 992 to 1,056. A start
+    // that waits counts the rest of the unsynchronized tail, so with TIMEOUT
+    // 600 it meets the next main start, and with TIMEOUT 256 it expires.
     tag = 100;
     csr_write(REG_TIMEOUT, 600);
     for (int offset = -16; offset <= 16; offset++)
@@ -339,12 +340,14 @@
   // The reference start is sent with main beat 1024 + 2 * offset of an
   // unsynchronized tail, and both reach the matcher together while it
   // searches. Below 1,024 the start is dropped at once. From 1,024 on it
-  // waits, and either meets the main start or expires after TIMEOUT cycles
-  // and leaves the main start to expire in its turn.
+  // waits and counts a cycle for each of the 512 - offset beats of the tail,
+  // and either meets the main start or expires after TIMEOUT cycles and
+  // leaves the main start to expire in its turn.
   task automatic window_start(input int offset, input int limit, input string ready, inout int tag);
     int    counted;
     int    first;
     bit    waits;
+    bit    expires;
     string what;
     what    = $sformatf("reference start with main index %0d, TIMEOUT %0d, ready %s",
                         1024 + 2 * offset, limit, ready);
@@ -362,13 +365,15 @@
     ready_mode = READY_ALWAYS;
     wait_idle();
 
-    waits = offset >= 0;
+    waits   = offset >= 0;
+    expires = waits && 512 - offset >= limit;
     if (ready != "1") begin
       note($sformatf("%s: %0d beats matched, %0d timeouts", what, matched_count(tag + 1),
                      model.counts[EVENT_TIMEOUT] - counted));
       csr_expect(REG_TIMEOUTS, what);
     end else begin
-      expect_scenario(tag + 1, waits ? 4 * BAND_BEATS : 0, counted, waits ? 0 : 1, what);
+      expect_scenario(tag + 1, (waits && !expires) ? 4 * BAND_BEATS : 0, counted,
+                      waits ? (expires ? 2 : 0) : 1, what);
     end
     csr_expect(REG_MAIN_ERRORS, what);
     tag += 2;
@@ -1271,15 +1276,16 @@
                     "reference start through a 306-cycle output stall, TIMEOUT 256");
     tag += 2;
 
-    // A reference start waits while 200 main beats above 1,024 pass, with
-    // TIMEOUT 100.
+    // A reference start waits while 200 main beats in sequence above 1,024
+    // pass, with TIMEOUT 100.
     csr_write(REG_TIMEOUT, 100);
     counted = model.counts[EVENT_TIMEOUT];
     queue_main_error();
-    stimulus.queue_symbol(tag, 200, 1648, 0, 0, 1'b1, 1'b0);
+    stimulus.queue_symbol(tag, SYMBOL_BEATS, 0, 0, 0, 1'b1, 1'b0);
+    wait_main_beat(tag, SYMBOL_BEATS - 201);
     stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS, 0, 0, 8);
     wait_idle();
-    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 0,
+    expect_scenario(tag + 1, 4 * BAND_BEATS, counted, 1,
                     "reference start while 200 main beats pass, TIMEOUT 100");
     csr_write(REG_TIMEOUT, DEFAULT_TIMEOUT);
     tag += 2;
@@ -1289,6 +1295,195 @@
     bad_reference_in_stall(1'b1, "reference beat flagged on index 300 in a stall without credit",
                            tag);
     finish_traffic();
+  endtask
+
+  // ===========================================================================
+  // Helpers of the reference wait runs
+  // ===========================================================================
+
+  // Main beats flagged on a nonzero index, stepping from first_index through
+  // 2 to 2,046
+  function automatic void queue_main_flagged(int tag, int count, int first_index);
+    stim_t item;
+    stimulus.symbol_main_start[tag] = stimulus.main_queued_total;
+    for (int beat = 0; beat < count; beat++) begin
+      item.beat.start = 1'b1;
+      item.beat.index = 11'(2 + (first_index - 2 + 2 * beat) % 2046);
+      item.beat.data  = {stimulus.word(), stimulus.word()};
+      item.gap        = 0;
+      item.tag        = tag;
+      stimulus.main_queue.push_back(item);
+      stimulus.main_queued_total++;
+    end
+  endfunction
+
+  // Counters read over the register port against the counts that the rule
+  // gives, then against the model
+  task automatic expect_counter(input logic [7:0] addr, input int want, input string what);
+    logic [31:0] value;
+    csr_read(addr, value);
+    if (value !== 32'(want))
+      fail($sformatf("%s: counter 0x%02h reads %0d, specified %0d", what, addr, value, want));
+    csr_expect(addr, what);
+  endtask
+
+  task automatic begin_ref_wait(input int limit, output int timeouts);
+    logic [31:0] value;
+    csr_write(REG_TIMEOUT, limit);
+    csr_read(REG_TIMEOUTS, value);
+    timeouts     = int'(value);
+    ref_held_max = 0;
+    ref_bound_on = 1'b1;
+  endtask
+
+  // A held reference port must have been seen, or the run did not test its
+  // bound.
+  task automatic end_ref_wait(input int least, input int timeouts, input string what);
+    wait_idle();
+    note($sformatf("%s: longest reference hold %0d cycles", what, ref_held_max));
+    if (ref_held_max < least)
+      bench_error($sformatf("%s: reference port held %0d cycles only, %0d planned", what,
+                            ref_held_max, least));
+    expect_counter(REG_TIMEOUTS, timeouts, what);
+    csr_expect(REG_STATUS, what);
+  endtask
+
+  // Both streams lock again at the next symbol.
+  task automatic relock_after_wait(input int tag, input string what);
+    ref_bound_on = 1'b0;
+    csr_write(REG_TIMEOUT, DEFAULT_TIMEOUT);
+    stimulus.queue_symbol(tag, 4 * BAND_BEATS);
+    stimulus.queue_symbol(tag + 1, 4 * BAND_BEATS);
+    finish_traffic();
+    expect_matched(tag, tag + 1, {what, ", next symbols"});
+  endtask
+
+  // ===========================================================================
+  // 20. Reference start among unsynchronized main beats
+  // ===========================================================================
+
+  // After a core reset the main stream sends beats of index 1,024 and above
+  // with no start, so each is unsynchronized and passes. Each reference
+  // start that arrives among them must expire after TIMEOUT of them. An
+  // output stall that holds such a beat at the matcher holds the count, so
+  // the start waits through it and expires after it.
+  task automatic part_ref_wait_unsynchronized(input int base);
+    int    timeouts;
+    string what;
+    what = "two reference starts among unsynchronized main beats, TIMEOUT 100";
+    begin_ref_wait(100, timeouts);
+    for (int pass = 0; pass < 2; pass++)
+      stimulus.queue_symbol(base, 512, 1024, 0, 0, 1'b1, 1'b0);
+    stimulus.queue_symbol(base + 1, 2 * BAND_BEATS, 0, 0, 40, 1'b0, 1'b1);
+    stimulus.queue_symbol(base + 2, 2 * BAND_BEATS, 0, 0, 300, 1'b0, 1'b1);
+    end_ref_wait(100 - 16, timeouts + 2, what);
+
+    what = "reference start through a 300-cycle output stall, TIMEOUT 100";
+    begin_ref_wait(100, timeouts);
+    stimulus.queue_symbol(base + 3, 512, 1024, 0, 0, 1'b1, 1'b0);
+    stimulus.queue_symbol(base + 4, 2 * BAND_BEATS, 0, 0, 60, 1'b0, 1'b1);
+    wait_cycles(30);
+    stall_left = 300;
+    end_ref_wait(100 - 16, timeouts + 1, what);
+    if (out_stall_max < 290) bench_error("output stall shorter than intended");
+    relock_after_wait(base + 5, "unsynchronized main beats");
+  endtask
+
+  // ===========================================================================
+  // 21. Reference start among main beats that leave their sequence
+  // ===========================================================================
+
+  // A main start expires with no reference, so the beats of its symbol pass
+  // in sequence. A reference start arrives among them at index 1,024 and
+  // above, where they neither count nor drop it, and an output stall holds
+  // one of them. The main stream then leaves its sequence, by a beat after
+  // index 2,046 or at a wrong index, and from there the start must expire
+  // after TIMEOUT beats out of sequence, with a stall among them.
+  task automatic part_ref_wait_sequence_errors(input int base);
+    int    timeouts;
+    string what;
+    what = "reference start among main beats in sequence, then after index 2,046, TIMEOUT 100";
+    begin_ref_wait(100, timeouts);
+    stimulus.queue_symbol(base, SYMBOL_BEATS, 0, 0, 0, 1'b1, 1'b0);
+    stimulus.queue_symbol(base + 1, 300, 1024, 0, 0, 1'b1, 1'b0);
+    wait_main_beat(base, 550);
+    stimulus.queue_symbol(base + 2, 2 * BAND_BEATS, 0, 0, 0, 1'b0, 1'b1);
+    wait_main_beat(base, 700);
+    stall_left = 150;
+    wait_main_beat(base + 1, 40);
+    stall_left = 60;
+    end_ref_wait(100 - 16, timeouts + 2, what);
+    expect_counter(REG_MAIN_ERRORS, 1, what);
+
+    what = "reference start among main beats in sequence, then at a wrong index, TIMEOUT 100";
+    begin_ref_wait(100, timeouts);
+    stimulus.queue_symbol(base + 3, 800, 0, 0, 0, 1'b1, 1'b0);
+    stimulus.queue_symbol(base + 4, 174, 1700, 0, 0, 1'b1, 1'b0);
+    wait_main_beat(base + 3, 550);
+    stimulus.queue_symbol(base + 5, 2 * BAND_BEATS, 0, 0, 0, 1'b0, 1'b1);
+    end_ref_wait(100 - 16, timeouts + 2, what);
+    expect_counter(REG_MAIN_ERRORS, 2, what);
+    relock_after_wait(base + 6, "main beats out of sequence");
+  endtask
+
+  // ===========================================================================
+  // 22. Reference start among flagged main beats
+  // ===========================================================================
+
+  // Main beats flagged on a nonzero index are sequence errors and pass, and
+  // below index 1,024 they do not drop a reference start either. Each start
+  // that arrives among them must expire after TIMEOUT cycles.
+  task automatic part_ref_wait_flagged(input int base);
+    int    timeouts;
+    string what;
+    what = "two reference starts among flagged main beats, TIMEOUT 100";
+    begin_ref_wait(100, timeouts);
+    queue_main_flagged(base, 700, 900);
+    stimulus.queue_symbol(base + 1, 2 * BAND_BEATS, 0, 0, 40, 1'b0, 1'b1);
+    stimulus.queue_symbol(base + 2, 2 * BAND_BEATS, 0, 0, 200, 1'b0, 1'b1);
+    end_ref_wait(100 - 16, timeouts + 2, what);
+    expect_counter(REG_MAIN_ERRORS, 700, what);
+    relock_after_wait(base + 3, "flagged main beats");
+  endtask
+
+  // ===========================================================================
+  // 23. Reference starts at TIMEOUT 1
+  // ===========================================================================
+
+  // Each start of a row of one-beat reference symbols meets a main beat out
+  // of order, expires in its first cycle at the matcher and counts a
+  // timeout, so the reference port is never held. TIMEOUT 0 acts as 1.
+  task automatic part_ref_wait_timeout_one(input int base);
+    int    timeouts;
+    string what;
+    what = "41 reference starts among unsynchronized main beats, TIMEOUT 1";
+    begin_ref_wait(1, timeouts);
+    stimulus.queue_symbol(base, 300, 1448, 0, 0, 1'b1, 1'b0);
+    for (int start = 0; start < 40; start++)
+      stimulus.queue_symbol(base + 1, 1, 0, 0, (start == 0) ? 20 : 0, 1'b0, 1'b1);
+    stimulus.queue_symbol(base + 2, 2 * BAND_BEATS, 0, 0, 20, 1'b0, 1'b1);
+    end_ref_wait(0, timeouts + 41, what);
+
+    what = "17 reference starts among flagged main beats, TIMEOUT 0";
+    begin_ref_wait(0, timeouts);
+    queue_main_flagged(base + 3, 200, 1000);
+    for (int start = 0; start < 16; start++)
+      stimulus.queue_symbol(base + 4, 1, 0, 0, (start == 0) ? 20 : 0, 1'b0, 1'b1);
+    stimulus.queue_symbol(base + 5, 2 * BAND_BEATS, 0, 0, 20, 1'b0, 1'b1);
+    end_ref_wait(0, timeouts + 17, what);
+    expect_counter(REG_MAIN_ERRORS, 200, what);
+
+    // An unsynchronized main beat below index 1,024 drops a reference start
+    // as it passes, but the cycle counts as well, so at TIMEOUT 1 the start
+    // expires in it and a timeout is counted.
+    what = "13 reference starts among unsynchronized main beats below 1,024, TIMEOUT 1";
+    begin_ref_wait(1, timeouts);
+    stimulus.queue_symbol(base + 6, 200, 400, 0, 0, 1'b1, 1'b0);
+    for (int start = 0; start < 12; start++)
+      stimulus.queue_symbol(base + 7, 1, 0, 0, (start == 0) ? 20 : 0, 1'b0, 1'b1);
+    stimulus.queue_symbol(base + 8, 2 * BAND_BEATS, 0, 0, 20, 1'b0, 1'b1);
+    end_ref_wait(0, timeouts + 13, what);
+    relock_after_wait(base + 9, "reference starts at TIMEOUT 1");
   endtask
 
   // ===========================================================================
@@ -1308,13 +1503,17 @@
     power_up(400.0);
     stimulus.make_channel(11000);
     case (name)
-      "lost_reference_start": part_lost_reference_start(0);
-      "reference_behind":     part_reference_behind(0);
-      "timeout_rule":         part_timeout_rule(0);
-      "timeout_extremes":     part_timeout_extremes(0);
-      "start_after_unlock":   part_start_after_unlock(0);
-      "output_stall_wait":    part_output_stall_wait(0);
-      default:                part_realign_lost_start(0);
+      "lost_reference_start":     part_lost_reference_start(0);
+      "reference_behind":         part_reference_behind(0);
+      "timeout_rule":             part_timeout_rule(0);
+      "timeout_extremes":         part_timeout_extremes(0);
+      "start_after_unlock":       part_start_after_unlock(0);
+      "output_stall_wait":        part_output_stall_wait(0);
+      "ref_wait_unsynchronized":  part_ref_wait_unsynchronized(0);
+      "ref_wait_sequence_errors": part_ref_wait_sequence_errors(0);
+      "ref_wait_flagged":         part_ref_wait_flagged(0);
+      "ref_wait_timeout_one":     part_ref_wait_timeout_one(0);
+      default:                    part_realign_lost_start(0);
     endcase
   endtask
 
@@ -1328,6 +1527,12 @@
     part_reference_behind(2000);
     next_part("realign_lost_start");
     part_realign_lost_start(3000);
+    next_part("ref_wait_unsynchronized");
+    part_ref_wait_unsynchronized(4000);
+    next_part("ref_wait_sequence_errors");
+    part_ref_wait_sequence_errors(5000);
+    next_part("ref_wait_flagged");
+    part_ref_wait_flagged(6000);
   endtask
 
   task automatic run_output_stall_parts();
@@ -1344,4 +1549,6 @@
     part_timeout_extremes(3000);
     next_part("start_after_unlock");
     part_start_after_unlock(4000);
+    next_part("ref_wait_timeout_one");
+    part_ref_wait_timeout_one(5000);
   endtask

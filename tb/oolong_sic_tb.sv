@@ -28,6 +28,7 @@ module oolong_sic_tb;
   localparam logic [7:0] REG_RB_DATA     = 8'h0B;
   localparam logic [7:0] REG_SYMBOLS     = 8'h0C;
   localparam logic [7:0] REG_BAND        = 8'h20;
+  localparam logic [7:0] ID_VERSION      = 8'h03;
 
   localparam int  SYMBOL_BEATS    = 1024;
   localparam int  BAND_BEATS      = 32;
@@ -212,6 +213,20 @@ module oolong_sic_tb;
   int     ready_held_max;
   bit     ready_bound_failed;
 
+  // reference port hold while a reference start waits
+  bit     ref_bound_on;
+  int     ref_held;
+  int     ref_held_counted;
+  int     ref_held_max;
+  bit     ref_bound_failed;
+
+  // own stream checker of the main input, per core reset
+  typedef enum int {MAIN_UNKNOWN, MAIN_IN, MAIN_END} main_check_t;
+  main_check_t main_check = MAIN_UNKNOWN;
+  int          main_check_next;
+  bit          main_in_sequence[$];
+  int          sequence_flight;
+
   // register master
   bit          reg_abort;
   realtime     reg_last_ack_time = -1.0;
@@ -315,6 +330,27 @@ module oolong_sic_tb;
   // Transfers
   // ===========================================================================
 
+  // Sequence rules of the main input, kept apart from the model: 1 for a
+  // start of symbol or a beat in sequence
+  function automatic bit judge_main(beat_t beat);
+    if (beat.start) begin
+      if (beat.index != 0) begin
+        main_check = MAIN_UNKNOWN;
+        return 1'b0;
+      end
+      main_check      = MAIN_IN;
+      main_check_next = 2;
+      return 1'b1;
+    end
+    if (main_check != MAIN_IN || int'(beat.index) != main_check_next) begin
+      main_check = MAIN_UNKNOWN;
+      return 1'b0;
+    end
+    if (beat.index == 11'd2046) main_check = MAIN_END;
+    else main_check_next += 2;
+    return 1'b1;
+  endfunction
+
   function automatic void accept_main();
     stim_t item;
     item = stimulus.main_queue.pop_front();
@@ -329,6 +365,8 @@ module oolong_sic_tb;
     main_recent_start[1] = main_recent_start[0];
     main_recent_start[0] = item.beat.start && item.beat.index == 0;
 
+    main_in_sequence.push_back(judge_main(item.beat));
+    if (main_in_sequence[main_in_sequence.size() - 1]) sequence_flight++;
     main_in_cycle.push_back(cycle);
     main_tag.push_back(item.tag);
     main_is_start.push_back(item.beat.start && item.beat.index == 0);
@@ -363,6 +401,8 @@ module oolong_sic_tb;
     item.ready_idle = out_ready_idle;
     seen_queue.push_back(item);
     out_cycle.push_back(cycle);
+    if (outputs_seen < main_in_sequence.size() && main_in_sequence[outputs_seen])
+      sequence_flight--;
     outputs_seen++;
     last_activity_cycle = cycle;
     if (outputs_seen > main_pushed)
@@ -553,6 +593,39 @@ module oolong_sic_tb;
     end
   endtask
 
+  // While TREADY is low the reference FIFO is full, and the runs that set
+  // ref_bound_on keep a waiting start at its head. The start counts the
+  // cycles with no main beat at the matcher and those in which a main beat
+  // out of sequence passes, and TREADY is high one edge after the FIFO takes
+  // the next beat. The bench cannot see the matcher or the credits, so a
+  // cycle is counted only while no main beat in sequence is between the
+  // port and the output, and only with certain credit (as for the main
+  // port) unless no main beat is there at all. It runs before
+  // check_ready_bound, which moves out_ready_before on.
+  task automatic check_ref_bound();
+    bit held;
+    bit credit;
+    credit = out_tready && out_ready_before;
+    held   = ref_bound_on && rst_n === 1'b1 && posedges_since_release > 4 && ref_tvalid &&
+             ref_tready !== 1'b1;
+    if (!held) begin
+      ref_held         = 0;
+      ref_held_counted = 0;
+      ref_bound_failed = 1'b0;
+      return;
+    end
+
+    ref_held++;
+    if (sequence_flight == 0 && (credit || outputs_seen == main_pushed)) ref_held_counted++;
+    if (ref_held_counted > ref_held_max) ref_held_max = ref_held_counted;
+    if (ref_held_counted > bound_timeout + READY_PIPELINE && !ref_bound_failed) begin
+      ref_bound_failed = 1'b1;
+      fail($sformatf({"s_axis_ref_tready low for %0d counting cycles with a reference beat ",
+                      "offered, over the bound TIMEOUT + %0d = %0d"},
+                     ref_held_counted, READY_PIPELINE, bound_timeout + READY_PIPELINE));
+    end
+  endtask
+
   function automatic int progress_limit();
     return STALL_LIMIT + ((timeout_cycles > bound_timeout) ? timeout_cycles : bound_timeout);
   endfunction
@@ -637,6 +710,7 @@ module oolong_sic_tb;
 
     if (checks_on) check_ports();
     if (model != null && rst_n === 1'b1 && posedges_since_release > 4) check_ready();
+    if (checks_on) check_ref_bound();
     if (checks_on) check_ready_bound();
     if (main_fire) accept_main();
     if (ref_fire) accept_ref();
@@ -1002,6 +1076,7 @@ module oolong_sic_tb;
     ref_in_cycle.delete();
     main_tag.delete();
     main_is_start.delete();
+    main_in_sequence.delete();
     out_cycle.delete();
     main_pushed       = 0;
     ref_pushed        = 0;
@@ -1011,6 +1086,8 @@ module oolong_sic_tb;
     timeout_cycles    = DEFAULT_TIMEOUT;
     bound_timeout     = DEFAULT_TIMEOUT;
     main_recent_start = '{1'b0, 1'b0};
+    main_check        = MAIN_UNKNOWN;
+    sequence_flight   = 0;
     readback_stale    = 1'b0;
     reset_since_hold  = 1'b1;
   endfunction
@@ -1088,8 +1165,9 @@ module oolong_sic_tb;
     rst_n     = 1'b1;
     checks_on = 1'b1;
     csr_read(REG_ID, id);
-    if (id[31:16] !== 16'h051C || id[15:8] !== 8'h01 || (id[7:0] !== 8'd1 && id[7:0] !== 8'd2))
-      fail($sformatf("ID reads %08h", id));
+    if (id[31:16] !== 16'h051C || id[15:8] !== ID_VERSION ||
+        (id[7:0] !== 8'd1 && id[7:0] !== 8'd2))
+      fail($sformatf("ID reads %08h, version %02h expected", id, ID_VERSION));
     model            = new((id[7:0] === 8'd1) ? 1 : 2);
     model_base_cycle = cycle;
     note($sformatf("ID %08h, UPDATE_LANES %0d, clk period %0.3f ns", id, model.update_lanes,
@@ -1176,6 +1254,8 @@ module oolong_sic_tb;
              test_name, main_hold_max, ref_hold_max, out_stall_max);
     $display("CHECKED %s: longest main hold with output credit %0d cycles, bound TIMEOUT + %0d",
              test_name, ready_held_max, READY_PIPELINE);
+    $display("CHECKED %s: longest reference hold in a wait %0d cycles, bound TIMEOUT + %0d",
+             test_name, ref_held_max, READY_PIPELINE);
   endtask
 
   `include "oolong_sic_runs.svh"
@@ -1212,7 +1292,9 @@ module oolong_sic_tb;
       "register_reset":  run_register_reset();
       "both_resets":     run_both_resets();
       "lost_reference_start", "reference_behind", "timeout_rule", "timeout_extremes",
-      "start_after_unlock", "realign_lost_start", "output_stall_wait":
+      "start_after_unlock", "realign_lost_start", "output_stall_wait",
+      "ref_wait_unsynchronized", "ref_wait_sequence_errors", "ref_wait_flagged",
+      "ref_wait_timeout_one":
                          run_part(test_name);
       default:           fail($sformatf("unknown test '%s'", test_name));
     endcase

@@ -11,6 +11,7 @@ module tb_sic_reg_bridge #(
   localparam real CLK_PERIOD   = 13.333;
   localparam real RESET_LENGTH = 160.0;
   localparam      ACK_LIMIT    = 80;
+  localparam      ID_VERSION   = 8'h03;
 
   // ===========================================================================
   // Clocks and resets
@@ -445,7 +446,7 @@ module tb_sic_reg_bridge #(
     port_checks = 1'b1;
 
     // Reset values
-    check_register(8'h00, {16'h051C, 8'h01, 8'(UPDATE_LANES)});
+    check_register(8'h00, {16'h051C, ID_VERSION, 8'(UPDATE_LANES)});
     check_register(8'h01, 32'd4);
     check_register(8'h02, 32'd256);
     check_register(8'h03, 32'h5000);
@@ -484,7 +485,7 @@ module tb_sic_reg_bridge #(
     write_register(8'h0D, 32'hFFFF_FFFF);
     write_register(8'h40, 32'hFFFF_FFFF);
     write_register(8'hFF, 32'hFFFF_FFFF);
-    check_register(8'h00, {16'h051C, 8'h01, 8'(UPDATE_LANES)});
+    check_register(8'h00, {16'h051C, ID_VERSION, 8'(UPDATE_LANES)});
     check_register(8'h0B, 32'd0);
     check_register(8'h0C, 32'd0);
     check_register(8'h0D, 32'd0);
@@ -634,7 +635,7 @@ module tb_sic_reg_bridge #(
         fail($sformatf("stalled-core writes performed %0d and %0d times", count_of(32'h770 + turn), count_of(32'h780 + turn)));
       check_register(8'h2A, 32'(12'h770 + turn));
       check_register(8'h2B, 32'(12'h780 + turn));
-      check_register(8'h00, {16'h051C, 8'h01, 8'(UPDATE_LANES)});
+      check_register(8'h00, {16'h051C, ID_VERSION, 8'(UPDATE_LANES)});
     end
 
     // reg_rst_n alone keeps the configuration
