@@ -80,6 +80,10 @@ prove_wait: | $(FORMAL_DIR)
 	@grep -q "^PASS" $(FORMAL_DIR)/wait_prove/status
 	@grep -q "^PASS" $(FORMAL_DIR)/wait_reach/status
 	@grep "reached cover" $(FORMAL_DIR)/wait_reach/PASS
+	@for cover in expire_late_drop expire_after_stall held_in_sequence; do \
+	    grep -q "reached cover statement wait_proof.cover_ref_$$cover " $(FORMAL_DIR)/wait_reach/PASS || \
+	        { echo "cover_ref_$$cover was not reached"; exit 1; }; \
+	done
 	@if $(WAIT_PROOF) --sequential earlier_wait earlier_locked earlier_stall stall_case \
 	        > $(FORMAL_OUT)/wait_cases.log 2>&1; then \
 	    echo "a failing case of the bounded wait passed"; exit 1; \
@@ -90,18 +94,26 @@ prove_wait: | $(FORMAL_DIR)
 	@$(call expect_fail,earlier_stall,stall_no_action)
 	@$(call expect_fail,stall_case,stall_no_action)
 
-# The wait of a reference start by induction and bounded without the lemma.
-# The unit with main passes restarting that wait must fail the bound, and
-# release 1.1's rule, which counts those passes, the expiry.
+# The wait of a reference start by induction and bounded without the
+# lemmas: its count is the rule's, it expires in its TIMEOUT-th counting
+# cycle, it leaves within TIMEOUT cycles when every cycle counts, and an
+# output stall holds it. Four cases must fail: main passes restarting that
+# wait fail the bound, release 1.1's rule, which counts those passes, the
+# expiry, release 1.4's count, which lets a start outstay TIMEOUT cycles
+# behind main beats out of sequence, the cycle bound, and a count that goes
+# on in output stalls the stall assertion.
 prove_ref_wait: | $(FORMAL_DIR)
 	$(WAIT_PROOF) --sequential ref_wait ref_wait_bmc > $(FORMAL_OUT)/ref_wait.log 2>&1 || \
 	    { tail -n 40 $(FORMAL_OUT)/ref_wait.log; exit 1; }
 	@grep -E "summary: +(successful|Elapsed clock)|DONE" $(FORMAL_DIR)/ref_wait.log
 	@grep -q "^PASS" $(FORMAL_DIR)/wait_ref_wait/status
 	@grep -q "^PASS" $(FORMAL_DIR)/wait_ref_wait_bmc/status
-	@if $(WAIT_PROOF) --sequential ref_case earlier_ref > $(FORMAL_OUT)/ref_cases.log 2>&1; then \
+	@if $(WAIT_PROOF) --sequential ref_case earlier_ref release_1_4_ref stall_count_ref \
+	        > $(FORMAL_OUT)/ref_cases.log 2>&1; then \
 	    echo "a failing case of the reference start wait passed"; exit 1; \
 	fi
 	@grep -E "summary: +(failed|Elapsed clock)|DONE" $(FORMAL_DIR)/ref_cases.log
 	@$(call expect_fail,ref_case,ref_wait_bounded)
 	@$(call expect_fail,earlier_ref,ref_expire_in_time)
+	@$(call expect_fail,release_1_4_ref,ref_cycle_bound)
+	@$(call expect_fail,stall_count_ref,ref_stall_holds)
