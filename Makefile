@@ -104,7 +104,8 @@ UNIT_SOURCES_reg_bridge   = rtl/sic_clock_gate.v rtl/sic_sync.v rtl/sic_reset_sy
 
 UNIT_RUNS = cancel_lane update_lane state_banks band_control-1 band_control-2 reg_bridge-1 reg_bridge-2
 
-.PHONY: model_check model_check_case unit_benches
+.PHONY: model_check model_check_case model_check_rule_case model_check_stall_case model_check_hold_case \
+        unit_benches
 
 model_check:
 	@mkdir -p $(UNIT_DIR)/model
@@ -131,40 +132,89 @@ model_check_case: tests/cases/model_timer_early.sed
 	@grep "^FAIL" $(MODEL_CASE_DIR)/run.log
 	@grep -q "^FAIL: locked main beat waiting 255 cycles with TIMEOUT 256" $(MODEL_CASE_DIR)/run.log
 
-unit_benches: $(addprefix unit-,$(UNIT_RUNS))
+# model_copy DIR, EDIT: the model and its self-check in DIR/model, the
+# package changed by the committed sed script EDIT, and built there, where
+# the check's include finds the package
+define model_copy
+rm -rf $(1) && mkdir -p $(1)/model && \
+cp model/sic_model_check.sv model/sic_model_pkg.sv $(1)/model/ && \
+sed -i -f $(2) $(1)/model/sic_model_pkg.sv && \
+if cmp -s model/sic_model_pkg.sv $(1)/model/sic_model_pkg.sv; then echo "$(2) did not apply"; exit 1; fi && \
+{ ( cd $(1) && $(VERILATE) --top-module sic_model_check --Mdir obj \
+    model/sic_model_pkg.sv model/sic_model_check.sv > build.log 2>&1 ) || { tail -n 20 $(1)/build.log; exit 1; }; }
+endef
 
-# =============================================================================
-# Fault runs
-# =============================================================================
+# model_fails DIR, NAME: the copy's self-check must fail
+define model_fails
+if $(1)/obj/Vsic_model_check > $(1)/run.log 2>&1; then echo "the self-check passed $(2)"; exit 1; fi && \
+echo "$(2):" && grep "^FAIL\|checks," $(1)/run.log
+endef
 
-# Two bench runs hold the main port's wait to TIMEOUT + 1 cycles. Both must
-# fail on release 1.1's timeout rule, restored in a copy of the RTL and model
-# by the committed patches, with the bound's message, and pass on the design.
-.PHONY: fault_runs
+# With release 1.4's count, a reference start counts only the cycles with no
+# main beat at the matcher. The self-check must fail on the checks of main
+# beats out of sequence and on no other.
+MODEL_RULE_CASE  = $(UNIT_DIR)/model_rule_case
+MODEL_RULE_FAILS = unsynchronized main beat|flagged main beats|late reference start dropped|main lag of 512|expire twice
 
-FAULT_DIR        ?= build/faults
-FAULT_SRC         = $(FAULT_DIR)/src
-FAULT_RUNS        = lost_reference_start reference_behind
-FAULT_BOUND_TEXT  = over the bound TIMEOUT + 1 =
-FAULT_PATCHES     = tests/cases/timeout_rule_release_1_1_rtl.patch \
-                    tests/cases/timeout_rule_release_1_1_model.patch
+model_check_rule_case: tests/cases/model_ref_count_release_1_4.sed
+	@$(call model_copy,$(MODEL_RULE_CASE),$<)
+	@$(call model_fails,$(MODEL_RULE_CASE),release 1.4's count)
+	@grep -q "^FAIL: reference start behind 20 unsynchronized main beats, TIMEOUT 20" $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: reference start behind 20 flagged main beats, TIMEOUT 20" $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: late reference start dropped in its counting cycle 20, TIMEOUT 20" $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: reference start behind endless unsynchronized main beats leaves at edge 3, TIMEOUT 0" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: reference start expires after the stall as 7 unsynchronized main beats pass, TIMEOUT 8" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: main lag of 512 unsynchronized beats after reset locks at main symbol 3, TIMEOUT 256" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: main index error at beat 5 and a lag of 255 beats expire twice and lock one symbol later, TIMEOUT 256" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: lost main start flag after a long symbol and a lag of 256 beats expire twice and lock one symbol later, TIMEOUT 256" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: reference start expires behind 21 flagged main beats after a long symbol, TIMEOUT 20" \
+	    $(MODEL_RULE_CASE)/run.log
+	@grep -q "^FAIL: reference start expires behind 20 flagged main beats after a short symbol, TIMEOUT 20" \
+	    $(MODEL_RULE_CASE)/run.log
+	@! grep "^FAIL" $(MODEL_RULE_CASE)/run.log | grep -v -E "$(MODEL_RULE_FAILS)"
 
-$(FAULT_DIR)/src.stamp: $(FAULT_PATCHES) $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/*.svh tb/models/*.v))
-	rm -rf $(FAULT_SRC)
-	mkdir -p $(FAULT_SRC)
-	cp -r rtl model tb $(FAULT_SRC)/
-	@for patch in $(FAULT_PATCHES); do \
-	    patch -p1 -s -F 0 -d $(FAULT_SRC) < $$patch > $(FAULT_DIR)/patch.log 2>&1 || \
-	        { cat $(FAULT_DIR)/patch.log; exit 1; }; \
-	    if grep -q "offset\|fuzz" $(FAULT_DIR)/patch.log; then \
-	        cat $(FAULT_DIR)/patch.log; echo "$$patch does not apply exactly"; exit 1; fi; \
+# A model whose reference start also counts in output stalls must fail the
+# stall checks and no other.
+MODEL_STALL_CASE  = $(UNIT_DIR)/model_stall_case
+MODEL_STALL_FAILS = 300-cycle output stall|after the stall as 7 unsynchronized main beats pass
+
+model_check_stall_case: tests/cases/model_ref_count_in_stall.sed
+	@$(call model_copy,$(MODEL_STALL_CASE),$<)
+	@$(call model_fails,$(MODEL_STALL_CASE),a count in output stalls)
+	@for limit in 256 9 8; do \
+	    grep -q "^FAIL: reference start behind an unsynchronized main beat counts none of a 300-cycle output stall, TIMEOUT $$limit$$" \
+	        $(MODEL_STALL_CASE)/run.log || { echo "no stall failure at TIMEOUT $$limit"; exit 1; }; \
 	done
-	@find $(FAULT_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
-	touch $@
+	@! grep "^FAIL" $(MODEL_STALL_CASE)/run.log | grep -v -E "$(MODEL_STALL_FAILS)"
 
-fault_runs: $(FAULT_DIR)/src.stamp
-	@$(call copy_expect_failures,$(FAULT_SRC),$(FAULT_DIR)/earlier,$(FAULT_RUNS),$(FAULT_BOUND_TEXT))
-	@$(call copy_bench_runs,.,$(FAULT_DIR)/design,$(FAULT_RUNS))
+# Models with the short-symbol hold changed must fail the held-cycle checks:
+# main beats out of sequence that clear the long-symbol flag, a hold after
+# an updating match that ends an edge early, and one that is busy from
+# reset. The first two may fail no other check. The third also fails the
+# timeout edge checks that start from reset, which are not listed.
+MODEL_HOLD_CASE = $(UNIT_DIR)/model_hold_case
+MODEL_HOLD_SEDS = model_hold_cleared_by_error model_hold_span_short model_hold_busy_from_reset
+
+# model_hold_run CASE, FAIL that must appear (a dot for each comma), FAILs
+# allowed
+define model_hold_run
+$(call model_copy,$(MODEL_HOLD_CASE)/$(1),tests/cases/$(1).sed) && \
+$(call model_fails,$(MODEL_HOLD_CASE)/$(1),$(1)) && \
+{ grep -q "^FAIL: $(2)$$" $(MODEL_HOLD_CASE)/$(1)/run.log || { echo "$(1) did not fail on: $(2)"; exit 1; }; } && \
+! grep "^FAIL" $(MODEL_HOLD_CASE)/$(1)/run.log | grep -v -E "$(3)"
+endef
+
+model_check_hold_case: $(MODEL_HOLD_SEDS:%=tests/cases/%.sed)
+	@$(call model_hold_run,model_hold_cleared_by_error,reference start meets the main start behind 20 flagged main beats after a long symbol. TIMEOUT 20,flagged main beats after a long symbol|lost main start flag after a long symbol)
+	@$(call model_hold_run,model_hold_span_short,reference start expires in the short-symbol hold after a match. TIMEOUT 12,short-symbol hold after a match)
+	@$(call model_hold_run,model_hold_busy_from_reset,main lag of 0 after reset locks at the first symbol. TIMEOUT 0,.)
+
+unit_benches: $(addprefix unit-,$(UNIT_RUNS))
 
 # unit-NAME or unit-NAME-LANES; the lane count is a parameter of the unit bench.
 # The unit benches change inputs at the falling edge, and Verilator's gate
@@ -179,6 +229,95 @@ unit-%: FORCE
 	    > $(UNIT_DIR)/$*/build.log 2>&1
 	$(UNIT_DIR)/$*/Vtb_sic_$(unit_name) > $(UNIT_DIR)/$*/run.log 2>&1; tail -n 4 $(UNIT_DIR)/$*/run.log
 	@grep -q "^UNIT PASS" $(UNIT_DIR)/$*/run.log
+
+# =============================================================================
+# Testbench
+# =============================================================================
+
+include tools/copy_sim.mk
+
+# Every run of the testbench in the simulator: the twelve that sign-off
+# takes, and the runs that the bench also makes inside three of them there
+.PHONY: bench
+
+BENCH_DIR      ?= build/bench
+ALL_BENCH_RUNS  = workload backpressure cyclic_prefix sequence_errors short_symbols band_control \
+                  readback extremes output_stall core_reset register_reset both_resets \
+                  lost_reference_start reference_behind timeout_rule timeout_extremes \
+                  start_after_unlock realign_lost_start output_stall_wait $(REF_WAIT_RUNS)
+
+bench:
+	@$(call copy_bench_runs,.,$(BENCH_DIR),$(ALL_BENCH_RUNS))
+
+# =============================================================================
+# Fault runs
+# =============================================================================
+
+# Each fault run must fail on a copy of the RTL, model and testbench that
+# restores an earlier rule, with its bound's message, and pass on the
+# design. Two runs hold the main port's wait to TIMEOUT + 1 cycles and must
+# fail on release 1.1's timeout rule, restored by the committed patches.
+# Four runs hold the reference port's wait to TIMEOUT + 1 counting cycles
+# and must fail on release 1.4's count of a reference start, restored by the
+# committed sed scripts. Every run reads the ID version, and one of them must
+# fail on release 1.5's value.
+.PHONY: fault_runs
+
+FAULT_DIR        ?= build/faults
+FAULT_INPUTS      = $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/*.svh tb/models/*.v))
+
+FAULT_RUNS        = lost_reference_start reference_behind
+FAULT_BOUND_TEXT  = over the bound TIMEOUT + 1 =
+FAULT_PATCHES     = tests/cases/timeout_rule_release_1_1_rtl.patch \
+                    tests/cases/timeout_rule_release_1_1_model.patch
+
+REF_WAIT_RUNS     = ref_wait_unsynchronized ref_wait_sequence_errors ref_wait_flagged ref_wait_timeout_one
+REF_WAIT_TEXT     = s_axis_ref_tready low for [0-9]* counting cycles .* over the bound TIMEOUT + 1 =
+REF_WAIT_EDITS    = rtl/sic_port_align.v:tests/cases/matcher_ref_count_release_1_4.sed \
+                    model/sic_model_pkg.sv:tests/cases/model_ref_count_release_1_4.sed
+
+VERSION_RUNS      = ref_wait_flagged
+VERSION_TEXT      = ID reads 051c02[0-9a-f]*. version 03 expected
+VERSION_EDITS     = rtl/sic_reg_bridge.v:tests/cases/id_version_0x02.sed
+
+# fault_copy DIR, PATCHES, EDITS: the design's RTL, model and testbench in
+# DIR, each patch applied without offset or fuzz and each FILE:SED edit
+# changing its file
+define fault_copy
+rm -rf $(1) && mkdir -p $(1) && cp -r rtl model tb $(1)/ && \
+for patch in $(2); do \
+  patch -p1 -s -F 0 -d $(1) < $$patch > $(1).log 2>&1 || { cat $(1).log; exit 1; }; \
+  if grep -q "offset\|fuzz" $(1).log; then cat $(1).log; echo "$$patch does not apply exactly"; exit 1; fi; \
+done && \
+for edit in $(3); do \
+  file=$${edit%%:*}; script=$${edit#*:}; \
+  sed -i -f $$script $(1)/$$file; \
+  if cmp -s $$file $(1)/$$file; then echo "$$script did not change $$file"; exit 1; fi; \
+done && \
+if find $(1) -name '*.orig' -o -name '*.rej' | grep .; then exit 1; fi
+endef
+
+edit_scripts = $(foreach edit,$(1),$(word 2,$(subst :, ,$(edit))))
+
+$(FAULT_DIR)/release_1_1.stamp: $(FAULT_PATCHES) $(FAULT_INPUTS)
+	@$(call fault_copy,$(FAULT_DIR)/release_1_1,$(FAULT_PATCHES),)
+	touch $@
+
+$(FAULT_DIR)/release_1_4.stamp: $(call edit_scripts,$(REF_WAIT_EDITS)) $(FAULT_INPUTS)
+	@$(call fault_copy,$(FAULT_DIR)/release_1_4,,$(REF_WAIT_EDITS))
+	touch $@
+
+$(FAULT_DIR)/version.stamp: $(call edit_scripts,$(VERSION_EDITS)) $(FAULT_INPUTS)
+	@$(call fault_copy,$(FAULT_DIR)/version,,$(VERSION_EDITS))
+	touch $@
+
+fault_runs: $(FAULT_DIR)/release_1_1.stamp $(FAULT_DIR)/release_1_4.stamp $(FAULT_DIR)/version.stamp
+	@status=0; \
+	$(call copy_expect_failures,$(FAULT_DIR)/release_1_1,$(FAULT_DIR)/release_1_1_runs,$(FAULT_RUNS),$(FAULT_BOUND_TEXT)) || status=1; \
+	$(call copy_expect_failures,$(FAULT_DIR)/release_1_4,$(FAULT_DIR)/release_1_4_runs,$(REF_WAIT_RUNS),$(REF_WAIT_TEXT)) || status=1; \
+	$(call copy_expect_failures,$(FAULT_DIR)/version,$(FAULT_DIR)/version_runs,$(VERSION_RUNS),$(VERSION_TEXT)) || status=1; \
+	$(call copy_bench_runs,.,$(FAULT_DIR)/design,$(FAULT_RUNS) $(REF_WAIT_RUNS)) || status=1; \
+	exit $$status
 
 # =============================================================================
 # Checks and picture
@@ -290,6 +429,3 @@ include formal/formal.mk
 
 include eco/eco.mk
 include eco/patch.mk
-include eco/rule.mk
-include tools/copy_sim.mk
-include eco/bench.mk
