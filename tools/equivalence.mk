@@ -36,25 +36,27 @@ equivalence: $(EQ_NETLIST) $(EQ_RTL) $(APPROVED_LIST) tools/eqcheck.yaml tools/d
 # Revision field case
 # =============================================================================
 
-# The final netlist with the tie cells of ID bits 8 and 9 swapped, as their
-# metal change leaves them, must be proved equal to the RTL at version 0x02
-# and found unequal (exit 1) to the RTL as it stands. The clock tree's gate
-# copies are merged back first, since eqcheck finds no partner for them.
+# The final netlist with the tie cells of ID bits 8 to 10 swapped, as their
+# metal change leaves them, must be proved equal to the RTL at version 0x04
+# and found unequal (exit 1) to the RTL as it stands, at 0x03. The clock
+# tree's gate copies are merged back first, since eqcheck finds no partner
+# for them.
 REVISION_NETLIST ?= $(FLOW_DIR)/views/oolong_sic.v
-REVISION_EDIT     = tests/cases/revision_0x02.sed
-REVISION_PATCH    = tests/cases/revision_0x02.patch
+REVISION_EDIT     = tests/cases/revision_0x04.sed
+REVISION_PATCH    = tests/cases/revision_0x04.patch
 REVISION_WORK    ?= revision_case
 REVISION_THREADS ?= 3
 
 .PHONY: revision_case
 
-# revision_proof NAME, RTL FOLDER, EXPECTED EXIT: one eqcheck run in its own folder
+# revision_proof NAME, RTL FOLDER, EXPECTED EXIT: one eqcheck run of
+# build/REVISION_WORK/netlist.v in its own folder
 define revision_proof
 	work=$$(cd build && pwd -P)/$(REVISION_WORK)/$(1) && \
 	rm -rf $$work && mkdir -p $$work/in && \
 	gatesyn ref --top oolong_sic $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	    -o $$work/in/ref.v --findings $$work/in/ref.findings $$(ls $(2)/*.v | sort) > $$work/ref.log 2>&1 && \
-	tclsh tools/drop_port.tcl oolong_sic build/$(REVISION_WORK)/net_0x02.v $$work/in/net.v scan_out && \
+	tclsh tools/drop_port.tcl oolong_sic build/$(REVISION_WORK)/netlist.v $$work/in/net.v scan_out && \
 	cp -r $(EQ_STAGES) $$work/in/stages && cp $(EQ_LIBS) $$work/in/ && \
 	sed 's/^threads: .*/threads: $(REVISION_THREADS)/' tools/eqcheck.yaml > $$work/job.yaml && \
 	cd $$work && eqcheck --config job.yaml > run.log 2>&1; \
@@ -69,11 +71,14 @@ revision_case: $(REVISION_NETLIST) $(REVISION_EDIT) $(REVISION_PATCH) $(EQ_RTL) 
 	python3 scripts/merge_gate_copies.py $(REVISION_NETLIST) build/$(REVISION_WORK)/merged.v \
 	    > build/$(REVISION_WORK)/merge.log
 	@tail -n 1 build/$(REVISION_WORK)/merge.log
-	sed -f $(REVISION_EDIT) build/$(REVISION_WORK)/merged.v > build/$(REVISION_WORK)/net_0x02.v
-	@test $$(diff build/$(REVISION_WORK)/merged.v build/$(REVISION_WORK)/net_0x02.v | grep -c '^>') -eq 4 || \
-	    { echo "revision_case: the edit did not swap the two tie cells"; exit 1; }
+	sed -f $(REVISION_EDIT) build/$(REVISION_WORK)/merged.v > build/$(REVISION_WORK)/netlist.v
+	@test $$(diff build/$(REVISION_WORK)/merged.v build/$(REVISION_WORK)/netlist.v | grep -c '^>') -eq 6 || \
+	    { echo "revision_case: the edit did not swap the three tie cells"; exit 1; }
 	mkdir -p build/$(REVISION_WORK)/patched/rtl && cp $(EQ_RTL) build/$(REVISION_WORK)/patched/rtl/
-	patch -p1 -s -F 0 -d build/$(REVISION_WORK)/patched < $(REVISION_PATCH)
+	patch -p1 -F 0 -d build/$(REVISION_WORK)/patched < $(REVISION_PATCH) > build/$(REVISION_WORK)/patch.log 2>&1 || \
+	    { cat build/$(REVISION_WORK)/patch.log; exit 1; }
+	@! grep "offset\|fuzz" build/$(REVISION_WORK)/patch.log || \
+	    { echo "revision_case: $(REVISION_PATCH) does not apply exactly"; exit 1; }
 	@$(call revision_proof,matching,build/$(REVISION_WORK)/patched/rtl,0)
 	@$(call revision_proof,unchanged,rtl,1)
-	@echo "revision_case: the swapped netlist is proved equal to version 0x02 and unequal to 0x01"
+	@echo "revision_case: the swapped netlist is proved equal to version 0x04 and unequal to 0x03"
