@@ -6,7 +6,12 @@
 
 ECO_DIR      ?= build/eco
 ECO_SRC       = $(ECO_DIR)/src
-ECO_PATCHES   = $(sort $(wildcard eco/*.patch))
+
+# Patches of the change, for example ECO_PATCHES="eco/fix_rtl.patch
+# eco/fix_model.patch". The design builds from its own sources, so none is
+# set by default, and every target that needs the patched copy stops
+# without them.
+ECO_PATCHES  ?=
 ECO_COPIED    = $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/*.svh tb/*.rst tb/models/*.v formal/*))
 
 # =============================================================================
@@ -16,6 +21,8 @@ ECO_COPIED    = $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/*.svh tb/*.rst t
 # The copy is made again only when a patch or a frozen source changes in
 # content. Each patch must apply without offset or fuzz.
 $(ECO_DIR)/src.sum: $(ECO_PATCHES) $(ECO_COPIED) FORCE
+	@test -n "$(strip $(ECO_PATCHES))" || \
+	    { echo "eco: no patch given; set ECO_PATCHES to the patch files of the change"; exit 1; }
 	@mkdir -p $(ECO_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -56,8 +63,10 @@ endif
 
 # The patch of the copy mapped onto spare cells, as edits of the routed
 # database (connect INST PIN NET, disconnect INST PIN), is made by the rules
-# of eco/patch.mk, and the spares that it takes stand in eco/used_spares.txt.
-ECO_EDITS ?= $(ECO_DIR)/patch/edits.txt
+# of eco/patch.mk, and the spares that it takes stand in the committed list
+# ECO_USED_SPARES.
+ECO_EDITS       ?= $(ECO_DIR)/patch/edits.txt
+ECO_USED_SPARES ?= eco/used_spares.txt
 
 # =============================================================================
 # Stages on the routed database
@@ -122,7 +131,7 @@ endif
 # ECO layout, views and own checks
 # =============================================================================
 
-.PHONY: eco eco_views eco_checks eco_revision_case eco_check_cases
+.PHONY: eco eco_views eco_checks eco_equivalence_case eco_check_cases
 
 # The frozen back-end rules, run on the ECO's folder with its final
 # checkpoint taken as made
@@ -137,9 +146,6 @@ eco: $(ECO_FLOW_DIR)/11_final.odb eco_used_check
 eco_views: eco
 	$(ECO_BACKEND) views
 
-# The ECO's sign-off compares its layout with the patched copy's netlist.
-signoff: $(ECO_NETLIST)
-
 # The four-state reset run reads the patched RTL, and the spare check the
 # spares that the patch takes.
 ECO_RESET_FILES = $$(ls $(ECO_SRC)/rtl/*.v | tr '\n' ' ') tb/models/$(SRAM).v \
@@ -147,30 +153,28 @@ ECO_RESET_FILES = $$(ls $(ECO_SRC)/rtl/*.v | tr '\n' ' ') tb/models/$(SRAM).v \
                   tb/models/sky130_fd_sc_hd__and2_1.v sim/models/sky130_fd_sc_hd__conb_1.v \
                   scripts/check_reset_known_tb.sv
 
-ECO_USED_SPARES ?= eco/used_spares.txt
-
 eco_checks: eco_views eco_src
 	@status=0; \
 	$(ECO_BACKEND) -k RESET_SIM_FILES="$(ECO_RESET_FILES)" SPARE_USED=$(ECO_USED_SPARES) checks || status=1; \
-	$(MAKE) --no-print-directory eco_revision_case || status=1; \
+	$(MAKE) --no-print-directory eco_equivalence_case || status=1; \
 	exit $$status
 
-# The ECO's final netlist carries the revision flip in metal. Its gate
-# copies merged back as in the block's case, it must be proved equal to the
-# patched copy's RTL, at version 0x02, and unequal to the frozen RTL.
-ECO_REVISION_NETLIST ?= $(ECO_FLOW_DIR)/views/oolong_sic.v
+# The ECO's final netlist, its gate copies merged back as in the revision
+# case, must be proved equal to the patched copy's RTL and unequal to the
+# frozen RTL.
+ECO_FINAL_NETLIST ?= $(ECO_FLOW_DIR)/views/oolong_sic.v
 
-eco_revision_case: REVISION_WORK = eco_revision_case
-eco_revision_case: $(ECO_REVISION_NETLIST) $(ECO_DIR)/src.stamp $(EQ_RTL) $(APPROVED_LIST) \
+eco_equivalence_case: REVISION_WORK = eco_equivalence_case
+eco_equivalence_case: $(ECO_FINAL_NETLIST) $(ECO_DIR)/src.stamp $(EQ_RTL) $(APPROVED_LIST) \
         $(EQ_TOOL_FILES) scripts/merge_gate_copies.py
-	@test -d $(EQ_STAGES) || { echo "eco_revision_case: no synthesis stages in $(EQ_STAGES)"; exit 1; }
+	@test -d $(EQ_STAGES) || { echo "eco_equivalence_case: no synthesis stages in $(EQ_STAGES)"; exit 1; }
 	rm -rf build/$(REVISION_WORK) && mkdir -p build/$(REVISION_WORK)
-	python3 scripts/merge_gate_copies.py $(ECO_REVISION_NETLIST) build/$(REVISION_WORK)/net_0x02.v \
+	python3 scripts/merge_gate_copies.py $(ECO_FINAL_NETLIST) build/$(REVISION_WORK)/netlist.v \
 	    > build/$(REVISION_WORK)/merge.log
 	@tail -n 1 build/$(REVISION_WORK)/merge.log
 	@$(call revision_proof,matching,$(ECO_SRC)/rtl,0)
 	@$(call revision_proof,unchanged,rtl,1)
-	@echo "eco_revision_case: the ECO netlist is proved equal to the patched RTL and unequal to the frozen RTL"
+	@echo "eco_equivalence_case: the ECO netlist is proved equal to the patched RTL and unequal to the frozen RTL"
 
 # =============================================================================
 # Failing cases of the ECO stages
@@ -213,10 +217,10 @@ ECO_PICTURE = $(ECO_FLOW_DIR)/reports/eco_cells.png
 
 eco_picture: $(ECO_PICTURE)
 
-$(ECO_PICTURE): $(ECO_FLOW_DIR)/11_final.odb eco/eco_picture.tcl eco/used_spares.txt
+$(ECO_PICTURE): $(ECO_FLOW_DIR)/11_final.odb eco/eco_picture.tcl $(ECO_USED_SPARES)
 	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
 	$(STAGE_ENV) PICTURE_DEF=$(ECO_FLOW_DIR)/11_final.def ECO_NETS=$(ECO_FLOW_DIR)/eco_1_edit.nets.txt \
-	    ECO_USED=eco/used_spares.txt PICTURE=$(ECO_FLOW_DIR)/reports/eco_cells_full.png \
+	    ECO_USED=$(ECO_USED_SPARES) PICTURE=$(ECO_FLOW_DIR)/reports/eco_cells_full.png \
 	    PICTURE_FULL=$(ECO_FLOW_DIR)/reports/eco_die.png $(VIEWER) eco/eco_picture.tcl \
 	    > $(ECO_FLOW_DIR)/logs/eco_picture.log 2>&1 || (tail -n 20 $(ECO_FLOW_DIR)/logs/eco_picture.log; exit 1)
 	$(SHRINK) $(ECO_FLOW_DIR)/reports/eco_cells_full.png -colors 64 $@

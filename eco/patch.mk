@@ -37,9 +37,11 @@ eco_patch: $(ECO_EDITS_FILE) eco_used_check
 
 # The committed list of used spares must be the one the patch wrote.
 eco_used_check: $(ECO_EDITS_FILE)
-	@cmp -s $(ECO_USED_FILE) eco/used_spares.txt || { diff $(ECO_USED_FILE) eco/used_spares.txt | head -n 10; \
-	    echo "eco/used_spares.txt differs from the patch; run make eco_used_spares"; exit 1; }
-	@echo "eco/used_spares.txt lists $$(grep -c '^spare_' eco/used_spares.txt) used spare cells"
+	@test -f $(ECO_USED_SPARES) || \
+	    { echo "$(ECO_USED_SPARES) does not exist; run make eco_used_spares and commit it"; exit 1; }
+	@cmp -s $(ECO_USED_FILE) $(ECO_USED_SPARES) || { diff $(ECO_USED_FILE) $(ECO_USED_SPARES) | head -n 10; \
+	    echo "$(ECO_USED_SPARES) differs from the patch; run make eco_used_spares"; exit 1; }
+	@echo "$(ECO_USED_SPARES) lists $$(grep -c '^spare_' $(ECO_USED_SPARES)) used spare cells"
 
 eco_used_spares: $(ECO_EDITS_FILE)
-	cp $(ECO_USED_FILE) eco/used_spares.txt
+	cp $(ECO_USED_FILE) $(ECO_USED_SPARES)

@@ -584,22 +584,14 @@ check_cases: check_utilization_case check_clock_tree_case check_clock_slew_case 
 # =============================================================================
 
 # Runs every check, then fails if any did. RELEASE=1 adds the release bars,
-# under which nothing may be open. The block and its ECO are signed off side
-# by side, each with half of the threads and a log of its own, and then the
-# own checks run on both layouts.
+# under which nothing may be open.
 SIGNOFF_ARGS = $(if $(filter 1,$(RELEASE)),--release)
 
-SIGNOFF_THREADS ?= 7
+SIGNOFF_THREADS ?= 14
 
-signoff: $(GDS) $(FLOW_DIR)/final.def views eco_views
+signoff: $(GDS) $(FLOW_DIR)/final.def views
 	@status=0; \
-	signoff run signoff/oolong_sic.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) > build/signoff_block.log 2>&1 & \
-	block=$$!; \
-	signoff run signoff/oolong_sic_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) > build/signoff_eco.log 2>&1 & \
-	eco=$$!; \
-	wait $$block || status=1; \
-	wait $$eco || status=1; \
-	tail -n 1 build/signoff_block.log build/signoff_eco.log; \
+	signoff run signoff/oolong_sic.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) > build/signoff_block.log 2>&1 || status=1; \
+	tail -n 1 build/signoff_block.log; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory -k eco_checks || status=1; \
 	exit $$status
