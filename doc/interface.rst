@@ -133,7 +133,7 @@ writing one.
 Address  Name          Bits    Access      Meaning (reset value)
 =======  ============  ======  ==========  =================================================
 0x00     ID            31:16   RO          0x051C
-                       15:8    RO          version, 0x02
+                       15:8    RO          version, 0x03
                        7:0     RO          ``UPDATE_LANES``
 0x01     CONTROL       3:0     RW          SMOOTH, smoothing shift s (4)
 0x02     TIMEOUT       15:0    RW          reference timeout, in counting cycles of a
@@ -166,11 +166,12 @@ n                      1       RW          FREEZE (0)
                        15:8    RW          STEP, step size mu (0x10)
 =======  ============  ======  ==========  =================================================
 
-The version field of ID names the layout revision. It reads 0x02 in release
-1.5 and read 0x01 up to release 1.4. Each bit is wired from its own tie cell,
-so a metal-only ECO can set the field to any value. Release 1.5 sets 0x02 by
-moving the wires of the cells of bits 8 (HI to LO) and 9 (LO to HI) in the
-metal layers. A metal-only ECO that changes what is seen at the
+The version field of ID names the layout revision. It reads 0x03 in release
+1.6, read 0x02 in release 1.5 and 0x01 up to release 1.4. Each bit is wired
+from its own tie cell, so a metal-only ECO can set the field to any value.
+Release 1.5 set 0x02 by moving the wires of the cells of bits 8 (HI to LO)
+and 9 (LO to HI) in the metal layers, and release 1.6 sets 0x03 in the
+wiring of its base layers. A metal-only ECO that changes what is seen at the
 ports or registers sets the field to the next value, so that software can
 tell the revisions apart. The code and the lane count in the other bits do
 not change in such an ECO.

@@ -757,11 +757,12 @@ after a core reset and after a symbol that a sequence error cut short before
 index 126, such as an index error at its fifth beat. These values assume no
 match in an enabled band within the 12 edges before the main start (section
 9.6.3). The starts meet when L + H is below TIMEOUT. The cases are listed
-below, as the reference model gives them, with the outcome of release 1.4 at a
-TIMEOUT of 2 or more beside them.
+below, as the reference model gives them, with the earlier behaviour of
+releases 1.2 to 1.4 (section 9.6.8) at a TIMEOUT of 2 or more beside them.
 
 ================================  ========================================  ===============
-Main lag L (beats)                Release 1.5                               Release 1.4
+Main lag L (beats)                Outcome                                   Releases 1.2
+                                                                            to 1.4
 ================================  ========================================  ===============
 0 to TIMEOUT - 1 - H, 512 max     the starts meet and the streams lock at   the same
                                   that symbol
@@ -1131,21 +1132,22 @@ a main start whose stream had lost part of a symbol waited while up to a
 symbol of reference beats behind it was dropped. In both cases the main port
 was held for about a symbol.
 
-9.6.8 Release 1.4
-~~~~~~~~~~~~~~~~~
+9.6.8 Releases 1.2 to 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Releases 1.2 to 1.4 counted a cycle for a waiting reference start only when no
 main beat at all was at the matcher, with or without output credit. A main
 beat out of sequence at the matcher neither counted nor restarted the count as
 it passed, and neither did a passing main beat below index 1,024 that dropped
 the start, so that drop never counted a timeout. An output stall with a main
-beat at the matcher held the count, as it does in release 1.5. Main beats out
-of sequence that kept coming, such as unsynchronized beats of index 1,024 and
+beat at the matcher held the count, as it does now. Main beats out of
+sequence that kept coming, such as unsynchronized beats of index 1,024 and
 above or flagged beats of a nonzero index, therefore held a reference start,
 and with it ``s_axis_ref_tready``, without limit. After a core reset, a main
 sequence error or a lost main start flag, a main lag of up to 512 beats locked
-at the next main start at any TIMEOUT of 2 or more.
-The version field of the ID register reads 0x01 in release 1.4.
+at the next main start at any TIMEOUT of 2 or more. Release 1.5 brought the
+count of section 9.3 as a metal-only ECO on the layout of release 1.4, and
+release 1.6 holds it in the RTL.
 
 9.7 Alignment state
 -------------------
@@ -1186,35 +1188,48 @@ cleared by writing one, never by reading.
 -------------------
 
 The version byte of the ID register (bits 15:8) is not a constant of the
-logic. It reads 0x01 up to release 1.4 and 0x02 on the layout of release
-1.5. It comes from ``sic_revision``, which holds one
-sky130_fd_sc_hd__conb_1 for each bit and wires the bit to the cell's HI or LO
-output as the value requires. The cells are the only conb_1 instances of the
-RTL. Synthesis keeps them and treats their outputs as unknown, so the read
-logic has a real input from each cell. The flow places each cell beside the
-read hold register of its bit and fixes it there.
+logic. It names the layout revision, and its values are listed below.
 
-The cells are listed below.
+=============  =======  ==================================================
+Release        Version  Set by
+=============  =======  ==================================================
+1.1 and 1.2    0x01     a constant of the register bridge
+1.3 and 1.4    0x01     the tie cells below, on the base layers
+1.5            0x02     the tie cells of bits 8 and 9, moved in metal by
+                        the metal-only ECO on the layout of release 1.4
+1.6            0x03     the tie cells below, on the base layers
+=============  =======  ==================================================
+
+The byte comes from ``sic_revision``, which holds one sky130_fd_sc_hd__conb_1
+for each bit and wires the bit to the cell's HI or LO output as the value
+requires (``VERSION`` of ``u_regs.u_revision``). The cells are the only
+conb_1 instances of the RTL. Synthesis keeps them and treats their outputs as
+unknown, so the read logic has a real input from each cell. The flow places
+each cell beside the read hold register of its bit and fixes it there.
+
+The cells are listed below with their outputs at 0x03 and at the next value.
 
 =========  =========================================  ==============  ==============
-ID bit     Cell                                       Output at 0x01  Output at 0x02
+ID bit     Cell                                       Output at 0x03  Output at 0x04
 =========  =========================================  ==============  ==============
 8          ``u_regs.u_revision.g_bit[0].u_cell``      HI              LO
-9          ``u_regs.u_revision.g_bit[1].u_cell``      LO              HI
-10 to 15   ``u_regs.u_revision.g_bit[2..7].u_cell``   LO              LO
+9          ``u_regs.u_revision.g_bit[1].u_cell``      HI              LO
+10         ``u_regs.u_revision.g_bit[2].u_cell``      LO              HI
+11 to 15   ``u_regs.u_revision.g_bit[3..7].u_cell``   LO              LO
 =========  =========================================  ==============  ==============
 
 A later revision changes any bit by moving the wire of that bit from one
 output of its cell to the other. The change lies in the metal and via layers
 over the cell, so the base layers stay those of the revision before it.
-Release 1.5 sets the field to 0x02 in this way, by moving the wire of bit 8
-from HI to LO and that of bit 9 from LO to HI, in the same metal-only ECO as
-its matcher change.
+Release 1.5 set 0x02 in this way, by moving the wire of bit 8 from HI to LO
+and that of bit 9 from LO to HI, in the same metal-only ECO as its matcher
+change. Release 1.6 is built again from its RTL, so its value stands in the
+wiring of the base layers.
 
 The change is checked on a copy of the final netlist in which the cells of
-ID bits 8 and 9 have their wires swapped (version 0x02). The copy must be
-proved equal to the RTL at version 0x02 and found unequal to the RTL at
-0x01. The clock tree's copies of the clock gates (section 2.5) are merged
+ID bits 8 to 10 have their wires swapped (version 0x04). The copy must be
+proved equal to the RTL at version 0x04 and found unequal to the RTL at
+0x03. The clock tree's copies of the clock gates (section 2.5) are merged
 back into their originals in the copy first, because the equivalence
 checker pairs no register with them.
 
@@ -2074,8 +2089,8 @@ included, is tied to the LO output of the cluster's conb_1. Every output is
 open, but for that LO output. The gates then hold constant outputs, and the
 flop is held in reset with Q at 0, takes no clock and is on no scan chain. A
 fix that uses a spare cuts its inputs from the tie net, wires them in metal
-and adds the cell to the list of used spares (``eco/used_spares.txt``, empty
-at release).
+and adds the cell to the ECO's committed list of used spares (section 14.9).
+A release built from its own sources has no such list and uses no spare.
 
 A used flop must keep full scan, so it is stitched in metal into the chain of
 its clock domain, ahead of a chained flop nearby. SCE goes to that flop's scan
@@ -2176,73 +2191,61 @@ The scan-shift and floorplan checks leave a flop off the chain rule when its
 clock and scan data are both on a tie cell. An unused spare is thereby exempt,
 and a used one is held to the chains like every other flop.
 
-14.9 ECO of release 1.5
------------------------
+14.9 Metal-only ECO
+-------------------
 
-Release 1.5 changes the count of a waiting reference start (section 9.3)
-and the ID version (section 10.1) as a metal-only ECO on the routed database
-of release 1.4. The RTL, testbench, model and scripts of release 1.4 stay as
-they are, the changes are patches that the build applies to a copy, and the
-ECO reconnects only spare cells, the revision tie cells and the nets around
-them.
+A change that must keep the base layers of a release is made as a metal-only
+ECO on that release's routed database. The RTL, testbench, model and scripts
+stay as the release has them, the changes are patches in ``eco/`` that the
+build applies to a copy (named by ``ECO_PATCHES``), and the ECO reconnects
+only spare cells, the revision tie cells (section 10.1) and the nets around
+them. Release 1.5 was made in this way on release 1.4, and release 1.6 holds
+its change in the sources, so the tree carries no patch.
 
 The patched copy is synthesized with the frozen script and library. Its
 netlist is the reference of the patch, but its cells are not copied: a metal
-change cannot add a cell, and synthesis restructures the matcher's logic, so
-that few of its nets have an equal in the routed netlist. The patch is
-instead searched on release 1.4's routed netlist. Every endpoint of that
-netlist (register, clock-gate and macro inputs and output ports, with the
-scan enable and test mode at 0 and the scan outputs left out) is evaluated
-with the patched netlist on the same random register and port values, and
-the endpoints that differ are the changed ones. A rectification point is a
-net, or one load pin of a net, in the cones of the changed endpoints whose
-value, set by some function, makes every endpoint that it reaches equal.
-Single points are tried first, then pairs. The function of each point is
-the cheapest tree of spare gates (nand2, nor2, inv and mux2, a mux2 counted
-as 2.5 gates for its delay) over up to three existing nets, or the point's
-own value joined with a cube of up to four existing nets. A later point may
-use the gates of an earlier one. The candidates are ranked by gates plus
-moved loads.
+change cannot add a cell, and synthesis restructures the logic, so that few
+of its nets have an equal in the routed netlist. The patch is instead
+searched on the release's routed netlist. Every endpoint of that netlist
+(register, clock-gate and macro inputs and output ports, with the scan
+enable and test mode at 0 and the scan outputs left out) is evaluated with
+the patched netlist on the same random register and port values, and the
+endpoints that differ are the changed ones. A rectification point is a net,
+or one load pin of a net, in the cones of the changed endpoints whose value,
+set by some function, makes every endpoint that it reaches equal. Single
+points are tried first, then pairs. The function of each point is the
+cheapest tree of spare gates (nand2, nor2, inv and mux2, a mux2 counted as
+2.5 gates for its delay) over up to three existing nets, or the point's own
+value joined with a cube of up to four existing nets. A later point may use
+the gates of an earlier one. The candidates are ranked by gates plus moved
+loads. A changed revision tie cell is taken as an edit of its own.
 
 Each candidate is mapped onto the cluster with the shortest longest path,
 round the macros, to the pins that it connects, within the reach of section
-14.8.3, and its setup slack at ss is estimated from the slack of release
-1.4's pins and the delay per load of each driver that gains a wire. The
+14.8.3, and its setup slack at ss is estimated from the slack of the
+release's pins and the delay per load of each driver that gains a wire. The
 first candidate estimated at 0.6 ns or more is taken. The patched routed
 netlist is then compared with the patched synthesized netlist at every
-endpoint on 262,144 random values, and the sign-off equivalence check proves
-it. The table below gives the patch of release 1.5.
+endpoint on random values, and the sign-off equivalence check proves it.
+The spares that the patch takes are committed as the ECO's list of used
+spares, which the spare-cell check reads.
 
-==========================================  ==========================================
-Item                                        Value
-==========================================  ==========================================
-Endpoints compared                          8,350
-Endpoints changed                           37, all in the matcher and the reference
-                                            FIFO (``wait_left``, ``timeout_q``,
-                                            ``symbol_lead``, pointers, fill counts and
-                                            gate enables of the reference FIFO)
-Rectification points tried                  2,390 (1,263 of them load pins)
-Points that carry the change                81 pairs, no single net
-Patch                                       two loads of ``u_main_fifo.head_valid_q``
-                                            (``_26629_`` A1 and ``_27005_`` A) take
-                                            ``head_valid AND NOT (main head out of
-                                            sequence AND credit)``
-Spare cells                                 ``spare_16_nand2_2_0``, ``spare_16_nand2_2_1``
-                                            and ``spare_16_inv_2_0``
-Estimated setup slack through the patch     0.82 ns at ss
-==========================================  ==========================================
+The edit stage applies the patch to a copy of the release's final database
+and fails if a cell is added, removed, resized, moved or turned. The route
+stage routes the touched nets again on met1 to met4, with antennas mended by
+metal alone, since a diode or repeater would be a new cell. The project's
+own checks then run on the ECO's layout, and its final netlist must be
+proved equal to the patched RTL and unequal to the release's RTL.
 
-The two loads feed the searching-state count term and the reference drop at
-expiry. Holding the main head valid low for them when a main beat out of
-sequence passes lets the reference start count that cycle as one without a
-main beat, which is the rule of section 9.3. The revision cells of ID bits 8
-and 9 move their nets from HI to LO and from LO to HI.
-
-The ECO's own targets bound what it may change. No cell is added, removed,
-sized or moved. The 14 edits route 9 nets again, and the router may shift
-the pin access of one neighbouring net at each of the 12 pins that they
-connect, so at most 21 nets are rerouted. Only met1 to met4 and the vias
-below via4 may change, with the cells, fill and pins as they were.
+The ECO has a sign-off configuration of its own with the limits of the
+block, a frozen table that holds its layout to the release's final DEF, and
+targets that bound what it may change. No cell is added, removed, sized or
+moved. The nets rerouted are bounded by the nets that the edits route again
+and one neighbouring net at each pin that they connect, whose pin access the
+router may shift. Only met1 to met4 and the vias below via4 may change, with
+the cells, fill and pins as they were. The run record "Runs 33 to 35:
+metal-only ECO and release 1.5" gives the patch of release 1.5, its mapping
+and its figures.
 
 15. Approved cell list
 ======================
