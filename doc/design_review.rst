@@ -582,14 +582,14 @@ prove_wait``, ``prove_ref_wait`` and ``prove_lead``, and the fault runs as
        (section 9.3), so it leaves within TIMEOUT + 512 cycles with output
        credit (section 9.6.6). An output stall still holds its count (row
        E5).
-     - ``make eco_model_check`` and ``eco_model_check_case`` (the new
-       self-checks fail on release 1.4's model), ``make
-       eco_prove_ref_wait`` (TIMEOUT bound by induction while every cycle
-       of the wait counts, which release 1.4's count fails), ``make
-       eco_fault_runs`` (four bench runs hold the reference port past
-       TIMEOUT + 1 counting cycles on release 1.4 and pass on the patched
-       copy) and ``make eco_bench`` (every run on the patched copy); passed
-       in release 1.5 (run 33)
+     - ``make model_check`` and ``model_check_rule_case`` (the new
+       self-checks fail on a model with release 1.4's count), ``make
+       prove_ref_wait`` (TIMEOUT bound by induction while every cycle of
+       the wait counts, which release 1.4's count fails), ``make
+       fault_runs`` (four bench runs hold the reference port past
+       TIMEOUT + 1 counting cycles with release 1.4's count and pass on the
+       design) and ``make bench`` (every run); passed in release 1.5 (run
+       33) and on the RTL of release 1.6 (run 36)
    * - F3
      - low
      - At TIMEOUT 1 an expiry leaves the reference one or two beats behind,
@@ -1046,7 +1046,8 @@ setup check matters. The findings are listed below.
      - Sign-off slack on the routed ECO layout (run 33): -1.880 ns at ss
        for this mapping, +0.410 ns for a nand2 and mux2 at the same pins,
        and +0.573 ns for the three cells, +0.823 ns through them at ss and
-       +0.345 ns of hold at ff. Closed
+       +0.345 ns of hold at ff. Release 1.6 holds the rule in its RTL and
+       uses no spare, so the mapping applies to release 1.5 alone. Closed
    * - G2
      - medium
      - Section 14.8.3 bounds a fix by the slew of one spare gate driving
@@ -1064,7 +1065,8 @@ setup check matters. The findings are listed below.
        setup target at ss and the hold target at ff. The logic driver that
        gains a wire to a cluster is timed with it. Sections 14.8.3 and
        14.9 now state this.
-     - The timing of row G1. Closed
+     - The timing of row G1. The text stands for the next metal-only
+       ECO. Closed
    * - G3
      - low
      - Section 9.3 gives the cost of the rule only after a core reset. A
@@ -1094,9 +1096,11 @@ setup check matters. The findings are listed below.
        lags of 254 (lock at the next symbol), 255 and 511 beats (two
        timeouts, lock one symbol later), and a lost main start flag after
        a long symbol with lags of 255, 256 and 512 beats.
-     - Model self-check, 285 checks passing on the patched copy. Release
-       1.4's model fails the four expiries, and among the other new checks
-       only the two flagged-beat expiries of row G4. Closed
+     - Model self-check, 285 checks passing on the model (``make
+       model_check``). With release 1.4's count (``make
+       model_check_rule_case``) it fails the four expiries, and among the
+       other new checks only the two flagged-beat expiries of row G4.
+       Closed
    * - G4
      - low
      - Section 9.3 (the table of main lags after a core reset) and section
@@ -1133,12 +1137,12 @@ setup check matters. The findings are listed below.
        (match, then expiry), and one flagged beat after the matched last
        beat of a short symbol, which expires the reference start at
        TIMEOUT 12 and lets it match at 13 in both releases.
-     - Model self-check. Release 1.4's model fails the two flagged-beat
-       expiries. ``eco_model_check_hold_case`` fails the match behind 20
-       flagged beats after a long symbol on a model whose beats out of
-       sequence clear the long-symbol flag, the expiry at TIMEOUT 12 with
-       the hold after a match an edge short, and the lag of 0 with that
-       hold busy from reset. The match behind 19 flagged beats after a
+     - Model self-check. A model with release 1.4's count fails the two
+       flagged-beat expiries. ``make model_check_hold_case`` fails the
+       match behind 20 flagged beats after a long symbol on a model whose
+       beats out of sequence clear the long-symbol flag, the expiry at
+       TIMEOUT 12 with the hold after a match an edge short, and the lag of
+       0 with that hold busy from reset. The match behind 19 flagged beats after a
        short symbol fails in no committed case. No bench run places an
        expiry of a reference start in a short-symbol hold (row E6 as
        well), so that stays uncovered on the RTL. Closed

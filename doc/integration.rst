@@ -18,15 +18,20 @@ core clock ``clk`` runs at 75 MHz and the register clock ``reg_clk`` at
 given in the Oolong-SIC block specification and the Oolong-SIC interface
 specification.
 
-These notes describe release 1.5, a metal-only ECO on the routed database of
-release 1.4. The ECO changes how long a reference start of symbol may wait at
-the matcher (section 1.1) and sets the version field of the ID register to
-0x02 (section 9.2). It reconnects three spare cells and the tie cells of two
-ID bits in met1 to met4 and the vias below via4, and it adds, removes, moves
-and resizes no cell. The cells, their places, the fill, the clock trees, the
-scan chains, the outline and the pins of release 1.5 are therefore those of
-release 1.4. The hand-off views of release 1.5 are written from the ECO's
-final DEF (section 8).
+These notes describe release 1.6. It builds the block from its own sources:
+the count of a waiting reference start that release 1.5 made as a metal-only
+ECO now stands in the RTL, and the version field of the ID register reads
+0x03 from its tie cells on the base layers (sections 1.1 and 9.2). The ports,
+the outline, the pins and their order are those of release 1.1.
+
+Release 1.5 was a metal-only ECO on the routed database of release 1.4. It
+changed how long a reference start of symbol may wait at the matcher (section
+1.2) and set the version field to 0x02. It reconnected three spare cells and
+the tie cells of two ID bits in met1 to met4 and the vias below via4, and it
+added, removed, moved and resized no cell. The cells, their places, the fill,
+the clock trees, the scan chains, the outline and the pins of release 1.5 are
+therefore those of release 1.4. The hand-off views of release 1.5 are written
+from the ECO's final DEF (section 8).
 
 Release 1.4 is the layout of run 32, whose final DEF has the SHA-256
 beginning ``e6c5207a``. Run 32 is one ``make signoff RELEASE=1`` in a fresh
@@ -41,7 +46,8 @@ save power (run 28).
 The figures of these notes come from the sign-off and the project's own
 checks of run 32, on the layout of release 1.4, unless they name release 1.5
 or another run. The figures of release 1.5's own release run follow in its
-run record. Section 8 gives the commands that measure them again. Figures
+run record. Release 1.6 is placed and routed again from its RTL, so these
+figures do not describe its layout. Section 8 gives the commands that measure them again. Figures
 that rest on the SRAM's typical-only view, the power and the IR drop are
 estimates and are marked so.
 
@@ -75,7 +81,32 @@ and found the other five not applicable. The project's own checks that
 ``make signoff`` runs after it passed but for the clock-tree and clock-slew
 misses above.
 
-1.1 What the chip sees differently in release 1.5
+1.1 What the chip sees differently in release 1.6
+-------------------------------------------------
+
+Against release 1.5, release 1.6 changes only the version field of the ID
+register. The count of a waiting reference start, the bounds of both ports,
+the register map and its reset values, and every other behaviour at the
+ports and registers are those of release 1.5 (section 1.2), now built from
+the RTL instead of a metal patch. The differences are listed below.
+
+=========================  ===========================  ===========================
+Item                       Release 1.5                  Release 1.6
+=========================  ===========================  ===========================
+ID version field           0x02, set in metal by the    0x03, set in the wiring of
+                           ECO                          the tie cells on the base
+                                                        layers
+Ports, outline, pins and   those of release 1.1         those of release 1.1
+pin order
+=========================  ===========================  ===========================
+
+No other change is seen at the ports or registers. Software tells release
+1.6 from every earlier release by the version field alone. The GDS, netlist,
+SPEF and timing views of release 1.5 do not describe release 1.6, whose
+cells are placed and routed again, and must be replaced with those that its
+own build writes (section 8).
+
+1.2 What the chip sees differently in release 1.5
 -------------------------------------------------
 
 Release 1.5 fixes a fault of release 1.4 at the reference port. While the
@@ -179,7 +210,7 @@ describe release 1.5, because the ECO changes the logic of the matcher and
 the wires of the nets that it reconnects. Every view must be taken from
 those that ``make eco_views`` writes (section 8).
 
-1.2 Release 1.4 against releases 1.2 and 1.3
+1.3 Release 1.4 against releases 1.2 and 1.3
 --------------------------------------------
 
 The outline, the pins and their order are those of release 1.2 (section 2).
@@ -188,7 +219,7 @@ layer, place and size, as the committed pin table of release 1.1, which
 ``make check_pin_table`` compares, and it differs from the LEF view of
 release 1.3 only in the antenna figures of the pins. The register map, the
 reset values and the behaviour at the ports of release 1.4 are those of
-release 1.2, which the timeout rule of section 1.3 set. Its ID register
+release 1.2, which the timeout rule of section 1.4 set. Its ID register
 still reads version 0x01, because the locked testbench reads that value, so
 software cannot tell releases 1.2, 1.3 and 1.4 apart by it.
 
@@ -229,15 +260,15 @@ be replaced with those of section 8. A metal-only ECO must take the spare
 cells from the positions of section 9.3, because 38 of the 41 clusters have
 moved.
 
-1.3 Matcher timeout since release 1.2
+1.4 Matcher timeout since release 1.2
 -------------------------------------
 
 Release 1.2 changed how long a beat waits at the matcher for its partner
 from the other stream, and releases 1.3 and 1.4 keep that rule in their RTL
-unchanged. Release 1.5 keeps it too, apart from the count of a waiting
-reference start (section 1.1). The ports, the register map and its reset
-values are those of release 1.1, and the ID register reads version 0x01 in
-releases 1.1 to 1.4. The register TIMEOUT (reset value 256) bounds the wait
+unchanged. Releases 1.5 and 1.6 keep it too, apart from the count of a
+waiting reference start (section 1.2). The ports, the register map and its
+reset values are those of release 1.1, and the ID register reads version
+0x01 in releases 1.1 to 1.4. The register TIMEOUT (reset value 256) bounds the wait
 in counting cycles. The rule is stated in the Oolong-SIC interface
 specification, section 3.2, and counted cycle by cycle in the Oolong-SIC
 block specification, section 9.6.
@@ -276,7 +307,7 @@ main beat was at the matcher, so ``s_axis_ref_tready`` could stay low while
 main beats passed. Main beats out of sequence that kept coming, such as
 unsynchronized beats of index 1,024 and above, could hold a reference start,
 and so the reference port, without limit. Release 1.5 bounds that hold
-(section 1.1).
+(section 1.2), and release 1.6 keeps the bound.
 
 After a short symbol of fewer than 64 beats, the next main start is held
 ahead of the matcher until the main FIFO and the pipelines hold no beat of
@@ -823,15 +854,16 @@ limit, and the chip grid may drop at most 46.6 mV (2.59%) on ``vccd1`` and
 8. Hand-off views
 =================
 
-``make eco_views`` builds the layout of release 1.5 and its views in
-``build/eco/flow``. It builds release 1.4's layout in ``build/flow`` first,
-runs the ECO stages on its routed database (``make eco``) and writes every
-view from the ECO's final DEF, ``build/eco/flow/final.def``, by the same
-rules as ``make views``. ``make views`` writes the views of release 1.4 from
-its own final DEF in ``build/flow``. The views of release 1.3 are built that
-way in a checkout of commit ``625a0c1``, and those of release 1.2 by
-``make eco_views`` in a checkout of commit ``791d2cd``. None of them is
-committed.
+``make views`` writes the views of release 1.6 from its own final DEF in
+``build/flow``. In a checkout of commit ``d812cff``, ``make eco_views``
+builds the layout of release 1.5 and its views in ``build/eco/flow``. It
+builds release 1.4's layout in ``build/flow`` first, runs the ECO stages on
+its routed database (``make eco``) and writes every view from the ECO's
+final DEF, ``build/eco/flow/final.def``, by the same rules as ``make
+views``, which writes the views of release 1.4 in that checkout. The views
+of release 1.3 are built by ``make views`` in a checkout of commit
+``625a0c1``, and those of release 1.2 by ``make eco_views`` in a checkout
+of commit ``791d2cd``. None of them is committed.
 
 The views are listed below, by their path in the folder of the release.
 
@@ -863,8 +895,9 @@ the constraints of the same mode, within 0.05 ns. Each SDC view is compared
 with its source constraints, within 1 ps. The pin shapes of the LEF view are
 checked against the supply straps of the final DEF (section 2.4). ``make
 check_pin_table`` compares the outline and every pin shape of the LEF view
-with the committed table of release 1.1. ``make eco_checks`` runs the same
-checks on the views of release 1.5. On the layout of release 1.4 (run 32) the
+with the committed table of release 1.1. In a checkout of commit
+``d812cff``, ``make eco_checks`` runs the same checks on the views of
+release 1.5. On the layout of release 1.4 (run 32) the
 Liberty views of both modes agreed with the layout at every timed port and
 every corner, the reset pins included, within 0.010 ns. Every SDC view agreed
 with its source within 1 ps, every loaded net was annotated, and the pin
@@ -886,12 +919,14 @@ agrees with sign-off within 0.001 ns at every corner in both modes. A chip
 timer that re-times the block with the SDC views must be checked for the
 same difference.
 
-``make views checks`` renews the views of release 1.4, their comparison and
-the clock, edge register, SRAM and scan figures of sections 3, 4.5, 4.6 and
-6, and ``make eco_checks`` does the same for release 1.5. ``make signoff``
-renews the slack, power and drop of sections 4 and 7 for both layouts.
-``make shift_power`` makes the estimate of the shift mode on the views of
-release 1.4 in ``build/flow``.
+``make views checks`` renews the views of the layout in ``build/flow``,
+their comparison and the clock, edge register, SRAM and scan figures of
+sections 3, 4.5, 4.6 and 6, which is release 1.6 on the current sources and
+release 1.4 in a checkout of commit ``d812cff``, where ``make eco_checks``
+does the same for release 1.5. ``make signoff`` renews the slack, power and
+drop of sections 4 and 7 for the layouts that the checkout builds. ``make
+shift_power`` makes the estimate of the shift mode on the views in
+``build/flow``.
 
 9. Spare cells and version field
 ================================
@@ -928,8 +963,8 @@ a spare by cutting its inputs from the tie net and wiring them to the logic
 in metal. The HI output of a tie cell gives a constant 1 where a fix needs
 one.
 
-A fix that uses a spare adds its instance name to ``eco/used_spares.txt``,
-one name a line. A used flop is stitched in metal into the scan chain of its
+A fix that uses a spare adds its instance name to the ECO's committed list
+of used spares (``eco/used_spares.txt`` by default), one name a line. A used flop is stitched in metal into the scan chain of its
 clock domain, ahead of a chained flop nearby: its SCE joins that flop's scan
 enable, its SCD takes the net that fed that flop's SCD, and its Q drives that
 flop's SCD. A used flop left off the chains would break full scan, and the
@@ -948,12 +983,12 @@ the ties, the open outputs, the unused flops off the chains and clocks, the
 fixed places, the used spares of the list, the used flops on the chains, and
 the 350 um reach.
 
-Release 1.5 uses the three spares of cluster 16 listed below, and 407 spare
-cells stay free. They replace the main FIFO's head valid
+Release 1.5 used the three spares of cluster 16 listed below, and 407 spare
+cells stayed free. They replaced the main FIFO's head valid
 (``u_align.u_main_fifo.head_valid_q``) at two of its loads, pin A1 of
 ``_26629_`` and pin A of ``_27005_``, with the head valid held low while a
-main beat out of sequence passes (Oolong-SIC block specification, section
-14.9).
+main beat out of sequence passes. Release 1.6 holds that logic in its RTL
+and uses no spare, so all 410 are free.
 
 ======================  ========  ==========================================
 Cell                    Kind      Output in release 1.5
@@ -969,22 +1004,25 @@ Cell                    Kind      Output in release 1.5
 9.2 Version field
 -----------------
 
-The version field of ID (bits 15:8) reads 0x02 in release 1.5 and read 0x01
-up to release 1.4. Each bit comes from its own sky130_fd_sc_hd__conb_1 in
+The version field of ID (bits 15:8) reads 0x03 in release 1.6, read 0x02 in
+release 1.5 and 0x01 up to release 1.4. Each bit comes from its own sky130_fd_sc_hd__conb_1 in
 ``u_regs.u_revision``, wired to HI for a 1 and LO for a 0, and each cell
 stands beside the read hold register of its bit (``u_regs.read_hold[8]`` to
 ``[15]``). A metal-only ECO sets a new version by moving the wire of each
 changed bit to the other output of its cell. Release 1.5 moved the wire of
 bit 8 (``u_regs.u_revision.g_bit[0].u_cell``) from HI to LO and that of bit 9
-(``g_bit[1]``) from LO to HI. The Oolong-SIC interface specification, section
-3.2, states when the version changes.
+(``g_bit[1]``) from LO to HI. Release 1.6 wires bits 8 and 9 to HI and the
+others to LO on its base layers. The Oolong-SIC interface specification,
+section 3.2, states when the version changes.
 
 9.3 Positions
 -------------
 
 The tables of this section come from the final layout of run 32. They hold
 for release 1.5, which moves no cell, and they list the three spares that
-release 1.5 uses (section 9.1) with the free ones.
+release 1.5 uses (section 9.1) with the free ones. Release 1.6 is placed
+again, so its clusters and cells stand at places of their own, which ``make
+spare_table`` lists from its final layout.
 
 .. include:: spare_cells.rst
 
@@ -1037,7 +1075,7 @@ The items below were not checked on the block and are left to the chip.
   on the views' SPEF is 0.571 ns against sign-off's 0.573 ns. The slack
   that ``make check_views`` finds lies within 0.001 ns of sign-off's at
   every output, and within 0.003 ns at the worst input of each port.
-- The main-port hold after a short symbol (section 1.3), which the testbench
+- The main-port hold after a short symbol (section 1.4), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
 - The expiry of a waiting reference start while the main start is held
