@@ -490,3 +490,14 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 44.35%
+   * - 36
+     - release 1.6, section 1: release 1.5's count and ID version 0x03 in
+       the sources, model cases, bench, fault runs and proofs on the tree
+       (:doc:`36_release_1_6`)
+     - model, bench, formal, sign-off subset on RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
