@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source tools/pnr_steps.tcl
+source flow/clock_pads.tcl
 
 set checkpoint_in  7_detail_place
 set checkpoint_out 8_cts
@@ -12,13 +13,15 @@ set checkpoint_out 8_cts
 # Design at the slow and fast corners
 # =============================================================================
 
-# Setup is repaired at the slow corner and hold at the fast one, so both are
-# loaded. The SRAM has a typical view only, which stands in at both.
-set corner_slow ss_100C_1v60
-set corner_fast ff_n40C_1v95
+# Setup is repaired at the slow corner and hold at the fast one. The rib
+# pads are chosen at all three corners, so the typical one is loaded too.
+# The SRAM has a typical view only, which stands in at each.
+set corner_slow    ss_100C_1v60
+set corner_fast    ff_n40C_1v95
+set corner_typical tt_025C_1v80
 
-define_corners $corner_slow $corner_fast
-foreach corner [list $corner_slow $corner_fast] {
+define_corners $corner_slow $corner_fast $corner_typical
+foreach corner [list $corner_slow $corner_fast $corner_typical] {
     read_liberty -corner $corner $::env(LIB_DIR)/sky130_fd_sc_hd__$corner.lib
     read_liberty -corner $corner $::env(LIB_DIR)/${sram_master}_TT_1p8V_25C.lib
 }
@@ -370,10 +373,6 @@ puts "[llength $spine] spine buffers"
 # the estimates take it.
 set branch_buffer sky130_fd_sc_hd__clkbuf_16
 
-proc pin_of {iterm} {
-    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 # cut_by_y PINS: the clock pins of gates cut by the gates' y into parts of
 # about rib_pins registers each. One gate rib for a whole column spread its
 # registers over up to 0.34 ns once extracted (columns 2 and 3, 1,407 and
@@ -685,13 +684,103 @@ global_route
 set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 estimate_parasitics -global_routing
 
+# =============================================================================
+# Clock gates beside their loads
+# =============================================================================
+
+# A gate has no larger size. An sdlclkp_4 gives 0.152 ns at 23.8 fF at ss,
+# so a gate is held to gate_slew here, the bound of a driver made smaller
+# for power. A gate over it takes a copy for each builder buffer it drives
+# beyond the first, each copy beside its buffer, and a gate with one buffer
+# moves beside it. u_stage2_gate drove two clkbuf_16 124 um apart at
+# 0.224 ns here, and 0.216 ns once extracted.
+set gate_slew      0.150
+set gate_max_loads 4
+
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set worst [expr {max($worst, [get_property [pin_of $iterm] slew_max])}]
+    }
+    return $worst
+}
+
+# The gates of reg_clk drive two leaves midway to their registers by design,
+# and are left out.
+set gates_over {}
+foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]
+            && [[[$inst findITerm CLK] getNet] getName] ne $reg_clk_tap_net
+            && [net_worst_slew [[$inst findITerm GCLK] getNet]] > $gate_slew} {
+        lappend gates_over $inst
+    }
+}
+
+set gate_copies 0
+if {[llength $gates_over]} {
+    global_route -start_incremental
+    foreach inst $gates_over {
+        set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        set buffers [lmap iterm $loads {
+            if {![is_buffer [$iterm getInst]]} continue
+            set iterm
+        }]
+        if {[llength $buffers] != [llength $loads] || [llength $loads] > $gate_max_loads} {
+            puts "[$inst getName]: [llength $loads] loads, not all builder buffers, left in place"
+            continue
+        }
+        set gate $inst
+        foreach iterm $loads {
+            if {$gate eq ""} {
+                incr clones
+                incr gate_copies
+                set gate [odb::dbInst_create $block [$inst getMaster] clk_gate_clone_$clones]
+                foreach pin {CLK GATE SCE} {
+                    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block clk_gated_$clones]
+                $net setSigType CLOCK
+                [$gate findITerm GCLK] connect $net
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            $gate setLocation $x [expr {$y + $row_height}]
+            $gate setPlacementStatus PLACED
+            set gate ""
+        }
+        puts "[$inst getName]: [llength $loads] builder buffers, [expr {[llength $loads] - 1}] copies"
+    }
+    set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+puts "[llength $gates_over] clock gates over $gate_slew ns, $gate_copies copies"
+
+# =============================================================================
+# Clock drivers on the global routes
+# =============================================================================
+
+# SRAM clock pins are held to sram_route_slew here, 0.02 ns inside their
+# 0.150 ns limit. One placement of release 1.4 gave 0.168 ns on these routes.
+set sram_route_slew 0.130
+
 set resized {}
+set at_largest {}
 foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin clocks] eq "" || [get_property $pin direction] ne "input"
-            || [get_property $pin slew_max] <= $route_slew} {
+    if {[get_property $pin clocks] eq "" || [get_property $pin direction] ne "input"} {
         continue
     }
-    set driver [[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput]
+    set iterm [$block findITerm [get_full_name $pin]]
+    set bound [expr {[[[$iterm getInst] getMaster] isBlock] ? $sram_route_slew : $route_slew}]
+    if {[get_property $pin slew_max] <= $bound} {
+        continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} {
         continue
     }
@@ -700,9 +789,12 @@ foreach pin [get_pins -hierarchical *] {
     if {[dict exists $larger $master] && [$inst getName] ni $resized} {
         $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
         lappend resized [$inst getName]
+    } elseif {![dict exists $larger $master]} {
+        lappend at_largest [get_full_name $pin]
     }
 }
-puts "[llength $resized] clock drivers resized on the global routes"
+puts "[llength $resized] clock drivers resized on the global routes,\
+    [llength [lsort -unique $at_largest]] pins over their bound behind drivers at their largest size"
 
 # Most builder buffers that drive a short net are clkbuf_16 or buf_8, whose
 # own switching is a third of the clock power. A driver under light_load
@@ -767,36 +859,6 @@ puts "[expr {[llength $downsized] - $restored}] clock drivers under $light_load 
 # global routes.
 set pad_band 0.04
 
-proc clock_sinks_below {net} {
-    set sinks {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set net   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst   [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock]} {
-                lappend sinks [pin_of $iterm]
-            } elseif {[string match *sdlclkp* [$master getName]]} {
-                lappend queue [[$inst findITerm GCLK] getNet]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend sinks [pin_of $iterm]
-            } else {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    return $sinks
-}
-
 set rib_sinks [lmap rib $ribs {clock_sinks_below [[$rib findITerm X] getNet]}]
 
 # delay cells, largest first, with their delay at ss on the global routes
@@ -805,14 +867,6 @@ set pad_delay {
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.45
     sky130_fd_sc_hd__clkbuf_2        0.22
     sky130_fd_sc_hd__clkbuf_1        0.17
-}
-
-proc rib_mean {sinks} {
-    set sum 0.0
-    foreach pin $sinks {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    expr {$sum / [llength $sinks]}
 }
 
 # One incremental pass without a change comes first, so that every round
@@ -947,147 +1001,33 @@ puts "$gate_pads gate pads in [llength $rib_gates] ribs"
 # latest rib before any pad. Changing one pad at a time instead left the
 # south-gap branch rib of column 4 going 0.13 ns past the aim and back in
 # alternate rounds until the last one.
-set rib_pad_delay {
-    sky130_fd_sc_hd__clkbuf_1        0.155
-    sky130_fd_sc_hd__clkdlybuf4s50_1 0.850
-    sky130_fd_sc_hd__clkdlybuf4s25_1 0.490
-    sky130_fd_sc_hd__clkdlybuf4s18_1 0.360
-    sky130_fd_sc_hd__clkdlybuf4s15_1 0.340
-    sky130_fd_sc_hd__clkbuf_2        0.175
-}
-set longest_pad sky130_fd_sc_hd__clkdlybuf4s50_1
-
-# A chain is a run of the longest cell and a tail of up to four cells, and
-# it ends in a clkbuf_2 that drives the rib. A clkbuf_1 drove a clkbuf_16
-# rib at 0.201 ns once extracted, and a clkdlybuf4s50_1 one at 0.209 ns on
-# the global routes. The delays are those of the cells inside chains on the
-# global routes at ss.
-set tails [list {}]
-set grown [list {}]
-for {set length 1} {$length <= 4} {incr length} {
-    set next {}
-    foreach chain $grown {
-        set first [expr {[llength $chain] ? [lsearch [dict keys $rib_pad_delay] [lindex $chain end]] : 0}]
-        foreach cell [lrange [dict keys $rib_pad_delay] $first end] {
-            lappend next [concat $chain $cell]
-        }
-    }
-    set grown $next
-    lappend tails {*}$grown
-}
-
-proc chains_for {needed} {
-    global rib_pad_delay longest_pad tails
-    set cells [dict keys $rib_pad_delay]
-    set most  [expr {int($needed / [dict get $rib_pad_delay $longest_pad])}]
-    set chains {}
-    for {set count [expr {max(0, $most - 2)}]} {$count <= $most} {incr count} {
-        foreach tail $tails {
-            set chain [lsort -command [list apply {{cells a b} {
-                expr {[lsearch $cells $a] - [lsearch $cells $b]}}} $cells] \
-                [concat [lrepeat $count $longest_pad] $tail]]
-            if {[llength $chain] && [lindex $chain end] ne "sky130_fd_sc_hd__clkbuf_2"} {
-                continue
-            }
-            lappend chains $chain
-        }
-    }
-    lsort -unique $chains
-}
+set pad_corners [list $corner_slow $corner_typical $corner_fast]
 
 # A rib's mean with a chain it has had is taken as measured. With any other
 # chain it is taken as its mean without pads, plus the chain's sum in the
-# table, plus the mean error of the table on the chains it has had. A pad's
-# delay depends on its place in the chain, and the rib's own delay on the
-# slew that the last pad gives it, so the table alone left the large ribs
-# 0.14 ns apart.
+# table, plus the mean error of the table on the chains it has had, at each
+# corner apart. A pad's delay depends on its place in the chain, and the
+# rib's own delay on the slew that the last pad gives it, so the table alone
+# left the large ribs 0.14 ns apart.
 set mean_seen {}
 set mean_bare {}
 
-proc table_delay {chain} {
-    global rib_pad_delay
-    tcl::mathop::+ 0.0 {*}[lmap cell $chain {dict get $rib_pad_delay $cell}]
-}
-
-proc predicted_mean {rib_name chain} {
+proc predicted_mean {rib_name chain corner} {
     global mean_seen mean_bare
-    if {[dict exists $mean_seen $rib_name $chain]} {
-        return [dict get $mean_seen $rib_name $chain]
+    if {[dict exists $mean_seen $corner $rib_name $chain]} {
+        return [dict get $mean_seen $corner $rib_name $chain]
     }
-    set bare   [dict get $mean_bare $rib_name]
+    set bare   [dict get $mean_bare $corner $rib_name]
     set errors {}
-    if {[dict exists $mean_seen $rib_name]} {
-        dict for {seen mean} [dict get $mean_seen $rib_name] {
+    if {[dict exists $mean_seen $corner $rib_name]} {
+        dict for {seen mean} [dict get $mean_seen $corner $rib_name] {
             if {[llength $seen]} {
-                lappend errors [expr {$mean - $bare - [table_delay $seen]}]
+                lappend errors [expr {$mean - $bare - [table_delay $seen $corner]}]
             }
         }
     }
     set error [expr {[llength $errors] ? [tcl::mathop::+ {*}$errors] / [llength $errors] : 0.0}]
-    expr {$bare + [table_delay $chain] + $error}
-}
-
-set rib_pads {}
-
-proc add_rib_pad {rib_name pad_cell} {
-    global rib_pads block dbu row_height
-    set rib [$block findInst $rib_name]
-    lassign [$rib getLocation] x y
-    set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $rib_name/A] \
-                 -location [list [expr {$x / double($dbu)}] [expr {($y - $row_height) / double($dbu)}]] \
-                 -buffer_name clk_pad -net_name clk_pad]
-    dict lappend rib_pads $rib_name [get_full_name $pad]
-}
-
-# The pad next to the rib is taken out and its loads go back on its input.
-proc remove_rib_pad {rib_name} {
-    global rib_pads block
-    set pad  [lindex [dict get $rib_pads $rib_name] end]
-    set inst [$block findInst $pad]
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    set loads  [lmap iterm [$output getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set iterm
-    }]
-    odb::dbInst_destroy $inst
-    foreach iterm $loads {
-        $iterm connect $input
-    }
-    odb::dbNet_destroy $output
-    dict set rib_pads $rib_name [lrange [dict get $rib_pads $rib_name] 0 end-1]
-}
-
-# Pads run from the column driver to the rib in the order of the chain.
-proc set_rib_chain {rib_name chain} {
-    global rib_pads block
-    if {![dict exists $rib_pads $rib_name]} {
-        dict set rib_pads $rib_name {}
-    }
-    while {[llength [dict get $rib_pads $rib_name]] > [llength $chain]} {
-        remove_rib_pad $rib_name
-    }
-    set index 0
-    foreach cell $chain {
-        set pads [dict get $rib_pads $rib_name]
-        if {$index < [llength $pads]} {
-            set inst [$block findInst [lindex $pads $index]]
-            if {[[$inst getMaster] getName] ne $cell} {
-                $inst swapMaster [[ord::get_db] findMaster $cell]
-            }
-        } else {
-            add_rib_pad $rib_name $cell
-        }
-        incr index
-    }
-}
-
-proc rib_chain {rib_name} {
-    global rib_pads block
-    if {![dict exists $rib_pads $rib_name]} {
-        return {}
-    }
-    lmap pad [dict get $rib_pads $rib_name] {[[$block findInst $pad] getMaster] getName}
+    expr {$bare + [table_delay $chain $corner] + $error}
 }
 
 # Large ribs hold at least large_share of the pins below all ribs, as in the
@@ -1110,58 +1050,95 @@ proc large_spread {means} {
     expr {[tcl::mathfunc::max {*}$large] - [tcl::mathfunc::min {*}$large]}
 }
 
-# The aim lies aim_margin past the latest rib. Chains shorter than about
+proc large_average {means} {
+    global ribs large_ribs
+    set large {}
+    foreach rib $ribs mean $means {
+        if {[$rib getName] in $large_ribs} {
+            lappend large $mean
+        }
+    }
+    expr {[tcl::mathop::+ {*}$large] / [llength $large]}
+}
+
+# The ss aim lies aim_margin past the latest rib. Chains shorter than about
 # 0.5 ns come in steps of 0.15 ns or more, and without the margin the large
 # ribs near the latest one stayed 0.06 to 0.16 ns off the aim. Longer chains
-# come in steps of a few tens of ps.
+# come in steps of a few tens of ps. At tt and ff the aim is the average of
+# the large ribs in the round before.
 set aim_margin 0.25
 
-# A rib keeps its chain unless another comes nearer the aim by more than
+# A rib keeps its chain unless another comes nearer the aims by more than
 # chain_gain, so that a few ps of change in the routes do not swap chains.
+# Each cell of a chain counts cell_cost against it, so that of two chains
+# about as near the aims the shorter one is taken.
 set chain_gain 0.010
+set cell_cost  0.002
 
 # Once extracted, a rib comes out earlier than on the global routes by about
 # 0.19 ns plus 0.014 to 0.023 ns for each ns of its chain (K10g on both
 # placements), so a rib is aimed later by chain_shrink times its chain.
 set chain_shrink 0.02
 
-proc extracted_mean {rib_name mean} {
+proc extracted_mean {rib_name mean corner} {
     global mean_bare chain_shrink
-    expr {$mean - $chain_shrink * ($mean - [dict get $mean_bare $rib_name])}
+    expr {$mean - $chain_shrink * ($mean - [dict get $mean_bare $corner $rib_name])}
+}
+
+# Largest miss of a chain over the corners that have an aim
+proc chain_miss {rib_name chain} {
+    global aims cell_cost
+    set miss 0.0
+    dict for {corner aim} $aims {
+        set miss [expr {max($miss, abs($aim - [extracted_mean $rib_name [predicted_mean $rib_name $chain $corner] $corner]))}]
+    }
+    expr {$miss + $cell_cost * [llength $chain]}
 }
 
 set best_spread 1e9
 set best_chains {}
 set rib_chains  {}
+set aims        {}
 for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -global_routing
-    set means [lmap sinks $rib_sinks {rib_mean $sinks}]
-    foreach rib $ribs mean $means {
-        if {$round == 0} {
-            dict set mean_bare [$rib getName] $mean
-        } else {
-            dict set mean_seen [$rib getName] [dict get $rib_chains [$rib getName]] $mean
+    set spreads {}
+    foreach corner $pad_corners {
+        set means [lmap sinks $rib_sinks {rib_mean $sinks $corner}]
+        foreach rib $ribs mean $means {
+            if {$round == 0} {
+                dict set mean_bare $corner [$rib getName] $mean
+            } else {
+                dict set mean_seen $corner [$rib getName] [dict get $rib_chains [$rib getName]] $mean
+            }
+        }
+        set adjusted [lmap rib $ribs mean $means {extracted_mean [$rib getName] $mean $corner}]
+        if {$round == 0 && $corner eq $corner_slow} {
+            dict set aims $corner [expr {[tcl::mathfunc::max {*}$means] + $aim_margin}]
+        } elseif {$round > 0 && $corner ne $corner_slow} {
+            dict set aims $corner [large_average $adjusted]
+        }
+        dict set spreads $corner [large_spread $adjusted]
+        if {$corner eq $corner_slow} {
+            set slow_means $means
         }
     }
-    if {$round == 0} {
-        set aim [expr {[tcl::mathfunc::max {*}$means] + $aim_margin}]
-    }
-    set spread [large_spread [lmap rib $ribs mean $means {extracted_mean [$rib getName] $mean}]]
-    puts [format "pad round %d: rib means %.3f to %.3f ns, large ribs %.3f ns apart, aim %.3f ns" $round \
-        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $spread $aim]
+    set spread [tcl::mathfunc::max {*}[dict values $spreads]]
+    puts [format "pad round %d: rib means %.3f to %.3f ns at ss, large ribs %s ns apart, aim %.3f ns" $round \
+        [tcl::mathfunc::min {*}$slow_means] [tcl::mathfunc::max {*}$slow_means] \
+        [join [lmap {corner value} $spreads {format "%.3f" $value}] /] [dict get $aims $corner_slow]]
     if {$round > 0 && $spread < $best_spread} {
         set best_spread $spread
         set best_chains $rib_chains
     }
 
     set next_chains {}
-    foreach rib $ribs mean $means sinks $rib_sinks {
+    foreach rib $ribs mean $slow_means sinks $rib_sinks {
         set rib_name [$rib getName]
-        set bare   [dict get $mean_bare $rib_name]
+        set bare   [dict get $mean_bare $corner_slow $rib_name]
         set best   [rib_chain $rib_name]
-        set error  [expr {abs($aim - [extracted_mean $rib_name [predicted_mean $rib_name $best]]) - $chain_gain}]
-        foreach chain [chains_for [expr {$aim - $bare}]] {
-            set miss [expr {abs($aim - [extracted_mean $rib_name [predicted_mean $rib_name $chain]])}]
+        set error  [expr {[chain_miss $rib_name $best] - $chain_gain}]
+        foreach chain [chains_for [expr {[dict get $aims $corner_slow] - $bare}]] {
+            set miss [chain_miss $rib_name $chain]
             if {$miss < $error - 0.001} {
                 set best  $chain
                 set error $miss
@@ -1185,7 +1162,8 @@ for {set round 0} {$round < 10} {incr round} {
     global_route -end_incremental
 }
 
-# The round with the smallest spread of the large ribs is kept.
+# The round with the smallest band of the large ribs over the corners is
+# kept.
 if {$best_chains ne "" && $best_chains ne $rib_chains} {
     global_route -start_incremental
     dict for {rib_name chain} $best_chains {
@@ -1195,6 +1173,27 @@ if {$best_chains ne "" && $best_chains ne $rib_chains} {
     detailed_placement
     global_route -end_incremental
 }
+# A gate made weaker in the gate padding can end over route_slew once the
+# pads are in, and then takes sdlclkp_4 again.
+estimate_parasitics -global_routing
+set restored_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_2"
+            && [net_worst_slew [[$inst findITerm GCLK] getNet]] > $route_slew} {
+        lappend restored_gates $inst
+    }
+}
+if {[llength $restored_gates]} {
+    global_route -start_incremental
+    foreach inst $restored_gates {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+    }
+    set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+    detailed_placement
+    global_route -end_incremental
+}
+puts "[llength $restored_gates] weaker clock gates over $route_slew ns restored"
+
 set pads [llength [concat {*}[dict values $rib_pads]]]
 estimate_parasitics -global_routing
 set means [lmap sinks $rib_sinks {rib_mean $sinks}]
@@ -1202,6 +1201,27 @@ puts [format "%d pad cells, rib means %.3f to %.3f ns, large ribs %.3f ns apart"
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [large_spread $means]]
 foreach rib $ribs mean $means {
     puts [format "rib %-40s %.3f ns  %s" [$rib getName] $mean [lmap cell [rib_chain [$rib getName]] {string range $cell 16 end}]]
+}
+
+# Band and skew of clk at each corner, without derates as the clock check
+# reads them. The build aims at band_aim and skew_aim, inside the 0.10 and
+# 0.35 ns limits of the final layout. The constraints are read again below,
+# which restores the derates.
+set band_aim 0.07
+set skew_aim 0.30
+unset_timing_derate
+set register_pins [lmap pin [concat {*}$rib_sinks] {
+    if {![string match */CLK [get_full_name $pin]]} continue
+    set pin
+}]
+foreach corner $pad_corners {
+    set corner_means [lmap sinks $rib_sinks {rib_mean $sinks $corner}]
+    set band [large_spread [lmap rib $ribs mean $corner_means {extracted_mean [$rib getName] $mean $corner}]]
+    set arrivals [lmap pin $register_pins {pin_arrival $pin $corner}]
+    set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts [format "clk at %s on the global routes: large ribs %.3f ns apart (aim %.2f), skew %.3f ns (aim %.2f)%s" \
+        $corner $band $band_aim $skew $skew_aim \
+        [expr {$band > $band_aim || $skew > $skew_aim ? ", over its aim" : ""}]]
 }
 foreach net [$block getNets] {
     if {[string match clk_pad* [$net getName]]} {
