@@ -93,10 +93,12 @@ global_route -congestion_report_file $reports/$checkpoint_out.congestion.rpt
 # 0.08 ns here left +0.077 ns at ff once extracted, between two reference
 # FIFO entries whose clocks part at the spine, and 0.10 ns left +0.073 ns
 # between entries whose clocks part at the column driver of column 4, so
-# hold is repaired to 0.12 ns.
+# hold is repaired to 0.12 ns. Setup is repaired to the 0.40 ns of the
+# setup target. A margin of 0.02 ns gave +0.573 ns at sign-off on one
+# placement and +0.108 ns on another.
 set slew_margin_route  35
 set cap_margin_route   20
-set setup_margin_route 0.02
+set setup_margin_route 0.40
 set hold_margin_route  0.12
 
 estimate_parasitics -global_routing
