@@ -27,7 +27,7 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF) | $(FLOW_DIR)
 	@test $$(grep -c ANTENNAGATEAREA $@.tmp) -gt 0
 	mv $@.tmp $@
 
-BACKEND_LIBERTY = $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
+BACKEND_LIBERTY = $(foreach corner,ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80,$(LIB_DIR)/sky130_fd_sc_hd__$(corner).lib) \
                   $(LIB_DIR)/$(SRAM)_TT_1p8V_25C.lib
 BACKEND_INPUTS  = flow/settings.tcl tools/pnr.mk tools/pnr_steps.tcl constraints/common.sdc \
                   $(FLOW_SDC) $(BACKEND_LIBERTY)
@@ -36,10 +36,16 @@ BACKEND_STAGES  = $(foreach stage,8_cts 9_global_route 10_detail_route 11_final,
 $(BACKEND_STAGES): STAGE_ENV += LIB_DIR=$(LIB_DIR) SRAM_ANTENNA_LEF=$(SRAM_ANTENNA_LEF)
 $(FLOW_DIR)/10_detail_route.odb: THREADS = $(ROUTE_THREADS)
 
-$(eval $(call stage,8_cts,cts,flow/cts.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/7_detail_place.odb))
+# The clock trim of the routing stage extracts each corner as the views are
+# extracted, three corners side by side.
+$(FLOW_DIR)/10_detail_route.odb: STAGE_ENV += TRIM_EXTRACTOR="openroad -exit -no_splash -threads 4" \
+    EXTRACT_LEF="$(LEF_FILES)"
+
+$(eval $(call stage,8_cts,cts,flow/cts.tcl flow/clock_pads.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/7_detail_place.odb))
 $(eval $(call stage,9_global_route,global_route,flow/global_route.tcl scripts/check_route_clock_slew.tcl \
     $(BACKEND_INPUTS) $(SRAM_ANTENNA_LEF) $(FLOW_DIR)/8_cts.odb))
-$(eval $(call stage,10_detail_route,detail_route,flow/detail_route.tcl $(BACKEND_INPUTS) \
+$(eval $(call stage,10_detail_route,detail_route,flow/detail_route.tcl flow/clock_trim.tcl flow/clock_pads.tcl \
+    flow/extract.tcl $(BACKEND_INPUTS) \
     $(FLOW_DIR)/9_global_route.odb))
 $(eval $(call stage,11_final,fill,flow/fill.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/10_detail_route.odb))
 

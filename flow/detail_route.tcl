@@ -12,12 +12,14 @@ set checkpoint_out 10_detail_route
 # Design at the slow and fast corners
 # =============================================================================
 
-# The router times its nets, so both corners and the constraints are loaded.
-set corner_slow ss_100C_1v60
-set corner_fast ff_n40C_1v95
+# The router times its nets, so the corners and the constraints are loaded.
+# The clock trim reads the rib means at the typical corner too.
+set corner_slow    ss_100C_1v60
+set corner_fast    ff_n40C_1v95
+set corner_typical tt_025C_1v80
 
-define_corners $corner_slow $corner_fast
-foreach corner [list $corner_slow $corner_fast] {
+define_corners $corner_slow $corner_fast $corner_typical
+foreach corner [list $corner_slow $corner_fast $corner_typical] {
     read_liberty -corner $corner $::env(LIB_DIR)/sky130_fd_sc_hd__$corner.lib
     read_liberty -corner $corner $::env(LIB_DIR)/${sram_master}_TT_1p8V_25C.lib
 }
@@ -65,8 +67,25 @@ set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__and2_0] -left 
 
 repair_routes $rules_maximum $slew_margin_routed $cap_margin_routed $signal_layer_min $signal_layer_max
 
+# =============================================================================
+# Clock trees on the extracted routes
+# =============================================================================
+
+source flow/clock_trim.tcl
+
+# Nets routed again in the trim can break the antenna rules anew.
 set violations [detailed_route_num_drvs]
 set antennas   [check_antennas -report_file $reports/$checkpoint_out.antenna.rpt]
+if {$antennas > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route \
+        -bottom_routing_layer $signal_layer_min \
+        -top_routing_layer    $signal_layer_max \
+        -output_drc           $reports/$checkpoint_out.drc.rpt \
+        -verbose 1
+    set violations [detailed_route_num_drvs]
+    set antennas   [check_antennas -report_file $reports/$checkpoint_out.antenna.rpt]
+}
 
 write_db      $::env(FLOW_DIR)/$checkpoint_out.odb
 write_def     $::env(FLOW_DIR)/$checkpoint_out.def

@@ -25,7 +25,12 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_
 foreach lef $::env(EXTRACT_LEF) {
     read_lef $lef
 }
-read_def $::env(FLOW_DIR)/11_final.def
+# The clock trim of the routing stage extracts its own DEF.
+if {[info exists ::env(EXTRACT_DEF)]} {
+    read_def $::env(EXTRACT_DEF)
+} else {
+    read_def $::env(FLOW_DIR)/11_final.def
+}
 
 # =============================================================================
 # Via resistance
