@@ -10,19 +10,23 @@ Oolong-SIC integration notes
 ========
 
 ``oolong_sic`` is a flat hard block of the remote-PHY node ASIC, which carries
-two copies of it, one per upstream OFDMA channel. It holds 41,417 placed
-standard cells of sky130_fd_sc_hd besides taps and fill, restricted to the
-approved cell list, and eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The
-core clock ``clk`` runs at 75 MHz and the register clock ``reg_clk`` at
-25 MHz, asynchronous to it. The function, the ports and the registers are
-given in the Oolong-SIC block specification and the Oolong-SIC interface
-specification.
+two copies of it, one per upstream OFDMA channel. In release 1.6 it holds
+40,964 placed standard cells of sky130_fd_sc_hd besides taps and fill,
+restricted to the approved cell list, and eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. The core clock ``clk`` runs at
+75 MHz and the register clock ``reg_clk`` at 25 MHz, asynchronous to it. The
+function, the ports and the registers are given in the Oolong-SIC block
+specification and the Oolong-SIC interface specification.
 
 These notes describe release 1.6. It builds the block from its own sources:
 the count of a waiting reference start that release 1.5 made as a metal-only
 ECO now stands in the RTL, and the version field of the ID register reads
-0x03 from its tie cells on the base layers (sections 1.1 and 9.2). The ports,
-the outline, the pins and their order are those of release 1.1.
+0x03 from its tie cells on the base layers (sections 1.1 and 9.2). The block
+was synthesized, placed, clocked and routed again, with new clock trees of
+the same structure as release 1.4's (section 3.1). The ports, the outline,
+the pins and their order are those of release 1.1. Release 1.6 is the
+layout of run 36, one ``make signoff RELEASE=1`` in a fresh clone of commit
+``c57dad2``, whose final DEF has the SHA-256 beginning ``08cc1a40``.
 
 Release 1.5 was a metal-only ECO on the routed database of release 1.4. It
 changed how long a reference start of symbol may wait at the matcher (section
@@ -39,72 +43,96 @@ clone of commit ``5f03fbb`` with an empty build folder. Release 1.4 is a
 respin of the base layers with the outline and pins of release 1.3. Its RTL
 adds two clock gates, on the band clear marks and on the status counters,
 which change no behaviour at the ports (run 31). The block was synthesized,
-placed, clocked and routed again from that RTL. The ``clk`` tree is new
-(section 3.1), and the global routes size cells down where setup allows, to
-save power (run 28).
+placed, clocked and routed again from that RTL. The ``clk`` tree was new
+(section 1.3), and the global routes size cells down where setup allows, to
+save power (run 28). It held 41,417 placed standard cells.
 
 The figures of these notes come from the sign-off and the project's own
-checks of run 32, on the layout of release 1.4, unless they name release 1.5
-or another run. The figures of release 1.5's own release run follow in its
-run record. Release 1.6 is placed and routed again from its RTL, so these
-figures do not describe its layout. Section 8 gives the commands that measure them again. Figures
-that rest on the SRAM's typical-only view, the power and the IR drop are
-estimates and are marked so.
+checks of run 36, on the layout of release 1.6, unless they name another
+release or run. Figures of release 1.4 (run 32), whose cells and clock
+trees release 1.5 keeps, are given beside them where a chip moves from
+those releases. Section 8 gives the commands that measure them again.
+Figures that rest on the SRAM's typical-only view, the paths through the
+SRAMs, the power and the IR drop among them, are estimates and are marked
+so.
 
-Releases 1.4 and 1.5 are not signed off, and release 1.2 stays the
-signed-off release, because the project's own clock checks and the clock
-power target of the Oolong-SIC block specification, section 14.4, stay
-open. Release 1.2 is the ECO layout of run 20 (final DEF beginning
-``d93ab86c``), which gave SIGNOFF PASS under the release bars in run 21 and
-is rebuilt from commit ``791d2cd``. A chip that needs a signed-off block
-must take release 1.2 with its own edition of these notes. The layout of
-run 32 misses the targets listed below, which stay open. The ECO keeps
-every cell and reroutes no clock net, so they stand on release 1.5 as
-well.
+Release 1.6 is not signed off, and release 1.2 stays the signed-off
+release, because the clock network power of release 1.6 misses the target
+of the Oolong-SIC block specification, section 14.4. Releases 1.4 and 1.5
+are not signed off either, because that target and the project's own clock
+checks stay open on them. Release 1.2 is the ECO layout of run 20 (final
+DEF beginning ``d93ab86c``), which gave SIGNOFF PASS under the release bars
+in run 21 and is rebuilt from commit ``791d2cd``. A chip that needs a
+signed-off block must take release 1.2 with its own edition of these notes.
+The targets that the layout of run 32 missed are listed below with their
+figures on run 36, where only the clock network power still misses. The ECO
+of release 1.5 keeps every cell and reroutes no clock net, so the figures of
+run 32 stand on release 1.5 as well.
 
-=====================================  ============  ==========================
-Item                                   Target        Release 1.4 (run 32)
-=====================================  ============  ==========================
-Large rib means of ``clk`` at          0.10 ns       0.114 ns apart
+=====================================  ============  ============================  ============================
+Item                                   Target        Release 1.4 (run 32)          Release 1.6 (run 36)
+=====================================  ============  ============================  ============================
+Large rib means of ``clk`` at          0.10 ns       0.114 ns apart                0.058 ns apart
 tt_025C_1v80
-Clock pins of the final layout at ss   0.200 ns      3 pins over, worst 0.216 ns
-Clock network power                    9.3 mW        9.66 mW (estimate)
-=====================================  ============  ==========================
+Clock pins of the final layout at ss   0.200 ns      3 pins over, worst 0.216 ns   none over, worst 0.190 ns
+Clock network power                    9.3 mW        9.66 mW (estimate)            10.16 mW (estimate)
+=====================================  ============  ============================  ============================
 
-Every clock pin is within the constraints' limit of 0.225 ns, so the miss of
-clock slew lies against the block's own tighter bound (section 3.2). The
-``clk`` skew, the ``reg_clk`` insertion and the total power, which release
-1.3 missed, are met on release 1.4. Run 32 gave SIGNOFF PASS under the
-release bars. The sign-off command passed 29 checks, DRC, LVS, antennas, the
-electrical limits, equivalence and the testbench on the netlists among them,
-and found the other five not applicable. The project's own checks that
-``make signoff`` runs after it passed but for the clock-tree and clock-slew
-misses above.
+Run 36 gave SIGNOFF PASS under the release bars. The sign-off command
+passed 30 checks, DRC, LVS, antennas, the electrical limits, equivalence and
+the testbench on the netlists among them, and found the other four not
+applicable. Every one of the project's own checks that ``make signoff`` runs
+after it passed, the clock-tree and clock-slew checks included, so the large
+rib band and the clock slew are met on release 1.6. The clock network draws
+0.50 mW more than on release 1.4, and the total power of 124.57 mW still
+meets its target of 125.0 mW (section 7). Run 32 gave SIGNOFF PASS as well,
+with 29 checks passed and five not applicable, and its own checks passed
+but for the clock-tree and clock-slew misses above. Every clock pin of run
+32 was within the constraints' limit of 0.225 ns, so its miss of clock slew
+lay against the block's own tighter bound (section 3.2).
 
 1.1 What the chip sees differently in release 1.6
 -------------------------------------------------
 
-Against release 1.5, release 1.6 changes only the version field of the ID
-register. The count of a waiting reference start, the bounds of both ports,
-the register map and its reset values, and every other behaviour at the
-ports and registers are those of release 1.5 (section 1.2), now built from
-the RTL instead of a metal patch. The differences are listed below.
+At the ports and registers, release 1.6 differs from release 1.5 only in
+the version field of the ID register. The count of a waiting reference
+start, the bounds of both ports, the register map and its reset values, and
+every other behaviour at the ports and registers are those of release 1.5
+(section 1.2), now built from the RTL instead of a metal patch. The ports,
+the outline, the pins and their order are those of release 1.1, and the LEF
+view of run 36 matches the committed pin table of release 1.1. The layout
+is new, so the clock insertion and the port timing differ. The differences
+are listed below, with release 1.5's layout figures from run 32.
 
 =========================  ===========================  ===========================
-Item                       Release 1.5                  Release 1.6
+Item                       Release 1.5                  Release 1.6 (run 36)
 =========================  ===========================  ===========================
 ID version field           0x02, set in metal by the    0x03, set in the wiring of
                            ECO                          the tie cells on the base
                                                         layers
 Ports, outline, pins and   those of release 1.1         those of release 1.1
 pin order
+``clk`` mean insertion     4.705, 2.595 and 1.720 ns    4.746, 2.621 and 1.739 ns
+at ss, tt and ff           (run 32)
+``reg_clk`` mean           1.287, 0.704 and 0.470 ns    1.287, 0.703 and 0.470 ns
+insertion at ss, tt and    (run 32)
+ff
+Least port setup slack     0.701 ns, reference input    0.578 ns, reference input
+at ss                      (run 32)
+Least port hold slack      0.131 ns, main input         0.119 ns, register input
+at ff                      (run 32)
+Hand-off views             from the ECO's final DEF     from release 1.6's final
+                           (``f195036e``)               DEF (``08cc1a40``)
 =========================  ===========================  ===========================
 
 No other change is seen at the ports or registers. Software tells release
-1.6 from every earlier release by the version field alone. The GDS, netlist,
+1.6 from every earlier release by the version field alone. The chip tree of
+``clk`` must be balanced again for the new insertion (section 3.1), and the
+port slack of every interface is listed in section 4.2. The GDS, netlist,
 SPEF and timing views of release 1.5 do not describe release 1.6, whose
 cells are placed and routed again, and must be replaced with those that its
-own build writes (section 8).
+own build writes from its final DEF (section 8). The spare cells stand at
+new places, while the positions listed in section 9.3 are those of run 32.
 
 1.2 What the chip sees differently in release 1.5
 -------------------------------------------------
@@ -113,16 +141,16 @@ Release 1.5 fixes a fault of release 1.4 at the reference port. While the
 matcher searches, a reference start of symbol waits at the matcher for the
 main start, for at most TIMEOUT counting cycles. In release 1.4 it counted
 only the cycles with no main beat at the matcher, so main beats out of
-sequence that kept coming held it, and with it ``s_axis_ref_tready``,
-without limit. A main beat is out of sequence when it has a sequence error,
-a flagged beat of a nonzero index included, or when it is unsynchronized,
-as every main beat is after a core reset or a sequence error until the next
-main start. In release 1.5 the waiting start also counts each cycle in
-which a main beat out of sequence passes, that is, is at the matcher with
-output credit. It is dropped after TIMEOUT counting cycles and a timeout is
-counted, also when main beats out of sequence keep passing. The rule is stated in the Oolong-SIC interface
-specification, section 3.2, and counted cycle by cycle in the Oolong-SIC
-block specification, sections 9.3 and 9.6.
+sequence that kept coming held it, and with it ``s_axis_ref_tready``, without
+limit. A main beat is out of sequence when it has a sequence error, a flagged
+beat of a nonzero index included, or when it is unsynchronized, as every main
+beat is after a core reset or a sequence error until the next main start. In
+release 1.5 the waiting start also counts each cycle in which a main beat out
+of sequence passes, that is, is at the matcher with output credit. It is
+dropped after TIMEOUT counting cycles and a timeout is counted, also when
+main beats out of sequence keep passing. The rule is stated in the Oolong-SIC
+interface specification, section 3.2, and counted cycle by cycle in the
+Oolong-SIC block specification, sections 9.3 and 9.6.
 
 The changes that the chip sees are listed below.
 
@@ -251,25 +279,25 @@ Power, functional    126.6 mW (estimate)       125.36 mW (estimate)      124.02 
 mode                                                                     section 7)
 ===================  ========================  ========================  ==========================
 
-The chip's clock trees must be balanced again against the new insertion
-(section 3.1), because every port budget counts from the mean clock arrival
-at the block's registers. At ss ``clk`` now arrives 0.09 ns later than in
-release 1.3 and ``reg_clk`` 0.62 ns earlier. The timing views, the SPEF and
-the SDC views of releases 1.2 and 1.3 do not describe release 1.4 and must
-be replaced with those of section 8. A metal-only ECO must take the spare
-cells from the positions of section 9.3, because 38 of the 41 clusters have
-moved.
+A chip moving to release 1.4 had to balance its clock trees again against the
+new insertion (release 1.4's figures in section 3.1), because every port
+budget counts from the mean clock arrival at the block's registers. At ss
+``clk`` arrived 0.09 ns later than in release 1.3 and ``reg_clk`` 0.62 ns
+earlier. The timing views, the SPEF and the SDC views of releases 1.2 and 1.3
+do not describe release 1.4, which has views of its own (section 8). A
+metal-only ECO must take the spare cells from the positions of section 9.3,
+because 38 of the 41 clusters have moved.
 
 1.4 Matcher timeout since release 1.2
 -------------------------------------
 
-Release 1.2 changed how long a beat waits at the matcher for its partner
-from the other stream, and releases 1.3 and 1.4 keep that rule in their RTL
+Release 1.2 changed how long a beat waits at the matcher for its partner from
+the other stream, and releases 1.3 and 1.4 keep that rule in their RTL
 unchanged. Releases 1.5 and 1.6 keep it too, apart from the count of a
 waiting reference start (section 1.2). The ports, the register map and its
-reset values are those of release 1.1, and the ID register reads version
-0x01 in releases 1.1 to 1.4. The register TIMEOUT (reset value 256) bounds the wait
-in counting cycles. The rule is stated in the Oolong-SIC interface
+reset values are those of release 1.1, and the ID register reads version 0x01
+in releases 1.1 to 1.4. The register TIMEOUT (reset value 256) bounds the
+wait in counting cycles. The rule is stated in the Oolong-SIC interface
 specification, section 3.2, and counted cycle by cycle in the Oolong-SIC
 block specification, section 9.6.
 
@@ -413,18 +441,19 @@ supply rings are reached from met5 inside the block.
 ----------
 
 The block uses the layers below. The LEF view obstructs li1 and met1 to met5
-over the whole outline, so the chip routes nothing across the block.
+over the whole outline, so the chip routes nothing across the block. The
+wire lengths were measured by the sign-off of run 36.
 
-=======  ========================================  ==============================
-Layer    Use in the block                          Measured (run 32 sign-off)
-=======  ========================================  ==============================
-li1      cells                                     no routing
-met1     cell rails, signals                       817,354 um of wire
-met2     signals, south and north pins             713,815 um
-met3     signals, clock tree, west and east pins   741,201 um
-met4     signals, clock tree, vertical straps      474,019 um
-met5     horizontal straps, supply pins            no signal wire
-=======  ========================================  ==============================
+=======  ========================================  ==============  ==============
+Layer    Use in the block                          Run 36 (um)     Run 32 (um)
+=======  ========================================  ==============  ==============
+li1      cells                                     no routing      no routing
+met1     cell rails, signals                       818,137         817,354
+met2     signals, south and north pins             727,323         713,815
+met3     signals, clock tree, west and east pins   757,616         741,201
+met4     signals, clock tree, vertical straps      470,206         474,019
+met5     horizontal straps, supply pins            no signal wire  no signal wire
+=======  ========================================  ==============  ==============
 
 3. Clocks
 =========
@@ -432,71 +461,95 @@ met5     horizontal straps, supply pins            no signal wire
 3.1 Trees and insertion
 -----------------------
 
-The ``clk`` tree is a spine along the centre band with ribs into each
-column. The pin drives the first spine buffer, a clkbuf_16 at the west core
-edge, and seven more clkbuf_16 continue the spine east along the pin's row.
-Beside each spine buffer but the last stands a column driver, a clkbuf_16 fed
-from the spine buffer's input, which drives the ribs of its column, so a
-spine net drives only the next spine buffer and the next column driver. The
-last spine buffer drives the ribs of its column itself. A column has gate
-ribs to its clock gates, cut by their y into ribs of about 450 registers, a
-register rib to its free registers and one branch rib for each branch buffer
-at the mouth of a macro gap or end channel. The branch buffers drive every
-sink beyond the macro rows, the 16 SRAM clock pins among them, which are
-sinks of the ``clk`` tree like the registers. Each rib is fed through a chain
-of delay cells chosen so that the ribs reach about the same arrival, 185
-cells in all. ``reg_clk`` keeps a trunk of two clkbuf_16 from the west core
-edge to a tap at the centroid of the gates and free registers that its pin
-drives, at about (500, 870) um. The levels are listed in the Oolong-SIC block
-specification, section 2.5.
+The ``clk`` tree is a spine along the centre band with ribs into each column.
+The pin drives the first spine buffer, a clkbuf_16 at the west core edge, and
+seven more clkbuf_16 continue the spine east along the pin's row. Beside each
+spine buffer but the last stands a column driver, a clkbuf_16 fed from the
+spine buffer's input, which drives the ribs of its column, so a spine net
+drives only the next spine buffer and the next column driver. The last spine
+buffer drives the ribs of its column itself. A column has gate ribs to its
+clock gates, cut by their y into ribs of about 450 registers, a register rib
+to its free registers and one branch rib for each branch buffer at the mouth
+of a macro gap or end channel. The branch buffers drive every sink beyond the
+macro rows, the 16 SRAM clock pins among them, which are sinks of the ``clk``
+tree like the registers. Each rib is fed through a chain of delay cells
+chosen so that the ribs reach about the same arrival at ss, tt and ff, 185
+cells in all. A clock gate whose registers lie in several regions has a copy
+for each further region, and a gate whose output net was over 0.150 ns of
+slew on the global routes has a copy beside each tree buffer that it drives
+beyond the first. Run 36 placed 15 copies of the first kind and 12 of the
+second, on 7 gates. The routed layout is extracted at each corner and
+trimmed. A clock driver whose pins are over 0.190 ns at ss, or 0.140 ns at an
+SRAM clock pin, gets a repeater or has a load moved, and the pad chains of
+the ribs are changed in place towards a common arrival. ``reg_clk`` keeps a
+trunk of two clkbuf_16 from the west core edge to a tap near the centroid of
+the gates and free registers that its pin drives, placed with its origin at
+(452, 889) um in run 36. The levels are listed in the Oolong-SIC block specification, section
+2.5.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip tree must therefore deliver each
 clock to its pin earlier, by the block's mean insertion, than to the chip
-registers that exchange data with the block. At ss the mean of ``clk`` is
-0.09 ns longer than in release 1.3 (4.616 ns, run 26) and 1.52 ns shorter
-than in release 1.2 (6.229 ns, run 20). That of ``reg_clk`` is 0.62 ns
-shorter than in release 1.3 (1.911 ns) and 0.55 ns shorter than in release
-1.2 (1.837 ns). The chip tree must be balanced again.
+registers that exchange data with the block. At ss the mean of ``clk`` in
+release 1.6 is 0.04 ns longer than in releases 1.4 and 1.5 (4.705 ns, run
+32), 0.13 ns longer than in release 1.3 (4.616 ns, run 26) and 1.48 ns
+shorter than in release 1.2 (6.229 ns, run 20). That of ``reg_clk`` is the
+same as in releases 1.4 and 1.5 (1.287 ns), 0.62 ns shorter than in release
+1.3 (1.911 ns) and 0.55 ns shorter than in release 1.2 (1.837 ns). A chip
+tree balanced for release 1.4 or 1.5 must be balanced again for ``clk``.
 
-The insertion of each clock on the layout of run 32 is listed below, in ns.
-Mean, least and greatest arrival and skew come from the project's own
-clock-tree check without derates, and the sign-off mean from the clock
-check of the sign-off command. Both read the same extraction and agree
-within 1 ps. Both count from the input of the clkbuf_8 that the constraints
-assume at the pin. The Liberty column gives the shortest and longest
-rising-edge clock tree path arcs of the views of run 32, from the pin, at
-zero input slew. The shift views hold the same arcs.
+The insertion of each clock on the layout of release 1.6 (run 36) is listed
+below, in ns. Mean, least and greatest arrival and skew come from the
+project's own clock-tree check without derates, and the sign-off mean from
+the register clock arrivals of the sign-off timing. The two agree within
+2 ps, and both count from the input of the clkbuf_8 that the constraints
+assume at the pin. The Liberty column gives the
+shortest and longest rising-edge clock tree path arcs of the views of run
+36, from the pin, at zero input slew. The shift views hold the same arcs.
 
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 Clock        Corner        Registers   Mean   Least  Most   Skew   Sign-off mean  Liberty
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
-``clk``      ss_100C_1v60  6,433       4.705  4.578  4.863  0.285  4.704          4.48, 4.76
-``clk``      tt_025C_1v80  6,433       2.595  2.499  2.743  0.245  2.594          2.44, 2.69
-``clk``      ff_n40C_1v95  6,433       1.720  1.646  1.824  0.178  1.720          1.61, 1.79
-``reg_clk``  ss_100C_1v60  84          1.287  1.272  1.346  0.073  1.287          1.22, 1.29
-``reg_clk``  tt_025C_1v80  84          0.704  0.693  0.746  0.053  0.704          0.66, 0.72
-``reg_clk``  ff_n40C_1v95  84          0.470  0.463  0.500  0.037  0.470          0.44, 0.48
+``clk``      ss_100C_1v60  6,433       4.746  4.577  4.894  0.317  4.745          4.48, 4.80
+``clk``      tt_025C_1v80  6,433       2.621  2.535  2.713  0.178  2.620          2.48, 2.68
+``clk``      ff_n40C_1v95  6,433       1.739  1.675  1.806  0.131  1.739          1.64, 1.78
+``reg_clk``  ss_100C_1v60  84          1.287  1.267  1.357  0.090  1.287          1.21, 1.30
+``reg_clk``  tt_025C_1v80  84          0.703  0.690  0.754  0.064  0.703          0.66, 0.73
+``reg_clk``  ff_n40C_1v95  84          0.470  0.461  0.506  0.045  0.470          0.44, 0.49
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
+
+The same figures of release 1.4 (run 32), which release 1.5 keeps, are
+listed below for a chip that moves from those releases.
+
+===========  ============  =====  =====  =====  =====  ===========
+Clock        Corner        Mean   Least  Most   Skew   Liberty
+===========  ============  =====  =====  =====  =====  ===========
+``clk``      ss_100C_1v60  4.705  4.578  4.863  0.285  4.48, 4.76
+``clk``      tt_025C_1v80  2.595  2.499  2.743  0.245  2.44, 2.69
+``clk``      ff_n40C_1v95  1.720  1.646  1.824  0.178  1.61, 1.79
+``reg_clk``  ss_100C_1v60  1.287  1.272  1.346  0.073  1.22, 1.29
+``reg_clk``  tt_025C_1v80  0.704  0.693  0.746  0.053  0.66, 0.72
+``reg_clk``  ff_n40C_1v95  0.470  0.463  0.500  0.037  0.44, 0.48
+===========  ============  =====  =====  =====  =====  ===========
 
 The block's own check holds the mean insertion at ss to 5.0 ns for ``clk``
 and 1.9 ns for ``reg_clk``, the limits of the Oolong-SIC block
 specification, section 14.4. At tt and ff the limits are 0.56 and 0.38 of
 those at ss. The skew is held to 0.35 ns for ``clk`` and 0.10 ns for
-``reg_clk`` at every corner, and the means of the 16 large ribs of ``clk``
-to within 0.10 ns of each other. Both modes give the same arrivals. The
-large ribs lie within 0.057 ns at ss and 0.091 ns at ff, but 0.114 ns apart
-at tt, which misses the limit. The pad chains are aimed at ss, and their
-delay cells and buffers scale differently to tt. Every other figure is
-within its limit. Every register lies within 0.158 ns of the mean at ss
-(run 32), against the 2% of the period (0.267 ns) that the check allows.
-The registers on port paths lie within 0.076 ns of the mean at ss and
-0.109 ns at tt (run 32 sign-off, limit 0.5 ns), so the mean stands for every
-port register. Section 4.5 gives the input edge registers at ss and ff.
+``reg_clk`` at every corner, and the means of the large ribs of ``clk`` to
+within 0.10 ns of each other. Both modes give the same arrivals. In run 36
+the 15 large ribs lie within 0.097 ns at ss, 0.058 ns at tt and 0.041 ns at
+ff, and every figure is within its limit. In release 1.4 they lay 0.114 ns
+apart at tt, which missed the limit. Every register lies within 0.168 ns of
+the mean at ss (run 36), against the 2% of the period (0.267 ns) that the
+check allows. The registers on port paths lie within 0.128 ns of the
+mean at ss and 0.092 ns at tt (run 36 sign-off, limit 0.5 ns), so the
+mean stands for every port register. Section 4.5 gives the input edge
+registers at ss and ff.
 
-The SRAM clock pins arrive within 0.096 ns of the register mean of ``clk``
+The SRAM clock pins arrive within 0.165 ns of the register mean of ``clk``
 at ss, against the 3% of the period (0.400 ns) that the check allows
-(run 32, an estimate). The constraints raise the hold uncertainty at
+(run 36, an estimate). The constraints raise the hold uncertainty at
 these pins from 0.05 to 0.21 ns, so that every path into a macro keeps
 0.16 ns of hold margin beyond the clock's own uncertainty, because the
 macro's timing view is typical only. The SDC views carry the same
@@ -509,25 +562,26 @@ The constraints limit the slew on every clock path to 0.225 ns, the value at
 ss_100C_1v60 of a 150 ps limit at tt. The project's own check reads the slew
 at every pin of both trees on the final layout, in both modes and at every
 corner, and holds the final layout to 0.200 ns, below the constraints'
-limit. Its results for run 32 are listed below. They are the same in
+limit. Its results for run 36 are listed below. They are the same in
 ``func`` and ``shift``.
 
 ===========  ============  ======  ==========  ============  ============
 Clock        Corner        Pins    Worst (ns)  Over 0.200    Over 0.225
 ===========  ============  ======  ==========  ============  ============
-``clk``      ss_100C_1v60  9,180   0.216       3             0
-``clk``      tt_025C_1v80  9,180   0.122       0             0
-``clk``      ff_n40C_1v95  9,180   0.086       0             0
-``reg_clk``  ss_100C_1v60  109     0.160       0             0
-``reg_clk``  tt_025C_1v80  109     0.103       0             0
-``reg_clk``  ff_n40C_1v95  109     0.075       0             0
+``clk``      ss_100C_1v60  9,655   0.190       0             0
+``clk``      tt_025C_1v80  9,655   0.117       0             0
+``clk``      ff_n40C_1v95  9,655   0.084       0             0
+``reg_clk``  ss_100C_1v60  111     0.150       0             0
+``reg_clk``  tt_025C_1v80  111     0.097       0             0
+``reg_clk``  ff_n40C_1v95  111     0.071       0             0
 ===========  ============  ======  ==========  ============  ============
 
-The three pins over 0.200 ns at ss lie on the output net of the clock gate
-``u_stage2_gate``, its GCLK pin and the inputs of the two buffers that it
-drives (``clkbuf_1_0__f__00571_/A`` and ``clkbuf_1_1__f__00571_/A``), all at
-0.216 ns. The sign-off command's own limit, 150 ps at every register clock
-pin at tt, is met with 102.5 ps (run 32 sign-off).
+The worst pin of ``clk`` is ``clkbuf_leaf_2_clk_south_branch6635/A`` and that
+of ``reg_clk`` the input of its tap, ``reg_clk_tap6897/A``, at every corner.
+In release 1.4 (run 32) three pins at ss were over 0.200 ns, all on the
+output net of the clock gate ``u_stage2_gate`` at 0.216 ns. The sign-off
+command's own limit, 150 ps at every register clock pin at tt, is met with
+110.9 ps (run 36 sign-off).
 
 4. Port timing
 ==============
@@ -563,8 +617,35 @@ their bound.
 ---------
 
 The worst slack of each interface in ``func``, from the sign-off timing of
-run 32, is listed below in ns. Each figure is the least slack of the
+run 36, is listed below in ns. Each figure is the least slack of the
 endpoints whose worst path starts or ends at a port of the interface.
+
+========================  ======  ======  ======  ======  ======  ======
+Interface                 Setup                   Hold
+------------------------  ----------------------  ----------------------
+\                         ss      tt      ff      ss      tt      ff
+========================  ======  ======  ======  ======  ======  ======
+Main input                2.883   4.896   5.637   0.719   0.304   0.178
+Main ready output         5.467   6.072   6.381   1.204   0.666   0.413
+Reference input           0.578   2.409   3.059   0.813   0.410   0.221
+Reference ready output    2.919   3.553   3.799   1.087   0.514   0.309
+Output stream             5.420   6.488   6.918   0.817   0.409   0.253
+Output ready input        2.274   4.836   5.863   1.153   0.498   0.286
+Register input            17.328  18.401  18.833  0.473   0.232   0.119
+Register output           17.322  18.380  18.825  1.235   0.595   0.364
+Scan input                3.851   5.625   6.340   0.458   0.211   0.125
+Scan output               3.948   5.692   6.418   1.583   0.821   0.519
+========================  ======  ======  ======  ======  ======  ======
+
+In ``shift`` every port has at least 24.241 ns of setup slack, and the hold
+slack is that of ``func`` (run 36 sign-off).
+
+Against release 1.4 (run 32), the least setup slack at ss of any port fell
+from 0.701 to 0.578 ns, on the reference input in both, and the least hold
+slack at ff from 0.131 ns (main input) to 0.119 ns (register input). The
+figures of run 32 are listed below in ns. These notes give no port figures of
+release 1.5, whose worst slack in each mode and check is listed in section
+1.2.
 
 ========================  ======  ======  ======  ======  ======  ======
 Interface                 Setup                   Hold
@@ -583,17 +664,14 @@ Scan input                3.367   5.374   6.190   0.489   0.269   0.160
 Scan output               3.752   5.631   6.371   1.565   0.810   0.507
 ========================  ======  ======  ======  ======  ======  ======
 
-In ``shift`` every port has at least 23.93 ns of setup slack, and the hold
-slack is that of ``func`` (run 32 sign-off).
-
 Sign-off counts an output budget from the register nearest the mean clock
 arrival, taking that register's late arrival at setup and its early arrival
 at hold. With the 5% derates these lie 5% of the insertion on either side of
-the mean, which is 0.235, 0.130 and 0.086 ns for ``clk`` at ss, tt and ff,
-and 0.064 ns for ``reg_clk`` at ss. Counted from the mean itself, each
-output figure above would be smaller by that amount. The least output slack
-would then be 2.392 ns in setup at ss (reference ready output) and 0.250 ns
-in hold at ff (output stream).
+the mean, which is 0.237, 0.131 and 0.087 ns for ``clk`` at ss, tt and ff,
+and 0.064 ns for ``reg_clk`` at ss (run 36). Counted from the mean itself,
+each output figure of run 36 would be smaller by that amount. The least output
+slack would then be 2.682 ns in setup at ss (reference ready output) and
+0.166 ns in hold at ff (output stream).
 
 4.3 Using the Liberty views
 ---------------------------
@@ -602,21 +680,24 @@ The Liberty views time every port from the clock pin and hold the clock
 insertion within their arcs. Their delay arcs are nominal, while their setup
 and hold arcs already contain the block's own 5% derates. The chip applies
 its derates to the block cell as to any other cell. So used, the views
-agreed with the final layout within 0.010 ns on every data port at every
-corner (run 32). Scan shift has views of its own (section 6.1).
+agreed with the final layout within 0.009 ns on every data port at every
+corner (run 36), and within 0.010 ns on release 1.4 (run 32). Scan shift
+has views of its own (section 6.1).
 
 The views hold each reset pin as a setup arc against the block's clock pin,
-and agree with the layout within 0.001 ns there (run 32). The block's own
+and agree with the layout within 0.006 ns there (run 36). The block's own
 constraint on the reset pins is a bound from the pin that ignores clock
 latency, which a Liberty view cannot hold. The chip must keep the path from
 its reset source to each pin within the share of that bound that the block
-leaves, listed below in ns from the sign-off timing of run 32.
+leaves, listed below in ns from the sign-off timing of run 36. Release 1.4
+(run 32) left 11.668 ns of the bound of ``rst_n`` and 38.578 ns of that of
+``reg_rst_n`` at ss.
 
 =============  ======  ======  ======  ======
 Pin            Bound   ss      tt      ff
 =============  ======  ======  ======  ======
-``rst_n``      13.333  11.668  12.439  12.739
-``reg_rst_n``  40.0    38.578  39.228  39.481
+``rst_n``      13.333  11.131  12.142  12.560
+``reg_rst_n``  40.0    39.167  39.551  39.702
 =============  ======  ======  ======  ======
 
 4.4 Reference port
@@ -626,16 +707,18 @@ The reference channelizer sits across the die beside the second ADC, so the
 reference port's input and output budgets are 8.7 ns. The chip's share of a
 reference transfer is the channelizer's clock-to-output and the route across
 the die to the south pins, which must fit within 8.7 ns of the mean clock
-arrival. At ss that arrival is 4.70 ns after the edge reaches the input of
-the assumed clock driver (section 3.1), 0.09 ns later than in release 1.3
-and 1.52 ns earlier than in release 1.2. The block's own share leaves
-0.701 ns of setup slack at ss, the least of any port path (run 32 sign-off),
-on ``s_axis_ref_tdata[19]``. At tt and ff the least slack of any path in the
-block is on this port, from ``s_axis_ref_tvalid`` to the enable of the edge
-register's clock gate (2.505 and 3.129 ns). At ss the least, 0.573 ns, is
-inside the block, from the weight half register of the state banks
-(``u_banks.weight_half_q``) to the even cancellation lane's sum
-(``u_cancel_even.sum_i[19]``). The placement holds the reference edge
+arrival. At ss that arrival is 4.75 ns after the edge reaches the input of
+the assumed clock driver in release 1.6 (section 3.1), 0.04 ns later than in
+releases 1.4 and 1.5 (4.70 ns), 0.13 ns later than in release 1.3 and
+1.48 ns earlier than in release 1.2. The block's own share leaves 0.578 ns
+of setup slack at ss on ``s_axis_ref_tdata[35]`` (run 36 sign-off), the
+least of any path in the block at that corner. At tt and ff the least slack
+of any path in the block is on this port too, from ``s_axis_ref_tvalid`` to
+the enable of the edge register's clock gate (2.409 and 3.059 ns). The least
+slack at ss inside the block is 0.905 ns, from ``stage4_ref[28]`` to
+``u_update[0].power_sum_1[19]``. In release 1.4 (run 32) the reference port
+left 0.701 ns at ss, on ``s_axis_ref_tdata[19]``, and the least path at ss,
+0.573 ns, lay inside the block. The placement holds the reference edge
 registers, and the register that drives ``s_axis_ref_tready``, in a region
 100 um deep along the pins.
 
@@ -648,18 +731,23 @@ whose register is clocked late at ff, and those delay cells are up to 2.9
 times slower at ss. The project's own check therefore reads the clock
 arrival of every register at the end of a timed path from an input port,
 in ``func`` at ss and ff, against the bounds that the Oolong-SIC block
-specification, section 14.2.1, derives. Its results for run 32 are listed
+specification, section 14.2.1, derives. Its results for run 36 are listed
 below in ns from the mean of ``clk`` or ``reg_clk``. A negative figure is
 early.
 
 ================  =========  ============  =========  ============  =========
 Group             Registers  Earliest, ss  Bound      Latest, ff    Bound
 ================  =========  ============  =========  ============  =========
-Main              155        -0.032        -2.46      +0.082        +0.85
-Reference         155        -0.071        -0.29      +0.035        +0.10
-Output ready      9          +0.024        -1.79      +0.043        +0.62
-Register port     43         -0.015        -16.04     +0.029        +5.53
+Main              155        -0.032        -2.73      +0.067        +0.94
+Reference         155        -0.009        -0.33      +0.039        +0.11
+Output ready      9          -0.049        -1.89      +0.022        +0.65
+Register port     43         -0.010        -16.93     +0.036        +5.83
 ================  =========  ============  =========  ============  =========
+
+The bounds follow from the longest delay from the pins to the registers of
+each group on the layout, so they differ from those of run 32. There the
+reference registers lay between -0.071 ns at ss and +0.035 ns at ff, against
+bounds of -0.29 and +0.10 ns.
 
 4.6 SRAM paths
 --------------
@@ -672,18 +760,22 @@ hold slack beyond the clock's own uncertainty, the slew at every address,
 data and control pin to 0.14 ns, and the slew at every SRAM clock pin to
 0.15 ns. The placement holds the read registers in a strip 20 um deep along
 the dout1 pins, and each readback register in a strip along the dout0 pins
-of the two macros that it reads. A routed chain from a port-0 or read
-register to its SRAM pin holds at most 11 buffers, against the bound of 35
-that the Oolong-SIC block specification, section 12, derives. The worst
-figures of run 32 over the eight macros are listed below in ns.
+of the two macros that it reads. A routed chain from a port-0 register to
+its SRAM pin holds at most 9 buffers in run 36, against the bound of 35 that
+the Oolong-SIC block specification, section 12, derives. The worst figures
+of run 36 over the eight macros are listed below in ns, all of them
+estimates.
 
 ============  ======  ======  =========  ========  ========  ==========
 Corner        dout1   dout0   Pin setup  Pin hold  Pin slew  Clock slew
 ============  ======  ======  =========  ========  ========  ==========
-ss_100C_1v60  5.030   3.708   1.894      0.851     0.091     0.140
-tt_025C_1v80  5.389   4.773   7.562      0.446     0.057     0.082
-ff_n40C_1v95  5.529   5.178   9.643      0.289     0.043     0.059
+ss_100C_1v60  4.915   3.672   2.820      0.883     0.091     0.123
+tt_025C_1v80  5.347   4.626   8.001      0.443     0.056     0.075
+ff_n40C_1v95  5.505   5.044   9.873      0.281     0.042     0.054
 ============  ======  ======  =========  ========  ========  ==========
+
+Release 1.4 (run 32) gave 5.030 and 3.708 ns of read slack from dout1 and
+dout0 at ss, and 0.140 ns of clock slew at ss.
 
 5. Resets
 =========
@@ -717,26 +809,28 @@ Each reset passes through kit cells that synthesis keeps, never through
 logic that synthesis chose. The test-mode bypass of every synchronizer is one
 mux2, and the register half joins ``reg_rst_n`` with its copy of the core
 reset in one and2. Layout only resizes these cells and buffers their nets. In
-run 32 the core bypass is a mux2_4, the bypass of the register half's copy of
+run 36 the core bypass is a mux2_4, the bypass of the register half's copy of
 the core reset a mux2_1, the bypass of ``reg_rst_n`` a mux2_8 and the join an
-and2_1. Release 1.3 had a mux2_1 as the core bypass and an and2_0 as the
+and2_0. Release 1.4 (run 32) had the same bypasses and an and2_1 as the
+join. Release 1.3 had a mux2_1 as the core bypass and an and2_0 as the
 join, and release 1.2 a mux2_4 and an and2_0.
 
 The testbench applies each reset alone and both together at the minimum
 length, in mid-traffic and in every cycle of a register crossing, followed by
 an access in the first cycle after release. Every run passed in the
-sign-off of run 32, on the RTL of release 1.4 and on its synthesized and
-final netlists, the netlists from three random start states and from all
-ones. A four-state simulation of the RTL found both input readies,
-``m_axis_out_tvalid`` and ``reg_ack`` known in all 267 samples after reset
-(run 32).
+sign-off of run 36, on the RTL of release 1.6 and on its synthesized and
+final netlists, the netlists from three random start
+states and from all ones. A four-state simulation of the RTL found both
+input readies, ``m_axis_out_tvalid`` and ``reg_ack`` known in all 267
+samples after reset (run 36).
 
 6. Scan
 =======
 
 Every flop is a scan flop on one of eight chains. A chain never leaves its
 clock domain, and there are no lockup latches. The chains are listed below,
-with their lengths on the layout of run 32, which are those of release 1.2.
+with their lengths on the layout of run 36, which are those of releases 1.2,
+1.4 and 1.5.
 The spare flops are on no chain (section 9.1).
 
 =======  ===========  ======  ==================================
@@ -750,7 +844,7 @@ Shift runs with ``scan_en`` and ``test_mode`` high and both resets held high.
 ``scan_en`` selects the scan inputs and enables every clock gate.
 ``test_mode`` takes both resets around their synchronizers, so that they act
 from their pins. Both clocks shift at 20 MHz (50 ns), and the scan ports have
-40% of that period as their budget. On the final netlist of run 32, every
+40% of that period as their budget. On the final netlist of run 36, every
 chain shifted 256 bits without an error.
 
 6.1 Shift timing at the chip
@@ -776,60 +870,65 @@ from the arcs of the two reset pins, which they lack, the shift views hold
 the arcs of the functional views within 0.001 ns.
 
 ``make check_views`` compared each shift view with the final netlist and its
-SPEF under the shift constraints, on the layout of run 32. The results are
+SPEF under the shift constraints, on the layout of run 36. The results are
 listed below in ns. The slack of the scan ports comes from the project's own
 timing with the SPEF views and the shift budgets of section 4.1. It counts
 each budget from the register nearest the mean clock arrival as sign-off
-does (section 8), and agrees with sign-off within 0.002 ns. The difference
+does (section 8), and agrees with sign-off within 0.003 ns. The difference
 is the largest of all 650 port checks of the corner, between the view and
 the layout.
 
 ============  ==============  =============  ===============  ==============  ==========
 Corner        Setup, scan_in  Hold, scan_in  Setup, scan_out  Hold, scan_out  Difference
 ============  ==============  =============  ===============  ==============  ==========
-ss_100C_1v60  25.369          0.490          25.711           1.565           0.010
-tt_025C_1v80  27.372          0.269          27.610           0.811           0.004
-ff_n40C_1v95  28.189          0.160          28.371           0.507           0.002
+ss_100C_1v60  25.848          0.457          24.536           1.583           0.009
+tt_025C_1v80  27.622          0.211          26.983           0.821           0.004
+ff_n40C_1v95  28.340          0.125          27.973           0.519           0.002
 ============  ==============  =============  ===============  ==============  ==========
+
+On release 1.4 (run 32) the same check gave 25.369 and 25.711 ns of setup
+slack at ss on ``scan_in`` and ``scan_out``, and a difference of 0.010 ns.
 
 7. Power and IR drop
 ====================
 
 The power of the functional mode is listed below. It was found by the
-sign-off of run 32 at tt_025C_1v80 from the activity of the testbench's
+sign-off of run 36 at tt_025C_1v80 from the activity of the testbench's
 sustained workload, in which both inputs are offered full rate and the
 output is always ready (150 Mbin/s, ``clk`` at 13.334 ns, ``reg_clk`` at
 40 ns). The SRAM share is an estimate, because it rests on the SRAM's typical
 view and on the specification's allowance of 8 mW for each macro. The
-total is an estimate for the same reason.
+total is an estimate for the same reason. The figures of release 1.4
+(run 32) are given beside them.
 
-============================  ==========
-Share                         mW
-============================  ==========
-Eight SRAMs (estimate)        97.32
-Clock network                 9.66
-Sequential cells              7.87
-Combinational cells           9.17
-Total (estimate)              124.02
-============================  ==========
+============================  ==============  ==============
+Share                         Run 36 (mW)     Run 32 (mW)
+============================  ==============  ==============
+Eight SRAMs (estimate)        97.32           97.32
+Clock network                 10.16           9.66
+Sequential cells              7.84            7.87
+Combinational cells           9.25            9.17
+Total (estimate)              124.57          124.02
+============================  ==============  ==============
 
-By kind, the cells and the SRAMs' own view draw 46.83 mW of internal power,
-13.05 mW of switching power and 0.14 mW of leakage. The remaining 64.00 mW
-is the allowance of the eight macros, which the sign-off command adds to
-their share. The total meets the target of 125.0 mW, while the clock network
-misses the 9.3 mW that the Oolong-SIC block specification, section 14.4,
-allots to it. The delay cells that align the ribs (section 3.1) and the cut
-gate ribs add clock cells above the gates. The two new clock gates save
-about 0.72 mW in the registers behind them (run 31). Release 1.3 drew
-125.36 mW, of which 9.90 mW in the clock network (run 26), and release 1.2
-126.6 mW, of which 10.9 mW (run 20).
+By kind, the cells and the SRAMs' own view draw 47.23 mW of internal power,
+13.19 mW of switching power and 0.14 mW of leakage in run 36. The remaining
+64.00 mW is the allowance of the eight macros, which the sign-off command
+adds to their share. The total meets the target of 125.0 mW, while the clock
+network misses the 9.3 mW that the Oolong-SIC block specification, section
+14.4, allots to it, by more than release 1.4 did. The delay cells that align
+the ribs (section 3.1) and the cut gate ribs add clock cells above the gates,
+and release 1.6 adds the gate copies and the repeaters of its trim. The two
+clock gates added in release 1.4 save about 0.72 mW in the registers behind
+them (run 31). Release 1.3 drew 125.36 mW, of which 9.90 mW in the clock
+network (run 26), and release 1.2 126.6 mW, of which 10.9 mW (run 20).
 
 No workload of the shift mode was simulated for power. The estimate below
 was made without one on the views of run 15, at tt_025C_1v80 with both clocks
 at 20 MHz and every signal toggling in half the cycles, as a random shift
 pattern makes it. The SRAMs count with their own view alone, without the
 allowance of 8 mW, so their share is an estimate and may be low. The
-estimate was not made again on the views of later runs, run 32 included.
+estimate was not made again on the views of later runs, run 36 included.
 
 ============================  ==========
 Share                         mW
@@ -841,29 +940,31 @@ Combinational cells           11.8
 Total, leakage 0.14 included  36.4
 ============================  ==========
 
-The static IR drop of run 32 was found by the sign-off command at the power
+The static IR drop of run 36 was found by the sign-off command at the power
 of the functional mode, with 8 mW in each macro and an ideal source at each
 of the 148 supply pin shapes of ``vccd1`` and the 150 of ``vssd1``. It is
-7.39 mV (0.41%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.19 mV
+7.41 mV (0.41%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.21 mV
 (0.40%) on ``vssd1``, at ``u_banks.u_norm_odd_lo``. Both are estimates. The
 limit is 3% per rail (54 mV at 1.80 V) from the bumps to every cell, and the
 drops of the chip grid and of the block add. The block takes 13.7% of the
 limit, and the chip grid may drop at most 46.6 mV (2.59%) on ``vccd1`` and
-46.8 mV (2.60%) on ``vssd1`` between the bumps and the block's pins.
+46.8 mV (2.60%) on ``vssd1`` between the bumps and the block's pins. Run 32
+gave 7.39 and 7.19 mV at the same macros.
 
 8. Hand-off views
 =================
 
 ``make views`` writes the views of release 1.6 from its own final DEF in
-``build/flow``. In a checkout of commit ``d812cff``, ``make eco_views``
-builds the layout of release 1.5 and its views in ``build/eco/flow``. It
-builds release 1.4's layout in ``build/flow`` first, runs the ECO stages on
-its routed database (``make eco``) and writes every view from the ECO's
-final DEF, ``build/eco/flow/final.def``, by the same rules as ``make
-views``, which writes the views of release 1.4 in that checkout. The views
-of release 1.3 are built by ``make views`` in a checkout of commit
-``625a0c1``, and those of release 1.2 by ``make eco_views`` in a checkout
-of commit ``791d2cd``. None of them is committed.
+``build/flow``, which in run 36 has the SHA-256 beginning ``08cc1a40``. In a
+checkout of commit ``d812cff``, ``make eco_views`` builds the layout of
+release 1.5 and its views in ``build/eco/flow``. It builds release 1.4's
+layout in ``build/flow`` first, runs the ECO stages on its routed database
+(``make eco``) and writes every view from the ECO's final DEF,
+``build/eco/flow/final.def``, by the same rules as ``make views``, which
+writes the views of release 1.4 in that checkout. The views of release 1.3
+are built by ``make views`` in a checkout of commit ``625a0c1``, and those of
+release 1.2 by ``make eco_views`` in a checkout of commit ``791d2cd``. None
+of them is committed.
 
 The views are listed below, by their path in the folder of the release.
 
@@ -897,12 +998,13 @@ checked against the supply straps of the final DEF (section 2.4). ``make
 check_pin_table`` compares the outline and every pin shape of the LEF view
 with the committed table of release 1.1. In a checkout of commit
 ``d812cff``, ``make eco_checks`` runs the same checks on the views of
-release 1.5. On the layout of release 1.4 (run 32) the
-Liberty views of both modes agreed with the layout at every timed port and
-every corner, the reset pins included, within 0.010 ns. Every SDC view agreed
-with its source within 1 ps, every loaded net was annotated, and the pin
-table matched. The LEF view holds 148 and 150 supply pin shapes. It differs
-from the LEF view of release 1.3 only in the antenna figures of the pins.
+release 1.5. On the layout of release 1.6 (run 36) the Liberty views of
+both modes agreed with the layout at every timed port and every corner, the
+reset pins included, within 0.009 ns. Every SDC view agreed with its source
+within 1 ps, every loaded net was annotated, and the pin table matched. The
+LEF view holds 148 and 150 supply pin shapes. On release 1.4 (run 32) the
+Liberty views agreed within 0.010 ns, and its LEF view differed from that of
+release 1.3 only in the antenna figures of the pins.
 
 Like the constraints, each SDC view gives an output budget as an output
 delay against the clock pin of the register nearest the mean arrival
@@ -914,8 +1016,9 @@ launching register. On the layout of run 26 the second reading gave 0.03 to
 0.43 ns less output slack, in setup and hold alike, while both read the
 inputs alike. ``make check_views`` therefore sets each such output delay
 against the clock edge, less the register's late arrival at setup and its
-early arrival at hold (run 29). On the layout of run 32 its output slack
-agrees with sign-off within 0.001 ns at every corner in both modes. A chip
+early arrival at hold (run 29). On the layout of run 36 its output slack
+agrees with sign-off within 0.002 ns at every corner in both modes, and
+within 0.001 ns on the layout of run 32. A chip
 timer that re-times the block with the SDC views must be checked for the
 same difference.
 
@@ -963,20 +1066,21 @@ a spare by cutting its inputs from the tie net and wiring them to the logic
 in metal. The HI output of a tie cell gives a constant 1 where a fix needs
 one.
 
-A fix that uses a spare adds its instance name to the ECO's committed list
-of used spares (``eco/used_spares.txt`` by default), one name a line. A used flop is stitched in metal into the scan chain of its
-clock domain, ahead of a chained flop nearby: its SCE joins that flop's scan
-enable, its SCD takes the net that fed that flop's SCD, and its Q drives that
-flop's SCD. A used flop left off the chains would break full scan, and the
-spare-cell, floorplan and scan-shift checks fail on it.
+A fix that uses a spare adds its instance name to the ECO's committed list of
+used spares (``eco/used_spares.txt`` by default), one name a line. A used
+flop is stitched in metal into the scan chain of its clock domain, ahead of a
+chained flop nearby: its SCE joins that flop's scan enable, its SCD takes the
+net that fed that flop's SCD, and its Q drives that flop's SCD. A used flop
+left off the chains would break full scan, and the spare-cell, floorplan and
+scan-shift checks fail on it.
 
 No logic cell is more than 350 um from a cluster, measured along x and y
 round the macros. Buffers, inverters and delay cells are not counted, since a
-fix taps a net at its logic. Within that reach a spare gate or a drive-1 register drives
-the wire with a slew of at most 1.3 ns at ss, below the 1.5 ns limit. The
-Oolong-SIC block specification, section 14.8.3, derives the bound and the
-placement. The reach of the logic of each band, and the place of every
-cluster and cell, are listed in section 9.3.
+fix taps a net at its logic. Within that reach a spare gate or a drive-1
+register drives the wire with a slew of at most 1.3 ns at ss, below the 1.5
+ns limit. The Oolong-SIC block specification, section 14.8.3, derives the
+bound and the placement. The reach of the logic of each band, and the place
+of every cluster and cell, are listed in section 9.3.
 
 ``make check_spare_cells`` holds the final layout to the count, the content,
 the ties, the open outputs, the unused flops off the chains and clocks, the
@@ -988,7 +1092,7 @@ cells stayed free. They replaced the main FIFO's head valid
 (``u_align.u_main_fifo.head_valid_q``) at two of its loads, pin A1 of
 ``_26629_`` and pin A of ``_27005_``, with the head valid held low while a
 main beat out of sequence passes. Release 1.6 holds that logic in its RTL
-and uses no spare, so all 410 are free.
+and uses no spare, so all 410 are free (run 36).
 
 ======================  ========  ==========================================
 Cell                    Kind      Output in release 1.5
@@ -1005,15 +1109,15 @@ Cell                    Kind      Output in release 1.5
 -----------------
 
 The version field of ID (bits 15:8) reads 0x03 in release 1.6, read 0x02 in
-release 1.5 and 0x01 up to release 1.4. Each bit comes from its own sky130_fd_sc_hd__conb_1 in
-``u_regs.u_revision``, wired to HI for a 1 and LO for a 0, and each cell
-stands beside the read hold register of its bit (``u_regs.read_hold[8]`` to
-``[15]``). A metal-only ECO sets a new version by moving the wire of each
-changed bit to the other output of its cell. Release 1.5 moved the wire of
-bit 8 (``u_regs.u_revision.g_bit[0].u_cell``) from HI to LO and that of bit 9
-(``g_bit[1]``) from LO to HI. Release 1.6 wires bits 8 and 9 to HI and the
-others to LO on its base layers. The Oolong-SIC interface specification,
-section 3.2, states when the version changes.
+release 1.5 and 0x01 up to release 1.4. Each bit comes from its own
+sky130_fd_sc_hd__conb_1 in ``u_regs.u_revision``, wired to HI for a 1 and LO
+for a 0, and each cell stands beside the read hold register of its bit
+(``u_regs.read_hold[8]`` to ``[15]``). A metal-only ECO sets a new version by
+moving the wire of each changed bit to the other output of its cell. Release
+1.5 moved the wire of bit 8 (``u_regs.u_revision.g_bit[0].u_cell``) from HI
+to LO and that of bit 9 (``g_bit[1]``) from LO to HI. Release 1.6 wires bits
+8 and 9 to HI and the others to LO on its base layers. The Oolong-SIC
+interface specification, section 3.2, states when the version changes.
 
 9.3 Positions
 -------------
@@ -1032,10 +1136,20 @@ spare_table`` lists from its final layout.
 10.1 Open items
 ---------------
 
-The items below are open on releases 1.4 and 1.5. They stand in the
-block's list of pending items with their figures, and each is a reason why
-neither release is signed off. The figures are those of release 1.4, whose
-cells and clock trees release 1.5 keeps.
+The item below is open on release 1.6 and is the reason why it is not
+signed off. It stands in the block's list of pending items with its
+figures.
+
+=====================  ==========================================================
+Item                   State on run 36
+=====================  ==========================================================
+Clock network power    10.16 mW against 9.3 mW (estimate). Release 1.4 drew
+                       9.66 mW.
+=====================  ==========================================================
+
+The items below were open on releases 1.4 and 1.5, with the figures of
+release 1.4, whose cells and clock trees release 1.5 keeps. The large rib
+means and the clock pin slew are met on release 1.6 (sections 3.1 and 3.2).
 
 =====================  ==========================================================
 Item                   State on run 32
@@ -1067,14 +1181,15 @@ The items below were not checked on the block and are left to the chip.
 - The LEF view in a placer or router.
 - The input edge registers in ``shift`` and at tt, since their check runs
   in ``func`` at ss and ff only (section 4.5).
-- The net capacitance of the SPEF views of release 1.4 against sign-off's
+- The net capacitance of the SPEF views of release 1.6 against sign-off's
   SPEF. The views are extracted as sign-off extracts them, in OpenROAD from
   the final DEF with the kit's via resistance. On release 1.1 that
   extraction held the net capacitance of sign-off's SPEF at each corner
-  (run 23). On the layout of run 32 the worst setup slack at ss of all paths
-  on the views' SPEF is 0.571 ns against sign-off's 0.573 ns. The slack
-  that ``make check_views`` finds lies within 0.001 ns of sign-off's at
-  every output, and within 0.003 ns at the worst input of each port.
+  (run 23). On the layout of run 36 the worst setup slack at ss of all paths
+  on the views' SPEF is 0.578 ns, as in sign-off. The slack that ``make
+  check_views`` finds lies within 0.002 ns of sign-off's at every output,
+  and within 0.003 ns at the worst input of each port. On the layout of run
+  32 these were 0.571 ns against 0.573 ns, 0.001 ns and 0.003 ns.
 - The main-port hold after a short symbol (section 1.4), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
