@@ -1146,3 +1146,88 @@ setup check matters. The findings are listed below.
        short symbol fails in no committed case. No bench run places an
        expiry of a reference start in a short-symbol hold (row E6 as
        well), so that stays uncovered on the RTL. Closed
+
+10. Review of release 1.6's clock changes
+=========================================
+
+The clock changes of release 1.6 (section 14.4 of the block specification)
+were reviewed before they were built, by a reader with no part in them,
+against the requirements, section 14.4 and the proposed change. The
+proposal copied a clock gate for each builder buffer it drives when its
+output net is over 0.150 ns on the global routes, chose the rib pad chains
+on the predicted means at ss, tt and ff, repaired setup on the global
+routes to 0.40 ns, and held the SRAM clock pins to 0.130 ns on the global
+routes. The cases were worked on release 1.5's final layout (run 35), in
+timing sessions on the extracted layout at ss, tt and ff in ``func``
+without derates, and on the clock stage log and the global-route clock
+slew report of the same build. Three of the five cases hold. In ``shift``
+every gate copy opens, because each takes the SCE net of its original and
+the scan_en tree is built after the padding. The two 74-pin branch ribs of
+column 6 keep the shortest chains (0.126 and 0.125 ns at ff), and their
+means at ff lie no further after the large ribs than in release 1.5. The
+hold slack of their paths was not timed alone. u_stage2_gate's copies
+come to about 0.09 ns at ss in the library's tables. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 38 30 21
+
+   * - Row
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by, state
+   * - H1
+     - high
+     - The large rib band cannot be judged on the global routes. On
+       release 1.5's build the kept padding round gave 0.111 to 0.137 ns
+       on the global routes at ss, while extraction gave 0.058 ns. Over the
+       16 large ribs the global-route mean minus the extracted mean spans
+       0.142 ns at ss, of which the correction for chain length explains
+       at most 0.05 ns. At tt and ff the clock stage times the routes with
+       the maximum extraction rules, while sign-off extracts tt with the
+       nominal rules and ff with the minimum ones.
+     - Keep the chain choice on three corners. Judge and trim the band on
+       the routed layout, extracted at each corner with its own rules as
+       for the hand-off views, with a delay for each pad cell measured
+       there, the delay of the chain's last clkbuf_2 apart.
+     - Trim of the routing stage (section 14.4.3) and the clock tree check
+       at ss, tt and ff on release 1.6's layout: 0.097, 0.058 and 0.041 ns
+       (run 36). Closed
+   * - H2
+     - medium
+     - Copying a gate, or moving it beside its load, moves the long wire to
+       its CLK net. On release 1.5's layout only u_stage2_gate qualifies
+       (0.224 ns on the flow's routes). The next gate output nets are
+       single-load ones with the load up to 122 um away (u_stage4_gate
+       0.170 ns). On another placement such a move adds that wire to a
+       leaf net that the builder sized to 0.175 ns, after the upsizing on
+       the routes has run.
+     - Make the copies first, route them incrementally, and then run the
+       upsizing on the routes, so that the CLK nets of the copies are
+       judged against 0.175 ns too. Leave the gates of ``reg_clk``, whose
+       two leaves stand midway by design, out of the rule.
+     - Clock-slew check at ss, tt and ff on release 1.6's layout: seven
+       gates copied, every clock pin within 0.190, 0.117 and 0.084 ns, every
+       gate output within 0.143 ns at ss (run 36). Closed
+   * - H3
+     - medium
+     - The 0.130 ns rule for SRAM clock pins on the global routes cannot
+       act on 11 of the 16 pins, which are driven by clkbuf_16. The worst
+       pin of release 1.5's layout is 0.140 ns at ss on a clkbuf_8. The
+       ratio of extracted to routed slew at these pins was never measured,
+       and 0.130 ns covers only the median ratio of section 14.4.1.
+     - Hold every SRAM clock pin to 0.140 ns at ss on the extracted routes
+       of the routing stage, 0.01 ns inside its limit, upsizing its driver
+       or moving the driver's buffer loads as for any clock pin there.
+     - SRAM margin check at ss, tt and ff on release 1.6's layout: every
+       SRAM clock pin within 0.123 ns at ss (run 36). Closed
+   * - H4
+     - low
+     - The tt and ff aims follow the chains that they choose, so a rib
+       that must gain 0.01 ns to change its chain meets a moving target.
+     - Fix the aims of every corner in the first round and hold them. The
+       kept round is chosen on the largest band over the three corners.
+     - Routing stage log of release 1.6's layout, with the aims and the
+       band at each corner in each round (run 36, section 3). Closed

@@ -1558,7 +1558,7 @@ timing keeps positive slack after the estimates of each stage.
 Stage                Setup (ns)   Hold (ns)    Slew and load
 ===================  ===========  ===========  ===============
 Clock tree           0.05         0.10         20%
-Global route         0.02         0.12         35% and 20%
+Global route         0.40         0.12         35% and 20%
 ===================  ===========  ===========  ===============
 
 The routes are estimated with the nominal extraction rules, while sign-off
@@ -1574,8 +1574,12 @@ their pad chains, and those chains scale differently from ss to ff. With a
 margin of 0.08 ns a path between two of these entries kept +0.077 ns at ff
 once extracted (K6, whose branches parted at the spine), and with 0.10 ns
 +0.073 ns (K12), both under the 0.08 ns target (run 27). With 0.12 ns the
-worst hold of sign-off on the release layout is +0.086 ns at ff in both
+worst hold of sign-off on release 1.5's layout is +0.086 ns at ff in both
 modes, from reference FIFO entry 0 to entry 3.
+
+Setup is repaired to 0.40 ns on the global routes, the setup target itself.
+With 0.02 ns one placement of release 1.4 kept +0.573 ns at sign-off and
+another +0.108 ns, so the margin rested on the placement.
 
 After setup repair on the global routes, cells on paths with slack are sized
 down for power to a setup margin of 0.60 ns, timed in ``func`` with
@@ -1626,14 +1630,42 @@ every clock pin again on its own routes and stops the flow if one is over
 0.225 ns. The final layout is held to 0.200 ns at every clock pin, below the
 constraints' 0.225 ns, by the block's own clock-slew check.
 
-A spine net drives only the next spine buffer and the next column driver,
-so the spine and column driver inputs are within 0.173 ns at ss on the
-release layout, the rib inputs within 0.156 ns and the pad inputs within
-0.111 ns. The branch buffer inputs, at the end of the branch rib nets, are
-within 0.200 ns. The worst clock pins are the output of ``u_stage2_gate``
-and the inputs of the two builder buffers that it drives, at 0.216 ns at
-ss, which the clock-slew check fails. Every clock pin is within 0.122 ns at
-tt and 0.086 ns at ff, and every ``reg_clk`` pin within 0.160 ns at ss.
+A clock gate has no larger size. An sdlclkp_4 drives 0.152 ns at 23.8 fF
+and 0.413 ns at 86.5 fF at ss, so a gate output net is held to 0.150 ns on
+the global routes, the bound of a driver made smaller for power. A gate over
+it gets a copy for each builder buffer it drives beyond the first, each copy
+beside its buffer and sharing the original's clock, enable and test-enable
+nets, and a gate with one buffer moves beside it. The copies are made
+before the upsizing on the global routes, so their clock inputs are judged
+there too. The gates of ``reg_clk`` keep their two leaves midway by design
+and are left out. In release 1.5 ``u_stage2_gate`` drove two clkbuf_16
+124 um apart at 0.224 ns on the global routes and 0.216 ns once extracted.
+A gate made weaker in the gate padding (section 14.4.3) that ends over
+0.175 ns once the pads are in takes sdlclkp_4 again.
+
+The global routes put some long clock nets off their extracted slew by up
+to 1.24 times, most of them through the gaps. The routing stage therefore
+extracts the routed layout at each corner as the hand-off views are
+extracted, and holds every clock pin to 0.190 ns at ss and every SRAM clock
+pin to 0.140 ns, 0.01 ns inside each limit. A driver over it takes the next
+size. A driver at its largest size that drives up to four buffers has each
+of them moved halfway back towards it, each taking the next size, which
+shares the wire between the two nets at about the same delay. Moving the
+driver instead overloaded its input net (0.239 ns), and a clkbuf_16 put
+halfway into a branch rib net delayed the rib by 0.25 ns, more than its
+pads could give back. Any other driver at its largest size drives its loads
+through a clkbuf_16 halfway to them. Two passes are made, and the rib pads
+are then trimmed (section 14.4.3).
+
+A spine net drives only the next spine buffer and the next column driver.
+On release 1.5's layout the worst clock pins were the output of
+``u_stage2_gate`` and the inputs of the two builder buffers that it drove,
+at 0.216 ns at ss. On release 1.6's layout the clock stage copied seven
+gates (12 copies) and the routing stage upsized one driver, moved nine
+buffer loads and put two clkbuf_16 into branch rib nets. Every clock pin is
+then within 0.190 ns at ss, 0.117 ns at tt and 0.084 ns at ff, every gate
+output within 0.143 ns at ss (``u_stage2_gate`` 0.112 ns), every SRAM clock
+pin within 0.123 ns and every ``reg_clk`` pin within 0.150 ns at ss.
 
 14.4.2 Insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1646,7 +1678,7 @@ padding. Before padding, the latest rib on the global routes of the release
 layout was a south branch rib of column 6 (74 pins) at 4.643 ns, so the aim
 was 4.893 ns. Once extracted the ribs come out about 0.19 ns earlier, which
 puts the mean near the latest unpadded rib plus 0.06 ns. The mean of all
-registers is 4.705 ns at ss on the release layout.
+registers is 4.705 ns at ss on release 1.5's layout.
 
 The latest register is ``u_banks.port0[3].enable_q`` at 4.863 ns, the only
 register of a branch rib of column 2 that also drives two SRAM clock pins.
@@ -1682,7 +1714,7 @@ run 27.
 
 ``reg_clk`` needs its root (0.32 ns), the tap (0.30 ns), a gate (0.35 ns)
 and the gate's leaf (0.30 ns), or 1.272 to 1.288 ns for its 73 gated
-registers on the release layout. The 11 free registers hang on three levels
+registers on release 1.5's layout. The 11 free registers hang on three levels
 of the tap tree and arrive at 1.341 to 1.346 ns, and the mean of its 84
 registers is 1.287 ns at ss. It is held to 1.9 ns, which also covers a
 placement whose tap needs a middle trunk stage (1.759 ns on release 1.3's
@@ -1701,7 +1733,7 @@ The skew of ``clk`` comes from the alignment of the ribs and from the
 spread of the registers inside each rib. Every register of ``clk`` lies
 below one of the 41 ribs. The large ribs are those holding 2% of the clock
 pins below the ribs or more (16 ribs of 137 to 658 pins, 5,820 of the
-6,449 pins, on the release layout), and the other 25 are the small ribs
+6,449 pins, on release 1.5's layout), and the other 25 are the small ribs
 (1 to 74 pins). The table below gives the range of each level at ss on the
 release layout, without derates. The driver output (in column 7 the last
 spine buffer), the rib input and the rib mean are arrivals from the pin, and the pad chain and the rib tree are
@@ -1725,7 +1757,7 @@ hangs on the last spine buffer. The rib trees of the large ribs differ by
 tree before its gates. The chains take up both, so the large rib means lie
 within 0.057 ns.
 
-The release layout has 185 rib pads in chains of 2 to 8 cells. The
+Release 1.5's layout has 185 rib pads in chains of 2 to 8 cells. The
 shortest chains are a clkbuf_1 and a clkbuf_2 in front of each of the two
 74-pin branch ribs of column 6, 0.347 and 0.350 ns at ss (0.188 and
 0.190 ns at tt, 0.126 and 0.127 ns at ff). The shortest chain of a large
@@ -1750,7 +1782,7 @@ its rib mean. A rib mean is taken over every clock pin below the rib, the
 SRAM clock pins included, as the clock check takes it. The widest rib's
 own spread does not cover two ribs, because the latest offset and the
 earliest offset can lie on different ribs, as they do at ss (gate ribs 3
-and 2 of column 3). The release layout measures the terms below in
+and 2 of column 3). Release 1.5's layout measures the terms below in
 ``func``, and ``shift`` gives the same arrivals.
 
 =======  ========  ========  ========  ========  ========  ========  ======  =======  =======
@@ -1779,17 +1811,60 @@ column 2, whose mean of 4.785 ns is 0.048 ns after the latest large rib
 mean. Summing the widest rib and the spread of all rib means instead gives
 0.362 ns at ss, which also misses the limit.
 
-At ss the skew runs from the earliest register of section 14.4.2
-(4.578 ns) to the latest (4.863 ns), and the register offset is 0.158 ns
-against 0.267 ns. The clock check holds the large rib means within 0.10 ns
-of each other at every corner, and this band misses at tt by 0.014 ns. The
-chains aim at ss, and at tt a clkdlybuf4s50_1 takes 0.59 of its ss delay,
-against 0.53 to 0.56 for the other pads and the clkbuf_16 stages. The ribs
-behind long runs of it therefore come later at tt. The gate rib of column
-0, behind three clkdlybuf4s50_1, is the latest large rib at tt (2.667 ns),
-and gate rib 1 of column 3, behind three short delay cells, the earliest
-(2.553 ns). No limit holds the small rib means, and their registers are
-held by the skew and offset limits like every other register.
+The clock check holds the large rib means within 0.10 ns of each other at
+every corner. In release 1.5 the chains were chosen at ss alone, and the
+band missed at tt by 0.014 ns, since a clkdlybuf4s50_1 keeps 0.58 of its ss
+delay at tt against 0.50 to 0.53 for the other pads and 0.55 for the
+clkbuf_16 stages. The clock stage therefore loads tt as a third corner and
+chooses each chain on its predicted mean at ss, tt and ff, with the share
+of its ss delay that each pad cell keeps at tt and ff in the library (table
+below). At ss the aim stays 0.25 ns past the latest unpadded rib, at tt and
+ff it is the mean of the large ribs in the round before, and a rib takes the
+chain whose largest miss over the three corners is smallest. The kept round
+is the one whose largest band over the corners is narrowest.
+
+=================  ==========  ==========
+Pad cell           tt share    ff share
+=================  ==========  ==========
+clkbuf_1           0.50        0.32
+clkbuf_2           0.52        0.34
+clkdlybuf4s15_1    0.52        0.335
+clkdlybuf4s18_1    0.53        0.345
+clkdlybuf4s25_1    0.52        0.335
+clkdlybuf4s50_1    0.58        0.385
+=================  ==========  ==========
+
+The global routes put single ribs up to 0.14 ns off their extracted means
+(row H1 of the design review), so the band is closed on the routed layout.
+After the clock slew repair of section 14.4.1 the routing stage extracts
+each corner with its own rules, measures the mean delay of each pad cell
+inside the chains at each corner, and fixes an aim for each corner, the
+median of the large ribs. The ss aim is moved by up to 0.06 ns from the
+median to where the chains predicted best for the large ribs lie in the
+narrowest band. A rib more than 0.025 ns from an aim at any corner then
+takes the option predicted nearest the aims at every corner, if it gains
+more than 0.010 ns. An option swaps the masters of up to two of its delay
+cells among clkdlybuf4s15_1, s18_1, s25_1 and s50_1, which share one
+footprint, and may also put a clkbuf_1 ahead of the chain or take a
+clkbuf_1 or clkbuf_2 out of it. Each cell keeps its place in the chain, and
+only the nets of the changed cells are routed again, since routing a long
+branch rib net again moved its rib by up to 0.18 ns. The prediction adds
+the mean error of the rib's own earlier changes. The trim runs up to five
+rounds, stops once the large ribs lie within 0.06 ns at every corner, and
+keeps the round with the narrowest band.
+
+On release 1.6's layout the chains chosen at three corners left the large
+ribs 0.123, 0.077 and 0.054 ns apart at ss, tt and ff once routed and
+extracted, and the trim brought them to 0.097, 0.058 and 0.041 ns in one
+round that changed eight cells. The two ribs at the edges of the band at
+ss, gate rib 0 of column 1 (0.047 ns before the ss aim, 0.028 ns after the
+tt aim) and gate rib 0 of column 2 (0.050 ns after the ss aim), have no
+option nearer the aims at every corner. The skew is 0.317, 0.178 and
+0.131 ns at ss, tt and ff, and the largest register offset from the mean
+0.168 ns at ss.
+
+No limit holds the small rib means, and their registers are held by the
+skew and offset limits like every other register.
 ``reg_clk`` measures 0.073, 0.053 and 0.037 ns of skew at ss, tt and ff,
 and is held to 0.10 ns.
 
@@ -1817,7 +1892,7 @@ share their clock only up to a spine buffer or column driver, and the
 derates act on the rest. The SRAM clock pins stay on the register tree.
 They hang on the branch trees, and the padding counts them with the
 registers below each branch rib, so they come within 0.096 ns of the
-register mean at ss on the release layout (0.119 ns at tt and 0.093 ns at
+register mean at ss on release 1.5's layout (0.119 ns at tt and 0.093 ns at
 ff). Their slew is given in section 14.5.2.
 
 14.4.4 Clock power
@@ -1827,7 +1902,7 @@ The clock power is that of the cells of the trees and of the wires they
 drive. The sign-off power check gives it at tt on the sustained workload,
 in which the gates of the update stages, the FIFOs and the bands are open
 only part of the time. It rests on the SRAM's typical view, so it is an
-estimate. The table below gives the clock power of the release layout by
+estimate. The table below gives the clock power of release 1.5's layout by
 part, from the check's list of instances, grouped by instance name.
 
 ==================================  =======  ==========
@@ -1857,10 +1932,10 @@ clkbuf_8 or clkbuf_4 where their slew allows, so a saving must come from
 fewer cells above the gates. Folding the pairs of branch rib and branch
 buffer that serve only a few registers or SRAM clock pins into the gates'
 branches saves their cells but moved the skew to 0.461 ns (run 25). The
-clock power is held to the target, 9.3 mW, which the release layout misses
+clock power is held to the target, 9.3 mW, which release 1.5's layout misses
 at 9.66 mW.
 
-On the release layout sign-off gives 124.02 mW in total, of which 97.32 mW
+On release 1.5's layout sign-off gives 124.02 mW in total, of which 97.32 mW
 in the macros, 7.87 mW in sequential cells and 9.17 mW in combinational
 cells. On run 26 the cells outside the clock drew 18.14 mW, of which
 13.15 mW in the cells of synthesis and 3.48 mW in the setup buffers of
@@ -1868,6 +1943,17 @@ timing-driven placement, whose power is mostly the switching of the long
 nets they drive. The flops on ungated clocks draw about 2.2 uW each, and
 those behind the clock gates under 0.5 uW. Sizing down on the global routes
 saves 0.11 mW (run 28).
+
+On release 1.6's layout the clock network draws 10.16 mW. With the same
+clock stage the tree builder made 1,167 buffers on its placement against
+965 on release 1.4's, 976 of them in the gated subtrees against 761, since
+the registers of one gate lie further apart there. ``u_stage2_gate``'s 21
+registers take 14 buffers and 2,040 um of tree wire against 4 and 1,353 um.
+The builder's buffers draw 7.01 mW against 6.56 mW, the gate copies of
+section 14.4.1 add 0.02 mW and the two clkbuf_16 of the routing stage's
+trim 0.05 mW. A builder aimed at 0.190 ns, and 0.175 ns beyond the macro
+rows, made 911 buffers and 9.76 mW on the same placement but left the skew
+at 0.578 ns and hold at -0.042 ns at ff.
 
 14.4.5 Structures for equal arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
