@@ -491,13 +491,16 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 44.35%
    * - 36
-     - release 1.6, section 1: release 1.5's count and ID version 0x03 in
-       the sources, model cases, bench, fault runs and proofs on the tree
-       (:doc:`36_release_1_6`)
-     - model, bench, formal, sign-off subset on RTL
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - release 1.6: release 1.5's count and ID version 0x03 in the
+       sources, clock pads chosen at three corners, gate copies, clock trim
+       on the routed layout; ``make signoff RELEASE=1`` from a clean
+       checkout of ``c57dad2`` beside the lock, SIGNOFF PASS, every own
+       check passed, clock power open (:doc:`36_release_1_6`)
+     - model, bench, formal, block to GDS, full sign-off with
+       ``--release``, own checks
+     - +0.578
+     - 0
+     - +0.091 (ff)
+     - 0
+     - 0
+     - 44.39%
