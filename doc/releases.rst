@@ -72,10 +72,11 @@ ECO release is the ECO's.
        three items of ``signoff/pending`` open
      - ``make signoff RELEASE=1``
    * - 1.6
-     - pending
-     - pending
-     - pending
-     - release run not yet made
+     - ``c57dad2``
+     - 36
+     - ``08cc1a40``
+     - not signed off, SIGNOFF PASS and every own check passed, with the
+       clock power of ``signoff/pending`` open
      - ``make signoff RELEASE=1``
 
 2. Rebuilding a release
@@ -135,13 +136,26 @@ SDC, per mode and corner    ``views/oolong_sic_MODE_CORNER.sdc``    ``make views
 3. Release 1.6
 ==============
 
-Release 1.6 is being built from the source. From commit ``47c4473`` the
-RTL holds release 1.5's rule for a waiting reference start (fault F2 of the
-`Oolong-SIC design review <design_review.rst>`__, section 6) in place of
+Release 1.6 is built from its own sources at commit ``c57dad2`` (run 36).
+The RTL holds release 1.5's rule for a waiting reference start (fault F2 of
+the `Oolong-SIC design review <design_review.rst>`__, section 6) in place of
 the patch and metal edits of release 1.5, and the version field of the ID
-register reads 0x03. The clock items of ``signoff/pending`` are being
-closed at their cause. Its release run has not been made, so its commit,
-run, final DEF and figures are pending.
+register reads 0x03, set in the tie cells of the base layers. The model,
+bench and proofs hold the same rule, and they differ from release 1.5's
+patched copies in the version alone. The clock stage chooses the rib pads
+at ss, tt and ff and copies clock gates whose output net is over 0.150 ns
+on the global routes, setup is repaired to 0.40 ns on the global routes,
+and the routing stage trims the clock trees on the routed layout extracted
+at each corner (section 14.4 of the `Oolong-SIC block specification
+<plan.rst>`__).
+
+Its release run gave SIGNOFF PASS under the release bars with 30 checks passed, and every own check passed, so the
+clock-slew and large rib band items of release 1.5 are closed. The clock
+network draws 10.16 mW against the 9.3 mW target and release 1.4's
+9.66 mW, which stays open, so release 1.6 is not signed off. The ports,
+outline, pins and pin order are those of release 1.1. The hand-off views
+come from release 1.6's final DEF and stand in ``build/flow`` after
+``make route gds views`` or ``make signoff``.
 
 4. Release 1.5
 ==============
