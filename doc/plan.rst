@@ -1848,10 +1848,11 @@ cells among clkdlybuf4s15_1, s18_1, s25_1 and s50_1, which share one
 footprint, and may also put a clkbuf_1 ahead of the chain or take a
 clkbuf_1 or clkbuf_2 out of it. Each cell keeps its place in the chain, and
 only the nets of the changed cells are routed again, since routing a long
-branch rib net again moved its rib by up to 0.18 ns. The prediction adds
-the mean error of the rib's own earlier changes. The trim runs up to five
-rounds, stops once the large ribs lie within 0.06 ns at every corner, and
-keeps the round with the narrowest band.
+branch rib net again moved its rib by up to 0.18 ns. The prediction takes
+the mean delay of each cell measured in the chains, and the mean error of a
+rib's earlier changes is not added, since it sent two ribs past their aims.
+The trim runs up to five rounds, stops once the large ribs lie within
+0.06 ns at every corner, and keeps the round with the narrowest band.
 
 On release 1.6's layout the chains chosen at three corners left the large
 ribs 0.123, 0.077 and 0.054 ns apart at ss, tt and ff once routed and
