@@ -416,6 +416,21 @@ the main stages from the report, in ns.
    run 35 and run 36, shift, ff_n40C_1v95, hold
      the func paths above, +0.086 and +0.091 ns
 
+The lines of the sign-off setup report for run 36's worst path at ss in
+``func`` are these.
+
+.. code-block:: text
+
+   Startpoint: s_axis_ref_tdata[35] (input port clocked by clk)
+   Endpoint: u_align.u_ref_edge.edge_data[35]$_DFF_P_
+        1   19.7861    0.0768    0.0655   13.7476 v s_axis_ref_tdata[35] (in)
+        1    4.4388    0.1245    1.2115   14.9591 v hold8708/X (sky130_fd_sc_hd__dlygate4sd3_1)
+        2   32.7977    0.3715    0.4477   15.4068 v input6721/X (sky130_fd_sc_hd__buf_1)
+        1   16.0861    0.2250    0.9575   16.3644 v _48530_/X (sky130_fd_sc_hd__mux2_1)
+                       0.2250    0.0007   16.3650 v u_align.u_ref_edge.edge_data[35]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
+                                          16.3650   data arrival time
+                                           0.5780   slack (MET)
+
 The worst setup path moved from the weight product to a reference port
 input, whose budget follows the tree (section 14.2 of the block
 specification). The worst hold paths are still those between entries of
