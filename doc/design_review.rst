@@ -514,11 +514,12 @@ prove_wait``, ``prove_ref_wait`` and ``prove_lead``, and the fault runs as
        does not count (section 9.3). Release 1.5 keeps this for main beats
        out of sequence, which count only as they pass.
      - Bench run ``output_stall_wait`` (306-cycle stall) and the model
-       self-check (300-cycle stall); passed. On the patched copy of release
-       1.5 the model's stall checks at TIMEOUT 256, 9 and 8 and
-       ``ref_stall_holds`` of ``make eco_prove_ref_wait`` pass, and
-       ``eco_model_check_stall_case`` and the proof's ``stall_count_ref``
-       case show them failing on a count in output stalls
+       self-check (300-cycle stall); passed. Since release 1.6 the model's
+       stall checks at TIMEOUT 256, 9 and 8 and ``ref_stall_holds`` of
+       ``make prove_ref_wait`` pass on the tree (on the patched copy in
+       release 1.5), and ``make model_check_stall_case`` and the proof's
+       ``stall_count_ref`` case show them failing on a count in output
+       stalls
    * - E6
      - low
      - One sentence joined short-symbol holds and output stalls. It could be

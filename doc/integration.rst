@@ -132,7 +132,7 @@ port slack of every interface is listed in section 4.2. The GDS, netlist,
 SPEF and timing views of release 1.5 do not describe release 1.6, whose
 cells are placed and routed again, and must be replaced with those that its
 own build writes from its final DEF (section 8). The spare cells stand at
-new places, while the positions listed in section 9.3 are those of run 32.
+new places, listed in section 9.3.
 
 1.2 What the chip sees differently in release 1.5
 -------------------------------------------------
@@ -219,8 +219,8 @@ its reset values, and the behaviour at the ports apart from the rows above,
 are those of release 1.4.
 
 The ECO leaves the timing of release 1.4 as it was. The worst slack of the
-sign-off timing on the ECO layout is listed below in ns (``signoff run
-signoff/oolong_sic_eco.toml --only slack``). Every figure lies within
+sign-off timing on the ECO layout is listed below in ns (run 35, with the
+ECO configuration of commit ``d812cff``). Every figure lies within
 0.001 ns of run 32. The worst setup slack of a path through the patch's
 nets is 0.823 ns at ss (``make eco_report``).
 
@@ -1122,11 +1122,10 @@ interface specification, section 3.2, states when the version changes.
 9.3 Positions
 -------------
 
-The tables of this section come from the final layout of run 32. They hold
-for release 1.5, which moves no cell, and they list the three spares that
-release 1.5 uses (section 9.1) with the free ones. Release 1.6 is placed
-again, so its clusters and cells stand at places of their own, which ``make
-spare_table`` lists from its final layout.
+The tables of this section come from release 1.6's final layout (run 36,
+final DEF ``08cc1a40``), where every spare is free. Release 1.4 and 1.5
+placed their spares elsewhere, and their tables stand in the notes of
+commit ``d812cff``.
 
 .. include:: spare_cells.rst
 
