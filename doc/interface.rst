@@ -118,9 +118,12 @@ cycle and zero otherwise. After the cycle with ``reg_ack`` the master may drop
 ``reg_req`` or present the next request. Addresses are word addresses.
 Unmapped addresses read zero, ignore writes and are acknowledged.
 
-A transfer takes about five ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack``. While ``rst_n`` is asserted or ``reg_rst_n`` is asserted the port
-does not acknowledge.
+A transfer takes 5 or 6 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+A request that meets the end of a reset is acknowledged at most 12 cycles
+after the later of the request and the end of the reset. While ``rst_n`` or
+``reg_rst_n`` is asserted the port does not acknowledge. The master drops
+``reg_req`` while ``reg_rst_n`` is asserted. A request that is high after the
+release is a new transfer.
 
 3.2 Register map
 ----------------

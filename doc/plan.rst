@@ -594,9 +594,10 @@ with the band enabled. With ``UPDATE_LANES = 1`` the mark drops after a
 complete pass in an even symbol and one in an odd symbol, in either order.
 A pending mark that becomes active restarts that record, so both parities are
 cleared again after every CLEAR write.
-The mark drops after the write of the band's last bin, so the band's next
-read sees the cleared words. A disabled, unmatched or incomplete pass keeps
-the mark.
+A band whose mark drops still reads as marked in CLEAR, and reads back as
+zero, for 24 ``clk`` cycles after its last beat leaves the matcher. By then
+the write of its last bin has landed. A disabled, unmatched or incomplete
+pass keeps the mark.
 
 A freeze does not stop a clear pass. Writing CLEAR for a band that is already
 actively marked sets its pending mark again, which adds a second clear pass
@@ -631,10 +632,11 @@ flag on a nonzero index is a sequence error and not a start of symbol: it
 loads no settings, does not flip the symbol parity and does not count in
 SYMBOLS.
 
-Errors are counted when the beat arrives at its checker. The matcher leaves
-the locked state, and passes or drops the beat, once the beat is at the head
-of its FIFO and the matcher can act (section 9.6.1). A reference beat out of
-sequence counts as a reference sequence error only, not as a drop.
+Each beat is judged, and its error counted, when it enters its FIFO. The
+matcher leaves the locked state, and passes or drops the beat, once the beat
+is at the head of its FIFO and the matcher can act (section 9.6.1). A
+reference beat out of sequence counts as a reference sequence error only, not
+as a drop.
 
 A main beat with a sequence error, or an unsynchronized main beat, is passed
 unchanged. A reference beat with a sequence error, or an unsynchronized one,
@@ -934,7 +936,8 @@ reference start        searching   no main beat is at the matcher, with or
 
 A main beat out of sequence at the matcher while locked does not count. It
 passes in its first cycle with output credit and returns the matcher to
-searching.
+searching. A reference beat out of sequence at the matcher is dropped in the
+same cycle.
 
 The count restarts, and TIMEOUT is read with 0 acting as 1, after every cycle
 at whose end the waiting beat leaves, or after which another beat or no beat
@@ -1255,9 +1258,11 @@ complete band pass. The status bits, event counters and SYMBOLS counter of the
 register bridge share another, which opens at a STATUS write, an event and a
 start of symbol. Each enable covers every cycle in which a register behind the
 gate can change, and a gate in front of flops with an asynchronous reset is
-also open while that reset is asserted. Synchronizers, reset synchronizers,
-the edge registers on input ports and the flops of the clock crossing are
-not gated.
+also open while that reset is asserted. The edge and skid data registers
+and the holding, capture and read-data registers of the clock crossing are
+gated by their load enables. Synchronizers, reset synchronizers, the valid
+and ready flops of the edge registers and the toggles of the crossing are not
+gated.
 
 An unused spare flop of section 14.8 is on no chain and takes no clock. A
 spare flop taken by a fix is stitched into the chain of its clock domain in

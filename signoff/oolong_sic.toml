@@ -68,7 +68,7 @@ reason = "The register half holds direction, address and data from the request t
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.read_hold"]
-reason = "Read data is held in clk before the acknowledge toggle changes, and reg_rdata_q loads it only once the synchronized acknowledge toggle equals the request toggle."
+reason = "read_hold loads at the same clk edge as the acknowledge toggle and holds until the next request. reg_rdata_q samples it only when the synchronized acknowledge toggle equals the request toggle, at least two reg_clk edges after the first synchronizer stage sees the toggle, and the maximum delay of the crossing bounds the path from read_hold."
 
 [[crossing]]
 scheme = "reset"
