@@ -36,14 +36,14 @@ equivalence: $(EQ_NETLIST) $(EQ_RTL) $(APPROVED_LIST) tools/eqcheck.yaml tools/d
 # Revision field case
 # =============================================================================
 
-# The final netlist with the tie cells of ID bits 8 to 10 swapped, as their
-# metal change leaves them, must be proved equal to the RTL at version 0x04
-# and found unequal (exit 1) to the RTL as it stands, at 0x03. The clock
+# The final netlist with the tie cell of ID bit 8 swapped, as its metal
+# change leaves it, must be proved equal to the RTL at version 0x05 and
+# found unequal (exit 1) to the RTL as it stands, at 0x04. The clock
 # tree's gate copies are merged back first, since eqcheck finds no partner
 # for them.
 REVISION_NETLIST ?= $(FLOW_DIR)/views/oolong_sic.v
-REVISION_EDIT     = tests/cases/revision_0x04.sed
-REVISION_PATCH    = tests/cases/revision_0x04.patch
+REVISION_EDIT     = tests/cases/revision_0x05.sed
+REVISION_PATCH    = tests/cases/revision_0x05.patch
 REVISION_WORK    ?= revision_case
 REVISION_THREADS ?= 3
 
@@ -72,8 +72,8 @@ revision_case: $(REVISION_NETLIST) $(REVISION_EDIT) $(REVISION_PATCH) $(EQ_RTL) 
 	    > build/$(REVISION_WORK)/merge.log
 	@tail -n 1 build/$(REVISION_WORK)/merge.log
 	sed -f $(REVISION_EDIT) build/$(REVISION_WORK)/merged.v > build/$(REVISION_WORK)/netlist.v
-	@test $$(diff build/$(REVISION_WORK)/merged.v build/$(REVISION_WORK)/netlist.v | grep -c '^>') -eq 6 || \
-	    { echo "revision_case: the edit did not swap the three tie cells"; exit 1; }
+	@test $$(diff build/$(REVISION_WORK)/merged.v build/$(REVISION_WORK)/netlist.v | grep -c '^>') -eq 2 || \
+	    { echo "revision_case: the edit did not swap the tie cell"; exit 1; }
 	mkdir -p build/$(REVISION_WORK)/patched/rtl && cp $(EQ_RTL) build/$(REVISION_WORK)/patched/rtl/
 	patch -p1 -F 0 -d build/$(REVISION_WORK)/patched < $(REVISION_PATCH) > build/$(REVISION_WORK)/patch.log 2>&1 || \
 	    { cat build/$(REVISION_WORK)/patch.log; exit 1; }
@@ -81,4 +81,4 @@ revision_case: $(REVISION_NETLIST) $(REVISION_EDIT) $(REVISION_PATCH) $(EQ_RTL) 
 	    { echo "revision_case: $(REVISION_PATCH) does not apply exactly"; exit 1; }
 	@$(call revision_proof,matching,build/$(REVISION_WORK)/patched/rtl,0)
 	@$(call revision_proof,unchanged,rtl,1)
-	@echo "revision_case: the swapped netlist is proved equal to version 0x04 and unequal to 0x03"
+	@echo "revision_case: the swapped netlist is proved equal to version 0x05 and unequal to 0x04"
