@@ -260,7 +260,7 @@ bench:
 # Four runs hold the reference port's wait to TIMEOUT + 1 counting cycles
 # and must fail on release 1.4's count of a reference start, restored by the
 # committed sed scripts. Every run reads the ID version, and one of them must
-# fail on release 1.5's value.
+# fail on release 1.6's value.
 .PHONY: fault_runs
 
 FAULT_DIR        ?= build/faults
@@ -277,8 +277,8 @@ REF_WAIT_EDITS    = rtl/sic_port_align.v:tests/cases/matcher_ref_count_release_1
                     model/sic_model_pkg.sv:tests/cases/model_ref_count_release_1_4.sed
 
 VERSION_RUNS      = ref_wait_flagged
-VERSION_TEXT      = ID reads 051c02[0-9a-f]*. version 03 expected
-VERSION_EDITS     = rtl/sic_reg_bridge.v:tests/cases/id_version_0x02.sed
+VERSION_TEXT      = ID reads 051c03[0-9a-f]*. version 04 expected
+VERSION_EDITS     = rtl/sic_reg_bridge.v:tests/cases/id_version_0x03.sed
 
 # fault_copy DIR, PATCHES, EDITS: the design's RTL, model and testbench in
 # DIR, each patch applied without offset or fuzz and each FILE:SED edit

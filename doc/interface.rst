@@ -119,6 +119,10 @@ cycle and zero otherwise. After the cycle with ``reg_ack`` the master may drop
 Unmapped addresses read zero, ignore writes and are acknowledged.
 
 A transfer takes 5 or 6 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+A write raised after the cycle with the previous ``reg_ack``, outside resets,
+is performed in the core in the ``clk`` cycle that ends at the fourth rising
+edge of ``clk`` after the second rising edge of ``reg_clk`` at which
+``reg_req`` is high.
 A request that meets the end of a reset is acknowledged at most 12 cycles
 after the later of the request and the end of the reset. While ``rst_n`` or
 ``reg_rst_n`` is asserted the port does not acknowledge. The master drops
@@ -136,7 +140,7 @@ writing one.
 Address  Name          Bits    Access      Meaning (reset value)
 =======  ============  ======  ==========  =================================================
 0x00     ID            31:16   RO          0x051C
-                       15:8    RO          version, 0x03
+                       15:8    RO          version, 0x04
                        7:0     RO          ``UPDATE_LANES``
 0x01     CONTROL       3:0     RW          SMOOTH, smoothing shift s (4)
 0x02     TIMEOUT       15:0    RW          reference timeout, in counting cycles of a
@@ -169,18 +173,24 @@ n                      1       RW          FREEZE (0)
                        15:8    RW          STEP, step size mu (0x10)
 =======  ============  ======  ==========  =================================================
 
-The version field of ID names the layout revision. It reads 0x03 in release
-1.6, read 0x02 in release 1.5 and 0x01 up to release 1.4. Each bit is wired
-from its own tie cell, so a metal-only ECO can set the field to any value.
-Release 1.5 set 0x02 by moving the wires of the cells of bits 8 (HI to LO)
-and 9 (LO to HI) in the metal layers, and release 1.6 sets 0x03 in the
-wiring of its base layers. A metal-only ECO that changes what is seen at the
+The version field of ID names the layout revision. It reads 0x04 in release
+1.7, read 0x03 in release 1.6, 0x02 in release 1.5 and 0x01 up to release
+1.4. Each bit is wired from its own tie cell, so a metal-only ECO can set the
+field to any value. Release 1.5 set 0x02 by moving the wires of the cells of
+bits 8 (HI to LO) and 9 (LO to HI) in the metal layers, and releases 1.6 and
+1.7 set their values in the wiring of the base layers. A metal-only ECO that changes what is seen at the
 ports or registers sets the field to the next value, so that software can
 tell the revisions apart. The code and the lane count in the other bits do
 not change in such an ECO.
 
 A write to a W1C bit of STATUS clears the bit and its counter in the same
 cycle; an event in that cycle is lost. Counters stop at 0xFFFF.
+
+A write to RB_ADDR takes one cycle from the streams. In the cycle after the
+write is performed the matcher acts as in a cycle without output credit, so
+that the readback finds its memory free (block specification, section 7.1).
+DONE is set at most 16 ``clk`` cycles after the write is performed, with or
+without traffic.
 
 CONTROL and FLOOR act at once, without a shadow copy. A beat in flight when
 one of them is written may use the old or the new value, so they should be

@@ -441,16 +441,30 @@ a-priori error e of the update.
 6.4 Instantaneous and smoothed power
 ------------------------------------
 
-The reference power is ``p = r_I^2 + r_Q^2`` (0 to 2^31). With P the stored
-power code and s the SMOOTH field of CONTROL (0 to 15):
+The reference power is ``p = r_I^2 + r_Q^2`` (0 to 2^31). With P = {E, M}
+the stored power code, s the SMOOTH field of CONTROL (0 to 15) and D the
+dither below:
 
 .. code-block:: text
 
-   Pn_int = int(P) + ((p - int(P)) >>> s)     adapted or frozen pass
-   Pn_int = p                                 clear pass
+   Pn_int = int(P) + D + ((p - int(P)) >>> s)     adapted or frozen pass
+   Pn_int = p                                     clear pass
    Pn     = code(Pn_int)
 
-The difference is taken as a signed 33-bit value.
+   D      = L mod 2^(E - 12)                      E > 12
+   D      = 0                                     E <= 12
+
+The difference is taken as a signed 33-bit value. L is bits 18:0 of the
+lane's dither register, a 31-bit shift register with feedback
+x^31 + x^28 + 1 (the new bit 0 is bit 30 xor bit 27). A core reset sets it
+to all ones, and it steps once for each beat that its lane takes, after L is
+read. With ``UPDATE_LANES = 2`` each lane has its own register, and the two
+step together.
+
+The code of Pn_int is truncated to a step of 2^(E - 12) near P. At large s
+most smoothing steps are smaller than that, so without D a rise would be
+lost and a fall kept, and P would settle far below the mean of p. D lies uniformly below the step, so the code is Pn_int
+on average and P follows the mean of p at every s.
 
 6.5 Reciprocal
 --------------
@@ -558,8 +572,13 @@ hold of section 9.5 keeps that true for short symbols, and an assertion in
 ------------
 
 A write to RB_ADDR starts the readback of one bin's weight or normalizer word.
-It uses port 0 of the macro in a cycle without a write, so it completes within
-one symbol while traffic flows and within a few cycles while it does not. The
+The cycle after the one in which the write is performed counts at the matcher
+as a cycle without output credit (section 9.6), so no beat leaves the matcher
+in it. The pipeline after the matcher never stalls, so 11 cycles later no
+update write reaches any macro. The readback uses port 0 of its macro in the
+first cycle without a write to that macro, which comes then at the latest,
+and DONE is set 4 cycles after that. DONE is therefore set at most 16 cycles
+after the cycle in which the write is performed, whatever the traffic. The
 word is read as stored at some moment between the RB_ADDR write and the
 setting of DONE, so its order against an update write of the same bin is
 free. A bin of a band that is marked for clear (pending or active) reads back
@@ -868,6 +887,8 @@ Edge and skid registers             2 beats, with TREADY low after an edge that
                                     leaves both full
 Output credits                      5 beats, the credit of an output transfer at
                                     edge n usable by the matcher in cycle n + 1
+Readback (section 7.1)              no output credit in the cycle after a write
+                                    to RB_ADDR is performed
 Matcher to output transfer          the first edge with ``m_axis_out_tready`` high
                                     that is at least 4 edges after the beat left
                                     the matcher and after the beat before it
@@ -1201,6 +1222,7 @@ Release        Version  Set by
 1.5            0x02     the tie cells of bits 8 and 9, moved in metal by
                         the metal-only ECO on the layout of release 1.4
 1.6            0x03     the tie cells below, on the base layers
+1.7            0x04     the tie cells below, on the base layers
 =============  =======  ==================================================
 
 The byte comes from ``sic_revision``, which holds one sky130_fd_sc_hd__conb_1
@@ -1210,14 +1232,14 @@ conb_1 instances of the RTL. Synthesis keeps them and treats their outputs as
 unknown, so the read logic has a real input from each cell. The flow places
 each cell beside the read hold register of its bit and fixes it there.
 
-The cells are listed below with their outputs at 0x03 and at the next value.
+The cells are listed below with their outputs at 0x04 and at the next value.
 
 =========  =========================================  ==============  ==============
-ID bit     Cell                                       Output at 0x03  Output at 0x04
+ID bit     Cell                                       Output at 0x04  Output at 0x05
 =========  =========================================  ==============  ==============
-8          ``u_regs.u_revision.g_bit[0].u_cell``      HI              LO
-9          ``u_regs.u_revision.g_bit[1].u_cell``      HI              LO
-10         ``u_regs.u_revision.g_bit[2].u_cell``      LO              HI
+8          ``u_regs.u_revision.g_bit[0].u_cell``      LO              HI
+9          ``u_regs.u_revision.g_bit[1].u_cell``      LO              LO
+10         ``u_regs.u_revision.g_bit[2].u_cell``      HI              HI
 11 to 15   ``u_regs.u_revision.g_bit[3..7].u_cell``   LO              LO
 =========  =========================================  ==============  ==============
 
@@ -1226,8 +1248,8 @@ output of its cell to the other. The change lies in the metal and via layers
 over the cell, so the base layers stay those of the revision before it.
 Release 1.5 set 0x02 in this way, by moving the wire of bit 8 from HI to LO
 and that of bit 9 from LO to HI, in the same metal-only ECO as its matcher
-change. Release 1.6 is built again from its RTL, so its value stands in the
-wiring of the base layers.
+change. Releases 1.6 and 1.7 are built again from their RTL, so their values
+stand in the wiring of the base layers.
 
 The change is checked on a copy of the final netlist in which the cells of
 ID bits 8 to 10 have their wires swapped (version 0x04). The copy must be

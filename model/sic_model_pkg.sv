@@ -79,6 +79,12 @@ package sic_model_pkg;
     return scaled[31:0];
   endfunction
 
+  // Dither below the step of a stored power code with exponent E (6.4)
+  function automatic logic [18:0] dither_bits(input logic [30:0] state, input logic [4:0] exponent);
+    if (exponent <= 5'd12) return 19'd0;
+    return state[18:0] & 19'((32'd1 << (exponent - 5'd12)) - 1);
+  endfunction
+
   // ===========================================================================
   // Cancellation
   // ===========================================================================
@@ -178,7 +184,7 @@ package sic_model_pkg;
   function automatic void update_bin(input int kind,
       input logic [31:0] e, input logic [31:0] r, input logic [31:0] w, input logic [31:0] norm,
       input logic [7:0] mu, input logic [3:0] smooth, input logic [15:0] floor_reg,
-      output logic [31:0] w_new, output logic [31:0] norm_new);
+      input logic [18:0] dither, output logic [31:0] w_new, output logic [31:0] norm_new);
     longint      power;
     longint      previous;
     longint      smoothed;
@@ -190,7 +196,7 @@ package sic_model_pkg;
       smoothed = power;
     end else begin
       previous = longint'(power_int(norm[15:0]));
-      smoothed = previous + ((power - previous) >>> smooth);
+      smoothed = previous + longint'(dither) + ((power - previous) >>> smooth);
     end
     pn       = power_code(smoothed[31:0]);
     norm_new = {reciprocal_code(pn, floor_reg), pn};
@@ -284,6 +290,8 @@ package sic_model_pkg;
     bit          readback_select;
     bit          readback_done;
     logic [31:0] readback_data;
+    bit          readback_slot_due;
+    bit          readback_slot;
 
     // band settings and clear marks
     bit          shadow_enable[32];
@@ -297,6 +305,10 @@ package sic_model_pkg;
     int          clear_progress[32];
     bit [1:0]    clear_parity_done[32];
     bit          symbol_parity;
+
+    // power dither of each update lane, and the last one applied to each bin
+    logic [30:0] dither_state[2];
+    logic [18:0] dither_used[2048];
 
     // state banks
     logic [31:0] weight_word[2048];
@@ -349,6 +361,9 @@ package sic_model_pkg;
       readback_select = 0;
       readback_done   = 0;
       readback_data   = '0;
+      readback_slot_due = 0;
+      readback_slot     = 0;
+      foreach (dither_state[lane]) dither_state[lane] = '1;
       foreach (counts[i]) counts[i] = 0;
 
       for (int band = 0; band < 32; band++) begin
@@ -437,6 +452,12 @@ package sic_model_pkg;
       endcase
     endfunction
 
+    // The block's cycle after a readback request has no output credit. The
+    // bench calls this before the clock() of that cycle.
+    function void readback_slot_next();
+      readback_slot_due = 1;
+    endfunction
+
     function void reg_write_at(int main_seq, logic [7:0] addr, logic [31:0] data);
       timed_write_t request;
       if (main_seq < next_main_seq())
@@ -456,7 +477,7 @@ package sic_model_pkg;
       end
 
       case (addr)
-        ADDR_ID:          return {16'h051C, 8'h03, 8'(update_lanes)};
+        ADDR_ID:          return {16'h051C, 8'h04, 8'(update_lanes)};
         ADDR_CONTROL:     return {28'd0, smooth};
         ADDR_TIMEOUT:     return {16'd0, timeout};
         ADDR_FLOOR:       return {16'd0, floor_code};
@@ -579,6 +600,8 @@ package sic_model_pkg;
       logic [31:0] y;
       logic [31:0] w_new;
       logic [31:0] norm_new;
+      logic [18:0] dither;
+      int          lane;
       band   = bin / 64;
       taken  = update_lanes == 2 || (bin % 2) == int'(symbol_parity);
       weight = 32'd0;
@@ -593,8 +616,12 @@ package sic_model_pkg;
 
       if (kind != PASS_CLEAR && !norm_written[bin])
         $error("sic_model: update of bin %0d uses a normalizer word that was never written", bin);
+      lane   = (update_lanes == 2) ? bin % 2 : 0;
+      dither = (kind == PASS_CLEAR) ? 19'd0 : dither_bits(dither_state[lane], norm_word[bin][15:11]);
+      dither_state[lane] = {dither_state[lane][29:0], dither_state[lane][30] ^ dither_state[lane][27]};
+      dither_used[bin]   = dither;
       update_bin(kind, y, r, weight, norm_word[bin], active_step[band], smooth, floor_code,
-                 w_new, norm_new);
+                 dither, w_new, norm_new);
       if (kind != PASS_FROZEN) begin
         weight_word[bin]    = w_new;
         weight_written[bin] = 1;
@@ -729,7 +756,7 @@ package sic_model_pkg;
 
     // Output credit, with an output transfer seen one edge late
     function bit credit();
-      return credits_used != OUTPUT_CREDITS || out_transfer_seen;
+      return (credits_used != OUTPUT_CREDITS || out_transfer_seen) && !readback_slot;
     endfunction
 
     // The counting cycle that reaches TIMEOUT (0 acts as 1) is an expiry
@@ -887,6 +914,8 @@ package sic_model_pkg;
       int      gone;
       queued_t entry;
       edge_count++;
+      readback_slot     = readback_slot_due;
+      readback_slot_due = 0;
       main_take = main_edge.size() != 0 && main_queue.size() < FIFO_DEPTH && !start_held();
       ref_take  = ref_edge.size() != 0 && ref_queue.size() < FIFO_DEPTH;
 

@@ -170,6 +170,7 @@ module oolong_sic #(
     .weight_even        (weight_even),
     .weight_odd         (weight_odd),
     .pipeline_busy      (pipeline_busy),
+    .readback_start     (readback_start),
     .beat_valid         (beat_valid),
     .beat_start         (beat_start),
     .beat_matched       (beat_matched),

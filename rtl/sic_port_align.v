@@ -30,6 +30,7 @@ module sic_port_align (
   input  [31:0] weight_odd,
 
   input         pipeline_busy,
+  input         readback_start,
 
   output        beat_valid,
   output        beat_start,
@@ -290,8 +291,20 @@ module sic_port_align (
   wire       ref_head_good   = ref_head_start || ref_head_next;
   wire       ref_head_bad    = ref_fifo_valid && !ref_head_good;
 
+  // The cycle after a readback request counts as one without output credit.
+  // No beat leaves the matcher then, so the update writes leave port 0 of
+  // every macro free at the write stage, and the readback cannot starve.
+  reg readback_slot;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      readback_slot <= 1'b0;
+    else
+      readback_slot <= readback_start;
+  end
+
   // Output credit, with the transfer seen one cycle late
-  wire credit = credits_used != OUTPUT_CREDITS || out_transfer;
+  wire credit = (credits_used != OUTPUT_CREDITS || out_transfer) && !readback_slot;
 
   // Reference position against the main position, by symbol then index.
   // The index comparison is made a cycle early for each way the two heads

@@ -404,7 +404,7 @@ module sic_reg_bridge #(
   wire [7:0]  id_version;
 
   sic_revision #(
-    .VERSION (8'h03)
+    .VERSION (8'h04)
   ) u_revision (
     .version (id_version)
   );

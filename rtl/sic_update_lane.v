@@ -254,6 +254,23 @@ module sic_update_lane (
   wire [41:0] old_wide  = {30'd0, 1'b1, in_norm[10:0]} << (old_exp - 5'd1);
   wire [30:0] old_power = (old_exp == 5'd0) ? 31'd0 : old_wide[41:11];
 
+  // Power dither
+  // The new power code is truncated to the stored code's step. A smoothing
+  // step smaller than that step would be lost upwards and kept downwards,
+  // which biases the power low at large SMOOTH. A random value below the
+  // step, from a shift register stepped once per beat, makes the truncation
+  // unbiased on average. The stored integer is zero below its step, so the
+  // dither is ORed into it.
+  reg  [30:0] dither_state;
+  wire [18:0] dither_mask = (old_exp > 5'd12) ? ~(19'h7FFFF << (old_exp - 5'd12)) : 19'd0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      dither_state <= 31'h7FFFFFFF;
+    else if (in_valid)
+      dither_state <= {dither_state[29:0], dither_state[30] ^ dither_state[27]};
+  end
+
   // Step size times the stored reciprocal mantissa, and the step shift
   wire [19:0] step_scale = in_step * {1'b1, in_norm[26:16]};
   wire [4:0]  recip_exp  = in_norm[31:27];
@@ -266,6 +283,7 @@ module sic_update_lane (
   reg [32:0] power_sum_1;
   reg [30:0] power_carry_1;
   reg [30:0] old_power_1;
+  reg [18:0] dither_1;
   reg [9:0]  error10_i_1;
   reg [9:0]  error10_q_1;
   reg [9:0]  ref10_i_1;
@@ -282,6 +300,7 @@ module sic_update_lane (
     power_sum_1   <= g_power[3*POWER_ROWS-6].value;
     power_carry_1 <= g_power[3*POWER_ROWS-5].value[32:2];
     old_power_1   <= old_power;
+    dither_1      <= dither_state[18:0] & dither_mask;
     error10_i_1   <= round10(in_error[15:0]);
     error10_q_1   <= round10(in_error[31:16]);
     ref10_i_1     <= round10(ref_i);
@@ -398,7 +417,7 @@ module sic_update_lane (
     clear_2            <= clear_1;
     write_2            <= write_1;
     weight_2           <= weight_1;
-    power_base_2       <= clear_1 ? power[31:0] : {1'b0, old_power_1};
+    power_base_2       <= clear_1 ? power[31:0] : {1'b0, old_power_1 | {12'd0, dither_1}};
     power_step_2       <= clear_1 ? 32'd0 : power_step[31:0];
     gradient_i_sum_2   <= g_gradient[3*GRADIENT_ROWS-6].value_i;
     gradient_i_carry_2 <= g_gradient[3*GRADIENT_ROWS-5].value_i[20:2];

@@ -11,7 +11,7 @@ module tb_sic_reg_bridge #(
   localparam real CLK_PERIOD   = 13.333;
   localparam real RESET_LENGTH = 160.0;
   localparam      ACK_LIMIT    = 80;
-  localparam      ID_VERSION   = 8'h03;
+  localparam      ID_VERSION   = 8'h04;
 
   // ===========================================================================
   // Clocks and resets

@@ -136,9 +136,13 @@ module tb_sic_update_lane;
     logic [7:0]  step;
     logic [3:0]  smooth;
     logic [15:0] floor_code;
+    logic [18:0] dither;
   } entry_t;
 
   entry_t pending[$];
+
+  // The lane's dither register, stepped once per beat taken
+  logic [30:0] dither_state = '1;
   longint cycle      = 0;
   longint sent       = 0;
   longint checked    = 0;
@@ -180,7 +184,7 @@ module tb_sic_update_lane;
 
         entry = pending.pop_front();
         update_bin(entry.kind, entry.error, entry.reference, entry.weight, entry.norm,
-                   entry.step, entry.smooth, entry.floor_code, weight_new, norm_new);
+                   entry.step, entry.smooth, entry.floor_code, entry.dither, weight_new, norm_new);
         write = entry.kind != KIND_FROZEN;
         checked++;
 
@@ -260,6 +264,7 @@ module tb_sic_update_lane;
         STEP_RESET: begin
           lost += longint'(pending.size());
           pending.delete();
+          dither_state = '1;
         end
         STEP_CONFIG: begin
           smooth     <= step.entry.smooth;
@@ -279,6 +284,9 @@ module tb_sic_update_lane;
           in_weight  <= step.entry.weight;
           in_norm    <= step.entry.norm;
           in_step    <= step.entry.step;
+          step.entry.dither     = (step.entry.kind == KIND_CLEAR) ? 19'd0 :
+                                  dither_bits(dither_state, step.entry.norm[15:11]);
+          dither_state          = {dither_state[29:0], dither_state[30] ^ dither_state[27]};
           step.entry.cycle      = cycle + 1;
           step.entry.smooth     = smooth;
           step.entry.floor_code = floor_code;

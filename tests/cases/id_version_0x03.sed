@@ -1,5 +1,5 @@
 # =============================================================================
-# id_version_0x02.sed -- ID version of release 1.5 in the register bridge
+# id_version_0x03.sed -- ID version of release 1.6 in the register bridge
 # =============================================================================
 
-s/^    \.VERSION (8'h03)$/    .VERSION (8'h02)/
+s/^    \.VERSION (8'h04)$/    .VERSION (8'h03)/
