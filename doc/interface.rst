@@ -89,7 +89,8 @@ and rise within four cycles after it ends. Both are driven from flops, so a
 source may see TREADY high for one cycle after the block has become full; the
 skid registers take that beat. The reference port is back-pressured while its
 FIFO is full. That happens while the reference stream is ahead of the main
-stream, while the output stalls the main stream, and while the matcher
+stream, while the output stalls the main stream, while readbacks under
+sustained traffic have filled the FIFOs (section 3.2), and while the matcher
 searches and a reference start waits for the main start. Such a wait ends
 after TIMEOUT counting cycles at the latest, also while main beats out of
 sequence keep passing, and section 3.2 bounds the time for which it holds
@@ -104,6 +105,8 @@ wait in the main FIFO and at the main port. No beat is lost or repeated.
 With ``m_axis_out_tready`` held high and both streams offering beats, the
 block transfers one beat on each port in every cycle. A matched beat leaves
 the output 6 cycles after the later of its two input transfers (limit 7).
+A readback adds one cycle to the beats behind it, as described in section
+3.2.
 
 3. Register port
 ================
@@ -190,7 +193,11 @@ A write to RB_ADDR takes one cycle from the streams. In the cycle after the
 write is performed the matcher acts as in a cycle without output credit, so
 that the readback finds its memory free (block specification, section 7.1).
 DONE is set at most 16 ``clk`` cycles after the write is performed, with or
-without traffic.
+without traffic. The beats behind that cycle leave one cycle later, until
+the main stream has an idle cycle. Under traffic without idle cycles the
+delays of several readbacks add up, until the FIFOs are full and both input
+ports are held for a cycle at each further readback. Readbacks in a
+cyclic-prefix gap cost nothing.
 
 CONTROL and FLOOR act at once, without a shadow copy. A beat in flight when
 one of them is written may use the old or the new value, so they should be

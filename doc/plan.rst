@@ -369,8 +369,10 @@ Cycle  Stage                                                          Place
 6      output transfer                                                east pins
 =====  =============================================================  ===========
 
-This gives six cycles against the limit of seven. The datapath after the
-matcher never stalls. The matcher fires only while the output buffer has room
+This gives six cycles against the limit of seven. The limit holds without
+contention. A readback (section 7.1) takes one cycle from the matcher, so
+the beats behind it leave a cycle later until the main stream has an idle
+cycle. The datapath after the matcher never stalls. The matcher fires only while the output buffer has room
 for every beat in flight, so output back-pressure reaches the inputs through
 the matcher alone, and full rate is sustained with ``m_axis_out_tready`` high.
 
@@ -447,24 +449,28 @@ dither below:
 
 .. code-block:: text
 
-   Pn_int = int(P) + D + ((p - int(P)) >>> s)     adapted or frozen pass
+   Pn_int = int(P) + ((p - int(P) + D) >>> s)     adapted or frozen pass
    Pn_int = p                                     clear pass
    Pn     = code(Pn_int)
 
-   D      = L mod 2^(E - 12)                      E > 12
-   D      = 0                                     E <= 12
+   D      = L mod 2^(s + E - 12)                  E > 12
+   D      = L mod 2^s                             E <= 12
 
-The difference is taken as a signed 33-bit value. L is bits 18:0 of the
-lane's dither register, a 31-bit shift register with feedback
-x^31 + x^28 + 1 (the new bit 0 is bit 30 xor bit 27). A core reset sets it
+The difference is taken as a signed 36-bit value. L is bits 33:0 of the
+lane's dither register, a 39-bit shift register with feedback
+x^39 + x^35 + 1 (the new bit 0 is bit 38 xor bit 34). A core reset sets it
 to all ones, and it steps once for each beat that its lane takes, after L is
 read. With ``UPDATE_LANES = 2`` each lane has its own register, and the two
 step together.
 
-The code of Pn_int is truncated to a step of 2^(E - 12) near P. At large s
-most smoothing steps are smaller than that, so without D a rise would be
-lost and a fall kept, and P would settle far below the mean of p. D lies uniformly below the step, so the code is Pn_int
-on average and P follows the mean of p at every s.
+The shift and the code's truncation both round down, to a step of
+2^max(E - 12, 0) near P. At large s most smoothing steps are smaller than
+that, so without D a rise would be lost and a fall kept, and P would settle
+far below the mean of p. D lies uniformly below 2^s times the step, so while
+Pn_int stays between the same powers of two as int(P) the code equals
+int(P) + (p - int(P)) / 2^s on average, and P follows the mean of p at every
+s. Where Pn_int crosses a power of two the code can be off by up to one
+step on average.
 
 6.5 Reciprocal
 --------------
@@ -906,8 +912,8 @@ ports therefore reach the matcher together while both FIFOs are empty.
 A beat that leaves the matcher at the end of cycle c is transferred at edge
 c + 4 at the earliest, and its credit is usable in cycle c + 5. The five
 credits cover the beats that leave in cycles c to c + 4, so with
-``m_axis_out_tready`` high the matcher can act in every cycle and full rate is
-sustained (section 5).
+``m_axis_out_tready`` high the matcher can act in every cycle but the
+readback's (section 7.1), and full rate is sustained (section 5).
 
 9.6.1 Waiting beat
 ~~~~~~~~~~~~~~~~~~
@@ -1251,10 +1257,9 @@ and that of bit 9 from LO to HI, in the same metal-only ECO as its matcher
 change. Releases 1.6 and 1.7 are built again from their RTL, so their values
 stand in the wiring of the base layers.
 
-The change is checked on a copy of the final netlist in which the cells of
-ID bits 8 to 10 have their wires swapped (version 0x04). The copy must be
-proved equal to the RTL at version 0x04 and found unequal to the RTL at
-0x03. The clock tree's copies of the clock gates (section 2.5) are merged
+The change is checked on a copy of the final netlist in which the cell of
+ID bit 8 has its wires swapped (version 0x05). The copy must be proved equal
+to the RTL at version 0x05 and found unequal to the RTL at 0x04. The clock tree's copies of the clock gates (section 2.5) are merged
 back into their originals in the copy first, because the equivalence
 checker pairs no register with them.
 

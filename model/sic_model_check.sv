@@ -320,49 +320,49 @@ module sic_model_check;
     r    = complex_bin(3000, -1200);
     w    = complex_bin(5000, 700);
     norm = fresh_norm(r);
-    update_bin(PASS_CLEAR, complex_bin(55, 66), r, w, 32'hxxxx_xxxx, 8'h10, 4'd4, 16'h5000, 19'd0, x, n);
+    update_bin(PASS_CLEAR, complex_bin(55, 66), r, w, 32'hxxxx_xxxx, 8'h10, 4'd4, 16'h5000, 34'd0, x, n);
     check(x == 32'd0 && n == norm, "clear pass writes zero weight and the fresh normalizer");
-    update_bin(PASS_FROZEN, complex_bin(900, 900), r, w, norm, 8'h10, 4'd4, 16'h5000, 19'd0, x, n);
+    update_bin(PASS_FROZEN, complex_bin(900, 900), r, w, norm, 8'h10, 4'd4, 16'h5000, 34'd0, x, n);
     check(x == w && n == norm, "frozen pass keeps the weight, steady power keeps the normalizer");
-    update_bin(PASS_ADAPTED, complex_bin(0, 0), r, w, norm, 8'hFF, 4'd4, 16'h5000, 19'd0, x, n);
+    update_bin(PASS_ADAPTED, complex_bin(0, 0), r, w, norm, 8'hFF, 4'd4, 16'h5000, 34'd0, x, n);
     check(x == w, "zero error leaves the weight");
 
     // smoothing, both signs
     norm = {16'h4800, power_code(32'd65536)};
-    update_bin(PASS_FROZEN, 32'd0, complex_bin(1000, 0), w, norm, 8'h10, 4'd4, 16'h5000, 19'd0, x, n);
+    update_bin(PASS_FROZEN, 32'd0, complex_bin(1000, 0), w, norm, 8'h10, 4'd4, 16'h5000, 34'd0, x, n);
     check(n[15:0] == power_code(32'd123940), "smoothed power rises by 1/16 of the difference");
-    update_bin(PASS_FROZEN, 32'd0, complex_bin(0, 100), w, norm, 8'h10, 4'd4, 16'h5000, 19'd0, x, n);
+    update_bin(PASS_FROZEN, 32'd0, complex_bin(0, 100), w, norm, 8'h10, 4'd4, 16'h5000, 34'd0, x, n);
     check(n[15:0] == power_code(32'd62065), "smoothed power falls by 1/16 of the difference");
-    update_bin(PASS_FROZEN, 32'd0, complex_bin(0, 100), w, norm, 8'h10, 4'd0, 16'h5000, 19'd0, x, n);
+    update_bin(PASS_FROZEN, 32'd0, complex_bin(0, 100), w, norm, 8'h10, 4'd0, 16'h5000, 34'd0, x, n);
     check(n[15:0] == power_code(32'd10000), "SMOOTH 0 takes the new power");
 
     // weight step by hand: e10 = 3, r10 = 1, mu = 1, R = 1.0005 * 2^-9
     update_bin(PASS_ADAPTED, complex_bin(192, 0), complex_bin(64, 0), 32'd0, 32'h4801_0000,
-               8'h01, 4'd4, 16'h5000, 19'd0, x, n);
+               8'h01, 4'd4, 16'h5000, 34'd0, x, n);
     check(x == complex_bin(1537, 0), "step 6147 / 4 rounds to 1537");
     update_bin(PASS_ADAPTED, complex_bin(0, 192), complex_bin(64, 0), 32'd0, 32'h4801_0000,
-               8'h01, 4'd4, 16'h5000, 19'd0, x, n);
+               8'h01, 4'd4, 16'h5000, 34'd0, x, n);
     check(x == complex_bin(0, 1537), "imaginary error steps the imaginary weight");
     update_bin(PASS_ADAPTED, complex_bin(192, 0), complex_bin(0, 64), complex_bin(100, 100),
-               32'h4801_0000, 8'h01, 4'd4, 16'h5000, 19'd0, x, n);
+               32'h4801_0000, 8'h01, 4'd4, 16'h5000, 34'd0, x, n);
     check(x == complex_bin(100, -1437), "step uses the conjugate reference");
     update_bin(PASS_ADAPTED, complex_bin(192, 0), complex_bin(64, 0), 32'd0, 32'h3800_0000,
-               8'h01, 4'd4, 16'h5000, 19'd0, x, n);
+               8'h01, 4'd4, 16'h5000, 34'd0, x, n);
     check(x == complex_bin(6144, 0), "reciprocal exponent up to 7 leaves the step unshifted");
     update_bin(PASS_ADAPTED, complex_bin(31, -32), complex_bin(30000, 0), 32'd0, 32'h4801_0000,
-               8'hFF, 4'd4, 16'h5000, 19'd0, x, n);
+               8'hFF, 4'd4, 16'h5000, 34'd0, x, n);
     check(x == 32'd0, "error inside the 10-bit dead zone gives no step");
     update_bin(PASS_ADAPTED, complex_bin(-32768, -32768), complex_bin(-32768, -32768),
-               complex_bin(-30000, 30000), {16'h0000, 16'h0000}, 8'hFF, 4'd0, 16'h0000, 19'd0, x, n);
+               complex_bin(-30000, 30000), {16'h0000, 16'h0000}, 8'hFF, 4'd0, 16'h0000, 34'd0, x, n);
     check(x == complex_bin(32767, 30000), "weight step saturates the weight");
 
     // convergence of one bin
     w     = complex_bin(9830, -4915);
     x     = cancel_bin(32'd0, r, complex_bin(-9830, 4915));
-    update_bin(PASS_CLEAR, x, r, 32'd0, 32'd0, 8'hC0, 4'd4, 16'h5000, 19'd0, w, norm);
+    update_bin(PASS_CLEAR, x, r, 32'd0, 32'd0, 8'hC0, 4'd4, 16'h5000, 34'd0, w, norm);
     for (int symbol = 0; symbol < 10; symbol++) begin
       error = cancel_bin(x, r, w);
-      update_bin(PASS_ADAPTED, error, r, w, norm, 8'hC0, 4'd4, 16'h5000, 19'd0, w, norm);
+      update_bin(PASS_ADAPTED, error, r, w, norm, 8'hC0, 4'd4, 16'h5000, 34'd0, w, norm);
     end
     check(in_dead_zone(cancel_bin(x, r, w)), "error of a constant reference falls to the dead zone");
     check(weight_near(w, complex_bin(9830, -4915), r), "weight of a constant reference converges");
@@ -1556,23 +1556,25 @@ module sic_model_check;
   // Smoothed power at large SMOOTH
   // ===========================================================================
 
-  // Reference component of sigma 3,000, as the sum of twelve uniform values
-  function automatic int gaussian_component();
+  // Reference component of the given sigma, as the sum of twelve uniform
+  // values
+  function automatic int gaussian_component(real sigma);
     real sum;
     sum = 0.0;
     for (int term = 0; term < 12; term++) sum += real'(next_random() & 32'hFFFF) / 65536.0 - 0.5;
-    return int'(sum * 3000.0);
+    return int'(sum * sigma);
   endfunction
 
   // Mean stored power of 32 bins over mean p after 400 updates at SMOOTH 4,
   // and its change over 2,000 more at SMOOTH 15, with the lane's dither or
   // without it
-  function automatic void smoothed_ratio(input bit dithered, output real ratio, output real drift);
+  function automatic void smoothed_ratio(input bit dithered, input real sigma, output real ratio,
+                                         output real drift);
     logic [31:0] norm[32];
     logic [31:0] weight;
     logic [31:0] r;
-    logic [30:0] state;
-    logic [18:0] dither;
+    logic [38:0] state;
+    logic [33:0] dither;
     real         power_sum;
     real         stored_sum;
     real         first_stored;
@@ -1582,9 +1584,10 @@ module sic_model_check;
     samples   = 0;
     for (int round = 0; round < 2401; round++) begin
       for (int bin = 0; bin < 32; bin++) begin
-        r      = complex_bin(gaussian_component(), gaussian_component());
-        dither = (dithered && round != 0) ? dither_bits(state, norm[bin][15:11]) : 19'd0;
-        state  = {state[29:0], state[30] ^ state[27]};
+        r      = complex_bin(gaussian_component(sigma), gaussian_component(sigma));
+        dither = (dithered && round != 0) ?
+                 dither_bits(state, round <= 400 ? 4'd4 : 4'd15, norm[bin][15:11]) : 34'd0;
+        state  = dither_step(state);
         update_bin(round == 0 ? PASS_CLEAR : PASS_FROZEN, 32'd0, r, 32'd0, norm[bin], 8'h08,
                    round <= 400 ? 4'd4 : 4'd15, 16'h0000, dither, weight, norm[bin]);
         power_sum += real'(real_part(r) * real_part(r) + imag_part(r) * imag_part(r));
@@ -1604,15 +1607,24 @@ module sic_model_check;
   function automatic void check_smoothing();
     real ratio;
     real drift;
-    check(dither_bits(31'h7FFF_FFFF, 5'd12) == 19'd0, "no dither below a step of 2");
-    check(dither_bits(31'h7FFF_FFFF, 5'd13) == 19'd1, "one dither bit at exponent 13");
-    check(dither_bits(31'h7FFF_FFFF, 5'd31) == 19'h7FFFF, "19 dither bits at exponent 31");
-    smoothed_ratio(1, ratio, drift);
-    $display("SMOOTH 15 with dither: stored power %.3f of the mean, %.3f of its SMOOTH 4 value", ratio, drift);
-    check(ratio > 0.9 && ratio < 1.1, "dithered power stays within 10% of the mean at SMOOTH 15");
-    check(drift > 0.97 && drift < 1.03, "dithered power moves less than 3% over 2,000 updates at SMOOTH 15");
-    smoothed_ratio(0, ratio, drift);
-    $display("SMOOTH 15 truncated: stored power %.3f of the mean, %.3f of its SMOOTH 4 value", ratio, drift);
+    real sigmas[3] = '{3000.0, 100.0, 30.0};
+    check(dither_bits('1, 4'd0, 5'd12) == 34'd0, "no dither at SMOOTH 0 below a step of 2");
+    check(dither_bits('1, 4'd0, 5'd13) == 34'd1, "one dither bit at SMOOTH 0 and exponent 13");
+    check(dither_bits('1, 4'd4, 5'd5) == 34'hF, "four dither bits at SMOOTH 4 below exponent 13");
+    check(dither_bits('1, 4'd15, 5'd31) == 34'h3_FFFF_FFFF, "34 dither bits at SMOOTH 15 and exponent 31");
+    foreach (sigmas[k]) begin
+      smoothed_ratio(1, sigmas[k], ratio, drift);
+      $display("SMOOTH 15 with dither, sigma %0.0f: stored power %.3f of the mean, %.3f of its SMOOTH 4 value",
+               sigmas[k], ratio, drift);
+      check(ratio > 0.9 && ratio < 1.1,
+            $sformatf("dithered power stays within 10%% of the mean at SMOOTH 15, sigma %0.0f", sigmas[k]));
+      check(drift > 0.97 && drift < 1.03,
+            $sformatf("dithered power moves less than 3%% over 2,000 updates at SMOOTH 15, sigma %0.0f",
+                      sigmas[k]));
+    end
+    smoothed_ratio(0, 3000.0, ratio, drift);
+    $display("SMOOTH 15 truncated, sigma 3000: stored power %.3f of the mean, %.3f of its SMOOTH 4 value",
+             ratio, drift);
     check(drift < 0.8, "truncated power falls by over 20% in 2,000 updates at SMOOTH 15");
   endfunction
 

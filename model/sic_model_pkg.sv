@@ -79,10 +79,17 @@ package sic_model_pkg;
     return scaled[31:0];
   endfunction
 
-  // Dither below the step of a stored power code with exponent E (6.4)
-  function automatic logic [18:0] dither_bits(input logic [30:0] state, input logic [4:0] exponent);
-    if (exponent <= 5'd12) return 19'd0;
-    return state[18:0] & 19'((32'd1 << (exponent - 5'd12)) - 1);
+  // Dither below 2^s times the step of a stored power code with exponent E
+  // (6.4)
+  function automatic logic [33:0] dither_bits(input logic [38:0] state, input logic [3:0] smooth,
+                                              input logic [4:0] exponent);
+    int width;
+    width = int'(smooth) + ((exponent > 5'd12) ? int'(exponent) - 12 : 0);
+    return state[33:0] & 34'((64'd1 << width) - 1);
+  endfunction
+
+  function automatic logic [38:0] dither_step(input logic [38:0] state);
+    return {state[37:0], state[38] ^ state[34]};
   endfunction
 
   // ===========================================================================
@@ -184,7 +191,7 @@ package sic_model_pkg;
   function automatic void update_bin(input int kind,
       input logic [31:0] e, input logic [31:0] r, input logic [31:0] w, input logic [31:0] norm,
       input logic [7:0] mu, input logic [3:0] smooth, input logic [15:0] floor_reg,
-      input logic [18:0] dither, output logic [31:0] w_new, output logic [31:0] norm_new);
+      input logic [33:0] dither, output logic [31:0] w_new, output logic [31:0] norm_new);
     longint      power;
     longint      previous;
     longint      smoothed;
@@ -196,7 +203,7 @@ package sic_model_pkg;
       smoothed = power;
     end else begin
       previous = longint'(power_int(norm[15:0]));
-      smoothed = previous + longint'(dither) + ((power - previous) >>> smooth);
+      smoothed = previous + ((power - previous + longint'(dither)) >>> smooth);
     end
     pn       = power_code(smoothed[31:0]);
     norm_new = {reciprocal_code(pn, floor_reg), pn};
@@ -307,8 +314,8 @@ package sic_model_pkg;
     bit          symbol_parity;
 
     // power dither of each update lane, and the last one applied to each bin
-    logic [30:0] dither_state[2];
-    logic [18:0] dither_used[2048];
+    logic [38:0] dither_state[2];
+    logic [33:0] dither_used[2048];
 
     // state banks
     logic [31:0] weight_word[2048];
@@ -600,7 +607,7 @@ package sic_model_pkg;
       logic [31:0] y;
       logic [31:0] w_new;
       logic [31:0] norm_new;
-      logic [18:0] dither;
+      logic [33:0] dither;
       int          lane;
       band   = bin / 64;
       taken  = update_lanes == 2 || (bin % 2) == int'(symbol_parity);
@@ -617,8 +624,8 @@ package sic_model_pkg;
       if (kind != PASS_CLEAR && !norm_written[bin])
         $error("sic_model: update of bin %0d uses a normalizer word that was never written", bin);
       lane   = (update_lanes == 2) ? bin % 2 : 0;
-      dither = (kind == PASS_CLEAR) ? 19'd0 : dither_bits(dither_state[lane], norm_word[bin][15:11]);
-      dither_state[lane] = {dither_state[lane][29:0], dither_state[lane][30] ^ dither_state[lane][27]};
+      dither = (kind == PASS_CLEAR) ? 34'd0 : dither_bits(dither_state[lane], smooth, norm_word[bin][15:11]);
+      dither_state[lane] = dither_step(dither_state[lane]);
       dither_used[bin]   = dither;
       update_bin(kind, y, r, weight, norm_word[bin], active_step[band], smooth, floor_code,
                  dither, w_new, norm_new);

@@ -255,20 +255,20 @@ module sic_update_lane (
   wire [30:0] old_power = (old_exp == 5'd0) ? 31'd0 : old_wide[41:11];
 
   // Power dither
-  // The new power code is truncated to the stored code's step. A smoothing
-  // step smaller than that step would be lost upwards and kept downwards,
-  // which biases the power low at large SMOOTH. A random value below the
-  // step, from a shift register stepped once per beat, makes the truncation
-  // unbiased on average. The stored integer is zero below its step, so the
-  // dither is ORed into it.
-  reg  [30:0] dither_state;
-  wire [18:0] dither_mask = (old_exp > 5'd12) ? ~(19'h7FFFF << (old_exp - 5'd12)) : 19'd0;
+  // The shift by SMOOTH and the code's truncation both round down. At large
+  // SMOOTH most steps are below the code's step, so a rise would be lost and
+  // a fall kept, and the power would settle far below the mean. A random
+  // value below 2^SMOOTH times the stored code's step, added ahead of the
+  // shift, makes the rounding unbiased on average.
+  reg  [38:0] dither_state;
+  wire [5:0]  dither_width = {2'd0, smooth} + ((old_exp > 5'd12) ? {1'b0, old_exp - 5'd12} : 6'd0);
+  wire [33:0] dither_mask  = ~({34{1'b1}} << dither_width);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      dither_state <= 31'h7FFFFFFF;
+      dither_state <= {39{1'b1}};
     else if (in_valid)
-      dither_state <= {dither_state[29:0], dither_state[30] ^ dither_state[27]};
+      dither_state <= {dither_state[37:0], dither_state[38] ^ dither_state[34]};
   end
 
   // Step size times the stored reciprocal mantissa, and the step shift
@@ -283,7 +283,7 @@ module sic_update_lane (
   reg [32:0] power_sum_1;
   reg [30:0] power_carry_1;
   reg [30:0] old_power_1;
-  reg [18:0] dither_1;
+  reg [33:0] dither_1;
   reg [9:0]  error10_i_1;
   reg [9:0]  error10_q_1;
   reg [9:0]  ref10_i_1;
@@ -300,7 +300,7 @@ module sic_update_lane (
     power_sum_1   <= g_power[3*POWER_ROWS-6].value;
     power_carry_1 <= g_power[3*POWER_ROWS-5].value[32:2];
     old_power_1   <= old_power;
-    dither_1      <= dither_state[18:0] & dither_mask;
+    dither_1      <= dither_state[33:0] & dither_mask;
     error10_i_1   <= round10(in_error[15:0]);
     error10_q_1   <= round10(in_error[31:16]);
     ref10_i_1     <= round10(ref_i);
@@ -314,9 +314,10 @@ module sic_update_lane (
   // ===========================================================================
 
   // Both sums are exact in 33 bits, because p is at most 2^31
-  wire [32:0] power      = power_sum_1 + {power_carry_1, 2'b00};
-  wire [32:0] power_diff = power_sum_1 + {power_carry_1, 2'b00} - {2'b00, old_power_1};
-  wire [32:0] power_step = $signed(power_diff) >>> smooth;
+  wire [32:0] power          = power_sum_1 + {power_carry_1, 2'b00};
+  wire [32:0] power_diff     = power_sum_1 + {power_carry_1, 2'b00} - {2'b00, old_power_1};
+  wire [35:0] power_dithered = {{3{power_diff[32]}}, power_diff} + {2'b00, dither_1};
+  wire [35:0] power_step     = $signed(power_dithered) >>> smooth;
 
   wire [10:0] error10_i_bits = {error10_i_1, 1'b0};
   wire [10:0] error10_q_bits = {error10_q_1, 1'b0};
@@ -417,7 +418,7 @@ module sic_update_lane (
     clear_2            <= clear_1;
     write_2            <= write_1;
     weight_2           <= weight_1;
-    power_base_2       <= clear_1 ? power[31:0] : {1'b0, old_power_1 | {12'd0, dither_1}};
+    power_base_2       <= clear_1 ? power[31:0] : {1'b0, old_power_1};
     power_step_2       <= clear_1 ? 32'd0 : power_step[31:0];
     gradient_i_sum_2   <= g_gradient[3*GRADIENT_ROWS-6].value_i;
     gradient_i_carry_2 <= g_gradient[3*GRADIENT_ROWS-5].value_i[20:2];

@@ -136,13 +136,13 @@ module tb_sic_update_lane;
     logic [7:0]  step;
     logic [3:0]  smooth;
     logic [15:0] floor_code;
-    logic [18:0] dither;
+    logic [33:0] dither;
   } entry_t;
 
   entry_t pending[$];
 
   // The lane's dither register, stepped once per beat taken
-  logic [30:0] dither_state = '1;
+  logic [38:0] dither_state = '1;
   longint cycle      = 0;
   longint sent       = 0;
   longint checked    = 0;
@@ -284,9 +284,9 @@ module tb_sic_update_lane;
           in_weight  <= step.entry.weight;
           in_norm    <= step.entry.norm;
           in_step    <= step.entry.step;
-          step.entry.dither     = (step.entry.kind == KIND_CLEAR) ? 19'd0 :
-                                  dither_bits(dither_state, step.entry.norm[15:11]);
-          dither_state          = {dither_state[29:0], dither_state[30] ^ dither_state[27]};
+          step.entry.dither     = (step.entry.kind == KIND_CLEAR) ? 34'd0 :
+                                  dither_bits(dither_state, smooth, step.entry.norm[15:11]);
+          dither_state          = dither_step(dither_state);
           step.entry.cycle      = cycle + 1;
           step.entry.smooth     = smooth;
           step.entry.floor_code = floor_code;
