@@ -28,7 +28,7 @@ module oolong_sic_tb;
   localparam logic [7:0] REG_RB_DATA     = 8'h0B;
   localparam logic [7:0] REG_SYMBOLS     = 8'h0C;
   localparam logic [7:0] REG_BAND        = 8'h20;
-  localparam logic [7:0] ID_VERSION      = 8'h03;
+  localparam logic [7:0] ID_VERSION      = 8'h04;
 
   localparam int  SYMBOL_BEATS    = 1024;
   localparam int  BAND_BEATS      = 32;
@@ -40,6 +40,8 @@ module oolong_sic_tb;
   localparam int  STALL_LIMIT     = 6000;
   localparam int  READY_PIPELINE  = 1;
   localparam int  REG_LIMIT       = 400;
+  localparam real REG_SETTLE_NS   = 480.0;
+  localparam int  SLOT_GUARD      = 16;
 
   // ===========================================================================
   // Clocks and resets
@@ -67,6 +69,10 @@ module oolong_sic_tb;
 
   always @(clk) clk_edge_time = $realtime;
   always @(reg_clk) reg_edge_time = $realtime;
+
+  realtime reset_change_time;
+
+  always @(rst_n or reg_rst_n) reset_change_time = $realtime;
 
   // ===========================================================================
   // Device under test
@@ -238,6 +244,17 @@ module oolong_sic_tb;
   bit          timeout_in_wait;
   bit          reg_ack_previous;
   bit          readback_stale;
+
+  // cycle after an RB_ADDR write, which has no output credit
+  bit          slot_active;
+  bit          slot_known;
+  bit          slot_flight;
+  bit          slot_flagged;
+  realtime     slot_raise_time;
+  int          slot_reg_edges;
+  realtime     slot_reg_time;
+  int          slot_clk_edges;
+  longint      slot_guard_cycle = -1;
 
   // readback history under traffic
   bit          readback_tracking;
@@ -644,6 +661,66 @@ module oolong_sic_tb;
   endtask
 
   // ===========================================================================
+  // Readback slot
+  // ===========================================================================
+
+  // A write raised after the cycle of the previous reg_ack, outside resets,
+  // is performed in the clk cycle that ends at the fourth clk edge after the
+  // second reg_clk edge with reg_req high, so the model's cycle without
+  // credit ends at the fifth. A clk edge at the time of that reg_clk edge is
+  // not after it. The slot of a kept request or of one that meets a reset
+  // is not known, and the model is only right if no main beat is in flight
+  // from the request until SLOT_GUARD cycles after the transfer ends.
+  function automatic void slot_begin(bit kept);
+    if (slot_active) bench_error("RB_ADDR written before the slot of the write before it");
+    slot_active     = 1'b1;
+    slot_known      = !kept && rst_n === 1'b1 && reg_rst_n === 1'b1 &&
+                      $realtime - reset_change_time >= REG_SETTLE_NS;
+    slot_flight     = 1'b0;
+    slot_flagged    = 1'b0;
+    slot_raise_time = $realtime;
+    slot_reg_edges  = 0;
+    slot_reg_time   = -1.0;
+    slot_clk_edges  = 0;
+  endfunction
+
+  // reg_req as sampled at a rising edge of reg_clk
+  function automatic void slot_reg_edge();
+    if (!slot_active || !slot_known || slot_reg_time >= 0.0 || reg_req !== 1'b1) return;
+    slot_reg_edges++;
+    if (slot_reg_edges == 2) slot_reg_time = $realtime;
+  endfunction
+
+  // An unknown slot stays open until SLOT_GUARD cycles after its transfer
+  function automatic void slot_transfer_end();
+    if (slot_active && !slot_known) begin
+      slot_active      = 1'b0;
+      slot_guard_cycle = cycle + SLOT_GUARD;
+    end
+  endfunction
+
+  // At a rising edge of clk, before the model's clock of the cycle ending there
+  function automatic void slot_clk_edge();
+    if (model == null || (!slot_active && cycle > slot_guard_cycle)) return;
+    if (model.main_in_flight() != 0) slot_flight = 1'b1;
+
+    if (slot_active && slot_known && reset_change_time > slot_raise_time) slot_known = 1'b0;
+    if (slot_active && slot_known && slot_reg_time >= 0.0 && $realtime > slot_reg_time) begin
+      slot_clk_edges++;
+      if (slot_clk_edges == 5) begin
+        model.readback_slot_next();
+        slot_active = 1'b0;
+      end
+    end
+
+    if (!slot_known && slot_flight && !slot_flagged) begin
+      slot_flagged = 1'b1;
+      bench_error({"RB_ADDR write with a kept request or across a reset, whose cycle without ",
+                   "credit is not known, while a main beat was in flight"});
+    end
+  endfunction
+
+  // ===========================================================================
   // Sources and sink
   // ===========================================================================
 
@@ -714,6 +791,7 @@ module oolong_sic_tb;
     if (checks_on) check_ready_bound();
     if (main_fire) accept_main();
     if (ref_fire) accept_ref();
+    if (checks_on) slot_clk_edge();
     if (model != null) model.clock(main_fire, main_arrival, ref_fire, ref_arrival, out_fire);
     if (checks_on && out_tready && !out_fire) out_ready_idle = cycle;
     if (out_fire) accept_output();
@@ -743,6 +821,7 @@ module oolong_sic_tb;
         fail($sformatf("reg_rdata %08h outside the reg_ack cycle", reg_rdata));
     end
     reg_ack_previous = reg_ack === 1'b1;
+    slot_reg_edge();
   end
 
   // One level-handshake transfer, served by its own process so that callers
@@ -778,10 +857,12 @@ module oolong_sic_tb;
   // assignments in an initial block as blocking ones.
   always begin : register_master
     int waited;
+    bit kept;
     wait (master_busy);
     master_acked = 1'b0;
     master_rdata = '0;
     waited       = 0;
+    kept         = request_kept;
     if (!request_kept) @(posedge reg_clk);
     else if ($realtime != reg_last_ack_time) bench_error("kept request not followed at once");
     request_kept = 1'b0;
@@ -794,6 +875,7 @@ module oolong_sic_tb;
     reg_wdata          <= master_write ? master_wdata : 32'd0;
     reg_request_outputs = outputs_seen;
     reg_request_resets  = core_resets;
+    if (master_write && master_addr == REG_RB_ADDR) slot_begin(kept);
     if (model != null) begin
       reg_request_snapshot = model.reg_read(master_addr);
       reg_request_count    = model.wait_count;
@@ -802,7 +884,10 @@ module oolong_sic_tb;
 
     forever begin
       @(posedge reg_clk);
-      if (reg_abort) break;
+      if (reg_abort) begin
+        slot_transfer_end();
+        break;
+      end
       if (reg_ack === 1'b1) begin
         master_acked      = 1'b1;
         master_rdata      = reg_rdata;
@@ -810,6 +895,7 @@ module oolong_sic_tb;
         if (back_to_back) request_kept = 1'b1;
         else reg_req <= 1'b0;
         if (master_model && master_write) model_write(master_addr, master_wdata);
+        slot_transfer_end();
         break;
       end
       waited++;
