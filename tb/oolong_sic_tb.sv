@@ -255,6 +255,7 @@ module oolong_sic_tb;
   realtime     slot_reg_time;
   int          slot_clk_edges;
   longint      slot_guard_cycle = -1;
+  bit          slot_now;
 
   // readback history under traffic
   bit          readback_tracking;
@@ -583,11 +584,12 @@ module oolong_sic_tb;
   // hold can keep there, the FIFO is full and its head waits at the matcher,
   // so the hold ends one edge after that beat leaves. Output credit is
   // certain in a cycle whose output ready was high in it and in the cycle
-  // before, and only those cycles are counted.
+  // before, unless the cycle follows an RB_ADDR write, and only those cycles
+  // are counted.
   task automatic check_ready_bound();
     bit held;
     bit credit;
-    credit           = out_tready && out_ready_before;
+    credit           = out_tready && out_ready_before && !slot_now;
     out_ready_before = out_tready;
     if (outputs_seen == main_pushed) bound_timeout = timeout_cycles;
     held = rst_n === 1'b1 && posedges_since_release > 4 && main_tvalid && main_tready !== 1'b1 &&
@@ -622,7 +624,7 @@ module oolong_sic_tb;
   task automatic check_ref_bound();
     bit held;
     bit credit;
-    credit = out_tready && out_ready_before;
+    credit = out_tready && out_ready_before && !slot_now;
     held   = ref_bound_on && rst_n === 1'b1 && posedges_since_release > 4 && ref_tvalid &&
              ref_tready !== 1'b1;
     if (!held) begin
@@ -701,6 +703,7 @@ module oolong_sic_tb;
 
   // At a rising edge of clk, before the model's clock of the cycle ending there
   function automatic void slot_clk_edge();
+    slot_now = 1'b0;
     if (model == null || (!slot_active && cycle > slot_guard_cycle)) return;
     if (model.main_in_flight() != 0) slot_flight = 1'b1;
 
@@ -710,6 +713,7 @@ module oolong_sic_tb;
       if (slot_clk_edges == 5) begin
         model.readback_slot_next();
         slot_active = 1'b0;
+        slot_now    = 1'b1;
       end
     end
 
@@ -787,11 +791,11 @@ module oolong_sic_tb;
 
     if (checks_on) check_ports();
     if (model != null && rst_n === 1'b1 && posedges_since_release > 4) check_ready();
+    if (checks_on) slot_clk_edge();
     if (checks_on) check_ref_bound();
     if (checks_on) check_ready_bound();
     if (main_fire) accept_main();
     if (ref_fire) accept_ref();
-    if (checks_on) slot_clk_edge();
     if (model != null) model.clock(main_fire, main_arrival, ref_fire, ref_arrival, out_fire);
     if (checks_on && out_tready && !out_fire) out_ready_idle = cycle;
     if (out_fire) accept_output();
