@@ -5,19 +5,20 @@
 COPY_SIM_SEED   ?= 1
 COPY_SIM_PERIOD ?= 13.333
 
-# copy_file_list SOURCE, DIR: the bench of one copy, with the cell models of
-# the checkout
+# copy_file_list SOURCE, DIR, DEFINES: the bench of one copy, with the cell
+# models of the checkout and each NAME=VALUE of DEFINES defined
 copy_file_list = mkdir -p $(2) && \
-    printf '%s\n' +incdir+$(1)/tb $(1)/model/sic_model_pkg.sv $(sort $(wildcard $(1)/rtl/*.v)) \
+    printf '%s\n' $(addprefix +define+,$(3)) +incdir+$(1)/tb $(1)/model/sic_model_pkg.sv \
+        $(sort $(wildcard $(1)/rtl/*.v)) \
         $(sort $(wildcard tb/models/*.v)) $(sort $(wildcard sim/models/*.v)) $(1)/tb/oolong_sic_tb.sv > $(2)/bench.f
 
 copy_sim = poppy sim -f $(1)/bench.f --top oolong_sic_tb --timescale 1ns/1ps --seed $(COPY_SIM_SEED) \
     --build-threads 3 --threads 1 --cache $(1)/cache +period_ns=$(COPY_SIM_PERIOD)
 
-# copy_bench_runs SOURCE, DIR, RUNS: each run passes when it exits cleanly
-# with BENCH PASS last
+# copy_bench_runs SOURCE, DIR, RUNS, DEFINES: each run passes when it exits
+# cleanly with BENCH PASS last
 define copy_bench_runs
-$(call copy_file_list,$(1),$(2)); \
+$(call copy_file_list,$(1),$(2),$(4)); \
 failed=0; \
 for run in $(3); do \
   started=$$(date +%s); \
@@ -36,10 +37,10 @@ echo "$$failed of $(words $(3)) runs failed on $(1)"; \
 [ $$failed -eq 0 ]
 endef
 
-# copy_expect_failures SOURCE, DIR, RUNS, TEXT: each run must fail, and its
-# first failure must hold TEXT
+# copy_expect_failures SOURCE, DIR, RUNS, TEXT, DEFINES: each run must fail,
+# and its first failure must hold TEXT
 define copy_expect_failures
-$(call copy_file_list,$(1),$(2)); \
+$(call copy_file_list,$(1),$(2),$(5)); \
 missed=0; \
 for run in $(3); do \
   if $(call copy_sim,$(2)) +test=$$run > $(2)/$$run.log 2>&1 && \
