@@ -1487,6 +1487,56 @@
   endtask
 
   // ===========================================================================
+  // 24. Readback at full rate
+  // ===========================================================================
+
+  // Symbols of `beats` beats follow one another at full rate on both ports,
+  // and from main beat 2,000 on each word is read back, of bins that the
+  // symbols hold and of one that they do not. The traffic must outlast the
+  // readbacks.
+  task automatic full_rate_readbacks(input int beats, input int symbols, inout int tag);
+    int first;
+    int read_bins[$];
+    first = tag;
+    for (int count = 0; count < symbols; count++) stimulus.queue_symbol(tag + count, beats);
+    tag += symbols;
+
+    if (2 * beats > 470) read_bins.push_back(470);
+    read_bins.push_back(1);
+    read_bins.push_back(beats + 1);
+    read_bins.push_back(2 * beats - 2);
+    read_bins.push_back(random_range(0, 2 * beats - 1));
+    read_bins.push_back(random_range(1536, 2047));
+
+    while (main_sent_total < stimulus.symbol_main_start[first] + 2000) @(negedge clk);
+    foreach (read_bins[i]) begin
+      readback_busy(read_bins[i], 1'b0, 1'b1);
+      readback_busy(read_bins[i], 1'b1, 1'b1);
+    end
+    if (stimulus.main_queue.size() == 0)
+      bench_error($sformatf("symbols of %0d beats ended before the last readback", beats));
+    note($sformatf("symbols of %0d beats: %0d readbacks from main beat 2,000 on",
+                   beats, 2 * read_bins.size()));
+    wait_idle();
+    expect_matched(first, tag - 1, $sformatf("symbols of %0d beats with readbacks", beats));
+  endtask
+
+  // DONE comes at most 80 ns and 20 cycles (347 ns) after the write's request
+  // rises: two reg_clk edges and four clk edges to the write, then 16 cycles.
+  // The acknowledge comes 200 ns after the request at the earliest, and a read
+  // raised at the next reg_clk edge crosses as the write does, so it is
+  // performed more than 80 ns and 3 cycles after that, past 360 ns.
+  task automatic part_readback_full_rate(input int base);
+    int tag;
+    tag = base;
+    csr_write(REG_TIMEOUT, 4000);
+    full_rate_readbacks(256, 40, tag);
+    full_rate_readbacks(64, 160, tag);
+    full_rate_readbacks(100, 100, tag);
+    full_rate_readbacks(512, 20, tag);
+  endtask
+
+  // ===========================================================================
   // Runs of the timeout parts
   // ===========================================================================
 
@@ -1513,6 +1563,7 @@
       "ref_wait_sequence_errors": part_ref_wait_sequence_errors(0);
       "ref_wait_flagged":         part_ref_wait_flagged(0);
       "ref_wait_timeout_one":     part_ref_wait_timeout_one(0);
+      "readback_full_rate":       part_readback_full_rate(0);
       default:                    part_realign_lost_start(0);
     endcase
   endtask
@@ -1539,6 +1590,12 @@
     run_output_stall();
     next_part("output_stall_wait");
     part_output_stall_wait(1000);
+  endtask
+
+  task automatic run_readback_parts();
+    run_readback();
+    next_part("readback_full_rate");
+    part_readback_full_rate(1000);
   endtask
 
   task automatic run_cyclic_prefix_parts();

@@ -98,7 +98,15 @@ module oolong_sic_tb;
   wire  [31:0] reg_rdata;
   wire  [7:0]  scan_out;
 
+  // A netlist has no parameter, so the lane count is set only where
+  // TB_UPDATE_LANES is defined.
+`ifdef TB_UPDATE_LANES
+  oolong_sic #(
+    .UPDATE_LANES (`TB_UPDATE_LANES)
+  ) dut (
+`else
   oolong_sic dut (
+`endif
     .clk                (clk),
     .reg_clk            (reg_clk),
     .rst_n              (rst_n),
@@ -256,6 +264,7 @@ module oolong_sic_tb;
   int          slot_clk_edges;
   longint      slot_guard_cycle = -1;
   bit          slot_now;
+  longint      slot_write_cycle;
 
   // readback history under traffic
   bit          readback_tracking;
@@ -712,8 +721,9 @@ module oolong_sic_tb;
       slot_clk_edges++;
       if (slot_clk_edges == 5) begin
         model.readback_slot_next();
-        slot_active = 1'b0;
-        slot_now    = 1'b1;
+        slot_active      = 1'b0;
+        slot_now         = 1'b1;
+        slot_write_cycle = cycle - 1;
       end
     end
 
@@ -1049,8 +1059,13 @@ module oolong_sic_tb;
     return (32'(select) << 16) | 32'(bin);
   endfunction
 
+  function automatic string word_name(bit select);
+    return select ? "normalizer" : "weight";
+  endfunction
+
+  // With prompt set, DONE must be set at the first read.
   task automatic readback_poll(input int bin, input bit select, input int limit_cycles,
-                               output int polls, output longint waited);
+                               input bit prompt, output int polls, output longint waited);
     logic [31:0] status;
     longint      begin_cycle;
     begin_cycle = cycle;
@@ -1058,6 +1073,10 @@ module oolong_sic_tb;
     do begin
       csr_read(REG_RB_ADDR, status);
       polls++;
+      if (prompt && polls == 1 && status[31] !== 1'b1)
+        fail($sformatf({"readback of bin %0d %0s: DONE not set at the first RB_ADDR read after ",
+                        "the write's acknowledge (reads %08h, %0d cycles after the write was ",
+                        "performed)"}, bin, word_name(select), status, cycle - slot_write_cycle));
     end while (status[31] !== 1'b1 && cycle - begin_cycle < limit_cycles);
     waited = cycle - begin_cycle;
     if (status[31] !== 1'b1)
@@ -1068,14 +1087,13 @@ module oolong_sic_tb;
   endtask
 
   // With no traffic the readback must be done by the first poll.
-  task automatic readback_check(input int bin, input bit select);
-    logic [31:0] value;
+  task automatic readback_word(input int bin, input bit select, output logic [31:0] value);
     logic [31:0] want;
     int          polls;
     longint      waited;
     if (!bench_quiet()) bench_error("idle readback while traffic moves");
     csr_write(REG_RB_ADDR, readback_request(bin, select));
-    readback_poll(bin, select, 200, polls, waited);
+    readback_poll(bin, select, 200, 1'b0, polls, waited);
     if (polls > 1)
       fail($sformatf("idle readback of bin %0d took %0d polls (%0d cycles)", bin, polls, waited));
     csr_read(REG_RB_DATA, value);
@@ -1083,12 +1101,17 @@ module oolong_sic_tb;
     readbacks++;
     if (value !== want)
       fail($sformatf("readback of bin %0d %0s: expected %08h, seen %08h", bin,
-                     select ? "normalizer" : "weight", want, value));
+                     word_name(select), want, value));
+  endtask
+
+  task automatic readback_check(input int bin, input bit select);
+    logic [31:0] value;
+    readback_word(bin, select, value);
   endtask
 
   // Under traffic the word may be read before or after the bin's update, so
   // every value the model held between the request and DONE is accepted.
-  task automatic readback_busy(input int bin, input bit select);
+  task automatic readback_busy(input int bin, input bit select, input bit prompt = 1'b0);
     logic [31:0] value;
     int          low;
     int          high;
@@ -1103,8 +1126,11 @@ module oolong_sic_tb;
     readback_tracking = 1'b1;
     low = outputs_seen - 16;
 
+    if (prompt && back_to_back) bench_error("prompt readback with the request kept");
     csr_write(REG_RB_ADDR, readback_request(bin, select));
-    readback_poll(bin, select, SYMBOL_BEATS + 64, polls, waited);
+    if (prompt && (!slot_known || slot_active))
+      bench_error("prompt readback after a write whose cycle is not known");
+    readback_poll(bin, select, SYMBOL_BEATS + 64, prompt, polls, waited);
     high = main_pushed;
     readback_tracking = 1'b0;
     csr_read(REG_RB_DATA, value);
@@ -1120,7 +1146,7 @@ module oolong_sic_tb;
     end
     if (!found)
       fail($sformatf("readback of bin %0d %0s under traffic: seen %08h, expected one of%s",
-                     bin, select ? "normalizer" : "weight", value, candidates));
+                     bin, word_name(select), value, candidates));
   endtask
 
   task automatic readback_sample(input int extra[$]);
@@ -1375,7 +1401,7 @@ module oolong_sic_tb;
       "sequence_errors": run_sequence_errors_parts();
       "short_symbols":   run_short_symbols();
       "band_control":    run_band_control();
-      "readback":        run_readback();
+      "readback":        run_readback_parts();
       "extremes":        run_extremes();
       "output_stall":    run_output_stall_parts();
       "core_reset":      run_core_reset();
@@ -1384,7 +1410,7 @@ module oolong_sic_tb;
       "lost_reference_start", "reference_behind", "timeout_rule", "timeout_extremes",
       "start_after_unlock", "realign_lost_start", "output_stall_wait",
       "ref_wait_unsynchronized", "ref_wait_sequence_errors", "ref_wait_flagged",
-      "ref_wait_timeout_one":
+      "ref_wait_timeout_one", "readback_full_rate":
                          run_part(test_name);
       default:           fail($sformatf("unknown test '%s'", test_name));
     endcase
