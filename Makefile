@@ -237,7 +237,7 @@ unit-%: FORCE
 include tools/copy_sim.mk
 
 # Every run of the testbench in the simulator: the twelve that sign-off
-# takes, and the runs that the bench also makes inside four of them there
+# takes, and the runs that the bench also makes inside five of them there
 .PHONY: bench bench_two_lanes
 
 BENCH_DIR      ?= build/bench
@@ -245,7 +245,7 @@ ALL_BENCH_RUNS  = workload backpressure cyclic_prefix sequence_errors short_symb
                   readback extremes output_stall core_reset register_reset both_resets \
                   lost_reference_start reference_behind timeout_rule timeout_extremes \
                   start_after_unlock realign_lost_start output_stall_wait $(REF_WAIT_RUNS) \
-                  $(READBACK_RUNS)
+                  $(READBACK_RUNS) $(SMOOTHING_RUNS)
 
 bench:
 	@$(call copy_bench_runs,.,$(BENCH_DIR),$(ALL_BENCH_RUNS))
@@ -253,7 +253,7 @@ bench:
 # The block at two update lanes. A netlist has no lane parameter, so the
 # testbench sets it only where TB_UPDATE_LANES is defined.
 TWO_LANES     = TB_UPDATE_LANES=2
-TWO_LANE_RUNS = $(READBACK_RUNS) readback workload
+TWO_LANE_RUNS = $(READBACK_RUNS) $(SMOOTHING_RUNS) readback workload
 
 bench_two_lanes:
 	@$(call copy_bench_runs,.,$(BENCH_DIR)/two_lanes,$(TWO_LANE_RUNS),$(TWO_LANES))
@@ -269,9 +269,11 @@ bench_two_lanes:
 # Four runs hold the reference port's wait to TIMEOUT + 1 counting cycles
 # and must fail on release 1.4's count of a reference start, restored by the
 # committed sed scripts. Every run reads the ID version, and one of them must
-# fail on release 1.6's value. At two lanes, where the cycle after an
-# RB_ADDR write keeps its credit, readback_full_rate must fail on release
-# 1.6 with DONE unset at the first read after the write.
+# fail on release 1.6's value. Two runs must fail on release 1.6's faults:
+# at two lanes, where the cycle after an RB_ADDR write keeps its credit,
+# readback_full_rate finds DONE unset at the first read after the write, and
+# without the power dither smoothing_drift finds the stored power drifting
+# down at SMOOTH 15.
 .PHONY: fault_runs
 
 FAULT_DIR        ?= build/faults
@@ -291,6 +293,11 @@ READBACK_RUNS     = readback_full_rate
 READBACK_TEXT     = DONE not set at the first RB_ADDR read after the write
 READBACK_EDITS    = rtl/sic_port_align.v:tests/cases/matcher_readback_slot_release_1_6.sed \
                     model/sic_model_pkg.sv:tests/cases/model_readback_slot_release_1_6.sed
+
+SMOOTHING_RUNS    = smoothing_drift
+SMOOTHING_TEXT    = smoothed power drifted to 0\.[0-9]* of its SMOOTH 4 value
+SMOOTHING_EDITS   = rtl/sic_update_lane.v:tests/cases/update_power_dither_release_1_6.sed \
+                    model/sic_model_pkg.sv:tests/cases/model_power_dither_release_1_6.sed
 
 VERSION_RUNS      = ref_wait_flagged
 VERSION_TEXT      = ID reads 051c03[0-9a-f]*. version 04 expected
@@ -331,14 +338,19 @@ $(FAULT_DIR)/readback_slot.stamp: $(call edit_scripts,$(READBACK_EDITS)) $(FAULT
 	@$(call fault_copy,$(FAULT_DIR)/readback_slot,,$(READBACK_EDITS))
 	touch $@
 
+$(FAULT_DIR)/power_dither.stamp: $(call edit_scripts,$(SMOOTHING_EDITS)) $(FAULT_INPUTS)
+	@$(call fault_copy,$(FAULT_DIR)/power_dither,,$(SMOOTHING_EDITS))
+	touch $@
+
 fault_runs: $(FAULT_DIR)/release_1_1.stamp $(FAULT_DIR)/release_1_4.stamp $(FAULT_DIR)/version.stamp \
-            $(FAULT_DIR)/readback_slot.stamp
+            $(FAULT_DIR)/readback_slot.stamp $(FAULT_DIR)/power_dither.stamp
 	@status=0; \
 	$(call copy_expect_failures,$(FAULT_DIR)/release_1_1,$(FAULT_DIR)/release_1_1_runs,$(FAULT_RUNS),$(FAULT_BOUND_TEXT)) || status=1; \
 	$(call copy_expect_failures,$(FAULT_DIR)/release_1_4,$(FAULT_DIR)/release_1_4_runs,$(REF_WAIT_RUNS),$(REF_WAIT_TEXT)) || status=1; \
 	$(call copy_expect_failures,$(FAULT_DIR)/version,$(FAULT_DIR)/version_runs,$(VERSION_RUNS),$(VERSION_TEXT)) || status=1; \
 	$(call copy_expect_failures,$(FAULT_DIR)/readback_slot,$(FAULT_DIR)/readback_slot_runs,$(READBACK_RUNS),$(READBACK_TEXT),$(TWO_LANES)) || status=1; \
-	$(call copy_bench_runs,.,$(FAULT_DIR)/design,$(FAULT_RUNS) $(REF_WAIT_RUNS)) || status=1; \
+	$(call copy_expect_failures,$(FAULT_DIR)/power_dither,$(FAULT_DIR)/power_dither_runs,$(SMOOTHING_RUNS),$(SMOOTHING_TEXT)) || status=1; \
+	$(call copy_bench_runs,.,$(FAULT_DIR)/design,$(FAULT_RUNS) $(REF_WAIT_RUNS) $(SMOOTHING_RUNS)) || status=1; \
 	$(call copy_bench_runs,.,$(FAULT_DIR)/design_two_lanes,$(READBACK_RUNS),$(TWO_LANES)) || status=1; \
 	exit $$status
 

@@ -1537,6 +1537,96 @@
   endtask
 
   // ===========================================================================
+  // 25. Smoothed power at SMOOTH 15
+  // ===========================================================================
+
+  real    reference_power_sum;
+  longint reference_power_count;
+
+  function automatic real bin_power(logic [31:0] bin);
+    real real_part;
+    real imag_part;
+    real_part = real'($signed(bin[15:0]));
+    imag_part = real'($signed(bin[31:16]));
+    return real_part * real_part + imag_part * imag_part;
+  endfunction
+
+  // Symbols of 64 beats over bands 0 and 1 at full rate, queued as they are
+  // taken, with the power of every reference bin summed
+  task automatic smoothing_traffic(input int symbols, inout int tag);
+    stim_t item;
+    for (int count = 0; count < symbols; count++) begin
+      while (stimulus.ref_queue.size() > 4 * 64) @(negedge clk);
+      stimulus.queue_symbol(tag, 64);
+      for (int beat = 64; beat > 0; beat--) begin
+        item = stimulus.ref_queue[stimulus.ref_queue.size() - beat];
+        reference_power_sum   += bin_power(item.beat.data[31:0]) + bin_power(item.beat.data[63:32]);
+        reference_power_count += 2;
+      end
+      tag++;
+    end
+    wait_idle();
+  endtask
+
+  // Mean stored power of 32 bins of bands 0 and 1, of both parities
+  task automatic smoothed_power(output real mean);
+    logic [31:0] word;
+    real         sum;
+    sum = 0.0;
+    for (int k = 0; k < 32; k++) begin
+      readback_word(4 * k + k % 2, 1'b1, word);
+      sum += real'(power_int(word[15:0]));
+    end
+    mean = sum / 32.0;
+  endtask
+
+  // Every bin is cleared by its first pass and then updated 400 times at
+  // SMOOTH 4 and 2,000 times at SMOOTH 15. One lane updates a bin in every
+  // other symbol.
+  task automatic part_smoothing_drift(input int base);
+    int  tag;
+    int  passes;
+    real first_mean;
+    real last_mean;
+    real reference_mean;
+    real drift;
+    real ratio;
+    tag    = base;
+    passes = (model.update_lanes == 1) ? 2 : 1;
+    csr_write(REG_TIMEOUT, 4000);
+    csr_write(REG_FLOOR, 0);
+    csr_write(REG_BAND + 0, 32'h0000_0801);
+    csr_write(REG_BAND + 1, 32'h0000_0801);
+    csr_write(REG_CONTROL, 4);
+    watchdog_ns           = watchdog_ns + real'(2401 * passes * 64) * period_ns;
+    stimulus.gauss_sigma  = 3000;
+    reference_power_sum   = 0.0;
+    reference_power_count = 0;
+
+    smoothing_traffic(401 * passes, tag);
+    smoothed_power(first_mean);
+    csr_write(REG_CONTROL, 15);
+    smoothing_traffic(2000 * passes, tag);
+    smoothed_power(last_mean);
+    stimulus.gauss_sigma = 0;
+
+    reference_mean = reference_power_sum / real'(reference_power_count);
+    drift          = last_mean / first_mean;
+    ratio          = last_mean / reference_mean;
+    note($sformatf("mean reference power %0.4g, stored power %0.4g after SMOOTH 4, %0.4g after SMOOTH 15",
+                   reference_mean, first_mean, last_mean));
+    note($sformatf("stored power after SMOOTH 15: %0.4f of its SMOOTH 4 value, %0.4f of the mean reference",
+                   drift, ratio));
+    if (drift < 0.97 || drift > 1.03)
+      fail($sformatf({"smoothed power drifted to %0.4f of its SMOOTH 4 value over 2,000 updates at ",
+                      "SMOOTH 15, over the 3%% limit"}, drift));
+    if (ratio < 0.9 || ratio > 1.1)
+      fail($sformatf({"smoothed power at SMOOTH 15 is %0.4f of the mean reference power, over the 10%% ",
+                      "limit"}, ratio));
+    expect_matched(base, tag - 1, "64-beat symbols at full rate");
+  endtask
+
+  // ===========================================================================
   // Runs of the timeout parts
   // ===========================================================================
 
@@ -1564,6 +1654,7 @@
       "ref_wait_flagged":         part_ref_wait_flagged(0);
       "ref_wait_timeout_one":     part_ref_wait_timeout_one(0);
       "readback_full_rate":       part_readback_full_rate(0);
+      "smoothing_drift":          part_smoothing_drift(0);
       default:                    part_realign_lost_start(0);
     endcase
   endtask
@@ -1596,6 +1687,12 @@
     run_readback();
     next_part("readback_full_rate");
     part_readback_full_rate(1000);
+  endtask
+
+  task automatic run_extremes_parts();
+    run_extremes();
+    next_part("smoothing_drift");
+    part_smoothing_drift(1000);
   endtask
 
   task automatic run_cyclic_prefix_parts();

@@ -16,6 +16,7 @@ class sic_stimulus;
   longint unsigned state;
   logic [31:0]     channel[2048];
   bit              extreme;
+  int              gauss_sigma;
 
   // beats waiting at the two sources
   stim_t main_queue[$];
@@ -74,6 +75,14 @@ class sic_stimulus;
     if (value > 32767) return 32767;
     if (value < -32768) return -32768;
     return value;
+  endfunction
+
+  // Sum of twelve uniform values, scaled to a variance of one
+  function int gaussian(int sigma);
+    longint sum;
+    sum = 0;
+    for (int term = 0; term < 12; term++) sum += longint'(word() & 32'hFFFF);
+    return int'(((2 * sum - 786420) * longint'(sigma)) / 131072);
   endfunction
 
   function int extreme_value();
@@ -140,8 +149,13 @@ class sic_stimulus;
     endcase
   endfunction
 
+  // With gauss_sigma set, each reference component is Gaussian and the main
+  // bins are uniform.
   function void make_bin(int bin, output logic [31:0] main_bin, output logic [31:0] ref_bin);
-    if (extreme)
+    if (gauss_sigma != 0) begin
+      main_bin = complex_bin(range(-16384, 16383), range(-16384, 16383));
+      ref_bin  = complex_bin(clamp16(gaussian(gauss_sigma)), clamp16(gaussian(gauss_sigma)));
+    end else if (extreme)
       extreme_bin(bin, main_bin, ref_bin);
     else
       channel_bin(bin, range(-6000, 6000), range(-6000, 6000), 1, 300, main_bin, ref_bin);

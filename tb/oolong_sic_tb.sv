@@ -1402,7 +1402,7 @@ module oolong_sic_tb;
       "short_symbols":   run_short_symbols();
       "band_control":    run_band_control();
       "readback":        run_readback_parts();
-      "extremes":        run_extremes();
+      "extremes":        run_extremes_parts();
       "output_stall":    run_output_stall_parts();
       "core_reset":      run_core_reset();
       "register_reset":  run_register_reset();
@@ -1410,7 +1410,7 @@ module oolong_sic_tb;
       "lost_reference_start", "reference_behind", "timeout_rule", "timeout_extremes",
       "start_after_unlock", "realign_lost_start", "output_stall_wait",
       "ref_wait_unsynchronized", "ref_wait_sequence_errors", "ref_wait_flagged",
-      "ref_wait_timeout_one", "readback_full_rate":
+      "ref_wait_timeout_one", "readback_full_rate", "smoothing_drift":
                          run_part(test_name);
       default:           fail($sformatf("unknown test '%s'", test_name));
     endcase
