@@ -13,11 +13,13 @@ proc clock_trees {nets root buffers skew slew} {
     clock_tree_synthesis -clk_nets $nets {*}$root_args -buf_list $buffers -max_skew $skew -max_slew $slew
 }
 
-# repair_routes RULES SLEW CAP BOTTOM TOP: setup, slew and load repair on the
-# routed design, which extracts with RULES and reroutes what it changes.
-proc repair_routes {rules slew_margin cap_margin bottom top} {
+# repair_routes RULES SETUP SLEW CAP BOTTOM TOP: setup, slew and load repair
+# on the routed design, which extracts with RULES and reroutes what it
+# changes.
+proc repair_routes {rules setup_margin slew_margin cap_margin bottom top} {
     repair_routed_timing \
         -skip_hold \
+        -setup_margin $setup_margin \
         -extract_args [list -ext_model_file $rules] \
         -design_args  [list -slew_margin $slew_margin -cap_margin $cap_margin] \
         -route_args   [list -bottom_routing_layer $bottom -top_routing_layer $top]
