@@ -54,18 +54,23 @@ detailed_route \
 # =============================================================================
 
 # Some nets come out of routing longer than their estimates, past the slew or
-# load limits. They are repaired on extracted parasitics and routed again.
-# Hold was repaired with margin before routing, and padding it here again
-# added over a thousand buffers for no failing end. Extraction takes the
-# maximum RC rules, since the limits bind at the slow corner.
+# load limits or the setup target. They are repaired on extracted parasitics
+# and routed again. One flop's output net into the cancel lane's multiplier
+# took 78 fF once routed, and its path kept +0.295 ns at sign-off against
+# the 0.40 ns target, so setup is repaired to that target here too. Hold was
+# repaired with margin before routing, and padding it here again added over
+# a thousand buffers for no failing end. Extraction takes the maximum RC
+# rules, since the limits bind at the slow corner.
 set rules_maximum $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set slew_margin_routed 10
-set cap_margin_routed  10
+set setup_margin_routed 0.40
+set slew_margin_routed  10
+set cap_margin_routed   10
 
 # New cells keep the padding of the earlier legalizations.
 set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__and2_0] -left $conb_padding -right $conb_padding
 
-repair_routes $rules_maximum $slew_margin_routed $cap_margin_routed $signal_layer_min $signal_layer_max
+repair_routes $rules_maximum $setup_margin_routed $slew_margin_routed $cap_margin_routed \
+    $signal_layer_min $signal_layer_max
 
 # =============================================================================
 # Clock trees on the extracted routes

@@ -118,7 +118,30 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -recover_power $recover_percent -setup_margin $recover_margin -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 
+# The input port buffers keep their size through hold repair. Sized up to
+# delay cells there, the slew repair after it sized them back, which left
+# s_axis_main_tdata[56] at +0.015 ns of hold at ff against the 0.12 ns
+# margin. The delay then goes ahead of the port buffer.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$inst isDoNotTouch]} {
+            lappend port_buffers $inst
+        }
+    }
+}
+foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+}
 repair_timing -hold -hold_margin $hold_margin_route
+foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+}
 repair_design -slew_margin $slew_margin_route -cap_margin $cap_margin_route
 # conb_1 and and2_0 keep a free site on each side, as in the clock tree stage.
 set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__and2_0] -left $conb_padding -right $conb_padding
