@@ -172,8 +172,15 @@ proc load_centroid {inst} {
     list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
 }
 
+# A load moved halfway back lengthens its own output net, which can then be
+# over the bound in turn, down to the leaf buffers, whose registers take a
+# repeater. One placement kept a south branch tree over the bound after two,
+# three and four passes, one level lower each time, so the repair runs up to
+# six passes, one for each level of a branch tree and one to spare.
+set slew_passes 6
+
 extract_corners
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < $slew_passes} {incr pass} {
     set drivers [slow_clock_drivers]
     puts "slew pass $pass: [llength $drivers] clock drivers over their bound at ss"
     if {![llength $drivers]} {

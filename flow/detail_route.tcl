@@ -78,6 +78,22 @@ repair_routes $rules_maximum $setup_margin_routed $slew_margin_routed $cap_margi
 
 source flow/clock_trim.tcl
 
+# =============================================================================
+# Hold on the extracted layout
+# =============================================================================
+
+# The trim moves rib clocks after every repair. Hold between reference FIFO
+# entries on the south-gap ribs of column 4 then came to +0.077 ns at ff at
+# sign-off, under the 0.08 ns target. The ends under a margin of 0.10 ns are
+# repaired on the trim's extraction, which is the sign-off's, and their nets
+# are routed again.
+set hold_margin_routed 0.10
+
+extract_corners
+begin_edit
+repair_timing -hold -hold_margin $hold_margin_routed
+end_edit {}
+
 # Nets routed again in the trim can break the antenna rules anew.
 set violations [detailed_route_num_drvs]
 set antennas   [check_antennas -report_file $reports/$checkpoint_out.antenna.rpt]
