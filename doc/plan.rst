@@ -1591,6 +1591,7 @@ Stage                Setup (ns)   Hold (ns)    Slew and load
 ===================  ===========  ===========  ===============
 Clock tree           0.05         0.10         20%
 Global route         0.40         0.12         35% and 20%
+Detailed route       0.40         0.10         10%
 ===================  ===========  ===========  ===============
 
 The routes are estimated with the nominal extraction rules, while sign-off
@@ -1619,6 +1620,22 @@ down for power to a setup margin of 0.60 ns, timed in ``func`` with
 estimate and sign-off on the heaviest nets. A margin of 0.45 ns left
 +0.367 ns at sign-off, against the 0.40 ns that the setup target requires,
 and 0.60 ns left +0.646 ns (run 28).
+
+The hold repair on the global routes leaves the input port buffers at their
+size, and puts the delay ahead of them. Sized up to delay cells, the buffers
+were sized back by the slew repair that follows, which left a main data pin
+at +0.015 ns of hold at ff on release 1.7's first placement.
+
+On the detailed routes, setup, slew and load are repaired once more on the
+router's extraction with the maximum rules. A flop net into a cancel lane's
+multiplier took 78 fF once routed and kept +0.295 ns at sign-off, so setup
+is repaired to 0.40 ns there as well. After the clock trim, which moves rib
+clocks, the layout is extracted as for sign-off and the hold ends under
+0.10 ns are repaired. Reference FIFO entries on the south-gap ribs of column
+4 came to +0.077 ns at ff without it. A hold repair on the router's own
+extraction had added over a thousand buffers for no failing end, so hold is
+repaired only on the sign-off extraction, where few ends lie under the
+margin.
 
 Paths into the SRAMs carry their own hold margin in the constraints (section
 14.5.3), so repair adds these margins on top of it.
@@ -1686,8 +1703,10 @@ shares the wire between the two nets at about the same delay. Moving the
 driver instead overloaded its input net (0.239 ns), and a clkbuf_16 put
 halfway into a branch rib net delayed the rib by 0.25 ns, more than its
 pads could give back. Any other driver at its largest size drives its loads
-through a clkbuf_16 halfway to them. Two passes are made, and the rib pads
-are then trimmed (section 14.4.3).
+through a clkbuf_16 halfway to them. A buffer moved halfway back has a
+longer output net, which can be over the bound in turn, down to the leaf
+buffers, so up to six passes are made, one for each level of a branch tree
+and one to spare. The rib pads are then trimmed (section 14.4.3).
 
 A spine net drives only the next spine buffer and the next column driver.
 On release 1.5's layout the worst clock pins were the output of
