@@ -1232,3 +1232,83 @@ listed below.
        kept round is chosen on the largest band over the three corners.
      - Routing stage log of release 1.6's layout, with the aims and the
        band at each corner in each round (run 36, section 3). Closed
+
+11. Review of release 1.7's readback slot and power dither
+==========================================================
+
+Release 1.7 mends two faults of release 1.6. A readback starved while two
+update lanes wrote its macro in every cycle, and the smoothed power settled
+below the mean of p at large SMOOTH. The mends (sections 6.4 and 7.1 of the
+block specification) were reviewed after they were written and before the
+layout was built, by a reader with no part in them, against the
+requirements and the specifications. The cases were worked on the RTL,
+with a bench of the reader's own at one and two lanes, the model and the
+update lane's unit bench. The readback issued within 12 cycles of its write
+and DONE was set at the 16th edge in every case tried: sustained traffic in
+the lower half, short symbols under the hold, output ready at 50 to 70%,
+searching, a reference offset of 3 beats, two writes back to back and a
+core reset 5 cycles after the write. The write timing of section 3.1 of the
+interface specification held for every write. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 38 30 21
+
+   * - Row
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by, state
+   * - I1
+     - high
+     - The bench still expected ID version 0x03 and never gave the model
+       the readback's cycle without credit, so the ``readback`` run failed
+       at its first readback under traffic (output beat 1,134 one cycle
+       later than the model).
+     - The bench gives the model that cycle at the fifth clk edge after the
+       second reg_clk edge with reg_req high, from section 3.1 of the
+       interface specification, and expects 0x04. The port bounds leave the
+       cycle out.
+     - Every bench run, and ``readback_full_rate`` with its release 1.6
+       fault case (run 37)
+   * - I2
+     - medium
+     - Each readback adds a cycle of latency to the beats behind it until
+       the main stream idles. With two lanes, continuous traffic and the
+       output always ready, 0, 1, 2 and 7 readbacks gave a largest latency
+       of 6, 7, 8 and 13 cycles, and from the seventh on each readback held
+       both input ports. Sections 2.3 and 2.4 of the interface
+       specification and 5 and 9.6 of the block specification claimed full
+       rate and 6 cycles without exception.
+     - The latency limit holds without contention, and a readback is
+       contention for the memories. The documents now state the cost, that
+       it adds up under traffic without idle cycles, and that readbacks in
+       a cyclic-prefix gap cost nothing.
+     - Interface specification 2.3, 2.4 and 3.2, block specification 5
+       and 9.6. Closed
+   * - I3
+     - medium
+     - The first dither covered only the code's step. The shift by s also
+       rounds down, which left P about 2^(s - 1) below the mean, and below
+       exponent 13 there was no dither. At a mean power of 20,000 the power
+       settled at 0.22 of the mean at SMOOTH 15, and at 0.90 at SMOOTH 12.
+     - Add the dither ahead of the shift, below 2^s times the code's step,
+       from a 39-bit register.
+     - Model check at sigmas of 3,000, 100 and 30 (drift 1.003, 0.998 and
+       1.000 over 2,000 updates at SMOOTH 15), update lane unit bench and
+       ``smoothing_drift`` with its release 1.6 fault case (run 37). Closed
+   * - I4
+     - low
+     - The dither covers the step of P, not that of the new value, so the
+       rounding is biased where Pn_int crosses a power of two (up to one
+       step, 2^-11 of the value).
+     - None in the logic. Section 6.4 states the exception.
+     - Block specification 6.4. Closed
+   * - I5
+     - low
+     - Section 10.1 of the block specification, the README and the bench
+       notes still named the revision case's flip of bits 8 to 10 to 0x04
+       and release 1.5's version in the fault runs.
+     - Name the flip of bit 8 to 0x05 and release 1.6's version.
+     - Block specification 10.1, README, bench notes. Closed
