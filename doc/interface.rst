@@ -122,10 +122,10 @@ cycle and zero otherwise. After the cycle with ``reg_ack`` the master may drop
 Unmapped addresses read zero, ignore writes and are acknowledged.
 
 A transfer takes 5 or 6 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
-A write raised after the cycle with the previous ``reg_ack``, outside resets,
-is performed in the core in the ``clk`` cycle that ends at the fourth rising
-edge of ``clk`` after the second rising edge of ``reg_clk`` at which
-``reg_req`` is high.
+A transfer raised after the cycle with the previous ``reg_ack``, outside
+resets, is performed in the core in the ``clk`` cycle that ends at the fourth
+rising edge of ``clk`` after the second rising edge of ``reg_clk`` at which
+``reg_req`` is high. A read returns the register as it stands in that cycle.
 A request that meets the end of a reset is acknowledged at most 12 cycles
 after the later of the request and the end of the reset. While ``rst_n`` or
 ``reg_rst_n`` is asserted the port does not acknowledge. The master drops

@@ -1915,6 +1915,14 @@ option nearer the aims at every corner. The skew is 0.317, 0.178 and
 0.131 ns at ss, tt and ff, and the largest register offset from the mean
 0.168 ns at ss.
 
+On release 1.7's layout the trim left the large ribs 0.108, 0.063 and
+0.049 ns apart at ss, tt and ff, over the limit at ss. Gate rib 0 of column
+7, whose chain is a clkbuf_2 alone, lies 0.099 ns before the ss aim, and a
+clkbuf_1 in front of it puts it 0.048 ns after. Gate rib 2 of column 3 and
+gate rib 0 of column 5 lie 0.060 and 0.055 ns before it, and their chains
+hold no clkdlybuf4s15_1 or s18_1, so they move in steps of 0.12 ns or more.
+The skew is 0.320 ns at ss.
+
 No limit holds the small rib means, and their registers are held by the
 skew and offset limits like every other register.
 ``reg_clk`` measures 0.073, 0.053 and 0.037 ns of skew at ss, tt and ff,
