@@ -10,27 +10,43 @@ Oolong-SIC integration notes
 ========
 
 ``oolong_sic`` is a flat hard block of the remote-PHY node ASIC, which carries
-two copies of it, one per upstream OFDMA channel. In release 1.6 it holds
-40,964 placed standard cells of sky130_fd_sc_hd besides taps and fill,
+two copies of it, one per upstream OFDMA channel. In release 1.7 it holds
+41,571 placed standard cells of sky130_fd_sc_hd besides taps and fill,
 restricted to the approved cell list, and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros. The core clock ``clk`` runs at
 75 MHz and the register clock ``reg_clk`` at 25 MHz, asynchronous to it. The
 function, the ports and the registers are given in the Oolong-SIC block
 specification and the Oolong-SIC interface specification.
 
-These notes describe release 1.6. It builds the block from its own sources:
-the count of a waiting reference start that release 1.5 made as a metal-only
-ECO now stands in the RTL, and the version field of the ID register reads
-0x03 from its tie cells on the base layers (sections 1.1 and 9.2). The block
-was synthesized, placed, clocked and routed again, with new clock trees of
-the same structure as release 1.4's (section 3.1). The ports, the outline,
-the pins and their order are those of release 1.1. Release 1.6 is the
-layout of run 36, one ``make signoff RELEASE=1`` in a fresh clone of commit
-``c57dad2``, whose final DEF has the SHA-256 beginning ``08cc1a40``.
+These notes describe release 1.7. It mends two faults of release 1.6 in the
+RTL. A readback now takes a matcher cycle of its own, so that it completes
+within 16 ``clk`` cycles of its RB_ADDR write under any traffic, and the
+smoothed reference power is dithered ahead of its SMOOTH shift, so that it
+follows the mean power at every SMOOTH. The version field of the ID register
+reads 0x04 from its tie cells on the base layers (sections 1.1 and 9.2). The
+block was synthesized, placed, clocked and routed again from these sources,
+with clock trees of the same structure as release 1.6's (section 3.1). Four
+repair steps of the layout changed from release 1.6. Hold repair on the
+global routes keeps the size of the input port buffers, the repair on the
+extracted routes aims setup at 0.40 ns, the clock slew repair makes up to six
+passes, and hold is repaired after the clock trim on the trim's sign-off
+extraction (Oolong-SIC block specification, section 14.4). The ports, the
+outline, the pins and their order are those of release 1.1. Release 1.7 is
+the layout of run 37, one ``make signoff RELEASE=1`` in a fresh clone of
+commit ``8cbc4fa``, whose final DEF has the SHA-256 beginning ``dbef21e2``.
+
+Release 1.6 built the block from its own sources: the count of a waiting
+reference start that release 1.5 made as a metal-only ECO stands in its RTL,
+and the version field of the ID register reads 0x03 from its tie cells on
+the base layers (section 1.2). The block was synthesized, placed, clocked
+and routed again, with new clock trees of the same structure as release
+1.4's. Release 1.6 is the layout of run 36, one ``make signoff RELEASE=1``
+in a fresh clone of commit ``c57dad2``, whose final DEF has the SHA-256
+beginning ``08cc1a40``.
 
 Release 1.5 was a metal-only ECO on the routed database of release 1.4. It
 changed how long a reference start of symbol may wait at the matcher (section
-1.2) and set the version field to 0x02. It reconnected three spare cells and
+1.3) and set the version field to 0x02. It reconnected three spare cells and
 the tie cells of two ID bits in met1 to met4 and the vias below via4, and it
 added, removed, moved and resized no cell. The cells, their places, the fill,
 the clock trees, the scan chains, the outline and the pins of release 1.5 are
@@ -44,61 +60,153 @@ respin of the base layers with the outline and pins of release 1.3. Its RTL
 adds two clock gates, on the band clear marks and on the status counters,
 which change no behaviour at the ports (run 31). The block was synthesized,
 placed, clocked and routed again from that RTL. The ``clk`` tree was new
-(section 1.3), and the global routes size cells down where setup allows, to
+(section 1.4), and the global routes size cells down where setup allows, to
 save power (run 28). It held 41,417 placed standard cells.
 
 The figures of these notes come from the sign-off and the project's own
-checks of run 36, on the layout of release 1.6, unless they name another
-release or run. Figures of release 1.4 (run 32), whose cells and clock
-trees release 1.5 keeps, are given beside them where a chip moves from
-those releases. Section 8 gives the commands that measure them again.
-Figures that rest on the SRAM's typical-only view, the paths through the
-SRAMs, the power and the IR drop among them, are estimates and are marked
-so.
+checks of run 37, on the layout of release 1.7, unless they name another
+release or run. Figures of release 1.6 (run 36) are given beside them where
+the chip sees a difference, and figures of release 1.4 (run 32), whose cells
+and clock trees release 1.5 keeps, where a chip moves from those releases.
+The notes of commit ``51d755b`` hold every figure of release 1.6. Section 8
+gives the commands that measure them again. Figures that rest on the SRAM's
+typical-only view, the paths through the SRAMs, the power and the IR drop
+among them, are estimates and are marked so.
 
-Release 1.6 is not signed off, and release 1.2 stays the signed-off
-release, because the clock network power of release 1.6 misses the target
-of the Oolong-SIC block specification, section 14.4. Releases 1.4 and 1.5
-are not signed off either, because that target and the project's own clock
-checks stay open on them. Release 1.2 is the ECO layout of run 20 (final
-DEF beginning ``d93ab86c``), which gave SIGNOFF PASS under the release bars
-in run 21 and is rebuilt from commit ``791d2cd``. A chip that needs a
-signed-off block must take release 1.2 with its own edition of these notes.
-The targets that the layout of run 32 missed are listed below with their
-figures on run 36, where only the clock network power still misses. The ECO
-of release 1.5 keeps every cell and reroutes no clock net, so the figures of
-run 32 stand on release 1.5 as well.
+Release 1.7 is not signed off, and release 1.2 stays the signed-off release.
+Two items of the Oolong-SIC block specification, section 14.4, stand open in
+the block's list of pending items: the large rib means of ``clk`` lie 0.108 ns
+apart at ss against 0.10 ns, and the clock network power misses its target.
+The total power of run 37 misses its target as well (section 7). Release 1.6
+was not signed off because of the clock network power alone, and releases 1.4
+and 1.5 because that target and the project's own clock checks stayed open on
+them. Release 1.2 is the ECO layout of run 20 (final DEF beginning
+``d93ab86c``), which gave SIGNOFF PASS under the release bars in run 21 and is
+rebuilt from commit ``791d2cd``. A chip that needs a signed-off block must
+take release 1.2 with its own edition of these notes. The targets that the
+layouts of runs 32, 36 and 37 missed are listed below with their figures. The
+ECO of release 1.5 keeps every cell and reroutes no clock net, so the figures
+of run 32 stand on release 1.5 as well.
 
-=====================================  ============  ============================  ============================
-Item                                   Target        Release 1.4 (run 32)          Release 1.6 (run 36)
-=====================================  ============  ============================  ============================
-Large rib means of ``clk`` at          0.10 ns       0.114 ns apart                0.058 ns apart
-tt_025C_1v80
-Clock pins of the final layout at ss   0.200 ns      3 pins over, worst 0.216 ns   none over, worst 0.190 ns
-Clock network power                    9.3 mW        9.66 mW (estimate)            10.16 mW (estimate)
-=====================================  ============  ============================  ============================
+===========================  =========  ======================  ======================  ======================
+Item                         Target     Release 1.4 (run 32)    Release 1.6 (run 36)    Release 1.7 (run 37)
+===========================  =========  ======================  ======================  ======================
+Large rib means of ``clk``   0.10 ns    0.057 ns apart          0.097 ns apart          0.108 ns apart
+at ss_100C_1v60
+Large rib means of ``clk``   0.10 ns    0.114 ns apart          0.058 ns apart          0.063 ns apart
+at tt_025C_1v80
+Clock pins of the final      0.200 ns   3 pins over, worst      none over, worst        none over, worst
+layout at ss                            0.216 ns                0.190 ns                0.186 ns
+Clock network power          9.3 mW     9.66 mW (estimate)      10.16 mW (estimate)     10.54 mW (estimate)
+Total power                  125.0 mW   124.02 mW (estimate)    124.57 mW (estimate)    125.35 mW (estimate)
+===========================  =========  ======================  ======================  ======================
 
-Run 36 gave SIGNOFF PASS under the release bars. The sign-off command
-passed 30 checks, DRC, LVS, antennas, the electrical limits, equivalence and
-the testbench on the netlists among them, and found the other four not
-applicable. Every one of the project's own checks that ``make signoff`` runs
-after it passed, the clock-tree and clock-slew checks included, so the large
-rib band and the clock slew are met on release 1.6. The clock network draws
-0.50 mW more than on release 1.4, and the total power of 124.57 mW still
-meets its target of 125.0 mW (section 7). Run 32 gave SIGNOFF PASS as well,
-with 29 checks passed and five not applicable, and its own checks passed
-but for the clock-tree and clock-slew misses above. Every clock pin of run
-32 was within the constraints' limit of 0.225 ns, so its miss of clock slew
-lay against the block's own tighter bound (section 3.2).
+Run 37 gave SIGNOFF FAIL under the release bars, on the total power alone. The
+sign-off command passed 29 checks, DRC, LVS, antennas, the electrical limits,
+equivalence and the testbench on the netlists among them, failed its goals
+check on the total power of 125.35 mW against 125.0 mW, and found the other
+four not applicable. Of the project's own checks that ``make signoff`` runs
+after it, the clock-tree check failed on the large rib band at ss, and every
+other one passed, the clock-slew check included. Run 36 gave SIGNOFF PASS with
+30 checks passed, and every own check passed on it. Run 32 gave SIGNOFF PASS
+as well, with 29 checks passed and five not applicable, and its own checks
+passed but for the clock-tree and clock-slew misses above. Every clock pin of
+run 32 was within the constraints' limit of 0.225 ns, so its miss of clock
+slew lay against the block's own tighter bound (section 3.2).
 
-1.1 What the chip sees differently in release 1.6
+1.1 What the chip sees differently in release 1.7
+-------------------------------------------------
+
+Release 1.7 differs from release 1.6 at the ports and registers in the
+readback, in the smoothed power and in the version field of the ID register.
+The register map and its reset values, the timeout bounds of both stream
+ports, in which the cycle taken by a readback counts as one without output
+credit, and every other behaviour at the ports and registers are those of
+release 1.6. The ports, the outline, the pins and their order are those of
+release 1.1, and the LEF view of run 37 matches the committed pin table of
+release 1.1.
+
+In release 1.6 a readback used port 0 of its macro only in a cycle without an
+update write to that macro, so under sustained traffic it waited for such a
+cycle. The block is built with one update lane. With two, and symbols inside
+bins 0 to 1,023, no such cycle came, and DONE stayed 0 until the streams
+stopped (run 37). In release 1.7 the cycle after the one in which an RB_ADDR
+write is performed counts at the matcher as a cycle without output credit, and
+DONE is set at most 16 ``clk`` cycles after the write is performed, with or
+without traffic (Oolong-SIC block specification, section 7.1). The streams see
+one cycle taken from them for each RB_ADDR write. The beats behind that cycle
+leave the block one cycle later, until the main stream has an idle cycle.
+Under traffic without idle cycles the delays of several readbacks add up,
+until the FIFOs are full and both input ports are held for a cycle at each
+further readback. Readbacks in a cyclic-prefix gap cost nothing. The
+Oolong-SIC interface specification states the rule in sections 2.3, 2.4, 3.1
+and 3.2.
+
+In release 1.6 the shift by SMOOTH and the truncation of the stored power code
+both rounded down. At large SMOOTH most smoothing steps fell below the step of
+the code, so a rise was lost and a fall kept, and the stored power settled
+below the mean of p. In the reference model, 400 updates at SMOOTH 4 and then
+2,000 at SMOOTH 15 left it at 0.699 of its value at SMOOTH 4. Release 1.7 adds
+a dither ahead of the shift (Oolong-SIC block specification, section 6.4), and
+the same sequence leaves it at 0.998 to 1.003 of that value at three powers.
+The normalizer words read back from RB_DATA therefore differ from those of
+release 1.6, by far at large SMOOTH. The reciprocal follows the stored power,
+so at large SMOOTH the weights of release 1.7 adapt in smaller steps than
+those of release 1.6, whose stored power lay low.
+
+The differences are listed below, with release 1.6's figures from run 36.
+
+=========================  ===========================  ===========================
+Item                       Release 1.6 (run 36)         Release 1.7 (run 37)
+=========================  ===========================  ===========================
+Readback after an RB_ADDR  waits for a cycle without     DONE at most 16 ``clk``
+write                      an update write to its       cycles after the write is
+                           macro, none under sustained  performed
+                           two-lane traffic
+Streams at an RB_ADDR      no effect                    one cycle taken, the beats
+write                                                   behind it one cycle later
+                                                        until the main stream
+                                                        idles
+Stored power after 2,000   0.699 of its SMOOTH 4        0.998 to 1.003 of its
+updates at SMOOTH 15       value (reference model)      SMOOTH 4 value (reference
+                                                        model)
+ID version field           0x03                         0x04, set in the wiring of
+                                                        the tie cells on the base
+                                                        layers
+Scan chains 0 to 6         919 flops each               930 flops in chains 0 to 3,
+                                                        929 in chains 4 to 6
+``clk`` mean insertion     4.746, 2.621 and 1.739 ns    4.715, 2.608 and 1.733 ns
+at ss, tt and ff
+``reg_clk`` mean           1.287, 0.703 and 0.470 ns    1.283, 0.696 and 0.466 ns
+insertion at ss, tt and
+ff
+Least port setup slack     0.578 ns, reference input    0.674 ns, reference input
+at ss
+Least port hold slack      0.119 ns, register input     0.120 ns, register input
+at ff
+Hand-off views             from release 1.6's final     from release 1.7's final
+                           DEF (``08cc1a40``)           DEF (``dbef21e2``)
+=========================  ===========================  ===========================
+
+No other change is seen at the ports or registers. Software tells release
+1.7 from every earlier release by the version field alone. A readback under
+traffic must be counted in the stream budget of the chip, one cycle for each
+RB_ADDR write. The chip tree of ``clk`` must be balanced again for the new
+insertion (section 3.1), and the port slack of every interface is listed in
+section 4.2. Scan patterns must be made again for the new chain lengths
+(section 6). The GDS, netlist, SPEF and timing views of release 1.6 do not
+describe release 1.7, whose cells are placed and routed again, and must be
+replaced with those that its own build writes from its final DEF (section
+8). The spare cells stand at new places, listed in section 9.3.
+
+1.2 What the chip sees differently in release 1.6
 -------------------------------------------------
 
 At the ports and registers, release 1.6 differs from release 1.5 only in
 the version field of the ID register. The count of a waiting reference
 start, the bounds of both ports, the register map and its reset values, and
 every other behaviour at the ports and registers are those of release 1.5
-(section 1.2), now built from the RTL instead of a metal patch. The ports,
+(section 1.3), now built from the RTL instead of a metal patch. The ports,
 the outline, the pins and their order are those of release 1.1, and the LEF
 view of run 36 matches the committed pin table of release 1.1. The layout
 is new, so the clock insertion and the port timing differ. The differences
@@ -125,16 +233,13 @@ Hand-off views             from the ECO's final DEF     from release 1.6's final
                            (``f195036e``)               DEF (``08cc1a40``)
 =========================  ===========================  ===========================
 
-No other change is seen at the ports or registers. Software tells release
-1.6 from every earlier release by the version field alone. The chip tree of
-``clk`` must be balanced again for the new insertion (section 3.1), and the
-port slack of every interface is listed in section 4.2. The GDS, netlist,
-SPEF and timing views of release 1.5 do not describe release 1.6, whose
-cells are placed and routed again, and must be replaced with those that its
-own build writes from its final DEF (section 8). The spare cells stand at
-new places, listed in section 9.3.
+No other change is seen at the ports or registers. Release 1.6 is told from
+every earlier release by the version field alone. A chip moving from
+release 1.5 to release 1.6 had to balance the chip tree of ``clk`` again and
+to replace the GDS, netlist, SPEF and timing views of release 1.5, because
+the cells of release 1.6 are placed and routed again.
 
-1.2 What the chip sees differently in release 1.5
+1.3 What the chip sees differently in release 1.5
 -------------------------------------------------
 
 Release 1.5 fixes a fault of release 1.4 at the reference port. While the
@@ -238,7 +343,7 @@ describe release 1.5, because the ECO changes the logic of the matcher and
 the wires of the nets that it reconnects. Every view must be taken from
 those that ``make eco_views`` writes (section 8).
 
-1.3 Release 1.4 against releases 1.2 and 1.3
+1.4 Release 1.4 against releases 1.2 and 1.3
 --------------------------------------------
 
 The outline, the pins and their order are those of release 1.2 (section 2).
@@ -247,7 +352,7 @@ layer, place and size, as the committed pin table of release 1.1, which
 ``make check_pin_table`` compares, and it differs from the LEF view of
 release 1.3 only in the antenna figures of the pins. The register map, the
 reset values and the behaviour at the ports of release 1.4 are those of
-release 1.2, which the timeout rule of section 1.4 set. Its ID register
+release 1.2, which the timeout rule of section 1.5 set. Its ID register
 still reads version 0x01, because the locked testbench reads that value, so
 software cannot tell releases 1.2, 1.3 and 1.4 apart by it.
 
@@ -285,16 +390,16 @@ budget counts from the mean clock arrival at the block's registers. At ss
 ``clk`` arrived 0.09 ns later than in release 1.3 and ``reg_clk`` 0.62 ns
 earlier. The timing views, the SPEF and the SDC views of releases 1.2 and 1.3
 do not describe release 1.4, which has views of its own (section 8). A
-metal-only ECO must take the spare cells from the positions of section 9.3,
-because 38 of the 41 clusters have moved.
+metal-only ECO on release 1.4 had to take the spare cells from its own
+positions (section 9.3), because 38 of the 41 clusters had moved.
 
-1.4 Matcher timeout since release 1.2
+1.5 Matcher timeout since release 1.2
 -------------------------------------
 
 Release 1.2 changed how long a beat waits at the matcher for its partner from
 the other stream, and releases 1.3 and 1.4 keep that rule in their RTL
-unchanged. Releases 1.5 and 1.6 keep it too, apart from the count of a
-waiting reference start (section 1.2). The ports, the register map and its
+unchanged. Releases 1.5 to 1.7 keep it too, apart from the count of a
+waiting reference start (section 1.3). The ports, the register map and its
 reset values are those of release 1.1, and the ID register reads version 0x01
 in releases 1.1 to 1.4. The register TIMEOUT (reset value 256) bounds the
 wait in counting cycles. The rule is stated in the Oolong-SIC interface
@@ -335,7 +440,7 @@ main beat was at the matcher, so ``s_axis_ref_tready`` could stay low while
 main beats passed. Main beats out of sequence that kept coming, such as
 unsynchronized beats of index 1,024 and above, could hold a reference start,
 and so the reference port, without limit. Release 1.5 bounds that hold
-(section 1.2), and release 1.6 keeps the bound.
+(section 1.3), and releases 1.6 and 1.7 keep the bound.
 
 After a short symbol of fewer than 64 beats, the next main start is held
 ahead of the matcher until the main FIFO and the pipelines hold no beat of
@@ -442,16 +547,16 @@ supply rings are reached from met5 inside the block.
 
 The block uses the layers below. The LEF view obstructs li1 and met1 to met5
 over the whole outline, so the chip routes nothing across the block. The
-wire lengths were measured by the sign-off of run 36.
+wire lengths were measured by the sign-off of run 37.
 
 =======  ========================================  ==============  ==============
-Layer    Use in the block                          Run 36 (um)     Run 32 (um)
+Layer    Use in the block                          Run 37 (um)     Run 32 (um)
 =======  ========================================  ==============  ==============
 li1      cells                                     no routing      no routing
-met1     cell rails, signals                       818,137         817,354
-met2     signals, south and north pins             727,323         713,815
-met3     signals, clock tree, west and east pins   757,616         741,201
-met4     signals, clock tree, vertical straps      470,206         474,019
+met1     cell rails, signals                       863,871         817,354
+met2     signals, south and north pins             735,845         713,815
+met3     signals, clock tree, west and east pins   724,376         741,201
+met4     signals, clock tree, vertical straps      468,281         474,019
 met5     horizontal straps, supply pins            no signal wire  no signal wire
 =======  ========================================  ==============  ==============
 
@@ -473,49 +578,50 @@ to its free registers and one branch rib for each branch buffer at the mouth
 of a macro gap or end channel. The branch buffers drive every sink beyond the
 macro rows, the 16 SRAM clock pins among them, which are sinks of the ``clk``
 tree like the registers. Each rib is fed through a chain of delay cells
-chosen so that the ribs reach about the same arrival at ss, tt and ff, 185
+chosen so that the ribs reach about the same arrival at ss, tt and ff, 184
 cells in all. A clock gate whose registers lie in several regions has a copy
 for each further region, and a gate whose output net was over 0.150 ns of
 slew on the global routes has a copy beside each tree buffer that it drives
-beyond the first. Run 36 placed 15 copies of the first kind and 12 of the
-second, on 7 gates. The routed layout is extracted at each corner and
+beyond the first. Run 37 placed 15 copies of the first kind and 3 of the
+second, on 2 gates. The routed layout is extracted at each corner and
 trimmed. A clock driver whose pins are over 0.190 ns at ss, or 0.140 ns at an
 SRAM clock pin, gets a repeater or has a load moved, and the pad chains of
 the ribs are changed in place towards a common arrival. ``reg_clk`` keeps a
 trunk of two clkbuf_16 from the west core edge to a tap near the centroid of
 the gates and free registers that its pin drives, placed with its origin at
-(452, 889) um in run 36. The levels are listed in the Oolong-SIC block specification, section
-2.5.
+(457, 873) um in run 37. The levels are listed in the Oolong-SIC block
+specification, section 2.5.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip tree must therefore deliver each
 clock to its pin earlier, by the block's mean insertion, than to the chip
 registers that exchange data with the block. At ss the mean of ``clk`` in
-release 1.6 is 0.04 ns longer than in releases 1.4 and 1.5 (4.705 ns, run
-32), 0.13 ns longer than in release 1.3 (4.616 ns, run 26) and 1.48 ns
-shorter than in release 1.2 (6.229 ns, run 20). That of ``reg_clk`` is the
-same as in releases 1.4 and 1.5 (1.287 ns), 0.62 ns shorter than in release
-1.3 (1.911 ns) and 0.55 ns shorter than in release 1.2 (1.837 ns). A chip
-tree balanced for release 1.4 or 1.5 must be balanced again for ``clk``.
+release 1.7 is 0.03 ns shorter than in release 1.6 (4.746 ns, run 36),
+0.01 ns longer than in releases 1.4 and 1.5 (4.705 ns, run 32), 0.10 ns
+longer than in release 1.3 (4.616 ns, run 26) and 1.51 ns shorter than in
+release 1.2 (6.229 ns, run 20). That of ``reg_clk`` is 0.004 ns shorter than
+in releases 1.4 to 1.6 (1.287 ns), 0.63 ns shorter than in release 1.3
+(1.911 ns) and 0.55 ns shorter than in release 1.2 (1.837 ns). A chip tree
+balanced for an earlier release must be balanced again for ``clk``.
 
-The insertion of each clock on the layout of release 1.6 (run 36) is listed
+The insertion of each clock on the layout of release 1.7 (run 37) is listed
 below, in ns. Mean, least and greatest arrival and skew come from the
 project's own clock-tree check without derates, and the sign-off mean from
 the register clock arrivals of the sign-off timing. The two agree within
-2 ps, and both count from the input of the clkbuf_8 that the constraints
-assume at the pin. The Liberty column gives the
-shortest and longest rising-edge clock tree path arcs of the views of run
-36, from the pin, at zero input slew. The shift views hold the same arcs.
+1 ps, and both count from the input of the clkbuf_8 that the constraints
+assume at the pin. The Liberty column gives the shortest and longest
+rising-edge clock tree path arcs of the views of run 37, from the pin, at
+zero input slew. The shift views hold the same arcs.
 
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 Clock        Corner        Registers   Mean   Least  Most   Skew   Sign-off mean  Liberty
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
-``clk``      ss_100C_1v60  6,433       4.746  4.577  4.894  0.317  4.745          4.48, 4.80
-``clk``      tt_025C_1v80  6,433       2.621  2.535  2.713  0.178  2.620          2.48, 2.68
-``clk``      ff_n40C_1v95  6,433       1.739  1.675  1.806  0.131  1.739          1.64, 1.78
-``reg_clk``  ss_100C_1v60  84          1.287  1.267  1.357  0.090  1.287          1.21, 1.30
-``reg_clk``  tt_025C_1v80  84          0.703  0.690  0.754  0.064  0.703          0.66, 0.73
-``reg_clk``  ff_n40C_1v95  84          0.470  0.461  0.506  0.045  0.470          0.44, 0.49
+``clk``      ss_100C_1v60  6,507       4.715  4.586  4.906  0.320  4.714          4.49, 4.81
+``clk``      tt_025C_1v80  6,507       2.608  2.531  2.721  0.190  2.607          2.48, 2.67
+``clk``      ff_n40C_1v95  6,507       1.733  1.680  1.813  0.133  1.733          1.65, 1.78
+``reg_clk``  ss_100C_1v60  84          1.283  1.268  1.336  0.068  1.283          1.21, 1.28
+``reg_clk``  tt_025C_1v80  84          0.696  0.686  0.738  0.052  0.696          0.66, 0.71
+``reg_clk``  ff_n40C_1v95  84          0.466  0.458  0.495  0.036  0.466          0.44, 0.48
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 
 The same figures of release 1.4 (run 32), which release 1.5 keeps, are
@@ -532,24 +638,26 @@ Clock        Corner        Mean   Least  Most   Skew   Liberty
 ``reg_clk``  ff_n40C_1v95  0.470  0.463  0.500  0.037  0.44, 0.48
 ===========  ============  =====  =====  =====  =====  ===========
 
-The block's own check holds the mean insertion at ss to 5.0 ns for ``clk``
-and 1.9 ns for ``reg_clk``, the limits of the Oolong-SIC block
-specification, section 14.4. At tt and ff the limits are 0.56 and 0.38 of
-those at ss. The skew is held to 0.35 ns for ``clk`` and 0.10 ns for
-``reg_clk`` at every corner, and the means of the large ribs of ``clk`` to
-within 0.10 ns of each other. Both modes give the same arrivals. In run 36
-the 15 large ribs lie within 0.097 ns at ss, 0.058 ns at tt and 0.041 ns at
-ff, and every figure is within its limit. In release 1.4 they lay 0.114 ns
-apart at tt, which missed the limit. Every register lies within 0.168 ns of
-the mean at ss (run 36), against the 2% of the period (0.267 ns) that the
-check allows. The registers on port paths lie within 0.128 ns of the
-mean at ss and 0.092 ns at tt (run 36 sign-off, limit 0.5 ns), so the
-mean stands for every port register. Section 4.5 gives the input edge
-registers at ss and ff.
+The block's own check holds the mean insertion at ss to 5.0 ns for ``clk`` and
+1.9 ns for ``reg_clk``, the limits of the Oolong-SIC block specification,
+section 14.4. At tt and ff the limits are 0.56 and 0.38 of those at ss. The
+skew is held to 0.35 ns for ``clk`` and 0.10 ns for ``reg_clk`` at every
+corner, and the means of the large ribs of ``clk`` to within 0.10 ns of each
+other. Both modes give the same arrivals. In run 37 the 16 large ribs lie
+within 0.108 ns at ss, 0.063 ns at tt and 0.049 ns at ff. The band at ss
+misses its limit, and every other figure is within its limit. The skew of
+``clk`` stays within its limit at 0.320 ns at ss, and setup and hold are met
+at every corner with the real arrivals (section 4.2). In release 1.6 the large
+ribs lay within 0.097, 0.058 and 0.041 ns (run 36), and in release 1.4 0.114
+ns apart at tt, which missed the limit. Every register lies within 0.191 ns of
+the mean at ss (run 37), against the 2% of the period (0.267 ns) that the
+check allows. The registers on port paths lie within 0.116 ns of the mean at
+ss and 0.113 ns at tt (run 37 sign-off, limit 0.5 ns), so the mean stands for
+every port register. Section 4.5 gives the input edge registers at ss and ff.
 
-The SRAM clock pins arrive within 0.165 ns of the register mean of ``clk``
+The SRAM clock pins arrive within 0.101 ns of the register mean of ``clk``
 at ss, against the 3% of the period (0.400 ns) that the check allows
-(run 36, an estimate). The constraints raise the hold uncertainty at
+(run 37, an estimate). The constraints raise the hold uncertainty at
 these pins from 0.05 to 0.21 ns, so that every path into a macro keeps
 0.16 ns of hold margin beyond the clock's own uncertainty, because the
 macro's timing view is typical only. The SDC views carry the same
@@ -562,26 +670,28 @@ The constraints limit the slew on every clock path to 0.225 ns, the value at
 ss_100C_1v60 of a 150 ps limit at tt. The project's own check reads the slew
 at every pin of both trees on the final layout, in both modes and at every
 corner, and holds the final layout to 0.200 ns, below the constraints'
-limit. Its results for run 36 are listed below. They are the same in
+limit. Its results for run 37 are listed below. They are the same in
 ``func`` and ``shift``.
 
 ===========  ============  ======  ==========  ============  ============
 Clock        Corner        Pins    Worst (ns)  Over 0.200    Over 0.225
 ===========  ============  ======  ==========  ============  ============
-``clk``      ss_100C_1v60  9,655   0.190       0             0
-``clk``      tt_025C_1v80  9,655   0.117       0             0
-``clk``      ff_n40C_1v95  9,655   0.084       0             0
-``reg_clk``  ss_100C_1v60  111     0.150       0             0
-``reg_clk``  tt_025C_1v80  111     0.097       0             0
-``reg_clk``  ff_n40C_1v95  111     0.071       0             0
+``clk``      ss_100C_1v60  9,391   0.186       0             0
+``clk``      tt_025C_1v80  9,391   0.118       0             0
+``clk``      ff_n40C_1v95  9,391   0.084       0             0
+``reg_clk``  ss_100C_1v60  111     0.144       0             0
+``reg_clk``  tt_025C_1v80  111     0.089       0             0
+``reg_clk``  ff_n40C_1v95  111     0.065       0             0
 ===========  ============  ======  ==========  ============  ============
 
-The worst pin of ``clk`` is ``clkbuf_leaf_2_clk_south_branch6635/A`` and that
-of ``reg_clk`` the input of its tap, ``reg_clk_tap6897/A``, at every corner.
-In release 1.4 (run 32) three pins at ss were over 0.200 ns, all on the
-output net of the clock gate ``u_stage2_gate`` at 0.216 ns. The sign-off
-command's own limit, 150 ps at every register clock pin at tt, is met with
-110.9 ps (run 36 sign-off).
+The worst pin of ``clk`` is ``clkbuf_leaf_5__00596_/A`` at ss and tt and
+``clkbuf_leaf_1_clk_south_branch6777/A`` at ff, and that of ``reg_clk`` the
+input of its tap, ``reg_clk_tap7048/A``, at every corner. In release 1.6
+(run 36) the worst pin of ``clk`` was at 0.190 ns at ss. In release 1.4 (run
+32) three pins at ss were over 0.200 ns, all on the output net of the clock
+gate ``u_stage2_gate`` at 0.216 ns. The sign-off command's own limit, 150 ps
+at every register clock pin at tt, is met with 107.1 ps (run 37
+sign-off).
 
 4. Port timing
 ==============
@@ -617,87 +727,85 @@ their bound.
 ---------
 
 The worst slack of each interface in ``func``, from the sign-off timing of
-run 36, is listed below in ns. Each figure is the least slack of the
+run 37, is listed below in ns. Each figure is the least slack of the
 endpoints whose worst path starts or ends at a port of the interface.
 
-========================  ======  ======  ======  ======  ======  ======
-Interface                 Setup                   Hold
-------------------------  ----------------------  ----------------------
-\                         ss      tt      ff      ss      tt      ff
-========================  ======  ======  ======  ======  ======  ======
-Main input                2.883   4.896   5.637   0.719   0.304   0.178
-Main ready output         5.467   6.072   6.381   1.204   0.666   0.413
-Reference input           0.578   2.409   3.059   0.813   0.410   0.221
-Reference ready output    2.919   3.553   3.799   1.087   0.514   0.309
-Output stream             5.420   6.488   6.918   0.817   0.409   0.253
-Output ready input        2.274   4.836   5.863   1.153   0.498   0.286
-Register input            17.328  18.401  18.833  0.473   0.232   0.119
-Register output           17.322  18.380  18.825  1.235   0.595   0.364
-Scan input                3.851   5.625   6.340   0.458   0.211   0.125
-Scan output               3.948   5.692   6.418   1.583   0.821   0.519
-========================  ======  ======  ======  ======  ======  ======
+========================  ========  ========  ========  ========  ========  ========
+Interface                 Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
+========================  ========  ========  ========  ========  ========  ========
+Main input                3.138     5.076     5.788     0.873     0.436     0.242
+Main ready output         5.323     5.994     6.331     1.342     0.741     0.462
+Reference input           0.674     2.437     3.078     0.799     0.395     0.217
+Reference ready output    2.763     3.461     3.736     1.229     0.597     0.365
+Output stream             5.405     6.496     6.905     1.212     0.601     0.376
+Output ready input        2.075     4.731     5.800     0.923     0.427     0.238
+Register input            17.384    18.474    18.873    0.478     0.232     0.120
+Register output           17.442    18.506    18.927    1.311     0.623     0.379
+Scan input                3.508     5.460     6.229     0.701     0.312     0.169
+Scan output               4.192     5.789     6.455     1.586     0.804     0.507
+========================  ========  ========  ========  ========  ========  ========
 
-In ``shift`` every port has at least 24.241 ns of setup slack, and the hold
-slack is that of ``func`` (run 36 sign-off).
+In ``shift`` every port has at least 24.042 ns of setup slack, and the hold
+slack is that of ``func`` (run 37 sign-off).
 
-Against release 1.4 (run 32), the least setup slack at ss of any port fell
-from 0.701 to 0.578 ns, on the reference input in both, and the least hold
-slack at ff from 0.131 ns (main input) to 0.119 ns (register input). The
-figures of run 32 are listed below in ns. These notes give no port figures of
-release 1.5, whose worst slack in each mode and check is listed in section
-1.2.
+Against release 1.6 (run 36), the least setup slack at ss of any port rose
+from 0.578 to 0.674 ns, on the reference input in both, and the least hold
+slack at ff from 0.119 to 0.120 ns, on the register input in both. The figures
+of release 1.6 stand in the notes of commit ``51d755b``. Release 1.4 (run 32)
+left 0.701 ns of setup slack at ss on the reference input and 0.131 ns of hold
+slack at ff on the main input. Its figures are listed below in ns. These notes
+give no port figures of release 1.5, whose worst slack in each mode and check
+is listed in section 1.3.
 
-========================  ======  ======  ======  ======  ======  ======
-Interface                 Setup                   Hold
-------------------------  ----------------------  ----------------------
-\                         ss      tt      ff      ss      tt      ff
-========================  ======  ======  ======  ======  ======  ======
-Main input                3.139   5.180   5.852   0.795   0.263   0.131
-Main ready output         5.450   6.063   6.368   1.215   0.672   0.423
-Reference input           0.701   2.505   3.129   0.702   0.355   0.185
-Reference ready output    2.628   3.394   3.704   1.322   0.639   0.388
-Output stream             5.342   6.467   6.895   1.085   0.539   0.336
-Output ready input        1.959   4.679   5.753   1.074   0.523   0.284
-Register input            17.387  18.456  18.868  0.511   0.244   0.132
-Register output           17.434  18.443  18.859  1.335   0.643   0.393
-Scan input                3.367   5.374   6.190   0.489   0.269   0.160
-Scan output               3.752   5.631   6.371   1.565   0.810   0.507
-========================  ======  ======  ======  ======  ======  ======
+========================  ========  ========  ========  ========  ========  ========
+Interface                 Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
+========================  ========  ========  ========  ========  ========  ========
+Main input                3.139     5.180     5.852     0.795     0.263     0.131
+Main ready output         5.450     6.063     6.368     1.215     0.672     0.423
+Reference input           0.701     2.505     3.129     0.702     0.355     0.185
+Reference ready output    2.628     3.394     3.704     1.322     0.639     0.388
+Output stream             5.342     6.467     6.895     1.085     0.539     0.336
+Output ready input        1.959     4.679     5.753     1.074     0.523     0.284
+Register input            17.387    18.456    18.868    0.511     0.244     0.132
+Register output           17.434    18.443    18.859    1.335     0.643     0.393
+Scan input                3.367     5.374     6.190     0.489     0.269     0.160
+Scan output               3.752     5.631     6.371     1.565     0.810     0.507
+========================  ========  ========  ========  ========  ========  ========
 
 Sign-off counts an output budget from the register nearest the mean clock
 arrival, taking that register's late arrival at setup and its early arrival
 at hold. With the 5% derates these lie 5% of the insertion on either side of
-the mean, which is 0.237, 0.131 and 0.087 ns for ``clk`` at ss, tt and ff,
-and 0.064 ns for ``reg_clk`` at ss (run 36). Counted from the mean itself,
-each output figure of run 36 would be smaller by that amount. The least output
-slack would then be 2.682 ns in setup at ss (reference ready output) and
-0.166 ns in hold at ff (output stream).
+the mean, which is 0.236, 0.130 and 0.087 ns for ``clk`` at ss, tt and ff,
+and 0.064 ns for ``reg_clk`` at ss (run 37). Counted from the mean itself,
+each output figure of run 37 would be smaller by that amount. The least
+output slack would then be 2.527 ns in setup at ss and 0.278 ns in hold at
+ff, both on the reference ready output.
 
 4.3 Using the Liberty views
 ---------------------------
 
 The Liberty views time every port from the clock pin and hold the clock
 insertion within their arcs. Their delay arcs are nominal, while their setup
-and hold arcs already contain the block's own 5% derates. The chip applies
-its derates to the block cell as to any other cell. So used, the views
-agreed with the final layout within 0.009 ns on every data port at every
-corner (run 36), and within 0.010 ns on release 1.4 (run 32). Scan shift
-has views of its own (section 6.1).
+and hold arcs already contain the block's own 5% derates. The chip applies its
+derates to the block cell as to any other cell. So used, the views agreed with
+the final layout within 0.011 ns on every data port at every corner (run 37),
+within 0.009 ns on release 1.6 (run 36) and within 0.010 ns on release 1.4
+(run 32). Scan shift has views of its own (section 6.1).
 
 The views hold each reset pin as a setup arc against the block's clock pin,
-and agree with the layout within 0.006 ns there (run 36). The block's own
+and agree with the layout within 0.007 ns there (run 37). The block's own
 constraint on the reset pins is a bound from the pin that ignores clock
 latency, which a Liberty view cannot hold. The chip must keep the path from
 its reset source to each pin within the share of that bound that the block
-leaves, listed below in ns from the sign-off timing of run 36. Release 1.4
-(run 32) left 11.668 ns of the bound of ``rst_n`` and 38.578 ns of that of
-``reg_rst_n`` at ss.
+leaves, listed below in ns from the sign-off timing of run 37. At ss release
+1.6 (run 36) left 11.131 ns of the bound of ``rst_n`` and 39.167 ns of that
+of ``reg_rst_n``, and release 1.4 (run 32) 11.668 and 38.578 ns.
 
 =============  ======  ======  ======  ======
 Pin            Bound   ss      tt      ff
 =============  ======  ======  ======  ======
-``rst_n``      13.333  11.131  12.142  12.560
-``reg_rst_n``  40.0    39.167  39.551  39.702
+``rst_n``      13.333  11.996  12.598  12.847
+``reg_rst_n``  40.0    39.110  39.521  39.683
 =============  ======  ======  ======  ======
 
 4.4 Reference port
@@ -707,20 +815,21 @@ The reference channelizer sits across the die beside the second ADC, so the
 reference port's input and output budgets are 8.7 ns. The chip's share of a
 reference transfer is the channelizer's clock-to-output and the route across
 the die to the south pins, which must fit within 8.7 ns of the mean clock
-arrival. At ss that arrival is 4.75 ns after the edge reaches the input of
-the assumed clock driver in release 1.6 (section 3.1), 0.04 ns later than in
-releases 1.4 and 1.5 (4.70 ns), 0.13 ns later than in release 1.3 and
-1.48 ns earlier than in release 1.2. The block's own share leaves 0.578 ns
-of setup slack at ss on ``s_axis_ref_tdata[35]`` (run 36 sign-off), the
-least of any path in the block at that corner. At tt and ff the least slack
-of any path in the block is on this port too, from ``s_axis_ref_tvalid`` to
-the enable of the edge register's clock gate (2.409 and 3.059 ns). The least
-slack at ss inside the block is 0.905 ns, from ``stage4_ref[28]`` to
-``u_update[0].power_sum_1[19]``. In release 1.4 (run 32) the reference port
-left 0.701 ns at ss, on ``s_axis_ref_tdata[19]``, and the least path at ss,
-0.573 ns, lay inside the block. The placement holds the reference edge
-registers, and the register that drives ``s_axis_ref_tready``, in a region
-100 um deep along the pins.
+arrival. At ss that arrival is 4.71 ns after the edge reaches the input of the
+assumed clock driver in release 1.7 (section 3.1), 0.03 ns earlier than in
+release 1.6 (4.75 ns), 0.01 ns later than in releases 1.4 and 1.5 (4.70 ns),
+0.10 ns later than in release 1.3 and 1.51 ns earlier than in release 1.2. The
+block's own share leaves 0.674 ns of setup slack at ss on
+``s_axis_ref_tdata[58]`` (run 37 sign-off). At tt and ff the least slack of
+any path in the block is on this port, from ``s_axis_ref_tvalid`` to the
+enable of the edge register's clock gate (2.437 and 3.078 ns). The least slack
+at ss, 0.622 ns, lies inside the block, from ``u_banks.port1_data_q[26]`` to
+``u_cancel_even.sum_i[18]``. In release 1.6 (run 36) the reference port left
+0.578 ns at ss, on ``s_axis_ref_tdata[35]``, the least of any path at that
+corner. In release 1.4 (run 32) it left 0.701 ns at ss, on
+``s_axis_ref_tdata[19]``, and the least path at ss, 0.573 ns, lay inside the
+block. The placement holds the reference edge registers, and the register that
+drives ``s_axis_ref_tready``, in a region 100 um deep along the pins.
 
 4.5 Input edge registers
 ------------------------
@@ -731,23 +840,24 @@ whose register is clocked late at ff, and those delay cells are up to 2.9
 times slower at ss. The project's own check therefore reads the clock
 arrival of every register at the end of a timed path from an input port,
 in ``func`` at ss and ff, against the bounds that the Oolong-SIC block
-specification, section 14.2.1, derives. Its results for run 36 are listed
+specification, section 14.2.1, derives. Its results for run 37 are listed
 below in ns from the mean of ``clk`` or ``reg_clk``. A negative figure is
 early.
 
 ================  =========  ============  =========  ============  =========
 Group             Registers  Earliest, ss  Bound      Latest, ff    Bound
 ================  =========  ============  =========  ============  =========
-Main              155        -0.032        -2.73      +0.067        +0.94
-Reference         155        -0.009        -0.33      +0.039        +0.11
-Output ready      9          -0.049        -1.89      +0.022        +0.65
-Register port     43         -0.010        -16.93     +0.036        +5.83
+Main              155        -0.017        -2.73      +0.080        +0.94
+Reference         155        -0.045        -0.33      +0.058        +0.11
+Output ready      9          -0.010        -1.89      +0.004        +0.65
+Register port     43         -0.008        -16.93     +0.029        +5.83
 ================  =========  ============  =========  ============  =========
 
 The bounds follow from the longest delay from the pins to the registers of
-each group on the layout, so they differ from those of run 32. There the
-reference registers lay between -0.071 ns at ss and +0.035 ns at ff, against
-bounds of -0.29 and +0.10 ns.
+each group on the layout. They are those of run 36 and differ from those of
+run 32. In run 36 the reference registers lay between -0.009 ns at ss and
++0.039 ns at ff, and in run 32 between -0.071 and +0.035 ns, against bounds
+of -0.29 and +0.10 ns.
 
 4.6 SRAM paths
 --------------
@@ -761,21 +871,22 @@ data and control pin to 0.14 ns, and the slew at every SRAM clock pin to
 0.15 ns. The placement holds the read registers in a strip 20 um deep along
 the dout1 pins, and each readback register in a strip along the dout0 pins
 of the two macros that it reads. A routed chain from a port-0 register to
-its SRAM pin holds at most 9 buffers in run 36, against the bound of 35 that
-the Oolong-SIC block specification, section 12, derives. The worst figures
-of run 36 over the eight macros are listed below in ns, all of them
+its SRAM pin holds at most 10 buffers in run 37, against the bound of 35
+that the Oolong-SIC block specification, section 12, derives. The worst
+figures of run 37 over the eight macros are listed below in ns, all of them
 estimates.
 
 ============  ======  ======  =========  ========  ========  ==========
 Corner        dout1   dout0   Pin setup  Pin hold  Pin slew  Clock slew
 ============  ======  ======  =========  ========  ========  ==========
-ss_100C_1v60  4.915   3.672   2.820      0.883     0.091     0.123
-tt_025C_1v80  5.347   4.626   8.001      0.443     0.056     0.075
-ff_n40C_1v95  5.505   5.044   9.873      0.281     0.042     0.054
+ss_100C_1v60  4.862   3.813   2.442      0.967     0.094     0.140
+tt_025C_1v80  5.329   4.804   7.677      0.469     0.055     0.088
+ff_n40C_1v95  5.489   5.186   9.633      0.297     0.041     0.064
 ============  ======  ======  =========  ========  ========  ==========
 
-Release 1.4 (run 32) gave 5.030 and 3.708 ns of read slack from dout1 and
-dout0 at ss, and 0.140 ns of clock slew at ss.
+Release 1.6 (run 36) gave 4.915 and 3.672 ns of read slack from dout1 and
+dout0 at ss, and 0.123 ns of clock slew at ss. Release 1.4 (run 32) gave
+5.030 and 3.708 ns, and 0.140 ns.
 
 5. Resets
 =========
@@ -809,34 +920,36 @@ Each reset passes through kit cells that synthesis keeps, never through
 logic that synthesis chose. The test-mode bypass of every synchronizer is one
 mux2, and the register half joins ``reg_rst_n`` with its copy of the core
 reset in one and2. Layout only resizes these cells and buffers their nets. In
-run 36 the core bypass is a mux2_4, the bypass of the register half's copy of
+run 37 the core bypass is a mux2_1, the bypass of the register half's copy of
 the core reset a mux2_1, the bypass of ``reg_rst_n`` a mux2_8 and the join an
-and2_0. Release 1.4 (run 32) had the same bypasses and an and2_1 as the
-join. Release 1.3 had a mux2_1 as the core bypass and an and2_0 as the
-join, and release 1.2 a mux2_4 and an and2_0.
+and2_0. Release 1.6 (run 36) had a mux2_4 as the core bypass and the same
+other cells. Release 1.4 (run 32) had the bypasses of release 1.6 and an
+and2_1 as the join. Release 1.3 had a mux2_1 as the core bypass and an
+and2_0 as the join, and release 1.2 a mux2_4 and an and2_0.
 
 The testbench applies each reset alone and both together at the minimum
 length, in mid-traffic and in every cycle of a register crossing, followed by
 an access in the first cycle after release. Every run passed in the
-sign-off of run 36, on the RTL of release 1.6 and on its synthesized and
-final netlists, the netlists from three random start
-states and from all ones. A four-state simulation of the RTL found both
-input readies, ``m_axis_out_tvalid`` and ``reg_ack`` known in all 267
-samples after reset (run 36).
+sign-off of run 37, on the RTL of release 1.7 and on its synthesized and
+final netlists, the netlists from three random start states and from all
+ones. A four-state simulation of the RTL found both input readies,
+``m_axis_out_tvalid`` and ``reg_ack`` known in all 267 samples after reset
+(run 37).
 
 6. Scan
 =======
 
 Every flop is a scan flop on one of eight chains. A chain never leaves its
 clock domain, and there are no lockup latches. The chains are listed below,
-with their lengths on the layout of run 36, which are those of releases 1.2,
-1.4 and 1.5.
-The spare flops are on no chain (section 9.1).
+with their lengths on the layout of run 37. Release 1.7 has 74 more flops
+in the ``clk`` domain than releases 1.2 to 1.6, whose chains 0 to 6 held
+919 flops each. The spare flops are on no chain (section 9.1).
 
 =======  ===========  ======  ==================================
 Chain    Clock        Flops   Ports
 =======  ===========  ======  ==================================
-0 to 6   ``clk``      919     ``scan_in[n]``, ``scan_out[n]``
+0 to 3   ``clk``      930     ``scan_in[n]``, ``scan_out[n]``
+4 to 6   ``clk``      929     ``scan_in[n]``, ``scan_out[n]``
 7        ``reg_clk``  84      ``scan_in[7]``, ``scan_out[7]``
 =======  ===========  ======  ==================================
 
@@ -844,7 +957,7 @@ Shift runs with ``scan_en`` and ``test_mode`` high and both resets held high.
 ``scan_en`` selects the scan inputs and enables every clock gate.
 ``test_mode`` takes both resets around their synchronizers, so that they act
 from their pins. Both clocks shift at 20 MHz (50 ns), and the scan ports have
-40% of that period as their budget. On the final netlist of run 36, every
+40% of that period as their budget. On the final netlist of run 37, every
 chain shifted 256 bits without an error.
 
 6.1 Shift timing at the chip
@@ -870,65 +983,69 @@ from the arcs of the two reset pins, which they lack, the shift views hold
 the arcs of the functional views within 0.001 ns.
 
 ``make check_views`` compared each shift view with the final netlist and its
-SPEF under the shift constraints, on the layout of run 36. The results are
+SPEF under the shift constraints, on the layout of run 37. The results are
 listed below in ns. The slack of the scan ports comes from the project's own
 timing with the SPEF views and the shift budgets of section 4.1. It counts
 each budget from the register nearest the mean clock arrival as sign-off
-does (section 8), and agrees with sign-off within 0.003 ns. The difference
+does (section 8), and agrees with sign-off within 0.002 ns. The difference
 is the largest of all 650 port checks of the corner, between the view and
 the layout.
 
 ============  ==============  =============  ===============  ==============  ==========
 Corner        Setup, scan_in  Hold, scan_in  Setup, scan_out  Hold, scan_out  Difference
 ============  ==============  =============  ===============  ==============  ==========
-ss_100C_1v60  25.848          0.457          24.536           1.583           0.009
-tt_025C_1v80  27.622          0.211          26.983           0.821           0.004
-ff_n40C_1v95  28.340          0.125          27.973           0.519           0.002
+ss_100C_1v60  25.507          0.701          25.783           1.585           0.011
+tt_025C_1v80  27.460          0.311          27.592           0.804           0.004
+ff_n40C_1v95  28.229          0.169          28.349           0.507           0.002
 ============  ==============  =============  ===============  ==============  ==========
 
-On release 1.4 (run 32) the same check gave 25.369 and 25.711 ns of setup
-slack at ss on ``scan_in`` and ``scan_out``, and a difference of 0.010 ns.
+On release 1.6 (run 36) the same check gave 25.848 and 24.536 ns of setup
+slack at ss on ``scan_in`` and ``scan_out``, and a difference of 0.009 ns,
+and on release 1.4 (run 32) 25.369 and 25.711 ns, and 0.010 ns.
 
 7. Power and IR drop
 ====================
 
 The power of the functional mode is listed below. It was found by the
-sign-off of run 36 at tt_025C_1v80 from the activity of the testbench's
+sign-off of run 37 at tt_025C_1v80 from the activity of the testbench's
 sustained workload, in which both inputs are offered full rate and the
 output is always ready (150 Mbin/s, ``clk`` at 13.334 ns, ``reg_clk`` at
 40 ns). The SRAM share is an estimate, because it rests on the SRAM's typical
 view and on the specification's allowance of 8 mW for each macro. The
-total is an estimate for the same reason. The figures of release 1.4
-(run 32) are given beside them.
+total is an estimate for the same reason. The figures of releases 1.6
+(run 36) and 1.4 (run 32) are given beside them.
 
-============================  ==============  ==============
-Share                         Run 36 (mW)     Run 32 (mW)
-============================  ==============  ==============
-Eight SRAMs (estimate)        97.32           97.32
-Clock network                 10.16           9.66
-Sequential cells              7.84            7.87
-Combinational cells           9.25            9.17
-Total (estimate)              124.57          124.02
-============================  ==============  ==============
+============================  ==============  ==============  ==============
+Share                         Run 37 (mW)     Run 36 (mW)     Run 32 (mW)
+============================  ==============  ==============  ==============
+Eight SRAMs (estimate)        97.32           97.32           97.32
+Clock network                 10.54           10.16           9.66
+Sequential cells              7.96            7.84            7.87
+Combinational cells           9.53            9.25            9.17
+Total (estimate)              125.35          124.57          124.02
+============================  ==============  ==============  ==============
 
-By kind, the cells and the SRAMs' own view draw 47.23 mW of internal power,
-13.19 mW of switching power and 0.14 mW of leakage in run 36. The remaining
-64.00 mW is the allowance of the eight macros, which the sign-off command
-adds to their share. The total meets the target of 125.0 mW, while the clock
-network misses the 9.3 mW that the Oolong-SIC block specification, section
-14.4, allots to it, by more than release 1.4 did. The delay cells that align
-the ribs (section 3.1) and the cut gate ribs add clock cells above the gates,
-and release 1.6 adds the gate copies and the repeaters of its trim. The two
-clock gates added in release 1.4 save about 0.72 mW in the registers behind
-them (run 31). Release 1.3 drew 125.36 mW, of which 9.90 mW in the clock
-network (run 26), and release 1.2 126.6 mW, of which 10.9 mW (run 20).
+By kind, the cells and the SRAMs' own view draw 47.58 mW of internal power,
+13.63 mW of switching power and 0.14 mW of leakage in run 37. The remaining
+64.00 mW is the allowance of the eight macros, which the sign-off command adds
+to their share. The total misses the target of 125.0 mW by 0.35 mW, where
+release 1.6 met it with 124.57 mW, and the clock network misses the 9.3 mW
+that the Oolong-SIC block specification, section 14.4, allots to it, by more
+than releases 1.4 and 1.6 did. Against release 1.6 the clock network draws
+0.38 mW more, the combinational cells 0.28 mW and the sequential cells 0.12
+mW. The delay cells that align the ribs (section 3.1) and the cut gate ribs
+add clock cells above the gates, and releases 1.6 and 1.7 add the gate copies
+and the repeaters of their trim. The two clock gates added in release 1.4 save
+about 0.72 mW in the registers behind them (run 31). Release 1.3 drew 125.36
+mW, of which 9.90 mW in the clock network (run 26), and release 1.2 126.6 mW,
+of which 10.9 mW (run 20).
 
 No workload of the shift mode was simulated for power. The estimate below
 was made without one on the views of run 15, at tt_025C_1v80 with both clocks
 at 20 MHz and every signal toggling in half the cycles, as a random shift
 pattern makes it. The SRAMs count with their own view alone, without the
 allowance of 8 mW, so their share is an estimate and may be low. The
-estimate was not made again on the views of later runs, run 36 included.
+estimate was not made again on the views of later runs, run 37 included.
 
 ============================  ==========
 Share                         mW
@@ -940,22 +1057,24 @@ Combinational cells           11.8
 Total, leakage 0.14 included  36.4
 ============================  ==========
 
-The static IR drop of run 36 was found by the sign-off command at the power
+The static IR drop of run 37 was found by the sign-off command at the power
 of the functional mode, with 8 mW in each macro and an ideal source at each
 of the 148 supply pin shapes of ``vccd1`` and the 150 of ``vssd1``. It is
-7.41 mV (0.41%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.21 mV
+7.45 mV (0.41%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.24 mV
 (0.40%) on ``vssd1``, at ``u_banks.u_norm_odd_lo``. Both are estimates. The
 limit is 3% per rail (54 mV at 1.80 V) from the bumps to every cell, and the
-drops of the chip grid and of the block add. The block takes 13.7% of the
-limit, and the chip grid may drop at most 46.6 mV (2.59%) on ``vccd1`` and
-46.8 mV (2.60%) on ``vssd1`` between the bumps and the block's pins. Run 32
-gave 7.39 and 7.19 mV at the same macros.
+drops of the chip grid and of the block add. The block takes 13.8% of the
+limit, and the chip grid may drop at most 46.5 mV (2.58%) on ``vccd1`` and
+46.7 mV (2.59%) on ``vssd1`` between the bumps and the block's pins. Run 36
+gave 7.41 and 7.21 mV, and run 32 7.39 and 7.19 mV, at the same macros.
 
 8. Hand-off views
 =================
 
-``make views`` writes the views of release 1.6 from its own final DEF in
-``build/flow``, which in run 36 has the SHA-256 beginning ``08cc1a40``. In a
+``make views`` writes the views of release 1.7 from its own final DEF in
+``build/flow``, which in run 37 has the SHA-256 beginning ``dbef21e2``. The
+views of release 1.6 are built by ``make views`` in a checkout of commit
+``c57dad2``. In a
 checkout of commit ``d812cff``, ``make eco_views`` builds the layout of
 release 1.5 and its views in ``build/eco/flow``. It builds release 1.4's
 layout in ``build/flow`` first, runs the ECO stages on its routed database
@@ -998,13 +1117,14 @@ checked against the supply straps of the final DEF (section 2.4). ``make
 check_pin_table`` compares the outline and every pin shape of the LEF view
 with the committed table of release 1.1. In a checkout of commit
 ``d812cff``, ``make eco_checks`` runs the same checks on the views of
-release 1.5. On the layout of release 1.6 (run 36) the Liberty views of
+release 1.5. On the layout of release 1.7 (run 37) the Liberty views of
 both modes agreed with the layout at every timed port and every corner, the
-reset pins included, within 0.009 ns. Every SDC view agreed with its source
+reset pins included, within 0.011 ns. Every SDC view agreed with its source
 within 1 ps, every loaded net was annotated, and the pin table matched. The
-LEF view holds 148 and 150 supply pin shapes. On release 1.4 (run 32) the
-Liberty views agreed within 0.010 ns, and its LEF view differed from that of
-release 1.3 only in the antenna figures of the pins.
+LEF view holds 148 and 150 supply pin shapes. On release 1.6 (run 36) the
+Liberty views agreed within 0.009 ns. On release 1.4 (run 32) they agreed
+within 0.010 ns, and its LEF view differed from that of release 1.3 only in
+the antenna figures of the pins.
 
 Like the constraints, each SDC view gives an output budget as an output
 delay against the clock pin of the register nearest the mean arrival
@@ -1016,17 +1136,18 @@ launching register. On the layout of run 26 the second reading gave 0.03 to
 0.43 ns less output slack, in setup and hold alike, while both read the
 inputs alike. ``make check_views`` therefore sets each such output delay
 against the clock edge, less the register's late arrival at setup and its
-early arrival at hold (run 29). On the layout of run 36 its output slack
-agrees with sign-off within 0.002 ns at every corner in both modes, and
-within 0.001 ns on the layout of run 32. A chip
+early arrival at hold (run 29). On the layout of run 37 its output slack
+agrees with sign-off within 0.002 ns at every corner in both modes, as on
+the layout of run 36, and within 0.001 ns on the layout of run 32. A chip
 timer that re-times the block with the SDC views must be checked for the
 same difference.
 
 ``make views checks`` renews the views of the layout in ``build/flow``,
 their comparison and the clock, edge register, SRAM and scan figures of
-sections 3, 4.5, 4.6 and 6, which is release 1.6 on the current sources and
-release 1.4 in a checkout of commit ``d812cff``, where ``make eco_checks``
-does the same for release 1.5. ``make signoff`` renews the slack, power and
+sections 3, 4.5, 4.6 and 6, which is release 1.7 on the current sources,
+release 1.6 in a checkout of commit ``c57dad2`` and release 1.4 in a
+checkout of commit ``d812cff``, where ``make eco_checks`` does the same for
+release 1.5. ``make signoff`` renews the slack, power and
 drop of sections 4 and 7 for the layouts that the checkout builds. ``make
 shift_power`` makes the estimate of the shift mode on the views in
 ``build/flow``.
@@ -1091,8 +1212,8 @@ Release 1.5 used the three spares of cluster 16 listed below, and 407 spare
 cells stayed free. They replaced the main FIFO's head valid
 (``u_align.u_main_fifo.head_valid_q``) at two of its loads, pin A1 of
 ``_26629_`` and pin A of ``_27005_``, with the head valid held low while a
-main beat out of sequence passes. Release 1.6 holds that logic in its RTL
-and uses no spare, so all 410 are free (run 36).
+main beat out of sequence passes. Releases 1.6 and 1.7 hold that logic in
+their RTL and use no spare, so all 410 are free (run 37).
 
 ======================  ========  ==========================================
 Cell                    Kind      Output in release 1.5
@@ -1108,23 +1229,28 @@ Cell                    Kind      Output in release 1.5
 9.2 Version field
 -----------------
 
-The version field of ID (bits 15:8) reads 0x03 in release 1.6, read 0x02 in
-release 1.5 and 0x01 up to release 1.4. Each bit comes from its own
-sky130_fd_sc_hd__conb_1 in ``u_regs.u_revision``, wired to HI for a 1 and LO
-for a 0, and each cell stands beside the read hold register of its bit
-(``u_regs.read_hold[8]`` to ``[15]``). A metal-only ECO sets a new version by
-moving the wire of each changed bit to the other output of its cell. Release
-1.5 moved the wire of bit 8 (``u_regs.u_revision.g_bit[0].u_cell``) from HI
-to LO and that of bit 9 (``g_bit[1]``) from LO to HI. Release 1.6 wires bits
-8 and 9 to HI and the others to LO on its base layers. The Oolong-SIC
-interface specification, section 3.2, states when the version changes.
+The version field of ID (bits 15:8) reads 0x04 in release 1.7, read 0x03 in
+release 1.6, 0x02 in release 1.5 and 0x01 up to release 1.4. Each bit comes
+from its own sky130_fd_sc_hd__conb_1 in ``u_regs.u_revision``, wired to HI for
+a 1 and LO for a 0, and each cell stands beside the read hold register of its
+bit (``u_regs.read_hold[8]`` to ``[15]``). A metal-only ECO sets a new version
+by moving the wire of each changed bit to the other output of its cell.
+Release 1.5 moved the wire of bit 8 (``u_regs.u_revision.g_bit[0].u_cell``)
+from HI to LO and that of bit 9 (``g_bit[1]``) from LO to HI. Release 1.6
+wired bits 8 and 9 to HI and the others to LO on its base layers, and release
+1.7 wires bit 10 (``g_bit[2]``) to HI and the others to LO. The next
+metal-only ECO would move the wire of bit 8 from LO to HI for 0x05.
+``make revision_case`` makes that flip on the final netlist and checks it
+against the RTL at 0x05 and at 0x04. The Oolong-SIC interface specification,
+section 3.2, states when the version changes.
 
 9.3 Positions
 -------------
 
-The tables of this section come from release 1.6's final layout (run 36,
-final DEF ``08cc1a40``), where every spare is free. Release 1.4 and 1.5
-placed their spares elsewhere, and their tables stand in the notes of
+The tables of this section come from release 1.7's final layout (run 37,
+final DEF ``dbef21e2``), where every spare is free. Releases 1.4 to 1.6
+placed their spares elsewhere. The tables of release 1.6 stand in the notes
+of commit ``51d755b``, and those of releases 1.4 and 1.5 in the notes of
 commit ``d812cff``.
 
 .. include:: spare_cells.rst
@@ -1135,20 +1261,27 @@ commit ``d812cff``.
 10.1 Open items
 ---------------
 
-The item below is open on release 1.6 and is the reason why it is not
-signed off. It stands in the block's list of pending items with its
-figures.
+The items below are open on release 1.7 and are the reason why it is not
+signed off. The first two stand in the block's list of pending items with
+their figures, and the sign-off command of run 37 failed on the third.
 
 =====================  ==========================================================
-Item                   State on run 36
+Item                   State on run 37
 =====================  ==========================================================
-Clock network power    10.16 mW against 9.3 mW (estimate). Release 1.4 drew
-                       9.66 mW.
+Large rib means at ss  0.108 ns apart against 0.10 ns, while they lie within
+                       0.063 ns at tt and 0.049 ns at ff, and the skew of
+                       ``clk`` is 0.320 ns at ss against 0.35 ns (section 3.1)
+Clock network power    10.54 mW against 9.3 mW (estimate). Release 1.6 drew
+                       10.16 mW and release 1.4 9.66 mW.
+Total power            125.35 mW against 125.0 mW (estimate). Release 1.6
+                       drew 124.57 mW (section 7).
 =====================  ==========================================================
 
+Release 1.6 was open on the clock network power alone (10.16 mW, run 36).
 The items below were open on releases 1.4 and 1.5, with the figures of
 release 1.4, whose cells and clock trees release 1.5 keeps. The large rib
-means and the clock pin slew are met on release 1.6 (sections 3.1 and 3.2).
+means at tt and the clock pin slew are met on releases 1.6 and 1.7 (sections
+3.1 and 3.2).
 
 =====================  ==========================================================
 Item                   State on run 32
@@ -1180,16 +1313,18 @@ The items below were not checked on the block and are left to the chip.
 - The LEF view in a placer or router.
 - The input edge registers in ``shift`` and at tt, since their check runs
   in ``func`` at ss and ff only (section 4.5).
-- The net capacitance of the SPEF views of release 1.6 against sign-off's
+- The net capacitance of the SPEF views of release 1.7 against sign-off's
   SPEF. The views are extracted as sign-off extracts them, in OpenROAD from
   the final DEF with the kit's via resistance. On release 1.1 that
   extraction held the net capacitance of sign-off's SPEF at each corner
-  (run 23). On the layout of run 36 the worst setup slack at ss of all paths
-  on the views' SPEF is 0.578 ns, as in sign-off. The slack that ``make
-  check_views`` finds lies within 0.002 ns of sign-off's at every output,
-  and within 0.003 ns at the worst input of each port. On the layout of run
-  32 these were 0.571 ns against 0.573 ns, 0.001 ns and 0.003 ns.
-- The main-port hold after a short symbol (section 1.4), which the testbench
+  (run 23). On the layout of run 37 the worst setup slack at ss of all paths
+  on the views' SPEF is 0.620 ns, against 0.622 ns in sign-off. The slack
+  that ``make check_views`` finds lies within 0.002 ns of sign-off's at
+  every output, and within 0.001 ns at the worst input of each port. On the
+  layout of run 36 these were 0.578 ns as in sign-off, 0.002 ns and
+  0.003 ns, and on the layout of run 32 0.571 ns against 0.573 ns, 0.001 ns
+  and 0.003 ns.
+- The main-port hold after a short symbol (section 1.5), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
 - The expiry of a waiting reference start while the main start is held
