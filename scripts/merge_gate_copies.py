@@ -7,8 +7,8 @@ import re
 import sys
 
 COPY_PREFIX = "clk_gate_clone"
-PASS_CELLS = re.compile(r"__(buf|clkbuf|bufbuf|dlygate|clkdlybuf|dlymetal)\w*$")
-INVERTERS = re.compile(r"__(inv|clkinv)_\w*$")
+PASS_CELLS = re.compile(r"__(buf_|clkbuf|bufbuf|dlygate|clkdlybuf|dlymetal)\w*$")
+INVERTERS = re.compile(r"__(inv|clkinv|bufinv)_\w*$")
 INSTANCE = re.compile(r"(\n\s*)(sky130_fd_sc_hd__\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S)
 CONNECTION = re.compile(r"\.(\w+)\(([^)]*)\)")
 OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK", "HI", "LO")
@@ -34,7 +34,8 @@ def main():
     # Repair buffers the enables of a copy apart from its original's, so
     # both are traced back through buffers to the net they come from. The
     # scan enable tree of release 1.4 is built of inverters, so inverters
-    # are passed too and their count is kept by its parity.
+    # are passed too and their count is kept by its parity. bufinv is an
+    # inverter, although its name begins as a buffer's.
     def source_net(net):
         inverted = False
         for _ in range(len(cells)):
