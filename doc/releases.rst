@@ -78,6 +78,13 @@ ECO release is the ECO's.
      - not signed off, SIGNOFF PASS and every own check passed, with the
        clock power of ``signoff/pending`` open
      - ``make signoff RELEASE=1``
+   * - 1.7
+     - ``8cbc4fa``
+     - 37
+     - ``dbef21e2``
+     - not signed off, SIGNOFF FAIL on the power goal alone, with the
+       three items of ``signoff/pending`` open
+     - ``make signoff RELEASE=1``
 
 2. Rebuilding a release
 =======================
@@ -133,7 +140,33 @@ SPEF, per corner            ``views/oolong_sic_CORNER.spef``        ``make views
 SDC, per mode and corner    ``views/oolong_sic_MODE_CORNER.sdc``    ``make views``  ``make eco_views``
 ==========================  ======================================  ==============  ==================
 
-3. Release 1.6
+3. Release 1.7
+==============
+
+Release 1.7 is built from its own sources at commit ``8cbc4fa`` (run 37).
+It mends two faults of release 1.6. The cycle after an RB_ADDR write is
+performed has no output credit at the matcher, so a readback gets its
+memory cycle within 16 cycles whatever the update traffic, and each update
+lane adds a dither ahead of the SMOOTH shift, so the smoothed power follows
+the mean of p at every SMOOTH (sections 6.4 and 7.1 of the `Oolong-SIC block
+specification <plan.rst>`__). The ID version reads 0x04 from the tie cells
+of the base layers. The model, the bench and the proofs follow the new
+rules, and two new bench runs fail on release 1.6's behaviour. The routing
+stage repairs setup to 0.40 ns and, after the clock trim, hold on the
+sign-off extraction, and runs up to six clock slew passes (section 14.4).
+
+Its release run gave SIGNOFF FAIL on one item, the power goal (125.35 mW
+against 125 mW), with 29 checks passed under the release bars, and every own
+check passed but the large rib band of ``clk`` at ss (0.108 ns against
+0.100 ns). Both stand in ``signoff/pending`` with the clock network power
+(10.54 mW), so release 1.7 is not signed off. The ports, outline, pins and
+pin order are those of release 1.1. The hand-off views come from release 1.7's final DEF and stand
+in ``build/flow`` after ``make route gds views`` or ``make signoff``. The
+scripts and patches of the ECOs of releases 1.2 and 1.5, which this layout
+does not use, stand in ``eco/release_1_2`` and ``eco/release_1_5`` and run
+at commits ``791d2cd`` and ``d812cff``.
+
+4. Release 1.6
 ==============
 
 Release 1.6 is built from its own sources at commit ``c57dad2`` (run 36).
@@ -157,7 +190,7 @@ outline, pins and pin order are those of release 1.1. The hand-off views
 come from release 1.6's final DEF and stand in ``build/flow`` after
 ``make route gds views`` or ``make signoff``.
 
-4. Release 1.5
+5. Release 1.5
 ==============
 
 Release 1.5 is a metal-only ECO on the routed database of release 1.4. It
@@ -168,7 +201,7 @@ nonzero index) held a reference start waiting at the matcher, and with it
 ID register to 0x02. It keeps the cells and clock trees of release 1.4, and
 with them the three open items of ``signoff/pending``.
 
-4.1 Changes since release 1.4
+5.1 Changes since release 1.4
 -----------------------------
 
 The RTL, testbench, reference model and scripts stay as release 1.4 has
@@ -204,7 +237,7 @@ applies to a copy under ``build/eco/src``, and scripts that edit release
 - The hand-off views of release 1.5 come from the ECO's final DEF in
   ``build/eco/flow`` (section 2).
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 Release 1.5's layout is run 35, one ``make signoff RELEASE=1`` in a fresh
@@ -224,13 +257,13 @@ list, which commit ``f3424f8`` corrected. Every figure of run 35 stands
 in the targets table of the README (`Oolong-SIC <../README.rst>`__,
 section 2).
 
-5. Release 1.4
+6. Release 1.4
 ==============
 
 Release 1.4 is a respin of the base layers with release 1.1's outline, pins
 and pin order, and it is not signed off. It replaces release 1.3.
 
-5.1 Changes since release 1.3
+6.1 Changes since release 1.3
 -----------------------------
 
 The base layers were rebuilt as follows.
@@ -256,7 +289,7 @@ The base layers were rebuilt as follows.
   a routed bank chain bound derived from the repairs' rules, and the
   revision field's metal flip is proved as a case (run 30).
 
-5.2 Release run
+6.2 Release run
 ---------------
 
 Release 1.4's layout is run 32, made by one ``make signoff RELEASE=1`` in a
@@ -289,7 +322,7 @@ on the alignment unit (``make prove_align``, runs 13 and 19) shows that the
 flop is 0 in every reachable state where the matcher reads it, so the
 mutant changes no output and no test can catch it.
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
 Release 1.3 is the respin of run 26, from commit ``625a0c1``. It folded
@@ -304,7 +337,7 @@ skew (0.371 ns), the ``reg_clk`` insertion (1.911 ns) and the clock-pin
 slew (0.210 ns) were missed as well, five clock and power targets in all,
 so release 1.3 was not signed off. Release 1.4 replaces it.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
 Release 1.2 is the ECO layout of run 20, signed off as run 21 from commit
@@ -321,14 +354,14 @@ waiting beat, nothing happens at the matcher without output credit while a
 main beat is there, and a waiting reference start counts only while no
 main beat is at the matcher, so that a lagging main stream still relocks
 at the next symbol. Release 1.5 changes the last of these rules (section
-4.1). Section 9.6 of the block specification gives the rule and release
+5.1). Section 9.6 of the block specification gives the rule and release
 1.1's rule as the earlier behaviour, and the integration notes say what
 the chip sees differently. At commit ``791d2cd`` the RTL, testbench, model
 and scripts stand as release 1.1 had them, and the change is a set of
 patches in ``eco/`` that the build applies to a copy. Its hand-off views
 are built there in ``build/eco/flow``.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 is the layout of run 17, signed off as run 18 from commit
@@ -343,8 +376,8 @@ SRAM read and pin slacks, the power and the IR drop are estimates, because
 the SRAM has a typical-only view. DRC and LVS inside the SRAMs, metal
 density and glitch power are not checked at block level.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 is run 16, one ``make signoff RELEASE=1`` from commit
 ``4de378a``, which remade the final DEF of run 15 byte for byte and gave

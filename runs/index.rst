@@ -504,3 +504,18 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 44.39%
+   * - 37
+     - release 1.7: a readback cycle at the matcher and the power dither
+       in the RTL, model and bench, ID version 0x04, routed setup and
+       post-trim hold repair, six clock slew passes; ``make signoff
+       RELEASE=1`` from a clean checkout of ``8cbc4fa`` beside the lock,
+       SIGNOFF FAIL on the power goal, large rib band at ss open
+       (:doc:`37_release_1_7`)
+     - model, bench, formal, block to GDS, full sign-off with
+       ``--release``, own checks
+     - +0.622
+     - 0
+     - +0.086 (ff)
+     - 0
+     - 0
+     - 44.43%
