@@ -1534,6 +1534,37 @@
     full_rate_readbacks(64, 160, tag);
     full_rate_readbacks(100, 100, tag);
     full_rate_readbacks(512, 20, tag);
+    next_part("readback_done");
+    part_readback_done(base + 400);
+  endtask
+
+  // At a clk period of 40 ns the first RB_ADDR read after the write's
+  // acknowledge is performed less than DONE_CYCLES cycles after the write.
+  // Each readback is made in a symbol that takes its bin and while beats of
+  // its half pass, so that its memory is written in every cycle and DONE must
+  // still be low at that read. The first symbol after the core reset is even.
+  task automatic part_readback_done(input int base);
+    real normal_period;
+    normal_period = period_ns;
+    watchdog_ns   = watchdog_ns + real'(4 * SYMBOL_BEATS) * SLOW_PERIOD_NS;
+    set_clk_period(SLOW_PERIOD_NS);
+    for (int count = 0; count < 4; count++) stimulus.queue_symbol(base + count, SYMBOL_BEATS);
+
+    // even bins in an even symbol, odd bins in an odd one
+    wait_main_beat(base + 2, 200);
+    readback_busy(470, 1'b0, 1'b0, 1'b1);
+    wait_main_beat(base + 2, 700);
+    readback_busy(1500, 1'b1, 1'b0, 1'b1);
+    wait_main_beat(base + 3, 200);
+    readback_busy(301, 1'b1, 1'b0, 1'b1);
+    wait_main_beat(base + 3, 700);
+    readback_busy(1999, 1'b0, 1'b0, 1'b1);
+    if (stimulus.main_queue.size() == 0)
+      bench_error("symbols at the slow clk ended before the last readback");
+    note("4 readbacks with DONE read before the readback can have completed");
+    wait_idle();
+    expect_matched(base, base + 3, "symbols with readbacks at the slow clk");
+    set_clk_period(normal_period);
   endtask
 
   // ===========================================================================

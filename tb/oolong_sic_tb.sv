@@ -42,6 +42,10 @@ module oolong_sic_tb;
   localparam int  REG_LIMIT       = 400;
   localparam real REG_SETTLE_NS   = 480.0;
   localparam int  SLOT_GUARD      = 16;
+  localparam int  UPDATE_PIPELINE = 11;
+  localparam int  DONE_CYCLES     = 16;
+  localparam real SLOW_PERIOD_NS  = 40.0;
+  localparam real SLOW_OFFSET_NS  = 10.0;
 
   // ===========================================================================
   // Clocks and resets
@@ -253,18 +257,30 @@ module oolong_sic_tb;
   bit          reg_ack_previous;
   bit          readback_stale;
 
+  // clk cycle in which a register transfer is performed
+  typedef struct {
+    bit      known;
+    realtime raise_time;
+    int      reg_edges;
+    realtime reg_time;
+    int      clk_edges;
+    longint  cycle;
+  } crossing_t;
+
+  crossing_t   read_crossing;
+
   // cycle after an RB_ADDR write, which has no output credit
   bit          slot_active;
-  bit          slot_known;
+  crossing_t   slot_crossing;
   bit          slot_flight;
   bit          slot_flagged;
-  realtime     slot_raise_time;
-  int          slot_reg_edges;
-  realtime     slot_reg_time;
-  int          slot_clk_edges;
   longint      slot_guard_cycle = -1;
   bit          slot_now;
   longint      slot_write_cycle;
+
+  // memories written by the beat that left the matcher in each cycle
+  localparam int WRITE_HISTORY = 256;
+  bit [7:0]    update_writes[WRITE_HISTORY];
 
   // readback history under traffic
   bit          readback_tracking;
@@ -672,39 +688,67 @@ module oolong_sic_tb;
   endtask
 
   // ===========================================================================
-  // Readback slot
+  // Register crossings
   // ===========================================================================
 
-  // A write raised after the cycle of the previous reg_ack, outside resets,
-  // is performed in the clk cycle that ends at the fourth clk edge after the
-  // second reg_clk edge with reg_req high, so the model's cycle without
-  // credit ends at the fifth. A clk edge at the time of that reg_clk edge is
-  // not after it. The slot of a kept request or of one that meets a reset
-  // is not known, and the model is only right if no main beat is in flight
-  // from the request until SLOT_GUARD cycles after the transfer ends.
-  function automatic void slot_begin(bit kept);
-    if (slot_active) bench_error("RB_ADDR written before the slot of the write before it");
-    slot_active     = 1'b1;
-    slot_known      = !kept && rst_n === 1'b1 && reg_rst_n === 1'b1 &&
-                      $realtime - reset_change_time >= REG_SETTLE_NS;
-    slot_flight     = 1'b0;
-    slot_flagged    = 1'b0;
-    slot_raise_time = $realtime;
-    slot_reg_edges  = 0;
-    slot_reg_time   = -1.0;
-    slot_clk_edges  = 0;
+  // A transfer raised after the cycle of the previous reg_ack, outside
+  // resets, is performed in the clk cycle that ends at the fourth clk edge
+  // after the second reg_clk edge with reg_req high. A clk edge at the time
+  // of that reg_clk edge is not after it. The cycle of a kept request or of
+  // one that meets a reset is not known.
+  function automatic crossing_t crossing_begin(bit kept);
+    crossing_t crossing;
+    crossing.known      = !kept && rst_n === 1'b1 && reg_rst_n === 1'b1 &&
+                          $realtime - reset_change_time >= REG_SETTLE_NS;
+    crossing.raise_time = $realtime;
+    crossing.reg_edges  = 0;
+    crossing.reg_time   = -1.0;
+    crossing.clk_edges  = 0;
+    crossing.cycle      = -1;
+    return crossing;
   endfunction
 
   // reg_req as sampled at a rising edge of reg_clk
+  function automatic crossing_t crossing_reg_edge(crossing_t crossing);
+    if (!crossing.known || crossing.reg_time >= 0.0 || reg_req !== 1'b1) return crossing;
+    crossing.reg_edges++;
+    if (crossing.reg_edges == 2) crossing.reg_time = $realtime;
+    return crossing;
+  endfunction
+
+  // At a rising edge of clk, with cycle already counting the edge
+  function automatic crossing_t crossing_clk_edge(crossing_t crossing);
+    if (crossing.known && reset_change_time > crossing.raise_time) crossing.known = 1'b0;
+    if (!crossing.known || crossing.reg_time < 0.0 || $realtime <= crossing.reg_time)
+      return crossing;
+    crossing.clk_edges++;
+    if (crossing.clk_edges == 4) crossing.cycle = cycle;
+    return crossing;
+  endfunction
+
+  // ===========================================================================
+  // Readback slot
+  // ===========================================================================
+
+  // The model's cycle without credit ends at the fifth clk edge of the
+  // crossing of an RB_ADDR write. The model is only right for a write whose
+  // cycle is known, or if no main beat is in flight from the request until
+  // SLOT_GUARD cycles after the transfer ends.
+  function automatic void slot_begin(bit kept);
+    if (slot_active) bench_error("RB_ADDR written before the slot of the write before it");
+    slot_active   = 1'b1;
+    slot_crossing = crossing_begin(kept);
+    slot_flight   = 1'b0;
+    slot_flagged  = 1'b0;
+  endfunction
+
   function automatic void slot_reg_edge();
-    if (!slot_active || !slot_known || slot_reg_time >= 0.0 || reg_req !== 1'b1) return;
-    slot_reg_edges++;
-    if (slot_reg_edges == 2) slot_reg_time = $realtime;
+    if (slot_active) slot_crossing = crossing_reg_edge(slot_crossing);
   endfunction
 
   // An unknown slot stays open until SLOT_GUARD cycles after its transfer
   function automatic void slot_transfer_end();
-    if (slot_active && !slot_known) begin
+    if (slot_active && !slot_crossing.known) begin
       slot_active      = 1'b0;
       slot_guard_cycle = cycle + SLOT_GUARD;
     end
@@ -716,22 +760,62 @@ module oolong_sic_tb;
     if (model == null || (!slot_active && cycle > slot_guard_cycle)) return;
     if (model.main_in_flight() != 0) slot_flight = 1'b1;
 
-    if (slot_active && slot_known && reset_change_time > slot_raise_time) slot_known = 1'b0;
-    if (slot_active && slot_known && slot_reg_time >= 0.0 && $realtime > slot_reg_time) begin
-      slot_clk_edges++;
-      if (slot_clk_edges == 5) begin
+    if (slot_active) begin
+      slot_crossing = crossing_clk_edge(slot_crossing);
+      if (slot_crossing.clk_edges == 5) begin
         model.readback_slot_next();
         slot_active      = 1'b0;
         slot_now         = 1'b1;
-        slot_write_cycle = cycle - 1;
+        slot_write_cycle = slot_crossing.cycle;
       end
     end
 
-    if (!slot_known && slot_flight && !slot_flagged) begin
+    if (!slot_crossing.known && slot_flight && !slot_flagged) begin
       slot_flagged = 1'b1;
       bench_error({"RB_ADDR write with a kept request or across a reset, whose cycle without ",
                    "credit is not known, while a main beat was in flight"});
     end
+  endfunction
+
+  // ===========================================================================
+  // Update writes
+  // ===========================================================================
+
+  // One bit for each memory: word kind, bin parity and bin half
+  function automatic int memory_bit(int bin, bit select);
+    return 4 * int'(select) + 2 * (bin % 2) + bin / 1024;
+  endfunction
+
+  // Called after the model's clock. A beat that left the matcher in this
+  // cycle is the model's last expected one. Its pass kind is read after the
+  // beat, so a clear pass whose mark just dropped in a frozen band counts
+  // as frozen, which only understates the writes.
+  function automatic void note_update_writes(int expected_before);
+    expect_t  left;
+    bit [7:0] written;
+    int       kind;
+    int       bin;
+    written = '0;
+    if (model.out.size() > expected_before) begin
+      left = model.out[model.out.size() - 1];
+      kind = model.pass_kind(int'(left.beat.index) / 64);
+      for (int lane = 0; lane < 2; lane++) begin
+        bin = int'(left.beat.index) + lane;
+        if (!left.matched || kind == PASS_DISABLED) continue;
+        if (model.update_lanes == 1 && bin % 2 != int'(model.symbol_parity)) continue;
+        written[memory_bit(bin, 1'b1)] = 1'b1;
+        if (kind != PASS_FROZEN) written[memory_bit(bin, 1'b0)] = 1'b1;
+      end
+    end
+    update_writes[cycle % WRITE_HISTORY] = written;
+  endfunction
+
+  // Whether the memory was written in every cycle from first to last
+  function automatic bit memory_written(int bin, bit select, longint first, longint last);
+    if (cycle - first >= WRITE_HISTORY) return 1'b0;
+    for (longint written_cycle = first; written_cycle <= last; written_cycle++)
+      if (!update_writes[written_cycle % WRITE_HISTORY][memory_bit(bin, select)]) return 1'b0;
+    return 1'b1;
   endfunction
 
   // ===========================================================================
@@ -792,6 +876,7 @@ module oolong_sic_tb;
   bit main_fire;
   bit ref_fire;
   bit out_fire;
+  int expected_before;
 
   always @(posedge clk) begin
     cycle     = cycle + 1;
@@ -804,9 +889,14 @@ module oolong_sic_tb;
     if (checks_on) slot_clk_edge();
     if (checks_on) check_ref_bound();
     if (checks_on) check_ready_bound();
+    if (checks_on) read_crossing = crossing_clk_edge(read_crossing);
     if (main_fire) accept_main();
     if (ref_fire) accept_ref();
-    if (model != null) model.clock(main_fire, main_arrival, ref_fire, ref_arrival, out_fire);
+    if (model != null) begin
+      expected_before = model.out.size();
+      model.clock(main_fire, main_arrival, ref_fire, ref_arrival, out_fire);
+      note_update_writes(expected_before);
+    end
     if (checks_on && out_tready && !out_fire) out_ready_idle = cycle;
     if (out_fire) accept_output();
     if (model != null) begin
@@ -836,6 +926,7 @@ module oolong_sic_tb;
     end
     reg_ack_previous = reg_ack === 1'b1;
     slot_reg_edge();
+    read_crossing = crossing_reg_edge(read_crossing);
   end
 
   // One level-handshake transfer, served by its own process so that callers
@@ -890,6 +981,7 @@ module oolong_sic_tb;
     reg_request_outputs = outputs_seen;
     reg_request_resets  = core_resets;
     if (master_write && master_addr == REG_RB_ADDR) slot_begin(kept);
+    if (!master_write) read_crossing = crossing_begin(kept);
     if (model != null) begin
       reg_request_snapshot = model.reg_read(master_addr);
       reg_request_count    = model.wait_count;
@@ -1063,9 +1155,38 @@ module oolong_sic_tb;
     return select ? "normalizer" : "weight";
   endfunction
 
-  // With prompt set, DONE must be set at the first read.
+  // With the readback's memory written in every cycle up to the write's,
+  // the readback waits for the gap that the cycle without credit leaves
+  // UPDATE_PIPELINE cycles later, and DONE is set 4 cycles after that. A
+  // read performed up to DONE_CYCLES - 1 cycles after the write must then
+  // show DONE low, and a later one must show it set.
+  function automatic void expect_done_timing(int bin, bit select, int polls,
+                                             logic [31:0] status);
+    longint after;
+    if (!read_crossing.known || read_crossing.cycle < 0) begin
+      bench_error("RB_ADDR read whose cycle is not known");
+      return;
+    end
+    after = read_crossing.cycle - slot_write_cycle;
+    note($sformatf("readback of bin %0d %0s: DONE %b in a read performed %0d cycles after it",
+                   bin, word_name(select), status[31], after));
+    if (polls == 1 && after >= DONE_CYCLES)
+      bench_error($sformatf("first RB_ADDR read performed %0d cycles after the write, too late",
+                            after));
+    if (after < DONE_CYCLES && status !== readback_request(bin, select))
+      fail($sformatf({"readback of bin %0d %0s: RB_ADDR reads %08h in a read performed %0d cycles ",
+                      "after the write, before the readback can have completed (%08h expected)"},
+                     bin, word_name(select), status, after, readback_request(bin, select)));
+    if (after >= DONE_CYCLES && status[31] !== 1'b1)
+      fail($sformatf("readback of bin %0d %0s: DONE low in a read performed %0d cycles after it",
+                     bin, word_name(select), after));
+  endfunction
+
+  // With prompt set, DONE must be set at the first read. With timed set,
+  // every read is held to the cycle in which it is performed.
   task automatic readback_poll(input int bin, input bit select, input int limit_cycles,
-                               input bit prompt, output int polls, output longint waited);
+                               input bit prompt, input bit timed, output int polls,
+                               output longint waited);
     logic [31:0] status;
     longint      begin_cycle;
     begin_cycle = cycle;
@@ -1073,6 +1194,7 @@ module oolong_sic_tb;
     do begin
       csr_read(REG_RB_ADDR, status);
       polls++;
+      if (timed) expect_done_timing(bin, select, polls, status);
       if (prompt && polls == 1 && status[31] !== 1'b1)
         fail($sformatf({"readback of bin %0d %0s: DONE not set at the first RB_ADDR read after ",
                         "the write's acknowledge (reads %08h, %0d cycles after the write was ",
@@ -1093,7 +1215,7 @@ module oolong_sic_tb;
     longint      waited;
     if (!bench_quiet()) bench_error("idle readback while traffic moves");
     csr_write(REG_RB_ADDR, readback_request(bin, select));
-    readback_poll(bin, select, 200, 1'b0, polls, waited);
+    readback_poll(bin, select, 200, 1'b0, 1'b0, polls, waited);
     if (polls > 1)
       fail($sformatf("idle readback of bin %0d took %0d polls (%0d cycles)", bin, polls, waited));
     csr_read(REG_RB_DATA, value);
@@ -1111,7 +1233,8 @@ module oolong_sic_tb;
 
   // Under traffic the word may be read before or after the bin's update, so
   // every value the model held between the request and DONE is accepted.
-  task automatic readback_busy(input int bin, input bit select, input bit prompt = 1'b0);
+  task automatic readback_busy(input int bin, input bit select, input bit prompt = 1'b0,
+                              input bit timed = 1'b0);
     logic [31:0] value;
     int          low;
     int          high;
@@ -1126,11 +1249,19 @@ module oolong_sic_tb;
     readback_tracking = 1'b1;
     low = outputs_seen - 16;
 
-    if (prompt && back_to_back) bench_error("prompt readback with the request kept");
+    if ((prompt || timed) && back_to_back)
+      bench_error("prompt or timed readback with the request kept");
     csr_write(REG_RB_ADDR, readback_request(bin, select));
-    if (prompt && (!slot_known || slot_active))
-      bench_error("prompt readback after a write whose cycle is not known");
-    readback_poll(bin, select, SYMBOL_BEATS + 64, prompt, polls, waited);
+    if ((prompt || timed) && (!slot_crossing.known || slot_active))
+      bench_error("prompt or timed readback after a write whose cycle is not known");
+    if (timed && !memory_written(bin, select, slot_write_cycle - UPDATE_PIPELINE + 1,
+                                 slot_write_cycle)) begin
+      bench_error($sformatf({"readback of bin %0d %0s: its memory was not written in each of ",
+                             "the %0d cycles up to the write"}, bin, word_name(select),
+                            UPDATE_PIPELINE));
+      timed = 1'b0;
+    end
+    readback_poll(bin, select, SYMBOL_BEATS + 64, prompt, timed, polls, waited);
     high = main_pushed;
     readback_tracking = 1'b0;
     csr_read(REG_RB_DATA, value);
@@ -1288,6 +1419,29 @@ module oolong_sic_tb;
     model_base_cycle = cycle;
     note($sformatf("ID %08h, UPDATE_LANES %0d, clk period %0.3f ns", id, model.update_lanes,
                    period_ns));
+  endtask
+
+  // The clock process takes period_ns at each toggle for the half period
+  // after it. The low phase after the next falling edge is set so that
+  // the rising edges of the new period start SLOW_OFFSET_NS after a rising
+  // edge of reg_clk, which a period of REG_PERIOD_NS then keeps.
+  task automatic set_clk_period(input real period);
+    realtime reg_rise;
+    realtime falling;
+    realtime rising;
+    @(posedge reg_clk);
+    reg_rise = $realtime;
+    @(posedge clk);
+    falling = $realtime + period_ns / 2.0;
+    rising  = reg_rise + SLOW_OFFSET_NS;
+    while (rising < falling + SLOW_OFFSET_NS) rising += REG_PERIOD_NS;
+    period_ns = 2.0 * (rising - falling);
+    @(negedge clk);
+    period_ns = period;
+    @(posedge clk);
+    if ($realtime < rising - 0.01 || $realtime > rising + 0.01)
+      bench_error($sformatf("clk rose at %0.3f ns, not at %0.3f ns", $realtime, rising));
+    note($sformatf("clk period %0.3f ns from %0.3f ns", period_ns, $realtime));
   endtask
 
   task automatic wait_cycles(input int count);
