@@ -257,7 +257,8 @@ Floorplan, spare cells, utilization    PASS; 410 cells in 41 clusters, none used
                                        unequal to 0x04 (exit 1), on the development build of the
                                        same layout
 ``bash .ci/run``                       15 of 15 steps passed in 1,261 s at 4 threads, in a fresh clone
-                                       of ``8cbc4fa`` with an empty HOME
+                                       of ``8cbc4fa`` with an empty HOME, and in 1,326 s on
+                                       ``47a8baa``, with the bench's new part
 =====================================  ==============================================================
 
 Power (125.35 mW, 10.54 mW in the clock network), IR drop (0.41%, 7.45 mV)
