@@ -459,9 +459,9 @@ dither below:
 The difference is taken as a signed 36-bit value. L is bits 33:0 of the
 lane's dither register, a 39-bit shift register with feedback
 x^39 + x^35 + 1 (the new bit 0 is bit 38 xor bit 34). A core reset sets it
-to all ones, and it steps once for each beat that its lane takes, after L is
-read. With ``UPDATE_LANES = 2`` each lane has its own register, and the two
-step together.
+to all ones, and it steps once for each matched beat of an enabled band,
+after L is read. With ``UPDATE_LANES = 2`` each lane has its own register,
+and the two step together.
 
 The shift and the code's truncation both round down, to a step of
 2^max(E - 12, 0) near P. At large s most smoothing steps are smaller than
