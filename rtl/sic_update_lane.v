@@ -259,10 +259,9 @@ module sic_update_lane (
   // SMOOTH most steps are below the code's step, so a rise would be lost and
   // a fall kept, and the power would settle far below the mean. A random
   // value below 2^SMOOTH times the stored code's step, added ahead of the
-  // shift, makes the rounding unbiased on average.
+  // shift, makes the rounding unbiased on average. The register steps as
+  // a beat leaves stage 1, so stage 2 finds the beat's L in bits 34:1.
   reg  [38:0] dither_state;
-  wire [5:0]  dither_width = {2'd0, smooth} + ((old_exp > 5'd12) ? {1'b0, old_exp - 5'd12} : 6'd0);
-  wire [33:0] dither_mask  = ~({34{1'b1}} << dither_width);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -283,7 +282,8 @@ module sic_update_lane (
   reg [32:0] power_sum_1;
   reg [30:0] power_carry_1;
   reg [30:0] old_power_1;
-  reg [33:0] dither_1;
+  reg [4:0]  dither_excess_1;
+  reg [3:0]  smooth_1;
   reg [9:0]  error10_i_1;
   reg [9:0]  error10_q_1;
   reg [9:0]  ref10_i_1;
@@ -293,31 +293,35 @@ module sic_update_lane (
 
   // The two low carry bits are always zero and are not stored
   always @(posedge stage_clk[1]) begin
-    addr_1        <= in_addr;
-    clear_1       <= in_kind == KIND_CLEAR;
-    write_1       <= in_kind != KIND_FROZEN;
-    weight_1      <= in_weight;
-    power_sum_1   <= g_power[3*POWER_ROWS-6].value;
-    power_carry_1 <= g_power[3*POWER_ROWS-5].value[32:2];
-    old_power_1   <= old_power;
-    dither_1      <= dither_state[33:0] & dither_mask;
-    error10_i_1   <= round10(in_error[15:0]);
-    error10_q_1   <= round10(in_error[31:16]);
-    ref10_i_1     <= round10(ref_i);
-    ref10_q_1     <= round10(ref_q);
-    step_scale_1  <= step_scale;
-    step_shift_1  <= step_shift;
+    addr_1          <= in_addr;
+    clear_1         <= in_kind == KIND_CLEAR;
+    write_1         <= in_kind != KIND_FROZEN;
+    weight_1        <= in_weight;
+    power_sum_1     <= g_power[3*POWER_ROWS-6].value;
+    power_carry_1   <= g_power[3*POWER_ROWS-5].value[32:2];
+    old_power_1     <= old_power;
+    dither_excess_1 <= (old_exp > 5'd12) ? old_exp - 5'd12 : 5'd0;
+    smooth_1        <= smooth;
+    error10_i_1     <= round10(in_error[15:0]);
+    error10_q_1     <= round10(in_error[31:16]);
+    ref10_i_1       <= round10(ref_i);
+    ref10_q_1       <= round10(ref_q);
+    step_scale_1    <= step_scale;
+    step_shift_1    <= step_shift;
   end
 
   // ===========================================================================
   // Stage 2: smoothing step, gradient in carry-save form
   // ===========================================================================
 
-  // Both sums are exact in 33 bits, because p is at most 2^31
+  // Each beat reads SMOOTH once, in stage 1, for the dither's width and for
+  // the shift. Both sums are exact in 33 bits, because p is at most 2^31.
+  wire [5:0]  dither_width   = {2'd0, smooth_1} + {1'b0, dither_excess_1};
+  wire [33:0] dither         = dither_state[34:1] & ~({34{1'b1}} << dither_width);
   wire [32:0] power          = power_sum_1 + {power_carry_1, 2'b00};
   wire [32:0] power_diff     = power_sum_1 + {power_carry_1, 2'b00} - {2'b00, old_power_1};
-  wire [35:0] power_dithered = {{3{power_diff[32]}}, power_diff} + {2'b00, dither_1};
-  wire [35:0] power_step     = $signed(power_dithered) >>> smooth;
+  wire [35:0] power_dithered = {{3{power_diff[32]}}, power_diff} + {2'b00, dither};
+  wire [35:0] power_step     = $signed(power_dithered) >>> smooth_1;
 
   wire [10:0] error10_i_bits = {error10_i_1, 1'b0};
   wire [10:0] error10_q_bits = {error10_q_1, 1'b0};
