@@ -200,8 +200,9 @@ ports are held for a cycle at each further readback. Readbacks in a
 cyclic-prefix gap cost nothing.
 
 CONTROL and FLOOR act at once, without a shadow copy. A beat in flight when
-one of them is written may use the old or the new value, so they should be
-written while no beat is passing, for example in a cyclic-prefix gap.
+one of them is written may use the old or the new value, and uses the same
+one for every step of its update, so they should be written while no beat is
+passing, for example in a cyclic-prefix gap.
 
 TIMEOUT bounds the wait of a beat at the matcher. A main beat waits there for
 at most TIMEOUT counting cycles, in either matcher state and whatever
