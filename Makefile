@@ -245,7 +245,7 @@ ALL_BENCH_RUNS  = workload backpressure cyclic_prefix sequence_errors short_symb
                   readback extremes output_stall core_reset register_reset both_resets \
                   lost_reference_start reference_behind timeout_rule timeout_extremes \
                   start_after_unlock realign_lost_start output_stall_wait $(REF_WAIT_RUNS) \
-                  $(READBACK_RUNS) $(SMOOTHING_RUNS)
+                  $(READBACK_RUNS) $(SMOOTHING_RUNS) $(SMOOTH_WRITE_RUNS)
 
 bench:
 	@$(call copy_bench_runs,.,$(BENCH_DIR),$(ALL_BENCH_RUNS))
@@ -253,7 +253,7 @@ bench:
 # The block at two update lanes. A netlist has no lane parameter, so the
 # testbench sets it only where TB_UPDATE_LANES is defined.
 TWO_LANES     = TB_UPDATE_LANES=2
-TWO_LANE_RUNS = $(READBACK_RUNS) $(SMOOTHING_RUNS) readback workload
+TWO_LANE_RUNS = $(READBACK_RUNS) $(SMOOTHING_RUNS) $(SMOOTH_WRITE_RUNS) readback workload
 
 bench_two_lanes:
 	@$(call copy_bench_runs,.,$(BENCH_DIR)/two_lanes,$(TWO_LANE_RUNS),$(TWO_LANES))
@@ -273,7 +273,9 @@ bench_two_lanes:
 # at two lanes, where the cycle after an RB_ADDR write keeps its credit,
 # readback_full_rate finds DONE unset at the first read after the write, and
 # without the power dither smoothing_drift finds the stored power drifting
-# down at SMOOTH 15.
+# down at SMOOTH 15. With release 1.7's shift by the live SMOOTH, at one lane
+# and at two, smooth_in_flight finds an output beat that neither the old nor
+# the new SMOOTH of a CONTROL write explains.
 .PHONY: fault_runs
 
 FAULT_DIR        ?= build/faults
@@ -298,6 +300,10 @@ SMOOTHING_RUNS    = smoothing_drift
 SMOOTHING_TEXT    = smoothed power drifted to 0\.[0-9]* of its SMOOTH 4 value
 SMOOTHING_EDITS   = rtl/sic_update_lane.v:tests/cases/update_power_dither_release_1_6.sed \
                     model/sic_model_pkg.sv:tests/cases/model_power_dither_release_1_6.sed
+
+SMOOTH_WRITE_RUNS  = smooth_in_flight
+SMOOTH_WRITE_TEXT  = fits none of the [0-9]* copies left of CONTROL write
+SMOOTH_WRITE_EDITS = rtl/sic_update_lane.v:tests/cases/update_smooth_twice_release_1_7.sed
 
 VERSION_RUNS      = ref_wait_flagged
 VERSION_TEXT      = ID reads 051c03[0-9a-f]*. version 04 expected
@@ -342,16 +348,22 @@ $(FAULT_DIR)/power_dither.stamp: $(call edit_scripts,$(SMOOTHING_EDITS)) $(FAULT
 	@$(call fault_copy,$(FAULT_DIR)/power_dither,,$(SMOOTHING_EDITS))
 	touch $@
 
+$(FAULT_DIR)/smooth_twice.stamp: $(call edit_scripts,$(SMOOTH_WRITE_EDITS)) $(FAULT_INPUTS)
+	@$(call fault_copy,$(FAULT_DIR)/smooth_twice,,$(SMOOTH_WRITE_EDITS))
+	touch $@
+
 fault_runs: $(FAULT_DIR)/release_1_1.stamp $(FAULT_DIR)/release_1_4.stamp $(FAULT_DIR)/version.stamp \
-            $(FAULT_DIR)/readback_slot.stamp $(FAULT_DIR)/power_dither.stamp
+            $(FAULT_DIR)/readback_slot.stamp $(FAULT_DIR)/power_dither.stamp $(FAULT_DIR)/smooth_twice.stamp
 	@status=0; \
 	$(call copy_expect_failures,$(FAULT_DIR)/release_1_1,$(FAULT_DIR)/release_1_1_runs,$(FAULT_RUNS),$(FAULT_BOUND_TEXT)) || status=1; \
 	$(call copy_expect_failures,$(FAULT_DIR)/release_1_4,$(FAULT_DIR)/release_1_4_runs,$(REF_WAIT_RUNS),$(REF_WAIT_TEXT)) || status=1; \
 	$(call copy_expect_failures,$(FAULT_DIR)/version,$(FAULT_DIR)/version_runs,$(VERSION_RUNS),$(VERSION_TEXT)) || status=1; \
 	$(call copy_expect_failures,$(FAULT_DIR)/readback_slot,$(FAULT_DIR)/readback_slot_runs,$(READBACK_RUNS),$(READBACK_TEXT),$(TWO_LANES)) || status=1; \
 	$(call copy_expect_failures,$(FAULT_DIR)/power_dither,$(FAULT_DIR)/power_dither_runs,$(SMOOTHING_RUNS),$(SMOOTHING_TEXT)) || status=1; \
-	$(call copy_bench_runs,.,$(FAULT_DIR)/design,$(FAULT_RUNS) $(REF_WAIT_RUNS) $(SMOOTHING_RUNS)) || status=1; \
-	$(call copy_bench_runs,.,$(FAULT_DIR)/design_two_lanes,$(READBACK_RUNS),$(TWO_LANES)) || status=1; \
+	$(call copy_expect_failures,$(FAULT_DIR)/smooth_twice,$(FAULT_DIR)/smooth_twice_runs,$(SMOOTH_WRITE_RUNS),$(SMOOTH_WRITE_TEXT)) || status=1; \
+	$(call copy_expect_failures,$(FAULT_DIR)/smooth_twice,$(FAULT_DIR)/smooth_twice_two_lanes,$(SMOOTH_WRITE_RUNS),$(SMOOTH_WRITE_TEXT),$(TWO_LANES)) || status=1; \
+	$(call copy_bench_runs,.,$(FAULT_DIR)/design,$(FAULT_RUNS) $(REF_WAIT_RUNS) $(SMOOTHING_RUNS) $(SMOOTH_WRITE_RUNS)) || status=1; \
+	$(call copy_bench_runs,.,$(FAULT_DIR)/design_two_lanes,$(READBACK_RUNS) $(SMOOTH_WRITE_RUNS),$(TWO_LANES)) || status=1; \
 	exit $$status
 
 # =============================================================================

@@ -1658,6 +1658,72 @@
   endtask
 
   // ===========================================================================
+  // 26. SMOOTH written while beats are in flight
+  // ===========================================================================
+
+  localparam int SMOOTH_WRITES = 10;
+  localparam int WINDOW_SPACE  = 64;
+
+  // The copies are made COPY_LEAD cycles before the write's request, so
+  // that they cover every beat in flight when it is performed.
+  task automatic smooth_write(input logic [3:0] value);
+    copies_begin(value);
+    wait_cycles(COPY_LEAD);
+    csr_write(REG_CONTROL, 32'(value));
+  endtask
+
+  // Whether main beat `beat` lies WINDOW_SPACE beats or more from every
+  // beat of `taken` within a symbol, so that the windows of two writes
+  // never share a bin
+  function automatic bit window_free(int taken[$], int beat);
+    int distance;
+    foreach (taken[i]) begin
+      distance = (beat - taken[i]) % SYMBOL_BEATS;
+      if (distance < 0) distance += SYMBOL_BEATS;
+      if (distance < WINDOW_SPACE || distance > SYMBOL_BEATS - WINDOW_SPACE) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Both ports at full rate, with every band cleared in the first two
+  // symbols and adapted from then on at SMOOTH 4. SMOOTH is written with 0,
+  // 15, 0 and so on, 300 to 700 beats apart, and the traffic goes on for
+  // three symbols after the last write, so that a bin of its window is
+  // adapted again with the reciprocal that the write left and cancelled
+  // with the weight that this gives.
+  task automatic part_smooth_in_flight(input int base);
+    int         write_beats[$];
+    int         beat;
+    int         symbols;
+    logic [3:0] value;
+    csr_write(REG_TIMEOUT, 4000);
+
+    beat = 2 * SYMBOL_BEATS + random_range(40, 200);
+    for (int write = 0; write < SMOOTH_WRITES; write++) begin
+      if (write > 0) beat += random_range(300, 700);
+      while (!window_free(write_beats, beat)) beat += 16;
+      write_beats.push_back(beat);
+    end
+    symbols     = (beat + WINDOW_SPACE) / SYMBOL_BEATS + 4;
+    watchdog_ns = watchdog_ns + real'(symbols * SYMBOL_BEATS) * period_ns;
+    stimulus.uniform_amplitude = 4096;
+    for (int count = 0; count < symbols; count++) stimulus.queue_symbol(base + count, SYMBOL_BEATS);
+    stimulus.uniform_amplitude = 0;
+
+    value = 4'd0;
+    foreach (write_beats[write]) begin
+      wait_main_beat(base, write_beats[write]);
+      smooth_write(value);
+      value = (value == 4'd0) ? 4'd15 : 4'd0;
+    end
+    if (main_sent_total >= stimulus.symbol_main_start[base + symbols - 3])
+      bench_error("the last CONTROL write came less than three symbols before the end of traffic");
+    finish_traffic();
+    copies_end();
+    expect_matched(base, base + symbols - 1, "symbols with CONTROL writes");
+  endtask
+
+  // ===========================================================================
   // Runs of the timeout parts
   // ===========================================================================
 
@@ -1686,6 +1752,7 @@
       "ref_wait_timeout_one":     part_ref_wait_timeout_one(0);
       "readback_full_rate":       part_readback_full_rate(0);
       "smoothing_drift":          part_smoothing_drift(0);
+      "smooth_in_flight":         part_smooth_in_flight(0);
       default:                    part_realign_lost_start(0);
     endcase
   endtask
@@ -1724,6 +1791,8 @@
     run_extremes();
     next_part("smoothing_drift");
     part_smoothing_drift(1000);
+    next_part("smooth_in_flight");
+    part_smooth_in_flight(10000);
   endtask
 
   task automatic run_cyclic_prefix_parts();

@@ -17,6 +17,7 @@ class sic_stimulus;
   logic [31:0]     channel[2048];
   bit              extreme;
   int              gauss_sigma;
+  int              uniform_amplitude;
 
   // beats waiting at the two sources
   stim_t main_queue[$];
@@ -150,11 +151,17 @@ class sic_stimulus;
   endfunction
 
   // With gauss_sigma set, each reference component is Gaussian and the main
-  // bins are uniform.
+  // bins are uniform. With uniform_amplitude set, every component of both
+  // bins is uniform.
   function void make_bin(int bin, output logic [31:0] main_bin, output logic [31:0] ref_bin);
     if (gauss_sigma != 0) begin
       main_bin = complex_bin(range(-16384, 16383), range(-16384, 16383));
       ref_bin  = complex_bin(clamp16(gaussian(gauss_sigma)), clamp16(gaussian(gauss_sigma)));
+    end else if (uniform_amplitude != 0) begin
+      main_bin = complex_bin(range(-uniform_amplitude, uniform_amplitude),
+                             range(-uniform_amplitude, uniform_amplitude));
+      ref_bin  = complex_bin(range(-uniform_amplitude, uniform_amplitude),
+                             range(-uniform_amplitude, uniform_amplitude));
     end else if (extreme)
       extreme_bin(bin, main_bin, ref_bin);
     else

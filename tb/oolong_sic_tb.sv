@@ -177,7 +177,9 @@ module oolong_sic_tb;
   longint main_in_cycle[$];
   longint ref_in_cycle[$];
   int     main_tag[$];
+  int     main_index[$];
   bit     main_is_start[$];
+  longint leave_cycle[$];
   longint out_cycle[$];
   int     core_resets;
 
@@ -288,6 +290,30 @@ module oolong_sic_tb;
   bit          readback_select;
   logic [31:0] readback_values[$];
   int          readback_handled[$];
+
+  // copies of the model for CONTROL writes under traffic
+  localparam int COPY_BEATS = 32;
+  localparam int COPY_LEAD  = 8;
+
+  sic_model    copy_model[$];
+  int          copy_write[$];
+  int          copy_cut[$];
+  bit          control_open;
+  bit          control_raised;
+  bit          control_applied;
+  crossing_t   control_crossing;
+  logic [3:0]  control_value;
+
+  // per CONTROL write, and the write that owns each beat index
+  logic [3:0]  write_old[$];
+  logic [3:0]  write_new[$];
+  longint      write_cycle[$];
+  int          write_first_cut[$];
+  int          write_last_cut[$];
+  int          write_copies[$];
+  int          write_judged[$];
+  bit          write_failed[$];
+  int          window_owner[int];
 
   // ===========================================================================
   // Reporting
@@ -412,6 +438,7 @@ module oolong_sic_tb;
     if (main_in_sequence[main_in_sequence.size() - 1]) sequence_flight++;
     main_in_cycle.push_back(cycle);
     main_tag.push_back(item.tag);
+    main_index.push_back(int'(item.beat.index));
     main_is_start.push_back(item.beat.start && item.beat.index == 0);
     main_pushed++;
     main_sent_total++;
@@ -518,6 +545,7 @@ module oolong_sic_tb;
     while (seen_queue.size() != 0 && model.out.size() != 0) begin
       seen = seen_queue.pop_front();
       want = model.out.pop_front();
+      if (copy_model.size() != 0 || window_owner.size() != 0) judge_copies(seen, want);
       check_beat(seen, want);
       expect_popped++;
     end
@@ -764,6 +792,7 @@ module oolong_sic_tb;
       slot_crossing = crossing_clk_edge(slot_crossing);
       if (slot_crossing.clk_edges == 5) begin
         model.readback_slot_next();
+        foreach (copy_model[i]) copy_model[i].readback_slot_next();
         slot_active      = 1'b0;
         slot_now         = 1'b1;
         slot_write_cycle = slot_crossing.cycle;
@@ -816,6 +845,327 @@ module oolong_sic_tb;
     for (longint written_cycle = first; written_cycle <= last; written_cycle++)
       if (!update_writes[written_cycle % WRITE_HISTORY][memory_bit(bin, select)]) return 1'b0;
     return 1'b1;
+  endfunction
+
+  // ===========================================================================
+  // CONTROL written under traffic
+  // ===========================================================================
+
+  // A beat in flight when CONTROL is written may take the old or the new
+  // SMOOTH, for its dither and its shift alike. Each write therefore gets one
+  // copy of the model for each beat in flight and one more, each taking the
+  // write from a different beat on. The copies differ only in the bins of
+  // those beats (the write's window), and a copy is dropped at the first
+  // output beat of its window that it does not give. The model takes the
+  // write before the first beat transferred after it and judges every bin
+  // outside the windows.
+
+  function automatic void note_leaves(int expected_before);
+    for (int i = expected_before; i < model.out.size(); i++) leave_cycle.push_back(cycle);
+  endfunction
+
+  // Called COPY_LEAD cycles or more before the write's request rises, so the
+  // first beat in flight when the write is performed has not yet left the
+  // matcher. The check at that cycle says whether the copies cover them all.
+  function automatic void copies_begin(logic [3:0] value);
+    sic_model copy;
+    int       first;
+    if (control_open) bench_error("CONTROL write begun before the last one was acknowledged");
+    first = model.next_main_seq();
+    for (int cut = first; cut < first + COPY_BEATS; cut++) begin
+      copy = new model;
+      copy.reg_write_at(cut, REG_CONTROL, 32'(value));
+      copy_model.push_back(copy);
+      copy_write.push_back(write_old.size());
+      copy_cut.push_back(cut);
+    end
+    write_old.push_back(model.smooth);
+    write_new.push_back(value);
+    write_cycle.push_back(-1);
+    write_first_cut.push_back(first);
+    write_last_cut.push_back(first + COPY_BEATS - 1);
+    write_copies.push_back(0);
+    write_judged.push_back(0);
+    write_failed.push_back(1'b0);
+    control_open    = 1'b1;
+    control_raised  = 1'b0;
+    control_applied = 1'b0;
+    control_value   = value;
+  endfunction
+
+  // At a rising edge of clk, before the beats transferred at it are taken.
+  // When the write is performed in the cycle ending here, a beat transferred
+  // from this edge on takes the new value, and one that left the matcher
+  // UPDATE_PIPELINE edges before it or earlier has written its words with
+  // the old one. Every beat between may take either.
+  function automatic void control_clk_edge();
+    int       write;
+    int       first;
+    int       last;
+    sic_model kept_model[$];
+    int       kept_write[$];
+    int       kept_cut[$];
+    if (!control_raised || control_applied) return;
+    control_crossing = crossing_clk_edge(control_crossing);
+    if (!control_crossing.known || control_crossing.cycle < 0) return;
+
+    write = write_old.size() - 1;
+    if (leave_cycle.size() != model.next_main_seq())
+      bench_error($sformatf("%0d leave cycles noted for %0d beats that left the matcher",
+                            leave_cycle.size(), model.next_main_seq()));
+    first = model.next_main_seq();
+    while (first > 0 && leave_cycle[first - 1] > cycle - UPDATE_PIPELINE) first--;
+    last = main_pushed;
+    if (first < write_first_cut[write] || last > write_last_cut[write])
+      bench_error({$sformatf("CONTROL write %0d can take effect from main beat %0d to %0d, ", write,
+                             first, last),
+                   $sformatf("and the copies cover %0d to %0d", write_first_cut[write],
+                             write_last_cut[write])});
+
+    // the write's own copies in the window, the write in every other model
+    foreach (copy_model[i]) begin
+      if (copy_write[i] == write && (copy_cut[i] < first || copy_cut[i] > last)) continue;
+      if (copy_write[i] != write) copy_model[i].reg_write_at(last, REG_CONTROL, 32'(control_value));
+      kept_model.push_back(copy_model[i]);
+      kept_write.push_back(copy_write[i]);
+      kept_cut.push_back(copy_cut[i]);
+    end
+    copy_model = kept_model;
+    copy_write = kept_write;
+    copy_cut   = kept_cut;
+    model.reg_write_at(last, REG_CONTROL, 32'(control_value));
+
+    for (int seq = first; seq < last; seq++) begin
+      if (window_owner.exists(main_index[seq]))
+        bench_error($sformatf("CONTROL writes %0d and %0d both have beat index %0d in flight",
+                              window_owner[main_index[seq]], write, main_index[seq]));
+      window_owner[main_index[seq]] = write;
+    end
+    write_cycle[write]     = cycle;
+    write_first_cut[write] = first;
+    write_last_cut[write]  = last;
+    write_copies[write]    = last - first + 1;
+    control_applied        = 1'b1;
+  endfunction
+
+  // A write whose cycle is not known is applied to every model at once, so
+  // that the run goes on after the bench error.
+  function automatic void control_acknowledged(logic [31:0] data);
+    if (data[3:0] !== control_value)
+      bench_error($sformatf("CONTROL write of %0d acknowledged, %0d planned", data[3:0],
+                            control_value));
+    if (!control_applied) begin
+      bench_error("CONTROL write under traffic with a kept request or across a reset");
+      model.reg_write(REG_CONTROL, data);
+      foreach (copy_model[i]) copy_model[i].reg_write(REG_CONTROL, data);
+    end
+    control_open    = 1'b0;
+    control_raised  = 1'b0;
+    control_applied = 1'b0;
+  endfunction
+
+  // The copies of the write whose window holds the beat's index judge its
+  // data, and every other copy must give what the model gives.
+  function automatic void judge_copies(seen_t seen, inout expect_t want);
+    expect_t  copy_want;
+    int       owner;
+    int       left;
+    int       dropped;
+    string    gave;
+    sic_model kept_model[$];
+    int       kept_write[$];
+    int       kept_cut[$];
+    owner   = window_owner.exists(int'(want.beat.index)) ? window_owner[int'(want.beat.index)] : -1;
+    left    = 0;
+    dropped = 0;
+    gave    = "";
+    foreach (copy_model[i]) begin
+      if (copy_model[i].out.size() == 0) begin
+        bench_error($sformatf("copy %0d of CONTROL write %0d has no beat to give", copy_cut[i],
+                              copy_write[i]));
+        continue;
+      end
+      copy_want = copy_model[i].out.pop_front();
+      if (copy_write[i] != owner) begin
+        if (copy_want.beat.data !== want.beat.data)
+          bench_error({$sformatf("copy %0d of CONTROL write %0d gives %016h for output beat %0d ",
+                                 copy_cut[i], copy_write[i], copy_want.beat.data, want.main_seq),
+                       $sformatf("(index %0d) outside its window, the model %016h",
+                                 want.beat.index, want.beat.data)});
+      end else if (copy_want.beat.data !== seen.tdata) begin
+        if (dropped < 4) gave = {gave, $sformatf(" %016h", copy_want.beat.data)};
+        dropped++;
+        continue;
+      end else begin
+        left++;
+      end
+      kept_model.push_back(copy_model[i]);
+      kept_write.push_back(copy_write[i]);
+      kept_cut.push_back(copy_cut[i]);
+    end
+    copy_model = kept_model;
+    copy_write = kept_write;
+    copy_cut   = kept_cut;
+    if (owner < 0) return;
+
+    write_judged[owner]++;
+    if (left == 0 && !write_failed[owner]) begin
+      write_failed[owner] = 1'b1;
+      fail({$sformatf("output beat %0d (symbol %0d, index %0d) ", want.main_seq,
+                      main_tag[want.main_seq], want.beat.index),
+            $sformatf("fits none of the %0d copies left of ", dropped),
+            $sformatf("CONTROL write %0d (SMOOTH %0d to %0d in cycle %0d): seen %016h, ", owner,
+                      write_old[owner], write_new[owner], write_cycle[owner], seen.tdata),
+            $sformatf("copies gave%s%s", gave, (dropped > 4) ? " and more" : "")});
+    end
+    want.beat.data = seen.tdata;
+  endfunction
+
+  function automatic bit copies_disagree(int write, int bin, bit select);
+    bit          found;
+    logic [31:0] word;
+    found = 1'b0;
+    foreach (copy_model[i]) begin
+      if (copy_write[i] != write) continue;
+      if (found && copy_model[i].stored_word(bin, select) !== word) return 1'b1;
+      word  = copy_model[i].stored_word(bin, select);
+      found = 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Reads a word back with no traffic and keeps the copies of the write
+  // that stored it
+  task automatic copies_read_back(input int write, input int bin, input bit select);
+    logic [31:0] value;
+    int          polls;
+    longint      waited;
+    int          left;
+    int          dropped;
+    sic_model    kept_model[$];
+    int          kept_write[$];
+    int          kept_cut[$];
+    csr_write(REG_RB_ADDR, readback_request(bin, select));
+    readback_poll(bin, select, 200, 1'b0, 1'b0, polls, waited);
+    csr_read(REG_RB_DATA, value);
+    readbacks++;
+
+    left    = 0;
+    dropped = 0;
+    foreach (copy_model[i]) begin
+      if (copy_write[i] == write) begin
+        if (copy_model[i].stored_word(bin, select) !== value) begin
+          dropped++;
+          continue;
+        end
+        left++;
+      end
+      kept_model.push_back(copy_model[i]);
+      kept_write.push_back(copy_write[i]);
+      kept_cut.push_back(copy_cut[i]);
+    end
+    copy_model = kept_model;
+    copy_write = kept_write;
+    copy_cut   = kept_cut;
+    note($sformatf("CONTROL write %0d: %0s word of bin %0d reads %08h, %0d copies kept, %0d gone",
+                   write, word_name(select), bin, value, left, dropped));
+    if (left == 0 && !write_failed[write]) begin
+      write_failed[write] = 1'b1;
+      fail({$sformatf("readback of bin %0d %0s (%08h) fits none of the %0d copies left of ", bin,
+                      word_name(select), value, dropped),
+            $sformatf("CONTROL write %0d (SMOOTH %0d to %0d in cycle %0d)", write, write_old[write],
+                      write_new[write], write_cycle[write])});
+    end
+  endtask
+
+  // Every write must keep a copy and have output beats of its window judged.
+  // Where the copies kept differ in a stored word of the window, the word is
+  // read back to choose between them. The first copy kept then gives the
+  // model the words of its window's bins.
+  task automatic copies_end();
+    sic_model source;
+    string    cuts;
+    int       kept;
+    int       made;
+    int       judged;
+    int       kept_total;
+    int       words_read;
+    if (!bench_quiet()) bench_error("copies of the model ended while traffic moves");
+    words_read = 0;
+    foreach (window_owner[index])
+      for (int bin = index; bin < index + 2; bin++)
+        for (int select = 0; select < 2; select++)
+          if (copies_disagree(window_owner[index], bin, 1'(select))) begin
+            copies_read_back(window_owner[index], bin, 1'(select));
+            words_read++;
+          end
+
+    made       = 0;
+    judged     = 0;
+    kept_total = 0;
+    for (int write = 0; write < write_old.size(); write++) begin
+      cuts = "";
+      kept = 0;
+      foreach (copy_model[i]) begin
+        if (copy_write[i] != write) continue;
+        kept++;
+        cuts = {cuts, $sformatf(" %0d", leave_cycle[copy_cut[i]] - write_cycle[write])};
+      end
+      note({$sformatf("CONTROL write %0d, SMOOTH %0d to %0d in cycle %0d: %0d beats in flight, ",
+                      write, write_old[write], write_new[write], write_cycle[write],
+                      write_copies[write] - 1),
+            $sformatf("%0d copies, %0d kept, %0d output beats judged, ", write_copies[write], kept,
+                      write_judged[write]),
+            $sformatf("new value from the beat that left the matcher at offset%s", cuts)});
+      if (write_cycle[write] < 0)
+        bench_error($sformatf("CONTROL write %0d was never applied to the copies", write));
+      if (write_judged[write] == 0)
+        bench_error($sformatf("no output beat of the window of CONTROL write %0d judged", write));
+      if (kept == 0 && !write_failed[write])
+        bench_error($sformatf("CONTROL write %0d has no copy left and no failure", write));
+      made       += write_copies[write];
+      judged     += write_judged[write];
+      kept_total += kept;
+    end
+    note({$sformatf("%0d CONTROL writes under traffic, %0d copies of the model, %0d kept, ",
+                    write_old.size(), made, kept_total),
+          $sformatf("%0d output beats judged by them, %0d words read back to choose between them",
+                    judged, words_read)});
+
+    foreach (window_owner[index]) begin
+      source = null;
+      foreach (copy_model[i])
+        if (source == null && copy_write[i] == window_owner[index]) source = copy_model[i];
+      if (source == null) continue;
+      for (int bin = index; bin < index + 2; bin++) begin
+        model.weight_word[bin]    = source.weight_word[bin];
+        model.weight_written[bin] = source.weight_written[bin];
+        model.norm_word[bin]      = source.norm_word[bin];
+        model.norm_written[bin]   = source.norm_written[bin];
+        model.dither_used[bin]    = source.dither_used[bin];
+      end
+    end
+    // RB_DATA of the last readback, from the words as merged
+    if (words_read != 0) model.reg_write(REG_RB_ADDR, model.reg_read(REG_RB_ADDR));
+    copies_clear();
+  endtask
+
+  function automatic void copies_clear();
+    copy_model.delete();
+    copy_write.delete();
+    copy_cut.delete();
+    write_old.delete();
+    write_new.delete();
+    write_cycle.delete();
+    write_first_cut.delete();
+    write_last_cut.delete();
+    write_copies.delete();
+    write_judged.delete();
+    write_failed.delete();
+    window_owner.delete();
+    control_open    = 1'b0;
+    control_raised  = 1'b0;
+    control_applied = 1'b0;
   endfunction
 
   // ===========================================================================
@@ -890,12 +1240,16 @@ module oolong_sic_tb;
     if (checks_on) check_ref_bound();
     if (checks_on) check_ready_bound();
     if (checks_on) read_crossing = crossing_clk_edge(read_crossing);
+    if (checks_on) control_clk_edge();
     if (main_fire) accept_main();
     if (ref_fire) accept_ref();
     if (model != null) begin
       expected_before = model.out.size();
       model.clock(main_fire, main_arrival, ref_fire, ref_arrival, out_fire);
+      foreach (copy_model[i])
+        copy_model[i].clock(main_fire, main_arrival, ref_fire, ref_arrival, out_fire);
       note_update_writes(expected_before);
+      note_leaves(expected_before);
     end
     if (checks_on && out_tready && !out_fire) out_ready_idle = cycle;
     if (out_fire) accept_output();
@@ -927,6 +1281,7 @@ module oolong_sic_tb;
     reg_ack_previous = reg_ack === 1'b1;
     slot_reg_edge();
     read_crossing = crossing_reg_edge(read_crossing);
+    if (control_raised) control_crossing = crossing_reg_edge(control_crossing);
   end
 
   // One level-handshake transfer, served by its own process so that callers
@@ -982,6 +1337,10 @@ module oolong_sic_tb;
     reg_request_resets  = core_resets;
     if (master_write && master_addr == REG_RB_ADDR) slot_begin(kept);
     if (!master_write) read_crossing = crossing_begin(kept);
+    if (master_write && master_addr == REG_CONTROL && control_open) begin
+      control_crossing = crossing_begin(kept);
+      control_raised   = 1'b1;
+    end
     if (model != null) begin
       reg_request_snapshot = model.reg_read(master_addr);
       reg_request_count    = model.wait_count;
@@ -1056,6 +1415,14 @@ module oolong_sic_tb;
   // flight.
   function automatic void model_write(logic [7:0] addr, logic [31:0] data);
     int first;
+    if (control_open && addr == REG_CONTROL) begin
+      control_acknowledged(data);
+      return;
+    end
+    if (copy_model.size() != 0 && !traffic_drained())
+      bench_error($sformatf("register 0x%02h written under traffic with copies of the model kept",
+                            addr));
+
     if (traffic_drained()) begin
       if (acts_at_once(addr) && !bench_idle())
         bench_error($sformatf("register 0x%02h written before the last updates landed", addr));
@@ -1322,7 +1689,12 @@ module oolong_sic_tb;
     main_in_cycle.delete();
     ref_in_cycle.delete();
     main_tag.delete();
+    main_index.delete();
     main_is_start.delete();
+    leave_cycle.delete();
+    if (copy_model.size() != 0 || control_open)
+      bench_error("core reset while copies of the model for a CONTROL write are kept");
+    copies_clear();
     main_in_sequence.delete();
     out_cycle.delete();
     main_pushed       = 0;
@@ -1564,7 +1936,7 @@ module oolong_sic_tb;
       "lost_reference_start", "reference_behind", "timeout_rule", "timeout_extremes",
       "start_after_unlock", "realign_lost_start", "output_stall_wait",
       "ref_wait_unsynchronized", "ref_wait_sequence_errors", "ref_wait_flagged",
-      "ref_wait_timeout_one", "readback_full_rate", "smoothing_drift":
+      "ref_wait_timeout_one", "readback_full_rate", "smoothing_drift", "smooth_in_flight":
                          run_part(test_name);
       default:           fail($sformatf("unknown test '%s'", test_name));
     endcase
