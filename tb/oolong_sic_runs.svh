@@ -1140,8 +1140,9 @@
       stimulus.queue_symbol(tag + 1, SYMBOL_BEATS, 0, 40, 0);
       wait_idle();
       expect_scenario(tag + 1, SYMBOL_BEATS, counted, 0,
-                      $sformatf({"reference start after a locked wait of %0d cycles that ends in ",
-                                 "a reference error, TIMEOUT %0d"}, waits[i], limits[i]));
+                      {$sformatf("reference start after a locked wait of %0d cycles that ends in ",
+                                 waits[i]),
+                       $sformatf("a reference error, TIMEOUT %0d", limits[i])});
       tag += 10;
     end
     finish_traffic();
@@ -1649,11 +1650,12 @@
     note($sformatf("stored power after SMOOTH 15: %0.4f of its SMOOTH 4 value, %0.4f of the mean reference",
                    drift, ratio));
     if (drift < 0.97 || drift > 1.03)
-      fail($sformatf({"smoothed power drifted to %0.4f of its SMOOTH 4 value over 2,000 updates at ",
-                      "SMOOTH 15, over the 3%% limit"}, drift));
+      fail({$sformatf("smoothed power drifted to %0.4f of its SMOOTH 4 value over 2,000 updates at ",
+                      drift),
+            "SMOOTH 15, over the 3% limit"});
     if (ratio < 0.9 || ratio > 1.1)
-      fail($sformatf({"smoothed power at SMOOTH 15 is %0.4f of the mean reference power, over the 10%% ",
-                      "limit"}, ratio));
+      fail({$sformatf("smoothed power at SMOOTH 15 is %0.4f of the mean reference power, ", ratio),
+            "over the 10% limit"});
     expect_matched(base, tag - 1, "64-beat symbols at full rate");
   endtask
 

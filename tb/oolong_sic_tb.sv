@@ -659,9 +659,10 @@ module oolong_sic_tb;
     if (ready_held_credit > ready_held_max) ready_held_max = ready_held_credit;
     if (ready_held_credit > bound_timeout + READY_PIPELINE && !ready_bound_failed) begin
       ready_bound_failed = 1'b1;
-      fail($sformatf({"s_axis_main_tready low for %0d cycles with a main beat offered and output ",
-                      "credit, over the bound TIMEOUT + %0d = %0d"}, ready_held_credit,
-                     READY_PIPELINE, bound_timeout + READY_PIPELINE));
+      fail({$sformatf("s_axis_main_tready low for %0d cycles with a main beat offered and output ",
+                      ready_held_credit),
+            $sformatf("credit, over the bound TIMEOUT + %0d = %0d", READY_PIPELINE,
+                      bound_timeout + READY_PIPELINE)});
     end
   endtask
 
@@ -692,9 +693,10 @@ module oolong_sic_tb;
     if (ref_held_counted > ref_held_max) ref_held_max = ref_held_counted;
     if (ref_held_counted > bound_timeout + READY_PIPELINE && !ref_bound_failed) begin
       ref_bound_failed = 1'b1;
-      fail($sformatf({"s_axis_ref_tready low for %0d counting cycles with a reference beat ",
-                      "offered, over the bound TIMEOUT + %0d = %0d"},
-                     ref_held_counted, READY_PIPELINE, bound_timeout + READY_PIPELINE));
+      fail({$sformatf("s_axis_ref_tready low for %0d counting cycles with a reference beat ",
+                      ref_held_counted),
+            $sformatf("offered, over the bound TIMEOUT + %0d = %0d", READY_PIPELINE,
+                      bound_timeout + READY_PIPELINE)});
     end
   endtask
 
@@ -1541,9 +1543,10 @@ module oolong_sic_tb;
       bench_error($sformatf("first RB_ADDR read performed %0d cycles after the write, too late",
                             after));
     if (after < DONE_CYCLES && status !== readback_request(bin, select))
-      fail($sformatf({"readback of bin %0d %0s: RB_ADDR reads %08h in a read performed %0d cycles ",
-                      "after the write, before the readback can have completed (%08h expected)"},
-                     bin, word_name(select), status, after, readback_request(bin, select)));
+      fail({$sformatf("readback of bin %0d %0s: RB_ADDR reads %08h in a read performed %0d cycles ",
+                      bin, word_name(select), status, after),
+            $sformatf("after the write, before the readback can have completed (%08h expected)",
+                      readback_request(bin, select))});
     if (after >= DONE_CYCLES && status[31] !== 1'b1)
       fail($sformatf("readback of bin %0d %0s: DONE low in a read performed %0d cycles after it",
                      bin, word_name(select), after));
@@ -1563,9 +1566,11 @@ module oolong_sic_tb;
       polls++;
       if (timed) expect_done_timing(bin, select, polls, status);
       if (prompt && polls == 1 && status[31] !== 1'b1)
-        fail($sformatf({"readback of bin %0d %0s: DONE not set at the first RB_ADDR read after ",
-                        "the write's acknowledge (reads %08h, %0d cycles after the write was ",
-                        "performed)"}, bin, word_name(select), status, cycle - slot_write_cycle));
+        fail({$sformatf("readback of bin %0d %0s: DONE not set at the first RB_ADDR read after ",
+                        bin, word_name(select)),
+              $sformatf("the write's acknowledge (reads %08h, %0d cycles after the write was ",
+                        status, cycle - slot_write_cycle),
+              "performed)"});
     end while (status[31] !== 1'b1 && cycle - begin_cycle < limit_cycles);
     waited = cycle - begin_cycle;
     if (status[31] !== 1'b1)
@@ -1623,9 +1628,9 @@ module oolong_sic_tb;
       bench_error("prompt or timed readback after a write whose cycle is not known");
     if (timed && !memory_written(bin, select, slot_write_cycle - UPDATE_PIPELINE + 1,
                                  slot_write_cycle)) begin
-      bench_error($sformatf({"readback of bin %0d %0s: its memory was not written in each of ",
-                             "the %0d cycles up to the write"}, bin, word_name(select),
-                            UPDATE_PIPELINE));
+      bench_error({$sformatf("readback of bin %0d %0s: its memory was not written in each of ", bin,
+                             word_name(select)),
+                   $sformatf("the %0d cycles up to the write", UPDATE_PIPELINE)});
       timed = 1'b0;
     end
     readback_poll(bin, select, SYMBOL_BEATS + 64, prompt, timed, polls, waited);
