@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_pads.tcl -- clock sinks, rib means and rib pad chains
+# clock_pads.tcl -- clock sinks, rib means, pad chains and repeaters
 # =============================================================================
 
 # =============================================================================
@@ -207,4 +207,86 @@ proc rib_chain {rib_name} {
         return {}
     }
     lmap pad [dict get $rib_pads $rib_name] {[[$block findInst $pad] getMaster] getName}
+}
+
+# =============================================================================
+# Repeater groups
+# =============================================================================
+
+# A driver at its largest size drives a net through a repeater halfway to
+# its loads, or through one for each of two groups of loads whose centres
+# lie more than repeater_split apart.
+set repeater_split 100.0
+
+# Loads in two groups by their places, seeded with the two loads furthest
+# apart, or in one group where the centres lie within repeater_split
+proc load_groups {loads} {
+    global dbu repeater_split
+    set places [lmap iterm $loads {lrange [$iterm getAvgXY] 1 2}]
+    set count  [llength $loads]
+    set seeds  {0 0}
+    set far    -1.0
+    for {set first 0} {$first < $count} {incr first} {
+        for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+            lassign [lindex $places $first] x1 y1
+            lassign [lindex $places $second] x2 y2
+            set distance [expr {hypot($x1 - $x2, $y1 - $y2)}]
+            if {$distance > $far} {
+                set far   $distance
+                set seeds [list $first $second]
+            }
+        }
+    }
+    if {$far <= $repeater_split * $dbu} {
+        return [list $loads]
+    }
+    set centres [lmap seed $seeds {lindex $places $seed}]
+    for {set round 0} {$round < 5} {incr round} {
+        set groups {{} {}}
+        foreach iterm $loads place $places {
+            lassign $place x y
+            set near [lmap centre $centres {
+                lassign $centre cx cy
+                expr {hypot($x - $cx, $y - $cy)}
+            }]
+            set side [expr {[lindex $near 0] <= [lindex $near 1] ? 0 : 1}]
+            lset groups $side [concat [lindex $groups $side] [list $iterm]]
+        }
+        set centres [lmap group $groups {group_centre $group}]
+    }
+    lassign $centres first second
+    if {hypot([lindex $first 0] - [lindex $second 0], [lindex $first 1] - [lindex $second 1])
+            <= $repeater_split * $dbu} {
+        return [list $loads]
+    }
+    return $groups
+}
+
+proc group_centre {loads} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+}
+
+# Repeaters of a master from a driver to its loads, each halfway to its
+# group's centre, with their names
+proc add_repeaters {inst loads master} {
+    global block dbu
+    lassign [$inst getLocation] x y
+    set repeaters {}
+    foreach group [load_groups $loads] {
+        lassign [group_centre $group] group_x group_y
+        set repeater [insert_buffer -buffer_cell $master \
+                          -load_pins [lmap iterm $group {pin_of $iterm}] \
+                          -location [list [expr {($x + $group_x) / 2.0 / $dbu}] [expr {($y + $group_y) / 2.0 / $dbu}]] \
+                          -buffer_name clk_repeater -net_name clk_repeater]
+        [[[$block findInst [get_full_name $repeater]] findITerm X] getNet] setSigType CLOCK
+        lappend repeaters [get_full_name $repeater]
+    }
+    return $repeaters
 }

@@ -117,7 +117,14 @@ proc end_edit {touched {named {}}} {
 # same delay. Moving the driver instead overloaded its input net
 # (0.239 ns), and a clkbuf_16 put halfway into a branch rib's net made the
 # rib 0.25 ns later, more than its pads could give back. Any other driver at
-# its largest size drives its loads through a clkbuf_16 halfway to them.
+# its largest size drives its loads through a repeater halfway to them, or
+# through one for each of two groups of loads whose centres lie more than
+# repeater_split apart. One placement left a tree root driving a leaf buffer
+# 200 um from its other four loads, and four repeaters in a row, each
+# halfway to the same centre, kept that net over the bound. A repeater is a
+# clkbuf_8, and takes the next size in the next pass where it is over. The
+# six clkbuf_16 repeaters of release 1.7 drew 0.167 mW, most of them on
+# nets of a few buffers.
 set trim_slew 0.190
 set trim_larger {
     sky130_fd_sc_hd__clkbuf_2   sky130_fd_sc_hd__clkbuf_4
@@ -154,24 +161,6 @@ proc slow_clock_drivers {} {
     dict values $drivers
 }
 
-proc load_centroid {inst} {
-    set xs {}
-    set ys {}
-    foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-            continue
-        }
-        foreach iterm [[$output getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] found x y
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-    }
-    list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-}
-
 # A load moved halfway back lengthens its own output net, which can then be
 # over the bound in turn, down to the leaf buffers, whose registers take a
 # repeater. One placement kept a south branch tree over the bound after two,
@@ -193,9 +182,6 @@ for {set pass 0} {$pass < $slew_passes} {incr pass} {
         set name   [$inst getName]
         lappend touched $name
         lassign [$inst getLocation] x y
-        lassign [load_centroid $inst] load_x load_y
-        set mid_x [expr {($x + $load_x) / 2.0}]
-        set mid_y [expr {($y + $load_y) / 2.0}]
         if {[regexp {^(clk_spine|clk_pad|reg_clk_)} $name]} {
             puts "clock driver $name: left, a trunk or pad cell"
         } elseif {[dict exists $trim_larger $master]} {
@@ -227,13 +213,10 @@ for {set pass 0} {$pass < $slew_passes} {incr pass} {
                         [expr {$to_x / $dbu}] [expr {$to_y / $dbu}]]
                 }
             } else {
-                set repeater [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-                                  -load_pins [lmap iterm $loads {pin_of $iterm}] \
-                                  -location [list [expr {$mid_x / $dbu}] [expr {$mid_y / $dbu}]] \
-                                  -buffer_name clk_repeater -net_name clk_repeater]
-                [[[$block findInst [get_full_name $repeater]] findITerm X] getNet] setSigType CLOCK
-                lappend touched [get_full_name $repeater]
-                puts "clock driver $name: repeater [get_full_name $repeater]"
+                foreach repeater [add_repeaters $inst $loads sky130_fd_sc_hd__clkbuf_8] {
+                    lappend touched $repeater
+                    puts "clock driver $name: repeater $repeater"
+                }
             }
         }
     }
@@ -340,13 +323,13 @@ proc measure_pads {} {
 }
 
 # Options of a chain as {edit chain}. The edit is empty for the masters of
-# at most two delay cells swapped in place, front for a clkbuf_1 put ahead
-# of the chain, or the place of a clkbuf_1 or clkbuf_2 inside the chain
-# that is taken out, each with up to two swaps. Each cell keeps its place,
-# since the same cells in another order load each other differently, and
-# the same cells in another order are no option. The swaps alone move a rib
-# in steps of 0.017 and 0.12 ns at ss, which left the large ribs 0.116 ns
-# apart.
+# at most two delay cells swapped in place, front for a clkbuf_1 or a delay
+# cell put ahead of the chain, or the place of a clkbuf_1 or clkbuf_2 inside
+# the chain that is taken out, each with up to two swaps. Each cell keeps
+# its place, since the same cells in another order load each other
+# differently, and the same cells in another order are no option. The swaps
+# alone move a rib in steps of 0.017 and 0.12 ns at ss, which left the large
+# ribs 0.116 ns apart.
 proc in_place_options {chain most} {
     global delay_cells
     set options [list $chain]
@@ -383,14 +366,16 @@ proc in_place_options {chain most} {
 }
 
 proc chain_options {chain} {
-    global short_cells
+    global short_cells delay_cells
     set options {}
     foreach option [in_place_options $chain 2] {
         lappend options [list {} $option]
     }
     if {[llength $chain]} {
         foreach option [in_place_options $chain 2] {
-            lappend options [list front [concat sky130_fd_sc_hd__clkbuf_1 $option]]
+            foreach cell [concat sky130_fd_sc_hd__clkbuf_1 $delay_cells] {
+                lappend options [list front [concat $cell $option]]
+            }
         }
     }
     for {set index 0} {$index < [llength $chain] - 1} {incr index} {
@@ -439,44 +424,75 @@ proc trim_cost {offsets old option} {
 # s18_1) and 0.12 ns (s18_1 and s25_1) at ss, so a rib can stay up to
 # 0.06 ns off the median. The ss aim is therefore moved within aim_reach of
 # the median to where the chains predicted best for the large ribs lie in
-# the narrowest band, each corner counted.
+# the narrowest band, each corner counted. Before that, every aim may rise
+# by up to aim_rise at ss, and in proportion at the other corners, where
+# that narrows the band. The slew repair once left a large rib 0.22 ns
+# after the median with nothing in its chain to take out, and the other
+# ribs then have to come up to it.
 set aim_reach 0.060
 set aim_step  0.005
+set aim_rise  0.300
+set rise_step 0.020
 
-proc best_aim_shift {offsets} {
-    global large_ribs rib_pads aim_reach aim_step corner_slow
-    set best_shift 0.0
-    set best_band  1e9
-    set steps [expr {int(round($aim_reach / $aim_step))}]
-    for {set step [expr {-$steps}]} {$step <= $steps} {incr step} {
-        set shift [expr {$step * $aim_step}]
-        set predicted {}
-        foreach rib_name $large_ribs {
-            set rib_offsets [dict get $offsets $rib_name]
-            dict set rib_offsets $corner_slow [expr {[dict get $rib_offsets $corner_slow] - $shift}]
-            set old  [rib_chain $rib_name]
-            set best [list {} $old]
-            set cost [trim_cost $rib_offsets $old $best]
-            foreach option [chain_options $old] {
-                set option_cost [trim_cost $rib_offsets $old $option]
-                if {$option_cost < $cost} {
-                    set best $option
-                    set cost $option_cost
-                }
-            }
-            dict for {corner offset} $rib_offsets {
-                dict lappend predicted $corner [expr {$offset + [option_shift $old $best $corner]}]
+# Band of the large ribs with each taking its best option, the aims moved
+# by shifts, a dict of corner and shift
+proc predicted_band {offsets shifts} {
+    global large_ribs
+    set predicted {}
+    foreach rib_name $large_ribs {
+        set rib_offsets [dict get $offsets $rib_name]
+        dict for {corner shift} $shifts {
+            dict set rib_offsets $corner [expr {[dict get $rib_offsets $corner] - $shift}]
+        }
+        set old  [rib_chain $rib_name]
+        set best [list {} $old]
+        set cost [trim_cost $rib_offsets $old $best]
+        foreach option [chain_options $old] {
+            set option_cost [trim_cost $rib_offsets $old $option]
+            if {$option_cost < $cost} {
+                set best $option
+                set cost $option_cost
             }
         }
-        set band [tcl::mathfunc::max {*}[lmap {corner values} $predicted {
-            expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
-        }]]
-        if {$band < $best_band - 0.001 || ($band < $best_band + 0.001 && abs($shift) < abs($best_shift))} {
-            set best_band  $band
-            set best_shift $shift
+        dict for {corner offset} $rib_offsets {
+            dict lappend predicted $corner [expr {$offset + [option_shift $old $best $corner]}]
         }
     }
-    return $best_shift
+    tcl::mathfunc::max {*}[lmap {corner values} $predicted {
+        expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+    }]
+}
+
+# Shifts of the aims, a dict of corner and shift
+proc best_aim_shifts {offsets aims} {
+    global aim_reach aim_step aim_rise rise_step corner_slow
+    set best_shifts [dict map {corner aim} $aims {expr {0.0}}]
+    set best_band   [predicted_band $offsets $best_shifts]
+    set steps [expr {int(round($aim_rise / $rise_step))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set rise   [expr {$step * $rise_step}]
+        set shifts [dict map {corner aim} $aims {expr {$rise * $aim / [dict get $aims $corner_slow]}}]
+        set band   [predicted_band $offsets $shifts]
+        if {$band < $best_band - 0.005} {
+            set best_band   $band
+            set best_shifts $shifts
+        }
+    }
+    set rise_shifts $best_shifts
+    set best_fine 0.0
+    set steps [expr {int(round($aim_reach / $aim_step))}]
+    for {set step [expr {-$steps}]} {$step <= $steps} {incr step} {
+        set fine   [expr {$step * $aim_step}]
+        set shifts $rise_shifts
+        dict set shifts $corner_slow [expr {[dict get $rise_shifts $corner_slow] + $fine}]
+        set band [predicted_band $offsets $shifts]
+        if {$band < $best_band - 0.001 || ($band < $best_band + 0.001 && abs($fine) < abs($best_fine))} {
+            set best_band   $band
+            set best_fine   $fine
+            set best_shifts $shifts
+        }
+    }
+    return $best_shifts
 }
 
 # An option made on a rib's chain, with the names of the nets whose pins
@@ -561,13 +577,16 @@ for {set round 0} {$round <= $trim_rounds} {incr round} {
     }
     measure_pads
     if {$round == 0} {
-        set shift [best_aim_shift $offsets]
-        dict set aims $corner_slow [expr {[dict get $aims $corner_slow] + $shift}]
-        dict for {rib_name rib_offsets} $offsets {
-            dict set offsets $rib_name $corner_slow [expr {[dict get $rib_offsets $corner_slow] - $shift}]
+        set shifts [best_aim_shifts $offsets $aims]
+        dict for {corner shift} $shifts {
+            dict set aims $corner [expr {[dict get $aims $corner] + $shift}]
+            dict for {rib_name rib_offsets} $offsets {
+                dict set offsets $rib_name $corner [expr {[dict get $rib_offsets $corner] - $shift}]
+            }
         }
-        puts [format "trim aims %s ns, ss aim %+.3f ns from the median" \
-            [join [lmap {corner aim} $aims {format "%.3f" $aim}] /] $shift]
+        puts [format "trim aims %s ns, %s ns from the medians" \
+            [join [lmap {corner aim} $aims {format "%.3f" $aim}] /] \
+            [join [lmap {corner shift} $shifts {format "%+.3f" $shift}] /]]
     }
     set score [tcl::mathfunc::max {*}[dict values $bands]]
     puts [format "trim round %d: large ribs %s ns apart" $round \
