@@ -611,7 +611,7 @@ set clock_root       sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew   0.150
 set clock_max_slew   0.175
 set clock_inner_slew 0.175
-set far_slew         0.160
+set far_slew         0.145
 
 set_max_transition $clock_inner_slew -clock_path [all_clocks]
 estimate_parasitics -placement
@@ -652,7 +652,9 @@ clock_trees $near_gate_nets          ""          $clock_buffers $clock_max_skew 
 # Beyond the macro rows the nets run through the gaps, where the routes
 # detour most, and some that the builder had sized to 0.175 ns on the
 # estimates came out at 0.201 to 0.206 ns once extracted. The gated subtrees
-# and branch trees there are built to far_slew.
+# and branch trees there are built to far_slew. Built to 0.160 ns, six of
+# their drivers on one placement came out over the trim's 0.190 ns, and the
+# trim's repairs spread the registers of one rib over 0.25 ns.
 set_max_transition $far_slew -clock_path [all_clocks]
 clock_trees $far_gate_nets           ""          $clock_buffers $clock_max_skew $far_slew
 clock_trees $branch_nets             $clock_root $clock_buffers $clock_max_skew $far_slew
@@ -795,6 +797,35 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts "[llength $resized] clock drivers resized on the global routes,\
     [llength [lsort -unique $at_largest]] pins over their bound behind drivers at their largest size"
+
+# A branch rib drives the branch buffer at its gap mouth over one long wire
+# from the spine. Where that buffer's pin is over the bound, a repeater
+# halfway takes it here, so that the pads take up its delay. Left to the
+# routing stage, the trim moved the branch buffers towards the spine, and
+# the moves went on down their trees.
+set branch_repeaters {}
+foreach name [lsort -unique $at_largest] {
+    set driver [[[$block findITerm $name] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_rib_*_branch_* [[$driver getInst] getName]]} {
+        continue
+    }
+    dict set branch_repeaters [[$driver getInst] getName] [$driver getInst]
+}
+if {[dict size $branch_repeaters]} {
+    global_route -start_incremental
+    dict for {name inst} $branch_repeaters {
+        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        puts "branch rib $name: repeaters [add_repeaters $inst $loads sky130_fd_sc_hd__clkbuf_16]"
+    }
+    set_placement_padding -masters $padded_masters -left $conb_padding -right $conb_padding
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+puts "[dict size $branch_repeaters] branch ribs over their bound take repeaters"
 
 # Most builder buffers that drive a short net are clkbuf_16 or buf_8, whose
 # own switching is a third of the clock power. A driver under light_load
