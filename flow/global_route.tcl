@@ -110,9 +110,12 @@ repair_timing -setup -setup_margin $setup_margin_route
 # sign-off times func. The flow holds the scan_en paths to the func clock,
 # which no mode of sign-off does, and with them under the margin the repair
 # takes every change back. A margin of 0.45 ns left +0.367 ns at sign-off,
-# where a smaller mux drove 97 fF on the weight_half_q paths, so it is 0.60 ns.
+# where a smaller mux drove 97 fF on the weight_half_q paths, before the
+# repair on the extracted routes restored the setup target there. On
+# release 1.8's placement 0.50 ns left +0.719 ns at sign-off and 0.60 ns
+# +0.519 ns, at the same power.
 set recover_percent    100
-set recover_margin     0.60
+set recover_margin     0.50
 
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -recover_power $recover_percent -setup_margin $recover_margin -skip_pin_swap
