@@ -10,35 +10,47 @@ Oolong-SIC integration notes
 ========
 
 ``oolong_sic`` is a flat hard block of the remote-PHY node ASIC, which carries
-two copies of it, one per upstream OFDMA channel. In release 1.7 it holds
-41,571 placed standard cells of sky130_fd_sc_hd besides taps and fill,
+two copies of it, one per upstream OFDMA channel. In release 1.8 it holds
+43,503 placed standard cells of sky130_fd_sc_hd besides taps and fill,
 restricted to the approved cell list, and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros. The core clock ``clk`` runs at
 75 MHz and the register clock ``reg_clk`` at 25 MHz, asynchronous to it. The
 function, the ports and the registers are given in the Oolong-SIC block
 specification and the Oolong-SIC interface specification.
 
-These notes describe release 1.7. It mends two faults of release 1.6 in the
-RTL. A readback now takes a matcher cycle of its own, so that it completes
-within 16 ``clk`` cycles of its RB_ADDR write under any traffic, and the
-smoothed reference power is dithered ahead of its SMOOTH shift, so that it
-follows the mean power at every SMOOTH. The version field of the ID register
-reads 0x04 from its tie cells on the base layers (sections 1.1 and 9.2). The
-block was synthesized, placed, clocked and routed again from these sources,
-with clock trees of the same structure as release 1.6's (section 3.1). Four
-repair steps of the layout changed from release 1.6. Hold repair on the
-global routes keeps the size of the input port buffers, the repair on the
-extracted routes aims setup at 0.40 ns, the clock slew repair makes up to six
-passes, and hold is repaired after the clock trim on the trim's sign-off
-extraction (Oolong-SIC block specification, section 14.4). The ports, the
-outline, the pins and their order are those of release 1.1. Release 1.7 is
-the layout of run 37, one ``make signoff RELEASE=1`` in a fresh clone of
-commit ``8cbc4fa``, whose final DEF has the SHA-256 beginning ``dbef21e2``.
+These notes describe release 1.8. It mends one fault of release 1.7 in the
+RTL. Each beat of the update lane now reads SMOOTH once, in stage 1, for the
+width of the power dither and for the shift, so that a beat in flight at a
+CONTROL write uses one value for every step of its update (section 1.1). Nine
+flops replace the 34-bit dither register of stage 1. The version field of the
+ID register still reads 0x04, as in release 1.7. The block was synthesized,
+placed, clocked and routed again from these sources, with clock trees of the
+same structure as release 1.7's (section 3.1). Four steps of the layout
+changed from release 1.7. The clock trees beyond the macro rows are built to a
+slew of 0.145 ns, and a branch rib whose branch buffer is over its slew bound
+on the global routes drives it through a clkbuf_16 halfway along the wire. The
+trim of the routed clock trees gives a driver over its bound a clkbuf_8
+repeater, or one for each of two groups of loads far apart, may raise its aims
+and may put a delay cell ahead of a pad chain. Power recovery on the global
+routes keeps a setup margin of 0.50 ns (Oolong-SIC block specification,
+section 14.4). The ports, the outline, the pins and their order are those of
+release 1.1. Release 1.8 is the layout of run 38, one ``make signoff
+RELEASE=1`` in a fresh clone of commit ``2a0d053``, whose final DEF has the
+SHA-256 beginning ``3dbdf546``.
+
+Release 1.7 mended two faults of release 1.6 in the RTL. A readback takes a
+matcher cycle of its own, so that it completes within 16 ``clk`` cycles of
+its RB_ADDR write under any traffic, and the smoothed reference power is
+dithered ahead of its SMOOTH shift, so that it follows the mean power at
+every SMOOTH (section 1.2). Its version field reads 0x04 from its tie cells
+on the base layers. Release 1.7 is the layout of run 37, one ``make signoff
+RELEASE=1`` in a fresh clone of commit ``8cbc4fa``, whose final DEF has the
+SHA-256 beginning ``dbef21e2``.
 
 Release 1.6 built the block from its own sources: the count of a waiting
 reference start that release 1.5 made as a metal-only ECO stands in its RTL,
 and the version field of the ID register reads 0x03 from its tie cells on
-the base layers (section 1.2). The block was synthesized, placed, clocked
+the base layers (section 1.3). The block was synthesized, placed, clocked
 and routed again, with new clock trees of the same structure as release
 1.4's. Release 1.6 is the layout of run 36, one ``make signoff RELEASE=1``
 in a fresh clone of commit ``c57dad2``, whose final DEF has the SHA-256
@@ -46,7 +58,7 @@ beginning ``08cc1a40``.
 
 Release 1.5 was a metal-only ECO on the routed database of release 1.4. It
 changed how long a reference start of symbol may wait at the matcher (section
-1.3) and set the version field to 0x02. It reconnected three spare cells and
+1.4) and set the version field to 0x02. It reconnected three spare cells and
 the tie cells of two ID bits in met1 to met4 and the vias below via4, and it
 added, removed, moved and resized no cell. The cells, their places, the fill,
 the clock trees, the scan chains, the outline and the pins of release 1.5 are
@@ -60,61 +72,132 @@ respin of the base layers with the outline and pins of release 1.3. Its RTL
 adds two clock gates, on the band clear marks and on the status counters,
 which change no behaviour at the ports (run 31). The block was synthesized,
 placed, clocked and routed again from that RTL. The ``clk`` tree was new
-(section 1.4), and the global routes size cells down where setup allows, to
+(section 1.5), and the global routes size cells down where setup allows, to
 save power (run 28). It held 41,417 placed standard cells.
 
 The figures of these notes come from the sign-off and the project's own
-checks of run 37, on the layout of release 1.7, unless they name another
-release or run. Figures of release 1.6 (run 36) are given beside them where
+checks of run 38, on the layout of release 1.8, unless they name another
+release or run. Figures of release 1.7 (run 37) are given beside them where
 the chip sees a difference, and figures of release 1.4 (run 32), whose cells
 and clock trees release 1.5 keeps, where a chip moves from those releases.
-The notes of commit ``51d755b`` hold every figure of release 1.6. Section 8
-gives the commands that measure them again. Figures that rest on the SRAM's
+The notes of commit ``cfc0827`` hold every figure of release 1.7, and those
+of commit ``51d755b`` every figure of release 1.6. Section 8 gives the
+commands that measure them again. Figures that rest on the SRAM's
 typical-only view, the paths through the SRAMs, the power and the IR drop
 among them, are estimates and are marked so.
 
-Release 1.7 is not signed off, and release 1.2 stays the signed-off release.
-Two items of the Oolong-SIC block specification, section 14.4, stand open in
-the block's list of pending items: the large rib means of ``clk`` lie 0.108 ns
-apart at ss against 0.10 ns, and the clock network power misses its target.
-The total power of run 37 misses its target as well (section 7). Release 1.6
-was not signed off because of the clock network power alone, and releases 1.4
-and 1.5 because that target and the project's own clock checks stayed open on
-them. Release 1.2 is the ECO layout of run 20 (final DEF beginning
-``d93ab86c``), which gave SIGNOFF PASS under the release bars in run 21 and is
-rebuilt from commit ``791d2cd``. A chip that needs a signed-off block must
-take release 1.2 with its own edition of these notes. The targets that the
-layouts of runs 32, 36 and 37 missed are listed below with their figures. The
-ECO of release 1.5 keeps every cell and reroutes no clock net, so the figures
-of run 32 stand on release 1.5 as well.
+Release 1.8 is not signed off, and release 1.2 stays the signed-off release.
+Two targets stand open in the block's list of pending items: the clock
+network power of the Oolong-SIC block specification, section 14.4, and the
+total power (section 7). The large rib means of ``clk``, which missed their
+band at ss on release 1.7, lie within it on release 1.8 (section 3.1).
+Release 1.7 was not signed off because of the large rib band at ss, the
+clock network power and the total power, release 1.6 because of the clock
+network power alone, and releases 1.4 and 1.5 because that target and the
+project's own clock checks stayed open on them. Release 1.2 is the ECO
+layout of run 20 (final DEF beginning ``d93ab86c``), which gave SIGNOFF PASS
+under the release bars in run 21 and is rebuilt from commit ``791d2cd``. A
+chip that needs a signed-off block must take release 1.2 with its own
+edition of these notes. The targets that the layouts of runs 32, 36, 37 and
+38 missed are listed below with their figures. The ECO of release 1.5 keeps
+every cell and reroutes no clock net, so the figures of run 32 stand on
+release 1.5 as well.
 
-===========================  =========  ======================  ======================  ======================
-Item                         Target     Release 1.4 (run 32)    Release 1.6 (run 36)    Release 1.7 (run 37)
-===========================  =========  ======================  ======================  ======================
-Large rib means of ``clk``   0.10 ns    0.057 ns apart          0.097 ns apart          0.108 ns apart
+===========================  =========  ==================  ==================  ==================  ==================
+Item                         Target     Release 1.4         Release 1.6         Release 1.7         Release 1.8
+                                        (run 32)            (run 36)            (run 37)            (run 38)
+===========================  =========  ==================  ==================  ==================  ==================
+Large rib means of ``clk``   0.10 ns    0.057 ns apart      0.097 ns apart      0.108 ns apart      0.064 ns apart
 at ss_100C_1v60
-Large rib means of ``clk``   0.10 ns    0.114 ns apart          0.058 ns apart          0.063 ns apart
+Large rib means of ``clk``   0.10 ns    0.114 ns apart      0.058 ns apart      0.063 ns apart      0.047 ns apart
 at tt_025C_1v80
-Clock pins of the final      0.200 ns   3 pins over, worst      none over, worst        none over, worst
-layout at ss                            0.216 ns                0.190 ns                0.186 ns
-Clock network power          9.3 mW     9.66 mW (estimate)      10.16 mW (estimate)     10.54 mW (estimate)
-Total power                  125.0 mW   124.02 mW (estimate)    124.57 mW (estimate)    125.35 mW (estimate)
-===========================  =========  ======================  ======================  ======================
+Clock pins of the final      0.200 ns   3 pins over, worst  none over, worst    none over, worst    none over, worst
+layout at ss                            0.216 ns            0.190 ns            0.186 ns            0.188 ns
+Clock network power          9.3 mW     9.66 mW             10.16 mW            10.54 mW            10.62 mW
+                                        (estimate)          (estimate)          (estimate)          (estimate)
+Total power                  125.0 mW   124.02 mW           124.57 mW           125.35 mW           125.67 mW
+                                        (estimate)          (estimate)          (estimate)          (estimate)
+===========================  =========  ==================  ==================  ==================  ==================
 
-Run 37 gave SIGNOFF FAIL under the release bars, on the total power alone. The
-sign-off command passed 29 checks, DRC, LVS, antennas, the electrical limits,
-equivalence and the testbench on the netlists among them, failed its goals
-check on the total power of 125.35 mW against 125.0 mW, and found the other
-four not applicable. Of the project's own checks that ``make signoff`` runs
-after it, the clock-tree check failed on the large rib band at ss, and every
-other one passed, the clock-slew check included. Run 36 gave SIGNOFF PASS with
-30 checks passed, and every own check passed on it. Run 32 gave SIGNOFF PASS
-as well, with 29 checks passed and five not applicable, and its own checks
-passed but for the clock-tree and clock-slew misses above. Every clock pin of
-run 32 was within the constraints' limit of 0.225 ns, so its miss of clock
-slew lay against the block's own tighter bound (section 3.2).
+Run 38 gave SIGNOFF FAIL under the release bars. The sign-off command passed
+28 checks, DRC, LVS, antennas, the electrical limits, equivalence and the
+testbench on the netlists among them, and found four not applicable. It failed
+its goals check on the total power of 125.67 mW against 125.0 mW, and its
+record check, because the cell area (425,375 um2) and the wire length
+(2,884,747 um) lie 3.3% and 5.0% above the figures recorded for the block in
+the table of runs, which are release 1.4's (411,943 um2 and 2,746,390 um),
+against a tolerance of 2%.
+Every one of the project's own checks that ``make signoff`` runs after it
+passed, the clock-tree and clock-slew checks included. Run 37 gave SIGNOFF
+FAIL on the total power alone, with 29 checks passed, and of its own checks
+the clock-tree check failed on the large rib band at ss. Run 36 gave SIGNOFF
+PASS with 30 checks passed, and every own check passed on it. Run 32 gave
+SIGNOFF PASS as well, with 29 checks passed and five not applicable, and its
+own checks passed but for the clock-tree and clock-slew misses above. Every
+clock pin of run 32 was within the constraints' limit of 0.225 ns, so its miss
+of clock slew lay against the block's own tighter bound (section 3.2).
 
-1.1 What the chip sees differently in release 1.7
+1.1 What the chip sees differently in release 1.8
+-------------------------------------------------
+
+Release 1.8 differs from release 1.7 at the ports and registers only for a
+beat that is in stage 1 of the update lane when CONTROL is written. The
+register map and its reset values, the version field of the ID register, the
+readback, the timeout bounds of both stream ports and every other behaviour at
+the ports and registers are those of release 1.7. The ports, the outline, the
+pins and their order are those of release 1.1, and the LEF view of run 38
+matches the committed pin table of release 1.1.
+
+In release 1.7 the update lane took the width of the power dither (Oolong-SIC
+block specification, section 6.4) from SMOOTH in stage 1 and the shift by
+SMOOTH from its value in stage 2. A beat in stage 1 in the cycle in which a
+CONTROL write was performed therefore used the old SMOOTH for the width and
+the new one for the shift, which the Oolong-SIC interface specification,
+section 3.2, does not allow. In release 1.8 stage 1 registers SMOOTH with the
+beat, and stage 2 takes both the width and the shift from that copy. Every
+beat in flight at a CONTROL write now uses one SMOOTH, the old or the new, for
+every step of its update. The stored power of a bin, and so its normalizer
+words read back from RB_DATA and the steps of its weights, differ from release
+1.7 only where a beat of that bin was in stage 1 at a CONTROL write that
+changed SMOOTH. Software that writes CONTROL while no beat is passing, as the
+interface specification asks, sees no difference.
+
+The differences are listed below, with release 1.7's figures from run 37.
+
+=========================  ===========================  ===========================
+Item                       Release 1.7 (run 37)         Release 1.8 (run 38)
+=========================  ===========================  ===========================
+SMOOTH for a beat in       old value for the dither's   one value, registered in
+stage 1 at a CONTROL       width, new value for the     stage 1, for the width and
+write                      shift                        the shift
+ID version field           0x04                         0x04, unchanged
+Scan chains 0 to 6         930 flops in chains 0 to 3,  926 flops each
+                           929 in chains 4 to 6
+``clk`` mean insertion     4.715, 2.608 and 1.733 ns    4.900, 2.705 and 1.796 ns
+at ss, tt and ff
+``reg_clk`` mean           1.283, 0.696 and 0.466 ns    1.287, 0.703 and 0.471 ns
+insertion at ss, tt and
+ff
+Least port setup slack     0.674 ns, reference input    0.900 ns, reference input
+at ss
+Least port hold slack      0.120 ns, register input     0.105 ns, register input
+at ff
+Hand-off views             from release 1.7's final     from release 1.8's final
+                           DEF (``dbef21e2``)           DEF (``3dbdf546``)
+=========================  ===========================  ===========================
+
+No other change is seen at the ports or registers. Software cannot tell
+release 1.8 from release 1.7 by the version field, which reads 0x04 in both,
+and tells both from every earlier release by it. The chip tree of ``clk``
+must be balanced again for the new insertion, which is 0.185 ns longer at
+ss (section 3.1), and the port slack of every interface is listed in section
+4.2. Scan patterns must be made again for the new chain lengths (section
+6). The GDS, netlist, SPEF and timing views of release 1.7 do not describe
+release 1.8, whose cells are placed and routed again, and must be replaced
+with those that its own build writes from its final DEF (section 8). The
+spare cells stand at new places, listed in section 9.3.
+
+1.2 What the chip sees differently in release 1.7
 -------------------------------------------------
 
 Release 1.7 differs from release 1.6 at the ports and registers in the
@@ -189,24 +272,21 @@ Hand-off views             from release 1.6's final     from release 1.7's final
 =========================  ===========================  ===========================
 
 No other change is seen at the ports or registers. Software tells release
-1.7 from every earlier release by the version field alone. A readback under
-traffic must be counted in the stream budget of the chip, one cycle for each
-RB_ADDR write. The chip tree of ``clk`` must be balanced again for the new
-insertion (section 3.1), and the port slack of every interface is listed in
-section 4.2. Scan patterns must be made again for the new chain lengths
-(section 6). The GDS, netlist, SPEF and timing views of release 1.6 do not
-describe release 1.7, whose cells are placed and routed again, and must be
-replaced with those that its own build writes from its final DEF (section
-8). The spare cells stand at new places, listed in section 9.3.
+1.7 from releases 1.1 to 1.6 by the version field. A readback under traffic
+must be counted in the stream budget of the chip, one cycle for each RB_ADDR
+write, in release 1.8 as in release 1.7. A chip moving from release 1.6 to
+release 1.7 had to balance the chip tree of ``clk`` again, to make its scan
+patterns again and to replace the GDS, netlist, SPEF and timing views of
+release 1.6, because the cells of release 1.7 are placed and routed again.
 
-1.2 What the chip sees differently in release 1.6
+1.3 What the chip sees differently in release 1.6
 -------------------------------------------------
 
 At the ports and registers, release 1.6 differs from release 1.5 only in
 the version field of the ID register. The count of a waiting reference
 start, the bounds of both ports, the register map and its reset values, and
 every other behaviour at the ports and registers are those of release 1.5
-(section 1.3), now built from the RTL instead of a metal patch. The ports,
+(section 1.4), now built from the RTL instead of a metal patch. The ports,
 the outline, the pins and their order are those of release 1.1, and the LEF
 view of run 36 matches the committed pin table of release 1.1. The layout
 is new, so the clock insertion and the port timing differ. The differences
@@ -239,7 +319,7 @@ release 1.5 to release 1.6 had to balance the chip tree of ``clk`` again and
 to replace the GDS, netlist, SPEF and timing views of release 1.5, because
 the cells of release 1.6 are placed and routed again.
 
-1.3 What the chip sees differently in release 1.5
+1.4 What the chip sees differently in release 1.5
 -------------------------------------------------
 
 Release 1.5 fixes a fault of release 1.4 at the reference port. While the
@@ -343,7 +423,7 @@ describe release 1.5, because the ECO changes the logic of the matcher and
 the wires of the nets that it reconnects. Every view must be taken from
 those that ``make eco_views`` writes (section 8).
 
-1.4 Release 1.4 against releases 1.2 and 1.3
+1.5 Release 1.4 against releases 1.2 and 1.3
 --------------------------------------------
 
 The outline, the pins and their order are those of release 1.2 (section 2).
@@ -352,7 +432,7 @@ layer, place and size, as the committed pin table of release 1.1, which
 ``make check_pin_table`` compares, and it differs from the LEF view of
 release 1.3 only in the antenna figures of the pins. The register map, the
 reset values and the behaviour at the ports of release 1.4 are those of
-release 1.2, which the timeout rule of section 1.5 set. Its ID register
+release 1.2, which the timeout rule of section 1.6 set. Its ID register
 still reads version 0x01, because the locked testbench reads that value, so
 software cannot tell releases 1.2, 1.3 and 1.4 apart by it.
 
@@ -393,13 +473,13 @@ do not describe release 1.4, which has views of its own (section 8). A
 metal-only ECO on release 1.4 had to take the spare cells from its own
 positions (section 9.3), because 38 of the 41 clusters had moved.
 
-1.5 Matcher timeout since release 1.2
+1.6 Matcher timeout since release 1.2
 -------------------------------------
 
 Release 1.2 changed how long a beat waits at the matcher for its partner from
 the other stream, and releases 1.3 and 1.4 keep that rule in their RTL
-unchanged. Releases 1.5 to 1.7 keep it too, apart from the count of a
-waiting reference start (section 1.3). The ports, the register map and its
+unchanged. Releases 1.5 to 1.8 keep it too, apart from the count of a
+waiting reference start (section 1.4). The ports, the register map and its
 reset values are those of release 1.1, and the ID register reads version 0x01
 in releases 1.1 to 1.4. The register TIMEOUT (reset value 256) bounds the
 wait in counting cycles. The rule is stated in the Oolong-SIC interface
@@ -440,7 +520,7 @@ main beat was at the matcher, so ``s_axis_ref_tready`` could stay low while
 main beats passed. Main beats out of sequence that kept coming, such as
 unsynchronized beats of index 1,024 and above, could hold a reference start,
 and so the reference port, without limit. Release 1.5 bounds that hold
-(section 1.3), and releases 1.6 and 1.7 keep the bound.
+(section 1.4), and releases 1.6 to 1.8 keep the bound.
 
 After a short symbol of fewer than 64 beats, the next main start is held
 ahead of the matcher until the main FIFO and the pipelines hold no beat of
@@ -547,18 +627,18 @@ supply rings are reached from met5 inside the block.
 
 The block uses the layers below. The LEF view obstructs li1 and met1 to met5
 over the whole outline, so the chip routes nothing across the block. The
-wire lengths were measured by the sign-off of run 37.
+wire lengths were measured by the sign-off of each run.
 
-=======  ========================================  ==============  ==============
-Layer    Use in the block                          Run 37 (um)     Run 32 (um)
-=======  ========================================  ==============  ==============
-li1      cells                                     no routing      no routing
-met1     cell rails, signals                       863,871         817,354
-met2     signals, south and north pins             735,845         713,815
-met3     signals, clock tree, west and east pins   724,376         741,201
-met4     signals, clock tree, vertical straps      468,281         474,019
-met5     horizontal straps, supply pins            no signal wire  no signal wire
-=======  ========================================  ==============  ==============
+=======  ========================================  ==============  ==============  ==============
+Layer    Use in the block                          Run 38 (um)     Run 37 (um)     Run 32 (um)
+=======  ========================================  ==============  ==============  ==============
+li1      cells                                     no routing      no routing      no routing
+met1     cell rails, signals                       838,127         863,871         817,354
+met2     signals, south and north pins             765,715         735,845         713,815
+met3     signals, clock tree, west and east pins   778,800         724,376         741,201
+met4     signals, clock tree, vertical straps      502,106         468,281         474,019
+met5     horizontal straps, supply pins            no signal wire  no signal wire  no signal wire
+=======  ========================================  ==============  ==============  ==============
 
 3. Clocks
 =========
@@ -578,86 +658,104 @@ to its free registers and one branch rib for each branch buffer at the mouth
 of a macro gap or end channel. The branch buffers drive every sink beyond the
 macro rows, the 16 SRAM clock pins among them, which are sinks of the ``clk``
 tree like the registers. Each rib is fed through a chain of delay cells
-chosen so that the ribs reach about the same arrival at ss, tt and ff, 184
-cells in all. A clock gate whose registers lie in several regions has a copy
-for each further region, and a gate whose output net was over 0.150 ns of
-slew on the global routes has a copy beside each tree buffer that it drives
-beyond the first. Run 37 placed 15 copies of the first kind and 3 of the
-second, on 2 gates. The routed layout is extracted at each corner and
-trimmed. A clock driver whose pins are over 0.190 ns at ss, or 0.140 ns at an
-SRAM clock pin, gets a repeater or has a load moved, and the pad chains of
-the ribs are changed in place towards a common arrival. ``reg_clk`` keeps a
+chosen so that the ribs reach about the same arrival at ss, tt and ff, 217
+cells in all. The gated subtrees beyond the macro rows and the branch trees
+are built to a slew of 0.145 ns, and a branch rib whose branch buffer is over
+0.175 ns on the global routes drives it through a clkbuf_16 halfway along
+the wire, three ribs in run 38. A clock gate whose registers lie in several
+regions has a copy for each further region, and a gate whose output net was
+over 0.150 ns of slew on the global routes has a copy beside each tree
+buffer that it drives beyond the first. Run 38 placed 15 copies of the first
+kind and 7 of the second, on 4 gates, one of them a copy of the first kind.
+The routed layout is extracted at each corner and trimmed. A clock driver
+whose pins are over 0.190 ns at ss, or 0.140 ns at an SRAM clock pin, has a
+load moved or gets a clkbuf_8 repeater halfway to its loads, or one for each
+of two groups of loads whose centres lie more than 100 um apart. A repeater
+that is still over takes the next size in the next pass. The pad chains of
+the ribs are then changed in place towards a common arrival, whose aims may
+rise, and a chain may take a delay cell ahead of it. ``reg_clk`` keeps a
 trunk of two clkbuf_16 from the west core edge to a tap near the centroid of
 the gates and free registers that its pin drives, placed with its origin at
-(457, 873) um in run 37. The levels are listed in the Oolong-SIC block
+(403, 911) um in run 38. The levels are listed in the Oolong-SIC block
 specification, section 2.5.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip tree must therefore deliver each
 clock to its pin earlier, by the block's mean insertion, than to the chip
 registers that exchange data with the block. At ss the mean of ``clk`` in
-release 1.7 is 0.03 ns shorter than in release 1.6 (4.746 ns, run 36),
-0.01 ns longer than in releases 1.4 and 1.5 (4.705 ns, run 32), 0.10 ns
-longer than in release 1.3 (4.616 ns, run 26) and 1.51 ns shorter than in
-release 1.2 (6.229 ns, run 20). That of ``reg_clk`` is 0.004 ns shorter than
-in releases 1.4 to 1.6 (1.287 ns), 0.63 ns shorter than in release 1.3
-(1.911 ns) and 0.55 ns shorter than in release 1.2 (1.837 ns). A chip tree
-balanced for an earlier release must be balanced again for ``clk``.
+release 1.8 is 0.185 ns longer than in release 1.7 (4.715 ns, run 37),
+0.154 ns longer than in release 1.6 (4.746 ns, run 36), 0.195 ns longer than
+in releases 1.4 and 1.5 (4.705 ns, run 32), 0.284 ns longer than in release
+1.3 (4.616 ns, run 26) and 1.329 ns shorter than in release 1.2 (6.229 ns,
+run 20). That of ``reg_clk`` is 0.004 ns longer than in release 1.7
+(1.283 ns), the same as in releases 1.4 to 1.6 (1.287 ns), 0.624 ns shorter
+than in release 1.3 (1.911 ns) and 0.550 ns shorter than in release 1.2
+(1.837 ns).
+A chip tree balanced for an earlier release must be balanced again for
+``clk``.
 
-The insertion of each clock on the layout of release 1.7 (run 37) is listed
+The insertion of each clock on the layout of release 1.8 (run 38) is listed
 below, in ns. Mean, least and greatest arrival and skew come from the
 project's own clock-tree check without derates, and the sign-off mean from
 the register clock arrivals of the sign-off timing. The two agree within
 1 ps, and both count from the input of the clkbuf_8 that the constraints
 assume at the pin. The Liberty column gives the shortest and longest
-rising-edge clock tree path arcs of the views of run 37, from the pin, at
+rising-edge clock tree path arcs of the views of run 38, from the pin, at
 zero input slew. The shift views hold the same arcs.
 
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 Clock        Corner        Registers   Mean   Least  Most   Skew   Sign-off mean  Liberty
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
-``clk``      ss_100C_1v60  6,507       4.715  4.586  4.906  0.320  4.714          4.49, 4.81
-``clk``      tt_025C_1v80  6,507       2.608  2.531  2.721  0.190  2.607          2.48, 2.67
-``clk``      ff_n40C_1v95  6,507       1.733  1.680  1.813  0.133  1.733          1.65, 1.78
-``reg_clk``  ss_100C_1v60  84          1.283  1.268  1.336  0.068  1.283          1.21, 1.28
-``reg_clk``  tt_025C_1v80  84          0.696  0.686  0.738  0.052  0.696          0.66, 0.71
-``reg_clk``  ff_n40C_1v95  84          0.466  0.458  0.495  0.036  0.466          0.44, 0.48
+``clk``      ss_100C_1v60  6,482       4.900  4.755  5.053  0.298  4.900          4.65, 4.95
+``clk``      tt_025C_1v80  6,482       2.705  2.620  2.791  0.170  2.705          2.56, 2.74
+``clk``      ff_n40C_1v95  6,482       1.796  1.738  1.855  0.117  1.796          1.70, 1.82
+``reg_clk``  ss_100C_1v60  84          1.287  1.277  1.320  0.043  1.287          1.22, 1.27
+``reg_clk``  tt_025C_1v80  84          0.703  0.694  0.736  0.042  0.703          0.66, 0.71
+``reg_clk``  ff_n40C_1v95  84          0.471  0.464  0.494  0.030  0.471          0.45, 0.48
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 
-The same figures of release 1.4 (run 32), which release 1.5 keeps, are
-listed below for a chip that moves from those releases.
+The same figures of release 1.7 (run 37), and of release 1.4 (run 32),
+which release 1.5 keeps, are listed below for a chip that moves from those
+releases.
 
-===========  ============  =====  =====  =====  =====  ===========
-Clock        Corner        Mean   Least  Most   Skew   Liberty
-===========  ============  =====  =====  =====  =====  ===========
-``clk``      ss_100C_1v60  4.705  4.578  4.863  0.285  4.48, 4.76
-``clk``      tt_025C_1v80  2.595  2.499  2.743  0.245  2.44, 2.69
-``clk``      ff_n40C_1v95  1.720  1.646  1.824  0.178  1.61, 1.79
-``reg_clk``  ss_100C_1v60  1.287  1.272  1.346  0.073  1.22, 1.29
-``reg_clk``  tt_025C_1v80  0.704  0.693  0.746  0.053  0.66, 0.72
-``reg_clk``  ff_n40C_1v95  0.470  0.463  0.500  0.037  0.44, 0.48
-===========  ============  =====  =====  =====  =====  ===========
+=======  ===========  ============  =====  =====  =====  =====  ===========
+Release  Clock        Corner        Mean   Least  Most   Skew   Liberty
+=======  ===========  ============  =====  =====  =====  =====  ===========
+1.7      ``clk``      ss_100C_1v60  4.715  4.586  4.906  0.320  4.49, 4.81
+1.7      ``clk``      tt_025C_1v80  2.608  2.531  2.721  0.190  2.48, 2.67
+1.7      ``clk``      ff_n40C_1v95  1.733  1.680  1.813  0.133  1.65, 1.78
+1.7      ``reg_clk``  ss_100C_1v60  1.283  1.268  1.336  0.068  1.21, 1.28
+1.7      ``reg_clk``  tt_025C_1v80  0.696  0.686  0.738  0.052  0.66, 0.71
+1.7      ``reg_clk``  ff_n40C_1v95  0.466  0.458  0.495  0.036  0.44, 0.48
+1.4      ``clk``      ss_100C_1v60  4.705  4.578  4.863  0.285  4.48, 4.76
+1.4      ``clk``      tt_025C_1v80  2.595  2.499  2.743  0.245  2.44, 2.69
+1.4      ``clk``      ff_n40C_1v95  1.720  1.646  1.824  0.178  1.61, 1.79
+1.4      ``reg_clk``  ss_100C_1v60  1.287  1.272  1.346  0.073  1.22, 1.29
+1.4      ``reg_clk``  tt_025C_1v80  0.704  0.693  0.746  0.053  0.66, 0.72
+1.4      ``reg_clk``  ff_n40C_1v95  0.470  0.463  0.500  0.037  0.44, 0.48
+=======  ===========  ============  =====  =====  =====  =====  ===========
 
 The block's own check holds the mean insertion at ss to 5.0 ns for ``clk`` and
 1.9 ns for ``reg_clk``, the limits of the Oolong-SIC block specification,
 section 14.4. At tt and ff the limits are 0.56 and 0.38 of those at ss. The
 skew is held to 0.35 ns for ``clk`` and 0.10 ns for ``reg_clk`` at every
 corner, and the means of the large ribs of ``clk`` to within 0.10 ns of each
-other. Both modes give the same arrivals. In run 37 the 16 large ribs lie
-within 0.108 ns at ss, 0.063 ns at tt and 0.049 ns at ff. The band at ss
-misses its limit, and every other figure is within its limit. The skew of
-``clk`` stays within its limit at 0.320 ns at ss, and setup and hold are met
-at every corner with the real arrivals (section 4.2). In release 1.6 the large
-ribs lay within 0.097, 0.058 and 0.041 ns (run 36), and in release 1.4 0.114
-ns apart at tt, which missed the limit. Every register lies within 0.191 ns of
-the mean at ss (run 37), against the 2% of the period (0.267 ns) that the
-check allows. The registers on port paths lie within 0.116 ns of the mean at
-ss and 0.113 ns at tt (run 37 sign-off, limit 0.5 ns), so the mean stands for
-every port register. Section 4.5 gives the input edge registers at ss and ff.
+other. Both modes give the same arrivals. In run 38 the 15 large ribs lie
+within 0.064 ns at ss, 0.047 ns at tt and 0.037 ns at ff, and every figure
+is within its limit. The skew of ``clk`` is 0.298 ns at ss, and setup and
+hold are met at every corner with the real arrivals (section 4.2). In
+release 1.7 the 16 large ribs lay within 0.108, 0.063 and 0.049 ns (run 37),
+over the limit at ss, in release 1.6 within 0.097, 0.058 and 0.041 ns (run
+36), and in release 1.4 0.114 ns apart at tt, which missed the limit. Every
+register lies within 0.152 ns of the mean at ss (run 38), against the 2% of
+the period (0.267 ns) that the check allows. The registers on port paths
+lie within 0.079 ns of the mean at ss and 0.049 ns at tt (run 38 sign-off,
+limit 0.5 ns), so the mean stands for every port register. Section 4.5
+gives the input edge registers at ss and ff.
 
-The SRAM clock pins arrive within 0.101 ns of the register mean of ``clk``
+The SRAM clock pins arrive within 0.108 ns of the register mean of ``clk``
 at ss, against the 3% of the period (0.400 ns) that the check allows
-(run 37, an estimate). The constraints raise the hold uncertainty at
+(run 38, an estimate). The constraints raise the hold uncertainty at
 these pins from 0.05 to 0.21 ns, so that every path into a macro keeps
 0.16 ns of hold margin beyond the clock's own uncertainty, because the
 macro's timing view is typical only. The SDC views carry the same
@@ -670,28 +768,28 @@ The constraints limit the slew on every clock path to 0.225 ns, the value at
 ss_100C_1v60 of a 150 ps limit at tt. The project's own check reads the slew
 at every pin of both trees on the final layout, in both modes and at every
 corner, and holds the final layout to 0.200 ns, below the constraints'
-limit. Its results for run 37 are listed below. They are the same in
+limit. Its results for run 38 are listed below. They are the same in
 ``func`` and ``shift``.
 
 ===========  ============  ======  ==========  ============  ============
 Clock        Corner        Pins    Worst (ns)  Over 0.200    Over 0.225
 ===========  ============  ======  ==========  ============  ============
-``clk``      ss_100C_1v60  9,391   0.186       0             0
-``clk``      tt_025C_1v80  9,391   0.118       0             0
-``clk``      ff_n40C_1v95  9,391   0.084       0             0
-``reg_clk``  ss_100C_1v60  111     0.144       0             0
-``reg_clk``  tt_025C_1v80  111     0.089       0             0
-``reg_clk``  ff_n40C_1v95  111     0.065       0             0
+``clk``      ss_100C_1v60  9,485   0.188       0             0
+``clk``      tt_025C_1v80  9,485   0.114       0             0
+``clk``      ff_n40C_1v95  9,485   0.080       0             0
+``reg_clk``  ss_100C_1v60  111     0.143       0             0
+``reg_clk``  tt_025C_1v80  111     0.093       0             0
+``reg_clk``  ff_n40C_1v95  111     0.068       0             0
 ===========  ============  ======  ==========  ============  ============
 
-The worst pin of ``clk`` is ``clkbuf_leaf_5__00596_/A`` at ss and tt and
-``clkbuf_leaf_1_clk_south_branch6777/A`` at ff, and that of ``reg_clk`` the
-input of its tap, ``reg_clk_tap7048/A``, at every corner. In release 1.6
-(run 36) the worst pin of ``clk`` was at 0.190 ns at ss. In release 1.4 (run
-32) three pins at ss were over 0.200 ns, all on the output net of the clock
-gate ``u_stage2_gate`` at 0.216 ns. The sign-off command's own limit, 150 ps
-at every register clock pin at tt, is met with 107.1 ps (run 37
-sign-off).
+The worst pin of ``clk`` is the input of a south branch buffer,
+``clk_south_branch6431/A``, and that of ``reg_clk`` the input of its tap,
+``reg_clk_tap6422/A``, at every corner. In release 1.7 (run 37) the worst pin
+of ``clk`` was at 0.186 ns at ss, and in release 1.6 (run 36) at 0.190 ns.
+In release 1.4 (run 32) three pins at ss were over 0.200 ns, all on the
+output net of the clock gate ``u_stage2_gate`` at 0.216 ns. The sign-off
+command's own limit, 150 ps at every register clock pin at tt, is met with
+98.6 ps (run 38 sign-off), against 107.1 ps on release 1.7 (run 37).
 
 4. Port timing
 ==============
@@ -727,35 +825,36 @@ their bound.
 ---------
 
 The worst slack of each interface in ``func``, from the sign-off timing of
-run 37, is listed below in ns. Each figure is the least slack of the
+run 38, is listed below in ns. Each figure is the least slack of the
 endpoints whose worst path starts or ends at a port of the interface.
 
 ========================  ========  ========  ========  ========  ========  ========
 Interface                 Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
 ========================  ========  ========  ========  ========  ========  ========
-Main input                3.138     5.076     5.788     0.873     0.436     0.242
-Main ready output         5.323     5.994     6.331     1.342     0.741     0.462
-Reference input           0.674     2.437     3.078     0.799     0.395     0.217
-Reference ready output    2.763     3.461     3.736     1.229     0.597     0.365
-Output stream             5.405     6.496     6.905     1.212     0.601     0.376
-Output ready input        2.075     4.731     5.800     0.923     0.427     0.238
-Register input            17.384    18.474    18.873    0.478     0.232     0.120
-Register output           17.442    18.506    18.927    1.311     0.623     0.379
-Scan input                3.508     5.460     6.229     0.701     0.312     0.169
-Scan output               4.192     5.789     6.455     1.586     0.804     0.507
+Main input                2.529     4.814     5.618     0.917     0.449     0.273
+Main ready output         5.110     6.000     6.355     1.429     0.684     0.409
+Reference input           0.900     2.650     3.243     0.610     0.331     0.177
+Reference ready output    2.802     3.502     3.763     1.213     0.599     0.364
+Output stream             5.340     6.457     6.880     1.074     0.529     0.330
+Output ready input        2.287     4.837     5.858     1.052     0.470     0.273
+Register input            17.289    18.382    18.822    0.434     0.208     0.105
+Register output           17.422    18.475    18.901    1.287     0.616     0.374
+Scan input                4.369     5.882     6.481     0.578     0.261     0.140
+Scan output               3.858     5.693     6.427     1.383     0.700     0.438
 ========================  ========  ========  ========  ========  ========  ========
 
-In ``shift`` every port has at least 24.042 ns of setup slack, and the hold
-slack is that of ``func`` (run 37 sign-off).
+In ``shift`` every port has at least 24.254 ns of setup slack, and the hold
+slack is that of ``func`` (run 38 sign-off).
 
-Against release 1.6 (run 36), the least setup slack at ss of any port rose
-from 0.578 to 0.674 ns, on the reference input in both, and the least hold
-slack at ff from 0.119 to 0.120 ns, on the register input in both. The figures
-of release 1.6 stand in the notes of commit ``51d755b``. Release 1.4 (run 32)
-left 0.701 ns of setup slack at ss on the reference input and 0.131 ns of hold
-slack at ff on the main input. Its figures are listed below in ns. These notes
-give no port figures of release 1.5, whose worst slack in each mode and check
-is listed in section 1.3.
+Against release 1.7 (run 37), the least setup slack at ss of any port rose
+from 0.674 to 0.900 ns, on the reference input in both, and the least hold
+slack at ff fell from 0.120 to 0.105 ns, on the register input in both. The
+main input lost 0.609 ns of setup slack at ss, from 3.138 to 2.529 ns. The
+figures of release 1.7 stand in the notes of commit ``cfc0827``. Release 1.4
+(run 32) left 0.701 ns of setup slack at ss on the reference input and 0.131
+ns of hold slack at ff on the main input. Its figures are listed below in ns.
+These notes give no port figures of release 1.5, whose worst slack in each
+mode and check is listed in section 1.4.
 
 ========================  ========  ========  ========  ========  ========  ========
 Interface                 Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
@@ -775,11 +874,11 @@ Scan output               3.752     5.631     6.371     1.565     0.810     0.50
 Sign-off counts an output budget from the register nearest the mean clock
 arrival, taking that register's late arrival at setup and its early arrival
 at hold. With the 5% derates these lie 5% of the insertion on either side of
-the mean, which is 0.236, 0.130 and 0.087 ns for ``clk`` at ss, tt and ff,
-and 0.064 ns for ``reg_clk`` at ss (run 37). Counted from the mean itself,
-each output figure of run 37 would be smaller by that amount. The least
-output slack would then be 2.527 ns in setup at ss and 0.278 ns in hold at
-ff, both on the reference ready output.
+the mean, which is 0.245, 0.135 and 0.090 ns for ``clk`` at ss, tt and ff,
+and 0.064 ns for ``reg_clk`` at ss (run 38). Counted from the mean itself,
+each output figure of run 38 would be smaller by that amount. The least
+output slack would then be 2.557 ns in setup at ss, on the reference ready
+output, and 0.240 ns in hold at ff, on the output stream.
 
 4.3 Using the Liberty views
 ---------------------------
@@ -788,24 +887,24 @@ The Liberty views time every port from the clock pin and hold the clock
 insertion within their arcs. Their delay arcs are nominal, while their setup
 and hold arcs already contain the block's own 5% derates. The chip applies its
 derates to the block cell as to any other cell. So used, the views agreed with
-the final layout within 0.011 ns on every data port at every corner (run 37),
-within 0.009 ns on release 1.6 (run 36) and within 0.010 ns on release 1.4
+the final layout within 0.010 ns on every data port at every corner (run 38),
+within 0.011 ns on release 1.7 (run 37) and within 0.010 ns on release 1.4
 (run 32). Scan shift has views of its own (section 6.1).
 
 The views hold each reset pin as a setup arc against the block's clock pin,
-and agree with the layout within 0.007 ns there (run 37). The block's own
+and agree with the layout within 0.006 ns there (run 38). The block's own
 constraint on the reset pins is a bound from the pin that ignores clock
 latency, which a Liberty view cannot hold. The chip must keep the path from
 its reset source to each pin within the share of that bound that the block
-leaves, listed below in ns from the sign-off timing of run 37. At ss release
-1.6 (run 36) left 11.131 ns of the bound of ``rst_n`` and 39.167 ns of that
+leaves, listed below in ns from the sign-off timing of run 38. At ss release
+1.7 (run 37) left 11.996 ns of the bound of ``rst_n`` and 39.110 ns of that
 of ``reg_rst_n``, and release 1.4 (run 32) 11.668 and 38.578 ns.
 
 =============  ======  ======  ======  ======
 Pin            Bound   ss      tt      ff
 =============  ======  ======  ======  ======
-``rst_n``      13.333  11.996  12.598  12.847
-``reg_rst_n``  40.0    39.110  39.521  39.683
+``rst_n``      13.333  12.510  12.871  13.023
+``reg_rst_n``  40.0    39.177  39.557  39.706
 =============  ======  ======  ======  ======
 
 4.4 Reference port
@@ -815,18 +914,19 @@ The reference channelizer sits across the die beside the second ADC, so the
 reference port's input and output budgets are 8.7 ns. The chip's share of a
 reference transfer is the channelizer's clock-to-output and the route across
 the die to the south pins, which must fit within 8.7 ns of the mean clock
-arrival. At ss that arrival is 4.71 ns after the edge reaches the input of the
-assumed clock driver in release 1.7 (section 3.1), 0.03 ns earlier than in
-release 1.6 (4.75 ns), 0.01 ns later than in releases 1.4 and 1.5 (4.70 ns),
-0.10 ns later than in release 1.3 and 1.51 ns earlier than in release 1.2. The
-block's own share leaves 0.674 ns of setup slack at ss on
-``s_axis_ref_tdata[58]`` (run 37 sign-off). At tt and ff the least slack of
-any path in the block is on this port, from ``s_axis_ref_tvalid`` to the
-enable of the edge register's clock gate (2.437 and 3.078 ns). The least slack
-at ss, 0.622 ns, lies inside the block, from ``u_banks.port1_data_q[26]`` to
-``u_cancel_even.sum_i[18]``. In release 1.6 (run 36) the reference port left
-0.578 ns at ss, on ``s_axis_ref_tdata[35]``, the least of any path at that
-corner. In release 1.4 (run 32) it left 0.701 ns at ss, on
+arrival. At ss that arrival is 4.90 ns after the edge reaches the input of the
+assumed clock driver in release 1.8, 0.19 ns later than in release 1.7
+(4.71 ns) and 0.15 ns later than in release 1.6 (4.75 ns). Section 3.1
+compares it with the earlier releases. The block's own share leaves
+0.900 ns of setup slack at ss on ``s_axis_ref_tdata[59]`` (run 38
+sign-off). At tt and ff the least slack of any path in the block is on this
+port, at tt from ``s_axis_ref_tdata[59]`` to its edge register (2.650 ns)
+and at ff from ``s_axis_ref_tvalid`` to the enable of the edge register's
+clock gate (3.243 ns). The least slack at ss, 0.719 ns, lies inside the
+block, from ``u_banks.weight_half_q`` to ``u_cancel_even.sum_i[16]``. In
+release 1.7 (run 37) the reference port left 0.674 ns at ss, on
+``s_axis_ref_tdata[58]``, and the least path at ss, 0.622 ns, lay inside the
+block. In release 1.4 (run 32) the port left 0.701 ns at ss, on
 ``s_axis_ref_tdata[19]``, and the least path at ss, 0.573 ns, lay inside the
 block. The placement holds the reference edge registers, and the register that
 drives ``s_axis_ref_tready``, in a region 100 um deep along the pins.
@@ -840,24 +940,24 @@ whose register is clocked late at ff, and those delay cells are up to 2.9
 times slower at ss. The project's own check therefore reads the clock
 arrival of every register at the end of a timed path from an input port,
 in ``func`` at ss and ff, against the bounds that the Oolong-SIC block
-specification, section 14.2.1, derives. Its results for run 37 are listed
+specification, section 14.2.1, derives. Its results for run 38 are listed
 below in ns from the mean of ``clk`` or ``reg_clk``. A negative figure is
 early.
 
 ================  =========  ============  =========  ============  =========
 Group             Registers  Earliest, ss  Bound      Latest, ff    Bound
 ================  =========  ============  =========  ============  =========
-Main              155        -0.017        -2.73      +0.080        +0.94
-Reference         155        -0.045        -0.33      +0.058        +0.11
-Output ready      9          -0.010        -1.89      +0.004        +0.65
-Register port     43         -0.008        -16.93     +0.029        +5.83
+Main              155        -0.022        -2.73      +0.022        +0.94
+Reference         155        -0.068        -0.33      +0.025        +0.11
+Output ready      9          -0.024        -1.89      +0.019        +0.65
+Register port     43         -0.010        -16.93     +0.023        +5.83
 ================  =========  ============  =========  ============  =========
 
 The bounds follow from the longest delay from the pins to the registers of
-each group on the layout. They are those of run 36 and differ from those of
-run 32. In run 36 the reference registers lay between -0.009 ns at ss and
-+0.039 ns at ff, and in run 32 between -0.071 and +0.035 ns, against bounds
-of -0.29 and +0.10 ns.
+each group on the layout. They are those of runs 36 and 37 and differ from
+those of run 32. In run 37 the reference registers lay between -0.045 ns at
+ss and +0.058 ns at ff, and in run 32 between -0.071 and +0.035 ns, against
+bounds of -0.29 and +0.10 ns.
 
 4.6 SRAM paths
 --------------
@@ -871,22 +971,23 @@ data and control pin to 0.14 ns, and the slew at every SRAM clock pin to
 0.15 ns. The placement holds the read registers in a strip 20 um deep along
 the dout1 pins, and each readback register in a strip along the dout0 pins
 of the two macros that it reads. A routed chain from a port-0 register to
-its SRAM pin holds at most 10 buffers in run 37, against the bound of 35
+its SRAM pin holds at most 10 buffers in run 38, against the bound of 35
 that the Oolong-SIC block specification, section 12, derives. The worst
-figures of run 37 over the eight macros are listed below in ns, all of them
+figures of run 38 over the eight macros are listed below in ns, all of them
 estimates.
 
 ============  ======  ======  =========  ========  ========  ==========
 Corner        dout1   dout0   Pin setup  Pin hold  Pin slew  Clock slew
 ============  ======  ======  =========  ========  ========  ==========
-ss_100C_1v60  4.862   3.813   2.442      0.967     0.094     0.140
-tt_025C_1v80  5.329   4.804   7.677      0.469     0.055     0.088
-ff_n40C_1v95  5.489   5.186   9.633      0.297     0.041     0.064
+ss_100C_1v60  4.977   3.367   2.414      0.904     0.095     0.138
+tt_025C_1v80  5.371   4.516   7.667      0.450     0.056     0.082
+ff_n40C_1v95  5.516   4.979   9.660      0.288     0.041     0.058
 ============  ======  ======  =========  ========  ========  ==========
 
-Release 1.6 (run 36) gave 4.915 and 3.672 ns of read slack from dout1 and
-dout0 at ss, and 0.123 ns of clock slew at ss. Release 1.4 (run 32) gave
-5.030 and 3.708 ns, and 0.140 ns.
+Release 1.7 (run 37) gave 4.862 and 3.813 ns of read slack from dout1 and
+dout0 at ss, and 0.140 ns of clock slew at ss. Release 1.4 (run 32) gave
+5.030 and 3.708 ns, and 0.140 ns. The readback slack from dout0 at ss is
+0.446 ns less than on release 1.7, and 0.367 ns above the check's 3 ns.
 
 5. Resets
 =========
@@ -920,36 +1021,39 @@ Each reset passes through kit cells that synthesis keeps, never through
 logic that synthesis chose. The test-mode bypass of every synchronizer is one
 mux2, and the register half joins ``reg_rst_n`` with its copy of the core
 reset in one and2. Layout only resizes these cells and buffers their nets. In
-run 37 the core bypass is a mux2_1, the bypass of the register half's copy of
+run 38 the core bypass is a mux2_1, the bypass of the register half's copy of
 the core reset a mux2_1, the bypass of ``reg_rst_n`` a mux2_8 and the join an
-and2_0. Release 1.6 (run 36) had a mux2_4 as the core bypass and the same
-other cells. Release 1.4 (run 32) had the bypasses of release 1.6 and an
-and2_1 as the join. Release 1.3 had a mux2_1 as the core bypass and an
-and2_0 as the join, and release 1.2 a mux2_4 and an and2_0.
+and2_0, the same cells as in release 1.7 (run 37). Release 1.6 (run 36) had
+a mux2_4 as the core bypass and the same other cells. Release 1.4 (run 32)
+had the bypasses of release 1.6 and an and2_1 as the join. Release 1.3 had a
+mux2_1 as the core bypass and an and2_0 as the join, and release 1.2 a
+mux2_4 and an and2_0.
 
 The testbench applies each reset alone and both together at the minimum
 length, in mid-traffic and in every cycle of a register crossing, followed by
 an access in the first cycle after release. Every run passed in the
-sign-off of run 37, on the RTL of release 1.7 and on its synthesized and
+sign-off of run 38, on the RTL of release 1.8 and on its synthesized and
 final netlists, the netlists from three random start states and from all
 ones. A four-state simulation of the RTL found both input readies,
 ``m_axis_out_tvalid`` and ``reg_ack`` known in all 267 samples after reset
-(run 37).
+(run 38).
 
 6. Scan
 =======
 
 Every flop is a scan flop on one of eight chains. A chain never leaves its
 clock domain, and there are no lockup latches. The chains are listed below,
-with their lengths on the layout of run 37. Release 1.7 has 74 more flops
-in the ``clk`` domain than releases 1.2 to 1.6, whose chains 0 to 6 held
-919 flops each. The spare flops are on no chain (section 9.1).
+with their lengths on the layout of run 38. Release 1.8 has 25 fewer flops
+in the ``clk`` domain than release 1.7, because nine flops replace the
+34-bit dither register of the update lane's stage 1. Release 1.7 held 930
+flops in chains 0 to 3 and 929 in chains 4 to 6, and releases 1.2 to 1.6
+held 919 in each of chains 0 to 6. The spare flops are on no chain (section
+9.1).
 
 =======  ===========  ======  ==================================
 Chain    Clock        Flops   Ports
 =======  ===========  ======  ==================================
-0 to 3   ``clk``      930     ``scan_in[n]``, ``scan_out[n]``
-4 to 6   ``clk``      929     ``scan_in[n]``, ``scan_out[n]``
+0 to 6   ``clk``      926     ``scan_in[n]``, ``scan_out[n]``
 7        ``reg_clk``  84      ``scan_in[7]``, ``scan_out[7]``
 =======  ===========  ======  ==================================
 
@@ -957,7 +1061,7 @@ Shift runs with ``scan_en`` and ``test_mode`` high and both resets held high.
 ``scan_en`` selects the scan inputs and enables every clock gate.
 ``test_mode`` takes both resets around their synchronizers, so that they act
 from their pins. Both clocks shift at 20 MHz (50 ns), and the scan ports have
-40% of that period as their budget. On the final netlist of run 37, every
+40% of that period as their budget. On the final netlist of run 38, every
 chain shifted 256 bits without an error.
 
 6.1 Shift timing at the chip
@@ -983,69 +1087,72 @@ from the arcs of the two reset pins, which they lack, the shift views hold
 the arcs of the functional views within 0.001 ns.
 
 ``make check_views`` compared each shift view with the final netlist and its
-SPEF under the shift constraints, on the layout of run 37. The results are
+SPEF under the shift constraints, on the layout of run 38. The results are
 listed below in ns. The slack of the scan ports comes from the project's own
 timing with the SPEF views and the shift budgets of section 4.1. It counts
 each budget from the register nearest the mean clock arrival as sign-off
-does (section 8), and agrees with sign-off within 0.002 ns. The difference
+does (section 8), and agrees with sign-off within 0.003 ns. The difference
 is the largest of all 650 port checks of the corner, between the view and
 the layout.
 
 ============  ==============  =============  ===============  ==============  ==========
 Corner        Setup, scan_in  Hold, scan_in  Setup, scan_out  Hold, scan_out  Difference
 ============  ==============  =============  ===============  ==============  ==========
-ss_100C_1v60  25.507          0.701          25.783           1.585           0.011
-tt_025C_1v80  27.460          0.311          27.592           0.804           0.004
-ff_n40C_1v95  28.229          0.169          28.349           0.507           0.002
+ss_100C_1v60  26.370          0.578          25.706           1.384           0.010
+tt_025C_1v80  27.883          0.262          27.576           0.700           0.004
+ff_n40C_1v95  28.481          0.140          28.336           0.438           0.002
 ============  ==============  =============  ===============  ==============  ==========
 
-On release 1.6 (run 36) the same check gave 25.848 and 24.536 ns of setup
-slack at ss on ``scan_in`` and ``scan_out``, and a difference of 0.009 ns,
+On release 1.7 (run 37) the same check gave 25.507 and 25.783 ns of setup
+slack at ss on ``scan_in`` and ``scan_out``, and a difference of 0.011 ns,
 and on release 1.4 (run 32) 25.369 and 25.711 ns, and 0.010 ns.
 
 7. Power and IR drop
 ====================
 
 The power of the functional mode is listed below. It was found by the
-sign-off of run 37 at tt_025C_1v80 from the activity of the testbench's
+sign-off of run 38 at tt_025C_1v80 from the activity of the testbench's
 sustained workload, in which both inputs are offered full rate and the
 output is always ready (150 Mbin/s, ``clk`` at 13.334 ns, ``reg_clk`` at
 40 ns). The SRAM share is an estimate, because it rests on the SRAM's typical
 view and on the specification's allowance of 8 mW for each macro. The
-total is an estimate for the same reason. The figures of releases 1.6
-(run 36) and 1.4 (run 32) are given beside them.
+total is an estimate for the same reason. The figures of releases 1.7
+(run 37) and 1.4 (run 32) are given beside them.
 
 ============================  ==============  ==============  ==============
-Share                         Run 37 (mW)     Run 36 (mW)     Run 32 (mW)
+Share                         Run 38 (mW)     Run 37 (mW)     Run 32 (mW)
 ============================  ==============  ==============  ==============
 Eight SRAMs (estimate)        97.32           97.32           97.32
-Clock network                 10.54           10.16           9.66
-Sequential cells              7.96            7.84            7.87
-Combinational cells           9.53            9.25            9.17
-Total (estimate)              125.35          124.57          124.02
+Clock network                 10.62           10.54           9.66
+Sequential cells              7.94            7.96            7.87
+Combinational cells           9.79            9.53            9.17
+Total (estimate)              125.67          125.35          124.02
 ============================  ==============  ==============  ==============
 
-By kind, the cells and the SRAMs' own view draw 47.58 mW of internal power,
-13.63 mW of switching power and 0.14 mW of leakage in run 37. The remaining
+By kind, the cells and the SRAMs' own view draw 47.75 mW of internal power,
+13.78 mW of switching power and 0.14 mW of leakage in run 38. The remaining
 64.00 mW is the allowance of the eight macros, which the sign-off command adds
-to their share. The total misses the target of 125.0 mW by 0.35 mW, where
-release 1.6 met it with 124.57 mW, and the clock network misses the 9.3 mW
-that the Oolong-SIC block specification, section 14.4, allots to it, by more
-than releases 1.4 and 1.6 did. Against release 1.6 the clock network draws
-0.38 mW more, the combinational cells 0.28 mW and the sequential cells 0.12
-mW. The delay cells that align the ribs (section 3.1) and the cut gate ribs
-add clock cells above the gates, and releases 1.6 and 1.7 add the gate copies
-and the repeaters of their trim. The two clock gates added in release 1.4 save
-about 0.72 mW in the registers behind them (run 31). Release 1.3 drew 125.36
-mW, of which 9.90 mW in the clock network (run 26), and release 1.2 126.6 mW,
-of which 10.9 mW (run 20).
+to their share. The total misses the target of 125.0 mW by 0.67 mW, against
+0.35 mW on release 1.7, while release 1.6 met it with 124.57 mW (run 36). The
+clock network misses the 9.3 mW that the Oolong-SIC block specification,
+section 14.4, allots to it, by more than releases 1.4 to 1.7 did (10.16 mW
+on release 1.6). Against release 1.7 the combinational cells draw 0.26 mW
+more, the clock network 0.09 mW more and the sequential cells 0.02 mW less.
+The combinational share grew in the logic that the clock stage's setup
+repair rebuilt on the new trees, and in hold and setup buffers (run 38).
+The delay cells that align the ribs (section 3.1) and the cut gate ribs add
+clock cells above the gates, and releases 1.6 to 1.8 add the gate copies and
+the repeaters of their clock trees. The two clock gates added in release 1.4
+save about 0.72 mW in the registers behind them (run 31). Release 1.3 drew
+125.36 mW, of which 9.90 mW in the clock network (run 26), and release 1.2
+126.6 mW, of which 10.9 mW (run 20).
 
 No workload of the shift mode was simulated for power. The estimate below
 was made without one on the views of run 15, at tt_025C_1v80 with both clocks
 at 20 MHz and every signal toggling in half the cycles, as a random shift
 pattern makes it. The SRAMs count with their own view alone, without the
 allowance of 8 mW, so their share is an estimate and may be low. The
-estimate was not made again on the views of later runs, run 37 included.
+estimate was not made again on the views of later runs, run 38 included.
 
 ============================  ==========
 Share                         mW
@@ -1057,25 +1164,25 @@ Combinational cells           11.8
 Total, leakage 0.14 included  36.4
 ============================  ==========
 
-The static IR drop of run 37 was found by the sign-off command at the power
+The static IR drop of run 38 was found by the sign-off command at the power
 of the functional mode, with 8 mW in each macro and an ideal source at each
 of the 148 supply pin shapes of ``vccd1`` and the 150 of ``vssd1``. It is
-7.45 mV (0.41%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.24 mV
+7.45 mV (0.41%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.25 mV
 (0.40%) on ``vssd1``, at ``u_banks.u_norm_odd_lo``. Both are estimates. The
 limit is 3% per rail (54 mV at 1.80 V) from the bumps to every cell, and the
 drops of the chip grid and of the block add. The block takes 13.8% of the
 limit, and the chip grid may drop at most 46.5 mV (2.58%) on ``vccd1`` and
-46.7 mV (2.59%) on ``vssd1`` between the bumps and the block's pins. Run 36
-gave 7.41 and 7.21 mV, and run 32 7.39 and 7.19 mV, at the same macros.
+46.7 mV (2.59%) on ``vssd1`` between the bumps and the block's pins. Run 37
+gave 7.45 and 7.24 mV, and run 32 7.39 and 7.19 mV, at the same macros.
 
 8. Hand-off views
 =================
 
-``make views`` writes the views of release 1.7 from its own final DEF in
-``build/flow``, which in run 37 has the SHA-256 beginning ``dbef21e2``. The
-views of release 1.6 are built by ``make views`` in a checkout of commit
-``c57dad2``. In a
-checkout of commit ``d812cff``, ``make eco_views`` builds the layout of
+``make views`` writes the views of release 1.8 from its own final DEF in
+``build/flow``, which in run 38 has the SHA-256 beginning ``3dbdf546``. The
+views of release 1.7 are built by ``make views`` in a checkout of commit
+``8cbc4fa``, and those of release 1.6 in a checkout of commit ``c57dad2``.
+In a checkout of commit ``d812cff``, ``make eco_views`` builds the layout of
 release 1.5 and its views in ``build/eco/flow``. It builds release 1.4's
 layout in ``build/flow`` first, runs the ECO stages on its routed database
 (``make eco``) and writes every view from the ECO's final DEF,
@@ -1117,12 +1224,12 @@ checked against the supply straps of the final DEF (section 2.4). ``make
 check_pin_table`` compares the outline and every pin shape of the LEF view
 with the committed table of release 1.1. In a checkout of commit
 ``d812cff``, ``make eco_checks`` runs the same checks on the views of
-release 1.5. On the layout of release 1.7 (run 37) the Liberty views of
+release 1.5. On the layout of release 1.8 (run 38) the Liberty views of
 both modes agreed with the layout at every timed port and every corner, the
-reset pins included, within 0.011 ns. Every SDC view agreed with its source
+reset pins included, within 0.010 ns. Every SDC view agreed with its source
 within 1 ps, every loaded net was annotated, and the pin table matched. The
-LEF view holds 148 and 150 supply pin shapes. On release 1.6 (run 36) the
-Liberty views agreed within 0.009 ns. On release 1.4 (run 32) they agreed
+LEF view holds 148 and 150 supply pin shapes. On release 1.7 (run 37) the
+Liberty views agreed within 0.011 ns. On release 1.4 (run 32) they agreed
 within 0.010 ns, and its LEF view differed from that of release 1.3 only in
 the antenna figures of the pins.
 
@@ -1136,17 +1243,18 @@ launching register. On the layout of run 26 the second reading gave 0.03 to
 0.43 ns less output slack, in setup and hold alike, while both read the
 inputs alike. ``make check_views`` therefore sets each such output delay
 against the clock edge, less the register's late arrival at setup and its
-early arrival at hold (run 29). On the layout of run 37 its output slack
-agrees with sign-off within 0.002 ns at every corner in both modes, as on
-the layout of run 36, and within 0.001 ns on the layout of run 32. A chip
+early arrival at hold (run 29). On the layout of run 38 its output slack
+agrees with sign-off within 0.003 ns at every corner in both modes, against
+0.002 ns on the layout of run 37 and 0.001 ns on the layout of run 32. A chip
 timer that re-times the block with the SDC views must be checked for the
 same difference.
 
 ``make views checks`` renews the views of the layout in ``build/flow``,
 their comparison and the clock, edge register, SRAM and scan figures of
-sections 3, 4.5, 4.6 and 6, which is release 1.7 on the current sources,
-release 1.6 in a checkout of commit ``c57dad2`` and release 1.4 in a
-checkout of commit ``d812cff``, where ``make eco_checks`` does the same for
+sections 3, 4.5, 4.6 and 6, which is release 1.8 on the current sources,
+release 1.7 in a checkout of commit ``8cbc4fa``, release 1.6 in a checkout
+of commit ``c57dad2`` and release 1.4 in a checkout of commit ``d812cff``,
+where ``make eco_checks`` does the same for
 release 1.5. ``make signoff`` renews the slack, power and
 drop of sections 4 and 7 for the layouts that the checkout builds. ``make
 shift_power`` makes the estimate of the shift mode on the views in
@@ -1212,8 +1320,8 @@ Release 1.5 used the three spares of cluster 16 listed below, and 407 spare
 cells stayed free. They replaced the main FIFO's head valid
 (``u_align.u_main_fifo.head_valid_q``) at two of its loads, pin A1 of
 ``_26629_`` and pin A of ``_27005_``, with the head valid held low while a
-main beat out of sequence passes. Releases 1.6 and 1.7 hold that logic in
-their RTL and use no spare, so all 410 are free (run 37).
+main beat out of sequence passes. Releases 1.6 to 1.8 hold that logic in
+their RTL and use no spare, so all 410 are free (run 38).
 
 ======================  ========  ==========================================
 Cell                    Kind      Output in release 1.5
@@ -1229,29 +1337,31 @@ Cell                    Kind      Output in release 1.5
 9.2 Version field
 -----------------
 
-The version field of ID (bits 15:8) reads 0x04 in release 1.7, read 0x03 in
-release 1.6, 0x02 in release 1.5 and 0x01 up to release 1.4. Each bit comes
-from its own sky130_fd_sc_hd__conb_1 in ``u_regs.u_revision``, wired to HI for
-a 1 and LO for a 0, and each cell stands beside the read hold register of its
-bit (``u_regs.read_hold[8]`` to ``[15]``). A metal-only ECO sets a new version
-by moving the wire of each changed bit to the other output of its cell.
-Release 1.5 moved the wire of bit 8 (``u_regs.u_revision.g_bit[0].u_cell``)
-from HI to LO and that of bit 9 (``g_bit[1]``) from LO to HI. Release 1.6
-wired bits 8 and 9 to HI and the others to LO on its base layers, and release
-1.7 wires bit 10 (``g_bit[2]``) to HI and the others to LO. The next
-metal-only ECO would move the wire of bit 8 from LO to HI for 0x05.
-``make revision_case`` makes that flip on the final netlist and checks it
-against the RTL at 0x05 and at 0x04. The Oolong-SIC interface specification,
-section 3.2, states when the version changes.
+The version field of ID (bits 15:8) reads 0x04 in releases 1.7 and 1.8, read
+0x03 in release 1.6, 0x02 in release 1.5 and 0x01 up to release 1.4. Each bit
+comes from its own sky130_fd_sc_hd__conb_1 in ``u_regs.u_revision``, wired to
+HI for a 1 and LO for a 0, and each cell stands beside the read hold register
+of its bit (``u_regs.read_hold[8]`` to ``[15]``). A metal-only ECO sets a new
+version by moving the wire of each changed bit to the other output of its
+cell. Release 1.5 moved the wire of bit 8
+(``u_regs.u_revision.g_bit[0].u_cell``) from HI to LO and that of bit 9
+(``g_bit[1]``) from LO to HI. Release 1.6 wired bits 8 and 9 to HI and the
+others to LO on its base layers, and release 1.7 wires bit 10 (``g_bit[2]``)
+to HI and the others to LO, as release 1.8 does. The next metal-only ECO would
+move the wire of bit 8 from LO to HI for 0x05. ``make revision_case`` makes
+that flip on the final netlist and checks it against the RTL at 0x05 and at
+0x04. The Oolong-SIC interface specification, section 3.2, states when the
+version changes.
 
 9.3 Positions
 -------------
 
-The tables of this section come from release 1.7's final layout (run 37,
-final DEF ``dbef21e2``), where every spare is free. Releases 1.4 to 1.6
-placed their spares elsewhere. The tables of release 1.6 stand in the notes
-of commit ``51d755b``, and those of releases 1.4 and 1.5 in the notes of
-commit ``d812cff``.
+The tables of this section come from release 1.8's final layout (run 38,
+final DEF ``3dbdf546``), where every spare is free. Releases 1.4 to 1.7
+placed their spares elsewhere. The tables of release 1.7 stand in the notes
+of commit ``cfc0827``, those of release 1.6 in the notes of commit
+``51d755b``, and those of releases 1.4 and 1.5 in the notes of commit
+``d812cff``.
 
 .. include:: spare_cells.rst
 
@@ -1261,27 +1371,31 @@ commit ``d812cff``.
 10.1 Open items
 ---------------
 
-The items below are open on release 1.7 and are the reason why it is not
+The items below are open on release 1.8 and are the reason why it is not
 signed off. The first two stand in the block's list of pending items with
-their figures, and the sign-off command of run 37 failed on the third.
+their figures. The sign-off command of run 38 failed on the total power and
+on the recorded figures.
 
 =====================  ==========================================================
-Item                   State on run 37
+Item                   State on run 38
 =====================  ==========================================================
-Large rib means at ss  0.108 ns apart against 0.10 ns, while they lie within
-                       0.063 ns at tt and 0.049 ns at ff, and the skew of
-                       ``clk`` is 0.320 ns at ss against 0.35 ns (section 3.1)
-Clock network power    10.54 mW against 9.3 mW (estimate). Release 1.6 drew
-                       10.16 mW and release 1.4 9.66 mW.
-Total power            125.35 mW against 125.0 mW (estimate). Release 1.6
-                       drew 124.57 mW (section 7).
+Clock network power    10.62 mW against 9.3 mW (estimate). Release 1.7 drew
+                       10.54 mW, release 1.6 10.16 mW and release 1.4 9.66 mW.
+Total power            125.67 mW against 125.0 mW (estimate). Release 1.7
+                       drew 125.35 mW and release 1.6 124.57 mW (section 7).
+Recorded figures       cell area of 425,375 um2 and wire length of
+                       2,884,747 um, 3.3% and 5.0% above the figures recorded
+                       for the block in the table of runs (release 1.4's),
+                       against 2%
 =====================  ==========================================================
 
-Release 1.6 was open on the clock network power alone (10.16 mW, run 36).
-The items below were open on releases 1.4 and 1.5, with the figures of
-release 1.4, whose cells and clock trees release 1.5 keeps. The large rib
-means at tt and the clock pin slew are met on releases 1.6 and 1.7 (sections
-3.1 and 3.2).
+Release 1.7 was open on the large rib means at ss (0.108 ns apart), the
+clock network power (10.54 mW) and the total power (125.35 mW, run 37), and
+release 1.6 on the clock network power alone (10.16 mW, run 36). The items
+below were open on releases 1.4 and 1.5, with the figures of release 1.4,
+whose cells and clock trees release 1.5 keeps. The large rib means at ss
+and tt and the clock pin slew are met on release 1.8 (sections 3.1 and
+3.2).
 
 =====================  ==========================================================
 Item                   State on run 32
@@ -1313,18 +1427,18 @@ The items below were not checked on the block and are left to the chip.
 - The LEF view in a placer or router.
 - The input edge registers in ``shift`` and at tt, since their check runs
   in ``func`` at ss and ff only (section 4.5).
-- The net capacitance of the SPEF views of release 1.7 against sign-off's
+- The net capacitance of the SPEF views of release 1.8 against sign-off's
   SPEF. The views are extracted as sign-off extracts them, in OpenROAD from
   the final DEF with the kit's via resistance. On release 1.1 that
   extraction held the net capacitance of sign-off's SPEF at each corner
-  (run 23). On the layout of run 37 the worst setup slack at ss of all paths
-  on the views' SPEF is 0.620 ns, against 0.622 ns in sign-off. The slack
-  that ``make check_views`` finds lies within 0.002 ns of sign-off's at
-  every output, and within 0.001 ns at the worst input of each port. On the
-  layout of run 36 these were 0.578 ns as in sign-off, 0.002 ns and
-  0.003 ns, and on the layout of run 32 0.571 ns against 0.573 ns, 0.001 ns
-  and 0.003 ns.
-- The main-port hold after a short symbol (section 1.5), which the testbench
+  (run 23). On the layout of run 38 the slack that ``make check_views``
+  finds lies within 0.003 ns of sign-off's at every output. The worst setup
+  slack of all paths on the views' SPEF and the slack at the inputs were not
+  compared with sign-off on run 38. On the layout of run 37 the worst setup
+  slack at ss on the views' SPEF was 0.620 ns, against 0.622 ns in
+  sign-off, and the port slack agreed within 0.002 ns at every output and
+  within 0.001 ns at the worst input of each port.
+- The main-port hold after a short symbol (section 1.6), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
 - The expiry of a waiting reference start while the main start is held
