@@ -519,3 +519,18 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 44.43%
+   * - 38
+     - release 1.8: SMOOTH read once per beat in the update lane, bench part
+       with its release 1.7 fault case, far clock trees at 0.145 ns, branch
+       rib repeaters, grouped trim repeaters and rising trim aims; ``make
+       signoff RELEASE=1`` from a clean checkout of ``2a0d053`` beside the
+       lock, SIGNOFF FAIL on the power goal and the record of figures,
+       every own check passed (:doc:`38_release_1_8`)
+     - model, bench, formal, block to GDS, full sign-off with
+       ``--release``, own checks
+     - +0.719
+     - 0
+     - +0.102 (ff)
+     - 0
+     - 0
+     - 44.56%
