@@ -178,15 +178,16 @@ and is sized to drive 4, unless the padding below weakens it. The tree
 builder grows each gated subtree from a root buffer of its own. The gated
 subtrees are built first, then the branch trees, then the rib trees, each
 with the insertion delay of the trees below it counted. The gated subtrees
-beyond the macro rows and the branch trees are built to a slew of 0.160 ns,
+beyond the macro rows and the branch trees are built to a slew of 0.145 ns,
 and all others to 0.175 ns (section 14.4).
 
-The trees are then routed globally and timed at ss with the maximum
-extraction rules. A driver with a pin over 0.175 ns takes the next larger
-size. A branch buffer or a clkbuf_16 or buf_8 of the builder's trees that
-drives under 0.05 pF takes a clkbuf_8, and under 0.025 pF a clkbuf_4, unless
-a pin that it drives then goes over 0.150 ns or it drives an SRAM clock pin
-(323 cells on the release layout).
+The trees are then routed globally and timed at ss with the maximum extraction
+rules. A driver with a pin over 0.175 ns takes the next larger size, and a
+branch rib whose branch buffer is over it drives that buffer through a
+clkbuf_16 halfway along the wire. A branch buffer or a clkbuf_16 or buf_8 of
+the builder's trees that drives under 0.05 pF takes a clkbuf_8, and under
+0.025 pF a clkbuf_4, unless a pin that it drives then goes over 0.150 ns or it
+drives an SRAM clock pin (323 cells on the release layout).
 
 The builder balances the gates of one rib tree against each other only
 coarsely. On the same routes every gate is therefore padded with a delay
@@ -1615,11 +1616,13 @@ With 0.02 ns one placement of release 1.4 kept +0.573 ns at sign-off and
 another +0.108 ns, so the margin rested on the placement.
 
 After setup repair on the global routes, cells on paths with slack are sized
-down for power to a setup margin of 0.60 ns, timed in ``func`` with
+down for power to a setup margin of 0.50 ns, timed in ``func`` with
 ``scan_en`` at 0. The margin covers the difference between the stage's
 estimate and sign-off on the heaviest nets. A margin of 0.45 ns left
 +0.367 ns at sign-off, against the 0.40 ns that the setup target requires,
-and 0.60 ns left +0.646 ns (run 28).
+before the repair on the detailed routes below restored the target there.
+On release 1.8's placement 0.50 ns left +0.719 ns and 0.60 ns +0.519 ns,
+at the same power (run 38).
 
 The hold repair on the global routes leaves the input port buffers at their
 size, and puts the delay ahead of them. Sized up to delay cells, the buffers
@@ -1668,13 +1671,17 @@ estimate. The builder is therefore given 0.175 ns for every pin of the trees,
 both the register pins and, through a clock-path limit set for the build
 alone, the nets inside. Beyond the macro rows the clock nets run through the
 gaps, where the routes detour most, and nets that the builder had sized to
-0.175 ns there came out at 0.201 to 0.206 ns once extracted. The gated
-subtrees of the gates beyond the rows and the branch trees are therefore built
-to 0.160 ns. After the build the trees are routed globally and timed at ss
-with the maximum extraction rules, and a driver with a pin over 0.175 ns
-there takes the next larger size. A driver that is made smaller for power
-(section 2.5) must keep every pin it drives within 0.150 ns there, and a
-driver of an SRAM clock pin keeps its size. The global-route stage times
+0.175 ns there came out at 0.201 to 0.206 ns once extracted, and built to
+0.160 ns six of their drivers still came out over the routing stage's 0.190 ns
+on one placement. The gated subtrees of the gates beyond the rows and the
+branch trees are therefore built to 0.145 ns. After the build the trees are
+routed globally and timed at ss with the maximum extraction rules, and a
+driver with a pin over 0.175 ns there takes the next larger size. A branch rib
+drives the branch buffer at its gap mouth over one wire from the spine, and
+where that buffer's pin is over 0.175 ns, a clkbuf_16 is put halfway along the
+wire before the pads, which take up its delay. A driver that is made smaller
+for power (section 2.5) must keep every pin it drives within 0.150 ns there,
+and a driver of an SRAM clock pin keeps its size. The global-route stage times
 every clock pin again on its own routes and stops the flow if one is over
 0.225 ns. The final layout is held to 0.200 ns at every clock pin, below the
 constraints' 0.225 ns, by the block's own clock-slew check.
@@ -1703,20 +1710,23 @@ shares the wire between the two nets at about the same delay. Moving the
 driver instead overloaded its input net (0.239 ns), and a clkbuf_16 put
 halfway into a branch rib net delayed the rib by 0.25 ns, more than its
 pads could give back. Any other driver at its largest size drives its loads
-through a clkbuf_16 halfway to them. A buffer moved halfway back has a
-longer output net, which can be over the bound in turn, down to the leaf
-buffers, so up to six passes are made, one for each level of a branch tree
-and one to spare. The rib pads are then trimmed (section 14.4.3).
+through a repeater halfway to them, or through one for each of two groups
+of loads whose centres lie more than 100 um apart. A single repeater
+halfway to one centre left a net over the bound where one load lay 200 um
+from the others. A repeater is a clkbuf_8, and takes the next size in the
+next pass if it is over. A buffer moved halfway back has a longer output
+net, which can be over the bound in turn, down to the leaf buffers, so up
+to six passes are made, one for each level of a branch tree and one to
+spare. The rib pads are then trimmed (section 14.4.3).
 
-A spine net drives only the next spine buffer and the next column driver.
-On release 1.5's layout the worst clock pins were the output of
-``u_stage2_gate`` and the inputs of the two builder buffers that it drove,
-at 0.216 ns at ss. On release 1.6's layout the clock stage copied seven
-gates (12 copies) and the routing stage upsized one driver, moved nine
-buffer loads and put two clkbuf_16 into branch rib nets. Every clock pin is
-then within 0.190 ns at ss, 0.117 ns at tt and 0.084 ns at ff, every gate
-output within 0.143 ns at ss (``u_stage2_gate`` 0.112 ns), every SRAM clock
-pin within 0.123 ns and every ``reg_clk`` pin within 0.150 ns at ss.
+A spine net drives only the next spine buffer and the next column driver. On
+release 1.8's layout the nine gates over 0.150 ns took seven copies in the
+clock stage, which also put a repeater on three branch rib wires, and the
+routing stage upsized two drivers, moved five buffer loads back and gave one
+tree root two repeaters, one of which took a clkbuf_16. Every clock pin is
+then within 0.188 ns at ss, 0.114 ns at tt and 0.080 ns at ff (the input of
+the south branch buffer ``clk_south_branch6431``), every SRAM clock pin within
+0.138 ns and every ``reg_clk`` pin within 0.143 ns at ss.
 
 14.4.2 Insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1885,43 +1895,35 @@ clkdlybuf4s25_1    0.52        0.335
 clkdlybuf4s50_1    0.58        0.385
 =================  ==========  ==========
 
-The global routes put single ribs up to 0.14 ns off their extracted means
-(row H1 of the design review), so the band is closed on the routed layout.
-After the clock slew repair of section 14.4.1 the routing stage extracts
-each corner with its own rules, measures the mean delay of each pad cell
-inside the chains at each corner, and fixes an aim for each corner, the
-median of the large ribs. The ss aim is moved by up to 0.06 ns from the
-median to where the chains predicted best for the large ribs lie in the
-narrowest band. A rib more than 0.025 ns from an aim at any corner then
-takes the option predicted nearest the aims at every corner, if it gains
-more than 0.010 ns. An option swaps the masters of up to two of its delay
-cells among clkdlybuf4s15_1, s18_1, s25_1 and s50_1, which share one
-footprint, and may also put a clkbuf_1 ahead of the chain or take a
+The global routes put single ribs up to 0.14 ns off their extracted means (row
+H1 of the design review), so the band is closed on the routed layout. After
+the clock slew repair of section 14.4.1 the routing stage extracts each corner
+with its own rules, measures the mean delay of each pad cell inside the chains
+at each corner, and fixes an aim for each corner, the median of the large
+ribs. Every aim may first rise, by up to 0.30 ns at ss and in proportion at tt
+and ff, where that narrows the band that the chains predict, since the slew
+repair can leave a large rib late with nothing in its chain to take out (0.22
+ns after the median on one placement). The ss aim is then moved by up to 0.06
+ns to where the chains predicted best for the large ribs lie in the narrowest
+band. A rib more than 0.025 ns from an aim at any corner then takes the option
+predicted nearest the aims at every corner, if it gains more than 0.010 ns. An
+option swaps the masters of up to two of its delay cells among
+clkdlybuf4s15_1, s18_1, s25_1 and s50_1, which share one footprint, and may
+also put a clkbuf_1 or one of these delay cells ahead of the chain or take a
 clkbuf_1 or clkbuf_2 out of it. Each cell keeps its place in the chain, and
 only the nets of the changed cells are routed again, since routing a long
-branch rib net again moved its rib by up to 0.18 ns. The prediction takes
-the mean delay of each cell measured in the chains, and the mean error of a
-rib's earlier changes is not added, since it sent two ribs past their aims.
-The trim runs up to five rounds, stops once the large ribs lie within
-0.06 ns at every corner, and keeps the round with the narrowest band.
+branch rib net again moved its rib by up to 0.18 ns. The prediction takes the
+mean delay of each cell measured in the chains, and the mean error of a rib's
+earlier changes is not added, since it sent two ribs past their aims. The trim
+runs up to five rounds, stops once the large ribs lie within 0.06 ns at every
+corner, and keeps the round with the narrowest band.
 
-On release 1.6's layout the chains chosen at three corners left the large
-ribs 0.123, 0.077 and 0.054 ns apart at ss, tt and ff once routed and
-extracted, and the trim brought them to 0.097, 0.058 and 0.041 ns in one
-round that changed eight cells. The two ribs at the edges of the band at
-ss, gate rib 0 of column 1 (0.047 ns before the ss aim, 0.028 ns after the
-tt aim) and gate rib 0 of column 2 (0.050 ns after the ss aim), have no
-option nearer the aims at every corner. The skew is 0.317, 0.178 and
-0.131 ns at ss, tt and ff, and the largest register offset from the mean
-0.168 ns at ss.
-
-On release 1.7's layout the trim left the large ribs 0.108, 0.063 and
-0.049 ns apart at ss, tt and ff, over the limit at ss. Gate rib 0 of column
-7, whose chain is a clkbuf_2 alone, lies 0.099 ns before the ss aim, and a
-clkbuf_1 in front of it puts it 0.048 ns after. Gate rib 2 of column 3 and
-gate rib 0 of column 5 lie 0.060 and 0.055 ns before it, and their chains
-hold no clkdlybuf4s15_1 or s18_1, so they move in steps of 0.12 ns or more.
-The skew is 0.320 ns at ss.
+On release 1.8's layout the chains chosen at three corners left the large
+ribs 0.101, 0.096 and 0.075 ns apart at ss, tt and ff once routed and
+extracted, with the aims at the medians, and the trim brought them to
+0.064, 0.047 and 0.037 ns in two rounds. The skew is 0.298, 0.170 and
+0.117 ns at ss, tt and ff, and the largest register offset from the mean
+0.152 ns at ss.
 
 No limit holds the small rib means, and their registers are held by the
 skew and offset limits like every other register.
@@ -2014,6 +2016,14 @@ section 14.4.1 add 0.02 mW and the two clkbuf_16 of the routing stage's
 trim 0.05 mW. A builder aimed at 0.190 ns, and 0.175 ns beyond the macro
 rows, made 911 buffers and 9.76 mW on the same placement but left the skew
 at 0.578 ns and hold at -0.042 ns at ff.
+
+On release 1.8's layout the clock network draws 10.62 mW and the block 125.67
+mW. The trees beyond the macro rows built to 0.145 ns and the three branch rib
+repeaters hold the large rib band. A layout of the same RTL with the far trees
+at 0.160 ns and no branch rib repeaters draws 10.56 and 125.28 mW, with the
+band at 0.125 ns (build d of run 38). Of the 97.32 mW in the macros, 33.32 mW
+is the internal power of their 16 clock pins, which switch in every cycle
+while the workload selects a port in 11 to 29% of the cycles.
 
 14.4.5 Structures for equal arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

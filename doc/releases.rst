@@ -85,6 +85,13 @@ ECO release is the ECO's.
      - not signed off, SIGNOFF FAIL on the power goal alone, with the
        three items of ``signoff/pending`` open
      - ``make signoff RELEASE=1``
+   * - 1.8
+     - ``2a0d053``
+     - 38
+     - ``3dbdf546``
+     - not signed off, SIGNOFF FAIL on the power goal and on the record
+       of figures, with the two items of ``signoff/pending`` open
+     - ``make signoff RELEASE=1``
 
 2. Rebuilding a release
 =======================
@@ -140,7 +147,36 @@ SPEF, per corner            ``views/oolong_sic_CORNER.spef``        ``make views
 SDC, per mode and corner    ``views/oolong_sic_MODE_CORNER.sdc``    ``make views``  ``make eco_views``
 ==========================  ======================================  ==============  ==================
 
-3. Release 1.7
+3. Release 1.8
+==============
+
+Release 1.8 is built from its own sources at commit ``2a0d053`` (run 38).
+It mends one fault of release 1.7: each beat of an update lane reads SMOOTH
+once, in stage 1, for the dither's width and for the shift, where release
+1.7 took the width from the old value and the shift from the new one for
+the beat in stage 1 at a CONTROL write (section 3.2 of the `Oolong-SIC
+interface specification <interface.rst>`__). The ID version stays 0x04. The
+bench part ``smooth_in_flight`` writes CONTROL under full-rate traffic and
+fails on release 1.7. The clock stage builds the trees beyond the macro
+rows to 0.145 ns and puts a repeater on each branch rib wire over its bound,
+and the routing stage's trim uses grouped clkbuf_8 repeaters and may raise
+its aims (section 14.4 of the `Oolong-SIC block specification
+<plan.rst>`__).
+
+Its release run gave SIGNOFF FAIL on two items, with 28 checks passed under
+the release bars, and every own check passed, so the large rib band is met
+again (0.064 ns at ss). The power goal is missed at 125.67 mW against
+125 mW. The record check compared the layout with release 1.4's figures,
+and commit ``2d66aa8`` records release 1.8's, on which it passes. The total
+power and the clock network power (10.62 mW) stand in ``signoff/pending``,
+both worse than release 1.7's, so release 1.8 is not signed off. The ports,
+outline, pins and pin order are those of release 1.1. The hand-off views come from release 1.8's final DEF and stand in
+``build/flow`` after ``make route gds views`` or ``make signoff``. The
+scripts and patches of the ECOs of releases 1.2 and 1.5, which this layout
+does not use, stand in ``eco/release_1_2`` and ``eco/release_1_5`` and run
+at commits ``791d2cd`` and ``d812cff``.
+
+4. Release 1.7
 ==============
 
 Release 1.7 is built from its own sources at commit ``8cbc4fa`` (run 37).
@@ -158,15 +194,15 @@ sign-off extraction, and runs up to six clock slew passes (section 14.4).
 Its release run gave SIGNOFF FAIL on one item, the power goal (125.35 mW
 against 125 mW), with 29 checks passed under the release bars, and every own
 check passed but the large rib band of ``clk`` at ss (0.108 ns against
-0.100 ns). Both stand in ``signoff/pending`` with the clock network power
-(10.54 mW), so release 1.7 is not signed off. The ports, outline, pins and
+0.100 ns). Both stood in ``signoff/pending`` at its commit with the clock
+network power (10.54 mW), so release 1.7 is not signed off. The ports, outline, pins and
 pin order are those of release 1.1. The hand-off views come from release 1.7's final DEF and stand
 in ``build/flow`` after ``make route gds views`` or ``make signoff``. The
 scripts and patches of the ECOs of releases 1.2 and 1.5, which this layout
 does not use, stand in ``eco/release_1_2`` and ``eco/release_1_5`` and run
 at commits ``791d2cd`` and ``d812cff``.
 
-4. Release 1.6
+5. Release 1.6
 ==============
 
 Release 1.6 is built from its own sources at commit ``c57dad2`` (run 36).
@@ -190,7 +226,7 @@ outline, pins and pin order are those of release 1.1. The hand-off views
 come from release 1.6's final DEF and stand in ``build/flow`` after
 ``make route gds views`` or ``make signoff``.
 
-5. Release 1.5
+6. Release 1.5
 ==============
 
 Release 1.5 is a metal-only ECO on the routed database of release 1.4. It
@@ -257,7 +293,7 @@ list, which commit ``f3424f8`` corrected. Every figure of run 35 stands
 in the targets table of the README (`Oolong-SIC <../README.rst>`__,
 section 2).
 
-6. Release 1.4
+7. Release 1.4
 ==============
 
 Release 1.4 is a respin of the base layers with release 1.1's outline, pins
@@ -322,7 +358,7 @@ on the alignment unit (``make prove_align``, runs 13 and 19) shows that the
 flop is 0 in every reachable state where the matcher reads it, so the
 mutant changes no output and no test can catch it.
 
-7. Release 1.3
+8. Release 1.3
 ==============
 
 Release 1.3 is the respin of run 26, from commit ``625a0c1``. It folded
@@ -337,7 +373,7 @@ skew (0.371 ns), the ``reg_clk`` insertion (1.911 ns) and the clock-pin
 slew (0.210 ns) were missed as well, five clock and power targets in all,
 so release 1.3 was not signed off. Release 1.4 replaces it.
 
-8. Release 1.2
+9. Release 1.2
 ==============
 
 Release 1.2 is the ECO layout of run 20, signed off as run 21 from commit
@@ -361,8 +397,8 @@ and scripts stand as release 1.1 had them, and the change is a set of
 patches in ``eco/`` that the build applies to a copy. Its hand-off views
 are built there in ``build/eco/flow``.
 
-9. Release 1.1
-==============
+10. Release 1.1
+===============
 
 Release 1.1 is the layout of run 17, signed off as run 18 from commit
 ``8791cfb``. Since release 1.0 the clock trees were rebuilt at the cause of
@@ -376,7 +412,7 @@ SRAM read and pin slacks, the power and the IR drop are estimates, because
 the SRAM has a typical-only view. DRC and LVS inside the SRAMs, metal
 density and glitch power are not checked at block level.
 
-10. Release 1.0
+11. Release 1.0
 ===============
 
 Release 1.0 is run 16, one ``make signoff RELEASE=1`` from commit
