@@ -156,6 +156,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_weight_even_lo (
     .clk       (clk),
+    .scan_en   (scan_en),
     .p0_enable (port0_enable[0]),
     .p0_write  (port0_write[0]),
     .p0_addr   (port0_addr[8:0]),
@@ -168,6 +169,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_weight_even_hi (
     .clk       (clk),
+    .scan_en   (scan_en),
     .p0_enable (port0_enable[1]),
     .p0_write  (port0_write[1]),
     .p0_addr   (port0_addr[17:9]),
@@ -180,6 +182,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_weight_odd_lo (
     .clk       (clk),
+    .scan_en   (scan_en),
     .p0_enable (port0_enable[2]),
     .p0_write  (port0_write[2]),
     .p0_addr   (port0_addr[26:18]),
@@ -192,6 +195,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_weight_odd_hi (
     .clk       (clk),
+    .scan_en   (scan_en),
     .p0_enable (port0_enable[3]),
     .p0_write  (port0_write[3]),
     .p0_addr   (port0_addr[35:27]),
@@ -204,6 +208,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_norm_even_lo (
     .clk       (clk),
+    .scan_en   (scan_en),
     .p0_enable (port0_enable[4]),
     .p0_write  (port0_write[4]),
     .p0_addr   (port0_addr[44:36]),
@@ -216,6 +221,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_norm_even_hi (
     .clk       (clk),
+    .scan_en   (scan_en),
     .p0_enable (port0_enable[5]),
     .p0_write  (port0_write[5]),
     .p0_addr   (port0_addr[53:45]),
@@ -228,6 +234,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_norm_odd_lo (
     .clk       (clk),
+    .scan_en   (scan_en),
     .p0_enable (port0_enable[6]),
     .p0_write  (port0_write[6]),
     .p0_addr   (port0_addr[62:54]),
@@ -240,6 +247,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_norm_odd_hi (
     .clk       (clk),
+    .scan_en   (scan_en),
     .p0_enable (port0_enable[7]),
     .p0_write  (port0_write[7]),
     .p0_addr   (port0_addr[71:63]),

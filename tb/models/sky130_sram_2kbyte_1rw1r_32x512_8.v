@@ -35,8 +35,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg [3:0]  mask0;
   reg [8:0]  address0;
   reg [31:0] data0;
+  time       edge0;
 
   always @(posedge clk0) begin
+    edge0    <= $time;
     select0  <= ~csb0;
     write0   <= ~web0;
     mask0    <= wmask0;
@@ -66,8 +68,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   reg       select1;
   reg [8:0] address1;
+  time      edge1;
 
   always @(posedge clk1) begin
+    edge1    <= $time;
     select1  <= ~csb1;
     address1 <= addr1;
     dout1    <= #1 {32{1'bx}};
@@ -75,9 +79,11 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   // A read of the word that port 0 writes at the same edge returns unknown
   // data, because the macro does not define which of the two comes first.
+  // The two clocks are gated apart, so the port-0 registers take part only
+  // when port 0 was clocked at the same edge as port 1.
   always @(negedge clk1) begin
     if (select1) begin
-      if (select0 && write0 && address0 == address1)
+      if (edge0 == edge1 && select0 && write0 && address0 == address1)
         dout1 <= #3 {32{1'bx}};
       else
         dout1 <= #3 memory[address1];
