@@ -56,3 +56,23 @@ for run in $(3); do \
 done; \
 [ $$missed -eq 0 ]
 endef
+
+# copy_expect_errors SOURCE, DIR, RUNS, TEXT, DEFINES: each run must fail,
+# and a line of its log must hold TEXT
+define copy_expect_errors
+$(call copy_file_list,$(1),$(2),$(5)); \
+missed=0; \
+for run in $(3); do \
+  if $(call copy_sim,$(2)) +test=$$run > $(2)/$$run.log 2>&1 && \
+     [ "$$(tail -n 1 $(2)/$$run.log)" = "BENCH PASS" ]; then \
+    echo "PASSED  $$run on $(1), where it must fail"; missed=$$((missed + 1)); \
+  elif grep -q "$(4)" $(2)/$$run.log; then \
+    echo "failed  $$run as it must:"; grep -m 1 "$(4)" $(2)/$$run.log | sed 's/^/      /'; \
+  else \
+    echo "FAIL  $$run on $(1) without the expected message ($(2)/$$run.log)"; \
+    grep -m 3 -E 'BENCH FAIL|ERROR|Error|Fatal' $(2)/$$run.log | sed 's/^/      /'; \
+    missed=$$((missed + 1)); \
+  fi; \
+done; \
+[ $$missed -eq 0 ]
+endef
