@@ -275,7 +275,11 @@ bench_two_lanes:
 # without the power dither smoothing_drift finds the stored power drifting
 # down at SMOOTH 15. With release 1.7's shift by the live SMOOTH, at one lane
 # and at two, smooth_in_flight finds an output beat that neither the old nor
-# the new SMOOTH of a CONTROL write explains.
+# the new SMOOTH of a CONTROL write explains. With each SRAM port clocked
+# only in the cycle of its select, as commit 626635a had it, a read meets a
+# write that is still open in the macro, and with the clocks stopped during
+# reset a write open at a core reset is met after it. The SRAM model reports
+# either, in workload and cyclic_prefix and in core_reset and both_resets.
 .PHONY: fault_runs
 
 FAULT_DIR        ?= build/faults
@@ -304,6 +308,12 @@ SMOOTHING_EDITS   = rtl/sic_update_lane.v:tests/cases/update_power_dither_releas
 SMOOTH_WRITE_RUNS  = smooth_in_flight
 SMOOTH_WRITE_TEXT  = fits none of the [0-9]* copies left of CONTROL write
 SMOOTH_WRITE_EDITS = rtl/sic_update_lane.v:tests/cases/update_smooth_twice_release_1_7.sed
+
+SRAM_GATE_RUNS    = workload cyclic_prefix
+SRAM_GATE_TEXT    = port 1 reads word [0-9]*, which port 0's write of an earlier edge still holds open
+SRAM_GATE_EDITS   = rtl/sic_sram_512x32.v:tests/cases/sram_gate_without_closing_edge.sed
+SRAM_RESET_RUNS   = core_reset both_resets
+SRAM_RESET_EDITS  = rtl/sic_sram_512x32.v:tests/cases/sram_gate_without_reset_edge.sed
 
 VERSION_RUNS      = ref_wait_flagged
 VERSION_TEXT      = ID reads 051c03[0-9a-f]*. version 04 expected
@@ -352,8 +362,17 @@ $(FAULT_DIR)/smooth_twice.stamp: $(call edit_scripts,$(SMOOTH_WRITE_EDITS)) $(FA
 	@$(call fault_copy,$(FAULT_DIR)/smooth_twice,,$(SMOOTH_WRITE_EDITS))
 	touch $@
 
+$(FAULT_DIR)/sram_gate.stamp: $(call edit_scripts,$(SRAM_GATE_EDITS)) $(FAULT_INPUTS)
+	@$(call fault_copy,$(FAULT_DIR)/sram_gate,,$(SRAM_GATE_EDITS))
+	touch $@
+
+$(FAULT_DIR)/sram_reset.stamp: $(call edit_scripts,$(SRAM_RESET_EDITS)) $(FAULT_INPUTS)
+	@$(call fault_copy,$(FAULT_DIR)/sram_reset,,$(SRAM_RESET_EDITS))
+	touch $@
+
 fault_runs: $(FAULT_DIR)/release_1_1.stamp $(FAULT_DIR)/release_1_4.stamp $(FAULT_DIR)/version.stamp \
-            $(FAULT_DIR)/readback_slot.stamp $(FAULT_DIR)/power_dither.stamp $(FAULT_DIR)/smooth_twice.stamp
+            $(FAULT_DIR)/readback_slot.stamp $(FAULT_DIR)/power_dither.stamp $(FAULT_DIR)/smooth_twice.stamp \
+            $(FAULT_DIR)/sram_gate.stamp $(FAULT_DIR)/sram_reset.stamp
 	@status=0; \
 	$(call copy_expect_failures,$(FAULT_DIR)/release_1_1,$(FAULT_DIR)/release_1_1_runs,$(FAULT_RUNS),$(FAULT_BOUND_TEXT)) || status=1; \
 	$(call copy_expect_failures,$(FAULT_DIR)/release_1_4,$(FAULT_DIR)/release_1_4_runs,$(REF_WAIT_RUNS),$(REF_WAIT_TEXT)) || status=1; \
@@ -362,7 +381,10 @@ fault_runs: $(FAULT_DIR)/release_1_1.stamp $(FAULT_DIR)/release_1_4.stamp $(FAUL
 	$(call copy_expect_failures,$(FAULT_DIR)/power_dither,$(FAULT_DIR)/power_dither_runs,$(SMOOTHING_RUNS),$(SMOOTHING_TEXT)) || status=1; \
 	$(call copy_expect_failures,$(FAULT_DIR)/smooth_twice,$(FAULT_DIR)/smooth_twice_runs,$(SMOOTH_WRITE_RUNS),$(SMOOTH_WRITE_TEXT)) || status=1; \
 	$(call copy_expect_failures,$(FAULT_DIR)/smooth_twice,$(FAULT_DIR)/smooth_twice_two_lanes,$(SMOOTH_WRITE_RUNS),$(SMOOTH_WRITE_TEXT),$(TWO_LANES)) || status=1; \
-	$(call copy_bench_runs,.,$(FAULT_DIR)/design,$(FAULT_RUNS) $(REF_WAIT_RUNS) $(SMOOTHING_RUNS) $(SMOOTH_WRITE_RUNS)) || status=1; \
+	$(call copy_expect_errors,$(FAULT_DIR)/sram_gate,$(FAULT_DIR)/sram_gate_runs,$(SRAM_GATE_RUNS),$(SRAM_GATE_TEXT)) || status=1; \
+	$(call copy_expect_errors,$(FAULT_DIR)/sram_reset,$(FAULT_DIR)/sram_reset_runs,$(SRAM_RESET_RUNS),$(SRAM_GATE_TEXT)) || status=1; \
+	$(call copy_bench_runs,.,$(FAULT_DIR)/design,$(FAULT_RUNS) $(REF_WAIT_RUNS) $(SMOOTHING_RUNS) $(SMOOTH_WRITE_RUNS) \
+	    $(SRAM_GATE_RUNS) $(SRAM_RESET_RUNS)) || status=1; \
 	$(call copy_bench_runs,.,$(FAULT_DIR)/design_two_lanes,$(READBACK_RUNS) $(SMOOTH_WRITE_RUNS),$(TWO_LANES)) || status=1; \
 	exit $$status
 

@@ -2,12 +2,9 @@
 // sic_sram_512x32.v -- two-port 512 x 32 SRAM macro wrapper
 // =============================================================================
 
-// Each port's clock runs only in a cycle in which the port is selected. The
-// macro draws the same internal power at a clock edge whether it is selected
-// or not, so an idle port is not clocked at all.
-
 module sic_sram_512x32 (
   input         clk,
+  input         rst_n,
   input         scan_en,
   input         p0_enable,
   input         p0_write,
@@ -19,19 +16,37 @@ module sic_sram_512x32 (
   output [31:0] p1_rdata
 );
 
+  // A port is clocked only in the cycle of its select, in the one after and
+  // during reset. The macro charges the same power at every clock edge,
+  // selected or not, and it keeps an access open until the port's next
+  // rising edge, so the edge after a select, or an edge in reset, closes the
+  // access with the port deselected.
+
+  reg  p0_closing;
+  reg  p1_closing;
   wire p0_clk;
   wire p1_clk;
 
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_closing <= 1'b0;
+      p1_closing <= 1'b0;
+    end else begin
+      p0_closing <= p0_enable;
+      p1_closing <= p1_enable;
+    end
+  end
+
   sic_clock_gate u_p0_gate (
     .clk       (clk),
-    .enable    (p0_enable),
+    .enable    (p0_enable | p0_closing | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (p0_clk)
   );
 
   sic_clock_gate u_p1_gate (
     .clk       (clk),
-    .enable    (p1_enable),
+    .enable    (p1_enable | p1_closing | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (p1_clk)
   );

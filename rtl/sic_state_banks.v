@@ -156,6 +156,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_weight_even_lo (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .p0_enable (port0_enable[0]),
     .p0_write  (port0_write[0]),
@@ -169,6 +170,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_weight_even_hi (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .p0_enable (port0_enable[1]),
     .p0_write  (port0_write[1]),
@@ -182,6 +184,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_weight_odd_lo (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .p0_enable (port0_enable[2]),
     .p0_write  (port0_write[2]),
@@ -195,6 +198,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_weight_odd_hi (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .p0_enable (port0_enable[3]),
     .p0_write  (port0_write[3]),
@@ -208,6 +212,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_norm_even_lo (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .p0_enable (port0_enable[4]),
     .p0_write  (port0_write[4]),
@@ -221,6 +226,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_norm_even_hi (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .p0_enable (port0_enable[5]),
     .p0_write  (port0_write[5]),
@@ -234,6 +240,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_norm_odd_lo (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .p0_enable (port0_enable[6]),
     .p0_write  (port0_write[6]),
@@ -247,6 +254,7 @@ module sic_state_banks (
 
   sic_sram_512x32 u_norm_odd_hi (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .p0_enable (port0_enable[7]),
     .p0_write  (port0_write[7]),

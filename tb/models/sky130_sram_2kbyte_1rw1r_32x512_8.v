@@ -47,8 +47,14 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     dout0    <= #1 {32{1'bx}};
   end
 
+  // An access stays open until the port's next rising edge. A write into the
+  // row of a port-1 read left open at an earlier edge leaves its word unknown.
   always @(negedge clk0) begin
-    if (select0 && write0) begin
+    if (select0 && write0 && select1 && edge1 != edge0 && address1[8:2] == address0[8:2]) begin
+      $error("%m: port 0 writes word %0d into row %0d, where port 1's read of an earlier edge is still open",
+             address0, address0[8:2]);
+      memory[address0] <= {32{1'bx}};
+    end else if (select0 && write0) begin
       if (mask0[0])
         memory[address0][7:0] <= data0[7:0];
       if (mask0[1])
@@ -79,11 +85,11 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   // A read of the word that port 0 writes at the same edge returns unknown
   // data, because the macro does not define which of the two comes first.
-  // The two clocks are gated apart, so the port-0 registers take part only
-  // when port 0 was clocked at the same edge as port 1.
   always @(negedge clk1) begin
     if (select1) begin
-      if (edge0 == edge1 && select0 && write0 && address0 == address1)
+      if (select0 && write0 && address0 == address1 && edge0 != edge1)
+        $error("%m: port 1 reads word %0d, which port 0's write of an earlier edge still holds open", address1);
+      if (select0 && write0 && address0 == address1)
         dout1 <= #3 {32{1'bx}};
       else
         dout1 <= #3 memory[address1];
