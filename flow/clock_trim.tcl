@@ -131,6 +131,7 @@ set trim_larger {
     sky130_fd_sc_hd__clkbuf_4   sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_8   sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__buf_8      sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__sdlclkp_1  sky130_fd_sc_hd__sdlclkp_4
     sky130_fd_sc_hd__sdlclkp_2  sky130_fd_sc_hd__sdlclkp_4
 }
 
@@ -188,7 +189,10 @@ for {set pass 0} {$pass < $slew_passes} {incr pass} {
             $inst swapMaster [[ord::get_db] findMaster [dict get $trim_larger $master]]
             puts "clock driver $name: [dict get $trim_larger $master]"
         } else {
-            set output [[$inst findITerm X] getNet]
+            set output [[lindex [lmap iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set iterm
+            }] 0] getNet]
             set loads  [lmap iterm [$output getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set iterm

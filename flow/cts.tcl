@@ -992,9 +992,17 @@ for {set round 0} {$round < 10} {incr round} {
 
             # A gate missing less than the shortest delay cell takes the
             # weaker gate instead, while its own loads stay under light_slew.
-            # The two gates of rib 0 stayed 0.11 ns apart without it.
+            # The two gates of rib 0 stayed 0.11 ns apart without it. An
+            # SRAM port gate drives its macro's clock pin, which is held to
+            # sram_route_slew, so it keeps its size.
             if {$pad_cell eq ""} {
-                if {[[$gate getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4"} {
+                set drives_sram 0
+                foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+                    if {[[[$iterm getInst] getMaster] isBlock]} {
+                        set drives_sram 1
+                    }
+                }
+                if {!$drives_sram && [[$gate getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4"} {
                     $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_2]
                     if {[worst_load_slew $gate] > $light_slew} {
                         $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
