@@ -10,39 +10,46 @@ Oolong-SIC integration notes
 ========
 
 ``oolong_sic`` is a flat hard block of the remote-PHY node ASIC, which carries
-two copies of it, one per upstream OFDMA channel. In release 1.8 it holds
-43,503 placed standard cells of sky130_fd_sc_hd besides taps and fill,
+two copies of it, one per upstream OFDMA channel. In release 1.9 it holds
+41,199 placed standard cells of sky130_fd_sc_hd besides taps and fill,
 restricted to the approved cell list, and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros. The core clock ``clk`` runs at
 75 MHz and the register clock ``reg_clk`` at 25 MHz, asynchronous to it. The
 function, the ports and the registers are given in the Oolong-SIC block
 specification and the Oolong-SIC interface specification.
 
-These notes describe release 1.8. It mends one fault of release 1.7 in the
-RTL. Each beat of the update lane now reads SMOOTH once, in stage 1, for the
-width of the power dither and for the shift, so that a beat in flight at a
-CONTROL write uses one value for every step of its update (section 1.1). Nine
-flops replace the 34-bit dither register of stage 1. The version field of the
-ID register still reads 0x04, as in release 1.7. The block was synthesized,
-placed, clocked and routed again from these sources, with clock trees of the
-same structure as release 1.7's (section 3.1). Four steps of the layout
-changed from release 1.7. The clock trees beyond the macro rows are built to a
-slew of 0.145 ns, and a branch rib whose branch buffer is over its slew bound
-on the global routes drives it through a clkbuf_16 halfway along the wire. The
-trim of the routed clock trees gives a driver over its bound a clkbuf_8
-repeater, or one for each of two groups of loads far apart, may raise its aims
-and may put a delay cell ahead of a pad chain. Power recovery on the global
-routes keeps a setup margin of 0.50 ns (Oolong-SIC block specification,
-section 14.4). The ports, the outline, the pins and their order are those of
-release 1.1. Release 1.8 is the layout of run 38, one ``make signoff
-RELEASE=1`` in a fresh clone of commit ``2a0d053``, whose final DEF has the
-SHA-256 beginning ``3dbdf546``.
+These notes describe release 1.9. It changes the RTL of release 1.8 in one
+place, to save power. Each SRAM port's clock pin (``clk0``, ``clk1``) is now
+driven through a ``sic_clock_gate`` (sky130_fd_sc_hd__sdlclkp, test enable
+``scan_en``) inside ``sic_sram_512x32``, enabled by the port's select, which
+is the inverse of its ``csb``. A port is therefore clocked only in a cycle in
+which it reads or writes (section 1.1). The macro's timing view charges 13.8
+pJ at every edge of a clock pin, selected or not, and the 16 clock pins drew
+33.3 mW of release 1.8's 125.67 mW (run 38). No port or register is added,
+and the version field of the ID register still reads 0x04. An SRAM access now
+stays open until its port is next selected (section 1.1).
+The block was synthesized, placed, clocked and routed again from these sources
+with the flow scripts of release 1.8, so every figure of the layout is new.
+The ports, the outline, the pins and their order are those of release 1.1.
+Release 1.9 is the layout of run 39, one ``make signoff RELEASE=1`` in a fresh
+clone of commit ``b47abd1``, whose final DEF has the SHA-256 beginning
+``51a37a34``.
+
+Release 1.8 mended one fault of release 1.7 in the RTL. Each beat of the
+update lane reads SMOOTH once, in stage 1, for the width of the power dither
+and for the shift, so that a beat in flight at a CONTROL write uses one value
+for every step of its update (section 1.2). Its layout built the clock trees
+beyond the macro rows to a slew of 0.145 ns, repeated branch ribs over their
+bound and kept a setup margin of 0.50 ns in power recovery, as release 1.9
+does. Release 1.8 is the layout of run 38, one ``make signoff RELEASE=1`` in
+a fresh clone of commit ``2a0d053``, whose final DEF has the SHA-256
+beginning ``3dbdf546``.
 
 Release 1.7 mended two faults of release 1.6 in the RTL. A readback takes a
 matcher cycle of its own, so that it completes within 16 ``clk`` cycles of
 its RB_ADDR write under any traffic, and the smoothed reference power is
 dithered ahead of its SMOOTH shift, so that it follows the mean power at
-every SMOOTH (section 1.2). Its version field reads 0x04 from its tie cells
+every SMOOTH (section 1.3). Its version field reads 0x04 from its tie cells
 on the base layers. Release 1.7 is the layout of run 37, one ``make signoff
 RELEASE=1`` in a fresh clone of commit ``8cbc4fa``, whose final DEF has the
 SHA-256 beginning ``dbef21e2``.
@@ -50,7 +57,7 @@ SHA-256 beginning ``dbef21e2``.
 Release 1.6 built the block from its own sources: the count of a waiting
 reference start that release 1.5 made as a metal-only ECO stands in its RTL,
 and the version field of the ID register reads 0x03 from its tie cells on
-the base layers (section 1.3). The block was synthesized, placed, clocked
+the base layers (section 1.4). The block was synthesized, placed, clocked
 and routed again, with new clock trees of the same structure as release
 1.4's. Release 1.6 is the layout of run 36, one ``make signoff RELEASE=1``
 in a fresh clone of commit ``c57dad2``, whose final DEF has the SHA-256
@@ -58,7 +65,7 @@ beginning ``08cc1a40``.
 
 Release 1.5 was a metal-only ECO on the routed database of release 1.4. It
 changed how long a reference start of symbol may wait at the matcher (section
-1.4) and set the version field to 0x02. It reconnected three spare cells and
+1.5) and set the version field to 0x02. It reconnected three spare cells and
 the tie cells of two ID bits in met1 to met4 and the vias below via4, and it
 added, removed, moved and resized no cell. The cells, their places, the fill,
 the clock trees, the scan chains, the outline and the pins of release 1.5 are
@@ -72,73 +79,152 @@ respin of the base layers with the outline and pins of release 1.3. Its RTL
 adds two clock gates, on the band clear marks and on the status counters,
 which change no behaviour at the ports (run 31). The block was synthesized,
 placed, clocked and routed again from that RTL. The ``clk`` tree was new
-(section 1.5), and the global routes size cells down where setup allows, to
+(section 1.6), and the global routes size cells down where setup allows, to
 save power (run 28). It held 41,417 placed standard cells.
 
 The figures of these notes come from the sign-off and the project's own
-checks of run 38, on the layout of release 1.8, unless they name another
-release or run. Figures of release 1.7 (run 37) are given beside them where
+checks of run 39, on the layout of release 1.9, unless they name another
+release or run. Figures of release 1.8 (run 38) are given beside them where
 the chip sees a difference, and figures of release 1.4 (run 32), whose cells
 and clock trees release 1.5 keeps, where a chip moves from those releases.
-The notes of commit ``cfc0827`` hold every figure of release 1.7, and those
-of commit ``51d755b`` every figure of release 1.6. Section 8 gives the
-commands that measure them again. Figures that rest on the SRAM's
-typical-only view, the paths through the SRAMs, the power and the IR drop
-among them, are estimates and are marked so.
+The notes of commit ``02dc858`` hold every figure of release 1.8, those of
+commit ``cfc0827`` every figure of release 1.7, and those of commit
+``51d755b`` every figure of release 1.6. Section 8 gives the commands that
+measure them again. Figures that rest on the SRAM's typical-only view, the
+paths through the SRAMs, the power and the IR drop among them, are estimates
+and are marked so.
 
-Release 1.8 is not signed off, and release 1.2 stays the signed-off release.
-Two targets stand open in the block's list of pending items: the clock
-network power of the Oolong-SIC block specification, section 14.4, and the
-total power (section 7). The large rib means of ``clk``, which missed their
-band at ss on release 1.7, lie within it on release 1.8 (section 3.1).
-Release 1.7 was not signed off because of the large rib band at ss, the
-clock network power and the total power, release 1.6 because of the clock
-network power alone, and releases 1.4 and 1.5 because that target and the
-project's own clock checks stayed open on them. Release 1.2 is the ECO
-layout of run 20 (final DEF beginning ``d93ab86c``), which gave SIGNOFF PASS
-under the release bars in run 21 and is rebuilt from commit ``791d2cd``. A
-chip that needs a signed-off block must take release 1.2 with its own
-edition of these notes. The targets that the layouts of runs 32, 36, 37 and
-38 missed are listed below with their figures. The ECO of release 1.5 keeps
-every cell and reroutes no clock net, so the figures of run 32 stand on
-release 1.5 as well.
+Release 1.9 is not signed off, and release 1.2 stays the signed-off release.
+One target stands open in the block's list of pending items, the clock network
+power of the Oolong-SIC block specification, section 14.4, and the SRAM
+accesses that release 1.9 leaves open are listed with it in section 10.1. The
+total power, which releases 1.7 and 1.8 missed, is met on release 1.9 (section
+7). Release 1.8 was not signed off because of the clock network power and the
+total power, release 1.7 because of the large rib band at ss, the clock
+network power and the total power, release 1.6 because of the clock network
+power alone, and releases 1.4 and 1.5 because that target and the project's
+own clock checks stayed open on them. Release 1.2 is the ECO layout of run 20
+(final DEF beginning ``d93ab86c``), which gave SIGNOFF PASS under the release
+bars in run 21 and is rebuilt from commit ``791d2cd``. A chip that needs a
+signed-off block must take release 1.2 with its own edition of these notes.
+The targets that the layouts of runs 32 and 36 to 39 missed are listed below
+with their figures. The ECO of release 1.5 keeps every cell and reroutes no
+clock net, so the figures of run 32 stand on release 1.5 as well.
 
-===========================  =========  ==================  ==================  ==================  ==================
-Item                         Target     Release 1.4         Release 1.6         Release 1.7         Release 1.8
-                                        (run 32)            (run 36)            (run 37)            (run 38)
-===========================  =========  ==================  ==================  ==================  ==================
-Large rib means of ``clk``   0.10 ns    0.057 ns apart      0.097 ns apart      0.108 ns apart      0.064 ns apart
-at ss_100C_1v60
-Large rib means of ``clk``   0.10 ns    0.114 ns apart      0.058 ns apart      0.063 ns apart      0.047 ns apart
-at tt_025C_1v80
-Clock pins of the final      0.200 ns   3 pins over, worst  none over, worst    none over, worst    none over, worst
-layout at ss                            0.216 ns            0.190 ns            0.186 ns            0.188 ns
-Clock network power          9.3 mW     9.66 mW             10.16 mW            10.54 mW            10.62 mW
-                                        (estimate)          (estimate)          (estimate)          (estimate)
-Total power                  125.0 mW   124.02 mW           124.57 mW           125.35 mW           125.67 mW
-                                        (estimate)          (estimate)          (estimate)          (estimate)
-===========================  =========  ==================  ==================  ==================  ==================
+====================  =========  =============  =============  =============  =============  =============
+Item                  Target     Release 1.4    Release 1.6    Release 1.7    Release 1.8    Release 1.9
+                                 (run 32)       (run 36)       (run 37)       (run 38)       (run 39)
+====================  =========  =============  =============  =============  =============  =============
+Large rib means of    0.10 ns    0.057 ns       0.097 ns       0.108 ns       0.064 ns       0.085 ns
+``clk`` at                       apart          apart          apart          apart          apart
+ss_100C_1v60
+Large rib means of    0.10 ns    0.114 ns       0.058 ns       0.063 ns       0.047 ns       0.072 ns
+``clk`` at                       apart          apart          apart          apart          apart
+tt_025C_1v80
+Clock pins of the     0.200 ns   3 pins over,   none over,     none over,     none over,     none over,
+final layout at ss               worst          worst          worst          worst          worst
+                                 0.216 ns       0.190 ns       0.186 ns       0.188 ns       0.190 ns
+Clock network power   9.3 mW     9.66 mW        10.16 mW       10.54 mW       10.62 mW       10.14 mW
+                                 (estimate)     (estimate)     (estimate)     (estimate)     (estimate)
+Total power           125.0 mW   124.02 mW      124.57 mW      125.35 mW      125.67 mW      98.93 mW
+                                 (estimate)     (estimate)     (estimate)     (estimate)     (estimate)
+====================  =========  =============  =============  =============  =============  =============
 
-Run 38 gave SIGNOFF FAIL under the release bars. The sign-off command passed
-28 checks, DRC, LVS, antennas, the electrical limits, equivalence and the
-testbench on the netlists among them, and found four not applicable. It failed
-its goals check on the total power of 125.67 mW against 125.0 mW, and its
-record check, because the cell area (425,375 um2) and the wire length
-(2,884,747 um) lay 3.3% and 5.0% above the figures then recorded for the
-block in the table of runs, which were release 1.4's (411,943 um2 and
-2,746,390 um), against a tolerance of 2%. The table now holds run 38's
-figures, and the record check passes on them (commit ``2d66aa8``).
-Every one of the project's own checks that ``make signoff`` runs after it
-passed, the clock-tree and clock-slew checks included. Run 37 gave SIGNOFF
-FAIL on the total power alone, with 29 checks passed, and of its own checks
-the clock-tree check failed on the large rib band at ss. Run 36 gave SIGNOFF
-PASS with 30 checks passed, and every own check passed on it. Run 32 gave
-SIGNOFF PASS as well, with 29 checks passed and five not applicable, and its
-own checks passed but for the clock-tree and clock-slew misses above. Every
-clock pin of run 32 was within the constraints' limit of 0.225 ns, so its miss
-of clock slew lay against the block's own tighter bound (section 3.2).
+Run 39 gave no sign-off verdict, because its sign-off command was stopped
+while it ran DRC, LVS and the IR drop. The 25 checks that had ended passed,
+the testbench on the RTL and on the synthesized and final netlists, coverage,
+mutants, equivalence, the electrical limits, routing, antennas, slack, clocks
+and power among them, and two were not applicable (rebuilt and frozen). That
+command wrote no report, and its goals, record, levels and faults checks did
+not run. The project's own checks that ``make signoff`` runs after the command
+were run on the layout of run 39 with ``make checks``, and every one passed,
+the clock-tree and clock-slew checks included. The sign-off figures of these
+notes (cells, wire lengths, slack, clock arrivals, power and IR drop) come
+from ``signoff run --only placement,routing,power,ir,clocks,slack`` on the
+same layout, in which all six checks passed. DRC and LVS, which run 39's
+sign-off command left unfinished, passed on the same layout in ``signoff run
+--only drc,lvs``.
+Run 38 gave SIGNOFF FAIL on the total power of 125.67 mW and on its record
+check, with 28 checks passed. Run 37 gave SIGNOFF FAIL on the total power
+alone, with 29 checks passed, and of its own checks the clock-tree check
+failed on the large rib band at ss. Run 36 gave SIGNOFF PASS with 30 checks
+passed, and every own check passed on it. Run 32 gave SIGNOFF PASS as well,
+with 29 checks passed and five not applicable, and its own checks passed but
+for the clock-tree and clock-slew misses above. Every clock pin of run 32 was
+within the constraints' limit of 0.225 ns, so its miss of clock slew lay
+against the block's own tighter bound (section 3.2).
 
-1.1 What the chip sees differently in release 1.8
+1.1 What the chip sees differently in release 1.9
+-------------------------------------------------
+
+Release 1.9 adds no port and no register to release 1.8. The register map and
+its reset values, the version field of the ID register, the readback and the
+timeout bounds of both stream ports are those of release 1.8, and so is every
+other behaviour at the ports and registers that the testbench of release 1.9
+checks, apart from the open SRAM accesses described below. The ports, the
+outline, the pins and their order are those of release 1.1, and the LEF view
+of run 39 matches the committed pin table of release 1.1.
+
+Inside the block, each of the 16 SRAM clock pins is driven by a
+sky130_fd_sc_hd__sdlclkp of its own, which stands beside the pin and is
+enabled by the port's select. In ``func`` a port is clocked only in a cycle in
+which it reads or writes, and in ``shift`` ``scan_en`` opens every gate, so
+every port is clocked in every shift cycle, as in release 1.8. A macro's
+outputs hold while its port is not clocked, and each read register takes
+``dout1`` only in the cycle after a read (Oolong-SIC block specification,
+section 11). The macro keeps the wordline and the write or sense enable of an
+access on until its port's next rising edge, so in release 1.9 an access
+stays open until its port is next selected. The testbench's model of the
+macro in release 1.9 applies its rule for a read and a write of one word at
+one edge only when both ports were clocked at that edge, and does not report
+such open accesses. The model of commit ``b7c54f0``, which goes back to the
+rule of release 1.8 and reports an access that meets one still open on the
+other port, finds such meetings in the workload and cyclic-prefix runs on the
+RTL of release 1.9 (commit ``b7c54f0``). A weight or normalizer word that
+such a meeting touches may then differ from the reference model. Commit
+``b7c54f0`` closes every access with an edge in the next cycle and in reset,
+and is not in release 1.9 (section 10.1). These notes did not check the
+meetings themselves.
+
+The differences are listed below, with release 1.8's figures from run 38.
+
+=========================  ===========================  ===========================
+Item                       Release 1.8 (run 38)         Release 1.9 (run 39)
+=========================  ===========================  ===========================
+SRAM port clocks           every ``clk`` cycle at all   only in a cycle that
+                           16 pins                      selects the port, in
+                                                        ``func``
+Power at the sign-off      125.67 mW, 97.32 mW of it    98.93 mW, 71.30 mW of it
+workload (estimate)        in the SRAMs                 in the SRAMs
+ID version field           0x04                         0x04, unchanged
+Scan chains 0 to 6         926 flops each               926 flops each, unchanged
+``clk`` mean insertion     4.900, 2.705 and 1.796 ns    4.756, 2.637 and 1.751 ns
+at ss, tt and ff
+``reg_clk`` mean           1.287, 0.703 and 0.471 ns    1.277, 0.692 and 0.464 ns
+insertion at ss, tt and
+ff
+Least port setup slack     0.900 ns, reference input    0.854 ns, reference input
+at ss
+Least port hold slack      0.105 ns, register input     0.107 ns, register input
+at ff
+Hand-off views             from release 1.8's final     from release 1.9's final
+                           DEF (``3dbdf546``)           DEF (``51a37a34``)
+=========================  ===========================  ===========================
+
+Apart from the open SRAM accesses, no other change is seen at the ports or
+registers. Software cannot tell release 1.9 from releases 1.7 and 1.8 by the
+version field, which reads 0x04 in all three, and tells them from every
+earlier release by it. The chip tree of ``clk`` must be balanced again for the
+new insertion, which is 0.144 ns shorter at ss (section 3.1), and the port
+slack of every interface is listed in section 4.2. Scan patterns must be made
+again, because the chains are stitched again by the new placement (section 6).
+The GDS, netlist, SPEF and timing views of release 1.8 do not describe release
+1.9, whose cells are placed and routed again, and must be replaced with those
+that its own build writes from its final DEF (section 8). The chip's power
+budget can take the lower figure of section 7. The spare cells stand at new
+places, listed in section 9.3.
+
+1.2 What the chip sees differently in release 1.8
 -------------------------------------------------
 
 Release 1.8 differs from release 1.7 at the ports and registers only for a
@@ -188,17 +274,14 @@ Hand-off views             from release 1.7's final     from release 1.8's final
 =========================  ===========================  ===========================
 
 No other change is seen at the ports or registers. Software cannot tell
-release 1.8 from release 1.7 by the version field, which reads 0x04 in both,
-and tells both from every earlier release by it. The chip tree of ``clk``
-must be balanced again for the new insertion, which is 0.185 ns longer at
-ss (section 3.1), and the port slack of every interface is listed in section
-4.2. Scan patterns must be made again for the new chain lengths (section
-6). The GDS, netlist, SPEF and timing views of release 1.7 do not describe
-release 1.8, whose cells are placed and routed again, and must be replaced
-with those that its own build writes from its final DEF (section 8). The
-spare cells stand at new places, listed in section 9.3.
+release 1.8 from release 1.7 by the version field, which reads 0x04 in both.
+A chip moving from release 1.7 to release 1.8 had to balance the chip tree of
+``clk`` again, whose insertion grew by 0.185 ns at ss, to make its scan
+patterns again for the new chain lengths and to replace the GDS, netlist,
+SPEF and timing views of release 1.7, because the cells of release 1.8 are
+placed and routed again.
 
-1.2 What the chip sees differently in release 1.7
+1.3 What the chip sees differently in release 1.7
 -------------------------------------------------
 
 Release 1.7 differs from release 1.6 at the ports and registers in the
@@ -272,22 +355,22 @@ Hand-off views             from release 1.6's final     from release 1.7's final
                            DEF (``08cc1a40``)           DEF (``dbef21e2``)
 =========================  ===========================  ===========================
 
-No other change is seen at the ports or registers. Software tells release
-1.7 from releases 1.1 to 1.6 by the version field. A readback under traffic
-must be counted in the stream budget of the chip, one cycle for each RB_ADDR
-write, in release 1.8 as in release 1.7. A chip moving from release 1.6 to
+No other change is seen at the ports or registers. Software tells release 1.7
+from releases 1.1 to 1.6 by the version field. A readback under traffic must
+be counted in the stream budget of the chip, one cycle for each RB_ADDR write,
+in releases 1.8 and 1.9 as in release 1.7. A chip moving from release 1.6 to
 release 1.7 had to balance the chip tree of ``clk`` again, to make its scan
 patterns again and to replace the GDS, netlist, SPEF and timing views of
 release 1.6, because the cells of release 1.7 are placed and routed again.
 
-1.3 What the chip sees differently in release 1.6
+1.4 What the chip sees differently in release 1.6
 -------------------------------------------------
 
 At the ports and registers, release 1.6 differs from release 1.5 only in
 the version field of the ID register. The count of a waiting reference
 start, the bounds of both ports, the register map and its reset values, and
 every other behaviour at the ports and registers are those of release 1.5
-(section 1.4), now built from the RTL instead of a metal patch. The ports,
+(section 1.5), now built from the RTL instead of a metal patch. The ports,
 the outline, the pins and their order are those of release 1.1, and the LEF
 view of run 36 matches the committed pin table of release 1.1. The layout
 is new, so the clock insertion and the port timing differ. The differences
@@ -320,7 +403,7 @@ release 1.5 to release 1.6 had to balance the chip tree of ``clk`` again and
 to replace the GDS, netlist, SPEF and timing views of release 1.5, because
 the cells of release 1.6 are placed and routed again.
 
-1.4 What the chip sees differently in release 1.5
+1.5 What the chip sees differently in release 1.5
 -------------------------------------------------
 
 Release 1.5 fixes a fault of release 1.4 at the reference port. While the
@@ -424,7 +507,7 @@ describe release 1.5, because the ECO changes the logic of the matcher and
 the wires of the nets that it reconnects. Every view must be taken from
 those that ``make eco_views`` writes (section 8).
 
-1.5 Release 1.4 against releases 1.2 and 1.3
+1.6 Release 1.4 against releases 1.2 and 1.3
 --------------------------------------------
 
 The outline, the pins and their order are those of release 1.2 (section 2).
@@ -433,7 +516,7 @@ layer, place and size, as the committed pin table of release 1.1, which
 ``make check_pin_table`` compares, and it differs from the LEF view of
 release 1.3 only in the antenna figures of the pins. The register map, the
 reset values and the behaviour at the ports of release 1.4 are those of
-release 1.2, which the timeout rule of section 1.6 set. Its ID register
+release 1.2, which the timeout rule of section 1.7 set. Its ID register
 still reads version 0x01, because the locked testbench reads that value, so
 software cannot tell releases 1.2, 1.3 and 1.4 apart by it.
 
@@ -474,13 +557,13 @@ do not describe release 1.4, which has views of its own (section 8). A
 metal-only ECO on release 1.4 had to take the spare cells from its own
 positions (section 9.3), because 38 of the 41 clusters had moved.
 
-1.6 Matcher timeout since release 1.2
+1.7 Matcher timeout since release 1.2
 -------------------------------------
 
 Release 1.2 changed how long a beat waits at the matcher for its partner from
 the other stream, and releases 1.3 and 1.4 keep that rule in their RTL
-unchanged. Releases 1.5 to 1.8 keep it too, apart from the count of a
-waiting reference start (section 1.4). The ports, the register map and its
+unchanged. Releases 1.5 to 1.9 keep it too, apart from the count of a
+waiting reference start (section 1.5). The ports, the register map and its
 reset values are those of release 1.1, and the ID register reads version 0x01
 in releases 1.1 to 1.4. The register TIMEOUT (reset value 256) bounds the
 wait in counting cycles. The rule is stated in the Oolong-SIC interface
@@ -521,7 +604,7 @@ main beat was at the matcher, so ``s_axis_ref_tready`` could stay low while
 main beats passed. Main beats out of sequence that kept coming, such as
 unsynchronized beats of index 1,024 and above, could hold a reference start,
 and so the reference port, without limit. Release 1.5 bounds that hold
-(section 1.4), and releases 1.6 to 1.8 keep the bound.
+(section 1.5), and releases 1.6 to 1.9 keep the bound.
 
 After a short symbol of fewer than 64 beats, the next main start is held
 ahead of the matcher until the main FIFO and the pipelines hold no beat of
@@ -631,13 +714,13 @@ over the whole outline, so the chip routes nothing across the block. The
 wire lengths were measured by the sign-off of each run.
 
 =======  ========================================  ==============  ==============  ==============
-Layer    Use in the block                          Run 38 (um)     Run 37 (um)     Run 32 (um)
+Layer    Use in the block                          Run 39 (um)     Run 38 (um)     Run 32 (um)
 =======  ========================================  ==============  ==============  ==============
 li1      cells                                     no routing      no routing      no routing
-met1     cell rails, signals                       838,127         863,871         817,354
-met2     signals, south and north pins             765,715         735,845         713,815
-met3     signals, clock tree, west and east pins   778,800         724,376         741,201
-met4     signals, clock tree, vertical straps      502,106         468,281         474,019
+met1     cell rails, signals                       854,590         838,127         817,354
+met2     signals, south and north pins             737,236         765,715         713,815
+met3     signals, clock tree, west and east pins   755,856         778,800         741,201
+met4     signals, clock tree, vertical straps      473,608         502,106         474,019
 met5     horizontal straps, supply pins            no signal wire  no signal wire  no signal wire
 =======  ========================================  ==============  ==============  ==============
 
@@ -657,77 +740,79 @@ buffer drives the ribs of its column itself. A column has gate ribs to its
 clock gates, cut by their y into ribs of about 450 registers, a register rib
 to its free registers and one branch rib for each branch buffer at the mouth
 of a macro gap or end channel. The branch buffers drive every sink beyond the
-macro rows, the 16 SRAM clock pins among them, which are sinks of the ``clk``
-tree like the registers. Each rib is fed through a chain of delay cells
-chosen so that the ribs reach about the same arrival at ss, tt and ff, 217
-cells in all. The gated subtrees beyond the macro rows and the branch trees
-are built to a slew of 0.145 ns, and a branch rib whose branch buffer is over
-0.175 ns on the global routes drives it through a clkbuf_16 halfway along
-the wire, three ribs in run 38. A clock gate whose registers lie in several
-regions has a copy for each further region, and a gate whose output net was
-over 0.150 ns of slew on the global routes has a copy beside each tree
-buffer that it drives beyond the first. Run 38 placed 15 copies of the first
-kind and 7 of the second, on 4 gates, one of them a copy of the first kind.
-The routed layout is extracted at each corner and trimmed. A clock driver
-whose pins are over 0.190 ns at ss, or 0.140 ns at an SRAM clock pin, has a
-load moved or gets a clkbuf_8 repeater halfway to its loads, or one for each
-of two groups of loads whose centres lie more than 100 um apart. A repeater
-that is still over takes the next size in the next pass. The pad chains of
-the ribs are then changed in place towards a common arrival, whose aims may
-rise, and a chain may take a delay cell ahead of it. ``reg_clk`` keeps a
-trunk of two clkbuf_16 from the west core edge to a tap near the centroid of
-the gates and free registers that its pin drives, placed with its origin at
-(403, 911) um in run 38. The levels are listed in the Oolong-SIC block
-specification, section 2.5.
+macro rows, the 16 SRAM port gates among them. Each port gate stands within 18
+um of its SRAM clock pin and drives it, in run 39 directly from 12 gates and
+through one buf_6 from the four port-0 gates that are sdlclkp_1. Each rib is
+fed through a chain of delay cells chosen so that the ribs reach about the
+same arrival at ss, tt and ff, 193 cells in all. The gated subtrees beyond the
+macro rows and the branch trees are built to a slew of 0.145 ns, and a branch
+rib whose branch buffer is over 0.175 ns on the global routes drives it
+through a clkbuf_16 halfway along the wire, two ribs in run 39. A clock gate
+whose registers lie in several regions has a copy for each further region, and
+a gate whose output net was over 0.150 ns of slew on the global routes has a
+copy beside each tree buffer that it drives beyond the first. Run 39 placed 16
+copies of the first kind and 5 of the second, on 4 gates, one of them a copy
+of the first kind. The routed layout is extracted at each corner and trimmed.
+A clock driver whose pins are over 0.190 ns at ss, or 0.140 ns at an SRAM
+clock pin, has a load moved or gets a clkbuf_8 repeater halfway to its loads,
+or one for each of two groups of loads whose centres lie more than 100 um
+apart. A repeater that is still over takes the next size in the next pass. The
+pad chains of the ribs are then changed in place towards a common arrival,
+whose aims may rise, and a chain may take a delay cell ahead of it.
+``reg_clk`` keeps a trunk of two clkbuf_16 from the west core edge to a tap
+near the centroid of the gates and free registers that its pin drives, placed
+with its origin at (412, 903) um in run 39. The levels are listed in the
+Oolong-SIC block specification, section 2.5.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip tree must therefore deliver each
 clock to its pin earlier, by the block's mean insertion, than to the chip
 registers that exchange data with the block. At ss the mean of ``clk`` in
-release 1.8 is 0.185 ns longer than in release 1.7 (4.715 ns, run 37),
-0.154 ns longer than in release 1.6 (4.746 ns, run 36), 0.195 ns longer than
-in releases 1.4 and 1.5 (4.705 ns, run 32), 0.284 ns longer than in release
-1.3 (4.616 ns, run 26) and 1.329 ns shorter than in release 1.2 (6.229 ns,
-run 20). That of ``reg_clk`` is 0.004 ns longer than in release 1.7
-(1.283 ns), the same as in releases 1.4 to 1.6 (1.287 ns), 0.624 ns shorter
-than in release 1.3 (1.911 ns) and 0.550 ns shorter than in release 1.2
-(1.837 ns).
+release 1.9 is 0.144 ns shorter than in release 1.8 (4.900 ns, run 38),
+0.041 ns longer than in release 1.7 (4.715 ns, run 37), 0.010 ns longer than
+in release 1.6 (4.746 ns, run 36), 0.051 ns longer than in releases 1.4 and
+1.5 (4.705 ns, run 32), 0.140 ns longer than in release 1.3 (4.616 ns,
+run 26) and 1.473 ns shorter than in release 1.2 (6.229 ns, run 20). That of
+``reg_clk`` is 0.010 ns shorter than in release 1.8 and in releases 1.4 to
+1.6 (1.287 ns), 0.006 ns shorter than in release 1.7 (1.283 ns), 0.634 ns
+shorter than in release 1.3 (1.911 ns) and 0.560 ns shorter than in release
+1.2 (1.837 ns).
 A chip tree balanced for an earlier release must be balanced again for
 ``clk``.
 
-The insertion of each clock on the layout of release 1.8 (run 38) is listed
+The insertion of each clock on the layout of release 1.9 (run 39) is listed
 below, in ns. Mean, least and greatest arrival and skew come from the
 project's own clock-tree check without derates, and the sign-off mean from
 the register clock arrivals of the sign-off timing. The two agree within
-1 ps, and both count from the input of the clkbuf_8 that the constraints
+2 ps, and both count from the input of the clkbuf_8 that the constraints
 assume at the pin. The Liberty column gives the shortest and longest
-rising-edge clock tree path arcs of the views of run 38, from the pin, at
+rising-edge clock tree path arcs of the views of run 39, from the pin, at
 zero input slew. The shift views hold the same arcs.
 
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 Clock        Corner        Registers   Mean   Least  Most   Skew   Sign-off mean  Liberty
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
-``clk``      ss_100C_1v60  6,482       4.900  4.755  5.053  0.298  4.900          4.65, 4.95
-``clk``      tt_025C_1v80  6,482       2.705  2.620  2.791  0.170  2.705          2.56, 2.74
-``clk``      ff_n40C_1v95  6,482       1.796  1.738  1.855  0.117  1.796          1.70, 1.82
-``reg_clk``  ss_100C_1v60  84          1.287  1.277  1.320  0.043  1.287          1.22, 1.27
-``reg_clk``  tt_025C_1v80  84          0.703  0.694  0.736  0.042  0.703          0.66, 0.71
-``reg_clk``  ff_n40C_1v95  84          0.471  0.464  0.494  0.030  0.471          0.45, 0.48
+``clk``      ss_100C_1v60  6,482       4.756  4.579  4.888  0.308  4.755          4.48, 4.78
+``clk``      tt_025C_1v80  6,482       2.637  2.532  2.713  0.182  2.636          2.47, 2.66
+``clk``      ff_n40C_1v95  6,482       1.751  1.674  1.802  0.127  1.751          1.64, 1.76
+``reg_clk``  ss_100C_1v60  84          1.277  1.256  1.351  0.095  1.276          1.20, 1.30
+``reg_clk``  tt_025C_1v80  84          0.692  0.679  0.747  0.068  0.692          0.65, 0.72
+``reg_clk``  ff_n40C_1v95  84          0.464  0.454  0.501  0.047  0.464          0.44, 0.48
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 
-The same figures of release 1.7 (run 37), and of release 1.4 (run 32),
+The same figures of release 1.8 (run 38), and of release 1.4 (run 32),
 which release 1.5 keeps, are listed below for a chip that moves from those
 releases.
 
 =======  ===========  ============  =====  =====  =====  =====  ===========
 Release  Clock        Corner        Mean   Least  Most   Skew   Liberty
 =======  ===========  ============  =====  =====  =====  =====  ===========
-1.7      ``clk``      ss_100C_1v60  4.715  4.586  4.906  0.320  4.49, 4.81
-1.7      ``clk``      tt_025C_1v80  2.608  2.531  2.721  0.190  2.48, 2.67
-1.7      ``clk``      ff_n40C_1v95  1.733  1.680  1.813  0.133  1.65, 1.78
-1.7      ``reg_clk``  ss_100C_1v60  1.283  1.268  1.336  0.068  1.21, 1.28
-1.7      ``reg_clk``  tt_025C_1v80  0.696  0.686  0.738  0.052  0.66, 0.71
-1.7      ``reg_clk``  ff_n40C_1v95  0.466  0.458  0.495  0.036  0.44, 0.48
+1.8      ``clk``      ss_100C_1v60  4.900  4.755  5.053  0.298  4.65, 4.95
+1.8      ``clk``      tt_025C_1v80  2.705  2.620  2.791  0.170  2.56, 2.74
+1.8      ``clk``      ff_n40C_1v95  1.796  1.738  1.855  0.117  1.70, 1.82
+1.8      ``reg_clk``  ss_100C_1v60  1.287  1.277  1.320  0.043  1.22, 1.27
+1.8      ``reg_clk``  tt_025C_1v80  0.703  0.694  0.736  0.042  0.66, 0.71
+1.8      ``reg_clk``  ff_n40C_1v95  0.471  0.464  0.494  0.030  0.45, 0.48
 1.4      ``clk``      ss_100C_1v60  4.705  4.578  4.863  0.285  4.48, 4.76
 1.4      ``clk``      tt_025C_1v80  2.595  2.499  2.743  0.245  2.44, 2.69
 1.4      ``clk``      ff_n40C_1v95  1.720  1.646  1.824  0.178  1.61, 1.79
@@ -741,26 +826,30 @@ The block's own check holds the mean insertion at ss to 5.0 ns for ``clk`` and
 section 14.4. At tt and ff the limits are 0.56 and 0.38 of those at ss. The
 skew is held to 0.35 ns for ``clk`` and 0.10 ns for ``reg_clk`` at every
 corner, and the means of the large ribs of ``clk`` to within 0.10 ns of each
-other. Both modes give the same arrivals. In run 38 the 15 large ribs lie
-within 0.064 ns at ss, 0.047 ns at tt and 0.037 ns at ff, and every figure
-is within its limit. The skew of ``clk`` is 0.298 ns at ss, and setup and
-hold are met at every corner with the real arrivals (section 4.2). In
-release 1.7 the 16 large ribs lay within 0.108, 0.063 and 0.049 ns (run 37),
-over the limit at ss, in release 1.6 within 0.097, 0.058 and 0.041 ns (run
-36), and in release 1.4 0.114 ns apart at tt, which missed the limit. Every
-register lies within 0.152 ns of the mean at ss (run 38), against the 2% of
-the period (0.267 ns) that the check allows. The registers on port paths
-lie within 0.079 ns of the mean at ss and 0.049 ns at tt (run 38 sign-off,
+other. Both modes give the same arrivals. In run 39 the 16 large ribs lie
+within 0.085 ns at ss, 0.072 ns at tt and 0.058 ns at ff, and every figure
+is within its limit. The skew of ``clk`` is 0.308 ns at ss, and that of
+``reg_clk`` 0.095 ns, 5 ps under its limit. Setup and hold are
+met at every corner with the real arrivals (section 4.2). In release 1.8
+the 15 large ribs lay within 0.064, 0.047 and 0.037 ns and the skew of
+``reg_clk`` was 0.043 ns at ss (run 38). In release 1.7 the 16 large ribs
+lay within 0.108, 0.063 and 0.049 ns (run 37), over the limit at ss, in
+release 1.6 within 0.097, 0.058 and 0.041 ns (run 36), and in release 1.4
+0.114 ns apart at tt, which missed the limit. Every register lies within
+0.177 ns of the mean at ss (run 39), against the 2% of the period
+(0.267 ns) that the check allows. The registers on port paths lie within
+0.158 ns of the mean at ss and 0.093 ns at tt (run 39 sign-off,
 limit 0.5 ns), so the mean stands for every port register. Section 4.5
 gives the input edge registers at ss and ff.
 
-The SRAM clock pins arrive within 0.108 ns of the register mean of ``clk``
+The SRAM clock pins arrive within 0.139 ns of the register mean of ``clk``
 at ss, against the 3% of the period (0.400 ns) that the check allows
-(run 38, an estimate). The constraints raise the hold uncertainty at
-these pins from 0.05 to 0.21 ns, so that every path into a macro keeps
-0.16 ns of hold margin beyond the clock's own uncertainty, because the
-macro's timing view is typical only. The SDC views carry the same
-uncertainty.
+(run 39, an estimate), and within 0.108 ns in release 1.8 (run 38). Their
+arrival now includes the delay of the port gate. The constraints raise the
+hold uncertainty at these pins from 0.05 to 0.21 ns, so that every path
+into a macro keeps 0.16 ns of hold margin beyond the clock's own
+uncertainty, because the macro's timing view is typical only. The SDC views
+carry the same uncertainty.
 
 3.2 Clock slew
 --------------
@@ -769,28 +858,33 @@ The constraints limit the slew on every clock path to 0.225 ns, the value at
 ss_100C_1v60 of a 150 ps limit at tt. The project's own check reads the slew
 at every pin of both trees on the final layout, in both modes and at every
 corner, and holds the final layout to 0.200 ns, below the constraints'
-limit. Its results for run 38 are listed below. They are the same in
+limit. Its results for run 39 are listed below. They are the same in
 ``func`` and ``shift``.
 
 ===========  ============  ======  ==========  ============  ============
 Clock        Corner        Pins    Worst (ns)  Over 0.200    Over 0.225
 ===========  ============  ======  ==========  ============  ============
-``clk``      ss_100C_1v60  9,485   0.188       0             0
-``clk``      tt_025C_1v80  9,485   0.114       0             0
-``clk``      ff_n40C_1v95  9,485   0.080       0             0
-``reg_clk``  ss_100C_1v60  111     0.143       0             0
-``reg_clk``  tt_025C_1v80  111     0.093       0             0
-``reg_clk``  ff_n40C_1v95  111     0.068       0             0
+``clk``      ss_100C_1v60  9,359   0.190       0             0
+``clk``      tt_025C_1v80  9,359   0.115       0             0
+``clk``      ff_n40C_1v95  9,359   0.082       0             0
+``reg_clk``  ss_100C_1v60  111     0.142       0             0
+``reg_clk``  tt_025C_1v80  111     0.087       0             0
+``reg_clk``  ff_n40C_1v95  111     0.063       0             0
 ===========  ============  ======  ==========  ============  ============
 
 The worst pin of ``clk`` is the input of a south branch buffer,
-``clk_south_branch6431/A``, and that of ``reg_clk`` the input of its tap,
-``reg_clk_tap6422/A``, at every corner. In release 1.7 (run 37) the worst pin
-of ``clk`` was at 0.186 ns at ss, and in release 1.6 (run 36) at 0.190 ns.
-In release 1.4 (run 32) three pins at ss were over 0.200 ns, all on the
+``clk_south_branch6270/A``, at ss, the input of ``antload198``, an inverter
+that antenna repair left on the rib net of a north branch buffer, at tt, and
+the input of a leaf buffer of the main edge register's skid gate,
+``clkbuf_leaf_4__00581_/A``, at ff. That of ``reg_clk`` is the input of a leaf
+buffer behind its tap, ``clkbuf_leaf_0_reg_clk_trunk_06089/A`` at ss and tt
+and ``clkbuf_leaf_2_reg_clk_trunk_06089/A`` at ff. In release 1.8 (run 38) the
+worst pin of ``clk`` was at 0.188 ns at ss and that of ``reg_clk`` at 0.143
+ns, in release 1.7 (run 37) at 0.186 ns and in release 1.6 (run 36) at 0.190
+ns. In release 1.4 (run 32) three pins at ss were over 0.200 ns, all on the
 output net of the clock gate ``u_stage2_gate`` at 0.216 ns. The sign-off
 command's own limit, 150 ps at every register clock pin at tt, is met with
-98.6 ps (run 38 sign-off), against 107.1 ps on release 1.7 (run 37).
+101.8 ps (run 39 sign-off), against 98.6 ps on release 1.8 (run 38).
 
 4. Port timing
 ==============
@@ -826,36 +920,38 @@ their bound.
 ---------
 
 The worst slack of each interface in ``func``, from the sign-off timing of
-run 38, is listed below in ns. Each figure is the least slack of the
+run 39, is listed below in ns. Each figure is the least slack of the
 endpoints whose worst path starts or ends at a port of the interface.
 
 ========================  ========  ========  ========  ========  ========  ========
 Interface                 Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
 ========================  ========  ========  ========  ========  ========  ========
-Main input                2.529     4.814     5.618     0.917     0.449     0.273
-Main ready output         5.110     6.000     6.355     1.429     0.684     0.409
-Reference input           0.900     2.650     3.243     0.610     0.331     0.177
-Reference ready output    2.802     3.502     3.763     1.213     0.599     0.364
-Output stream             5.340     6.457     6.880     1.074     0.529     0.330
-Output ready input        2.287     4.837     5.858     1.052     0.470     0.273
-Register input            17.289    18.382    18.822    0.434     0.208     0.105
-Register output           17.422    18.475    18.901    1.287     0.616     0.374
-Scan input                4.369     5.882     6.481     0.578     0.261     0.140
-Scan output               3.858     5.693     6.427     1.383     0.700     0.438
+Main input                2.790     4.942     5.689     0.959     0.502     0.296
+Main ready output         5.035     5.979     6.346     1.478     0.694     0.413
+Reference input           0.854     2.452     3.098     0.613     0.272     0.140
+Reference ready output    2.636     3.418     3.716     1.319     0.625     0.380
+Output stream             5.196     6.396     6.848     1.102     0.545     0.340
+Output ready input        1.740     4.492     5.651     0.922     0.406     0.221
+Register input            17.272    18.421    18.840    0.444     0.213     0.107
+Register output           17.439    18.453    18.872    1.245     0.602     0.359
+Scan input                4.127     5.727     6.400     0.697     0.315     0.174
+Scan output               4.060     5.763     6.451     1.539     0.796     0.504
 ========================  ========  ========  ========  ========  ========  ========
 
-In ``shift`` every port has at least 24.254 ns of setup slack, and the hold
-slack is that of ``func`` (run 38 sign-off).
+In ``shift`` every port has at least 23.707 ns of setup slack, and the hold
+slack is that of ``func`` (run 39 sign-off).
 
-Against release 1.7 (run 37), the least setup slack at ss of any port rose
-from 0.674 to 0.900 ns, on the reference input in both, and the least hold
-slack at ff fell from 0.120 to 0.105 ns, on the register input in both. The
-main input lost 0.609 ns of setup slack at ss, from 3.138 to 2.529 ns. The
-figures of release 1.7 stand in the notes of commit ``cfc0827``. Release 1.4
+Against release 1.8 (run 38), the least setup slack at ss of any port fell
+from 0.900 to 0.854 ns, on the reference input in both, and now lies on
+``s_axis_ref_tvalid`` at the enable of the edge register's clock gate. The
+least hold slack at ff rose from 0.105 to 0.107 ns, on the register input in
+both. The output ready input lost 0.547 ns of setup slack at ss, from 2.287
+to 1.740 ns, and the main input gained 0.261 ns, from 2.529 to 2.790 ns. The
+figures of release 1.8 stand in the notes of commit ``02dc858``. Release 1.4
 (run 32) left 0.701 ns of setup slack at ss on the reference input and 0.131
 ns of hold slack at ff on the main input. Its figures are listed below in ns.
 These notes give no port figures of release 1.5, whose worst slack in each
-mode and check is listed in section 1.4.
+mode and check is listed in section 1.5.
 
 ========================  ========  ========  ========  ========  ========  ========
 Interface                 Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
@@ -875,11 +971,11 @@ Scan output               3.752     5.631     6.371     1.565     0.810     0.50
 Sign-off counts an output budget from the register nearest the mean clock
 arrival, taking that register's late arrival at setup and its early arrival
 at hold. With the 5% derates these lie 5% of the insertion on either side of
-the mean, which is 0.245, 0.135 and 0.090 ns for ``clk`` at ss, tt and ff,
-and 0.064 ns for ``reg_clk`` at ss (run 38). Counted from the mean itself,
-each output figure of run 38 would be smaller by that amount. The least
-output slack would then be 2.557 ns in setup at ss, on the reference ready
-output, and 0.240 ns in hold at ff, on the output stream.
+the mean, which is 0.238, 0.132 and 0.088 ns for ``clk`` at ss, tt and ff,
+and 0.064 ns for ``reg_clk`` at ss (run 39). Counted from the mean itself,
+each output figure of run 39 would be smaller by that amount. The least
+output slack would then be 2.398 ns in setup at ss, on the reference ready
+output, and 0.253 ns in hold at ff, on the output stream.
 
 4.3 Using the Liberty views
 ---------------------------
@@ -888,25 +984,30 @@ The Liberty views time every port from the clock pin and hold the clock
 insertion within their arcs. Their delay arcs are nominal, while their setup
 and hold arcs already contain the block's own 5% derates. The chip applies its
 derates to the block cell as to any other cell. So used, the views agreed with
-the final layout within 0.010 ns on every data port at every corner (run 38),
-within 0.011 ns on release 1.7 (run 37) and within 0.010 ns on release 1.4
+the final layout within 0.010 ns on every data port at every corner (run 39),
+within 0.010 ns on release 1.8 (run 38) and within 0.010 ns on release 1.4
 (run 32). Scan shift has views of its own (section 6.1).
 
 The views hold each reset pin as a setup arc against the block's clock pin,
-and agree with the layout within 0.006 ns there (run 38). The block's own
+and agree with the layout within 0.006 ns there (run 39). The block's own
 constraint on the reset pins is a bound from the pin that ignores clock
 latency, which a Liberty view cannot hold. The chip must keep the path from
 its reset source to each pin within the share of that bound that the block
-leaves, listed below in ns from the sign-off timing of run 38. At ss release
-1.7 (run 37) left 11.996 ns of the bound of ``rst_n`` and 39.110 ns of that
+leaves, listed below in ns from the sign-off timing of run 39. At ss release
+1.8 (run 38) left 12.510 ns of the bound of ``rst_n`` and 39.177 ns of that
 of ``reg_rst_n``, and release 1.4 (run 32) 11.668 and 38.578 ns.
 
 =============  ======  ======  ======  ======
 Pin            Bound   ss      tt      ff
 =============  ======  ======  ======  ======
-``rst_n``      13.333  12.510  12.871  13.023
-``reg_rst_n``  40.0    39.177  39.557  39.706
+``rst_n``      13.333  11.360  12.267  12.641
+``reg_rst_n``  40.0    39.164  39.550  39.701
 =============  ======  ======  ======  ======
+
+The share left at ss of the bound of ``rst_n`` is 1.150 ns smaller than in
+release 1.8. The path from the pin to the core bypass takes 1.973 ns at ss,
+against 0.823 ns in release 1.8. It passes seven buffers to a bypass that
+stands about 170 um further east than in release 1.8.
 
 4.4 Reference port
 ------------------
@@ -915,18 +1016,19 @@ The reference channelizer sits across the die beside the second ADC, so the
 reference port's input and output budgets are 8.7 ns. The chip's share of a
 reference transfer is the channelizer's clock-to-output and the route across
 the die to the south pins, which must fit within 8.7 ns of the mean clock
-arrival. At ss that arrival is 4.90 ns after the edge reaches the input of the
-assumed clock driver in release 1.8, 0.19 ns later than in release 1.7
-(4.71 ns) and 0.15 ns later than in release 1.6 (4.75 ns). Section 3.1
+arrival. At ss that arrival is 4.756 ns after the edge reaches the input of
+the assumed clock driver in release 1.9, 0.144 ns earlier than in release 1.8
+(4.900 ns) and 0.041 ns later than in release 1.7 (4.715 ns). Section 3.1
 compares it with the earlier releases. The block's own share leaves
-0.900 ns of setup slack at ss on ``s_axis_ref_tdata[59]`` (run 38
-sign-off). At tt and ff the least slack of any path in the block is on this
-port, at tt from ``s_axis_ref_tdata[59]`` to its edge register (2.650 ns)
-and at ff from ``s_axis_ref_tvalid`` to the enable of the edge register's
-clock gate (3.243 ns). The least slack at ss, 0.719 ns, lies inside the
-block, from ``u_banks.weight_half_q`` to ``u_cancel_even.sum_i[16]``. In
-release 1.7 (run 37) the reference port left 0.674 ns at ss, on
-``s_axis_ref_tdata[58]``, and the least path at ss, 0.622 ns, lay inside the
+0.854 ns of setup slack at ss on ``s_axis_ref_tvalid``, at the enable of the
+edge register's clock gate, and 1.248 ns on the data pins
+(``s_axis_ref_tdata[35]``, run 39 sign-off). At tt and ff the least slack of
+any path in the block is on this port, from ``s_axis_ref_tvalid`` to the
+enable of the edge register's clock gate (2.452 ns at tt and 3.098 ns at
+ff). The least slack at ss, 0.441 ns, lies inside the block, from
+``u_align.match_ref_q[15]`` to ``u_cancel_even.sum_q[23]``. In
+release 1.8 (run 38) the reference port left 0.900 ns at ss, on
+``s_axis_ref_tdata[59]``, and the least path at ss, 0.719 ns, lay inside the
 block. In release 1.4 (run 32) the port left 0.701 ns at ss, on
 ``s_axis_ref_tdata[19]``, and the least path at ss, 0.573 ns, lay inside the
 block. The placement holds the reference edge registers, and the register that
@@ -941,24 +1043,25 @@ whose register is clocked late at ff, and those delay cells are up to 2.9
 times slower at ss. The project's own check therefore reads the clock
 arrival of every register at the end of a timed path from an input port,
 in ``func`` at ss and ff, against the bounds that the Oolong-SIC block
-specification, section 14.2.1, derives. Its results for run 38 are listed
+specification, section 14.2.1, derives. Its results for run 39 are listed
 below in ns from the mean of ``clk`` or ``reg_clk``. A negative figure is
 early.
 
 ================  =========  ============  =========  ============  =========
 Group             Registers  Earliest, ss  Bound      Latest, ff    Bound
 ================  =========  ============  =========  ============  =========
-Main              155        -0.022        -2.73      +0.022        +0.94
-Reference         155        -0.068        -0.33      +0.025        +0.11
-Output ready      9          -0.024        -1.89      +0.019        +0.65
-Register port     43         -0.010        -16.93     +0.023        +5.83
+Main              155        -0.039        -2.73      +0.022        +0.94
+Reference         155        -0.158        -0.33      +0.039        +0.11
+Output ready      9          -0.043        -1.89      +0.018        +0.65
+Register port     43         -0.008        -16.93     +0.034        +5.83
 ================  =========  ============  =========  ============  =========
 
 The bounds follow from the longest delay from the pins to the registers of
-each group on the layout. They are those of runs 36 and 37 and differ from
-those of run 32. In run 37 the reference registers lay between -0.045 ns at
-ss and +0.058 ns at ff, and in run 32 between -0.071 and +0.035 ns, against
-bounds of -0.29 and +0.10 ns.
+each group on the layout. They are those of runs 36 to 39 and differ from
+those of run 32. In run 39 the earliest reference register stands at
+about half of its bound at ss. In run 38 the reference registers lay between
+-0.068 ns at ss and +0.025 ns at ff, and in run 32 between -0.071 and
++0.035 ns, against bounds of -0.29 and +0.10 ns.
 
 4.6 SRAM paths
 --------------
@@ -972,23 +1075,26 @@ data and control pin to 0.14 ns, and the slew at every SRAM clock pin to
 0.15 ns. The placement holds the read registers in a strip 20 um deep along
 the dout1 pins, and each readback register in a strip along the dout0 pins
 of the two macros that it reads. A routed chain from a port-0 register to
-its SRAM pin holds at most 10 buffers in run 38, against the bound of 35
+its SRAM pin holds at most 8 buffers in run 39, against the bound of 35
 that the Oolong-SIC block specification, section 12, derives. The worst
-figures of run 38 over the eight macros are listed below in ns, all of them
-estimates.
+figures of run 39 over the eight macros are listed below in ns, all of them
+estimates. The clock slew is that at the SRAM clock pins, which the port
+gates drive.
 
 ============  ======  ======  =========  ========  ========  ==========
 Corner        dout1   dout0   Pin setup  Pin hold  Pin slew  Clock slew
 ============  ======  ======  =========  ========  ========  ==========
-ss_100C_1v60  4.977   3.367   2.414      0.904     0.095     0.138
-tt_025C_1v80  5.371   4.516   7.667      0.450     0.056     0.082
-ff_n40C_1v95  5.516   4.979   9.660      0.288     0.041     0.058
+ss_100C_1v60  4.993   3.785   3.513      0.838     0.092     0.139
+tt_025C_1v80  5.429   4.816   8.376      0.443     0.056     0.081
+ff_n40C_1v95  5.567   5.199   10.067     0.289     0.041     0.057
 ============  ======  ======  =========  ========  ========  ==========
 
-Release 1.7 (run 37) gave 4.862 and 3.813 ns of read slack from dout1 and
-dout0 at ss, and 0.140 ns of clock slew at ss. Release 1.4 (run 32) gave
-5.030 and 3.708 ns, and 0.140 ns. The readback slack from dout0 at ss is
-0.446 ns less than on release 1.7, and 0.367 ns above the check's 3 ns.
+Release 1.8 (run 38) gave 4.977 and 3.367 ns of read slack from dout1 and
+dout0 at ss, 2.414 ns of pin setup slack and 0.138 ns of clock slew at ss.
+Release 1.4 (run 32) gave 5.030 and 3.708 ns, and 0.140 ns of clock slew.
+The readback slack from dout0 at ss is 0.418 ns more than on release 1.8,
+and 0.785 ns above the check's 3 ns. The clock slew at the SRAM clock pins
+lies 0.011 ns under the check's 0.15 ns at ss.
 
 5. Resets
 =========
@@ -1022,10 +1128,11 @@ Each reset passes through kit cells that synthesis keeps, never through
 logic that synthesis chose. The test-mode bypass of every synchronizer is one
 mux2, and the register half joins ``reg_rst_n`` with its copy of the core
 reset in one and2. Layout only resizes these cells and buffers their nets. In
-run 38 the core bypass is a mux2_1, the bypass of the register half's copy of
+run 39 the core bypass is a mux2_4, the bypass of the register half's copy of
 the core reset a mux2_1, the bypass of ``reg_rst_n`` a mux2_8 and the join an
-and2_0, the same cells as in release 1.7 (run 37). Release 1.6 (run 36) had
-a mux2_4 as the core bypass and the same other cells. Release 1.4 (run 32)
+and2_0. Releases 1.7 and 1.8 (runs 37 and 38) had a mux2_1 as the core
+bypass and the same other cells, and release 1.6 (run 36) a mux2_4 as the
+core bypass and the same other cells. Release 1.4 (run 32)
 had the bypasses of release 1.6 and an and2_1 as the join. Release 1.3 had a
 mux2_1 as the core bypass and an and2_0 as the join, and release 1.2 a
 mux2_4 and an and2_0.
@@ -1033,23 +1140,23 @@ mux2_4 and an and2_0.
 The testbench applies each reset alone and both together at the minimum
 length, in mid-traffic and in every cycle of a register crossing, followed by
 an access in the first cycle after release. Every run passed in the
-sign-off of run 38, on the RTL of release 1.8 and on its synthesized and
+sign-off of run 39, on the RTL of release 1.9 and on its synthesized and
 final netlists, the netlists from three random start states and from all
 ones. A four-state simulation of the RTL found both input readies,
 ``m_axis_out_tvalid`` and ``reg_ack`` known in all 267 samples after reset
-(run 38).
+(run 39).
 
 6. Scan
 =======
 
 Every flop is a scan flop on one of eight chains. A chain never leaves its
 clock domain, and there are no lockup latches. The chains are listed below,
-with their lengths on the layout of run 38. Release 1.8 has 25 fewer flops
-in the ``clk`` domain than release 1.7, because nine flops replace the
-34-bit dither register of the update lane's stage 1. Release 1.7 held 930
-flops in chains 0 to 3 and 929 in chains 4 to 6, and releases 1.2 to 1.6
-held 919 in each of chains 0 to 6. The spare flops are on no chain (section
-9.1).
+with their lengths on the layout of run 39. Release 1.9 holds the flops of
+release 1.8, since the SRAM port gates are clock gates and take no place on a
+chain, and its chains have the lengths of release 1.8, which has 25 fewer
+flops in the ``clk`` domain than release 1.7. Release 1.7 held 930 flops in
+chains 0 to 3 and 929 in chains 4 to 6, and releases 1.2 to 1.6 held 919 in
+each of chains 0 to 6. The spare flops are on no chain (section 9.1).
 
 =======  ===========  ======  ==================================
 Chain    Clock        Flops   Ports
@@ -1062,8 +1169,9 @@ Shift runs with ``scan_en`` and ``test_mode`` high and both resets held high.
 ``scan_en`` selects the scan inputs and enables every clock gate.
 ``test_mode`` takes both resets around their synchronizers, so that they act
 from their pins. Both clocks shift at 20 MHz (50 ns), and the scan ports have
-40% of that period as their budget. On the final netlist of run 38, every
-chain shifted 256 bits without an error.
+40% of that period as their budget. ``scan_en`` also opens the 16 SRAM port
+gates, so the macros are clocked in every shift cycle. On the final netlist
+of run 39, every chain shifted 256 bits without an error.
 
 6.1 Shift timing at the chip
 ----------------------------
@@ -1085,10 +1193,10 @@ chain from its scan source into the block, and from the block to its scan
 sink, as paths between registers, with no budget at these pins. The stream
 and register ports keep their arcs and are timed in shift as well. Apart
 from the arcs of the two reset pins, which they lack, the shift views hold
-the arcs of the functional views within 0.001 ns.
+the arcs of the functional views within 0.001 ns (run 39).
 
 ``make check_views`` compared each shift view with the final netlist and its
-SPEF under the shift constraints, on the layout of run 38. The results are
+SPEF under the shift constraints, on the layout of run 39. The results are
 listed below in ns. The slack of the scan ports comes from the project's own
 timing with the SPEF views and the shift budgets of section 4.1. It counts
 each budget from the register nearest the mean clock arrival as sign-off
@@ -1099,61 +1207,62 @@ the layout.
 ============  ==============  =============  ===============  ==============  ==========
 Corner        Setup, scan_in  Hold, scan_in  Setup, scan_out  Hold, scan_out  Difference
 ============  ==============  =============  ===============  ==============  ==========
-ss_100C_1v60  26.370          0.578          25.706           1.384           0.010
-tt_025C_1v80  27.883          0.262          27.576           0.700           0.004
-ff_n40C_1v95  28.481          0.140          28.336           0.438           0.002
+ss_100C_1v60  26.126          0.696          26.035           1.539           0.010
+tt_025C_1v80  27.726          0.315          27.761           0.796           0.004
+ff_n40C_1v95  28.399          0.174          28.451           0.505           0.002
 ============  ==============  =============  ===============  ==============  ==========
 
-On release 1.7 (run 37) the same check gave 25.507 and 25.783 ns of setup
-slack at ss on ``scan_in`` and ``scan_out``, and a difference of 0.011 ns,
+On release 1.8 (run 38) the same check gave 26.370 and 25.706 ns of setup
+slack at ss on ``scan_in`` and ``scan_out``, and a difference of 0.010 ns,
 and on release 1.4 (run 32) 25.369 and 25.711 ns, and 0.010 ns.
 
 7. Power and IR drop
 ====================
 
 The power of the functional mode is listed below. It was found by the
-sign-off of run 38 at tt_025C_1v80 from the activity of the testbench's
+sign-off of run 39 at tt_025C_1v80 from the activity of the testbench's
 sustained workload, in which both inputs are offered full rate and the
 output is always ready (150 Mbin/s, ``clk`` at 13.334 ns, ``reg_clk`` at
 40 ns). The SRAM share is an estimate, because it rests on the SRAM's typical
 view and on the specification's allowance of 8 mW for each macro. The
-total is an estimate for the same reason. The figures of releases 1.7
-(run 37) and 1.4 (run 32) are given beside them.
+total is an estimate for the same reason. The figures of releases 1.8
+(run 38) and 1.4 (run 32) are given beside them.
 
 ============================  ==============  ==============  ==============
-Share                         Run 38 (mW)     Run 37 (mW)     Run 32 (mW)
+Share                         Run 39 (mW)     Run 38 (mW)     Run 32 (mW)
 ============================  ==============  ==============  ==============
-Eight SRAMs (estimate)        97.32           97.32           97.32
-Clock network                 10.62           10.54           9.66
-Sequential cells              7.94            7.96            7.87
-Combinational cells           9.79            9.53            9.17
-Total (estimate)              125.67          125.35          124.02
+Eight SRAMs (estimate)        71.30           97.32           97.32
+Clock network                 10.14           10.62           9.66
+Sequential cells              8.04            7.94            7.87
+Combinational cells           9.44            9.79            9.17
+Total (estimate)              98.93           125.67          124.02
 ============================  ==============  ==============  ==============
 
-By kind, the cells and the SRAMs' own view draw 47.75 mW of internal power,
-13.78 mW of switching power and 0.14 mW of leakage in run 38. The remaining
+By kind, the cells and the SRAMs' own view draw 21.32 mW of internal power,
+13.46 mW of switching power and 0.14 mW of leakage in run 39. The remaining
 64.00 mW is the allowance of the eight macros, which the sign-off command adds
-to their share. The total misses the target of 125.0 mW by 0.67 mW, against
-0.35 mW on release 1.7, while release 1.6 met it with 124.57 mW (run 36). The
-clock network misses the 9.3 mW that the Oolong-SIC block specification,
-section 14.4, allots to it, by more than releases 1.4 to 1.7 did (10.16 mW
-on release 1.6). Against release 1.7 the combinational cells draw 0.26 mW
-more, the clock network 0.09 mW more and the sequential cells 0.02 mW less.
-The combinational share grew in the logic that the clock stage's setup
-repair rebuilt on the new trees, and in hold and setup buffers (run 38).
-The delay cells that align the ribs (section 3.1) and the cut gate ribs add
-clock cells above the gates, and releases 1.6 to 1.8 add the gate copies and
-the repeaters of their clock trees. The two clock gates added in release 1.4
-save about 0.72 mW in the registers behind them (run 31). Release 1.3 drew
-125.36 mW, of which 9.90 mW in the clock network (run 26), and release 1.2
-126.6 mW, of which 10.9 mW (run 20).
+to their share. The eight SRAMs draw 26.02 mW less than in release 1.8,
+because each of their clock pins now switches only in a cycle in which its
+port is selected. The total meets the target of 125.0 mW, which releases 1.7
+and 1.8 missed, with 26.07 mW to spare. The clock network still misses the 9.3
+mW that the Oolong-SIC block specification, section 14.4, allots to it, with
+10.14 mW, against 10.62 mW on release 1.8 and 10.16 mW on release 1.6. Against
+release 1.8 the combinational cells draw 0.35 mW less and the sequential cells
+0.10 mW more. The delay cells that align the ribs (section 3.1) and the cut
+gate ribs add clock cells above the gates, and releases 1.6 to 1.9 add the
+gate copies and the repeaters of their clock trees. The two clock gates added
+in release 1.4 save about 0.72 mW in the registers behind them (run 31).
+Release 1.3 drew 125.36 mW, of which 9.90 mW in the clock network (run 26),
+and release 1.2 126.6 mW, of which 10.9 mW (run 20).
 
 No workload of the shift mode was simulated for power. The estimate below
 was made without one on the views of run 15, at tt_025C_1v80 with both clocks
 at 20 MHz and every signal toggling in half the cycles, as a random shift
 pattern makes it. The SRAMs count with their own view alone, without the
 allowance of 8 mW, so their share is an estimate and may be low. The
-estimate was not made again on the views of later runs, run 38 included.
+estimate was not made again on the views of later runs, run 39 included.
+Since ``scan_en`` opens the SRAM port gates, the macros are clocked in every
+shift cycle, as they were when the estimate was made.
 
 ============================  ==========
 Share                         mW
@@ -1165,24 +1274,25 @@ Combinational cells           11.8
 Total, leakage 0.14 included  36.4
 ============================  ==========
 
-The static IR drop of run 38 was found by the sign-off command at the power
+The static IR drop of run 39 was found by the sign-off command at the power
 of the functional mode, with 8 mW in each macro and an ideal source at each
 of the 148 supply pin shapes of ``vccd1`` and the 150 of ``vssd1``. It is
-7.45 mV (0.41%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 7.25 mV
-(0.40%) on ``vssd1``, at ``u_banks.u_norm_odd_lo``. Both are estimates. The
+5.59 mV (0.31%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 5.44 mV
+(0.30%) on ``vssd1``, at ``u_banks.u_norm_odd_lo``. Both are estimates. The
 limit is 3% per rail (54 mV at 1.80 V) from the bumps to every cell, and the
-drops of the chip grid and of the block add. The block takes 13.8% of the
-limit, and the chip grid may drop at most 46.5 mV (2.58%) on ``vccd1`` and
-46.7 mV (2.59%) on ``vssd1`` between the bumps and the block's pins. Run 37
-gave 7.45 and 7.24 mV, and run 32 7.39 and 7.19 mV, at the same macros.
+drops of the chip grid and of the block add. The block takes 10.4% of the
+limit, and the chip grid may drop at most 48.4 mV (2.68%) on ``vccd1`` and
+48.5 mV (2.69%) on ``vssd1`` between the bumps and the block's pins. Run 38
+gave 7.45 and 7.25 mV, and run 32 7.39 and 7.19 mV, at the same macros.
 
 8. Hand-off views
 =================
 
-``make views`` writes the views of release 1.8 from its own final DEF in
-``build/flow``, which in run 38 has the SHA-256 beginning ``3dbdf546``. The
-views of release 1.7 are built by ``make views`` in a checkout of commit
-``8cbc4fa``, and those of release 1.6 in a checkout of commit ``c57dad2``.
+``make views`` writes the views of release 1.9 from its own final DEF in
+``build/flow``, which in run 39 has the SHA-256 beginning ``51a37a34``. The
+views of release 1.8 are built by ``make views`` in a checkout of commit
+``2a0d053``, those of release 1.7 in a checkout of commit ``8cbc4fa`` and
+those of release 1.6 in a checkout of commit ``c57dad2``.
 In a checkout of commit ``d812cff``, ``make eco_views`` builds the layout of
 release 1.5 and its views in ``build/eco/flow``. It builds release 1.4's
 layout in ``build/flow`` first, runs the ECO stages on its routed database
@@ -1216,23 +1326,23 @@ extraction of the final DEF with the kit's rules of each corner and the
 kit's via resistance, as in sign-off (run 23), and no longer from the
 router's extraction, which release 1.2's views used.
 
-``make check_views`` reads the views back in the timer at each corner. The
-LEF view and the Liberty view of each mode are timed as the only cell of a
-wrapper and compared port by port with the final netlist and its SPEF under
-the constraints of the same mode, within 0.05 ns. Each SDC view is compared
-with its source constraints, within 1 ps. The pin shapes of the LEF view are
+``make check_views`` reads the views back in the timer at each corner. The LEF
+view and the Liberty view of each mode are timed as the only cell of a wrapper
+and compared port by port with the final netlist and its SPEF under the
+constraints of the same mode, within 0.05 ns. Each SDC view is compared with
+its source constraints, within 1 ps. The pin shapes of the LEF view are
 checked against the supply straps of the final DEF (section 2.4). ``make
 check_pin_table`` compares the outline and every pin shape of the LEF view
-with the committed table of release 1.1. In a checkout of commit
-``d812cff``, ``make eco_checks`` runs the same checks on the views of
-release 1.5. On the layout of release 1.8 (run 38) the Liberty views of
-both modes agreed with the layout at every timed port and every corner, the
-reset pins included, within 0.010 ns. Every SDC view agreed with its source
-within 1 ps, every loaded net was annotated, and the pin table matched. The
-LEF view holds 148 and 150 supply pin shapes. On release 1.7 (run 37) the
-Liberty views agreed within 0.011 ns. On release 1.4 (run 32) they agreed
-within 0.010 ns, and its LEF view differed from that of release 1.3 only in
-the antenna figures of the pins.
+with the committed table of release 1.1. In a checkout of commit ``d812cff``,
+``make eco_checks`` runs the same checks on the views of release 1.5. On the
+layout of release 1.9 (run 39) the Liberty views of both modes agreed with the
+layout at every timed port and every corner, the reset pins included, within
+0.010 ns. Every SDC view agreed with its source within 1 ps, every loaded net
+was annotated, and the pin table matched. The LEF view holds 148 and 150
+supply pin shapes. On release 1.8 (run 38) the Liberty views agreed within
+0.010 ns. On release 1.4 (run 32) they agreed within 0.010 ns, and its LEF
+view differed from that of release 1.3 only in the antenna figures of the
+pins.
 
 Like the constraints, each SDC view gives an output budget as an output
 delay against the clock pin of the register nearest the mean arrival
@@ -1244,17 +1354,18 @@ launching register. On the layout of run 26 the second reading gave 0.03 to
 0.43 ns less output slack, in setup and hold alike, while both read the
 inputs alike. ``make check_views`` therefore sets each such output delay
 against the clock edge, less the register's late arrival at setup and its
-early arrival at hold (run 29). On the layout of run 38 its output slack
+early arrival at hold (run 29). On the layout of run 39 its output slack
 agrees with sign-off within 0.003 ns at every corner in both modes, against
-0.002 ns on the layout of run 37 and 0.001 ns on the layout of run 32. A chip
+0.003 ns on the layout of run 38 and 0.001 ns on the layout of run 32. A chip
 timer that re-times the block with the SDC views must be checked for the
 same difference.
 
 ``make views checks`` renews the views of the layout in ``build/flow``,
 their comparison and the clock, edge register, SRAM and scan figures of
-sections 3, 4.5, 4.6 and 6, which is release 1.8 on the current sources,
-release 1.7 in a checkout of commit ``8cbc4fa``, release 1.6 in a checkout
-of commit ``c57dad2`` and release 1.4 in a checkout of commit ``d812cff``,
+sections 3, 4.5, 4.6 and 6, which is release 1.9 on the current sources,
+release 1.8 in a checkout of commit ``2a0d053``, release 1.7 in a checkout
+of commit ``8cbc4fa``, release 1.6 in a checkout of commit ``c57dad2`` and
+release 1.4 in a checkout of commit ``d812cff``,
 where ``make eco_checks`` does the same for
 release 1.5. ``make signoff`` renews the slack, power and
 drop of sections 4 and 7 for the layouts that the checkout builds. ``make
@@ -1321,8 +1432,8 @@ Release 1.5 used the three spares of cluster 16 listed below, and 407 spare
 cells stayed free. They replaced the main FIFO's head valid
 (``u_align.u_main_fifo.head_valid_q``) at two of its loads, pin A1 of
 ``_26629_`` and pin A of ``_27005_``, with the head valid held low while a
-main beat out of sequence passes. Releases 1.6 to 1.8 hold that logic in
-their RTL and use no spare, so all 410 are free (run 38).
+main beat out of sequence passes. Releases 1.6 to 1.9 hold that logic in
+their RTL and use no spare, so all 410 are free (run 39).
 
 ======================  ========  ==========================================
 Cell                    Kind      Output in release 1.5
@@ -1338,7 +1449,7 @@ Cell                    Kind      Output in release 1.5
 9.2 Version field
 -----------------
 
-The version field of ID (bits 15:8) reads 0x04 in releases 1.7 and 1.8, read
+The version field of ID (bits 15:8) reads 0x04 in releases 1.7 to 1.9, read
 0x03 in release 1.6, 0x02 in release 1.5 and 0x01 up to release 1.4. Each bit
 comes from its own sky130_fd_sc_hd__conb_1 in ``u_regs.u_revision``, wired to
 HI for a 1 and LO for a 0, and each cell stands beside the read hold register
@@ -1348,21 +1459,21 @@ cell. Release 1.5 moved the wire of bit 8
 (``u_regs.u_revision.g_bit[0].u_cell``) from HI to LO and that of bit 9
 (``g_bit[1]``) from LO to HI. Release 1.6 wired bits 8 and 9 to HI and the
 others to LO on its base layers, and release 1.7 wires bit 10 (``g_bit[2]``)
-to HI and the others to LO, as release 1.8 does. The next metal-only ECO would
-move the wire of bit 8 from LO to HI for 0x05. ``make revision_case`` makes
-that flip on the final netlist and checks it against the RTL at 0x05 and at
-0x04. The Oolong-SIC interface specification, section 3.2, states when the
-version changes.
+to HI and the others to LO, as releases 1.8 and 1.9 do. The next metal-only
+ECO would move the wire of bit 8 from LO to HI for 0x05. ``make
+revision_case`` makes that flip on the final netlist and checks it against the
+RTL at 0x05 and at 0x04. The Oolong-SIC interface specification, section 3.2,
+states when the version changes.
 
 9.3 Positions
 -------------
 
-The tables of this section come from release 1.8's final layout (run 38,
-final DEF ``3dbdf546``), where every spare is free. Releases 1.4 to 1.7
-placed their spares elsewhere. The tables of release 1.7 stand in the notes
-of commit ``cfc0827``, those of release 1.6 in the notes of commit
-``51d755b``, and those of releases 1.4 and 1.5 in the notes of commit
-``d812cff``.
+The tables of this section come from release 1.9's final layout (run 39,
+final DEF ``51a37a34``), where every spare is free. Releases 1.4 to 1.8
+placed their spares elsewhere. The tables of release 1.8 stand in the notes
+of commit ``02dc858``, those of release 1.7 in the notes of commit
+``cfc0827``, those of release 1.6 in the notes of commit ``51d755b``, and
+those of releases 1.4 and 1.5 in the notes of commit ``d812cff``.
 
 .. include:: spare_cells.rst
 
@@ -1372,26 +1483,31 @@ of commit ``cfc0827``, those of release 1.6 in the notes of commit
 10.1 Open items
 ---------------
 
-The items below are open on release 1.8 and are the reason why it is not
-signed off. Both stand in the block's list of pending items with their
-figures.
+The items below are open on release 1.9. The clock network power stands in
+the block's list of pending items with its figure. Together with the sign-off
+of run 39, which did not end (section 1), they are the reason why release 1.9
+is not signed off.
 
 =====================  ==========================================================
-Item                   State on run 38
+Item                   State on run 39
 =====================  ==========================================================
-Clock network power    10.62 mW against 9.3 mW (estimate). Release 1.7 drew
-                       10.54 mW, release 1.6 10.16 mW and release 1.4 9.66 mW.
-Total power            125.67 mW against 125.0 mW (estimate). Release 1.7
-                       drew 125.35 mW and release 1.6 124.57 mW (section 7).
+Clock network power    10.14 mW against 9.3 mW (estimate). Release 1.8 drew
+                       10.62 mW, release 1.7 10.54 mW, release 1.6 10.16 mW
+                       and release 1.4 9.66 mW.
+Open SRAM accesses     Each SRAM access stays open until its port is next
+                       selected, and meets accesses of the other port in the
+                       workload runs by the model of commit ``b7c54f0``
+                       (section 1.1). The RTL of that commit closes each
+                       access in the next cycle and in reset.
 =====================  ==========================================================
 
-Release 1.7 was open on the large rib means at ss (0.108 ns apart), the
-clock network power (10.54 mW) and the total power (125.35 mW, run 37), and
-release 1.6 on the clock network power alone (10.16 mW, run 36). The items
-below were open on releases 1.4 and 1.5, with the figures of release 1.4,
-whose cells and clock trees release 1.5 keeps. The large rib means at ss
-and tt and the clock pin slew are met on release 1.8 (sections 3.1 and
-3.2).
+Release 1.8 was open on the clock network power (10.62 mW) and the total power
+(125.67 mW, run 38), release 1.7 on the large rib means at ss (0.108 ns
+apart), the clock network power (10.54 mW) and the total power (125.35 mW, run
+37), and release 1.6 on the clock network power alone (10.16 mW, run 36). The
+items below were open on releases 1.4 and 1.5, with the figures of release
+1.4, whose cells and clock trees release 1.5 keeps. The large rib means at ss
+and tt and the clock pin slew are met on release 1.9 (sections 3.1 and 3.2).
 
 =====================  ==========================================================
 Item                   State on run 32
@@ -1423,18 +1539,15 @@ The items below were not checked on the block and are left to the chip.
 - The LEF view in a placer or router.
 - The input edge registers in ``shift`` and at tt, since their check runs
   in ``func`` at ss and ff only (section 4.5).
-- The net capacitance of the SPEF views of release 1.8 against sign-off's
+- The net capacitance of the SPEF views of release 1.9 against sign-off's
   SPEF. The views are extracted as sign-off extracts them, in OpenROAD from
   the final DEF with the kit's via resistance. On release 1.1 that
   extraction held the net capacitance of sign-off's SPEF at each corner
-  (run 23). On the layout of run 38 the slack that ``make check_views``
-  finds lies within 0.003 ns of sign-off's at every output. The worst setup
-  slack of all paths on the views' SPEF and the slack at the inputs were not
-  compared with sign-off on run 38. On the layout of run 37 the worst setup
-  slack at ss on the views' SPEF was 0.620 ns, against 0.622 ns in
-  sign-off, and the port slack agreed within 0.002 ns at every output and
-  within 0.001 ns at the worst input of each port.
-- The main-port hold after a short symbol (section 1.6), which the testbench
+  (run 23). On the layout of run 39 the worst setup slack at ss on
+  the views' SPEF was 0.439 ns, against 0.441 ns in sign-off, and the port
+  slack that ``make check_views`` finds agreed with sign-off within 0.003 ns
+  at every output and within 0.002 ns at the worst input of each port.
+- The main-port hold after a short symbol (section 1.7), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
 - The expiry of a waiting reference start while the main start is held
