@@ -438,6 +438,12 @@ set aim_step  0.005
 set aim_rise  0.300
 set rise_step 0.020
 
+# The ss aim never goes past aim_ceiling, 0.05 ns inside the 5.0 ns limit of
+# the mean insertion delay, which the extracted mean follows to within
+# 0.02 ns. Rising by 0.14 and 0.30 ns, two placements ended at 5.119 and
+# 5.211 ns.
+set aim_ceiling 4.950
+
 # Band of the large ribs with each taking its best option, the aims moved
 # by shifts, a dict of corner and shift
 proc predicted_band {offsets shifts} {
@@ -469,12 +475,16 @@ proc predicted_band {offsets shifts} {
 
 # Shifts of the aims, a dict of corner and shift
 proc best_aim_shifts {offsets aims} {
-    global aim_reach aim_step aim_rise rise_step corner_slow
+    global aim_reach aim_step aim_rise rise_step corner_slow aim_ceiling
     set best_shifts [dict map {corner aim} $aims {expr {0.0}}]
     set best_band   [predicted_band $offsets $best_shifts]
+    set headroom [expr {$aim_ceiling - [dict get $aims $corner_slow]}]
     set steps [expr {int(round($aim_rise / $rise_step))}]
     for {set step 1} {$step <= $steps} {incr step} {
         set rise   [expr {$step * $rise_step}]
+        if {$rise > $headroom} {
+            break
+        }
         set shifts [dict map {corner aim} $aims {expr {$rise * $aim / [dict get $aims $corner_slow]}}]
         set band   [predicted_band $offsets $shifts]
         if {$band < $best_band - 0.005} {
@@ -487,6 +497,9 @@ proc best_aim_shifts {offsets aims} {
     set steps [expr {int(round($aim_reach / $aim_step))}]
     for {set step [expr {-$steps}]} {$step <= $steps} {incr step} {
         set fine   [expr {$step * $aim_step}]
+        if {[dict get $rise_shifts $corner_slow] + $fine > $headroom && $fine > 0} {
+            continue
+        }
         set shifts $rise_shifts
         dict set shifts $corner_slow [expr {[dict get $rise_shifts $corner_slow] + $fine}]
         set band [predicted_band $offsets $shifts]
