@@ -1107,6 +1107,14 @@ proc large_average {means} {
 # the large ribs in the round before.
 set aim_margin 0.25
 
+# The ss aim stays at or under aim_ceiling. The extracted layout comes out
+# 0.18 to 0.21 ns earlier than this aim, and the trim keeps the mean near it,
+# so 5.13 ns holds the mean insertion delay near 4.95 ns, inside its 5.0 ns
+# limit. Latest ribs at 4.957 and 5.137 ns put the aim at 5.207 and 5.387 ns
+# and the mean at 5.01 and 5.18 ns. A rib later than the ceiling less its
+# shortest chain then stays late by the difference.
+set aim_ceiling 5.130
+
 # A rib keeps its chain unless another comes nearer the aims by more than
 # chain_gain, so that a few ps of change in the routes do not swap chains.
 # Each cell of a chain counts cell_cost against it, so that of two chains
@@ -1152,7 +1160,7 @@ for {set round 0} {$round < 10} {incr round} {
         }
         set adjusted [lmap rib $ribs mean $means {extracted_mean [$rib getName] $mean $corner}]
         if {$round == 0 && $corner eq $corner_slow} {
-            dict set aims $corner [expr {[tcl::mathfunc::max {*}$means] + $aim_margin}]
+            dict set aims $corner [expr {min([tcl::mathfunc::max {*}$means] + $aim_margin, $aim_ceiling)}]
         } elseif {$round > 0 && $corner ne $corner_slow} {
             dict set aims $corner [large_average $adjusted]
         }
