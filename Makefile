@@ -38,8 +38,11 @@ $(CELL_LEF) $(FLOW_LIBERTY): $(APPROVED_LIST) ;
 
 LEF_FILES    = $(TECH_LEF) $(PNR_CELL_LEF) $(SRAM_LEF)
 
-# Seed of global placement
-PLACE_SEED   ?= 1
+# Seed of global placement. On placement 1 of release 1.9's netlist the
+# south-gap branch rib of column 4 came 0.88 ns after the next rib at ss
+# before padding, which the clock stage cannot close (run 39), so the
+# release takes placement 2.
+PLACE_SEED   ?= 2
 
 STAGE_ENV    = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) \
                LEF_FILES="$(LEF_FILES)" LIBERTY="$(FLOW_LIBERTY)" PLACE_SEED=$(PLACE_SEED)
