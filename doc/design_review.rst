@@ -1312,3 +1312,143 @@ below.
        and release 1.5's version in the fault runs.
      - Name the flip of bit 8 to 0x05 and release 1.6's version.
      - Block specification 10.1, README, bench notes. Closed
+
+12. Review of release 1.9's SRAM port clock gates
+=================================================
+
+The gating of each SRAM port's clock pin by the port's select (sections 2.5
+and 11 of the block specification) was reviewed by a reader with no part in
+it, on the RTL with the testbench, the state banks' unit bench and the
+four-state reset run, on the kit's transistor netlist of the macro and on the
+clock stage and final layout of a build of the change, and the findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 38 30 21
+
+   * - Row
+     - Sev.
+     - Failing case
+     - Fix
+     - Covered by, state
+   * - J1
+     - high
+     - The macro registers its select and address on the port's own clock,
+       and its control logic keeps the wordline enable on, with the write or
+       sense enable behind it, while that clock is low and the registered
+       select is set. Precharge runs only in a clocked high phase. A gated
+       port therefore stays in its last access until its next edge. In the
+       workload, port 1 of ``u_weight_even_lo`` reads word 511 (bin 1022)
+       at 7,713.7 ns and is not clocked again in that symbol, because the
+       reads move to the upper half. Port 0 writes word 511 at 7,887.1 ns,
+       13 cycles later, into a row whose port-1 wordline is still on and
+       whose port-1 bitlines have not been precharged since, and the other
+       three words of row 127 are written into the same open row. With one
+       lane, port 0 then stays in that write through the odd symbol, whose
+       read of word 511 at 21,367.7 ns meets it. Both are the read and write
+       of one word that section 7 forbids and the view leaves undefined.
+       They come at the last bins of each half in every symbol and at every
+       pause of the stream. A monitor of open accesses counted 20 writes
+       into an open read and 16 reads of an open write in the workload, 143
+       and 239 in ``cyclic_prefix``, cases in every other run tried, and
+       none in the workload on release 1.8's RTL.
+     - Close every access with one deselected edge. Each port's gate opens
+       in the cycle of its select and in the cycle after (``port1_enable``
+       or ``port1_read_q`` for port 1, ``enable_q`` or a copy of it one
+       cycle later for port 0), so that the macro registers its select high
+       and drops its enables. On a copy of the RTL this removed every case
+       in six runs, for 58 more port-0 and 48 more port-1 edges than the
+       workload's 10,270 and 20,480. Section 11 must state that an access
+       stays open until the port's next edge.
+     - Commit ``b7c54f0`` clocks each port in the cycle of its select and
+       the one after, and also while the core reset is asserted, because a
+       reset clears the closing register and left a write open across it in
+       ``core_reset`` and ``both_resets``. The fault runs of J2, and the
+       sign-off power of run 39. Closed
+   * - J2
+     - high
+     - The changed model counts a collision only when both ports are
+       clocked at one edge, and the assertion in ``sic_state_banks`` checks
+       the same, so neither sees an access that meets one still open on the
+       other port. Release 1.8's model read port 0's registers from its last
+       edge and so caught the read of an open write. With it the workload
+       fails on this RTL at output beats 2,559, 3,071, 3,583, 4,095, 4,607
+       and 5,119 (indices 1022 and 2046, where the weight read unknown).
+       The change of the model made these pass, and the integration notes
+       being written for release 1.9 ask a chip simulation to model the
+       macro in the same way. Neither model sees a port-0 write into an
+       open port-1 read.
+     - The model keeps each port's access open until the port's next edge.
+       A port-1 read of the word in port 0's open write, and a port-0 write
+       into the row of port 1's open read, give unknown data and an error.
+       The assertion checks the same from ``enable_q``, ``write_q``,
+       ``addr_q``, ``port1_read_q`` and a registered read address, and the
+       integration notes give the chip that rule.
+     - The model keeps release 1.8's rule and reports both cases as errors
+       (commit ``b7c54f0``). ``make fault_runs`` requires the errors in
+       ``workload`` and ``cyclic_prefix`` with the gating of this change,
+       and in ``core_reset`` and ``both_resets`` with the clocks stopped in
+       reset, and every bench run passes on the fixed RTL. The design's
+       assertion still checks same-edge collisions only, which the closing
+       edge leaves as the only case. Closed
+   * - J3
+     - medium
+     - Each SRAM clock pin is now driven by its gate, while the clock
+       repairs expect a clock buffer there. The clock stage's size table on
+       the global routes holds no gate, and its gate padding weakens a gate
+       to sdlclkp_2 while the gate's pins stay within 0.150 ns, above the
+       SRAM pins' 0.130 ns. On the build's clock stage, with placement
+       parasitics at ss, 7 of the 16 SRAM clock pins were over 0.130 ns,
+       each behind an sdlclkp_2 gate (0.155 ns at ``u_norm_odd_hi`` clk1).
+       The routing stage found ``u_norm_odd_hi.u_p1_gate`` and
+       ``u_weight_even_lo.u_p1_gate`` over 0.140 ns at ss and took them back
+       to sdlclkp_4. A gate at sdlclkp_4, or at sdlclkp_1 as four port-0
+       gates ended, that is still over its bound goes to the trim's repeater
+       branch. That branch reads the driver's output pin X, which a gate
+       lacks (its output is GCLK), so the routing stage stops with an error.
+     - Keep the SRAM port gates out of every step that makes a gate
+       smaller. Let the clock stage and the trim take sdlclkp_1 and
+       sdlclkp_2 to sdlclkp_4, and give a gate at sdlclkp_4 a repeater on
+       its output net, found by the pin's direction rather than its name.
+     - Commit ``297a097`` (gate kept at its size, sdlclkp_1 and sdlclkp_2
+       taken to sdlclkp_4 by the trim, output pin found by direction). The
+       clock and routing stage logs of run 39 and the SRAM margin check's
+       clock slew. Closed
+   * - J4
+     - low
+     - Section 2.5 puts all 16 SRAM port gates beyond the macro rows, on
+       branch buffers at the gap mouths. On the build's final layout only
+       the eight port-0 gates stand there, beside clk0 in the gaps and end
+       channels. The eight port-1 gates stand in the centre band beside
+       clk1 (y 560 and 1,493 um) and hang on the gate ribs of columns 2, 4,
+       6 and 7. Section 14.4.3 still hangs the SRAM clock pins on the branch
+       trees, and section 3.1 of the integration notes has the branch
+       buffers drive them and promises a repeater to any driver over
+       0.140 ns at an SRAM clock pin, which J3 shows the trim cannot give a
+       gate.
+     - Describe the port-0 gates on the branch trees, the port-1 gates on
+       the centre gate ribs and each SRAM pin one gate below its rib, with
+       the figures of the next build.
+     - Block specification 2.5 and 14.4.3 and integration notes 3.1 on
+       run 39. Closed
+
+No fault was found in the areas below. The port-1 select meets its gate with
+3.61 ns of setup and 2.41 ns of hold at ss on the build's clock stage, so the
+gate's earlier clock pin costs less than the margin. The read registers take
+dout1 only through ``port1_read_q`` in the cycle after a read, and the
+readback pair register takes dout0 at the edge after the macro's read edge, as
+before. An unknown gate latch passes one unknown clock edge to its macro in
+the first high phase, before reset acts, and the model writes nothing on it.
+The latch takes 0 in the first low phase, because ``enable_q`` and the read
+requests are reset, and the four-state run finds every control output known in
+all 267 samples. In shift, ``scan_en`` opens every SRAM gate, so every port is
+clocked in every shift cycle as before, no flop or chain changes, and capture
+uses the functional selects. The unit bench passes and its collision case
+still stops on the design's assertion. The synthesized netlist is proved
+equivalent to the RTL, with the eight macros compared at their pins. The
+workload selects port 1 in 28.6% of its cycles and port 0 in 11.5 to 17.2%, as
+section 11 states. Hold at the macro pins was judged by reasoning only, since
+the pins stay on the register tree within the clock check's 3% of the mean and
+the hold need of section 12 stands. The layout flow and sign-off were not run
+for this review.

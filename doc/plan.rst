@@ -139,8 +139,8 @@ drivers, 19 branch buffers and 41 ribs (14 gate ribs, 8 register ribs and
 
 Clock wiring on met3 and met4 cannot cross a macro. Every sink beyond the
 inner edge of a macro row (port-0 gates and registers, the readback pair
-gates, the reference FIFO gates in the south gap and all 16 SRAM clock pins,
-which lie on the macros' faces) is therefore driven by a branch buffer at the
+gates, the reference FIFO gates in the south gap and the eight SRAM port-0
+gates, which stand beside ``clk0`` on the macros' west faces) is therefore driven by a branch buffer at the
 inner mouth of the nearest gap or end channel of that row. The gates and the
 other sinks at one mouth take separate branch buffers, so that the deep gated
 subtrees do not share a tree with the registers beside them, and the gates at
@@ -148,6 +148,10 @@ one mouth are cut by their y in the same way as the gate ribs. The gates of
 the south gap below column 4 are cut onto two branches in this way. A branch
 rib drives its branch buffer over about 450 to 500 um and keeps its full
 drive.
+
+The eight SRAM port-1 gates stand in the centre band beside ``clk1`` on the
+macros' inner long edges and hang on the gate ribs of their columns. Each
+SRAM clock pin is driven by its gate alone.
 
 A clock gate (sdlclkp) whose registers lie beyond a macro row in more than
 one strip gets a copy for each further strip, and a gate of 40 registers or
@@ -207,7 +211,9 @@ input, one row below the rib. A chain is a run of clkdlybuf4s50_1 and a
 tail of up to four cells from the table below, and it always ends in a
 clkbuf_2 that drives the rib. The aim is set once, 0.25 ns past the latest
 rib mean before padding, because chains under about 0.5 ns come in steps of
-0.15 ns or more. In each round every rib takes the whole chain whose mean
+0.15 ns or more, and at most 5.13 ns at ss, since the extracted layout comes
+out 0.18 to 0.21 ns earlier and the mean insertion delay must stay within
+5.0 ns. In each round every rib takes the whole chain whose mean
 comes nearest the aim. The mean of a chain that the rib has had is taken as
 measured. Any other chain is predicted from the rib's mean before padding,
 the chain's sum in the table and the rib's own mean error of that table on
@@ -1279,6 +1285,25 @@ FIFO entries, pipeline stage banks and band registers are clock gated by their
 valid or write enable through ``sic_clock_gate``. ``scan_en`` enables every
 gate during shift.
 
+Each SRAM port's clock pin is gated through a ``sic_clock_gate`` in
+``sic_sram_512x32``. The gate is open in the cycle of the port's select (the
+inverse of its ``csb``), in the cycle after it and while the core reset is
+asserted. The macro's view charges 13.8 pJ of internal power at every edge of
+a clock pin, selected or not, which was 33.3 mW for the 16 pins of release 1.8
+(run 38), clocked in every cycle, while port 1 is selected in about 29% and
+port 0 in 11 to 17% of the workload's cycles.
+
+The macro keeps the wordline and the write or sense enable of an access on
+while its clock is low, and ends the access only at the port's next rising
+edge. The edge after each select, taken with the port deselected, closes the
+access, so no access is left open when the other port reaches the same word
+or row. The edges in reset close an access that a core reset cut short, since
+the reset clears the register that holds the select for the closing edge. The
+port-0 select comes from a register on ``clk``, and the port-1 select is formed
+from the read request and the address half, as ``csb1`` was. The macro's
+outputs hold while its port is not clocked, and each read register takes
+``dout1`` only in the cycle after a read.
+
 Registers that change only on rare events are gated in groups. The pending
 and active clear marks and the one-lane done bits of band control share one
 gate, which opens at a start of symbol, a CLEAR write and the last beat of a
@@ -1787,6 +1812,14 @@ layout measures 0.552 and 0.366 of its ss mean for ``clk``. The skew and
 the rib alignment do not shrink in that proportion, so their limits are the
 same at every corner.
 
+The insertion delay rests on the latest rib before padding, which the
+placement sets. Release 1.9 is built on placement 2 of global placement
+(``PLACE_SEED``). On placement 1 of its netlist the south-gap branch rib of
+column 4 came 0.88 ns after the next rib before padding, and the clock stage
+left the large ribs 0.445 ns apart. On placement 3 the mean insertion came
+to 5.119 ns, and with the aims capped the trim left the large ribs 0.123 ns
+apart at ss (run 39). The flow is not shown to close every placement.
+
 14.4.3 Skew
 ~~~~~~~~~~~
 
@@ -1905,7 +1938,8 @@ and ff, where that narrows the band that the chains predict, since the slew
 repair can leave a large rib late with nothing in its chain to take out (0.22
 ns after the median on one placement). The ss aim is then moved by up to 0.06
 ns to where the chains predicted best for the large ribs lie in the narrowest
-band. A rib more than 0.025 ns from an aim at any corner then takes the option
+band. Neither step takes the ss aim past 4.95 ns, because the extracted mean
+follows the aim to within 0.02 ns. A rib more than 0.025 ns from an aim at any corner then takes the option
 predicted nearest the aims at every corner, if it gains more than 0.010 ns. An
 option swaps the masters of up to two of its delay cells among
 clkdlybuf4s15_1, s18_1, s25_1 and s50_1, which share one footprint, and may
@@ -1951,11 +1985,15 @@ Every clock pin of the final layout    0.200 ns at every corner, extracted
 For ``clk`` 2% is 0.267 ns. Setup and hold are signed off with the real
 arrivals, so the skew is counted in every slack. Registers on two ribs
 share their clock only up to a spine buffer or column driver, and the
-derates act on the rest. The SRAM clock pins stay on the register tree.
-They hang on the branch trees, and the padding counts them with the
+derates act on the rest. Each SRAM clock pin hangs one gate below the tree,
+the port-0 gates on the branch trees and the port-1 gates on the centre gate
+ribs (section 2.5). Before release 1.9 the pins hung on the branch trees
+directly, and the padding counted them with the
 registers below each branch rib, so they come within 0.096 ns of the
 register mean at ss on release 1.5's layout (0.119 ns at tt and 0.093 ns at
-ff). Their slew is given in section 14.5.2.
+ff). On release 1.9's layout the gated pins lie within 0.146 ns of the
+register mean at ss (0.078 ns at tt and 0.048 ns at ff, run 39). Their slew
+is given in section 14.5.2.
 
 14.4.4 Clock power
 ~~~~~~~~~~~~~~~~~~
@@ -2021,9 +2059,17 @@ On release 1.8's layout the clock network draws 10.62 mW and the block 125.67
 mW. The trees beyond the macro rows built to 0.145 ns and the three branch rib
 repeaters hold the large rib band. A layout of the same RTL with the far trees
 at 0.160 ns and no branch rib repeaters draws 10.56 and 125.28 mW, with the
-band at 0.125 ns (build d of run 38). Of the 97.32 mW in the macros, 33.32 mW
-is the internal power of their 16 clock pins, which switch in every cycle
-while the workload selects a port in 11 to 29% of the cycles.
+band at 0.125 ns (build d of run 38).
+
+The macros' 16 clock pins drew 33.32 mW of release 1.8's 97.32 mW in the
+macros, since they switched in every cycle. From release 1.9 on each SRAM
+port is clocked only in the cycle of its select, the cycle after and during
+reset (section 11). On release 1.9's layout the block draws 100.10 mW, of
+which 71.45 mW in the macros (64 mW of them the 8 mW per macro that
+sign-off adds to the view) and 10.78 mW in the clock network (run 39). The
+clock network of four layouts of the same RTL drew 10.72 to 11.43 mW, and
+10.14 mW on a layout of the gates without their closing edges, so the
+placement moves it by more than the gates do.
 
 14.4.5 Structures for equal arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
