@@ -11,7 +11,7 @@ Oolong-SIC integration notes
 
 ``oolong_sic`` is a flat hard block of the remote-PHY node ASIC, which carries
 two copies of it, one per upstream OFDMA channel. In release 1.9 it holds
-41,199 placed standard cells of sky130_fd_sc_hd besides taps and fill,
+42,895 placed standard cells of sky130_fd_sc_hd besides taps and fill,
 restricted to the approved cell list, and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros. The core clock ``clk`` runs at
 75 MHz and the register clock ``reg_clk`` at 25 MHz, asynchronous to it. The
@@ -21,19 +21,22 @@ specification and the Oolong-SIC interface specification.
 These notes describe release 1.9. It changes the RTL of release 1.8 in one
 place, to save power. Each SRAM port's clock pin (``clk0``, ``clk1``) is now
 driven through a ``sic_clock_gate`` (sky130_fd_sc_hd__sdlclkp, test enable
-``scan_en``) inside ``sic_sram_512x32``, enabled by the port's select, which
-is the inverse of its ``csb``. A port is therefore clocked only in a cycle in
-which it reads or writes (section 1.1). The macro's timing view charges 13.8
-pJ at every edge of a clock pin, selected or not, and the 16 clock pins drew
-33.3 mW of release 1.8's 125.67 mW (run 38). No port or register is added,
-and the version field of the ID register still reads 0x04. An SRAM access now
-stays open until its port is next selected (section 1.1).
-The block was synthesized, placed, clocked and routed again from these sources
-with the flow scripts of release 1.8, so every figure of the layout is new.
-The ports, the outline, the pins and their order are those of release 1.1.
-Release 1.9 is the layout of run 39, one ``make signoff RELEASE=1`` in a fresh
-clone of commit ``b47abd1``, whose final DEF has the SHA-256 beginning
-``51a37a34``.
+``scan_en``) inside ``sic_sram_512x32``. The gate is open in the cycle of the
+port's select, in the cycle after it and while the core reset is asserted, so
+that every access of the macro is closed by a clock edge with the port
+deselected (section 1.1). The macro's timing view charges 13.8 pJ at every
+edge of a clock pin, selected or not, and the 16 clock pins drew 33.3 mW of
+release 1.8's 125.67 mW (run 38). No port and no register of the register map
+is added, and the version field of the ID register still reads 0x04. The
+block was synthesized, placed, clocked and routed again from these sources,
+so every figure of the layout is new. The flow is that of release 1.8 with
+four changes. The clock stage and the trim keep the size of every SRAM port
+gate and take a gate over its bound to sdlclkp_4 or give it a repeater, the
+pad aim at ss stays at or under 5.13 ns in the clock stage and 4.95 ns in the
+trim, and global placement takes seed 2. The ports, the outline, the pins and
+their order are those of release 1.1. Release 1.9 is the layout of run 39,
+one ``make signoff RELEASE=1`` in a fresh clone of commit ``805570d``, whose
+final DEF has the SHA-256 beginning ``b6104129``.
 
 Release 1.8 mended one fault of release 1.7 in the RTL. Each beat of the
 update lane reads SMOOTH once, in stage 1, for the width of the power dither
@@ -82,68 +85,70 @@ placed, clocked and routed again from that RTL. The ``clk`` tree was new
 (section 1.6), and the global routes size cells down where setup allows, to
 save power (run 28). It held 41,417 placed standard cells.
 
-The figures of these notes come from the sign-off and the project's own
-checks of run 39, on the layout of release 1.9, unless they name another
-release or run. Figures of release 1.8 (run 38) are given beside them where
-the chip sees a difference, and figures of release 1.4 (run 32), whose cells
-and clock trees release 1.5 keeps, where a chip moves from those releases.
-The notes of commit ``02dc858`` hold every figure of release 1.8, those of
-commit ``cfc0827`` every figure of release 1.7, and those of commit
-``51d755b`` every figure of release 1.6. Section 8 gives the commands that
-measure them again. Figures that rest on the SRAM's typical-only view, the
-paths through the SRAMs, the power and the IR drop among them, are estimates
-and are marked so.
+The figures of release 1.9 come from its final layout, the DEF beginning
+``b6104129``. The development build of run 39 built that DEF byte for byte
+from the same sources and flow, and the project's own checks (``make
+checks``) and the sign-off command's size, placement, routing, power, slack,
+exceptions and constrained checks were run on it. Figures marked
+(development build) come from these. The release run of run 39 repeated them
+on its own build with the same figures, and gave the IR drop, DRC, LVS, the
+sign-off clock checks, the testbench runs and the verdict, marked (release
+run). Figures of release 1.8 (run 38) are given
+beside them where the chip sees a difference, and figures of release 1.4
+(run 32), whose cells and clock trees release 1.5 keeps, where a chip moves
+from those releases. The notes of commit ``02dc858`` hold every figure of
+release 1.8, those of commit ``cfc0827`` every figure of release 1.7, and
+those of commit ``51d755b`` every figure of release 1.6. Section 8 gives the
+commands that measure them again. Figures that rest on the SRAM's
+typical-only view, the paths through the SRAMs, the power and the IR drop
+among them, are estimates and are marked so.
 
 Release 1.9 is not signed off, and release 1.2 stays the signed-off release.
-One target stands open in the block's list of pending items, the clock network
-power of the Oolong-SIC block specification, section 14.4, and the SRAM
-accesses that release 1.9 leaves open are listed with it in section 10.1. The
-total power, which releases 1.7 and 1.8 missed, is met on release 1.9 (section
-7). Release 1.8 was not signed off because of the clock network power and the
-total power, release 1.7 because of the large rib band at ss, the clock
-network power and the total power, release 1.6 because of the clock network
-power alone, and releases 1.4 and 1.5 because that target and the project's
-own clock checks stayed open on them. Release 1.2 is the ECO layout of run 20
-(final DEF beginning ``d93ab86c``), which gave SIGNOFF PASS under the release
-bars in run 21 and is rebuilt from commit ``791d2cd``. A chip that needs a
-signed-off block must take release 1.2 with its own edition of these notes.
-The targets that the layouts of runs 32 and 36 to 39 missed are listed below
-with their figures. The ECO of release 1.5 keeps every cell and reroutes no
-clock net, so the figures of run 32 stand on release 1.5 as well.
+Two targets stand open in the block's list of pending items: the clock
+network power of the Oolong-SIC block specification, section 14.4, and the
+reach of the spare cells of section 14.8.3, which two SRAM port-0 gates miss
+(section 10.1). The total power, which releases 1.7 and 1.8 missed, is met on
+release 1.9 (section 7). Release 1.8 was not signed off because of the clock
+network power and the total power, release 1.7 because of the large rib band
+at ss, the clock network power and the total power, release 1.6 because of
+the clock network power alone, and releases 1.4 and 1.5 because that target
+and the project's own clock checks stayed open on them. Release 1.2 is the
+ECO layout of run 20 (final DEF beginning ``d93ab86c``), which gave SIGNOFF
+PASS under the release bars in run 21 and is rebuilt from commit
+``791d2cd``. A chip that needs a signed-off block must take release 1.2 with
+its own edition of these notes. The targets that the layouts of runs 32 and
+36 to 39 missed are listed below with their figures. The ECO of release 1.5
+keeps every cell and reroutes no clock net, so the figures of run 32 stand on
+release 1.5 as well.
 
 ====================  =========  =============  =============  =============  =============  =============
 Item                  Target     Release 1.4    Release 1.6    Release 1.7    Release 1.8    Release 1.9
                                  (run 32)       (run 36)       (run 37)       (run 38)       (run 39)
 ====================  =========  =============  =============  =============  =============  =============
-Large rib means of    0.10 ns    0.057 ns       0.097 ns       0.108 ns       0.064 ns       0.085 ns
+Large rib means of    0.10 ns    0.057 ns       0.097 ns       0.108 ns       0.064 ns       0.087 ns
 ``clk`` at                       apart          apart          apart          apart          apart
 ss_100C_1v60
-Large rib means of    0.10 ns    0.114 ns       0.058 ns       0.063 ns       0.047 ns       0.072 ns
+Large rib means of    0.10 ns    0.114 ns       0.058 ns       0.063 ns       0.047 ns       0.069 ns
 ``clk`` at                       apart          apart          apart          apart          apart
 tt_025C_1v80
 Clock pins of the     0.200 ns   3 pins over,   none over,     none over,     none over,     none over,
 final layout at ss               worst          worst          worst          worst          worst
-                                 0.216 ns       0.190 ns       0.186 ns       0.188 ns       0.190 ns
-Clock network power   9.3 mW     9.66 mW        10.16 mW       10.54 mW       10.62 mW       10.14 mW
+                                 0.216 ns       0.190 ns       0.186 ns       0.188 ns       0.189 ns
+Clock network power   9.3 mW     9.66 mW        10.16 mW       10.54 mW       10.62 mW       10.78 mW
                                  (estimate)     (estimate)     (estimate)     (estimate)     (estimate)
-Total power           125.0 mW   124.02 mW      124.57 mW      125.35 mW      125.67 mW      98.93 mW
+Total power           125.0 mW   124.02 mW      124.57 mW      125.35 mW      125.67 mW      100.10 mW
                                  (estimate)     (estimate)     (estimate)     (estimate)     (estimate)
+Reach of the spare    350 um     260 um         270 um         255 um         310 um         415 um,
+cells                                                                                        2 cells over
 ====================  =========  =============  =============  =============  =============  =============
 
-Run 39 gave no sign-off verdict, because its sign-off command was stopped
-while it ran DRC, LVS and the IR drop. The 25 checks that had ended passed,
-the testbench on the RTL and on the synthesized and final netlists, coverage,
-mutants, equivalence, the electrical limits, routing, antennas, slack, clocks
-and power among them, and two were not applicable (rebuilt and frozen). That
-command wrote no report, and its goals, record, levels and faults checks did
-not run. The project's own checks that ``make signoff`` runs after the command
-were run on the layout of run 39 with ``make checks``, and every one passed,
-the clock-tree and clock-slew checks included. The sign-off figures of these
-notes (cells, wire lengths, slack, clock arrivals, power and IR drop) come
-from ``signoff run --only placement,routing,power,ir,clocks,slack`` on the
-same layout, in which all six checks passed. DRC and LVS, which run 39's
-sign-off command left unfinished, passed on the same layout in ``signoff run
---only drc,lvs``.
+Run 39 gave SIGNOFF PASS under the release bars, with 30 checks passed and
+four not applicable, DRC and LVS among them with the SRAMs taken as black
+boxes (release run). Of the project's own checks that ``make signoff`` runs
+after the command, the spare-cell check failed on the reach of the two SRAM
+port-0 gates and every other one passed, so ``make signoff`` ended with a
+failing status. The clock network power, which neither the command nor an
+own check holds to its target, stands open with its estimate.
 Run 38 gave SIGNOFF FAIL on the total power of 125.67 mW and on its record
 check, with 28 checks passed. Run 37 gave SIGNOFF FAIL on the total power
 alone, with 29 checks passed, and of its own checks the clock-tree check
@@ -157,72 +162,90 @@ against the block's own tighter bound (section 3.2).
 1.1 What the chip sees differently in release 1.9
 -------------------------------------------------
 
-Release 1.9 adds no port and no register to release 1.8. The register map and
-its reset values, the version field of the ID register, the readback and the
-timeout bounds of both stream ports are those of release 1.8, and so is every
-other behaviour at the ports and registers that the testbench of release 1.9
-checks, apart from the open SRAM accesses described below. The ports, the
-outline, the pins and their order are those of release 1.1, and the LEF view
-of run 39 matches the committed pin table of release 1.1.
+Release 1.9 adds no port to release 1.8 and no register to its register map.
+The register map and its reset values, the version field of the ID register,
+the readback and the timeout bounds of both stream ports are those of release
+1.8, and so is every other behaviour at the ports and registers. The ports,
+the outline, the pins and their order are those of release 1.1, and the LEF
+view of run 39 matches the committed pin table of release 1.1 (development
+build).
 
 Inside the block, each of the 16 SRAM clock pins is driven by a
-sky130_fd_sc_hd__sdlclkp of its own, which stands beside the pin and is
-enabled by the port's select. In ``func`` a port is clocked only in a cycle in
-which it reads or writes, and in ``shift`` ``scan_en`` opens every gate, so
-every port is clocked in every shift cycle, as in release 1.8. A macro's
-outputs hold while its port is not clocked, and each read register takes
-``dout1`` only in the cycle after a read (Oolong-SIC block specification,
-section 11). The macro keeps the wordline and the write or sense enable of an
-access on until its port's next rising edge, so in release 1.9 an access
-stays open until its port is next selected. The testbench's model of the
-macro in release 1.9 applies its rule for a read and a write of one word at
-one edge only when both ports were clocked at that edge, and does not report
-such open accesses. The model of commit ``b7c54f0``, which goes back to the
-rule of release 1.8 and reports an access that meets one still open on the
-other port, finds such meetings in the workload and cyclic-prefix runs on the
-RTL of release 1.9 (commit ``b7c54f0``). A weight or normalizer word that
-such a meeting touches may then differ from the reference model. Commit
-``b7c54f0`` closes every access with an edge in the next cycle and in reset,
-and is not in release 1.9 (section 10.1). These notes did not check the
-meetings themselves.
+sky130_fd_sc_hd__sdlclkp of its own, which stands within 18 um of the pin. In
+``func`` the gate is open in the cycle of the port's select, which is the
+inverse of its ``csb``, and in the cycle after it. A register per port in
+``sic_sram_512x32`` holds the select for that second edge, at which the port
+is deselected unless it is selected again. The gate is also open while
+``rst_n`` is asserted, so both ports of every macro are clocked, deselected,
+in every cycle of a core reset. In ``shift`` ``scan_en`` opens every gate, so
+every port is clocked in every shift cycle, as in release 1.8.
 
-The differences are listed below, with release 1.8's figures from run 38.
+The macro keeps the wordline and the write or sense enable of an access on
+while its clock is low, and ends the access only at the port's next rising
+edge (Oolong-SIC block specification, section 11). The edge in the cycle after
+a select ends the access with the port deselected, and an edge in reset ends
+an access that a core reset cut short, since the reset clears the register
+that holds the select. No access is therefore open when the other port reaches
+its word or row. The macro's outputs hold while its port is not clocked, and
+each read register takes ``dout1`` only in the cycle after a read.
+
+The testbench simulates the macro with a model that keeps each access open
+until the port's next rising edge, as the macro does (Oolong-SIC testbench
+notes, section 9). It reports as an error a port-1 read of a word that port
+0's write of an earlier edge still holds open, and a port-0 write into the row
+of a port-1 read of an earlier edge, whose word it then makes unknown.
+``make fault_runs`` requires these errors in the testbench runs when the
+closing edges or the edges in reset are removed from the RTL, and every
+testbench run of release 1.9 passed with the model (release run). A chip
+simulation that includes the block must model the macro in the same way, with
+every access open until the port's next rising edge, because a model that
+ends an access within its own cycle cannot show an access left open.
+
+The differences are listed below, with release 1.8's figures from run 38 and
+release 1.9's from the development build of run 39.
 
 =========================  ===========================  ===========================
 Item                       Release 1.8 (run 38)         Release 1.9 (run 39)
 =========================  ===========================  ===========================
-SRAM port clocks           every ``clk`` cycle at all   only in a cycle that
-                           16 pins                      selects the port, in
-                                                        ``func``
-Power at the sign-off      125.67 mW, 97.32 mW of it    98.93 mW, 71.30 mW of it
+SRAM port clocks in        every ``clk`` cycle at all   the cycle of the port's
+``func``                   16 pins                      select, the cycle after
+                                                        it and every cycle of a
+                                                        core reset
+SRAM port clocks in        every shift cycle            every shift cycle,
+``shift``                                               unchanged
+Power at the sign-off      125.67 mW, 97.32 mW of it    100.10 mW, 71.45 mW of it
 workload (estimate)        in the SRAMs                 in the SRAMs
 ID version field           0x04                         0x04, unchanged
-Scan chains 0 to 6         926 flops each               926 flops each, unchanged
-``clk`` mean insertion     4.900, 2.705 and 1.796 ns    4.756, 2.637 and 1.751 ns
+Scan chains 0 to 6         926 flops each               929 flops in chains 0 and
+                                                        1, 928 in chains 2 to 6
+``clk`` mean insertion     4.900, 2.705 and 1.796 ns    4.702, 2.602 and 1.728 ns
 at ss, tt and ff
-``reg_clk`` mean           1.287, 0.703 and 0.471 ns    1.277, 0.692 and 0.464 ns
+``reg_clk`` mean           1.287, 0.703 and 0.471 ns    1.503, 0.823 and 0.553 ns
 insertion at ss, tt and
 ff
-Least port setup slack     0.900 ns, reference input    0.854 ns, reference input
+Least port setup slack     0.900 ns, reference input    0.964 ns, reference input
 at ss
-Least port hold slack      0.105 ns, register input     0.107 ns, register input
+Least port hold slack      0.105 ns, register input     0.143 ns, register input
 at ff
 Hand-off views             from release 1.8's final     from release 1.9's final
-                           DEF (``3dbdf546``)           DEF (``51a37a34``)
+                           DEF (``3dbdf546``)           DEF (``b6104129``)
 =========================  ===========================  ===========================
 
-Apart from the open SRAM accesses, no other change is seen at the ports or
-registers. Software cannot tell release 1.9 from releases 1.7 and 1.8 by the
-version field, which reads 0x04 in all three, and tells them from every
-earlier release by it. The chip tree of ``clk`` must be balanced again for the
-new insertion, which is 0.144 ns shorter at ss (section 3.1), and the port
-slack of every interface is listed in section 4.2. Scan patterns must be made
-again, because the chains are stitched again by the new placement (section 6).
-The GDS, netlist, SPEF and timing views of release 1.8 do not describe release
-1.9, whose cells are placed and routed again, and must be replaced with those
-that its own build writes from its final DEF (section 8). The chip's power
-budget can take the lower figure of section 7. The spare cells stand at new
-places, listed in section 9.3.
+No other change is seen at the ports or registers. Software cannot tell
+release 1.9 from releases 1.7 and 1.8 by the version field, which reads 0x04
+in all three, and tells them from every earlier release by it. The chip trees
+of both clocks must be balanced again. The insertion of ``clk`` is 0.198 ns
+shorter at ss than in release 1.8, and that of ``reg_clk`` 0.216 ns longer
+(section 3.1). The port slack of every interface is listed in section 4.2.
+Scan patterns must be made again, because the 16 registers that hold the
+selects for the closing edges lengthen the chains and the new placement
+stitches them again (section 6). The GDS, netlist, SPEF and timing views of
+release 1.8 do not describe release 1.9, whose cells are placed and routed
+again, and must be replaced with those that its own build writes from its
+final DEF (section 8). The chip's power budget can take the lower figure of
+section 7. While ``rst_n`` is asserted every SRAM clock pin switches in every
+cycle, as in release 1.8. The spare cells stand at new places (section 9.3),
+and two SRAM port-0 gates lie beyond their reach (section 9.1).
 
 1.2 What the chip sees differently in release 1.8
 -------------------------------------------------
@@ -711,16 +734,17 @@ supply rings are reached from met5 inside the block.
 
 The block uses the layers below. The LEF view obstructs li1 and met1 to met5
 over the whole outline, so the chip routes nothing across the block. The
-wire lengths were measured by the sign-off of each run.
+wire lengths were measured by the sign-off of each run, that of run 39 on the
+development build.
 
 =======  ========================================  ==============  ==============  ==============
 Layer    Use in the block                          Run 39 (um)     Run 38 (um)     Run 32 (um)
 =======  ========================================  ==============  ==============  ==============
 li1      cells                                     no routing      no routing      no routing
-met1     cell rails, signals                       854,590         838,127         817,354
-met2     signals, south and north pins             737,236         765,715         713,815
-met3     signals, clock tree, west and east pins   755,856         778,800         741,201
-met4     signals, clock tree, vertical straps      473,608         502,106         474,019
+met1     cell rails, signals                       882,639         838,127         817,354
+met2     signals, south and north pins             747,026         765,715         713,815
+met3     signals, clock tree, west and east pins   774,280         778,800         741,201
+met4     signals, clock tree, vertical straps      490,867         502,106         474,019
 met5     horizontal straps, supply pins            no signal wire  no signal wire  no signal wire
 =======  ========================================  ==============  ==============  ==============
 
@@ -740,64 +764,72 @@ buffer drives the ribs of its column itself. A column has gate ribs to its
 clock gates, cut by their y into ribs of about 450 registers, a register rib
 to its free registers and one branch rib for each branch buffer at the mouth
 of a macro gap or end channel. The branch buffers drive every sink beyond the
-macro rows, the 16 SRAM port gates among them. Each port gate stands within 18
-um of its SRAM clock pin and drives it, in run 39 directly from 12 gates and
-through one buf_6 from the four port-0 gates that are sdlclkp_1. Each rib is
-fed through a chain of delay cells chosen so that the ribs reach about the
-same arrival at ss, tt and ff, 193 cells in all. The gated subtrees beyond the
-macro rows and the branch trees are built to a slew of 0.145 ns, and a branch
-rib whose branch buffer is over 0.175 ns on the global routes drives it
-through a clkbuf_16 halfway along the wire, two ribs in run 39. A clock gate
-whose registers lie in several regions has a copy for each further region, and
-a gate whose output net was over 0.150 ns of slew on the global routes has a
-copy beside each tree buffer that it drives beyond the first. Run 39 placed 16
-copies of the first kind and 5 of the second, on 4 gates, one of them a copy
-of the first kind. The routed layout is extracted at each corner and trimmed.
-A clock driver whose pins are over 0.190 ns at ss, or 0.140 ns at an SRAM
-clock pin, has a load moved or gets a clkbuf_8 repeater halfway to its loads,
-or one for each of two groups of loads whose centres lie more than 100 um
-apart. A repeater that is still over takes the next size in the next pass. The
-pad chains of the ribs are then changed in place towards a common arrival,
-whose aims may rise, and a chain may take a delay cell ahead of it.
-``reg_clk`` keeps a trunk of two clkbuf_16 from the west core edge to a tap
-near the centroid of the gates and free registers that its pin drives, placed
-with its origin at (412, 903) um in run 39. The levels are listed in the
-Oolong-SIC block specification, section 2.5.
+macro rows, the eight SRAM port-0 gates among them, which stand beside
+``clk0`` in the gaps and end channels. The eight SRAM port-1 gates stand in
+the centre band beside ``clk1`` and hang on the gate ribs of their columns.
+Each port gate stands within 18 um of its SRAM clock pin and drives it, in
+run 39 directly from 13 gates and through one buf_6 from the three port-0
+gates that are sdlclkp_1. Each rib is fed through a chain of delay cells
+chosen so that the ribs reach about the same arrival at ss, tt and ff, 197
+cells in all. The aim of the chains at ss stays at or under 5.13 ns. The gated
+subtrees beyond the macro rows and the branch trees are built to a slew of
+0.145 ns, and a branch rib whose branch buffer is over 0.175 ns on the global
+routes drives it through a clkbuf_16 halfway along the wire, one rib in run
+39. A clock gate whose registers lie in several regions has a copy for each
+further region, and a gate whose output net was over 0.150 ns of slew on the
+global routes has a copy beside each tree buffer that it drives beyond the
+first. Run 39 placed 15 copies of the first kind and 9 of the second, on 5
+gates. No step makes an SRAM port gate smaller. The routed layout is
+extracted at each corner and trimmed. A clock driver whose pins are over
+0.190 ns at ss, or 0.140 ns at an SRAM clock pin, has a load moved or gets a
+clkbuf_8 repeater halfway to its loads, or one for each of two groups of
+loads whose centres lie more than 100 um apart. A repeater that is still over
+takes the next size in the next pass. An SRAM port gate over its bound is
+taken from sdlclkp_1 or sdlclkp_2 to sdlclkp_4 first and gets a repeater only
+at that size. In run 39 the trim placed two repeaters, on the root of a
+south branch tree, and took one of them to clkbuf_16. The pad chains of the
+ribs are then changed in place towards a common arrival, whose aims may rise
+up to 4.95 ns at ss, and a chain may take a delay cell ahead of it.
+``reg_clk`` keeps a trunk of clkbuf_16 from the west core edge to a tap near
+the centroid of the gates and free registers that its pin drives. In run 39
+the trunk holds three clkbuf_16, two on the pin's row and the tap, placed
+with its origin at (576, 827) um, about 170 um further east than in release
+1.8, whose trunk held two. The levels are listed in the Oolong-SIC block
+specification, section 2.5.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The chip tree must therefore deliver each
 clock to its pin earlier, by the block's mean insertion, than to the chip
 registers that exchange data with the block. At ss the mean of ``clk`` in
-release 1.9 is 0.144 ns shorter than in release 1.8 (4.900 ns, run 38),
-0.041 ns longer than in release 1.7 (4.715 ns, run 37), 0.010 ns longer than
-in release 1.6 (4.746 ns, run 36), 0.051 ns longer than in releases 1.4 and
-1.5 (4.705 ns, run 32), 0.140 ns longer than in release 1.3 (4.616 ns,
-run 26) and 1.473 ns shorter than in release 1.2 (6.229 ns, run 20). That of
-``reg_clk`` is 0.010 ns shorter than in release 1.8 and in releases 1.4 to
-1.6 (1.287 ns), 0.006 ns shorter than in release 1.7 (1.283 ns), 0.634 ns
-shorter than in release 1.3 (1.911 ns) and 0.560 ns shorter than in release
-1.2 (1.837 ns).
-A chip tree balanced for an earlier release must be balanced again for
-``clk``.
+release 1.9 is 0.198 ns shorter than in release 1.8 (4.900 ns, run 38),
+0.013 ns shorter than in release 1.7 (4.715 ns, run 37), 0.044 ns shorter
+than in release 1.6 (4.746 ns, run 36), 0.003 ns shorter than in releases 1.4
+and 1.5 (4.705 ns, run 32), 0.086 ns longer than in release 1.3 (4.616 ns,
+run 26) and 1.527 ns shorter than in release 1.2 (6.229 ns, run 20). That of
+``reg_clk`` is 0.216 ns longer than in release 1.8 and in releases 1.4 to
+1.6 (1.287 ns), 0.220 ns longer than in release 1.7 (1.283 ns), 0.408 ns
+shorter than in release 1.3 (1.911 ns) and 0.334 ns shorter than in release
+1.2 (1.837 ns). A chip tree balanced for an earlier release must be balanced
+again for both clocks.
 
-The insertion of each clock on the layout of release 1.9 (run 39) is listed
-below, in ns. Mean, least and greatest arrival and skew come from the
-project's own clock-tree check without derates, and the sign-off mean from
-the register clock arrivals of the sign-off timing. The two agree within
+The insertion of each clock on the layout of release 1.9 is listed below, in
+ns (development build). Mean, least and greatest arrival and skew come from
+the project's own clock-tree check without derates, and the sign-off mean
+from the register clock arrivals of the sign-off timing. The two agree within
 2 ps, and both count from the input of the clkbuf_8 that the constraints
 assume at the pin. The Liberty column gives the shortest and longest
-rising-edge clock tree path arcs of the views of run 39, from the pin, at
+rising-edge clock tree path arcs of the views of release 1.9, from the pin, at
 zero input slew. The shift views hold the same arcs.
 
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 Clock        Corner        Registers   Mean   Least  Most   Skew   Sign-off mean  Liberty
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
-``clk``      ss_100C_1v60  6,482       4.756  4.579  4.888  0.308  4.755          4.48, 4.78
-``clk``      tt_025C_1v80  6,482       2.637  2.532  2.713  0.182  2.636          2.47, 2.66
-``clk``      ff_n40C_1v95  6,482       1.751  1.674  1.802  0.127  1.751          1.64, 1.76
-``reg_clk``  ss_100C_1v60  84          1.277  1.256  1.351  0.095  1.276          1.20, 1.30
-``reg_clk``  tt_025C_1v80  84          0.692  0.679  0.747  0.068  0.692          0.65, 0.72
-``reg_clk``  ff_n40C_1v95  84          0.464  0.454  0.501  0.047  0.464          0.44, 0.48
+``clk``      ss_100C_1v60  6,498       4.702  4.545  4.866  0.321  4.701          4.45, 4.77
+``clk``      tt_025C_1v80  6,498       2.602  2.514  2.695  0.181  2.601          2.46, 2.64
+``clk``      ff_n40C_1v95  6,498       1.728  1.672  1.786  0.114  1.728          1.64, 1.75
+``reg_clk``  ss_100C_1v60  84          1.503  1.486  1.536  0.050  1.502          1.43, 1.48
+``reg_clk``  tt_025C_1v80  84          0.823  0.813  0.854  0.041  0.823          0.78, 0.83
+``reg_clk``  ff_n40C_1v95  84          0.553  0.546  0.576  0.031  0.553          0.53, 0.56
 ===========  ============  ==========  =====  =====  =====  =====  =============  ===========
 
 The same figures of release 1.8 (run 38), and of release 1.4 (run 32),
@@ -826,30 +858,30 @@ The block's own check holds the mean insertion at ss to 5.0 ns for ``clk`` and
 section 14.4. At tt and ff the limits are 0.56 and 0.38 of those at ss. The
 skew is held to 0.35 ns for ``clk`` and 0.10 ns for ``reg_clk`` at every
 corner, and the means of the large ribs of ``clk`` to within 0.10 ns of each
-other. Both modes give the same arrivals. In run 39 the 16 large ribs lie
-within 0.085 ns at ss, 0.072 ns at tt and 0.058 ns at ff, and every figure
-is within its limit. The skew of ``clk`` is 0.308 ns at ss, and that of
-``reg_clk`` 0.095 ns, 5 ps under its limit. Setup and hold are
-met at every corner with the real arrivals (section 4.2). In release 1.8
-the 15 large ribs lay within 0.064, 0.047 and 0.037 ns and the skew of
-``reg_clk`` was 0.043 ns at ss (run 38). In release 1.7 the 16 large ribs
-lay within 0.108, 0.063 and 0.049 ns (run 37), over the limit at ss, in
-release 1.6 within 0.097, 0.058 and 0.041 ns (run 36), and in release 1.4
-0.114 ns apart at tt, which missed the limit. Every register lies within
-0.177 ns of the mean at ss (run 39), against the 2% of the period
-(0.267 ns) that the check allows. The registers on port paths lie within
-0.158 ns of the mean at ss and 0.093 ns at tt (run 39 sign-off,
-limit 0.5 ns), so the mean stands for every port register. Section 4.5
-gives the input edge registers at ss and ff.
+other. Both modes give the same arrivals. On release 1.9 the 15 large ribs
+lie within 0.087 ns at ss, 0.069 ns at tt and 0.041 ns at ff, and every
+figure is within its limit (development build). The skew of ``clk`` is
+0.321 ns at ss, and that of ``reg_clk`` 0.050 ns. Setup and hold are met at
+every corner with the real arrivals (section 4.2). In release 1.8 the 15
+large ribs lay within 0.064, 0.047 and 0.037 ns and the skew of ``reg_clk``
+was 0.043 ns at ss (run 38). In release 1.7 the 16 large ribs lay within
+0.108, 0.063 and 0.049 ns (run 37), over the limit at ss, in release 1.6
+within 0.097, 0.058 and 0.041 ns (run 36), and in release 1.4 0.114 ns apart
+at tt, which missed the limit. Every register lies within 0.164 ns of the
+mean at ss (development build), against the 2% of the period (0.267 ns) that
+the check allows. The registers on port paths lie within 0.157 ns of the mean
+at ss and 0.087 ns at tt (release run, limit 0.5 ns), so the mean stands for
+every port register. Section 4.5 gives the input edge registers at ss and
+ff.
 
-The SRAM clock pins arrive within 0.139 ns of the register mean of ``clk``
-at ss, against the 3% of the period (0.400 ns) that the check allows
-(run 39, an estimate), and within 0.108 ns in release 1.8 (run 38). Their
-arrival now includes the delay of the port gate. The constraints raise the
-hold uncertainty at these pins from 0.05 to 0.21 ns, so that every path
-into a macro keeps 0.16 ns of hold margin beyond the clock's own
-uncertainty, because the macro's timing view is typical only. The SDC views
-carry the same uncertainty.
+The SRAM clock pins arrive within 0.146 ns of the register mean of ``clk`` at
+ss, against the 3% of the period (0.400 ns) that the check allows (development
+build, an estimate), and within 0.108 ns in release 1.8 (run 38). Their
+arrival includes the delay of the port gate. The constraints raise the hold
+uncertainty at these pins from 0.05 to 0.21 ns, so that every path into a
+macro keeps 0.16 ns of hold margin beyond the clock's own uncertainty, because
+the macro's timing view is typical only. The SDC views carry the same
+uncertainty.
 
 3.2 Clock slew
 --------------
@@ -858,33 +890,32 @@ The constraints limit the slew on every clock path to 0.225 ns, the value at
 ss_100C_1v60 of a 150 ps limit at tt. The project's own check reads the slew
 at every pin of both trees on the final layout, in both modes and at every
 corner, and holds the final layout to 0.200 ns, below the constraints'
-limit. Its results for run 39 are listed below. They are the same in
-``func`` and ``shift``.
+limit. Its results for release 1.9 are listed below (development build).
+They are the same in ``func`` and ``shift``.
 
 ===========  ============  ======  ==========  ============  ============
 Clock        Corner        Pins    Worst (ns)  Over 0.200    Over 0.225
 ===========  ============  ======  ==========  ============  ============
-``clk``      ss_100C_1v60  9,359   0.190       0             0
-``clk``      tt_025C_1v80  9,359   0.115       0             0
-``clk``      ff_n40C_1v95  9,359   0.082       0             0
-``reg_clk``  ss_100C_1v60  111     0.142       0             0
-``reg_clk``  tt_025C_1v80  111     0.087       0             0
-``reg_clk``  ff_n40C_1v95  111     0.063       0             0
+``clk``      ss_100C_1v60  9,495   0.189       0             0
+``clk``      tt_025C_1v80  9,495   0.119       0             0
+``clk``      ff_n40C_1v95  9,495   0.083       0             0
+``reg_clk``  ss_100C_1v60  113     0.135       0             0
+``reg_clk``  tt_025C_1v80  113     0.083       0             0
+``reg_clk``  ff_n40C_1v95  113     0.063       0             0
 ===========  ============  ======  ==========  ============  ============
 
-The worst pin of ``clk`` is the input of a south branch buffer,
-``clk_south_branch6270/A``, at ss, the input of ``antload198``, an inverter
-that antenna repair left on the rib net of a north branch buffer, at tt, and
-the input of a leaf buffer of the main edge register's skid gate,
-``clkbuf_leaf_4__00581_/A``, at ff. That of ``reg_clk`` is the input of a leaf
-buffer behind its tap, ``clkbuf_leaf_0_reg_clk_trunk_06089/A`` at ss and tt
-and ``clkbuf_leaf_2_reg_clk_trunk_06089/A`` at ff. In release 1.8 (run 38) the
+The worst pin of ``clk`` at every corner is the input of a leaf buffer of the
+matcher's reference gate (``u_align.u_match_ref_gate``) in the south outer
+band, ``clkbuf_leaf_0__00612_/A``. That of ``reg_clk`` is the input of a leaf
+buffer behind the read data gate (``u_regs.u_reg_rdata_gate``),
+``reg_clk_leaf6996/A``, at ss, and the clock pin of
+``u_regs.hold_wdata[2]`` at tt and ff. In release 1.8 (run 38) the
 worst pin of ``clk`` was at 0.188 ns at ss and that of ``reg_clk`` at 0.143
 ns, in release 1.7 (run 37) at 0.186 ns and in release 1.6 (run 36) at 0.190
 ns. In release 1.4 (run 32) three pins at ss were over 0.200 ns, all on the
 output net of the clock gate ``u_stage2_gate`` at 0.216 ns. The sign-off
 command's own limit, 150 ps at every register clock pin at tt, is met with
-101.8 ps (run 39 sign-off), against 98.6 ps on release 1.8 (run 38).
+102.4 ps (release run), against 98.6 ps on release 1.8 (run 38).
 
 4. Port timing
 ==============
@@ -920,34 +951,35 @@ their bound.
 ---------
 
 The worst slack of each interface in ``func``, from the sign-off timing of
-run 39, is listed below in ns. Each figure is the least slack of the
-endpoints whose worst path starts or ends at a port of the interface.
+release 1.9 (development build), is listed below in ns. Each figure is the
+least slack of the endpoints whose worst path starts or ends at a port of the
+interface.
 
 ========================  ========  ========  ========  ========  ========  ========
 Interface                 Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
 ========================  ========  ========  ========  ========  ========  ========
-Main input                2.790     4.942     5.689     0.959     0.502     0.296
-Main ready output         5.035     5.979     6.346     1.478     0.694     0.413
-Reference input           0.854     2.452     3.098     0.613     0.272     0.140
-Reference ready output    2.636     3.418     3.716     1.319     0.625     0.380
-Output stream             5.196     6.396     6.848     1.102     0.545     0.340
-Output ready input        1.740     4.492     5.651     0.922     0.406     0.221
-Register input            17.272    18.421    18.840    0.444     0.213     0.107
-Register output           17.439    18.453    18.872    1.245     0.602     0.359
-Scan input                4.127     5.727     6.400     0.697     0.315     0.174
-Scan output               4.060     5.763     6.451     1.539     0.796     0.504
+Main input                3.671     4.878     5.626     0.780     0.398     0.207
+Main ready output         5.402     6.148     6.444     1.279     0.608     0.361
+Reference input           0.964     2.562     3.161     0.646     0.305     0.157
+Reference ready output    2.900     3.535     3.784     1.099     0.526     0.319
+Output stream             5.389     6.470     6.887     1.019     0.512     0.317
+Output ready input        2.480     4.932     5.915     0.662     0.300     0.165
+Register input            16.427    18.079    18.686    0.526     0.253     0.143
+Register output           17.236    18.354    18.826    1.384     0.681     0.417
+Scan input                3.703     5.544     6.293     0.645     0.324     0.173
+Scan output               4.213     5.831     6.499     1.485     0.787     0.500
 ========================  ========  ========  ========  ========  ========  ========
 
-In ``shift`` every port has at least 23.707 ns of setup slack, and the hold
-slack is that of ``func`` (run 39 sign-off).
+In ``shift`` every port has at least 24.447 ns of setup slack, and the hold
+slack is that of ``func`` (development build).
 
-Against release 1.8 (run 38), the least setup slack at ss of any port fell
-from 0.900 to 0.854 ns, on the reference input in both, and now lies on
-``s_axis_ref_tvalid`` at the enable of the edge register's clock gate. The
-least hold slack at ff rose from 0.105 to 0.107 ns, on the register input in
-both. The output ready input lost 0.547 ns of setup slack at ss, from 2.287
-to 1.740 ns, and the main input gained 0.261 ns, from 2.529 to 2.790 ns. The
-figures of release 1.8 stand in the notes of commit ``02dc858``. Release 1.4
+Against release 1.8 (run 38), the least setup slack at ss of any port rose
+from 0.900 to 0.964 ns, on the reference input in both, now on
+``s_axis_ref_tdata[18]`` at its edge register. The least hold slack at ff
+rose from 0.105 to 0.143 ns, on the register input in both. The main input
+gained 1.142 ns of setup slack at ss, from 2.529 to 3.671 ns, and the
+register input lost 0.862 ns, from 17.289 to 16.427 ns. The figures of
+release 1.8 stand in the notes of commit ``02dc858``. Release 1.4
 (run 32) left 0.701 ns of setup slack at ss on the reference input and 0.131
 ns of hold slack at ff on the main input. Its figures are listed below in ns.
 These notes give no port figures of release 1.5, whose worst slack in each
@@ -971,11 +1003,11 @@ Scan output               3.752     5.631     6.371     1.565     0.810     0.50
 Sign-off counts an output budget from the register nearest the mean clock
 arrival, taking that register's late arrival at setup and its early arrival
 at hold. With the 5% derates these lie 5% of the insertion on either side of
-the mean, which is 0.238, 0.132 and 0.088 ns for ``clk`` at ss, tt and ff,
-and 0.064 ns for ``reg_clk`` at ss (run 39). Counted from the mean itself,
-each output figure of run 39 would be smaller by that amount. The least
-output slack would then be 2.398 ns in setup at ss, on the reference ready
-output, and 0.253 ns in hold at ff, on the output stream.
+the mean, which is 0.235, 0.130 and 0.086 ns for ``clk`` at ss, tt and ff,
+and 0.075 ns for ``reg_clk`` at ss (development build). Counted from the mean
+itself, each output figure of release 1.9 would be smaller by that amount.
+The least output slack would then be 2.665 ns in setup at ss, on the
+reference ready output, and 0.231 ns in hold at ff, on the output stream.
 
 4.3 Using the Liberty views
 ---------------------------
@@ -984,30 +1016,35 @@ The Liberty views time every port from the clock pin and hold the clock
 insertion within their arcs. Their delay arcs are nominal, while their setup
 and hold arcs already contain the block's own 5% derates. The chip applies its
 derates to the block cell as to any other cell. So used, the views agreed with
-the final layout within 0.010 ns on every data port at every corner (run 39),
-within 0.010 ns on release 1.8 (run 38) and within 0.010 ns on release 1.4
-(run 32). Scan shift has views of its own (section 6.1).
+the final layout within 0.010 ns on every data port at every corner on
+release 1.9 (development build), within 0.010 ns on release 1.8 (run 38) and
+within 0.010 ns on release 1.4 (run 32). Scan shift has views of its own
+(section 6.1).
 
 The views hold each reset pin as a setup arc against the block's clock pin,
-and agree with the layout within 0.006 ns there (run 39). The block's own
-constraint on the reset pins is a bound from the pin that ignores clock
-latency, which a Liberty view cannot hold. The chip must keep the path from
-its reset source to each pin within the share of that bound that the block
-leaves, listed below in ns from the sign-off timing of run 39. At ss release
-1.8 (run 38) left 12.510 ns of the bound of ``rst_n`` and 39.177 ns of that
-of ``reg_rst_n``, and release 1.4 (run 32) 11.668 and 38.578 ns.
+and agree with the layout within 0.002 ns there (development build). The
+block's own constraint on the reset pins is a bound from the pin that ignores
+clock latency, which a Liberty view cannot hold. The chip must keep the path
+from its reset source to each pin within the share of that bound that the
+block leaves, listed below in ns from the sign-off timing of release 1.9
+(development build). At ss release 1.8 (run 38) left 12.510 ns of the bound of
+``rst_n`` and 39.177 ns of that of ``reg_rst_n``, and release 1.4 (run 32)
+11.668 and 38.578 ns.
 
 =============  ======  ======  ======  ======
 Pin            Bound   ss      tt      ff
 =============  ======  ======  ======  ======
-``rst_n``      13.333  11.360  12.267  12.641
-``reg_rst_n``  40.0    39.164  39.550  39.701
+``rst_n``      13.333  10.729  11.909  12.397
+``reg_rst_n``  40.0    37.859  38.855  39.238
 =============  ======  ======  ======  ======
 
-The share left at ss of the bound of ``rst_n`` is 1.150 ns smaller than in
-release 1.8. The path from the pin to the core bypass takes 1.973 ns at ss,
-against 0.823 ns in release 1.8. It passes seven buffers to a bypass that
-stands about 170 um further east than in release 1.8.
+At ss the share left of the bound of ``rst_n`` is 1.781 ns smaller than in
+release 1.8, and that of ``reg_rst_n`` 1.318 ns smaller. The path from
+``rst_n`` to the core bypass takes 2.604 ns at ss, against 0.823 ns in
+release 1.8. It passes ten buffers to a bypass that stands about 230 um
+further east than in release 1.8. The path from ``reg_rst_n`` to the bypass
+of the register half takes 2.141 ns, to a bypass that stands about 180 um
+further east.
 
 4.4 Reference port
 ------------------
@@ -1016,17 +1053,17 @@ The reference channelizer sits across the die beside the second ADC, so the
 reference port's input and output budgets are 8.7 ns. The chip's share of a
 reference transfer is the channelizer's clock-to-output and the route across
 the die to the south pins, which must fit within 8.7 ns of the mean clock
-arrival. At ss that arrival is 4.756 ns after the edge reaches the input of
-the assumed clock driver in release 1.9, 0.144 ns earlier than in release 1.8
-(4.900 ns) and 0.041 ns later than in release 1.7 (4.715 ns). Section 3.1
+arrival. At ss that arrival is 4.702 ns after the edge reaches the input of
+the assumed clock driver in release 1.9, 0.198 ns earlier than in release 1.8
+(4.900 ns) and 0.013 ns earlier than in release 1.7 (4.715 ns). Section 3.1
 compares it with the earlier releases. The block's own share leaves
-0.854 ns of setup slack at ss on ``s_axis_ref_tvalid``, at the enable of the
-edge register's clock gate, and 1.248 ns on the data pins
-(``s_axis_ref_tdata[35]``, run 39 sign-off). At tt and ff the least slack of
-any path in the block is on this port, from ``s_axis_ref_tvalid`` to the
-enable of the edge register's clock gate (2.452 ns at tt and 3.098 ns at
-ff). The least slack at ss, 0.441 ns, lies inside the block, from
-``u_align.match_ref_q[15]`` to ``u_cancel_even.sum_q[23]``. In
+0.964 ns of setup slack at ss on the data pins (``s_axis_ref_tdata[18]``),
+and 1.018 ns on ``s_axis_ref_tvalid``, at the enable of the edge register's
+clock gate (development build). At tt and ff the least slack of any path in
+the block is on this port, from ``s_axis_ref_tvalid`` to the enable of the
+edge register's clock gate (2.562 ns at tt and 3.161 ns at ff). The least
+slack at ss, 0.686 ns, lies inside the block, from the SRAM read register
+``u_banks.port1_data_q[83]`` to ``u_cancel_odd.carry_i[19]``. In
 release 1.8 (run 38) the reference port left 0.900 ns at ss, on
 ``s_axis_ref_tdata[59]``, and the least path at ss, 0.719 ns, lay inside the
 block. In release 1.4 (run 32) the port left 0.701 ns at ss, on
@@ -1043,22 +1080,22 @@ whose register is clocked late at ff, and those delay cells are up to 2.9
 times slower at ss. The project's own check therefore reads the clock
 arrival of every register at the end of a timed path from an input port,
 in ``func`` at ss and ff, against the bounds that the Oolong-SIC block
-specification, section 14.2.1, derives. Its results for run 39 are listed
-below in ns from the mean of ``clk`` or ``reg_clk``. A negative figure is
-early.
+specification, section 14.2.1, derives. Its results for release 1.9 are
+listed below in ns from the mean of ``clk`` or ``reg_clk`` (development
+build). A negative figure is early.
 
 ================  =========  ============  =========  ============  =========
 Group             Registers  Earliest, ss  Bound      Latest, ff    Bound
 ================  =========  ============  =========  ============  =========
-Main              155        -0.039        -2.73      +0.022        +0.94
-Reference         155        -0.158        -0.33      +0.039        +0.11
-Output ready      9          -0.043        -1.89      +0.018        +0.65
-Register port     43         -0.008        -16.93     +0.034        +5.83
+Main              155        -0.048        -2.73      +0.032        +0.94
+Reference         155        -0.157        -0.33      +0.019        +0.11
+Output ready      9          -0.035        -1.89      +0.016        +0.65
+Register port     43         -0.017        -16.93     +0.023        +5.83
 ================  =========  ============  =========  ============  =========
 
 The bounds follow from the longest delay from the pins to the registers of
 each group on the layout. They are those of runs 36 to 39 and differ from
-those of run 32. In run 39 the earliest reference register stands at
+those of run 32. On release 1.9 the earliest reference register stands at
 about half of its bound at ss. In run 38 the reference registers lay between
 -0.068 ns at ss and +0.025 ns at ff, and in run 32 between -0.071 and
 +0.035 ns, against bounds of -0.29 and +0.10 ns.
@@ -1075,26 +1112,27 @@ data and control pin to 0.14 ns, and the slew at every SRAM clock pin to
 0.15 ns. The placement holds the read registers in a strip 20 um deep along
 the dout1 pins, and each readback register in a strip along the dout0 pins
 of the two macros that it reads. A routed chain from a port-0 register to
-its SRAM pin holds at most 8 buffers in run 39, against the bound of 35
+its SRAM pin holds at most 7 buffers on release 1.9, against the bound of 35
 that the Oolong-SIC block specification, section 12, derives. The worst
-figures of run 39 over the eight macros are listed below in ns, all of them
-estimates. The clock slew is that at the SRAM clock pins, which the port
-gates drive.
+figures of release 1.9 over the eight macros are listed below in ns, all of
+them estimates (development build). The clock slew is that at the SRAM clock
+pins, which the port gates drive.
 
 ============  ======  ======  =========  ========  ========  ==========
 Corner        dout1   dout0   Pin setup  Pin hold  Pin slew  Clock slew
 ============  ======  ======  =========  ========  ========  ==========
-ss_100C_1v60  4.993   3.785   3.513      0.838     0.092     0.139
-tt_025C_1v80  5.429   4.816   8.376      0.443     0.056     0.081
-ff_n40C_1v95  5.567   5.199   10.067     0.289     0.041     0.057
+ss_100C_1v60  4.973   3.899   3.198      0.769     0.102     0.138
+tt_025C_1v80  5.387   4.844   8.004      0.421     0.062     0.080
+ff_n40C_1v95  5.537   5.221   9.862      0.285     0.045     0.056
 ============  ======  ======  =========  ========  ========  ==========
 
 Release 1.8 (run 38) gave 4.977 and 3.367 ns of read slack from dout1 and
 dout0 at ss, 2.414 ns of pin setup slack and 0.138 ns of clock slew at ss.
 Release 1.4 (run 32) gave 5.030 and 3.708 ns, and 0.140 ns of clock slew.
-The readback slack from dout0 at ss is 0.418 ns more than on release 1.8,
-and 0.785 ns above the check's 3 ns. The clock slew at the SRAM clock pins
-lies 0.011 ns under the check's 0.15 ns at ss.
+The readback slack from dout0 at ss is 0.532 ns more than on release 1.8,
+and 0.899 ns above the check's 3 ns. The clock slew at the SRAM clock pins
+lies 0.012 ns under the check's 0.15 ns at ss. The least pin setup slack at
+ss, 3.198 ns, is on a control pin.
 
 5. Resets
 =========
@@ -1128,9 +1166,9 @@ Each reset passes through kit cells that synthesis keeps, never through
 logic that synthesis chose. The test-mode bypass of every synchronizer is one
 mux2, and the register half joins ``reg_rst_n`` with its copy of the core
 reset in one and2. Layout only resizes these cells and buffers their nets. In
-run 39 the core bypass is a mux2_4, the bypass of the register half's copy of
-the core reset a mux2_1, the bypass of ``reg_rst_n`` a mux2_8 and the join an
-and2_0. Releases 1.7 and 1.8 (runs 37 and 38) had a mux2_1 as the core
+release 1.9 the core bypass is a mux2_2, the bypass of the register half's
+copy of the core reset a mux2_1, the bypass of ``reg_rst_n`` a mux2_8 and the
+join an and2_0. Releases 1.7 and 1.8 (runs 37 and 38) had a mux2_1 as the core
 bypass and the same other cells, and release 1.6 (run 36) a mux2_4 as the
 core bypass and the same other cells. Release 1.4 (run 32)
 had the bypasses of release 1.6 and an and2_1 as the join. Release 1.3 had a
@@ -1140,28 +1178,30 @@ mux2_4 and an and2_0.
 The testbench applies each reset alone and both together at the minimum
 length, in mid-traffic and in every cycle of a register crossing, followed by
 an access in the first cycle after release. Every run passed in the
-sign-off of run 39, on the RTL of release 1.9 and on its synthesized and
-final netlists, the netlists from three random start states and from all
-ones. A four-state simulation of the RTL found both input readies,
-``m_axis_out_tvalid`` and ``reg_ack`` known in all 267 samples after reset
-(run 39).
+sign-off of the release run, on the RTL of release 1.9 and on its
+synthesized and final netlists, the netlists from three random start states
+and from all ones. A four-state
+simulation of the RTL found both input readies, ``m_axis_out_tvalid`` and
+``reg_ack`` known in all 267 samples after reset (development build).
 
 6. Scan
 =======
 
 Every flop is a scan flop on one of eight chains. A chain never leaves its
 clock domain, and there are no lockup latches. The chains are listed below,
-with their lengths on the layout of run 39. Release 1.9 holds the flops of
-release 1.8, since the SRAM port gates are clock gates and take no place on a
-chain, and its chains have the lengths of release 1.8, which has 25 fewer
-flops in the ``clk`` domain than release 1.7. Release 1.7 held 930 flops in
-chains 0 to 3 and 929 in chains 4 to 6, and releases 1.2 to 1.6 held 919 in
-each of chains 0 to 6. The spare flops are on no chain (section 9.1).
+with their lengths on the layout of release 1.9. Release 1.9 adds 16 flops
+to the ``clk`` domain of release 1.8, the registers that hold each SRAM
+port's select for its closing edge, while the SRAM port gates are clock gates
+and take no place on a chain. Release 1.8 held 926 flops in each of chains
+0 to 6, release 1.7 930 in chains 0 to 3 and 929 in chains 4 to 6, and
+releases 1.2 to 1.6 919 in each of chains 0 to 6. The spare flops are on no
+chain (section 9.1).
 
 =======  ===========  ======  ==================================
 Chain    Clock        Flops   Ports
 =======  ===========  ======  ==================================
-0 to 6   ``clk``      926     ``scan_in[n]``, ``scan_out[n]``
+0, 1     ``clk``      929     ``scan_in[n]``, ``scan_out[n]``
+2 to 6   ``clk``      928     ``scan_in[n]``, ``scan_out[n]``
 7        ``reg_clk``  84      ``scan_in[7]``, ``scan_out[7]``
 =======  ===========  ======  ==================================
 
@@ -1171,7 +1211,8 @@ Shift runs with ``scan_en`` and ``test_mode`` high and both resets held high.
 from their pins. Both clocks shift at 20 MHz (50 ns), and the scan ports have
 40% of that period as their budget. ``scan_en`` also opens the 16 SRAM port
 gates, so the macros are clocked in every shift cycle. On the final netlist
-of run 39, every chain shifted 256 bits without an error.
+of release 1.9 every chain shifted 256 bits without an error (development
+build).
 
 6.1 Shift timing at the chip
 ----------------------------
@@ -1193,23 +1234,24 @@ chain from its scan source into the block, and from the block to its scan
 sink, as paths between registers, with no budget at these pins. The stream
 and register ports keep their arcs and are timed in shift as well. Apart
 from the arcs of the two reset pins, which they lack, the shift views hold
-the arcs of the functional views within 0.001 ns (run 39).
+the arcs of the functional views within 0.001 ns (development build).
 
 ``make check_views`` compared each shift view with the final netlist and its
-SPEF under the shift constraints, on the layout of run 39. The results are
-listed below in ns. The slack of the scan ports comes from the project's own
-timing with the SPEF views and the shift budgets of section 4.1. It counts
-each budget from the register nearest the mean clock arrival as sign-off
-does (section 8), and agrees with sign-off within 0.003 ns. The difference
+SPEF under the shift constraints, on the layout of release 1.9 (development
+build). The results are listed below in ns. The slack of the scan ports
+comes from the project's own timing with the SPEF views and the shift budgets
+of section 4.1. It counts each budget from the register nearest the mean
+clock arrival as sign-off does (section 8), and agrees with sign-off within
+0.003 ns. The difference
 is the largest of all 650 port checks of the corner, between the view and
 the layout.
 
 ============  ==============  =============  ===============  ==============  ==========
 Corner        Setup, scan_in  Hold, scan_in  Setup, scan_out  Hold, scan_out  Difference
 ============  ==============  =============  ===============  ==============  ==========
-ss_100C_1v60  26.126          0.696          26.035           1.539           0.010
-tt_025C_1v80  27.726          0.315          27.761           0.796           0.004
-ff_n40C_1v95  28.399          0.174          28.451           0.505           0.002
+ss_100C_1v60  25.705          0.645          25.827           1.486           0.010
+tt_025C_1v80  27.543          0.324          27.655           0.787           0.005
+ff_n40C_1v95  28.294          0.173          28.393           0.500           0.003
 ============  ==============  =============  ===============  ==============  ==========
 
 On release 1.8 (run 38) the same check gave 26.370 and 25.706 ns of setup
@@ -1220,7 +1262,8 @@ and on release 1.4 (run 32) 25.369 and 25.711 ns, and 0.010 ns.
 ====================
 
 The power of the functional mode is listed below. It was found by the
-sign-off of run 39 at tt_025C_1v80 from the activity of the testbench's
+sign-off of release 1.9 (development build) at tt_025C_1v80 from the
+activity of the testbench's
 sustained workload, in which both inputs are offered full rate and the
 output is always ready (150 Mbin/s, ``clk`` at 13.334 ns, ``reg_clk`` at
 40 ns). The SRAM share is an estimate, because it rests on the SRAM's typical
@@ -1231,26 +1274,29 @@ total is an estimate for the same reason. The figures of releases 1.8
 ============================  ==============  ==============  ==============
 Share                         Run 39 (mW)     Run 38 (mW)     Run 32 (mW)
 ============================  ==============  ==============  ==============
-Eight SRAMs (estimate)        71.30           97.32           97.32
-Clock network                 10.14           10.62           9.66
-Sequential cells              8.04            7.94            7.87
-Combinational cells           9.44            9.79            9.17
-Total (estimate)              98.93           125.67          124.02
+Eight SRAMs (estimate)        71.45           97.32           97.32
+Clock network                 10.78           10.62           9.66
+Sequential cells              8.12            7.94            7.87
+Combinational cells           9.74            9.79            9.17
+Total (estimate)              100.10          125.67          124.02
 ============================  ==============  ==============  ==============
 
-By kind, the cells and the SRAMs' own view draw 21.32 mW of internal power,
-13.46 mW of switching power and 0.14 mW of leakage in run 39. The remaining
-64.00 mW is the allowance of the eight macros, which the sign-off command adds
-to their share. The eight SRAMs draw 26.02 mW less than in release 1.8,
-because each of their clock pins now switches only in a cycle in which its
-port is selected. The total meets the target of 125.0 mW, which releases 1.7
-and 1.8 missed, with 26.07 mW to spare. The clock network still misses the 9.3
-mW that the Oolong-SIC block specification, section 14.4, allots to it, with
-10.14 mW, against 10.62 mW on release 1.8 and 10.16 mW on release 1.6. Against
-release 1.8 the combinational cells draw 0.35 mW less and the sequential cells
-0.10 mW more. The delay cells that align the ribs (section 3.1) and the cut
-gate ribs add clock cells above the gates, and releases 1.6 to 1.9 add the
-gate copies and the repeaters of their clock trees. The two clock gates added
+By kind, the cells and the SRAMs' own view draw 21.89 mW of internal power,
+14.06 mW of switching power and 0.14 mW of leakage on release 1.9. The
+remaining 64.00 mW is the allowance of the eight macros, which the sign-off
+command adds to their share. The eight SRAMs draw 25.87 mW less than in
+release 1.8, because each of their clock pins now switches only in the cycle
+of its port's select, in the cycle after it and in reset. The total meets the
+target of 125.0 mW, which releases 1.7 and 1.8 missed, with 24.90 mW to
+spare. The clock network still misses the 9.3 mW that the Oolong-SIC block
+specification, section 14.4, allots to it, with 10.78 mW, against 10.62 mW on
+release 1.8 and 10.16 mW on release 1.6. That section gives the clock power
+of other layouts of the same RTL, which the placement moves by more than the
+gates do. Against release 1.8 the combinational cells draw 0.05 mW less and
+the sequential cells 0.18 mW more. The delay cells that align the ribs
+(section 3.1) and the cut gate ribs add clock cells above the gates, and
+releases 1.6 to 1.9 add the gate copies and the repeaters of their clock
+trees. The two clock gates added
 in release 1.4 save about 0.72 mW in the registers behind them (run 31).
 Release 1.3 drew 125.36 mW, of which 9.90 mW in the clock network (run 26),
 and release 1.2 126.6 mW, of which 10.9 mW (run 20).
@@ -1274,22 +1320,23 @@ Combinational cells           11.8
 Total, leakage 0.14 included  36.4
 ============================  ==========
 
-The static IR drop of run 39 was found by the sign-off command at the power
-of the functional mode, with 8 mW in each macro and an ideal source at each
-of the 148 supply pin shapes of ``vccd1`` and the 150 of ``vssd1``. It is
-5.59 mV (0.31%) on ``vccd1``, at ``u_banks.u_weight_odd_hi``, and 5.44 mV
-(0.30%) on ``vssd1``, at ``u_banks.u_norm_odd_lo``. Both are estimates. The
-limit is 3% per rail (54 mV at 1.80 V) from the bumps to every cell, and the
-drops of the chip grid and of the block add. The block takes 10.4% of the
-limit, and the chip grid may drop at most 48.4 mV (2.68%) on ``vccd1`` and
-48.5 mV (2.69%) on ``vssd1`` between the bumps and the block's pins. Run 38
-gave 7.45 and 7.25 mV, and run 32 7.39 and 7.19 mV, at the same macros.
+The static IR drop of release 1.9 was found by the sign-off command of the
+release run at the power of the functional mode, with 8 mW in each macro and
+an ideal source at each of the 148 supply pin shapes of ``vccd1`` and the 150
+of ``vssd1``. It is 5.64 mV (0.31%) on ``vccd1``, at
+``u_banks.u_weight_odd_hi``, and 5.48 mV (0.30%) on ``vssd1``, at
+``u_banks.u_norm_odd_lo``. Both are estimates. The limit is 3% per rail (54
+mV at 1.80 V) from the bumps to every cell, and the drops of the chip grid
+and of the block add. The block takes 10.4% of the limit, and the chip grid
+may drop at most 48.3 mV (2.68%) on ``vccd1`` and 48.5 mV (2.69%) on
+``vssd1`` between the bumps and the block's pins. Run 38 gave 7.45 and 7.25
+mV, and run 32 7.39 and 7.19 mV, at the same macros.
 
 8. Hand-off views
 =================
 
 ``make views`` writes the views of release 1.9 from its own final DEF in
-``build/flow``, which in run 39 has the SHA-256 beginning ``51a37a34``. The
+``build/flow``, which in run 39 has the SHA-256 beginning ``b6104129``. The
 views of release 1.8 are built by ``make views`` in a checkout of commit
 ``2a0d053``, those of release 1.7 in a checkout of commit ``8cbc4fa`` and
 those of release 1.6 in a checkout of commit ``c57dad2``.
@@ -1335,14 +1382,14 @@ checked against the supply straps of the final DEF (section 2.4). ``make
 check_pin_table`` compares the outline and every pin shape of the LEF view
 with the committed table of release 1.1. In a checkout of commit ``d812cff``,
 ``make eco_checks`` runs the same checks on the views of release 1.5. On the
-layout of release 1.9 (run 39) the Liberty views of both modes agreed with the
-layout at every timed port and every corner, the reset pins included, within
-0.010 ns. Every SDC view agreed with its source within 1 ps, every loaded net
-was annotated, and the pin table matched. The LEF view holds 148 and 150
-supply pin shapes. On release 1.8 (run 38) the Liberty views agreed within
-0.010 ns. On release 1.4 (run 32) they agreed within 0.010 ns, and its LEF
-view differed from that of release 1.3 only in the antenna figures of the
-pins.
+layout of release 1.9 (development build) the Liberty views of both modes
+agreed with the layout at every timed port and every corner, the reset pins
+included, within 0.010 ns. Every SDC view agreed with its source within 1 ps,
+every loaded net was annotated, and the pin table matched. The LEF view holds
+148 and 150 supply pin shapes. On release 1.8 (run 38) the Liberty views
+agreed within 0.010 ns. On release 1.4 (run 32) they agreed within 0.010 ns,
+and its LEF view differed from that of release 1.3 only in the antenna figures
+of the pins.
 
 Like the constraints, each SDC view gives an output budget as an output
 delay against the clock pin of the register nearest the mean arrival
@@ -1354,8 +1401,9 @@ launching register. On the layout of run 26 the second reading gave 0.03 to
 0.43 ns less output slack, in setup and hold alike, while both read the
 inputs alike. ``make check_views`` therefore sets each such output delay
 against the clock edge, less the register's late arrival at setup and its
-early arrival at hold (run 29). On the layout of run 39 its output slack
-agrees with sign-off within 0.003 ns at every corner in both modes, against
+early arrival at hold (run 29). On the layout of release 1.9 its output
+slack agrees with sign-off within 0.002 ns at every corner in both modes
+(development build), against
 0.003 ns on the layout of run 38 and 0.001 ns on the layout of run 32. A chip
 timer that re-times the block with the SDC views must be checked for the
 same difference.
@@ -1415,25 +1463,39 @@ net that fed that flop's SCD, and its Q drives that flop's SCD. A used flop
 left off the chains would break full scan, and the spare-cell, floorplan and
 scan-shift checks fail on it.
 
-No logic cell is more than 350 um from a cluster, measured along x and y
-round the macros. Buffers, inverters and delay cells are not counted, since a
-fix taps a net at its logic. Within that reach a spare gate or a drive-1
-register drives the wire with a slew of at most 1.3 ns at ss, below the 1.5
-ns limit. The Oolong-SIC block specification, section 14.8.3, derives the
-bound and the placement. The reach of the logic of each band, and the place
-of every cluster and cell, are listed in section 9.3.
+The reach of a logic cell is its distance to the nearest cluster, measured
+along x and y round the macros, and its bound is 350 um. Buffers, inverters
+and delay cells are not counted, since a fix taps a net at its logic. Within
+that reach a spare gate or a drive-1 register drives the wire with a slew of
+at most 1.3 ns at ss, below the 1.5 ns limit. The Oolong-SIC block
+specification, section 14.8.3, derives the bound and the placement. The reach
+of the logic of each band, and the place of every cluster and cell, are
+listed in section 9.3.
+
+Two logic cells of release 1.9 lie beyond the bound, the port-0 clock gates of
+the two west SRAMs, which stand beside ``clk0`` in the west end channel. The
+gate of ``u_banks.u_weight_odd_lo`` at (29, 178) um is 415 um from
+``spare_00``, and that of ``u_banks.u_weight_even_lo`` at (29, 1878) um is
+370 um from ``spare_38`` (development build). The clusters are placed before
+the clock stage, which moves each gate to its clock pins. Every other logic
+cell is within 350 um. At 415 um a nor2_2 would drive the wire with a slew of
+about 1.5 ns at ss, by linear interpolation in the table of that section, so a
+fix at these two gates must take another kind of spare or repeat the wire
+with a cluster's buf_4. The slew of such a fix was not measured.
 
 ``make check_spare_cells`` holds the final layout to the count, the content,
 the ties, the open outputs, the unused flops off the chains and clocks, the
 fixed places, the used spares of the list, the used flops on the chains, and
-the 350 um reach.
+the 350 um reach. On release 1.9 it fails on the reach of the two gates
+above, and passes every other item (development build).
 
 Release 1.5 used the three spares of cluster 16 listed below, and 407 spare
 cells stayed free. They replaced the main FIFO's head valid
 (``u_align.u_main_fifo.head_valid_q``) at two of its loads, pin A1 of
 ``_26629_`` and pin A of ``_27005_``, with the head valid held low while a
 main beat out of sequence passes. Releases 1.6 to 1.9 hold that logic in
-their RTL and use no spare, so all 410 are free (run 39).
+their RTL and use no spare, so all 410 are free on release 1.9 (development
+build).
 
 ======================  ========  ==========================================
 Cell                    Kind      Output in release 1.5
@@ -1469,7 +1531,9 @@ states when the version changes.
 -------------
 
 The tables of this section come from release 1.9's final layout (run 39,
-final DEF ``51a37a34``), where every spare is free. Releases 1.4 to 1.8
+final DEF ``b6104129``), where every spare is free. The two SRAM port-0 gates
+beyond the reach (section 9.1) are counted in the rows of the south and north
+row gaps. Releases 1.4 to 1.8
 placed their spares elsewhere. The tables of release 1.8 stand in the notes
 of commit ``02dc858``, those of release 1.7 in the notes of commit
 ``cfc0827``, those of release 1.6 in the notes of commit ``51d755b``, and
@@ -1483,22 +1547,19 @@ those of releases 1.4 and 1.5 in the notes of commit ``d812cff``.
 10.1 Open items
 ---------------
 
-The items below are open on release 1.9. The clock network power stands in
-the block's list of pending items with its figure. Together with the sign-off
-of run 39, which did not end (section 1), they are the reason why release 1.9
-is not signed off.
+The items below are open on release 1.9 and stand in the block's list of
+pending items with their figures. They are the reason why release 1.9 is
+not signed off, although its sign-off command gave SIGNOFF PASS (section 1).
 
 =====================  ==========================================================
 Item                   State on run 39
 =====================  ==========================================================
-Clock network power    10.14 mW against 9.3 mW (estimate). Release 1.8 drew
+Clock network power    10.78 mW against 9.3 mW (estimate). Release 1.8 drew
                        10.62 mW, release 1.7 10.54 mW, release 1.6 10.16 mW
                        and release 1.4 9.66 mW.
-Open SRAM accesses     Each SRAM access stays open until its port is next
-                       selected, and meets accesses of the other port in the
-                       workload runs by the model of commit ``b7c54f0``
-                       (section 1.1). The RTL of that commit closes each
-                       access in the next cycle and in reset.
+Spare cell reach       The port-0 clock gates of ``u_weight_odd_lo`` and
+                       ``u_weight_even_lo`` lie 415 and 370 um from the nearest
+                       cluster, against 350 um (section 9.1).
 =====================  ==========================================================
 
 Release 1.8 was open on the clock network power (10.62 mW) and the total power
@@ -1537,16 +1598,18 @@ The items below were not checked on the block and are left to the chip.
   estimate of section 7 was made.
 - The reset pins in the Liberty views (section 4.3).
 - The LEF view in a placer or router.
+- A metal-only fix at the two SRAM port-0 gates beyond the spare reach
+  (section 9.1).
 - The input edge registers in ``shift`` and at tt, since their check runs
   in ``func`` at ss and ff only (section 4.5).
 - The net capacitance of the SPEF views of release 1.9 against sign-off's
   SPEF. The views are extracted as sign-off extracts them, in OpenROAD from
   the final DEF with the kit's via resistance. On release 1.1 that
   extraction held the net capacitance of sign-off's SPEF at each corner
-  (run 23). On the layout of run 39 the worst setup slack at ss on
-  the views' SPEF was 0.439 ns, against 0.441 ns in sign-off, and the port
-  slack that ``make check_views`` finds agreed with sign-off within 0.003 ns
-  at every output and within 0.002 ns at the worst input of each port.
+  (run 23). On the layout of release 1.9 the worst setup slack at ss on the
+  views' SPEF was 0.685 ns, against 0.686 ns in sign-off, and the output
+  slack that ``make check_views`` finds agreed with sign-off within 0.002 ns
+  (development build).
 - The main-port hold after a short symbol (section 1.7), which the testbench
   does not check. It rests on the Oolong-SIC block specification, section
   9.6.4, alone.
