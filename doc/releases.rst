@@ -92,6 +92,13 @@ ECO release is the ECO's.
      - not signed off, SIGNOFF FAIL on the power goal and on the record
        of figures, with the two items of ``signoff/pending`` open
      - ``make signoff RELEASE=1``
+   * - 1.9
+     - ``805570d``
+     - 39
+     - ``b6104129``
+     - not signed off, SIGNOFF PASS with the two items of
+       ``signoff/pending`` open, the spare cell check failed
+     - ``make signoff RELEASE=1``
 
 2. Rebuilding a release
 =======================
@@ -147,7 +154,31 @@ SPEF, per corner            ``views/oolong_sic_CORNER.spef``        ``make views
 SDC, per mode and corner    ``views/oolong_sic_MODE_CORNER.sdc``    ``make views``  ``make eco_views``
 ==========================  ======================================  ==============  ==================
 
-3. Release 1.8
+3. Release 1.9
+==============
+
+Release 1.9 is built from its own sources at commit ``805570d`` (run 39).
+Each SRAM port is clocked only in the cycle of its select, the cycle after
+and during reset, through a clock gate in ``sic_sram_512x32`` (section 11 of
+the `Oolong-SIC block specification <plan.rst>`__). The macro's view
+charges the same power at every clock edge, so the block draws 100.10 mW
+at the sign-off workload against release 1.8's 125.67 mW. The edge after
+each select closes the macro's access, which would otherwise stay open
+until the port's next select. The ports, registers and ID version 0x04 are
+those of release 1.8. The clock stage and the routing stage's trim cap
+their aims so that the mean insertion delay stays within its limit, and
+the layout is built on placement 2 of global placement.
+
+Its release run gave SIGNOFF PASS under the release bars, with 30 checks
+passed, and every own check passed except the spare cell check. Two SRAM
+port-0 gates in the west end channel lie 370 and 415 um from the nearest
+spare cluster, and the clock network draws 10.78 mW against 9.3 mW, more
+than on releases 1.6 to 1.8. Both stand in ``signoff/pending``, so release
+1.9 is not signed off. The outline, pins and pin order are those of release
+1.1. The hand-off views come from release 1.9's final DEF and stand in
+``build/flow`` after ``make route gds views`` or ``make signoff``.
+
+4. Release 1.8
 ==============
 
 Release 1.8 is built from its own sources at commit ``2a0d053`` (run 38).
@@ -176,7 +207,7 @@ scripts and patches of the ECOs of releases 1.2 and 1.5, which this layout
 does not use, stand in ``eco/release_1_2`` and ``eco/release_1_5`` and run
 at commits ``791d2cd`` and ``d812cff``.
 
-4. Release 1.7
+5. Release 1.7
 ==============
 
 Release 1.7 is built from its own sources at commit ``8cbc4fa`` (run 37).
@@ -202,7 +233,7 @@ scripts and patches of the ECOs of releases 1.2 and 1.5, which this layout
 does not use, stand in ``eco/release_1_2`` and ``eco/release_1_5`` and run
 at commits ``791d2cd`` and ``d812cff``.
 
-5. Release 1.6
+6. Release 1.6
 ==============
 
 Release 1.6 is built from its own sources at commit ``c57dad2`` (run 36).
@@ -226,7 +257,7 @@ outline, pins and pin order are those of release 1.1. The hand-off views
 come from release 1.6's final DEF and stand in ``build/flow`` after
 ``make route gds views`` or ``make signoff``.
 
-6. Release 1.5
+7. Release 1.5
 ==============
 
 Release 1.5 is a metal-only ECO on the routed database of release 1.4. It
@@ -293,7 +324,7 @@ list, which commit ``f3424f8`` corrected. Every figure of run 35 stands
 in the targets table of the README (`Oolong-SIC <../README.rst>`__,
 section 2).
 
-7. Release 1.4
+8. Release 1.4
 ==============
 
 Release 1.4 is a respin of the base layers with release 1.1's outline, pins
@@ -358,7 +389,7 @@ on the alignment unit (``make prove_align``, runs 13 and 19) shows that the
 flop is 0 in every reachable state where the matcher reads it, so the
 mutant changes no output and no test can catch it.
 
-8. Release 1.3
+9. Release 1.3
 ==============
 
 Release 1.3 is the respin of run 26, from commit ``625a0c1``. It folded
@@ -373,8 +404,8 @@ skew (0.371 ns), the ``reg_clk`` insertion (1.911 ns) and the clock-pin
 slew (0.210 ns) were missed as well, five clock and power targets in all,
 so release 1.3 was not signed off. Release 1.4 replaces it.
 
-9. Release 1.2
-==============
+10. Release 1.2
+===============
 
 Release 1.2 is the ECO layout of run 20, signed off as run 21 from commit
 ``791d2cd`` with SIGNOFF PASS for both configurations under the release
@@ -397,7 +428,7 @@ and scripts stand as release 1.1 had them, and the change is a set of
 patches in ``eco/`` that the build applies to a copy. Its hand-off views
 are built there in ``build/eco/flow``.
 
-10. Release 1.1
+11. Release 1.1
 ===============
 
 Release 1.1 is the layout of run 17, signed off as run 18 from commit
@@ -412,7 +443,7 @@ SRAM read and pin slacks, the power and the IR drop are estimates, because
 the SRAM has a typical-only view. DRC and LVS inside the SRAMs, metal
 density and glitch power are not checked at block level.
 
-11. Release 1.0
+12. Release 1.0
 ===============
 
 Release 1.0 is run 16, one ``make signoff RELEASE=1`` from commit

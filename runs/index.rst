@@ -534,3 +534,18 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 44.56%
+   * - 39
+     - release 1.9: SRAM port clocks gated by select, with a closing edge
+       after each select and edges in reset, SRAM model reporting open
+       accesses, clock and trim aims capped, placement 2; ``make signoff
+       RELEASE=1`` from a clean checkout of ``805570d`` beside the lock,
+       SIGNOFF PASS, spare cell check failed on two
+       SRAM port-0 gates (:doc:`39_release_1_9`)
+     - model, bench, formal, block to GDS, full sign-off with
+       ``--release``, own checks
+     - +0.686
+     - 0
+     - +0.086 (ff)
+     - 0
+     - 0
+     - 44.57%
