@@ -45,6 +45,7 @@ $(eval $(call stage,8_cts,cts,flow/cts.tcl flow/clock_pads.tcl $(BACKEND_INPUTS)
 $(eval $(call stage,9_global_route,global_route,flow/global_route.tcl scripts/check_route_clock_slew.tcl \
     $(BACKEND_INPUTS) $(SRAM_ANTENNA_LEF) $(FLOW_DIR)/8_cts.odb))
 $(eval $(call stage,10_detail_route,detail_route,flow/detail_route.tcl flow/clock_trim.tcl flow/clock_pads.tcl \
+    flow/spare_repair.tcl flow/spare_reach.tcl \
     flow/extract.tcl $(BACKEND_INPUTS) \
     $(FLOW_DIR)/9_global_route.odb))
 $(eval $(call stage,11_final,fill,flow/fill.tcl $(BACKEND_INPUTS) $(FLOW_DIR)/10_detail_route.odb))

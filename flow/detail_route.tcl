@@ -94,6 +94,12 @@ begin_edit
 repair_timing -hold -hold_margin $hold_margin_routed
 end_edit {}
 
+# =============================================================================
+# Spare clusters
+# =============================================================================
+
+source flow/spare_repair.tcl
+
 # Nets routed again in the trim can break the antenna rules anew.
 set violations [detailed_route_num_drvs]
 set antennas   [check_antennas -report_file $reports/$checkpoint_out.antenna.rpt]
