@@ -184,13 +184,25 @@ foreach inst [$block getInsts] {
     set groups {}
     foreach iterm $sinks {
         lassign [$iterm getAvgXY] found x y
-        dict lappend groups [region_of $x $y] $iterm
+        set region [region_of $x $y]
+        if {$y < $south_bottom || $y > $north_top} {
+            lappend region band
+        }
+        dict lappend groups $region $iterm
     }
 
     # A few registers just past a region's edge stay with the largest group.
+    # Registers in an outer band keep a copy of their own from those in the
+    # gap beside them once they are clone_min_half. The reference match
+    # gate's 13 registers in the south band hung on its gap subtree through
+    # a clkbuf_16 in the gap, at 0.225 ns on the global routes.
     set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
         [dict map {region iterms} $groups {llength $iterms}]] 0]
     dict for {region iterms} $groups {
+        if {[lindex $region end] eq "band" && [lrange $region 0 2] eq [lrange $largest 0 2]
+                && [llength $iterms] >= $clone_min_half} {
+            continue
+        }
         if {$region ne $largest && [llength $iterms] < $clone_min_group} {
             dict lappend groups $largest {*}$iterms
             dict unset groups $region
@@ -434,10 +446,59 @@ foreach iterm [[[[lindex $spine end] findITerm X] getNet] getITerms] {
     dict lappend branch_groups "$region $kind" [pin_of $iterm]
 }
 
+# A group of fewer than small_registers registers beyond a row, or of a
+# column in the centre band, joins the clock gates of its mouth or column,
+# and the builder balances them with the registers below the gates. On its
+# own such a group took a rib padded from the spine, and beyond a row a
+# long branch as well, about 0.1 mW for one or two registers. With the
+# column register ribs of 57 to 75 registers joined too, the clk skew came
+# to 0.420 ns at ss.
+set small_registers 8
+set small_groups    {}
+
+proc pin_place {pin} {
+    global block
+    [$block findInst [get_full_name [$pin instance]]] getLocation
+}
+
+# Index of the group of pins whose mean y lies nearest that of the pins given
+proc nearest_group {groups pins} {
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [pin_place $pin] 1}]] / double([llength $pins])}]
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach group $groups {
+        set group_y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex [pin_place $pin] 1}]] / double([llength $group])}]
+        if {$best_distance eq "" || abs($group_y - $y) < $best_distance} {
+            set best_distance [expr {abs($group_y - $y)}]
+            set best $index
+        }
+        incr index
+    }
+    return $best
+}
+
+set joining {}
+foreach key [dict keys $branch_groups] {
+    lassign $key row gap_x gap_y kind
+    set gates_key "$row $gap_x $gap_y gates"
+    if {$kind eq "registers" && [llength [dict get $branch_groups $key]] < $small_registers
+            && [dict exists $branch_groups $gates_key]} {
+        dict set joining $gates_key [dict get $branch_groups $key]
+        dict unset branch_groups $key
+    }
+}
+
 set branch_nets {}
 dict for {key pins} $branch_groups {
     lassign $key row gap_x gap_y kind
     set groups [expr {$kind eq "gates" ? [cut_by_y $pins] : [list $pins]}]
+    if {[dict exists $joining $key]} {
+        set registers [dict get $joining $key]
+        set index [nearest_group $groups $registers]
+        lset groups $index [concat [lindex $groups $index] $registers]
+        lappend small_groups $registers
+    }
     foreach group $groups {
         set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $group \
                         -location [list [expr {$gap_x / double($dbu)}] [expr {$gap_y / double($dbu)}]] \
@@ -489,13 +550,23 @@ foreach key [dict keys $columns] {
     if {$kind ne "gates"} {
         continue
     }
+    set parts [cut_by_y [dict get $columns $key]]
+    if {[dict exists $columns "$column registers"]
+            && [llength [dict get $columns "$column registers"]] < $small_registers} {
+        set registers [dict get $columns "$column registers"]
+        set index [nearest_group $parts $registers]
+        lset parts $index [concat [lindex $parts $index] $registers]
+        lappend small_groups $registers
+        dict unset columns "$column registers"
+    }
     set part 0
-    foreach pins [cut_by_y [dict get $columns $key]] {
+    foreach pins $parts {
         dict set columns "$column gates_$part" $pins
         incr part
     }
     dict unset columns $key
 }
+puts "[llength $small_groups] small register groups join clock gates: [lmap group $small_groups {llength $group}]"
 
 set ribs      {}
 set rib_nets  {}
