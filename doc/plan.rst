@@ -128,14 +128,20 @@ about 450 registers each, so that no rib tree spans the whole height of the
 band. A rib is a clkbuf_16 two rows above its spine buffer, and the gate
 ribs of a cut column are clkbuf_8.
 
+A column with fewer than 8 free registers has no register rib. Its
+registers join the gate rib whose gates lie nearest in y, and the tree
+builder balances them with the registers below the gates. A rib of one to
+six registers had been padded from the spine by up to 4.3 ns, and the 13
+such ribs of release 1.9 drew about 0.34 mW in their pads alone.
+
 The ribs of each column hang on a column driver, a clkbuf_16 two rows below
 the spine buffer and fed from the spine buffer's input. A spine net
 therefore drives exactly two inputs, the next spine buffer and the next
 column driver, and a pad in front of a rib does not change the spine. The
 last column has no next stage and keeps its ribs on the last spine buffer.
-On the release layout (run 32) the tree has 8 spine buffers, 7 column
-drivers, 19 branch buffers and 41 ribs (14 gate ribs, 8 register ribs and
-19 branch ribs).
+On the layout of release 1.10 (run 40) the tree has 8 spine buffers, 7
+column drivers, 10 branch buffers and 28 ribs (15 gate ribs, 3 register
+ribs and 10 branch ribs).
 
 Clock wiring on met3 and met4 cannot cross a macro. Every sink beyond the
 inner edge of a macro row (port-0 gates and registers, the readback pair
@@ -144,7 +150,10 @@ gates, which stand beside ``clk0`` on the macros' west faces) is therefore drive
 inner mouth of the nearest gap or end channel of that row. The gates and the
 other sinks at one mouth take separate branch buffers, so that the deep gated
 subtrees do not share a tree with the registers beside them, and the gates at
-one mouth are cut by their y in the same way as the gate ribs. The gates of
+one mouth are cut by their y in the same way as the gate ribs. Fewer than 8
+registers at a mouth (the port-0 select and closing registers of a macro)
+join its gates instead, on the branch of nearest y, as the few free
+registers of a column do. The gates of
 the south gap below column 4 are cut onto two branches in this way. A branch
 rib drives its branch buffer over about 450 to 500 um and keeps its full
 drive.
@@ -158,24 +167,33 @@ one strip gets a copy for each further strip, and a gate of 40 registers or
 more spread over more than 400 um in x a copy for its second half, split at
 the middle of its registers' box. A strip that would hold fewer than 24
 registers stays with the largest one, and a half of fewer than 8 registers
-stays with the other half. Every copy is fed from the clock, enable and
+stays with the other half. The registers of a gate in an outer band keep a
+copy of their own, apart from those in the macro gap beside them, once they
+are 8 or more. Hung on the gap's subtree, the 13 band registers of the
+reference match gate were reached through the gap by one clkbuf_16 at
+0.225 ns on the global routes of one placement. Every copy is fed from the clock, enable and
 test-enable nets of its original, so each register keeps its gated clock.
-On the release layout the flow makes the 16 copies listed below, and the
-readback pair subtree no longer crosses a macro row.
+On the layout of release 1.10 the flow makes the 25 copies listed below,
+and no gated subtree crosses a macro row or runs from a gap into an outer
+band.
 
-==============================  ======  =======================================
-Gate                            Copies  Registers of each gate
-==============================  ======  =======================================
-Readback pair                   3       32 in each outer-band strip, beyond the
-                                        gaps at x 766 and 2,304 um, north and
-                                        south
-Update stages 1 to 8            8       33 to 170 in each half
-Matcher                         1       133 and 11
-Main FIFO head                  1       71 and 10
-Reference FIFO head             1       48 beyond the south row, 28 in the
-                                        centre band
-``u_stage3`` and ``u_stage4``   2       45 and 39, 40 and 44
-==============================  ======  =======================================
+===============================  ======  =======================================
+Gate                             Copies  Registers of each gate
+===============================  ======  =======================================
+Readback pair                    3       32 in each outer-band strip, beyond the
+                                         gaps at x 766 and 2,304 um, north and
+                                         south
+Update stages 1 to 8             8       33 to 187 in each half
+Matcher                          1       132 and 12
+Main FIFO head                   1       71 and 10
+Reference FIFO head              1       61 in the south gap and centre band,
+                                         15 in the south band
+Reference FIFO entries 0 to 6    7       50 or 51 in the south gap and centre
+                                         band, 25 or 26 in the south band
+Reference match                  1       51 and 13, the same way
+Reference edge                   1       40 and 36, the same way
+``u_stage3`` and ``u_stage4``    2       43 and 41, 46 and 38
+===============================  ======  =======================================
 
 Every clock gate is placed at the centroid of the clock pins that it drives
 and is sized to drive 4, unless the padding below weakens it. The tree
@@ -191,7 +209,7 @@ branch rib whose branch buffer is over it drives that buffer through a
 clkbuf_16 halfway along the wire. A branch buffer or a clkbuf_16 or buf_8 of
 the builder's trees that drives under 0.05 pF takes a clkbuf_8, and under
 0.025 pF a clkbuf_4, unless a pin that it drives then goes over 0.150 ns or it
-drives an SRAM clock pin (323 cells on the release layout).
+drives an SRAM clock pin (368 cells on the layout of release 1.10).
 
 The builder balances the gates of one rib tree against each other only
 coarsely. On the same routes every gate is therefore padded with a delay
@@ -201,8 +219,8 @@ clkdlybuf4s50_1 (about 0.8 ns), clkdlybuf4s25_1 (0.45 ns), clkbuf_2
 (0.22 ns) and clkbuf_1 (0.17 ns), and the largest that overshoots by no
 more than 0.02 ns is taken. A gate short by less than the smallest pad is
 weakened to sdlclkp_2, as long as the pins it drives stay within 0.150 ns.
-The release layout has 10 gate pads and 61 gates weakened to sdlclkp_2, in
-20 ribs.
+On the layout of release 1.10 the gate padding pads or weakens 99 gates in
+24 ribs.
 
 The columns reach the spine at different times, and the rib trees below
 them differ in depth, so every rib is then given a chain of delay cells
@@ -241,8 +259,9 @@ clkbuf_1            0.155
 
 Every rib carries a chain, the latest one included, so every path from the
 pin passes at least 0.347 ns of pads (a clkbuf_1 and a clkbuf_2 in front
-of the two 74-pin branch ribs of column 6, section 14.4.3). The release layout has 185 rib pads in chains of 2
-to 8 cells, and its padding stopped after six rounds of measurement.
+of the two 74-pin branch ribs of column 6, section 14.4.3). On the layout of
+release 1.10 the clock stage leaves 110 rib pads in chains of 3 to 7 cells,
+after five rounds of measurement.
 
 ``reg_clk`` keeps a trunk. Its pin drives a clkbuf_16 at the west core
 edge, and clkbuf_16 stages at most 700 um apart take it to a tap at the
@@ -1813,8 +1832,8 @@ the rib alignment do not shrink in that proportion, so their limits are the
 same at every corner.
 
 The insertion delay rests on the latest rib before padding, which the
-placement sets. Release 1.9 is built on placement 2 of global placement
-(``PLACE_SEED``). On placement 1 of its netlist the south-gap branch rib of
+placement sets. Releases 1.9 and 1.10 are built on placement 2 of global
+placement (``PLACE_SEED``). On placement 1 of its netlist the south-gap branch rib of
 column 4 came 0.88 ns after the next rib before padding, and the clock stage
 left the large ribs 0.445 ns apart. On placement 3 the mean insertion came
 to 5.119 ns, and with the aims capped the trim left the large ribs 0.123 ns
@@ -1825,7 +1844,7 @@ apart at ss (run 39). The flow is not shown to close every placement.
 
 The skew of ``clk`` comes from the alignment of the ribs and from the
 spread of the registers inside each rib. Every register of ``clk`` lies
-below one of the 41 ribs. The large ribs are those holding 2% of the clock
+below one of the ribs, 41 on release 1.5's layout and 28 on release 1.10's. The large ribs are those holding 2% of the clock
 pins below the ribs or more (16 ribs of 137 to 658 pins, 5,820 of the
 6,449 pins, on release 1.5's layout), and the other 25 are the small ribs
 (1 to 74 pins). The table below gives the range of each level at ss on the
@@ -2070,6 +2089,19 @@ sign-off adds to the view) and 10.78 mW in the clock network (run 39). The
 clock network of four layouts of the same RTL drew 10.72 to 11.43 mW, and
 10.14 mW on a layout of the gates without their closing edges, so the
 placement moves it by more than the gates do.
+
+On release 1.10's layout, built on release 1.9's placement, the clock
+network draws 10.19 mW and the block 99.37 mW (run 40). The few free
+registers of a column and the port-0 select and closing registers at a gap
+mouth join the gates' ribs and branches (section 2.5), which takes 12 ribs,
+75 rib pads and 7 branch buffers out of the part that switches on every
+cycle, and the band registers of the reference FIFO, match and edge gates
+take gate copies of their own. The skew comes to 0.243 ns at ss. Joining the
+27 reference check registers of the south band as well gave 10.11 mW but a
+spine net of column 4 at 0.205 ns, over the 0.200 ns clock-pin limit, and
+joining the column register ribs of 57 to 75 registers gave 10.03 mW with
+the skew at 0.420 ns (run 40). The clock network stays 0.89 mW over its
+target.
 
 14.4.5 Structures for equal arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2363,6 +2395,32 @@ band have clusters near them, and the clusters in the packed west of the
 centre band serve the most cells. The run record "Run 24: spare cells and
 the version field", section 3, gives the reach and the load of the clusters.
 
+The clock stage then moves every clock gate to the centroid of the pins
+that it drives, and an SRAM port-0 gate of a west macro ends beside
+``clk0`` in the west end channel, out of reach of the clusters placed
+before it. The routing stage also adds and moves cells in its repairs. The
+reach is therefore taken again on the routed layout, once the clock trim
+and the hold repair are done, and a cluster is moved for each logic cell
+over the bound, farthest first.
+
+4. Repair. The cell takes the cluster nearest to it that can move the least
+   part of the way from its place to the cell and leave no other cell
+   uncovered. Each fifth of the way is tried for the eight clusters nearest
+   to the cell, and the whole way for every other one. A place inside a
+   macro row, in a gap or an end channel, goes three rows out of the row on
+   the nearer side, so that the cluster leaves the channel to the routes.
+   The cluster keeps its shape and moves by whole rows.
+
+On release 1.10's layout the repair moves two clusters, each towards the west
+end channel in which its SRAM port-0 gate stands.
+
+=========  ===============================  ==============  ======================
+Cluster    Logic cell over the bound        Reach before    Cluster moved to
+=========  ===============================  ==============  ======================
+spare_00   ``u_weight_odd_lo.u_p0_gate``    415 um          (254.8, 74.8) um
+spare_38   ``u_weight_even_lo.u_p0_gate``   370 um          (219.0, 1980.2) um
+=========  ===============================  ==============  ======================
+
 14.8.4 Flow
 ~~~~~~~~~~~
 
@@ -2376,6 +2434,12 @@ dont_touch, so that repair neither sizes nor removes it. The flop is left
 free, since a dont_touch flop stops the tree builder. It is on no timed path,
 so repair does not change it. The scan chains are stitched before the
 clusters exist, and the stitching leaves any spare flop out.
+
+The repair of section 14.8.3 runs in the routing stage after the hold
+repair. A moved cluster is made legal on empty sites with every other cell
+held and fixed again, and the nets of its cells are routed again. The stage
+fails when a logic cell is still over the bound after four moves, or when no
+cluster can cover a cell without uncovering another.
 
 The project's spare-cell check reads the final layout and the list of used
 spares. It fails when the count is not 410 in 41 clusters, when a cluster
