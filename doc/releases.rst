@@ -99,6 +99,13 @@ ECO release is the ECO's.
      - not signed off, SIGNOFF PASS with the two items of
        ``signoff/pending`` open, the spare cell check failed
      - ``make signoff RELEASE=1``
+   * - 1.10
+     - ``ca34b66``
+     - 40
+     - ``359be06a``
+     - not signed off, SIGNOFF PASS and every own check passed, with the
+       clock network power of ``signoff/pending`` open
+     - ``make signoff RELEASE=1``
 
 2. Rebuilding a release
 =======================
@@ -154,7 +161,28 @@ SPEF, per corner            ``views/oolong_sic_CORNER.spef``        ``make views
 SDC, per mode and corner    ``views/oolong_sic_MODE_CORNER.sdc``    ``make views``  ``make eco_views``
 ==========================  ======================================  ==============  ==================
 
-3. Release 1.9
+3. Release 1.10
+===============
+
+Release 1.10 is built from its own sources at commit ``ca34b66`` (run 40).
+It lays out release 1.9's RTL again on release 1.9's placement. The routing
+stage moves a spare cluster to every logic cell that the clock stage or the
+repairs left beyond the 350 um reach, and two clusters move towards the
+SRAM port-0 gates of the west end channel (section 14.8.3 of the
+`Oolong-SIC block specification <plan.rst>`__). Groups of fewer than 8 free
+registers join the trees of the clock gates beside them (section 2.5), and
+the clock network draws 10.19 mW against release 1.9's 10.78 mW. The ports,
+registers and ID version 0x04 are those of release 1.9.
+
+Its release run gave SIGNOFF PASS under the release bars, with 30 checks
+passed, and every own check passed. The clock network draws 10.19 mW
+against 9.3 mW, 0.03 mW over the 10.16 mW of release 1.6, and stands in
+``signoff/pending``, so release 1.10 is not signed off. The outline, pins
+and pin order are those of release 1.1. The hand-off views come from
+release 1.10's final DEF and stand in ``build/flow`` after ``make route gds
+views`` or ``make signoff``.
+
+4. Release 1.9
 ==============
 
 Release 1.9 is built from its own sources at commit ``805570d`` (run 39).
@@ -178,7 +206,7 @@ than on releases 1.6 to 1.8. Both stand in ``signoff/pending``, so release
 1.1. The hand-off views come from release 1.9's final DEF and stand in
 ``build/flow`` after ``make route gds views`` or ``make signoff``.
 
-4. Release 1.8
+5. Release 1.8
 ==============
 
 Release 1.8 is built from its own sources at commit ``2a0d053`` (run 38).
@@ -207,7 +235,7 @@ scripts and patches of the ECOs of releases 1.2 and 1.5, which this layout
 does not use, stand in ``eco/release_1_2`` and ``eco/release_1_5`` and run
 at commits ``791d2cd`` and ``d812cff``.
 
-5. Release 1.7
+6. Release 1.7
 ==============
 
 Release 1.7 is built from its own sources at commit ``8cbc4fa`` (run 37).
@@ -233,7 +261,7 @@ scripts and patches of the ECOs of releases 1.2 and 1.5, which this layout
 does not use, stand in ``eco/release_1_2`` and ``eco/release_1_5`` and run
 at commits ``791d2cd`` and ``d812cff``.
 
-6. Release 1.6
+7. Release 1.6
 ==============
 
 Release 1.6 is built from its own sources at commit ``c57dad2`` (run 36).
@@ -257,7 +285,7 @@ outline, pins and pin order are those of release 1.1. The hand-off views
 come from release 1.6's final DEF and stand in ``build/flow`` after
 ``make route gds views`` or ``make signoff``.
 
-7. Release 1.5
+8. Release 1.5
 ==============
 
 Release 1.5 is a metal-only ECO on the routed database of release 1.4. It
@@ -324,7 +352,7 @@ list, which commit ``f3424f8`` corrected. Every figure of run 35 stands
 in the targets table of the README (`Oolong-SIC <../README.rst>`__,
 section 2).
 
-8. Release 1.4
+9. Release 1.4
 ==============
 
 Release 1.4 is a respin of the base layers with release 1.1's outline, pins
@@ -389,8 +417,8 @@ on the alignment unit (``make prove_align``, runs 13 and 19) shows that the
 flop is 0 in every reachable state where the matcher reads it, so the
 mutant changes no output and no test can catch it.
 
-9. Release 1.3
-==============
+10. Release 1.3
+===============
 
 Release 1.3 is the respin of run 26, from commit ``625a0c1``. It folded
 release 1.2's timeout rule into the RTL, the reference model and the
@@ -404,7 +432,7 @@ skew (0.371 ns), the ``reg_clk`` insertion (1.911 ns) and the clock-pin
 slew (0.210 ns) were missed as well, five clock and power targets in all,
 so release 1.3 was not signed off. Release 1.4 replaces it.
 
-10. Release 1.2
+11. Release 1.2
 ===============
 
 Release 1.2 is the ECO layout of run 20, signed off as run 21 from commit
@@ -428,7 +456,7 @@ and scripts stand as release 1.1 had them, and the change is a set of
 patches in ``eco/`` that the build applies to a copy. Its hand-off views
 are built there in ``build/eco/flow``.
 
-11. Release 1.1
+12. Release 1.1
 ===============
 
 Release 1.1 is the layout of run 17, signed off as run 18 from commit
@@ -443,7 +471,7 @@ SRAM read and pin slacks, the power and the IR drop are estimates, because
 the SRAM has a typical-only view. DRC and LVS inside the SRAMs, metal
 density and glitch power are not checked at block level.
 
-12. Release 1.0
+13. Release 1.0
 ===============
 
 Release 1.0 is run 16, one ``make signoff RELEASE=1`` from commit

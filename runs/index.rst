@@ -549,3 +549,17 @@ every figure that contains an SRAM path is an estimate.
      - 0
      - 0
      - 44.57%
+   * - 40
+     - release 1.10: spare clusters moved in the routing stage to the
+       logic beyond their reach, small register groups joined to the clock
+       gates' trees, gate copies for the outer bands; ``make signoff
+       RELEASE=1`` from a clean checkout of ``ca34b66`` beside the lock,
+       SIGNOFF PASS, every own check passed (:doc:`40_release_1_10`)
+     - model, bench, formal, block to GDS, full sign-off with
+       ``--release``, own checks
+     - +0.439
+     - 0
+     - +0.098 (ff)
+     - 0
+     - 0
+     - 44.50%
